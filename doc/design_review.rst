@@ -1,0 +1,165 @@
+============================
+fpn_corrector design review
+============================
+
+The plan was reviewed against the requirements alone before any design work,
+by working concrete cases through it and recomputing its budgets. That review
+found DR-1 to DR-12. The refined specification was reviewed again in the same
+way and five more cases were found, SR-1 to SR-5. Every fix below is part of
+*fpn_corrector plan* and *fpn_corrector interface*. The "Covered by" column
+names the bench run (a +test plusarg of the self-checking testbench) or flow
+run that is meant to show each fix, and none of them has been run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1
+     - With a 128-bit buffer the decoder skipped every slot in which more
+       than 64 bits were held, and at 16 bits a cycle a skipped slot is
+       never made up. A legal k = 0 line repeating eleven 1-bit codes and
+       eight 16-bit codes stalled 40 to 43 cycles, about 30 underruns a line.
+     - high
+     - The buffer holds four words (256 bits) ahead of the 32-bit window and
+       reads whenever a word fits, counting words in flight. That covers up
+       to 8 cycles of fetch latency.
+     - +test=workload, +test=escapes
+   * - DR-2
+     - FIFOs fed over a registered credit link were refilled three or more
+       cycles after a pop, settled at D - 2, and the 10th escape of a line
+       underran although D = 12 was promised.
+     - high
+     - Decoder and FIFO both sit in the lane slice. The bank read bus carries
+       the distance, which costs fetch latency (DR-1) instead of FIFO
+       entries.
+     - +test=escapes
+   * - DR-3
+     - An underrun used the defaults but popped nothing, so the rest of the
+       line took its neighbour's maps, and the leftover value shifted every
+       later line until a core reset.
+     - high
+     - A missed value counts as popped and the late value is dropped.
+       Decoders and FIFOs are flushed at every line end.
+     - +test=escapes
+   * - DR-4
+     - One slot counter for all banks let the fill write one beat every
+       second cycle, 1.0 word a cycle against the stream's 1.6, so large
+       blocks fell further behind every line.
+     - high
+     - Bank pair p runs its slot schedule p cycles late, so one beat is
+       written every cycle (2.0 words).
+     - +test=workload
+   * - DR-5
+     - After a core or fabric reset alone in mid-frame the store resumed in
+       mid-block, read code words as headers, and corrected every later frame
+       with maps about a hundred lines off.
+     - high
+     - After either reset the fill discards beats until map_tuser. Block ends
+       come from map_tlast, a block whose header count disagrees is dropped
+       and flagged, and at a frame start stored blocks are dropped until the
+       marked one.
+     - +test=core_reset, +test=fabric_reset, +test=blocks, +test=reset_min
+   * - DR-6
+     - Clock gates on the register block, decoders and lanes kept the
+       synchronous resets from their registers, left enables unknown in
+       four-state simulation, and held a line's last beats for 128 cycles.
+     - high
+     - Every gate's enable is ORed with its domain's synchronized reset, and
+       a lane's gate stays open while any pipeline stage holds a valid beat.
+     - make xcheck (four-state simulation), +test=line_errors,
+       +test=reg_reset
+   * - DR-7
+     - A short first optical-black row (300 beats) marked the tracker as
+       written, so columns 2,400 to 4,095 were corrected from power-up SRAM
+       contents for several frames. A 520-beat row wrapped onto words 0 to 3.
+     - high
+     - The tracker stays unprimed until one complete 512-beat row without a
+       gap has been written, and beats past 511 never reach it.
+     - +test=tracker
+   * - DR-8
+     - Black held as a plain unsigned 12.4 value wrapped above 4,095 DN, so a
+       level of 4,200 DN was stored as 104 DN.
+     - high
+     - Black is BLACK_BASE plus a 12.4 offset. Writes and updates saturate
+       and set BLACK_SAT.
+     - +test=tracker
+   * - DR-9
+     - The grid had M8 straps parallel to the rails and M5 only over the
+       SRAMs, so about 35 of every 37 rails had no path to M9 and the flow
+       would stop on an unconnected supply.
+     - high
+     - Vertical M5 straps run across the whole core and tie the rails. Vias
+       cross M6 and M7 only where M5 and M8 straps cross.
+     - placement run with the grid check (make place), signoff grid and ir
+       at 2%
+   * - DR-10
+     - Blocks of 64 groups needed all of the stream. A source idle one beat
+       in 64 fell 10 cycles behind a line, and after about 35 lines a decoder
+       read a ring word left from an older block with no underrun counted.
+     - medium
+     - Blocks are at most 56 groups (87.5% of the stream). A block enters the
+       queue only when it is completely written, so a decoder never reads a
+       group that has not been written.
+     - +test=blocks
+   * - DR-11
+     - The tracker update rounded toward minus infinity, so black settled
+       about 2 DN low at s = 6 and every pixel came out that much too bright.
+     - medium
+     - Rounding was added before the shift. It has since been replaced by the
+       dither of SR-4, whose mean has the same effect.
+     - +test=workload, +test=tracker
+   * - DR-12
+     - The north-west quarter held eight banks, sixteen decoders, the fill
+       FIFO and the registers, about 71% of its area, and the channels did
+       not fit in its 102.6 um.
+     - medium
+     - Decoders and FIFOs moved into the lane slices, which leaves the
+       quarter to the store, fill, registers and control (about 60%).
+     - per-quarter utilization report of the placement run (make place,
+       scripts/utilization)
+   * - SR-1
+     - After a fabric reset in mid-frame the first block kept is the next
+       frame's marked block. Selection used it for the wrong line or dropped
+       it, and the maps never realigned.
+     - high
+     - A marked block that is not due at its line start stays selected and
+       waits for the next frame start, where it serves line 0.
+     - +test=fabric_reset
+   * - SR-2
+     - A FIFO of D entries absorbed only D - 1 escapes in a line, because a
+       pop cannot take a value written in the same cycle, and one miss lost
+       the rest of the line.
+     - medium
+     - Fixed in part. The pre-filled output register restores D escapes.
+       Beyond D the rest of the line in that substream is lost, which is now
+       the specified behaviour, because the decoder delivers one value a
+       cycle and cannot catch up.
+     - +test=escapes
+   * - SR-3
+     - A dropped block shifted every later line of its frame onto the wrong
+       map.
+     - high
+     - Every block ended by map_tlast, kept or dropped, gets its index within
+       the frame, and a block serves only the mapped line of that index, so
+       a lost block costs its own line.
+     - +test=blocks
+   * - SR-4
+     - With a fixed rounding term, updates smaller than half a step rounded
+       to zero, so the tracked black stopped short of the true level.
+     - medium
+     - Each lane adds the low s bits of its own LFSR before the shift, so the
+       expected step equals the error over 2^s.
+     - +test=tracker
+   * - SR-5
+     - A COMMIT written while the core side was in reset was acknowledged
+       and lost.
+     - high
+     - Staged-register and COMMIT writes wait without an acknowledge while
+       the core side of the configuration crossing is in reset, as they do
+       while COMMIT is busy.
+     - +test=core_reset, +test=config, +test=reset_min

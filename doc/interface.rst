@@ -1,0 +1,505 @@
+=======================
+fpn_corrector interface
+=======================
+
+fpn_corrector has four interfaces on three asynchronous clocks: the pixel
+input and output on core_clk, the map stream on fabric_clk, and the register
+port on reg_clk. Each clock has its own active-low reset port. Arithmetic,
+formats, the map block format and the internal structure are in
+*fpn_corrector plan*. This document gives what is seen at the ports, which is
+what the testbench checks.
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 8 12 48
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - core_clk
+     - in
+     - 1
+     -
+     - 1.0 GHz
+   * - fabric_clk
+     - in
+     - 1
+     -
+     - 800 MHz
+   * - reg_clk
+     - in
+     - 1
+     -
+     - 100 MHz
+   * - core_rst_n
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - fabric_rst_n
+     - in
+     - 1
+     - async
+     - fabric reset, active low
+   * - reg_rst_n
+     - in
+     - 1
+     - async
+     - register reset, active low
+   * - pix_in_valid
+     - in
+     - 1
+     - core
+     - a beat is present
+   * - pix_in_data
+     - in
+     - 128
+     - core
+     - pixel i (lane i) in bits [16i+15:16i]
+   * - pix_in_frame_start
+     - in
+     - 1
+     - core
+     - first beat of a frame
+   * - pix_in_line_start
+     - in
+     - 1
+     - core
+     - first beat of a line
+   * - pix_in_ob_row
+     - in
+     - 1
+     - core
+     - the line is an optical-black row
+   * - pix_out_valid
+     - out
+     - 1
+     - core
+     - a corrected beat is present
+   * - pix_out_data
+     - out
+     - 128
+     - core
+     - corrected pixels, same lane order, 0 when pix_out_valid is 0
+   * - pix_out_frame_start, pix_out_line_start, pix_out_ob_row
+     - out
+     - 1
+     - core
+     - the input flags of the same beat
+   * - map_tvalid
+     - in
+     - 1
+     - fabric
+     - the source has a beat
+   * - map_tready
+     - out
+     - 1
+     - fabric
+     - the block takes a beat
+   * - map_tdata
+     - in
+     - 128
+     - fabric
+     - word 0 in bits [63:0], word 1 in bits [127:64]
+   * - map_tlast
+     - in
+     - 1
+     - fabric
+     - last beat of a block
+   * - map_tuser
+     - in
+     - 1
+     - fabric
+     - first beat of the first block of a frame
+   * - reg_req
+     - in
+     - 1
+     - reg
+     - request, held until acknowledged
+   * - reg_write
+     - in
+     - 1
+     - reg
+     - 1 for a write, 0 for a read
+   * - reg_addr
+     - in
+     - 16
+     - reg
+     - byte address
+   * - reg_wdata
+     - in
+     - 32
+     - reg
+     - write data
+   * - reg_ack
+     - out
+     - 1
+     - reg
+     - acknowledge, one cycle
+   * - reg_rdata
+     - out
+     - 32
+     - reg
+     - read data with reg_ack, 0 for writes
+   * - scan_en
+     - in
+     - 1
+     -
+     - scan shift enable, 0 in functional mode
+   * - test_mode
+     - in
+     - 1
+     -
+     - reset ports drive the logic directly, 0 in functional mode
+   * - scan_in
+     - in
+     - 16
+     -
+     - scan chain inputs
+   * - scan_out
+     - out
+     - 16
+     -
+     - scan chain outputs, 0 until the chains are stitched in the layout
+
+Pixel interface
+===============
+
+A beat is transferred at every rising edge of core_clk at which pix_in_valid
+is high. There is no ready, and the block takes every beat. The flags are
+qualified by pix_in_valid. pix_in_line_start is high on the first beat of
+every line, and pix_in_frame_start is high together with it on the first
+beat of the first line of a frame. pix_in_ob_row is high on every beat of an
+optical-black row and is sampled on the line-start beat.
+
+A line is 512 beats, normally in a 640-cycle slot. The source must leave at
+least 16 idle cycles (pix_in_valid low) before every frame-start beat. A line
+of another length, or with a gap in pix_in_valid before its 512th beat, is
+still passed on at the same latency but sets LINE_ERROR.
+
+Every beat leaves exactly 9 cycles after it enters. A beat sampled at rising
+edge t appears on every pix_out_* port right after rising edge t + 9, and the
+beats leave in the order they came, none added or dropped. pix_out_data is 0
+while pix_out_valid is 0, and the output flags are defined only while
+pix_out_valid is high. The pixel values follow the correction rules of
+*fpn_corrector plan*, Correction.
+
+Map stream interface
+====================
+
+The map port is an AXI4-Stream slave on fabric_clk with tvalid, tready,
+tdata, tlast and tuser. A beat is transferred at each rising edge at which
+map_tvalid and map_tready are both high. While map_tvalid is high and
+map_tready low, the source keeps map_tdata, map_tlast and map_tuser stable.
+map_tready can fall in any cycle, because of ring space, a full block queue,
+the fill FIFO or a reset.
+
+The stream carries one block per mapped line, in line order, with map_tuser
+on the first beat of each frame's first block. The block format, the header
+check and the block index are given in *fpn_corrector plan*, Map stream and
+block format. The map encoder keeps every block at 56 groups or fewer and
+every substream at MAP_FIFO_DEPTH escapes (12) or fewer in a line.
+
+A block is used without underruns when it has no more than MAP_FIFO_DEPTH
+escapes in any substream and its last beat is transferred before the
+previous mapped line ends. For a frame's first block that is the last mapped
+line of the previous frame. A source that sends one line ahead meets this at
+full rate with blocks of up to 56 groups. Right after a core reset there is
+no previous line, and the first mapped line of the first frame can underrun
+unless an optical-black row comes before it.
+
+Register interface
+==================
+
+reg_req is held high, with reg_write, reg_addr and reg_wdata stable, until
+the cycle in which reg_ack is high. reg_ack is high for one cycle, and
+reg_rdata is valid with it for a read (0 for a write). A new request may start
+in the cycle after reg_ack. An access that does not wait is acknowledged in
+the second cycle of its request: reg_req is registered at the first rising
+edge of reg_clk at which it is high, and reg_ack is high for the following
+cycle.
+
+Addresses are byte addresses of 32-bit registers. Unmapped addresses read 0
+and ignore writes, and are acknowledged. Bits outside the fields below read
+0 and ignore writes. Reads never wait. Writes to the staged registers and to
+COMMIT wait without an acknowledge while COMMIT is busy, or while the core
+side of the configuration crossing is in reset or has not yet been seen out
+of reset. They complete when both conditions clear. All other writes are
+acknowledged in their second cycle.
+
+Register map
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 14 58
+
+   * - Address
+     - Name
+     - Access
+     - Fields and reset value
+   * - 0x000
+     - ID
+     - RO
+     - 32'h4650_4E01
+   * - 0x004
+     - CTRL
+     - RW, staged
+     - [0] CORRECT_EN (1), [1] TRACK_EN (1), [2] TRACK_RESTART (0)
+   * - 0x008
+     - BLACK_BASE
+     - RW, staged
+     - [15:0] whole DN (0)
+   * - 0x00C
+     - BLACK_DEFAULT
+     - RW, staged
+     - [15:0] whole DN (0)
+   * - 0x010
+     - TRACK_SHIFT
+     - RW, staged
+     - [3:0] s of the tracker update (4)
+   * - 0x014
+     - EXPOSURE
+     - RW, staged
+     - [15:0] unsigned Q4.12 (16'h1000)
+   * - 0x018
+     - TEMP
+     - RW, staged
+     - [15:0] signed, 1/16 degC (0)
+   * - 0x01C
+     - TREF
+     - RW, staged
+     - [15:0] signed, 1/16 degC (0)
+   * - 0x020
+     - TDOUBLE
+     - RW, staged
+     - [15:0] unsigned, 1/16 degC (16'd112, 7 degC)
+   * - 0x030
+     - COMMIT
+     - W, R
+     - write [0] = 1 commits the staged set, read [0] = busy (0)
+   * - 0x040
+     - STATUS
+     - RO, W1C
+     - sticky event bits [5:0] and live bit [6] (0)
+   * - 0x044
+     - UNDERRUN_COUNT
+     - RO
+     - [31:0] underrun pops since core reset, saturating (0)
+   * - 0x048
+     - FRAME_COUNT
+     - RO
+     - [31:0] frame starts seen since core reset (0)
+   * - 0x04C
+     - ACTIVE_SCALE
+     - RO
+     - [15:0] scale of the active set (16'h1000)
+   * - 0x050
+     - MISSING_COUNT
+     - RO
+     - [31:0] mapped lines without a map since core reset (0)
+
+A read of a staged register returns the staged value, not the active one.
+The reset values of the staged registers are also the core's active set after
+a core reset, with scale 16'h1000.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 20 72
+
+   * - Bit
+     - STATUS field
+     - Set when
+   * - 0
+     - UNDERRUN
+     - a lane pops an empty map FIFO
+   * - 1
+     - LINE_ERROR
+     - a line has other than 512 beats, or a gap in valid before beat 511
+   * - 2
+     - BLOCK_DROPPED
+     - a block fails the header or length check of the fill
+   * - 3
+     - MAP_MISSING
+     - a mapped line gets no map
+   * - 4
+     - BLACK_SAT
+     - a tracker update or first write is clamped
+   * - 5
+     - SCALE_SAT
+     - the dark scale saturates
+   * - 6
+     - PRIMED
+     - live, not sticky: the tracker is primed
+
+Writing 1 to a bit of [5:0] clears it, and writing 0 leaves it. PRIMED
+ignores writes.
+
+Configuration and commit
+========================
+
+Software writes the staged registers and then writes 1 to COMMIT. COMMIT
+reads busy (1) from the acknowledge of that write until the core has copied
+the staged set into its pending set, which also starts the dark scale. The
+pending set and its scale become the active set at the first frame start
+after the scale is ready. A second commit before that frame start replaces
+the pending set and restarts the scale, and only the last set becomes
+active. ACTIVE_SCALE shows the scale once its set is active. A set with
+TRACK_RESTART = 1 restarts the tracker at the frame start at which it becomes
+active. The bit stays in the staged set, so every later commit restarts the
+tracker again until software clears it.
+
+Status and counters
+===================
+
+The core hands the register side a continuous series of snapshots. Each
+snapshot holds the events since the previous one, the three counters,
+ACTIVE_SCALE and PRIMED. The register side ORs the events into the sticky
+STATUS bits. An event is seen in STATUS, and counted in the counters, at most
+16 reg_clk cycles after it happens in the core. All counters and ACTIVE_SCALE
+read at one time come from the same snapshot.
+
+UNDERRUN_COUNT counts every missed pop, so up to 16 in a cycle (eight lanes,
+two maps). A line without a map adds 1 to MISSING_COUNT and nothing to
+UNDERRUN_COUNT.
+
+Where requests meet
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - a staged-register or COMMIT write while COMMIT is busy
+     - the write waits without an acknowledge and completes after busy
+       clears, so the set in flight is never changed
+   * - a staged-register or COMMIT write while the core is in reset
+     - the write waits until the register side has seen the core side out
+       of reset, then completes, and a COMMIT proceeds normally
+   * - reads while COMMIT is busy or the core is in reset
+     - acknowledged in their second cycle
+   * - a frame start while the scale of a pending set is still computing
+     - that frame start keeps the old set, and the next frame start takes
+       the pending one
+   * - two commits before one frame start
+     - the later set replaces the earlier one, which never becomes active
+   * - a fill write and a decoder read in one map bank
+     - never meet, because writes and reads have their own phases of the
+       slot schedule
+   * - a tracker read and write in one tracker bank
+     - never meet, because reads fall on even beats and writes on odd beats
+   * - a pop that finds the FIFO empty, and the value that arrives later
+     - the pop uses the default and counts an underrun, and the late value
+       is dropped, so the next pop takes the next value of the substream
+   * - a W1C clear of a STATUS bit in the cycle in which a snapshot sets it
+     - the set wins and the bit reads 1, so no event is lost
+   * - a read of STATUS or a counter in the cycle a snapshot lands
+     - order is free: the read returns either snapshot, never a mix
+   * - a block whose last beat is transferred after its line's first beat
+     - The block is not used for that line. The line gets no map
+       (MAP_MISSING, MISSING_COUNT), and an unmarked block is dropped as
+       stale in the next window. A marked block is held, the rest of its
+       frame gets no map, and it serves line 0 of the next frame.
+   * - a block whose last beat is transferred between the end of the
+       previous mapped line and its own line's first beat
+     - Order is free. Either the block is used, and values that are not
+       ready at their pop underrun to the end of the line in their
+       substream, or the block is not used, as in the case above.
+
+A frame start is taken by a pending set only if the scale is ready. The
+scale is ready at most 100 core_clk cycles after the core copies the set,
+and the copy is made before COMMIT stops reading busy. A frame-start beat
+that comes more than 100 core_clk cycles after a read of COMMIT returns 0
+therefore
+takes the set, and one that comes before the COMMIT write is acknowledged
+never does. For a frame start in between, the testbench must accept the set
+at that frame start or at the next one.
+
+Resets
+======
+
+Each reset port may be asserted at any time, alone or with the others, and
+must be held for at least its minimum length. A reset asserts at once inside
+the block and is released through a two-stage synchronizer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 11 73
+
+   * - Reset
+     - Minimum
+     - Effect alone
+   * - core_rst_n
+     - 30 ns
+     - Clears the map store, block queue, decoders, FIFOs, lanes, tracker
+       (unprimed, LFSRs at their seeds), frame state and counters, and
+       returns the active set to its reset values. Any pending set and any
+       commit in flight are lost, and COMMIT busy clears. The fill and both
+       register crossings are reset too, so map_tready is low. Registers and
+       STATUS keep their values, and the counters read 0 from the first
+       snapshot after the reset.
+   * - fabric_rst_n
+     - 5 ns
+     - Empties the fill FIFO, drops the block being received and clears the
+       ring and block queue. The fill then discards beats until the first
+       beat of a block with map_tuser. The pixel path keeps running.
+   * - reg_rst_n
+     - 30 ns
+     - Returns every register to its reset value, clears STATUS and COMMIT
+       busy, and resets both register crossings. The core keeps its active
+       set, its counters and its tracker state.
+
+After a core reset, pixels pass unchanged until the first frame start. From
+then on every mapped line is corrected exactly once its block is in place as
+the map stream section requires, so the first frame whose marked block
+arrives in time is exact.
+
+A fabric reset in mid-frame leaves the rest of that frame without its
+blocks. The first block the fill keeps is the next frame-marked one, which
+waits for the next frame start and serves its line 0, so the frame after
+that reset's frame is exact if the source sends its blocks in time. Until
+that frame start the pixel values of mapped lines are not specified, while
+valid, flags and latency still are.
+
+A register reset in mid-commit leaves the active set either unchanged or
+equal to the committed set (order is free), never a mix of the two.
+Software must write the staged registers and commit again after any register
+or core reset. Events that happened in the last few cycles before a register
+reset can be lost from STATUS, and the counters read 0 until the first
+snapshot after the reset arrives.
+
+Transfers around a reset
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Port
+     - Rule
+   * - pixel in
+     - During a core reset beats are not taken and pix_out_valid is low, so
+       beats already in the pipeline are lost. After core_rst_n rises, beats
+       sampled at the first two rising edges of core_clk are lost, a beat at
+       the third edge may be taken or lost, and beats from the fourth edge
+       on are taken.
+   * - map stream
+     - map_tready is low while fabric_rst_n or core_rst_n is low, and stays
+       low until both sides of the fill are out of reset. A beat transferred
+       when map_tready is high is taken, including the first one after a
+       reset. A block interrupted by a reset is dropped in whole, and a beat
+       transferred at the edge at which a reset asserts may be lost.
+   * - register port
+     - reg_ack is low while the register block is in reset. A request held
+       across a register reset is served after it as a new request. reg_req
+       is sampled normally from the fourth rising edge of reg_clk after
+       reg_rst_n rises, so such a request is acknowledged by the fifth.
+       Staged and COMMIT writes right after a register or core reset also
+       wait until the configuration crossing is out of reset on both sides.

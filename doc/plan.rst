@@ -1,0 +1,827 @@
+==================
+fpn_corrector plan
+==================
+
+fpn_corrector removes the fixed-pattern noise of one sensor port of the
+camera processor. Every pixel leaves as clamp((raw - black - dark x scale) x
+gain). Dark and gain come from compressed per-pixel maps that the fabric
+streams in line by line, black is a per-column level that we track over the
+optical-black rows, and the scale follows exposure and sensor temperature
+once per frame. The chip holds one copy per sensor port. We build one copy on
+ASAP7 at 1.0 GHz, to long-life grade, as a flat block of about 54,000 cells
+and ten SRAM macros. The ports, protocols and registers are specified in
+*fpn_corrector interface*, and the faults found in review are listed with
+their fixes in *fpn_corrector design review*.
+
+Pixels arrive eight a cycle, 16 bits each, as a valid-only stream, so nothing
+in the block can hold them back. Lane i takes pixel 8c + i of beat c. A line
+of 4,096 pixels is 512 beats in a 640-cycle slot (the sensor runs at 1.5625 M
+lines/s), which leaves 128 idle cycles between lines. Each lane has a dark
+decoder and a gain decoder, and each decoder fills its own FIFO from one
+substream of the line's map block. Eight map banks hold the blocks in a ring,
+one bank per lane, and two tracker banks hold the black offset of every
+column.
+
+The top module is fpn_corrector with one parameter, MAP_FIFO_DEPTH (D below),
+set to 12.
+
+Number formats
+==============
+
+The formats fix the multiplier sizes. Dark x scale is 12 x 16 bits and the
+difference times gain is 21 x 13 bits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Quantity
+     - Format
+     - Notes
+   * - raw and corrected pixel
+     - unsigned 16-bit, DN
+     - the result is rounded and clamped to 0 to 65535
+   * - black
+     - BLACK_BASE (whole DN) plus a tracked offset b
+     - b is unsigned 12.4 (1/16 DN) and saturates, which sets BLACK_SAT
+   * - dark value v_d
+     - signed 12-bit DN
+     - at the map's reference exposure and temperature
+   * - gain value G
+     - signed 12-bit
+     - gain = 1 + G/4096, an unsigned 13-bit Q1.12
+   * - scale
+     - unsigned Q4.12
+     - saturates at 65535, which sets SCALE_SAT
+   * - EXPOSURE
+     - unsigned Q4.12
+     - 16'h1000 is 1.0
+   * - TEMP, TREF
+     - signed 16-bit, 1/16 degC
+     -
+   * - TDOUBLE
+     - unsigned 16-bit, 1/16 degC
+     - 0 is taken as 1
+
+Correction
+==========
+
+Each lane computes the following for every beat, bit exact. All shifts are
+floor shifts.
+
+::
+
+   black16 = primed ? 16*BLACK_BASE + b[col] : 16*BLACK_DEFAULT   (unsigned, 1/16 DN)
+   ds      = v_d * scale                                          (signed 28-bit, 1/4096 DN)
+   diff    = 4*raw - (black16 >> 2) - ((ds + 512) >>> 10)        (signed 21-bit, 1/4 DN)
+   p       = diff * (4096 + G)                                    (signed, 2^-14 DN)
+   out     = clamp((p + 8192) >>> 14, 0, 65535)
+
+The difference cannot overflow 21 bits. A pixel takes v_d = 0 and G = 0 for a
+value that is missing: on a line without a map, on a beat past 511, and on an
+underrun. The pixel leaves unchanged (out = raw) on optical-black rows, on
+lines before the first frame start after a core reset, and while
+CTRL.CORRECT_EN is 0 in the active set. Block selection and decoding go on while
+CORRECT_EN is 0, so correction can be turned on at any frame start.
+
+As an example, take raw = 1000, BLACK_BASE = 64, b = 40 (2.5 DN), v_d = 100,
+scale = 4096 (1.0) and G = 205 (gain 1.0500). Then black16 = 1064, ds =
+409,600, diff = 4000 - 266 - 400 = 3334 (833.5 DN), p = 14,339,534 and out =
+875. The real value is 875.2 DN.
+
+Pipeline and latency
+====================
+
+A beat leaves exactly 9 core_clk cycles after it enters, on every row type
+and whether it is corrected or not. Stage s is the cycle in which the beat sits in the registers of
+stage s. Stage 0 holds the input registers (pixel data in each lane slice,
+valid and flags in frame control) and stage 9 the output registers, which sit
+next to the pins. The specification's limit is 12, so three stages are spare
+if the floorplan needs more transport.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Stage
+     - Work
+   * - 0
+     - input register
+   * - 1
+     - per-beat control from frame control, dark and gain popped from the FIFO
+       heads, tracker address issued
+   * - 2
+     - tracker read, first stage of dark x scale
+   * - 3
+     - black word registered beside its bank, second stage of dark x scale
+   * - 4
+     - black registered in the lane
+   * - 5
+     - raw - black - dark x scale
+   * - 6, 7
+     - times gain, two stages
+   * - 8
+     - round and clamp
+   * - 9
+     - output register
+
+Only stages 0, 1 and 9 are fixed at the unit boundaries. The black path may
+move within stages 1 to 4 as long as the lane has black in stage 5. A new
+active configuration applies from a frame-start beat on. Every frame-start
+beat follows at least 16 idle cycles, so no older beat is still in the
+pipeline when the set changes.
+
+Map stream and block format
+===========================
+
+The map stream is a sequence of 64-bit words, two in each 128-bit beat, lower
+word first (word 0 is map_tdata[63:0]). A line's maps form one block of n
+groups of 16 words, with 1 <= n <= 56, so a block is 8n beats. map_tlast
+marks the block's last beat, and map_tuser marks the first beat of a block
+that starts a frame (the frame mark).
+
+The sixteen substreams are numbered d = 8 x map + lane, with map 0 for dark
+and 1 for gain. Word j of substream d is word 16j + d of the block. Group 0
+holds one header word per substream and the code words start at j = 1. Bits
+of a substream are read most significant bit first, so word j supplies bits
+64j to 64j + 63 with bit 63 of the word first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Header bits
+     - Field
+   * - [63:60]
+     - k, the Rice parameter, 0 to 11
+   * - [59:54]
+     - n, the group count of the block
+   * - [53:0]
+     - zero
+
+A value v is signed 12-bit. Its zigzag code is z = 2v for v >= 0 and -2v - 1
+otherwise (0 to 4095). With q = z >> k and r = z & (2^k - 1), a normal code
+is q zeros, a one, then r in k bits, q + 1 + k bits in all. A value whose
+code would be longer than 16 bits is sent as an escape, which is 16 zeros
+followed by v in 12 bits (28 bits). Every substream holds 512 codes per block
+followed by zero padding to the end of word n - 1. A block whose substream
+runs out of bits before its 512th code breaks the format, and the map values
+of its line are then undefined.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 10 70
+
+   * - k
+     - v
+     - z
+     - Code
+   * - 0
+     - 0
+     - 0
+     - 1
+   * - 2
+     - -3
+     - 5
+     - 0101
+   * - 2
+     - 5
+     - 10
+     - 00110
+   * - 3
+     - -40
+     - 79
+     - 0000000001111
+   * - 2
+     - 300
+     - 600
+     - 0000000000000000 000100101100 (escape)
+
+The decoder looks at the next 16 bits. If all are zero, the value is the 12
+bits after them and 28 bits are consumed. Otherwise q is the number of
+leading zeros, q + 1 + k bits are consumed, z = (q << k) | r and v = (z >> 1)
+^ -(z & 1).
+
+The fill checks each block on the core side. A block is kept only if all 16
+headers carry n equal to the block's group count, every k is at most 11, and
+its beat count is a multiple of 8. Otherwise it is dropped and BLOCK_DROPPED
+is set. A block longer than 56 groups is dropped at its 449th beat and the
+rest of it, up to map_tlast, is discarded. After any reset of the fill the
+core side discards beats until the first beat of a block with map_tuser, so
+the store always restarts on the first block of a frame.
+
+Every block ended by map_tlast, kept or dropped, gets an index, the number of
+blocks since the last frame-marked block, which has index 0. The index ties
+each block to its mapped line in the frame, so a lost block costs only its
+own line.
+
+Map store
+=========
+
+The store is a ring of 128 groups in eight fpn_sram_256x64 banks (kit macro
+fakeram_256x64). Ring word a = 16 x group + d goes to bank a mod 8 at row (a
+div 8) mod 256, so word j of substream d of a block that starts at group g0
+sits in bank (d mod 8) at row (2(g0 + j) + map) mod 256. Bank i therefore
+holds both maps of lane i, dark on even rows and gain on odd rows, and each
+decoder reads one bank only.
+
+Each bank runs a fixed 4-cycle slot schedule. A free-running 2-bit slot
+counter, reset by the core reset, gives bank i the phase (slot - i div 2) mod
+4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Phase
+     - Use
+   * - 0
+     - read for the lane's dark decoder
+   * - 1
+     - fill write
+   * - 2
+     - read for the lane's gain decoder
+   * - 3
+     - fill write
+
+A beat carries words 2b and 2b + 1 of its group, which land in bank pair p =
+b mod 4 (banks 2p and 2p + 1). Because pair p runs p cycles behind pair 0,
+consecutive beats of a group find their pair in a write phase on consecutive
+cycles, and the fill writes one beat every cycle once it is in step. A beat
+that misses its phase waits in a small skid buffer. Reads and fill writes
+never meet in one bank, and the two decoders of a lane never meet either.
+
+A decoder sends a read request (a one-cycle pulse with its row, at most one
+every 4 cycles). The store queues up to two requests per decoder, performs
+each in the decoder's next slot and returns the words in order with a valid
+pulse. Both ends of the read bus are registered.
+
+A block enters the block queue only when its last beat is written and it has
+passed the check, so decoders never see an unfinished or dropped block. The
+queue holds four entries of {start group, group count, index, mark}. Frame
+control takes the head block for use, drops it, or releases the oldest taken
+block. A group may be written only if it belongs to no queued or taken block.
+map_tready falls when the next group would overwrite such a block or when the
+queue is full, and the back-pressure reaches the stream through the fill
+FIFO.
+
+Decoders and FIFOs
+==================
+
+Each lane slice holds two fpn_map_decoder instances (MAP = 0 and 1), each with
+its fpn_map_fifo. Frame control starts a decoder with the block's start group
+and group count. The decoder flushes, reads the header word, then words 1 to
+n - 1, decodes 512 values and idles. A flush stops it, empties its FIFO and
+drops read data in flight.
+
+The decoder keeps four 64-bit words ahead of a 32-bit window, and issues a
+read whenever a whole word fits, counting words in flight. The decode loop
+closes in one cycle: a leading-one detect over the 16-bit prefix, the length
+add q + 1 + k and a 32-bit funnel shift. Sign conversion and escape
+extraction sit in the following stage. The decoder delivers one value a
+cycle, and an escape costs at most one extra cycle.
+
+The FIFO has D entries of 12 bits and an output register that is filled
+first, so D + 1 values are held when a line starts. The lane pops once per
+beat of a mapped line with a map, for beats 0 to 511. A pop can take a value
+written in the previous cycle, never one written in the same cycle. If the
+FIFO and its output register are empty at a pop, the lane uses the default
+(v_d = 0 or G = 0) and the FIFO signals an underrun. The missed value still
+counts as popped, so the next value to arrive is dropped and the line stays
+aligned.
+
+With this rule a substream with D escapes in a line never underruns. With D +
+1 escapes it underruns from the first miss to the end of that line, in that
+substream only, and each miss is counted. The decoder delivers no more than
+one value a cycle and so can never catch up. This is the specified behaviour,
+and the map encoder keeps every substream within D escapes a line. At every
+line end, and at every flush, decoders and FIFOs are emptied, so no error
+outlives its line.
+
+Block selection and frame alignment
+===================================
+
+A mapped line is a line that is not an optical-black row, and L is its index
+among the mapped lines of its frame (0 for the first mapped line after a
+frame start). A line ends after 512 beats or at the next line start, which
+comes first. Correction starts at the first frame start after a core reset,
+and until then pixels pass unchanged.
+
+Frame control selects the block for the next mapped line in a window that
+opens at a frame start or when a mapped line ends, and closes when the next
+mapped line starts. While a block is selected no other block is taken. In the
+window it looks at the queue head for the expected line L' (L + 1, or 0 after
+a frame start).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Queue head
+     - Action
+   * - unmarked, index < L'
+     - stale, dropped, and the next head is examined
+   * - marked, or unmarked with index = L'
+     - selected (taken), and the decoders of every lane start on it
+   * - unmarked, index > L'
+     - left in the queue for its own line
+   * - none
+     - the window stays open until the next mapped line starts
+
+When mapped line L starts, the selected block S is used if S is marked and L
+= 0, or if S is unmarked and its index is L. Otherwise the line gets no map.
+Every pixel of it uses v_d = 0 and G = 0, no underrun is counted,
+MAP_MISSING is set and MISSING_COUNT counts the line. The decoders are flushed
+and an unmarked S is released. A marked S is kept, the decoders restart on it
+in the next window, and it waits for the next frame start, where it serves
+line 0.
+
+At a frame start an unmarked selected block is released and the decoders are
+flushed, unmarked blocks at the queue head are dropped, and a marked head is
+selected. A used block is released when its line ends.
+
+For example, take a frame whose block 2 fails the header check. Lines 0 and 1
+are exact. In the window before line 2 the head is block 3, whose index is
+above 2, so line 2 gets no map. Block 3 is selected in the next window and
+lines 3 onward are exact again. A frame with one block too many leaves an
+unmarked block at the head, which is dropped at the next frame start. A frame
+with one block too few leaves its last line without a map.
+
+A line of other than 512 beats, or with a gap in valid between its line start
+and beat 511, sets LINE_ERROR. Beats past 511 use v_d = 0 and G = 0 and pop
+nothing.
+
+Black tracker
+=============
+
+Two fpn_black_tracker instances serve lanes 0 to 3 (bank 0) and lanes 4 to 7
+(bank 1), each with one fpn_sram_256x128 (kit macro fakeram_256x128). Column
+c = 8 x beat + lane. Word k of a bank holds beats 2k and 2k + 1 of its four
+lanes, 16 bits each, at bits [16(4(beat & 1) + (lane & 3)) +: 16]. The stored
+b is unsigned 12.4, the offset above BLACK_BASE in 1/16 DN. Each bank is read
+on even beats, and on optical-black rows the updated word is written back on
+an odd beat, so one single-port bank serves the read-modify-write stream.
+
+The tracker updates on optical-black rows while TRACK_EN is set in the active
+set, for beats 0 to 511 only, and only while the row has had no gap so far.
+A word is written only if both its beats arrived in consecutive cycles. With
+t = 16(raw - BLACK_BASE), signed, the update is:
+
+::
+
+   unprimed:  b' = sat(t, 0, 65535)
+   primed:    b' = sat(b + ((t - b + dither) >>> s), 0, 65535)
+
+Here s is TRACK_SHIFT (0 to 15), and dither is bits [s-1:0] of the lane's
+LFSR (0 when s = 0). A clamp by sat sets BLACK_SAT.
+
+The tracker starts unprimed after a core reset and after a tracker restart.
+It becomes primed at the end of the first optical-black row that had all 512
+beats without a gap, all written. Until then the lanes use BLACK_DEFAULT, so
+no SRAM word is read before it was written and the power-up contents of the
+banks never matter. A tracker restart happens at the frame start at which a
+set with CTRL.TRACK_RESTART = 1 becomes active.
+
+The dither keeps small errors from stalling the average. With a fixed
+rounding term, a column whose error is below half a step never moves (at s =
+6 that is up to 2 DN). A uniform dither over [0, 2^s - 1] makes the expected
+step equal to the error over 2^s, so the column converges on average. Each
+lane i has a 16-bit Fibonacci LFSR with next = {x[14:0], x[15] ^ x[14] ^
+x[12] ^ x[3]} and seed 16'hACE1 ^ (i x 16'h1021). It is loaded with its seed
+at a core reset and at a tracker restart, and steps once per beat that
+updates the tracker in primed mode. That beat's dither uses the value before
+the step.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - Seed
+     - ACE1
+     - BCC0
+     - 8CA3
+     - 9C82
+     - EC65
+     - FC44
+     - CC27
+     - DC06
+
+Dark scale
+==========
+
+fpn_dark_scale is sequential, runs in the core domain and finishes in under
+100 cycles. It starts when a committed set reaches the core.
+
+::
+
+   d     = TEMP - TREF                      (signed 17-bit, 1/16 degC)
+   T2    = TDOUBLE, or 1 if TDOUBLE is 0
+   x     = floor(d * 256 / T2)              (signed, rounded toward minus infinity)
+   i     = x >>> 8
+   f     = x & 255
+   p     = TBL[f>>4] + (((TBL[(f>>4)+1] - TBL[f>>4]) * (f & 15)) >> 4)   (Q1.12, 4096 to 8191)
+   mprod = EXPOSURE * p                     (30 bits, 24 fraction bits)
+   scale = i >= 0 ? (mprod << i) >> 12 : mprod >> (12 - i)
+
+The scale saturates at 65535 and sets SCALE_SAT, and i > 15 with a non-zero
+mprod always saturates. TBL[m] = round(4096 x 2^(m/16)):
+
+.. list-table::
+   :header-rows: 1
+
+   * - m
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+   * - TBL
+     - 4096
+     - 4277
+     - 4467
+     - 4664
+     - 4871
+     - 5087
+     - 5312
+     - 5547
+     - 5793
+
+.. list-table::
+   :header-rows: 1
+
+   * - m
+     - 9
+     - 10
+     - 11
+     - 12
+     - 13
+     - 14
+     - 15
+     - 16
+   * - TBL
+     - 6049
+     - 6317
+     - 6597
+     - 6889
+     - 7194
+     - 7512
+     - 7845
+     - 8192
+
+With EXPOSURE = 16'h1000 and TDOUBLE = 112 (7 degC), a temperature offset d
+of 112 gives scale 8192 (2.0), 56 gives 5793 (1.414), 40 gives 5241 (the
+exact value is 1.2809 x 4096 = 5246.5) and -112 gives 2048 (0.5). The result
+waits with the configuration it came from, and both become active at the
+next frame start after the scale is ready.
+
+Clocks and resets
+=================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Period
+     - Domain
+   * - core_clk
+     - 1.0 GHz
+     - 1.0 ns
+     - everything except the two below
+   * - fabric_clk
+     - 800 MHz
+     - 1.25 ns
+     - write side of the map fill FIFO
+   * - reg_clk
+     - 100 MHz
+     - 10 ns
+     - register block, register side of the two register crossings
+
+The three clocks are asynchronous to each other, and all three run at 200 MHz
+in scan shift. Each has its own active-low reset port. Every reset goes
+through fpn_reset_sync, which asserts asynchronously and releases through
+two stages. The logic uses the synchronized resets synchronously, so every
+functional register can be a scan flop. A crossing is reset from both of its
+sides, through a synchronized copy of the AND of the two ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 45 33
+
+   * - Synchronized reset
+     - Source
+     - Resets
+   * - core_rst
+     - core_rst_n, on core_clk
+     - core domain
+   * - fill_fabric_rst
+     - core_rst_n & fabric_rst_n, on fabric_clk
+     - fabric side of the fill
+   * - fill_core_rst
+     - core_rst_n & fabric_rst_n, on core_clk
+     - core side of the fill, ring space and block queue
+   * - reg_rst
+     - reg_rst_n, on reg_clk
+     - register block
+   * - cdc_reg_rst
+     - reg_rst_n & core_rst_n, on reg_clk
+     - register side of the configuration and status crossings
+   * - cdc_core_rst
+     - reg_rst_n & core_rst_n, on core_clk
+     - core side of the configuration and status crossings
+
+A fabric reset alone empties the fill FIFO, drops the block being received,
+and restarts the store on the next frame-marked block. A core reset alone
+clears the store, decoders, FIFOs, lanes, tracker and counters, returns the
+active set to its reset values, and also resets the fill and both register
+crossings. The block waits for the next frame start before it corrects again.
+A register reset alone returns the registers to their defaults and resets
+both register crossings, while the core keeps its active configuration. The
+outcome seen at the ports is specified in *fpn_corrector interface*, Resets.
+
+Every copy of a reset asserts at once, because assertion is asynchronous.
+Each port must then stay asserted for three cycles of the slowest clock that
+it reaches, so that every domain behind it, both sides of each crossing
+included, applies the reset on at least three clock edges before its
+two-stage release starts. This also holds in test mode, where the port drives
+the logic directly. core_rst_n and reg_rst_n reach reg_clk through the
+crossing resets, so each needs 30 ns. fabric_rst_n reaches fabric_clk and
+core_clk only, and needs 3.75 ns, which we round up to 5 ns (four fabric_clk
+cycles, and one period of the shift clock).
+
+Crossings
+=========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 17 65
+
+   * - Crossing
+     - From, to
+     - Structure
+   * - map fill
+     - fabric, core
+     - fpn_async_fifo of 8 entries of 130 bits ({tuser, tlast, tdata}), Gray
+       pointers through fpn_sync
+   * - configuration
+     - reg, core
+     - staged set held stable by the waiting-writes rule, toggle request,
+       copy into the pending set in one core cycle, toggle acknowledge
+   * - status
+     - core, reg
+     - continuous snapshots of the event flags since the last snapshot, the
+       counters, the active scale and PRIMED, with a toggle handshake
+
+Every synchronizer is an fpn_sync of two flops. The paths into a first stage
+are bounded by set_max_delay of at most 1.0 ns, the specification's limit
+for crossings, instead of being cut.
+
+Modes, scan and clock gating
+============================
+
+The two modes are func and shift. In func, scan_en and test_mode are 0. In
+shift they are 1 by case analysis and every clock runs at 5 ns. There are 16
+scan chains, each inside one clock domain, and their lengths agree within
+about 10% except where a domain is too small to fill a chain of its own. The
+chains are stitched by location after placement, so scan_out is tied to 0 in
+the RTL and scan_in is unused there. Reset synchronizer and data synchronizer
+flops stay off the chains. In test_mode each reset synchronizer passes its
+reset port straight through, so the tester controls every reset.
+
+Every clock gate is an fpn_clock_gate (an ICG behind a wrapper) with scan_en
+on its test enable. Each gate's enable is ORed with its domain's synchronized
+reset, so a synchronous reset always reaches every register behind it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Gate
+     - Enable
+   * - each lane slice
+     - pix_in_valid, a valid beat in any pipeline stage, a busy decoder or
+       FIFO, or reset
+   * - register block
+     - a request pending, or reset
+
+A lane's gate stays open while any stage holds a valid beat, so the last
+beats of a line leave at the fixed latency and not with the next line.
+
+Floorplan
+=========
+
+The die is an L. Its bounding box is W by H, and the north-east quarter (W/2
+by H/2) is cut out for the sensor receiver's lane alignment. The notch holds
+no cell, row, wire, pin or strap. Utilization is the area of standard cells,
+taps and macros over the core area of the L, without the notch. The outline
+is fixed at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Region
+     - Holds
+   * - north-west quarter
+     - map store in two rows of four banks (banks 0 to 3 to the west, 4 to 7
+       toward the inner edge, each pair of columns facing a channel with its
+       slot logic), fill FIFO and register block at the west edge, frame
+       control and scale unit at the reentrant corner
+   * - south-west quarter
+     - lane slices 0 to 3 side by side, each a lane with its two decoders and
+       FIFOs, and tracker bank 0 among them
+   * - south-east quarter
+     - lane slices 4 to 7 side by side, and tracker bank 1 among them
+
+Maps run from the west edge into the store and down from each bank to its
+lane, and pixels run north to south through each lane. The read buses of
+banks 4 to 7 (64 data bits and the request lines, about 80 wires a bank) turn
+the reentrant corner to reach the south-east lanes. This is the densest
+crossing of the floorplan and it shares M5 to M7 with the clock trunks
+there.
+
+The macros sit in R0 or MY so that their M4 pins (on the macro's left edge
+in R0) face the logic they serve. They are placed on the manufacturing grid,
+with halos, and with no short rows beside them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Interface
+     - Edge
+     - Placement
+   * - pixel in
+     - both inner edges facing the notch
+     - lanes 0 to 3 on the vertical edge, lanes 4 to 7 on the horizontal
+       edge, flags at the corner
+   * - pixel out
+     - south
+     - lanes 0 to 7 west to east, each lane's 16 bits under its slice
+   * - map stream, register port
+     - west, upper half
+     - with fabric_clk, fabric_rst_n, reg_clk and reg_rst_n beside them
+   * - test
+     - west, lower half
+     - scan_en, test_mode, scan_in, scan_out
+   * - core_clk, core_rst_n
+     - reentrant corner
+     -
+
+Signal pins are on M4 and M5. Signals route on M1 to M7, and M8 and M9
+carry power. The grid has rails on M1 and M2, vertical M5 straps across the
+whole core that tie the rails and reach the SRAMs' M4 pins, horizontal M8
+straps, and vertical M9 straps with the block's supply pins on M9. Its vias
+cross M6 and M7 only where M5 and M8 straps cross, so the clock trunks and
+the corner buses keep most of those tracks.
+
+The core_clk root sits at the reentrant corner, close to the centroid of the
+L. Its trunks run north, west and east on M6 and M7 under a non-default rule,
+and at least 90% of the clock wire above the leaf buffers stays on those
+layers. Leaves use M2 to M5. fabric_clk and reg_clk serve small regions at
+the west edge and get local trees.
+
+Timing and power budget
+=======================
+
+Setup is judged at SS, 0.63 V, 100 C. The SDC sets a late cell derate of
+1.11 (5% OCV plus 6% aging) and an early one of 0.95, nets at 1.05 and 0.95,
+and 1.16 and 0.90 on the SRAMs. The SRAM Liberty has only a typical view
+(0.7 V, 25 C), so every SRAM figure below is an estimate until a signed-off
+corner model exists. Hold is met at SS and FF with 8 ps of uncertainty.
+Transition is at most 80 ps on data and 50 ps on clocks at SS, and SLVT is at
+most 32% of cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Budget
+     - Derivation
+   * - register to register, core
+     - (1000 - 30) / 1.11 = 874 ps, about 870 ps of underated cell delay
+       before the net derate
+   * - SRAM clock to output
+     - 218 ps typical x 1.16 = 253 ps (estimate), so read data is registered
+       beside the macro
+   * - pixel input
+     - 1000 - 450 - 30 = 520 ps inside the block
+   * - pixel output
+     - 1000 - 500 - 30 = 470 ps inside, so pixels leave from a register next
+       to the pin
+   * - map stream input
+     - 1250 - 550 - 30 = 670 ps inside
+   * - register port
+     - 10 ns - 4 ns, about 6 ns inside
+   * - crossings
+     - set_max_delay of at most 1.0 ns
+
+Static IR drop is at most 2% of 0.7 V, 14 mV, on each rail. The block is flat,
+so the whole 14 mV is measured from its M9 pins. The analysis takes 3 mW for
+each 256x64 SRAM and 5 mW for each 256x128 SRAM (34 mW for the ten), and the
+logic's power from the workload's activity.
+
+Sizes and margins
+=================
+
+**Map stream.** The stream delivers at most 128 bits at 800 MHz, which is 1.6
+64-bit words per core cycle. The fill writes one beat (two words) every core
+cycle, 2.0 words a cycle, so the store never limits the stream.
+
+**Block size.** A block of 56 groups is 896 words. At 1.6 words a cycle it
+takes 560 of the 640 cycles of a line slot, so the source may idle one beat
+in eight. That is 896 x 64 / (16 x 512) = 7 bits per value on average,
+headers included. A substream has at most 55 code words (3,520 bits) for its
+512 codes.
+
+**Ring.** The ring of 128 groups holds two maximum blocks (112 groups) with 16
+groups to spare, so the store double-buffers lines. While line L is corrected
+from its block, block L + 1 is complete in the ring and block L + 2 is being
+written. Block L is released when line L ends, and line L + 2 starts 128 + 640 =
+768 cycles later. Block L + 2 must be queued about 35 cycles before that for
+the pre-fill, which leaves about 730 cycles. A maximum block takes 560, so
+the source keeps up with one block a line.
+
+**Fetch latency and decoder buffer.** A decoder consumes at most 16 bits a
+cycle, one word every 4 cycles, and its bank offers it one read every 4
+cycles. A read is issued only when a whole word of room is free, counting
+words in flight, so 192 bits (three words) are held or in flight when it is
+issued. At 16 bits a cycle they last 12 cycles. Up to 4 of those pass waiting
+for the slot, which leaves 8 cycles for the fetch itself. The fetch takes
+about 6 cycles (request register, store input register, macro read, register
+beside the macro, register at the decoder, buffer write), so 2 cycles are
+spare. A run of 16-bit codes therefore never stalls the decoder.
+
+**FIFO depth and escapes.** The decoder delivers one value a cycle and each
+escape costs one cycle, so each escape in a line takes one value of lead from
+the FIFO. The FIFO and its output register hold D + 1 values at the line
+start, and a pop cannot take a value written in the same cycle, which uses up
+one of them. D escapes in a substream's line are therefore absorbed. Pre-fill
+needs the header fetch, the first code word and D + 1 values, about 35
+cycles of the 128 idle cycles. D = 12 is planned, and trial synthesis may set
+it between 8 and 16.
+
+**Area.** At the first estimate about 8,000 um2 of cells (54,000 cells at
+about 0.15 um2) and 8,427 um2 of macros (eight 16.72 x 42 um and two 16.72 x
+84 um) give 16,427 um2. At 52% that is an L core of about 31,600 um2. The L is
+three quarters of its box, so the box is about 42,100 um2, or 205 by 205 um,
+and each quarter is about 102.6 by 102.6 um (10,530 um2). The north-west
+quarter holds 5,618 um2 of macros and about 700 um2 of fill, store and
+control logic, about 60%. Each south quarter holds four lane slices (about
+3,450 um2), a tracker bank (1,404 um2) and half the tracker logic, about 48%.
+
+Cell count at first synthesis
+=============================
+
+The planned counts are the specification's estimates. The first synthesis
+counts them again, and MAP_FIFO_DEPTH is then set between 8 and 16 to come
+nearest 54,000 cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 20 40
+
+   * - Unit
+     - Copies
+     - Planned cells
+     - Measured cells
+   * - map decoder
+     - 16
+     - 9,500
+     - to be filled from the first synthesis run
+   * - map FIFO
+     - 16
+     - 9,000
+     - to be filled from the first synthesis run
+   * - correction lane
+     - 8
+     - 28,000
+     - to be filled from the first synthesis run
+   * - black tracker and dark scale
+     - 1
+     - 3,000
+     - to be filled from the first synthesis run
+   * - map store and fill
+     - 1
+     - 2,500
+     - to be filled from the first synthesis run
+   * - control
+     - 1
+     - 2,000
+     - to be filled from the first synthesis run
+   * - total
+     -
+     - 54,000
+     - to be filled from the first synthesis run
