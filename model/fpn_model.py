@@ -1,0 +1,312 @@
+"""Bit-exact reference model of fpn_corrector at line and beat level."""
+
+from dataclasses import dataclass, replace
+
+import numpy as np
+
+from model.mapcodec import LANES, VALUES_PER_LINE, block_is_valid, decode_block
+
+LATENCY = 9
+COLUMNS = LANES * VALUES_PER_LINE
+ID_VALUE = 0x4650_4E01
+
+# Register addresses
+REG_ID = 0x000
+REG_CTRL = 0x004
+REG_BLACK_BASE = 0x008
+REG_BLACK_DEFAULT = 0x00C
+REG_TRACK_SHIFT = 0x010
+REG_EXPOSURE = 0x014
+REG_TEMP = 0x018
+REG_TREF = 0x01C
+REG_TDOUBLE = 0x020
+REG_COMMIT = 0x030
+REG_STATUS = 0x040
+REG_UNDERRUN_COUNT = 0x044
+REG_FRAME_COUNT = 0x048
+REG_ACTIVE_SCALE = 0x04C
+REG_MISSING_COUNT = 0x050
+
+# STATUS bits
+ST_UNDERRUN = 1 << 0
+ST_LINE_ERROR = 1 << 1
+ST_BLOCK_DROPPED = 1 << 2
+ST_MAP_MISSING = 1 << 3
+ST_BLACK_SAT = 1 << 4
+ST_SCALE_SAT = 1 << 5
+ST_PRIMED = 1 << 6
+
+
+# Dark scale
+
+TBL = [int(np.floor(4096 * 2.0 ** (m / 16) + 0.5)) for m in range(17)]
+
+
+def dark_scale(exposure, temp, tref, tdouble):
+    """Return (scale, saturated) for 16-bit register values."""
+    temp = temp - 0x10000 if temp & 0x8000 else temp
+    tref = tref - 0x10000 if tref & 0x8000 else tref
+    d = temp - tref
+    t2 = tdouble if tdouble else 1
+    x = (d * 256) // t2
+    i = x >> 8
+    f = x & 255
+    base = TBL[f >> 4]
+    p = base + (((TBL[(f >> 4) + 1] - base) * (f & 15)) >> 4)
+    mprod = exposure * p
+    if i > 15 and mprod != 0:
+        return 65535, True
+    scale = (mprod << i) >> 12 if i >= 0 else mprod >> (12 - i)
+    if scale > 65535:
+        return 65535, True
+    return scale, False
+
+
+# Configuration sets
+
+@dataclass(frozen=True)
+class ConfigSet:
+    correct_en: int = 1
+    track_en: int = 1
+    track_restart: int = 0
+    black_base: int = 0
+    black_default: int = 0
+    track_shift: int = 4
+    exposure: int = 0x1000
+    temp: int = 0
+    tref: int = 0
+    tdouble: int = 112
+
+    @property
+    def ctrl(self):
+        return self.correct_en | (self.track_en << 1) | (self.track_restart << 2)
+
+    @property
+    def scale(self):
+        return dark_scale(self.exposure, self.temp, self.tref, self.tdouble)[0]
+
+    @property
+    def scale_saturated(self):
+        return dark_scale(self.exposure, self.temp, self.tref, self.tdouble)[1]
+
+    def registers(self):
+        return {
+            REG_CTRL: self.ctrl,
+            REG_BLACK_BASE: self.black_base,
+            REG_BLACK_DEFAULT: self.black_default,
+            REG_TRACK_SHIFT: self.track_shift,
+            REG_EXPOSURE: self.exposure,
+            REG_TEMP: self.temp,
+            REG_TREF: self.tref,
+            REG_TDOUBLE: self.tdouble,
+        }
+
+    def with_register(self, address, value):
+        if address == REG_CTRL:
+            return replace(self, correct_en=value & 1, track_en=(value >> 1) & 1,
+                           track_restart=(value >> 2) & 1)
+        names = {
+            REG_BLACK_BASE: "black_base",
+            REG_BLACK_DEFAULT: "black_default",
+            REG_TRACK_SHIFT: "track_shift",
+            REG_EXPOSURE: "exposure",
+            REG_TEMP: "temp",
+            REG_TREF: "tref",
+            REG_TDOUBLE: "tdouble",
+        }
+        if address not in names:
+            return self
+        width = 4 if address == REG_TRACK_SHIFT else 16
+        return replace(self, **{names[address]: value & ((1 << width) - 1)})
+
+
+# Black tracker
+
+def lfsr_seed(lane):
+    return 0xACE1 ^ (lane * 0x1021)
+
+
+def lfsr_next(x):
+    feedback = ((x >> 15) ^ (x >> 14) ^ (x >> 12) ^ (x >> 3)) & 1
+    return ((x << 1) & 0xFFFF) | feedback
+
+
+class Tracker:
+    """Per-column black offset (12.4 above BLACK_BASE) for all 4096 columns."""
+
+    def __init__(self):
+        self.offset = np.zeros(COLUMNS, dtype=np.int64)
+        self.written = np.zeros(COLUMNS, dtype=bool)
+        self.restart()
+
+    def restart(self):
+        self.primed = False
+        self.lfsr = [lfsr_seed(lane) for lane in range(LANES)]
+
+    def black16(self, config):
+        """Black level of every column in 1/16 DN, as the lanes use it now."""
+        if self.primed:
+            if not self.written.all():
+                raise RuntimeError("tracker primed with a column never written")
+            return 16 * config.black_base + self.offset
+        return np.full(COLUMNS, 16 * config.black_default, dtype=np.int64)
+
+    def ob_row(self, raw, gap_before, config):
+        """Update from one optical-black row.
+
+        raw is (beats, 8) and gap_before[b] is true when beat b did not follow
+        beat b-1 in the next cycle. Returns True when an update saturated.
+        """
+        beats = raw.shape[0]
+        if not config.track_en:
+            return False
+        first_gap = beats
+        for b in range(1, beats):
+            if gap_before[b]:
+                first_gap = b
+                break
+        updating = min(first_gap, VALUES_PER_LINE)
+        shift = config.track_shift
+        t = 16 * (raw[:updating].astype(np.int64) - config.black_base)
+        if self.primed:
+            dither = np.zeros((updating, LANES), dtype=np.int64)
+            for lane in range(LANES):
+                x = self.lfsr[lane]
+                for b in range(updating):
+                    dither[b, lane] = x & ((1 << shift) - 1)
+                    x = lfsr_next(x)
+                self.lfsr[lane] = x
+            old = self.offset[:updating * LANES].reshape(updating, LANES)
+            value = old + ((t - old + dither) >> shift)
+        else:
+            value = t
+        saturated = bool((value < 0).any() or (value > 65535).any())
+        value = np.clip(value, 0, 65535)
+        # A word holds beats 2k and 2k+1; it is written only when both arrived.
+        complete = 2 * (updating // 2)
+        self.offset[:complete * LANES] = value[:complete].reshape(-1)
+        self.written[:complete * LANES] = True
+        if beats >= VALUES_PER_LINE and first_gap >= VALUES_PER_LINE:
+            self.primed = True
+        return saturated
+
+
+# Pixel arithmetic
+
+def correct_beats(raw, dark, gain, black16, scale):
+    """Correct a (beats, 8) array. dark and gain are (beats, 8) signed values."""
+    raw = raw.astype(np.int64)
+    dark = dark.astype(np.int64)
+    gain = gain.astype(np.int64)
+    beats = raw.shape[0]
+    columns = np.arange(beats)[:, None] * LANES + np.arange(LANES)[None, :]
+    black = black16[columns % COLUMNS]
+    ds = dark * scale
+    diff = 4 * raw - (black >> 2) - ((ds + 512) >> 10)
+    product = diff * (4096 + gain)
+    return np.clip((product + 8192) >> 14, 0, 65535)
+
+
+def map_arrays(block_values, beats):
+    """Per-beat map values of a line: beats past 511 take 0."""
+    result = np.zeros((beats, LANES), dtype=np.int64)
+    if block_values is None:
+        return result
+    used = min(beats, VALUES_PER_LINE)
+    for lane in range(LANES):
+        result[:used, lane] = block_values[lane][:used]
+    return result
+
+
+# Fill and block selection
+
+@dataclass
+class QueuedBlock:
+    block: object
+    index: int
+    mark: bool
+    dark: list
+    gain: list
+
+
+class FrameControl:
+    """Block queue of the fill and the selection rules of frame control."""
+
+    def __init__(self):
+        self.core_reset()
+
+    def core_reset(self):
+        self.fill_reset()
+        self.selected = None
+        self.frame_seen = False
+        self.next_line = 0
+        self.in_line = False
+
+    def fill_reset(self):
+        self.index = 0
+        self.aligned = False
+        self.queue = []
+
+    def arrive(self, block, events):
+        """A block ended by tlast reaches the core side of the fill."""
+        if block.mark:
+            self.aligned = True
+            self.index = 0
+        if not self.aligned:
+            return
+        index = self.index
+        self.index += 1
+        if not block_is_valid(block.words):
+            events.add(ST_BLOCK_DROPPED)
+            return
+        dark, gain, _, _ = decode_block(block.words)
+        self.queue.append(QueuedBlock(block, index, block.mark, dark, gain))
+        if not self.in_line:
+            self.select()
+
+    def select(self):
+        while self.selected is None and self.queue:
+            head = self.queue[0]
+            if not self.frame_seen and not head.mark:
+                return
+            if head.mark or head.index == self.next_line:
+                self.selected = self.queue.pop(0)
+                return
+            if head.index < self.next_line:
+                self.queue.pop(0)
+                continue
+            return
+
+    def frame_start(self):
+        if self.selected is not None and not self.selected.mark:
+            self.selected = None
+        if self.selected is None:
+            while self.queue and not self.queue[0].mark:
+                self.queue.pop(0)
+        self.frame_seen = True
+        self.next_line = 0
+        self.select()
+
+    def mapped_line_start(self, events):
+        """Return the block used by the mapped line that starts now, or None."""
+        if not self.frame_seen:
+            return None
+        line = self.next_line
+        self.in_line = True
+        chosen = self.selected
+        if chosen is not None and ((chosen.mark and line == 0) or
+                                   (not chosen.mark and chosen.index == line)):
+            return chosen
+        events.add(ST_MAP_MISSING)
+        if chosen is not None and not chosen.mark:
+            self.selected = None
+        return None
+
+    def mapped_line_end(self, used):
+        if not self.frame_seen:
+            return
+        if used is not None:
+            self.selected = None
+        self.in_line = False
+        self.next_line += 1
+        self.select()
