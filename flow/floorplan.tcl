@@ -1,0 +1,262 @@
+# Floorplan: L outline, macros, notch blockage, pins and taps
+
+source [file dirname [info script]]/settings.tcl
+set_thread_count $threads
+read_libraries
+read_verilog $netlist
+link_design $design
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc snap {value grid} {
+  return [expr {round(floor($value / $grid + 1e-9)) * $grid}]
+}
+
+proc snap_up {value grid} {
+  return [expr {round(ceil($value / $grid - 1e-9)) * $grid}]
+}
+
+# Area to place
+# Flops that will be swapped for scan flops are counted at the area of their twin.
+set cell_area 0.0
+set macro_area 0.0
+set db [ord::get_db]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  set name [$inst getName]
+  set keep 0
+  foreach pattern $scan_keep_patterns {
+    if {[string match $pattern $name]} {
+      set keep 1
+    }
+  }
+  if {!$keep && [string match $scan_flop_pattern [$master getName]]} {
+    regsub {^DFFHQN} [$master getName] $scan_twin_prefix twin_name
+    set twin [$db findMaster $twin_name]
+    if {$twin ne "NULL"} {
+      set area [expr {[$twin getWidth] * [$twin getHeight] / double($dbu * $dbu)}]
+    }
+  }
+  set cell_area [expr {$cell_area + $area}]
+}
+puts [format "Cells %.1f um2 (scan flops counted), macros %.1f um2" $cell_area $macro_area]
+
+# Outline
+# The die is an L: its bounding box is width x height and the north-east quarter is cut out.
+# The north-west quarter must hold two stacked map banks plus a band of rows below them,
+# so its height is fixed by the banks and the width follows from the target utilization.
+set bank [$db findMaster $bank_master]
+set bank_width [expr {[$bank getWidth] / double($dbu)}]
+set bank_height [expr {[$bank getHeight] / double($dbu)}]
+set tracker [$db findMaster $tracker_master]
+set tracker_width [expr {[$tracker getWidth] / double($dbu)}]
+set tracker_height [expr {[$tracker getHeight] / double($dbu)}]
+foreach lib [$db getLibs] {
+  set found [$lib findSite $site]
+  if {$found ne "NULL"} {
+    set site_master $found
+  }
+}
+set row_height [expr {[$site_master getHeight] / double($dbu)}]
+set site_width [expr {[$site_master getWidth] / double($dbu)}]
+
+set half_height [snap_up [expr {2 * $bank_height + $bank_band_rows * $row_height}] [expr {2 * $row_height}]]
+set die_height [expr {2 * $half_height}]
+set core_height [expr {$die_height - 2 * $die_margin}]
+set l_area [expr {($cell_area + $macro_area) / $target_utilization}]
+set die_width [expr {($l_area + 2 * $die_margin * $core_height) / (0.75 * $die_height - 2 * $die_margin)}]
+set half_width [snap_up [expr {$die_width / 2}] $macro_grid]
+set die_width [expr {2 * $half_width}]
+puts [format "Die %.3f x %.3f um, notch %.3f x %.3f um" $die_width $die_height $half_width $half_height]
+
+set m $die_margin
+set die_polygon [list 0 0 $die_width 0 $die_width $half_height $half_width $half_height $half_width $die_height 0 $die_height]
+set core_polygon [list $m $m [expr {$die_width - $m}] $m [expr {$die_width - $m}] [expr {$half_height - $m}] \
+  [expr {$half_width - $m}] [expr {$half_height - $m}] [expr {$half_width - $m}] [expr {$die_height - $m}] $m [expr {$die_height - $m}]]
+initialize_floorplan -die_area $die_polygon -core_area $core_polygon -site $site
+source $platform_dir/openRoad/make_tracks.tcl
+
+# Notch
+# Rows already stop at the notch. The blockages keep the placer's density map and the
+# router out of it as well. The routing blockage starts two M4 pitches beyond the inner
+# edges, because pins that touch it break their spacing (PPL-0217), and a wire with its
+# spacing does not fit in that gap.
+create_blockage -region [list $half_width $half_height $die_width $die_height]
+set notch_gap [expr {round(2 * $m4_pitch * $dbu)}]
+foreach layer [[$db getTech] getLayers] {
+  if {[$layer getType] eq "ROUTING"} {
+    odb::dbObstruction_create $block $layer [expr {round($half_width * $dbu) + $notch_gap}] \
+      [expr {round($half_height * $dbu) + $notch_gap}] [expr {round($die_width * $dbu)}] [expr {round($die_height * $dbu)}]
+  }
+}
+
+# Map banks
+# Four columns of two banks in the north-west quarter, flush with the north edge. Banks
+# 0 to 3 take the two west columns and 4 to 7 the two east ones. Columns 0 and 1 stand back
+# to back, as do columns 2 and 3, so their pins (left edge, M4) face three logic strips:
+# the west strip with the fill and registers, the middle channel with the slot logic of
+# banks 2 to 5, and the east strip beside the inner edge with frame control.
+set quarter_width [expr {$half_width - 2 * $m}]
+set strip_width [expr {($quarter_width - 4 * $bank_width) / 3.0}]
+if {$strip_width - 2 * $macro_halo < $min_row_width} {
+  error [format "North-west strips of %.2f um leave rows under %.1f um" $strip_width $min_row_width]
+}
+set column_x0 [snap [expr {$m + $strip_width}] $macro_grid]
+set column_x2 [snap [expr {$m + 2 * $strip_width + 2 * $bank_width}] $macro_grid]
+set column_x [list $column_x0 [expr {$column_x0 + $bank_width}] $column_x2 [expr {$column_x2 + $bank_width}]]
+set column_orient {R0 MY R0 MY}
+set bank_top [expr {$die_height - $m}]
+set bank_y0 [snap [expr {$bank_top - 2 * $bank_height}] $m4_pitch]
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $bank_master} {
+    continue
+  }
+  if {![regexp $bank_index_pattern [$inst getName] -> index]} {
+    error "No bank index in [$inst getName]"
+  }
+  set column [expr {$index / 2}]
+  set y [expr {$bank_y0 + (1 - $index % 2) * $bank_height}]
+  place_macro -macro_name [$inst getName] -location [list [lindex $column_x $column] $y] \
+    -orientation [lindex $column_orient $column] -exact
+  $inst setPlacementStatus FIRM
+}
+
+# Tracker banks
+# Each stands flush with the south edge between the second and third lane slice of its
+# half, so every slice keeps a full-height column of rows above its own pixel outputs.
+set slice_width [expr {($half_width - $m - $tracker_width - 2 * $macro_halo) / 4.0}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $tracker_master} {
+    continue
+  }
+  if {![regexp $tracker_index_pattern [$inst getName] -> index]} {
+    error "No tracker index in [$inst getName]"
+  }
+  set x0 [expr {$index == 0 ? $m : $half_width}]
+  set x [snap [expr {$x0 + 2 * $slice_width + $macro_halo}] $macro_grid]
+  place_macro -macro_name [$inst getName] -location [list $x [snap_up $m $m4_pitch]] -orientation R0 -exact
+  $inst setPlacementStatus FIRM
+}
+
+# Lane slice spans along the south edge, west to east
+set slice_spans {}
+foreach x0 [list $m $half_width] {
+  for {set i 0} {$i < 4} {incr i} {
+    set left [expr {$x0 + $i * $slice_width + ($i >= 2 ? $tracker_width + 2 * $macro_halo : 0)}]
+    lappend slice_spans [list $left [expr {$left + $slice_width}]]
+  }
+}
+
+# Pins
+# Ports are placed by interface, each group spread evenly over its stretch of edge and in
+# bit order. Pins on a vertical edge use the horizontal layer and the other way round.
+proc port_names {pattern} {
+  set names {}
+  foreach port [get_ports $pattern] {
+    lappend names [get_name $port]
+  }
+  return [lsort -dictionary $names]
+}
+
+proc place_pin_group {names edge from to} {
+  global pin_layer_hor pin_layer_ver half_width half_height die_width
+  set count [llength $names]
+  if {$count == 0} {
+    return
+  }
+  set step [expr {($to - $from) / double($count)}]
+  set position [expr {$from + $step / 2}]
+  foreach name $names {
+    switch $edge {
+      west { set layer $pin_layer_hor; set location [list 0.042 $position] }
+      inner_vertical { set layer $pin_layer_hor; set location [list [expr {$half_width - 0.042}] $position] }
+      inner_horizontal { set layer $pin_layer_ver; set location [list $position [expr {$half_height - 0.042}]] }
+      south { set layer $pin_layer_ver; set location [list $position 0.042] }
+    }
+    place_pin -pin_name $name -layer $layer -location $location
+    set position [expr {$position + $step}]
+  }
+}
+
+set k $pin_corner_keepout
+
+# West edge, upper half: map stream to the north, register port below it
+set map_pins [concat {fabric_clk fabric_rst_n map_tvalid map_tready map_tlast map_tuser} [port_names map_tdata*]]
+set reg_pins [concat {reg_clk reg_rst_n reg_req reg_write reg_ack} [port_names reg_addr*] [port_names reg_wdata*] [port_names reg_rdata*]]
+set upper_span [expr {$half_height - $k}]
+set map_share [expr {double([llength $map_pins]) / ([llength $map_pins] + [llength $reg_pins])}]
+set map_bottom [expr {$die_height - $k - $map_share * $upper_span}]
+place_pin_group [lreverse $map_pins] west $map_bottom [expr {$die_height - $k}]
+place_pin_group [lreverse $reg_pins] west $half_height $map_bottom
+
+# West edge, lower half: test ports
+set test_pins [concat {scan_en test_mode} [port_names scan_in*] [port_names scan_out*]]
+place_pin_group $test_pins west $k [expr {$half_height - $k}]
+
+# Reentrant corner: core clock and reset on the vertical inner edge, pixel flags on the horizontal one
+place_pin_group {core_rst_n core_clk} inner_vertical $half_height [expr {$half_height + $k}]
+place_pin_group {pix_in_valid pix_in_frame_start pix_in_line_start pix_in_ob_row} inner_horizontal \
+  $half_width [expr {$half_width + $k}]
+
+# Pixel inputs: lanes 3 to 0 up the vertical inner edge, lanes 4 to 7 over their slices
+set lane_span [expr {($die_height - 2 * $k - $half_height) / 4.0}]
+for {set lane 0} {$lane < 4} {incr lane} {
+  set bits {}
+  for {set bit 0} {$bit < 16} {incr bit} {
+    lappend bits "pix_in_data\[[expr {16 * $lane + $bit}]\]"
+  }
+  set from [expr {$half_height + $k + (3 - $lane) * $lane_span}]
+  place_pin_group $bits inner_vertical $from [expr {$from + $lane_span}]
+}
+for {set lane 4} {$lane < 8} {incr lane} {
+  set bits {}
+  for {set bit 0} {$bit < 16} {incr bit} {
+    lappend bits "pix_in_data\[[expr {16 * $lane + $bit}]\]"
+  }
+  set span [lindex $slice_spans $lane]
+  set from [expr {max([lindex $span 0], $half_width + $k)}]
+  place_pin_group $bits inner_horizontal $from [lindex $span 1]
+}
+
+# Pixel outputs: each lane under its slice, flags at the middle of the south edge
+set flag_width [expr {2 * $k}]
+for {set lane 0} {$lane < 8} {incr lane} {
+  set bits {}
+  for {set bit 0} {$bit < 16} {incr bit} {
+    lappend bits "pix_out_data\[[expr {16 * $lane + $bit}]\]"
+  }
+  set span [lindex $slice_spans $lane]
+  set from [lindex $span 0]
+  set to [lindex $span 1]
+  if {$lane == 0} { set from [expr {$from + $k}] }
+  if {$lane == 3} { set to [expr {$to - $flag_width}] }
+  if {$lane == 4} { set from [expr {$from + $flag_width}] }
+  if {$lane == 7} { set to [expr {$to - $k}] }
+  place_pin_group $bits south $from $to
+}
+place_pin_group {pix_out_valid pix_out_frame_start pix_out_line_start pix_out_ob_row} south \
+  [expr {$half_width - $flag_width}] [expr {$half_width + $flag_width}]
+
+# Every port must have been placed.
+foreach bterm [$block getBTerms] {
+  if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
+    error "Port [$bterm getName] has no place on the outline"
+  }
+}
+
+# Taps
+# Row pieces shorter than the minimum width are dropped, because the kit's tap rule
+# leaves them untapped beside a macro.
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $min_row_width
+
+# Checkpoint
+file mkdir $layout_dir
+write_db $layout_dir/1_floorplan.odb
+write_def $layout_dir/1_floorplan.def

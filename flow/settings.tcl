@@ -1,0 +1,112 @@
+# Layout settings of fpn_corrector, by stage of the flow
+
+proc setting_from_env {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+# Paths
+set design fpn_corrector
+set platform_dir [setting_from_env PLATFORM_DIR "$::env(FLOW_HOME)/platforms/asap7"]
+set layout_dir [setting_from_env LAYOUT_DIR build/layout]
+set netlist [setting_from_env NETLIST build/synth/fpn_corrector.v]
+set sdc_file [setting_from_env SDC_FILE constraints/func.sdc]
+set kit_dir [setting_from_env KIT_DIR build/kit]
+set threads 4
+
+# Libraries
+set vt_flavors {L R SL}
+set lib_families {AO INVBUF OA SEQ SIMPLE}
+set lib_corner SS
+set macro_masters {fakeram_256x64 fakeram_256x128}
+set site asap7sc7p5t
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
+
+# Floorplan
+set target_utilization 0.52
+set die_margin 2.16
+set bank_master fakeram_256x64
+set bank_index_pattern {bank[^0-9/]*([0-9]+)}
+set tracker_master fakeram_256x128
+set tracker_index_pattern {tracker[^0-9/]*([0-9]+)}
+set bank_band_rows 28
+set macro_halo 1.08
+set min_row_width 14.0
+set macro_grid 0.432
+set m4_pitch 0.048
+
+# Pins
+set pin_layer_hor M4
+set pin_layer_ver M5
+set pin_corner_keepout 4.32
+
+# Taps
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# Power grid
+set rail_width 0.018
+set m5_strap_width 0.12
+set m5_strap_spacing 0.072
+set m5_strap_pitch 5.4
+set m5_strap_offset 0.300
+set m8_strap_width 1.6
+set m8_strap_pitch 21.6
+set m8_strap_offset 5.4
+set m9_strap_width 1.6
+set m9_strap_pitch 21.6
+set m9_strap_offset 5.4
+set cut_pitch_m6_m7 0.078
+set cut_pitch_m8_m9 0.114
+set m8_resistance 8.4e-3
+set m9_resistance 8.9e-3
+
+# Routing layers
+set min_routing_layer M2
+set max_routing_layer M7
+
+# Scan
+set scan_chain_count 16
+set scan_balance_limit 0.10
+set scan_keep_patterns {u_rst_* *sync_stage*}
+set scan_flop_pattern DFFHQNx*
+set scan_twin_prefix SDFH
+set scan_buffer BUFx4_ASAP7_75t_L
+set scan_fanout 24
+
+# Placement
+set place_density 0.62
+set place_seed 1
+
+# Reading the libraries is shared by every stage.
+proc read_libraries {} {
+  global platform_dir kit_dir vt_flavors lib_families lib_corner macro_masters
+  read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+  foreach vt $vt_flavors {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach master $macro_masters {
+    read_lef $platform_dir/lef/$master.lef
+  }
+
+  # Tightened copies of the kit views are used where the kit step has made them.
+  foreach vt $vt_flavors {
+    foreach family $lib_families {
+      set pattern asap7sc7p5t_${family}_${vt}VT_${lib_corner}_nldm_*.lib*
+      set found [glob -nocomplain $kit_dir/$pattern]
+      if {$found eq ""} {
+        set found [glob $platform_dir/lib/NLDM/$pattern]
+      }
+      read_liberty [lindex [lsort $found] 0]
+    }
+  }
+  foreach master $macro_masters {
+    set found [glob -nocomplain $kit_dir/$master.lib*]
+    if {$found eq ""} {
+      set found [glob $platform_dir/lib/NLDM/$master.lib]
+    }
+    read_liberty [lindex $found 0]
+  }
+}
