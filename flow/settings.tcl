@@ -73,6 +73,7 @@ set scan_balance_limit 0.10
 set scan_keep_patterns {u_rst_* *sync_stage*}
 set scan_flop_pattern DFFHQNx*
 set scan_twin_prefix SDFH
+set scan_band_height 10.8
 set scan_buffer BUFx4_ASAP7_75t_L
 set scan_fanout 24
 

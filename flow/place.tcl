@@ -1,0 +1,41 @@
+# Placement: timing-driven global placement, scan stitching, repair and legalization
+
+source [file dirname [info script]]/settings.tcl
+set_thread_count $threads
+read_libraries
+read_db $layout_dir/3_scan_swap.odb
+read_sdc $sdc_file
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+
+# Global placement
+global_placement -timing_driven -density $place_density -random_seed $place_seed
+write_db $layout_dir/4_1_global.odb
+
+# Scan chains and scan enable tree
+source [file dirname [info script]]/scan_stitch.tcl
+
+# Repair and legalization
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement
+
+# Reports
+file mkdir $layout_dir/reports
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_tns
+foreach clock [all_clocks] {
+  report_checks -path_delay max -path_group [get_name $clock] -format slack_only
+}
+report_checks -path_delay max -group_path_count 5 -format end > $layout_dir/reports/4_place_setup.rpt
+report_checks -path_delay max -fields {slew capacitance fanout} > $layout_dir/reports/4_place_worst.rpt
+check_routability -report_file $layout_dir/reports/4_place_congestion.rpt
+
+# Checkpoint
+write_db $layout_dir/4_place.odb
+write_def $layout_dir/4_place.def
+write_verilog $layout_dir/4_place.v
