@@ -1,0 +1,324 @@
+#!/usr/bin/env python3
+"""Holds a placed fpn_corrector and the flow settings to the floorplan and scan targets."""
+
+import argparse
+import fnmatch
+import os
+import re
+import sys
+
+from utilization import component_box, kit_lefs, outline, overlap, read_def, read_lef, read_settings, utilization
+
+LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
+SUPPLY_NETS = {"VDD", "VSS"}
+
+
+class Report:
+    def __init__(self):
+        self.failures = 0
+
+    def check(self, name, faults, figure=""):
+        if faults:
+            self.failures += 1
+            print(f"FAIL {name}: {len(faults)} fault(s) {figure}")
+            for fault in faults[:10]:
+                print(f"     {fault}")
+        else:
+            print(f"PASS {name} {figure}")
+
+
+def inside(box, notch):
+    """True where a box reaches into the open interior of the notch."""
+    return box[2] > notch[0] and box[3] > notch[1] and box[0] < notch[2] and box[1] < notch[3]
+
+
+def bit(name):
+    match = re.search(r"\[(\d+)\]$", name)
+    return int(match.group(1)) if match else 0
+
+
+def check_utilization(report, start, macros, settings):
+    result = utilization(start, macros, settings["die_margin"])
+    value = result["L"]["utilization_pct"]
+    faults = [] if 50.0 <= value <= 56.0 else [f"{value:.1f}% over the L, outside 50 to 56%"]
+    report.check("utilization at placement start", faults, f"({value:.1f}% over the L)")
+
+
+def check_notch(report, design, macros, sites):
+    dbu = design["dbu"]
+    box, (notch_x, notch_y) = outline(design)
+    notch = (notch_x / dbu, notch_y / dbu, box[2] / dbu, box[3] / dbu)
+    faults = []
+    for name, entry in design["components"].items():
+        if entry["status"] != "UNPLACED" and inside(component_box(entry, macros, dbu), notch):
+            faults.append(f"cell {name} ({entry['master']})")
+    row_height = max(height for _, height in sites.values())
+    for x, y, count_x, count_y, step_x, step_y in design["rows"]:
+        row = (x / dbu, y / dbu, (x + count_x * step_x) / dbu, y / dbu + row_height * max(count_y, 1))
+        if inside(row, notch):
+            faults.append(f"row at ({x / dbu:.3f}, {y / dbu:.3f})")
+    for name, pin in design["pins"].items():
+        for layer, x1, y1, x2, y2 in pin["shapes"]:
+            if inside((x1 / dbu, y1 / dbu, x2 / dbu, y2 / dbu), notch):
+                faults.append(f"pin {name} on {layer}")
+    for layer, x1, y1, x2, y2 in design["special"]:
+        if inside((x1 / dbu, y1 / dbu, x2 / dbu, y2 / dbu), notch):
+            faults.append(f"supply wire on {layer} at ({x1 / dbu:.3f}, {y1 / dbu:.3f})")
+    for net, layer, x1, y1, x2, y2 in design["wires"]:
+        if inside((x1 / dbu, y1 / dbu, x2 / dbu, y2 / dbu), notch):
+            faults.append(f"wire of {net} on {layer}")
+    report.check("nothing in the notch", faults)
+
+
+def check_macros(report, design, macros, grid, settings):
+    dbu = design["dbu"]
+    step = round(grid * dbu)
+    blocks = {name: entry for name, entry in design["components"].items()
+              if macros[entry["master"]]["class"] == "BLOCK"}
+    faults = []
+    for name, entry in blocks.items():
+        if entry["orient"] not in ("N", "FN"):
+            faults.append(f"{name} in {entry['orient']}, not R0 or MY")
+        if entry["x"] % step or entry["y"] % step:
+            faults.append(f"{name} off the {grid} um grid")
+        if entry["status"] not in ("FIXED", "FIRM"):
+            faults.append(f"{name} is {entry['status']}")
+    names = sorted(blocks)
+    for i, first in enumerate(names):
+        for second in names[i + 1:]:
+            if overlap(component_box(blocks[first], macros, dbu), component_box(blocks[second], macros, dbu)):
+                faults.append(f"{first} overlaps {second}")
+    report.check("macro orientation, grid and overlap", faults, f"({len(blocks)} macros)")
+
+    # Keep-outs: no standard cell in a macro's halo, and no row piece too short for a tap
+    halo = settings["macro_halo"]
+    rings = [(name, tuple(v + d for v, d in zip(component_box(entry, macros, dbu), (-halo, -halo, halo, halo))))
+             for name, entry in blocks.items()]
+    faults = []
+    for name, entry in design["components"].items():
+        if entry["status"] == "UNPLACED" or macros[entry["master"]]["class"] == "BLOCK":
+            continue
+        cell = component_box(entry, macros, dbu)
+        for macro, ring in rings:
+            if overlap(cell, ring) > 1e-6:
+                faults.append(f"{name} in the halo of {macro}")
+    for x, y, count_x, _, step_x, _ in design["rows"]:
+        width = count_x * step_x / dbu
+        if width < settings["min_row_width"]:
+            faults.append(f"row of {width:.2f} um at ({x / dbu:.3f}, {y / dbu:.3f})")
+    report.check("macro keep-outs and row widths", faults)
+
+
+def check_pins(report, design, settings):
+    dbu = design["dbu"]
+    (x0, y0, x1, y1), (notch_x, notch_y) = outline(design)
+    corner = 2 * settings["pin_corner_keepout"] + 2.0
+    allowed = {settings["pin_layer_hor"], settings["pin_layer_ver"]}
+    top = LAYER_ORDER.index(settings["max_routing_layer"])
+
+    def sides(pin):
+        found = set()
+        for layer, a, b, c, d in pin["shapes"]:
+            if a == x0:
+                found.add("west")
+            if b == y0:
+                found.add("south")
+            if c == notch_x and b >= notch_y:
+                found.add("inner_vertical")
+            if d == notch_y and a >= notch_x:
+                found.add("inner_horizontal")
+        return found
+
+    def centre(pin):
+        _, a, b, c, d = pin["shapes"][0]
+        return (a + c) / 2 / dbu, (b + d) / 2 / dbu
+
+    faults = []
+    signal = {name: pin for name, pin in design["pins"].items() if not pin["special"]}
+    for name, pin in signal.items():
+        if not pin["placed"] or not pin["shapes"]:
+            faults.append(f"{name} not placed")
+            continue
+        for layer, *_ in pin["shapes"]:
+            if layer not in allowed or LAYER_ORDER.index(layer) > top:
+                faults.append(f"{name} on {layer}")
+        x, y = centre(pin)
+        found = sides(pin)
+        near_corner = abs(x - notch_x / dbu) + abs(y - notch_y / dbu) <= corner
+        if name.startswith(("map_", "reg_")) or name in ("fabric_clk", "fabric_rst_n"):
+            wanted = "west" in found and y >= notch_y / dbu
+        elif name.startswith("scan_") or name == "test_mode":
+            wanted = "west" in found and y < notch_y / dbu
+        elif name in ("core_clk", "core_rst_n") or name in ("pix_in_valid", "pix_in_frame_start",
+                                                             "pix_in_line_start", "pix_in_ob_row"):
+            wanted = bool(found & {"inner_vertical", "inner_horizontal"}) and near_corner
+        elif name.startswith("pix_in_data"):
+            lane = bit(name) // 16
+            wanted = ("inner_vertical" if lane < 4 else "inner_horizontal") in found
+        elif name.startswith("pix_out_"):
+            wanted = "south" in found
+        else:
+            wanted = False
+        if not wanted:
+            faults.append(f"{name} at ({x:.2f}, {y:.2f}) on the wrong edge")
+
+    # Pixel outputs: lanes west to east, each in its own half and clear of the tracker banks
+    lanes = {}
+    for name, pin in signal.items():
+        if name.startswith("pix_out_data") and pin["shapes"]:
+            lanes.setdefault(bit(name) // 16, []).append(centre(pin)[0])
+    for lane in range(8):
+        xs = lanes.get(lane, [])
+        if len(xs) != 16:
+            faults.append(f"pix_out lane {lane} has {len(xs)} pins")
+            continue
+        if (lane < 4) != (max(xs) < notch_x / dbu):
+            faults.append(f"pix_out lane {lane} outside its half")
+        if lane < 7 and lanes.get(lane + 1) and max(xs) >= min(lanes[lane + 1]):
+            faults.append(f"pix_out lanes {lane} and {lane + 1} out of order")
+    report.check("pin sides and layers", faults, f"({len(signal)} pins)")
+
+
+def check_chains(report, design, macros, settings):
+    connections = design["nets"]
+    net_of = {}
+    for net, pins in connections.items():
+        for pin in pins:
+            net_of[pin] = net
+    scan_prefix = settings["scan_twin_prefix"]
+    flops = {name for name, entry in design["components"].items() if entry["master"].startswith(scan_prefix)}
+    keep = settings["scan_keep_patterns"]
+    clock_cache = {}
+
+    def driver(net):
+        for comp, pin in connections.get(net, []):
+            if comp == "PIN":
+                return comp, pin
+            master = macros[design["components"][comp]["master"]]
+            if master["pins"].get(pin) == "OUTPUT":
+                return comp, pin
+        return None
+
+    def clock_root(net, depth=0):
+        if net in clock_cache:
+            return clock_cache[net]
+        found = driver(net)
+        root = None
+        if found and found[0] == "PIN":
+            root = found[1]
+        elif found and depth < 64:
+            for pin in ("CLK", "A"):
+                if (found[0], pin) in net_of:
+                    root = clock_root(net_of[(found[0], pin)], depth + 1)
+                    break
+        clock_cache[net] = root
+        return root
+
+    # Repair may have put buffers into the chain, so both walks pass through them.
+    def buffered(net, depth=0):
+        nets = [net]
+        for comp, pin in connections.get(net, []):
+            entry = design["components"].get(comp)
+            if depth < 8 and pin == "A" and entry and re.match(r"(BUF|INV|HB)", entry["master"]):
+                output = net_of.get((comp, "Y"))
+                if output:
+                    nets += buffered(output, depth + 1)
+        return nets
+
+    def next_flops(net):
+        return [comp for each in buffered(net) for comp, pin in connections.get(each, [])
+                if pin == "SI" and comp in flops]
+
+    faults = []
+    lengths = []
+    seen = set()
+    count = int(settings["scan_chain_count"])
+    for chain in range(count):
+        start = net_of.get(("PIN", f"scan_in[{chain}]"))
+        end = net_of.get(("PIN", f"scan_out[{chain}]"))
+        members = []
+        net = start
+        while net is not None and len(members) <= len(flops):
+            following = next_flops(net)
+            if not following:
+                break
+            if len(following) > 1:
+                faults.append(f"chain {chain} forks after {len(members)} flops")
+                break
+            members.append(following[0])
+            net = net_of.get((following[0], "QN"))
+        if not members or end not in buffered(net):
+            faults.append(f"chain {chain} does not run from scan_in[{chain}] to scan_out[{chain}]")
+            continue
+        domains = {clock_root(net_of.get((flop, "CLK"))) for flop in members}
+        if len(domains) != 1 or None in domains:
+            faults.append(f"chain {chain} mixes clock domains {sorted(str(d) for d in domains)}")
+        for flop in members:
+            if any(fnmatch.fnmatch(flop, pattern) for pattern in keep):
+                faults.append(f"chain {chain} holds synchronizer flop {flop}")
+        if members[-1] in seen or set(members) & seen:
+            faults.append(f"chain {chain} shares flops with another chain")
+        seen.update(members)
+        lengths.append(len(members))
+        print(f"     chain {chain:2d}: {len(members):5d} flops on {sorted(str(d) for d in domains)[0]}")
+    missing = flops - seen
+    if missing:
+        faults.append(f"{len(missing)} scan flops on no chain, such as {sorted(missing)[0]}")
+    if lengths:
+        ideal = sum(lengths) / count
+        longest = max(lengths)
+        if longest > (1 + settings["scan_balance_limit"]) * ideal:
+            faults.append(f"longest chain {longest} is over {100 * settings['scan_balance_limit']:.0f}% "
+                          f"above the even share {ideal:.0f}")
+    figure = f"({len(lengths)} chains, {min(lengths, default=0)} to {max(lengths, default=0)} flops)"
+    report.check("scan chains", faults, figure)
+
+
+def check_layers(report, design, settings):
+    faults = []
+    top = LAYER_ORDER.index("M7")
+    if LAYER_ORDER.index(settings["max_routing_layer"]) > top:
+        faults.append(f"max_routing_layer {settings['max_routing_layer']} is above M7")
+    for net, layer, *_ in design["wires"]:
+        if net not in SUPPLY_NETS and layer in LAYER_ORDER and LAYER_ORDER.index(layer) > top:
+            faults.append(f"signal {net} on {layer}")
+    report.check("signal routing layers", faults, f"(up to {settings['max_routing_layer']})")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("placed_def", help="DEF after placement and scan stitching")
+    parser.add_argument("--start", required=True, help="DEF at placement start, after the scan swap")
+    parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7"))
+    args = parser.parse_args()
+
+    settings = read_settings(args.settings)
+    macros, grid = read_lef(kit_lefs(args.platform))
+    sites = read_sites(kit_lefs(args.platform))
+    start = read_def(args.start)
+    placed = read_def(args.placed_def)
+
+    report = Report()
+    check_utilization(report, start, macros, settings)
+    check_notch(report, placed, macros, sites)
+    check_macros(report, placed, macros, grid, settings)
+    check_pins(report, placed, settings)
+    check_chains(report, placed, macros, settings)
+    check_layers(report, placed, settings)
+    print("floorplan check " + ("FAILED" if report.failures else "passed"))
+    return 1 if report.failures else 0
+
+
+def read_sites(paths):
+    sites = {}
+    for path in paths:
+        with open(path) as handle:
+            text = handle.read()
+        for name, width, height in re.findall(r"^SITE (\S+).*?SIZE ([\d.]+) BY ([\d.]+)", text, re.M | re.S):
+            sites[name] = (float(width), float(height))
+    return sites
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,82 @@
+#!/usr/bin/env python3
+"""The floorplan check passes the placed layout and fails tampered copies of it."""
+
+import argparse
+import os
+import re
+import subprocess
+import sys
+import tempfile
+
+CHECK = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "scripts", "check_floorplan.py")
+
+
+def run_check(placed, start):
+    result = subprocess.run([sys.executable, CHECK, placed, "--start", start], capture_output=True, text=True)
+    return result.returncode, result.stdout
+
+
+def turn_macro(text):
+    return re.sub(r"(fakeram_256x64 \+ \w+ \( -?\d+ -?\d+ \) )N ;", r"\1S ;", text, count=1)
+
+
+def move_pin_south(text):
+    block = re.search(r"- map_tvalid \+ NET map_tvalid.*?;\n", text, re.S).group(0)
+    moved = re.sub(r"\+ (FIXED|PLACED) \( -?\d+ -?\d+ \) N", r"+ \1 ( 60000 42 ) N", block)
+    return text.replace(block, moved)
+
+
+def cell_into_notch(text):
+    die = re.search(r"DIEAREA (.*?);", text).group(1)
+    xs = [int(x) for x in re.findall(r"\(\s*(-?\d+)", die)]
+    ys = [int(y) for y in re.findall(r"\(\s*-?\d+\s+(-?\d+)", die)]
+    x, y = (max(xs) * 3) // 4, (max(ys) * 3) // 4
+    return re.sub(r"(- \S+ SDFH\S+ (?:\+ \w+ \w+ )*\+ PLACED \( )-?\d+ -?\d+", rf"\g<1>{x} {y}", text, count=1)
+
+
+def break_chain(text):
+    return re.sub(r"\( (\S+) SI \)", "", text, count=1)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--placed", default="build/layout/4_place.def")
+    parser.add_argument("--start", default="build/layout/3_scan_swap.def")
+    args = parser.parse_args()
+
+    code, output = run_check(args.placed, args.start)
+    if code != 0:
+        print(output)
+        print("FAIL the untouched layout does not pass")
+        return 1
+    print("PASS the untouched layout passes")
+
+    with open(args.placed) as handle:
+        original = handle.read()
+    failures = 0
+    with tempfile.TemporaryDirectory() as folder:
+        for name, tamper, expected in [
+            ("bank turned to R180", turn_macro, "FAIL macro orientation"),
+            ("map_tvalid moved to the south edge", move_pin_south, "FAIL pin sides"),
+            ("scan flop moved into the notch", cell_into_notch, "FAIL nothing in the notch"),
+            ("one SI pin cut from its chain", break_chain, "FAIL scan chains"),
+        ]:
+            tampered = tamper(original)
+            if tampered == original:
+                print(f"FAIL {name}: the copy could not be tampered with")
+                failures += 1
+                continue
+            path = os.path.join(folder, "tampered.def")
+            with open(path, "w") as handle:
+                handle.write(tampered)
+            code, output = run_check(path, args.start)
+            if code != 0 and expected in output:
+                print(f"PASS {name} is caught")
+            else:
+                print(f"FAIL {name} is not caught")
+                failures += 1
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
