@@ -2,8 +2,8 @@
 // A free-running slot counter gives each bank a 4-cycle schedule, with pair
 // p of banks p cycles behind pair 0: phase 0 reads for the lane's dark
 // decoder, phase 2 for its gain decoder, and phases 1 and 3 take fill writes.
-// Requests are registered on entry, wait in a 2-entry queue per decoder for
-// their slot, and the read word is registered beside its bank.
+// Read requests wait in a 2-entry queue per decoder for their slot, and the
+// read word is registered beside its bank.
 
 module fpn_map_store (
   input  logic             clk,
@@ -69,7 +69,8 @@ module fpn_map_store (
     assign gain_slot = phase == 2'd2;
     assign write_slot = phase[0];
 
-    // Request input registers and queues, decoder 0 dark and 1 gain
+    // Request queues, decoder 0 dark and 1 gain. The queue registers take
+    // the request straight from the port, so they are the input registers.
     logic [1:0]      read;
     logic [1:0][7:0] read_row;
 
@@ -77,56 +78,36 @@ module fpn_map_store (
       logic       request;
       logic [7:0] request_row;
       logic       slot_open;
-      logic       request_q;
-      logic [7:0] request_row_q;
       logic [1:0] count;
       logic [7:0] head_row;
-      logic [7:0] next_row;
+      logic [7:0] tail_row;
       logic       pop;
-      logic       push;
 
       assign request = map == 0 ? dark_rd_req[lane] : gain_rd_req[lane];
       assign request_row = map == 0 ? dark_rd_row[lane] : gain_rd_row[lane];
       assign slot_open = map == 0 ? dark_slot : gain_slot;
-
-      always_ff @(posedge clk) begin
-        if (rst) begin
-          request_q <= 1'b0;
-        end else begin
-          request_q <= request;
-        end
-      end
-
-      always_ff @(posedge clk) begin
-        if (request) begin
-          request_row_q <= request_row;
-        end
-      end
-
-      // A request that finds its slot open and the queue empty goes straight to the bank
-      assign read[map] = slot_open && (count != 2'd0 || request_q);
-      assign read_row[map] = count != 2'd0 ? head_row : request_row_q;
       assign pop = slot_open && count != 2'd0;
-      assign push = request_q && !(slot_open && count == 2'd0);
+      assign read[map] = pop;
+      assign read_row[map] = head_row;
 
       always_ff @(posedge clk) begin
         if (rst) begin
           count <= 2'd0;
-        end else if (push && !pop && count != 2'd2) begin
+        end else if (request && !pop && count != 2'd2) begin
           count <= count + 2'd1;
-        end else if (pop && !push) begin
+        end else if (pop && !request) begin
           count <= count - 2'd1;
         end
       end
 
       always_ff @(posedge clk) begin
         if (pop) begin
-          head_row <= count == 2'd2 ? next_row : request_row_q;
-        end else if (push && count == 2'd0) begin
-          head_row <= request_row_q;
+          head_row <= count == 2'd2 ? tail_row : request_row;
+        end else if (request && count == 2'd0) begin
+          head_row <= request_row;
         end
-        if (push) begin
-          next_row <= request_row_q;
+        if (request) begin
+          tail_row <= request_row;
         end
       end
     end
