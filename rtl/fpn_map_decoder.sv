@@ -1,8 +1,8 @@
 // Signed-Rice decoder for one lane's dark or gain substream.
-// A start reads the header word and the block's code words from the lane's store bank into a queue of
-// five 64-bit words, the current word and four ahead. A 16-bit window at a bit position in the first two
-// words is decoded every cycle, and only the position, the leading-zero count and the length add sit in that
-// loop. The remainder, zigzag and escape value are formed in the next stage, and an escape takes two steps.
+// A start reads the header word and then the block's code words from the lane's store bank into a queue of
+// four 64-bit words. A 16-bit window at a bit position in the first two words is decoded every cycle, and only
+// the position, the leading-zero count and the length add sit in that loop. The remainder, zigzag and escape
+// value are formed in the next stage, and an escape takes two steps.
 module fpn_map_decoder #(
   parameter int MAP = 0
 ) (
@@ -22,7 +22,9 @@ module fpn_map_decoder #(
   output logic        busy
 );
 
-  localparam int QUEUE_WORDS = 5;
+  // Four queue words keep up with a run of 16-bit codes while a read takes up to 9 cycles from rd_req
+  // to rd_valid. At 10 cycles such a run stalls about once every 12 codes.
+  localparam int QUEUE_WORDS = 4;
   localparam logic [9:0] BLOCK_VALUES = 10'd512;
 
   logic clear;
@@ -176,6 +178,7 @@ module fpn_map_decoder #(
   end
 
   // Window and leading zeros
+  logic [30:0] window_next;
   logic [94:0] window_source;
   logic [15:0] window;
   logic        window_zero;
@@ -183,7 +186,10 @@ module fpn_map_decoder #(
   logic [2:0]  nibble_nonzero;
   logic [1:0]  nibble_zeros [4];
 
-  assign window_source = {queue_word[0], queue_word[1][63:33]};
+  // A word still in the read data register stands in for queue word 1, which saves the fetch latency
+  // a cycle and a fifth queue word.
+  assign window_next = words_held == 3'd1 ? fetch_data[63:33] : queue_word[1][63:33];
+  assign window_source = {queue_word[0], window_next};
   assign window = 16'((window_source << bit_position) >> 79);
   assign window_zero = window == 16'd0;
   assign nibble_nonzero[0] = |window[15:12];
@@ -217,15 +223,15 @@ module fpn_map_decoder #(
   // The window needs 16 valid bits. At the end of a block no more words come, and the last codes are
   // decoded with whatever follows them in the queue, which only pads past the final code.
   logic       escape_next;
-  logic       blocks_drained;
+  logic       stream_drained;
   logic       window_ready;
   logic       output_room;
   logic       stage_room;
   logic       code_valid;
 
-  assign blocks_drained = words_to_read == 6'd0 && requests_fresh == 3'd0 && !header_wait;
-  assign window_ready = blocks_drained || words_held >= 3'd2
-                        || (words_held == 3'd1 && bit_position <= 7'd48);
+  assign stream_drained = words_to_read == 6'd0 && requests_fresh == 3'd0 && !header_wait;
+  assign window_ready = stream_drained || words_held >= 3'd2
+                        || (words_held == 3'd1 && (bit_position <= 7'd48 || word_load));
   assign output_room = !val_valid || val_ready;
   assign stage_room = !code_valid || output_room;
   assign step = values_left != 10'd0 && !header_wait && window_ready && stage_room;

@@ -1,5 +1,5 @@
 // Map value FIFO between a decoder and its lane.
-// Values wait in a ring of DEPTH entries behind an output register, which the lane reads in the cycle of its
+// Values wait in DEPTH slots that shift toward an output register, which the lane reads in the cycle of its
 // pop, so DEPTH + 1 values are held before a line starts. A pop that finds the FIFO empty is a miss, and every
 // miss drops the next value that arrives so the rest of the line stays aligned.
 module fpn_map_fifo #(
@@ -26,15 +26,11 @@ module fpn_map_fifo #(
     return width;
   endfunction
 
-  localparam int INDEX_BITS = width_for(DEPTH);
   localparam int COUNT_BITS = width_for(DEPTH + 1);
-  localparam logic [INDEX_BITS-1:0] LAST_INDEX = INDEX_BITS'(DEPTH - 1);
   localparam logic [COUNT_BITS-1:0] FULL_COUNT = COUNT_BITS'(DEPTH);
 
-  logic [11:0]           ring [DEPTH];
-  logic [INDEX_BITS-1:0] head;
-  logic [INDEX_BITS-1:0] tail;
-  logic [COUNT_BITS-1:0] ring_count;
+  logic [11:0]           slot [DEPTH];
+  logic [COUNT_BITS-1:0] slot_count;
   logic [11:0]           out_value;
   logic                  out_valid;
   logic [9:0]            missed;
@@ -42,54 +38,41 @@ module fpn_map_fifo #(
   // Write and pop decisions
   // A write is taken in the cycle of a pop even when the FIFO is full. Without that the FIFO settles one
   // value short while the lane pops every cycle, and the last of DEPTH escapes in a line would underrun.
-  logic miss;
-  logic take;
-  logic drop;
-  logic store;
-  logic to_output;
-  logic to_ring;
-  logic from_ring;
+  logic                  miss;
+  logic                  take;
+  logic                  drop;
+  logic                  store;
+  logic                  to_output;
+  logic                  to_slot;
+  logic                  shift;
+  logic [COUNT_BITS-1:0] write_slot;
 
   assign miss = pop && !out_valid;
   assign take = pop && out_valid;
-  assign wr_ready = !(out_valid && ring_count == FULL_COUNT) || pop;
+  assign wr_ready = !(out_valid && slot_count == FULL_COUNT) || pop;
   assign drop = wr_valid && (missed != 10'd0 || miss);
   assign store = wr_valid && wr_ready && !drop;
-  assign to_output = store && (!out_valid || (take && ring_count == '0));
-  assign to_ring = store && !to_output;
-  assign from_ring = take && ring_count != '0;
+  assign to_output = store && (!out_valid || (take && slot_count == '0));
+  assign to_slot = store && !to_output;
+  assign shift = take && slot_count != '0;
+  assign write_slot = slot_count - COUNT_BITS'(shift);
 
-  // Ring
-  // The head read is an AND-OR over the entries, so an index past DEPTH - 1 reads zero instead of an
-  // undefined entry.
-  logic [11:0] ring_head;
-
-  always_comb begin
-    ring_head = 12'd0;
-    for (int entry = 0; entry < DEPTH; entry++) begin
-      ring_head = ring_head | (ring[entry] & {12{head == INDEX_BITS'(entry)}});
-    end
-  end
-
+  // Slots, shifting toward the output register
   always_ff @(posedge clk) begin
-    if (to_ring) begin
-      ring[tail] <= wr_data;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      if (to_slot && write_slot == COUNT_BITS'(entry)) begin
+        slot[entry] <= wr_data;
+      end else if (shift && entry < DEPTH - 1) begin
+        slot[entry] <= slot[entry + 1];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst || flush) begin
-      head <= '0;
-      tail <= '0;
-      ring_count <= '0;
+      slot_count <= '0;
     end else begin
-      if (to_ring) begin
-        tail <= tail == LAST_INDEX ? '0 : tail + 1'b1;
-      end
-      if (from_ring) begin
-        head <= head == LAST_INDEX ? '0 : head + 1'b1;
-      end
-      ring_count <= ring_count + COUNT_BITS'(to_ring) - COUNT_BITS'(from_ring);
+      slot_count <= slot_count + COUNT_BITS'(to_slot) - COUNT_BITS'(shift);
     end
   end
 
@@ -97,13 +80,13 @@ module fpn_map_fifo #(
   always_ff @(posedge clk) begin
     if (rst || flush) begin
       out_valid <= 1'b0;
-    end else if (to_output || from_ring) begin
+    end else if (to_output || shift) begin
       out_valid <= 1'b1;
     end else if (take) begin
       out_valid <= 1'b0;
     end
-    if (from_ring) begin
-      out_value <= ring_head;
+    if (shift) begin
+      out_value <= slot[0];
     end else if (to_output) begin
       out_value <= wr_data;
     end
