@@ -34,10 +34,12 @@
   ],
   "bench": {
     "top": "fpn_tb",
-    "files": ["tb/fpn_tb.sv"],
+    "files": ["tb/fpn_tb_pkg.sv", "tb/fpn_tb_pixel_agent.sv", "tb/fpn_tb_map_agent.sv",
+              "tb/fpn_tb_control.sv", "tb/fpn_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
+    "timescale": "1ns/1ps",
     "plusargs": ["+test=workload"]
   },
   "spec": "doc/plan.rst",

@@ -1,0 +1,479 @@
+"""Test scenario builder: drives the model and writes the bench's three scripts.
+
+A scenario is written in time order. Pixel lines, map blocks and register
+work go to pixels.txt, map.txt and control.txt, and the model follows along
+so that every output beat gets its expected value.
+"""
+
+from dataclasses import dataclass, field
+from pathlib import Path
+
+import numpy as np
+
+from model.fpn_model import (REG_ACTIVE_SCALE, REG_COMMIT, REG_MISSING_COUNT,
+                             REG_STATUS, REG_UNDERRUN_COUNT, REG_FRAME_COUNT,
+                             ST_BLACK_SAT, ST_LINE_ERROR, ST_MAP_MISSING, ST_PRIMED,
+                             ST_SCALE_SAT, ST_UNDERRUN, ConfigSet, FrameControl, Tracker,
+                             correct_beats, map_arrays)
+from model.mapcodec import LANES, VALUES_PER_LINE, Block, encode_block
+
+# Check modes of pixels.txt, read by the bench
+MODE_NONE = 0
+MODE_RAW = 1
+MODE_EXACT = 2
+MODE_EITHER_MAP = 3
+MODE_UNDERRUN_WINDOW = 4
+MODE_UNDERRUN = 5
+MODE_EITHER_SET = 6
+
+# Tallies kept by the bench
+TALLY_NONE = 0
+TALLY_UNDERRUN = 1
+TALLY_MISSING = 2
+
+FLAG_FRAME = 1
+FLAG_LINE = 2
+FLAG_OB = 4
+
+LINE_GAP = 128
+
+
+def pack(row):
+    value = 0
+    for lane in range(LANES):
+        value |= (int(row[lane]) & 0xFFFF) << (16 * lane)
+    return f"{value:032x}"
+
+
+@dataclass
+class MapItem:
+    kind: str
+    block: Block = None
+    due: int = None
+    number: int = 0
+    idle_every: int = 0
+    events: dict = field(default_factory=dict)
+    deadline: int = -1
+    delivered: bool = False
+    cut: bool = False
+
+
+class Scenario:
+    def __init__(self, name, seed, title):
+        self.name = name
+        self.title = title
+        self.rng = np.random.default_rng(seed)
+        self.pixel = []
+        self.control = []
+        self.map_items = []
+        self.delivered = 0
+        self.fc = FrameControl()
+        self.tracker = Tracker()
+        self.active = ConfigSet()
+        self.staged = ConfigSet()
+        self.pending = None
+        self.either_set = None
+        self.uncertain = None
+        self.sticky = 0
+        self.underruns = 0
+        self.frames = 0
+        self.missing = 0
+        self.seq = 0
+        self.next_pixel_event = 0
+        self.next_trigger = 1
+        self.next_map_event = 0
+        self.next_block = 0
+        self.next_idle = LINE_GAP
+        self.need_deadline = True
+        self.writes_may_wait = False
+        self.line_start_position = None
+        self.after_fabric_reset = False
+        self.static_maps = {}
+        self.stats = {"beats": 0, "lines": 0, "blocks": 0}
+
+    # Map content
+
+    def line_maps(self, index, spread=6.0, gain_spread=40.0):
+        """Static dark and gain map of mapped line index (the same in every frame)."""
+        if index not in self.static_maps:
+            rng = np.random.default_rng(1000 + index)
+            dark = []
+            gain = []
+            for _ in range(LANES):
+                d = np.clip(np.round(rng.normal(0, spread, VALUES_PER_LINE)), -2048, 2047)
+                g = np.clip(np.round(rng.normal(0, gain_spread / 8, VALUES_PER_LINE)), -2048, 2047)
+                hot = rng.choice(VALUES_PER_LINE, 3, replace=False)
+                d[hot] = rng.integers(200, 1500, 3)
+                dark.append([int(x) for x in d])
+                gain.append([int(x) for x in g])
+            self.static_maps[index] = (dark, gain)
+        return self.static_maps[index]
+
+    def block_for(self, index, mark=None, groups=None, maps=None, ks=None, max_escapes=12):
+        dark, gain = maps if maps is not None else self.line_maps(index)
+        mark = index == 0 if mark is None else mark
+        return encode_block(dark, gain, groups=groups, ks=ks, mark=mark,
+                            max_escapes=max_escapes, tag=f"line{index}")
+
+    # Map stream
+
+    def send_block(self, block, due, idle_every=0, events=None, cut=False):
+        """Queue a block in the map stream, needed by the non-OB line numbered due."""
+        item = MapItem("block", block=block, due=due, number=self.next_block,
+                       idle_every=idle_every, events=events or {}, cut=cut)
+        self.next_block += 1
+        self.map_items.append(item)
+        self.stats["blocks"] += 1
+        return item
+
+    def map_wait(self, trigger):
+        self.map_items.append(MapItem("wait", number=trigger))
+
+    def map_random(self, cycles):
+        self.map_items.append(MapItem("random", number=cycles))
+
+    def new_map_event(self):
+        self.next_map_event += 1
+        return self.next_map_event - 1
+
+    def deliver(self, upto, event):
+        """Blocks due by non-OB line upto reach the model, in stream order."""
+        last = -1
+        for position in range(self.delivered, len(self.map_items)):
+            item = self.map_items[position]
+            if item.kind == "block" and item.due is not None and item.due <= upto:
+                last = position
+        for position in range(self.delivered, last + 1):
+            item = self.map_items[position]
+            if item.kind == "block" and not item.delivered:
+                if self.arrive(item) == "queued" and item.due is not None:
+                    item.deadline = event
+        if last >= 0:
+            self.delivered = last + 1
+
+    def arrive(self, item):
+        """One block reaches the model now (a cut block never does)."""
+        item.delivered = True
+        if item.cut:
+            return "cut"
+        events = set()
+        result = self.fc.arrive(item.block, events)
+        for bit in events:
+            self.sticky |= bit
+        return result
+
+    # Control script
+
+    def ctl(self, *words):
+        self.control.append(" ".join(str(w) for w in words))
+
+    def pixel_event(self):
+        k = self.next_pixel_event
+        self.next_pixel_event += 1
+        self.pixel.append(f"e {k}")
+        return k
+
+    def sync(self):
+        """Make the control script wait for the pixel stream's current position."""
+        self.ctl("wp", self.pixel_event())
+
+    def trigger(self):
+        k = self.next_trigger
+        self.next_trigger += 1
+        self.ctl("trig", k)
+        return k
+
+    def pixel_wait(self, trigger):
+        self.pixel.append(f"w {trigger}")
+
+    def idle(self, cycles):
+        self.next_idle += cycles
+
+    def write_config(self, config, address_list=None):
+        registers = config.registers()
+        for address in address_list or registers:
+            self.write(address, registers[address])
+        self.staged = config
+
+    def write(self, address, value):
+        """A write; the first staged write after a reset may wait for the crossing."""
+        if self.writes_may_wait:
+            self.ctl("wrw", f"{address:03x}", f"{value:x}", 0)
+            self.writes_may_wait = False
+        else:
+            self.ctl("wr", f"{address:03x}", f"{value:x}")
+
+    def commit(self, config, poll=True):
+        """Write the staged set and commit it; it becomes active at the next frame start."""
+        self.write_config(config)
+        self.write(REG_COMMIT, 1)
+        if poll:
+            self.ctl("poll", f"{REG_COMMIT:03x}", 1, 0, 40)
+        self.pending = config
+        if config.scale_saturated:
+            self.sticky |= ST_SCALE_SAT
+
+    def start(self, config=None, reset=True):
+        """Reset all domains, load a configuration and let the streams go."""
+        if reset:
+            self.ctl("rst", 50, 50, 50)
+            self.writes_may_wait = True
+        if config is not None:
+            self.commit(config)
+        self.ctl("trig", 0)
+        self.pixel_wait(0)
+        self.map_items.insert(0, MapItem("wait", number=0))
+
+    def check_status(self, mask=0x7F, clear=True, counters=True, settle=250):
+        """Read STATUS and the counters at a quiet point, then clear STATUS."""
+        self.sync()
+        self.ctl("dly", settle)
+        expected = self.sticky | (ST_PRIMED if self.tracker.primed else 0)
+        self.ctl("rd", f"{REG_STATUS:03x}", f"{expected & mask:x}", f"{mask:x}")
+        if counters:
+            self.ctl("rdc", f"{REG_UNDERRUN_COUNT:03x}", self.underruns, TALLY_UNDERRUN)
+            self.ctl("rdc", f"{REG_MISSING_COUNT:03x}", self.missing, TALLY_MISSING)
+            self.ctl("rd", f"{REG_FRAME_COUNT:03x}", f"{self.frames:x}", "ffffffff")
+            self.ctl("rd", f"{REG_ACTIVE_SCALE:03x}", f"{self.active.scale:x}", "ffff")
+        if clear:
+            self.ctl("wr", f"{REG_STATUS:03x}", "3f")
+            self.sticky = 0
+        self.idle(600)
+
+    # Resets in the model
+
+    def model_core_reset(self):
+        self.fc.core_reset()
+        self.writes_may_wait = True
+        self.tracker = Tracker()
+        self.active = ConfigSet()
+        self.pending = None
+        self.uncertain = None
+        self.either_set = None
+        self.underruns = 0
+        self.frames = 0
+        self.missing = 0
+
+    def model_fabric_reset(self):
+        self.fc.fill_reset()
+        self.after_fabric_reset = True
+
+    def model_reg_reset(self):
+        self.writes_may_wait = True
+        self.staged = ConfigSet()
+        self.sticky = 0
+
+    # Pixel data
+
+    def scene(self, beats, black=0):
+        rng = self.rng
+        raw = rng.integers(black + 200, black + 30000, (beats, LANES))
+        low = rng.random((beats, LANES)) < 0.03
+        raw[low] = rng.integers(0, max(black, 1) + 60, low.sum())
+        high = rng.random((beats, LANES)) < 0.03
+        raw[high] = rng.integers(62000, 65536, high.sum())
+        return np.clip(raw, 0, 65535)
+
+    def ob_level(self, beats, level, noise=3):
+        raw = level + self.rng.integers(-noise, noise + 1, (beats, LANES))
+        return np.clip(raw, 0, 65535)
+
+    # Lines
+
+    def line(self, raw=None, ob=False, frame_start=False, gaps=None, check=None,
+             cut=None, underrun=None, events=None, idle=None):
+        """Append one line.
+
+        gaps: {beat: extra idle cycles before that beat}.
+        cut: (beat, core ns, fabric ns, reg ns, control words run during the reset)
+        asserts resets as that beat is sent.
+        underrun: (lane, map, first, last): the substream may start to miss anywhere
+        in beats first..last and misses from then to the end of the line.
+        events: {beat: list} adds pixel events before those beats, and the event
+        numbers are appended to the lists.
+        """
+        if raw is None:
+            raw = self.scene(VALUES_PER_LINE)
+        beats = raw.shape[0]
+        gaps = gaps or {}
+        gap_before = np.zeros(beats, dtype=bool)
+        for beat, extra in gaps.items():
+            if extra > 0 and 0 < beat < beats:
+                gap_before[beat] = True
+        line_error = beats != VALUES_PER_LINE or gap_before[:VALUES_PER_LINE].any()
+
+        # The first mapped line needs its block by the start of the line before it.
+        if self.need_deadline and not ob:
+            k = self.next_pixel_event
+            self.next_pixel_event += 1
+            position = self.line_start_position if self.line_start_position is not None else len(self.pixel)
+            self.pixel.insert(position, f"e {k}")
+            self.deliver(self.seq, k)
+            self.need_deadline = False
+        self.line_start_position = len(self.pixel)
+
+        idle = self.next_idle if idle is None else idle
+        if frame_start:
+            idle = max(idle, 16)
+        self.next_idle = LINE_GAP
+
+        # model state at the line start
+        alternative = None
+        modes = np.full(beats, MODE_EXACT)
+        if frame_start:
+            self.frame_start_model()
+        if ob:
+            expected = raw.copy()
+            modes[:] = MODE_RAW
+            if self.tracker.ob_row(raw, gap_before, self.active):
+                self.sticky |= ST_BLACK_SAT
+            used = None
+        elif not self.fc.frame_seen:
+            expected = raw.copy()
+            modes[:] = MODE_RAW
+            used = None
+        else:
+            events_now = set()
+            used = self.fc.mapped_line_start(events_now)
+            if ST_MAP_MISSING in events_now:
+                self.sticky |= ST_MAP_MISSING
+                self.missing += 1
+            expected = self.correct(raw, used, self.active)
+            if self.after_fabric_reset:
+                modes[:] = MODE_NONE
+            elif self.either_set is not None:
+                alternative = self.correct(raw, used, self.either_set)
+                modes[:] = MODE_EITHER_SET
+            if check == "either_map":
+                alternative = self.correct(raw, None, self.active)
+                modes[:] = MODE_EITHER_MAP
+        if line_error:
+            self.sticky |= ST_LINE_ERROR
+
+        if underrun is not None:
+            lane, which, first, last = underrun
+            alternative = self.correct(raw, used, self.active, zero=(lane, which))
+            modes[first:last + 1] = MODE_UNDERRUN_WINDOW
+            modes[last + 1:VALUES_PER_LINE] = MODE_UNDERRUN
+            expected = expected.copy()
+            expected[last + 1:VALUES_PER_LINE] = alternative[last + 1:VALUES_PER_LINE]
+            self.sticky |= ST_UNDERRUN
+            for beat in range(first, last + 1):
+                if alternative[beat, lane] == expected[beat, lane]:
+                    raise ValueError(f"{self.name}: underrun beat {beat} cannot be told apart")
+
+        if check == "none":
+            modes[:] = MODE_NONE
+        elif check == "raw":
+            modes[:] = MODE_RAW
+
+        # emit beats
+        cut_beat = cut[0] if cut else None
+        for beat in range(beats):
+            if events and beat in events:
+                events[beat].append(self.pixel_event())
+            if beat == cut_beat:
+                self.apply_cut(cut)
+                if cut[1]:
+                    modes[beat:] = MODE_RAW
+                    expected = raw.copy()
+                elif cut[2]:
+                    modes[max(beat - 2, 0):] = np.where(modes[max(beat - 2, 0):] == MODE_RAW,
+                                                        MODE_RAW, MODE_NONE)
+            delay = idle if beat == 0 else 1 + gaps.get(beat, 0)
+            flags = FLAG_LINE if beat == 0 else 0
+            if frame_start and beat == 0:
+                flags |= FLAG_FRAME
+            if ob:
+                flags |= FLAG_OB
+            mode = int(modes[beat])
+            text = f"b {delay} {flags} {pack(raw[beat])} {mode}"
+            if mode in (MODE_EXACT, MODE_EITHER_MAP, MODE_UNDERRUN_WINDOW, MODE_UNDERRUN,
+                        MODE_EITHER_SET):
+                text += " " + pack(expected[beat])
+            if mode in (MODE_EITHER_MAP, MODE_UNDERRUN_WINDOW, MODE_EITHER_SET):
+                text += " " + pack(alternative[beat])
+            self.pixel.append(text)
+            if beat == VALUES_PER_LINE - 1 and not ob:
+                self.end_mapped_line(used)
+        if beats < VALUES_PER_LINE and not ob:
+            self.end_mapped_line(used)
+
+        self.stats["beats"] += beats
+        self.stats["lines"] += 1
+
+    def end_mapped_line(self, used):
+        self.fc.mapped_line_end(used)
+        self.seq += 1
+        self.deliver(self.seq, self.pixel_event())
+
+    def frame_start_model(self):
+        if self.either_set is not None:
+            self.active = self.either_set
+            self.either_set = None
+        elif self.uncertain is not None:
+            self.either_set = self.uncertain
+            self.uncertain = None
+        elif self.pending is not None:
+            self.active = self.pending
+            self.pending = None
+            if self.active.track_restart:
+                self.tracker.restart()
+        self.fc.frame_start()
+        self.frames += 1
+        self.after_fabric_reset = False
+
+    def correct(self, raw, used, config, zero=None):
+        if not config.correct_en:
+            return raw.copy()
+        beats = raw.shape[0]
+        dark = map_arrays(used.dark if used else None, beats)
+        gain = map_arrays(used.gain if used else None, beats)
+        if zero is not None:
+            lane, which = zero
+            target = dark if which == 0 else gain
+            target[:, lane] = 0
+        black = self.tracker.black16(config)
+        return correct_beats(raw, dark, gain, black, config.scale)
+
+    def apply_cut(self, cut):
+        """Assert resets as the pixel stream reaches this point."""
+        _, core, fabric, reg, extra = cut
+        self.ctl("wp", self.pixel_event())
+        if extra:
+            self.ctl("rstbg", 0, core, fabric, reg)
+            for words in extra:
+                self.ctl(*words)
+        else:
+            self.ctl("rst", core, fabric, reg)
+        if core:
+            self.model_core_reset()
+        if fabric:
+            self.model_fabric_reset()
+        if reg:
+            self.model_reg_reset()
+
+    # Output
+
+    def save(self, folder, command):
+        folder = Path(folder) / self.name
+        folder.mkdir(parents=True, exist_ok=True)
+        header = f"# generated by {command}: {self.title}"
+        self.ctl("end")
+        (folder / "control.txt").write_text("\n".join([header] + self.control) + "\n")
+        (folder / "pixels.txt").write_text("\n".join([header] + self.pixel + ["i 64"]) + "\n")
+        lines = [header]
+        for item in self.map_items:
+            if item.kind == "wait":
+                lines.append(f"w {item.number}")
+            elif item.kind == "random":
+                lines.append(f"r {item.number}")
+            elif item.kind == "block":
+                lines.append(f"k {item.number} {item.deadline} {item.block.groups} {item.block.tag}")
+                for index, (data, last, user) in enumerate(item.block.beats()):
+                    idle = 1 if item.idle_every and index % item.idle_every == item.idle_every - 1 else 0
+                    lines.append(f"d {idle} {int(last) | (int(user) << 1)} {data:032x}")
+                    if index in item.events:
+                        lines.append(f"e {item.events[index]}")
+        (folder / "map.txt").write_text("\n".join(lines) + "\n")
+        return folder

@@ -1,0 +1,168 @@
+// Map stream source, driven by tests/cases/<test>/map.txt
+`timescale 1ns/1ps
+module fpn_tb_map_agent
+  import fpn_tb_pkg::*;
+(
+  input  logic              clk,
+  input  logic              fabric_rst_n,
+  input  logic              core_rst_n,
+  input  real               period,
+  input  logic [EVENTS-1:0] control_fired,
+  input  logic [EVENTS-1:0] pixel_fired,
+  output logic [EVENTS-1:0] map_fired,
+  output logic              tvalid,
+  output logic [127:0]      tdata,
+  output logic              tlast,
+  output logic              tuser,
+  input  logic              tready,
+  output int                errors,
+  output logic              done,
+  output int                file_line
+);
+
+  string words[$];
+  string text;
+  int fd;
+  int event_number;
+  int block_number;
+  int deadline;
+  string block_tag;
+  int beat_in_block;
+  longint beats_accepted;
+  longint cycles_offered;
+  realtime release_time;
+  bit reset_seen;
+  int messages;
+
+  task automatic report(input string what);
+    errors++;
+    if (messages < 40) begin
+      $display("ERROR map t=%0t: %s", $realtime, what);
+      messages++;
+    end
+  endtask
+
+  task automatic drive_idle();
+    tvalid = 1'b0;
+    tdata = '0;
+    tlast = 1'b0;
+    tuser = 1'b0;
+  endtask
+
+  // One beat, held until the block takes it
+  task automatic send_beat();
+    int idle;
+    logic [1:0] flags;
+    logic ready_seen;
+
+    idle = dec_value(words[1]);
+    flags = dec_value(words[2]);
+    repeat (idle) begin
+      @(negedge clk);
+      drive_idle();
+    end
+    @(negedge clk);
+    tvalid = 1'b1;
+    tdata = hex_value(words[3]);
+    tlast = flags[0];
+    tuser = flags[1];
+    forever begin
+      #(period / 20.0);
+      ready_seen = tready;
+      cycles_offered++;
+      @(posedge clk);
+      if (ready_seen === 1'b1 && fabric_rst_n && core_rst_n) break;
+      @(negedge clk);
+    end
+    beats_accepted++;
+    beat_in_block++;
+    if (flags[0]) begin
+      if (deadline >= 0 && pixel_fired[deadline] === 1'b1)
+        report($sformatf("block %0d (%s) completed after its deadline, pixel event %0d", block_number,
+                         block_tag, deadline));
+      beat_in_block = 0;
+    end
+  endtask
+
+  // Unchecked traffic for a random start
+  task automatic random_traffic(input int count);
+    repeat (count) begin
+      @(negedge clk);
+      tvalid = 1'($urandom_range(0, 1));
+      tdata = {$urandom, $urandom, $urandom, $urandom};
+      tlast = ($urandom_range(0, 15) == 0);
+      tuser = ($urandom_range(0, 31) == 0);
+    end
+    @(negedge clk);
+    drive_idle();
+  endtask
+
+  initial begin
+    map_fired = '0;
+    errors = 0;
+    done = 1'b0;
+    file_line = 0;
+    deadline = -1;
+    block_number = -1;
+    beat_in_block = 0;
+    beats_accepted = 0;
+    cycles_offered = 0;
+    messages = 0;
+    release_time = -1000.0;
+    tvalid = 1'b0;
+    tdata = '0;
+    tlast = 1'b0;
+    tuser = 1'b0;
+
+    fd = open_script("map.txt");
+    if (fd == 0) begin
+      errors++;
+    end else begin
+      while ($fgets(text, fd) > 0) begin
+        file_line++;
+        split_words(text, words);
+        if (words.size() == 0 || words[0].getc(0) == "#") continue;
+        case (words[0])
+          "d": send_beat();
+          "k": begin
+            block_number = dec_value(words[1]);
+            deadline = dec_value(words[2]);
+            block_tag = words.size() > 4 ? words[4] : "";
+          end
+          "e": map_fired[dec_value(words[1])] = 1'b1;
+          "r": random_traffic(dec_value(words[1]));
+          "w": begin
+            @(negedge clk);
+            drive_idle();
+            event_number = dec_value(words[1]);
+            wait (control_fired[event_number] === 1'b1);
+          end
+          default: report($sformatf("map.txt line %0d: unknown record %s", file_line, words[0]));
+        endcase
+      end
+      $fclose(fd);
+    end
+    @(negedge clk);
+    drive_idle();
+    $display("NOTE map stream: %0d beats taken in %0d offered cycles", beats_accepted, cycles_offered);
+    done = 1'b1;
+  end
+
+  // map_tready stays low while either side of the fill is in reset
+  always @(posedge fabric_rst_n or posedge core_rst_n) begin
+    if (reset_seen) release_time = $realtime;
+  end
+
+  always @(negedge fabric_rst_n or negedge core_rst_n) reset_seen = 1'b1;
+
+  always @(negedge clk) begin
+    #(period / 20.0);
+    if ((!fabric_rst_n || !core_rst_n) && tready === 1'b1)
+      report("map_tready high during a fabric or core reset");
+    else if (fabric_rst_n && core_rst_n && $realtime - release_time < period && tready === 1'b1)
+      report("map_tready high in the first cycle after a reset");
+    if (tready !== 1'b0 && tready !== 1'b1 && fabric_rst_n === 1'b1 && core_rst_n === 1'b1)
+      report("map_tready is unknown");
+  end
+
+endmodule

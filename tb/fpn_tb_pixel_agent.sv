@@ -1,0 +1,337 @@
+// Pixel source and output checker, driven by tests/cases/<test>/pixels.txt
+`timescale 1ns/1ps
+module fpn_tb_pixel_agent
+  import fpn_tb_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  longint unsigned       cycle,
+  input  logic [EVENTS-1:0]     control_fired,
+  output logic [EVENTS-1:0]     pixel_fired,
+  output logic                  valid,
+  output logic [127:0]          data,
+  output logic                  frame_start,
+  output logic                  line_start,
+  output logic                  ob_row,
+  input  logic                  out_valid,
+  input  logic [127:0]          out_data,
+  input  logic                  out_frame_start,
+  input  logic                  out_line_start,
+  input  logic                  out_ob_row,
+  output int                    errors,
+  output int                    underrun_tally,
+  output int                    missing_tally,
+  output int                    latency,
+  output longint                beats_sent,
+  output longint                pixels_correct,
+  output longint                beats_checked,
+  output logic                  done,
+  output int                    file_line
+);
+
+  localparam int MODE_NONE = 0;
+  localparam int MODE_RAW = 1;
+  localparam int MODE_EXACT = 2;
+  localparam int MODE_EITHER_MAP = 3;
+  localparam int MODE_UNDERRUN_WINDOW = 4;
+  localparam int MODE_UNDERRUN = 5;
+  localparam int MODE_EITHER_SET = 6;
+
+  typedef struct {
+    longint unsigned in_edge;
+    logic [2:0]      flags;
+    logic [127:0]    raw;
+    int              mode;
+    logic [127:0]    expected;
+    logic [127:0]    alternative;
+    bit              optional;
+    int              frame;
+    int              line;
+    int              beat;
+  } beat_t;
+
+  beat_t in_flight[$];
+  string words[$];
+  string text;
+  string name;
+  int fd;
+  int event_number;
+  bit checking;
+  int frame_number;
+  int line_number;
+  int beat_number;
+  longint unsigned assert_cycle;
+  longint unsigned release_cycle;
+  bit reset_seen;
+  int choice;
+  bit switched;
+  int switch_beat;
+  int messages;
+
+  // Error report
+
+  task automatic report(input string what);
+    errors++;
+    if (messages < 40) begin
+      $display("ERROR pixel t=%0t cycle %0d: %s", $realtime, cycle, what);
+      messages++;
+    end
+  endtask
+
+  function automatic string lanes_text(input logic [127:0] expected, input logic [127:0] actual);
+    string result;
+    result = "";
+    for (int lane = 0; lane < 8; lane++) begin
+      if (expected[16*lane +: 16] !== actual[16*lane +: 16])
+        result = {result, $sformatf(" lane %0d expected %0d got %0d;", lane,
+                                    expected[16*lane +: 16], actual[16*lane +: 16])};
+    end
+    return result;
+  endfunction
+
+  function automatic int correct_lanes(input logic [127:0] expected, input logic [127:0] actual);
+    int count;
+    count = 0;
+    for (int lane = 0; lane < 8; lane++) begin
+      if (expected[16*lane +: 16] === actual[16*lane +: 16]) count++;
+    end
+    return count;
+  endfunction
+
+  // Driver
+
+  task automatic drive_idle();
+    valid = 1'b0;
+    data = '0;
+    frame_start = 1'b0;
+    line_start = 1'b0;
+    ob_row = 1'b0;
+  endtask
+
+  task automatic idle_cycles(input longint count);
+    repeat (count) begin
+      @(negedge clk);
+      drive_idle();
+    end
+  endtask
+
+  task automatic send_beat();
+    beat_t entry;
+    longint delay;
+    longint unsigned edge_number;
+
+    delay = dec_value(words[1]);
+    entry.flags = dec_value(words[2]);
+    entry.raw = hex_value(words[3]);
+    entry.mode = dec_value(words[4]);
+    entry.expected = (words.size() > 5) ? hex_value(words[5]) : entry.raw;
+    entry.alternative = (words.size() > 6) ? hex_value(words[6]) : entry.expected;
+    if (entry.mode == MODE_RAW) entry.expected = entry.raw;
+
+    idle_cycles(delay - 1);
+    @(negedge clk);
+    valid = 1'b1;
+    data = entry.raw;
+    frame_start = entry.flags[0];
+    line_start = entry.flags[1];
+    ob_row = entry.flags[2];
+    beats_sent++;
+
+    if (entry.flags[0]) begin
+      frame_number++;
+      line_number = -1;
+    end
+    if (entry.flags[1]) begin
+      line_number++;
+      beat_number = 0;
+    end else begin
+      beat_number++;
+    end
+    entry.frame = frame_number;
+    entry.line = line_number;
+    entry.beat = beat_number;
+
+    // A beat sampled during a core reset or at the first two edges after it is lost.
+    edge_number = cycle + 1;
+    entry.in_edge = edge_number;
+    entry.optional = 1'b0;
+    if (!checking || !rst_n) return;
+    if (reset_seen && edge_number <= release_cycle + 2) return;
+    if (reset_seen && edge_number == release_cycle + 3) entry.optional = 1'b1;
+    in_flight.push_back(entry);
+  endtask
+
+  initial begin
+    pixel_fired = '0;
+    errors = 0;
+    underrun_tally = 0;
+    missing_tally = 0;
+    latency = -1;
+    beats_sent = 0;
+    pixels_correct = 0;
+    beats_checked = 0;
+    done = 1'b0;
+    file_line = 0;
+    checking = 1'b1;
+    frame_number = -1;
+    line_number = -1;
+    beat_number = 0;
+    messages = 0;
+    valid = 1'b0;
+    data = '0;
+    frame_start = 1'b0;
+    line_start = 1'b0;
+    ob_row = 1'b0;
+    name = test_name();
+
+    fd = open_script("pixels.txt");
+    if (fd == 0) begin
+      errors++;
+    end else begin
+      while ($fgets(text, fd) > 0) begin
+        file_line++;
+        split_words(text, words);
+        if (words.size() == 0 || words[0].getc(0) == "#") continue;
+        case (words[0])
+          "b": send_beat();
+          "i": idle_cycles(dec_value(words[1]));
+          "e": pixel_fired[dec_value(words[1])] = 1'b1;
+          "c": checking = dec_value(words[1]) != 0;
+          "w": begin
+            @(negedge clk);
+            drive_idle();
+            event_number = dec_value(words[1]);
+            wait (control_fired[event_number] === 1'b1);
+          end
+          default: report($sformatf("pixels.txt line %0d: unknown record %s", file_line, words[0]));
+        endcase
+      end
+      $fclose(fd);
+    end
+    @(negedge clk);
+    drive_idle();
+    repeat (40) @(negedge clk);
+    done = 1'b1;
+  end
+
+  // Core reset tracking
+
+  always @(negedge rst_n) begin
+    in_flight.delete();
+    assert_cycle = cycle;
+    reset_seen = 1'b1;
+  end
+
+  always @(posedge rst_n) begin
+    release_cycle = cycle;
+  end
+
+  // Output checker
+
+  task automatic check_data(input beat_t entry);
+    string where;
+    bit exact;
+    bit other;
+
+    where = $sformatf("frame %0d line %0d beat %0d", entry.frame, entry.line, entry.beat);
+    if (out_line_start) begin
+      choice = 0;
+      switched = 1'b0;
+    end
+    exact = out_data === entry.expected;
+    other = out_data === entry.alternative;
+
+    case (entry.mode)
+      MODE_NONE: return;
+      MODE_RAW, MODE_EXACT, MODE_UNDERRUN: begin
+        if (!exact) report($sformatf("%s mode %0d:%s", where, entry.mode, lanes_text(entry.expected, out_data)));
+        if (entry.mode == MODE_UNDERRUN) underrun_tally++;
+      end
+      MODE_EITHER_MAP, MODE_EITHER_SET: begin
+        if (exact && !other) begin
+          if (choice == 2) report($sformatf("%s: line changed from the alternative to the expected values", where));
+          choice = 1;
+        end else if (other && !exact) begin
+          if (choice == 1) report($sformatf("%s: line changed from the expected to the alternative values", where));
+          if (choice == 0) begin
+            if (entry.mode == MODE_EITHER_MAP) missing_tally++;
+            $display("NOTE %s takes the alternative (%s)", where,
+                     entry.mode == MODE_EITHER_MAP ? "no map" : "other configuration");
+          end
+          choice = 2;
+        end else if (!exact && !other) begin
+          report($sformatf("%s matches neither outcome:%s", where, lanes_text(entry.expected, out_data)));
+        end
+      end
+      MODE_UNDERRUN_WINDOW: begin
+        if (exact && !other) begin
+          if (switched) report($sformatf("%s: substream recovered after its first miss", where));
+        end else if (other && !exact) begin
+          if (!switched) begin
+            switch_beat = entry.beat;
+            $display("NOTE %s: first underrun of the substream", where);
+          end
+          switched = 1'b1;
+        end else if (!exact && !other) begin
+          report($sformatf("%s matches neither the value nor the underrun default:%s", where,
+                           lanes_text(entry.expected, out_data)));
+        end
+        if (switched) underrun_tally++;
+      end
+      default: report($sformatf("%s: unknown mode %0d", where, entry.mode));
+    endcase
+
+    if (entry.mode != MODE_NONE && name == "workload") begin
+      beats_checked++;
+      pixels_correct += correct_lanes(entry.expected, out_data);
+    end
+  endtask
+
+  always @(negedge clk) begin
+    beat_t entry;
+    longint lag;
+
+    if (!checking) begin
+      // nothing is judged before the first reset of a random start
+    end else if (!rst_n) begin
+      if (reset_seen && cycle > assert_cycle && out_valid)
+        report("pix_out_valid high during core reset");
+    end else begin
+      while (in_flight.size() > 0 && in_flight[0].optional && latency >= 0 &&
+             in_flight[0].in_edge + latency < cycle)
+        void'(in_flight.pop_front());
+
+      if (out_valid === 1'b1) begin
+        if (in_flight.size() == 0) begin
+          report($sformatf("output beat with no input beat (data %h)", out_data));
+        end else begin
+          entry = in_flight.pop_front();
+          lag = cycle - entry.in_edge;
+          if (latency < 0) begin
+            latency = lag;
+            $display("NOTE latency measured as %0d cycles", latency);
+          end
+          if (lag != latency) begin
+            report($sformatf("frame %0d line %0d beat %0d left after %0d cycles, not %0d",
+                             entry.frame, entry.line, entry.beat, lag, latency));
+          end
+          if ({out_ob_row, out_line_start, out_frame_start} !== entry.flags)
+            report($sformatf("frame %0d line %0d beat %0d flags %b, expected %b", entry.frame, entry.line,
+                             entry.beat, {out_ob_row, out_line_start, out_frame_start}, entry.flags));
+          check_data(entry);
+        end
+      end else begin
+        if (out_valid !== 1'b0) report("pix_out_valid is unknown");
+        if (out_data !== '0) report($sformatf("pix_out_data %h while pix_out_valid is low", out_data));
+        if (in_flight.size() > 0 && !in_flight[0].optional) begin
+          if ((latency >= 0 && cycle > in_flight[0].in_edge + latency) ||
+              (latency < 0 && cycle > in_flight[0].in_edge + 20)) begin
+            entry = in_flight.pop_front();
+            report($sformatf("frame %0d line %0d beat %0d never left", entry.frame, entry.line, entry.beat));
+          end
+        end
+      end
+    end
+  end
+
+endmodule
