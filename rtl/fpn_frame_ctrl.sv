@@ -1,9 +1,10 @@
-// Frame control sequences lines and frames from the stage-0 flags and
-// broadcasts the per-beat control to the lanes and trackers in stage 1.
-// Between two mapped lines it walks the block queue: stale blocks are dropped
-// and the block for the next line is taken and its decoders started, so the
-// FIFOs fill in the idle cycles. It also holds the active configuration,
-// delays the flags to the output stage and counts events for the status.
+// Frame control sequences lines and frames from the stage-0 flags and sends
+// the per-beat control to the lanes and trackers in stage 1. Between two mapped
+// lines it walks the block queue, drops stale blocks and takes the block of the
+// next line, whose decoders then fill their FIFOs in the idle cycles. At a
+// mapped line start the taken block is used only if its index or frame mark
+// fits the line, so a lost block costs its own line only. It also holds the
+// active set, delays the flags to stage 9 and collects the status events.
 
 module fpn_frame_ctrl (
   input  logic        clk,
@@ -109,6 +110,7 @@ module fpn_frame_ctrl (
   logic [5:0]  sel_groups;
   logic        queue_wait;
   logic        finish_pending;
+  logic        frame_purge;
 
   // Active set
   logic        active_correct_en;
@@ -173,16 +175,26 @@ module fpn_frame_ctrl (
   assign begin_release = unmarked_at_frame | (map_missing & held_at_begin & !sel_mark);
   assign begin_flush = unmarked_at_frame | map_missing;
 
-  // Queue walk between mapped lines
+  // Queue walk between mapped lines. The fill moves its head one cycle after a
+  // take or drop, so the walk pauses for a cycle after each to avoid acting on
+  // the old head.
   logic window;
   logic restart_held;
+  logic purge_step;
+  logic purge_done;
   logic take_head;
   logic drop_head;
 
   assign window = !map_active & !line_begin & !finish_pending & !queue_wait;
   assign restart_held = window & sel_held & !sel_ready;
-  assign take_head = window & !sel_held & blk_valid & (blk_mark | ((expected_line != 12'd0) & (blk_index == expected_line)));
-  assign drop_head = window & !sel_held & blk_valid & !blk_mark & ((expected_line == 12'd0) | (blk_index < expected_line));
+  assign take_head = window & !sel_held & blk_valid & (blk_mark | (frame_seen & !frame_purge & (blk_index == expected_line)));
+  assign drop_head = purge_step | (window & !sel_held & blk_valid & !blk_mark & (blk_index < expected_line));
+
+  // Frame start purge. Unmarked blocks queued at a frame start belong to the
+  // previous frame and are dropped, even while the first line of the frame
+  // runs, until the head is marked or the queue is empty.
+  assign purge_step = frame_purge & !line_begin & !queue_wait & !sel_held & blk_valid & !blk_mark;
+  assign purge_done = frame_purge & !line_begin & !queue_wait & (!blk_valid | blk_mark);
 
   // Line sequencing
   always_ff @(posedge clk) begin
@@ -243,9 +255,15 @@ module fpn_frame_ctrl (
       sel_groups <= 6'd0;
       queue_wait <= 1'b0;
       finish_pending <= 1'b0;
+      frame_purge <= 1'b0;
     end else begin
       queue_wait <= take_head | drop_head;
       finish_pending <= finish_now;
+      if (frame_begin) begin
+        frame_purge <= !held_at_begin;
+      end else if (purge_done) begin
+        frame_purge <= 1'b0;
+      end
 
       if (take_head) begin
         sel_held <= 1'b1;
@@ -265,7 +283,8 @@ module fpn_frame_ctrl (
     end
   end
 
-  // Queue and decoder commands
+  // Queue and decoder commands. The line-end flush leaves one cycle after the
+  // line end so that it reaches the FIFOs after the last pop of the line.
   always_ff @(posedge clk) begin
     if (rst) begin
       blk_take <= 1'b0;
