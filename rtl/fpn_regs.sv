@@ -54,6 +54,7 @@ module fpn_regs (
   localparam logic [31:0] IdValue = 32'h4650_4E01;
 
   // Address decode
+  logic ack_register;
   logic staging_address;
   logic held_address;
   logic may_complete;
@@ -67,7 +68,6 @@ module fpn_regs (
   assign write_complete = complete & reg_write;
 
   // Acknowledge and read data
-  logic        ack_register;
   logic [31:0] read_value;
   logic [5:0]  status_sticky;
   logic [5:0]  status_clear;
