@@ -1,8 +1,9 @@
 // Per-column black tracker for four lanes, with the offsets above BLACK_BASE held in one 256x128 SRAM.
 // Word k is read when the even beat 2k is in stage 2 and held in a register for stage 4, where the lanes
-// take their offsets and the optical-black update starts. The update runs in stages 4 and 5 and the new word
-// is written back when its odd beat is in stage 6, which in a steady row is a cycle without a read.
-// The tracker is primed once a full 512-beat optical-black row has been written without a gap.
+// take their offsets. On optical-black rows the target 16 * (raw - BLACK_BASE) plus dither is formed in
+// stage 3, the update runs in stages 4 and 5, and the new word is written back when its odd beat is in
+// stage 6, which in a steady row is a cycle without a read. The tracker is primed once a full 512-beat
+// optical-black row has been written without a gap.
 module fpn_black_tracker #(
   parameter int HALF = 0
 ) (
@@ -16,7 +17,7 @@ module fpn_black_tracker #(
   input  logic        trk_restart,
   input  logic [15:0] cfg_black_base,
   input  logic [3:0]  cfg_track_shift,
-  input  logic [63:0] raw_s4,
+  input  logic [63:0] raw_s3,
   // offsets in quarter DN, lane j in bits [14j +: 14], valid in stage 4
   output logic [55:0] black_offset,
   output logic        black_primed,
@@ -27,6 +28,9 @@ module fpn_black_tracker #(
 
   logic tracker_clk;
   logic gate_enable;
+  logic word_clk;
+  logic low_clk;
+  logic write_clk;
 
   logic       valid_s2;
   logic [8:0] beat_s2;
@@ -66,6 +70,7 @@ module fpn_black_tracker #(
   logic         primed;
   logic         low_loaded;
   logic         low_load;
+  logic         write_load;
   logic [63:0]  low_word;
   logic [127:0] write_data;
   logic [7:0]   write_index;
@@ -181,14 +186,23 @@ module fpn_black_tracker #(
     parity_s4 <= parity_s3;
     index_s4 <= index_s3;
     primed_s4 <= primed_s3;
-    if (loaded_s3) begin
-      word_s4 <= sram_rdata;
-    end
+  end
+
+  // The wide registers load on their own clock gates, which costs one cell each in place of a
+  // hold multiplexer per bit.
+  fpn_clock_gate u_word_gate (
+    .clk         (tracker_clk),
+    .enable      (loaded_s3),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    word_s4 <= sram_rdata;
   end
 
   assign black_primed = primed;
 
-  // lane offsets and first update step
   // Before priming the stored word and the dither are forced to zero and the shift to 0, so the
   // same datapath writes sat(t).
   assign dither_mask = 16'((17'd1 << cfg_track_shift) - 17'd1);
@@ -196,40 +210,47 @@ module fpn_black_tracker #(
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     localparam logic [15:0] SEED = 16'hACE1 ^ 16'((4 * HALF + lane) * 16'h1021);
 
+    logic [15:0] lfsr;
+    logic [15:0] dither;
+    logic [21:0] target_s4;
     logic [15:0] stored;
     logic [15:0] previous;
     logic [15:0] previous_s5;
-    logic [21:0] step;
     logic [21:0] step_s5;
     logic [22:0] sum;
-    logic [15:0] lfsr;
 
+    // dither generator, stepped by every primed update as it leaves stage 3
+    always_ff @(posedge tracker_clk) begin
+      if (rst || (ctl_valid && trk_restart)) begin
+        lfsr <= SEED;
+      end else if (update_s3 && primed_s3) begin
+        lfsr <= {lfsr[14:0], lfsr[15] ^ lfsr[14] ^ lfsr[12] ^ lfsr[3]};
+      end
+    end
+
+    // target with dither
+    assign dither = primed_s3 ? (lfsr & dither_mask) : 16'd0;
+
+    always_ff @(posedge tracker_clk) begin
+      target_s4 <= 22'(signed'({1'b0, raw_s3[16*lane +: 16], 4'b0000}))
+                 - 22'(signed'({1'b0, cfg_black_base, 4'b0000}))
+                 + 22'(signed'({1'b0, dither}));
+    end
+
+    // lane offset and first update step
     assign stored = parity_s4 ? word_s4[64 + 16*lane +: 16] : word_s4[16*lane +: 16];
     assign black_offset[14*lane +: 14] = stored[15:2];
     assign previous = primed_s4 ? stored : 16'd0;
-    assign step = 22'(signed'({1'b0, raw_s4[16*lane +: 16], 4'b0000}))
-                - 22'(signed'({1'b0, cfg_black_base, 4'b0000}))
-                - 22'(signed'({1'b0, previous}))
-                + 22'(signed'({1'b0, primed_s4 ? (lfsr & dither_mask) : 16'd0}));
 
     always_ff @(posedge tracker_clk) begin
       previous_s5 <= previous;
-      step_s5 <= step;
+      step_s5 <= target_s4 - 22'(previous);
     end
 
     // second update step and clamp
     assign sum = 23'(signed'({1'b0, previous_s5})) + 23'(signed'(step_s5) >>> shift_s5);
     assign clamped[lane] = sum[22] | (sum[21:16] != 6'd0);
     assign updated[16*lane +: 16] = sum[22] ? 16'h0000 : (sum[21:16] != 6'd0) ? 16'hFFFF : sum[15:0];
-
-    // dither generator, stepped by every primed update
-    always_ff @(posedge tracker_clk) begin
-      if (rst || (ctl_valid && trk_restart)) begin
-        lfsr <= SEED;
-      end else if (update_s4 && primed_s4) begin
-        lfsr <= {lfsr[14:0], lfsr[15] ^ lfsr[14] ^ lfsr[12] ^ lfsr[3]};
-      end
-    end
   end
 
   // stage 5
@@ -254,6 +275,7 @@ module fpn_black_tracker #(
   // The even half waits in its own register, so a word that waits a cycle for its SRAM slot is never
   // overwritten by the next pair.
   assign low_load = update_s5 & ~parity_s5;
+  assign write_load = pair_s5 & low_loaded;
 
   always_ff @(posedge tracker_clk) begin
     if (rst) begin
@@ -263,17 +285,33 @@ module fpn_black_tracker #(
       black_sat <= 1'b0;
     end else begin
       low_loaded <= low_load;
-      write_valid <= (write_valid & ~do_write) | (pair_s5 & low_loaded);
+      write_valid <= (write_valid & ~do_write) | write_load;
       write_waited <= write_valid & ~do_write;
       black_sat <= update_s5 & (|clamped);
     end
-    if (low_load) begin
-      low_word <= updated;
-    end
-    if (pair_s5 && low_loaded) begin
-      write_data <= {updated, low_word};
-      write_index <= index_s5;
-    end
+  end
+
+  fpn_clock_gate u_low_gate (
+    .clk         (tracker_clk),
+    .enable      (low_load),
+    .test_enable (scan_en),
+    .gated_clk   (low_clk)
+  );
+
+  always_ff @(posedge low_clk) begin
+    low_word <= updated;
+  end
+
+  fpn_clock_gate u_write_gate (
+    .clk         (tracker_clk),
+    .enable      (write_load),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_data <= {updated, low_word};
+    write_index <= index_s5;
   end
 
 endmodule

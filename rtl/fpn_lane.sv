@@ -18,7 +18,7 @@ module fpn_lane (
   input  logic [15:0] cfg_black_default,
   input  logic [13:0] black_offset,
   input  logic        black_primed,
-  output logic [15:0] raw_s4,
+  output logic [15:0] raw_s3,
   output logic        busy,
   output logic [15:0] pix_out
 );
@@ -28,7 +28,7 @@ module fpn_lane (
 
   logic [15:0] raw_s1;
   logic [15:0] raw_s2;
-  logic [15:0] raw_s3;
+  logic [15:0] raw_s4;
   logic [15:0] raw_s5;
 
   logic signed [11:0] dark_s2;

@@ -1,7 +1,7 @@
 // One lane slice: the input register of its pixel, the correction lane, and the dark and gain decoders
 // with their FIFOs, all on one gated clock.
-// The gate stays open while a beat is anywhere in the pipeline, while a decoder is started, flushed, busy,
-// or has a read or a value in flight, and during reset, so no register misses an edge it needs.
+// The gate stays open while a beat is anywhere in the pipeline, while the decoders are started, flushed
+// or busy, and during reset. A decoder counts itself busy while any of its reads is still in flight.
 module fpn_lane_slice #(
   parameter int MAP_FIFO_DEPTH = 12
 ) (
@@ -27,7 +27,7 @@ module fpn_lane_slice #(
   input  logic [63:0] bank_rdata,
   input  logic        dark_rvalid,
   input  logic        gain_rvalid,
-  output logic [15:0] raw_s4,
+  output logic [15:0] raw_s3,
   input  logic [13:0] black_offset,
   input  logic        black_primed,
   output logic        underrun_dark,
@@ -67,13 +67,7 @@ module fpn_lane_slice #(
                      | dec_start
                      | dec_flush
                      | dark_busy
-                     | gain_busy
-                     | dark_rd_req
-                     | gain_rd_req
-                     | dark_rvalid
-                     | gain_rvalid
-                     | dark_val_valid
-                     | gain_val_valid;
+                     | gain_busy;
 
   fpn_clock_gate u_clock_gate (
     .clk         (clk),
@@ -193,7 +187,7 @@ module fpn_lane_slice #(
     .cfg_black_default (cfg_black_default),
     .black_offset      (black_offset),
     .black_primed      (black_primed),
-    .raw_s4            (raw_s4),
+    .raw_s3            (raw_s3),
     .busy              (lane_busy),
     .pix_out           (pix_out)
   );
