@@ -261,7 +261,7 @@ module fpn_corrector #(
   );
 
   // Lane slices
-  logic [7:0][15:0] raw_s4;
+  logic [7:0][15:0] raw_s3;
   logic [7:0][13:0] black_offset;
 
   for (genvar lane = 0; lane < 8; lane++) begin : slice
@@ -290,7 +290,7 @@ module fpn_corrector #(
       .bank_rdata        (bank_rdata[lane]),
       .dark_rvalid       (dark_rvalid[lane]),
       .gain_rvalid       (gain_rvalid[lane]),
-      .raw_s4            (raw_s4[lane]),
+      .raw_s3            (raw_s3[lane]),
       .black_offset      (black_offset[lane]),
       .black_primed      (black_primed[lane / 4]),
       .underrun_dark     (underrun_dark[lane]),
@@ -313,7 +313,7 @@ module fpn_corrector #(
     .trk_restart     (trk_restart),
     .cfg_black_base  (cfg_black_base),
     .cfg_track_shift (cfg_track_shift),
-    .raw_s4          (raw_s4[3:0]),
+    .raw_s3          (raw_s3[3:0]),
     .black_offset    (black_offset[3:0]),
     .black_primed    (black_primed[0]),
     .black_sat       (black_sat[0])
@@ -332,7 +332,7 @@ module fpn_corrector #(
     .trk_restart     (trk_restart),
     .cfg_black_base  (cfg_black_base),
     .cfg_track_shift (cfg_track_shift),
-    .raw_s4          (raw_s4[7:4]),
+    .raw_s3          (raw_s3[7:4]),
     .black_offset    (black_offset[7:4]),
     .black_primed    (black_primed[1]),
     .black_sat       (black_sat[1])
