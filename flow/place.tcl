@@ -20,12 +20,27 @@ source [file dirname [info script]]/scan_stitch.tcl
 estimate_parasitics -placement
 repair_design
 detailed_placement
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
 check_placement
 
 # Reports
 file mkdir $layout_dir/reports
 estimate_parasitics -placement
 report_design_area
+set cells 0
+set slvt 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match *_ASAP7_75t_* $master] && ![string match TAPCELL* $master]} {
+    incr cells
+    if {[string match *_SL $master]} {
+      incr slvt
+    }
+  }
+}
+puts [format "SLVT cells: %d of %d (%.1f%%)" $slvt $cells [expr {100.0 * $slvt / $cells}]]
 report_worst_slack -max
 report_tns
 foreach clock [all_clocks] {
