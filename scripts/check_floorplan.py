@@ -193,7 +193,9 @@ def check_chains(report, design, macros, settings):
     def driver(net):
         for comp, pin in connections.get(net, []):
             if comp == "PIN":
-                return comp, pin
+                if design["pins"][pin]["direction"] == "INPUT":
+                    return comp, pin
+                continue
             master = macros[design["components"][comp]["master"]]
             if master["pins"].get(pin) == "OUTPUT":
                 return comp, pin
@@ -214,40 +216,28 @@ def check_chains(report, design, macros, settings):
         clock_cache[net] = root
         return root
 
-    # Repair may have put buffers into the chain, so both walks pass through them.
-    def buffered(net, depth=0):
-        nets = [net]
-        for comp, pin in connections.get(net, []):
-            entry = design["components"].get(comp)
-            if depth < 8 and pin == "A" and entry and re.match(r"(BUF|INV|HB)", entry["master"]):
-                output = net_of.get((comp, "Y"))
-                if output:
-                    nets += buffered(output, depth + 1)
-        return nets
-
-    def next_flops(net):
-        return [comp for each in buffered(net) for comp, pin in connections.get(each, [])
-                if pin == "SI" and comp in flops]
+    # Chains are walked backwards from scan_out, through any buffers or inverters that
+    # repair put in, since every net has exactly one driver.
+    def source(net, depth=0):
+        found = driver(net)
+        if found is None or found[0] == "PIN" or found[1] == "QN" or depth > 64:
+            return found
+        if re.match(r"(BUF|INV|HB)", design["components"][found[0]]["master"]):
+            return source(net_of.get((found[0], "A")), depth + 1)
+        return found
 
     faults = []
     lengths = []
     seen = set()
     count = int(settings["scan_chain_count"])
     for chain in range(count):
-        start = net_of.get(("PIN", f"scan_in[{chain}]"))
-        end = net_of.get(("PIN", f"scan_out[{chain}]"))
         members = []
-        net = start
-        while net is not None and len(members) <= len(flops):
-            following = next_flops(net)
-            if not following:
-                break
-            if len(following) > 1:
-                faults.append(f"chain {chain} forks after {len(members)} flops")
-                break
-            members.append(following[0])
-            net = net_of.get((following[0], "QN"))
-        if not members or end not in buffered(net):
+        found = source(net_of.get(("PIN", f"scan_out[{chain}]")))
+        while found and found[1] == "QN" and found[0] in flops and len(members) <= len(flops):
+            members.append(found[0])
+            found = source(net_of.get((found[0], "SI")))
+        members.reverse()
+        if not members or found != ("PIN", f"scan_in[{chain}]"):
             faults.append(f"chain {chain} does not run from scan_in[{chain}] to scan_out[{chain}]")
             continue
         domains = {clock_root(net_of.get((flop, "CLK"))) for flop in members}
@@ -256,7 +246,7 @@ def check_chains(report, design, macros, settings):
         for flop in members:
             if any(fnmatch.fnmatch(flop, pattern) for pattern in keep):
                 faults.append(f"chain {chain} holds synchronizer flop {flop}")
-        if members[-1] in seen or set(members) & seen:
+        if set(members) & seen:
             faults.append(f"chain {chain} shares flops with another chain")
         seen.update(members)
         lengths.append(len(members))

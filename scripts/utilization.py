@@ -101,8 +101,9 @@ def read_def(path):
     if section:
         for block in re.split(r"\n\s*- ", "\n" + section.group(1))[1:]:
             name = block.split()[0]
+            direction = re.search(r"\+ DIRECTION (\w+)", block)
             entry = {"net": re.search(r"\+ NET (\S+)", block).group(1), "special": "+ SPECIAL" in block,
-                     "shapes": [], "placed": False}
+                     "direction": direction.group(1) if direction else "INPUT", "shapes": [], "placed": False}
             place = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\w+)", block)
             if place:
                 entry["placed"] = True
