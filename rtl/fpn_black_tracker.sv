@@ -192,7 +192,7 @@ module fpn_black_tracker #(
   // hold multiplexer per bit.
   fpn_clock_gate u_word_gate (
     .clk         (tracker_clk),
-    .enable      (loaded_s3),
+    .enable      (loaded_s3 | rst),
     .test_enable (scan_en),
     .gated_clk   (word_clk)
   );
@@ -293,7 +293,7 @@ module fpn_black_tracker #(
 
   fpn_clock_gate u_low_gate (
     .clk         (tracker_clk),
-    .enable      (low_load),
+    .enable      (low_load | rst),
     .test_enable (scan_en),
     .gated_clk   (low_clk)
   );
@@ -304,7 +304,7 @@ module fpn_black_tracker #(
 
   fpn_clock_gate u_write_gate (
     .clk         (tracker_clk),
-    .enable      (write_load),
+    .enable      (write_load | rst),
     .test_enable (scan_en),
     .gated_clk   (write_clk)
   );

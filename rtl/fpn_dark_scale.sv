@@ -1,7 +1,7 @@
-// Dark-signal scale unit: exposure times 2^((temp - tref) / tdouble), in Q4.12, once per configuration.
+// The dark scale unit computes exposure times 2^((temp - tref) / tdouble) in Q4.12, once per configuration.
 // We divide (temp - tref) * 256 by tdouble one quotient bit a cycle, interpolate 2^(f/256) in a 17-entry
 // table, multiply by the exposure one bit a cycle, then shift by the integer part one bit a cycle.
-// The inputs must stay stable from start to done; a new start restarts the unit. At most 72 cycles.
+// The inputs must stay stable from start to done, and a new start restarts the unit. It takes at most 72 cycles.
 module fpn_dark_scale (
   input  logic        clk,
   input  logic        rst,
