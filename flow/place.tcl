@@ -10,7 +10,10 @@ set_dont_use $dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 
 # Global placement
-global_placement -timing_driven -density $place_density -random_seed $place_seed
+# Nets are weighted by slack, but the placer's own buffering is left off, because it
+# added 24,000 buffers on the first full netlist that the repairs below then did
+# without, for the same slack.
+global_placement -timing_driven -density $place_density -random_seed $place_seed -keep_resize_below_overflow 0
 write_db $layout_dir/4_1_global.odb
 
 # Scan chains and scan enable tree
