@@ -28,6 +28,13 @@ repair_timing -setup
 detailed_placement
 check_placement
 
+# Supplies of the new cells
+global_connect
+set_layer_rc -layer M8 -resistance $m8_resistance
+set_layer_rc -layer M9 -resistance $m9_resistance
+check_power_grid -net VDD
+check_power_grid -net VSS
+
 # Reports
 file mkdir $layout_dir/reports
 estimate_parasitics -placement
@@ -51,6 +58,7 @@ foreach clock [all_clocks] {
 }
 report_checks -path_delay max -group_path_count 5 -format end > $layout_dir/reports/4_place_setup.rpt
 report_checks -path_delay max -fields {slew capacitance fanout} > $layout_dir/reports/4_place_worst.rpt
+check_setup -verbose > $layout_dir/reports/4_place_check_setup.rpt
 check_routability -report_file $layout_dir/reports/4_place_congestion.rpt
 
 # Checkpoint
