@@ -65,6 +65,41 @@ proc split_even {items count} {
   return $runs
 }
 
+# Removes a net that drives nothing, with the cells that only drove it, back to the tie
+# cells. The RTL ties scan_out low, so each port leaves such a cone behind.
+proc remove_dead_net {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
+    }
+  }
+  set inputs {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set other_outputs 0
+    foreach pin [$inst getITerms] {
+      if {[$pin isOutputSignal] && [$pin getNet] ne "NULL" && [$pin getNet] ne $net} {
+        incr other_outputs
+      }
+    }
+    if {$other_outputs == 0} {
+      foreach pin [$inst getITerms] {
+        if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+          lappend inputs [$pin getNet]
+        }
+      }
+      odb::dbInst_destroy $inst
+    }
+  }
+  odb::dbNet_destroy $net
+  foreach input [lsort -unique $inputs] {
+    remove_dead_net $input
+  }
+}
+
 # Scan flops by clock domain
 set domains [dict create]
 foreach inst [$block getInsts] {
@@ -128,7 +163,12 @@ foreach item [lsort -integer -decreasing -index 0 $by_size] {
 set chain 0
 foreach entry $chain_lists {
   lassign $entry root insts
-  set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  set previous [$port getNet]
+  if {$previous eq "NULL"} {
+    set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
+    $port connect $previous
+  }
   foreach inst $insts {
     [$inst findITerm SI] connect $previous
     set previous [[$inst findITerm QN] getNet]
@@ -141,23 +181,8 @@ foreach entry $chain_lists {
   set old_net [$port getNet]
   $port disconnect
   $port connect $previous
-  if {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0} {
-    set loads 0
-    foreach iterm [$old_net getITerms] {
-      if {[$iterm isInputSignal]} {
-        incr loads
-      }
-    }
-    if {$loads == 0} {
-      foreach iterm [$old_net getITerms] {
-        set tie [$iterm getInst]
-        $iterm disconnect
-        if {[string match TIE* [[$tie getMaster] getName]]} {
-          odb::dbInst_destroy $tie
-        }
-      }
-      odb::dbNet_destroy $old_net
-    }
+  if {$old_net ne "NULL"} {
+    remove_dead_net $old_net
   }
   puts [format "Scan chain %2d: %-10s %5d flops" $chain $root [llength $insts]]
   incr chain
