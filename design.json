@@ -40,7 +40,9 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=escapes", "+test=blocks", "+test=tracker",
+                 "+test=core_reset", "+test=fabric_reset", "+test=reg_reset", "+test=reset_min",
+                 "+test=config", "+test=line_errors"]
   },
   "spec": "doc/plan.rst",
   "model": "model/fpn_model.py",

@@ -77,6 +77,12 @@ class ConfigSet:
     tref: int = 0
     tdouble: int = 112
 
+    def __post_init__(self):
+        # registers hold 16-bit fields, so signed values are kept as their bit patterns
+        for name in ("black_base", "black_default", "exposure", "temp", "tref", "tdouble"):
+            object.__setattr__(self, name, getattr(self, name) & 0xFFFF)
+        object.__setattr__(self, "track_shift", self.track_shift & 0xF)
+
     @property
     def ctrl(self):
         return self.correct_en | (self.track_en << 1) | (self.track_restart << 2)
@@ -199,8 +205,10 @@ def correct_beats(raw, dark, gain, black16, scale):
     dark = dark.astype(np.int64)
     gain = gain.astype(np.int64)
     beats = raw.shape[0]
-    columns = np.arange(beats)[:, None] * LANES + np.arange(LANES)[None, :]
-    black = black16[columns % COLUMNS]
+    # The beat index saturates at 511, so beats past the line's end take the black of beat 511.
+    beat_index = np.minimum(np.arange(beats), VALUES_PER_LINE - 1)
+    columns = beat_index[:, None] * LANES + np.arange(LANES)[None, :]
+    black = black16[columns]
     ds = dark * scale
     diff = 4 * raw - (black >> 2) - ((ds + 512) >> 10)
     product = diff * (4096 + gain)
@@ -248,21 +256,26 @@ class FrameControl:
         self.queue = []
 
     def arrive(self, block, events):
-        """A block ended by tlast reaches the core side of the fill."""
+        """A block ended by tlast reaches the core side of the fill.
+
+        Returns "ignored" before the fill has seen a frame mark, "dropped" for
+        a block that fails the header check, else "queued".
+        """
         if block.mark:
             self.aligned = True
             self.index = 0
         if not self.aligned:
-            return
+            return "ignored"
         index = self.index
         self.index += 1
         if not block_is_valid(block.words):
             events.add(ST_BLOCK_DROPPED)
-            return
+            return "dropped"
         dark, gain, _, _ = decode_block(block.words)
         self.queue.append(QueuedBlock(block, index, block.mark, dark, gain))
         if not self.in_line:
             self.select()
+        return "queued"
 
     def select(self):
         while self.selected is None and self.queue:

@@ -90,6 +90,9 @@ class Scenario:
         self.after_fabric_reset = False
         self.static_maps = {}
         self.stats = {"beats": 0, "lines": 0, "blocks": 0}
+        self.debug = []
+        self.frame_index = -1
+        self.line_in_frame = -1
 
     # Map content
 
@@ -151,6 +154,10 @@ class Scenario:
         if last >= 0:
             self.delivered = last + 1
 
+    def arrive_now(self, item):
+        """Deliver one block at this point, for scripts that wait for it explicitly."""
+        return self.arrive(item)
+
     def arrive(self, item):
         """One block reaches the model now (a cut block never does)."""
         item.delivered = True
@@ -183,8 +190,28 @@ class Scenario:
         self.ctl("trig", k)
         return k
 
+    def trigger_later(self):
+        """Reserve a trigger number that the control script fires later."""
+        k = self.next_trigger
+        self.next_trigger += 1
+        return k
+
     def pixel_wait(self, trigger):
         self.pixel.append(f"w {trigger}")
+
+    def pixel_random(self, cycles):
+        """Unchecked beats with random flags, for a start from an unknown state."""
+        self.pixel.append("c 0")
+        for _ in range(cycles):
+            if self.rng.random() < 0.7:
+                flags = int(self.rng.integers(0, 8))
+                data = int(self.rng.integers(0, 1 << 63)) << 64 | int(self.rng.integers(0, 1 << 63))
+                self.pixel.append(f"b 1 {flags} 0 {data:032x}")
+            else:
+                self.pixel.append("i 1")
+
+    def pixel_checking(self, enable):
+        self.pixel.append(f"c {int(enable)}")
 
     def idle(self, cycles):
         self.next_idle += cycles
@@ -213,16 +240,22 @@ class Scenario:
         if config.scale_saturated:
             self.sticky |= ST_SCALE_SAT
 
-    def start(self, config=None, reset=True):
+    def start(self, config=None, reset=True, go=True):
         """Reset all domains, load a configuration and let the streams go."""
         if reset:
             self.ctl("rst", 50, 50, 50)
+            self.ctl("dly", 60)
             self.writes_may_wait = True
         if config is not None:
             self.commit(config)
+        if go:
+            self.go()
+
+    def go(self):
         self.ctl("trig", 0)
         self.pixel_wait(0)
         self.map_items.insert(0, MapItem("wait", number=0))
+        self.next_idle = 700
 
     def check_status(self, mask=0x7F, clear=True, counters=True, settle=250):
         """Read STATUS and the counters at a quiet point, then clear STATUS."""
@@ -307,7 +340,13 @@ class Scenario:
             k = self.next_pixel_event
             self.next_pixel_event += 1
             position = self.line_start_position if self.line_start_position is not None else len(self.pixel)
-            self.pixel.insert(position, f"e {k}")
+            first = self.pixel[position].split() if position < len(self.pixel) else []
+            if first and first[0] == "b" and int(first[1]) > 1:
+                # fire the event as the line starts, not as the idle before it starts
+                self.pixel[position:position + 1] = [f"i {int(first[1]) - 1}", f"e {k}",
+                                                     " ".join(["b", "1"] + first[2:])]
+            else:
+                self.pixel.insert(position, f"e {k}")
             self.deliver(self.seq, k)
             self.need_deadline = False
         self.line_start_position = len(self.pixel)
@@ -318,6 +357,11 @@ class Scenario:
         self.next_idle = LINE_GAP
 
         # model state at the line start
+        if frame_start:
+            self.frame_index += 1
+            self.line_in_frame = 0
+        else:
+            self.line_in_frame += 1
         alternative = None
         modes = np.full(beats, MODE_EXACT)
         if frame_start:
@@ -339,6 +383,9 @@ class Scenario:
                 self.sticky |= ST_MAP_MISSING
                 self.missing += 1
             expected = self.correct(raw, used, self.active)
+            self.debug.append({"frame": self.frame_index, "line": self.line_in_frame, "raw": raw, "used": used,
+                               "config": self.active, "black": self.tracker.black16(self.active).copy(),
+                               "selected": self.fc.selected, "queue": list(self.fc.queue)})
             if self.after_fabric_reset:
                 modes[:] = MODE_NONE
             elif self.either_set is not None:
@@ -387,7 +434,10 @@ class Scenario:
             if ob:
                 flags |= FLAG_OB
             mode = int(modes[beat])
-            text = f"b {delay} {flags} {pack(raw[beat])} {mode}"
+            if delay == 1 and beat > 0:
+                text = f"p {mode} {pack(raw[beat])}"
+            else:
+                text = f"b {delay} {flags} {mode} {pack(raw[beat])}"
             if mode in (MODE_EXACT, MODE_EITHER_MAP, MODE_UNDERRUN_WINDOW, MODE_UNDERRUN,
                         MODE_EITHER_SET):
                 text += " " + pack(expected[beat])

@@ -251,7 +251,7 @@ module fpn_tb;
 
   // Stop early once a run has clearly failed
   always @(negedge reg_clk) begin
-    if (pixel_errors + map_errors + control_errors > 2000) begin
+    if (pixel_errors + map_errors + control_errors > 2000 && !$test$plusargs("verbose")) begin
       $display("ERROR more than 2000 errors, stopping");
       finish_run(1'b0);
     end

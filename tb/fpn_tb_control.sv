@@ -29,6 +29,7 @@ module fpn_tb_control
   int fd;
   int event_number;
   bit accessing;
+  logic [31:0] kept [logic [15:0]];
   int reg_edges_since_release;
   int messages;
 
@@ -173,6 +174,20 @@ module fpn_tb_control
                                  expected, mask, tries));
   endtask
 
+  // Read a register and keep its value, or compare it with the kept value plus a step
+  task automatic command_keep(input bit compare);
+    logic [31:0] result;
+    logic [15:0] address;
+    int waited;
+    int edges;
+    address = hex_value(words[1]);
+    access(1'b0, address, '0, result, waited, edges);
+    if (compare && result !== kept[address] + 32'(dec_value(words[2])))
+      report($sformatf("register %h reads %0d, expected %0d", address, result,
+                       kept[address] + 32'(dec_value(words[2]))));
+    kept[address] = result;
+  endtask
+
   task automatic command_counter();
     logic [31:0] result;
     logic [15:0] address;
@@ -245,6 +260,8 @@ module fpn_tb_control
           "rdr": command_read(2);
           "poll": command_poll();
           "rdc": command_counter();
+          "rdk": command_keep(1'b0);
+          "rdd": command_keep(1'b1);
           "end": break;
           default: report($sformatf("unknown command %s", words[0]));
         endcase

@@ -63,16 +63,23 @@ module fpn_tb_pixel_agent
   longint unsigned assert_cycle;
   longint unsigned release_cycle;
   bit reset_seen;
+  bit in_reset;
   int choice;
   bit switched;
   int switch_beat;
   int messages;
+  bit verbose;
+  int line_errors;
+  int line_first_error;
+  int out_frame;
+  int out_line;
 
   // Error report
 
   task automatic report(input string what);
     errors++;
-    if (messages < 40) begin
+    line_errors++;
+    if (messages < 40 || verbose) begin
       $display("ERROR pixel t=%0t cycle %0d: %s", $realtime, cycle, what);
       messages++;
     end
@@ -115,17 +122,21 @@ module fpn_tb_pixel_agent
     end
   endtask
 
-  task automatic send_beat();
+  // "b DELAY FLAGS MODE RAW [EXPECTED [ALTERNATIVE]]", or "p MODE RAW ..." for
+  // the next beat of the same line with no idle cycle before it
+  task automatic send_beat(input bit plain);
     beat_t entry;
     longint delay;
     longint unsigned edge_number;
+    int field;
 
-    delay = dec_value(words[1]);
-    entry.flags = dec_value(words[2]);
-    entry.raw = hex_value(words[3]);
-    entry.mode = dec_value(words[4]);
-    entry.expected = (words.size() > 5) ? hex_value(words[5]) : entry.raw;
-    entry.alternative = (words.size() > 6) ? hex_value(words[6]) : entry.expected;
+    field = plain ? 1 : 3;
+    delay = plain ? 1 : dec_value(words[1]);
+    entry.flags = plain ? {ob_row, 2'b00} : 3'(dec_value(words[2]));
+    entry.mode = dec_value(words[field]);
+    entry.raw = hex_value(words[field + 1]);
+    entry.expected = (words.size() > field + 2) ? hex_value(words[field + 2]) : entry.raw;
+    entry.alternative = (words.size() > field + 3) ? hex_value(words[field + 3]) : entry.expected;
     if (entry.mode == MODE_RAW) entry.expected = entry.raw;
 
     idle_cycles(delay - 1);
@@ -152,6 +163,7 @@ module fpn_tb_pixel_agent
     entry.beat = beat_number;
 
     // A beat sampled during a core reset or at the first two edges after it is lost.
+    track_reset();
     edge_number = cycle + 1;
     entry.in_edge = edge_number;
     entry.optional = 1'b0;
@@ -183,6 +195,8 @@ module fpn_tb_pixel_agent
     line_start = 1'b0;
     ob_row = 1'b0;
     name = test_name();
+    verbose = $test$plusargs("verbose");
+    line_errors = 0;
 
     fd = open_script("pixels.txt");
     if (fd == 0) begin
@@ -193,10 +207,15 @@ module fpn_tb_pixel_agent
         split_words(text, words);
         if (words.size() == 0 || words[0].getc(0) == "#") continue;
         case (words[0])
-          "b": send_beat();
+          "b": send_beat(1'b0);
+          "p": send_beat(1'b1);
           "i": idle_cycles(dec_value(words[1]));
           "e": pixel_fired[dec_value(words[1])] = 1'b1;
-          "c": checking = dec_value(words[1]) != 0;
+          "c": begin
+            checking = dec_value(words[1]) != 0;
+            frame_number = -1;
+            line_number = -1;
+          end
           "w": begin
             @(negedge clk);
             drive_idle();
@@ -214,19 +233,31 @@ module fpn_tb_pixel_agent
     done = 1'b1;
   end
 
-  // Core reset tracking
+  // Core reset tracking, also called from the driver and the checker, which
+  // can run before these blocks in the time step of a reset edge
+  task automatic track_reset();
+    if (rst_n === 1'b0 && !in_reset) begin
+      in_flight.delete();
+      assert_cycle = cycle;
+      reset_seen = 1'b1;
+      in_reset = 1'b1;
+    end else if (rst_n === 1'b1 && in_reset) begin
+      release_cycle = cycle;
+      in_reset = 1'b0;
+    end
+  endtask
 
-  always @(negedge rst_n) begin
-    in_flight.delete();
-    assert_cycle = cycle;
-    reset_seen = 1'b1;
-  end
-
-  always @(posedge rst_n) begin
-    release_cycle = cycle;
-  end
+  always @(rst_n) track_reset();
 
   // Output checker
+
+  task automatic summarize_line();
+    if (line_errors > 0)
+      $display("LINE frame %0d line %0d: %0d beats wrong", out_frame, out_line, line_errors);
+    line_errors = 0;
+  endtask
+
+  final summarize_line();
 
   task automatic check_data(input beat_t entry);
     string where;
@@ -291,6 +322,7 @@ module fpn_tb_pixel_agent
     beat_t entry;
     longint lag;
 
+    track_reset();
     if (!checking) begin
       // nothing is judged before the first reset of a random start
     end else if (!rst_n) begin
@@ -306,6 +338,11 @@ module fpn_tb_pixel_agent
           report($sformatf("output beat with no input beat (data %h)", out_data));
         end else begin
           entry = in_flight.pop_front();
+          if (entry.frame != out_frame || entry.line != out_line) begin
+            summarize_line();
+            out_frame = entry.frame;
+            out_line = entry.line;
+          end
           lag = cycle - entry.in_edge;
           if (latency < 0) begin
             latency = lag;
@@ -327,7 +364,8 @@ module fpn_tb_pixel_agent
           if ((latency >= 0 && cycle > in_flight[0].in_edge + latency) ||
               (latency < 0 && cycle > in_flight[0].in_edge + 20)) begin
             entry = in_flight.pop_front();
-            report($sformatf("frame %0d line %0d beat %0d never left", entry.frame, entry.line, entry.beat));
+            report($sformatf("frame %0d line %0d beat %0d never left (sampled at edge %0d after the core reset release)",
+                             entry.frame, entry.line, entry.beat, entry.in_edge - release_cycle));
           end
         end
       end
