@@ -55,7 +55,6 @@ set bank_width [expr {[$bank getWidth] / double($dbu)}]
 set bank_height [expr {[$bank getHeight] / double($dbu)}]
 set tracker [$db findMaster $tracker_master]
 set tracker_width [expr {[$tracker getWidth] / double($dbu)}]
-set tracker_height [expr {[$tracker getHeight] / double($dbu)}]
 foreach lib [$db getLibs] {
   set found [$lib findSite $site]
   if {$found ne "NULL"} {
@@ -63,7 +62,6 @@ foreach lib [$db getLibs] {
   }
 }
 set row_height [expr {[$site_master getHeight] / double($dbu)}]
-set site_width [expr {[$site_master getWidth] / double($dbu)}]
 
 set half_height [snap_up [expr {2 * $bank_height + $bank_band_rows * $row_height}] [expr {2 * $row_height}]]
 set die_height [expr {2 * $half_height}]
@@ -165,7 +163,7 @@ proc port_names {pattern} {
 }
 
 proc place_pin_group {names edge from to} {
-  global pin_layer_hor pin_layer_ver half_width half_height die_width
+  global pin_layer_hor pin_layer_ver half_width half_height
   set count [llength $names]
   if {$count == 0} {
     return
@@ -243,7 +241,7 @@ for {set lane 0} {$lane < 8} {incr lane} {
 place_pin_group {pix_out_valid pix_out_frame_start pix_out_line_start pix_out_ob_row} south \
   [expr {$half_width - $flag_width}] [expr {$half_width + $flag_width}]
 
-# Every port must have been placed.
+# Unplaced ports
 foreach bterm [$block getBTerms] {
   if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
     error "Port [$bterm getName] has no place on the outline"
