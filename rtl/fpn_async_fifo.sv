@@ -59,8 +59,11 @@ module fpn_async_fifo #(
     end
   end
 
+  // The free entry at the write pointer takes the input in every cycle, so
+  // write_valid only moves the pointer and stays off the storage enables.
+  // The reader cannot see that entry until the pointer has passed it.
   always_ff @(posedge write_clk) begin
-    if (write_push) begin
+    if (write_ready) begin
       storage[write_binary[ADDR_WIDTH-1:0]] <= write_data;
     end
   end

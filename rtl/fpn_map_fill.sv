@@ -129,6 +129,7 @@ module fpn_map_fill (
   logic       write_beat;
   logic       length_ok;
   logic       keep;
+  logic       accept;
 
   assign group = beat_count[8:3];
   assign first_beat = beat_count == 9'd0;
@@ -161,10 +162,13 @@ module fpn_map_fill (
   logic [3:0]  take_pointer;
   logic [3:0]  release_pointer;
 
-  // Ring space and queue space
+  // Ring space and queue space. The free group count is registered to keep
+  // the entry mux and subtract out of the beat's advance path. It is only
+  // late to grow after a release, except after a kept block moves the
+  // block start, so the next beat waits one cycle then.
   logic       entries_held;
-  logic [6:0] used_groups;
-  logic [7:0] groups_needed;
+  logic [7:0] free_groups;
+  logic       free_stale;
   logic       space_ok;
   logic [3:0] queued_entries;
   logic [3:0] held_entries;
@@ -173,9 +177,24 @@ module fpn_map_fill (
   logic       hold_beat;
 
   assign entries_held = write_pointer != release_pointer;
-  assign used_groups = block_start - entry_start[release_pointer[2:0]];
-  assign groups_needed = {1'b0, used_groups} + {2'b0, group};
-  assign space_ok = !entries_held || (used_groups != 7'd0 && groups_needed < 8'd128);
+
+  always_ff @(posedge core_clk) begin
+    if (entries_held) begin
+      free_groups <= {1'b0, entry_start[release_pointer[2:0]] - block_start};
+    end else begin
+      free_groups <= 8'd128;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (fill_core_rst) begin
+      free_stale <= 1'b1;
+    end else begin
+      free_stale <= accept && keep;
+    end
+  end
+
+  assign space_ok = !free_stale && {2'b0, group} < free_groups;
   assign queued_entries = write_pointer - take_pointer;
   assign held_entries = write_pointer - release_pointer;
   assign queue_ok = queued_entries < 4'd4 && held_entries < 4'd8;
@@ -194,8 +213,6 @@ module fpn_map_fill (
   assign write_data = beat_data;
 
   // Block state update
-  logic accept;
-
   assign accept = beat_advance && !discard;
 
   always_ff @(posedge core_clk) begin

@@ -34,80 +34,85 @@ module fpn_map_store (
     end
   end
 
-  // Fill write register
-  logic         write_valid_q;
-  logic [1:0]   write_pair_q;
+  // Fill write register, with the pair decoded on entry
+  logic [3:0]   write_pair_valid;
   logic [7:0]   write_row_q;
   logic [127:0] write_data_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      write_valid_q <= 1'b0;
+      write_pair_valid <= 4'd0;
     end else begin
-      write_valid_q <= write_valid;
+      for (int pair = 0; pair < 4; pair++) begin
+        write_pair_valid[pair] <= write_valid && write_pair == 2'(pair);
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (write_valid) begin
-      write_pair_q <= write_pair;
       write_row_q <= write_row;
       write_data_q <= write_data;
     end
   end
 
   for (genvar lane = 0; lane < 8; lane++) begin : bank
-    localparam logic [1:0] Pair = 2'(lane / 2);
+    localparam int Pair = lane / 2;
 
-    logic [1:0] phase;
+    // Each bank keeps its own one-hot copy of its phase, (slot - Pair) mod 4,
+    // so that no slot decode sits in front of the macro pins.
+    logic [3:0] phase;
     logic       dark_slot;
     logic       gain_slot;
     logic       write_slot;
 
-    assign phase = slot - Pair;
-    assign dark_slot = phase == 2'd0;
-    assign gain_slot = phase == 2'd2;
-    assign write_slot = phase[0];
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        phase <= 4'(1 << ((4 - Pair) % 4));
+      end else begin
+        phase <= {phase[2:0], phase[3]};
+      end
+    end
+
+    assign dark_slot = phase[0];
+    assign gain_slot = phase[2];
+    assign write_slot = phase[1] || phase[3];
 
     // Request queues, decoder 0 dark and 1 gain. The queue registers take
     // the request straight from the port, so they are the input registers.
+    // A decoder asks at most once every 4 cycles, so two entries never overflow.
     logic [1:0]      read;
     logic [1:0][7:0] read_row;
 
     for (genvar map = 0; map < 2; map++) begin : decoder
-      logic       request;
-      logic [7:0] request_row;
-      logic       slot_open;
-      logic [1:0] count;
-      logic [7:0] head_row;
-      logic [7:0] tail_row;
-      logic       pop;
+      logic            request;
+      logic [7:0]      request_row;
+      logic [1:0][7:0] entry_row;
+      logic [1:0]      write_index;
+      logic [1:0]      read_index;
 
       assign request = map == 0 ? dark_rd_req[lane] : gain_rd_req[lane];
       assign request_row = map == 0 ? dark_rd_row[lane] : gain_rd_row[lane];
-      assign slot_open = map == 0 ? dark_slot : gain_slot;
-      assign pop = slot_open && count != 2'd0;
-      assign read[map] = pop;
-      assign read_row[map] = head_row;
+      assign read[map] = (map == 0 ? dark_slot : gain_slot) && write_index != read_index;
+      assign read_row[map] = entry_row[read_index[0]];
 
       always_ff @(posedge clk) begin
         if (rst) begin
-          count <= 2'd0;
-        end else if (request && !pop && count != 2'd2) begin
-          count <= count + 2'd1;
-        end else if (pop && !request) begin
-          count <= count - 2'd1;
+          write_index <= 2'd0;
+          read_index <= 2'd0;
+        end else begin
+          if (request) begin
+            write_index <= write_index + 2'd1;
+          end
+          if (read[map]) begin
+            read_index <= read_index + 2'd1;
+          end
         end
       end
 
       always_ff @(posedge clk) begin
-        if (pop) begin
-          head_row <= count == 2'd2 ? tail_row : request_row;
-        end else if (request && count == 2'd0) begin
-          head_row <= request_row;
-        end
         if (request) begin
-          tail_row <= request_row;
+          entry_row[write_index[0]] <= request_row;
         end
       end
     end
@@ -125,7 +130,7 @@ module fpn_map_store (
     logic [63:0] sram_wdata;
     logic [63:0] sram_rdata;
 
-    assign write_now = write_valid_q && write_slot && write_pair_q == Pair;
+    assign write_now = write_pair_valid[Pair] && write_slot;
     assign sram_ce = dark_read || gain_read || write_now;
 
     always_comb begin
