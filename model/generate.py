@@ -234,8 +234,8 @@ def tracker():
     # frame 2: s = 6 and a level that drifts by less than 2 DN
     sc.commit(replace_config(base, track_shift=6))
     sc.idle(200)
-    for row in range(8):
-        sc.line(raw=ob(VALUES_PER_LINE, shift=0.2 * row, noise=1), ob=True, frame_start=row == 0)
+    for row in range(6):
+        sc.line(raw=ob(VALUES_PER_LINE, shift=0.3 * row, noise=1), ob=True, frame_start=row == 0)
     for _ in range(2):
         sc.line(raw=sc.scene(VALUES_PER_LINE, black))
     sc.check_status()
@@ -272,7 +272,7 @@ def replace_config(config, **changes):
 def core_reset():
     sc = Scenario("core_reset", 51, "core reset alone in mid-line, with a COMMIT written during the reset")
     config = BASE_CONFIG
-    lines = 3
+    lines = 4
     for f in range(4):
         send_frame_blocks(sc, lines * f, lines)
     sc.start(config)
@@ -285,7 +285,7 @@ def core_reset():
     sc.write(0x014, staged.exposure)
     sc.write(0x00C, staged.black_default)
     cut = (100, 400, 0, 0, [("wrw", "030", 1, 30), ("poll", "030", 1, 0, 40)])
-    frame(sc, [{}, {"cut": cut}, {}])
+    frame(sc, [{}, {"cut": cut}, {}, {}])
     sc.pending = staged
     sc.staged = staged
     frame(sc, [{}] * lines)
@@ -296,13 +296,13 @@ def core_reset():
 
 def fabric_reset():
     sc = Scenario("fabric_reset", 61, "fabric reset alone in mid-line, the next frame exact")
-    lines = 3
+    lines = 4
     for f in range(4):
         send_frame_blocks(sc, lines * f, lines)
     sc.start(BASE_CONFIG)
     frame(sc, [{}] * lines)
     sc.check_status()
-    frame(sc, [{}, {"cut": (300, 0, 40, 0, None)}, {}])
+    frame(sc, [{}, {"cut": (300, 0, 40, 0, None)}, {}, {}])
 
     # lines after the reset have unspecified pixels; count from here
     sc.sync()
@@ -378,7 +378,7 @@ def reset_min():
 
     frame(sc, [{}] * lines)
     frame(sc, [{"cut": (100, 30, 0, 0, None)}, {}])
-    frame(sc, [{}, {"cut": (100, 0, 5, 0, None)}])
+    frame(sc, [{"cut": (100, 0, 5, 0, None)}, {}])
     frame(sc, [{"cut": (300, 0, 0, 30, [("rdr", "000", "46504e01", "ffffffff")])}, {}])
     frame(sc, [{}] * lines)
 
@@ -556,7 +556,7 @@ def line_errors():
     mapped = sum(1 for p in plan if isinstance(p, dict))
     for index in range(mapped):
         sc.send_block(sc.block_for(index), due=index)
-    for index in range(3):
+    for index in range(2):
         sc.send_block(sc.block_for(index), due=mapped + index)
     sc.start(BASE_CONFIG)
 
@@ -574,7 +574,7 @@ def line_errors():
 
     sc.line(raw=sc.ob_level(200, 68), ob=True, frame_start=True)
     sc.line(raw=sc.ob_level(VALUES_PER_LINE, 68), ob=True)
-    for _ in range(3):
+    for _ in range(2):
         sc.line(raw=sc.scene(VALUES_PER_LINE, 68))
     sc.check_status()
     return sc

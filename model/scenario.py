@@ -56,6 +56,7 @@ class MapItem:
     deadline: int = -1
     delivered: bool = False
     cut: bool = False
+    restart: bool = True
 
 
 class Scenario:
@@ -91,6 +92,8 @@ class Scenario:
         self.static_maps = {}
         self.stats = {"beats": 0, "lines": 0, "blocks": 0}
         self.debug = []
+        self.frame_events = {}
+        self.seq_frame = {}
         self.frame_index = -1
         self.line_in_frame = -1
 
@@ -396,6 +399,8 @@ class Scenario:
                 modes[:] = MODE_EITHER_MAP
         if line_error:
             self.sticky |= ST_LINE_ERROR
+        if not ob:
+            self.seq_frame[self.seq] = self.frame_index
 
         if underrun is not None:
             lane, which, first, last = underrun
@@ -425,8 +430,8 @@ class Scenario:
                     modes[beat:] = MODE_RAW
                     expected = raw.copy()
                 elif cut[2]:
-                    modes[max(beat - 2, 0):] = np.where(modes[max(beat - 2, 0):] == MODE_RAW,
-                                                        MODE_RAW, MODE_NONE)
+                    modes[beat:] = np.where(modes[beat:] == MODE_RAW, MODE_RAW, MODE_NONE)
+                    self.unspecify_last_beat()
             delay = idle if beat == 0 else 1 + gaps.get(beat, 0)
             flags = FLAG_LINE if beat == 0 else 0
             if frame_start and beat == 0:
@@ -435,7 +440,7 @@ class Scenario:
                 flags |= FLAG_OB
             mode = int(modes[beat])
             if delay == 1 and beat > 0:
-                text = f"p {mode} {pack(raw[beat])}"
+                text = f"{mode} {pack(raw[beat])}"
             else:
                 text = f"b {delay} {flags} {mode} {pack(raw[beat])}"
             if mode in (MODE_EXACT, MODE_EITHER_MAP, MODE_UNDERRUN_WINDOW, MODE_UNDERRUN,
@@ -444,6 +449,8 @@ class Scenario:
             if mode in (MODE_EITHER_MAP, MODE_UNDERRUN_WINDOW, MODE_EITHER_SET):
                 text += " " + pack(alternative[beat])
             self.pixel.append(text)
+            if frame_start and beat == 0:
+                self.frame_events[self.frame_index] = self.pixel_event()
             if beat == VALUES_PER_LINE - 1 and not ob:
                 self.end_mapped_line(used)
         if beats < VALUES_PER_LINE and not ob:
@@ -451,6 +458,17 @@ class Scenario:
 
         self.stats["beats"] += beats
         self.stats["lines"] += 1
+
+    def unspecify_last_beat(self):
+        """The beat sent just before a reset is sampled after it asserts."""
+        for position in range(len(self.pixel) - 1, -1, -1):
+            words = self.pixel[position].split()
+            if words[0] == "b" or words[0].isdigit():
+                field = 0 if words[0].isdigit() else 3
+                if words[field] != str(MODE_RAW):
+                    words[field] = str(MODE_NONE)
+                    self.pixel[position] = " ".join(words[:field + 2])
+                return
 
     def end_mapped_line(self, used):
         self.fc.mapped_line_end(used)
@@ -502,6 +520,17 @@ class Scenario:
             self.model_fabric_reset()
         if reg:
             self.model_reg_reset()
+        if core or fabric:
+            self.skip_to_next_frame()
+
+    def skip_to_next_frame(self):
+        """After a reset the source moves on to the next frame's first block."""
+        for item in self.map_items[self.delivered:]:
+            if item.kind != "block" or item.delivered:
+                continue
+            if item.block.mark:
+                return
+            item.cut = True
 
     # Output
 
@@ -519,7 +548,10 @@ class Scenario:
             elif item.kind == "random":
                 lines.append(f"r {item.number}")
             elif item.kind == "block":
-                lines.append(f"k {item.number} {item.deadline} {item.block.groups} {item.block.tag}")
+                restart = -1
+                if item.block.mark and item.due is not None and item.restart:
+                    restart = self.frame_events.get(self.seq_frame.get(item.due), -1)
+                lines.append(f"k {item.number} {item.deadline} {item.block.groups} {item.block.tag} {restart}")
                 for index, (data, last, user) in enumerate(item.block.beats()):
                     idle = 1 if item.idle_every and index % item.idle_every == item.idle_every - 1 else 0
                     lines.append(f"d {idle} {int(last) | (int(user) << 1)} {data:032x}")

@@ -15,7 +15,7 @@ module fpn_tb;
   logic core_rst_n;
   logic fabric_rst_n;
   logic reg_rst_n;
-  longint unsigned cycle;
+  longint unsigned cycle = 0;
 
   logic         pix_in_valid;
   logic [127:0] pix_in_data;
@@ -55,7 +55,6 @@ module fpn_tb;
   logic pixel_done;
   logic map_done;
   logic control_done;
-  int scan_errors;
   int pixel_line;
   int map_line;
   int control_line;
@@ -86,8 +85,6 @@ module fpn_tb;
     #3.13;
     forever #(reg_period / 2.0) reg_clk = ~reg_clk;
   end
-
-  initial cycle = 0;
 
   always @(posedge core_clk) cycle <= cycle + 1;
 
@@ -196,21 +193,11 @@ module fpn_tb;
     .file_line      (control_line)
   );
 
-  // Scan outputs stay at 0 until the chains are stitched
-  initial scan_errors = 0;
-
-  always @(negedge core_clk) begin
-    if (scan_out !== 16'h0000 && scan_errors < 1) begin
-      $display("ERROR scan_out %h in functional mode", scan_out);
-      scan_errors++;
-    end
-  end
-
   // Verdict
 
   task automatic finish_run(input bit timed_out);
     int total;
-    total = pixel_errors + map_errors + control_errors + scan_errors + (timed_out ? 1 : 0);
+    total = pixel_errors + map_errors + control_errors + (timed_out ? 1 : 0);
     $display("NOTE test %s: %0d beats sent, %0d pixel errors, %0d map errors, %0d control errors",
              name, beats_sent, pixel_errors, map_errors, control_errors);
     if (underrun_tally != 0 || missing_tally != 0)

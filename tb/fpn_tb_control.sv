@@ -28,9 +28,10 @@ module fpn_tb_control
   string text;
   int fd;
   int event_number;
-  bit accessing;
+  bit accessing = 1'b0;
   logic [31:0] kept [logic [15:0]];
-  int reg_edges_since_release;
+  int reg_edges_since_release = 0;
+  bit reg_reset_seen = 1'b0;
   int messages;
 
   task automatic report(input string what);
@@ -109,8 +110,11 @@ module fpn_tb_control
     accessing = 1'b0;
   endtask
 
+  // Nothing is judged before the first register reset of a random start
+  always @(negedge reg_rst_n) reg_reset_seen = 1'b1;
+
   always @(negedge reg_clk) begin
-    if (reg_ack === 1'b1 && !accessing) report("reg_ack without a request");
+    if (reg_reset_seen && reg_ack === 1'b1 && !accessing) report("reg_ack without a request");
     if (reg_rst_n === 1'b0 && reg_ack === 1'b1) report("reg_ack during register reset");
   end
 

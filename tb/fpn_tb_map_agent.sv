@@ -30,8 +30,13 @@ module fpn_tb_map_agent
   int beat_in_block;
   longint beats_accepted;
   longint cycles_offered;
-  realtime release_time;
-  bit reset_seen;
+  realtime release_time = -1000.0;
+  bit reset_seen = 1'b0;
+  string script[$];
+  int position;
+  int target;
+  int segment_start = 0;
+  bit restart_pending = 1'b0;
   int messages;
 
   task automatic report(input string what);
@@ -97,6 +102,24 @@ module fpn_tb_map_agent
     drive_idle();
   endtask
 
+  // After a fabric or core reset the source finishes its block, which the
+  // fill discards, and goes on with the first block of the next frame that
+  // has not started, as a source that restarts at a frame boundary does.
+  function automatic int restart_target();
+    string parts[$];
+    for (int index = segment_start; index < script.size(); index++) begin
+      split_words(script[index], parts);
+      if (parts.size() == 0) continue;
+      if (parts[0] == "w") break;
+      if (parts[0] == "k" && parts.size() > 5) begin
+        if (dec_value(parts[5]) >= 0 && pixel_fired[dec_value(parts[5])] !== 1'b1) return index;
+      end
+    end
+    return -1;
+  endfunction
+
+  always @(negedge fabric_rst_n or negedge core_rst_n) restart_pending = 1'b1;
+
   initial begin
     map_fired = '0;
     errors = 0;
@@ -109,6 +132,8 @@ module fpn_tb_map_agent
     cycles_offered = 0;
     messages = 0;
     release_time = -1000.0;
+    restart_pending = 1'b0;
+    segment_start = 0;
     tvalid = 1'b0;
     tdata = '0;
     tlast = 1'b0;
@@ -118,29 +143,45 @@ module fpn_tb_map_agent
     if (fd == 0) begin
       errors++;
     end else begin
-      while ($fgets(text, fd) > 0) begin
-        file_line++;
-        split_words(text, words);
-        if (words.size() == 0 || words[0].getc(0) == "#") continue;
-        case (words[0])
-          "d": send_beat();
-          "k": begin
-            block_number = dec_value(words[1]);
-            deadline = dec_value(words[2]);
-            block_tag = words.size() > 4 ? words[4] : "";
-          end
-          "e": map_fired[dec_value(words[1])] = 1'b1;
-          "r": random_traffic(dec_value(words[1]));
-          "w": begin
-            @(negedge clk);
-            drive_idle();
-            event_number = dec_value(words[1]);
-            wait (control_fired[event_number] === 1'b1);
-          end
-          default: report($sformatf("map.txt line %0d: unknown record %s", file_line, words[0]));
-        endcase
-      end
+      while ($fgets(text, fd) > 0) script.push_back(text);
       $fclose(fd);
+    end
+
+    position = 0;
+    while (position < script.size()) begin
+      text = script[position];
+      file_line = position + 1;
+      position++;
+      split_words(text, words);
+      if (words.size() == 0 || words[0].getc(0) == "#") continue;
+      case (words[0])
+        "d": send_beat();
+        "k": begin
+          if (restart_pending) begin
+            restart_pending = 1'b0;
+            target = restart_target();
+            if (target >= 0 && target != position - 1) begin
+              $display("NOTE map t=%0t: source restarts at map.txt line %0d after a reset", $realtime, target + 1);
+              position = target;
+              continue;
+            end
+          end
+          block_number = dec_value(words[1]);
+          deadline = dec_value(words[2]);
+          block_tag = words.size() > 4 ? words[4] : "";
+        end
+        "e": map_fired[dec_value(words[1])] = 1'b1;
+        "r": random_traffic(dec_value(words[1]));
+        "w": begin
+          @(negedge clk);
+          drive_idle();
+          event_number = dec_value(words[1]);
+          wait (control_fired[event_number] === 1'b1);
+          restart_pending = 1'b0;
+          segment_start = position;
+        end
+        default: report($sformatf("map.txt line %0d: unknown record %s", file_line, words[0]));
+      endcase
     end
     @(negedge clk);
     drive_idle();

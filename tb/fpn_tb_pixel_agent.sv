@@ -56,23 +56,23 @@ module fpn_tb_pixel_agent
   string name;
   int fd;
   int event_number;
-  bit checking;
+  bit checking = 1'b1;
   int frame_number;
   int line_number;
   int beat_number;
-  longint unsigned assert_cycle;
-  longint unsigned release_cycle;
-  bit reset_seen;
-  bit in_reset;
-  int choice;
-  bit switched;
-  int switch_beat;
+  longint unsigned assert_cycle = 0;
+  longint unsigned release_cycle = 0;
+  bit reset_seen = 1'b0;
+  bit in_reset = 1'b0;
+  int choice = 0;
+  bit switched = 1'b0;
+  int switch_beat = 0;
   int messages;
   bit verbose;
-  int line_errors;
+  int line_errors = 0;
   int line_first_error;
-  int out_frame;
-  int out_line;
+  int out_frame = -1;
+  int out_line = -1;
 
   // Error report
 
@@ -122,7 +122,7 @@ module fpn_tb_pixel_agent
     end
   endtask
 
-  // "b DELAY FLAGS MODE RAW [EXPECTED [ALTERNATIVE]]", or "p MODE RAW ..." for
+  // "b DELAY FLAGS MODE RAW [EXPECTED [ALTERNATIVE]]", or "MODE RAW ..." for
   // the next beat of the same line with no idle cycle before it
   task automatic send_beat(input bit plain);
     beat_t entry;
@@ -130,7 +130,7 @@ module fpn_tb_pixel_agent
     longint unsigned edge_number;
     int field;
 
-    field = plain ? 1 : 3;
+    field = plain ? 0 : 3;
     delay = plain ? 1 : dec_value(words[1]);
     entry.flags = plain ? {ob_row, 2'b00} : 3'(dec_value(words[2]));
     entry.mode = dec_value(words[field]);
@@ -206,9 +206,12 @@ module fpn_tb_pixel_agent
         file_line++;
         split_words(text, words);
         if (words.size() == 0 || words[0].getc(0) == "#") continue;
+        if (words[0].getc(0) >= "0" && words[0].getc(0) <= "9") begin
+          send_beat(1'b1);
+          continue;
+        end
         case (words[0])
           "b": send_beat(1'b0);
-          "p": send_beat(1'b1);
           "i": idle_cycles(dec_value(words[1]));
           "e": pixel_fired[dec_value(words[1])] = 1'b1;
           "c": begin
@@ -230,6 +233,7 @@ module fpn_tb_pixel_agent
     @(negedge clk);
     drive_idle();
     repeat (40) @(negedge clk);
+    summarize_line();
     done = 1'b1;
   end
 
@@ -257,7 +261,6 @@ module fpn_tb_pixel_agent
     line_errors = 0;
   endtask
 
-  final summarize_line();
 
   task automatic check_data(input beat_t entry);
     string where;
