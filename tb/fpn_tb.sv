@@ -9,9 +9,9 @@ module fpn_tb;
   real timeout_us;
   string name;
 
-  logic core_clk;
-  logic fabric_clk;
-  logic reg_clk;
+  logic core_clk = 1'b0;
+  logic fabric_clk = 1'b0;
+  logic reg_clk = 1'b0;
   logic core_rst_n;
   logic fabric_rst_n;
   logic reg_rst_n;
@@ -69,19 +69,16 @@ module fpn_tb;
   end
 
   initial begin
-    core_clk = 1'b0;
     #0.31;
     forever #(core_period / 2.0) core_clk = ~core_clk;
   end
 
   initial begin
-    fabric_clk = 1'b0;
     #0.77;
     forever #(fabric_period / 2.0) fabric_clk = ~fabric_clk;
   end
 
   initial begin
-    reg_clk = 1'b0;
     #3.13;
     forever #(reg_period / 2.0) reg_clk = ~reg_clk;
   end
@@ -209,6 +206,10 @@ module fpn_tb;
       $display("ERROR latency of %0d cycles is above the limit of 12", latency);
       total++;
     end
+    if (total == 0 && beats_sent == 0) begin
+      $display("ERROR no pixel beat was sent");
+      total++;
+    end
     if (total == 0 && beats_sent > 0 && latency < 0) begin
       $display("ERROR no output beat was seen");
       total++;
@@ -222,7 +223,9 @@ module fpn_tb;
     $finish;
   endtask
 
+  // The agents clear their done flags at time 0, so look only after that
   initial begin
+    #1;
     wait (pixel_done === 1'b1 && map_done === 1'b1 && control_done === 1'b1);
     finish_run(1'b0);
   end

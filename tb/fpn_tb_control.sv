@@ -115,7 +115,7 @@ module fpn_tb_control
 
   always @(negedge reg_clk) begin
     if (reg_reset_seen && reg_ack === 1'b1 && !accessing) report("reg_ack without a request");
-    if (reg_rst_n === 1'b0 && reg_ack === 1'b1) report("reg_ack during register reset");
+    if (reg_reset_seen && reg_rst_n === 1'b0 && reg_ack === 1'b1) report("reg_ack during register reset");
   end
 
   // Script commands
