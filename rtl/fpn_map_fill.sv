@@ -36,6 +36,7 @@ module fpn_map_fill (
 );
 
   localparam logic [8:0] MaxBeats = 9'd448;
+  localparam logic [5:0] MaxGroups = 6'd56;
   localparam logic [3:0] MaxRiceParameter = 4'd11;
 
   // Core side ready, seen by the fabric side
@@ -139,11 +140,15 @@ module fpn_map_fill (
   assign groups_high = beat_data[123:118];
   assign reference_groups = first_beat ? groups_low : header_groups;
 
+  // A header count of 0 or above 56 can never match the length, so such a
+  // block is dropped from its first beat and takes no ring space.
   assign header_fault = group == 6'd0
                      && (rice_low > MaxRiceParameter
                       || rice_high > MaxRiceParameter
                       || groups_low != reference_groups
-                      || groups_high != reference_groups);
+                      || groups_high != reference_groups
+                      || reference_groups == 6'd0
+                      || reference_groups > MaxGroups);
 
   assign discard = hunting && !beat_user;
   assign cut_now = beat_count == MaxBeats && !block_cut;
