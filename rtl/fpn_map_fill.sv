@@ -168,9 +168,9 @@ module fpn_map_fill (
   logic [3:0]  release_pointer;
 
   // Ring space and queue space. The free group count is registered to keep
-  // the entry mux and subtract out of the beat's advance path. It is only
-  // late to grow after a release, except after a kept block moves the
-  // block start, so the next beat waits one cycle then.
+  // the entry mux and subtract out of the beat's advance path. A lagging
+  // count is safe after a release, but not after a kept block moves the
+  // block start, so the beat after a kept block waits one cycle.
   logic       entries_held;
   logic [7:0] free_groups;
   logic       free_stale;
@@ -338,6 +338,8 @@ module fpn_map_fill (
         block_start <= entry_start[take_pointer[2:0]];
       end
     end else begin
+      // A block is shown to frame control one cycle after its last beat
+      // leaves, when that beat has reached its bank.
       publish_pointer <= write_pointer;
       if (accept && keep) begin
         write_pointer <= write_pointer + 4'd1;
