@@ -209,7 +209,6 @@ module fpn_corrector #(
   fpn_frame_ctrl u_frame_ctrl (
     .clk                   (core_clk),
     .rst                   (core_rst),
-    .fill_rst              (fill_core_rst),
     .pix_in_valid          (pix_in_valid),
     .pix_in_frame_start    (pix_in_frame_start),
     .pix_in_line_start     (pix_in_line_start),

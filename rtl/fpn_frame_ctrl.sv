@@ -9,7 +9,6 @@
 module fpn_frame_ctrl (
   input  logic        clk,
   input  logic        rst,
-  input  logic        fill_rst,
 
   input  logic        pix_in_valid,
   input  logic        pix_in_frame_start,
@@ -176,12 +175,6 @@ module fpn_frame_ctrl (
   assign begin_release = unmarked_at_frame | (map_missing & held_at_begin & !sel_mark);
   assign begin_flush = unmarked_at_frame | map_missing;
 
-  // A fill reset clears the ring and the queue under the decoders, so the
-  // selection is forgotten and the rest of the line in use runs with no map.
-  logic fill_cut;
-
-  assign fill_cut = fill_rst & line_uses_map;
-
   // Queue walk between mapped lines. The fill moves its head one cycle after a
   // take or drop, so the walk pauses for a cycle after each to avoid acting on
   // the old head.
@@ -192,7 +185,7 @@ module fpn_frame_ctrl (
   logic take_head;
   logic drop_head;
 
-  assign window = !map_active & !line_begin & !finish_pending & !queue_wait & !fill_rst;
+  assign window = !map_active & !line_begin & !finish_pending & !queue_wait;
   assign restart_held = window & sel_held & !sel_ready;
   assign take_head = window & !sel_held & blk_valid & (blk_mark | (frame_seen & !frame_purge & (blk_index == expected_line)));
   assign drop_head = purge_step | (window & !sel_held & blk_valid & !blk_mark & (blk_index < expected_line));
@@ -200,7 +193,7 @@ module fpn_frame_ctrl (
   // Frame start purge. Unmarked blocks queued at a frame start belong to the
   // previous frame and are dropped, even while the first line of the frame
   // runs, until the head is marked or the queue is empty.
-  assign purge_step = frame_purge & !line_begin & !queue_wait & !fill_rst & !sel_held & blk_valid & !blk_mark;
+  assign purge_step = frame_purge & !line_begin & !queue_wait & !sel_held & blk_valid & !blk_mark;
   assign purge_done = frame_purge & !line_begin & !queue_wait & (!blk_valid | blk_mark);
 
   // Line sequencing
@@ -243,12 +236,7 @@ module fpn_frame_ctrl (
       end
       if (line_begin) begin
         map_active <= mapped_begin;
-        line_uses_map <= use_block & !fill_rst;
-      end else if (fill_rst) begin
-        line_uses_map <= 1'b0;
-        if (finish_now) begin
-          map_active <= 1'b0;
-        end
+        line_uses_map <= use_block;
       end else if (finish_now) begin
         map_active <= 1'b0;
         line_uses_map <= 1'b0;
@@ -277,10 +265,7 @@ module fpn_frame_ctrl (
         frame_purge <= 1'b0;
       end
 
-      if (fill_rst) begin
-        sel_held <= 1'b0;
-        sel_ready <= 1'b0;
-      end else if (take_head) begin
+      if (take_head) begin
         sel_held <= 1'b1;
         sel_ready <= 1'b1;
         sel_mark <= blk_mark;
@@ -314,7 +299,7 @@ module fpn_frame_ctrl (
       blk_drop <= drop_head;
       blk_release <= finish_release | begin_release;
       dec_start <= take_head | restart_held;
-      dec_flush <= finish_pending | begin_flush | fill_rst;
+      dec_flush <= finish_pending | begin_flush;
       if (take_head) begin
         dec_g0 <= blk_start;
         dec_groups <= blk_groups;
@@ -417,7 +402,7 @@ module fpn_frame_ctrl (
       event_flags[0] <= |underrun_bits;
       event_flags[1] <= line_error;
       event_flags[2] <= evt_block_dropped;
-      event_flags[3] <= map_missing | fill_cut;
+      event_flags[3] <= map_missing;
       event_flags[4] <= |black_sat;
       event_flags[5] <= scale_done & scale_saturated;
     end
@@ -438,7 +423,7 @@ module fpn_frame_ctrl (
       if (frame_begin) begin
         frame_count <= frame_count + 32'd1;
       end
-      if (map_missing | fill_cut) begin
+      if (map_missing) begin
         missing_count <= missing_count + 32'd1;
       end
     end
