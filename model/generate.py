@@ -302,7 +302,8 @@ def fabric_reset():
     sc.start(BASE_CONFIG)
     frame(sc, [{}] * lines)
     sc.check_status()
-    frame(sc, [{}, {"cut": (300, 0, 40, 0, None)}, {}, {}])
+    release_read = [("dly", 38), ("rd", "000", "46504e01", "ffffffff")]
+    frame(sc, [{}, {"cut": (300, 0, 40, 0, release_read)}, {}, {}])
 
     # lines after the reset have unspecified pixels; count from here
     sc.sync()
@@ -373,24 +374,24 @@ def reset_min():
     sc.ctl("trig", 1)
     sc.next_trigger = 2
     sc.next_idle = 700
-    for f in range(5):
+    for f in range(4):
         send_frame_blocks(sc, lines * f, lines)
 
     frame(sc, [{}] * lines)
     frame(sc, [{"cut": (100, 30, 0, 0, None)}, {}])
     frame(sc, [{"cut": (100, 0, 5, 0, None)}, {}])
     frame(sc, [{"cut": (300, 0, 0, 30, [("rdr", "000", "46504e01", "ffffffff")])}, {}])
-    frame(sc, [{}] * lines)
 
     # COMMIT handshake: a core or register reset at each step of the transfer
     gate = sc.trigger_later()
     sc.map_wait(gate)
     sc.sync()
     sc.idle(300)
-    for step, offset in enumerate([0, 4, 9, 15, 22, 31, 0, 4, 9, 15, 22, 31]):
-        core = step < 6
-        interrupted = replace_config(BASE_CONFIG, track_en=0, exposure=0x0800 + 0x100 * step)
-        settled = replace_config(BASE_CONFIG, track_en=0, exposure=0x1000 + 0x80 * step, temp=16 * step)
+    offsets = list(range(0, 42, 3))
+    for step, offset in enumerate(offsets + offsets):
+        core = step < len(offsets)
+        interrupted = replace_config(BASE_CONFIG, track_en=0, exposure=0x0800 + 0x40 * step)
+        settled = replace_config(BASE_CONFIG, track_en=0, exposure=0x1000 + 0x40 * step, temp=8 * step)
         for address, value in interrupted.registers().items():
             sc.ctl("wrw", f"{address:03x}", f"{value:x}", 0)
         sc.ctl("rstbg", offset, 30 if core else 0, 0, 0 if core else 30)
@@ -416,8 +417,8 @@ def reset_min():
 
     # fill crossing: a fabric or core reset at each step of one beat's transfer
     sc.ctl("trig", gate)
-    for step in range(6):
-        core = step >= 4
+    for step in range(10):
+        core = step >= 8
         start_block = sc.trigger_later()
         sc.map_wait(start_block)
         cut_event = sc.new_map_event()
@@ -428,7 +429,7 @@ def reset_min():
         kept_item = sc.send_block(kept, due=None, events={len(kept.beats()) - 1: done_event})
         sc.ctl("trig", start_block)
         sc.ctl("wm", cut_event)
-        sc.ctl("dly", [0, 2, 4, 6, 1, 5][step])
+        sc.ctl("dly", [0, 1, 2, 3, 4, 5, 6, 7, 1, 5][step])
         sc.ctl("rst", 30 if core else 0, 0 if core else 5, 0)
         if core:
             sc.model_core_reset()
@@ -438,17 +439,18 @@ def reset_min():
         sc.arrive_now(kept_item)
         go = sc.trigger()
         sc.pixel_wait(go)
-        frame(sc, [{"raw": sc.scene(VALUES_PER_LINE, 68)}], first_idle=40)
+        # after a core reset the first mapped line needs an OB row before it
+        frame(sc, [{"raw": sc.scene(VALUES_PER_LINE, 68)}], ob_rows=1 if core else 0, first_idle=300)
         sc.sync()
         assert cut_item.cut
 
     # a last full frame
     tail = sc.trigger()
     sc.map_wait(tail)
-    send_frame_blocks(sc, sc.seq, lines)
+    send_frame_blocks(sc, sc.seq, 1)
     sc.need_deadline = True
     sc.idle(600)
-    frame(sc, [{}] * lines)
+    frame(sc, [{}])
     return sc
 
 

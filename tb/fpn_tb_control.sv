@@ -152,7 +152,7 @@ module fpn_tb_control
     if (minimum > 0 && waited < minimum)
       report($sformatf("write %h acknowledged after %0d cycles, expected it to wait at least %0d",
                        address, waited, minimum));
-    if (minimum > 0)
+    if (minimum >= 0 && waited > 1)
       $display("NOTE write %h waited %0d register cycles", address, waited);
   endtask
 

@@ -82,6 +82,8 @@ module fpn_tb_map_agent
     beats_accepted++;
     beat_in_block++;
     if (flags[0]) begin
+      if ($test$plusargs("verbose"))
+        $display("NOTE map %0.1f ns: block %0d (%s) complete", $realtime, block_number, block_tag);
       if (deadline >= 0 && pixel_fired[deadline] === 1'b1)
         report($sformatf("block %0d (%s) completed after its deadline, pixel event %0d", block_number,
                          block_tag, deadline));
@@ -120,6 +122,17 @@ module fpn_tb_map_agent
 
   always @(negedge fabric_rst_n or negedge core_rst_n) restart_pending = 1'b1;
 
+  // Checked between blocks: jump back or ahead to the restart block if a reset came
+  function automatic bit restart();
+    if (!restart_pending) return 1'b0;
+    restart_pending = 1'b0;
+    target = restart_target();
+    if (target < 0 || target == position - 1) return 1'b0;
+    $display("NOTE map %0.1f ns: source restarts at map.txt line %0d after a reset", $realtime, target + 1);
+    position = target;
+    return 1'b1;
+  endfunction
+
   initial begin
     map_fired = '0;
     errors = 0;
@@ -148,7 +161,7 @@ module fpn_tb_map_agent
     end
 
     position = 0;
-    while (position < script.size()) begin
+    while (position < script.size() || restart()) begin
       text = script[position];
       file_line = position + 1;
       position++;
@@ -157,15 +170,7 @@ module fpn_tb_map_agent
       case (words[0])
         "d": send_beat();
         "k": begin
-          if (restart_pending) begin
-            restart_pending = 1'b0;
-            target = restart_target();
-            if (target >= 0 && target != position - 1) begin
-              $display("NOTE map t=%0t: source restarts at map.txt line %0d after a reset", $realtime, target + 1);
-              position = target;
-              continue;
-            end
-          end
+          if (restart()) continue;
           block_number = dec_value(words[1]);
           deadline = dec_value(words[2]);
           block_tag = words.size() > 4 ? words[4] : "";
@@ -173,6 +178,7 @@ module fpn_tb_map_agent
         "e": map_fired[dec_value(words[1])] = 1'b1;
         "r": random_traffic(dec_value(words[1]));
         "w": begin
+          if (restart()) continue;
           @(negedge clk);
           drive_idle();
           event_number = dec_value(words[1]);

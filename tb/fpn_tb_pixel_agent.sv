@@ -66,11 +66,9 @@ module fpn_tb_pixel_agent
   bit in_reset = 1'b0;
   int choice = 0;
   bit switched = 1'b0;
-  int switch_beat = 0;
   int messages;
   bit verbose;
   int line_errors = 0;
-  int line_first_error;
   int out_frame = -1;
   int out_line = -1;
 
@@ -151,6 +149,7 @@ module fpn_tb_pixel_agent
     if (entry.flags[0]) begin
       frame_number++;
       line_number = -1;
+      if (verbose) $display("NOTE pixel %0.1f ns: frame %0d starts", $realtime, frame_number);
     end
     if (entry.flags[1]) begin
       line_number++;
@@ -302,7 +301,6 @@ module fpn_tb_pixel_agent
           if (switched) report($sformatf("%s: substream recovered after its first miss", where));
         end else if (other && !exact) begin
           if (!switched) begin
-            switch_beat = entry.beat;
             $display("NOTE %s: first underrun of the substream", where);
           end
           switched = 1'b1;
