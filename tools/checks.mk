@@ -1,0 +1,7 @@
+# Team tool commands that the project's own checks run
+
+# Scan shift simulation of the stitched netlist, four-state and without cell timing
+SCAN_SHIFT_SIM := poppy sim -nospecify --threads 4 --top scan_shift_tb
+
+# Tcl checks that read the final layout (clock slew at every tree pin)
+CHECK_TCL := laypnr -exit
