@@ -1,0 +1,204 @@
+# Clock tree stage, with the timing repair behind the tree
+
+source [file dirname [info script]]/settings.tcl
+set_thread_count $threads
+
+# Libraries at the slow and the fast corner
+# Setup is repaired at SS and hold at SS and FF, so both corners are loaded together.
+define_corners ss ff
+proc read_corner_libraries {} {
+  global platform_dir kit_dir vt_flavors lib_families macro_masters
+  read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+  foreach vt $vt_flavors {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach master $macro_masters {
+    read_lef $platform_dir/lef/$master.lef
+  }
+  foreach {corner lib_corner} {ss SS ff FF} {
+    foreach vt $vt_flavors {
+      foreach family $lib_families {
+        set pattern asap7sc7p5t_${family}_${vt}VT_${lib_corner}_nldm_*.lib*
+        set found [glob -nocomplain $kit_dir/$pattern]
+        if {$found eq ""} {
+          set found [glob $platform_dir/lib/NLDM/$pattern]
+        }
+        read_liberty -corner $corner [lindex [lsort $found] 0]
+      }
+    }
+    # The SRAMs have a typical view only, which serves both corners.
+    foreach master $macro_masters {
+      set found [glob -nocomplain $kit_dir/$master.lib*]
+      if {$found eq ""} {
+        set found [glob $platform_dir/lib/NLDM/$master.lib]
+      }
+      read_liberty -corner $corner [lindex $found 0]
+    }
+  }
+}
+read_corner_libraries
+
+read_db $layout_dir/4_place.odb
+read_sdc $sdc_file
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use
+set block [ord::get_db_block]
+
+# Clock routing layers
+# Nets between the clock roots and the leaf buffers are routed on M6 and M7 alone.
+# Leaf nets are signal nets to the router and take M2 to M7.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M6-M7
+
+# Clock wire estimates
+# The tree is sized with the RC of M4 and M5, where the leaves run, because the
+# slew at the register pins binds. The trunks on M6 and M7 have less resistance.
+set_wire_rc -clock -layers {M4 M5}
+
+# Clock nets below a net, each with its kind: trunk where every load is a clock
+# buffer or a clock gate, leaf where it reaches a register or SRAM. Clock gates are
+# passed only when through_gates is set.
+proc clock_subtree {net through_gates} {
+  set found [dict create]
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set kind trunk
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set is_gate [expr {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"}]
+      if {[string match BUF* $master] || ($is_gate && $through_gates)} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      } elseif {!$is_gate} {
+        set kind leaf
+      }
+    }
+    dict set found $net $kind
+  }
+  return $found
+}
+
+proc iterm_location {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  return [list $x $y]
+}
+
+# SRAM clock pins
+# The tree builder would give the SRAMs a macro tree of their own, clocked well ahead
+# of the registers, which costs hold buffers on every SRAM input. Their clock pins are
+# taken off before the tree is built and put on the register tree after.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set iterm [$inst findITerm clk]
+    lappend sram_clocks $iterm [$iterm getNet]
+    $iterm disconnect
+  }
+}
+
+# Tree
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_max_slew 40
+set clock_max_skew 40
+estimate_parasitics -placement
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -no_inverters \
+  -max_slew $clock_max_slew -max_skew $clock_max_skew -apply_ndr none
+
+# SRAMs onto the register tree
+# Each SRAM gets a buffer of its own beside its clock pin, fed from the net that feeds
+# the leaf buffer nearest to that pin, so it sits one level down like the registers.
+# Only leaves that its own clock reaches through buffers count, so an SRAM never lands
+# behind a lane's clock gate, and no leaf net has to carry an SRAM pin.
+set sram_clock_buffer BUFx12f_ASAP7_75t_L
+set dbu [$block getDbUnitsPerMicron]
+foreach {iterm net} $sram_clocks {
+  lassign [iterm_location $iterm] x y
+  set feed $net
+  set best_distance -1
+  dict for {candidate kind} [clock_subtree $net 0] {
+    if {$kind ne "leaf"} {
+      continue
+    }
+    foreach driver [$candidate getITerms] {
+      if {![$driver isOutputSignal]} {
+        continue
+      }
+      lassign [iterm_location $driver] driver_x driver_y
+      set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+      set input [[$driver getInst] findITerm A]
+      if {$input ne "NULL" && ($best_distance < 0 || $distance < $best_distance)} {
+        set feed [$input getNet]
+        set best_distance $distance
+      }
+    }
+  }
+  $iterm connect $feed
+  set name [[$iterm getInst] getName]
+  insert_buffer -buffer_cell $sram_clock_buffer -load_pins [list $name/clk] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name clkbuf_sram -net_name clknet_sram
+  puts "SRAM clock $name fed from [$feed getName]"
+}
+
+# Trunk rule
+# Trunks get double spacing on M6 and M7, which keeps the corner buses off their
+# sides. A wider trunk would only be tapered back, because the kit's cuts must be
+# as wide as the metal they land on.
+create_ndr -name clock_trunk -spacing {M6:M7 *2}
+set trunk_count 0
+foreach clock_port {core_clk fabric_clk reg_clk} {
+  dict for {net kind} [clock_subtree [[$block findBTerm $clock_port] getNet] 1] {
+    if {$kind eq "trunk"} {
+      assign_ndr -ndr clock_trunk -net [$net getName]
+      incr trunk_count
+    }
+  }
+}
+puts "Clock trunk rule on $trunk_count nets"
+
+# Timing repair behind the tree
+# Port budgets follow the tree, so the constraints are read again now that it stands.
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_design
+
+# Hold is repaired at both corners at once. The SI pins of the scan flops keep their
+# hold checks under the functional case analysis, so the chains are repaired here too.
+set hold_margin 5
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+# Reports
+file mkdir $layout_dir/reports
+estimate_parasitics -placement
+report_clock_skew
+report_clock_skew -hold
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_tns -min
+report_design_area
+report_checks -path_delay max -group_path_count 5 -format end > $layout_dir/reports/5_cts_setup.rpt
+report_checks -path_delay min -group_path_count 5 -format end > $layout_dir/reports/5_cts_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $layout_dir/reports/5_cts_electrical.rpt
+
+# Checkpoint
+write_db $layout_dir/5_cts.odb
+write_def $layout_dir/5_cts.def
