@@ -1,0 +1,166 @@
+#!/usr/bin/env python3
+"""Share of the clock wire above the leaf buffers that runs on M6 and M7, from a routed DEF."""
+
+import argparse
+import collections
+import re
+import sys
+
+TRUNK_LAYERS = ("M6", "M7")
+
+# Cells that pass the clock on, by master prefix, with their input and output pins
+PASSING = (("BUF", "A", "Y"), ("HB", "A", "Y"), ("INV", "A", "Y"), ("ICG", "CLK", "GCLK"))
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+def section(text, name):
+    found = re.search(rf"^{name} \d+ ;(.*?)^END {name}", text, re.M | re.S)
+    return found.group(1) if found else ""
+
+
+def statements(body):
+    """The entries of a DEF section, each without its leading dash and final semicolon."""
+    return [entry.strip() for entry in re.split(r"^\s*- ", body, flags=re.M)[1:]]
+
+
+def wire_lengths(routing):
+    """Length of routed wire on each layer, in DEF units, from the text after + ROUTED."""
+    lengths = collections.Counter()
+    for piece in re.split(r"\bNEW\b", routing):
+        words = piece.replace("(", " ( ").replace(")", " ) ").split()
+        if not words:
+            continue
+        layer = words[0]
+        previous = None
+        index = 1
+        while index < len(words):
+            word = words[index]
+            if word == "RECT":
+                # A patch of metal, which adds no length
+                index = words.index(")", index) + 1
+            elif word == "VIRTUAL":
+                # A jump without wire to the point that follows
+                close = words.index(")", index)
+                previous = point(words[index + 2:close], previous)
+                index = close + 1
+            elif word == "(":
+                close = words.index(")", index)
+                here = point(words[index + 1:close], previous)
+                if previous is not None and layer is not None:
+                    lengths[layer] += abs(here[0] - previous[0]) + abs(here[1] - previous[1])
+                previous = here
+                index = close + 1
+            elif word == "TAPER":
+                index += 1
+            elif word in ("TAPERRULE", "STYLE", "MASK", "SHAPE"):
+                index += 2
+            else:
+                # A via: wire after it in the same statement is not followed.
+                layer = None
+                index += 1
+    return lengths
+
+
+def point(words, previous):
+    x = previous[0] if words[0] == "*" else int(words[0])
+    y = previous[1] if words[1] == "*" else int(words[1])
+    return x, y
+
+
+def read_def(path):
+    with open(path) as handle:
+        text = handle.read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    masters = {}
+    for entry in statements(section(text, "COMPONENTS")):
+        words = entry.split()
+        masters[unescape(words[0])] = words[1]
+    port_nets = {}
+    for entry in statements(section(text, "PINS")):
+        found = re.match(r"(\S+)\s+\+\s+NET\s+(\S+)", entry)
+        if found:
+            port_nets[unescape(found.group(1))] = unescape(found.group(2))
+    nets = {}
+    for entry in statements(section(text, "NETS")):
+        name = unescape(entry.split()[0])
+        head, _, routing = entry.partition("+ ROUTED")
+        connections = [(unescape(inst), pin) for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)]
+        nets[name] = (connections, wire_lengths(routing) if routing else collections.Counter())
+    return units, masters, port_nets, nets
+
+
+def trunk_nets(root, masters, nets):
+    """Nets of one clock whose every load passes the clock on, from the root down."""
+    net_of_pin = {}
+    for name, (connections, _) in nets.items():
+        for inst, pin in connections:
+            net_of_pin[(inst, pin)] = name
+    trunks = []
+    pending = [root]
+    seen = set()
+    while pending:
+        name = pending.pop()
+        if name in seen or name not in nets:
+            continue
+        seen.add(name)
+        loads_pass = True
+        for inst, pin in nets[name][0]:
+            if inst == "PIN":
+                continue
+            master = masters.get(inst, "")
+            passing = [output for prefix, input_pin, output in PASSING if master.startswith(prefix) and pin == input_pin]
+            outputs = [output for prefix, input_pin, output in PASSING if master.startswith(prefix) and pin == output]
+            if passing:
+                following = net_of_pin.get((inst, passing[0]))
+                if following:
+                    pending.append(following)
+            elif not outputs:
+                loads_pass = False
+        if loads_pass:
+            trunks.append(name)
+    return trunks
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("def_file", nargs="?", default="build/layout/final.def")
+    parser.add_argument("--clocks", nargs="+", default=["core_clk", "fabric_clk", "reg_clk"], help="clock ports")
+    parser.add_argument("--limit", type=float, default=90.0, help="least share on M6 and M7 in percent")
+    args = parser.parse_args()
+
+    try:
+        units, masters, port_nets, nets = read_def(args.def_file)
+    except (OSError, AttributeError) as error:
+        print(f"FAIL clock trunk layers: cannot read {args.def_file} ({error})")
+        return 1
+
+    total = collections.Counter()
+    for clock in args.clocks:
+        if clock not in port_nets:
+            print(f"FAIL clock trunk layers: no port {clock}")
+            return 1
+        lengths = collections.Counter()
+        trunks = trunk_nets(port_nets[clock], masters, nets)
+        for name in trunks:
+            lengths.update(nets[name][1])
+        total.update(lengths)
+        wire = sum(lengths.values())
+        upper = sum(lengths[layer] for layer in TRUNK_LAYERS)
+        layers = ", ".join(f"{layer} {lengths[layer] / units:.0f}" for layer in sorted(lengths))
+        share = 100.0 * upper / wire if wire else 0.0
+        print(f"     {clock}: {len(trunks)} trunk nets, {wire / units:.0f} um, {share:.1f}% on M6 and M7 ({layers})")
+
+    wire = sum(total.values())
+    if wire == 0:
+        print("FAIL clock trunk layers: no routed wire above the leaf buffers")
+        return 1
+    share = 100.0 * sum(total[layer] for layer in TRUNK_LAYERS) / wire
+    verdict = "PASS" if share >= args.limit else "FAIL"
+    print(f"{verdict} clock trunk layers {share:.1f}% of {wire / units:.0f} um on M6 and M7, at least {args.limit:g}%")
+    return 0 if verdict == "PASS" else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
