@@ -1,0 +1,164 @@
+#!/usr/bin/env python3
+"""Each of the project's own layout checks passes a small sound input and fails a tampered copy of it."""
+
+import os
+import subprocess
+import sys
+import tempfile
+
+ROOT = os.path.abspath(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
+SCRIPTS = os.path.join(ROOT, "scripts")
+
+SDC = """\
+create_clock -name core_clk -period 1000 [get_ports core_clk]
+create_clock -name fabric_clk -period 1250 [get_ports fabric_clk]
+create_clock -name reg_clk -period 10000 [get_ports reg_clk]
+set_clock_groups -asynchronous -group core_clk -group fabric_clk -group reg_clk
+set_timing_derate -late 1.11 -cell_delay
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -net_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.16 -cell_delay [get_lib_cells */fakeram*]
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
+set_max_transition 80 [current_design]
+set_max_transition 50 -clock_path [all_clocks]
+"""
+
+CLOCKS = ("core_clk", "fabric_clk", "reg_clk")
+
+
+def tiny_def(trunk_layer):
+    """Three clock ports, each with a buffer and a flop, the port nets routed on one layer."""
+    components, pins, nets = [], [], []
+    for index, clock in enumerate(CLOCKS):
+        y = 2160 + index * 2160
+        components.append(f"- {clock}_buffer BUFx4_ASAP7_75t_R + PLACED ( 2000 {y} ) N ;")
+        components.append(f"- {clock}_flop DFFHQNx1_ASAP7_75t_R + PLACED ( 12000 {y} ) N ;")
+        pins.append(f"- {clock} + NET {clock} + DIRECTION INPUT + USE CLOCK\n"
+                    f"  + LAYER M4 ( -24 -12 ) ( 24 12 ) + PLACED ( 24 {y + 100} ) N ;")
+        nets.append(f"- {clock} ( PIN {clock} ) ( {clock}_buffer A ) + USE CLOCK\n"
+                    f"  + ROUTED {trunk_layer} ( 24 {y + 100} ) ( 2100 * ) ;")
+        nets.append(f"- {clock}_leaf ( {clock}_buffer Y ) ( {clock}_flop CLK ) + USE CLOCK\n"
+                    f"  + ROUTED M2 ( 2300 {y + 100} ) ( 12100 * ) ;")
+    return "\n".join([
+        "VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', "DESIGN fpn_corrector ;",
+        "UNITS DISTANCE MICRONS 1000 ;", "DIEAREA ( 0 0 ) ( 20000 10000 ) ;",
+        f"COMPONENTS {len(components)} ;", *components, "END COMPONENTS",
+        f"PINS {len(pins)} ;", *pins, "END PINS",
+        f"NETS {len(nets)} ;", *nets, "END NETS", "END DESIGN", ""])
+
+
+def tiny_spef(leaf_ff):
+    """Parasitics of the leaf nets of the tiny layout, each with the given capacitance."""
+    lines = ['*SPEF "IEEE 1481-1998"', '*DESIGN "fpn_corrector"', '*DATE "0"', '*VENDOR "0"', '*PROGRAM "0"',
+             '*VERSION "0"', '*DESIGN_FLOW "0"', "*DIVIDER /", "*DELIMITER :", "*BUS_DELIMITER [ ]",
+             "*T_UNIT 1 PS", "*C_UNIT 1 FF", "*R_UNIT 1 OHM", "*L_UNIT 1 HENRY", ""]
+    for clock in CLOCKS:
+        net = f"{clock}_leaf"
+        lines += [f"*D_NET {net} {leaf_ff}", "*CONN", f"*I {clock}_buffer:Y O", f"*I {clock}_flop:CLK I",
+                  "*CAP", f"1 {net}:1 {leaf_ff}", "*RES", f"1 {clock}_buffer:Y {net}:1 10",
+                  f"2 {net}:1 {clock}_flop:CLK 10", "*END", ""]
+    return "\n".join(lines)
+
+
+def tiny_netlist(slvt_cells, other_cells):
+    cells = [f"  INVx1_ASAP7_75t_SL u_slvt_{i} (.A(a), .Y(y));" for i in range(slvt_cells)]
+    cells += [f"  INVx1_ASAP7_75t_R u_rvt_{i} (.A(a), .Y(y));" for i in range(other_cells)]
+    return "\n".join(["module fpn_corrector (a, y);", "  input a;", "  output y;", *cells, "endmodule", ""])
+
+
+def scan_netlist(chains, flops, tie_one_enable=False):
+    """A stand-in top with the real ports and short scan chains of SDFH flops."""
+    ports = ("core_clk, fabric_clk, reg_clk, core_rst_n, fabric_rst_n, reg_rst_n, pix_in_valid, pix_in_data, "
+             "pix_in_frame_start, pix_in_line_start, pix_in_ob_row, pix_out_valid, pix_out_data, pix_out_frame_start, "
+             "pix_out_line_start, pix_out_ob_row, map_tvalid, map_tready, map_tdata, map_tlast, map_tuser, reg_req, "
+             "reg_write, reg_addr, reg_wdata, reg_ack, reg_rdata, scan_en, test_mode, scan_in, scan_out")
+    lines = [f"module fpn_corrector ({ports});",
+             " input core_clk, fabric_clk, reg_clk, core_rst_n, fabric_rst_n, reg_rst_n;",
+             " input pix_in_valid, pix_in_frame_start, pix_in_line_start, pix_in_ob_row;",
+             " input [127:0] pix_in_data;",
+             " output pix_out_valid, pix_out_frame_start, pix_out_line_start, pix_out_ob_row;",
+             " output [127:0] pix_out_data;",
+             " input map_tvalid, map_tlast, map_tuser;", " output map_tready;", " input [127:0] map_tdata;",
+             " input reg_req, reg_write;", " input [15:0] reg_addr;", " input [31:0] reg_wdata;",
+             " output reg_ack;", " output [31:0] reg_rdata;",
+             " input scan_en, test_mode;", " input [15:0] scan_in;", " output [15:0] scan_out;"]
+    for chain in range(chains):
+        previous = f"scan_in[{chain}]"
+        for flop in range(flops):
+            enable = "1'b0" if tie_one_enable and chain == 3 and flop == 1 else "scan_en"
+            lines.append(f" SDFHx1_ASAP7_75t_R flop_{chain}_{flop} (.CLK(core_clk), .D(1'b0), .SE({enable}), "
+                         f".SI({previous}), .QN(q_{chain}_{flop}));")
+            previous = f"q_{chain}_{flop}"
+        lines.append(f" assign scan_out[{chain}] = {previous};")
+    lines.append("endmodule")
+    return "\n".join(lines) + "\n"
+
+
+def tool_command(variable):
+    text = subprocess.run(["make", "-s", "-f", os.path.join(ROOT, "tools", "checks.mk"), "--eval",
+                           f"print-command: ; @echo $({variable})", "print-command"],
+                          capture_output=True, text=True, check=True).stdout
+    return text.split()
+
+
+def run(command, env=None):
+    result = subprocess.run(command, capture_output=True, text=True, cwd=ROOT, env=env)
+    return result.returncode, result.stdout + result.stderr
+
+
+def write(folder, name, text):
+    path = os.path.join(folder, name)
+    with open(path, "w") as handle:
+        handle.write(text)
+    return path
+
+
+def main():
+    outcomes = []
+    with tempfile.TemporaryDirectory() as folder:
+        good_sdc = write(folder, "good.sdc", SDC)
+        bad_sdc = write(folder, "bad.sdc", SDC + "set_timing_derate -late 1.05 -cell_delay\n")
+        derates = [sys.executable, os.path.join(SCRIPTS, "sdc_derates.py")]
+        outcomes.append(("SDC derates", run(derates + [good_sdc]), run(derates + [bad_sdc])))
+
+        good_netlist = write(folder, "good.v", tiny_netlist(3, 7))
+        bad_netlist = write(folder, "bad.v", tiny_netlist(4, 6))
+        share = [sys.executable, os.path.join(SCRIPTS, "slvt_share.py")]
+        outcomes.append(("SLVT share", run(share + [good_netlist]), run(share + [bad_netlist])))
+
+        good_def = write(folder, "good.def", tiny_def("M6"))
+        bad_def = write(folder, "bad.def", tiny_def("M3"))
+        layers = [sys.executable, os.path.join(SCRIPTS, "clock_layers.py")]
+        outcomes.append(("clock trunk layers", run(layers + [good_def]), run(layers + [bad_def])))
+
+        check_tcl = tool_command("CHECK_TCL")
+        slew = check_tcl + [os.path.join(SCRIPTS, "clock_slew.tcl")]
+        env = dict(os.environ, LAYOUT_DIR=folder, FINAL_DEF=good_def, SDC_FILE=good_sdc, SHIFT_SDC_FILE=good_sdc)
+        good_spef = write(folder, "good.spef", tiny_spef(2.0))
+        bad_spef = write(folder, "bad.spef", tiny_spef(300.0))
+        outcomes.append(("clock slew", run(slew, dict(env, SPEF_FILE=good_spef)), run(slew, dict(env, SPEF_FILE=bad_spef))))
+
+        sim = [os.path.join(SCRIPTS, "scan_shift_sim.sh")]
+        good_scan = write(folder, "good_scan.v", scan_netlist(16, 3))
+        bad_scan = write(folder, "bad_scan.v", scan_netlist(16, 3, tie_one_enable=True))
+        outcomes.append(("scan shift", run(sim + [good_scan, os.path.join(folder, "good_sim")]),
+                         run(sim + [bad_scan, os.path.join(folder, "bad_sim")])))
+
+    passed = failed = 0
+    for name, (good_code, good_output), (bad_code, bad_output) in outcomes:
+        for label, ok, output in ((f"{name} passes the sound input", good_code == 0, good_output),
+                                  (f"{name} fails the tampered input", bad_code != 0 and "FAIL" in bad_output, bad_output)):
+            if ok:
+                passed += 1
+                print(f"PASS {label}")
+            else:
+                failed += 1
+                print(f"FAIL {label}")
+                print("\n".join("     " + line for line in output.strip().splitlines()[-15:]))
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
