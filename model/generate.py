@@ -37,10 +37,10 @@ def wide_run_maps():
     return dark, gain
 
 
-def frame(sc, mapped, ob_rows=1, ob_level=68, noise=3, black=68, first_idle=None, **line_args):
+def frame(scenario, mapped, ob_rows=1, ob_level=68, noise=3, black=68, first_idle=None, **line_args):
     """One frame: OB rows then mapped lines; mapped is a list of per-line keyword dicts."""
     for row in range(ob_rows):
-        sc.line(raw=sc.ob_level(VALUES_PER_LINE, ob_level, noise), ob=True, frame_start=row == 0,
+        scenario.line(raw=scenario.ob_level(VALUES_PER_LINE, ob_level, noise), ob=True, frame_start=row == 0,
                 idle=first_idle if row == 0 else None)
     for index, extra in enumerate(mapped):
         args = dict(line_args)
@@ -49,22 +49,22 @@ def frame(sc, mapped, ob_rows=1, ob_level=68, noise=3, black=68, first_idle=None
             args["frame_start"] = True
             args["idle"] = first_idle
         if "raw" not in args:
-            args["raw"] = sc.scene(VALUES_PER_LINE, black)
-        sc.line(**args)
+            args["raw"] = scenario.scene(VALUES_PER_LINE, black)
+        scenario.line(**args)
 
 
-def send_frame_blocks(sc, first_seq, count, styles=None, idle_every=0):
+def send_frame_blocks(scenario, first_seq, count, styles=None, idle_every=0):
     for index in range(count):
         style = (styles or {}).get(index)
         if style == "dense":
-            block = sc.block_for(index, maps=dense_pattern_maps(), ks=[0] * 16)
+            block = scenario.block_for(index, maps=dense_pattern_maps(), ks=[0] * 16)
         elif style == "wide":
-            block = sc.block_for(index, maps=wide_run_maps(), ks=[0] * 16)
+            block = scenario.block_for(index, maps=wide_run_maps(), ks=[0] * 16)
         elif style == "max":
-            block = sc.block_for(index, groups=MAX_GROUPS)
+            block = scenario.block_for(index, groups=MAX_GROUPS)
         else:
-            block = sc.block_for(index)
-        sc.send_block(block, due=first_seq + index, idle_every=idle_every)
+            block = scenario.block_for(index)
+        scenario.send_block(block, due=first_seq + index, idle_every=idle_every)
 
 
 # Map content for special lines
@@ -92,19 +92,19 @@ def with_escapes(maps, targets):
 # Tests
 
 def workload():
-    sc = Scenario("workload", 11, "three frames of two OB rows and six mapped lines at full rate")
+    scenario = Scenario("workload", 11, "three frames of two OB rows and six mapped lines at full rate")
     styles = {1: "max", 2: "dense", 3: "wide", 5: "max"}
     for f in range(3):
-        send_frame_blocks(sc, 6 * f, 6, styles)
-    sc.start(BASE_CONFIG)
+        send_frame_blocks(scenario, 6 * f, 6, styles)
+    scenario.start(BASE_CONFIG)
     for f in range(3):
-        frame(sc, [{}] * 6, ob_rows=2)
-    sc.check_status()
-    return sc
+        frame(scenario, [{}] * 6, ob_rows=2)
+    scenario.check_status()
+    return scenario
 
 
 def escapes(depth):
-    sc = Scenario("escapes", 21, f"D = {depth} and D + 1 escapes in a substream, spread and clustered")
+    scenario = Scenario("escapes", 21, f"D = {depth} and D + 1 escapes in a substream, spread and clustered")
     spread = list(range(40, 40 + 10 * (depth + 1), 10))
     cluster = list(range(20, 21 + depth))
     plans = [
@@ -127,70 +127,72 @@ def escapes(depth):
                     stream[position] = 3
     blocks = []
     for index, (maps, underrun, ks) in enumerate(plans):
-        block = sc.block_for(index, maps=maps, ks=ks, max_escapes=None)
+        block = scenario.block_for(index, maps=maps, ks=ks, max_escapes=None)
         if underrun:
             assert block.escapes[8 * underrun[1] + underrun[0]] == depth + 1
         assert sorted(block.escapes)[-2] <= depth, block.escapes
         blocks.append(block)
     for f in range(2):
         for index, block in enumerate(blocks):
-            sc.send_block(block, due=len(plans) * f + index)
-    sc.start(BASE_CONFIG)
+            scenario.send_block(block, due=len(plans) * f + index)
+    scenario.start(BASE_CONFIG)
     for f in range(2):
-        frame(sc, [{"underrun": plan[1], "raw": sc.rng.integers(3000, 30000, (VALUES_PER_LINE, LANES))}
+        frame(scenario, [{"underrun": plan[1], "raw": scenario.rng.integers(3000, 30000, (VALUES_PER_LINE, LANES))}
                    for plan in plans], ob_rows=1)
-    sc.check_status()
-    return sc
+    scenario.check_status()
+    return scenario
 
 
 def blocks():
-    sc = Scenario("blocks", 31, "dropped blocks, a frame with a block too many and one too few, a slow source")
+    scenario = Scenario("blocks", 31, "dropped blocks, a frame with a block too many and one too few, a slow source")
     lines = 4
 
     # frame A: the block of line 2 carries a wrong group count in one header
     for index in range(lines):
-        block = sc.block_for(index)
+        block = scenario.block_for(index)
         if index == 2:
             block = copy_block(block)
             block.words[5] = (block.words[5] & ~(0x3F << 54)) | ((block.groups - 1) << 54)
             block.tag = "line2-bad-header"
-        sc.send_block(block, due=index)
+        scenario.send_block(block, due=index)
 
     # frame B: line 1 has a block of 57 groups, and an extra block follows line 4's
     for index in range(lines):
-        block = sc.block_for(index)
+        block = scenario.block_for(index)
         if index == 1:
-            long_block = copy_block(sc.block_for(index, groups=MAX_GROUPS))
+            long_block = copy_block(scenario.block_for(index, groups=MAX_GROUPS))
             long_block.words = [(w & ~(0x3F << 54)) | (57 << 54) if position < 16 else w
                                 for position, w in enumerate(long_block.words)] + [0] * 16
             long_block.groups = 57
             long_block.tag = "line1-57-groups"
             block = long_block
-        sc.send_block(block, due=lines + index)
-    extra = copy_block(sc.block_for(0, mark=False))
+        scenario.send_block(block, due=lines + index)
+    extra = copy_block(scenario.block_for(0, mark=False))
     extra.tag = "extra"
-    sc.send_block(extra, due=2 * lines)
+    scenario.send_block(extra, due=2 * lines)
 
     # frame C: no block for line 4
     for index in range(lines - 1):
-        sc.send_block(sc.block_for(index), due=2 * lines + index)
+        scenario.send_block(scenario.block_for(index), due=2 * lines + index)
 
     # frame D: maximum-size blocks from a source that idles one beat in eight
     for index in range(lines):
-        sc.send_block(sc.block_for(index, groups=MAX_GROUPS), due=3 * lines + index, idle_every=8)
+        scenario.send_block(scenario.block_for(index, groups=MAX_GROUPS), due=3 * lines + index, idle_every=8)
 
     # frame E: small blocks, so several are queued before the frame starts
     for index in range(lines):
-        block = sc.block_for(index, maps=quiet_maps(50 + index, 0.6, 0.6))
-        sc.send_block(block, due=4 * lines + index)
+        block = scenario.block_for(index, maps=quiet_maps(50 + index, 0.6, 0.6))
+        scenario.send_block(block, due=4 * lines + index)
 
-    sc.start(BASE_CONFIG)
-    frame(sc, [{}] * lines, ob_rows=2)
-    sc.check_status()
-    for _ in range(4):
-        frame(sc, [{}] * lines, ob_rows=1)
-        sc.check_status()
-    return sc
+    # A dropped block may reach the fill well before its line, so STATUS is
+    # cleared only at the end, where every drop has certainly happened.
+    scenario.start(BASE_CONFIG)
+    frame(scenario, [{}] * lines, ob_rows=2)
+    scenario.check_status(clear=False)
+    for number in range(4):
+        frame(scenario, [{}] * lines, ob_rows=1)
+        scenario.check_status(clear=number == 3)
+    return scenario
 
 
 def copy_block(block):
@@ -199,7 +201,7 @@ def copy_block(block):
 
 
 def tracker():
-    sc = Scenario("tracker", 41, "short and long first OB rows, levels above 4095 DN, saturation, drift, restart")
+    scenario = Scenario("tracker", 41, "short and long first OB rows, levels above 4095 DN, saturation, drift, restart")
     base = ConfigSet(black_base=4000, black_default=100, track_shift=4, exposure=0x1000,
                      temp=0, tref=0, tdouble=112)
     columns = np.arange(LANES * VALUES_PER_LINE).reshape(VALUES_PER_LINE, LANES)
@@ -207,61 +209,61 @@ def tracker():
 
     def ob(beats, shift=0.0, noise=2):
         level = np.choose(group[:beats], [4200, 4000, 8200, 4060]) + shift
-        raw = level + sc.rng.integers(-noise, noise + 1, (beats, LANES))
+        raw = level + scenario.rng.integers(-noise, noise + 1, (beats, LANES))
         return np.clip(np.round(raw), 0, 65535).astype(np.int64)
 
     mapped_counts = [3, 2, 2, 1, 1]
     seq = 0
     for count in mapped_counts:
         for index in range(count):
-            sc.send_block(sc.block_for(index), due=seq)
+            scenario.send_block(scenario.block_for(index), due=seq)
             seq += 1
 
-    sc.start(base)
+    scenario.start(base)
     black = 8300
 
     # frame 1: a 300-beat first row, a 520-beat row, then three normal rows
-    sc.line(raw=ob(300), ob=True, frame_start=True)
-    sc.line(raw=sc.scene(VALUES_PER_LINE, black))
+    scenario.line(raw=ob(300), ob=True, frame_start=True)
+    scenario.line(raw=scenario.scene(VALUES_PER_LINE, black))
     long_row = np.concatenate([ob(VALUES_PER_LINE), ob(8)])
-    sc.line(raw=long_row, ob=True)
-    sc.line(raw=sc.scene(VALUES_PER_LINE, black))
+    scenario.line(raw=long_row, ob=True)
+    scenario.line(raw=scenario.scene(VALUES_PER_LINE, black))
     for _ in range(3):
-        sc.line(raw=ob(VALUES_PER_LINE), ob=True)
-    sc.line(raw=sc.scene(VALUES_PER_LINE, black))
-    sc.check_status()
+        scenario.line(raw=ob(VALUES_PER_LINE), ob=True)
+    scenario.line(raw=scenario.scene(VALUES_PER_LINE, black))
+    scenario.check_status()
 
     # frame 2: s = 6 and a level that drifts by less than 2 DN
-    sc.commit(replace_config(base, track_shift=6))
-    sc.idle(200)
+    scenario.commit(replace_config(base, track_shift=6))
+    scenario.idle(200)
     for row in range(6):
-        sc.line(raw=ob(VALUES_PER_LINE, shift=0.3 * row, noise=1), ob=True, frame_start=row == 0)
+        scenario.line(raw=ob(VALUES_PER_LINE, shift=0.3 * row, noise=1), ob=True, frame_start=row == 0)
     for _ in range(2):
-        sc.line(raw=sc.scene(VALUES_PER_LINE, black))
-    sc.check_status()
+        scenario.line(raw=scenario.scene(VALUES_PER_LINE, black))
+    scenario.check_status()
 
     # frame 3: tracker restart, a first row with a gap, then a full row
-    sc.commit(replace_config(base, track_shift=2, track_restart=1))
-    sc.idle(200)
-    sc.line(raw=ob(VALUES_PER_LINE), ob=True, frame_start=True, gaps={101: 5})
-    sc.line(raw=sc.scene(VALUES_PER_LINE, black))
-    sc.line(raw=ob(VALUES_PER_LINE), ob=True)
-    sc.line(raw=sc.scene(VALUES_PER_LINE, black))
-    sc.check_status()
+    scenario.commit(replace_config(base, track_shift=2, track_restart=1))
+    scenario.idle(200)
+    scenario.line(raw=ob(VALUES_PER_LINE), ob=True, frame_start=True, gaps={101: 5})
+    scenario.line(raw=scenario.scene(VALUES_PER_LINE, black))
+    scenario.line(raw=ob(VALUES_PER_LINE), ob=True)
+    scenario.line(raw=scenario.scene(VALUES_PER_LINE, black))
+    scenario.check_status()
 
     # frame 4: tracking off, so a brighter OB row changes nothing
-    sc.commit(replace_config(base, track_shift=2, track_en=0))
-    sc.idle(200)
-    sc.line(raw=ob(VALUES_PER_LINE, shift=50), ob=True, frame_start=True)
-    sc.line(raw=sc.scene(VALUES_PER_LINE, black))
+    scenario.commit(replace_config(base, track_shift=2, track_en=0))
+    scenario.idle(200)
+    scenario.line(raw=ob(VALUES_PER_LINE, shift=50), ob=True, frame_start=True)
+    scenario.line(raw=scenario.scene(VALUES_PER_LINE, black))
 
     # frame 5: s = 0 takes every OB value as it is
-    sc.commit(replace_config(base, track_shift=0))
-    sc.idle(200)
-    sc.line(raw=ob(VALUES_PER_LINE, shift=-30), ob=True, frame_start=True)
-    sc.line(raw=sc.scene(VALUES_PER_LINE, black))
-    sc.check_status()
-    return sc
+    scenario.commit(replace_config(base, track_shift=0))
+    scenario.idle(200)
+    scenario.line(raw=ob(VALUES_PER_LINE, shift=-30), ob=True, frame_start=True)
+    scenario.line(raw=scenario.scene(VALUES_PER_LINE, black))
+    scenario.check_status()
+    return scenario
 
 
 def replace_config(config, **changes):
@@ -270,226 +272,226 @@ def replace_config(config, **changes):
 
 
 def core_reset():
-    sc = Scenario("core_reset", 51, "core reset alone in mid-line, with a COMMIT written during the reset")
+    scenario = Scenario("core_reset", 51, "core reset alone in mid-line, with a COMMIT written during the reset")
     config = BASE_CONFIG
     lines = 4
     for f in range(4):
-        send_frame_blocks(sc, lines * f, lines)
-    sc.start(config)
-    frame(sc, [{}] * lines)
-    sc.check_status()
+        send_frame_blocks(scenario, lines * f, lines)
+    scenario.start(config)
+    frame(scenario, [{}] * lines)
+    scenario.check_status()
 
     # stage a new set now; its COMMIT is written while the core is held in reset
     staged = replace_config(config, exposure=0x1800, black_default=90)
-    sc.sync()
-    sc.write(0x014, staged.exposure)
-    sc.write(0x00C, staged.black_default)
+    scenario.sync()
+    scenario.write(0x014, staged.exposure)
+    scenario.write(0x00C, staged.black_default)
     cut = (100, 400, 0, 0, [("wrw", "030", 1, 30), ("poll", "030", 1, 0, 40)])
-    frame(sc, [{}, {"cut": cut}, {}, {}])
-    sc.pending = staged
-    sc.staged = staged
-    frame(sc, [{}] * lines)
-    frame(sc, [{}] * lines)
-    sc.check_status(mask=0x7F & ~0x06)
-    return sc
+    frame(scenario, [{}, {"cut": cut}, {}, {}])
+    scenario.pending = staged
+    scenario.staged = staged
+    frame(scenario, [{}] * lines)
+    frame(scenario, [{}] * lines)
+    scenario.check_status(mask=0x7F & ~0x06)
+    return scenario
 
 
 def fabric_reset():
-    sc = Scenario("fabric_reset", 61, "fabric reset alone in mid-line, the next frame exact")
+    scenario = Scenario("fabric_reset", 61, "fabric reset alone in mid-line, the next frame exact")
     lines = 4
     for f in range(4):
-        send_frame_blocks(sc, lines * f, lines)
-    sc.start(BASE_CONFIG)
-    frame(sc, [{}] * lines)
-    sc.check_status()
+        send_frame_blocks(scenario, lines * f, lines)
+    scenario.start(BASE_CONFIG)
+    frame(scenario, [{}] * lines)
+    scenario.check_status()
     release_read = [("dly", 38), ("rd", "000", "46504e01", "ffffffff")]
-    frame(sc, [{}, {"cut": (300, 0, 40, 0, release_read)}, {}, {}])
+    frame(scenario, [{}, {"cut": (300, 0, 40, 0, release_read)}, {}, {}])
 
     # lines after the reset have unspecified pixels; count from here
-    sc.sync()
-    sc.ctl("dly", 250)
-    sc.ctl("rdk", "044")
-    sc.ctl("rdk", "050")
-    sc.ctl("rdk", "048")
-    sc.ctl("wr", "040", "3f")
-    sc.sticky = 0
-    sc.idle(500)
-    frame(sc, [{}] * lines)
-    frame(sc, [{}] * lines)
-    sc.sync()
-    sc.ctl("dly", 250)
-    sc.ctl("rdd", "044", 0)
-    sc.ctl("rdd", "050", 0)
-    sc.ctl("rdd", "048", 2)
-    sc.ctl("rd", "040", f"{0x40:x}", "7f")
-    sc.idle(400)
-    return sc
+    scenario.sync()
+    scenario.command("dly", 250)
+    scenario.command("rdk", "044")
+    scenario.command("rdk", "050")
+    scenario.command("rdk", "048")
+    scenario.command("wr", "040", "3f")
+    scenario.sticky = 0
+    scenario.idle(500)
+    frame(scenario, [{}] * lines)
+    frame(scenario, [{}] * lines)
+    scenario.sync()
+    scenario.command("dly", 250)
+    scenario.command("rdd", "044", 0)
+    scenario.command("rdd", "050", 0)
+    scenario.command("rdd", "048", 2)
+    scenario.command("rd", "040", f"{0x40:x}", "7f")
+    scenario.idle(400)
+    return scenario
 
 
 def reg_reset():
-    sc = Scenario("reg_reset", 71, "register reset alone in mid-frame, with a read held across it")
+    scenario = Scenario("reg_reset", 71, "register reset alone in mid-frame, with a read held across it")
     lines = 3
     for f in range(4):
-        send_frame_blocks(sc, lines * f, lines)
+        send_frame_blocks(scenario, lines * f, lines)
     first = replace_config(BASE_CONFIG, exposure=0x0E00, temp=100)
-    sc.start(first)
-    frame(sc, [{}] * lines)
-    sc.check_status()
+    scenario.start(first)
+    frame(scenario, [{}] * lines)
+    scenario.check_status()
 
     reads = [("rdr", "000", "46504e01", "ffffffff")]
     for address, value in ConfigSet().registers().items():
         reads.append(("rd", f"{address:03x}", f"{value:x}", "ffffffff"))
     reads += [("rd", "030", 0, 1), ("dly", 300), ("rd", "040", "40", "7f"), ("rd", "048", 2, "ffffffff"),
               ("rd", "04c", f"{first.scale:x}", "ffff")]
-    frame(sc, [{}, {"cut": (256, 0, 0, 60, reads)}, {}])
+    frame(scenario, [{}, {"cut": (256, 0, 0, 60, reads)}, {}])
 
     second = replace_config(BASE_CONFIG, exposure=0x1A00, temp=-60, black_base=58)
-    sc.sync()
-    sc.commit(second)
-    sc.idle(800)
-    frame(sc, [{}] * lines)
-    frame(sc, [{}] * lines)
-    sc.check_status()
-    return sc
+    scenario.sync()
+    scenario.commit(second)
+    scenario.idle(800)
+    frame(scenario, [{}] * lines)
+    frame(scenario, [{}] * lines)
+    scenario.check_status()
+    return scenario
 
 
 def reset_min():
-    sc = Scenario("reset_min", 81, "minimum reset lengths, alone and together, swept across clock crossings")
+    scenario = Scenario("reset_min", 81, "minimum reset lengths, alone and together, swept across clock crossings")
     lines = 2
 
     # random traffic from an unknown state, then all resets together at their minimum
-    sc.pixel_random(300)
-    sc.map_random(300)
-    sc.map_wait(1)
-    sc.pixel_wait(1)
-    sc.pixel_checking(True)
-    sc.ctl("dly", 400)
-    sc.ctl("rst", 30, 5, 30)
-    sc.ctl("dly", 60)
-    sc.model_core_reset()
-    sc.model_fabric_reset()
-    sc.model_reg_reset()
+    scenario.pixel_random(300)
+    scenario.map_random(300)
+    scenario.map_wait(1)
+    scenario.pixel_wait(1)
+    scenario.pixel_checking(True)
+    scenario.command("dly", 400)
+    scenario.command("rst", 30, 5, 30)
+    scenario.command("dly", 60)
+    scenario.model_core_reset()
+    scenario.model_fabric_reset()
+    scenario.model_reg_reset()
     first = replace_config(BASE_CONFIG, exposure=0x1300)
-    sc.commit(first)
-    sc.ctl("trig", 1)
-    sc.next_trigger = 2
-    sc.next_idle = 700
+    scenario.commit(first)
+    scenario.command("trig", 1)
+    scenario.next_trigger = 2
+    scenario.next_idle = 700
     for f in range(4):
-        send_frame_blocks(sc, lines * f, lines)
+        send_frame_blocks(scenario, lines * f, lines)
 
-    frame(sc, [{}] * lines)
-    frame(sc, [{"cut": (100, 30, 0, 0, None)}, {}])
-    frame(sc, [{"cut": (100, 0, 5, 0, None)}, {}])
-    frame(sc, [{"cut": (300, 0, 0, 30, [("rdr", "000", "46504e01", "ffffffff")])}, {}])
+    frame(scenario, [{}] * lines)
+    frame(scenario, [{"cut": (100, 30, 0, 0, None)}, {}])
+    frame(scenario, [{"cut": (100, 0, 5, 0, None)}, {}])
+    frame(scenario, [{"cut": (300, 0, 0, 30, [("rdr", "000", "46504e01", "ffffffff")])}, {}])
 
     # COMMIT handshake: a core or register reset at each step of the transfer
-    gate = sc.trigger_later()
-    sc.map_wait(gate)
-    sc.sync()
-    sc.idle(300)
+    gate = scenario.trigger_later()
+    scenario.map_wait(gate)
+    scenario.sync()
+    scenario.idle(300)
     offsets = list(range(0, 42, 3))
     for step, offset in enumerate(offsets + offsets):
         core = step < len(offsets)
         interrupted = replace_config(BASE_CONFIG, track_en=0, exposure=0x0800 + 0x40 * step)
         settled = replace_config(BASE_CONFIG, track_en=0, exposure=0x1000 + 0x40 * step, temp=8 * step)
         for address, value in interrupted.registers().items():
-            sc.ctl("wrw", f"{address:03x}", f"{value:x}", 0)
-        sc.ctl("rstbg", offset, 30 if core else 0, 0, 0 if core else 30)
-        sc.ctl("wrw", "030", 1, 0)
-        sc.ctl("dly", 100)
-        sc.ctl("poll", "030", 1, 0, 40)
+            scenario.command("wrw", f"{address:03x}", f"{value:x}", 0)
+        scenario.command("rstbg", offset, 30 if core else 0, 0, 0 if core else 30)
+        scenario.command("wrw", "030", 1, 0)
+        scenario.command("dly", 100)
+        scenario.command("poll", "030", 1, 0, 40)
         if core:
-            sc.model_core_reset()
+            scenario.model_core_reset()
         else:
-            sc.model_reg_reset()
+            scenario.model_reg_reset()
         for address, value in settled.registers().items():
-            sc.ctl("wrw", f"{address:03x}", f"{value:x}", 0)
-        sc.ctl("wrw", "030", 1, 0)
-        sc.ctl("poll", "030", 1, 0, 40)
-        sc.ctl("dly", 150)
-        sc.pending = settled
-        go = sc.trigger()
-        sc.pixel_wait(go)
-        sc.line(raw=sc.ob_level(1, 68), ob=True, frame_start=True, idle=20)
-        sc.sync()
-        sc.ctl("dly", 300)
-        sc.ctl("rd", "04c", f"{settled.scale:x}", "ffff")
+            scenario.command("wrw", f"{address:03x}", f"{value:x}", 0)
+        scenario.command("wrw", "030", 1, 0)
+        scenario.command("poll", "030", 1, 0, 40)
+        scenario.command("dly", 150)
+        scenario.pending = settled
+        go = scenario.trigger()
+        scenario.pixel_wait(go)
+        scenario.line(raw=scenario.ob_level(1, 68), ob=True, frame_start=True, idle=20)
+        scenario.sync()
+        scenario.command("dly", 300)
+        scenario.command("rd", "04c", f"{settled.scale:x}", "ffff")
 
     # fill crossing: a fabric or core reset at each step of one beat's transfer
-    sc.ctl("trig", gate)
+    scenario.command("trig", gate)
     for step in range(10):
         core = step >= 8
-        start_block = sc.trigger_later()
-        sc.map_wait(start_block)
-        cut_event = sc.new_map_event()
-        done_event = sc.new_map_event()
-        cut_item = sc.send_block(sc.block_for(0, maps=quiet_maps(90 + step, 1.0, 1.0)), due=None,
+        start_block = scenario.trigger_later()
+        scenario.map_wait(start_block)
+        cut_event = scenario.new_map_event()
+        done_event = scenario.new_map_event()
+        cut_item = scenario.send_block(scenario.block_for(0, maps=quiet_maps(90 + step, 1.0, 1.0)), due=None,
                                  events={60: cut_event}, cut=True)
-        kept = sc.block_for(0, maps=quiet_maps(100 + step, 1.0, 1.0))
-        kept_item = sc.send_block(kept, due=None, events={len(kept.beats()) - 1: done_event})
-        sc.ctl("trig", start_block)
-        sc.ctl("wm", cut_event)
-        sc.ctl("dly", [0, 1, 2, 3, 4, 5, 6, 7, 1, 5][step])
-        sc.ctl("rst", 30 if core else 0, 0 if core else 5, 0)
+        kept = scenario.block_for(0, maps=quiet_maps(100 + step, 1.0, 1.0))
+        kept_item = scenario.send_block(kept, due=None, events={len(kept.beats()) - 1: done_event})
+        scenario.command("trig", start_block)
+        scenario.command("wm", cut_event)
+        scenario.command("dly", [0, 1, 2, 3, 4, 5, 6, 7, 1, 5][step])
+        scenario.command("rst", 30 if core else 0, 0 if core else 5, 0)
         if core:
-            sc.model_core_reset()
+            scenario.model_core_reset()
         else:
-            sc.model_fabric_reset()
-        sc.ctl("wm", done_event)
-        sc.arrive_now(kept_item)
-        go = sc.trigger()
-        sc.pixel_wait(go)
+            scenario.model_fabric_reset()
+        scenario.command("wm", done_event)
+        scenario.arrive(kept_item)
+        go = scenario.trigger()
+        scenario.pixel_wait(go)
         # after a core reset the first mapped line needs an OB row before it
-        frame(sc, [{"raw": sc.scene(VALUES_PER_LINE, 68)}], ob_rows=1 if core else 0, first_idle=300)
-        sc.sync()
+        frame(scenario, [{"raw": scenario.scene(VALUES_PER_LINE, 68)}], ob_rows=1 if core else 0, first_idle=300)
+        scenario.sync()
         assert cut_item.cut
 
     # a last full frame
-    tail = sc.trigger()
-    sc.map_wait(tail)
-    send_frame_blocks(sc, sc.seq, 1)
-    sc.need_deadline = True
-    sc.idle(600)
-    frame(sc, [{}])
-    return sc
+    tail = scenario.trigger()
+    scenario.map_wait(tail)
+    send_frame_blocks(scenario, scenario.seq, 1)
+    scenario.need_deadline = True
+    scenario.idle(600)
+    frame(scenario, [{}])
+    return scenario
 
 
 def config():
-    sc = Scenario("config", 91, "register map, commits, scale values, pass-through and W1C")
+    scenario = Scenario("config", 91, "register map, commits, scale values, pass-through and W1C")
     maps = quiet_maps(7, 20.0, 20.0)
     frames = 11
     for f in range(frames):
-        sc.send_block(sc.block_for(0, maps=maps), due=f)
+        scenario.send_block(scenario.block_for(0, maps=maps), due=f)
 
-    sc.start(None, go=False)
+    scenario.start(None, go=False)
     reset_values = ConfigSet().registers()
     reads = [("000", 0x46504E01), (0x030, 0), (0x040, 0), (0x044, 0), (0x048, 0), (0x04C, 0x1000),
              (0x050, 0), (0x024, 0), (0x02C, 0), (0x054, 0), (0x100, 0), (0xFFFC, 0)]
     for address, value in list(reset_values.items()) + reads:
         address = int(address, 16) if isinstance(address, str) else address
-        sc.ctl("rd", f"{address:03x}", f"{value:x}", "ffffffff")
-    sc.ctl("wr", "024", "ffffffff")
-    sc.ctl("rd", "024", 0, "ffffffff")
+        scenario.command("rd", f"{address:03x}", f"{value:x}", "ffffffff")
+    scenario.command("wr", "024", "ffffffff")
+    scenario.command("rd", "024", 0, "ffffffff")
     for address, value, seen in [(0x004, 0xFFFFFFFF, 0x7), (0x010, 0xFFFFFFFF, 0xF),
                                  (0x008, 0x12345678, 0x5678), (0x018, 0xFFFF8000, 0x8000)]:
-        sc.write(address, value)
-        sc.ctl("rd", f"{address:03x}", f"{seen:x}", "ffffffff")
-    sc.ctl("wr", "040", "7f")
-    sc.ctl("rd", "040", 0, "ffffffff")
-    sc.commit(BASE_CONFIG)
-    sc.go()
+        scenario.write(address, value)
+        scenario.command("rd", f"{address:03x}", f"{seen:x}", "ffffffff")
+    scenario.command("wr", "040", "7f")
+    scenario.command("rd", "040", 0, "ffffffff")
+    scenario.commit(BASE_CONFIG)
+    scenario.go()
 
     def one_frame():
-        frame(sc, [{"raw": sc.scene(VALUES_PER_LINE, 70)}], ob_rows=1)
+        frame(scenario, [{"raw": scenario.scene(VALUES_PER_LINE, 70)}], ob_rows=1)
 
     def settle_and_read(config):
-        sc.sync()
-        sc.ctl("dly", 250)
-        sc.ctl("rd", "04c", f"{config.scale:x}", "ffff")
-        sc.idle(300)
+        scenario.sync()
+        scenario.command("dly", 250)
+        scenario.command("rd", "04c", f"{config.scale:x}", "ffff")
+        scenario.idle(300)
 
     one_frame()
-    sc.check_status()
+    scenario.check_status()
 
     sets = [
         replace_config(BASE_CONFIG, temp=(-150) & 0xFFFF),
@@ -500,86 +502,86 @@ def config():
         replace_config(BASE_CONFIG, exposure=0x2000, tref=(-40) & 0xFFFF),
     ]
     for config in sets:
-        sc.sync()
-        sc.commit(config)
-        sc.idle(800)
+        scenario.sync()
+        scenario.commit(config)
+        scenario.idle(800)
         one_frame()
         settle_and_read(config)
         if config.scale_saturated:
-            sc.check_status(clear=False)
-            sc.ctl("wr", "040", "20")
-            sc.ctl("rd", "040", "40", "7f")
-            sc.ctl("wr", "040", "40")
-            sc.ctl("rd", "040", "40", "7f")
-            sc.sticky = 0
+            scenario.check_status(clear=False)
+            scenario.command("wr", "040", "20")
+            scenario.command("rd", "040", "40", "7f")
+            scenario.command("wr", "040", "40")
+            scenario.command("rd", "040", "40", "7f")
+            scenario.sticky = 0
 
     # two commits before one frame start: the later set wins
-    sc.sync()
+    scenario.sync()
     earlier = replace_config(BASE_CONFIG, exposure=0x0800)
     later = replace_config(BASE_CONFIG, exposure=0x3000)
-    sc.commit(earlier)
-    sc.commit(later)
-    sc.idle(1200)
+    scenario.commit(earlier)
+    scenario.commit(later)
+    scenario.idle(1200)
     one_frame()
     settle_and_read(later)
 
     # a staging write right behind a COMMIT never reaches the set in flight
-    sc.sync()
+    scenario.sync()
     committed = replace_config(BASE_CONFIG, temp=100)
-    sc.commit(committed, poll=False)
-    sc.ctl("wrw", "014", "400", 0)
-    sc.ctl("rd", "014", "400", "ffff")
-    sc.ctl("poll", "030", 1, 0, 40)
-    sc.staged = replace_config(committed, exposure=0x400)
-    sc.idle(1000)
+    scenario.commit(committed, poll=False)
+    scenario.command("wrw", "014", "400", 0)
+    scenario.command("rd", "014", "400", "ffff")
+    scenario.command("poll", "030", 1, 0, 40)
+    scenario.staged = replace_config(committed, exposure=0x400)
+    scenario.idle(1000)
     one_frame()
     settle_and_read(committed)
 
     # a frame start while the scale is still computing
-    sc.sync()
+    scenario.sync()
     racing = replace_config(BASE_CONFIG, exposure=0x1C00, temp=(-30) & 0xFFFF)
-    sc.write_config(racing)
-    sc.ctl("wr", "030", 1)
-    go = sc.trigger()
-    sc.pixel_wait(go)
-    sc.uncertain = racing
-    frame(sc, [{"raw": sc.scene(VALUES_PER_LINE, 70)}], ob_rows=1, first_idle=16)
-    sc.idle(400)
+    scenario.write_config(racing)
+    scenario.command("wr", "030", 1)
+    go = scenario.trigger()
+    scenario.pixel_wait(go)
+    scenario.uncertain = racing
+    frame(scenario, [{"raw": scenario.scene(VALUES_PER_LINE, 70)}], ob_rows=1, first_idle=16)
+    scenario.idle(400)
     one_frame()
     settle_and_read(racing)
-    sc.check_status()
-    return sc
+    scenario.check_status()
+    return scenario
 
 
 def line_errors():
-    sc = Scenario("line_errors", 101, "short, long and gapped lines, and OB rows, at the fixed latency")
-    plan = [{}, {"raw": sc.scene(300, 68)}, "ob", {}, {"raw": sc.scene(520, 68)}, {},
+    scenario = Scenario("line_errors", 101, "short, long and gapped lines, and OB rows, at the fixed latency")
+    plan = [{}, {"raw": scenario.scene(300, 68)}, "ob", {}, {"raw": scenario.scene(520, 68)}, {},
             {"gaps": {200: 7, 401: 3}}, {}, "idle", {}]
     mapped = sum(1 for p in plan if isinstance(p, dict))
     for index in range(mapped):
-        sc.send_block(sc.block_for(index), due=index)
+        scenario.send_block(scenario.block_for(index), due=index)
     for index in range(2):
-        sc.send_block(sc.block_for(index), due=mapped + index)
-    sc.start(BASE_CONFIG)
+        scenario.send_block(scenario.block_for(index), due=mapped + index)
+    scenario.start(BASE_CONFIG)
 
-    sc.line(raw=sc.ob_level(VALUES_PER_LINE, 68), ob=True, frame_start=True)
+    scenario.line(raw=scenario.ob_level(VALUES_PER_LINE, 68), ob=True, frame_start=True)
     for item in plan:
         if item == "ob":
-            sc.line(raw=sc.ob_level(VALUES_PER_LINE, 68), ob=True)
+            scenario.line(raw=scenario.ob_level(VALUES_PER_LINE, 68), ob=True)
         elif item == "idle":
-            sc.idle(1500)
+            scenario.idle(1500)
         else:
             args = dict(item)
-            args.setdefault("raw", sc.scene(VALUES_PER_LINE, 68))
-            sc.line(**args)
-    sc.check_status()
+            args.setdefault("raw", scenario.scene(VALUES_PER_LINE, 68))
+            scenario.line(**args)
+    scenario.check_status()
 
-    sc.line(raw=sc.ob_level(200, 68), ob=True, frame_start=True)
-    sc.line(raw=sc.ob_level(VALUES_PER_LINE, 68), ob=True)
+    scenario.line(raw=scenario.ob_level(200, 68), ob=True, frame_start=True)
+    scenario.line(raw=scenario.ob_level(VALUES_PER_LINE, 68), ob=True)
     for _ in range(2):
-        sc.line(raw=sc.scene(VALUES_PER_LINE, 68))
-    sc.check_status()
-    return sc
+        scenario.line(raw=scenario.scene(VALUES_PER_LINE, 68))
+    scenario.check_status()
+    return scenario
 
 
 TESTS = {
@@ -603,11 +605,11 @@ def main(argv=None):
     args = parser.parse_args(argv)
     names = args.tests or list(TESTS)
     for name in names:
-        sc = TESTS[name]()
-        folder = sc.save(args.out, COMMAND)
+        scenario = TESTS[name]()
+        folder = scenario.save(args.out, COMMAND)
         size = sum(p.stat().st_size for p in folder.iterdir())
-        print(f"{name}: {sc.stats['lines']} lines, {sc.stats['beats']} beats, "
-              f"{sc.stats['blocks']} blocks, {size / 1e6:.2f} MB")
+        print(f"{name}: {scenario.stats['lines']} lines, {scenario.stats['beats']} beats, "
+              f"{scenario.stats['blocks']} blocks, {size / 1e6:.2f} MB")
     return 0
 
 

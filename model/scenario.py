@@ -21,15 +21,12 @@ from model.mapcodec import LANES, VALUES_PER_LINE, Block, encode_block
 MODE_NONE = 0
 MODE_RAW = 1
 MODE_EXACT = 2
-MODE_EITHER_MAP = 3
 MODE_UNDERRUN_WINDOW = 4
 MODE_UNDERRUN = 5
 MODE_EITHER_SET = 6
 
-# Tallies kept by the bench
-TALLY_NONE = 0
+# Underruns are counted by the bench, since the first miss may move by a few beats
 TALLY_UNDERRUN = 1
-TALLY_MISSING = 2
 
 FLAG_FRAME = 1
 FLAG_LINE = 2
@@ -56,7 +53,6 @@ class MapItem:
     deadline: int = -1
     delivered: bool = False
     cut: bool = False
-    restart: bool = True
 
 
 class Scenario:
@@ -68,7 +64,7 @@ class Scenario:
         self.control = []
         self.map_items = []
         self.delivered = 0
-        self.fc = FrameControl()
+        self.frame_control = FrameControl()
         self.tracker = Tracker()
         self.active = ConfigSet()
         self.staged = ConfigSet()
@@ -91,7 +87,7 @@ class Scenario:
         self.after_fabric_reset = False
         self.static_maps = {}
         self.stats = {"beats": 0, "lines": 0, "blocks": 0}
-        self.debug = []
+        self.mapped_lines = []
         self.frame_events = {}
         self.seq_frame = {}
         self.frame_index = -1
@@ -99,19 +95,19 @@ class Scenario:
 
     # Map content
 
-    def line_maps(self, index, spread=6.0, gain_spread=40.0):
+    def line_maps(self, index):
         """Static dark and gain map of mapped line index (the same in every frame)."""
         if index not in self.static_maps:
             rng = np.random.default_rng(1000 + index)
             dark = []
             gain = []
             for _ in range(LANES):
-                d = np.clip(np.round(rng.normal(0, spread, VALUES_PER_LINE)), -2048, 2047)
-                g = np.clip(np.round(rng.normal(0, gain_spread / 8, VALUES_PER_LINE)), -2048, 2047)
+                dark_values = np.clip(np.round(rng.normal(0, 6.0, VALUES_PER_LINE)), -2048, 2047)
+                gain_values = np.clip(np.round(rng.normal(0, 5.0, VALUES_PER_LINE)), -2048, 2047)
                 hot = rng.choice(VALUES_PER_LINE, 3, replace=False)
-                d[hot] = rng.integers(200, 1500, 3)
-                dark.append([int(x) for x in d])
-                gain.append([int(x) for x in g])
+                dark_values[hot] = rng.integers(200, 1500, 3)
+                dark.append([int(x) for x in dark_values])
+                gain.append([int(x) for x in gain_values])
             self.static_maps[index] = (dark, gain)
         return self.static_maps[index]
 
@@ -157,24 +153,20 @@ class Scenario:
         if last >= 0:
             self.delivered = last + 1
 
-    def arrive_now(self, item):
-        """Deliver one block at this point, for scripts that wait for it explicitly."""
-        return self.arrive(item)
-
     def arrive(self, item):
         """One block reaches the model now (a cut block never does)."""
         item.delivered = True
         if item.cut:
             return "cut"
         events = set()
-        result = self.fc.arrive(item.block, events)
+        result = self.frame_control.arrive(item.block, events)
         for bit in events:
             self.sticky |= bit
         return result
 
     # Control script
 
-    def ctl(self, *words):
+    def command(self, *words):
         self.control.append(" ".join(str(w) for w in words))
 
     def pixel_event(self):
@@ -185,12 +177,12 @@ class Scenario:
 
     def sync(self):
         """Make the control script wait for the pixel stream's current position."""
-        self.ctl("wp", self.pixel_event())
+        self.command("wp", self.pixel_event())
 
     def trigger(self):
         k = self.next_trigger
         self.next_trigger += 1
-        self.ctl("trig", k)
+        self.command("trig", k)
         return k
 
     def trigger_later(self):
@@ -228,17 +220,17 @@ class Scenario:
     def write(self, address, value):
         """A write; the first staged write after a reset may wait for the crossing."""
         if self.writes_may_wait:
-            self.ctl("wrw", f"{address:03x}", f"{value:x}", 0)
+            self.command("wrw", f"{address:03x}", f"{value:x}", 0)
             self.writes_may_wait = False
         else:
-            self.ctl("wr", f"{address:03x}", f"{value:x}")
+            self.command("wr", f"{address:03x}", f"{value:x}")
 
     def commit(self, config, poll=True):
         """Write the staged set and commit it; it becomes active at the next frame start."""
         self.write_config(config)
         self.write(REG_COMMIT, 1)
         if poll:
-            self.ctl("poll", f"{REG_COMMIT:03x}", 1, 0, 40)
+            self.command("poll", f"{REG_COMMIT:03x}", 1, 0, 40)
         self.pending = config
         if config.scale_saturated:
             self.sticky |= ST_SCALE_SAT
@@ -246,8 +238,8 @@ class Scenario:
     def start(self, config=None, reset=True, go=True):
         """Reset all domains, load a configuration and let the streams go."""
         if reset:
-            self.ctl("rst", 50, 50, 50)
-            self.ctl("dly", 60)
+            self.command("rst", 50, 50, 50)
+            self.command("dly", 60)
             self.writes_may_wait = True
         if config is not None:
             self.commit(config)
@@ -255,7 +247,7 @@ class Scenario:
             self.go()
 
     def go(self):
-        self.ctl("trig", 0)
+        self.command("trig", 0)
         self.pixel_wait(0)
         self.map_items.insert(0, MapItem("wait", number=0))
         self.next_idle = 700
@@ -263,23 +255,23 @@ class Scenario:
     def check_status(self, mask=0x7F, clear=True, counters=True, settle=250):
         """Read STATUS and the counters at a quiet point, then clear STATUS."""
         self.sync()
-        self.ctl("dly", settle)
+        self.command("dly", settle)
         expected = self.sticky | (ST_PRIMED if self.tracker.primed else 0)
-        self.ctl("rd", f"{REG_STATUS:03x}", f"{expected & mask:x}", f"{mask:x}")
+        self.command("rd", f"{REG_STATUS:03x}", f"{expected & mask:x}", f"{mask:x}")
         if counters:
-            self.ctl("rdc", f"{REG_UNDERRUN_COUNT:03x}", self.underruns, TALLY_UNDERRUN)
-            self.ctl("rdc", f"{REG_MISSING_COUNT:03x}", self.missing, TALLY_MISSING)
-            self.ctl("rd", f"{REG_FRAME_COUNT:03x}", f"{self.frames:x}", "ffffffff")
-            self.ctl("rd", f"{REG_ACTIVE_SCALE:03x}", f"{self.active.scale:x}", "ffff")
+            self.command("rdc", f"{REG_UNDERRUN_COUNT:03x}", self.underruns, TALLY_UNDERRUN)
+            self.command("rd", f"{REG_MISSING_COUNT:03x}", f"{self.missing:x}", "ffffffff")
+            self.command("rd", f"{REG_FRAME_COUNT:03x}", f"{self.frames:x}", "ffffffff")
+            self.command("rd", f"{REG_ACTIVE_SCALE:03x}", f"{self.active.scale:x}", "ffff")
         if clear:
-            self.ctl("wr", f"{REG_STATUS:03x}", "3f")
+            self.command("wr", f"{REG_STATUS:03x}", "3f")
             self.sticky = 0
         self.idle(600)
 
     # Resets in the model
 
     def model_core_reset(self):
-        self.fc.core_reset()
+        self.frame_control.core_reset()
         self.writes_may_wait = True
         self.tracker = Tracker()
         self.active = ConfigSet()
@@ -291,7 +283,7 @@ class Scenario:
         self.missing = 0
 
     def model_fabric_reset(self):
-        self.fc.fill_reset()
+        self.frame_control.fill_reset()
         self.after_fabric_reset = True
 
     def model_reg_reset(self):
@@ -316,8 +308,8 @@ class Scenario:
 
     # Lines
 
-    def line(self, raw=None, ob=False, frame_start=False, gaps=None, check=None,
-             cut=None, underrun=None, events=None, idle=None):
+    def line(self, raw=None, ob=False, frame_start=False, gaps=None, cut=None, underrun=None,
+             idle=None):
         """Append one line.
 
         gaps: {beat: extra idle cycles before that beat}.
@@ -325,8 +317,6 @@ class Scenario:
         asserts resets as that beat is sent.
         underrun: (lane, map, first, last): the substream may start to miss anywhere
         in beats first..last and misses from then to the end of the line.
-        events: {beat: list} adds pixel events before those beats, and the event
-        numbers are appended to the lists.
         """
         if raw is None:
             raw = self.scene(VALUES_PER_LINE)
@@ -375,28 +365,25 @@ class Scenario:
             if self.tracker.ob_row(raw, gap_before, self.active):
                 self.sticky |= ST_BLACK_SAT
             used = None
-        elif not self.fc.frame_seen:
+        elif not self.frame_control.frame_seen:
             expected = raw.copy()
             modes[:] = MODE_RAW
             used = None
         else:
             events_now = set()
-            used = self.fc.mapped_line_start(events_now)
+            used = self.frame_control.mapped_line_start(events_now)
             if ST_MAP_MISSING in events_now:
                 self.sticky |= ST_MAP_MISSING
                 self.missing += 1
             expected = self.correct(raw, used, self.active)
-            self.debug.append({"frame": self.frame_index, "line": self.line_in_frame, "raw": raw, "used": used,
+            self.mapped_lines.append({"frame": self.frame_index, "line": self.line_in_frame, "raw": raw, "used": used,
                                "config": self.active, "black": self.tracker.black16(self.active).copy(),
-                               "selected": self.fc.selected, "queue": list(self.fc.queue)})
+                               "selected": self.frame_control.selected, "queue": list(self.frame_control.queue)})
             if self.after_fabric_reset:
                 modes[:] = MODE_NONE
             elif self.either_set is not None:
                 alternative = self.correct(raw, used, self.either_set)
                 modes[:] = MODE_EITHER_SET
-            if check == "either_map":
-                alternative = self.correct(raw, None, self.active)
-                modes[:] = MODE_EITHER_MAP
         if line_error:
             self.sticky |= ST_LINE_ERROR
         if not ob:
@@ -414,16 +401,9 @@ class Scenario:
                 if alternative[beat, lane] == expected[beat, lane]:
                     raise ValueError(f"{self.name}: underrun beat {beat} cannot be told apart")
 
-        if check == "none":
-            modes[:] = MODE_NONE
-        elif check == "raw":
-            modes[:] = MODE_RAW
-
         # emit beats
         cut_beat = cut[0] if cut else None
         for beat in range(beats):
-            if events and beat in events:
-                events[beat].append(self.pixel_event())
             if beat == cut_beat:
                 self.apply_cut(cut)
                 if cut[1]:
@@ -443,10 +423,9 @@ class Scenario:
                 text = f"{mode} {pack(raw[beat])}"
             else:
                 text = f"b {delay} {flags} {mode} {pack(raw[beat])}"
-            if mode in (MODE_EXACT, MODE_EITHER_MAP, MODE_UNDERRUN_WINDOW, MODE_UNDERRUN,
-                        MODE_EITHER_SET):
+            if mode in (MODE_EXACT, MODE_UNDERRUN_WINDOW, MODE_UNDERRUN, MODE_EITHER_SET):
                 text += " " + pack(expected[beat])
-            if mode in (MODE_EITHER_MAP, MODE_UNDERRUN_WINDOW, MODE_EITHER_SET):
+            if mode in (MODE_UNDERRUN_WINDOW, MODE_EITHER_SET):
                 text += " " + pack(alternative[beat])
             self.pixel.append(text)
             if frame_start and beat == 0:
@@ -471,7 +450,7 @@ class Scenario:
                 return
 
     def end_mapped_line(self, used):
-        self.fc.mapped_line_end(used)
+        self.frame_control.mapped_line_end(used)
         self.seq += 1
         self.deliver(self.seq, self.pixel_event())
 
@@ -487,7 +466,7 @@ class Scenario:
             self.pending = None
             if self.active.track_restart:
                 self.tracker.restart()
-        self.fc.frame_start()
+        self.frame_control.frame_start()
         self.frames += 1
         self.after_fabric_reset = False
 
@@ -507,13 +486,13 @@ class Scenario:
     def apply_cut(self, cut):
         """Assert resets as the pixel stream reaches this point."""
         _, core, fabric, reg, extra = cut
-        self.ctl("wp", self.pixel_event())
+        self.command("wp", self.pixel_event())
         if extra:
-            self.ctl("rstbg", 0, core, fabric, reg)
+            self.command("rstbg", 0, core, fabric, reg)
             for words in extra:
-                self.ctl(*words)
+                self.command(*words)
         else:
-            self.ctl("rst", core, fabric, reg)
+            self.command("rst", core, fabric, reg)
         if core:
             self.model_core_reset()
         if fabric:
@@ -538,7 +517,7 @@ class Scenario:
         folder = Path(folder) / self.name
         folder.mkdir(parents=True, exist_ok=True)
         header = f"# generated by {command}: {self.title}"
-        self.ctl("end")
+        self.command("end")
         (folder / "control.txt").write_text("\n".join([header] + self.control) + "\n")
         (folder / "pixels.txt").write_text("\n".join([header] + self.pixel + ["i 64"]) + "\n")
         lines = [header]
@@ -549,7 +528,7 @@ class Scenario:
                 lines.append(f"r {item.number}")
             elif item.kind == "block":
                 restart = -1
-                if item.block.mark and item.due is not None and item.restart:
+                if item.block.mark and item.due is not None:
                     restart = self.frame_events.get(self.seq_frame.get(item.due), -1)
                 lines.append(f"k {item.number} {item.deadline} {item.block.groups} {item.block.tag} {restart}")
                 for index, (data, last, user) in enumerate(item.block.beats()):

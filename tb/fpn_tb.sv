@@ -47,7 +47,6 @@ module fpn_tb;
   int map_errors;
   int control_errors;
   int underrun_tally;
-  int missing_tally;
   int latency;
   longint beats_sent;
   longint pixels_correct;
@@ -141,7 +140,6 @@ module fpn_tb;
     .out_ob_row      (pix_out_ob_row),
     .errors          (pixel_errors),
     .underrun_tally  (underrun_tally),
-    .missing_tally   (missing_tally),
     .latency         (latency),
     .beats_sent      (beats_sent),
     .pixels_correct  (pixels_correct),
@@ -184,7 +182,6 @@ module fpn_tb;
     .map_fired      (map_fired),
     .control_fired  (control_fired),
     .underrun_tally (underrun_tally),
-    .missing_tally  (missing_tally),
     .errors         (control_errors),
     .done           (control_done),
     .file_line      (control_line)
@@ -197,8 +194,7 @@ module fpn_tb;
     total = pixel_errors + map_errors + control_errors + (timed_out ? 1 : 0);
     $display("NOTE test %s: %0d beats sent, %0d pixel errors, %0d map errors, %0d control errors",
              name, beats_sent, pixel_errors, map_errors, control_errors);
-    if (underrun_tally != 0 || missing_tally != 0)
-      $display("NOTE underruns seen %0d, lines without a map seen %0d", underrun_tally, missing_tally);
+    if (underrun_tally != 0) $display("NOTE underruns seen %0d", underrun_tally);
     if (latency >= 0) $display("FIGURE latency_cycles %0d", latency);
     if (name == "workload" && beats_checked > 0)
       $display("FIGURE pixels_per_cycle %0.3f", real'(pixels_correct) / real'(beats_checked));

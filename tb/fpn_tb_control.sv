@@ -18,7 +18,6 @@ module fpn_tb_control
   input  logic [EVENTS-1:0] map_fired,
   output logic [EVENTS-1:0] control_fired,
   input  int                underrun_tally,
-  input  int                missing_tally,
   output int                errors,
   output logic              done,
   output int                file_line
@@ -200,11 +199,7 @@ module fpn_tb_control
     int edges;
     address = hex_value(words[1]);
     expected = dec_value(words[2]);
-    case (dec_value(words[3]))
-      1: expected += underrun_tally;
-      2: expected += missing_tally;
-      default: ;
-    endcase
+    if (dec_value(words[3]) == 1) expected += underrun_tally;
     access(1'b0, address, '0, result, waited, edges);
     if (result !== 32'(expected))
       report($sformatf("counter %h reads %0d, expected %0d", address, result, expected));

@@ -20,7 +20,6 @@ module fpn_tb_pixel_agent
   input  logic                  out_ob_row,
   output int                    errors,
   output int                    underrun_tally,
-  output int                    missing_tally,
   output int                    latency,
   output longint                beats_sent,
   output longint                pixels_correct,
@@ -32,7 +31,6 @@ module fpn_tb_pixel_agent
   localparam int MODE_NONE = 0;
   localparam int MODE_RAW = 1;
   localparam int MODE_EXACT = 2;
-  localparam int MODE_EITHER_MAP = 3;
   localparam int MODE_UNDERRUN_WINDOW = 4;
   localparam int MODE_UNDERRUN = 5;
   localparam int MODE_EITHER_SET = 6;
@@ -176,7 +174,6 @@ module fpn_tb_pixel_agent
     pixel_fired = '0;
     errors = 0;
     underrun_tally = 0;
-    missing_tally = 0;
     latency = -1;
     beats_sent = 0;
     pixels_correct = 0;
@@ -280,17 +277,13 @@ module fpn_tb_pixel_agent
         if (!exact) report($sformatf("%s mode %0d:%s", where, entry.mode, lanes_text(entry.expected, out_data)));
         if (entry.mode == MODE_UNDERRUN) underrun_tally++;
       end
-      MODE_EITHER_MAP, MODE_EITHER_SET: begin
+      MODE_EITHER_SET: begin
         if (exact && !other) begin
-          if (choice == 2) report($sformatf("%s: line changed from the alternative to the expected values", where));
+          if (choice == 2) report($sformatf("%s: line changed from the new to the old configuration", where));
           choice = 1;
         end else if (other && !exact) begin
-          if (choice == 1) report($sformatf("%s: line changed from the expected to the alternative values", where));
-          if (choice == 0) begin
-            if (entry.mode == MODE_EITHER_MAP) missing_tally++;
-            $display("NOTE %s takes the alternative (%s)", where,
-                     entry.mode == MODE_EITHER_MAP ? "no map" : "other configuration");
-          end
+          if (choice == 1) report($sformatf("%s: line changed from the old to the new configuration", where));
+          if (choice == 0) $display("NOTE %s already uses the new configuration", where);
           choice = 2;
         end else if (!exact && !other) begin
           report($sformatf("%s matches neither outcome:%s", where, lanes_text(entry.expected, out_data)));
