@@ -78,20 +78,17 @@ set_output_delay {*}$reg_outside -min 0 [get_ports {scan_out[15]}]
 # The three clocks are asynchronous, and every crossing goes through a Gray-pointer FIFO or a toggle
 # handshake with two-stage synchronizers. We bound each direction to one core period so the
 # synchronizers see fresh data, and drop hold, which has no meaning between unrelated edges.
+# The fabric and register domains only meet the core, so they have no pair of their own.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks reg_clk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks fabric_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks reg_clk]
-set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks fabric_clk]
 
 # Asynchronous resets
 # The reset ports only reach the reset synchronizers, which assert at once and release through two
 # stages. We bound the wire to one core period instead of timing it against a clock.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n reg_rst_n}]
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n reg_rst_n}] -to [all_registers]

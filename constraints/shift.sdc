@@ -79,20 +79,17 @@ set_output_delay {*}$reg_outside -min 0 [get_ports {scan_out[15]}]
 # The three clocks are asynchronous, and every crossing goes through a Gray-pointer FIFO or a toggle
 # handshake with two-stage synchronizers. We bound each direction to one core period so the
 # synchronizers see fresh data, and drop hold, which has no meaning between unrelated edges.
+# The fabric and register domains only meet the core, so they have no pair of their own.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks reg_clk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks fabric_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks reg_clk]
-set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks fabric_clk]
 
 # Asynchronous resets
 # The tester holds the reset ports still while it shifts, and in test mode they bypass their
 # synchronizers. We keep the functional bound of one core period on them.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n reg_rst_n}]
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n reg_rst_n}] -to [all_registers]
