@@ -1,0 +1,135 @@
+# fpn_corrector: kit copies, synthesis, layout, checks and sign-off
+
+TOP := fpn_corrector
+BUILD := build
+PYTHON ?= python3
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+export FLOW_HOME PLATFORM_DIR
+
+KIT_DIR := $(BUILD)/kit
+SYNTH_DIR := $(BUILD)/synth
+LAYOUT_DIR := $(BUILD)/layout
+EQUIV_DIR := $(BUILD)/eqcheck
+STAMPS := $(BUILD)/stamps
+
+RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FUNC_SDC := constraints/func.sdc
+SHIFT_SDC := constraints/shift.sdc
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+
+KIT_SOURCES := $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_nldm_2*.lib*) \
+	$(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+SLOW_LIBS = $(sort $(wildcard $(KIT_DIR)/asap7sc7p5t_*_SS_*)) $(KIT_DIR)/fakeram_256x64.lib $(KIT_DIR)/fakeram_256x128.lib
+SIM_MODELS := tb/models/fakeram_256x64.sv tb/models/fakeram_256x128.sv \
+	$(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+include tools/tools.mk
+
+# The layout scripts take their paths from the environment.
+export LAYOUT_DIR KIT_DIR
+export NETLIST := $(SYNTH_DIR)/$(TOP).v
+export SDC_FILE := $(FUNC_SDC)
+
+.PHONY: all kit synth eqcheck eqcheck-place floorplan pdn scan-swap place cts route finish gds \
+	check-floorplan xcheck signoff-early signoff bench ci clean FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+# Content stamps
+# A stage runs again when the content of its inputs changes, not their dates. Its stamp holds
+# the hash of the inputs and is rewritten only when that hash changes, so make's date test
+# against the stamp sees content alone.
+define stamp
+$(STAMPS)/$(1).sha256: $(2) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# Kit
+$(eval $(call stamp,kit,flow/kit/tighten_liberty.py $(KIT_SOURCES)))
+$(KIT_DIR)/done: $(STAMPS)/kit.sha256
+	$(PYTHON) flow/kit/tighten_liberty.py --kit $(PLATFORM_DIR)/lib/NLDM --out $(KIT_DIR)
+	cp $< $@
+kit: $(KIT_DIR)/done
+
+# Synthesis
+$(eval $(call stamp,synth,tools/synth.tcl tools/tools.mk design.json $(RTL_FILES) $(FUNC_SDC) $(KIT_DIR)/done))
+$(SYNTH_DIR)/$(TOP).v: $(STAMPS)/synth.sha256
+	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)
+	$(SYNTHESIS_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
+	grep -E "FLOW-040|PROOF-001" $(SYNTH_DIR)/synth.log
+	head -12 $(SYNTH_DIR)/cells_by_unit.txt
+synth: $(SYNTH_DIR)/$(TOP).v
+
+# Equivalence of a netlist with the RTL, scan outputs left out of both
+define equivalence
+$(EQUIV_DIR)/$(1)/report.json: $(2) $(SYNTH_DIR)/$(TOP).v
+	rm -rf $(EQUIV_DIR)/$(1) && mkdir -p $(EQUIV_DIR)/$(1)/ref $(EQUIV_DIR)/$(1)/net
+	$(PYTHON) flow/strip_port.py $(2) scan_out $(EQUIV_DIR)/$(1)/net/$(TOP).v
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/$(1)/stages
+	$$(call EQUIV_REFERENCE,$(EQUIV_DIR)/$(1)) > $(EQUIV_DIR)/$(1)/ref.log 2>&1 || (tail -20 $(EQUIV_DIR)/$(1)/ref.log; exit 1)
+	$$(call EQUIV_JOB,$(EQUIV_DIR)/$(1))
+	$$(call EQUIV_RUN,$(EQUIV_DIR)/$(1)) > $(EQUIV_DIR)/$(1)/run.log 2>&1 || (tail -30 $(EQUIV_DIR)/$(1)/run.log; exit 1)
+	tail -5 $(EQUIV_DIR)/$(1)/run.log
+endef
+$(eval $(call equivalence,synth,$(SYNTH_DIR)/$(TOP).v))
+$(eval $(call equivalence,place,$(LAYOUT_DIR)/4_place.v))
+eqcheck: $(EQUIV_DIR)/synth/report.json
+eqcheck-place: $(EQUIV_DIR)/place/report.json
+
+# Layout stages
+# Each stage reads the database of the one before it from the layout folder and writes its own.
+define layout_stage
+$(eval $(call stamp,$(1),$(2) flow/settings.tcl $(KIT_DIR)/done))
+$(LAYOUT_DIR)/$(3): $(STAMPS)/$(1).sha256
+	mkdir -p $(LAYOUT_DIR)
+	$$(call LAYOUT_RUN,flow/$(1).tcl) > /dev/null || (tail -30 $(LAYOUT_DIR)/$(1).log; exit 1)
+endef
+$(eval $(call layout_stage,floorplan,flow/floorplan.tcl $(NETLIST),1_floorplan.odb))
+$(eval $(call layout_stage,pdn,flow/pdn.tcl $(LAYOUT_DIR)/1_floorplan.odb,2_pdn.odb))
+$(eval $(call layout_stage,scan_swap,flow/scan_swap.tcl $(LAYOUT_DIR)/2_pdn.odb,3_scan_swap.odb))
+$(eval $(call layout_stage,place,flow/place.tcl flow/scan_stitch.tcl $(FUNC_SDC) $(LAYOUT_DIR)/3_scan_swap.odb,4_place.odb))
+$(eval $(call layout_stage,cts,flow/cts.tcl $(FUNC_SDC) $(LAYOUT_DIR)/4_place.odb,5_cts.odb))
+$(eval $(call layout_stage,route,flow/route.tcl $(FUNC_SDC) $(LAYOUT_DIR)/5_cts.odb,6_route.odb))
+$(eval $(call layout_stage,finish,flow/finish.tcl $(LAYOUT_DIR)/6_route.odb,final.odb))
+$(LAYOUT_DIR)/4_place.def $(LAYOUT_DIR)/4_place.v $(LAYOUT_DIR)/3_scan_swap.def: $(LAYOUT_DIR)/4_place.odb
+$(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v: $(LAYOUT_DIR)/final.odb
+
+$(eval $(call stamp,gds,flow/gds.py $(LAYOUT_DIR)/final.def))
+$(LAYOUT_DIR)/final.gds: $(STAMPS)/gds.sha256
+	$(PYTHON) flow/gds.py $(LAYOUT_DIR)/final.def $@
+
+floorplan: $(LAYOUT_DIR)/1_floorplan.odb
+pdn: $(LAYOUT_DIR)/2_pdn.odb
+scan-swap: $(LAYOUT_DIR)/3_scan_swap.odb
+place: $(LAYOUT_DIR)/4_place.odb
+cts: $(LAYOUT_DIR)/5_cts.odb
+route: $(LAYOUT_DIR)/6_route.odb
+finish: $(LAYOUT_DIR)/final.odb
+gds: $(LAYOUT_DIR)/final.gds
+
+# Checks of the project's own
+check-floorplan: $(LAYOUT_DIR)/4_place.def
+	$(PYTHON) scripts/check_floorplan.py $(LAYOUT_DIR)/4_place.def --start $(LAYOUT_DIR)/3_scan_swap.def
+
+xcheck:
+	$(XCHECK_RUN)
+
+# Sign-off
+signoff-early: $(LAYOUT_DIR)/4_place.def
+	signoff run -j $(THREADS) $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/4_place.def
+
+signoff: $(SYNTH_DIR)/$(TOP).v $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds
+	signoff run -j $(THREADS) $(SIGNOFF_CONFIG)
+
+bench:
+	signoff run -j $(THREADS) $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
+
+# Continuous integration
+ci: bench place eqcheck-place signoff-early check-floorplan
+
+clean:
+	rm -rf $(KIT_DIR) $(SYNTH_DIR) $(LAYOUT_DIR) $(EQUIV_DIR) $(STAMPS)
