@@ -11,15 +11,15 @@ SYNTHESIS_RUN = $(SYNTHESIS) tools/synth.tcl threads $(THREADS) kit $(KIT_DIR) t
 LAYOUT_TOOL := laypnr
 LAYOUT_RUN = $(LAYOUT_TOOL) -exit -no_init -threads $(THREADS) -log $(LAYOUT_DIR)/$(basename $(notdir $(1))).log $(1)
 
-# Equivalence: $(call EQUIV_PREPARE,folder) writes the reference and the job, $(call EQUIV_RUN,folder) proves it.
-# The checker refuses paths through links and inputs in its own folder, so it runs in the real folder
-# with the netlists one level down.
+# Equivalence: $(call EQUIV_REFERENCE,folder) and $(call EQUIV_JOB,folder) write the reference and the
+# job, and $(call EQUIV_RUN,folder) proves it. The checker refuses paths through links and inputs in its
+# own folder, so it runs in the real folder with the netlists one level down.
 EQUIV_TOOL := eqcheck
-EQUIV_PREPARE = $(SYNTHESIS) ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
-	--threads $(THREADS) -o $(1)/ref/ref.v $(RTL_FILES) && \
-	sed -e "s|@LIBERTY@|$(foreach lib,$(SLOW_LIBS),'$(realpath $(lib))',)|; s|,]|]|; s|@THREADS@|$(THREADS)|" \
+EQUIV_REFERENCE = $(SYNTHESIS) ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
+	--threads $(THREADS) --findings $(1)/ref/findings.txt -o $(1)/ref/ref.v $(RTL_FILES)
+EQUIV_JOB = sed -e "s|@LIBERTY@|$(foreach lib,$(SLOW_LIBS),'$(realpath $(lib))',)|; s|,]|]|; s|@THREADS@|$(THREADS)|" \
 	tools/eqcheck_job.yaml > $(1)/job.yaml
-EQUIV_RUN = cd $(realpath $(1)) && $(EQUIV_TOOL) --config job.yaml
+EQUIV_RUN = (cd $$(realpath $(1)) && $(EQUIV_TOOL) --config job.yaml)
 
 # Simulation: four-state run from reset with the kit's cell models
 SIMULATOR := poppy
