@@ -156,7 +156,7 @@ def blocks():
             block.tag = "line2-bad-header"
         scenario.send_block(block, due=index)
 
-    # frame B: line 1 has a block of 57 groups, and an extra block follows line 4's
+    # frame B: line 1 has a block of 57 groups, and two extra blocks follow the last line's
     for index in range(lines):
         block = scenario.block_for(index)
         if index == 1:
@@ -167,9 +167,10 @@ def blocks():
             long_block.tag = "line1-57-groups"
             block = long_block
         scenario.send_block(block, due=lines + index)
-    extra = copy_block(scenario.block_for(0, mark=False))
-    extra.tag = "extra"
-    scenario.send_block(extra, due=2 * lines)
+    for number in range(2):
+        extra = copy_block(scenario.block_for(number, mark=False, maps=quiet_maps(60 + number, 0.6, 0.6)))
+        extra.tag = f"extra{number}"
+        scenario.send_block(extra, due=2 * lines)
 
     # frame C: no block for line 4
     for index in range(lines - 1):
@@ -179,19 +180,27 @@ def blocks():
     for index in range(lines):
         scenario.send_block(scenario.block_for(index, groups=MAX_GROUPS), due=3 * lines + index, idle_every=8)
 
-    # frame E: small blocks, so several are queued before the frame starts
+    # frame E: small blocks, so several are queued before the frame starts,
+    # and the block of line 2 held back until its line has started
+    late = scenario.trigger_later()
     for index in range(lines):
         block = scenario.block_for(index, maps=quiet_maps(50 + index, 0.6, 0.6))
-        scenario.send_block(block, due=4 * lines + index)
+        if index == 2:
+            scenario.map_wait(late)
+        scenario.send_block(block, due=4 * lines + index + (index == 2))
 
     # A dropped block may reach the fill well before its line, so STATUS is
     # cleared only at the end, where every drop has certainly happened.
     scenario.start(BASE_CONFIG)
     frame(scenario, [{}] * lines, ob_rows=2)
     scenario.check_status(clear=False)
-    for number in range(4):
+    for number in range(3):
         frame(scenario, [{}] * lines, ob_rows=1)
-        scenario.check_status(clear=number == 3)
+        scenario.check_status(clear=False)
+    frame(scenario, [{}, {}, {"mark_beat": 10}, {}], ob_rows=1)
+    scenario.command("wp", scenario.last_mark)
+    scenario.command("trig", late)
+    scenario.check_status()
     return scenario
 
 
@@ -505,15 +514,22 @@ def config():
         scenario.sync()
         scenario.commit(config)
         scenario.idle(800)
-        one_frame()
-        settle_and_read(config)
         if config.scale_saturated:
-            scenario.check_status(clear=False)
+            # a short OB row adds LINE_ERROR, so that W1C can be seen clearing one bit of two
+            scenario.line(raw=scenario.ob_level(100, 68), ob=True, frame_start=True)
+            scenario.line(raw=scenario.scene(VALUES_PER_LINE, 70))
+            settle_and_read(config)
+            scenario.check_status(clear=False, counters=False)
             scenario.command("wr", "040", "20")
-            scenario.command("rd", "040", "40", "7f")
+            scenario.command("rd", "040", "42", "7f")
             scenario.command("wr", "040", "40")
+            scenario.command("rd", "040", "42", "7f")
+            scenario.command("wr", "040", "2")
             scenario.command("rd", "040", "40", "7f")
             scenario.sticky = 0
+        else:
+            one_frame()
+            settle_and_read(config)
 
     # two commits before one frame start: the later set wins
     scenario.sync()

@@ -92,6 +92,7 @@ class Scenario:
         self.seq_frame = {}
         self.frame_index = -1
         self.line_in_frame = -1
+        self.last_mark = None
 
     # Map content
 
@@ -309,7 +310,7 @@ class Scenario:
     # Lines
 
     def line(self, raw=None, ob=False, frame_start=False, gaps=None, cut=None, underrun=None,
-             idle=None):
+             idle=None, mark_beat=None):
         """Append one line.
 
         gaps: {beat: extra idle cycles before that beat}.
@@ -317,6 +318,7 @@ class Scenario:
         asserts resets as that beat is sent.
         underrun: (lane, map, first, last): the substream may start to miss anywhere
         in beats first..last and misses from then to the end of the line.
+        mark_beat: a pixel event as this beat is sent, kept in last_mark.
         """
         if raw is None:
             raw = self.scene(VALUES_PER_LINE)
@@ -404,6 +406,8 @@ class Scenario:
         # emit beats
         cut_beat = cut[0] if cut else None
         for beat in range(beats):
+            if beat == mark_beat:
+                self.last_mark = self.pixel_event()
             if beat == cut_beat:
                 self.apply_cut(cut)
                 if cut[1]:
