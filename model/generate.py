@@ -104,7 +104,7 @@ def workload():
 
 
 def escapes(depth):
-    scenario = Scenario("escapes", 21, f"D = {depth} and D + 1 escapes in a substream, spread and clustered")
+    scenario = Scenario("escapes", 21, f"D = {depth} and more escapes in a substream, spread, clustered and followed by a pause")
     spread = list(range(40, 40 + 10 * (depth + 1), 10))
     cluster = list(range(20, 21 + depth))
     plans = [
@@ -116,11 +116,13 @@ def escapes(depth):
          None, None),
         (with_escapes(quiet_maps(5), [(7, 0, cluster)]), (7, 0, cluster[-1] - 1, cluster[-1] + 6), None),
         (quiet_maps(6), None, None),
+        (with_escapes(quiet_maps(8), [(3, 1, spread + [spread[-1] + 10, spread[-1] + 20])]),
+         (3, 1, spread[-1] - 1, spread[-1] + 6, 300), None),
     ]
     # values near the first miss must differ from the default to be seen
     for maps, underrun, _ in plans:
         if underrun:
-            lane, which, first, last = underrun
+            lane, which, first, last = underrun[:4]
             stream = maps[which][lane]
             for position in range(first, last + 1):
                 if stream[position] == 0:
@@ -129,7 +131,7 @@ def escapes(depth):
     for index, (maps, underrun, ks) in enumerate(plans):
         block = scenario.block_for(index, maps=maps, ks=ks, max_escapes=None)
         if underrun:
-            assert block.escapes[8 * underrun[1] + underrun[0]] == depth + 1
+            assert block.escapes[8 * underrun[1] + underrun[0]] >= depth + 1
         assert sorted(block.escapes)[-2] <= depth, block.escapes
         blocks.append(block)
     for f in range(2):
@@ -137,14 +139,17 @@ def escapes(depth):
             scenario.send_block(block, due=len(plans) * f + index)
     scenario.start(BASE_CONFIG)
     for f in range(2):
-        frame(scenario, [{"underrun": plan[1], "raw": scenario.rng.integers(3000, 30000, (VALUES_PER_LINE, LANES))}
-                   for plan in plans], ob_rows=1)
+        # the last line pauses after its misses, so the decoder catches up and the
+        # late values must be dropped for the rest of the line to be exact
+        frame(scenario, [{"underrun": plan[1], "raw": scenario.rng.integers(3000, 30000, (VALUES_PER_LINE, LANES)),
+                          "gaps": {300: 16} if plan[1] and len(plan[1]) > 4 else None}
+                         for plan in plans], ob_rows=1)
     scenario.check_status()
     return scenario
 
 
 def blocks():
-    scenario = Scenario("blocks", 31, "dropped blocks, a frame with a block too many and one too few, a slow source")
+    scenario = Scenario("blocks", 31, "dropped and late blocks, frames with blocks too many and too few, a slow source")
     lines = 4
 
     # frame A: the block of line 2 carries a wrong group count in one header
@@ -172,9 +177,14 @@ def blocks():
         extra.tag = f"extra{number}"
         scenario.send_block(extra, due=2 * lines)
 
-    # frame C: no block for line 4
+    # frame C: the header of one substream of line 1 says k = 12, and no block for the last line
     for index in range(lines - 1):
-        scenario.send_block(scenario.block_for(index), due=2 * lines + index)
+        block = scenario.block_for(index)
+        if index == 1:
+            block = copy_block(block)
+            block.words[9] = (block.words[9] & ~(0xF << 60)) | (12 << 60)
+            block.tag = "line1-k12"
+        scenario.send_block(block, due=2 * lines + index)
 
     # frame D: maximum-size blocks from a source that idles one beat in eight
     for index in range(lines):

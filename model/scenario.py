@@ -316,8 +316,9 @@ class Scenario:
         gaps: {beat: extra idle cycles before that beat}.
         cut: (beat, core ns, fabric ns, reg ns, control words run during the reset)
         asserts resets as that beat is sent.
-        underrun: (lane, map, first, last): the substream may start to miss anywhere
-        in beats first..last and misses from then to the end of the line.
+        underrun: (lane, map, first, last[, recover]): the substream may start to miss
+        anywhere in beats first..last and misses from then to the end of the line,
+        or up to beat recover after a gap in which the decoder catches up.
         mark_beat: a pixel event as this beat is sent, kept in last_mark.
         """
         if raw is None:
@@ -392,12 +393,13 @@ class Scenario:
             self.seq_frame[self.seq] = self.frame_index
 
         if underrun is not None:
-            lane, which, first, last = underrun
+            lane, which, first, last = underrun[:4]
+            recover = underrun[4] if len(underrun) > 4 else VALUES_PER_LINE
             alternative = self.correct(raw, used, self.active, zero=(lane, which))
             modes[first:last + 1] = MODE_UNDERRUN_WINDOW
-            modes[last + 1:VALUES_PER_LINE] = MODE_UNDERRUN
+            modes[last + 1:recover] = MODE_UNDERRUN
             expected = expected.copy()
-            expected[last + 1:VALUES_PER_LINE] = alternative[last + 1:VALUES_PER_LINE]
+            expected[last + 1:recover] = alternative[last + 1:recover]
             self.sticky |= ST_UNDERRUN
             for beat in range(first, last + 1):
                 if alternative[beat, lane] == expected[beat, lane]:
