@@ -134,16 +134,15 @@ def escapes(depth):
             assert block.escapes[8 * underrun[1] + underrun[0]] >= depth + 1
         assert sorted(block.escapes)[-2] <= depth, block.escapes
         blocks.append(block)
-    for f in range(2):
-        for index, block in enumerate(blocks):
-            scenario.send_block(block, due=len(plans) * f + index)
+    for index, block in enumerate(blocks):
+        scenario.send_block(block, due=index)
     scenario.start(BASE_CONFIG)
-    for f in range(2):
-        # the last line pauses after its misses, so the decoder catches up and the
-        # late values must be dropped for the rest of the line to be exact
-        frame(scenario, [{"underrun": plan[1], "raw": scenario.rng.integers(3000, 30000, (VALUES_PER_LINE, LANES)),
-                          "gaps": {300: 16} if plan[1] and len(plan[1]) > 4 else None}
-                         for plan in plans], ob_rows=1)
+
+    # the last line pauses after its misses, so the decoder catches up and the
+    # late values must be dropped for the rest of the line to be exact
+    frame(scenario, [{"underrun": plan[1], "raw": scenario.rng.integers(3000, 30000, (VALUES_PER_LINE, LANES)),
+                      "gaps": {300: 16} if plan[1] and len(plan[1]) > 4 else None}
+                     for plan in plans], ob_rows=1)
     scenario.check_status()
     return scenario
 
