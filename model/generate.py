@@ -554,7 +554,7 @@ def config():
     scenario.sync()
     committed = replace_config(BASE_CONFIG, temp=100)
     scenario.commit(committed, poll=False)
-    scenario.command("wrw", "014", "400", 0)
+    scenario.command("wrb", "014", "400", 2)
     scenario.command("rd", "014", "400", "ffff")
     scenario.command("poll", "030", 1, 0, 40)
     scenario.staged = replace_config(committed, exposure=0x400)

@@ -76,11 +76,13 @@ module fpn_tb_control
 
   // Register accesses: request at a falling edge, held until reg_ack. A
   // request that does not wait is registered at the next rising edge and
-  // acknowledged in the cycle after it, so waited counts 1.
+  // acknowledged in the cycle after it, so waited counts 1. Requests leave one
+  // idle cycle between them, or none when back_to_back is set.
 
   task automatic access(input bit write, input logic [15:0] address, input logic [31:0] value,
-                        output logic [31:0] result, output int waited, output int edges_after_release);
-    @(negedge reg_clk);
+                        output logic [31:0] result, output int waited, output int edges_after_release,
+                        input bit back_to_back = 1'b0);
+    if (!back_to_back) @(negedge reg_clk);
     accessing = 1'b1;
     reg_req = 1'b1;
     reg_write = write;
@@ -139,13 +141,13 @@ module fpn_tb_control
                        address, edges));
   endtask
 
-  task automatic command_write(input int minimum);
+  task automatic command_write(input int minimum, input bit back_to_back = 1'b0);
     logic [31:0] result;
     logic [15:0] address;
     int waited;
     int edges;
     address = hex_value(words[1]);
-    access(1'b1, address, hex_value(words[2]), result, waited, edges);
+    access(1'b1, address, hex_value(words[2]), result, waited, edges, back_to_back);
     if (minimum < 0 && waited != 1)
       report($sformatf("write %h acknowledged %0d cycles after its first edge, not 1", address, waited));
     if (minimum > 0 && waited < minimum)
@@ -254,6 +256,7 @@ module fpn_tb_control
           "dly": repeat (dec_value(words[1])) @(posedge core_clk);
           "wr": command_write(-1);
           "wrw": command_write(dec_value(words[3]));
+          "wrb": command_write(dec_value(words[3]), 1'b1);
           "rd": command_read(0);
           "rdw": command_read(1);
           "rdr": command_read(2);
