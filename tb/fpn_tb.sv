@@ -230,7 +230,7 @@ module fpn_tb;
   initial begin
     if (!$value$plusargs("timeout_us=%f", timeout_us)) timeout_us = 400.0;
     #(timeout_us * 1000.0);
-    $display("ERROR watchdog at %0t: pixel script line %0d done %b, map script line %0d done %b, control script line %0d done %b",
+    $display("ERROR watchdog at %0.1f ns: pixel script line %0d done %b, map script line %0d done %b, control script line %0d done %b",
              $realtime, pixel_line, pixel_done, map_line, map_done, control_line, control_done);
     finish_run(1'b1);
   end

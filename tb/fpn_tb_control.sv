@@ -36,7 +36,7 @@ module fpn_tb_control
   task automatic report(input string what);
     errors++;
     if (messages < 40) begin
-      $display("ERROR control t=%0t (control.txt line %0d): %s", $realtime, file_line, what);
+      $display("ERROR control %0.1f ns (control.txt line %0d): %s", $realtime, file_line, what);
       messages++;
     end
   endtask

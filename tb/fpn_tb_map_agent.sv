@@ -42,7 +42,7 @@ module fpn_tb_map_agent
   task automatic report(input string what);
     errors++;
     if (messages < 40) begin
-      $display("ERROR map t=%0t: %s", $realtime, what);
+      $display("ERROR map %0.1f ns: %s", $realtime, what);
       messages++;
     end
   endtask

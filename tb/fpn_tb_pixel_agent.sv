@@ -76,7 +76,7 @@ module fpn_tb_pixel_agent
     errors++;
     line_errors++;
     if (messages < 40 || verbose) begin
-      $display("ERROR pixel t=%0t cycle %0d: %s", $realtime, cycle, what);
+      $display("ERROR pixel %0.1f ns, cycle %0d: %s", $realtime, cycle, what);
       messages++;
     end
   endtask
