@@ -120,7 +120,7 @@ xcheck:
 
 # Sign-off
 signoff-early: $(LAYOUT_DIR)/4_place.def
-	signoff run -j $(THREADS) $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/4_place.def
+	signoff run -j $(THREADS) $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/4_place.def --out $(BUILD)/signoff/early
 
 signoff: $(SYNTH_DIR)/$(TOP).v $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds
 	signoff run -j $(THREADS) $(SIGNOFF_CONFIG)
