@@ -48,8 +48,9 @@ puts [format "Cells %.1f um2 (scan flops counted), macros %.1f um2" $cell_area $
 
 # Outline
 # The die is an L: its bounding box is width x height and the north-east quarter is cut out.
-# The north-west quarter must hold two stacked map banks plus a band of rows below them,
-# so its height is fixed by the banks and the width follows from the target utilization.
+# The north-west quarter is two stacked map banks tall plus a band of rows below them, and
+# the width follows from the target utilization. The band brings the L close to square
+# while the strips between the bank columns keep rows of the minimum width.
 set bank [$db findMaster $bank_master]
 set bank_width [expr {[$bank getWidth] / double($dbu)}]
 set bank_height [expr {[$bank getHeight] / double($dbu)}]
