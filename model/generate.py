@@ -2,6 +2,7 @@
 
 import argparse
 import sys
+from dataclasses import replace
 
 import numpy as np
 
@@ -11,15 +12,17 @@ from model.scenario import Scenario
 
 COMMAND = "python3 -m model.generate"
 
+# MAP_FIFO_DEPTH of the RTL, which the escapes run is written for
+DEPTH = [MAP_FIFO_DEPTH]
+
 BASE_CONFIG = ConfigSet(black_base=60, black_default=64, track_shift=4, exposure=0x1400,
                         temp=40, tref=0, tdouble=112)
 
 
-def dense_pattern_maps(shift=0):
+def dense_pattern_maps():
     """k = 0 with eleven 1-bit codes and eight 16-bit codes, as far as 56 groups allow."""
     period = [0] * 11 + [-8] * 8
     values = (period * 25 + [0] * VALUES_PER_LINE)[:VALUES_PER_LINE]
-    values = values[shift:] + values[:shift] if shift else values
     return [list(values) for _ in range(LANES)], [list(values) for _ in range(LANES)]
 
 
@@ -37,14 +40,13 @@ def wide_run_maps():
     return dark, gain
 
 
-def frame(scenario, mapped, ob_rows=1, ob_level=68, noise=3, black=68, first_idle=None, **line_args):
+def frame(scenario, mapped, ob_rows=1, ob_level=68, noise=3, black=68, first_idle=None):
     """One frame: OB rows then mapped lines; mapped is a list of per-line keyword dicts."""
     for row in range(ob_rows):
-        scenario.line(raw=scenario.ob_level(VALUES_PER_LINE, ob_level, noise), ob=True, frame_start=row == 0,
-                idle=first_idle if row == 0 else None)
+        scenario.line(raw=scenario.ob_level(VALUES_PER_LINE, ob_level, noise), ob=True,
+                      frame_start=row == 0, idle=first_idle if row == 0 else None)
     for index, extra in enumerate(mapped):
-        args = dict(line_args)
-        args.update(extra or {})
+        args = dict(extra or {})
         if ob_rows == 0 and index == 0:
             args["frame_start"] = True
             args["idle"] = first_idle
@@ -214,7 +216,6 @@ def blocks():
 
 
 def copy_block(block):
-    from dataclasses import replace
     return replace(block, words=list(block.words))
 
 
@@ -285,7 +286,6 @@ def tracker():
 
 
 def replace_config(config, **changes):
-    from dataclasses import replace
     return replace(config, **changes)
 
 
@@ -611,7 +611,7 @@ def line_errors():
 
 TESTS = {
     "workload": workload,
-    "escapes": lambda: escapes(MAP_FIFO_DEPTH),
+    "escapes": lambda: escapes(DEPTH[0]),
     "blocks": blocks,
     "tracker": tracker,
     "core_reset": core_reset,
@@ -627,7 +627,10 @@ def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("tests", nargs="*", help="tests to write (default: all)")
     parser.add_argument("--out", default="tests/cases")
+    parser.add_argument("--depth", type=int, default=MAP_FIFO_DEPTH,
+                        help="MAP_FIFO_DEPTH of the design (default %(default)s)")
     args = parser.parse_args(argv)
+    DEPTH[0] = args.depth
     names = args.tests or list(TESTS)
     for name in names:
         scenario = TESTS[name]()
