@@ -120,13 +120,13 @@ xcheck:
 
 # Sign-off
 signoff-early: $(LAYOUT_DIR)/4_place.def
-	signoff run -j $(THREADS) $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/4_place.def --out $(BUILD)/signoff/early
+	signoff run -j $(THREADS) -D build=$(BUILD) $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/4_place.def --out $(BUILD)/signoff/early
 
 signoff: $(SYNTH_DIR)/$(TOP).v $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds
-	signoff run -j $(THREADS) $(SIGNOFF_CONFIG)
+	signoff run -j $(THREADS) -D build=$(BUILD) $(SIGNOFF_CONFIG)
 
 bench:
-	signoff run -j $(THREADS) $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
+	signoff run -j $(THREADS) -D build=$(BUILD) $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
 
 # Continuous integration
 ci: bench place eqcheck-place signoff-early check-floorplan

@@ -1,14 +1,15 @@
 include = "signoff/fpn_corrector.limits.toml"
 design = "design.json"
 
-# Layout stage whose database is judged; the early runs in CI point it at the placement.
+# The build folder and the layout stage that is judged; make passes its own build folder.
 [vars]
+build = "build"
 stage = "final"
 
 [files]
-synth = "build/synth/fpn_corrector.v"
-def = "build/layout/$stage.def"
-gds = "build/layout/final.gds"
+synth = "$build/synth/fpn_corrector.v"
+def = "$build/layout/$stage.def"
+gds = "$build/layout/final.gds"
 
 # Modes
 [[mode]]
