@@ -118,15 +118,18 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -no_i
   -max_slew $clock_max_slew -max_skew $clock_max_skew -apply_ndr none
 
 # SRAMs onto the register tree
-# Each SRAM gets a buffer of its own beside its clock pin, fed from the net that feeds
-# the leaf buffer nearest to that pin, so it sits one level down like the registers.
-# Only leaves that its own clock reaches through buffers count, so an SRAM never lands
-# behind a lane's clock gate, and no leaf net has to carry an SRAM pin.
+# Each SRAM gets a strong buffer of its own, set beside the leaf buffer nearest to its
+# clock pin and fed from that leaf net. The leaf net then carries one small load next
+# to its driver, and the long wire to the SRAM is driven by the new buffer. The SRAM
+# is clocked one buffer after the registers of that leaf, which only helps hold at its
+# inputs. Only leaves that its own clock reaches through buffers count, so an SRAM
+# never lands behind a lane's clock gate.
 set sram_clock_buffer BUFx12f_ASAP7_75t_L
 set dbu [$block getDbUnitsPerMicron]
 foreach {iterm net} $sram_clocks {
   lassign [iterm_location $iterm] x y
   set feed $net
+  set place [list $x $y]
   set best_distance -1
   dict for {candidate kind} [clock_subtree $net 0] {
     if {$kind ne "leaf"} {
@@ -138,9 +141,9 @@ foreach {iterm net} $sram_clocks {
       }
       lassign [iterm_location $driver] driver_x driver_y
       set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-      set input [[$driver getInst] findITerm A]
-      if {$input ne "NULL" && ($best_distance < 0 || $distance < $best_distance)} {
-        set feed [$input getNet]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set feed $candidate
+        set place [list $driver_x $driver_y]
         set best_distance $distance
       }
     }
@@ -148,9 +151,9 @@ foreach {iterm net} $sram_clocks {
   $iterm connect $feed
   set name [[$iterm getInst] getName]
   insert_buffer -buffer_cell $sram_clock_buffer -load_pins [list $name/clk] \
-    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -location [lmap value $place {expr {$value / double($dbu)}}] \
     -buffer_name clkbuf_sram -net_name clknet_sram
-  puts "SRAM clock $name fed from [$feed getName]"
+  puts [format "SRAM clock %s fed from %s, %.1f um away" $name [$feed getName] [expr {$best_distance / double($dbu)}]]
 }
 
 # Trunk rule
