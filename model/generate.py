@@ -138,6 +138,11 @@ def escapes(depth):
         blocks.append(block)
     for index, block in enumerate(blocks):
         scenario.send_block(block, due=index)
+
+    # then every substream short of values at once, which counts past 4,096 underruns in one line
+    flood = with_escapes(quiet_maps(9), [(lane, which, cluster) for lane in range(LANES) for which in (0, 1)])
+    scenario.send_block(scenario.block_for(0, maps=flood, max_escapes=None), due=len(plans))
+    scenario.send_block(blocks[2], due=len(plans) + 1)
     scenario.start(BASE_CONFIG)
 
     # the last line pauses after its misses, so the decoder catches up and the
@@ -146,6 +151,18 @@ def escapes(depth):
                       "gaps": {300: 16} if plan[1] and len(plan[1]) > 4 else None}
                      for plan in plans], ob_rows=1)
     scenario.check_status()
+
+    scenario.sync()
+    scenario.command("dly", 200)
+    scenario.command("rdk", "044")
+    scenario.line(raw=scenario.ob_level(VALUES_PER_LINE, 68), ob=True, frame_start=True)
+    scenario.line(raw=scenario.scene(VALUES_PER_LINE, 68), unchecked=True)
+    scenario.line(raw=scenario.scene(VALUES_PER_LINE, 68))
+    scenario.sync()
+    scenario.command("dly", 250)
+    first_miss = (cluster[-1] - 1, cluster[-1] + 6)
+    scenario.command("rdg", "044", 16 * (VALUES_PER_LINE - first_miss[1]), 16 * (VALUES_PER_LINE - first_miss[0]))
+    scenario.idle(400)
     return scenario
 
 
@@ -231,7 +248,7 @@ def tracker():
         raw = level + scenario.rng.integers(-noise, noise + 1, (beats, LANES))
         return np.clip(np.round(raw), 0, 65535).astype(np.int64)
 
-    mapped_counts = [3, 2, 2, 1, 1]
+    mapped_counts = [3, 2, 2, 1, 1, 1]
     seq = 0
     for count in mapped_counts:
         for index in range(count):
@@ -282,6 +299,14 @@ def tracker():
     scenario.line(raw=ob(VALUES_PER_LINE, shift=-30), ob=True, frame_start=True)
     scenario.line(raw=scenario.scene(VALUES_PER_LINE, black))
     scenario.check_status()
+
+    # frame 6: s = 15, where only the top bits of the dither move the level
+    scenario.commit(replace_config(base, track_shift=15))
+    scenario.idle(200)
+    scenario.line(raw=ob(VALUES_PER_LINE, shift=100), ob=True, frame_start=True)
+    scenario.line(raw=ob(VALUES_PER_LINE, shift=100), ob=True)
+    scenario.line(raw=scenario.scene(VALUES_PER_LINE, black))
+    scenario.check_status()
     return scenario
 
 
@@ -295,6 +320,8 @@ def core_reset():
     lines = 4
     for f in range(4):
         send_frame_blocks(scenario, lines * f, lines)
+    for f in range(2):
+        send_frame_blocks(scenario, 4 * lines + 2 * f, 2)
     scenario.start(config)
     frame(scenario, [{}] * lines)
     scenario.check_status()
@@ -310,6 +337,20 @@ def core_reset():
     scenario.staged = staged
     frame(scenario, [{}] * lines)
     frame(scenario, [{}] * lines)
+    scenario.check_status(mask=0x7F & ~0x06)
+
+    # A third commit leaves the request toggle high; a core reset between frames
+    # must still bring back the reset set, with no commit seen, while reads go on.
+    third = replace_config(config, exposure=0x0C00, black_base=62)
+    scenario.sync()
+    scenario.commit(third)
+    scenario.idle(800)
+    frame(scenario, [{}] * 2)
+    scenario.sync()
+    scenario.reset_between_frames(200, [("rd", "000", "46504e01", "ffffffff"), ("wr", "040", "3f"),
+                                        ("dly", 400)])
+    scenario.idle(900)
+    frame(scenario, [{}] * 2)
     scenario.check_status(mask=0x7F & ~0x06)
     return scenario
 

@@ -193,6 +193,25 @@ module fpn_tb_control
     kept[address] = result;
   endtask
 
+  // Read a register that must have grown by LOW to HIGH since it was kept
+  task automatic command_growth();
+    logic [31:0] result;
+    logic [15:0] address;
+    longint low;
+    longint high;
+    int waited;
+    int edges;
+    address = hex_value(words[1]);
+    low = kept[address] + dec_value(words[2]);
+    high = kept[address] + dec_value(words[3]);
+    access(1'b0, address, '0, result, waited, edges);
+    if (result < low || result > high)
+      report($sformatf("register %h reads %0d, expected %0d to %0d", address, result, low, high));
+    else
+      $display("NOTE register %h grew by %0d", address, result - kept[address]);
+    kept[address] = result;
+  endtask
+
   task automatic command_counter();
     logic [31:0] result;
     logic [15:0] address;
@@ -264,6 +283,7 @@ module fpn_tb_control
           "rdc": command_counter();
           "rdk": command_keep(1'b0);
           "rdd": command_keep(1'b1);
+          "rdg": command_growth();
           "end": break;
           default: report($sformatf("unknown command %s", words[0]));
         endcase

@@ -177,6 +177,17 @@ module fpn_tb_map_agent
         end
         "e": map_fired[dec_value(words[1])] = 1'b1;
         "r": random_traffic(dec_value(words[1]));
+        "s": begin
+          // stream done: stay ready to send the next frame again after a reset
+          @(negedge clk);
+          drive_idle();
+          event_number = dec_value(words[1]);
+          wait (restart_pending || control_fired[event_number] === 1'b1);
+          if (control_fired[event_number] !== 1'b1) begin
+            position--;
+            if (restart()) continue;
+          end
+        end
         "w": begin
           if (restart()) continue;
           @(negedge clk);
