@@ -27,7 +27,6 @@ module fpn_tb_map_agent
   int block_number;
   int deadline;
   string block_tag;
-  int beat_in_block;
   longint beats_accepted;
   longint cycles_offered;
   realtime release_time = -1000.0;
@@ -80,14 +79,12 @@ module fpn_tb_map_agent
       @(negedge clk);
     end
     beats_accepted++;
-    beat_in_block++;
     if (flags[0]) begin
       if ($test$plusargs("verbose"))
         $display("NOTE map %0.1f ns: block %0d (%s) complete", $realtime, block_number, block_tag);
       if (deadline >= 0 && pixel_fired[deadline] === 1'b1)
         report($sformatf("block %0d (%s) completed after its deadline, pixel event %0d", block_number,
                          block_tag, deadline));
-      beat_in_block = 0;
     end
   endtask
 
@@ -140,7 +137,6 @@ module fpn_tb_map_agent
     file_line = 0;
     deadline = -1;
     block_number = -1;
-    beat_in_block = 0;
     beats_accepted = 0;
     cycles_offered = 0;
     messages = 0;
