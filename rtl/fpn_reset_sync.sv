@@ -22,6 +22,10 @@ module fpn_reset_sync (
     end
   end
 
-  assign rst_out = test_mode ? !rst_n_in : sync_stage2;
+  // Test mode bypass. The stage-2 flop is already set while the port is low,
+  // so masking it with the released port gives the port itself. Written this
+  // way, test_mode at 0 blocks the raw reset in one gate and never reaches the
+  // logic beside the synchronizer.
+  assign rst_out = sync_stage2 & !(test_mode & rst_n_in);
 
 endmodule
