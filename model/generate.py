@@ -139,8 +139,8 @@ def escapes(depth):
     for index, block in enumerate(blocks):
         scenario.send_block(block, due=index)
 
-    # then every substream short of values at once, which counts past 4,096 underruns in one line
-    flood = with_escapes(quiet_maps(9), [(lane, which, cluster) for lane in range(LANES) for which in (0, 1)])
+    # then every dark substream short of values at once, which takes the count past 4,096
+    flood = with_escapes(quiet_maps(9), [(lane, 0, cluster) for lane in range(LANES)])
     scenario.send_block(scenario.block_for(0, maps=flood, max_escapes=None), due=len(plans))
     scenario.send_block(blocks[2], due=len(plans) + 1)
     scenario.start(BASE_CONFIG)
@@ -161,7 +161,7 @@ def escapes(depth):
     scenario.sync()
     scenario.command("dly", 250)
     first_miss = (cluster[-1] - 1, cluster[-1] + 6)
-    scenario.command("rdg", "044", 16 * (VALUES_PER_LINE - first_miss[1]), 16 * (VALUES_PER_LINE - first_miss[0]))
+    scenario.command("rdg", "044", LANES * (VALUES_PER_LINE - first_miss[1]), LANES * (VALUES_PER_LINE - first_miss[0]))
     scenario.idle(400)
     return scenario
 
@@ -300,8 +300,8 @@ def tracker():
     scenario.line(raw=scenario.scene(VALUES_PER_LINE, black))
     scenario.check_status()
 
-    # frame 6: s = 15, where only the top bits of the dither move the level
-    scenario.commit(replace_config(base, track_shift=15))
+    # frame 6: s = 14, where only the top bits of the dither move the level
+    scenario.commit(replace_config(base, track_shift=14))
     scenario.idle(200)
     scenario.line(raw=ob(VALUES_PER_LINE, shift=100), ob=True, frame_start=True)
     scenario.line(raw=ob(VALUES_PER_LINE, shift=100), ob=True)
@@ -388,9 +388,9 @@ def fabric_reset():
 
 
 def reg_reset():
-    scenario = Scenario("reg_reset", 71, "register reset alone in mid-frame, with a read held across it")
-    lines = 3
-    for f in range(4):
+    scenario = Scenario("reg_reset", 71, "register reset alone in mid-frame and between frames, with a read held across it")
+    lines = 2
+    for f in range(6):
         send_frame_blocks(scenario, lines * f, lines)
     first = replace_config(BASE_CONFIG, exposure=0x0E00, temp=100)
     scenario.start(first)
@@ -402,14 +402,29 @@ def reg_reset():
         reads.append(("rd", f"{address:03x}", f"{value:x}", "ffffffff"))
     reads += [("rd", "030", 0, 1), ("dly", 300), ("rd", "040", "40", "7f"), ("rd", "048", 2, "ffffffff"),
               ("rd", "04c", f"{first.scale:x}", "ffff")]
-    frame(scenario, [{}, {"cut": (256, 0, 0, 60, reads)}, {}])
+    frame(scenario, [{}, {"cut": (256, 0, 0, 60, reads)}])
 
     second = replace_config(BASE_CONFIG, exposure=0x1A00, temp=-60, black_base=58)
     scenario.sync()
     scenario.commit(second)
     scenario.idle(800)
     frame(scenario, [{}] * lines)
-    frame(scenario, [{}] * lines)
+    scenario.check_status()
+
+    # Register resets between frames, one each side of a commit, so that one of
+    # them meets a raised request toggle; neither may change the active set.
+    third = replace_config(BASE_CONFIG, exposure=0x0B00, temp=30, black_base=61)
+    for config in (third, None):
+        scenario.sync()
+        scenario.command("rst", 0, 0, 30)
+        scenario.model_reg_reset()
+        scenario.command("dly", 300)
+        frame(scenario, [{}] * lines)
+        if config is not None:
+            scenario.sync()
+            scenario.commit(config)
+            scenario.idle(800)
+            frame(scenario, [{}] * lines)
     scenario.check_status()
     return scenario
 
