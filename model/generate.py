@@ -69,6 +69,14 @@ def send_frame_blocks(scenario, first_seq, count, styles=None, idle_every=0):
         scenario.send_block(block, due=first_seq + index, idle_every=idle_every)
 
 
+def send_blocks_for_frames(scenario, counts):
+    """Blocks for frames with the given numbers of mapped lines."""
+    seq = 0
+    for count in counts:
+        send_frame_blocks(scenario, seq, count)
+        seq += count
+
+
 # Map content for special lines
 
 def quiet_maps(seed, dark_spread=4.0, gain_spread=5.0):
@@ -317,13 +325,9 @@ def replace_config(config, **changes):
 def core_reset():
     scenario = Scenario("core_reset", 51, "core reset alone in mid-line, with a COMMIT written during the reset")
     config = BASE_CONFIG
-    lines = 4
-    for f in range(4):
-        send_frame_blocks(scenario, lines * f, lines)
-    for f in range(2):
-        send_frame_blocks(scenario, 4 * lines + 2 * f, 2)
+    send_blocks_for_frames(scenario, [2, 4, 4, 2, 2, 2])
     scenario.start(config)
-    frame(scenario, [{}] * lines)
+    frame(scenario, [{}] * 2)
     scenario.check_status()
 
     # stage a new set now; its COMMIT is written while the core is held in reset
@@ -335,8 +339,8 @@ def core_reset():
     frame(scenario, [{}, {"cut": cut}, {}, {}])
     scenario.pending = staged
     scenario.staged = staged
-    frame(scenario, [{}] * lines)
-    frame(scenario, [{}] * lines)
+    frame(scenario, [{}] * 4)
+    frame(scenario, [{}] * 2)
     scenario.check_status(mask=0x7F & ~0x06)
 
     # A third commit leaves the request toggle high; a core reset between frames
@@ -357,11 +361,9 @@ def core_reset():
 
 def fabric_reset():
     scenario = Scenario("fabric_reset", 61, "fabric reset alone in mid-line, the next frame exact")
-    lines = 4
-    for f in range(4):
-        send_frame_blocks(scenario, lines * f, lines)
+    send_blocks_for_frames(scenario, [2, 4, 4, 2])
     scenario.start(BASE_CONFIG)
-    frame(scenario, [{}] * lines)
+    frame(scenario, [{}] * 2)
     scenario.check_status()
     release_read = [("dly", 38), ("rd", "000", "46504e01", "ffffffff")]
     frame(scenario, [{}, {"cut": (300, 0, 40, 0, release_read)}, {}, {}])
@@ -375,8 +377,8 @@ def fabric_reset():
     scenario.command("wr", "040", "3f")
     scenario.sticky = 0
     scenario.idle(500)
-    frame(scenario, [{}] * lines)
-    frame(scenario, [{}] * lines)
+    frame(scenario, [{}] * 4)
+    frame(scenario, [{}] * 2)
     scenario.sync()
     scenario.command("dly", 250)
     scenario.command("rdd", "044", 0)
@@ -520,13 +522,25 @@ def reset_min():
         scenario.sync()
         assert cut_item.cut
 
-    # a last full frame
-    tail = scenario.trigger()
-    scenario.map_wait(tail)
-    send_frame_blocks(scenario, scenario.seq, 1)
+    # A fabric reset after beat 99 of a block leaves 348 beats to discard, so the
+    # fill FIFO's read pointer stops between groups (at 4 or 12 of 16) when a
+    # full ring holds the next blocks back.
+    start_block = scenario.trigger_later()
+    scenario.map_wait(start_block)
+    cut_event = scenario.new_map_event()
+    scenario.send_block(scenario.block_for(0, groups=MAX_GROUPS), due=None, events={99: cut_event}, cut=True)
+    for index in range(3):
+        scenario.send_block(scenario.block_for(index, groups=MAX_GROUPS), due=scenario.seq + index)
+    scenario.command("trig", start_block)
+    scenario.command("wm", cut_event)
+    scenario.command("rst", 0, 5, 0)
+    scenario.model_fabric_reset()
+    go = scenario.trigger()
+    scenario.pixel_wait(go)
     scenario.need_deadline = True
-    scenario.idle(600)
-    frame(scenario, [{}])
+    frame(scenario, [{}] * 3, first_idle=1500)
+    scenario.sync()
+
     return scenario
 
 
