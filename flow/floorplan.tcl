@@ -64,7 +64,7 @@ foreach lib [$db getLibs] {
 }
 set row_height [expr {[$site_master getHeight] / double($dbu)}]
 
-set half_height [snap_up [expr {2 * $bank_height + $bank_band_rows * $row_height}] [expr {2 * $row_height}]]
+set half_height [snap_up [expr {2 * $bank_height + $bank_gap + $bank_band_rows * $row_height}] [expr {2 * $row_height}]]
 set die_height [expr {2 * $half_height}]
 set core_height [expr {$die_height - 2 * $die_margin}]
 set l_area [expr {($cell_area + $macro_area) / $target_utilization}]
@@ -81,16 +81,25 @@ initialize_floorplan -die_area $die_polygon -core_area $core_polygon -site $site
 source $platform_dir/openRoad/make_tracks.tcl
 
 # Notch
-# Rows already stop at the notch. The blockages keep the placer's density map and the
-# router out of it as well. The routing blockage starts two M4 pitches beyond the inner
-# edges, because pins that touch it break their spacing (PPL-0217), and a wire with its
-# spacing does not fit in that gap.
+# Rows already stop at the notch, and the polygon floorplan lays an obstruction over it on
+# every layer, flush with the inner edges. Every pin on those edges touches it and breaks
+# its spacing, which the router cannot mend. On the routing layers that obstruction is
+# replaced by one that starts two M4 pitches beyond the inner edges, so the pins keep
+# their spacing and a wire with its spacing still does not fit in the gap.
 create_blockage -region [list $half_width $half_height $die_width $die_height]
+set notch_x [expr {round($half_width * $dbu)}]
+set notch_y [expr {round($half_height * $dbu)}]
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[[$box getTechLayer] getType] eq "ROUTING" && [$box xMin] == $notch_x && [$box yMin] == $notch_y} {
+    odb::dbObstruction_destroy $obstruction
+  }
+}
 set notch_gap [expr {round(2 * $m4_pitch * $dbu)}]
 foreach layer [[$db getTech] getLayers] {
   if {[$layer getType] eq "ROUTING"} {
-    odb::dbObstruction_create $block $layer [expr {round($half_width * $dbu) + $notch_gap}] \
-      [expr {round($half_height * $dbu) + $notch_gap}] [expr {round($die_width * $dbu)}] [expr {round($die_height * $dbu)}]
+    odb::dbObstruction_create $block $layer [expr {$notch_x + $notch_gap}] [expr {$notch_y + $notch_gap}] \
+      [expr {round($die_width * $dbu)}] [expr {round($die_height * $dbu)}]
   }
 }
 
@@ -100,6 +109,9 @@ foreach layer [[$db getTech] getLayers] {
 # to back, as do columns 2 and 3, so their pins (left edge, M4) face three logic strips:
 # the west strip with the fill and registers, the middle channel with the slot logic of
 # banks 2 to 5, and the east strip beside the inner edge with frame control.
+# The two banks of a column stand bank_gap apart. The lowest pin of a bank (rd_out[0]) lies
+# 48 nm above its lower edge, too near the obstruction of an abutted bank below for the
+# router to reach it without a spacing fault.
 set quarter_width [expr {$half_width - 2 * $m}]
 set strip_width [expr {($quarter_width - 4 * $bank_width) / 3.0}]
 if {$strip_width - 2 * $macro_halo < $min_row_width} {
@@ -110,7 +122,8 @@ set column_x2 [snap [expr {$m + 2 * $strip_width + 2 * $bank_width}] $macro_grid
 set column_x [list $column_x0 [expr {$column_x0 + $bank_width}] $column_x2 [expr {$column_x2 + $bank_width}]]
 set column_orient {R0 MY R0 MY}
 set bank_top [expr {$die_height - $m}]
-set bank_y0 [snap [expr {$bank_top - 2 * $bank_height}] $m4_pitch]
+set upper_bank_y [snap [expr {$bank_top - $bank_height}] $m4_pitch]
+set lower_bank_y [snap [expr {$upper_bank_y - $bank_height - $bank_gap}] $m4_pitch]
 
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $bank_master} {
@@ -120,7 +133,7 @@ foreach inst [$block getInsts] {
     error "No bank index in [$inst getName]"
   }
   set column [expr {$index / 2}]
-  set y [expr {$bank_y0 + (1 - $index % 2) * $bank_height}]
+  set y [expr {$index % 2 ? $lower_bank_y : $upper_bank_y}]
   place_macro -macro_name [$inst getName] -location [list [lindex $column_x $column] $y] \
     -orientation [lindex $column_orient $column] -exact
   $inst setPlacementStatus FIRM
@@ -155,12 +168,34 @@ foreach x0 [list $m $half_width] {
 # Pins
 # Ports are placed by interface, each group spread evenly over its stretch of edge and in
 # bit order. Pins on a vertical edge use the horizontal layer and the other way round.
+# The kit allows wires on M4 and M5 only on their tracks, so every pin is centred on a
+# track of its layer and keeps a free track on either side.
 proc port_names {pattern} {
   set names {}
   foreach port [get_ports $pattern] {
     lappend names [get_name $port]
   }
   return [lsort -dictionary $names]
+}
+
+set taken_tracks [dict create]
+proc free_track {layer_name edge position} {
+  global block dbu taken_tracks
+  set layer [[[ord::get_db] getTech] findLayer $layer_name]
+  set grid [$block findTrackGrid $layer]
+  if {[$layer getDirection] eq "HORIZONTAL"} {
+    lassign [$grid getGridPatternY 0] origin count step
+  } else {
+    lassign [$grid getGridPatternX 0] origin count step
+  }
+  set index [expr {round(($position * $dbu - $origin) / double($step))}]
+  while {[dict exists $taken_tracks "$edge $index"]} {
+    incr index
+  }
+  foreach neighbour [list [expr {$index - 1}] $index [expr {$index + 1}]] {
+    dict set taken_tracks "$edge $neighbour" 1
+  }
+  return [expr {($origin + $index * $step) / double($dbu)}]
 }
 
 proc place_pin_group {names edge from to} {
@@ -172,11 +207,13 @@ proc place_pin_group {names edge from to} {
   set step [expr {($to - $from) / double($count)}]
   set position [expr {$from + $step / 2}]
   foreach name $names {
+    set layer [expr {$edge in {west inner_vertical} ? $pin_layer_hor : $pin_layer_ver}]
+    set track [free_track $layer $edge $position]
     switch $edge {
-      west { set layer $pin_layer_hor; set location [list 0.042 $position] }
-      inner_vertical { set layer $pin_layer_hor; set location [list [expr {$half_width - 0.042}] $position] }
-      inner_horizontal { set layer $pin_layer_ver; set location [list $position [expr {$half_height - 0.042}]] }
-      south { set layer $pin_layer_ver; set location [list $position 0.042] }
+      west { set location [list 0.042 $track] }
+      inner_vertical { set location [list [expr {$half_width - 0.042}] $track] }
+      inner_horizontal { set location [list $track [expr {$half_height - 0.042}]] }
+      south { set location [list $track 0.042] }
     }
     place_pin -pin_name $name -layer $layer -location $location
     set position [expr {$position + $step}]
