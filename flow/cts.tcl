@@ -6,36 +6,6 @@ set_thread_count $threads
 # Libraries at the slow and the fast corner
 # Setup is repaired at SS and hold at SS and FF, so both corners are loaded together.
 define_corners ss ff
-proc read_corner_libraries {} {
-  global platform_dir kit_dir vt_flavors lib_families macro_masters
-  read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-  foreach vt $vt_flavors {
-    read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-  }
-  foreach master $macro_masters {
-    read_lef $platform_dir/lef/$master.lef
-  }
-  foreach {corner lib_corner} {ss SS ff FF} {
-    foreach vt $vt_flavors {
-      foreach family $lib_families {
-        set pattern asap7sc7p5t_${family}_${vt}VT_${lib_corner}_nldm_*.lib*
-        set found [glob -nocomplain $kit_dir/$pattern]
-        if {$found eq ""} {
-          set found [glob $platform_dir/lib/NLDM/$pattern]
-        }
-        read_liberty -corner $corner [lindex [lsort $found] 0]
-      }
-    }
-    # The SRAMs have a typical view only, which serves both corners.
-    foreach master $macro_masters {
-      set found [glob -nocomplain $kit_dir/$master.lib*]
-      if {$found eq ""} {
-        set found [glob $platform_dir/lib/NLDM/$master.lib]
-      }
-      read_liberty -corner $corner [lindex $found 0]
-    }
-  }
-}
 read_corner_libraries
 
 read_db $layout_dir/4_place.odb

@@ -2,7 +2,8 @@
 
 source [file dirname [info script]]/settings.tcl
 set_thread_count $threads
-read_libraries
+define_corners ss ff
+read_corner_libraries
 read_db $layout_dir/5_cts.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
@@ -12,13 +13,22 @@ set_dont_use $dont_use
 file mkdir $layout_dir/reports
 
 # Layers
-# Clock trunks keep to M6 and M7, as in the tree stage. The platform's derating of
-# 0.25 on every signal layer leaves room for pin access on the lower layers.
+# Clock trunks keep to M6 and M7, as in the tree stage. The derating of 0.25 on M2 to M5
+# leaves room for pin access there. M6 and M7 hold no pins, and the grid's via stacks
+# through them are blockages already, so they keep their whole capacity.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M6-M7
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+set_global_routing_layer_adjustment $min_routing_layer-M5 0.25
+set_global_routing_layer_adjustment M6-$max_routing_layer 0
 
 # Global route
-global_route -congestion_report_file $layout_dir/reports/6_congestion.rpt
+# The congestion report is written only where an edge is over its capacity, so detailed
+# routing starts only when it stays empty.
+set congestion_report $layout_dir/reports/6_congestion.rpt
+file delete -force $congestion_report
+global_route -congestion_report_file $congestion_report
+if {[file exists $congestion_report] && [file size $congestion_report] > 0} {
+  error "Global route overflows, see $congestion_report"
+}
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
@@ -35,6 +45,21 @@ write_db $layout_dir/6_1_global_route.odb
 detailed_route -output_drc $layout_dir/reports/6_route_drc.rpt \
   -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1
 check_antennas -report_file $layout_dir/reports/6_antenna.rpt
+
+# Timing on the routed wires
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $layout_dir/6_route.spef
+read_spef $layout_dir/6_route.spef
+foreach corner {ss ff} {
+  puts "Corner $corner"
+  report_checks -corner $corner -path_delay max -format slack_only
+  report_checks -corner $corner -path_delay min -format slack_only
+  report_checks -corner $corner -path_delay max -group_path_count 5 -format end > $layout_dir/reports/6_route_setup_$corner.rpt
+  report_checks -corner $corner -path_delay min -group_path_count 5 -format end > $layout_dir/reports/6_route_hold_$corner.rpt
+}
+report_tns -max
+report_tns -min
+report_design_area
 
 # Checkpoint
 write_db $layout_dir/6_route.odb
