@@ -25,6 +25,10 @@ SIM_MODELS := tb/models/fakeram_256x64.sv tb/models/fakeram_256x128.sv \
 	$(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 include tools/tools.mk
+include tools/checks.mk
+
+SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
+SLEW_SPEF := ss.spef
 
 # The layout scripts take their paths from the environment.
 export LAYOUT_DIR KIT_DIR
@@ -32,7 +36,8 @@ export NETLIST := $(SYNTH_DIR)/$(TOP).v
 export SDC_FILE := $(FUNC_SDC)
 
 .PHONY: all kit synth eqcheck eqcheck-place floorplan pdn scan-swap place cts route finish gds \
-	check-floorplan xcheck signoff-early signoff bench ci clean FORCE
+	check-floorplan xcheck signoff-early signoff bench ci clean FORCE \
+	check-derates check-utilization check-slvt check-clock-layers check-clock-slew scan-sim check-selftest own-checks
 .DELETE_ON_ERROR:
 
 all: place
@@ -118,18 +123,50 @@ check-floorplan: $(LAYOUT_DIR)/4_place.def
 xcheck:
 	$(XCHECK_RUN)
 
+check-derates:
+	$(PYTHON) scripts/sdc_derates.py $(FUNC_SDC) $(SHIFT_SDC)
+
+check-utilization: $(LAYOUT_DIR)/3_scan_swap.def $(LAYOUT_DIR)/final.def
+	$(PYTHON) scripts/utilization.py $(LAYOUT_DIR)/3_scan_swap.def
+	$(PYTHON) scripts/utilization.py $(LAYOUT_DIR)/final.def
+
+check-slvt: $(LAYOUT_DIR)/final.v
+	$(PYTHON) scripts/slvt_share.py $(LAYOUT_DIR)/final.v
+
+check-clock-layers: $(LAYOUT_DIR)/final.def
+	$(PYTHON) scripts/clock_layers.py $(LAYOUT_DIR)/final.def
+
+# Clock slew reads the parasitics that the whole sign-off run extracted.
+check-clock-slew: $(LAYOUT_DIR)/final.def
+	FINAL_DEF=$(LAYOUT_DIR)/final.def SPEF_FILE=$(SIGNOFF_OUT)/parasitics/$(SLEW_SPEF) \
+		$(CHECK_TCL) -threads $(THREADS) scripts/clock_slew.tcl
+
+scan-sim: $(LAYOUT_DIR)/final.v
+	SCAN_SHIFT_SIM="$(SCAN_SHIFT_SIM)" scripts/scan_shift_sim.sh $(LAYOUT_DIR)/final.v $(BUILD)/scan_shift
+
+# Each own check must fail on a tampered input.
+check-selftest: $(LAYOUT_DIR)/4_place.def
+	$(PYTHON) tests/own_checks_test.py
+	$(PYTHON) tests/check_floorplan_test.py --placed $(LAYOUT_DIR)/4_place.def --start $(LAYOUT_DIR)/3_scan_swap.def
+
+own-checks: check-derates check-utilization check-slvt check-clock-layers check-clock-slew scan-sim xcheck
+
 # Sign-off
 signoff-early: $(LAYOUT_DIR)/4_place.def
 	signoff run -j $(THREADS) -D build=$(BUILD) $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/4_place.def --out $(BUILD)/signoff/early
 
+# The whole run, then the project's own checks, all of them even when one fails
 signoff: $(SYNTH_DIR)/$(TOP).v $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds
-	signoff run -j $(THREADS) -D build=$(BUILD) $(SIGNOFF_CONFIG)
+	status=0; \
+	signoff run -j $(THREADS) -D build=$(BUILD) $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) -k own-checks BUILD=$(BUILD) THREADS=$(THREADS) || status=1; \
+	exit $$status
 
 bench:
 	signoff run -j $(THREADS) -D build=$(BUILD) $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
 
 # Continuous integration
-ci: bench place eqcheck-place signoff-early check-floorplan
+ci: bench xcheck place eqcheck-place signoff-early check-floorplan check-selftest
 
 clean:
 	rm -rf $(KIT_DIR) $(SYNTH_DIR) $(LAYOUT_DIR) $(EQUIV_DIR) $(STAMPS)
