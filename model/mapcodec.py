@@ -10,7 +10,7 @@ MAX_K = 11
 WORD_BITS = 64
 ESCAPE_ZEROS = 16
 ESCAPE_BITS = 28
-MAP_FIFO_DEPTH = 12
+MAP_FIFO_DEPTH = 8
 
 
 class EncodeError(ValueError):

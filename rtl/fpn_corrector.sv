@@ -3,7 +3,7 @@
 // register block with its crossings.
 
 module fpn_corrector #(
-  parameter int MAP_FIFO_DEPTH = 12
+  parameter int MAP_FIFO_DEPTH = 8
 ) (
   input  logic         core_clk,
   input  logic         fabric_clk,

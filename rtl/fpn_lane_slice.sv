@@ -3,7 +3,7 @@
 // The gate stays open while a beat is anywhere in the pipeline, while the decoders are started, flushed
 // or busy, and during reset. A decoder counts itself busy while any of its reads is still in flight.
 module fpn_lane_slice #(
-  parameter int MAP_FIFO_DEPTH = 12
+  parameter int MAP_FIFO_DEPTH = 8
 ) (
   input  logic        clk,
   input  logic        rst,
