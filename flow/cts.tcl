@@ -152,7 +152,6 @@ repair_design
 
 # Hold is repaired at both corners at once. The SI pins of the scan flops keep their
 # hold checks under the functional case analysis, so the chains are repaired here too.
-set hold_margin 5
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

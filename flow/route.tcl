@@ -24,15 +24,27 @@ set_global_routing_layer_adjustment M6-$max_routing_layer 0
 # The congestion report is written only where an edge is over its capacity, so detailed
 # routing starts only when it stays empty.
 set congestion_report $layout_dir/reports/6_congestion.rpt
-file delete -force $congestion_report
-global_route -congestion_report_file $congestion_report
-if {[file exists $congestion_report] && [file size $congestion_report] > 0} {
-  error "Global route overflows, see $congestion_report"
+proc route_globally {} {
+  global congestion_report
+  file delete -force $congestion_report
+  global_route -congestion_report_file $congestion_report
+  if {[file exists $congestion_report] && [file size $congestion_report] > 0} {
+    error "Global route overflows, see $congestion_report"
+  }
+  estimate_parasitics -global_routing
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns -max
 }
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
-report_tns -max
+route_globally
+
+# Hold repair on the global routes
+# The routes take a few ps of the tree stage's hold margin back at FF, so hold is
+# repaired once more, and the new buffers are legalized and routed globally again.
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+route_globally
 
 # Antennas
 # The kit's technology LEF holds no antenna rules today, so both commands find nothing.

@@ -82,6 +82,9 @@ set scan_fanout 24
 set place_density 0.62
 set place_seed 1
 
+# Hold repair after the tree and on the global routes (ps)
+set hold_margin 5
+
 # Reading the libraries is shared by every stage.
 proc read_libraries {} {
   global platform_dir kit_dir vt_flavors lib_families lib_corner macro_masters
