@@ -1,10 +1,11 @@
 Routing: port pins on their tracks and clear of the notch
 =========================================================
 
-These runs took the full netlist (73,017 cells and 17,043 registers from synthesis) from the floorplan
-through the clock tree to detailed routing, with the functional constraints. The first of them, with the
-scripts as they were, ended with 865 router violations after 21 rounds. All but eight sat on the block's
-ports, and the rest on one pin of two map banks. The report showed four causes::
+These runs took the full netlist with MAP_FIFO_DEPTH = 12 (73,017 cells and 17,043 registers from
+synthesis) from the floorplan through the clock tree to detailed routing, with the functional
+constraints. The first of them, with the scripts as they were, ended with 865 router violations after 21
+rounds. All but eight sat on the block's ports, and the rest on one pin of two map banks. The report
+showed four causes::
 
     violation type: RightWayOnGridOnly
         srcs: net:scan_en
@@ -73,36 +74,43 @@ hold, worst at FF (ps)                       n/a       n/a        n/a        +2.
 ===========================================  ========  =========  =========  =========  =========
 
 The second run had the blockage three pitches off the edges, and the routing stage reported timing at SS
-only before the fourth. The final run (scripts at the commit of this record) gives these figures after
-detailed routing, on parasitics extracted with the kit's rules:
+only before the fourth.
+
+Final run
+---------
+
+Once the RTL had changed to MAP_FIFO_DEPTH = 8, we built it (70,776 cells and 16,275 registers from
+synthesis) with the committed scripts, from synthesis to detailed routing. Global routing ended without
+overflow before and after the hold repair (1,574 hold buffers), and detailed routing with 0 violations.
+These figures come after detailed routing, on parasitics extracted with the kit's rules:
 
 ==========  ==========  =========  ==========  =========
 clock       setup SS    hold SS    setup FF    hold FF
 ==========  ==========  =========  ==========  =========
-core_clk    +19.7 ps    +21.5 ps   +276.6 ps   +7.7 ps
-fabric_clk  +330.2 ps   +23.8 ps   +494.4 ps   +5.3 ps
-reg_clk     +4.95 ns    +34.6 ps   +5.48 ns    +10.4 ps
+core_clk    +33.2 ps    +20.1 ps   +269.4 ps   +6.2 ps
+fabric_clk  +331.0 ps   +25.1 ps   +491.4 ps   +5.3 ps
+reg_clk     +4.98 ns    +35.1 ps   +5.50 ns    +8.2 ps
 ==========  ==========  =========  ==========  =========
 
-TNS is 0 at both corners. The layout holds 97,076 standard cells, 5,870 taps and end caps and the ten
-macros, with 6.9% SLVT cells. Utilization over the L is 59.3% (north-west 75.2%, south-west 60.0%,
-south-east 42.4%). The routes are 484,857 um long with 871,406 vias, and 95.3% of the clock wire above
-the leaf buffers lies on M6 and M7. The floorplan check passes on the placed and on the routed DEF, and
-all 519 signal pins sit on their tracks.
+TNS is 0 at both corners. The die is 245.376 by 217.080 um. The layout holds 88,238 standard cells, 5,870
+taps and end caps and the ten macros, with 5.6% SLVT cells. Utilization over the L is 58.9% (north-west
+74.2%, south-west 58.7%, south-east 43.4%). The routes are 469,891 um long with 810,407 vias, and 95.1%
+of the clock wire above the leaf buffers lies on M6 and M7. The floorplan check passes on the placed and
+on the routed DEF, and all 519 signal pins sit on their tracks.
 
 Scan chains
 -----------
 
-The sixteen chains hold 1,120 or 1,121 flops on core_clk (fourteen chains), 1,048 on fabric_clk and 264 on
+The sixteen chains hold 1,065 or 1,066 flops on core_clk (fourteen chains), 1,048 on fabric_clk and 264 on
 reg_clk. The reg_clk chain is short because its domain has only 264 scan flops, and a chain must not mix
 clock domains. Any other split of sixteen chains over the three domains makes the longest chain longer.
-The longest is 5.5% above the even share of 1,063.
+The longest is 5.1% above the even share of 1,015.
 
 Not checked
 -----------
 
 Every slack here is an estimate, since the SRAMs have a typical view only, and sign-off extracts and times
 on its own. Only the functional mode was timed. The finishing stage, the GDS, the sign-off run, the clock
-slew check and equivalence of the routed netlist were not run. The router leaves three rings of wire on
-M1 (leaf nets of core_clk and of a tracker clock gate), which it does not count as violations, and these
-were not opened.
+slew check and equivalence of the routed netlist were not run. In the final comparison run the router
+left three rings of wire on M1 (leaf nets of core_clk and of a tracker clock gate), which it does not
+count as violations. The final run has none, but nothing in the flow opens them.
