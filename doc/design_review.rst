@@ -8,7 +8,18 @@ found DR-1 to DR-12. The refined specification was reviewed again in the same
 way and five more cases were found, SR-1 to SR-5. Every fix below is part of
 *fpn_corrector plan* and *fpn_corrector interface*. The "Covered by" column
 names the bench run (a +test plusarg of the self-checking testbench) or flow
-run that is meant to show each fix, and none of them has been run yet.
+run that shows each fix.
+
+Every bench run named below exists and passes at commit 5882e5d. The
+sign-off run limited to its lock, design, bench and coverage checks passed
+15 of 15 bench items, with 99.6% of lines and 98.5% of branches covered. The
+mutant check of sign-off at commit d902783 caught 27 of 30 mutants over all
+logic and 16 of 20 over the control logic. make xcheck, the four-state
+simulation, exists and passes. DR-9 and DR-12 are covered by the placement
+run with the 90-row band in runs/floorplan_outline_height.rst, in which the
+placement stage's grid check passed on both supplies and the quarters ended
+at 75% (north-west), 55% (south-west) and 41% (south-east). The sign-off
+grid and IR drop checks that DR-9 also names have not yet run to completion.
 
 .. list-table::
    :header-rows: 1
@@ -119,7 +130,8 @@ run that is meant to show each fix, and none of them has been run yet.
        not fit in its 102.6 um.
      - medium
      - Decoders and FIFOs moved into the lane slices, which leaves the
-       quarter to the store, fill, registers and control (about 60%).
+       quarter to the store, fill, registers and control (planned at about
+       60%).
      - per-quarter utilization report of the placement run (make place,
        scripts/utilization)
    * - SR-1
@@ -135,10 +147,10 @@ run that is meant to show each fix, and none of them has been run yet.
        pop cannot take a value written in the same cycle, and one miss lost
        the rest of the line.
      - medium
-     - Fixed in part. The pre-filled output register restores D escapes.
-       Beyond D the rest of the line in that substream is lost, which is now
-       the specified behaviour, because the decoder delivers one value a
-       cycle and cannot catch up.
+     - Fixed in part. The pre-filled output register restores D escapes,
+       so with D = 8 the FIFO absorbs exactly 8. Beyond D the rest of the
+       line in that substream is lost, which is now the specified behaviour,
+       because the decoder delivers one value a cycle and cannot catch up.
      - +test=escapes
    * - SR-3
      - A dropped block shifted every later line of its frame onto the wrong

@@ -203,7 +203,8 @@ The stream carries one block per mapped line, in line order, with map_tuser
 on the first beat of each frame's first block. The block format, the header
 check and the block index are given in *fpn_corrector plan*, Map stream and
 block format. The map encoder keeps every block at 56 groups or fewer and
-every substream at MAP_FIFO_DEPTH escapes (12) or fewer in a line.
+every substream at MAP_FIFO_DEPTH escapes or fewer in a line, which is 8 as
+built.
 
 A block is used without underruns when it has no more than MAP_FIFO_DEPTH
 escapes in any substream and its last beat is transferred before the
@@ -386,8 +387,8 @@ Where requests meet
    * - reads while COMMIT is busy or the core is in reset
      - acknowledged in their second cycle
    * - a frame start while the scale of a pending set is still computing
-     - that frame start keeps the old set, and the next frame start takes
-       the pending one
+     - order is free: that frame may take the old set or the new one, and
+       the following frame start takes the new one
    * - two commits before one frame start
      - the later set replaces the earlier one, which never becomes active
    * - a fill write and a decoder read in one map bank
@@ -447,9 +448,10 @@ the block and is released through a two-stage synchronizer.
        snapshot after the reset.
    * - fabric_rst_n
      - 5 ns
-     - Empties the fill FIFO, drops the block being received and clears the
-       ring and block queue. The fill then discards beats until the first
-       beat of a block with map_tuser. The pixel path keeps running.
+     - Empties the fill FIFO and forgets the queued blocks and the block
+       being received. Blocks that frame control has taken stay until it
+       releases them. The fill then discards beats until the first beat of a
+       block with map_tuser. The pixel path keeps running.
    * - reg_rst_n
      - 30 ns
      - Returns every register to its reset value, clears STATUS and COMMIT
@@ -461,12 +463,18 @@ then on every mapped line is corrected exactly once its block is in place as
 the map stream section requires, so the first frame whose marked block
 arrives in time is exact.
 
-A fabric reset in mid-frame leaves the rest of that frame without its
-blocks. The first block the fill keeps is the next frame-marked one, which
-waits for the next frame start and serves its line 0, so the frame after
-that reset's frame is exact if the source sends its blocks in time. Until
-that frame start the pixel values of mapped lines are not specified, while
-valid, flags and latency still are.
+After any reset of the fill (a fabric or core reset) the source must resend
+from the first block of the next frame, the one with map_tuser. Blocks sent
+before it are discarded.
+
+A fabric reset in mid-frame does not disturb the line in progress or a next
+line whose block is already selected, because their blocks were taken
+before the reset and keep their place in the ring. The first block the fill
+keeps after the reset is the next frame-marked one, which waits for the next
+frame start and serves its line 0, so the frame after that reset's frame is
+exact if the source sends its blocks in time. The pixel values of the other
+mapped lines up to that frame start are not specified, while valid, flags
+and latency still are.
 
 A register reset in mid-commit leaves the active set either unchanged or
 equal to the committed set (order is free), never a mix of the two.

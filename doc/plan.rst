@@ -8,10 +8,11 @@ gain). Dark and gain come from compressed per-pixel maps that the fabric
 streams in line by line, black is a per-column level that we track over the
 optical-black rows, and the scale follows exposure and sensor temperature
 once per frame. The chip holds one copy per sensor port. We build one copy on
-ASAP7 at 1.0 GHz, to long-life grade, as a flat block of about 54,000 cells
-and ten SRAM macros. The ports, protocols and registers are specified in
-*fpn_corrector interface*, and the faults found in review are listed with
-their fixes in *fpn_corrector design review*.
+ASAP7 at 1.0 GHz, to long-life grade, as a flat block with ten SRAM macros.
+The specification plans about 54,000 cells, and synthesis counts about
+71,000 (see Cell count at synthesis). The ports, protocols and registers are
+specified in *fpn_corrector interface*, and the faults found in review are
+listed with their fixes in *fpn_corrector design review*.
 
 Pixels arrive eight a cycle, 16 bits each, as a valid-only stream, so nothing
 in the block can hold them back. Lane i takes pixel 8c + i of beat c. A line
@@ -22,8 +23,8 @@ substream of the line's map block. Eight map banks hold the blocks in a ring,
 one bank per lane, and two tracker banks hold the black offset of every
 column.
 
-The top module is fpn_corrector with one parameter, MAP_FIFO_DEPTH (D below),
-set to 12.
+The top module is fpn_corrector with one parameter, MAP_FIFO_DEPTH (D below).
+It was planned at 12 and set to 8 after the first synthesis (commit 5882e5d).
 
 Number formats
 ==============
@@ -101,35 +102,54 @@ if the floorplan needs more transport.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 88
+   :widths: 10 50 40
 
    * - Stage
-     - Work
+     - Lane
+     - Black tracker
    * - 0
      - input register
+     -
    * - 1
-     - per-beat control from frame control, dark and gain popped from the FIFO
-       heads, tracker address issued
+     - per-beat control from frame control, dark and gain popped from the
+       FIFO output registers
+     -
    * - 2
-     - tracker read, first stage of dark x scale
+     - dark and gain registered
+     - word read for an even beat
    * - 3
-     - black word registered beside its bank, second stage of dark x scale
+     - dark x scale, two partial products
+     - raw pixels taken, target 16(raw - BLACK_BASE) plus dither formed
    * - 4
-     - black registered in the lane
+     - partial products registered and added
+     - word registered beside the bank, offsets sent to the lanes, first
+       update step
    * - 5
-     - raw - black - dark x scale
-   * - 6, 7
-     - times gain, two stages
+     - dark term and black registered, raw - black - dark term
+     - second update step and clamp
+   * - 6
+     - difference registered, times gain in two partial products
+     - updated word written back when the odd beat is here
+   * - 7
+     - partial products registered, added and rounded
+     -
    * - 8
-     - round and clamp
+     - clamp
+     -
    * - 9
      - output register
+     -
 
-Only stages 0, 1 and 9 are fixed at the unit boundaries. The black path may
-move within stages 1 to 4 as long as the lane has black in stage 5. A new
-active configuration applies from a frame-start beat on. Every frame-start
-beat follows at least 16 idle cycles, so no older beat is still in the
-pipeline when the set changes.
+Word k of a tracker bank is read when the even beat 2k is in stage 2 and
+written back when the odd beat 2k + 1 is in stage 6. In a steady row that
+cycle never has a read, because the beat then in stage 2 is odd. A write that
+does meet a read (a row that starts right after an odd-length row) waits one
+cycle and then goes first. The black offset reaches the lane in stage 4 and
+is registered there in stage 5.
+
+A new active configuration applies from a frame-start beat on. Every
+frame-start beat follows at least 16 idle cycles, so no older beat is still
+in the pipeline when the set changes.
 
 Map stream and block format
 ===========================
@@ -254,7 +274,11 @@ never meet in one bank, and the two decoders of a lane never meet either.
 A decoder sends a read request (a one-cycle pulse with its row, at most one
 every 4 cycles). The store queues up to two requests per decoder, performs
 each in the decoder's next slot and returns the words in order with a valid
-pulse. Both ends of the read bus are registered.
+pulse. The request register is the queue entry itself, and the word is
+registered beside its bank. At the decoder's ports the word therefore
+arrives 3 to 6 cycles after the request, depending on how long the request
+waits for its slot. The decoder registers the word once more before it
+enters the buffer.
 
 A block enters the block queue only when its last beat is written and it has
 passed the check, so decoders never see an unfinished or dropped block. The
@@ -336,9 +360,13 @@ and an unmarked S is released. A marked S is kept, the decoders restart on it
 in the next window, and it waits for the next frame start, where it serves
 line 0.
 
-At a frame start an unmarked selected block is released and the decoders are
-flushed, unmarked blocks at the queue head are dropped, and a marked head is
-selected. A used block is released when its line ends.
+At a frame start a marked block that is already selected is kept, and the
+blocks queued behind it belong to the new frame and stay. An unmarked
+selected block is released and the decoders are flushed. Unless a marked
+block was kept, the unmarked blocks at the queue head are then dropped until
+a marked block heads the queue or the queue is empty, even while line 0
+runs, and a marked head is selected. A used block is released when its line
+ends.
 
 For example, take a frame whose block 2 fails the header check. Lines 0 and 1
 are exact. In the window before line 2 the head is block 3, whose index is
@@ -348,8 +376,9 @@ unmarked block at the head, which is dropped at the next frame start. A frame
 with one block too few leaves its last line without a map.
 
 A line of other than 512 beats, or with a gap in valid between its line start
-and beat 511, sets LINE_ERROR. Beats past 511 use v_d = 0 and G = 0 and pop
-nothing.
+and beat 511, sets LINE_ERROR. The beat index saturates at 511, so beats
+past 511 of a mapped line pop nothing, use v_d = 0 and G = 0, and take the
+black of beat 511.
 
 Black tracker
 =============
@@ -483,8 +512,9 @@ mprod always saturates. TBL[m] = round(4096 x 2^(m/16)):
 With EXPOSURE = 16'h1000 and TDOUBLE = 112 (7 degC), a temperature offset d
 of 112 gives scale 8192 (2.0), 56 gives 5793 (1.414), 40 gives 5241 (the
 exact value is 1.2809 x 4096 = 5246.5) and -112 gives 2048 (0.5). The result
-waits with the configuration it came from, and both become active at the
-next frame start after the scale is ready.
+waits with the configuration it came from, and both become active at a frame
+start once the scale is ready. The outcome of a frame start during the
+computation is given in *fpn_corrector interface*, Where requests meet.
 
 Clocks and resets
 =================
@@ -542,8 +572,12 @@ sides, through a synchronized copy of the AND of the two ports.
      - reg_rst_n & core_rst_n, on core_clk
      - core side of the configuration and status crossings
 
-A fabric reset alone empties the fill FIFO, drops the block being received,
-and restarts the store on the next frame-marked block. A core reset alone
+A fabric reset alone empties the fill FIFO and forgets the queued blocks and
+the block being received. The blocks that frame control has taken stay
+reserved in the ring until it releases them, so the line in progress and a
+next line whose block is already selected keep their maps, and no new block
+overwrites words that a decoder is still reading. The fill then restarts on
+the next frame-marked block. A core reset alone
 clears the store, decoders, FIFOs, lanes, tracker and counters, returns the
 active set to its reset values, and also resets the fill and both register
 crossings. The block waits for the next frame start before it corrects again.
@@ -597,8 +631,12 @@ scan chains, each inside one clock domain, and their lengths agree within
 about 10% except where a domain is too small to fill a chain of its own. The
 chains are stitched by location after placement, so scan_out is tied to 0 in
 the RTL and scan_in is unused there. Reset synchronizer and data synchronizer
-flops stay off the chains. In test_mode each reset synchronizer passes its
-reset port straight through, so the tester controls every reset.
+flops stay off the chains. In test mode each reset port drives its domain
+directly, so the tester controls every reset. fpn_reset_sync forms its output
+as rst_out = stage2 & ~(test_mode & rst_n_in). Stage 2 is already set while
+the port is low, so in test mode the output follows the port, and in
+functional mode the port reaches the logic only through the synchronizer
+(one gate, no multiplexer on the reset).
 
 Every clock gate is an fpn_clock_gate (an ICG behind a wrapper) with scan_en
 on its test enable. Each gate's enable is ORed with its domain's synchronized
@@ -625,8 +663,10 @@ Floorplan
 The die is an L. Its bounding box is W by H, and the north-east quarter (W/2
 by H/2) is cut out for the sensor receiver's lane alignment. The notch holds
 no cell, row, wire, pin or strap. Utilization is the area of standard cells,
-taps and macros over the core area of the L, without the notch. The outline
-is fixed at RTL freeze.
+taps and macros over the core area of the L, without the notch. The box is
+wider than it is tall, because the north-west quarter's height is set by the
+map banks (see Sizes and margins, Area and outline). The outline is fixed at
+RTL freeze.
 
 .. list-table::
    :header-rows: 1
@@ -750,78 +790,146 @@ headers included. A substream has at most 55 code words (3,520 bits) for its
 groups to spare, so the store double-buffers lines. While line L is corrected
 from its block, block L + 1 is complete in the ring and block L + 2 is being
 written. Block L is released when line L ends, and line L + 2 starts 128 + 640 =
-768 cycles later. Block L + 2 must be queued about 35 cycles before that for
-the pre-fill, which leaves about 730 cycles. A maximum block takes 560, so
+768 cycles later. Block L + 2 must be queued about 31 cycles before that for
+the pre-fill, which leaves about 737 cycles. A maximum block takes 560, so
 the source keeps up with one block a line.
 
 **Fetch latency and decoder buffer.** A decoder consumes at most 16 bits a
 cycle, one word every 4 cycles, and its bank offers it one read every 4
 cycles. A read is issued only when a whole word of room is free, counting
-words in flight, so 192 bits (three words) are held or in flight when it is
-issued. At 16 bits a cycle they last 12 cycles. Up to 4 of those pass waiting
-for the slot, which leaves 8 cycles for the fetch itself. The fetch takes
-about 6 cycles (request register, store input register, macro read, register
-beside the macro, register at the decoder, buffer write), so 2 cycles are
-spare. A run of 16-bit codes therefore never stalls the decoder.
+words in flight, so three words (192 bits) are held or in flight when it is
+issued, and at 16 bits a cycle they last 12 cycles. One of those is spent in
+the decoder's request register and two more in its read data register and
+the buffer load, which leaves 9 cycles from rd_req to the returned word. The
+store answers in 3 to 6 cycles, slot wait included, so 3 cycles are spare
+for transport registers on the bank buses and a run of 16-bit codes never
+stalls the decoder.
 
 **FIFO depth and escapes.** The decoder delivers one value a cycle and each
-escape costs one cycle, so each escape in a line takes one value of lead from
-the FIFO. The FIFO and its output register hold D + 1 values at the line
-start, and a pop cannot take a value written in the same cycle, which uses up
-one of them. D escapes in a substream's line are therefore absorbed. Pre-fill
-needs the header fetch, the first code word and D + 1 values, about 35
-cycles of the 128 idle cycles. D = 12 is planned, and trial synthesis may set
-it between 8 and 16.
+escape costs one extra cycle, so each escape in a line takes one value of
+lead from the FIFO. The FIFO and its output register hold D + 1 values at
+the line start, and a pop cannot take a value written in the same cycle,
+which uses up one of them. Exactly D escapes in a substream's line are
+therefore absorbed, and the next one underruns. With D = 8 as built, 9 values
+are held at a line start, and the map encoder must keep every substream at 8
+escapes or fewer in a line. Pre-fill needs the header fetch, the first code
+word and the D + 1 values, about 31 cycles of the 128 idle cycles.
 
-**Area.** At the first estimate about 8,000 um2 of cells (54,000 cells at
-about 0.15 um2) and 8,427 um2 of macros (eight 16.72 x 42 um and two 16.72 x
-84 um) give 16,427 um2. At 52% that is an L core of about 31,600 um2. The L is
-three quarters of its box, so the box is about 42,100 um2, or 205 by 205 um,
-and each quarter is about 102.6 by 102.6 um (10,530 um2). The north-west
-quarter holds 5,618 um2 of macros and about 700 um2 of fill, store and
-control logic, about 60%. Each south quarter holds four lane slices (about
-3,450 um2), a tracker bank (1,404 um2) and half the tracker logic, about 48%.
+**Area and outline.** The plan started from about 8,000 um2 of cells (54,000
+cells at about 0.15 um2) and 8,427 um2 of macros (eight 16.72 x 42 um and two
+16.72 x 84 um). At 52% that is an L core of about 31,600 um2 in a box of
+about 205 by 205 um, with quarters of 102.6 um. That box cannot hold the
+store. Four bank columns take 66.9 um of the north-west quarter's width and
+leave three strips of 11.9 um, while a strip needs rows of at least 14 um
+and two halos of 1.08 um (16.2 um), or its rows get no taps.
 
-Cell count at first synthesis
-=============================
-
-The planned counts are the specification's estimates. The first synthesis
-counts them again, and MAP_FIFO_DEPTH is then set between 8 and 16 to come
-nearest 54,000 cells.
+The outline is therefore set by the banks' height. The north-west quarter is
+two banks tall (84 um) plus a band of rows below them, and the width follows
+from the netlist's area at 52%, so it moves a little with every synthesis
+until RTL freeze. We placed the synthesized netlist (74,006 cells) with
+bands of 28, 60 and 90 rows and took 90, which makes the L nearly square and
+shortens the clock trunks and the bank buses that turn the corner. That run
+(runs/floorplan_outline_height.rst) gives:
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 10 20 40
+   :widths: 55 45
+
+   * - Quantity
+     - 90-row band
+   * - die
+     - 252.3 x 217.1 um
+   * - notch
+     - 126.1 x 108.5 um
+   * - strips between the bank columns
+     - 18.3 um
+   * - utilization over the L at placement start
+     - 52.3 to 52.4%
+   * - north-west, south-west, south-east after placement
+     - 75%, 55%, 41%
+
+The north-west quarter ends above the planned 60% because the placer pulls
+part of the decoders up to their banks. The routability check passes, so the
+quarter was not widened.
+
+Cell count at synthesis
+=======================
+
+The planned counts are the specification's estimates. Both columns below
+come from make synth at the slow corner with the same script, the first at
+commit 9d075b2 with D = 12 and the second at commit 5882e5d with D = 8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 16 22 22
 
    * - Unit
      - Copies
      - Planned cells
-     - Measured cells
+     - D = 12 (9d075b2)
+     - D = 8 (5882e5d)
    * - map decoder
      - 16
      - 9,500
-     - to be filled from the first synthesis run
+     - 28,048
+     - 27,480
    * - map FIFO
      - 16
      - 9,000
-     - to be filled from the first synthesis run
+     - 11,072
+     - 7,904
    * - correction lane
      - 8
      - 28,000
-     - to be filled from the first synthesis run
+     - 14,848
+     - 14,864
    * - black tracker and dark scale
      - 1
      - 3,000
-     - to be filled from the first synthesis run
+     - 6,107
+     - 6,597
    * - map store and fill
      - 1
      - 2,500
-     - to be filled from the first synthesis run
+     - 8,342
+     - 8,228
    * - control
      - 1
      - 2,000
-     - to be filled from the first synthesis run
-   * - total
+     - 4,146
+     - 4,191
+   * - slice glue and clock gates
+     - 8
+     -
+     - 1,432
+     - 1,512
+   * - total cells
      -
      - 54,000
-     - to be filled from the first synthesis run
+     - 73,995
+     - 70,776
+   * - registers
+     -
+     -
+     - 17,043
+     - 16,275
+   * - area as synthesis reports it
+     -
+     -
+     - 18,838 um2
+     - 18,374 um2
+
+The design is about 71,000 cells against the planned 54,000. The decoders
+account for most of it. Each holds a four-word buffer and its read data
+register, about 1,750 cells against the 600 planned. The store and fill
+carry the crossing FIFO of 8 entries of 130 bits, and each tracker keeps
+128-bit word registers (the word beside its bank, the even half and the
+write-back word). The lanes came out at about half their estimate, which
+makes up part of the difference.
+
+Every FIFO entry costs about 50 cells in each of the 16 FIFOs (3,168 cells
+for the step from 12 to 8), so the smallest accepted depth comes nearest
+54,000, and MAP_FIFO_DEPTH was set to 8. The sign-off limits allow up to
+108,000 cells. The specification asks that every cell serve the function and
+rules out logic added to reach a size, so we correct the planned size to the
+measured one here instead of padding or cutting the design.
