@@ -28,14 +28,14 @@ include tools/tools.mk
 include tools/checks.mk
 
 SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
-SLEW_SPEF := ss.spef
+SLEW_SPEF := SS.spef
 
 # The layout scripts take their paths from the environment.
 export LAYOUT_DIR KIT_DIR
 export NETLIST := $(SYNTH_DIR)/$(TOP).v
 export SDC_FILE := $(FUNC_SDC)
 
-.PHONY: all kit synth eqcheck eqcheck-place floorplan pdn scan-swap place cts route finish gds \
+.PHONY: all kit synth eqcheck eqcheck-place floorplan pdn scan-swap place cts route eco finish gds \
 	check-floorplan xcheck signoff-early signoff bench ci clean FORCE \
 	check-derates check-utilization check-slvt check-clock-layers check-clock-slew scan-sim check-selftest own-checks
 .DELETE_ON_ERROR:
@@ -99,7 +99,8 @@ $(eval $(call layout_stage,scan_swap,flow/scan_swap.tcl $(LAYOUT_DIR)/2_pdn.odb,
 $(eval $(call layout_stage,place,flow/place.tcl flow/scan_stitch.tcl $(FUNC_SDC) $(LAYOUT_DIR)/3_scan_swap.odb,4_place.odb))
 $(eval $(call layout_stage,cts,flow/cts.tcl $(FUNC_SDC) $(LAYOUT_DIR)/4_place.odb,5_cts.odb))
 $(eval $(call layout_stage,route,flow/route.tcl $(FUNC_SDC) $(LAYOUT_DIR)/5_cts.odb,6_route.odb))
-$(eval $(call layout_stage,finish,flow/finish.tcl $(LAYOUT_DIR)/6_route.odb,final.odb))
+$(eval $(call layout_stage,eco,flow/eco.tcl $(FUNC_SDC) $(LAYOUT_DIR)/6_route.odb,7_eco.odb))
+$(eval $(call layout_stage,finish,flow/finish.tcl $(LAYOUT_DIR)/7_eco.odb,final.odb))
 $(LAYOUT_DIR)/4_place.def $(LAYOUT_DIR)/4_place.v $(LAYOUT_DIR)/3_scan_swap.def: $(LAYOUT_DIR)/4_place.odb
 $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v: $(LAYOUT_DIR)/final.odb
 
@@ -113,6 +114,7 @@ scan-swap: $(LAYOUT_DIR)/3_scan_swap.odb
 place: $(LAYOUT_DIR)/4_place.odb
 cts: $(LAYOUT_DIR)/5_cts.odb
 route: $(LAYOUT_DIR)/6_route.odb
+eco: $(LAYOUT_DIR)/7_eco.odb
 finish: $(LAYOUT_DIR)/final.odb
 gds: $(LAYOUT_DIR)/final.gds
 
@@ -163,7 +165,7 @@ signoff: $(SYNTH_DIR)/$(TOP).v $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds
 	exit $$status
 
 bench:
-	signoff run -j $(THREADS) -D build=$(BUILD) $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
+	signoff run -j $(THREADS) -D build=$(BUILD) $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/bench
 
 # Continuous integration
 ci: bench xcheck place eqcheck-place signoff-early check-floorplan check-selftest
