@@ -165,7 +165,7 @@ signoff: $(SYNTH_DIR)/$(TOP).v $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds
 	exit $$status
 
 bench:
-	signoff run -j $(THREADS) -D build=$(BUILD) $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/bench
+	signoff run -j $(THREADS) -D build=$(BUILD) $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench
 
 # Continuous integration
 ci: bench xcheck place eqcheck-place signoff-early check-floorplan check-selftest
