@@ -47,7 +47,8 @@ name = "scan_*"
 input_ns = [0.0, 0.25]
 output_ns = [0.0, 0.25]
 
-# Shift mode keeps the functional port budgets
+# Shift mode keeps the functional port budgets, except that the register port keeps its share of
+# the period (40%), since 4 ns of a 5 ns shift period would leave 1 ns inside
 [[timing.port]]
 name = "pix_in_*"
 modes = ["shift"]
@@ -67,8 +68,8 @@ output_ns = [0.0, 0.55]
 [[timing.port]]
 name = "reg_*"
 modes = ["shift"]
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
 
 # Structure
 [[allow]]
@@ -118,3 +119,9 @@ reason = "staged configuration, copied by the core only after the request toggle
 scheme = "qualified"
 from = ["u_status_cdc.snapshot_*"]
 reason = "status snapshot, taken by the register side only after the request toggle arrives"
+
+# Planted faults for the project's own checks
+[[fault]]
+patch = "tests/faults/fifo_pointer_without_reset.patch"
+command = "make xcheck"
+says = "XCHECK FAIL"
