@@ -1,0 +1,93 @@
+Runs
+====
+
+One row for each run that decided something. Slack is core_clk at SS unless the row says otherwise,
+hold is the worst at FF, overflow counts global-route edges over capacity, and DRC counts router
+violations (R) or sign-off DRC markers beyond a stock block's (D). Area is the standard-cell area after
+the stage reached. The record of each run is the file named in the last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 9 8 8 8 10 9 14
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - stand-in netlist, pins flush with the notch
+     - floorplan
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 134 pins flagged
+     - n/a
+     - floorplan_notch_pins.rst
+   * - first full netlist, repair_design only
+     - placement
+     - -64.4
+     - -2.15
+     - n/a
+     - n/a
+     - n/a
+     - 13,385
+     - place_first_netlist.rst
+   * - first full netlist, setup repair after legalization
+     - placement
+     - +44.9
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 13,851
+     - place_first_netlist.rst
+   * - outline with a 28-row band
+     - placement
+     - +40.8
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 14,337
+     - floorplan_outline_height.rst
+   * - outline with a 90-row band (kept)
+     - placement
+     - +39.6
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 13,937
+     - floorplan_outline_height.rst
+   * - pins spread evenly, notch obstruction flush
+     - detailed route
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 865 R
+     - n/a
+     - route_pins.rst
+   * - pins on tracks, notch obstruction removed, M6 and M7 at full capacity
+     - detailed route
+     - +19.7
+     - 0
+     - +5.3
+     - 0
+     - 0 R
+     - n/a
+     - route_pins.rst
+   * - first whole sign-off run (RTL 5882e5d, MAP_FIFO_DEPTH 8)
+     - sign-off
+     - +44.7 func, -7.5 shift
+     - -0.03 shift
+     - +5.0
+     - 0
+     - 50 R, 249 D
+     - 13,766
+     - signoff_first_pass.rst
