@@ -852,6 +852,30 @@ The north-west quarter ends above the planned 60% because the placer pulls
 part of the decoders up to their banks. The routability check passes, so the
 quarter was not widened.
 
+**RTL freeze and outline.** The RTL is frozen at commit 5882e5d (the last
+change set MAP_FIFO_DEPTH to 8), and the outline is fixed with it. Later RTL
+changes need a reason from a report, a review or a failing test. The figures
+below come from the first whole sign-off run on that RTL
+(runs/signoff_first_pass.rst) and from scripts/utilization.py on its scan-swap
+database, which is the placement start.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Quantity
+     - At RTL freeze
+   * - die box (width x height)
+     - 245.376 x 217.080 um
+   * - die area of the box, as sign-off reports it
+     - 53,266 um2
+   * - notch (north-east quarter of the box)
+     - 122.688 x 108.540 um
+   * - core area of the L
+     - 37,970.5 um2
+   * - utilization over the L at placement start
+     - 52.4%
+
 Cell count at synthesis
 =======================
 
