@@ -1,0 +1,205 @@
+#!/usr/bin/env python3
+"""Sign-off inputs, abstract outline and timing summary of the hand-off views."""
+
+import argparse
+import hashlib
+import json
+import pathlib
+import re
+import shutil
+import sys
+
+CORNERS = ("SS", "TT", "FF")
+MODES = ("func", "shift")
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as stream:
+        for block in iter(lambda: stream.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def signoff_matches(signoff_dir, def_file):
+    """True when the whole sign-off run in signoff_dir judged exactly this DEF."""
+    report = signoff_dir / "report.json"
+    if not report.exists():
+        return False
+    inputs = json.loads(report.read_text()).get("inputs", {})
+    digests = [digest for name, digest in inputs.items() if name.endswith("/final.def")]
+    return len(digests) == 1 and digests[0] == sha256(def_file)
+
+
+def take_signoff(args):
+    """Copy the sign-off run's parasitics and timing reports when that run judged this layout."""
+    out = pathlib.Path(args.out)
+    signoff = pathlib.Path(args.signoff)
+    if not signoff_matches(signoff, pathlib.Path(args.def_file)):
+        print(f"handoff: no sign-off run of this final.def in {signoff}, so the views extract it themselves")
+        return 0
+
+    for corner in CORNERS:
+        shutil.copyfile(signoff / "parasitics" / f"{corner}.spef", out / "spef" / f"{args.top}_{corner}.spef")
+    for mode in MODES:
+        for corner in CORNERS:
+            target = out / "work" / "timing" / mode / corner
+            target.mkdir(parents=True)
+            for check in ("setup", "hold"):
+                shutil.copyfile(signoff / "timing" / mode / corner / f"{check}.rpt", target / f"{check}.rpt")
+    (out / "work" / "source.txt").write_text(f"sign-off run {signoff}\n")
+    print(f"handoff: parasitics and timing from the sign-off run in {signoff}")
+    return 0
+
+
+# Abstract outline
+
+def die_polygon(def_file):
+    with open(def_file) as stream:
+        for line in stream:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = int(line.split()[3])
+            if line.startswith("DIEAREA"):
+                points = [(int(x), int(y)) for x, y in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)]
+                if len(points) == 2:
+                    (x0, y0), (x1, y1) = points
+                    points = [(x0, y0), (x0, y1), (x1, y1), (x1, y0)]
+                return [(x / units, y / units) for x, y in points]
+    raise SystemExit(f"handoff: no DIEAREA in {def_file}")
+
+
+def polygon_rectangles(points):
+    """Cut a rectilinear polygon into vertical slabs, one rectangle per slab and span."""
+    edges = [(points[i], points[(i + 1) % len(points)]) for i in range(len(points))]
+    horizontal = [(min(a[0], b[0]), max(a[0], b[0]), a[1]) for a, b in edges if a[1] == b[1]]
+    xs = sorted({x for x, _ in points})
+    rectangles = []
+    for left, right in zip(xs, xs[1:]):
+        middle = (left + right) / 2
+        ys = sorted(y for x0, x1, y in horizontal if x0 < middle < x1)
+        for bottom, top in zip(ys[0::2], ys[1::2]):
+            rectangles.append((left, bottom, right, top))
+    return rectangles
+
+
+def trim_lef(args):
+    """Hold the obstructions to the block's outline and drop them on the supply pin layers."""
+    rectangles = polygon_rectangles(die_polygon(args.def_file))
+    lines = pathlib.Path(args.lef).read_text().splitlines()
+    free_layers = set(args.free_layers)
+    result = []
+    in_obs = False
+    layer = None
+    for line in lines:
+        words = line.split()
+        if words[:1] == ["OBS"]:
+            in_obs = True
+        elif in_obs and words[:1] == ["END"]:
+            in_obs = False
+        elif in_obs and words[:1] == ["LAYER"]:
+            layer = words[1]
+            if layer not in free_layers:
+                result.append(line)
+            continue
+        elif in_obs and words[:1] == ["RECT"]:
+            if layer in free_layers:
+                continue
+            box = tuple(float(value) for value in words[1:5])
+            for rectangle in rectangles:
+                x0, y0 = max(box[0], rectangle[0]), max(box[1], rectangle[1])
+                x1, y1 = min(box[2], rectangle[2]), min(box[3], rectangle[3])
+                if x0 < x1 and y0 < y1:
+                    result.append(f"     RECT  {x0:g} {y0:g} {x1:g} {y1:g} ;")
+            continue
+        result.append(line)
+    pathlib.Path(args.out).write_text("\n".join(result) + "\n")
+    print(f"handoff: obstructions held to {len(rectangles)} rectangles of the outline, none on {' '.join(sorted(free_layers))}")
+    return 0
+
+
+# Timing summary
+
+def worst_path(report):
+    """Worst slack in a path report, with its start and end points and the number of paths over."""
+    worst = None
+    start = end = ""
+    violated = 0
+    for line in report.read_text().splitlines():
+        if line.startswith("Startpoint:"):
+            start = line.split(":", 1)[1].strip()
+        elif line.startswith("Endpoint:"):
+            end = line.split(":", 1)[1].strip()
+        elif "slack (" in line:
+            slack = float(line.split()[0])
+            violated += "VIOLATED" in line
+            if worst is None or slack < worst[0]:
+                worst = (slack, start, end)
+    return worst, violated
+
+
+def summarize_timing(args):
+    timing = pathlib.Path(args.timing)
+    source = pathlib.Path(args.source).read_text().strip() if args.source else "own report_checks"
+    print(f"Aged timing of {args.top}, setup and hold by mode and corner")
+    print(f"Source: {source}")
+    for sdc in args.sdc:
+        print(f"Derates of {pathlib.Path(sdc).name}:")
+        for line in pathlib.Path(sdc).read_text().splitlines():
+            if line.startswith("set_timing_derate"):
+                print(f"    {line}")
+    print("Slacks that involve an SRAM rest on its typical view and are estimates.")
+    print()
+    print(f"{'mode':6} {'corner':6} {'check':6} {'slack ns':>9} {'over':>5}  worst path")
+    missing = 0
+    for mode in MODES:
+        for corner in CORNERS:
+            for check in ("setup", "hold"):
+                report = timing / mode / corner / f"{check}.rpt"
+                if not report.exists():
+                    print(f"{mode:6} {corner:6} {check:6} {'missing':>9}")
+                    missing += 1
+                    continue
+                worst, violated = worst_path(report)
+                if worst is None:
+                    print(f"{mode:6} {corner:6} {check:6} {'no path':>9}")
+                    missing += 1
+                    continue
+                slack, start, end = worst
+                shown = f"{violated}+" if violated else "0"
+                print(f"{mode:6} {corner:6} {check:6} {slack:9.4f} {shown:>5}  {start} to {end}")
+    print()
+    print("The over column counts violated paths among those in the report, not all endpoints.")
+    return 1 if missing else 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    commands = parser.add_subparsers(dest="command", required=True)
+
+    signoff = commands.add_parser("signoff", help="take parasitics and timing from a matching sign-off run")
+    signoff.add_argument("--def", dest="def_file", required=True)
+    signoff.add_argument("--signoff", required=True)
+    signoff.add_argument("--top", default="fpn_corrector")
+    signoff.add_argument("--out", required=True)
+    signoff.set_defaults(run=take_signoff)
+
+    lef = commands.add_parser("lef", help="hold the abstract's obstructions to the die outline")
+    lef.add_argument("lef")
+    lef.add_argument("--def", dest="def_file", required=True)
+    lef.add_argument("--free-layers", nargs="*", default=["M9", "Pad"])
+    lef.add_argument("--out", required=True)
+    lef.set_defaults(run=trim_lef)
+
+    timing = commands.add_parser("timing", help="setup and hold summary of the path reports")
+    timing.add_argument("timing")
+    timing.add_argument("--source")
+    timing.add_argument("--sdc", nargs="*", default=[])
+    timing.add_argument("--top", default="fpn_corrector")
+    timing.set_defaults(run=summarize_timing)
+
+    args = parser.parse_args()
+    return args.run(args)
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,56 @@
+# Hand-off views of the final layout at one corner: Liberty model, abstract LEF, or aged timing
+
+source [file dirname [info script]]/settings.tcl
+set_thread_count $threads
+set handoff_dir [setting_from_env HANDOFF_DIR build/handoff]
+set corner [setting_from_env HANDOFF_CORNER SS]
+
+# Libraries of this corner only
+# Each corner gets a session of its own. With several corners loaded, every model
+# written takes the slow corner's clock-to-output, which hides hold at the top.
+set lib_corner $corner
+read_libraries
+read_db $layout_dir/final.odb
+
+# Abstract
+# Every layer that the block uses is blocked over the die. The outline and the
+# supply pin layers are mended afterwards, outside the tool.
+set lef_file [setting_from_env HANDOFF_LEF ""]
+if {$lef_file ne ""} {
+  write_abstract_lef -bloat_occupied_layers $lef_file
+}
+
+# Parasitics
+# Without a sign-off extraction of this same layout, the session extracts the final
+# database itself. The kit's rules have a single corner, so all three files agree.
+set spef_file $handoff_dir/spef/${design}_$corner.spef
+if {![file exists $spef_file]} {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef_file
+}
+read_spef $spef_file
+
+# Constraints
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+
+# Aged timing of one mode
+set timing_dir [setting_from_env HANDOFF_TIMING ""]
+if {$timing_dir ne ""} {
+  file mkdir $timing_dir
+  set_cmd_units -time ns -capacitance fF
+  report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {slew capacitance fanout} -digits 4 \
+    > $timing_dir/setup.rpt
+  report_checks -path_delay min -group_path_count 5 -sort_by_slack -fields {slew capacitance fanout} -digits 4 \
+    > $timing_dir/hold.rpt
+  report_worst_slack -max -digits 4
+  report_worst_slack -min -digits 4
+  exit
+}
+
+# Timing model
+# The SDC given here has no set_driving_cell. With it, the model counts the port's
+# driving cell into every arc, and the top reads hold about 25 ps too good.
+write_timing_model -library_name ${design}_$corner -cell_name $design \
+  $handoff_dir/lib/${design}_$corner.lib
