@@ -118,6 +118,45 @@ eco: $(LAYOUT_DIR)/7_eco.odb
 finish: $(LAYOUT_DIR)/final.odb
 gds: $(LAYOUT_DIR)/final.gds
 
+# Hand-off views for chip integration
+# Parasitics and timing reports come from the whole sign-off run when it judged this same
+# final.def. Otherwise each views session extracts the layout, and the aged timing report
+# comes from our own report_checks in a session per mode and corner.
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_RUN = HANDOFF_DIR=$(HANDOFF_DIR) $(CHECK_TCL) -threads $(THREADS) flow/handoff_views.tcl
+
+.PHONY: handoff
+handoff: $(KIT_DIR)/done $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.gds
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)/lib $(HANDOFF_DIR)/spef $(HANDOFF_DIR)/sdc $(HANDOFF_DIR)/reports $(HANDOFF_DIR)/work
+	cp $(LAYOUT_DIR)/final.gds $(HANDOFF_DIR)/$(TOP).gds
+	cp $(LAYOUT_DIR)/final.v $(HANDOFF_DIR)/$(TOP).v
+	cp $(FUNC_SDC) $(SHIFT_SDC) $(HANDOFF_DIR)/sdc/
+	grep -v '^set_driving_cell' $(FUNC_SDC) > $(HANDOFF_DIR)/work/views.sdc
+	$(PYTHON) flow/handoff.py signoff --def $(LAYOUT_DIR)/final.def --signoff $(SIGNOFF_OUT) --top $(TOP) --out $(HANDOFF_DIR)
+	for corner in $(HANDOFF_CORNERS); do \
+		log=$(HANDOFF_DIR)/work/views_$$corner.log; \
+		lef=$$([ $$corner = SS ] && echo $(HANDOFF_DIR)/work/abstract.lef); \
+		HANDOFF_CORNER=$$corner HANDOFF_LEF=$$lef SDC_FILE=$(HANDOFF_DIR)/work/views.sdc \
+			$(HANDOFF_RUN) > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	done
+	$(PYTHON) flow/handoff.py lef $(HANDOFF_DIR)/work/abstract.lef --def $(LAYOUT_DIR)/final.def --out $(HANDOFF_DIR)/$(TOP).lef
+	[ -f $(HANDOFF_DIR)/work/source.txt ] || for sdc in $(FUNC_SDC) $(SHIFT_SDC); do \
+		mode=$$(basename $$sdc .sdc); \
+		for corner in $(HANDOFF_CORNERS); do \
+			log=$(HANDOFF_DIR)/work/timing_$${mode}_$$corner.log; \
+			HANDOFF_CORNER=$$corner HANDOFF_TIMING=$(HANDOFF_DIR)/work/timing/$$mode/$$corner SDC_FILE=$$sdc \
+				$(HANDOFF_RUN) > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+		done; \
+	done
+	$(PYTHON) flow/handoff.py timing $(HANDOFF_DIR)/work/timing --top $(TOP) --sdc $(FUNC_SDC) $(SHIFT_SDC) \
+		$$([ -f $(HANDOFF_DIR)/work/source.txt ] && echo --source $(HANDOFF_DIR)/work/source.txt) \
+		> $(HANDOFF_DIR)/reports/timing_aged.rpt
+	$(PYTHON) scripts/clock_layers.py $(LAYOUT_DIR)/final.def > $(HANDOFF_DIR)/reports/clock_layers.rpt \
+		|| echo "handoff: the clock wire on M6 and M7 is under its target"
+	cat $(HANDOFF_DIR)/reports/timing_aged.rpt $(HANDOFF_DIR)/reports/clock_layers.rpt
+
 # Checks of the project's own
 check-floorplan: $(LAYOUT_DIR)/4_place.def
 	$(PYTHON) scripts/check_floorplan.py $(LAYOUT_DIR)/4_place.def --start $(LAYOUT_DIR)/3_scan_swap.def
