@@ -148,7 +148,7 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_design
+repair_electrical $slew_margin_placed
 
 # Hold is repaired at both corners at once. The SI pins of the scan flops keep their
 # hold checks under the functional case analysis, so the chains are repaired here too.

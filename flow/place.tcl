@@ -19,9 +19,25 @@ write_db $layout_dir/4_1_global.odb
 # Scan chains and scan enable tree
 source [file dirname [info script]]/scan_stitch.tcl
 
+# Port buffers
+# Every port that switches gets a buffer of its own, the stitched scan ports too, which
+# is why this waits for the chains. buffer_ports leaves out the inputs under case
+# analysis, so scan_en and test_mode get theirs by hand, set at the port.
+buffer_ports -inputs -outputs
+set port_buffer BUFx4_ASAP7_75t_L
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach port {scan_en test_mode} {
+  set bterm [$block findBTerm $port]
+  set box [$bterm getBBox]
+  insert_buffer -buffer_cell $port_buffer -net [[$bterm getNet] getName] \
+    -location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]] \
+    -buffer_name ${port}_port_buf -net_name ${port}_port
+}
+
 # Repair and legalization
 estimate_parasitics -placement
-repair_design
+repair_electrical $slew_margin_placed
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
@@ -58,6 +74,7 @@ foreach clock [all_clocks] {
 }
 report_checks -path_delay max -group_path_count 5 -format end > $layout_dir/reports/4_place_setup.rpt
 report_checks -path_delay max -fields {slew capacitance fanout} > $layout_dir/reports/4_place_worst.rpt
+report_check_types -max_slew -max_capacitance -violators > $layout_dir/reports/4_place_electrical.rpt
 check_setup -verbose > $layout_dir/reports/4_place_check_setup.rpt
 check_routability -report_file $layout_dir/reports/4_place_congestion.rpt
 

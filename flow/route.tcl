@@ -38,9 +38,11 @@ proc route_globally {} {
 }
 route_globally
 
-# Hold repair on the global routes
-# The routes take a few ps of the tree stage's hold margin back at FF, so hold is
-# repaired once more, and the new buffers are legalized and routed globally again.
+# Repair on the global routes
+# The routes add load on the long nets and take a few ps of the tree stage's hold
+# margin back at FF, so slew and hold are repaired once more, and the new buffers
+# are legalized and routed globally again.
+repair_electrical $slew_margin_global
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
@@ -72,6 +74,7 @@ foreach corner {ss ff} {
 report_tns -max
 report_tns -min
 report_design_area
+report_check_types -max_slew -max_capacitance -violators > $layout_dir/reports/6_route_electrical.rpt
 
 # Checkpoint
 write_db $layout_dir/6_route.odb

@@ -85,6 +85,25 @@ set place_seed 1
 # Hold repair after the tree and on the global routes (ps)
 set hold_margin 5
 
+# Electrical repair
+# Margins are percent of each limit kept in hand. Extraction of the routed wires gives
+# more capacitance than the placement and global-route estimates, so the repairs ahead
+# of detailed routing keep more slew in hand than the one on extracted wires.
+set slew_margin_placed 20
+set slew_margin_global 15
+set slew_margin_routed 5
+set cap_margin 10
+
+# Repair leaves nets that case analysis holds constant alone, but sign-off holds the
+# scan enable tree and the test_mode net to the slew limit in both modes. The test
+# controls are freed while it runs, and the constraints are read again after.
+proc repair_electrical {slew_margin} {
+  global sdc_file cap_margin
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  read_sdc $sdc_file
+}
+
 # Reading the libraries is shared by every stage.
 proc read_libraries {} {
   global platform_dir kit_dir vt_flavors lib_families lib_corner macro_masters
