@@ -50,10 +50,13 @@ set_output_delay {*}$fabric_outside -max 550 [get_ports map_tready]
 set_output_delay {*}$fabric_outside -min 0 [get_ports map_tready]
 
 # reg_clk: register port
+# The specification's port budgets bind in functional mode. In shift the register port runs
+# on the 5 ns shift clock, where its functional 4 ns outside would leave 1 ns for the read
+# decode, so it keeps its functional share of the period instead (40%, 2 ns of 5 ns).
 set reg_outside [at_mean_arrival reg_clk]
-set_input_delay {*}$reg_outside -max 4000 [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
+set_input_delay {*}$reg_outside -max 2000 [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
 set_input_delay {*}$reg_outside -min 0 [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
-set_output_delay {*}$reg_outside -max 4000 [get_ports {reg_ack reg_rdata*}]
+set_output_delay {*}$reg_outside -max 2000 [get_ports {reg_ack reg_rdata*}]
 set_output_delay {*}$reg_outside -min 0 [get_ports {reg_ack reg_rdata*}]
 
 # Scan chains, by the clock each one shifts on
