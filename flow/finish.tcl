@@ -3,7 +3,7 @@
 source [file dirname [info script]]/settings.tcl
 set_thread_count $threads
 read_libraries
-read_db $layout_dir/6_route.odb
+read_db $layout_dir/7_eco.odb
 
 # Netlist
 # Written ahead of the fill, since the fillers have no signal pins and no Liberty view.
