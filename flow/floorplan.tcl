@@ -81,25 +81,18 @@ initialize_floorplan -die_area $die_polygon -core_area $core_polygon -site $site
 source $platform_dir/openRoad/make_tracks.tcl
 
 # Notch
-# Rows already stop at the notch, and the polygon floorplan lays an obstruction over it on
-# every layer, flush with the inner edges. Every pin on those edges touches it and breaks
-# its spacing, which the router cannot mend. On the routing layers that obstruction is
-# replaced by one that starts two M4 pitches beyond the inner edges, so the pins keep
-# their spacing and a wire with its spacing still does not fit in the gap.
+# Rows already stop at the notch. The polygon floorplan lays an obstruction over it on every
+# layer, flush with the inner edges, and reading the DEF lays it again, so sign-off always sees
+# it. On the routing layers it is lifted while the pins are placed and rebuilt after them.
 create_blockage -region [list $half_width $half_height $die_width $die_height]
 set notch_x [expr {round($half_width * $dbu)}]
 set notch_y [expr {round($half_height * $dbu)}]
+set notch_layers {}
 foreach obstruction [$block getObstructions] {
   set box [$obstruction getBBox]
   if {[[$box getTechLayer] getType] eq "ROUTING" && [$box xMin] == $notch_x && [$box yMin] == $notch_y} {
+    lappend notch_layers [$box getTechLayer]
     odb::dbObstruction_destroy $obstruction
-  }
-}
-set notch_gap [expr {round(2 * $m4_pitch * $dbu)}]
-foreach layer [[$db getTech] getLayers] {
-  if {[$layer getType] eq "ROUTING"} {
-    odb::dbObstruction_create $block $layer [expr {$notch_x + $notch_gap}] [expr {$notch_y + $notch_gap}] \
-      [expr {round($die_width * $dbu)}] [expr {round($die_height * $dbu)}]
   }
 }
 
@@ -198,8 +191,12 @@ proc free_track {layer_name edge position} {
   return [expr {($origin + $index * $step) / double($dbu)}]
 }
 
+# Pins on the inner edges reach 0.192 um into the core, so the router can land on each one
+# beyond the wide-metal spacing of the notch obstruction.
+set inner_pin_depth 0.192
+
 proc place_pin_group {names edge from to} {
-  global pin_layer_hor pin_layer_ver half_width half_height
+  global pin_layer_hor pin_layer_ver half_width half_height inner_pin_depth
   set count [llength $names]
   if {$count == 0} {
     return
@@ -209,13 +206,20 @@ proc place_pin_group {names edge from to} {
   foreach name $names {
     set layer [expr {$edge in {west inner_vertical} ? $pin_layer_hor : $pin_layer_ver}]
     set track [free_track $layer $edge $position]
+    set size {}
     switch $edge {
       west { set location [list 0.042 $track] }
-      inner_vertical { set location [list [expr {$half_width - 0.042}] $track] }
-      inner_horizontal { set location [list $track [expr {$half_height - 0.042}]] }
+      inner_vertical {
+        set location [list [expr {$half_width - $inner_pin_depth / 2}] $track]
+        set size [list -pin_size [list $inner_pin_depth 0.024]]
+      }
+      inner_horizontal {
+        set location [list $track [expr {$half_height - $inner_pin_depth / 2}]]
+        set size [list -pin_size [list 0.024 $inner_pin_depth]]
+      }
       south { set location [list $track 0.042] }
     }
-    place_pin -pin_name $name -layer $layer -location $location
+    place_pin -pin_name $name -layer $layer -location $location {*}$size
     set position [expr {$position + $step}]
   }
 }
@@ -283,6 +287,70 @@ place_pin_group {pix_out_valid pix_out_frame_start pix_out_line_start pix_out_ob
 foreach bterm [$block getBTerms] {
   if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
     error "Port [$bterm getName] has no place on the outline"
+  }
+}
+
+# Notch obstruction
+# The obstruction is as wide as the notch, so the kit's wide-metal spacing (0.072 um on M4 to
+# M7) holds every routed shape that far off the inner edges. It goes back as it was, except on
+# the pin layer of an inner edge, where a pin that touches it counts as a short in the router
+# (not in sign-off). There it stands one spacing off that edge, and strips of that depth just
+# inside the edge, open by one spacing on either side of each pin, keep the other wires back.
+proc open_spans {from to pins gap} {
+  set spans {}
+  set start $from
+  foreach pin [lsort -integer -index 0 $pins] {
+    lassign $pin low high
+    if {$low - $gap > $start} {
+      lappend spans [list $start [expr {$low - $gap}]]
+    }
+    set start [expr {max($start, $high + $gap)}]
+  }
+  if {$to > $start} {
+    lappend spans [list $start $to]
+  }
+  return $spans
+}
+
+set die_x [expr {round($die_width * $dbu)}]
+set die_y [expr {round($die_height * $dbu)}]
+set notch_span [expr {$die_x - $notch_x}]
+foreach layer $notch_layers {
+  set vertical_pins {}
+  set horizontal_pins {}
+  foreach bterm [$block getBTerms] {
+    foreach box [concat {*}[lmap pin [$bterm getBPins] {$pin getBoxes}]] {
+      if {[$box getTechLayer] ne $layer} {
+        continue
+      }
+      if {[$box xMax] == $notch_x && [$box yMin] >= $notch_y} {
+        lappend vertical_pins [list [$box yMin] [$box yMax]]
+      }
+      if {[$box yMax] == $notch_y && [$box xMin] >= $notch_x} {
+        lappend horizontal_pins [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+  if {$vertical_pins eq {} && $horizontal_pins eq {}} {
+    odb::dbObstruction_create $block $layer $notch_x $notch_y $die_x $die_y
+    continue
+  }
+
+  set keepout [$layer getSpacing $notch_span $notch_span]
+  set x0 [expr {$notch_x + ($vertical_pins ne {} ? $keepout : 0)}]
+  set y0 [expr {$notch_y + ($horizontal_pins ne {} ? $keepout : 0)}]
+  odb::dbObstruction_create $block $layer $x0 $y0 $die_x $die_y
+  odb::dbObstruction_create $block $layer [expr {$notch_x - $keepout}] [expr {$notch_y - $keepout}] \
+    [expr {$notch_x + $keepout}] [expr {$notch_y + $keepout}]
+  if {$vertical_pins ne {}} {
+    foreach span [open_spans $notch_y $die_y $vertical_pins $keepout] {
+      odb::dbObstruction_create $block $layer [expr {$notch_x - $keepout}] [lindex $span 0] $notch_x [lindex $span 1]
+    }
+  }
+  if {$horizontal_pins ne {}} {
+    foreach span [open_spans $notch_x $die_x $horizontal_pins $keepout] {
+      odb::dbObstruction_create $block $layer [lindex $span 0] [expr {$notch_y - $keepout}] [lindex $span 1] $notch_y
+    }
   }
 }
 
