@@ -70,6 +70,70 @@ def check_notch(report, design, macros, sites):
     report.check("nothing in the notch", faults)
 
 
+def read_blockages(path):
+    """Routing blockages of a DEF, as (layer, x1, y1, x2, y2)."""
+    with open(path) as handle:
+        text = handle.read()
+    section = re.search(r"^BLOCKAGES \d+ ;(.*?)^END BLOCKAGES", text, re.M | re.S)
+    if not section:
+        return []
+    pattern = r"- LAYER (\S+)[^;]*?RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)"
+    return [(layer,) + tuple(int(v) for v in box) for layer, *box in re.findall(pattern, section.group(1))]
+
+
+def wide_spacing(tech_lef):
+    """Largest spacing that each routing layer asks, wide-metal tables included (um)."""
+    spacing = {}
+    with open(tech_lef) as handle:
+        text = handle.read()
+    for name, body in re.findall(r"^LAYER (\S+)\s*\n(.*?)^END \1", text, re.M | re.S):
+        if not re.search(r"TYPE ROUTING", body):
+            continue
+        values = [float(v) for v in re.findall(r"^\s*SPACING ([\d.]+) ;", body, re.M)]
+        table = re.search(r"SPACINGTABLE(.*?);", body, re.S)
+        if table:
+            values += [float(row.split()[-1]) for row in re.findall(r"WIDTH [\d.\s]+", table.group(1))]
+        spacing[name] = max(values, default=0.0)
+    return spacing
+
+
+def check_notch_keepout(report, design, blockages, spacing, settings):
+    """Every routing layer guards both inner edges with a blockage that reaches the edge, except
+    within one wide-metal spacing of a pin of that layer, and no blockage comes nearer a pin."""
+    dbu = design["dbu"]
+    (_, _, right, top), (notch_x, notch_y) = outline(design)
+    last = LAYER_ORDER.index(settings["max_routing_layer"])
+    faults = []
+    for layer in LAYER_ORDER[:last + 1]:
+        gap = round(spacing[layer] * dbu)
+        boxes = [box for name, *box in blockages if name == layer]
+        pins = [box for pin in design["pins"].values() for name, *box in pin["shapes"] if name == layer]
+
+        # The vertical edge runs along y, the horizontal one along x.
+        edges = [
+            ("vertical", notch_y, top, [(b[1], b[3]) for b in boxes if b[0] <= notch_x <= b[2] and b[3] > notch_y],
+             [(p[1], p[3]) for p in pins if p[2] == notch_x and p[1] >= notch_y]),
+            ("horizontal", notch_x, right, [(b[0], b[2]) for b in boxes if b[1] <= notch_y <= b[3] and b[2] > notch_x],
+             [(p[0], p[2]) for p in pins if p[3] == notch_y and p[0] >= notch_x]),
+        ]
+        for edge, start, end, guards, edge_pins in edges:
+            position = start
+            for low, high in sorted(guards) + [(end, end)]:
+                if low > position:
+                    if not any(pin_low - gap <= position and low <= pin_high + gap for pin_low, pin_high in edge_pins):
+                        faults.append(f"{layer}: {edge} inner edge open from {position / dbu:.3f} to {low / dbu:.3f}")
+                position = max(position, high)
+
+        for x1, y1, x2, y2 in pins:
+            near = (x1 - gap, y1 - gap, x2 + gap, y2 + gap)
+            for box in boxes:
+                if overlap(near, box) > 0:
+                    faults.append(f"{layer}: blockage within {gap / dbu:.3f} um of the pin at "
+                                  f"({(x1 + x2) / 2 / dbu:.3f}, {(y1 + y2) / 2 / dbu:.3f})")
+                    break
+    report.check("notch keep-out", faults, f"(M1 to {settings['max_routing_layer']})")
+
+
 def check_macros(report, design, macros, grid, settings):
     dbu = design["dbu"]
     step = round(grid * dbu)
@@ -288,10 +352,13 @@ def main():
     sites = read_sites(kit_lefs(args.platform))
     start = read_def(args.start)
     placed = read_def(args.placed_def)
+    blockages = read_blockages(args.placed_def)
+    spacing = wide_spacing(kit_lefs(args.platform)[0])
 
     report = Report()
     check_utilization(report, start, macros, settings)
     check_notch(report, placed, macros, sites)
+    check_notch_keepout(report, placed, blockages, spacing, settings)
     check_macros(report, placed, macros, grid, settings)
     check_pins(report, placed, settings)
     check_chains(report, placed, macros, settings)

@@ -34,6 +34,12 @@ def cell_into_notch(text):
     return re.sub(r"(- \S+ SDFH\S+ (?:\+ \w+ \w+ )*\+ PLACED \( )-?\d+ -?\d+", rf"\g<1>{x} {y}", text, count=1)
 
 
+def lift_notch_blockage(text):
+    def shift(match):
+        return f"{match.group(1)}{int(match.group(2)) + 96} {int(match.group(3)) + 96} )"
+    return re.sub(r"(- LAYER M6 RECT \( )(\d+) (\d+) \)", shift, text, count=1)
+
+
 def break_chain(text):
     return re.sub(r"\( (\S+) SI \)", "", text, count=1)
 
@@ -59,6 +65,7 @@ def main():
             ("bank turned to R180", turn_macro, "FAIL macro orientation"),
             ("map_tvalid moved to the south edge", move_pin_south, "FAIL pin sides"),
             ("scan flop moved into the notch", cell_into_notch, "FAIL nothing in the notch"),
+            ("M6 notch blockage two pitches off the inner edges", lift_notch_blockage, "FAIL notch keep-out"),
             ("one SI pin cut from its chain", break_chain, "FAIL scan chains"),
         ]:
             tampered = tamper(original)
