@@ -2,6 +2,13 @@
 
 source [file dirname [info script]]/settings.tcl
 set_thread_count $threads
+
+# Stack size and M8 pitch
+# The M5 to M8 via stacks are held to eight cut rows, which the deck's M6 width limit allows,
+# so M8 straps stand at half the pitch of the M9 straps to keep the drop of a rail under 2%.
+set stack_rows 8
+set m8_strap_pitch 10.8
+
 read_libraries
 read_db $layout_dir/1_floorplan.odb
 
@@ -26,7 +33,9 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
 # The stock via arrays break the V6 and V8 cut spacing of the kit's deck, hence the cut pitches.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $cut_pitch_m6_m7
+# A stack as tall as the M8 strap leaves M6 pads over the deck's 0.64 um width limit, and V7
+# rows past the end of the M7 pad, so every cut array of the stack is held to the same rows.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $cut_pitch_m6_m7 -max_rows $stack_rows
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 
 # SRAM grid
