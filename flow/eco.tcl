@@ -32,9 +32,15 @@ foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
-repair_electrical $slew_margin_routed
 repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin
+
+# Hold on the extracted wires needs a smaller margin than the stages before, whose
+# estimates it stands in for. With theirs, the round padded over a thousand ends that met.
+set eco_hold_margin 2
+repair_timing -hold -hold_margin $eco_hold_margin
+
+# Slew comes last, because the hold buffers load the nets they join.
+repair_electrical $slew_margin_routed
 
 # Legalization
 # Cells that the repair left alone are locked, so only new and resized cells move.

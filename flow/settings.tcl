@@ -88,10 +88,11 @@ set hold_margin 5
 # Electrical repair
 # Margins are percent of each limit kept in hand. Extraction of the routed wires gives
 # more capacitance than the placement and global-route estimates, so the repairs ahead
-# of detailed routing keep more slew in hand than the one on extracted wires.
+# of detailed routing keep more slew in hand. Sign-off reads routed slews about 5% above
+# our own extraction, because it sets a resistance on every via.
 set slew_margin_placed 20
 set slew_margin_global 15
-set slew_margin_routed 5
+set slew_margin_routed 10
 set cap_margin 10
 
 # Repair leaves nets that case analysis holds constant alone, but sign-off holds the
