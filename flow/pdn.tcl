@@ -3,12 +3,6 @@
 source [file dirname [info script]]/settings.tcl
 set_thread_count $threads
 
-# Stack size and M8 pitch
-# The M5 to M8 via stacks are held to eight cut rows, which the deck's M6 width limit allows,
-# so M8 straps stand at half the pitch of the M9 straps to keep the drop of a rail under 2%.
-set stack_rows 8
-set m8_strap_pitch 10.8
-
 read_libraries
 read_db $layout_dir/1_floorplan.odb
 

@@ -54,12 +54,16 @@ set m5_strap_spacing 0.072
 set m5_strap_pitch 5.4
 set m5_strap_offset 0.300
 set m8_strap_width 1.6
-set m8_strap_pitch 21.6
+set m8_strap_pitch 10.8
 set m8_strap_offset 5.4
 set m9_strap_width 1.6
 set m9_strap_pitch 21.6
 set m9_strap_offset 5.4
 set cut_pitch_m6_m7 0.078
+
+# The M5 to M8 via stacks keep to eight cut rows, which the deck's M6 width limit allows,
+# so the M8 straps stand at half the M9 pitch to keep each rail's drop under 2%.
+set stack_rows 8
 set cut_pitch_m8_m9 0.114
 set m8_resistance 8.4e-3
 set m9_resistance 8.9e-3
