@@ -14,6 +14,8 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("png_file")
     parser.add_argument("--size", type=int, default=800, help="width of the picture in pixels")
+    parser.add_argument("--wires", action="store_true",
+                        help="draw the routed wires and cell frames only, not the cells' insides")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7"))
     args = parser.parse_args()
 
@@ -38,7 +40,10 @@ def main():
 
     view = lay.LayoutView()
     view.load_layout(args.def_file, options, True)
-    view.max_hier()
+    if args.wires:
+        view.max_hier_levels = 1
+    else:
+        view.max_hier()
     view.set_config("text-visible", "false")
     view.set_config("grid-visible", "false")
 
