@@ -91,3 +91,21 @@ the stage reached. The record of each run is the file named in the last column.
      - 50 R, 249 D
      - 13,766
      - signoff_first_pass.rst
+   * - slew margins, port buffers, test controls repaired, shift register-port budget, ECO stage
+     - sign-off (electrical, slack, clocks, routing)
+     - +34.2 func, +34.3 shift
+     - 0
+     - +8.3
+     - 0
+     - 0 R
+     - n/a
+     - electrical_slew.rst
+   * - notch obstruction flush with strips at the inner-edge pins, 8-row grid via stacks, M8 at 10.8 um
+     - sign-off (routing, drc, grid, ir)
+     - +20.3 (route stage estimate)
+     - 0
+     - +5.5
+     - 0
+     - 0 R, 0 D
+     - n/a
+     - drc_grid_notch.rst
