@@ -9,7 +9,7 @@ define_corners ss ff
 read_corner_libraries
 
 read_db $layout_dir/4_place.odb
-read_sdc $sdc_file
+read_constraints
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use
 set block [ord::get_db_block]
@@ -145,13 +145,12 @@ puts "Clock trunk rule on $trunk_count nets"
 # Timing repair behind the tree
 # Port budgets follow the tree, so the constraints are read again now that it stands.
 set ::clock_tree_built 1
-read_sdc $sdc_file
+read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_electrical $slew_margin_placed
+repair_design -slew_margin $slew_margin_placed -cap_margin $cap_margin
 
-# Hold is repaired at both corners at once. The SI pins of the scan flops keep their
-# hold checks under the functional case analysis, so the chains are repaired here too.
+# Hold is repaired at both corners at once, on the scan chains too.
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

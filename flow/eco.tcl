@@ -6,7 +6,7 @@ define_corners ss ff
 read_corner_libraries
 read_db $layout_dir/6_route.odb
 set ::clock_tree_built 1
-read_sdc $sdc_file
+read_constraints
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use
@@ -40,7 +40,7 @@ set eco_hold_margin 2
 repair_timing -hold -hold_margin $eco_hold_margin
 
 # Slew comes last, because the hold buffers load the nets they join.
-repair_electrical $slew_margin_routed
+repair_design -slew_margin $slew_margin_routed -cap_margin $cap_margin
 
 # Legalization
 # Cells that the repair left alone are locked, so only new and resized cells move.

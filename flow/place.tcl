@@ -4,7 +4,7 @@ source [file dirname [info script]]/settings.tcl
 set_thread_count $threads
 read_libraries
 read_db $layout_dir/3_scan_swap.odb
-read_sdc $sdc_file
+read_constraints
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
@@ -20,24 +20,13 @@ write_db $layout_dir/4_1_global.odb
 source [file dirname [info script]]/scan_stitch.tcl
 
 # Port buffers
-# Every port that switches gets a buffer of its own, the stitched scan ports too, which
-# is why this waits for the chains. buffer_ports leaves out the inputs under case
-# analysis, so scan_en and test_mode get theirs by hand, set at the port.
+# Every port that switches gets a buffer of its own. The chains are stitched first, so
+# that scan_in and scan_out get theirs too.
 buffer_ports -inputs -outputs
-set port_buffer BUFx4_ASAP7_75t_L
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-foreach port {scan_en test_mode} {
-  set bterm [$block findBTerm $port]
-  set box [$bterm getBBox]
-  insert_buffer -buffer_cell $port_buffer -net [[$bterm getNet] getName] \
-    -location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]] \
-    -buffer_name ${port}_port_buf -net_name ${port}_port
-}
 
 # Repair and legalization
 estimate_parasitics -placement
-repair_electrical $slew_margin_placed
+repair_design -slew_margin $slew_margin_placed -cap_margin $cap_margin
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup

@@ -6,7 +6,7 @@ define_corners ss ff
 read_corner_libraries
 read_db $layout_dir/5_cts.odb
 set ::clock_tree_built 1
-read_sdc $sdc_file
+read_constraints
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use
@@ -42,7 +42,7 @@ route_globally
 # The routes add load on the long nets and take a few ps of the tree stage's hold
 # margin back at FF, so slew and hold are repaired once more, and the new buffers
 # are legalized and routed globally again.
-repair_electrical $slew_margin_global
+repair_design -slew_margin $slew_margin_global -cap_margin $cap_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

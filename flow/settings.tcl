@@ -99,14 +99,15 @@ set slew_margin_global 15
 set slew_margin_routed 10
 set cap_margin 10
 
-# Repair leaves nets that case analysis holds constant alone, but sign-off holds the
-# scan enable tree and the test_mode net to the slew limit in both modes. The test
-# controls are freed while it runs, and the constraints are read again after.
-proc repair_electrical {slew_margin} {
-  global sdc_file cap_margin
-  unset_case_analysis [get_ports {scan_en test_mode}]
-  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+# Constraints
+# The flow reads the functional constraints with scan_en and test_mode left free, so one
+# set of repairs closes both modes. Under case analysis, repair would leave the scan enable
+# tree and the test_mode net unbuffered, the timer would read their slews at half what
+# sign-off reads, and the reset ports' paths through the test-mode bypass would go untimed.
+proc read_constraints {} {
+  global sdc_file
   read_sdc $sdc_file
+  unset_case_analysis [get_ports {scan_en test_mode}]
 }
 
 # Reading the libraries is shared by every stage.
