@@ -28,19 +28,21 @@ Sign-off still holds both nets to the 80 ps limit, in either mode.
 
 The timer also reads a constant net's slew lower than a switching one's. On the final layout our own
 timing gives _3561_/A3 31.0 ps with the functional case analysis and 65.5 ps without it, and sign-off
-reads 66.9 ps there. That is why the flow's own slew reports never showed these pins. Every electrical
-repair now runs through one procedure in the settings, which takes the case analysis off scan_en and
-test_mode, repairs, and reads the constraints again. Timing repair still sees the functional case
-analysis.
+reads 66.9 ps there. That is why the flow's own slew reports never showed these pins. At first every
+electrical repair ran in a procedure that took the case analysis off scan_en and test_mode only while
+it repaired. The flow now reads the functional constraints with both controls left free in every stage,
+for the reason given under the reset ports below.
 
 Port buffers
 ------------
 
 The flow had no step that buffered the ports, so a port had a buffer only where a repair had put one. The
-placement stage now buffers every input and output after the chains are
-stitched, so that scan_in and scan_out are included. Inputs under case analysis are left out by that
-command, so scan_en and test_mode each get a BUFx4 at the port by hand. That gave 500 port buffers (316
-inputs, 182 outputs and the two by hand).
+placement stage now buffers every input and output after the chains are stitched, so that scan_in and
+scan_out are included. The command leaves out inputs under case analysis, so at first scan_en and
+test_mode each got a BUFx4 at the port by hand (500 port buffers, of which 316 on inputs and 182 on
+outputs). With the test controls free, the command buffers test_mode too (499 port buffers). It still
+passes over scan_en, whose port drives the head of the scan enable tree, and there repair put a
+BUFx12f after the port.
 
 Slew margins
 ------------
@@ -64,6 +66,22 @@ mode only. In shift the register port now keeps its functional share of the peri
 of reg_* to the same 2.0 ns. The pixel and map budgets stay as in functional mode, because they are under
 11% of the shift period.
 
+Reset ports in shift mode
+-------------------------
+
+The floorplan change that cleared the spacing faults at the notch (fafcd14) landed while these runs were
+made. On the layout built from both, setup in shift mode at SS failed again::
+
+    fail setup/shift/SS: -0.051415 ns (at least 0), core_rst_n to u_fill.entry_done[0]$_SDFF_PP0_/D;
+         8 of 33389 endpoints miss, by 0.3916 ns in all
+
+In test mode the reset port passes its synchronizer. This path runs from core_rst_n through the
+test-mode gate _4595_ and 17 more cells of the reset and fill logic to a register's D pin, 1,030 ps
+against the 1 ns bound that both constraint files set on the reset ports. In functional mode test_mode at
+0 cuts the path, so the flow had never timed it. On the older floorplan it had met by 34 ps without any
+repair. The flow now reads the constraints with scan_en and test_mode free in every stage, so one set of
+repairs closes both modes, and timing repair sees this path under the same bound.
+
 ECO round
 ---------
 
@@ -74,43 +92,45 @@ buffers, although hold already met by 4.6 ps at FF on those wires. Because our e
 agree on hold to within 0.1 ps, the round now uses 2 ps. It then added 413 hold buffers, because the
 repair also pads ends that meet narrowly. Slew is repaired after hold in the round, since the hold
 buffers load the nets they join: in the second run they took _364_/B2 from under 68 ps to 71.5 ps. In
-the third and last run the round added 410 hold buffers and resized 100 cells, the slew repair found
-nothing over its margin, and the router ended the round with 0 violations.
+the third run the round added 410 hold buffers and resized 100 cells, the slew repair found nothing over
+its margin, and the router ended the round with 0 violations. In the last run, with the test controls
+free, it added 665 hold buffers (0.2% of area) and again ended with 0 violations.
 
 Results
 -------
 
 Sign-off's electrical, slack, clocks and routing checks (``--only``) on 5882e5d, on the first run of
-these scripts (5 ps hold margin in the ECO round, slew repaired before hold) and on the last one:
+these scripts (5 ps hold margin in the ECO round, slew repaired before hold), on the third (the ECO round
+as it stands) and on the last, with the test controls free in the flow and the new floorplan:
 
-===========================================  ==============  ==============  ==============
-item                                         5882e5d         first run       last run
-===========================================  ==============  ==============  ==============
-slew, pins over 80 ps at SS (each mode)      17,650          0               0
-worst slew at SS                             212 ps          73.7 ps         66.9 ps
-slew, pins over at TT and FF                 353 and 63      0 and 0         0 and 0
-worst slew at TT and FF                      157 and 147 ps  52.6 and 46.2   52.5 and 46.2
-ports without a buffer                       77              0               0
-setup, func at SS                            +44.7 ps        +34.2 ps        +34.6 ps
-setup, shift at SS                           -7.5 ps         +34.3 ps        +34.3 ps
-hold, worst (FF, both modes)                 +5.0 ps         +8.3 ps         +6.8 ps
-hold buffers of the ECO round                none            1,235           410
-router violations after detailed routing     0               0               0
-spacing faults at the notch (routing check)  50              79              79
-===========================================  ==============  ==============  ==============
+========================================  ===========  =============  =============  =============
+item                                      5882e5d      first run      third run      last run
+========================================  ===========  =============  =============  =============
+slew, pins over 80 ps at SS (each mode)   17,650       0              0              0
+worst slew at SS                          212 ps       73.7 ps        66.9 ps        72.2 ps
+slew, pins over at TT and FF              353 and 63   0 and 0        0 and 0        0 and 0
+worst slew at TT and FF (ps)              157 and 147  52.6 and 46.2  52.5 and 46.2  49.7 and 40.4
+ports without a buffer                    77           0              0              0
+setup, func at SS                         +44.7 ps     +34.2 ps       +34.6 ps       +23.7 ps
+setup, shift at SS                        -7.5 ps      +34.3 ps       +34.3 ps       +228.4 ps
+hold, worst (FF, both modes)              +5.0 ps      +8.3 ps        +6.8 ps        +6.3 ps
+hold buffers of the ECO round             none         1,235          410            665
+router violations after detailed routing  0            0              0              0
+spacing faults at the notch               50           79             79             0
+========================================  ===========  =============  =============  =============
 
-Functional setup at SS lost 10 ps, because the worst path now starts at pix_in_valid through its port
-buffer. The clock checks passed in every run (clock slew at TT 26.7 ps on the last).
+Functional setup at SS lost 10 ps with the port buffers, because the worst path starts at pix_in_valid
+through its buffer, and another 11 ps in the last run, where both the floorplan and the constraints that
+the repairs see had changed. The clock checks
+passed in every run (clock slew at TT 27.5 ps on the last). The spacing faults at the notch belong to
+the floorplan and were cleared by its own change, not by these.
 
 Open and unchecked
 ------------------
 
-The routing check of sign-off still fails with metal spacing faults on M4 and M6 at the two inner edges
-of the notch, between the pix_in pins or the wires beside them and the notch obstruction. There were 50 on
-5882e5d and 79 after these changes. The router counts none of them. These come from the floorplan's
-obstruction and are not mended here. Only the electrical, slack, clocks and routing checks of sign-off
-were run on the new layout. Besides them, the placed netlist with its port buffers was proved equal to
-the RTL, and the scan shift simulation passed on the final netlist (16 chains). DRC, LVS, equivalence of
-the routed netlist and the project's other checks were not run on it. The last two runs started from the
-routed database of the first, since only the ECO round had changed. Every slack here is an estimate,
-since the SRAMs have a typical view only.
+Only the electrical, slack, clocks and routing checks of sign-off were run on the new layouts. Besides
+them, the placed netlist of the first run, with its port buffers, was proved equal to the RTL, and the
+scan shift simulation passed on the final netlist of the third run (16 chains). DRC, LVS, equivalence of
+the routed netlist and the project's other checks were not run. The second and third runs started from
+the routed database of the first, since only the ECO round had changed. Every slack here is an
+estimate, since the SRAMs have a typical view only.
