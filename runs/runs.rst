@@ -109,3 +109,12 @@ the stage reached. The record of each run is the file named in the last column.
      - 0 R, 0 D
      - n/a
      - drc_grid_notch.rst
+   * - whole sign-off at 10224f1 (new notch and grid, slew repair with the test controls freed only while repairing)
+     - sign-off
+     - +22.3 func, -51.4 shift
+     - -0.39 shift
+     - +6.9
+     - 0
+     - 0 R, 0 D
+     - 14,186
+     - electrical_slew.rst
