@@ -118,3 +118,12 @@ the stage reached. The record of each run is the file named in the last column.
      - 0 R, 0 D
      - 14,186
      - electrical_slew.rst
+   * - whole sign-off at fe1065f (test controls free in every flow stage), SIGNOFF PASS
+     - sign-off
+     - +23.7 func, +228.4 shift
+     - 0
+     - +6.3
+     - 0
+     - 0 R, 0 D
+     - 14,280
+     - signoff_final.rst
