@@ -10,7 +10,7 @@ export FLOW_HOME PLATFORM_DIR
 KIT_DIR := $(BUILD)/kit
 SYNTH_DIR := $(BUILD)/synth
 LAYOUT_DIR := $(BUILD)/layout
-EQUIV_DIR := $(BUILD)/eqcheck
+EQUIV_DIR := $(BUILD)/equivalence
 STAMPS := $(BUILD)/stamps
 
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -35,7 +35,7 @@ export LAYOUT_DIR KIT_DIR
 export NETLIST := $(SYNTH_DIR)/$(TOP).v
 export SDC_FILE := $(FUNC_SDC)
 
-.PHONY: all kit synth eqcheck eqcheck-place floorplan pdn scan-swap place cts route eco finish gds \
+.PHONY: all kit synth equivalence equivalence-place floorplan pdn scan-swap place cts route eco finish gds \
 	check-floorplan xcheck signoff-early signoff bench ci clean FORCE \
 	check-derates check-utilization check-slvt check-clock-layers check-clock-slew scan-sim check-selftest own-checks
 .DELETE_ON_ERROR:
@@ -82,8 +82,8 @@ $(EQUIV_DIR)/$(1)/report.json: $(2) $(SYNTH_DIR)/$(TOP).v
 endef
 $(eval $(call equivalence,synth,$(SYNTH_DIR)/$(TOP).v))
 $(eval $(call equivalence,place,$(LAYOUT_DIR)/4_place.v))
-eqcheck: $(EQUIV_DIR)/synth/report.json
-eqcheck-place: $(EQUIV_DIR)/place/report.json
+equivalence: $(EQUIV_DIR)/synth/report.json
+equivalence-place: $(EQUIV_DIR)/place/report.json
 
 # Layout stages
 # Each stage reads the database of the one before it from the layout folder and writes its own.
@@ -207,7 +207,7 @@ bench:
 	signoff run -j $(THREADS) -D build=$(BUILD) $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench
 
 # Continuous integration
-ci: bench xcheck place eqcheck-place signoff-early check-floorplan check-selftest
+ci: bench xcheck place equivalence-place signoff-early check-floorplan check-selftest
 
 clean:
 	rm -rf $(KIT_DIR) $(SYNTH_DIR) $(LAYOUT_DIR) $(EQUIV_DIR) $(STAMPS)

@@ -75,7 +75,7 @@ with OpenROAD, KLayout, Verilator and the ASAP7 platform of OpenROAD-flow-script
 | `make gds` | the flow from synthesis to the merged GDS in `build/layout` |
 | `make signoff THREADS=8` | the whole sign-off run, then the project's own checks (utilization, SLVT share, clock layers, clock slew, derates, scan shift simulation, four-state check); runs/signoff.csv was recorded at 8 threads |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, both SDCs and the aged timing and clock-layer reports in `build/handoff`, described in [doc/integration.rst](doc/integration.rst) |
-| `make eqcheck` | equivalence of the synthesized netlist with the RTL |
+| `make equivalence` | equivalence of the synthesized netlist with the RTL |
 
 `.ci/run` installs what it needs and calls `make ci`. `build/` is the build folder; each stage is
 redone when the content of its inputs changes. The folders are:
