@@ -91,5 +91,6 @@ Not checked here
 
 The DRC deck samples windows of the die (the sign-off tool's rule for large dies), so markers outside
 them are not seen. The clock slew check reads the SS parasitics for every corner, since the kit has
-one set of extraction rules. The hand-off views were built and loaded on an earlier routed database,
-not on this one.
+one set of extraction rules. ``make handoff THREADS=8`` then built the views from this database and
+this run's parasitics in 45 s (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, both SDCs, the aged
+timing and clock-layer reports). The views were not loaded into a chip-level run.
