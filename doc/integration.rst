@@ -103,19 +103,18 @@ from its bumps to those pins comes on top of the block's share.
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Figure (first whole sign-off run)
+   * - Figure (whole sign-off run at fe1065f)
      - VDD
      - VSS
    * - drop inside the block
-     - 10.2 mV (1.46%)
-     - 9.3 mV (1.32%)
+     - 8.1 mV (1.16%)
+     - 6.9 mV (0.99%)
    * - left for the chip within 2%
-     - 3.8 mV
-     - 4.7 mV
+     - 5.9 mV
+     - 7.1 mV
 
-The same run gave 98.8 mW at TT on the workload, 61.0 mW of it in the SRAMs.
-These figures come from an earlier routed database than the one handed off,
-and the next whole sign-off run replaces them.
+The same run gave 98.6 mW at TT on the workload, 61.0 mW of it in the SRAMs.
+The worst drop of each rail sits at a map bank in the north-west quarter.
 
 Clocks and resets
 =================
