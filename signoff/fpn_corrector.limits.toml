@@ -84,3 +84,9 @@ min = 8.0
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 12
+
+# The outline fixed at RTL freeze: a 245.376 x 217.080 um bounding box around the L, whose
+# core gave 52.4% starting utilization (the specification's 52%)
+[[goal]]
+figure = "die_area_um2"
+max = 53266.3
