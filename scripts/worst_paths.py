@@ -84,7 +84,10 @@ def main():
         blocks = split_paths(handle.read())
     if not blocks:
         sys.exit(f"worst_paths: no path in {args.report}")
-    paths = [parse_path(block) for block in blocks]
+    try:
+        paths = [parse_path(block) for block in blocks]
+    except ValueError as error:
+        sys.exit(f"worst_paths: {args.report}: {error}")
     if args.group:
         paths = [path for path in paths if path["group"] == args.group]
         if not paths:
