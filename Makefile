@@ -157,6 +157,20 @@ handoff: $(KIT_DIR)/done $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOU
 		|| echo "handoff: the clock wire on M6 and M7 is under its target"
 	cat $(HANDOFF_DIR)/reports/timing_aged.rpt $(HANDOFF_DIR)/reports/clock_layers.rpt
 
+# Layout pictures
+# They read whatever final.def the layout folder holds and never rebuild the layout, so a run
+# in another folder can be drawn with LAYOUT_DIR set to its layout folder.
+PICTURE_DIR := $(BUILD)/picture
+
+.PHONY: picture
+picture:
+	@test -f $(LAYOUT_DIR)/final.def || { echo "picture: no $(LAYOUT_DIR)/final.def"; exit 1; }
+	mkdir -p $(PICTURE_DIR)
+	$(PYTHON) scripts/layout_picture.py --platform $(PLATFORM_DIR) \
+		$(LAYOUT_DIR)/final.def $(PICTURE_DIR)/$(TOP)_layout.png
+	$(PYTHON) scripts/layout_picture.py --platform $(PLATFORM_DIR) --wires --size 800 \
+		$(LAYOUT_DIR)/final.def $(PICTURE_DIR)/$(TOP)_routed.png
+
 # Checks of the project's own
 check-floorplan: $(LAYOUT_DIR)/4_place.def
 	$(PYTHON) scripts/check_floorplan.py $(LAYOUT_DIR)/4_place.def --start $(LAYOUT_DIR)/3_scan_swap.def
