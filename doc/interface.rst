@@ -226,120 +226,218 @@ edge of reg_clk at which it is high, and reg_ack is high for the following
 cycle.
 
 Addresses are byte addresses of 32-bit registers. Unmapped addresses read 0
-and ignore writes, and are acknowledged. Bits outside the fields below read
-0 and ignore writes. Reads never wait. Writes to the staged registers and to
-COMMIT wait without an acknowledge while COMMIT is busy, or while the core
-side of the configuration crossing is in reset or has not yet been seen out
-of reset. They complete when both conditions clear. All other writes are
-acknowledged in their second cycle.
+and ignore writes, and are acknowledged. Bits outside the fields of the
+register map read 0 and ignore writes. Reads never wait. Writes to the staged
+registers and to COMMIT wait without an acknowledge while COMMIT is busy, or
+while the core side of the configuration crossing is in reset or has not yet
+been seen out of reset. They complete when both conditions clear. All other
+writes are acknowledged in their second cycle.
+
+Every field has one of four access types.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Access
+     - Behaviour
+   * - RO
+     - Read-only. A write is acknowledged and changes nothing.
+   * - RW
+     - Read-write and staged. A write goes to the staged set and reads back
+       as written, and the core takes the staged set only at a commit.
+   * - W1C
+     - Sticky event bit, set by the core. Writing 1 clears it and writing 0
+       leaves it.
+   * - CMD
+     - Command. Writing 1 starts it and writing 0 does nothing. The field
+       reads 1 while the command is busy and 0 once it is done.
 
 Register map
 ============
 
+The table has one row for each field. The reset value is what the field
+reads after all three resets, given as the field's own value before it is
+shifted into place.
+
 .. list-table::
    :header-rows: 1
-   :widths: 10 18 14 58
+   :widths: 9 15 15 8 7 12 34
 
    * - Address
-     - Name
+     - Register
+     - Field
+     - Bits
      - Access
-     - Fields and reset value
+     - Reset
+     - Description
    * - 0x000
      - ID
+     - ID
+     - [31:0]
      - RO
-     - 32'h4650_4E01
+     - 0x4650_4E01
+     - identifies the block
    * - 0x004
      - CTRL
-     - RW, staged
-     - [0] CORRECT_EN (1), [1] TRACK_EN (1), [2] TRACK_RESTART (0)
+     - CORRECT_EN
+     - [0]
+     - RW
+     - 1
+     - correction on, and at 0 every pixel passes unchanged
+   * - 0x004
+     - CTRL
+     - TRACK_EN
+     - [1]
+     - RW
+     - 1
+     - the black tracker updates on optical-black rows
+   * - 0x004
+     - CTRL
+     - TRACK_RESTART
+     - [2]
+     - RW
+     - 0
+     - restart the tracker at the frame start at which the set becomes
+       active
    * - 0x008
      - BLACK_BASE
-     - RW, staged
-     - [15:0] whole DN (0)
+     - BLACK_BASE
+     - [15:0]
+     - RW
+     - 0
+     - base of the tracked black level, whole DN
    * - 0x00C
      - BLACK_DEFAULT
-     - RW, staged
-     - [15:0] whole DN (0)
+     - BLACK_DEFAULT
+     - [15:0]
+     - RW
+     - 0
+     - black level while the tracker is unprimed, whole DN
    * - 0x010
      - TRACK_SHIFT
-     - RW, staged
-     - [3:0] s of the tracker update (4)
+     - TRACK_SHIFT
+     - [3:0]
+     - RW
+     - 4
+     - s of the tracker update
    * - 0x014
      - EXPOSURE
-     - RW, staged
-     - [15:0] unsigned Q4.12 (16'h1000)
+     - EXPOSURE
+     - [15:0]
+     - RW
+     - 0x1000
+     - exposure, unsigned Q4.12 (0x1000 is 1.0)
    * - 0x018
      - TEMP
-     - RW, staged
-     - [15:0] signed, 1/16 degC (0)
+     - TEMP
+     - [15:0]
+     - RW
+     - 0
+     - sensor temperature, signed, 1/16 degC
    * - 0x01C
      - TREF
-     - RW, staged
-     - [15:0] signed, 1/16 degC (0)
+     - TREF
+     - [15:0]
+     - RW
+     - 0
+     - reference temperature of the dark map, signed, 1/16 degC
    * - 0x020
      - TDOUBLE
-     - RW, staged
-     - [15:0] unsigned, 1/16 degC (16'd112, 7 degC)
+     - TDOUBLE
+     - [15:0]
+     - RW
+     - 112
+     - temperature step that doubles the dark scale, unsigned, 1/16 degC
+       (112 is 7 degC, and 0 is taken as 1)
    * - 0x030
      - COMMIT
-     - W, R
-     - write [0] = 1 commits the staged set, read [0] = busy (0)
+     - COMMIT
+     - [0]
+     - CMD
+     - 0
+     - commits the staged set, busy until the core has copied it
    * - 0x040
      - STATUS
-     - RO, W1C
-     - sticky event bits [5:0] and live bit [6] (0)
+     - UNDERRUN
+     - [0]
+     - W1C
+     - 0
+     - a lane popped an empty map FIFO
+   * - 0x040
+     - STATUS
+     - LINE_ERROR
+     - [1]
+     - W1C
+     - 0
+     - a line had other than 512 beats, or a gap in valid before beat 511
+   * - 0x040
+     - STATUS
+     - BLOCK_DROPPED
+     - [2]
+     - W1C
+     - 0
+     - a block failed the header or length check of the fill
+   * - 0x040
+     - STATUS
+     - MAP_MISSING
+     - [3]
+     - W1C
+     - 0
+     - a mapped line got no map
+   * - 0x040
+     - STATUS
+     - BLACK_SAT
+     - [4]
+     - W1C
+     - 0
+     - a tracker update or first write was clamped
+   * - 0x040
+     - STATUS
+     - SCALE_SAT
+     - [5]
+     - W1C
+     - 0
+     - the dark scale saturated
+   * - 0x040
+     - STATUS
+     - PRIMED
+     - [6]
+     - RO
+     - 0
+     - the tracker is primed (live, not sticky)
    * - 0x044
      - UNDERRUN_COUNT
+     - UNDERRUN_COUNT
+     - [31:0]
      - RO
-     - [31:0] underrun pops since core reset, saturating (0)
+     - 0
+     - underrun pops since core reset, saturating
    * - 0x048
      - FRAME_COUNT
+     - FRAME_COUNT
+     - [31:0]
      - RO
-     - [31:0] frame starts seen since core reset (0)
+     - 0
+     - frame starts seen since core reset
    * - 0x04C
      - ACTIVE_SCALE
+     - ACTIVE_SCALE
+     - [15:0]
      - RO
-     - [15:0] scale of the active set (16'h1000)
+     - 0x1000
+     - dark scale of the active set, unsigned Q4.12
    * - 0x050
      - MISSING_COUNT
+     - MISSING_COUNT
+     - [31:0]
      - RO
-     - [31:0] mapped lines without a map since core reset (0)
+     - 0
+     - mapped lines without a map since core reset
 
 A read of a staged register returns the staged value, not the active one.
 The reset values of the staged registers are also the core's active set after
-a core reset, with scale 16'h1000.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 8 20 72
-
-   * - Bit
-     - STATUS field
-     - Set when
-   * - 0
-     - UNDERRUN
-     - a lane pops an empty map FIFO
-   * - 1
-     - LINE_ERROR
-     - a line has other than 512 beats, or a gap in valid before beat 511
-   * - 2
-     - BLOCK_DROPPED
-     - a block fails the header or length check of the fill
-   * - 3
-     - MAP_MISSING
-     - a mapped line gets no map
-   * - 4
-     - BLACK_SAT
-     - a tracker update or first write is clamped
-   * - 5
-     - SCALE_SAT
-     - the dark scale saturates
-   * - 6
-     - PRIMED
-     - live, not sticky: the tracker is primed
-
-Writing 1 to a bit of [5:0] clears it, and writing 0 leaves it. PRIMED
-ignores writes.
+a core reset, with scale 0x1000.
 
 Configuration and commit
 ========================
