@@ -439,6 +439,11 @@ A read of a staged register returns the staged value, not the active one.
 The reset values of the staged registers are also the core's active set after
 a core reset, with scale 0x1000.
 
+The same map is delivered as a CSV file (fpn_corrector_regs.csv) and a C
+header (fpn_corrector_regs.h) in doc/regmap. ``scripts/regmap.py`` writes both
+from the table above, ``make regmap`` rebuilds them in build/regmap, and the
+sign-off compares the rebuilt files with the committed ones.
+
 Configuration and commit
 ========================
 
