@@ -3,14 +3,19 @@
 import argparse
 import sys
 from dataclasses import replace
+from pathlib import Path
 
 import numpy as np
 
-from model.fpn_model import ConfigSet
+from model import fpn_model
+from model.fpn_model import REG_COMMIT, ST_PRIMED, ConfigSet
 from model.mapcodec import LANES, MAP_FIFO_DEPTH, MAX_GROUPS, VALUES_PER_LINE
 from model.scenario import Scenario
 
 COMMAND = "python3 -m model.generate"
+
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "scripts"))
+import regmap  # noqa: E402
 
 # MAP_FIFO_DEPTH of the RTL, which the escapes run is written for
 DEPTH = [MAP_FIFO_DEPTH]
@@ -544,29 +549,116 @@ def reset_min():
     return scenario
 
 
+def register_map():
+    """The register table of the interface document, which must agree with the model's addresses and reset set."""
+    registers, _ = regmap.read_map()
+    staged = ConfigSet().registers()
+    for register in registers:
+        address = getattr(fpn_model, f"REG_{register.name}", None)
+        if address != register.address:
+            raise ValueError(f"register {register.name} is at {register.address:#05x} in the table, "
+                             f"{address if address is None else hex(address)} in the model")
+        model_reset = staged.get(register.address)
+        if register.mask_of("RW") and model_reset != register.reset:
+            raise ValueError(f"register {register.name} resets to {register.reset:#x} in the table, "
+                             f"{model_reset if model_reset is None else hex(model_reset)} in the model")
+        for item in register.fields:
+            if item.access == "W1C" and getattr(fpn_model, f"ST_{item.name}", None) != item.mask:
+                raise ValueError(f"event bit {item.name} {item.bits} is not the model's")
+    if sorted(staged) != [register.address for register in registers if register.mask_of("RW")]:
+        raise ValueError("the staged registers of the table and of the model differ")
+    return registers
+
+
+def after_write(register, current, value):
+    """What a register reads after a write of value, its CMD fields idle."""
+    result = 0
+    for item in register.fields:
+        if item.access == "RW":
+            result |= value & item.mask
+        elif item.access == "W1C":
+            result |= current & item.mask & ~value
+        elif item.access == "RO":
+            result |= current & item.mask
+    return result
+
+
+def unmapped_words(registers):
+    """Unused words between and after the registers, and two far above them."""
+    used = {register.address for register in registers}
+    last = max(used)
+    return [address for address in range(0, last + 8, 4) if address not in used] + [0x100, 0xFFFC]
+
+
+def write_register(scenario, register, value):
+    # Staged and command writes go through the scenario, which lets the first one after a reset wait.
+    if register.mask_of("RW") or register.mask_of("CMD"):
+        scenario.write(register.address, value)
+    else:
+        scenario.command("wr", f"{register.address:03x}", f"{value:x}")
+
+
+def read_word(scenario, address, value):
+    scenario.command("rd", f"{address:03x}", f"{value:x}", "ffffffff")
+
+
+def clear_events(scenario, register):
+    """Writing 0 and the RO bits leaves STATUS as it is, and a 1 clears exactly its own event bit."""
+    current = scenario.sticky | (ST_PRIMED if scenario.tracker.primed else 0)
+    events = [item for item in register.fields if item.access == "W1C" and current & item.mask]
+    if not events:
+        raise ValueError(f"config: no event bit of {register.name} is set where W1C is checked")
+    for value in (0, register.mask_of("RO")):
+        write_register(scenario, register, value)
+        read_word(scenario, register.address, current)
+    for item in events:
+        write_register(scenario, register, item.mask)
+        current &= ~item.mask
+        read_word(scenario, register.address, current)
+    scenario.sticky = 0
+
+
 def config():
     scenario = Scenario("config", 91, "register map, commits, scale values, pass-through and W1C")
+    registers = register_map()
+    commands = [register for register in registers if register.mask_of("CMD")]
+    events = [register for register in registers if register.mask_of("W1C")]
+    if [register.address for register in commands] != [REG_COMMIT] or len(events) != 1:
+        raise ValueError("config: expected COMMIT as the one command register and one register of event bits")
     maps = quiet_maps(7, 20.0, 20.0)
     frames = 11
     for f in range(frames):
         scenario.send_block(scenario.block_for(0, maps=maps), due=f)
 
+    # Reset values of the whole words, and unmapped words that read 0 and ignore writes
     scenario.start(None, go=False)
-    reset_values = ConfigSet().registers()
-    reads = [("000", 0x46504E01), (0x030, 0), (0x040, 0), (0x044, 0), (0x048, 0), (0x04C, 0x1000),
-             (0x050, 0), (0x024, 0), (0x02C, 0), (0x054, 0), (0x100, 0), (0xFFFC, 0)]
-    for address, value in list(reset_values.items()) + reads:
-        address = int(address, 16) if isinstance(address, str) else address
-        scenario.command("rd", f"{address:03x}", f"{value:x}", "ffffffff")
-    scenario.command("wr", "024", "ffffffff")
-    scenario.command("rd", "024", 0, "ffffffff")
-    for address, value, seen in [(0x004, 0xFFFFFFFF, 0x7), (0x010, 0xFFFFFFFF, 0xF),
-                                 (0x008, 0x12345678, 0x5678), (0x018, 0xFFFF8000, 0x8000)]:
-        scenario.write(address, value)
-        scenario.command("rd", f"{address:03x}", f"{seen:x}", "ffffffff")
-    scenario.command("wr", "040", "7f")
-    scenario.command("rd", "040", 0, "ffffffff")
-    scenario.commit(BASE_CONFIG)
+    for register in registers:
+        read_word(scenario, register.address, register.reset)
+    for address in unmapped_words(registers):
+        read_word(scenario, address, 0)
+        scenario.command("wr", f"{address:03x}", "ffffffff")
+        read_word(scenario, address, 0)
+
+    # All ones, then a different pattern in each register, and every register read back after each round
+    current = {register.address: register.reset for register in registers}
+    writable = [register for register in registers if not register.mask_of("CMD")]
+    for round_number in range(2):
+        for index, register in enumerate(writable):
+            value = 0xFFFFFFFF if round_number == 0 else (0x9E3779B9 * (index + 1)) & 0xFFFFFFFF
+            write_register(scenario, register, value)
+            current[register.address] = after_write(register, current[register.address], value)
+        for register in registers:
+            read_word(scenario, register.address, current[register.address])
+
+    # COMMIT: writing 0 does nothing, and 1 reads busy until the core has the set
+    commit = commands[0]
+    write_register(scenario, commit, 0)
+    read_word(scenario, commit.address, commit.reset)
+    scenario.write_config(BASE_CONFIG)
+    write_register(scenario, commit, commit.mask_of("CMD"))
+    read_word(scenario, commit.address, commit.mask_of("CMD"))
+    scenario.command("poll", f"{commit.address:03x}", f"{commit.mask_of('CMD'):x}", 0, 40)
+    scenario.pending = BASE_CONFIG
     scenario.go()
 
     def one_frame():
@@ -599,13 +691,7 @@ def config():
             scenario.line(raw=scenario.scene(VALUES_PER_LINE, 70))
             settle_and_read(config)
             scenario.check_status(clear=False, counters=False)
-            scenario.command("wr", "040", "20")
-            scenario.command("rd", "040", "42", "7f")
-            scenario.command("wr", "040", "40")
-            scenario.command("rd", "040", "42", "7f")
-            scenario.command("wr", "040", "2")
-            scenario.command("rd", "040", "40", "7f")
-            scenario.sticky = 0
+            clear_events(scenario, events[0])
         else:
             one_frame()
             settle_and_read(config)
