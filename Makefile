@@ -133,6 +133,7 @@ handoff: $(KIT_DIR)/done $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOU
 	cp $(LAYOUT_DIR)/final.gds $(HANDOFF_DIR)/$(TOP).gds
 	cp $(LAYOUT_DIR)/final.v $(HANDOFF_DIR)/$(TOP).v
 	cp $(FUNC_SDC) $(SHIFT_SDC) $(HANDOFF_DIR)/sdc/
+	cp -r $(REGMAP_DIR) $(HANDOFF_DIR)/regmap
 	grep -v '^set_driving_cell' $(FUNC_SDC) > $(HANDOFF_DIR)/work/views.sdc
 	$(PYTHON) flow/handoff.py signoff --def $(LAYOUT_DIR)/final.def --signoff $(SIGNOFF_OUT) --top $(TOP) --out $(HANDOFF_DIR)
 	for corner in $(HANDOFF_CORNERS); do \
@@ -188,9 +189,19 @@ scan-sim: $(LAYOUT_DIR)/final.v
 # Each own check must fail on a tampered input.
 check-selftest: $(LAYOUT_DIR)/4_place.def
 	$(PYTHON) tests/own_checks_test.py
+	$(PYTHON) tests/regmap_test.py
 	$(PYTHON) tests/check_floorplan_test.py --placed $(LAYOUT_DIR)/4_place.def --start $(LAYOUT_DIR)/3_scan_swap.def
 
 own-checks: check-derates check-utilization check-slvt check-clock-layers check-clock-slew scan-sim xcheck
+
+# Register map view and the config case, both made from the register table of the interface document
+REGMAP_DIR := $(BUILD)/regmap
+CASES_DIR := $(BUILD)/cases
+.PHONY: regmap
+regmap:
+	$(PYTHON) scripts/regmap.py doc/interface.rst --out $(REGMAP_DIR)
+	$(PYTHON) -m model.generate config --out $(CASES_DIR)
+gds signoff handoff: regmap
 
 # Sign-off
 signoff-early: $(LAYOUT_DIR)/4_place.def

@@ -120,8 +120,24 @@ scheme = "qualified"
 from = ["u_status_cdc.snapshot_*"]
 reason = "status snapshot, taken by the register side only after the request toggle arrives"
 
+# Views made from the register table of the interface document by make regmap
+[[rebuilt]]
+committed = "doc/regmap/*"
+built = "$build/regmap/*"
+
+[[rebuilt]]
+committed = "tests/cases/config/control.txt"
+built = "$build/cases/config/control.txt"
+
 # Planted faults for the project's own checks
 [[fault]]
 patch = "tests/faults/fifo_pointer_without_reset.patch"
 command = "make xcheck"
 says = "XCHECK FAIL"
+
+# The config case takes its expectations from the register table, so a table that disagrees with the
+# RTL must fail the bench once the case is made again.
+[[fault]]
+patch = "tests/faults/regmap_field_read_only.patch"
+build = "python3 -m model.generate config"
+fails = "bench:run/test=config"
