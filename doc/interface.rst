@@ -448,12 +448,15 @@ Configuration and commit
 ========================
 
 Software writes the staged registers and then writes 1 to COMMIT. COMMIT
-reads busy (1) from the acknowledge of that write until the core has copied
-the staged set into its pending set, which also starts the dark scale. The
-pending set and its scale become the active set at the first frame start
-after the scale is ready. A second commit before that frame start replaces
-the pending set and restarts the scale, and only the last set becomes
-active. ACTIVE_SCALE shows the scale once its set is active. A set with
+reads busy (1) from the acknowledge of that write until the core's
+acknowledge of the copy has crossed back to reg_clk. The core copies the
+staged set into its pending set and starts the dark scale in one cycle, but
+only while no scale is running, so a commit made while the previous set's
+scale still runs stays busy until that scale has finished. The pending set
+and its scale become the active set at the first frame start after the scale
+is ready. A second commit before that frame start replaces the pending set
+once the first scale has finished, and restarts the scale, so only the last
+set becomes active. ACTIVE_SCALE shows the scale once its set is active. A set with
 TRACK_RESTART = 1 restarts the tracker at the frame start at which it becomes
 active. The bit stays in the staged set, so every later commit restarts the
 tracker again until software clears it.
@@ -469,7 +472,8 @@ STATUS bits. An event is seen in STATUS, and counted in the counters, at most
 read at one time come from the same snapshot.
 
 UNDERRUN_COUNT counts every missed pop, so up to 16 in a cycle (eight lanes,
-two maps). A line without a map adds 1 to MISSING_COUNT and nothing to
+two maps), and saturates at 2^32 - 1. FRAME_COUNT and MISSING_COUNT wrap to 0
+after 2^32 - 1. A line without a map adds 1 to MISSING_COUNT and nothing to
 UNDERRUN_COUNT.
 
 Where requests meet
