@@ -163,6 +163,14 @@ minimum length.
      - 30 ns
      - reg_clk
 
+The order of the resets is free. Any of them may be asserted alone or with
+the others, at any time, and released in any order. At power-up the chip
+should hold all three low until every clock runs, then release them. Software
+must then write the staged registers and write COMMIT, as it must after any
+later register or core reset (see *fpn_corrector interface*, Resets). The
+map source must resend from the frame-marked block of the next frame after a
+fabric or core reset.
+
 The Liberty views give the clock insertion delay of each clock at its port
 (about 0.11 to 0.14 ns for core_clk at FF). The chip's tree must allow for it
 when it balances the block against its own registers.
