@@ -110,26 +110,19 @@ proc read_constraints {} {
   unset_case_analysis [get_ports {scan_en test_mode}]
 }
 
-# Reading the libraries is shared by every stage.
-proc read_libraries {} {
-  global platform_dir kit_dir vt_flavors lib_families lib_corner macro_masters
-  read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-  foreach vt $vt_flavors {
-    read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-  }
-  foreach master $macro_masters {
-    read_lef $platform_dir/lef/$master.lef
-  }
-
-  # Tightened copies of the kit views are used where the kit step has made them.
+# Libraries of one kit corner, tightened copies where the kit step has made them
+# The SRAMs have a typical view only, which serves every corner.
+proc liberty_files {kit_corner} {
+  global platform_dir kit_dir vt_flavors lib_families macro_masters
+  set files {}
   foreach vt $vt_flavors {
     foreach family $lib_families {
-      set pattern asap7sc7p5t_${family}_${vt}VT_${lib_corner}_nldm_*.lib*
+      set pattern asap7sc7p5t_${family}_${vt}VT_${kit_corner}_nldm_*.lib*
       set found [glob -nocomplain $kit_dir/$pattern]
       if {$found eq ""} {
         set found [glob $platform_dir/lib/NLDM/$pattern]
       }
-      read_liberty [lindex [lsort $found] 0]
+      lappend files [lindex [lsort $found] 0]
     }
   }
   foreach master $macro_masters {
@@ -137,13 +130,13 @@ proc read_libraries {} {
     if {$found eq ""} {
       set found [glob $platform_dir/lib/NLDM/$master.lib]
     }
-    read_liberty [lindex $found 0]
+    lappend files [lindex $found 0]
   }
+  return $files
 }
 
-# The slow and the fast corner together, for the stages that repair or report hold.
-proc read_corner_libraries {} {
-  global platform_dir kit_dir vt_flavors lib_families macro_masters
+proc read_physical_libraries {} {
+  global platform_dir vt_flavors macro_masters
   read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
   foreach vt $vt_flavors {
     read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
@@ -151,24 +144,24 @@ proc read_corner_libraries {} {
   foreach master $macro_masters {
     read_lef $platform_dir/lef/$master.lef
   }
-  foreach {corner lib_corner} {ss SS ff FF} {
-    foreach vt $vt_flavors {
-      foreach family $lib_families {
-        set pattern asap7sc7p5t_${family}_${vt}VT_${lib_corner}_nldm_*.lib*
-        set found [glob -nocomplain $kit_dir/$pattern]
-        if {$found eq ""} {
-          set found [glob $platform_dir/lib/NLDM/$pattern]
-        }
-        read_liberty -corner $corner [lindex [lsort $found] 0]
-      }
-    }
-    # The SRAMs have a typical view only, which serves both corners.
-    foreach master $macro_masters {
-      set found [glob -nocomplain $kit_dir/$master.lib*]
-      if {$found eq ""} {
-        set found [glob $platform_dir/lib/NLDM/$master.lib]
-      }
-      read_liberty -corner $corner [lindex $found 0]
+}
+
+# One corner, lib_corner, without a timer corner
+proc read_libraries {} {
+  global lib_corner
+  read_physical_libraries
+  foreach file [liberty_files $lib_corner] {
+    read_liberty $file
+  }
+}
+
+# Several corners, as pairs of timer corner and kit corner, defined beforehand with
+# define_corners. The default serves the stages that repair or report hold.
+proc read_corner_libraries {{corners {ss SS ff FF}}} {
+  read_physical_libraries
+  foreach {corner kit_corner} $corners {
+    foreach file [liberty_files $kit_corner] {
+      read_liberty -corner $corner $file
     }
   }
 }

@@ -11,32 +11,7 @@ set clock_ports {core_clk fabric_clk reg_clk}
 # Libraries
 # The limit binds at SS. TT and FF are reported for the record.
 define_corners ss tt ff
-read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-foreach vt $vt_flavors {
-  read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-foreach master $macro_masters {
-  read_lef $platform_dir/lef/$master.lef
-}
-foreach {corner lib_corner} {ss SS tt TT ff FF} {
-  foreach vt $vt_flavors {
-    foreach family $lib_families {
-      set pattern asap7sc7p5t_${family}_${vt}VT_${lib_corner}_nldm_*.lib*
-      set found [glob -nocomplain $kit_dir/$pattern]
-      if {$found eq ""} {
-        set found [glob $platform_dir/lib/NLDM/$pattern]
-      }
-      read_liberty -corner $corner [lindex [lsort $found] 0]
-    }
-  }
-  foreach master $macro_masters {
-    set found [glob -nocomplain $kit_dir/$master.lib*]
-    if {$found eq ""} {
-      set found [glob $platform_dir/lib/NLDM/$master.lib]
-    }
-    read_liberty -corner $corner [lindex $found 0]
-  }
-}
+read_corner_libraries {ss SS tt TT ff FF}
 
 # Design and parasitics
 # Sign-off's extraction is read when a run has left one. The kit has one set of rules,
