@@ -130,6 +130,8 @@ HANDOFF_RUN = HANDOFF_DIR=$(HANDOFF_DIR) $(CHECK_TCL) -threads $(THREADS) flow/h
 handoff: $(KIT_DIR)/done $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.gds
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)/lib $(HANDOFF_DIR)/spef $(HANDOFF_DIR)/sdc $(HANDOFF_DIR)/reports $(HANDOFF_DIR)/work
+	$(PYTHON) scripts/clock_layers.py $(LAYOUT_DIR)/final.def > $(HANDOFF_DIR)/reports/clock_layers.rpt \
+		|| { cat $(HANDOFF_DIR)/reports/clock_layers.rpt; echo "handoff: the clock wire on M6 and M7 is under its target"; exit 1; }
 	cp $(LAYOUT_DIR)/final.gds $(HANDOFF_DIR)/$(TOP).gds
 	cp $(LAYOUT_DIR)/final.v $(HANDOFF_DIR)/$(TOP).v
 	cp $(FUNC_SDC) $(SHIFT_SDC) $(HANDOFF_DIR)/sdc/
@@ -153,8 +155,6 @@ handoff: $(KIT_DIR)/done $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOU
 	$(PYTHON) flow/handoff.py timing $(HANDOFF_DIR)/work/timing --top $(TOP) --sdc $(FUNC_SDC) $(SHIFT_SDC) \
 		$$([ -f $(HANDOFF_DIR)/work/source.txt ] && echo --source $(HANDOFF_DIR)/work/source.txt) \
 		> $(HANDOFF_DIR)/reports/timing_aged.rpt
-	$(PYTHON) scripts/clock_layers.py $(LAYOUT_DIR)/final.def > $(HANDOFF_DIR)/reports/clock_layers.rpt \
-		|| echo "handoff: the clock wire on M6 and M7 is under its target"
 	cat $(HANDOFF_DIR)/reports/timing_aged.rpt $(HANDOFF_DIR)/reports/clock_layers.rpt
 
 # Checks of the project's own

@@ -8,6 +8,7 @@ import tempfile
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
 SCRIPTS = os.path.join(ROOT, "scripts")
+TESTS = os.path.join(ROOT, "tests")
 
 SDC = """\
 create_clock -name core_clk -period 1000 [get_ports core_clk]
@@ -95,6 +96,14 @@ def scan_netlist(chains, flops, tie_one_enable=False):
     return "\n".join(lines) + "\n"
 
 
+def then(first, second):
+    """Run the second command only when the first, which prepares its input, succeeded."""
+    code, output = run(first)
+    if code != 0:
+        return 0, f"could not prepare the input: {output}"
+    return run(second)
+
+
 def tool_command(variable):
     text = subprocess.run(["make", "-s", "-f", os.path.join(ROOT, "tools", "checks.mk"), "--eval",
                            f"print-command: ; @echo $({variable})", "print-command"],
@@ -131,6 +140,11 @@ def main():
         bad_def = write(folder, "bad.def", tiny_def("M3"))
         layers = [sys.executable, os.path.join(SCRIPTS, "clock_layers.py")]
         outcomes.append(("clock trunk layers", run(layers + [good_def]), run(layers + [bad_def])))
+
+        moved_def = os.path.join(folder, "moved.def")
+        move = [sys.executable, os.path.join(TESTS, "move_clock_wires.py"), good_def, moved_def]
+        outcomes.append(("clock trunk layers, trunk moved to M5", run(layers + [good_def]),
+                         then(move, layers + [moved_def])))
 
         check_tcl = tool_command("CHECK_TCL")
         slew = check_tcl + [os.path.join(SCRIPTS, "clock_slew.tcl")]
