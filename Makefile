@@ -125,6 +125,7 @@ gds: $(LAYOUT_DIR)/final.gds
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_RUN = HANDOFF_DIR=$(HANDOFF_DIR) $(CHECK_TCL) -threads $(THREADS) flow/handoff_views.tcl
+UNAGED_CELL_DERATE := 1.05
 
 .PHONY: handoff
 handoff: $(KIT_DIR)/done $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.gds
@@ -152,8 +153,21 @@ handoff: $(KIT_DIR)/done $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOU
 				$(HANDOFF_RUN) > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 		done; \
 	done
+
+# Setup at SS with and without the ageing share of the late cell derate
+	for sdc in $(FUNC_SDC) $(SHIFT_SDC); do \
+		mode=$$(basename $$sdc .sdc); \
+		unaged=$(HANDOFF_DIR)/work/unaged_$$mode.sdc; \
+		$(PYTHON) flow/handoff.py unaged-sdc $$sdc --late $(UNAGED_CELL_DERATE) --out $$unaged || exit 1; \
+		for run in aged:$$sdc unaged:$$unaged; do \
+			kind=$${run%%:*}; log=$(HANDOFF_DIR)/work/$${kind}_$${mode}_SS.log; \
+			HANDOFF_CORNER=SS HANDOFF_TIMING=$(HANDOFF_DIR)/work/derate/$$kind/$$mode/SS SDC_FILE=$${run#*:} \
+				$(HANDOFF_RUN) > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+		done; \
+	done
 	$(PYTHON) flow/handoff.py timing $(HANDOFF_DIR)/work/timing --top $(TOP) --sdc $(FUNC_SDC) $(SHIFT_SDC) \
 		$$([ -f $(HANDOFF_DIR)/work/source.txt ] && echo --source $(HANDOFF_DIR)/work/source.txt) \
+		--derate $(HANDOFF_DIR)/work/derate --unaged-late $(UNAGED_CELL_DERATE) \
 		> $(HANDOFF_DIR)/reports/timing_aged.rpt
 	cat $(HANDOFF_DIR)/reports/timing_aged.rpt $(HANDOFF_DIR)/reports/clock_layers.rpt
 

@@ -169,7 +169,59 @@ def summarize_timing(args):
                 print(f"{mode:6} {corner:6} {check:6} {slack:9.4f} {shown:>5}  {start} to {end}")
     print()
     print("The over column counts violated paths among those in the report, not all endpoints.")
+    if args.derate:
+        print()
+        missing += summarize_unaged(pathlib.Path(args.derate), args.unaged_late)
     return 1 if missing else 0
+
+
+# Setup without the ageing derate
+
+AGED_CELL_DERATE = re.compile(r"^(set_timing_derate\s+-late\s+-cell_delay\s+)([0-9.]+)\s*$")
+
+
+def unaged_sdc(args):
+    """Copy of an SDC with its one global late cell derate set to another value."""
+    sdc = pathlib.Path(args.sdc)
+    lines = sdc.read_text().splitlines()
+    found = [index for index, line in enumerate(lines) if AGED_CELL_DERATE.match(line)]
+    if len(found) != 1:
+        print(f"FAIL handoff: {len(found)} global late cell derates in {sdc}, expected exactly one")
+        return 1
+    index = found[0]
+    prefix, aged = AGED_CELL_DERATE.match(lines[index]).groups()
+    lines[index] = f"{prefix}{args.late}"
+    header = (f"# Written by flow/handoff.py from {sdc.name} with the late cell derate at {args.late} "
+              f"in place of {aged}, for a comparison only")
+    pathlib.Path(args.out).write_text("\n".join([header] + lines) + "\n")
+    print(f"handoff: {sdc.name} with the late cell derate {aged} replaced by {args.late} in {args.out}")
+    return 0
+
+
+def summarize_unaged(derate_dir, late):
+    """Setup at SS with and without the ageing derate, both from our own sessions."""
+    print("Setup at SS without the ageing derate (not a signed-off figure)")
+    print("Source: own report_checks at SS on the same layout and SS parasitics as above, once with the")
+    print(f"SDC as it is (aged) and once with its late cell derate at {late} (unaged). The net, SRAM and")
+    print("early derates are those listed above. The cost column is the setup slack that the ageing")
+    print("share of the late cell derate takes.")
+    print()
+    print(f"{'mode':6} {'aged ns':>9} {'unaged ns':>9} {'cost ns':>9}  worst path without ageing")
+    missing = 0
+    for mode in MODES:
+        worst = {}
+        for kind in ("aged", "unaged"):
+            report = derate_dir / kind / mode / "SS" / "setup.rpt"
+            worst[kind] = worst_path(report)[0] if report.exists() else None
+        if None in worst.values():
+            absent = " and ".join(kind for kind, value in worst.items() if value is None)
+            print(f"{mode:6} {'missing':>9}  no {absent} setup path at SS")
+            missing += 1
+            continue
+        aged, unaged = worst["aged"][0], worst["unaged"][0]
+        _, start, end = worst["unaged"]
+        print(f"{mode:6} {aged:9.4f} {unaged:9.4f} {unaged - aged:9.4f}  {start} to {end}")
+    return missing
 
 
 def main():
@@ -195,7 +247,15 @@ def main():
     timing.add_argument("--source")
     timing.add_argument("--sdc", nargs="*", default=[])
     timing.add_argument("--top", default="fpn_corrector")
+    timing.add_argument("--derate", help="folder of the aged and unaged setup reports at SS")
+    timing.add_argument("--unaged-late", default="1.05")
     timing.set_defaults(run=summarize_timing)
+
+    unaged = commands.add_parser("unaged-sdc", help="copy of an SDC with another global late cell derate")
+    unaged.add_argument("sdc")
+    unaged.add_argument("--late", required=True)
+    unaged.add_argument("--out", required=True)
+    unaged.set_defaults(run=unaged_sdc)
 
     args = parser.parse_args()
     return args.run(args)
