@@ -171,6 +171,10 @@ handoff: $(KIT_DIR)/done $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOU
 		> $(HANDOFF_DIR)/reports/timing_aged.rpt
 	cat $(HANDOFF_DIR)/reports/timing_aged.rpt $(HANDOFF_DIR)/reports/clock_layers.rpt
 
+# Manifest
+	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF_DIR) --def $(LAYOUT_DIR)/final.def --signoff $(SIGNOFF_OUT) \
+		--out $(HANDOFF_DIR)/MANIFEST.txt
+
 # Checks of the project's own
 check-floorplan: $(LAYOUT_DIR)/4_place.def
 	$(PYTHON) scripts/check_floorplan.py $(LAYOUT_DIR)/4_place.def --start $(LAYOUT_DIR)/3_scan_swap.def

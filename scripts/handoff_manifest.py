@@ -1,0 +1,86 @@
+#!/usr/bin/env python3
+"""Manifest of the hand-off views: size and sha256 of each file, with the commit and the sign-off run behind them."""
+
+import argparse
+import hashlib
+import json
+import pathlib
+import subprocess
+import sys
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as stream:
+        for block in iter(lambda: stream.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def git(*words):
+    result = subprocess.run(["git", *words], capture_output=True, text=True)
+    if result.returncode != 0:
+        raise SystemExit(f"handoff_manifest: git {' '.join(words)} failed: {result.stderr.strip()}")
+    return result.stdout
+
+
+def signoff_lines(signoff_dir, def_file, def_digest):
+    report = signoff_dir / "report.json"
+    if not report.is_file():
+        return [f"sign-off run: none in {signoff_dir}"]
+    data = json.loads(report.read_text())
+    checks = data.get("checks", {})
+    passed = [name for name, check in checks.items() if check.get("status") == "pass"]
+    others = {}
+    for name, check in checks.items():
+        if check.get("status") != "pass":
+            others.setdefault(check.get("status", "unknown"), []).append(name)
+    counts = "; ".join([f"{len(passed)} passed"] + [f"{status}: {', '.join(names)}" for status, names in others.items()])
+    judged = [digest for name, digest in data.get("inputs", {}).items() if name.endswith("/final.def")]
+    same = "the same final.def" if judged == [def_digest] else "another final.def, not this one"
+    return [f"sign-off run: {signoff_dir}",
+            f"sign-off verdict: {data.get('verdict', 'none')} {data.get('name', '')} ({counts})",
+            f"sign-off judged: {same} ({def_file} sha256 {def_digest})"]
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("handoff", nargs="?", default="build/handoff")
+    parser.add_argument("--def", dest="def_file", default="build/layout/final.def")
+    parser.add_argument("--signoff", default="build/signoff/fpn_corrector")
+    parser.add_argument("--out", help="the manifest file; standard output without it")
+    args = parser.parse_args()
+
+    handoff = pathlib.Path(args.handoff)
+    out = pathlib.Path(args.out) if args.out else None
+    files = []
+    for path in sorted(handoff.rglob("*")):
+        name = path.relative_to(handoff).as_posix()
+        if name.split("/")[0] == "work" or not path.is_file() or (out and path.resolve() == out.resolve()):
+            continue
+        files.append((name, path.stat().st_size, sha256(path)))
+    if not files:
+        print(f"handoff_manifest: no files in {handoff}", file=sys.stderr)
+        return 1
+
+    commit = git("rev-parse", "HEAD").strip()
+    status = git("status", "--porcelain").splitlines()
+    untracked = sum(line.startswith("??") for line in status)
+    tree = "clean" if not status else f"not clean: {len(status) - untracked} changed, {untracked} untracked"
+    lines = ["# Hand-off views of fpn_corrector, written by scripts/handoff_manifest.py",
+             f"commit: {commit} ({tree})"]
+    lines += signoff_lines(pathlib.Path(args.signoff), args.def_file, sha256(args.def_file))
+    lines.append("")
+    width = max(len(str(size)) for _, size, _ in files)
+    lines.append(f"{'sha256':64}  {'bytes':>{width}}  path")
+    lines += [f"{digest}  {size:>{width}}  {name}" for name, size, digest in files]
+    text = "\n".join(lines) + "\n"
+    if out:
+        out.write_text(text)
+    else:
+        sys.stdout.write(text)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
