@@ -171,9 +171,13 @@ handoff: $(KIT_DIR)/done $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOU
 		> $(HANDOFF_DIR)/reports/timing_aged.rpt
 	cat $(HANDOFF_DIR)/reports/timing_aged.rpt $(HANDOFF_DIR)/reports/clock_layers.rpt
 
-# Manifest
+# Register map
+	[ ! -d $(BUILD)/regmap ] || cp -r $(BUILD)/regmap $(HANDOFF_DIR)/regmap
+
+# Manifest and completeness
 	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF_DIR) --def $(LAYOUT_DIR)/final.def --signoff $(SIGNOFF_OUT) \
 		--out $(HANDOFF_DIR)/MANIFEST.txt
+	$(PYTHON) flow/handoff.py check $(HANDOFF_DIR) --top $(TOP)
 
 # Checks of the project's own
 check-floorplan: $(LAYOUT_DIR)/4_place.def

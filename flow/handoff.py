@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Sign-off inputs, abstract outline and timing summary of the hand-off views."""
+"""Sign-off inputs, abstract outline, timing summary and completeness of the hand-off views."""
 
 import argparse
 import hashlib
@@ -224,6 +224,50 @@ def summarize_unaged(derate_dir, late):
     return missing
 
 
+# Completeness
+
+def expected_views(top):
+    """The files of a complete hand-off, and the patterns of which at least one must match."""
+    files = [f"{top}.gds", f"{top}.lef", f"{top}.v", "sdc/func.sdc", "sdc/shift.sdc",
+             "reports/timing_aged.rpt", "reports/clock_layers.rpt", "MANIFEST.txt"]
+    files += [f"lib/{top}_{corner}.lib" for corner in CORNERS]
+    files += [f"spef/{top}_{corner}.spef" for corner in CORNERS]
+    return files, ["regmap/*.csv", "regmap/*.h"]
+
+
+def check_views(args):
+    handoff = pathlib.Path(args.handoff)
+    files, patterns = expected_views(args.top)
+    problems = []
+    for name in files:
+        path = handoff / name
+        if not path.is_file():
+            problems.append(f"{name} is missing")
+        elif path.stat().st_size == 0:
+            problems.append(f"{name} is empty")
+    for pattern in patterns:
+        if not list(handoff.glob(pattern)):
+            problems.append(f"no {pattern}")
+
+    # Anything else that was copied in, work/ aside, must not be empty either.
+    listed = set(files)
+    for path in sorted(handoff.rglob("*")):
+        name = path.relative_to(handoff).as_posix()
+        if name.split("/")[0] == "work" or name in listed or not path.is_file():
+            continue
+        if path.stat().st_size == 0:
+            problems.append(f"{name} is empty")
+
+    total = len(files) + len(patterns)
+    if problems:
+        print(f"FAIL hand-off views in {handoff}: {len(problems)} problem(s)")
+        for problem in problems:
+            print(f"     {problem}")
+        return 1
+    print(f"PASS hand-off views in {handoff}: {total} expected views and reports present and not empty")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -256,6 +300,11 @@ def main():
     unaged.add_argument("--late", required=True)
     unaged.add_argument("--out", required=True)
     unaged.set_defaults(run=unaged_sdc)
+
+    check = commands.add_parser("check", help="fail on a missing or empty view or report")
+    check.add_argument("handoff")
+    check.add_argument("--top", default="fpn_corrector")
+    check.set_defaults(run=check_views)
 
     args = parser.parse_args()
     return args.run(args)

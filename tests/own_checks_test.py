@@ -96,6 +96,19 @@ def scan_netlist(chains, flops, tie_one_enable=False):
     return "\n".join(lines) + "\n"
 
 
+def handoff_folder(folder):
+    """A hand-off folder with every expected view present, each a line long."""
+    files = ["fpn_corrector.gds", "fpn_corrector.lef", "fpn_corrector.v", "sdc/func.sdc", "sdc/shift.sdc",
+             "reports/timing_aged.rpt", "reports/clock_layers.rpt", "MANIFEST.txt",
+             "regmap/fpn_corrector_regs.csv", "regmap/fpn_corrector_regs.h"]
+    files += [f"lib/fpn_corrector_{corner}.lib" for corner in ("SS", "TT", "FF")]
+    files += [f"spef/fpn_corrector_{corner}.spef" for corner in ("SS", "TT", "FF")]
+    for name in files:
+        os.makedirs(os.path.dirname(os.path.join(folder, name)), exist_ok=True)
+        write(folder, name, f"{name}\n")
+    return folder
+
+
 def then(first, second):
     """Run the second command only when the first, which prepares its input, succeeded."""
     code, output = run(first)
@@ -145,6 +158,15 @@ def main():
         move = [sys.executable, os.path.join(TESTS, "move_clock_wires.py"), good_def, moved_def]
         outcomes.append(("clock trunk layers, trunk moved to M5", run(layers + [good_def]),
                          then(move, layers + [moved_def])))
+
+        views = [sys.executable, os.path.join(ROOT, "flow", "handoff.py"), "check"]
+        good_views = handoff_folder(os.path.join(folder, "handoff_good"))
+        empty_views = handoff_folder(os.path.join(folder, "handoff_empty"))
+        open(os.path.join(empty_views, "spef", "fpn_corrector_TT.spef"), "w").close()
+        missing_views = handoff_folder(os.path.join(folder, "handoff_missing"))
+        os.remove(os.path.join(missing_views, "regmap", "fpn_corrector_regs.h"))
+        outcomes.append(("hand-off views, one empty", run(views + [good_views]), run(views + [empty_views])))
+        outcomes.append(("hand-off views, one missing", run(views + [good_views]), run(views + [missing_views])))
 
         check_tcl = tool_command("CHECK_TCL")
         slew = check_tcl + [os.path.join(SCRIPTS, "clock_slew.tcl")]
