@@ -125,11 +125,14 @@ gds: $(LAYOUT_DIR)/final.gds
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_RUN = HANDOFF_DIR=$(HANDOFF_DIR) $(CHECK_TCL) -threads $(THREADS) flow/handoff_views.tcl
+UNAGED_CELL_DERATE := 1.05
 
 .PHONY: handoff
 handoff: $(KIT_DIR)/done $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.gds
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)/lib $(HANDOFF_DIR)/spef $(HANDOFF_DIR)/sdc $(HANDOFF_DIR)/reports $(HANDOFF_DIR)/work
+	$(PYTHON) scripts/clock_layers.py $(LAYOUT_DIR)/final.def > $(HANDOFF_DIR)/reports/clock_layers.rpt \
+		|| { cat $(HANDOFF_DIR)/reports/clock_layers.rpt; echo "handoff: the clock wire on M6 and M7 is under its target"; exit 1; }
 	cp $(LAYOUT_DIR)/final.gds $(HANDOFF_DIR)/$(TOP).gds
 	cp $(LAYOUT_DIR)/final.v $(HANDOFF_DIR)/$(TOP).v
 	cp $(FUNC_SDC) $(SHIFT_SDC) $(HANDOFF_DIR)/sdc/
@@ -151,12 +154,28 @@ handoff: $(KIT_DIR)/done $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOU
 				$(HANDOFF_RUN) > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 		done; \
 	done
+
+# Setup at SS with and without the ageing share of the late cell derate
+	for sdc in $(FUNC_SDC) $(SHIFT_SDC); do \
+		mode=$$(basename $$sdc .sdc); \
+		unaged=$(HANDOFF_DIR)/work/unaged_$$mode.sdc; \
+		$(PYTHON) flow/handoff.py unaged-sdc $$sdc --late $(UNAGED_CELL_DERATE) --out $$unaged || exit 1; \
+		for run in aged:$$sdc unaged:$$unaged; do \
+			kind=$${run%%:*}; log=$(HANDOFF_DIR)/work/$${kind}_$${mode}_SS.log; \
+			HANDOFF_CORNER=SS HANDOFF_TIMING=$(HANDOFF_DIR)/work/derate/$$kind/$$mode/SS SDC_FILE=$${run#*:} \
+				$(HANDOFF_RUN) > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+		done; \
+	done
 	$(PYTHON) flow/handoff.py timing $(HANDOFF_DIR)/work/timing --top $(TOP) --sdc $(FUNC_SDC) $(SHIFT_SDC) \
 		$$([ -f $(HANDOFF_DIR)/work/source.txt ] && echo --source $(HANDOFF_DIR)/work/source.txt) \
+		--derate $(HANDOFF_DIR)/work/derate --unaged-late $(UNAGED_CELL_DERATE) \
 		> $(HANDOFF_DIR)/reports/timing_aged.rpt
-	$(PYTHON) scripts/clock_layers.py $(LAYOUT_DIR)/final.def > $(HANDOFF_DIR)/reports/clock_layers.rpt \
-		|| echo "handoff: the clock wire on M6 and M7 is under its target"
 	cat $(HANDOFF_DIR)/reports/timing_aged.rpt $(HANDOFF_DIR)/reports/clock_layers.rpt
+
+# Manifest and completeness
+	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF_DIR) --def $(LAYOUT_DIR)/final.def --signoff $(SIGNOFF_OUT) \
+		--out $(HANDOFF_DIR)/MANIFEST.txt
+	$(PYTHON) flow/handoff.py check $(HANDOFF_DIR) --top $(TOP)
 
 # Layout pictures
 # They read whatever final.def the layout folder holds and never rebuild the layout, so a run

@@ -8,6 +8,7 @@ import tempfile
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
 SCRIPTS = os.path.join(ROOT, "scripts")
+TESTS = os.path.join(ROOT, "tests")
 
 SDC = """\
 create_clock -name core_clk -period 1000 [get_ports core_clk]
@@ -95,6 +96,27 @@ def scan_netlist(chains, flops, tie_one_enable=False):
     return "\n".join(lines) + "\n"
 
 
+def handoff_folder(folder):
+    """A hand-off folder with every expected view present, each a line long."""
+    files = ["fpn_corrector.gds", "fpn_corrector.lef", "fpn_corrector.v", "sdc/func.sdc", "sdc/shift.sdc",
+             "reports/timing_aged.rpt", "reports/clock_layers.rpt", "MANIFEST.txt",
+             "regmap/fpn_corrector_regs.csv", "regmap/fpn_corrector_regs.h"]
+    files += [f"lib/fpn_corrector_{corner}.lib" for corner in ("SS", "TT", "FF")]
+    files += [f"spef/fpn_corrector_{corner}.spef" for corner in ("SS", "TT", "FF")]
+    for name in files:
+        os.makedirs(os.path.dirname(os.path.join(folder, name)), exist_ok=True)
+        write(folder, name, f"{name}\n")
+    return folder
+
+
+def then(first, second):
+    """Run the second command only when the first, which prepares its input, succeeded."""
+    code, output = run(first)
+    if code != 0:
+        return 0, f"could not prepare the input: {output}"
+    return run(second)
+
+
 def tool_command(variable):
     text = subprocess.run(["make", "-s", "-f", os.path.join(ROOT, "tools", "checks.mk"), "--eval",
                            f"print-command: ; @echo $({variable})", "print-command"],
@@ -131,6 +153,20 @@ def main():
         bad_def = write(folder, "bad.def", tiny_def("M3"))
         layers = [sys.executable, os.path.join(SCRIPTS, "clock_layers.py")]
         outcomes.append(("clock trunk layers", run(layers + [good_def]), run(layers + [bad_def])))
+
+        moved_def = os.path.join(folder, "moved.def")
+        move = [sys.executable, os.path.join(TESTS, "move_clock_wires.py"), good_def, moved_def]
+        outcomes.append(("clock trunk layers, trunk moved to M5", run(layers + [good_def]),
+                         then(move, layers + [moved_def])))
+
+        views = [sys.executable, os.path.join(ROOT, "flow", "handoff.py"), "check"]
+        good_views = handoff_folder(os.path.join(folder, "handoff_good"))
+        empty_views = handoff_folder(os.path.join(folder, "handoff_empty"))
+        open(os.path.join(empty_views, "spef", "fpn_corrector_TT.spef"), "w").close()
+        missing_views = handoff_folder(os.path.join(folder, "handoff_missing"))
+        os.remove(os.path.join(missing_views, "regmap", "fpn_corrector_regs.h"))
+        outcomes.append(("hand-off views, one empty", run(views + [good_views]), run(views + [empty_views])))
+        outcomes.append(("hand-off views, one missing", run(views + [good_views]), run(views + [missing_views])))
 
         check_tcl = tool_command("CHECK_TCL")
         slew = check_tcl + [os.path.join(SCRIPTS, "clock_slew.tcl")]
