@@ -278,6 +278,13 @@ layout folder, and rebuilds them first when their inputs have changed.
      - worst setup and hold slack of each mode and corner with its path
    * - reports/clock_layers.rpt
      - the share of clock trunk wire on M6 and M7 for each clock
+   * - regmap/fpn_corrector_regs.csv, regmap/fpn_corrector_regs.h
+     - the register map for software and the chip's register catalogue,
+       one row per field, generated from the register table of
+       *fpn_corrector interface*
+   * - MANIFEST.txt
+     - every file of the set with its size and sha256, the commit that
+       built it and the sign-off run that judged the layout
 
 The parasitics and the timing report come from the whole sign-off run when
 that run judged the same final.def (its report holds the file's hash).
@@ -285,6 +292,34 @@ Otherwise the views sessions extract the final database with the platform's
 rules, and the timing report comes from our own report_checks, one session
 per mode and corner, with the mode's full SDC. The kit's extraction rules
 have a single corner, so the three SPEF files hold the same values.
+
+The timing report also gives the worst setup slack at SS without the
+ageing share of the late cell derate (cells at 1.05 instead of 1.11, the rest
+unchanged), from our own timing sessions on the same layout and parasitics.
+It shows what the long-life grade costs, and is not a signed-off figure.
+
+``make handoff`` stops when the clock trunk wire on M6 and M7 is under its
+target (90%), and at its end when any view or report of the table above is
+missing or empty.
+
+Each view is rebuilt from a clean checkout with the installed tools:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Command
+     - Rebuilds
+   * - ``make gds THREADS=8``
+     - the kit copies, synthesis, every layout stage, final.gds and the
+       register map
+   * - ``make signoff THREADS=8``
+     - the whole sign-off run and the project's own checks on that layout
+   * - ``make handoff THREADS=8``
+     - the views, the reports and the manifest, from the layout and the
+       sign-off run's parasitics
+   * - ``make regmap``
+     - the register map view alone
 
 The timing models are written from the functional SDC without its
 set_driving_cell line. With it, every arc of a model would include the
@@ -310,6 +345,8 @@ Known limits
 * An extraction made by the views sessions leaves out the via resistances
   that the sign-off extraction sets, so its figures can differ slightly from
   sign-off's.
-* The block is not yet signed off. Until a whole sign-off run passes, the
-  views come from the best routed database, and the README gives the state
-  of the open checks.
+* The views have not been loaded into a chip-level run, so the chip's
+  first flat timing is their first use. A block's hold inside a chip has
+  read a few ps worse in flat timing than alone, and the block's worst hold
+  slack at FF is small (see the README), so the chip should time the block
+  flat with its netlist and SPEF before it freezes its own tree.
