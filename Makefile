@@ -35,7 +35,7 @@ export LAYOUT_DIR KIT_DIR
 export NETLIST := $(SYNTH_DIR)/$(TOP).v
 export SDC_FILE := $(FUNC_SDC)
 
-.PHONY: all kit synth equivalence equivalence-place floorplan pdn scan-swap place cts route eco finish gds \
+.PHONY: all release worst-paths kit synth equivalence equivalence-place floorplan pdn scan-swap place cts route eco finish gds \
 	check-floorplan xcheck signoff-early signoff bench ci clean FORCE \
 	check-derates check-utilization check-slvt check-clock-layers check-clock-slew scan-sim check-selftest own-checks
 .DELETE_ON_ERROR:
@@ -234,7 +234,7 @@ CASES_DIR := $(BUILD)/cases
 regmap:
 	$(PYTHON) scripts/regmap.py doc/interface.rst --out $(REGMAP_DIR)
 	$(PYTHON) -m model.generate config --out $(CASES_DIR)
-gds signoff handoff: regmap
+gds signoff release handoff: regmap
 
 # Sign-off
 signoff-early: $(LAYOUT_DIR)/4_place.def
@@ -246,6 +246,21 @@ signoff: $(SYNTH_DIR)/$(TOP).v $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds
 	signoff run -j $(THREADS) -D build=$(BUILD) $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) -k own-checks BUILD=$(BUILD) THREADS=$(THREADS) || status=1; \
 	exit $$status
+
+# Worst paths of the whole run, for the hand-off record
+TIMING_OUT := $(SIGNOFF_OUT)/timing
+worst-paths:
+	$(PYTHON) scripts/worst_paths.py $(TIMING_OUT)/func/SS/setup.rpt --count 5
+	$(PYTHON) scripts/worst_paths.py $(TIMING_OUT)/shift/SS/setup.rpt --count 1
+	$(PYTHON) scripts/worst_paths.py $(TIMING_OUT)/func/FF/hold.rpt --count 5
+	$(PYTHON) scripts/worst_paths.py $(TIMING_OUT)/shift/FF/hold.rpt --count 1
+
+# The release: the whole run at the release bars, then the own checks and the hand-off views.
+# Only SIGNOFF PASS lets it go on.
+release: $(SYNTH_DIR)/$(TOP).v $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds
+	signoff run -j $(THREADS) -D build=$(BUILD) $(SIGNOFF_CONFIG) --release --out $(SIGNOFF_OUT)
+	$(MAKE) own-checks BUILD=$(BUILD) THREADS=$(THREADS)
+	$(MAKE) handoff BUILD=$(BUILD) THREADS=$(THREADS)
 
 bench:
 	signoff run -j $(THREADS) -D build=$(BUILD) $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench
