@@ -34,9 +34,11 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_timing -setup -skip_pin_swap
 
-# Hold on the extracted wires needs a smaller margin than the stages before, whose
-# estimates it stands in for. With theirs, the round padded over a thousand ends that met.
-set eco_hold_margin 2
+# Hold is padded to 12 ps on the extracted wires, because a block's hold read a few ps
+# worse in a chip's flat timing than alone. From 2 ps this took the worst hold at FF (scan
+# hops from QN to SI) from 6.3 to 13.3 ps for about 1,500 more buffers, and setup at SS
+# lost 0.1 ps.
+set eco_hold_margin 12
 repair_timing -hold -hold_margin $eco_hold_margin
 
 # Slew comes last, because the hold buffers load the nets they join.
