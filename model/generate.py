@@ -428,7 +428,16 @@ def reg_reset():
             scenario.idle(800)
             frame(scenario, [{}] * lines)
     scenario.check_status()
+    read_staged_twice(scenario)
     return scenario
+
+
+def read_staged_twice(scenario):
+    """Read every staged register twice: a read that stored its zero write data shows on the second."""
+    scenario.sync()
+    for _ in range(2):
+        for address, value in scenario.staged.registers().items():
+            scenario.command("rd", f"{address:03x}", f"{value:x}", "ffffffff")
 
 
 def reset_min():
