@@ -8,7 +8,7 @@ import numpy as np
 
 from model.fpn_model import ConfigSet
 from model.mapcodec import LANES, MAP_FIFO_DEPTH, MAX_GROUPS, VALUES_PER_LINE
-from model.scenario import Scenario
+from model.scenario import LINE_GAP, Scenario
 
 COMMAND = "python3 -m model.generate"
 
@@ -114,7 +114,8 @@ def workload():
 
 
 def escapes(depth):
-    scenario = Scenario("escapes", 21, f"D = {depth} and more escapes in a substream, spread, clustered and followed by a pause")
+    scenario = Scenario("escapes", 21, f"D = {depth} and more escapes in a substream, spread, clustered and followed by a pause, "
+                        "and pauses near a line end while a decoder catches up")
     spread = list(range(40, 40 + 10 * (depth + 1), 10))
     cluster = list(range(20, 21 + depth))
     plans = [
@@ -151,6 +152,7 @@ def escapes(depth):
     flood = with_escapes(quiet_maps(9), [(lane, 0, cluster) for lane in range(LANES)])
     scenario.send_block(scenario.block_for(0, maps=flood, max_escapes=None), due=len(plans))
     scenario.send_block(blocks[2], due=len(plans) + 1)
+    send_pause_blocks(scenario, cluster, len(plans) + 2)
     scenario.start(BASE_CONFIG)
 
     # the last line pauses after its misses, so the decoder catches up and the
@@ -171,7 +173,60 @@ def escapes(depth):
     first_miss = (cluster[-1] - 1, cluster[-1] + 6)
     scenario.command("rdg", "044", LANES * (VALUES_PER_LINE - first_miss[1]), LANES * (VALUES_PER_LINE - first_miss[0]))
     scenario.idle(400)
+    pause_frame(scenario, cluster)
     return scenario
+
+
+# Pauses at a line end while a decoder catches up
+PAUSE_LANE = 4
+PAUSE_BEAT = 504
+PAUSE_LINES = 8
+
+
+def pause_maps(cluster, ending):
+    """Lane 4's dark substream misses from the cluster on and ends in escapes, then 16-bit codes."""
+    escapes, wide = ending
+    first = VALUES_PER_LINE - escapes - wide
+    maps = with_escapes(quiet_maps(110, 0.6, 0.6), [(PAUSE_LANE, 0, cluster + list(range(first, first + escapes)))])
+    stream = maps[0][PAUSE_LANE]
+    for position in range(VALUES_PER_LINE - wide, VALUES_PER_LINE):
+        stream[position] = -8
+    for position in range(cluster[-1] - 1, cluster[-1] + 7):
+        if stream[position] == 0:
+            stream[position] = 3
+    return maps
+
+
+def send_pause_blocks(scenario, cluster, first_due):
+    """Blocks of the pause frame: one for each pause line, then a plain one.
+
+    The pixels pause a few beats before the line end while the decoder, behind since its misses,
+    is still decoding the ending with reads of the padding words in flight. It finishes the block
+    in the pause, when nothing else keeps the slice clock running. The blocks are padded to 56
+    groups so that reads go on to the last value.
+    """
+    endings = [(11, 0), (9, 4)]
+    for number in range(PAUSE_LINES):
+        maps = pause_maps(cluster, endings[number % 2])
+        block = scenario.block_for(number, maps=maps, ks=[0] * 16, max_escapes=None, groups=MAX_GROUPS)
+        scenario.send_block(block, due=first_due + number)
+    scenario.send_block(scenario.block_for(PAUSE_LINES, maps=quiet_maps(120)), due=first_due + PAUSE_LINES)
+
+
+def pause_frame(scenario, cluster):
+    """The pause lines, then a line whose block must decode from its first word.
+
+    Every line starts one cycle later in the store's 4-cycle slot schedule than the one before,
+    so both endings meet each phase of the slots in the last reads of the block.
+    """
+    scenario.sync()
+    scenario.idle(600)
+    lines = [{"underrun": (PAUSE_LANE, 0, cluster[-1] - 1, cluster[-1] + 6, PAUSE_BEAT), "gaps": {PAUSE_BEAT: 40},
+              "idle": LINE_GAP + 1, "raw": scenario.rng.integers(3000, 30000, (VALUES_PER_LINE, LANES))}
+             for _ in range(PAUSE_LINES)]
+    frame(scenario, lines + [{"raw": scenario.scene(VALUES_PER_LINE, 68)}], ob_rows=1)
+    # The underrun count already holds the unchecked flood line, which the bench did not tally.
+    scenario.check_status(counters=False)
 
 
 def blocks():
