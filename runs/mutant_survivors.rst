@@ -1,0 +1,201 @@
+Mutant survivors of the bench
+=============================
+
+The last whole sign-off run left seven mutants alive: three of the 30 drawn over all modules and four of
+the 20 drawn in control logic. Its report read::
+
+    all      90 % (at least 85), 27 of 30 caught (1 others proved equivalent)
+    control  80 % (at least 70), 16 of 20 caught (0 others proved equivalent)
+
+We took each survivor, worked out from the RTL what it changes and when, and checked the reasoning in
+simulation on a copy of the RTL outside the repository with the mutation made by hand in the one instance
+that the draw names. Two survivors change the ports in a case the bench did not reach, and the bench now
+catches both. One is equivalent to the RTL, and the equivalence checker proves it. Four stay open: two
+that we believe equivalent but could not prove, one that we could neither catch nor prove, and one that
+changes the ports only in a timing that the specification leaves free.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 26 34 33
+
+   * - Mutant
+     - Place
+     - Change
+     - Answer
+   * - 20
+     - fpn_map_decoder.sv:319, slice[4] dark decoder
+     - requests_open[1] stuck at 0 in the busy term
+     - caught by the escapes run (pause frame)
+   * - 26
+     - fpn_map_decoder.sv:304, slice[2] gain decoder
+     - bit 11 of ``12'hFFF << rice_k`` stuck at 1
+     - open, see below
+   * - 29
+     - fpn_map_decoder.sv:157, slice[3] gain decoder
+     - values_left[7] stuck at 0 in the issue term
+     - open, see below
+   * - 90
+     - fpn_status_cdc.sv:99
+     - the copy condition of status_primed stuck at 1
+     - open, see below
+   * - 97
+     - fpn_map_decoder.sv:97, slice[5] dark decoder
+     - bit 6 of ``values_left - 10'd1`` inverted
+     - proven equivalent
+   * - 98
+     - fpn_regs.sv:145
+     - write_complete stuck at 1 for staged_ctrl
+     - caught by the register reset run
+   * - 101
+     - fpn_config_cdc.sv:120
+     - accept inverted for pending_temp
+     - open, see below
+
+Caught by new scenarios
+-----------------------
+
+**98.** With the condition stuck, CTRL takes ``reg_wdata[2:0]`` at every edge of the staging clock
+whose request addresses 0x004, reads included. The bench drives the write data to 0 during a read, so
+a read of CTRL returns the old value and leaves 0 behind. The bench read CTRL only once after each write,
+and always wrote the whole set before a commit, so the change never showed. The register reset run now
+reads every staged register twice at its end. The second read of CTRL gives 0 instead of 3.
+
+**20.** busy keeps the lane slice's clock gate open while a decoder has reads in flight. With bit 1 of
+requests_open lost, busy drops when exactly two reads are open. If nothing else holds the gate open,
+the slice clock stops, the two words come back unseen and requests_open stays at 2. The next start then
+counts two stale reads and drops the header and first code word of the next block, so the lane's dark
+values are wrong from that line on.
+
+The slice is idle with reads open only when a decoder finishes its block while no pixel is in the
+pipeline. A decoder is normally ahead of its lane, and every flush comes with a pixel beat that holds
+the gate open for nine cycles, long enough for every read in flight to come back. The case arises when the decoder
+is behind after misses (more than D escapes in its line) and the pixels pause a few beats before the
+line end: it then decodes the rest of its block in the pause, with reads of the padding words still
+open when it finishes. Whether two reads are open at that moment depends on where the last reads fall
+in the store's 4-cycle slots. We therefore built two endings (eleven escapes, or nine escapes and four
+16-bit codes) that each hit in two of the four phases, and start every line one cycle later than the
+one before. The escapes run ends with a frame of eight such lines in lane 4 and a plain line after them.
+Moving the whole frame by one, two or three cycles still caught the mutant in our scratch runs.
+
+Proven equivalent
+-----------------
+
+The patches in ``tests/mutants`` make each mutation in the module, so in every instance, and
+``tools/mutant_equivalence.sh`` applies one to a copy of the RTL in ``build/mutants``, synthesizes the
+mutated copy and proves it against the RTL as committed from the reset on, with registers free. A
+proof of the module covers the one instance of the draw, and where the module's ports are unchanged the
+top's ports are too, because the other instances and modules see only those ports.
+
+**97.** Inverting bit 6 of the decrement moves values_left through other values, but from 512 it still
+reaches 0 after exactly 512 steps and never before, and values_left is read only as ``values_left !=
+10'd0``. The mutated count equals the true one with bit 6 flipped on odd counts. The checker found this
+relation on the decoder alone::
+
+    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode reset, with
+    registers free (not paired one to one), assuming the run starts from a reset, 4 ticks of clk: rst=1; ...
+
+Open
+----
+
+**26.** The remainder mask differs only for k of 12 to 15. The fill drops every block with a header k
+above 11 (the blocks run sends one and checks BLOCK_DROPPED), and a decoder reads only queued blocks,
+whose groups no fill write may touch until they are released. So k is at most 11 whenever a value is
+formed, and we found no way to the ports. We have no proof. On the decoder alone the header is a free
+input and the checker finds the difference (val_data[10], exit 1). On the top the header comes out of
+the map banks, which the checker takes as boxes with free outputs, so no proof there can hold k below
+12 either.
+
+**29.** No read is issued while values_left is exactly 128, at the 384th value of a block. That delays
+one read by a cycle, or holds reads back while the decoder waits at 128. When the lane pops every cycle
+the queue holds or has in flight three words, twelve cycles of 16-bit codes, and a read delayed by a
+cycle comes back at most four cycles late, within the nine cycles that *fpn_corrector plan*, Sizes and
+margins, leaves for a read. A decoder waiting at 128 with an empty queue would have to have used bits
+faster than the store delivers them, 16 a cycle, which no code does. Runs of 16-bit codes through the
+384th value, after seven and after eight escapes, showed no difference. On the decoder alone the
+checker finds the delayed read (rd_req, exit 1). On the whole top it used up its 2400 s budget without
+an answer (exit 2).
+
+**101.** pending_temp takes staged_temp in every core cycle but the one in which the core accepts a
+commit, where the RTL takes it. The scale unit reads temp only in the cycle after the accept, when it
+starts, and the mutant then holds staged_temp of the cycle before the accept. The staged set cannot
+change between the two, because a staged write completes only while COMMIT is not busy, and busy lasts
+from the request toggle until the acknowledge has come back. A register reset asserts the core side's
+crossing reset at once, before the staged registers reset at the next reg_clk edge. We therefore believe
+it equivalent, but the argument needs fpn_regs and fpn_config_cdc together, and the smallest instance
+that holds both is the top. There the checker ran out of a 2400 s budget (exit 2), on our synthesis of
+the mutated copy and on the project's synthesis alike.
+
+**90.** status_primed follows the core's snapshot on every edge of reg_clk instead of only when a
+snapshot arrives, so PRIMED changes up to two reg_clk cycles early. After a register reset with the
+tracker primed, the mutant shows PRIMED at the edge at 3,298 ns and the RTL at 3,318 ns in our scratch
+run. A read held across the reset is served at 3,298 ns and reads 0 in both. The bench leaves one idle
+cycle after an acknowledge, so its next read is served at 3,328 ns and reads 1 in both. Only a read
+started right in the cycle after the acknowledge, served at 3,318 ns, tells them apart. The
+specification says when the first snapshot after a reset may arrive only as "at most 16 reg_clk cycles",
+so a check there would hold the crossing to its present latency rather than to the specification. We
+left it out, and the mutant is not equivalent, so no proof applies either.
+
+Mutant check afterwards
+-----------------------
+
+The run was made on commit a535223 with::
+
+    signoff run -j 4 -D build=build signoff/fpn_corrector.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench
+
+It took 5 minutes 11 seconds at four threads and drew the same 50 mutants as before, with the same
+numbers at the same places. Its report gave::
+
+    PASS  bench        15 of 15 items passed, 31 s
+    PASS  coverage     3 of 3 items passed, 33 s
+    PASS  mutants      2 of 2 items passed, 310 s
+    all      93.333 % (at least 85), 28 of 30 caught (1 others proved equivalent)
+    control  85 % (at least 70), 17 of 20 caught (0 others proved equivalent)
+        note: survivor 26 (all): rtl/fpn_map_decoder.sv:304: bit 11 of '12'hFFF << rice_k' stuck at 1, ...
+        note: survivor 29 (all): rtl/fpn_map_decoder.sv:157: slice[3].u_slice.u_gain_decoder.values_left[7] stuck at 0 ...
+        note: survivor 90 (control): rtl/fpn_status_cdc.sv:99: 'request_synced != acknowledge_toggle' stuck at 1 ...
+        note: survivor 97 (control): rtl/fpn_map_decoder.sv:97: bit 6 of 'values_left - 10'd1' inverted ...
+        note: survivor 101 (control): rtl/fpn_config_cdc.sv:120: u_config_cdc.accept inverted ...
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Before
+     - After
+   * - caught of 30, all modules
+     - 27
+     - 28
+   * - caught of 20, control
+     - 16
+     - 17
+   * - survivors proven equivalent by us
+     - 0
+     - 1 (97)
+   * - line coverage
+     - 99.78%
+     - 99.78%
+   * - branch coverage
+     - 98.98%
+     - 98.98%
+   * - all ten runs together (sign-off's simulation time)
+     - 2.5 s
+     - 3.8 s
+
+Sign-off still counts 97 as a survivor, because its own proof gives up after about a minute. It
+replaced mutant 6 by its own proof in both runs.
+
+What was not done
+-----------------
+
+The bench and the mutant check ran on the RTL only. Gate-level runs, which repeat every bench run on the
+netlists, were not made for the new scenarios. The pause frame catches mutant 20 through timing that
+depends on the store's slot phases. A change in the escapes run before the frame moves those phases, and
+we checked only shifts of one to three cycles.
+
+We also saw that *fpn_corrector interface*, Map stream interface, promises lines without underruns
+whenever a block arrives before the previous mapped line ends, while the decoders fill their FIFOs in the idle cycles between lines. In a
+scratch run with 16 idle cycles before each mapped line, and blocks of 39 groups that were all complete
+in time, every beat of the three lines after the first missed its map values. With 24 idle cycles and
+more the same lines were exact. The specification asks for 16 idle cycles before a frame start only and
+gives no least idle time between mapped lines.
