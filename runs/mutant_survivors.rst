@@ -111,7 +111,7 @@ the queue holds or has in flight three words, twelve cycles of 16-bit codes, and
 cycle comes back at most four cycles late, within the nine cycles that *fpn_corrector plan*, Sizes and
 margins, leaves for a read. A decoder waiting at 128 with an empty queue would have to have used bits
 faster than the store delivers them, 16 a cycle, which no code does. Runs of 16-bit codes through the
-384th value, after seven and after eight escapes, showed no difference. On the decoder alone the
+384th value, after seven and after eight escapes, passed on the RTL and on the mutant alike. On the decoder alone the
 checker finds the delayed read (rd_req, exit 1). On the whole top it used up its 2400 s budget without
 an answer (exit 2).
 
@@ -123,7 +123,9 @@ from the request toggle until the acknowledge has come back. A register reset as
 crossing reset at once, before the staged registers reset at the next reg_clk edge. We therefore believe
 it equivalent, but the argument needs fpn_regs and fpn_config_cdc together, and the smallest instance
 that holds both is the top. There the checker ran out of a 2400 s budget (exit 2), on our synthesis of
-the mutated copy and on the project's synthesis alike.
+the mutated copy and on the project's synthesis alike, and of a 3600 s budget on ours, where it found
+no relation for 120 register bits. It adds that the proof may hold with registers that no reset sets
+chosen after the reset, a weaker claim that we did not run.
 
 **90.** status_primed follows the core's snapshot on every edge of reg_clk instead of only when a
 snapshot arrives, so PRIMED changes up to two reg_clk cycles early. After a register reset with the
