@@ -208,16 +208,19 @@ built.
 
 A block is used without underruns when it has no more than MAP_FIFO_DEPTH
 escapes in any substream, its last beat is transferred before the
-previous mapped line ends, and the line follows the previous line in the
-640-cycle slot, so that at least 128 idle cycles come before its first beat.
-The decoders pre-fill their FIFOs in those idle cycles. With a shorter gap a
-line can underrun from its first beat even when its block arrived in time
-(in one testbench run 16 idle cycles were too few and 24 were enough), and
-the testbench checks only the 128-cycle gap. For a frame's first block that is the last mapped
-line of the previous frame. A source that sends one line ahead meets this at
-full rate with blocks of up to 56 groups. Right after a core reset there is
-no previous line, and the first mapped line of the first frame can underrun
-unless an optical-black row comes before it.
+previous mapped line ends, and the line keeps the 640-cycle slot, so that at
+least 128 idle cycles come before its first beat. For a frame's first block
+the previous mapped line is the last mapped line of the previous frame. A
+source that sends one line ahead meets this at full rate with blocks of up
+to 56 groups. Right after a core reset there is no previous line, and the
+first mapped line of the first frame can underrun unless an optical-black
+row comes before it.
+
+The decoders pre-fill their FIFOs in the idle cycles before a line. With a
+shorter gap a line can underrun from its first beat even when its block
+arrived in time. In one testbench run 16 idle cycles were too few and 24 were
+enough, and every mapped line of the testbench follows at least 128 idle
+cycles.
 
 Register interface
 ==================
