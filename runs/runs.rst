@@ -127,3 +127,21 @@ the stage reached. The record of each run is the file named in the last column.
      - 0 R, 0 D
      - 14,280
      - signoff_final.rst
+   * - ECO hold margin 12 ps on the fe1065f layout (slack, electrical, clocks and routing only)
+     - sign-off (timing)
+     - +23.6 func
+     - 0
+     - +13.3
+     - 0
+     - 0 R
+     - n/a
+     - eco_hold_margin.rst
+   * - release 1.0 at f506159, make release from a clean checkout, SIGNOFF PASS at the release bars
+     - sign-off
+     - +23.6 func, +228.0 shift
+     - 0
+     - +13.3
+     - 0
+     - 0 R, 0 D
+     - 14,394
+     - release_1_0.rst
