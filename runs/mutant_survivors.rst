@@ -190,8 +190,8 @@ replaced mutant 6 by its own proof in both runs.
 What was not done
 -----------------
 
-The bench and the mutant check ran on the RTL only. Gate-level runs, which repeat every bench run on the
-netlists, were not made for the new scenarios. The pause frame catches mutant 20 through timing that
+The bench and the mutant check ran on the RTL only. The gate-level runs of the new scenarios came later,
+in the release run's gatesim check, which passed every run on both netlists (release_1_0.rst). The pause frame catches mutant 20 through timing that
 depends on the store's slot phases. A change in the escapes run before the frame moves those phases, and
 we checked only shifts of one to three cycles.
 
@@ -199,5 +199,7 @@ We also saw that *fpn_corrector interface*, Map stream interface, promises lines
 whenever a block arrives before the previous mapped line ends, while the decoders fill their FIFOs in the idle cycles between lines. In a
 scratch run with 16 idle cycles before each mapped line, and blocks of 39 groups that were all complete
 in time, every beat of the three lines after the first missed its map values. With 24 idle cycles and
-more the same lines were exact. The specification asks for 16 idle cycles before a frame start only and
-gives no least idle time between mapped lines.
+more the same lines were exact. The specification asked for 16 idle cycles before a frame start only and
+gave no least idle time between mapped lines. It now states that the no-underrun condition holds for a
+line that keeps the 640-cycle slot, with at least 128 idle cycles before it, and what was seen with
+shorter gaps.
