@@ -8,60 +8,80 @@ and a dark scale that follows exposure and temperature once a frame. It is one f
 70,000 cells and ten SRAM macros in an L-shaped outline on ASAP7, built to long-life grade (a 6% aged
 late derate on top of 5% OCV).
 
-![Routed layout](doc/fpn_corrector_layout.png)
+![Placed cells by unit, SRAMs, notch and pin groups](doc/fpn_corrector_layout.png)
+
+The picture shows the L with its notch, the ten SRAMs, the placed cells coloured by unit (lane slices 0
+to 7 with their decoders and FIFOs in a darker shade, map store and fill, tracker and scale, control and
+registers) and the pin groups on the outline. `make picture` draws it with `scripts/layout_picture.py`
+from the final DEF of the release run; runs/fpn_corrector_routed.png shows that run's routed wires.
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
-[doc/interface.rst](doc/interface.rst), and the review of the plan is in
+[doc/interface.rst](doc/interface.rst), the chip team's guide is
+[doc/integration.rst](doc/integration.rst), and the review of the plan is in
 [doc/design_review.rst](doc/design_review.rst).
 
 ## Targets and results
 
-All figures come from the whole sign-off run at commit fe1065f (RTL frozen at 5882e5d), recorded in
-[runs/signoff_final.rst](runs/signoff_final.rst), unless the row names another run. Slacks that involve
-the SRAMs rest on their typical-only timing view and are estimates.
+All figures come from the release run of release 1.0 at commit f506159 (`make release THREADS=8` from a
+clean checkout), recorded in [runs/release_1_0.rst](runs/release_1_0.rst). The RTL is frozen at 5882e5d.
+Slacks that involve the SRAMs rest on their typical-only timing view and are estimates.
 
 | target (specification) | limit | result |
 |---|---|---|
-| core_clk 1.0 GHz, setup at SS 0.63 V 100 C, 5% OCV plus 6% aged late derate, 30 ps uncertainty | slack >= 0 | +23.7 ps (func), +228.4 ps (shift at 200 MHz) |
+| core_clk 1.0 GHz, setup at SS 0.63 V 100 C, 5% OCV plus 6% aged late derate, 30 ps uncertainty | slack >= 0 | +23.6 ps (func), +228.0 ps (shift at 200 MHz); +48.4 ps func without the ageing share (own timing, not signed off) |
 | fabric_clk 800 MHz, reg_clk 100 MHz, asynchronous | slack >= 0, crossings bounded at 1.0 ns | included above; crossings check passes |
-| hold at SS and FF, 8 ps uncertainty | slack >= 0 | +20.1 ps at SS, +6.3 ps at FF |
+| hold at SS and FF, 8 ps uncertainty | slack >= 0 | +29.2 ps at SS, +13.3 ps at FF |
 | port budgets: pixel in 450 ps, pixel out 500 ps, map stream 550 ps, register port 4 ns | in the SDC, met | sdc and slack pass; port skew 14.0 ps |
-| max transition at SS, data / clock | 80 / 50 ps | 72.2 ps / 45.5 ps (own check at every clock tree pin) |
+| max transition at SS, data / clock | 80 / 50 ps | 71.2 ps / 45.5 ps (own check at every clock tree pin) |
 | clock wire above the leaf buffers on M6 and M7 | at least 90% | 97.5% (own check) |
-| SLVT share of cells | at most 32% | 6.8% (own check) |
+| SLVT share of cells | at most 32% | 6.7% (own check) |
 | pixel latency, input register to output register | fixed, at most 12 cycles | 9 cycles in every bench run |
 | throughput | 8 pixels a cycle | 8.0 (bench workload) |
 | starting utilization over the L | 52% | 52.4% (own check at placement start) |
+| outline fixed at RTL freeze (goal of the locked limits) | die area at most 53,266.3 um2 | 53,266.2 um2: 245.376 x 217.080 um box, notch 122.688 x 108.540 um |
 | static IR drop per rail, SRAMs at 3 and 5 mW | at most 2% | 1.16% (8.1 mV) |
 | modes, full scan, clock gating | func and shift | both timed; 16 chains of up to 1,066 flops (own scan shift simulation passes); ICGs on every lane slice, the trackers and the register block |
-| cells | about 54,000 planned | 70,766 synthesized (planned size corrected in doc/plan.rst); 95,978 placed with taps, buffers and fill |
-| outline | L, north-east quarter cut out | 245.376 x 217.080 um box, notch 122.688 x 108.540 um, fixed at RTL freeze |
+| cells | about 54,000 planned | 70,766 synthesized (planned size corrected in doc/plan.rst); 97,522 placed with taps, buffers and fill |
 | signals M1 to M7, power M8 and M9 | | routing check passes with top layer M7 |
+| hand-off set | GDS, LEF, Liberty, netlist, SPEF, SDC, aged timing, clock layers, register map | all built and present (runs/handoff_manifest.txt) |
 
-## Status
+## Release 1.0
 
-The block signs off: `signoff run signoff/fpn_corrector.toml` gave **SIGNOFF PASS** (29 checks passed,
-5 not applicable) on the layout built from commit fe1065f, and the project's own checks passed on it
-(runs/signoff_final.rst). The RTL is frozen at commit 5882e5d with the outline above. There are no
-open items in signoff/pending or tb/pending.
+Release 1.0 is commit f506159. From a clean checkout of it with an empty build folder,
+`make release THREADS=8` built the layout, ran `signoff run signoff/fpn_corrector.toml --release`,
+which gave **SIGNOFF PASS** (31 checks passed; frozen, antenna and levels not applicable), passed every
+one of the project's own checks and built the hand-off set in 37 minutes. Later commits change only
+documents and run records. `make release THREADS=8` rebuilds every figure above.
 
-Known limits, none of which a check fails on:
+Closed in this release: the outline is a locked goal and meets it; the register map is a view of its
+own, generated from the one register table of the interface document and checked by the bench; the
+hand-off target stops on a missing or empty view and on a clock-layer miss, and writes a manifest; the
+aged timing report gives setup without the ageing share; the ECO stage pads hold to 12 ps for flat
+timing at the chip; two surviving mutants are now caught and one is proven equivalent.
 
+Open, with the reasons (no check fails on any of them):
+
+- Five mutants survive the sign-off's draw: 26, 29 and 101 are believed equivalent but not proven (the
+  equivalence checker ends without an answer on the whole block, and the SRAMs are free boxes to it), 90
+  shows only in a read timing that the specification leaves free, and 97 is proven equivalent by our
+  own proof but not by the sign-off's (runs/mutant_survivors.rst). They are weaknesses of the bench.
 - The SRAMs (fakeram_256x64, fakeram_256x128) have a typical timing view only. The SDC derates them by
   1.16 and 0.90, and every slack through them is an estimate.
+- Setup margin at SS is 23.6 ps, on the pixel valid input into the slice clock gates
+  (runs/worst_paths.rst).
+- The no-underrun condition needs the 128 idle cycles of the line slot before a mapped line. A scratch
+  run underran with 16 idle cycles, and the bench drives only lines with 128 or more
+  (doc/interface.rst, Map stream interface).
 - The design is about 70,800 cells against the 54,000 that the specification planned. The map decoders
   hold a four-word buffer, the fill FIFO is 8 x 130 bits and the tracker keeps 128-bit words in
   registers. MAP_FIFO_DEPTH is 8, the depth nearest the planned size (doc/plan.rst, cell count).
 - The reg_clk scan chain holds 264 flops against about 1,066 on the others, because that clock domain
   has only 264 scan flops and chains stay inside one domain.
-- Three of 30 mutants in the main draw and four of 20 in control logic survive (bars 26 and 14). We
-  read them as not visible at the ports.
-- Setup margin at SS is 23.7 ps, and hold at FF 6.3 ps.
-- The sign-off DRC samples windows of the die, and the hand-off views were built from the signed-off
-  database but not timed in a chip around them.
-
-The layout picture (doc/fpn_corrector_layout.png) is generated by `scripts/layout_picture.py --wires`
-from the final DEF of that run.
+- The lane slices are not held to their columns by placement, so their cells spread as the picture
+  shows.
+- The sign-off DRC ran on 110 of 550 windows of the die, its rtl check rests 771 of 49,871 compare
+  points on random cycles, the clock slew check reads the SS extraction for every corner, and the
+  hand-off views were not timed in a chip.
 
 ## Building and checking
 
@@ -71,10 +91,14 @@ with OpenROAD, KLayout, Verilator and the ASAP7 platform of OpenROAD-flow-script
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants, the four-state check, the flow through placement, equivalence of the placed netlist, the early sign-off run and the floorplan and scan target checks |
+| `make ci` | the test command: bench, coverage and mutants, the four-state check, the flow through placement, equivalence of the placed netlist, the early sign-off run, the floorplan and scan target checks and the self-tests of the own checks and the register map generator |
 | `make gds` | the flow from synthesis to the merged GDS in `build/layout` |
 | `make signoff THREADS=8` | the whole sign-off run, then the project's own checks (utilization, SLVT share, clock layers, clock slew, derates, scan shift simulation, four-state check); runs/signoff.csv was recorded at 8 threads |
-| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, both SDCs and the aged timing and clock-layer reports in `build/handoff`, described in [doc/integration.rst](doc/integration.rst) |
+| `make release THREADS=8` | the layout, the whole sign-off run at the release bars, the own checks and the hand-off set |
+| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, both SDCs, the aged timing and clock-layer reports, the register map and a manifest in `build/handoff`, described in [doc/integration.rst](doc/integration.rst) |
+| `make regmap` | the register map view (CSV and C header) from the register table of doc/interface.rst |
+| `make worst-paths` | the worst setup and hold paths of the whole run, summarized |
+| `make picture` | the layout pictures from the final DEF |
 | `make equivalence` | equivalence of the synthesized netlist with the RTL |
 
 `.ci/run` installs what it needs and calls `make ci`. `build/` is the build folder; each stage is
@@ -85,11 +109,11 @@ redone when the content of its inputs changes. The folders are:
 | rtl/ | SystemVerilog RTL, one module per file |
 | tb/ | self-checking testbench, four-state check, SRAM simulation models |
 | model/ | bit-exact reference model, map encoder and the generator of tests/cases |
-| tests/ | generated test vectors, planted faults and tests of the own checks |
+| tests/ | generated test vectors, planted faults, mutant patches for the equivalence proofs and tests of the own checks |
 | constraints/ | SDC by mode (func, shift) |
 | flow/ | layout stages in OpenROAD Tcl, the kit tightening script and the GDS merge |
-| scripts/ | the project's own checks |
+| scripts/ | the project's own checks, the register map generator, the layout picture, the worst-path summary and the hand-off manifest |
 | tools/ | everything that names the team's tools |
 | signoff/ | sign-off configuration, the locked limits and the open items |
 | runs/ | the run table and records |
-| doc/ | specification, interface and review |
+| doc/ | specification, interface, integration notes, review and the generated register map view |
