@@ -103,7 +103,7 @@ from its bumps to those pins comes on top of the block's share.
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Figure (whole sign-off run at fe1065f)
+   * - Figure (release 1.0 run at f506159)
      - VDD
      - VSS
    * - drop inside the block
@@ -113,7 +113,7 @@ from its bumps to those pins comes on top of the block's share.
      - 5.9 mV
      - 7.1 mV
 
-The same run gave 98.6 mW at TT on the workload, 61.0 mW of it in the SRAMs.
+The same run gave 98.7 mW at TT on the workload, 61.0 mW of it in the SRAMs.
 The worst drop of each rail sits at a map bank in the north-west quarter.
 
 Clocks and resets
@@ -171,9 +171,31 @@ later register or core reset (see *fpn_corrector interface*, Resets). The
 map source must resend from the frame-marked block of the next frame after a
 fabric or core reset.
 
-The Liberty views give the clock insertion delay of each clock at its port
-(about 0.11 to 0.14 ns for core_clk at FF). The chip's tree must allow for it
-when it balances the block against its own registers.
+The Liberty views give the clock insertion delay of each clock at its port.
+The release run measured these mean arrivals at the block's registers, which
+the chip's tree must allow for when it balances the block against its own
+registers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - core_clk
+     - 221 ps
+     - 165 ps
+     - 133 ps
+   * - fabric_clk
+     - 104 ps
+     - 79 ps
+     - 65 ps
+   * - reg_clk
+     - 145 ps
+     - 110 ps
+     - 90 ps
 
 Port budgets
 ============
@@ -211,6 +233,10 @@ outside share on its side.
      - their chain's clock
      - 250 ps
      -
+
+The tightest port is pix_in_valid, which opens the lane slices' clock gates
+and keeps 23.6 ps of setup slack at SS inside the block (release 1.0 run). A
+chip that takes more than 450 ps outside on it fails there first.
 
 The hold budget is a minimum delay of 0 outside every port. In shift mode the
 register port keeps its functional share of the 5 ns period, as set in the
@@ -347,6 +373,6 @@ Known limits
   sign-off's.
 * The views have not been loaded into a chip-level run, so the chip's
   first flat timing is their first use. A block's hold inside a chip has
-  read a few ps worse in flat timing than alone, and the block's worst hold
-  slack at FF is small (see the README), so the chip should time the block
-  flat with its netlist and SPEF before it freezes its own tree.
+  read a few ps worse in flat timing than alone. The block keeps 13.3 ps of
+  hold at FF for that, on scan hops from QN to SI, and the chip should time
+  the block flat with its netlist and SPEF before it freezes its own tree.
