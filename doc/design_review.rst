@@ -5,7 +5,8 @@ fpn_corrector design review
 The plan was reviewed against the requirements alone before any design work,
 by working concrete cases through it and recomputing its budgets. That review
 found DR-1 to DR-12. The refined specification was reviewed again in the same
-way and five more cases were found, SR-1 to SR-5. Every fix below is part of
+way and five more cases were found, SR-1 to SR-5. SR-6 came out of a
+scratch testbench run made while answering surviving mutants. Every fix below is part of
 *fpn_corrector plan* and *fpn_corrector interface*. The "Covered by" column
 names the bench run (a +test plusarg of the self-checking testbench) or flow
 run that shows each fix.
@@ -19,7 +20,8 @@ simulation, exists and passes. DR-9 and DR-12 are covered by the placement
 run with the 90-row band in runs/floorplan_outline_height.rst, in which the
 placement stage's grid check passed on both supplies and the quarters ended
 at 75% (north-west), 55% (south-west) and 41% (south-east). The sign-off
-grid and IR drop checks that DR-9 also names have not yet run to completion.
+grid and IR drop checks that DR-9 also names passed in the release 1.0 run
+(runs/release_1_0.rst).
 
 .. list-table::
    :header-rows: 1
@@ -175,3 +177,16 @@ grid and IR drop checks that DR-9 also names have not yet run to completion.
        the core side of the configuration crossing is in reset, as they do
        while COMMIT is busy.
      - +test=core_reset, +test=config, +test=reset_min
+   * - SR-6
+     - The interface promised lines without underruns whenever a block
+       arrived before the previous mapped line ended, but the decoders
+       pre-fill their FIFOs in the idle cycles before a line. With 16 idle
+       cycles every beat of the next mapped lines missed its values, and
+       with 24 they were exact.
+     - low
+     - No RTL change. The condition now requires the 640-cycle line slot of
+       the sensor (at least 128 idle cycles before a mapped line), which the
+       testbench drives, and the interface gives what was seen with shorter
+       gaps.
+     - every run (lines in the 640-cycle slot); the shorter gaps were seen
+       only in a scratch run
