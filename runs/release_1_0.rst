@@ -137,3 +137,15 @@ power is the figure that the configuration states. The clock slew check reads th
 for every corner, since the kit has one set of extraction rules, and the three SPEF views are the
 same file. The views were not loaded into a chip-level run. Five mutants still survive
 (mutant_survivors.rst), and one of them, 97, is proven equivalent by our own proof.
+
+A new user's checkout
+---------------------
+
+A fresh clone of commit ba44299 (release 1.0 plus document changes) was built with an empty HOME
+and only the installed tools: ``.ci/run`` (``make ci``, which passed), then ``make signoff
+THREADS=8`` and ``make handoff THREADS=8``, 47 min 31 s in all. The whole run gave ``SIGNOFF PASS
+fpn_corrector: 31 passed; not applicable: frozen, antenna, levels``, the own checks passed, and
+the hand-off check printed ``PASS hand-off views in build/handoff: 16 expected views and reports
+present and not empty``. Its final.def is byte-identical to the release run's, and every file of
+its hand-off set has the release manifest's hash except the GDS and the SPEF, which differ only
+in the date that their writers stamp into the header.
