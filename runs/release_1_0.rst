@@ -148,4 +148,5 @@ fpn_corrector: 31 passed; not applicable: frozen, antenna, levels``, the own che
 the hand-off check printed ``PASS hand-off views in build/handoff: 16 expected views and reports
 present and not empty``. Its final.def is byte-identical to the release run's, and every file of
 its hand-off set has the release manifest's hash except the GDS and the SPEF, which differ only
-in the date that their writers stamp into the header.
+in the dates that their writers stamp in (the SPEF's header line, and the GDS's library and
+structure dates, with which zeroed the two GDS files hash alike).
