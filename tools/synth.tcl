@@ -15,8 +15,8 @@ foreach flavour {LVT RVT SLVT} {
 read_liberty $kit/fakeram_256x64.lib $kit/fakeram_256x128.lib
 
 # The platform bars the sub-unit drives, scan flops and clock gates. DFFHQx4 has no scan twin,
-# so the scan swap in the layout could not replace it.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+# so the scan swap in the layout could not replace it. The clock gate is freed for clock gating.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_ASAP7*}
 
 # Design
 set top [dict get $argv top]
@@ -28,6 +28,11 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Clock gating
+# Registers that share an enable are gated as a group. The gates' test inputs are tied low
+# here and put on the scan enable in the layout, next to the scan flops.
+set_clock_gating -cells ICGx1_ASAP7_75t_R
+
 # Units stay apart in the counts, while logic is still optimized across their borders.
 set_keep_hierarchy -all -across
 
@@ -36,6 +41,7 @@ read_sdc -read_dir /opt/signoff [dict get $argv sdc]
 # Build
 set out [dict get $argv out]
 synthesize -effort high -stages $out/stages
+write_hints $out/hints
 
 # Results
 report_results > $out/results.txt
