@@ -74,7 +74,7 @@ define equivalence
 $(EQUIV_DIR)/$(1)/report.json: $(2) $(SYNTH_DIR)/$(TOP).v
 	rm -rf $(EQUIV_DIR)/$(1) && mkdir -p $(EQUIV_DIR)/$(1)/ref $(EQUIV_DIR)/$(1)/net
 	$(PYTHON) flow/strip_port.py $(2) scan_out $(EQUIV_DIR)/$(1)/net/$(TOP).v
-	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/$(1)/stages
+	cp -r $(SYNTH_DIR)/hints $(EQUIV_DIR)/$(1)/hints
 	$$(call EQUIV_REFERENCE,$(EQUIV_DIR)/$(1)) > $(EQUIV_DIR)/$(1)/ref.log 2>&1 || (tail -20 $(EQUIV_DIR)/$(1)/ref.log; exit 1)
 	$$(call EQUIV_JOB,$(EQUIV_DIR)/$(1))
 	$$(call EQUIV_RUN,$(EQUIV_DIR)/$(1)) > $(EQUIV_DIR)/$(1)/run.log 2>&1 || (tail -30 $(EQUIV_DIR)/$(1)/run.log; exit 1)

@@ -48,9 +48,10 @@ puts [format "Cells %.1f um2 (scan flops counted), macros %.1f um2" $cell_area $
 
 # Outline
 # The die is an L: its bounding box is width x height and the north-east quarter is cut out.
-# The north-west quarter is two stacked map banks tall plus a band of rows below them, and
-# the width follows from the target utilization. The band brings the L close to square
-# while the strips between the bank columns keep rows of the minimum width.
+# The north-west quarter is two stacked map banks tall plus a band of rows below them. The
+# width was sized from the target utilization at RTL freeze and is held since. The band
+# brings the L close to square while the strips between the bank columns keep rows of the
+# minimum width.
 set bank [$db findMaster $bank_master]
 set bank_width [expr {[$bank getWidth] / double($dbu)}]
 set bank_height [expr {[$bank getHeight] / double($dbu)}]
@@ -67,11 +68,11 @@ set row_height [expr {[$site_master getHeight] / double($dbu)}]
 set half_height [snap_up [expr {2 * $bank_height + $bank_gap + $bank_band_rows * $row_height}] [expr {2 * $row_height}]]
 set die_height [expr {2 * $half_height}]
 set core_height [expr {$die_height - 2 * $die_margin}]
-set l_area [expr {($cell_area + $macro_area) / $target_utilization}]
-set die_width [expr {($l_area + 2 * $die_margin * $core_height) / (0.75 * $die_height - 2 * $die_margin)}]
-set half_width [snap_up [expr {$die_width / 2}] $macro_grid]
+set half_width [snap_up [expr {$frozen_die_width / 2}] $macro_grid]
 set die_width [expr {2 * $half_width}]
 puts [format "Die %.3f x %.3f um, notch %.3f x %.3f um" $die_width $die_height $half_width $half_height]
+set l_area [expr {($die_width - 2 * $die_margin) * ($half_height - 2 * $die_margin) + ($half_width - 2 * $die_margin) * $half_height}]
+puts [format "Utilization over the L at the floorplan %.1f%%" [expr {100.0 * ($cell_area + $macro_area) / $l_area}]]
 
 set m $die_margin
 set die_polygon [list 0 0 $die_width 0 $die_width $half_height $half_width $half_height $half_width $die_height 0 $die_height]

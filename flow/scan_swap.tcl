@@ -51,8 +51,53 @@ foreach inst [$block getInsts] {
   [$inst findITerm SE] connect $scan_enable
   incr swapped
 }
-global_connect
 puts "Scan swap: $swapped flops swapped, $kept synchronizer flops kept"
+
+# Clock gate test inputs
+# Synthesis ties the test input of each gate that it infers low. On the scan enable, the
+# gate stays open while the chains shift. A tie cell left with no load is removed.
+set rewired 0
+set tie_nets {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set test_input [$inst findITerm SE]
+  set net [$test_input getNet]
+  if {$net eq $scan_enable} {
+    continue
+  }
+  $test_input disconnect
+  $test_input connect $scan_enable
+  if {$net ne "NULL"} {
+    dict set tie_nets [$net getName] $net
+  }
+  incr rewired
+}
+set removed_ties 0
+dict for {name net} $tie_nets {
+  set loads 0
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {$loads == 0 && [llength [$net getBTerms]] == 0} {
+    foreach driver $drivers {
+      if {![string match TIE* [[$driver getMaster] getName]]} {
+        error "Clock gate test net $name is driven by [[$driver getMaster] getName]"
+      }
+      odb::dbInst_destroy $driver
+      incr removed_ties
+    }
+    odb::dbNet_destroy $net
+  }
+}
+global_connect
+puts "Clock gates: $rewired test inputs put on the scan enable, $removed_ties tie cells removed"
 
 # Checkpoint
 write_db $layout_dir/3_scan_swap.odb

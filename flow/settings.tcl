@@ -25,7 +25,8 @@ set site asap7sc7p5t
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
 
 # Floorplan
-set target_utilization 0.52
+# The die width was sized at RTL freeze for a utilization of 52% and is held since.
+set frozen_die_width 245.376
 set die_margin 2.16
 set bank_master fakeram_256x64
 set bank_index_pattern {bank[^0-9/]*([0-9]+)}
