@@ -256,6 +256,15 @@ worst-paths:
 	$(PYTHON) scripts/worst_paths.py $(TIMING_OUT)/func/FF/hold.rpt --count 5
 	$(PYTHON) scripts/worst_paths.py $(TIMING_OUT)/shift/FF/hold.rpt --count 1
 
+# Power by cell class, unit and clock gate, from the power of the whole run
+POWER_DIR := $(BUILD)/power
+.PHONY: power-breakdown
+power-breakdown:
+	@test -d $(SIGNOFF_OUT) || { echo "power-breakdown: no sign-off run in $(SIGNOFF_OUT)"; exit 1; }
+	mkdir -p $(POWER_DIR)
+	$(PYTHON) scripts/power_breakdown.py $(SIGNOFF_OUT) --limits signoff/$(TOP).limits.toml \
+		--out $(POWER_DIR)/breakdown.rst --gates $(POWER_DIR)/gates.tsv
+
 # The release: the whole run at the release bars, then the own checks and the hand-off views.
 # Only SIGNOFF PASS lets it go on.
 release: $(SYNTH_DIR)/$(TOP).v $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds
