@@ -532,11 +532,13 @@ def write_report(summary, header_line, run_label):
     # Units
     lines += ["By unit", "-------", ""]
     traced = summary["traced"]
+    lost = traced["Not traced"]
+    lost_text = f"{lost:,} cells could be traced to no unit" if lost else "every cell was traced to a unit"
     lines += paragraph(f"The unit of a cell comes from its instance name. Cells without a unit in their name "
               f"({sum(traced.values()):,}: the buffers and remapped logic of the layout, and the top level's "
               "own cells) take the unit of the cells that drive their inputs, followed back through other such "
               "cells, or of their loads when only ports drive them. The clock tree keeps a row of its own, and "
-              f"{traced['Not traced']:,} cells could be traced to no unit. Reset synchronizers count with control "
+              f"{lost_text}. Reset synchronizers count with control "
               "and registers, and fill and tap cells are left out. Ungated enable flops are flip-flops with an "
               "enable in their name and no clock gate above them.")
     rows = [[unit, f"{count:,}", milliwatts(watts), percent(watts, total_w), f"{flop_count:,}",
