@@ -223,6 +223,7 @@ scan-sim: $(LAYOUT_DIR)/final.v
 check-selftest: $(LAYOUT_DIR)/4_place.def
 	$(PYTHON) tests/own_checks_test.py
 	$(PYTHON) tests/regmap_test.py
+	$(PYTHON) tests/power_breakdown_test.py
 	$(PYTHON) tests/check_floorplan_test.py --placed $(LAYOUT_DIR)/4_place.def --start $(LAYOUT_DIR)/3_scan_swap.def
 
 own-checks: check-derates check-utilization check-slvt check-clock-layers check-clock-slew scan-sim xcheck
@@ -254,6 +255,15 @@ worst-paths:
 	$(PYTHON) scripts/worst_paths.py $(TIMING_OUT)/shift/SS/setup.rpt --count 1
 	$(PYTHON) scripts/worst_paths.py $(TIMING_OUT)/func/FF/hold.rpt --count 5
 	$(PYTHON) scripts/worst_paths.py $(TIMING_OUT)/shift/FF/hold.rpt --count 1
+
+# Power by cell class, unit and clock gate, from the power of the whole run
+POWER_DIR := $(BUILD)/power
+.PHONY: power-breakdown
+power-breakdown:
+	@test -d $(SIGNOFF_OUT) || { echo "power-breakdown: no sign-off run in $(SIGNOFF_OUT)"; exit 1; }
+	mkdir -p $(POWER_DIR)
+	$(PYTHON) scripts/power_breakdown.py $(SIGNOFF_OUT) --limits signoff/$(TOP).limits.toml \
+		--out $(POWER_DIR)/breakdown.rst --gates $(POWER_DIR)/gates.tsv
 
 # The release: the whole run at the release bars, then the own checks and the hand-off views.
 # Only SIGNOFF PASS lets it go on.
