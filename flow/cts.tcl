@@ -25,8 +25,8 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M6-M7
 set_wire_rc -clock -layers {M4 M5}
 
 # Clock nets below a net, each with its kind: trunk where every load is a clock
-# buffer or a clock gate, leaf where it reaches a register or SRAM. Clock gates are
-# passed only when through_gates is set.
+# buffer, or a clock gate that is passed, and leaf where it reaches a register, an SRAM
+# or a gate that is not passed. Clock gates are passed only when through_gates is set.
 proc clock_subtree {net through_gates} {
   set found [dict create]
   set pending [list $net]
@@ -47,7 +47,7 @@ proc clock_subtree {net through_gates} {
             lappend pending [$output getNet]
           }
         }
-      } elseif {!$is_gate} {
+      } else {
         set kind leaf
       }
     }
@@ -93,8 +93,10 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -no_i
 # to its driver, and the long wire to the SRAM is driven by the new buffer. The SRAM
 # is clocked one buffer after the registers of that leaf, which only helps hold at its
 # inputs. Only leaves that its own clock reaches through buffers count, so an SRAM
-# never lands behind a lane's clock gate.
+# never lands behind a clock gate. Leaves that feed only clock gates count, because with
+# most registers gated they are often the nearest, and another SRAM's own net does not.
 set sram_clock_buffer BUFx12f_ASAP7_75t_L
+set sram_clock_nets {}
 set dbu [$block getDbUnitsPerMicron]
 foreach {iterm net} $sram_clocks {
   lassign [iterm_location $iterm] x y
@@ -102,7 +104,7 @@ foreach {iterm net} $sram_clocks {
   set place [list $x $y]
   set best_distance -1
   dict for {candidate kind} [clock_subtree $net 0] {
-    if {$kind ne "leaf"} {
+    if {$kind ne "leaf" || [lsearch -exact $sram_clock_nets [$candidate getName]] >= 0} {
       continue
     }
     foreach driver [$candidate getITerms] {
@@ -123,6 +125,7 @@ foreach {iterm net} $sram_clocks {
   insert_buffer -buffer_cell $sram_clock_buffer -load_pins [list $name/clk] \
     -location [lmap value $place {expr {$value / double($dbu)}}] \
     -buffer_name clkbuf_sram -net_name clknet_sram
+  lappend sram_clock_nets [[$iterm getNet] getName]
   puts [format "SRAM clock %s fed from %s, %.1f um away" $name [$feed getName] [expr {$best_distance / double($dbu)}]]
 }
 
