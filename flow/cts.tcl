@@ -24,36 +24,41 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M6-M7
 # slew at the register pins binds. The trunks on M6 and M7 have less resistance.
 set_wire_rc -clock -layers {M4 M5}
 
-# Clock nets below a net, each with its kind: trunk where every load is a clock
-# buffer, or a clock gate that is passed, and leaf where it reaches a register, an SRAM
-# or a gate that is not passed. Clock gates are passed only when through_gates is set.
+# Clock nets below a net, each with its kind: trunk where every load passes the clock
+# on, leaf where a load is a register, an SRAM or a gate that is not passed. Clock gates
+# are passed only when through_gates is set, and then count as a passing load only where
+# their own output net is a trunk. A gate that clocks registers directly is a leaf sink.
 proc clock_subtree {net through_gates} {
   set found [dict create]
-  set pending [list $net]
-  while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    set kind trunk
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      set is_gate [expr {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"}]
-      if {[string match BUF* $master] || ($is_gate && $through_gates)} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend pending [$output getNet]
+  clock_net_kind $net $through_gates found
+  return $found
+}
+
+proc clock_net_kind {net through_gates found_name} {
+  upvar $found_name found
+  set kind trunk
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set is_gate [expr {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"}]
+    if {[string match BUF* $master] || ($is_gate && $through_gates)} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          set below [clock_net_kind [$output getNet] $through_gates found]
+          if {$is_gate && $below ne "trunk"} {
+            set kind leaf
           }
         }
-      } else {
-        set kind leaf
       }
+    } else {
+      set kind leaf
     }
-    dict set found $net $kind
   }
-  return $found
+  dict set found $net $kind
+  return $kind
 }
 
 proc iterm_location {iterm} {

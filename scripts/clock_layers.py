@@ -92,20 +92,23 @@ def read_def(path):
 
 
 def trunk_nets(root, masters, nets):
-    """Nets of one clock whose every load passes the clock on, from the root down."""
+    """Nets of one clock between its root and the leaf buffers, from the root down.
+
+    A net is a trunk when each of its loads passes the clock on. A clock gate passes it only
+    when its own output net is a trunk, so a gate that clocks registers directly is a sink of
+    the leaf net that feeds it, as a register is.
+    """
     net_of_pin = {}
     for name, (connections, _) in nets.items():
         for inst, pin in connections:
             net_of_pin[(inst, pin)] = name
-    trunks = []
-    pending = [root]
-    seen = set()
-    while pending:
-        name = pending.pop()
-        if name in seen or name not in nets:
-            continue
-        seen.add(name)
-        loads_pass = True
+    kinds = {}
+
+    def is_trunk(name):
+        if name in kinds:
+            return kinds[name]
+        kinds[name] = False
+        trunk = True
         for inst, pin in nets[name][0]:
             if inst == "PIN":
                 continue
@@ -114,13 +117,17 @@ def trunk_nets(root, masters, nets):
             outputs = [output for prefix, input_pin, output in PASSING if master.startswith(prefix) and pin == output]
             if passing:
                 following = net_of_pin.get((inst, passing[0]))
-                if following:
-                    pending.append(following)
+                below = is_trunk(following) if following in nets else False
+                if master.startswith("ICG") and not below:
+                    trunk = False
             elif not outputs:
-                loads_pass = False
-        if loads_pass:
-            trunks.append(name)
-    return trunks
+                trunk = False
+        kinds[name] = trunk
+        return trunk
+
+    if root in nets:
+        is_trunk(root)
+    return [name for name, trunk in kinds.items() if trunk]
 
 
 def main():

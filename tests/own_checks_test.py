@@ -2,6 +2,7 @@
 """Each of the project's own layout checks passes a small sound input and fails a tampered copy of it."""
 
 import os
+import re
 import subprocess
 import sys
 import tempfile
@@ -47,6 +48,37 @@ def tiny_def(trunk_layer):
         f"COMPONENTS {len(components)} ;", *components, "END COMPONENTS",
         f"PINS {len(pins)} ;", *pins, "END PINS",
         f"NETS {len(nets)} ;", *nets, "END NETS", "END DESIGN", ""])
+
+
+def tiny_gated_def(gate_output_layer):
+    """The tiny layout with core_clk through a clock gate that drives a buffer, and a leaf
+    buffer that feeds only a gate that clocks a register; only the first gate's output
+    net is routed on the given layer."""
+    text = tiny_def("M6")
+    components = [
+        "- top_gate ICGx1_ASAP7_75t_R + PLACED ( 4000 2160 ) N ;",
+        "- gated_buffer BUFx4_ASAP7_75t_R + PLACED ( 6000 2160 ) N ;",
+        "- leaf_gate ICGx1_ASAP7_75t_R + PLACED ( 9000 2160 ) N ;",
+        "- gated_flop DFFHQNx1_ASAP7_75t_R + PLACED ( 9500 2160 ) N ;",
+    ]
+    nets = [
+        "- gate_feed ( core_clk_buffer Y ) ( top_gate CLK ) + USE CLOCK\n"
+        "  + ROUTED M6 ( 2300 2260 ) ( 4000 * ) ;",
+        "- gate_output ( top_gate GCLK ) ( gated_buffer A ) + USE CLOCK\n"
+        f"  + ROUTED {gate_output_layer} ( 4300 2260 ) ( 16000 * ) ;",
+        "- gated_leaf ( gated_buffer Y ) ( leaf_gate CLK ) + USE CLOCK\n"
+        "  + ROUTED M2 ( 6300 2260 ) ( 9000 * ) ;",
+        "- gated_flop_clock ( leaf_gate GCLK ) ( gated_flop CLK ) + USE CLOCK\n"
+        "  + ROUTED M2 ( 9300 2260 ) ( 9500 * ) ;",
+    ]
+    head, _, rest = text.partition("END COMPONENTS")
+    count = int(re.search(r"COMPONENTS (\d+) ;", head).group(1))
+    head = head.replace(f"COMPONENTS {count} ;", f"COMPONENTS {count + len(components)} ;")
+    text = head + "\n".join(components) + "\nEND COMPONENTS" + rest
+    head, _, rest = text.partition("END NETS")
+    count = int(re.search(r"NETS (\d+) ;", head).group(1))
+    head = head.replace(f"NETS {count} ;", f"NETS {count + len(nets)} ;")
+    return head + "\n".join(nets) + "\nEND NETS" + rest
 
 
 def tiny_spef(leaf_ff):
@@ -153,6 +185,10 @@ def main():
         bad_def = write(folder, "bad.def", tiny_def("M3"))
         layers = [sys.executable, os.path.join(SCRIPTS, "clock_layers.py")]
         outcomes.append(("clock trunk layers", run(layers + [good_def]), run(layers + [bad_def])))
+
+        good_gated = write(folder, "good_gated.def", tiny_gated_def("M7"))
+        bad_gated = write(folder, "bad_gated.def", tiny_gated_def("M4"))
+        outcomes.append(("clock trunk layers, gate output on M4", run(layers + [good_gated]), run(layers + [bad_gated])))
 
         moved_def = os.path.join(folder, "moved.def")
         move = [sys.executable, os.path.join(TESTS, "move_clock_wires.py"), good_def, moved_def]
