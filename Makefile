@@ -216,6 +216,15 @@ check-clock-slew: $(LAYOUT_DIR)/final.def
 	FINAL_DEF=$(LAYOUT_DIR)/final.def SPEF_FILE=$(SIGNOFF_OUT)/parasitics/$(SLEW_SPEF) \
 		$(CHECK_TCL) -threads $(THREADS) scripts/clock_slew.tcl
 
+# Slew estimate of each layout stage against sign-off's extraction at SS. It reads the
+# stage databases as they stand and never rebuilds the layout.
+SLEW_GAP_DIR := $(BUILD)/slew_gap
+
+.PHONY: slew-gap
+slew-gap:
+	$(PYTHON) scripts/slew_gap.py --layout $(LAYOUT_DIR) --parasitics $(SIGNOFF_OUT)/parasitics \
+		--out $(SLEW_GAP_DIR) --tool "$(CHECK_TCL) -threads $(THREADS)"
+
 scan-sim: $(LAYOUT_DIR)/final.v
 	SCAN_SHIFT_SIM="$(SCAN_SHIFT_SIM)" scripts/scan_shift_sim.sh $(LAYOUT_DIR)/final.v $(BUILD)/scan_shift
 

@@ -1,0 +1,323 @@
+#!/usr/bin/env python3
+"""Gap between each layout stage's slew estimate and sign-off's extraction, at SS."""
+
+import argparse
+import math
+import re
+import os
+import shlex
+import subprocess
+import sys
+from concurrent.futures import ThreadPoolExecutor
+from pathlib import Path
+
+LIMIT_PS = 80.0
+THRESHOLD_PS = 50.0
+FEW = 3
+SCRIPT = Path(__file__).resolve().with_suffix(".tcl")
+PERCENTILES = (("median", 0.5), ("p95", 0.95), ("p99", 0.99), ("p99.9", 0.999))
+
+
+class GapError(Exception):
+    pass
+
+
+def sessions(layout, parasitics):
+    """Name, database, stage and parasitics of each timing session."""
+    return [
+        ("signoff", layout / "final.odb", "final", parasitics / "SS.spef"),
+        ("final_placement", layout / "final.odb", "final", "placement"),
+        ("final_global", layout / "final.odb", "final", "global_route"),
+        ("final_flow", layout / "final.odb", "final", layout / "7_eco.spef"),
+        ("place", layout / "4_place.odb", "place", "placement"),
+        ("cts", layout / "5_cts.odb", "cts", "placement"),
+        ("global", layout / "6_1_global_route.odb", "global", "guides"),
+        ("eco_input", layout / "6_route.odb", "routed", layout / "6_route.spef"),
+    ]
+
+
+# Label, session, how pins are matched with the sign-off session, and the session whose
+# nets are left out (None for none)
+COMPARISONS = [
+    ("Final layout, every net", [
+        ("placement estimate", "final_placement", "net", None),
+        ("global-route estimate", "final_global", "net", None),
+        ("flow extraction (7_eco.spef)", "final_flow", "net", None),
+    ]),
+    ("Stage databases, nets with the same pins and cells", [
+        ("placement (4_place)", "place", "net", None),
+        ("placement, cells not moved since", "place", "still", None),
+        ("clock tree (5_cts)", "cts", "net", None),
+        ("clock tree, cells not moved since", "cts", "still", None),
+        ("global route (6_1_global_route)", "global", "net", None),
+        ("ECO input (6_route, 6_route.spef)", "eco_input", "net", None),
+    ]),
+    ("Final layout, nets that the ECO round changed", [
+        ("placement estimate", "final_placement", "net", "eco_input"),
+        ("global-route estimate", "final_global", "net", "eco_input"),
+        ("flow extraction (7_eco.spef)", "final_flow", "net", "eco_input"),
+    ]),
+]
+
+
+def inputs(sessions_list):
+    needed = []
+    for _, database, _, parasitics in sessions_list:
+        needed.append(Path(database))
+        if isinstance(parasitics, Path):
+            needed.append(parasitics)
+    return sorted(set(needed))
+
+
+def run_session(tool, name, database, stage, parasitics, dumps):
+    out = dumps / f"{name}.tsv"
+    log = dumps / f"{name}.log"
+    if out.exists():
+        out.unlink()
+    env = dict(os.environ, SLEW_GAP_DB=str(database), SLEW_GAP_STAGE=stage,
+               SLEW_GAP_PARASITICS=str(parasitics), SLEW_GAP_OUT=str(out))
+    with open(log, "w") as stream:
+        status = subprocess.run(tool + [str(SCRIPT)], env=env, stdout=stream, stderr=subprocess.STDOUT).returncode
+    if status != 0:
+        tail = log.read_text(errors="replace").splitlines()[-15:]
+        raise GapError(f"session {name} ended with {status}, see {log}:\n" + "\n".join(tail))
+    return name
+
+
+class Dump:
+    """Pins of one session: cell, place, net, direction, clock and slew, with each net's pins."""
+
+    def __init__(self, path):
+        if not path.exists():
+            raise GapError(f"no dump {path}")
+        self.pins = {}
+        self.nets = {}
+        unannotated = set()
+        rows = None
+        with open(path) as stream:
+            header = stream.readline().rstrip("\n").split("\t")
+            if header != ["pin", "cell", "place", "net", "direction", "clock", "slew"]:
+                raise GapError(f"{path}: unexpected header {header}")
+            for number, line in enumerate(stream, start=2):
+                fields = line.rstrip("\n").split("\t")
+                if fields[0] == "unannotated" and len(fields) == 2:
+                    unannotated.add(fields[1].replace("\\", ""))
+                    continue
+                if fields[0] == "end" and len(fields) == 2:
+                    rows = int(fields[1])
+                    continue
+                if len(fields) != 7 or rows is not None:
+                    raise GapError(f"{path}:{number}: cannot read the line")
+                pin, cell, place, net, direction, clock, slew = fields
+                try:
+                    value = float(slew)
+                except ValueError:
+                    raise GapError(f"{path}:{number}: no slew at {pin} ({slew!r})") from None
+                if not math.isfinite(value) or value < 0:
+                    raise GapError(f"{path}:{number}: slew {slew} at {pin}")
+                self.pins[pin] = (cell, place, net, direction, clock == "1", value)
+                self.nets.setdefault(net, []).append(pin)
+        if rows is None:
+            raise GapError(f"{path}: no end line, so the session did not finish")
+        if rows != len(self.pins):
+            raise GapError(f"{path}: {len(self.pins)} pins read of {rows}")
+        self.excluded_nets = {self.pins[pin][2] for pin in unannotated if pin in self.pins}
+        if len(self.excluded_nets) != len(unannotated):
+            raise GapError(f"{path}: unannotated drivers that the dump does not hold")
+        loaded = sorted(net for net in self.excluded_nets if len(self.nets[net]) > 1)
+        if loaded:
+            raise GapError(f"{path}: {len(loaded)} nets with loads have no parasitics, such as {loaded[0]}")
+        self.signatures = {net: tuple(sorted((pin, self.pins[pin][0]) for pin in pins)) for net, pins in self.nets.items()}
+        self.places = {net: tuple(sorted((pin, self.pins[pin][1]) for pin in pins)) for net, pins in self.nets.items()}
+
+    def constant(self, net):
+        return any(self.pins[pin][0].startswith("TIE") and self.pins[pin][3] == "output" for pin in self.nets[net])
+
+
+def percentile(values, share):
+    ordered = sorted(values)
+    position = (len(ordered) - 1) * share
+    low, high = math.floor(position), math.ceil(position)
+    return ordered[low] + (ordered[high] - ordered[low]) * (position - low)
+
+
+def shares(reference, other, pin, mode="net"):
+    """Whether the other session has this pin on the same net, with the same pins and cells."""
+    net = reference.pins[pin][2]
+    found = other.pins.get(pin)
+    same = (found is not None and found[2] == net and net not in other.excluded_nets
+            and other.signatures.get(net) == reference.signatures[net])
+    if same and mode == "still":
+        same = other.places[net] == reference.places[net]
+    return same
+
+
+def compare(reference, estimate, mode, outside, name):
+    """Gaps (extracted - estimated) at data pins that both sessions see on the same net."""
+    gaps, relative, compared, unmatched = [], [], 0, []
+    for pin, (cell, place, net, direction, clock, extracted) in reference.pins.items():
+        if clock or net in reference.excluded_nets:
+            continue
+        if outside is not None and shares(reference, outside, pin):
+            continue
+        other = estimate.pins.get(pin)
+        same = shares(reference, estimate, pin, mode)
+        if not same:
+            unmatched.append(extracted)
+            continue
+        estimated = other[5]
+        if extracted == 0 or estimated == 0:
+            if reference.constant(net) or estimate.constant(net):
+                continue
+            raise GapError(f"{name}: zero slew at {pin}, which no tie cell drives")
+        compared += 1
+        if extracted > THRESHOLD_PS:
+            gaps.append((extracted - estimated, pin, estimated, extracted))
+            relative.append(extracted / estimated - 1)
+    if (not compared or not gaps) and outside is None:
+        raise GapError(f"{name}: no data pin above {THRESHOLD_PS:.0f} ps compared")
+    return gaps, relative, compared, unmatched
+
+
+def net_capacitances(path):
+    """Total capacitance of each net in a SPEF, by net name."""
+    names, totals, in_map = {}, {}, False
+    with open(path) as stream:
+        for line in stream:
+            if line.startswith("*NAME_MAP"):
+                in_map = True
+            elif in_map and line.startswith("*") and line[1:2].isdigit():
+                key, name = line.split(None, 1)
+                names[key] = name.strip().replace("\\", "")
+            elif line.startswith("*D_NET"):
+                in_map = False
+                _, key, total = line.split()
+                totals[names.get(key, key.replace("\\", ""))] = float(total)
+    if not totals:
+        raise GapError(f"{path}: no net read")
+    return totals
+
+
+def capacitance_lines(flow_spef, signoff_spef):
+    flow, signoff = net_capacitances(flow_spef), net_capacitances(signoff_spef)
+    ratios = [signoff[net] / flow[net] - 1 for net in flow if net in signoff and flow[net] > 0]
+    if not ratios:
+        raise GapError("no net in both SPEF files")
+    spread = " ".join(f"{name} {100 * percentile(ratios, share):+.1f}%"
+                      for name, share in (("p1", 0.01), ("p5", 0.05), ("median", 0.5), ("p95", 0.95), ("p99", 0.99)))
+    return [f"Net capacitance, {signoff_spef.name} against {flow_spef.name}: {len(ratios)} nets, "
+            f"total capacitance of a net in sign-off's extraction against the flow's: {spread}", ""]
+
+
+def margin(gap_ps):
+    """Slew margin in percent of the limit that covers this gap, rounded up to 0.1%."""
+    return max(0.0, math.ceil(1000 * gap_ps / LIMIT_PS) / 10)
+
+
+def report(plan, dumps, out, flow_spef, signoff_spef):
+    cache = {}
+
+    def loaded(session):
+        if session not in cache:
+            cache[session] = Dump(dumps / f"{session}.tsv")
+        return cache[session]
+
+    reference = loaded("signoff")
+    session_lines = ["Sessions (worst setup slack at SS as each session reads it)"]
+    for name, database, stage, parasitics in plan:
+        log = dumps / f"{name}.log"
+        found = re.search(r"worst slack max (\S+)", log.read_text(errors="replace")) if log.exists() else None
+        if not found:
+            raise GapError(f"no worst slack in {log}")
+        source = parasitics.name if isinstance(parasitics, Path) else parasitics
+        session_lines.append(f"    {name:16s} {database.name:22s} {source:14s} {found.group(1)} ps")
+    data = [value for value in reference.pins.values() if not value[4] and value[2] not in reference.excluded_nets]
+    worst = max(data, key=lambda value: value[5])
+    worst_pin = next(pin for pin, value in reference.pins.items() if value is worst)
+    lines = [
+        "Slew gap at SS: sign-off extraction (SS.spef on final.odb) less each stage's own estimate",
+        f"Data pins only. Gap statistics over pins above {THRESHOLD_PS:.0f} ps in sign-off's extraction; "
+        f"shares are of the {LIMIT_PS:.0f} ps limit.",
+        f"Margin (all) covers every such pin's gap, margin (all but {FEW}) all but the {FEW} largest.",
+        "",
+        f"Sign-off extraction: {len(data)} data pins, worst {worst[5]:.2f} ps at {worst_pin}, "
+        f"{sum(1 for value in data if value[5] > THRESHOLD_PS)} above {THRESHOLD_PS:.0f} ps, "
+        f"{len(reference.excluded_nets)} nets without parasitics left out",
+        "",
+    ] + session_lines + [""]
+    heading = (f"{'estimate':38s} {'compared':>9s} {'>50ps':>6s} {'median':>7s} {'p95':>6s} {'p99':>6s} "
+               f"{'p99.9':>6s} {'max':>6s} {'rel med':>8s} {'rel max':>8s} {'margin':>7s} {'all-3':>6s} "
+               f"{'other':>7s} {'worst':>6s}")
+    details = []
+    for section, rows in COMPARISONS:
+        lines += [section, heading]
+        for label, session, mode, outside in rows:
+            estimate = loaded(session)
+            gaps, relative, compared, unmatched = compare(reference, estimate, mode,
+                                                          outside and loaded(outside), label)
+            if not gaps:
+                lines.append(f"{label:38s} {compared:9d} {0:6d}  none above {THRESHOLD_PS:.0f} ps")
+                continue
+            values = sorted(gap for gap, *_ in gaps)
+            stats = [percentile(values, share) for _, share in PERCENTILES] + [values[-1]]
+            spare = values[-FEW - 1] if len(values) > FEW else values[0]
+            lines.append(
+                f"{label:38s} {compared:9d} {len(gaps):6d} " + " ".join(f"{value:6.2f}" for value in stats[:1])
+                + " " + " ".join(f"{value:6.2f}" for value in stats[1:])
+                + f" {100 * percentile(relative, 0.5):7.1f}% {100 * max(relative):7.1f}%"
+                + f" {margin(values[-1]):6.1f}% {margin(spare):5.1f}%"
+                + f" {len(unmatched):7d} {max(unmatched, default=0):6.2f}")
+            shares = " ".join(f"{name} {100 * value / LIMIT_PS:.1f}%" for (name, _), value in zip(PERCENTILES, stats))
+            details.append(f"{label}: gap as share of the limit: {shares} max {100 * stats[-1] / LIMIT_PS:.1f}%")
+            for gap, pin, estimated, extracted in sorted(gaps, reverse=True)[:FEW + 2]:
+                details.append(f"    {gap:6.2f} ps  {pin}  estimate {estimated:.2f}  extracted {extracted:.2f}")
+        lines.append("")
+    lines += ["Gaps in ps; rel = extracted / estimated - 1; other = data pins on nets that the stage does not "
+              "share with the final layout, worst = their worst extracted slew (ps)", ""]
+    lines += capacitance_lines(flow_spef, signoff_spef)
+    lines += ["Largest gaps"] + details
+    out.write_text("\n".join(lines) + "\n")
+    return lines
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--layout", type=Path, required=True, help="layout folder of the build")
+    parser.add_argument("--parasitics", type=Path, required=True, help="sign-off's parasitics folder")
+    parser.add_argument("--out", type=Path, required=True, help="folder for the dumps and report.txt")
+    parser.add_argument("--tool", help="command that runs a Tcl script on a layout; without it the dumps are reused")
+    parser.add_argument("--jobs", type=int, default=1, help="sessions at once")
+    args = parser.parse_args()
+
+    plan = sessions(args.layout.resolve(), args.parasitics.resolve())
+    dumps = args.out / "dumps"
+    try:
+        if args.tool:
+            missing = [str(path) for path in inputs(plan) if not path.is_file()]
+            if missing:
+                raise GapError("missing input: " + ", ".join(missing))
+            dumps.mkdir(parents=True, exist_ok=True)
+            tool = shlex.split(args.tool)
+            with ThreadPoolExecutor(max_workers=args.jobs) as pool:
+                runs = [pool.submit(run_session, tool, *step, dumps) for step in plan]
+                try:
+                    for run in runs:
+                        print(f"slew gap: session {run.result()} done", flush=True)
+                except GapError:
+                    for run in runs:
+                        run.cancel()
+                    raise
+        flow_spef, signoff_spef = plan[3][3], plan[0][3]
+        for path in (flow_spef, signoff_spef):
+            if not path.is_file():
+                raise GapError(f"missing input: {path}")
+        lines = report(plan, dumps, args.out / "report.txt", flow_spef, signoff_spef)
+    except GapError as error:
+        print(f"FAIL slew gap: {error}")
+        return 1
+    print("\n".join(lines))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
