@@ -232,6 +232,7 @@ scan-sim: $(LAYOUT_DIR)/final.v
 check-selftest: $(LAYOUT_DIR)/4_place.def
 	$(PYTHON) tests/own_checks_test.py
 	$(PYTHON) tests/regmap_test.py
+	$(PYTHON) tests/slew_gap_test.py
 	$(PYTHON) tests/check_floorplan_test.py --placed $(LAYOUT_DIR)/4_place.def --start $(LAYOUT_DIR)/3_scan_swap.def
 
 own-checks: check-derates check-utilization check-slvt check-clock-layers check-clock-slew scan-sim xcheck
