@@ -3,8 +3,8 @@
 
 import argparse
 import math
-import re
 import os
+import re
 import shlex
 import subprocess
 import sys
@@ -33,6 +33,7 @@ def sessions(layout, parasitics):
         ("cts", layout / "5_cts.odb", "cts", "placement"),
         ("global", layout / "6_1_global_route.odb", "global", "guides"),
         ("eco_input", layout / "6_route.odb", "routed", layout / "6_route.spef"),
+        ("eco_view", layout / "6_route.odb", "eco", layout / "6_route.spef"),
     ]
 
 
@@ -51,11 +52,13 @@ COMPARISONS = [
         ("clock tree, cells not moved since", "cts", "still", None),
         ("global route (6_1_global_route)", "global", "net", None),
         ("ECO input (6_route, 6_route.spef)", "eco_input", "net", None),
+        ("ECO round, ahead of its slew repair", "eco_view", "net", None),
     ]),
-    ("Final layout, nets that the ECO round changed", [
-        ("placement estimate", "final_placement", "net", "eco_input"),
-        ("global-route estimate", "final_global", "net", "eco_input"),
-        ("flow extraction (7_eco.spef)", "final_flow", "net", "eco_input"),
+    ("Nets that the ECO round changed", [
+        ("ECO nets, ECO round's own view", "eco_view", "net", "eco_input"),
+        ("ECO nets, placement estimate", "final_placement", "net", "eco_input"),
+        ("ECO nets, global-route estimate", "final_global", "net", "eco_input"),
+        ("ECO nets, flow extraction", "final_flow", "net", "eco_input"),
     ]),
 ]
 
@@ -262,13 +265,12 @@ def report(plan, dumps, out, flow_spef, signoff_spef):
             stats = [percentile(values, share) for _, share in PERCENTILES] + [values[-1]]
             spare = values[-FEW - 1] if len(values) > FEW else values[0]
             lines.append(
-                f"{label:38s} {compared:9d} {len(gaps):6d} " + " ".join(f"{value:6.2f}" for value in stats[:1])
-                + " " + " ".join(f"{value:6.2f}" for value in stats[1:])
+                f"{label:38s} {compared:9d} {len(gaps):6d} {stats[0]:7.2f} " + " ".join(f"{value:6.2f}" for value in stats[1:])
                 + f" {100 * percentile(relative, 0.5):7.1f}% {100 * max(relative):7.1f}%"
                 + f" {margin(values[-1]):6.1f}% {margin(spare):5.1f}%"
                 + f" {len(unmatched):7d} {max(unmatched, default=0):6.2f}")
-            shares = " ".join(f"{name} {100 * value / LIMIT_PS:.1f}%" for (name, _), value in zip(PERCENTILES, stats))
-            details.append(f"{label}: gap as share of the limit: {shares} max {100 * stats[-1] / LIMIT_PS:.1f}%")
+            spread = " ".join(f"{name} {100 * value / LIMIT_PS:.1f}%" for (name, _), value in zip(PERCENTILES, stats))
+            details.append(f"{label}: gap as share of the limit: {spread} max {100 * stats[-1] / LIMIT_PS:.1f}%")
             for gap, pin, estimated, extracted in sorted(gaps, reverse=True)[:FEW + 2]:
                 details.append(f"    {gap:6.2f} ps  {pin}  estimate {estimated:.2f}  extracted {extracted:.2f}")
         lines.append("")

@@ -10,7 +10,7 @@ set out_file $::env(SLEW_GAP_OUT)
 if {![file exists $db_file]} {
   error "no database $db_file"
 }
-if {$stage ni {place cts global routed final}} {
+if {$stage ni {place cts global routed eco final}} {
   error "unknown stage $stage"
 }
 if {$parasitics ni {placement guides global_route} && ![file exists $parasitics]} {
@@ -18,9 +18,15 @@ if {$parasitics ni {placement guides global_route} && ![file exists $parasitics]
 }
 
 # Libraries and design
-# The placement stage timed ideal clocks, and every later stage the tree.
-define_corners ss
-read_corner_libraries {ss SS}
+# The placement stage timed ideal clocks, and every later stage the tree. The ECO round
+# repairs hold at FF as well, so it needs both corners.
+if {$stage eq "eco"} {
+  define_corners ss ff
+  read_corner_libraries
+} else {
+  define_corners ss
+  read_corner_libraries {ss SS}
+}
 read_db $db_file
 if {$stage ne "place"} {
   set ::clock_tree_built 1
@@ -85,6 +91,24 @@ switch -- $parasitics {
 
 # The stage's own worst setup slack, to hold against its log
 report_worst_slack -max
+
+# ECO round up to its slew repair
+# The slews are then those that its slew repair reads, on the nets that the round changed
+# as well. The hold margin comes from the ECO script itself, so that the two cannot part.
+if {$stage eq "eco"} {
+  set eco_file [file dirname [info script]]/../flow/eco.tcl
+  set stream [open $eco_file]
+  set eco_text [read $stream]
+  close $stream
+  if {![regexp {\nset eco_hold_margin (\S+)} $eco_text -> eco_hold_margin]} {
+    error "no eco_hold_margin in $eco_file"
+  }
+  set_dont_use $dont_use
+  global_route -start_incremental
+  repair_timing -setup -skip_pin_swap
+  repair_timing -hold -hold_margin $eco_hold_margin
+  puts "ECO round replayed with a hold margin of $eco_hold_margin"
+}
 
 # Pins
 # A pin is on the clock network when a clock arrives at it. Slews are the worse of rise

@@ -8,7 +8,8 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 SCRIPT = ROOT / "scripts" / "slew_gap.py"
-SESSIONS = ("signoff", "final_placement", "final_global", "final_flow", "place", "cts", "global", "eco_input")
+SESSIONS = ("signoff", "final_placement", "final_global", "final_flow", "place", "cts", "global", "eco_input",
+            "eco_view")
 LAYOUT_FILES = ("final.odb", "4_place.odb", "5_cts.odb", "6_1_global_route.odb", "6_route.odb", "6_route.spef")
 
 
