@@ -98,6 +98,7 @@ with OpenROAD, KLayout, Verilator and the ASAP7 platform of OpenROAD-flow-script
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, both SDCs, the aged timing and clock-layer reports, the register map and a manifest in `build/handoff`, described in [doc/integration.rst](doc/integration.rst) |
 | `make regmap` | the register map view (CSV and C header) from the register table of doc/interface.rst |
 | `make worst-paths` | the worst setup and hold paths of the whole run, summarized |
+| `make slew-gap` | each layout stage's slew estimate against sign-off's SS extraction, in `build/slew_gap/report.txt` (runs/slew_margin.rst) |
 | `make picture` | the layout pictures from the final DEF |
 | `make equivalence` | equivalence of the synthesized netlist with the RTL |
 
@@ -112,7 +113,7 @@ redone when the content of its inputs changes. The folders are:
 | tests/ | generated test vectors, planted faults, mutant patches for the equivalence proofs and tests of the own checks |
 | constraints/ | SDC by mode (func, shift) |
 | flow/ | layout stages in OpenROAD Tcl, the kit tightening script and the GDS merge |
-| scripts/ | the project's own checks, the register map generator, the layout picture, the worst-path summary and the hand-off manifest |
+| scripts/ | the project's own checks, the register map generator, the layout picture, the worst-path summary, the slew gap measurement and the hand-off manifest |
 | tools/ | everything that names the team's tools |
 | signoff/ | sign-off configuration, the locked limits and the open items |
 | runs/ | the run table and records |
