@@ -31,7 +31,7 @@ set_design_rules -same_polarity
 # Clock gating
 # Registers that share an enable are gated as a group. The gates' test inputs are tied low
 # here and put on the scan enable in the layout, next to the scan flops.
-set_clock_gating -cells ICGx1_ASAP7_75t_R
+set_clock_gating -cells ICGx2_ASAP7_75t_R
 
 # Units stay apart in the counts, while logic is still optimized across their borders.
 set_keep_hierarchy -all -across
