@@ -91,13 +91,13 @@ set place_seed 1
 set hold_margin 5
 
 # Electrical repair
-# Margins are percent of each limit kept in hand. Extraction of the routed wires gives
-# more capacitance than the placement and global-route estimates, so the repairs ahead
-# of detailed routing keep more slew in hand. Sign-off reads routed slews about 5% above
-# our own extraction, because it sets a resistance on every via.
-set slew_margin_placed 20
-set slew_margin_global 15
-set slew_margin_routed 10
+# Margins are percent of each limit kept in hand, each the largest gap measured between
+# that stage's slew estimate and sign-off's extraction on release 1.0, plus 2 ps (run
+# record Slew margin of each stage). The ECO round's margin is the widest, because its
+# hold repair shrinks drivers whose nets it then times on estimated wires.
+set slew_margin_placed 18
+set slew_margin_global 16
+set slew_margin_routed 19
 set cap_margin 10
 
 # Constraints
