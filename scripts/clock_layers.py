@@ -16,13 +16,14 @@ def unescape(name):
 
 
 def section(text, name):
-    found = re.search(rf"^{name} \d+ ;(.*?)^END {name}", text, re.M | re.S)
-    return found.group(1) if found else ""
-
-
-def statements(body):
     """The entries of a DEF section, each without its leading dash and final semicolon."""
-    return [entry.strip() for entry in re.split(r"^\s*- ", body, flags=re.M)[1:]]
+    found = re.search(rf"^{name} (\d+) ;(.*?)^END {name}", text, re.M | re.S)
+    if not found:
+        raise ValueError(f"no {name} section")
+    entries = [entry.strip() for entry in re.split(r"^\s*- ", found.group(2), flags=re.M)[1:]]
+    if len(entries) != int(found.group(1)):
+        raise ValueError(f"{name} holds {len(entries)} entries, its header says {found.group(1)}")
+    return entries
 
 
 def wire_lengths(routing):
@@ -72,18 +73,21 @@ def point(words, previous):
 def read_def(path):
     with open(path) as handle:
         text = handle.read()
-    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    if not units:
+        raise ValueError("no UNITS DISTANCE MICRONS line")
+    units = int(units.group(1))
     masters = {}
-    for entry in statements(section(text, "COMPONENTS")):
+    for entry in section(text, "COMPONENTS"):
         words = entry.split()
         masters[unescape(words[0])] = words[1]
     port_nets = {}
-    for entry in statements(section(text, "PINS")):
+    for entry in section(text, "PINS"):
         found = re.match(r"(\S+)\s+\+\s+NET\s+(\S+)", entry)
         if found:
             port_nets[unescape(found.group(1))] = unescape(found.group(2))
     nets = {}
-    for entry in statements(section(text, "NETS")):
+    for entry in section(text, "NETS"):
         name = unescape(entry.split()[0])
         head, _, routing = entry.partition("+ ROUTED")
         connections = [(unescape(inst), pin) for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)]
@@ -139,7 +143,7 @@ def main():
 
     try:
         units, masters, port_nets, nets = read_def(args.def_file)
-    except (OSError, AttributeError) as error:
+    except (OSError, ValueError) as error:
         print(f"FAIL clock trunk layers: cannot read {args.def_file} ({error})")
         return 1
 

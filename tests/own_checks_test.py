@@ -71,14 +71,26 @@ def tiny_gated_def(gate_output_layer):
         "- gated_flop_clock ( leaf_gate GCLK ) ( gated_flop CLK ) + USE CLOCK\n"
         "  + ROUTED M2 ( 9300 2260 ) ( 9500 * ) ;",
     ]
-    head, _, rest = text.partition("END COMPONENTS")
-    count = int(re.search(r"COMPONENTS (\d+) ;", head).group(1))
-    head = head.replace(f"COMPONENTS {count} ;", f"COMPONENTS {count + len(components)} ;")
-    text = head + "\n".join(components) + "\nEND COMPONENTS" + rest
+    return add_entries(add_entries(text, "COMPONENTS", components), "NETS", nets)
+
+
+def add_entries(text, name, entries):
+    """A DEF with the entries appended to one section and its count raised to match."""
+    head, _, rest = text.partition(f"END {name}")
+    count = int(re.search(rf"^{name} (\d+) ;", head, re.M).group(1))
+    head = re.sub(rf"^{name} {count} ;", f"{name} {count + len(entries)} ;", head, flags=re.M)
+    return head + "\n".join(entries) + f"\nEND {name}" + rest
+
+
+def cut_def(text):
+    """A DEF that stops inside its NETS section."""
+    return text[:text.index("END NETS")]
+
+
+def short_nets_def(text):
+    """A DEF whose NETS section lacks its last entry while its count still includes it."""
     head, _, rest = text.partition("END NETS")
-    count = int(re.search(r"NETS (\d+) ;", head).group(1))
-    head = head.replace(f"NETS {count} ;", f"NETS {count + len(nets)} ;")
-    return head + "\n".join(nets) + "\nEND NETS" + rest
+    return head[:head.rindex("\n- ") + 1] + "END NETS" + rest
 
 
 def tiny_spef(leaf_ff):
@@ -189,6 +201,9 @@ def main():
         good_gated = write(folder, "good_gated.def", tiny_gated_def("M7"))
         bad_gated = write(folder, "bad_gated.def", tiny_gated_def("M4"))
         outcomes.append(("clock trunk layers, gate output on M4", run(layers + [good_gated]), run(layers + [bad_gated])))
+
+        short = write(folder, "short.def", short_nets_def(tiny_def("M6")))
+        outcomes.append(("clock trunk layers, a net missing from NETS", run(layers + [good_def]), run(layers + [short])))
 
         moved_def = os.path.join(folder, "moved.def")
         move = [sys.executable, os.path.join(TESTS, "move_clock_wires.py"), good_def, moved_def]
