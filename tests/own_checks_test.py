@@ -74,6 +74,45 @@ def tiny_gated_def(gate_output_layer):
     return add_entries(add_entries(text, "COMPONENTS", components), "NETS", nets)
 
 
+def tiny_tree_def():
+    """The tiny layout with core_clk grown into a small tree: its leaf buffer also feeds a leaf
+    gate, an SRAM buffer and a gate that drives an upper and a leaf buffer in turn."""
+    text = tiny_def("M6").replace("( core_clk_flop CLK )",
+                                  "( core_clk_flop CLK ) ( leaf_gate CLK ) ( clkbuf_sram0 A ) ( top_gate CLK )")
+    components = [
+        "- leaf_gate ICGx2_ASAP7_75t_R + PLACED ( 9000 2160 ) N ;",
+        "- gated_flop_0 DFFHQNx1_ASAP7_75t_R + PLACED ( 9500 2160 ) N ;",
+        "- gated_flop_1 DFFHQNx1_ASAP7_75t_R + PLACED ( 9500 3240 ) N ;",
+        "- clkbuf_sram0 BUFx12f_ASAP7_75t_L + PLACED ( 4000 3240 ) N ;",
+        "- ram0 fakeram_256x64 + PLACED ( 14000 5000 ) N ;",
+        "- top_gate ICGx8DC_ASAP7_75t_R + PLACED ( 4000 2160 ) N ;",
+        "- upper_buffer BUFx16f_ASAP7_75t_L + PLACED ( 6000 2160 ) N ;",
+        "- deep_buffer BUFx6f_ASAP7_75t_L + PLACED ( 8000 2160 ) N ;",
+    ] + [f"- deep_flop_{index} DFFHQNx1_ASAP7_75t_R + PLACED ( 8500 {1080 * index} ) N ;" for index in range(3)]
+    nets = [
+        "- leaf_gated ( leaf_gate GCLK ) ( gated_flop_0 CLK ) ( gated_flop_1 CLK ) + USE CLOCK\n"
+        "  + ROUTED M2 ( 9300 2260 ) ( 14300 * ) ;",
+        "- clknet_sram0 ( clkbuf_sram0 Y ) ( ram0 clk ) + USE CLOCK\n"
+        "  + ROUTED M4 ( 4300 3340 ) ( 9300 * ) ;",
+        "- top_gated ( top_gate GCLK ) ( upper_buffer A ) + USE CLOCK\n"
+        "  + ROUTED M6 ( 4300 2260 ) ( 14300 * ) ;",
+        "- upper_out ( upper_buffer Y ) ( deep_buffer A ) + USE CLOCK\n"
+        "  + ROUTED M7 ( 6300 2260 ) ( 26300 * ) ;",
+        "- deep_leaf ( deep_buffer Y ) ( deep_flop_0 CLK ) ( deep_flop_1 CLK ) ( deep_flop_2 CLK ) + USE CLOCK\n"
+        "  + ROUTED M3 ( 8300 2260 ) ( 13300 * ) ;",
+    ]
+    return add_entries(add_entries(text, "COMPONENTS", components), "NETS", nets)
+
+
+def without_port(text, port):
+    """A DEF without the given port in its PINS section."""
+    head, _, rest = text.partition("END PINS")
+    entries = re.split(r"^(?=- )", head, flags=re.M)
+    kept = [entry for entry in entries if not entry.startswith(f"- {port} ")]
+    count = int(re.search(r"^PINS (\d+) ;", head, re.M).group(1))
+    return re.sub(r"^PINS \d+ ;", f"PINS {count - 1} ;", "".join(kept), flags=re.M) + "END PINS" + rest
+
+
 def add_entries(text, name, entries):
     """A DEF with the entries appended to one section and its count raised to match."""
     head, _, rest = text.partition(f"END {name}")
@@ -153,6 +192,16 @@ def handoff_folder(folder):
     return folder
 
 
+def expect_lines(command, expected):
+    """Run a report and fail unless it holds each expected line, spacing aside."""
+    code, output = run(command)
+    lines = {" ".join(line.split()) for line in output.splitlines()}
+    missing = [line for line in expected if line not in lines]
+    if code == 0 and missing:
+        return 1, output + "\n".join(f"missing line: {line}" for line in missing)
+    return code, output
+
+
 def then(first, second):
     """Run the second command only when the first, which prepares its input, succeeded."""
     code, output = run(first)
@@ -204,6 +253,28 @@ def main():
 
         short = write(folder, "short.def", short_nets_def(tiny_def("M6")))
         outcomes.append(("clock trunk layers, a net missing from NETS", run(layers + [good_def]), run(layers + [short])))
+
+        tree_def = write(folder, "tree.def", tiny_tree_def())
+        tree = [sys.executable, os.path.join(SCRIPTS, "clock_tree_report.py")]
+        tree_lines = [
+            "upper 0 0 0 0 0", "leaf 1 1 0 0 0", "SRAM 1 0 0 1 0", "upper below gates 1 0 0 0 1",
+            "leaf below gates 1 0 1 0 0", "total 4 1 1 1 1",
+            "leaf buffers: fanout 3 / 3.5 / 4 (min / median / max), driving 4 flops, 1 leaf gates, "
+            "1 SRAM buffers, 1 higher gates",
+            "SRAM buffers fed from 1 leaf buffers",
+            "leaf 1 1 0 2 / 2 / 2", "higher 1 0 1 3 / 3 / 3", "total 2 1 1 2 / 2.5 / 3",
+            "flops behind a gate: 5 of 6 (83.3%)", "sinks: 6 flops, 1 SRAM clock pins",
+            "wire: trunk 3 nets 32 um, leaf 4 nets 25 um",
+            "levels from the port to a flop: 1 / 3 / 4 (min / median / max)",
+        ]
+        sound_tree = expect_lines(tree + [tree_def], tree_lines)
+        no_port = write(folder, "no_port.def", without_port(tiny_tree_def(), "reg_clk"))
+        cut_tree = write(folder, "cut_tree.def", cut_def(tiny_tree_def()))
+        short_tree = write(folder, "short_tree.def", short_nets_def(tiny_tree_def()))
+        outcomes.append(("clock tree report, missing DEF", sound_tree, run(tree + [os.path.join(folder, "none.def")])))
+        outcomes.append(("clock tree report, no reg_clk port", sound_tree, run(tree + [no_port])))
+        outcomes.append(("clock tree report, DEF cut inside NETS", sound_tree, run(tree + [cut_tree])))
+        outcomes.append(("clock tree report, a net missing from NETS", sound_tree, run(tree + [short_tree])))
 
         moved_def = os.path.join(folder, "moved.def")
         move = [sys.executable, os.path.join(TESTS, "move_clock_wires.py"), good_def, moved_def]
