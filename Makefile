@@ -225,6 +225,17 @@ slew-gap:
 	$(PYTHON) scripts/slew_gap.py --layout $(LAYOUT_DIR) --parasitics $(SIGNOFF_OUT)/parasitics \
 		--out $(SLEW_GAP_DIR) --tool "$(CHECK_TCL) -threads $(THREADS)"
 
+# Clock tree summary of the final DEF as it stands, without rebuilding the layout, so a run
+# in another folder can be read with LAYOUT_DIR set to its layout folder.
+CLOCK_TREE_DIR := $(BUILD)/clock_tree
+
+.PHONY: clock-tree-report
+clock-tree-report:
+	mkdir -p $(CLOCK_TREE_DIR)
+	$(PYTHON) scripts/clock_tree_report.py $(LAYOUT_DIR)/final.def > $(CLOCK_TREE_DIR)/report.txt \
+		|| { cat $(CLOCK_TREE_DIR)/report.txt; rm $(CLOCK_TREE_DIR)/report.txt; exit 1; }
+	cat $(CLOCK_TREE_DIR)/report.txt
+
 scan-sim: $(LAYOUT_DIR)/final.v
 	SCAN_SHIFT_SIM="$(SCAN_SHIFT_SIM)" scripts/scan_shift_sim.sh $(LAYOUT_DIR)/final.v $(BUILD)/scan_shift
 

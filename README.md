@@ -99,6 +99,7 @@ with OpenROAD, KLayout, Verilator and the ASAP7 platform of OpenROAD-flow-script
 | `make regmap` | the register map view (CSV and C header) from the register table of doc/interface.rst |
 | `make worst-paths` | the worst setup and hold paths of the whole run, summarized |
 | `make slew-gap` | each layout stage's slew estimate against sign-off's SS extraction, in `build/slew_gap/report.txt` (runs/slew_margin.rst) |
+| `make clock-tree-report` | buffers, gates, sinks, wire and levels of each clock tree in the final DEF, in `build/clock_tree/report.txt` |
 | `make picture` | the layout pictures from the final DEF |
 | `make equivalence` | equivalence of the synthesized netlist with the RTL |
 
