@@ -657,6 +657,18 @@ reset, so a synchronous reset always reaches every register behind it.
 A lane's gate stays open while any stage holds a valid beat, so the last
 beats of a line leave at the fixed latency and not with the next line.
 
+Below these gates, synthesis gates the clock of every group of registers that
+shares an enable (the decoders' queue words and values, the FIFO entries, the
+trackers' words, the store's and fill's registers) with the kit's ICGx2, in
+place of the enable multiplexer. A group holds about ten bits, and 861 gates
+hold 9,123 bits of the frozen RTL. Synthesis ties their test enables low, and
+the scan swap in the layout puts every one on scan_en, so the chains shift
+through them as through the RTL's gates. The equivalence proof takes each gate
+as the enable it replaces. Such a gate drives its registers without a buffer
+between, so the tree counts it as a sink at the leaves. Its enable must arrive
+before the gate's clock, which is one gate delay (about 25 ps at SS) ahead of
+its registers' clock.
+
 Floorplan
 =========
 
