@@ -658,16 +658,29 @@ A lane's gate stays open while any stage holds a valid beat, so the last
 beats of a line leave at the fixed latency and not with the next line.
 
 Below these gates, synthesis gates the clock of every group of registers that
-shares an enable (the decoders' queue words and values, the FIFO entries, the
-trackers' words, the store's and fill's registers) with the kit's ICGx2, in
-place of the enable multiplexer. A group holds about ten bits, and 861 gates
-hold 9,123 bits of the frozen RTL. Synthesis ties their test enables low, and
-the scan swap in the layout puts every one on scan_en, so the chains shift
-through them as through the RTL's gates. The equivalence proof takes each gate
-as the enable it replaces. Such a gate drives its registers without a buffer
-between, so the tree counts it as a sink at the leaves. Its enable must arrive
-before the gate's clock, which is one gate delay (about 25 ps at SS) ahead of
-its registers' clock.
+shares an enable with the kit's ICGx2, in place of the enable multiplexer. The
+groups are the decoders' queue words and values, the FIFO entries and the
+lanes' input registers behind the slice gates, and the store's, fill's, fill
+FIFO's and scale's registers on the free clocks. A group holds 4 to 12 bits,
+and 861 gates hold 9,123 bits of the frozen RTL. The trackers keep their RTL
+gates (a word, a low-word and a write gate under each tracker's own gate) and
+get none from synthesis, and neither do the register block, frame control and
+crossings. Synthesis ties the gates' test enables low, and the scan swap in the
+layout puts every one on scan_en, so the chains shift through them as through
+the RTL's gates. The equivalence proof takes each gate as the enable it
+replaces.
+
+Each of these gates drives its registers without a buffer between, so the tree
+counts it as a sink at the leaves, and the layout sizes it for the 50 ps clock
+transition (most end as ICGx4, whose output rises in about 45 ps into twelve
+flops at SS). The gate delay, about 50 ps at SS and 25 ps at FF, puts the gated
+registers' clock that much after the gate's own. So the enable must arrive
+before the earlier clock and meet the gate's setup of about 60 ps at SS, and a
+path from a register outside the group into it needs that much more hold,
+which hold repair adds. The flow times the gates in both modes, because it
+leaves scan_en free. With scan_en held at 1, as in sign-off's shift mode, the
+timer passes no edge through a gate, so only sign-off times shift mode behind
+them.
 
 Floorplan
 =========
