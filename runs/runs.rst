@@ -145,3 +145,21 @@ the stage reached. The record of each run is the file named in the last column.
      - 0 R, 0 D
      - 14,394
      - release_1_0.rst
+   * - current flow at 14b16bf with clock gating, global route and its repair
+     - global route
+     - +20.0
+     - 0
+     - +6.4
+     - 0
+     - n/a
+     - 13,487
+     - slice_regions.rst
+   * - lane slices held to columns with 8 um channels (dropped)
+     - global route
+     - +26.5
+     - 0
+     - +5.8
+     - 0
+     - n/a
+     - 14,172
+     - slice_regions.rst
