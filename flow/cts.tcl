@@ -152,7 +152,7 @@ repair_design -slew_margin $slew_margin_placed -cap_margin $cap_margin
 
 # Hold is repaired at both corners at once, on the scan chains too.
 repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement
 

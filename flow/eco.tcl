@@ -34,12 +34,12 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_timing -setup -skip_pin_swap
 
-# Hold is padded to 12 ps on the extracted wires, because a block's hold read a few ps
-# worse in a chip's flat timing than alone. From 2 ps this took the worst hold at FF (scan
-# hops from QN to SI) from 6.3 to 13.3 ps for about 1,500 more buffers, and setup at SS
-# lost 0.1 ps.
-set eco_hold_margin 12
-repair_timing -hold -hold_margin $eco_hold_margin
+# Hold is repaired to 13 ps on the extracted wires, so that 12 ps stay at FF for the chip's
+# flat timing, where a block's hold read a few ps worse than alone. Repaired ends sit at the
+# margin itself, and the route behind this round and sign-off's extraction each take a few
+# tenths of a ps off.
+set eco_hold_margin 13
+repair_hold $eco_hold_margin
 
 # Slew comes last, because the hold buffers load the nets they join.
 repair_design -slew_margin $slew_margin_routed -cap_margin $cap_margin

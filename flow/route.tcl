@@ -43,7 +43,7 @@ route_globally
 # margin back at FF, so slew and hold are repaired once more, and the new buffers
 # are legalized and routed globally again.
 repair_design -slew_margin $slew_margin_global -cap_margin $cap_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement
 route_globally

@@ -87,7 +87,43 @@ set place_density 0.62
 set place_seed 1
 
 # Hold repair after the tree and on the global routes (ps)
-set hold_margin 5
+# Behind the tree, hold cells can still be placed freely and sized from HB1 to HB4 in one
+# step, so most of the ECO round's margin is repaired there already. With 5 ps here the
+# ECO round had to add about 2,000 cells on the routed layout instead of under 400.
+set hold_margin 12
+
+# Hold cells
+# The kit's delay cells give more delay for less area and leakage than BUFx2 and BUFx4.
+# Their outputs are weak, so they are freed for hold repair alone and never picked for
+# slew repair or sizing. RVT gives the most delay for the least leakage.
+set hold_cells {HB*xp67_ASAP7_75t_R}
+
+# Hold repair keeps this much setup slack (ps). Below it, buffers move past the fork onto
+# the branches that need them, rather than onto a stem shared with a late path such as
+# pix_in_valid into the slice clock gates.
+set hold_setup_margin 60
+
+# Tool hooks
+# The make include may name a Tcl file (LAYOUT_HOOKS) with options of the layout tool beyond
+# OpenROAD's, so the scripts still run unchanged without it.
+set hold_repair_options {}
+if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
+  source $::env(LAYOUT_HOOKS)
+}
+
+# The second pass repairs ends that the first left under the margin because their path has
+# less setup slack than hold_setup_margin everywhere. Hold repair weighs the setup slack of a
+# driver over all its loads, so a scan hop off a register that also starts a late path can
+# end up there.
+proc repair_hold {margin} {
+  global hold_cells hold_setup_margin hold_repair_options
+  unset_dont_use $hold_cells
+  repair_timing -hold -hold_margin $margin -setup_margin $hold_setup_margin {*}$hold_repair_options
+  if {[worst_slack -min] < $margin} {
+    repair_timing -hold -hold_margin $margin {*}$hold_repair_options
+  }
+  set_dont_use $hold_cells
+}
 
 # Electrical repair
 # Margins are percent of each limit kept in hand. Extraction of the routed wires gives
