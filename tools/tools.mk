@@ -9,7 +9,8 @@ SYNTHESIS_RUN = $(SYNTHESIS) tools/synth.tcl threads $(THREADS) kit $(KIT_DIR) t
 
 # Place and route: $(call LAYOUT_RUN,script)
 LAYOUT_TOOL := laypnr
-LAYOUT_RUN = $(LAYOUT_TOOL) -exit -no_init -threads $(THREADS) -log $(LAYOUT_DIR)/$(basename $(notdir $(1))).log $(1)
+LAYOUT_HOOKS := tools/layout_hooks.tcl
+LAYOUT_RUN = LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(LAYOUT_TOOL) -exit -no_init -threads $(THREADS) -log $(LAYOUT_DIR)/$(basename $(notdir $(1))).log $(1)
 
 # Equivalence: $(call EQUIV_REFERENCE,folder) and $(call EQUIV_JOB,folder) write the reference and the
 # job, and $(call EQUIV_RUN,folder) proves it. The checker refuses paths through links and inputs in its

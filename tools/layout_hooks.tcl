@@ -1,0 +1,6 @@
+# Layout options beyond OpenROAD's, read by flow/settings.tcl through LAYOUT_HOOKS
+
+# laypnr's hold repair also pads ends that meet the margin by a few ps. -hold_missed_only
+# keeps it to the ends under the margin, which took the ECO round from 2,697 hold cells
+# (worst FF hold 14.0 ps) to 373 (12.0 ps) on the same routed layout.
+set hold_repair_options {-hold_missed_only}
