@@ -88,7 +88,7 @@ equivalence-place: $(EQUIV_DIR)/place/report.json
 # Layout stages
 # Each stage reads the database of the one before it from the layout folder and writes its own.
 define layout_stage
-$(eval $(call stamp,$(1),$(2) flow/settings.tcl $(KIT_DIR)/done))
+$(eval $(call stamp,$(1),$(2) flow/settings.tcl $(LAYOUT_HOOKS) $(KIT_DIR)/done))
 $(LAYOUT_DIR)/$(3): $(STAMPS)/$(1).sha256
 	mkdir -p $(LAYOUT_DIR)
 	$$(call LAYOUT_RUN,flow/$(1).tcl) > /dev/null || (tail -30 $(LAYOUT_DIR)/$(1).log; exit 1)
