@@ -41,8 +41,11 @@ repair_timing -setup -skip_pin_swap
 set eco_hold_margin 13
 repair_hold $eco_hold_margin
 
-# Slew comes last, because the hold buffers load the nets they join.
+# Slew is repaired after hold, because the hold cells load the nets they join. Slew repair
+# upsizes some of those weak hold cells and speeds their paths up (an SRAM data input fell to
+# -0.3 ps at FF), so hold is repaired once more behind it.
 repair_design -slew_margin $slew_margin_routed -cap_margin $cap_margin
+repair_hold $eco_hold_margin
 
 # Legalization
 # Cells that the repair left alone are locked, so only new and resized cells move.
