@@ -34,11 +34,11 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_timing -setup -skip_pin_swap
 
-# Hold is repaired to 13 ps on the extracted wires, so that 12 ps stay at FF for the chip's
-# flat timing, where a block's hold read a few ps worse than alone. Repaired ends sit at the
-# margin itself, and the route behind this round and sign-off's extraction each take a few
-# tenths of a ps off.
-set eco_hold_margin 13
+# Hold is repaired to 15 ps on the extracted wires, so that 12 ps stay at FF in sign-off for
+# the chip's flat timing, where a block's hold read a few ps worse than alone. Repaired ends
+# sit at the margin itself, and sign-off's extraction reads single scan hops up to 3 ps worse
+# than ours: 13 ps here gave 11.0 ps in sign-off, 15 ps gave 12.6 ps.
+set eco_hold_margin 15
 repair_hold $eco_hold_margin
 
 # Slew comes last, because the hold buffers load the nets they join.

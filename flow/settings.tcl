@@ -88,8 +88,8 @@ set place_seed 1
 
 # Hold repair after the tree and on the global routes (ps)
 # Behind the tree, hold cells can still be placed freely and sized from HB1 to HB4 in one
-# step, so most of the ECO round's margin is repaired there already. With 5 ps here the
-# ECO round had to add about 2,000 cells on the routed layout instead of under 400.
+# step, so most of the ECO round's margin is repaired there already. With 13 ps in the ECO
+# round, 5 ps here left it 2,037 cells to add on the routed layout, and 12 ps left it 369.
 set hold_margin 12
 
 # Hold cells
