@@ -98,10 +98,11 @@ set hold_margin 12
 # slew repair or sizing. RVT gives the most delay for the least leakage.
 set hold_cells {HB*xp67_ASAP7_75t_R}
 
-# Hold repair keeps this much setup slack (ps). Below it, buffers move past the fork onto
+# Hold repair keeps this much setup slack (ps). Below it, hold cells move past the fork onto
 # the branches that need them, rather than onto a stem shared with a late path such as
-# pix_in_valid into the slice clock gates.
-set hold_setup_margin 60
+# pix_in_valid into the slice clock gates. At 60 ps the ECO round still put an HB1 on that
+# stem, which took the gate's path from 104 to 62 ps. 100 ps cost 23 more hold cells.
+set hold_setup_margin 100
 
 # Tool hooks
 # The make include may name a Tcl file (LAYOUT_HOOKS) with options of the layout tool beyond
