@@ -145,3 +145,12 @@ the stage reached. The record of each run is the file named in the last column.
      - 0 R, 0 D
      - 14,394
      - release_1_0.rst
+   * - delay cells for hold repair, setup margin 100 ps, hold margins 12 and 15 ps at 1fc6d3b (slack and electrical only)
+     - sign-off (timing)
+     - +40.1 func
+     - 0
+     - +12.5
+     - 0
+     - 0 R
+     - 14,148
+     - hold_repair.rst
