@@ -89,8 +89,8 @@ set place_seed 1
 
 # Hold repair after the tree and on the global routes (ps)
 # Behind the tree, hold cells can still be placed freely and sized from HB1 to HB4 in one
-# step, so most of the ECO round's margin is repaired there already. With 5 ps here the
-# ECO round had to add about 2,000 cells on the routed layout instead of under 400.
+# step, so most of the ECO round's margin is repaired there already. With 13 ps in the ECO
+# round, 5 ps here left it 2,037 cells to add on the routed layout, and 12 ps left it 369.
 set hold_margin 12
 
 # Hold cells
@@ -99,10 +99,11 @@ set hold_margin 12
 # slew repair or sizing. RVT gives the most delay for the least leakage.
 set hold_cells {HB*xp67_ASAP7_75t_R}
 
-# Hold repair keeps this much setup slack (ps). Below it, buffers move past the fork onto
+# Hold repair keeps this much setup slack (ps). Below it, hold cells move past the fork onto
 # the branches that need them, rather than onto a stem shared with a late path such as
-# pix_in_valid into the slice clock gates.
-set hold_setup_margin 60
+# pix_in_valid into the slice clock gates. At 60 ps the ECO round still put an HB1 on that
+# stem, which took the gate's path from 104 to 62 ps. 100 ps cost 23 more hold cells.
+set hold_setup_margin 100
 
 # Tool hooks
 # The make include may name a Tcl file (LAYOUT_HOOKS) with options of the layout tool beyond

@@ -163,3 +163,12 @@ the stage reached. The record of each run is the file named in the last column.
      - n/a
      - 14,172
      - slice_regions.rst
+   * - delay cells for hold repair, setup margin 100 ps, hold margins 12 and 15 ps on the release 1.0 netlist (slack and electrical only)
+     - sign-off (timing)
+     - +40.1 func
+     - 0
+     - +12.5
+     - 0
+     - 0 R
+     - 14,148
+     - hold_repair.rst
