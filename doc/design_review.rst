@@ -6,7 +6,9 @@ The plan was reviewed against the requirements alone before any design work,
 by working concrete cases through it and recomputing its budgets. That review
 found DR-1 to DR-12. The refined specification was reviewed again in the same
 way and five more cases were found, SR-1 to SR-5. SR-6 came out of a
-scratch testbench run made while answering surviving mutants. Every fix below is part of
+scratch testbench run made while answering surviving mutants. The clock
+gating of release 1.1 was reviewed the same way against the requirements and
+the plan, and CG-1 to CG-6 are its findings. Every fix below is part of
 *fpn_corrector plan* and *fpn_corrector interface*. The "Covered by" column
 names the bench run (a +test plusarg of the self-checking testbench) or flow
 run that shows each fix.
@@ -190,3 +192,55 @@ grid and IR drop checks that DR-9 also names passed in the release 1.0 run
        gaps.
      - every run (lines in the 640-cycle slot); the shorter gaps were seen
        only in a scratch run
+   * - CG-1
+     - An ICGx2 drives its group without a buffer, and its output rises in
+       53 to 58 ps at SS into 11 or 12 flops with the synthesis wire
+       estimate, over the 50 ps clock transition. 579 of the 861 gates hold
+       11 or 12 bits.
+     - high
+     - The layout's electrical repair sizes each gate for its load, and most
+       end as ICGx4 (493 of 772 at the leaves of core_clk). The plan gives
+       the sizes and the transition.
+     - sign-off clocks check and the own clock slew check at every clock
+       tree pin, release 1.1 run
+   * - CG-2
+     - The plan gave the gate delay as 25 ps at SS. It is 45 to 58 ps, and
+       the gate's enable setup is 56 to 71 ps against 16 to 21 ps for a flop.
+     - low
+     - The plan gives both figures and says which clock the enable meets.
+     - sign-off slack check, which times every gate's enable
+   * - CG-3
+     - With scan_en held at 1 the timer passes no edge through a gate, so a
+       flow that held it would leave the gated registers untimed in shift
+       mode, and scan hops into them would get no hold repair.
+     - medium
+     - None needed in the flow, which reads the constraints with scan_en
+       free and so times every gate. Sign-off times shift mode through the
+       gates. The plan says so.
+     - sign-off slack check, shift mode hold at FF, release 1.1 run
+   * - CG-4
+     - An SRAM clock pin (25 fF) on a leaf net would slow that leaf's edge
+       to 60 ps.
+     - low
+     - Not so as built. Each SRAM has its own BUFx12f beside the leaf
+       driver, so the leaf carries one buffer input. The tracker SRAMs are
+       clocked behind their tracker gate, as the RTL has them.
+     - sign-off clocks check and the own clock slew check
+   * - CG-5
+     - Gated registers are clocked one gate delay after the free ones, so
+       paths into them from outside the group need that much more hold. At
+       FF, 592 paths from fetch_data into the queue words missed by up to
+       3.1 ps before repair.
+     - low
+     - Hold repair takes them. The plan says so.
+     - sign-off slack check, hold at FF, release 1.1 run
+   * - CG-6
+     - The plan named the trackers' words among the groups that synthesis
+       gates, and its rule for leaf sinks also covered the RTL's gates. The
+       trackers keep only their RTL gates.
+     - low
+     - The plan lists the gated groups and the trackers' RTL gates. The
+       tree and the clock-layer check count a gate as a leaf sink only when
+       its output net is not a trunk, which leaves out every RTL gate that
+       drives a buffer tree.
+     - clock tree report of the release 1.1 layout

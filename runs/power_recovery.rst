@@ -1,0 +1,109 @@
+Power recovery at 1.0 GHz
+=========================
+
+Release 1.0 drew 98.69 mW at TT on the bench workload, of which 60.97 mW is in the ten SRAMs (their
+Liberty power and the 34 mW that the specification's limits add for them). The breakdown of that run
+(runs/power_breakdown_1_0.rst) put 21.3 mW in the 16,275 flip-flops and 8.9 mW in the clock tree.
+10,492 flops hold an enable, yet the clock reached all of them every cycle that their slice gate was
+open, and the eight slice gates were open 92.8% of the workload. The flops' clock pins were most of
+the logic's power, so we gated them.
+
+Every power figure below is sign-off's power_mw from ``signoff run --only`` on a routed layout, each
+into its own output folder, and each breakdown is scripts/power_breakdown.py on that run. Setup and
+hold are sign-off's at SS and FF, func mode, from the same runs.
+
+Synthesis clock gating
+----------------------
+
+Synthesis now gates each group of registers that shares an enable with a kit ICG, in place of the
+enable multiplexer (commit 33100e3). With ICGx1 named as the gate it made 1,615 gates for 9,123 bits
+and dropped 8,200 cells of multiplexers. The gates' test inputs come out tied low, so the scan swap
+puts them on scan_en. The layout of that netlist drew 91.63 mW. Flops fell from 21.3 to 13.1 mW,
+and 1,141 of the new gates were open less than 10% of the workload.
+
+The first layout read -0.7 ps setup on the flow's own extraction, on the address of store bank 2.
+With most registers behind the new gates, the leaf nets that drive only gates counted as trunk in
+the tree stage, so each store bank was fed its clock from a leaf 85 to 92 um away. The bank's clock
+arrived late with a 79 ps slew, and hold repair padded its address paths with eleven buffers. The
+SRAMs are now fed from the nearest leaf that clocks registers or gates, 3 to 64 um away (a2cbbb9),
+and the same rule now tells trunk from leaf for the trunk's double spacing and for the clock-layer
+check (14b16bf). That layout gave setup +35.5 ps and hold +12.9 ps at sign-off, and 91.40 mW.
+
+The gates themselves drew 2.17 mW, and half of them held five flops or fewer. A gate's clock pin
+loads the tree like four flops, so small groups save little. ICGx2, which synthesis fills with about
+ten bits, gave 861 gates (aff4db5). The slew margins of each stage were set at the same time from the
+measured estimate gaps (runs/slew_margin.rst, 5ea40cd). That layout drew 89.49 mW, with setup +37.9 ps
+and hold +12.4 ps.
+
+Hold cells and the clock tree
+-----------------------------
+
+Hold repair may now use the kit's delay cells HB1xp67 to HB4xp67 (RVT), freed around the hold
+repair alone. It keeps 100 ps of setup slack before it pads a shared stem, repairs to 12 ps behind
+the tree and on the global routes and to 15 ps in the ECO round, and repairs only the ends under its
+margin (the tool option in tools/layout_hooks.tcl). The ECO round's slew repair upsized 14 of the
+weak hold cells and an SRAM data input fell to -0.3 ps at FF, so the round repairs hold once more
+after the slew (0949cca). The margins, the scan hops and the cells' checks are in
+runs/hold_repair.rst. On the clock-gated netlist, an ECO margin of 13 ps left sign-off at +10.1 ps
+hold at FF, on a store register into an SRAM data input, so the round now repairs to 15 ps.
+
+Raising the tree's slew aim from 40 to 48 ps took the core clock tree from 780 to 770 buffers and
+setup on the flow's extraction from +32.1 to +28.2 ps. The measured clock slew was 25.7 ps against
+the 50 ps limit, but ten buffers were not worth 4 ps, so the aim stays at 40 ps. Holding each lane
+slice to a column lengthened the global routes by 7 to 18% and was dropped (runs/slice_regions.rst).
+
+The worst setup path of release 1.0, pix_in_valid into the slice clock gates at +23.6 ps, had two
+hold buffers on its shared stem. Without the enable multiplexers, the port's register loads no longer
+need hold on that stem, and the setup margin of the hold repair keeps it clear. In the ICGx2 run the
+path had +49.3 ps, and the stem holds the port buffer and three fan-out buffers only.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Release 1.0 (f506159)
+     - ICGx1, SRAM feed fixed
+     - ICGx2, slew margins
+   * - power_mw at TT
+     - 98.69
+     - 91.40
+     - 89.49
+   * - of which SRAMs
+     - 60.97
+     - 60.95
+     - 60.95
+   * - flip-flops (mW)
+     - 21.34
+     - 13.13
+     - 13.39
+   * - clock tree buffers and gates (mW)
+     - 8.98
+     - 10.65
+     - 8.59
+   * - setup at SS, func (ps)
+     - +23.6
+     - +35.5
+     - +37.9
+   * - hold at FF (ps)
+     - +13.3
+     - +12.9
+     - +12.4
+   * - data slew at SS (ps)
+     - 71.2
+     - 67.3
+     - 62.3
+   * - clock slew (ps)
+     - 27.4
+     - 25.4
+     - 25.7
+   * - clock gates
+     - 17
+     - 1,632
+     - 878
+
+The SRAMs' share is the same in every run, since neither their views nor their activity changed.
+The final figures of release 1.1 are in runs/release_1_1.rst.
