@@ -267,6 +267,12 @@ domain.
      - reg_clk
      - 264 flops
 
+Every clock gate of the block, those of the RTL and the 861 that synthesis
+adds, has scan_en on its test enable, so every gate stays open while scan_en
+is 1 and the chains shift through them. In capture (scan_en at 0) each gate
+follows its functional enable, so a tester's capture cycle clocks only the
+registers whose enables the pattern sets.
+
 scan_en and test_mode must be 0 in functional use and 1 throughout shift.
 With test_mode at 1 each reset port drives its domain directly, past its
 synchronizer, so the tester controls every reset. The reset and data
