@@ -93,11 +93,12 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -no_i
   -max_slew $clock_max_slew -max_skew $clock_max_skew -apply_ndr none
 
 # SRAMs onto the register tree
-# Each SRAM gets a strong buffer of its own, set beside the leaf buffer nearest to its
-# clock pin and fed from that leaf net. The leaf net then carries one small load next
-# to its driver, and the long wire to the SRAM is driven by the new buffer. The SRAM
-# is clocked one buffer after the registers of that leaf, which only helps hold at its
-# inputs. Only leaves that its own clock reaches through buffers count, so an SRAM
+# Each SRAM gets a strong buffer of its own, fed from the leaf net whose sink lies nearest
+# to its clock pin and set beside that sink. The leaf's wire then grows by a short branch,
+# and the rest of the way to the SRAM is driven by the new buffer. Set beside the leaf's
+# driver instead, one bank's buffer drove 64 um of wire and its clock pin saw 61 ps at SS.
+# The SRAM is clocked one buffer after the registers of that leaf, which only helps hold
+# at its inputs. Only leaves that its own clock reaches through buffers count, so an SRAM
 # never lands behind a clock gate. Leaves that feed only clock gates count, because with
 # most registers gated they are often the nearest, and another SRAM's own net does not.
 set sram_clock_buffer BUFx12f_ASAP7_75t_L
@@ -112,15 +113,15 @@ foreach {iterm net} $sram_clocks {
     if {$kind ne "leaf" || [lsearch -exact $sram_clock_nets [$candidate getName]] >= 0} {
       continue
     }
-    foreach driver [$candidate getITerms] {
-      if {![$driver isOutputSignal]} {
+    foreach sink [$candidate getITerms] {
+      if {![$sink isInputSignal]} {
         continue
       }
-      lassign [iterm_location $driver] driver_x driver_y
-      set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+      lassign [iterm_location $sink] sink_x sink_y
+      set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
       if {$best_distance < 0 || $distance < $best_distance} {
         set feed $candidate
-        set place [list $driver_x $driver_y]
+        set place [list $sink_x $sink_y]
         set best_distance $distance
       }
     }

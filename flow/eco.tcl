@@ -26,77 +26,93 @@ report_tns -max
 report_tns -min
 report_check_types -max_slew -max_capacitance -violators > $layout_dir/reports/7_eco_electrical_before.rpt
 
-# Repair
-set masters_before [dict create]
-foreach inst [$block getInsts] {
-  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+# Round of repairs
+# The repairs run on the extracted wires that are loaded. Cells that they left alone are
+# locked for legalization, so only new and resized cells move, and the wires of every net
+# on a changed cell are taken up and routed again, because its pins have moved.
+proc eco_round {name repairs} {
+  global layout_dir min_routing_layer max_routing_layer block
+  set masters_before [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters_before [$inst getName] [[$inst getMaster] getName]
+  }
+  global_route -start_incremental
+  uplevel #0 $repairs
+
+  set changed {}
+  foreach inst [$block getInsts] {
+    set inst_name [$inst getName]
+    if {[dict exists $masters_before $inst_name] && [dict get $masters_before $inst_name] eq [[$inst getMaster] getName]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+      }
+    } else {
+      lappend changed $inst
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  check_placement
+  puts "ECO $name: [llength $changed] cells added or resized"
+
+  set touched [dict create]
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {net_name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "ECO $name: [dict size $touched] nets routed again"
+  global_route -end_incremental
+  detailed_route -output_drc $layout_dir/reports/7_eco_route_drc.rpt \
+    -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1
+  check_antennas -report_file $layout_dir/reports/7_eco_antenna.rpt
+
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $layout_dir/7_eco.spef
+  read_spef $layout_dir/7_eco.spef
 }
-global_route -start_incremental
-repair_timing -setup -skip_pin_swap
 
 # Hold is repaired to 15 ps on the extracted wires, so that 12 ps stay at FF in sign-off for
 # the chip's flat timing, where a block's hold read a few ps worse than alone. Repaired ends
 # sit at the margin itself, and sign-off's extraction reads single scan hops up to 3 ps worse
 # than ours: 13 ps here gave 11.0 ps in sign-off, 15 ps gave 12.6 ps.
 set eco_hold_margin 15
-repair_hold $eco_hold_margin
 
+# First round
 # Slew is repaired after hold, because the hold cells load the nets they join. Slew repair
 # upsizes some of those weak hold cells and speeds their paths up (an SRAM data input fell to
 # -0.3 ps at FF), so hold is repaired once more behind it.
-repair_design -slew_margin $slew_margin_routed -cap_margin $cap_margin
-repair_hold $eco_hold_margin
+eco_round first {
+  repair_timing -setup -skip_pin_swap
+  repair_hold $eco_hold_margin
+  repair_design -slew_margin $slew_margin_routed -cap_margin $cap_margin
+  repair_hold $eco_hold_margin
+}
 
-# Legalization
-# Cells that the repair left alone are locked, so only new and resized cells move.
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-    }
-  } else {
-    lappend changed $inst
-  }
+# Second round
+# The first round times the nets that it changes on estimated wires, and a weak hold cell
+# that it put ahead of a large buffer read 75 ps at SS in sign-off. Slew is repaired once
+# more on the first round's own extraction, with the margin that the extraction's gap to
+# sign-off's needs, and hold after it.
+eco_round second {
+  repair_design -slew_margin $slew_margin_extracted -cap_margin $cap_margin
+  repair_hold $eco_hold_margin
 }
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
-check_placement
-puts "ECO: [llength $changed] cells added or resized"
 
-# Incremental route
-# The wires of every net on a changed cell are taken up, because a new or resized cell
-# has its pins in new places.
-set touched [dict create]
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "ECO: [dict size $touched] nets routed again"
-global_route -end_incremental
-detailed_route -output_drc $layout_dir/reports/7_eco_route_drc.rpt \
-  -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1
-check_antennas -report_file $layout_dir/reports/7_eco_antenna.rpt
-
-# Timing after the round
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $layout_dir/7_eco.spef
-read_spef $layout_dir/7_eco.spef
+# Timing after the rounds
 foreach corner {ss ff} {
   puts "Corner $corner"
   report_checks -corner $corner -path_delay max -format slack_only

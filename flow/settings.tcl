@@ -135,6 +135,9 @@ proc repair_hold {margin} {
 set slew_margin_placed 18
 set slew_margin_global 16
 set slew_margin_routed 19
+# The ECO's last slew repair reads its own extraction, whose gap to sign-off's was at most
+# 4.5 ps. 17% keeps sign-off's worst data slew near 71 ps, as in release 1.0.
+set slew_margin_extracted 17
 set cap_margin 10
 
 # Constraints
