@@ -93,8 +93,8 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -no_i
   -max_slew $clock_max_slew -max_skew $clock_max_skew -apply_ndr none
 
 # SRAMs onto the register tree
-# Each SRAM gets a strong buffer of its own, fed from the leaf net whose sink lies nearest
-# to its clock pin and set beside that sink. The leaf's wire then grows by a short branch,
+# Each SRAM gets a strong buffer of its own, fed from the leaf net whose register or gate
+# lies nearest to its clock pin and set beside that sink. The leaf's wire then grows by a short branch,
 # and the rest of the way to the SRAM is driven by the new buffer. Set beside the leaf's
 # driver instead, one bank's buffer drove 64 um of wire and its clock pin saw 61 ps at SS.
 # The SRAM is clocked one buffer after the registers of that leaf, which only helps hold
@@ -114,7 +114,7 @@ foreach {iterm net} $sram_clocks {
       continue
     }
     foreach sink [$candidate getITerms] {
-      if {![$sink isInputSignal]} {
+      if {![$sink isInputSignal] || [string match BUF* [[[$sink getInst] getMaster] getName]]} {
         continue
       }
       lassign [iterm_location $sink] sink_x sink_y
