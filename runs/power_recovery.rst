@@ -52,6 +52,21 @@ setup on the flow's extraction from +32.1 to +28.2 ps. The measured clock slew w
 the 50 ps limit, but ten buffers were not worth 4 ps, so the aim stays at 40 ps. Holding each lane
 slice to a column lengthened the global routes by 7 to 18% and was dropped (runs/slice_regions.rst).
 
+SRAM clocks and the last slew repair
+------------------------------------
+
+The clock slew check then read 60.8 ps at SS at the clock pin of store bank 6, whose own buffer
+stood beside its leaf's driver and drove 64 um of wire to it. Each SRAM buffer now stands beside the
+register or gate of its leaf that lies nearest to the SRAM (at first beside any load, which put two
+of them at the far end of a leaf that feeds other buffers, at 50.5 ps). The worst clock pin now reads
+45.9 ps, at bank 4, 44 um from its buffer (9fae2c9).
+
+Sign-off read 75.0 ps data slew at the input of a BUFx16f that a weak hold cell drove. The ECO round
+times the nets it changes on estimated wires, whose gap to sign-off's extraction reached 13 ps
+(runs/slew_margin.rst). The ECO stage now runs a second round that repairs slew on the first round's
+own extraction, with 17% in hand for its 4.5 ps gap to sign-off's, and hold after it (0b553f3).
+Sign-off's worst data slew went back to 66.7 ps.
+
 The worst setup path of release 1.0, pix_in_valid into the slice clock gates at +23.6 ps, had two
 hold buffers on its shared stem. Without the enable multiplexers, the port's register loads no longer
 need hold on that stem, and the setup margin of the hold repair keeps it clear. In the ICGx2 run the

@@ -283,3 +283,14 @@ The shift mode, case analysis on the test controls and the TT and FF corners wer
 neither were pins below 50 ps at sign-off or the clock pins. The replayed ECO round reads the larger
 of the SS and FF slew at each pin, because its hold repair needs both corners. On the route stage's
 database that read at most 0.11 ps above SS alone, in a one-off run.
+
+Margins in use
+--------------
+
+The flow took the supported margins for release 1.1: 18% at placement and behind the tree, 16% on
+the global routes and 19% in the ECO round. On the clock-gated layout, sign-off then read 75.0 ps at
+the input of a BUFx16f behind a hold cell that the ECO round had added, a net that the round timed
+on estimated wires, as measured above. The ECO stage now ends with a second round on its own
+extraction, whose gap to sign-off's was at most 4.5 ps. Its margin of 17% is set to keep sign-off's
+worst data slew near release 1.0's 71.2 ps rather than only under 80 ps, and sign-off read 66.7 ps
+after it (runs/power_recovery.rst).
