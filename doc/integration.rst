@@ -103,17 +103,19 @@ from its bumps to those pins comes on top of the block's share.
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Figure (release 1.0 run at f506159)
+   * - Figure (release 1.1 run at 9fae2c9)
      - VDD
      - VSS
    * - drop inside the block
-     - 8.1 mV (1.16%)
+     - 8.1 mV (1.15%)
      - 6.9 mV (0.99%)
    * - left for the chip within 2%
      - 5.9 mV
      - 7.1 mV
 
-The same run gave 98.7 mW at TT on the workload, 61.0 mW of it in the SRAMs.
+The same run gave 89.1 mW at TT on the workload, 60.9 mW of it in the SRAMs, against
+98.7 mW in release 1.0. The clock gates of release 1.1 cut the logic's share, so the drop moved
+little: it is set mostly by the SRAMs' fixed power.
 The worst drop of each rail sits at a map bank in the north-west quarter.
 
 Clocks and resets
@@ -172,9 +174,9 @@ map source must resend from the frame-marked block of the next frame after a
 fabric or core reset.
 
 The Liberty views give the clock insertion delay of each clock at its port.
-The release run measured these mean arrivals at the block's registers, which
-the chip's tree must allow for when it balances the block against its own
-registers:
+The release 1.1 run measured these mean arrivals at the block's registers,
+which the chip's tree must allow for when it balances the block against its
+own registers:
 
 .. list-table::
    :header-rows: 1
@@ -185,17 +187,20 @@ registers:
      - TT
      - FF
    * - core_clk
-     - 221 ps
-     - 165 ps
-     - 133 ps
+     - 230 ps
+     - 171 ps
+     - 139 ps
    * - fabric_clk
-     - 104 ps
-     - 79 ps
-     - 65 ps
+     - 124 ps
+     - 93 ps
+     - 76 ps
    * - reg_clk
-     - 145 ps
-     - 110 ps
-     - 90 ps
+     - 144 ps
+     - 109 ps
+     - 89 ps
+
+Most registers now sit behind a clock gate, and the mean counts them at their
+own clock pins, after the gate.
 
 Port budgets
 ============
@@ -234,9 +239,11 @@ outside share on its side.
      - 250 ps
      -
 
-The tightest port is pix_in_valid, which opens the lane slices' clock gates
-and keeps 23.6 ps of setup slack at SS inside the block (release 1.0 run). A
-chip that takes more than 450 ps outside on it fails there first.
+The tightest input is still pix_in_valid, which opens the lane slices' clock
+gates. In release 1.1 it keeps 62 ps of setup slack at SS inside the block
+(our own timing on the release run's extraction, not a sign-off figure; sign-off's
+worst paths are all inside the block). A chip that takes more than 450 ps
+outside on it fails there first.
 
 The hold budget is a minimum delay of 0 outside every port. In shift mode the
 register port keeps its functional share of the 5 ns period, as set in the

@@ -77,48 +77,64 @@ Results
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 28 18 18 18 18
 
    * - Figure
      - Release 1.0 (f506159)
      - ICGx1, SRAM feed fixed
      - ICGx2, slew margins
+     - Release 1.1 (9fae2c9)
    * - power_mw at TT
      - 98.69
      - 91.40
      - 89.49
+     - 89.08
    * - of which SRAMs
      - 60.97
+     - 60.95
      - 60.95
      - 60.95
    * - flip-flops (mW)
      - 21.34
      - 13.13
      - 13.39
+     - 13.37
    * - clock tree buffers and gates (mW)
      - 8.98
      - 10.65
      - 8.59
+     - 8.58
    * - setup at SS, func (ps)
      - +23.6
      - +35.5
      - +37.9
+     - +41.2
    * - hold at FF (ps)
      - +13.3
      - +12.9
      - +12.4
+     - +12.7
    * - data slew at SS (ps)
      - 71.2
      - 67.3
      - 62.3
+     - 66.7
    * - clock slew (ps)
      - 27.4
      - 25.4
+     - 25.7
      - 25.7
    * - clock gates
      - 17
      - 1,632
      - 878
+     - 878
+   * - slew repair / hold cells
+     - 16,222 / 7,522
+     - 13,252 / 8,487
+     - 11,456 / 8,141
+     - 11,454 / 6,550
 
 The SRAMs' share is the same in every run, since neither their views nor their activity changed.
-The final figures of release 1.1 are in runs/release_1_1.rst.
+The release run is recorded in runs/release_1_1.rst. Clock slew is sign-off's, at the register
+clock pins. The own check at every clock tree pin read 45.9 ps at an SRAM clock pin in release 1.1.

@@ -172,3 +172,39 @@ the stage reached. The record of each run is the file named in the last column.
      - 0 R
      - 14,148
      - hold_repair.rst
+   * - clock gating by synthesis (ICGx1), SRAMs fed from the nearest leaf, 91.40 mW (slack, electrical, clocks and power only)
+     - sign-off (timing, power)
+     - +35.5 func
+     - 0
+     - +12.9
+     - 0
+     - n/a
+     - n/a
+     - power_recovery.rst
+   * - ICGx2 gates and measured slew margins, 89.49 mW (slack, electrical, clocks and power only)
+     - sign-off (timing, power)
+     - +37.9 func
+     - 0
+     - +12.4
+     - 0
+     - n/a
+     - n/a
+     - power_recovery.rst
+   * - whole run at 2c831e1 with --record, delay cells for hold, SIGNOFF PASS, 89.07 mW
+     - sign-off
+     - +38.3 func
+     - 0
+     - +13.3
+     - 0
+     - 0 R, 0 D
+     - 13,079
+     - release_1_1.rst
+   * - release 1.1 at 9fae2c9, make release from a clean checkout, SIGNOFF PASS at the release bars, 89.08 mW
+     - sign-off
+     - +41.2 func, +197.2 shift
+     - 0
+     - +12.7
+     - 0
+     - 0 R, 0 D
+     - 13,092
+     - release_1_1.rst

@@ -5,7 +5,7 @@ processor. It takes 8 pixels of 16 bits a cycle at 1.0 GHz and returns each one 
 clamp((raw - black - dark x scale) x gain), with per-pixel dark and gain values from compressed maps
 that the fabric streams in line by line, a black level tracked per column over the optical-black rows,
 and a dark scale that follows exposure and temperature once a frame. It is one flat block of about
-70,000 cells and ten SRAM macros in an L-shaped outline on ASAP7, built to long-life grade (a 6% aged
+61,500 cells and ten SRAM macros in an L-shaped outline on ASAP7, built to long-life grade (a 6% aged
 late derate on top of 5% OCV).
 
 ![Placed cells by unit, SRAMs, notch and pin groups](doc/fpn_corrector_layout.png)
@@ -13,7 +13,7 @@ late derate on top of 5% OCV).
 The picture shows the L with its notch, the ten SRAMs, the placed cells coloured by unit (lane slices 0
 to 7 with their decoders and FIFOs in a darker shade, map store and fill, tracker and scale, control and
 registers) and the pin groups on the outline. `make picture` draws it with `scripts/layout_picture.py`
-from the final DEF of the release run; runs/fpn_corrector_routed.png shows that run's routed wires.
+from the final DEF of the release 1.1 run; runs/fpn_corrector_routed.png shows that run's routed wires.
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the chip team's guide is
@@ -22,42 +22,64 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Targets and results
 
-All figures come from the release run of release 1.0 at commit f506159 (`make release THREADS=8` from a
-clean checkout), recorded in [runs/release_1_0.rst](runs/release_1_0.rst). The RTL is frozen at 5882e5d.
-Slacks that involve the SRAMs rest on their typical-only timing view and are estimates.
+All figures come from the release run of release 1.1 at commit 9fae2c9 (`make release THREADS=8` from a
+clean checkout), recorded in [runs/release_1_1.rst](runs/release_1_1.rst). The RTL is frozen at 5882e5d.
+Slacks and power that involve the SRAMs rest on their typical-only views and are estimates.
 
 | target (specification) | limit | result |
 |---|---|---|
-| core_clk 1.0 GHz, setup at SS 0.63 V 100 C, 5% OCV plus 6% aged late derate, 30 ps uncertainty | slack >= 0 | +23.6 ps (func), +228.0 ps (shift at 200 MHz); +48.4 ps func without the ageing share (own timing, not signed off) |
+| core_clk 1.0 GHz, setup at SS 0.63 V 100 C, 5% OCV plus 6% aged late derate, 30 ps uncertainty | slack >= 0 | +41.2 ps (func), +197.2 ps (shift at 200 MHz); +87.9 ps func without the ageing share (own timing, not signed off) |
 | fabric_clk 800 MHz, reg_clk 100 MHz, asynchronous | slack >= 0, crossings bounded at 1.0 ns | included above; crossings check passes |
-| hold at SS and FF, 8 ps uncertainty | slack >= 0 | +29.2 ps at SS, +13.3 ps at FF |
-| port budgets: pixel in 450 ps, pixel out 500 ps, map stream 550 ps, register port 4 ns | in the SDC, met | sdc and slack pass; port skew 14.0 ps |
-| max transition at SS, data / clock | 80 / 50 ps | 71.2 ps / 45.5 ps (own check at every clock tree pin) |
-| clock wire above the leaf buffers on M6 and M7 | at least 90% | 97.5% (own check) |
-| SLVT share of cells | at most 32% | 6.7% (own check) |
+| hold at SS and FF, 8 ps uncertainty | slack >= 0 | +29.2 ps at SS, +12.7 ps at FF |
+| port budgets: pixel in 450 ps, pixel out 500 ps, map stream 550 ps, register port 4 ns | in the SDC, met | sdc and slack pass; port skew 9.3 ps |
+| max transition at SS, data / clock | 80 / 50 ps | 66.7 ps / 45.9 ps (own check at every clock tree pin) |
+| clock wire above the leaf buffers on M6 and M7 | at least 90% | 98.1% (own check) |
+| SLVT share of cells | at most 32% | 8.6% (own check) |
 | pixel latency, input register to output register | fixed, at most 12 cycles | 9 cycles in every bench run |
 | throughput | 8 pixels a cycle | 8.0 (bench workload) |
-| starting utilization over the L | 52% | 52.4% (own check at placement start) |
+| starting utilization over the L | 52% | 50.2% (own check at placement start; the clock gates took about 8,000 enable multiplexers out of the frozen outline) |
 | outline fixed at RTL freeze (goal of the locked limits) | die area at most 53,266.3 um2 | 53,266.2 um2: 245.376 x 217.080 um box, notch 122.688 x 108.540 um |
-| static IR drop per rail, SRAMs at 3 and 5 mW | at most 2% | 1.16% (8.1 mV) |
-| modes, full scan, clock gating | func and shift | both timed; 16 chains of up to 1,066 flops (own scan shift simulation passes); ICGs on every lane slice, the trackers and the register block |
-| cells | about 54,000 planned | 70,766 synthesized (planned size corrected in doc/plan.rst); 97,522 placed with taps, buffers and fill |
+| static IR drop per rail, SRAMs at 3 and 5 mW | at most 2% | 1.15% (8.1 mV) |
+| power at TT on the workload (release 1.1 aim, not a limit of the specification) | at most 94.9 mW | 89.1 mW, 60.9 mW of it in the SRAMs (sign-off power check, estimate through the SRAMs) |
+| modes, full scan, clock gating | func and shift | both timed; 16 chains of up to 1,066 flops (own scan shift simulation passes); the RTL's gates on every lane slice, the trackers and the register block, and 861 gates from synthesis below them |
+| cells | about 54,000 planned | 61,471 synthesized (planned size corrected in doc/plan.rst); 85,471 placed with taps, buffers and gates, without fill |
 | signals M1 to M7, power M8 and M9 | | routing check passes with top layer M7 |
 | hand-off set | GDS, LEF, Liberty, netlist, SPEF, SDC, aged timing, clock layers, register map | all built and present (runs/handoff_manifest.txt) |
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit f506159. From a clean checkout of it with an empty build folder,
-`make release THREADS=8` built the layout, ran `signoff run signoff/fpn_corrector.toml --release`,
-which gave **SIGNOFF PASS** (31 checks passed; frozen, antenna and levels not applicable), passed every
-one of the project's own checks and built the hand-off set in 37 minutes. Later commits change only
-documents and run records. `make release THREADS=8` rebuilds every figure above.
+Release 1.1 is commit 9fae2c9, with the same RTL, function, frequency, outline and grade as release
+1.0 and less power. From a clean checkout with an empty build folder, `make release THREADS=8` gave
+**SIGNOFF PASS** at the release bars (31 checks passed; frozen, antenna and levels not applicable; record 17 of 17 within 2% of runs/signoff.csv), passed every one of the project's own checks and
+built the hand-off set in 31 minutes. Later commits change only documents and run records.
 
-Closed in this release: the outline is a locked goal and meets it; the register map is a view of its
-own, generated from the one register table of the interface document and checked by the bench; the
-hand-off target stops on a missing or empty view and on a clock-layer miss, and writes a manifest; the
-aged timing report gives setup without the ageing share; the ECO stage pads hold to 12 ps for flat
-timing at the chip; two surviving mutants are now caught and one is proven equivalent.
+What changed, in the order of what it gained (runs/power_recovery.rst):
+
+- Synthesis gates the clock of every group of registers that shares an enable, with the kit's ICGx2 in
+  place of the enable multiplexer: 861 gates hold 9,123 bits, and 93.9% of the flops now sit behind
+  a gate. The gates' test inputs are on scan_en, and the equivalence proof takes them as enables. The
+  flip-flops fell from 21.3 to 13.4 mW, and the synthesized cells from 70,766 to 61,471.
+- The clock tree counts a gate that clocks registers directly as a leaf sink, in its trunk rule and in
+  the clock-layer check, and each SRAM's clock buffer stands beside the nearest register or gate of a
+  leaf.
+- Each slew repair keeps the margin that the measured gap between its estimate and sign-off's
+  extraction needs (runs/slew_margin.rst), and the ECO stage ends with a slew repair on its own
+  extraction. Slew buffers fell from 16,222 to 11,454.
+- Hold repair may use the kit's delay cells, repairs only the ends under its margin, and keeps 100 ps
+  of setup slack before it pads a shared stem (runs/hold_repair.rst). Hold cells fell from 7,522 to
+  6,550, and the pixel valid input into the slice clock gates, the worst path of release 1.0, left
+  the worst paths at SS (+62 ps by our own timing on the release run's extraction).
+
+Against release 1.0, power at TT fell from 98.7 to 89.1 mW, which takes 9.6 mW (25%) off the
+37.7 mW outside the SRAMs, against the 10% (94.9 mW) that release 1.1 aimed at. The SRAMs draw the
+same 60.9 mW in both, since neither their views nor their activity changed. Setup at SS rose from
++23.6 to +41.2 ps, and hold at FF is +12.7 ps against +13.3 ps, above the 12 ps kept for flat timing
+at the chip. The two breakdowns are runs/power_breakdown_1_0.rst and runs/power_breakdown_1_1.rst,
+and runs/clock_gates_1_1.tsv lists each gate with its flops and its open share on the workload.
+
+Tried and not kept: holding each lane slice to a column lengthened the global routes by 7 to 18%
+(runs/slice_regions.rst), and a higher slew aim for the clock tree saved ten buffers for 4 ps of
+setup.
 
 Open, with the reasons (no check fails on any of them):
 
@@ -66,22 +88,32 @@ Open, with the reasons (no check fails on any of them):
   shows only in a read timing that the specification leaves free, and 97 is proven equivalent by our
   own proof but not by the sign-off's (runs/mutant_survivors.rst). They are weaknesses of the bench.
 - The SRAMs (fakeram_256x64, fakeram_256x128) have a typical timing view only. The SDC derates them by
-  1.16 and 0.90, and every slack through them is an estimate.
-- Setup margin at SS is 23.6 ps, on the pixel valid input into the slice clock gates
-  (runs/worst_paths.rst).
+  1.16 and 0.90, and every slack through them is an estimate, as is their power, which the
+  specification's limits fix at 3 and 5 mW each on top of their Liberty power.
+- Starting utilization is 50.2% against the specification's 52%. The outline was sized at RTL freeze,
+  and the clock gates removed about 8,000 cells of enable multiplexers from the same RTL.
 - The no-underrun condition needs the 128 idle cycles of the line slot before a mapped line. A scratch
   run underran with 16 idle cycles, and the bench drives only lines with 128 or more
   (doc/interface.rst, Map stream interface).
-- The design is about 70,800 cells against the 54,000 that the specification planned. The map decoders
+- The design is about 61,500 cells against the 54,000 that the specification planned. The map decoders
   hold a four-word buffer, the fill FIFO is 8 x 130 bits and the tracker keeps 128-bit words in
-  registers. MAP_FIFO_DEPTH is 8, the depth nearest the planned size (doc/plan.rst, cell count).
+  registers (doc/plan.rst, cell count).
 - The reg_clk scan chain holds 264 flops against about 1,066 on the others, because that clock domain
   has only 264 scan flops and chains stay inside one domain.
-- The lane slices are not held to their columns by placement, so their cells spread as the picture
-  shows.
-- The sign-off DRC ran on 110 of 550 windows of the die, its rtl check rests 771 of 49,871 compare
+- The hold margin of 12 ps at FF for flat timing at the chip rests on an ECO repair to 15 ps on our
+  own extraction, because sign-off reads scan hops up to 3 ps worse.
+- The sign-off DRC ran on 110 of 550 windows of the die, its rtl check rests 828 of 49,871 compare
   points on random cycles, the clock slew check reads the SS extraction for every corner, and the
   hand-off views were not timed in a chip.
+
+## Release 1.0
+
+Release 1.0 is commit f506159. From a clean checkout of it with an empty build folder,
+`make release THREADS=8` built the layout, ran `signoff run signoff/fpn_corrector.toml --release`,
+which gave **SIGNOFF PASS** (31 checks passed; frozen, antenna and levels not applicable), passed every
+one of the project's own checks and built the hand-off set in 37 minutes. Its figures are in
+[runs/release_1_0.rst](runs/release_1_0.rst): setup +23.6 ps and hold +13.3 ps, 98.7 mW at TT, 70,766
+synthesized cells. A checkout of f506159 and `make release THREADS=8` rebuild it.
 
 ## Building and checking
 
@@ -100,6 +132,7 @@ with OpenROAD, KLayout, Verilator and the ASAP7 platform of OpenROAD-flow-script
 | `make worst-paths` | the worst setup and hold paths of the whole run, summarized |
 | `make slew-gap` | each layout stage's slew estimate against sign-off's SS extraction, in `build/slew_gap/report.txt` (runs/slew_margin.rst) |
 | `make clock-tree-report` | buffers, gates, sinks, wire and levels of each clock tree in the final DEF, in `build/clock_tree/report.txt` |
+| `make power-breakdown` | power of the whole run by cell class, by unit and behind each clock gate with its open share, in `build/power` |
 | `make picture` | the layout pictures from the final DEF |
 | `make equivalence` | equivalence of the synthesized netlist with the RTL |
 
@@ -114,7 +147,7 @@ redone when the content of its inputs changes. The folders are:
 | tests/ | generated test vectors, planted faults, mutant patches for the equivalence proofs and tests of the own checks |
 | constraints/ | SDC by mode (func, shift) |
 | flow/ | layout stages in OpenROAD Tcl, the kit tightening script and the GDS merge |
-| scripts/ | the project's own checks, the register map generator, the layout picture, the worst-path summary, the slew gap measurement and the hand-off manifest |
+| scripts/ | the project's own checks, the register map generator, the layout picture, the worst-path summary, the slew gap measurement, the power breakdown, the clock tree report and the hand-off manifest |
 | tools/ | everything that names the team's tools |
 | signoff/ | sign-off configuration, the locked limits and the open items |
 | runs/ | the run table and records |
