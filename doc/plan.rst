@@ -982,3 +982,8 @@ for the step from 12 to 8), so the smallest accepted depth comes nearest
 108,000 cells. The specification asks that every cell serve the function and
 rules out logic added to reach a size, so we correct the planned size to the
 measured one here instead of padding or cutting the design.
+
+Since release 1.1, synthesis gates the clocks of registers that share an
+enable (Modes, scan and clock gating). The same RTL then gives 61,471 cells
+and 17,520 um2, because 861 clock gates stand in place of about 9,100 enable
+multiplexers. The registers are the same 16,275.
