@@ -72,6 +72,51 @@ hold buffers on its shared stem. Without the enable multiplexers, the port's reg
 need hold on that stem, and the setup margin of the hold repair keeps it clear. In the ICGx2 run the
 path had +49.3 ps, and the stem holds the port buffer and three fan-out buffers only.
 
+Clock tree
+----------
+
+With 772 gates at the leaves of core_clk, the tree drives gates where it drove registers. The tree
+builder clusters sinks by its own rule, bounded by the 40 ps slew that it aims at, and the settings
+of the tree stage were kept apart from the SRAM feed and the trunk rule above. ``make
+clock-tree-report`` on the two release layouts gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - core_clk
+     - Release 1.0
+     - Release 1.1
+   * - clock buffers (upper, leaf, SRAM, below gates)
+     - 801 (41, 106, 10, 644)
+     - 780 (28, 99, 10, 643)
+   * - leaf fanout (min / median / max)
+     - 1 / 20 / 50
+     - 1 / 12 / 39
+   * - gates at the leaves / higher
+     - 0 / 16
+     - 772 / 17
+   * - flops behind a gate
+     - 86.0%
+     - 94.7%
+   * - wire on trunk / leaf nets
+     - 7,097 / 16,717 um
+     - 6,065 / 20,563 um
+   * - levels from the port to a flop
+     - 6 / 7 / 8
+     - 6 / 7 / 8
+   * - mean arrival at the registers, SS / TT / FF
+     - 221 / 165 / 133 ps
+     - 230 / 171 / 139 ps
+   * - skew at SS
+     - 25.8 ps
+     - 25.8 ps
+
+The leaves carry fewer, heavier sinks (a gate's clock pin is about four flops' load), so their
+median fanout fell from 20 to 12 at a similar buffer count, and the leaf wire grew by 3.8 mm while
+the trunk shrank. Insertion grew by 9 ps at SS, and skew stayed the same. The tree drew 6.9 mW and the gates 1.7 mW, against 8.9 and 0.1 mW.
+fabric_clk went from 36 buffers driving 1,060 flops to 33 buffers driving 88 gates and 20 flops.
+
 Results
 -------
 
