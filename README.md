@@ -41,8 +41,8 @@ Slacks and power that involve the SRAMs rest on their typical-only views and are
 | outline fixed at RTL freeze (goal of the locked limits) | die area at most 53,266.3 um2 | 53,266.2 um2: 245.376 x 217.080 um box, notch 122.688 x 108.540 um |
 | static IR drop per rail, SRAMs at 3 and 5 mW | at most 2% | 1.15% (8.1 mV) |
 | power at TT on the workload (release 1.1 aim, not a limit of the specification) | at most 94.9 mW | 89.1 mW, 60.9 mW of it in the SRAMs (sign-off power check, estimate through the SRAMs) |
-| modes, full scan, clock gating | func and shift | both timed; 16 chains of up to 1,066 flops (own scan shift simulation passes); the RTL's gates on every lane slice, the trackers and the register block, and 861 gates from synthesis below them |
-| cells | about 54,000 planned | 61,471 synthesized (planned size corrected in doc/plan.rst); 85,471 placed with taps, buffers and gates, without fill |
+| modes, full scan, clock gating | func and shift | both timed; 16 chains of up to 1,066 flops (own scan shift simulation passes); the RTL's gates on every lane slice, the trackers and the register block, and 861 gates from synthesis at the leaves |
+| cells | about 54,000 planned | 61,471 synthesized (planned size corrected in doc/plan.rst); 85,471 in the routed netlist with repair and clock buffers and gates, without taps and fill |
 | signals M1 to M7, power M8 and M9 | | routing check passes with top layer M7 |
 | hand-off set | GDS, LEF, Liberty, netlist, SPEF, SDC, aged timing, clock layers, register map | all built and present (runs/handoff_manifest.txt) |
 
@@ -50,7 +50,8 @@ Slacks and power that involve the SRAMs rest on their typical-only views and are
 
 Release 1.1 is commit 9fae2c9, with the same RTL, function, frequency, outline and grade as release
 1.0 and less power. From a clean checkout with an empty build folder, `make release THREADS=8` gave
-**SIGNOFF PASS** at the release bars (31 checks passed; frozen, antenna and levels not applicable; record 17 of 17 within 2% of runs/signoff.csv), passed every one of the project's own checks and
+**SIGNOFF PASS** at the release bars (31 checks passed; frozen, antenna and levels not applicable;
+record 17 of 17 within 2% of runs/signoff.csv), passed every one of the project's own checks and
 built the hand-off set in 31 minutes. Later commits change only documents and run records.
 
 What changed, in the order of what it gained (runs/power_recovery.rst):
