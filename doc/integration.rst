@@ -114,8 +114,8 @@ from its bumps to those pins comes on top of the block's share.
      - 7.1 mV
 
 The same run gave 89.1 mW at TT on the workload, 60.9 mW of it in the SRAMs, against
-98.7 mW in release 1.0. The clock gates of release 1.1 cut the logic's share, so the drop moved
-little: it is set mostly by the SRAMs' fixed power.
+98.7 mW in release 1.0. The drop barely moved from release 1.0 (1.16%), because
+the SRAMs' fixed power sets most of it and release 1.1 does not change that.
 The worst drop of each rail sits at a map bank in the north-west quarter.
 
 Clocks and resets
@@ -240,10 +240,10 @@ outside share on its side.
      -
 
 The tightest input is still pix_in_valid, which opens the lane slices' clock
-gates. In release 1.1 it keeps 62 ps of setup slack at SS inside the block
-(our own timing on the release run's extraction, not a sign-off figure; sign-off's
-worst paths are all inside the block). A chip that takes more than 450 ps
-outside on it fails there first.
+gates. In release 1.1 it keeps 62 ps of setup slack at SS inside the block by
+our own timing on the release run's extraction, which is not a sign-off figure.
+Sign-off's worst paths at SS are all inside the block. A chip that takes more
+than 450 ps outside on pix_in_valid fails there first.
 
 The hold budget is a minimum delay of 0 outside every port. In shift mode the
 register port keeps its functional share of the 5 ns period, as set in the
