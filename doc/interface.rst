@@ -284,8 +284,8 @@ shifted into place.
      - ID
      - [31:0]
      - RO
-     - 0x4650_4E01
-     - identifies the block
+     - 0x4650_4E02
+     - identifies the block and its revision
    * - 0x004
      - CTRL
      - CORRECT_EN
@@ -392,7 +392,7 @@ shifted into place.
      - [3]
      - W1C
      - 0
-     - a mapped line got no map
+     - a mapped line with correction on got no map
    * - 0x040
      - STATUS
      - BLACK_SAT
@@ -441,7 +441,7 @@ shifted into place.
      - [31:0]
      - RO
      - 0
-     - mapped lines without a map since core reset
+     - mapped lines with correction on that got no map, since core reset
 
 A read of a staged register returns the staged value, not the active one.
 The reset values of the staged registers are also the core's active set after
@@ -484,6 +484,17 @@ two maps), and saturates at 2^32 - 1. FRAME_COUNT and MISSING_COUNT wrap to 0
 after 2^32 - 1. A line without a map adds 1 to MISSING_COUNT and nothing to
 UNDERRUN_COUNT.
 
+A mapped line that gets no map is an event only when the line is corrected.
+The CORRECT_EN that counts is the one of the set that the line runs with, so
+for the first line of a frame it is the set that becomes active at that
+frame start. With CORRECT_EN = 0 the line passes unchanged, MAP_MISSING is
+not set and MISSING_COUNT does not count it. The map queue is handled the
+same way in both cases: a held block that does not fit the line is flushed
+and released exactly as with correction on. For example, a camera that runs
+with correction off while no map has been streamed reads MAP_MISSING = 0 and
+MISSING_COUNT = 0, and after a commit with CORRECT_EN = 1 the count starts at
+the first mapped line of the frame at which that set becomes active.
+
 Where requests meet
 ===================
 
@@ -520,7 +531,7 @@ Where requests meet
      - order is free: the read returns either snapshot, never a mix
    * - a block whose last beat is transferred after its line's first beat
      - The block is not used for that line. The line gets no map
-       (MAP_MISSING, MISSING_COUNT), and an unmarked block is dropped as
+       (MAP_MISSING and MISSING_COUNT with correction on), and an unmarked block is dropped as
        stale in the next window. A marked block is held, the rest of its
        frame gets no map, and it serves line 0 of the next frame.
    * - a block whose last beat is transferred between the end of the
@@ -626,3 +637,35 @@ Transfers around a reset
        reg_rst_n rises, so such a request is acknowledged by the fifth.
        Staged and COMMIT writes right after a register or core reset also
        wait until the configuration crossing is out of reset on both sides.
+
+Revisions
+=========
+
+This document describes revision 02, which ID reports in its low byte.
+Revision 02 is a change of the register side's status rule made on the
+layout of revision 01, so ports, pins, timing budgets and every other rule
+are the same in both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 18 52
+
+   * - Revision
+     - Releases
+     - ID
+     - MAP_MISSING and MISSING_COUNT
+   * - 01
+     - 1.0 and 1.1
+     - 0x4650_4E01
+     - set and counted by every mapped line that gets no map, with
+       correction on or off
+   * - 02
+     - 1.2
+     - 0x4650_4E02
+     - set and counted only by a mapped line that gets no map while
+       correction is on for that line
+
+The other STATUS events keep their rule in both revisions. With correction
+off, a line without a map pops no value, so it raises no underrun, and
+LINE_ERROR, BLOCK_DROPPED, BLACK_SAT and SCALE_SAT do not depend on
+CORRECT_EN.
