@@ -4,13 +4,16 @@ THREADS ?= 4
 
 # Synthesis
 SYNTHESIS := gatesyn
-SYNTHESIS_RUN = $(SYNTHESIS) tools/synth.tcl threads $(THREADS) kit $(KIT_DIR) top $(TOP) \
-	files "$(RTL_FILES)" sdc $(FUNC_SDC) out $(SYNTH_DIR)
+SYNTHESIS_OF = $(SYNTHESIS) tools/synth.tcl threads $(THREADS) kit $(KIT_DIR) top $(TOP) \
+	files "$(1)" sdc $(FUNC_SDC) out $(2)
+SYNTHESIS_RUN = $(call SYNTHESIS_OF,$(RTL_FILES),$(SYNTH_DIR))
 
 # Place and route: $(call LAYOUT_RUN,script)
 LAYOUT_TOOL := laypnr
 LAYOUT_HOOKS := tools/layout_hooks.tcl
 LAYOUT_RUN = LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(LAYOUT_TOOL) -exit -no_init -threads $(THREADS) -log $(LAYOUT_DIR)/$(basename $(notdir $(1))).log $(1)
+LAYOUT_RUN_IN = LAYOUT_DIR=$(2) LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(LAYOUT_TOOL) -exit -no_init -threads $(THREADS) \
+	-log $(2)/$(basename $(notdir $(1))).log $(1)
 
 # Equivalence: $(call EQUIV_REFERENCE,folder) and $(call EQUIV_JOB,folder) write the reference and the
 # job, and $(call EQUIV_RUN,folder) proves it. The checker refuses paths through links and inputs in its
@@ -24,7 +27,7 @@ EQUIV_RUN = (cd $$(realpath $(1)) && $(EQUIV_TOOL) --config job.yaml)
 
 # Simulation: four-state run from reset with the kit's cell models
 SIMULATOR := poppy
-XCHECK_RUN = $(SIMULATOR) sim $(RTL_FILES) $(SIM_MODELS) tb/fpn_xcheck_tb.sv --top fpn_xcheck_tb --seed 1
+XCHECK_RUN = $(SIMULATOR) sim $(XCHECK_FILES) --top fpn_xcheck_tb --seed 1
 
 # Versions for the run records
 TOOL_VERSIONS = $(SYNTHESIS) --version; $(LAYOUT_TOOL) --version; $(EQUIV_TOOL) --version; $(SIMULATOR) --version
