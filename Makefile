@@ -118,34 +118,94 @@ eco: $(LAYOUT_DIR)/7_eco.odb
 finish: $(LAYOUT_DIR)/final.odb
 gds: $(LAYOUT_DIR)/final.gds
 
+# Revision 02 ECO
+# The released RTL and layout scripts stay as they are, so make still rebuilds release 1.1's
+# layout. The ECO's RTL, model, bench and register view changes are patches in eco/ that are
+# applied to a copy in the build folder, and eco/layout.tcl edits release 1.1's final database.
+ECO_DIR := $(BUILD)/eco
+ECO_SOURCE := $(ECO_DIR)/source
+ECO_SYNTH := $(ECO_DIR)/synth
+ECO_LAYOUT := $(ECO_DIR)/layout
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_COPIED := rtl tb model scripts/regmap.py doc/interface.rst tests/cases design.json
+ECO_RTL_FILES := $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
+ECO_CONFIG := signoff/$(TOP)_rev02.toml
+ECO_SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)-rev02
+
+# Patched copy, with every test case made again by the patched model
+$(eval $(call stamp,eco_source,eco/design.py $(ECO_PATCHES) $(shell find $(ECO_COPIED) -type f -not -path '*__pycache__*' | LC_ALL=C sort)))
+$(ECO_SOURCE)/done: $(STAMPS)/eco_source.sha256
+	rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
+	tar -cf - --exclude=__pycache__ $(ECO_COPIED) | tar -xf - -C $(ECO_SOURCE)
+	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SOURCE) < $$patch || exit 1; done
+	cd $(ECO_SOURCE) && $(PYTHON) -m model.generate --out tests/cases > /dev/null
+	$(PYTHON) eco/design.py $(ECO_SOURCE) > $(ECO_DIR)/design.json
+	$(PYTHON) $(ECO_SOURCE)/scripts/regmap.py $(ECO_SOURCE)/doc/interface.rst --out $(ECO_DIR)/regmap
+	cp $< $@
+$(ECO_DIR)/design.json $(ECO_RTL_FILES): $(ECO_SOURCE)/done
+
+# Synthesis of the patched RTL, which the ECO's netlist must equal
+$(eval $(call stamp,eco_synth,tools/synth.tcl tools/tools.mk $(ECO_SOURCE)/done $(FUNC_SDC) $(KIT_DIR)/done))
+$(ECO_SYNTH)/$(TOP).v: $(STAMPS)/eco_synth.sha256
+	rm -rf $(ECO_SYNTH) && mkdir -p $(ECO_SYNTH)
+	$(call SYNTHESIS_OF,$(ECO_RTL_FILES),$(ECO_SYNTH)) > $(ECO_SYNTH)/synth.log 2>&1 || (tail -20 $(ECO_SYNTH)/synth.log; exit 1)
+
+# Edit of the final database, then its GDS
+$(eval $(call stamp,eco_layout,eco/layout.tcl flow/settings.tcl $(LAYOUT_HOOKS) $(FUNC_SDC) $(LAYOUT_DIR)/final.odb $(KIT_DIR)/done))
+$(ECO_LAYOUT)/final.odb: $(STAMPS)/eco_layout.sha256
+	rm -rf $(ECO_LAYOUT) && mkdir -p $(ECO_LAYOUT)
+	BASE_LAYOUT_DIR=$(LAYOUT_DIR) $(call LAYOUT_RUN_IN,eco/layout.tcl,$(ECO_LAYOUT)) > /dev/null \
+		|| (tail -30 $(ECO_LAYOUT)/layout.log; exit 1)
+$(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/final.v: $(ECO_LAYOUT)/final.odb
+
+$(eval $(call stamp,eco_gds,flow/gds.py $(ECO_LAYOUT)/final.def))
+$(ECO_LAYOUT)/final.gds: $(STAMPS)/eco_gds.sha256
+	$(PYTHON) flow/gds.py $(ECO_LAYOUT)/final.def $@
+
+.PHONY: eco-source eco-synth eco-layout eco-gds eco bench-eco
+eco-source: $(ECO_SOURCE)/done
+eco-synth: $(ECO_SYNTH)/$(TOP).v
+eco-layout: $(ECO_LAYOUT)/final.odb
+eco-gds: $(ECO_LAYOUT)/final.gds
+eco: eco-source eco-synth eco-gds
+
+# The own checks and the hand-off views of the ECO read its layout, its sign-off run and its RTL.
+ECO_VIEWS = BUILD=$(BUILD) THREADS=$(THREADS) FINAL_DIR=$(ECO_LAYOUT) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) \
+	REGMAP_DIR=$(ECO_DIR)/regmap XCHECK_FILES="$(ECO_RTL_FILES) $(SIM_MODELS) $(ECO_SOURCE)/tb/fpn_xcheck_tb.sv"
+
+# Final views
+# Checks, pictures and hand-off read the final layout in FINAL_DIR, the ECO's for its own run.
+FINAL_DIR := $(LAYOUT_DIR)
+XCHECK_FILES := $(RTL_FILES) $(SIM_MODELS) tb/fpn_xcheck_tb.sv
+
 # Hand-off views for chip integration
 # Parasitics and timing reports come from the whole sign-off run when it judged this same
 # final.def. Otherwise each views session extracts the layout, and the aged timing report
 # comes from our own report_checks in a session per mode and corner.
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_CORNERS := SS TT FF
-HANDOFF_RUN = HANDOFF_DIR=$(HANDOFF_DIR) $(CHECK_TCL) -threads $(THREADS) flow/handoff_views.tcl
+HANDOFF_RUN = LAYOUT_DIR=$(FINAL_DIR) HANDOFF_DIR=$(HANDOFF_DIR) $(CHECK_TCL) -threads $(THREADS) flow/handoff_views.tcl
 UNAGED_CELL_DERATE := 1.05
 
 .PHONY: handoff
-handoff: $(KIT_DIR)/done $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.gds
+handoff: $(KIT_DIR)/done $(FINAL_DIR)/final.odb $(FINAL_DIR)/final.def $(FINAL_DIR)/final.v $(FINAL_DIR)/final.gds
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)/lib $(HANDOFF_DIR)/spef $(HANDOFF_DIR)/sdc $(HANDOFF_DIR)/reports $(HANDOFF_DIR)/work
-	$(PYTHON) scripts/clock_layers.py $(LAYOUT_DIR)/final.def > $(HANDOFF_DIR)/reports/clock_layers.rpt \
+	$(PYTHON) scripts/clock_layers.py $(FINAL_DIR)/final.def > $(HANDOFF_DIR)/reports/clock_layers.rpt \
 		|| { cat $(HANDOFF_DIR)/reports/clock_layers.rpt; echo "handoff: the clock wire on M6 and M7 is under its target"; exit 1; }
-	cp $(LAYOUT_DIR)/final.gds $(HANDOFF_DIR)/$(TOP).gds
-	cp $(LAYOUT_DIR)/final.v $(HANDOFF_DIR)/$(TOP).v
+	cp $(FINAL_DIR)/final.gds $(HANDOFF_DIR)/$(TOP).gds
+	cp $(FINAL_DIR)/final.v $(HANDOFF_DIR)/$(TOP).v
 	cp $(FUNC_SDC) $(SHIFT_SDC) $(HANDOFF_DIR)/sdc/
 	cp -r $(REGMAP_DIR) $(HANDOFF_DIR)/regmap
 	grep -v '^set_driving_cell' $(FUNC_SDC) > $(HANDOFF_DIR)/work/views.sdc
-	$(PYTHON) flow/handoff.py signoff --def $(LAYOUT_DIR)/final.def --signoff $(SIGNOFF_OUT) --top $(TOP) --out $(HANDOFF_DIR)
+	$(PYTHON) flow/handoff.py signoff --def $(FINAL_DIR)/final.def --signoff $(SIGNOFF_OUT) --top $(TOP) --out $(HANDOFF_DIR)
 	for corner in $(HANDOFF_CORNERS); do \
 		log=$(HANDOFF_DIR)/work/views_$$corner.log; \
 		lef=$$([ $$corner = SS ] && echo $(HANDOFF_DIR)/work/abstract.lef); \
 		HANDOFF_CORNER=$$corner HANDOFF_LEF=$$lef SDC_FILE=$(HANDOFF_DIR)/work/views.sdc \
 			$(HANDOFF_RUN) > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 	done
-	$(PYTHON) flow/handoff.py lef $(HANDOFF_DIR)/work/abstract.lef --def $(LAYOUT_DIR)/final.def --out $(HANDOFF_DIR)/$(TOP).lef
+	$(PYTHON) flow/handoff.py lef $(HANDOFF_DIR)/work/abstract.lef --def $(FINAL_DIR)/final.def --out $(HANDOFF_DIR)/$(TOP).lef
 	[ -f $(HANDOFF_DIR)/work/source.txt ] || for sdc in $(FUNC_SDC) $(SHIFT_SDC); do \
 		mode=$$(basename $$sdc .sdc); \
 		for corner in $(HANDOFF_CORNERS); do \
@@ -173,23 +233,23 @@ handoff: $(KIT_DIR)/done $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOU
 	cat $(HANDOFF_DIR)/reports/timing_aged.rpt $(HANDOFF_DIR)/reports/clock_layers.rpt
 
 # Manifest and completeness
-	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF_DIR) --def $(LAYOUT_DIR)/final.def --signoff $(SIGNOFF_OUT) \
+	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF_DIR) --def $(FINAL_DIR)/final.def --signoff $(SIGNOFF_OUT) \
 		--out $(HANDOFF_DIR)/MANIFEST.txt
 	$(PYTHON) flow/handoff.py check $(HANDOFF_DIR) --top $(TOP)
 
 # Layout pictures
 # They read whatever final.def the layout folder holds and never rebuild the layout, so a run
-# in another folder can be drawn with LAYOUT_DIR set to its layout folder.
+# in another folder can be drawn with FINAL_DIR set to its layout folder.
 PICTURE_DIR := $(BUILD)/picture
 
 .PHONY: picture
 picture:
-	@test -f $(LAYOUT_DIR)/final.def || { echo "picture: no $(LAYOUT_DIR)/final.def"; exit 1; }
+	@test -f $(FINAL_DIR)/final.def || { echo "picture: no $(FINAL_DIR)/final.def"; exit 1; }
 	mkdir -p $(PICTURE_DIR)
 	$(PYTHON) scripts/layout_picture.py --platform $(PLATFORM_DIR) \
-		$(LAYOUT_DIR)/final.def $(PICTURE_DIR)/$(TOP)_layout.png
+		$(FINAL_DIR)/final.def $(PICTURE_DIR)/$(TOP)_layout.png
 	$(PYTHON) scripts/layout_picture.py --platform $(PLATFORM_DIR) --wires --size 800 \
-		$(LAYOUT_DIR)/final.def $(PICTURE_DIR)/$(TOP)_routed.png
+		$(FINAL_DIR)/final.def $(PICTURE_DIR)/$(TOP)_routed.png
 
 # Checks of the project's own
 check-floorplan: $(LAYOUT_DIR)/4_place.def
@@ -201,19 +261,19 @@ xcheck:
 check-derates:
 	$(PYTHON) scripts/sdc_derates.py $(FUNC_SDC) $(SHIFT_SDC)
 
-check-utilization: $(LAYOUT_DIR)/3_scan_swap.def $(LAYOUT_DIR)/final.def
+check-utilization: $(LAYOUT_DIR)/3_scan_swap.def $(FINAL_DIR)/final.def
 	$(PYTHON) scripts/utilization.py $(LAYOUT_DIR)/3_scan_swap.def
-	$(PYTHON) scripts/utilization.py $(LAYOUT_DIR)/final.def
+	$(PYTHON) scripts/utilization.py $(FINAL_DIR)/final.def
 
-check-slvt: $(LAYOUT_DIR)/final.v
-	$(PYTHON) scripts/slvt_share.py $(LAYOUT_DIR)/final.v
+check-slvt: $(FINAL_DIR)/final.v
+	$(PYTHON) scripts/slvt_share.py $(FINAL_DIR)/final.v
 
-check-clock-layers: $(LAYOUT_DIR)/final.def
-	$(PYTHON) scripts/clock_layers.py $(LAYOUT_DIR)/final.def
+check-clock-layers: $(FINAL_DIR)/final.def
+	$(PYTHON) scripts/clock_layers.py $(FINAL_DIR)/final.def
 
 # Clock slew reads the parasitics that the whole sign-off run extracted.
-check-clock-slew: $(LAYOUT_DIR)/final.def
-	FINAL_DEF=$(LAYOUT_DIR)/final.def SPEF_FILE=$(SIGNOFF_OUT)/parasitics/$(SLEW_SPEF) \
+check-clock-slew: $(FINAL_DIR)/final.def
+	LAYOUT_DIR=$(FINAL_DIR) FINAL_DEF=$(FINAL_DIR)/final.def SPEF_FILE=$(SIGNOFF_OUT)/parasitics/$(SLEW_SPEF) \
 		$(CHECK_TCL) -threads $(THREADS) scripts/clock_slew.tcl
 
 # Slew estimate of each layout stage against sign-off's extraction at SS. It reads the
@@ -226,18 +286,18 @@ slew-gap:
 		--out $(SLEW_GAP_DIR) --tool "$(CHECK_TCL) -threads $(THREADS)"
 
 # Clock tree summary of the final DEF as it stands, without rebuilding the layout, so a run
-# in another folder can be read with LAYOUT_DIR set to its layout folder.
+# in another folder can be read with FINAL_DIR set to its layout folder.
 CLOCK_TREE_DIR := $(BUILD)/clock_tree
 
 .PHONY: clock-tree-report
 clock-tree-report:
 	mkdir -p $(CLOCK_TREE_DIR)
-	$(PYTHON) scripts/clock_tree_report.py $(LAYOUT_DIR)/final.def > $(CLOCK_TREE_DIR)/report.txt \
+	$(PYTHON) scripts/clock_tree_report.py $(FINAL_DIR)/final.def > $(CLOCK_TREE_DIR)/report.txt \
 		|| { cat $(CLOCK_TREE_DIR)/report.txt; rm $(CLOCK_TREE_DIR)/report.txt; exit 1; }
 	cat $(CLOCK_TREE_DIR)/report.txt
 
-scan-sim: $(LAYOUT_DIR)/final.v
-	SCAN_SHIFT_SIM="$(SCAN_SHIFT_SIM)" scripts/scan_shift_sim.sh $(LAYOUT_DIR)/final.v $(BUILD)/scan_shift
+scan-sim: $(FINAL_DIR)/final.v
+	SCAN_SHIFT_SIM="$(SCAN_SHIFT_SIM)" scripts/scan_shift_sim.sh $(FINAL_DIR)/final.v $(BUILD)/scan_shift
 
 # Each own check must fail on a tampered input.
 check-selftest: $(LAYOUT_DIR)/4_place.def
@@ -263,10 +323,11 @@ signoff-early: $(LAYOUT_DIR)/4_place.def
 	signoff run -j $(THREADS) -D build=$(BUILD) $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/4_place.def --out $(BUILD)/signoff/early
 
 # The whole run, then the project's own checks, all of them even when one fails
-signoff: $(SYNTH_DIR)/$(TOP).v $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds
+signoff: $(SYNTH_DIR)/$(TOP).v $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds eco
 	status=0; \
 	signoff run -j $(THREADS) -D build=$(BUILD) $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) -k own-checks BUILD=$(BUILD) THREADS=$(THREADS) || status=1; \
+	signoff run -j $(THREADS) -D build=$(BUILD) $(ECO_CONFIG) --out $(ECO_SIGNOFF_OUT) || status=1; \
+	$(MAKE) -k own-checks $(ECO_VIEWS) || status=1; \
 	exit $$status
 
 # Worst paths of the whole run, for the hand-off record
@@ -288,16 +349,20 @@ power-breakdown:
 
 # The release: the whole run at the release bars, then the own checks and the hand-off views.
 # Only SIGNOFF PASS lets it go on.
-release: $(SYNTH_DIR)/$(TOP).v $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds
+release: $(SYNTH_DIR)/$(TOP).v $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds eco
 	signoff run -j $(THREADS) -D build=$(BUILD) $(SIGNOFF_CONFIG) --release --out $(SIGNOFF_OUT)
-	$(MAKE) own-checks BUILD=$(BUILD) THREADS=$(THREADS)
-	$(MAKE) handoff BUILD=$(BUILD) THREADS=$(THREADS)
+	signoff run -j $(THREADS) -D build=$(BUILD) $(ECO_CONFIG) --release --out $(ECO_SIGNOFF_OUT)
+	$(MAKE) own-checks $(ECO_VIEWS)
+	$(MAKE) handoff $(ECO_VIEWS)
 
 bench:
 	signoff run -j $(THREADS) -D build=$(BUILD) $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench
+
+bench-eco: eco-source
+	signoff run -j $(THREADS) -D build=$(BUILD) $(ECO_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench-rev02
 
 # Continuous integration
 ci: bench xcheck place equivalence-place signoff-early check-floorplan check-selftest
 
 clean:
-	rm -rf $(KIT_DIR) $(SYNTH_DIR) $(LAYOUT_DIR) $(EQUIV_DIR) $(STAMPS)
+	rm -rf $(KIT_DIR) $(SYNTH_DIR) $(LAYOUT_DIR) $(EQUIV_DIR) $(ECO_DIR) $(STAMPS)
