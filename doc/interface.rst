@@ -642,30 +642,69 @@ Revisions
 =========
 
 This document describes revision 02, which ID reports in its low byte.
-Revision 02 is a change of the register side's status rule made on the
-layout of revision 01, so ports, pins, timing budgets and every other rule
+Revision 02 changes only the status rule of the register side and was made on
+the layout of revision 01, so ports, pins, timing budgets and every other rule
 are the same in both.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 12 18 18 52
-
-   * - Revision
-     - Releases
-     - ID
-     - MAP_MISSING and MISSING_COUNT
-   * - 01
-     - 1.0 and 1.1
-     - 0x4650_4E01
-     - set and counted by every mapped line that gets no map, with
-       correction on or off
-   * - 02
-     - 1.2
-     - 0x4650_4E02
-     - set and counted only by a mapped line that gets no map while
-       correction is on for that line
+In revision 01 (releases 1.0 and 1.1), every mapped line that gets no map sets
+MAP_MISSING and counts in MISSING_COUNT, with correction on or off. In
+revision 02 (release 1.2), only a mapped line that gets no map while
+correction is on for that line sets MAP_MISSING and counts.
 
 The other STATUS events keep their rule in both revisions. With correction
 off, a line without a map pops no value, so it raises no underrun, and
 LINE_ERROR, BLOCK_DROPPED, BLACK_SAT and SCALE_SAT do not depend on
 CORRECT_EN.
+
+The table below gives, for every revision, the fields whose reset value or
+description differ between revisions. The rows of revision 02 repeat the
+Register map table, which is always the newest revision. The register map
+views of an older revision take that revision's rows in place of the
+Register map table's reset value and description.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 18 18 14 28
+
+   * - Revision
+     - Releases
+     - Register
+     - Field
+     - Reset
+     - Description
+   * - 01
+     - 1.0 and 1.1
+     - ID
+     - ID
+     - 0x4650_4E01
+     - identifies the block
+   * - 01
+     - 1.0 and 1.1
+     - STATUS
+     - MAP_MISSING
+     - 0
+     - a mapped line got no map
+   * - 01
+     - 1.0 and 1.1
+     - MISSING_COUNT
+     - MISSING_COUNT
+     - 0
+     - mapped lines without a map since core reset
+   * - 02
+     - 1.2
+     - ID
+     - ID
+     - 0x4650_4E02
+     - identifies the block and its revision
+   * - 02
+     - 1.2
+     - STATUS
+     - MAP_MISSING
+     - 0
+     - a mapped line with correction on got no map
+   * - 02
+     - 1.2
+     - MISSING_COUNT
+     - MISSING_COUNT
+     - 0
+     - mapped lines with correction on that got no map, since core reset
