@@ -448,9 +448,12 @@ The reset values of the staged registers are also the core's active set after
 a core reset, with scale 0x1000.
 
 The same map is delivered as a CSV file (fpn_corrector_regs.csv) and a C
-header (fpn_corrector_regs.h) in doc/regmap. ``scripts/regmap.py`` writes both
-from the table above, ``make regmap`` rebuilds them in build/regmap, and the
-sign-off compares the rebuilt files with the committed ones.
+header (fpn_corrector_regs.h) for each revision, in doc/regmap for revision 01
+and in eco/regmap for revision 02. ``scripts/regmap.py`` writes both from the
+table above, with the rows of the Revisions section for an older revision.
+``make regmap`` rebuilds the views of the released RTL (revision 01) in
+build/regmap, and the sign-off compares the rebuilt files with those in
+doc/regmap.
 
 Configuration and commit
 ========================
