@@ -484,8 +484,8 @@ read at one time come from the same snapshot.
 
 UNDERRUN_COUNT counts every missed pop, so up to 16 in a cycle (eight lanes,
 two maps), and saturates at 2^32 - 1. FRAME_COUNT and MISSING_COUNT wrap to 0
-after 2^32 - 1. A line without a map adds 1 to MISSING_COUNT and nothing to
-UNDERRUN_COUNT.
+after 2^32 - 1. A line without a map never adds to UNDERRUN_COUNT, and it
+adds 1 to MISSING_COUNT only with correction on, as below.
 
 A mapped line that gets no map is an event only when the line is corrected.
 The CORRECT_EN that counts is the one of the set that the line runs with, so
@@ -497,6 +497,12 @@ and released exactly as with correction on. For example, a camera that runs
 with correction off while no map has been streamed reads MAP_MISSING = 0 and
 MISSING_COUNT = 0, and after a commit with CORRECT_EN = 1 the count starts at
 the first mapped line of the frame at which that set becomes active.
+
+Note that CORRECT_EN resets to 1 in the active set, after a core reset as at
+power-up. Lines without a map therefore count until a set with
+CORRECT_EN = 0 becomes active, so software that starts with correction off
+commits that set first and clears MAP_MISSING once FRAME_COUNT shows a frame
+under it.
 
 Where requests meet
 ===================
@@ -519,7 +525,12 @@ Where requests meet
      - order is free: that frame may take the old set or the new one, and
        the following frame start takes the new one
    * - two commits before one frame start
-     - the later set replaces the earlier one, which never becomes active
+     - the later set replaces the earlier one if the core copies it before
+       the frame start, and the earlier set never becomes active. A frame
+       start after the earlier set's scale is ready and before the core
+       copies the later set (some 15 core_clk cycles after the later COMMIT
+       write is acknowledged) takes the earlier set, and the later set
+       becomes active at the next frame start
    * - a fill write and a decoder read in one map bank
      - never meet, because writes and reads have their own phases of the
        slot schedule
@@ -574,7 +585,8 @@ the block and is released through a two-stage synchronizer.
        commit in flight are lost, and COMMIT busy clears. The fill and both
        register crossings are reset too, so map_tready is low. Registers and
        STATUS keep their values, and the counters read 0 from the first
-       snapshot after the reset.
+       snapshot after the reset. Events of the last few core_clk cycles
+       before the reset can be lost from STATUS.
    * - fabric_rst_n
      - 5 ns
      - Empties the fill FIFO and forgets the queued blocks and the block
@@ -645,9 +657,10 @@ Revisions
 =========
 
 This document describes revision 02, which ID reports in its low byte.
-Revision 02 changes only the status rule of the register side and was made on
-the layout of revision 01, so ports, pins, timing budgets and every other rule
-are the same in both.
+Revision 02 changes the rule for the missing-map event in frame control, on
+core_clk, and the ID value in the register block. It was made as an ECO on
+the layout of revision 01, so ports, pins, timing budgets and every other
+rule are the same in both.
 
 In revision 01 (releases 1.0 and 1.1), every mapped line that gets no map sets
 MAP_MISSING and counts in MISSING_COUNT, with correction on or off. In

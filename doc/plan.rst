@@ -354,8 +354,9 @@ a frame start).
 
 When mapped line L starts, the selected block S is used if S is marked and L
 = 0, or if S is unmarked and its index is L. Otherwise the line gets no map.
-Every pixel of it uses v_d = 0 and G = 0, no underrun is counted,
-MAP_MISSING is set and MISSING_COUNT counts the line. The decoders are flushed
+Every pixel of it uses v_d = 0 and G = 0, and no underrun is counted. If
+the line is corrected, MAP_MISSING is set and MISSING_COUNT counts the line
+(revision 02, see Revision 02 ECO below). The decoders are flushed
 and an unmarked S is released. A marked S is kept, the decoders restart on it
 in the next window, and it waits for the next frame start, where it serves
 line 0.

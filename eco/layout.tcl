@@ -399,7 +399,7 @@ set filler_masters {}
 foreach vt $vt_flavors {
   lappend filler_masters FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
-filler_placement -prefix ECO_FILLER_ $filler_masters
+filler_placement -prefix FILLER_ECO_ $filler_masters
 global_connect
 check_placement -verbose
 

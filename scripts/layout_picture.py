@@ -81,6 +81,8 @@ BACKGROUND = hex_colour("#ffffff")
 CORE = hex_colour("#f2f1ec")
 INK = hex_colour("#222222")
 MACRO_FILL = hex_colour("#d9d4c7")
+NEW_CELL = hex_colour("#000000")
+NEW_CELL_HALO = hex_colour("#ffffff")
 
 
 def unit_of(name):
@@ -316,6 +318,8 @@ def main():
     parser.add_argument("--wires", action="store_true",
                         help="draw routed wire density by layer instead of the cells by unit")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7"))
+    parser.add_argument("--new-since", metavar="START_DEF",
+                        help="ring every cell that the start layout lacks, as an ECO added it")
     args = parser.parse_args()
 
     # Platform views
@@ -329,6 +333,9 @@ def main():
     sizes, pitches = read_lef_sizes(lefs)
 
     layout = read_def(args.def_file, args.wires)
+    start_names = None
+    if args.new_since:
+        start_names = {name for name, *_ in read_def(args.new_since, False)["components"]}
     microns = layout["units"]
     die_points = [db.Point(x, y) for x, y in layout["die"]]
     die = db.Polygon(die_points)
@@ -360,6 +367,7 @@ def main():
     counts = {}
     segment_counts = {}
     macros = []
+    new_cells = []
     not_drawn = 0
     for name, master, x, y, orientation in layout["components"]:
         if master.startswith("fakeram"):
@@ -368,6 +376,8 @@ def main():
         if NOT_DRAWN.match(name):
             not_drawn += 1
             continue
+        if start_names is not None and name not in start_names:
+            new_cells.append(placed_box(master, x, y, orientation).center())
         unit = unit_of(name)
         regions.setdefault(unit, db.Region()).insert(placed_box(master, x, y, orientation))
         counts[unit] = counts.get(unit, 0) + 1
@@ -400,6 +410,12 @@ def main():
 
     for name, box in macros:
         canvas.paint(frame_region(box, px(1)), INK)
+
+    # Cells new since the start, each in a ring that shows at any scale
+    for centre in new_cells:
+        ring = db.Region(db.Box(centre.x - px(7), centre.y - px(7), centre.x + px(7), centre.y + px(7)))
+        canvas.paint(ring - ring.sized(-px(3)), NEW_CELL_HALO)
+        canvas.paint(ring.sized(-px(1)) - ring.sized(-px(2)), NEW_CELL)
 
     # Outline
     canvas.paint(db.Region(die_picture.sized(px(0.8))) - db.Region(die_picture.sized(px(-0.8))), INK)
@@ -491,6 +507,8 @@ def main():
         y -= line
         legend_row([UNIT_COLOURS["rest"]], "clock tree, buffers, glue")
         legend_row([MACRO_FILL], "SRAM macro")
+    if start_names is not None:
+        legend_row([NEW_CELL], f"{len(new_cells)} cells added by the ECO")
     y -= 4
     canvas.paint(text_region("Pins", title, x, y), INK)
     canvas.paint(text_region("notch, kept empty", lettering, notch.right / Canvas.PIXEL - 8, y, anchor="right"),
@@ -502,7 +520,8 @@ def main():
         sys.exit(f"the legend does not fit into the notch at {args.size} pixels")
 
     canvas.write_png(args.png_file, {
-        "Software": "scripts/layout_picture.py" + (" --wires" if args.wires else ""),
+        "Software": "scripts/layout_picture.py" + (" --wires" if args.wires else "")
+                    + (f" --new-since {os.path.basename(args.new_since)}" if args.new_since else ""),
         "Source": f"{layout['design']} {os.path.basename(args.def_file)}",
     })
     drawn = ", ".join(f"{name} {count}" for name, count in sorted((segment_counts if args.wires else counts).items()))
