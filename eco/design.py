@@ -25,6 +25,10 @@ def main(argv=None):
     bench = design["bench"]
     bench["files"] = [moved(path) for path in bench["files"]]
     bench["data"] = [moved(path) for path in bench["data"]]
+
+    # The copy's bench reads the cases that the patched model made in the copy.
+    defines = bench.setdefault("defines", {})
+    defines["FPN_CASES"] = '"' + moved("tests/cases") + '"'
     json.dump(design, sys.stdout, indent=2)
     sys.stdout.write("\n")
     return 0
