@@ -362,7 +362,7 @@ bench-eco: eco-source
 	signoff run -j $(THREADS) -D build=$(BUILD) $(ECO_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench-rev02
 
 # Continuous integration
-ci: bench xcheck place equivalence-place signoff-early check-floorplan check-selftest
+ci: bench bench-eco xcheck place equivalence-place signoff-early check-floorplan check-selftest
 
 clean:
 	rm -rf $(KIT_DIR) $(SYNTH_DIR) $(LAYOUT_DIR) $(EQUIV_DIR) $(ECO_DIR) $(STAMPS)

@@ -8,7 +8,18 @@ found DR-1 to DR-12. The refined specification was reviewed again in the same
 way and five more cases were found, SR-1 to SR-5. SR-6 came out of a
 scratch testbench run made while answering surviving mutants. The clock
 gating of release 1.1 was reviewed the same way against the requirements and
-the plan, and CG-1 to CG-6 are its findings. Every fix below is part of
+the plan, and CG-1 to CG-6 are its findings. The revision 02 change of
+release 1.2 (the missing-map rule and the ID, made as an ECO) was reviewed
+against the specification, the plan and the RTL patch, with scratch
+simulations of the patched RTL, and ECO-1 to ECO-6 are its findings. The
+cases that showed no fault were the frame switch of the active set
+(CORRECT_EN 0 to 1 and 1 to 0, an optical-black first row, a frame start
+while the scale still computes), a commit that the core takes in the first
+cycle of a line or the cycle before, each reset alone with correction off and
+on, and the other STATUS events. None of those fires on every line with
+correction off, so the new rule covers MAP_MISSING and MISSING_COUNT alone.
+BLACK_SAT can set on every optical-black row, but only from the black level
+and the configuration. Every fix below is part of
 *fpn_corrector plan* and *fpn_corrector interface*. The "Covered by" column
 names the bench run (a +test plusarg of the self-checking testbench) or flow
 run that shows each fix.
@@ -244,3 +255,59 @@ grid and IR drop checks that DR-9 also names passed in the release 1.0 run
        its output net is not a trunk, which leaves out every RTL gate that
        drives a buffer tree.
      - clock tree report of the release 1.1 layout
+   * - ECO-1
+     - The bench of the patched copy could not see the new rule. Its cases
+       expected ID 0x4650_4E01 in four runs, the model counted every missing
+       map with correction on or off, no case had a mapped line without a
+       map while correction was off, and a copy with the old rule passed
+       the same runs.
+     - medium
+     - The model patch counts a missing map only when the line's set has
+       CORRECT_EN = 1 and takes the ID from one place, which the generator
+       holds to the register table. Two runs drive the new rule, and a
+       planted fault that brings back the old rule must fail them.
+     - +test=missing_rule, +test=missing_resets, and the sign-off fault
+       check of the revision 02 configuration
+   * - ECO-2
+     - Two sentences still said that every line without a map counts in
+       MISSING_COUNT (the interface's status section and the plan's block
+       selection).
+     - low
+     - Both now say that the line counts only with correction on.
+     - +test=missing_rule
+   * - ECO-3
+     - The interface placed the change on the register side, but the event
+       rule changes in frame control on core_clk, and only the ID is in the
+       register block.
+     - low
+     - The Revisions section says where each part of the change lies.
+     - the ECO record, which lists the cells of each part
+   * - ECO-4
+     - Correction off does not survive a core reset or power-up, because
+       CORRECT_EN resets to 1 in the active set. A camera that starts with
+       correction off and no map reads MAP_MISSING set after the first frame
+       unless it commits the off set first.
+     - low
+     - No RTL change, since the specification fixes the reset set. The
+       interface tells software to commit the off set first and clear
+       MAP_MISSING once FRAME_COUNT shows a frame under it.
+     - +test=missing_resets (core reset with correction off, then counting
+       from the next frame start)
+   * - ECO-5
+     - Two commits before one frame start: a frame start after the earlier
+       set's scale is ready and before the core copies the later set takes
+       the earlier set, which the interface said never becomes active.
+       Revision 01 does the same, and under revision 02 it decides one
+       frame's events.
+     - low
+     - No RTL change. The interface's table gives the window and the
+       outcome.
+     - seen only in a scratch simulation of the patched RTL
+   * - ECO-6
+     - An event in the last cycles before a core reset is lost from STATUS,
+       because the core clears it before its snapshot reaches the register
+       side. The interface allowed that only for a register reset.
+       Revision 01 does the same.
+     - low
+     - No RTL change. The core reset's row says so.
+     - seen only in a scratch simulation of the patched RTL

@@ -4,8 +4,8 @@
    assign begin_release = unmarked_at_frame | (map_missing & held_at_begin & !sel_mark);
    assign begin_flush = unmarked_at_frame | map_missing;
  
-+  // A missing map is an event only while the line is corrected, so a block
-+  // that runs with correction off before any map is streamed raises no alarm.
++  // A missing map is an event only while the line is corrected, so a camera
++  // that runs with correction off before any map is streamed sees no alarm.
 +  logic missing_event;
 +
 +  assign missing_event = map_missing & correct_en_now;
