@@ -988,3 +988,72 @@ Since release 1.1, synthesis gates the clocks of registers that share an
 enable (Modes, scan and clock gating). The same RTL then gives 61,471 cells
 and 17,520 um2, because 861 clock gates stand in place of about 9,100 enable
 multiplexers. The registers are the same 16,275.
+
+Revision 02 ECO
+===============
+
+Release 1.2 changes one rule and the ID (*fpn_corrector interface*,
+Revisions). A mapped line without a map raises MAP_MISSING and counts in
+MISSING_COUNT only when the line is corrected, and ID reads 0x4650_4E02. We
+make it as an ECO on the final layout of release 1.1, because chip
+integration already holds that layout, so its floorplan, pins, clock tree
+and every placed cell stay where they are.
+
+The released RTL and layout scripts stay as they are, and make still
+rebuilds release 1.1's database. Every change of the ECO is a patch in eco/
+(the RTL, the model, the bench, the cases and the register map generator),
+which make applies to a copy of the sources in the build folder. The patched
+RTL is synthesized by the same synthesis script, and its netlist is what the
+ECO's layout must equal. eco/layout.tcl then edits release 1.1's final
+database by hand: it adds the cells below, places them in free sites beside
+the pins they join with every base cell locked, routes only the nets whose
+pins changed, and runs the ECO stage's repairs on those nets alone, with
+every other cell and net of the base held dont_touch.
+
+In RTL terms the change is one AND. In frame control, the event and counter
+enable become map_missing & correct_en_now, where correct_en_now is the
+pending set's CORRECT_EN at a frame start that takes it, and the active
+set's otherwise. The queue's own uses of map_missing are left alone. In the
+netlist, four gates read the inverted map_missing for the event and the
+count, and they now read an OR of it with the inverted correct_en_now. The
+D input of active_correct_en already holds correct_en_now, but it arrives
+too late at SS (the first trial missed setup by 14 ps on the count), so the
+ECO builds it again from copies of the four registers beside frame control.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Cells
+     - Domain
+     - Function
+   * - NAND2, NOR2, AO21, OR2
+     - core_clk
+     - inverted correct_en_now from s0_frame_start, pending_ready,
+       pending CORRECT_EN and active CORRECT_EN, then ORed with the
+       inverted map_missing into the four event and count gates
+   * - 5 OR4, INV
+     - reg_clk
+     - reg_addr is 0x0000, from the address input buffers
+   * - AND2, AO21
+     - reg_clk
+     - at address 0x0000, reg_rdata bit 0 is cleared and bit 1 takes the
+       read strobe that bit 0 carried, which turns 0x4650_4E01 into
+       0x4650_4E02
+
+The ECO's sign-off configuration includes the same locked limits and adds a
+[frozen] table against release 1.1's final DEF as make builds it: ports,
+pins, pin order, outline, placement (no base cell moved or removed) and the
+clock tree are kept, and so are the power grid's M8 and M9. Its goals were
+set from this plan before the first run: at most 20 cells added (12 gates
+and up to 8 buffers that repair may add on their nets), no cell moved, and
+at most 45 nets rerouted (35 nets whose pins change, and the buffers' nets).
+
+A metal-only version of the change would keep every cell and fill in place,
+so the 12 gates would have to come from spare cells placed in release 1.1,
+which has none. It would have needed a spare set beside frame control (at
+least a NAND2, a NOR2, an AO21 and an OR2) and one beside the register block
+(five OR4, an INV, an AND2 and an AO21), or an ID built from tie cells that a
+metal change can swap. ASAP7 has no metal-programmable filler, so a spare
+set of about 20 gates in each region, inputs tied, would be the plan for a
+later change of this kind.
