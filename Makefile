@@ -237,6 +237,14 @@ handoff: $(KIT_DIR)/done $(FINAL_DIR)/final.odb $(FINAL_DIR)/final.def $(FINAL_D
 		--out $(HANDOFF_DIR)/MANIFEST.txt
 	$(PYTHON) flow/handoff.py check $(HANDOFF_DIR) --top $(TOP)
 
+# Views that changed between two hand-off sets, such as a release's set and the one just built
+NEW_HANDOFF ?= $(HANDOFF_DIR)
+
+.PHONY: compare-handoff
+compare-handoff:
+	@test -n "$(OLD_HANDOFF)" || { echo "compare-handoff: set OLD_HANDOFF to the earlier hand-off set"; exit 1; }
+	$(PYTHON) scripts/compare_handoff.py $(OLD_HANDOFF) $(NEW_HANDOFF)
+
 # Layout pictures
 # They read whatever final.def the layout folder holds and never rebuild the layout, so a run
 # in another folder can be drawn with FINAL_DIR set to its layout folder.
