@@ -1,0 +1,252 @@
+#!/usr/bin/env python3
+"""The hand-off comparison finds planted changes in small sets, and stops on a missing view or an unreadable file."""
+
+import hashlib
+import shutil
+import struct
+import subprocess
+import sys
+import tempfile
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+SCRIPT = ROOT / "scripts" / "compare_handoff.py"
+TOP = "fpn_corrector"
+BASE = {"cap": "0.70", "delay": "60", "pin_x": 10.0, "gate": False, "net_cap": "0.003", "period": "1.0", "day": 1,
+        "early": "1'b1"}
+
+LIBERTY = """/* small timing model */
+library (fpn_corrector_CORNER) {
+  time_unit : "1ps";
+  capacitive_load_unit (1,fF);
+  define (same_signal, pin, string);
+  lu_table_template(delay_2) {
+    variable_1 : input_net_transition;
+    variable_2 : total_output_net_capacitance;
+    index_1("5,40");
+    index_2("1,10");
+  }
+  lu_table_template(check_1) {
+    variable_1 : related_pin_transition;
+    index_1("5,40");
+  }
+  type ("pix_in_data") {
+    base_type : array;
+    bit_width : 1;
+  }
+  cell ("fpn_corrector") {
+    area : 200.0;
+    pg_pin("VDD") {
+      pg_type : primary_power;
+    }
+    pin("core_clk") {
+      direction : input;
+      clock : true;
+      capacitance : 1.5;
+    }
+    bus("pix_in_data") {
+      bus_type : pix_in_data;
+      direction : input;
+    pin("pix_in_data[0]") {
+      direction : input;
+      capacitance : CAP;
+      timing() {
+        related_pin : "core_clk";
+        timing_type : setup_rising;
+        rise_constraint(check_1) {
+          values("10,12");
+        }
+      }
+    }
+    }
+    pin("pix_out_valid") {
+      direction : output;
+      same_signal : "pix_in_data[0]";
+      timing() {
+        related_pin : "core_clk";
+        timing_type : rising_edge;
+        sdf_cond : "EARLY";
+        cell_rise(delay_2) {
+ values("50,60",\\
+ "55,65");
+        }
+      }
+      timing() {
+        related_pin : "core_clk";
+        timing_type : rising_edge;
+        cell_rise(delay_2) {
+ values("DELAY,70",\\
+ "65,75");
+        }
+      }
+    }
+  }
+}
+"""
+
+LEF = """# small abstract
+VERSION 5.8 ;
+UNITS
+    DATABASE MICRONS 1000 ;
+END UNITS
+
+MACRO fpn_corrector
+  CLASS BLOCK ;
+  SIZE 20 BY 10 ;
+  PIN core_clk
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  X0 5 X1 5.024 ;
+    END
+  END core_clk
+  OBS
+    LAYER M1 ;
+     RECT  0 0 20 10 ;
+  END
+END fpn_corrector
+END LIBRARY
+"""
+
+
+def liberty(corner, values):
+    cap = values["cap"] if corner == "TT" else BASE["cap"]
+    delay = values["delay"] if corner == "SS" else BASE["delay"]
+    text = LIBERTY.replace("CORNER", corner).replace("CAP", cap).replace("DELAY", delay)
+    return text.replace("EARLY", values["early"])
+
+
+def netlist(gate):
+    lines = ["module fpn_corrector (core_clk,", "    pix_in_data,", "    pix_out_valid);", " input core_clk;",
+             " input [0:0] pix_in_data;", " output pix_out_valid;", " wire n1;", " wire \\u_core.q ;",
+             " DFFHQNx1_ASAP7_75t_R \\u_core.q_reg  (.CLK(core_clk),", "    .D(pix_in_data[0]),", "    .QN(n1));",
+             " INVx1_ASAP7_75t_R u_inv (.A(n1),", "    .Y(pix_out_valid));"]
+    if gate:
+        lines += [" wire gated;", " ICGx1_ASAP7_75t_R u_gate (.CLK(core_clk), .ENA(n1), .SE(1'b0), .GCLK(gated));"]
+    return "\n".join(lines + ["endmodule", ""])
+
+
+def spef(net_cap, day):
+    return "\n".join(['*SPEF "ieee 1481-1999"', '*DESIGN "fpn_corrector"', f'*DATE "10:00:00 Monday March {day}, 2027"',
+                      "*C_UNIT 1 PF", "", "*NAME_MAP", "*1 core_clk", "*2 n1", "", "*D_NET *1 0.002", "*CONN",
+                      "*P core_clk I", "*END", "", f"*D_NET *2 {net_cap}", "*END", ""])
+
+
+def gds(day):
+    def record(kind, body=b""):
+        return struct.pack(">HH", len(body) + 4, kind) + body
+
+    dates = struct.pack(">12h", 2027, 3, day, 10, 0, 0, 2027, 3, day, 10, 0, 0)
+    return b"".join([record(0x0002, struct.pack(">h", 600)), record(0x0102, dates), record(0x0206, b"LIB\0"),
+                     record(0x0305, bytes(16)), record(0x0502, dates), record(0x0606, b"fpn_corrector\0"),
+                     record(0x0700), record(0x0400)]) + bytes(6)
+
+
+def build(folder, **changes):
+    values = {**BASE, **changes}
+    for part in ("lib", "spef", "sdc", "regmap", "reports", "work"):
+        (folder / part).mkdir(parents=True)
+    for corner in ("SS", "TT", "FF"):
+        (folder / "lib" / f"{TOP}_{corner}.lib").write_text(liberty(corner, values))
+        (folder / "spef" / f"{TOP}_{corner}.spef").write_text(spef(values["net_cap"], values["day"]))
+    x = values["pin_x"]
+    (folder / f"{TOP}.lef").write_text(LEF.replace("X0", f"{x:g}").replace("X1", f"{x + 0.2:g}"))
+    (folder / f"{TOP}.v").write_text(netlist(values["gate"]))
+    (folder / f"{TOP}.gds").write_bytes(gds(values["day"]))
+    (folder / "sdc" / "func.sdc").write_text(f"create_clock -name core_clk -period {values['period']} "
+                                             "[get_ports core_clk]\nset_input_delay 0.2 -clock core_clk "
+                                             "[get_ports pix_in_data*]\n")
+    (folder / "regmap" / f"{TOP}_regs.csv").write_text("name,offset\nCTRL,0x0\n")
+    (folder / "reports" / "timing_aged.rpt").write_text("func SS setup 12.0\n")
+    (folder / "work" / "scratch.log").write_text("not part of the set\n")
+    write_manifest(folder)
+    return folder
+
+
+def write_manifest(folder):
+    lines = ["# Hand-off views of fpn_corrector", "commit: 0123456789abcdef (clean)", ""]
+    for path in sorted(folder.rglob("*")):
+        name = path.relative_to(folder).as_posix()
+        if path.is_file() and not name.startswith("work/") and name != "MANIFEST.txt":
+            lines.append(f"{hashlib.sha256(path.read_bytes()).hexdigest()}  {path.stat().st_size}  {name}")
+    (folder / "MANIFEST.txt").write_text("\n".join(lines) + "\n")
+
+
+def run(old, new):
+    result = subprocess.run([sys.executable, str(SCRIPT), str(old), str(new)], capture_output=True, text=True)
+    return result.returncode, result.stdout + result.stderr
+
+
+def row(text, name):
+    return next((line for line in text.splitlines() if line.startswith(name + " ")), "")
+
+
+def main():
+    failures, labels = {}, []
+    with tempfile.TemporaryDirectory() as temporary:
+        folder = Path(temporary)
+        old = build(folder / "old")
+
+        def expect(label, new, status_ok, *phrases):
+            labels.append(label)
+            status, text = run(old, new)
+            if (status == 0) != status_ok or any(phrase not in text for phrase in phrases):
+                failures[label] = f"exit {status}, expected {'0' if status_ok else 'non-zero'} and {phrases}\n{text}"
+            return text
+
+        # Sound sets
+        text = expect("dates only", build(folder / "dates", day=2), True, "``*DATE``", "BGNLIB")
+        if "differs" in text:
+            failures["dates only"] = f"a view differs\n{text}"
+        text = expect("pin capacitance", build(folder / "cap", cap="0.95"), True,
+                      "capacitance up to 0.25 fF (``pix_in_data[0]`` capacitance 0.7 to 0.95)")
+        if "differs" not in row(text, f"lib/{TOP}_TT.lib") or "differs" in row(text, f"lib/{TOP}_SS.lib"):
+            failures["pin capacitance"] = f"not the TT model alone\n{text}"
+        expect("delay", build(folder / "delay", delay="64.5"), True,
+               "4.50 ps at ``pix_out_valid`` from ``core_clk`` rising_edge, cell_rise", "largest delay 4.50 ps")
+        expect("pin moved", build(folder / "pin", pin_x=12.0), True,
+               "1 pin of other shapes (``core_clk``; ``core_clk`` M4 (10 5 10.2 5.024) to M4 (12 5 12.2 5.024))")
+        expect("clock gate", build(folder / "gate", gate=True), True, "ICG 0 to 1",
+               "``u_gate (ICGx1_ASAP7_75t_R)``", "2 to 3 instances, 1 added")
+        expect("net capacitance", build(folder / "net", net_cap="0.0045"), True,
+               "largest 1.5 fF on ``n1`` (3 to 4.5 fF)")
+        expect("constraint", build(folder / "sdc", period="0.9"), True, "+create_clock -name core_clk -period 0.9")
+        edited = build(folder / "edited")
+        (edited / "regmap" / f"{TOP}_regs.csv").write_text("name,offset\nCTRL,0x4\n")
+        expect("edited after its manifest", edited, True, "new file does not match its MANIFEST.txt", "+CTRL,0x4")
+
+        # Bad inputs
+        expect("missing folder", folder / "nowhere", False, "no hand-off folder")
+        missing = build(folder / "missing")
+        (missing / "lib" / f"{TOP}_TT.lib").unlink()
+        expect("missing view", missing, False, f"lib/{TOP}_TT.lib is listed in its MANIFEST.txt but missing")
+        write_manifest(missing)
+        expect("missing view and entry", missing, False, f"view {missing}/lib/{TOP}_TT.lib is missing")
+
+        cut = build(folder / "cut")
+        model = cut / "lib" / f"{TOP}_FF.lib"
+        model.write_text("\n".join(model.read_text().splitlines()[:40]) + "\n")
+        expect("truncated Liberty", cut, False, f"{TOP}_FF.lib", "cannot parse", "truncated")
+        text = liberty("FF", BASE).replace("timing() {", "internal_power() {\n      }\n      timing() {", 1)
+        model.write_text(text)
+        expect("unknown Liberty group", cut, False, "internal_power group holds what is not understood")
+        expect("timing groups alike", build(folder / "alike", early=""), False, "two timing groups alike")
+
+        odd = build(folder / "odd")
+        lef = odd / f"{TOP}.lef"
+        lef.write_text(lef.read_text().replace("RECT  0 0 20 10 ;", "POLYGON 0 0 20 0 20 10 ;"))
+        expect("unknown LEF statement", odd, False, "POLYGON in OBS not understood")
+        shutil.copy(old / f"{TOP}.lef", lef)
+        verilog = odd / f"{TOP}.v"
+        verilog.write_text(verilog.read_text().replace("endmodule\n", ""))
+        expect("truncated netlist", odd, False, f"{TOP}.v", "truncated")
+
+    for label, failure in failures.items():
+        print(f"FAIL {label}: {failure}")
+    print(f"{len(labels) - len(failures)} passed, {len(failures)} failed")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
