@@ -129,6 +129,7 @@ with OpenROAD, KLayout, Verilator and the ASAP7 platform of OpenROAD-flow-script
 | `make signoff THREADS=8` | the whole sign-off run, then the project's own checks (utilization, SLVT share, clock layers, clock slew, derates, scan shift simulation, four-state check); runs/signoff.csv was recorded at 8 threads |
 | `make release THREADS=8` | the layout, the whole sign-off run at the release bars, the own checks and the hand-off set |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, both SDCs, the aged timing and clock-layer reports, the register map and a manifest in `build/handoff`, described in [doc/integration.rst](doc/integration.rst) |
+| `make compare-handoff OLD_HANDOFF=folder` | a reStructuredText table of the views that changed between that hand-off set and `build/handoff` (or NEW_HANDOFF): files, LEF pins, Liberty pins and arcs, netlist instances and SPEF nets |
 | `make regmap` | the register map view (CSV and C header) from the register table of doc/interface.rst |
 | `make worst-paths` | the worst setup and hold paths of the whole run, summarized |
 | `make slew-gap` | each layout stage's slew estimate against sign-off's SS extraction, in `build/slew_gap/report.txt` (runs/slew_margin.rst) |
@@ -148,7 +149,7 @@ redone when the content of its inputs changes. The folders are:
 | tests/ | generated test vectors, planted faults, mutant patches for the equivalence proofs and tests of the own checks |
 | constraints/ | SDC by mode (func, shift) |
 | flow/ | layout stages in OpenROAD Tcl, the kit tightening script and the GDS merge |
-| scripts/ | the project's own checks, the register map generator, the layout picture, the worst-path summary, the slew gap measurement, the power breakdown, the clock tree report and the hand-off manifest |
+| scripts/ | the project's own checks, the register map generator, the layout picture, the worst-path summary, the slew gap measurement, the power breakdown, the clock tree report, the hand-off manifest and the comparison of two hand-off sets |
 | tools/ | everything that names the team's tools |
 | signoff/ | sign-off configuration, the locked limits and the open items |
 | runs/ | the run table and records |
