@@ -31,15 +31,15 @@ def listed(items, show=literal, count=SHOWN):
     return text + (f" and {len(items) - count} more" if len(items) > count else "")
 
 
-def counted(number, noun):
-    return f"{number} {noun}" + "s" * (number != 1)
+def counted(number, noun, before=None):
+    return f"{before} to " * (before not in (None, number)) + f"{number} {noun}" + "s" * (number != 1)
 
 
 def added_removed(old, new, noun, show=literal):
     plus, minus = set(new) - set(old), set(old) - set(new)
     if not plus and not minus:
         return f"{counted(len(new), noun)}, none added or removed"
-    parts = [f"{len(old)} to {counted(len(new), noun)}"] + [f"{len(plus)} added ({listed(plus, show)})"] * bool(plus)
+    parts = [counted(len(new), noun, len(old))] + [f"{len(plus)} added ({listed(plus, show)})"] * bool(plus)
     return ", ".join(parts + [f"{len(minus)} removed ({listed(minus, show)})"] * bool(minus))
 
 
@@ -99,6 +99,7 @@ def gds_undated(path):
         record = data[position + 2] << 8 | data[position + 3]
         if length < 4 or position + length > len(data):
             stop(f"{path}: broken GDS record at byte {position}, cannot parse")
+        # BGNLIB and BGNSTR hold the dates of modification and last access
         if record in (0x0102, 0x0502) and length == 28:
             data[position + 4:position + 28] = bytes(24)
         if record == 0x0400:
@@ -125,6 +126,7 @@ PIN_NUMBERS = {"capacitance": "cap", "rise_capacitance": "cap", "fall_capacitanc
                "max_transition": "time", "max_capacitance": "cap", "min_capacitance": "cap"}
 PIN_TEXT = {"direction", "clock", "function", "three_state"}
 LIMITS = {"max_transition": "ps", "max_capacitance": "fF", "min_capacitance": "fF"}
+# The models keep their early times in timing groups with an sdf_cond, so the condition is part of an arc's key.
 TIMING_KEYS = ("related_pin", "timing_type", "timing_sense", "sdf_cond", "when")
 TABLES = {"cell_rise": "delay", "cell_fall": "delay", "rise_transition": "transition",
           "fall_transition": "transition", "rise_constraint": "constraint", "fall_constraint": "constraint"}
@@ -293,6 +295,7 @@ def interpolate(axis, values, point):
 
 def table_difference(old, new):
     """Largest difference of two tables at the union of their breakpoints, None when their axes differ."""
+    # Each set's models take their slew breakpoints from its own pin limits, so the indices rarely match.
     if sorted(old[0]) != sorted(new[0]):
         return None
     if old[0] != new[0]:
@@ -484,7 +487,7 @@ def compare_netlist(old, new):
     families = changed([Counter(FAMILY.match(cell).group(1) if FAMILY.match(cell) else cell
                                 for cell in instances.values()) for instances in (before, after)])
     types = changed([Counter(instances.values()) for instances in (before, after)])
-    summary = (f"{len(before)} to {counted(len(after), 'instance')}, {len(plus)} added, {len(minus)} removed, "
+    summary = (f"{counted(len(after), 'instance', len(before))}, {len(plus)} added, {len(minus)} removed, "
                f"{len(resized)} of other cell; {len(new['nets'] - old['nets'])} nets added, "
                f"{len(old['nets'] - new['nets'])} removed")
     summary += f"; by cell family {', '.join(families[:8])}" + " and more" * (len(families) > 8) if families else ""
