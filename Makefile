@@ -237,6 +237,14 @@ handoff: $(KIT_DIR)/done $(FINAL_DIR)/final.odb $(FINAL_DIR)/final.def $(FINAL_D
 		--out $(HANDOFF_DIR)/MANIFEST.txt
 	$(PYTHON) flow/handoff.py check $(HANDOFF_DIR) --top $(TOP)
 
+# Views that changed between two hand-off sets, such as a release's set and the one just built
+NEW_HANDOFF ?= $(HANDOFF_DIR)
+
+.PHONY: compare-handoff
+compare-handoff:
+	@test -n "$(OLD_HANDOFF)" || { echo "compare-handoff: set OLD_HANDOFF to the earlier hand-off set"; exit 1; }
+	$(PYTHON) scripts/compare_handoff.py $(OLD_HANDOFF) $(NEW_HANDOFF)
+
 # Layout pictures
 # They read whatever final.def the layout folder holds and never rebuild the layout, so a run
 # in another folder can be drawn with FINAL_DIR set to its layout folder.
@@ -305,6 +313,7 @@ check-selftest: $(LAYOUT_DIR)/4_place.def
 	$(PYTHON) tests/regmap_test.py
 	$(PYTHON) tests/power_breakdown_test.py
 	$(PYTHON) tests/slew_gap_test.py
+	$(PYTHON) tests/compare_handoff_test.py
 	$(PYTHON) tests/check_floorplan_test.py --placed $(LAYOUT_DIR)/4_place.def --start $(LAYOUT_DIR)/3_scan_swap.def
 
 own-checks: check-derates check-utilization check-slvt check-clock-layers check-clock-slew scan-sim xcheck
