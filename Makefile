@@ -162,7 +162,7 @@ $(eval $(call stamp,eco_gds,flow/gds.py $(ECO_LAYOUT)/final.def))
 $(ECO_LAYOUT)/final.gds: $(STAMPS)/eco_gds.sha256
 	$(PYTHON) flow/gds.py $(ECO_LAYOUT)/final.def $@
 
-.PHONY: eco-source eco-synth eco-layout eco-gds eco bench-eco
+.PHONY: eco-source eco-synth eco-layout eco-gds eco bench-eco eco-own-checks eco-handoff
 eco-source: $(ECO_SOURCE)/done
 eco-synth: $(ECO_SYNTH)/$(TOP).v
 eco-layout: $(ECO_LAYOUT)/final.odb
@@ -172,6 +172,20 @@ eco: eco-source eco-synth eco-gds
 # The own checks and the hand-off views of the ECO read its layout, its sign-off run and its RTL.
 ECO_VIEWS = BUILD=$(BUILD) THREADS=$(THREADS) FINAL_DIR=$(ECO_LAYOUT) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) \
 	REGMAP_DIR=$(ECO_DIR)/regmap XCHECK_FILES="$(ECO_RTL_FILES) $(SIM_MODELS) $(ECO_SOURCE)/tb/fpn_xcheck_tb.sv"
+
+eco-own-checks: eco
+	$(MAKE) -k own-checks $(ECO_VIEWS)
+
+eco-handoff: eco
+	$(MAKE) handoff $(ECO_VIEWS)
+
+# Worst setup and hold paths through the ECO's cells at SS and FF, on its sign-off run's extraction
+.PHONY: eco-paths
+eco-paths:
+	@test -f $(ECO_SIGNOFF_OUT)/parasitics/SS.spef || { echo "eco-paths: no sign-off run in $(ECO_SIGNOFF_OUT)"; exit 1; }
+	LAYOUT_DIR=$(ECO_LAYOUT) PARASITICS_DIR=$(ECO_SIGNOFF_OUT)/parasitics START_DEF=$(LAYOUT_DIR)/final.def \
+		$(CHECK_TCL) -threads $(THREADS) eco/paths.tcl > $(ECO_DIR)/paths.rpt
+	grep -E "^(Startpoint|Endpoint|Corner|Path Type)|slack" $(ECO_DIR)/paths.rpt
 
 # Final views
 # Checks, pictures and hand-off read the final layout in FINAL_DIR, the ECO's for its own run.
@@ -336,7 +350,7 @@ signoff: $(SYNTH_DIR)/$(TOP).v $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds e
 	status=0; \
 	signoff run -j $(THREADS) -D build=$(BUILD) $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || status=1; \
 	signoff run -j $(THREADS) -D build=$(BUILD) $(ECO_CONFIG) --out $(ECO_SIGNOFF_OUT) || status=1; \
-	$(MAKE) -k own-checks $(ECO_VIEWS) || status=1; \
+	$(MAKE) eco-own-checks BUILD=$(BUILD) THREADS=$(THREADS) || status=1; \
 	exit $$status
 
 # Worst paths of the whole run, for the hand-off record
@@ -361,8 +375,8 @@ power-breakdown:
 release: $(SYNTH_DIR)/$(TOP).v $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds eco
 	signoff run -j $(THREADS) -D build=$(BUILD) $(SIGNOFF_CONFIG) --release --out $(SIGNOFF_OUT)
 	signoff run -j $(THREADS) -D build=$(BUILD) $(ECO_CONFIG) --release --out $(ECO_SIGNOFF_OUT)
-	$(MAKE) own-checks $(ECO_VIEWS)
-	$(MAKE) handoff $(ECO_VIEWS)
+	$(MAKE) eco-own-checks BUILD=$(BUILD) THREADS=$(THREADS)
+	$(MAKE) eco-handoff BUILD=$(BUILD) THREADS=$(THREADS)
 
 bench:
 	signoff run -j $(THREADS) -D build=$(BUILD) $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench

@@ -12,6 +12,27 @@ timing views carry the aged derates. What the ports do is specified in
 *fpn_corrector plan*. These notes give what the chip needs to place, power,
 time and test the block.
 
+Release 1.2 ECO notice
+======================
+
+Release 1.2 is revision 02 of the block, an ECO on the layout of release 1.1.
+It changes two things that software sees (*fpn_corrector interface*,
+Revisions):
+
+* A mapped line without a map sets STATUS.MAP_MISSING and counts in
+  MISSING_COUNT only when correction is on for that line. With
+  CTRL.CORRECT_EN = 0 such a line is no event. Note that CORRECT_EN resets to
+  1, so software that starts with correction off commits that first.
+* ID reads 0x4650_4E02 (0x4650_4E01 in releases 1.0 and 1.1).
+
+The ports, the pins, the LEF and the outline are those of release 1.1, and
+every cell of release 1.1 keeps its place. The ECO added @CELLS@ cells beside
+frame control and the register block and routed @NETS@ nets again. The
+views that change are the netlist, the GDS, the SPEF and the figures of the
+timing models at the register port, where reg_addr gains the inputs of the
+ID decode. The register map view is that of revision 02 (from eco/regmap).
+@COMPARE@
+
 Outline and placement
 =====================
 
@@ -289,9 +310,12 @@ test_mode included, drives a single buffer inside the block.
 Views
 =====
 
-``make handoff`` builds the views from the final layout into
-``build/handoff``. It reads final.odb, final.def, final.v and final.gds of the
-layout folder, and rebuilds them first when their inputs have changed.
+``make eco-handoff`` builds the views of release 1.2 from the ECO's final
+layout into ``build/handoff``, and ``make release`` ends with it. It reads
+final.odb, final.def, final.v and final.gds of ``build/eco/layout`` and the
+ECO's sign-off run, and rebuilds them first when their inputs have changed.
+``make handoff`` alone builds the same set from release 1.1's layout in
+``build/layout``.
 
 .. list-table::
    :header-rows: 1
@@ -353,12 +377,19 @@ Each view is rebuilt from a clean checkout with the installed tools:
      - the kit copies, synthesis, every layout stage, final.gds and the
        register map
    * - ``make signoff THREADS=8``
-     - the whole sign-off run and the project's own checks on that layout
-   * - ``make handoff THREADS=8``
-     - the views, the reports and the manifest, from the layout and the
-       sign-off run's parasitics
+     - the whole sign-off run of release 1.1's layout and of the ECO's, and
+       the project's own checks on the ECO's layout
+   * - ``make eco THREADS=8``
+     - the patched sources, their synthesis, the ECO on release 1.1's
+       final layout and its GDS
+   * - ``make eco-handoff THREADS=8``
+     - the views, the reports and the manifest, from the ECO's layout and
+       its sign-off run's parasitics
    * - ``make regmap``
-     - the register map view alone
+     - the register map view of revision 01 alone (revision 02's comes
+       with ``make eco``)
+   * - ``make compare-handoff OLD_HANDOFF=DIR``
+     - a table of what changed between another hand-off set and this one
 
 The timing models are written from the functional SDC without its
 set_driving_cell line. With it, every arc of a model would include the
