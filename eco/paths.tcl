@@ -18,6 +18,7 @@ set base {}
 set handle [open $start_def]
 while {[gets $handle line] >= 0} {
   if {[regexp {^\s+- (\S+) \S+ } $line -> name]} {
+    dict set base $name 1
     dict set base [string map {\\ {}} $name] 1
   }
 }
@@ -26,14 +27,9 @@ set new_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
   set name [$inst getName]
   if {![dict exists $base $name] && [[$inst getMaster] getType] ne "CORE_SPACER"} {
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal]} {
-        lappend new_pins [get_pins -of_objects [get_cells $name] -filter "direction == output"]
-      }
-    }
+    lappend new_pins {*}[get_pins -of_objects [get_cells [string map {\\ {}} $name]] -filter "direction == output"]
   }
 }
-set new_pins [lsort -unique $new_pins]
 puts "ECO paths: [llength $new_pins] outputs of new cells"
 
 foreach corner {ss ff} {
