@@ -366,7 +366,13 @@ foreach corner {ss ff} {
 report_check_types -max_slew -max_capacitance -violators > $layout_dir/reports/eco_electrical.rpt
 
 # Netlist
-write_verilog $layout_dir/final.v
+# Written without the fillers, which have no signal pins and no Liberty view, as the finish
+# stage writes release 1.1's.
+set filler_masters {}
+foreach vt $vt_flavors {
+  lappend filler_masters FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+write_verilog -remove_cells $filler_masters $layout_dir/final.v
 
 # Fill
 # The fillers taken out go back with their names where no new cell stands, and the kit's
@@ -395,10 +401,6 @@ dict for {name record} $removed_fillers {
   }
 }
 puts "ECO: [dict size $removed_fillers] fillers taken out, $restored put back"
-set filler_masters {}
-foreach vt $vt_flavors {
-  lappend filler_masters FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
-}
 filler_placement -prefix FILLER_ECO_ $filler_masters
 global_connect
 check_placement -verbose
