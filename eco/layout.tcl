@@ -16,6 +16,15 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 file mkdir $layout_dir/reports
 
+# Register port hold in the base
+# The worst hold slack at FF from reg_addr, on the base ECO stage's extraction of the same
+# wires. The ID decode added below is a short path from those pins, and it is padded to this
+# slack, so that the port's hold constraints in the timing models stay where they were.
+read_spef $base_dir/7_eco.spef
+set port_paths [find_timing_paths -from [get_ports reg_addr*] -path_delay min -corner ff -group_path_count 1]
+set port_hold_slack [get_property [lindex $port_paths 0] slack]
+puts "ECO: worst hold from reg_addr at FF in the base [format %.1f $port_hold_slack] ps"
+
 # Base cells
 # Every cell of release 1.1 keeps its master and place. Fillers are taken out only where a
 # new cell goes, and put back with their names wherever they still fit.
@@ -307,6 +316,16 @@ global_route -start_incremental
 repair_design -slew_margin $slew_margin_extracted -cap_margin $cap_margin
 repair_timing -setup -skip_pin_swap
 repair_hold $eco_hold_margin
+
+# The ID decode alone is then padded to the base's register port hold.
+set other_nets {}
+dict for {name net} $touched {
+  if {![string match eco_net_id_* $name]} {
+    lappend other_nets $name
+  }
+}
+set_dont_touch [get_nets $other_nets]
+repair_hold $port_hold_slack
 set repaired {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
