@@ -413,9 +413,9 @@ def main():
 
     # Cells new since the start, each in a ring that shows at any scale
     for centre in new_cells:
-        ring = db.Region(db.Box(centre.x - px(7), centre.y - px(7), centre.x + px(7), centre.y + px(7)))
-        canvas.paint(ring - ring.sized(-px(3)), NEW_CELL_HALO)
-        canvas.paint(ring.sized(-px(1)) - ring.sized(-px(2)), NEW_CELL)
+        ring = db.Region(db.Box(centre.x - px(10), centre.y - px(10), centre.x + px(10), centre.y + px(10)))
+        canvas.paint(ring - ring.sized(-px(4)), NEW_CELL_HALO)
+        canvas.paint(ring.sized(-px(1)) - ring.sized(-px(3)), NEW_CELL)
 
     # Outline
     canvas.paint(db.Region(die_picture.sized(px(0.8))) - db.Region(die_picture.sized(px(-0.8))), INK)
