@@ -171,13 +171,15 @@ eco: eco-source eco-synth eco-gds
 
 # The own checks and the hand-off views of the ECO read its layout, its sign-off run and its RTL.
 ECO_VIEWS = BUILD=$(BUILD) THREADS=$(THREADS) FINAL_DIR=$(ECO_LAYOUT) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) \
-	REGMAP_DIR=$(ECO_DIR)/regmap XCHECK_FILES="$(ECO_RTL_FILES) $(SIM_MODELS) $(ECO_SOURCE)/tb/fpn_xcheck_tb.sv"
+	HANDOFF_REGMAP=$(ECO_DIR)/regmap XCHECK_FILES="$(ECO_RTL_FILES) $(SIM_MODELS) $(ECO_SOURCE)/tb/fpn_xcheck_tb.sv"
 
 eco-own-checks: eco
 	$(MAKE) -k own-checks $(ECO_VIEWS)
 
+# The set must carry revision 02's register map, the committed one.
 eco-handoff: eco
 	$(MAKE) handoff $(ECO_VIEWS)
+	diff -r eco/regmap $(HANDOFF_DIR)/regmap || { echo "eco-handoff: the register map is not revision 02's"; exit 1; }
 
 # Worst setup and hold paths through the ECO's cells at SS and FF, on its sign-off run's extraction
 .PHONY: eco-paths
@@ -210,7 +212,7 @@ handoff: $(KIT_DIR)/done $(FINAL_DIR)/final.odb $(FINAL_DIR)/final.def $(FINAL_D
 	cp $(FINAL_DIR)/final.gds $(HANDOFF_DIR)/$(TOP).gds
 	cp $(FINAL_DIR)/final.v $(HANDOFF_DIR)/$(TOP).v
 	cp $(FUNC_SDC) $(SHIFT_SDC) $(HANDOFF_DIR)/sdc/
-	cp -r $(REGMAP_DIR) $(HANDOFF_DIR)/regmap
+	cp -r $(HANDOFF_REGMAP) $(HANDOFF_DIR)/regmap
 	grep -v '^set_driving_cell' $(FUNC_SDC) > $(HANDOFF_DIR)/work/views.sdc
 	$(PYTHON) flow/handoff.py signoff --def $(FINAL_DIR)/final.def --signoff $(SIGNOFF_OUT) --top $(TOP) --out $(HANDOFF_DIR)
 	for corner in $(HANDOFF_CORNERS); do \
@@ -334,6 +336,7 @@ own-checks: check-derates check-utilization check-slvt check-clock-layers check-
 
 # Register map view and the config case, both made from the register table of the interface document
 REGMAP_DIR := $(BUILD)/regmap
+HANDOFF_REGMAP := $(REGMAP_DIR)
 CASES_DIR := $(BUILD)/cases
 .PHONY: regmap
 regmap:
