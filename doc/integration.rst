@@ -26,12 +26,40 @@ Revisions):
 * ID reads 0x4650_4E02 (0x4650_4E01 in releases 1.0 and 1.1).
 
 The ports, the pins, the LEF and the outline are those of release 1.1, and
-every cell of release 1.1 keeps its place. The ECO added @CELLS@ cells beside
-frame control and the register block and routed @NETS@ nets again. The
+every cell of release 1.1 keeps its place. The ECO added 14 cells beside
+frame control and the register block and routed 39 nets again. The
 views that change are the netlist, the GDS, the SPEF and the figures of the
 timing models at the register port, where reg_addr gains the inputs of the
 ID decode. The register map view is that of revision 02 (from eco/regmap).
-@COMPARE@
+
+``make compare-handoff`` compared the release 1.2 set with release 1.1's:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - View
+     - Against release 1.1
+   * - LEF, SDCs, clock-layer report
+     - the same
+   * - netlist
+     - the 14 new cells and their 14 nets added, nothing removed or
+       resized
+   * - SPEF
+     - the new nets, the 16 unread inputs reg_wdata[31:16] as empty nets
+       (release 1.1's extraction left them out), and new values on the
+       rerouted nets, at most 2.3 fF on an address net
+   * - timing models
+     - every pin and arc kept. No delay arc moves by more than 5.5 ps. The
+       core_clk pin is 0.43 fF lighter and its max transition 0.5 ps
+       higher. Each reg_addr pin's shortest path now runs through the ID
+       decode, so its hold constraints rise by up to 147 ps at SS and 70 ps
+       at FF, but the worst of them across the port is 29.1 ps at FF
+       against 28.6 ps in release 1.1, because the decode is padded to the
+       port's old worst path
+   * - GDS, register map, timing report, manifest
+     - the new cells and wires, revision 02's register map, and the new
+       layout's slacks and hashes
 
 Outline and placement
 =====================

@@ -1041,6 +1041,14 @@ ECO builds it again from copies of the four registers beside frame control.
        read strobe that bit 0 carried, which turns 0x4650_4E01 into
        0x4650_4E02
 
+The slew repair adds one buffer on the decode's wire from the address pins
+to the register block. The decode is the shortest path from reg_addr into the
+block, so it is padded with one hold cell to the worst hold slack at FF of
+release 1.1's paths from reg_addr (56.6 ps on our extraction, into the COMMIT
+register), and the register port's hold constraints in the timing models
+stay at release 1.1's worst. Without it the decode's slack was 46.2 ps and
+the port's worst hold constraint in the FF model rose by 7.8 ps.
+
 The ECO's sign-off configuration includes the same locked limits and adds a
 [frozen] table against release 1.1's final DEF as make builds it: ports,
 pins, pin order, outline, placement (no base cell moved or removed) and the

@@ -208,3 +208,21 @@ the stage reached. The record of each run is the file named in the last column.
      - 0 R, 0 D
      - 13,092
      - release_1_1.rst
+   * - revision 02 ECO trial 1, event term from active_correct_en's D input (own timing after the ECO's route)
+     - ECO route
+     - -14.4 func
+     - n/a
+     - +15.0
+     - 0
+     - n/a
+     - n/a
+     - eco_rev02.rst
+   * - revision 02 ECO trial 4, 13 cells, whole run at 54a020b with --record, SIGNOFF PASS, 89.08 mW
+     - sign-off
+     - +41.2 func, +197.2 shift
+     - 0
+     - +12.7
+     - 0
+     - 0 R, 0 D
+     - 13,093
+     - eco_rev02.rst
