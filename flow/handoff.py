@@ -4,6 +4,7 @@
 import argparse
 import hashlib
 import json
+import os
 import pathlib
 import re
 import shutil
@@ -22,13 +23,16 @@ def sha256(path):
 
 
 def signoff_matches(signoff_dir, def_file):
-    """True when the whole sign-off run in signoff_dir judged exactly this DEF."""
+    """True when the whole sign-off run in signoff_dir read this DEF, at this path and with this content.
+
+    An ECO's run reads two final.def files, its frozen start and its own layout, so the DEF is
+    looked up by its path among the run's inputs."""
     report = signoff_dir / "report.json"
     if not report.exists():
         return False
     inputs = json.loads(report.read_text()).get("inputs", {})
-    digests = [digest for name, digest in inputs.items() if name.endswith("/final.def")]
-    return len(digests) == 1 and digests[0] == sha256(def_file)
+    inputs = {os.path.normpath(name): digest for name, digest in inputs.items()}
+    return inputs.get(os.path.normpath(os.path.relpath(def_file))) == sha256(def_file)
 
 
 def take_signoff(args):

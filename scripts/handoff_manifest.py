@@ -4,6 +4,7 @@
 import argparse
 import hashlib
 import json
+import os
 import pathlib
 import subprocess
 import sys
@@ -36,8 +37,16 @@ def signoff_lines(signoff_dir, def_file, def_digest):
         if check.get("status") != "pass":
             others.setdefault(check.get("status", "unknown"), []).append(name)
     counts = "; ".join([f"{len(passed)} passed"] + [f"{status}: {', '.join(names)}" for status, names in others.items()])
-    judged = [digest for name, digest in data.get("inputs", {}).items() if name.endswith("/final.def")]
-    same = "the same final.def" if judged == [def_digest] else "another final.def, not this one"
+    # An ECO's run reads two final.def files (the frozen start and the ECO's own), so
+    # the DEF is looked up by its path among the run's inputs.
+    inputs = {os.path.normpath(name): digest for name, digest in data.get("inputs", {}).items()}
+    judged = inputs.get(os.path.normpath(os.path.relpath(def_file)))
+    if judged is None:
+        same = "no input of the run at this path"
+    elif judged == def_digest:
+        same = "the same final.def"
+    else:
+        same = "another final.def, not this one"
     return [f"sign-off run: {signoff_dir}",
             f"sign-off verdict: {data.get('verdict', 'none')} {data.get('name', '')} ({counts})",
             f"sign-off judged: {same} ({def_file} sha256 {def_digest})"]
