@@ -32,7 +32,12 @@ views that change are the netlist, the GDS, the SPEF and the figures of the
 timing models at the register port, where reg_addr gains the inputs of the
 ID decode. The register map view is that of revision 02 (from eco/regmap).
 
-``make compare-handoff`` compared the release 1.2 set with release 1.1's:
+``make compare-handoff`` compared the hand-off set of the release 1.2 run at
+fda3b93 with release 1.1's set as the release 1.2 run at 3c79fb1 rebuilt it
+(``make handoff HANDOFF_DIR=build/handoff_1_1``, whose files all have the
+hashes of release 1.1's manifest but for the date stamps in the GDS and SPEF
+headers). Both sets take their parasitics from the sign-off run of their own
+layout:
 
 .. list-table::
    :header-rows: 1
@@ -46,17 +51,19 @@ ID decode. The register map view is that of revision 02 (from eco/regmap).
      - the 14 new cells and their 14 nets added, nothing removed or
        resized
    * - SPEF
-     - the new nets, the 16 unread inputs reg_wdata[31:16] as empty nets
-       (release 1.1's extraction left them out), and new values on the
-       rerouted nets, at most 2.3 fF on an address net
+     - the 14 new nets, and 1,702 other nets with a new total capacitance
+       (the rerouted nets and their neighbours), by at most 2.15 fF
+       (``net79704``, 8.91 to 6.76 fF)
    * - timing models
-     - every pin and arc kept. No delay arc moves by more than 5.5 ps. The
-       core_clk pin is 0.43 fF lighter and its max transition 0.5 ps
-       higher. Each reg_addr pin's shortest path now runs through the ID
-       decode, so its hold constraints rise by up to 147 ps at SS and 70 ps
-       at FF, but the worst of them across the port is 29.1 ps at FF
-       against 28.6 ps in release 1.1, because the decode is padded to the
-       port's old worst path
+     - every pin and arc kept. No delay arc moves by more than 4.1 ps, no
+       pin capacitance by more than 0.02 fF, no max transition by more than
+       0.01 ps. Each reg_addr pin that feeds the ID decode now has its
+       shortest path through it, so its hold constraints rise by up to 148
+       ps at SS, 98 ps at TT and 71 ps at FF. The worst hold constraint
+       across reg_addr at FF is 30.3 ps against 28.6 ps in release 1.1 (at
+       reg_addr[4] in both), so a top that budgets reg_addr by its own
+       worst needs 1.7 ps more hold there. The register port's worst, at
+       reg_wdata, is 57.6 ps in both
    * - GDS, register map, timing report, manifest
      - the new cells and wires, revision 02's register map, and the new
        layout's slacks and hashes

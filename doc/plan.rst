@@ -1045,9 +1045,11 @@ The slew repair adds one buffer on the decode's wire from the address pins
 to the register block. The decode is the shortest path from reg_addr into the
 block, so it is padded with one hold cell to the worst hold slack at FF of
 release 1.1's paths from reg_addr (56.6 ps on our extraction, into the COMMIT
-register), and the register port's hold constraints in the timing models
-stay at release 1.1's worst. Without it the decode's slack was 46.2 ps and
-the port's worst hold constraint in the FF model rose by 7.8 ps.
+register). Without it the decode's slack was 46.2 ps. With it, the FF
+timing model of the release 1.2 run gives reg_addr a worst hold constraint
+of 30.3 ps against release 1.1's 28.6 ps (both at reg_addr[4], both on
+sign-off's parasitics), 1.7 ps more, while the register port's worst, at
+reg_wdata, stays at 57.6 ps.
 
 The ECO's sign-off configuration includes the same locked limits and adds a
 [frozen] table against release 1.1's final DEF as make builds it: ports,

@@ -52,14 +52,18 @@ Trials
        SIGNOFF PASS, 31 passed. The ID decode then set the register port's
        hold: its slack at FF was 46.2 ps against 56.6 ps on release 1.1's
        worst path from reg_addr (the commit register), and the worst hold
-       constraint of reg_addr in the FF timing model rose from +28.6 to
-       +36.4 ps.
+       constraint of reg_addr in the FF timing model read +36.4 ps against
+       release 1.1's +28.6 ps. That model came from the hand-off's own
+       extraction and release 1.1's from sign-off's, so the two are not
+       like for like (release_1_2.rst, the run at 3c79fb1).
    * - 5: as trial 4, with the decode padded to release 1.1's worst hold
        from reg_addr at FF, which the script measures on the base
      - 14
      - One HB1 on the decode's stem. The commit register's path is the
        port's worst again (55.4 ps at FF by our own timing). This is the
-       release (commit d8528dd).
+       release. In the FF timing model of the release 1.2 run, on
+       sign-off's parasitics as release 1.1's, the worst hold constraint of
+       reg_addr is +30.3 ps against +28.6 ps (reg_addr[4] in both).
 
 Trial 1's path, from our own timing after the edit and route (SS, ps)::
 
