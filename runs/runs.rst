@@ -226,3 +226,12 @@ the stage reached. The record of each run is the file named in the last column.
      - 0 R, 0 D
      - 13,093
      - eco_rev02.rst
+   * - release 1.2 at fda3b93, make release from a clean checkout: release 1.1 rebuilt and the revision 02 ECO on it, SIGNOFF PASS at the release bars for both, frozen 8 of 8, 89.08 mW, 60 min 13 s
+     - sign-off
+     - +41.2 func, +197.2 shift
+     - 0
+     - +12.7
+     - 0
+     - 0 R, 0 D
+     - 13,093
+     - release_1_2.rst

@@ -6,14 +6,17 @@ clamp((raw - black - dark x scale) x gain), with per-pixel dark and gain values 
 that the fabric streams in line by line, a black level tracked per column over the optical-black rows,
 and a dark scale that follows exposure and temperature once a frame. It is one flat block of about
 61,500 cells and ten SRAM macros in an L-shaped outline on ASAP7, built to long-life grade (a 6% aged
-late derate on top of 5% OCV).
+late derate on top of 5% OCV). Release 1.2 is revision 02 of the block, a functional ECO on the
+layout of release 1.1.
 
 ![Placed cells by unit, SRAMs, notch and pin groups](doc/fpn_corrector_layout.png)
 
 The picture shows the L with its notch, the ten SRAMs, the placed cells coloured by unit (lane slices 0
 to 7 with their decoders and FIFOs in a darker shade, map store and fill, tracker and scale, control and
-registers) and the pin groups on the outline. `make picture` draws it with `scripts/layout_picture.py`
-from the final DEF of the release 1.1 run; runs/fpn_corrector_routed.png shows that run's routed wires.
+registers) and the pin groups on the outline. `make picture FINAL_DIR=build/eco/layout` draws it with
+`scripts/layout_picture.py` from the ECO's final DEF of the release 1.2 run; runs/fpn_corrector_routed.png
+shows the routed wires of release 1.1, of which the ECO changed 39 nets,
+and runs/fpn_corrector_eco_cells.png rings the 14 cells that the release 1.2 ECO added.
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the chip team's guide is
@@ -22,13 +25,14 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Targets and results
 
-All figures come from the release run of release 1.1 at commit 9fae2c9 (`make release THREADS=8` from a
-clean checkout), recorded in [runs/release_1_1.rst](runs/release_1_1.rst). The RTL is frozen at 5882e5d.
-Slacks and power that involve the SRAMs rest on their typical-only views and are estimates.
+All figures come from the release run of release 1.2 at commit fda3b93 (`make release THREADS=8` from a
+clean checkout), recorded in [runs/release_1_2.rst](runs/release_1_2.rst), and are those of the ECO's
+layout. The released RTL is frozen at 5882e5d, and revision 02 is the patch in eco/. Slacks and power
+that involve the SRAMs rest on their typical-only views and are estimates.
 
 | target (specification) | limit | result |
 |---|---|---|
-| core_clk 1.0 GHz, setup at SS 0.63 V 100 C, 5% OCV plus 6% aged late derate, 30 ps uncertainty | slack >= 0 | +41.2 ps (func), +197.2 ps (shift at 200 MHz); +87.9 ps func without the ageing share (own timing, not signed off) |
+| core_clk 1.0 GHz, setup at SS 0.63 V 100 C, 5% OCV plus 6% aged late derate, 30 ps uncertainty | slack >= 0 | +41.2 ps (func), +197.2 ps (shift at 200 MHz); +87.6 ps func without the ageing share (own timing, not signed off) |
 | fabric_clk 800 MHz, reg_clk 100 MHz, asynchronous | slack >= 0, crossings bounded at 1.0 ns | included above; crossings check passes |
 | hold at SS and FF, 8 ps uncertainty | slack >= 0 | +29.2 ps at SS, +12.7 ps at FF |
 | port budgets: pixel in 450 ps, pixel out 500 ps, map stream 550 ps, register port 4 ns | in the SDC, met | sdc and slack pass; port skew 9.3 ps |
@@ -42,9 +46,64 @@ Slacks and power that involve the SRAMs rest on their typical-only views and are
 | static IR drop per rail, SRAMs at 3 and 5 mW | at most 2% | 1.15% (8.1 mV) |
 | power at TT on the workload (release 1.1 aim, not a limit of the specification) | at most 94.9 mW | 89.1 mW, 60.9 mW of it in the SRAMs (sign-off power check, estimate through the SRAMs) |
 | modes, full scan, clock gating | func and shift | both timed; 16 chains of up to 1,066 flops (own scan shift simulation passes); the RTL's gates on every lane slice, the trackers and the register block, and 861 gates from synthesis at the leaves |
-| cells | about 54,000 planned | 61,471 synthesized (planned size corrected in doc/plan.rst); 85,471 in the routed netlist with repair and clock buffers and gates, without taps and fill |
+| cells | about 54,000 planned | 61,407 synthesized from the revision 02 RTL (planned size corrected in doc/plan.rst); 85,485 in the routed netlist with repair and clock buffers and gates, without taps and fill |
+| ECO on release 1.1's layout (goals set from the ECO's plan) | at most 20 cells added, none moved, at most 45 nets rerouted | 14 added, 0 moved, 0 removed or resized, 39 rerouted; ports, pins, pin order, outline, placement, clock tree, M8 and M9 unchanged (frozen check) |
 | signals M1 to M7, power M8 and M9 | | routing check passes with top layer M7 |
-| hand-off set | GDS, LEF, Liberty, netlist, SPEF, SDC, aged timing, clock layers, register map | all built and present (runs/handoff_manifest.txt) |
+| hand-off set | GDS, LEF, Liberty, netlist, SPEF, SDC, aged timing, clock layers, register map | all built from the ECO's layout and present, parasitics and timing reports from its sign-off run (runs/handoff_manifest.txt) |
+
+## Release 1.2
+
+Release 1.2 is commit fda3b93, revision 02 of the block, made as an ECO on the layout of release 1.1 at
+the request of chip integration. A mapped line without a map now sets STATUS.MAP_MISSING and counts in
+MISSING_COUNT only when correction is on for that line, so the bit can serve as an alarm at bring-up,
+where the camera runs with correction off before any map is streamed, and ID reads 0x4650_4E02
+(doc/interface.rst, Revisions). From a clean checkout with an empty build folder,
+`make release THREADS=8` rebuilt release 1.1's layout byte for byte and signed it off, made the ECO on
+it and signed that off with its own configuration (signoff/fpn_corrector_rev02.toml): **SIGNOFF PASS**
+at the release bars for both, with the ECO's frozen check passing against release 1.1's final layout.
+It then passed every one of the project's own checks on the ECO's layout and built the hand-off set
+from it, in 60 minutes (runs/release_1_2.rst). A checkout of fda3b93 and `make release THREADS=8`
+rebuild it; later commits change only documents and run records.
+
+How it is made: the released RTL and layout scripts stay as they are. Every change of revision 02 (RTL,
+model, bench, cases and the register map generator) is a patch in eco/ that make applies to a copy in
+the build folder. The patched RTL is synthesized by the same script, and sign-off proves the ECO's
+netlist equal to that synthesis and to the patched RTL. eco/layout.tcl edits release 1.1's final
+database by hand: 12 gates, one slew buffer and one hold cell, placed in free sites beside their pins
+with every base cell locked, and 39 nets routed again (runs/eco_rev02.rst). A metal-only version would
+have needed spare gates that release 1.1 does not have (doc/plan.rst, Revision 02 ECO).
+
+Every bar of release 1.1 is kept: setup +41.2 ps at SS, hold +12.7 ps at FF, data slew 66.7 ps, clock
+slew 45.9 ps, 8.6% SLVT, 98.1% of the clock wire on M6 and M7, 89.1 mW at TT, 1.15% IR drop, latency 9
+and 8 pixels a cycle. The bench has two new runs, missing_rule and missing_resets, and a planted fault
+that brings back the old rule fails missing_rule. The integration notes say what changed in the views
+(doc/integration.rst, Release 1.2 ECO notice).
+
+Open, with the reasons (no check fails on any of them):
+
+- Those of release 1.1 below, unchanged: the five surviving mutants (the draw of the patched RTL is the
+  same, with no mutant in the new code), the SRAMs' typical-only views, starting utilization 50.2%,
+  the 128 idle cycles before a mapped line, 61,400 cells against 54,000 planned, the short reg_clk
+  scan chain, the flat-timing hold margin, and what sign-off samples or estimates.
+- Two findings of the review of revision 02 are behaviours of both revisions that the interface now
+  states, with no RTL change: two commits before one frame start can make the earlier set active for
+  one frame, and an event in the last cycles before a core reset can be lost from STATUS
+  (doc/design_review.rst, ECO-5 and ECO-6). Both were seen only in scratch simulations.
+- A flush or release of the map queue gated by CORRECT_EN would not be caught by any bench run: a
+  decoder start clears the FIFOs and a line without a map pops nothing, so we believe neither is
+  visible at the ports.
+- The ECO's timing models keep every pin and arc of release 1.1's, but the worst hold constraint of
+  reg_addr at FF is 30.3 ps against 28.6 ps (doc/integration.rst, Release 1.2 ECO notice). The ID
+  decode was padded to release 1.1's worst hold slack from reg_addr on our own timing, and the model
+  still moved by 1.7 ps; the register port's worst, at reg_wdata, is unchanged at 57.6 ps.
+- The release runs at d8528dd and 3c79fb1 signed off the same layouts, but their hand-off sets were
+  wrong: the first carried revision 01's register map, the second took its own extraction instead of
+  sign-off's and its manifest named the wrong judged layout. Both are mended, with a check for each
+  (runs/release_1_2.rst).
+- The ECO's bench cases are made by the patched model in the build folder and are not committed; a
+  change of the model changes them. Each stays under 1 MB: sign-off copies a built file over 1 MB into
+  its run only if the run reads it, once the project with its build folder is past 3 GB, so a larger
+  case would need a `needs` entry in the planted fault of signoff/fpn_corrector_rev02.toml.
 
 ## Release 1.1
 
@@ -52,7 +111,8 @@ Release 1.1 is commit 9fae2c9, with the same RTL, function, frequency, outline a
 1.0 and less power. From a clean checkout with an empty build folder, `make release THREADS=8` gave
 **SIGNOFF PASS** at the release bars (31 checks passed; frozen, antenna and levels not applicable;
 record 17 of 17 within 2% of runs/signoff.csv), passed every one of the project's own checks and
-built the hand-off set in 31 minutes. Later commits change only documents and run records.
+built the hand-off set in 31 minutes. A checkout of 9fae2c9 and `make release THREADS=8` rebuild it, and
+the release 1.2 run rebuilds the same layout and signs it off as the start of the ECO.
 
 What changed, in the order of what it gained (runs/power_recovery.rst):
 
@@ -124,13 +184,16 @@ with OpenROAD, KLayout, Verilator and the ASAP7 platform of OpenROAD-flow-script
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants, the four-state check, the flow through placement, equivalence of the placed netlist, the early sign-off run, the floorplan and scan target checks and the self-tests of the own checks and the register map generator |
-| `make gds` | the flow from synthesis to the merged GDS in `build/layout` |
-| `make signoff THREADS=8` | the whole sign-off run, then the project's own checks (utilization, SLVT share, clock layers, clock slew, derates, scan shift simulation, four-state check); runs/signoff.csv was recorded at 8 threads |
-| `make release THREADS=8` | the layout, the whole sign-off run at the release bars, the own checks and the hand-off set |
-| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, both SDCs, the aged timing and clock-layer reports, the register map and a manifest in `build/handoff`, described in [doc/integration.rst](doc/integration.rst) |
+| `make ci` | the test command: bench, coverage and mutants, the revision 02 bench, the four-state check, the flow through placement, equivalence of the placed netlist, the early sign-off run, the floorplan and scan target checks and the self-tests of the own checks, the register map generator and the hand-off comparison |
+| `make gds` | the flow from synthesis to the merged GDS of release 1.1's layout in `build/layout` |
+| `make eco` | the patched sources of revision 02 in `build/eco/source`, their synthesis, the ECO on release 1.1's final layout and its GDS in `build/eco/layout` |
+| `make signoff THREADS=8` | the whole sign-off run of both configurations (release 1.1's layout and the ECO's), then the project's own checks on the ECO's layout (utilization, SLVT share, clock layers, clock slew, derates, scan shift simulation, four-state check); runs/signoff.csv was recorded at 8 threads |
+| `make release THREADS=8` | both layouts, both sign-off runs at the release bars, the own checks on the ECO's layout and its hand-off set |
+| `make eco-handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, both SDCs, the aged timing and clock-layer reports, the register map and a manifest of the ECO's layout in `build/handoff`, described in [doc/integration.rst](doc/integration.rst); `make handoff` builds the same from release 1.1's layout |
+| `make bench-eco` | the lock, design and bench checks of the revision 02 configuration |
+| `make eco-paths` | the worst setup and hold paths through the ECO's cells at SS and FF, on its sign-off extraction |
 | `make compare-handoff OLD_HANDOFF=folder` | a reStructuredText table of the views that changed between that hand-off set and `build/handoff` (or NEW_HANDOFF): files, LEF pins, Liberty pins and arcs, netlist instances and SPEF nets |
-| `make regmap` | the register map view (CSV and C header) from the register table of doc/interface.rst |
+| `make regmap` | the register map view of revision 01 (CSV and C header) from the register tables of doc/interface.rst; `make eco` writes revision 02's |
 | `make worst-paths` | the worst setup and hold paths of the whole run, summarized |
 | `make slew-gap` | each layout stage's slew estimate against sign-off's SS extraction, in `build/slew_gap/report.txt` (runs/slew_margin.rst) |
 | `make clock-tree-report` | buffers, gates, sinks, wire and levels of each clock tree in the final DEF, in `build/clock_tree/report.txt` |
@@ -147,10 +210,11 @@ redone when the content of its inputs changes. The folders are:
 | tb/ | self-checking testbench, four-state check, SRAM simulation models |
 | model/ | bit-exact reference model, map encoder and the generator of tests/cases |
 | tests/ | generated test vectors, planted faults, mutant patches for the equivalence proofs and tests of the own checks |
+| eco/ | revision 02: patches of the RTL, model, bench, cases and register map generator, the planted fault, the committed revision 02 register map view and the ECO's layout script |
 | constraints/ | SDC by mode (func, shift) |
 | flow/ | layout stages in OpenROAD Tcl, the kit tightening script and the GDS merge |
 | scripts/ | the project's own checks, the register map generator, the layout picture, the worst-path summary, the slew gap measurement, the power breakdown, the clock tree report, the hand-off manifest and the comparison of two hand-off sets |
 | tools/ | everything that names the team's tools |
-| signoff/ | sign-off configuration, the locked limits and the open items |
+| signoff/ | sign-off configurations of release 1.1 and of the ECO, and the locked limits |
 | runs/ | the run table and records |
 | doc/ | specification, interface, integration notes, review and the generated register map view |
