@@ -118,79 +118,8 @@ eco: $(LAYOUT_DIR)/7_eco.odb
 finish: $(LAYOUT_DIR)/final.odb
 gds: $(LAYOUT_DIR)/final.gds
 
-# Revision 02 ECO
-# The released RTL and layout scripts stay as they are, so make still rebuilds release 1.1's
-# layout. The ECO's RTL, model, bench and register view changes are patches in eco/ that are
-# applied to a copy in the build folder, and eco/layout.tcl edits release 1.1's final database.
-ECO_DIR := $(BUILD)/eco
-ECO_SOURCE := $(ECO_DIR)/source
-ECO_SYNTH := $(ECO_DIR)/synth
-ECO_LAYOUT := $(ECO_DIR)/layout
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_COPIED := rtl tb model scripts/regmap.py doc/interface.rst tests/cases design.json
-ECO_RTL_FILES := $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
-ECO_CONFIG := signoff/$(TOP)_rev02.toml
-ECO_SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)-rev02
-
-# Patched copy, with every test case made again by the patched model
-$(eval $(call stamp,eco_source,eco/design.py $(ECO_PATCHES) $(shell find $(ECO_COPIED) -type f -not -path '*__pycache__*' | LC_ALL=C sort)))
-$(ECO_SOURCE)/done: $(STAMPS)/eco_source.sha256
-	rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
-	tar -cf - --exclude=__pycache__ $(ECO_COPIED) | tar -xf - -C $(ECO_SOURCE)
-	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SOURCE) < $$patch || exit 1; done
-	cd $(ECO_SOURCE) && $(PYTHON) -m model.generate --out tests/cases > /dev/null
-	$(PYTHON) eco/design.py $(ECO_SOURCE) > $(ECO_DIR)/design.json
-	$(PYTHON) $(ECO_SOURCE)/scripts/regmap.py $(ECO_SOURCE)/doc/interface.rst --out $(ECO_DIR)/regmap
-	cp $< $@
-$(ECO_DIR)/design.json $(ECO_RTL_FILES): $(ECO_SOURCE)/done
-
-# Synthesis of the patched RTL, which the ECO's netlist must equal
-$(eval $(call stamp,eco_synth,tools/synth.tcl tools/tools.mk $(ECO_SOURCE)/done $(FUNC_SDC) $(KIT_DIR)/done))
-$(ECO_SYNTH)/$(TOP).v: $(STAMPS)/eco_synth.sha256
-	rm -rf $(ECO_SYNTH) && mkdir -p $(ECO_SYNTH)
-	$(call SYNTHESIS_OF,$(ECO_RTL_FILES),$(ECO_SYNTH)) > $(ECO_SYNTH)/synth.log 2>&1 || (tail -20 $(ECO_SYNTH)/synth.log; exit 1)
-
-# Edit of the final database, then its GDS
-$(eval $(call stamp,eco_layout,eco/layout.tcl flow/settings.tcl $(LAYOUT_HOOKS) $(FUNC_SDC) $(LAYOUT_DIR)/final.odb $(KIT_DIR)/done))
-$(ECO_LAYOUT)/final.odb: $(STAMPS)/eco_layout.sha256
-	rm -rf $(ECO_LAYOUT) && mkdir -p $(ECO_LAYOUT)
-	BASE_LAYOUT_DIR=$(LAYOUT_DIR) $(call LAYOUT_RUN_IN,eco/layout.tcl,$(ECO_LAYOUT)) > /dev/null \
-		|| (tail -30 $(ECO_LAYOUT)/layout.log; exit 1)
-$(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/final.v: $(ECO_LAYOUT)/final.odb
-
-$(eval $(call stamp,eco_gds,flow/gds.py $(ECO_LAYOUT)/final.def))
-$(ECO_LAYOUT)/final.gds: $(STAMPS)/eco_gds.sha256
-	$(PYTHON) flow/gds.py $(ECO_LAYOUT)/final.def $@
-
-.PHONY: eco-source eco-synth eco-layout eco-gds eco bench-eco eco-own-checks eco-handoff
-eco-source: $(ECO_SOURCE)/done
-eco-synth: $(ECO_SYNTH)/$(TOP).v
-eco-layout: $(ECO_LAYOUT)/final.odb
-eco-gds: $(ECO_LAYOUT)/final.gds
-eco: eco-source eco-synth eco-gds
-
-# The own checks and the hand-off views of the ECO read its layout, its sign-off run and its RTL.
-ECO_VIEWS = BUILD=$(BUILD) THREADS=$(THREADS) FINAL_DIR=$(ECO_LAYOUT) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) \
-	HANDOFF_REGMAP=$(ECO_DIR)/regmap XCHECK_FILES="$(ECO_RTL_FILES) $(SIM_MODELS) $(ECO_SOURCE)/tb/fpn_xcheck_tb.sv"
-
-eco-own-checks: eco
-	$(MAKE) -k own-checks $(ECO_VIEWS)
-
-# The set must carry revision 02's register map, the committed one.
-eco-handoff: eco
-	$(MAKE) handoff $(ECO_VIEWS)
-	diff -r eco/regmap $(HANDOFF_DIR)/regmap || { echo "eco-handoff: the register map is not revision 02's"; exit 1; }
-
-# Worst setup and hold paths through the ECO's cells at SS and FF, on its sign-off run's extraction
-.PHONY: eco-paths
-eco-paths:
-	@test -f $(ECO_SIGNOFF_OUT)/parasitics/SS.spef || { echo "eco-paths: no sign-off run in $(ECO_SIGNOFF_OUT)"; exit 1; }
-	LAYOUT_DIR=$(ECO_LAYOUT) PARASITICS_DIR=$(ECO_SIGNOFF_OUT)/parasitics START_DEF=$(LAYOUT_DIR)/final.def \
-		$(CHECK_TCL) -threads $(THREADS) eco/paths.tcl > $(ECO_DIR)/paths.rpt
-	grep -E "^(Startpoint|Endpoint|Corner|Path Type)|slack" $(ECO_DIR)/paths.rpt
-
 # Final views
-# Checks, pictures and hand-off read the final layout in FINAL_DIR, the ECO's for its own run.
+# Checks, pictures and hand-off read the final layout in FINAL_DIR.
 FINAL_DIR := $(LAYOUT_DIR)
 XCHECK_FILES := $(RTL_FILES) $(SIM_MODELS) tb/fpn_xcheck_tb.sv
 
@@ -350,11 +279,10 @@ signoff-early: $(LAYOUT_DIR)/4_place.def
 	signoff run -j $(THREADS) -D build=$(BUILD) $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/4_place.def --out $(BUILD)/signoff/early
 
 # The whole run, then the project's own checks, all of them even when one fails
-signoff: $(SYNTH_DIR)/$(TOP).v $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds eco
+signoff: $(SYNTH_DIR)/$(TOP).v $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds
 	status=0; \
 	signoff run -j $(THREADS) -D build=$(BUILD) $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || status=1; \
-	signoff run -j $(THREADS) -D build=$(BUILD) $(ECO_CONFIG) --out $(ECO_SIGNOFF_OUT) || status=1; \
-	$(MAKE) eco-own-checks BUILD=$(BUILD) THREADS=$(THREADS) || status=1; \
+	$(MAKE) -k own-checks BUILD=$(BUILD) THREADS=$(THREADS) || status=1; \
 	exit $$status
 
 # Worst paths of the whole run, for the hand-off record
@@ -376,20 +304,16 @@ power-breakdown:
 
 # The release: the whole run at the release bars, then the own checks and the hand-off views.
 # Only SIGNOFF PASS lets it go on.
-release: $(SYNTH_DIR)/$(TOP).v $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds eco
+release: $(SYNTH_DIR)/$(TOP).v $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds
 	signoff run -j $(THREADS) -D build=$(BUILD) $(SIGNOFF_CONFIG) --release --out $(SIGNOFF_OUT)
-	signoff run -j $(THREADS) -D build=$(BUILD) $(ECO_CONFIG) --release --out $(ECO_SIGNOFF_OUT)
-	$(MAKE) eco-own-checks BUILD=$(BUILD) THREADS=$(THREADS)
-	$(MAKE) eco-handoff BUILD=$(BUILD) THREADS=$(THREADS)
+	$(MAKE) -k own-checks BUILD=$(BUILD) THREADS=$(THREADS)
+	$(MAKE) handoff BUILD=$(BUILD) THREADS=$(THREADS)
 
 bench:
 	signoff run -j $(THREADS) -D build=$(BUILD) $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench
 
-bench-eco: eco-source
-	signoff run -j $(THREADS) -D build=$(BUILD) $(ECO_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench-rev02
-
 # Continuous integration
-ci: bench bench-eco xcheck place equivalence-place signoff-early check-floorplan check-selftest
+ci: bench xcheck place equivalence-place signoff-early check-floorplan check-selftest
 
 clean:
-	rm -rf $(KIT_DIR) $(SYNTH_DIR) $(LAYOUT_DIR) $(EQUIV_DIR) $(ECO_DIR) $(STAMPS)
+	rm -rf $(KIT_DIR) $(SYNTH_DIR) $(LAYOUT_DIR) $(EQUIV_DIR) $(STAMPS)

@@ -42,7 +42,7 @@
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=escapes", "+test=blocks", "+test=tracker",
                  "+test=core_reset", "+test=fabric_reset", "+test=reg_reset", "+test=reset_min",
-                 "+test=config", "+test=line_errors"]
+                 "+test=config", "+test=line_errors", "+test=missing_rule", "+test=missing_resets"]
   },
   "spec": "doc/plan.rst",
   "model": "model/fpn_model.py",

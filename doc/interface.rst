@@ -448,10 +448,10 @@ The reset values of the staged registers are also the core's active set after
 a core reset, with scale 0x1000.
 
 The same map is delivered as a CSV file (fpn_corrector_regs.csv) and a C
-header (fpn_corrector_regs.h) for each revision, in doc/regmap for revision 01
-and in eco/regmap for revision 02. ``scripts/regmap.py`` writes both from the
-table above, with the rows of the Revisions section for an older revision.
-``make regmap`` rebuilds the views of the released RTL (revision 01) in
+header (fpn_corrector_regs.h) in doc/regmap, for revision 02, the RTL's.
+``scripts/regmap.py`` writes both from the table above, and with
+``--revision 01`` from the rows of the Revisions section for the older
+revision. ``make regmap`` rebuilds the views of the RTL (revision 02) in
 build/regmap, and the sign-off compares the rebuilt files with those in
 doc/regmap.
 
@@ -658,13 +658,14 @@ Revisions
 
 This document describes revision 02, which ID reports in its low byte.
 Revision 02 changes the rule for the missing-map event in frame control, on
-core_clk, and the ID value in the register block. It was made as an ECO on
-the layout of revision 01, so ports, pins, timing budgets and every other
-rule are the same in both.
+core_clk, and the ID value in the register block. It was first made as an ECO on
+the layout of revision 01 (release 1.2) and is the RTL's own from release 2.0
+on. Ports, timing budgets and every other rule are the same in both
+revisions.
 
 In revision 01 (releases 1.0 and 1.1), every mapped line that gets no map sets
 MAP_MISSING and counts in MISSING_COUNT, with correction on or off. In
-revision 02 (release 1.2), only a mapped line that gets no map while
+revision 02 (releases 1.2 and 2.0), only a mapped line that gets no map while
 correction is on for that line sets MAP_MISSING and counts.
 
 The other STATUS events keep their rule in both revisions. With correction
@@ -707,19 +708,19 @@ Register map table's reset value and description.
      - 0
      - mapped lines without a map since core reset
    * - 02
-     - 1.2
+     - 1.2 and 2.0
      - ID
      - ID
      - 0x4650_4E02
      - identifies the block and its revision
    * - 02
-     - 1.2
+     - 1.2 and 2.0
      - STATUS
      - MAP_MISSING
      - 0
      - a mapped line with correction on got no map
    * - 02
-     - 1.2
+     - 1.2 and 2.0
      - MISSING_COUNT
      - MISSING_COUNT
      - 0

@@ -994,21 +994,34 @@ Revision 02 ECO
 
 Release 1.2 changes one rule and the ID (*fpn_corrector interface*,
 Revisions). A mapped line without a map raises MAP_MISSING and counts in
-MISSING_COUNT only when the line is corrected, and ID reads 0x4650_4E02. We
-make it as an ECO on the final layout of release 1.1, because chip
-integration already holds that layout, so its floorplan, pins, clock tree
-and every placed cell stay where they are.
+MISSING_COUNT only when the line is corrected, and ID reads 0x4650_4E02. It
+was made as an ECO on the final layout of release 1.1, because chip
+integration already held that layout, so its floorplan, pins, clock tree
+and every placed cell stayed where they were.
 
-The released RTL and layout scripts stay as they are, and make still
-rebuilds release 1.1's database. Every change of the ECO is a patch in eco/
-(the RTL, the model, the bench, the cases and the register map generator),
-which make applies to a copy of the sources in the build folder. The patched
-RTL is synthesized by the same synthesis script, and its netlist is what the
-ECO's layout must equal. eco/layout.tcl then edits release 1.1's final
-database by hand: it adds the cells below, places them in free sites beside
-the pins they join with every base cell locked, routes only the nets whose
-pins changed, and runs the ECO stage's repairs on those nets alone, with
-every other cell and net of the base held dont_touch.
+**Revision 02 in the sources.** From release 2.0 on, revision 02 is the
+RTL's own. The four patches of release 1.2 (RTL, model, cases and register
+map generator) are applied to the sources, the test cases are made again
+from the model, the bench runs missing_rule and missing_resets with the
+others, and the planted fault that puts the old rule back must fail the
+missing_rule run. The RTL is frozen again at that commit: the status rule is
+the one that chip integration asked for and already holds in release 1.2, so
+release 2.0 changes the layout (outline and spare gates) and not the
+function. The ECO's patches, its layout script and its sign-off
+configuration left the sources with it; release 1.2 is rebuilt from its own
+commit. The rest of this section records how release 1.2 was made.
+
+In release 1.2 the released RTL and layout scripts stayed as they were, and
+make still rebuilt release 1.1's database. Every change of the ECO was a
+patch (the RTL, the model, the bench, the cases and the register map
+generator), which make applied to a copy of the sources in the build folder.
+The patched RTL was synthesized by the same synthesis script, and its
+netlist is what the ECO's layout had to equal. The ECO's layout script then
+edited release 1.1's final database by hand: it added the cells below,
+placed them in free sites beside the pins they join with every base cell
+locked, routed only the nets whose pins changed, and ran the ECO stage's
+repairs on those nets alone, with every other cell and net of the base held
+dont_touch.
 
 In RTL terms the change is one AND. In frame control, the event and counter
 enable become map_missing & correct_en_now, where correct_en_now is the

@@ -8,7 +8,7 @@ from model.mapcodec import LANES, VALUES_PER_LINE, block_is_valid, decode_block
 
 LATENCY = 9
 COLUMNS = LANES * VALUES_PER_LINE
-ID_VALUE = 0x4650_4E01
+ID_VALUE = 0x4650_4E02
 
 # Register addresses
 REG_ID = 0x000
@@ -300,8 +300,12 @@ class FrameControl:
         self.next_line = 0
         self.select()
 
-    def mapped_line_start(self, events):
-        """Return the block used by the mapped line that starts now, or None."""
+    def mapped_line_start(self, events, correct_en):
+        """Return the block used by the mapped line that starts now, or None.
+
+        A missing map is an event only when the line runs with correction on.
+        The queue is flushed and released in the same way either way.
+        """
         if not self.frame_seen:
             return None
         line = self.next_line
@@ -310,7 +314,8 @@ class FrameControl:
         if chosen is not None and ((chosen.mark and line == 0) or
                                    (not chosen.mark and chosen.index == line)):
             return chosen
-        events.add(ST_MAP_MISSING)
+        if correct_en:
+            events.add(ST_MAP_MISSING)
         if chosen is not None and not chosen.mark:
             self.selected = None
         return None

@@ -375,7 +375,11 @@ class Scenario:
             used = None
         else:
             events_now = set()
-            used = self.frame_control.mapped_line_start(events_now)
+            used = self.frame_control.mapped_line_start(events_now, self.active.correct_en)
+            if (used is None and self.either_set is not None
+                    and self.either_set.correct_en != self.active.correct_en):
+                raise ValueError(f"{self.name}: a line without a map may run with either set, "
+                                 "and only one of them counts it")
             if ST_MAP_MISSING in events_now:
                 self.sticky |= ST_MAP_MISSING
                 self.missing += 1

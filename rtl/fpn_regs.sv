@@ -51,7 +51,7 @@ module fpn_regs (
   localparam logic [15:0] AddrFrameCount = 16'h0048;
   localparam logic [15:0] AddrActiveScale = 16'h004C;
   localparam logic [15:0] AddrMissingCount = 16'h0050;
-  localparam logic [31:0] IdValue = 32'h4650_4E01;
+  localparam logic [31:0] IdValue = 32'h4650_4E02;
 
   // Address decode
   logic ack_register;

@@ -141,3 +141,8 @@ says = "XCHECK FAIL"
 patch = "tests/faults/regmap_field_read_only.patch"
 build = "python3 -m model.generate config"
 fails = "bench:run/test=config"
+
+# Revision 02's status rule: the old rule put back must fail the bench's run of the new rule.
+[[fault]]
+patch = "tests/faults/missing_without_correction.patch"
+fails = "bench:run/test=missing_rule"

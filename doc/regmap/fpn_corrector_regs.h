@@ -8,8 +8,8 @@
 
 /* ID */
 #define FPN_ID_OFFSET                  0x000u
-#define FPN_ID_RESET                   0x46504E01u
-/* ID [31:0] RO, reset 0x46504E01: identifies the block */
+#define FPN_ID_RESET                   0x46504E02u
+/* ID [31:0] RO, reset 0x46504E02: identifies the block and its revision */
 #define FPN_ID_SHIFT                   0u
 #define FPN_ID_MASK                    0xFFFFFFFFu
 
@@ -94,7 +94,7 @@
 /* BLOCK_DROPPED [2] W1C, reset 0x0: a block failed the header or length check of the fill */
 #define FPN_STATUS_BLOCK_DROPPED_SHIFT 2u
 #define FPN_STATUS_BLOCK_DROPPED_MASK  0x00000004u
-/* MAP_MISSING [3] W1C, reset 0x0: a mapped line got no map */
+/* MAP_MISSING [3] W1C, reset 0x0: a mapped line with correction on got no map */
 #define FPN_STATUS_MAP_MISSING_SHIFT   3u
 #define FPN_STATUS_MAP_MISSING_MASK    0x00000008u
 /* BLACK_SAT [4] W1C, reset 0x0: a tracker update or first write was clamped */
@@ -131,7 +131,7 @@
 /* MISSING_COUNT */
 #define FPN_MISSING_COUNT_OFFSET       0x050u
 #define FPN_MISSING_COUNT_RESET        0x00000000u
-/* MISSING_COUNT [31:0] RO, reset 0x0: mapped lines without a map since core reset */
+/* MISSING_COUNT [31:0] RO, reset 0x0: mapped lines with correction on that got no map, since core reset */
 #define FPN_MISSING_COUNT_SHIFT        0u
 #define FPN_MISSING_COUNT_MASK         0xFFFFFFFFu
 

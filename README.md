@@ -7,7 +7,8 @@ that the fabric streams in line by line, a black level tracked per column over t
 and a dark scale that follows exposure and temperature once a frame. It is one flat block of about
 61,500 cells and ten SRAM macros in an L-shaped outline on ASAP7, built to long-life grade (a 6% aged
 late derate on top of 5% OCV). Release 1.2 is revision 02 of the block, a functional ECO on the
-layout of release 1.1.
+layout of release 1.1. The sources on main now hold revision 02 in the RTL itself, for release 2.0
+(a new outline and spare gates); release 1.2 is rebuilt from its own commit, fda3b93.
 
 ![Placed cells by unit, SRAMs, notch and pin groups](doc/fpn_corrector_layout.png)
 
@@ -184,16 +185,13 @@ with OpenROAD, KLayout, Verilator and the ASAP7 platform of OpenROAD-flow-script
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants, the revision 02 bench, the four-state check, the flow through placement, equivalence of the placed netlist, the early sign-off run, the floorplan and scan target checks and the self-tests of the own checks, the register map generator and the hand-off comparison |
-| `make gds` | the flow from synthesis to the merged GDS of release 1.1's layout in `build/layout` |
-| `make eco` | the patched sources of revision 02 in `build/eco/source`, their synthesis, the ECO on release 1.1's final layout and its GDS in `build/eco/layout` |
-| `make signoff THREADS=8` | the whole sign-off run of both configurations (release 1.1's layout and the ECO's), then the project's own checks on the ECO's layout (utilization, SLVT share, clock layers, clock slew, derates, scan shift simulation, four-state check); runs/signoff.csv was recorded at 8 threads |
-| `make release THREADS=8` | both layouts, both sign-off runs at the release bars, the own checks on the ECO's layout and its hand-off set |
-| `make eco-handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, both SDCs, the aged timing and clock-layer reports, the register map and a manifest of the ECO's layout in `build/handoff`, described in [doc/integration.rst](doc/integration.rst); `make handoff` builds the same from release 1.1's layout |
-| `make bench-eco` | the lock, design and bench checks of the revision 02 configuration |
-| `make eco-paths` | the worst setup and hold paths through the ECO's cells at SS and FF, on its sign-off extraction |
+| `make ci` | the test command: bench, coverage and mutants, the four-state check, the flow through placement, equivalence of the placed netlist, the early sign-off run, the floorplan and scan target checks and the self-tests of the own checks, the register map generator and the hand-off comparison |
+| `make gds` | the flow from synthesis to the merged GDS in `build/layout` |
+| `make signoff THREADS=8` | the whole sign-off run, then the project's own checks (utilization, SLVT share, clock layers, clock slew, derates, scan shift simulation, four-state check); runs/signoff.csv was recorded at 8 threads |
+| `make release THREADS=8` | the layout, the sign-off run at the release bars, the own checks and the hand-off set |
+| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, both SDCs, the aged timing and clock-layer reports, the register map and a manifest of the final layout in `build/handoff`, described in [doc/integration.rst](doc/integration.rst) |
 | `make compare-handoff OLD_HANDOFF=folder` | a reStructuredText table of the views that changed between that hand-off set and `build/handoff` (or NEW_HANDOFF): files, LEF pins, Liberty pins and arcs, netlist instances and SPEF nets |
-| `make regmap` | the register map view of revision 01 (CSV and C header) from the register tables of doc/interface.rst; `make eco` writes revision 02's |
+| `make regmap` | the register map view of revision 02 (CSV and C header) from the register tables of doc/interface.rst, and the config case made from it |
 | `make worst-paths` | the worst setup and hold paths of the whole run, summarized |
 | `make slew-gap` | each layout stage's slew estimate against sign-off's SS extraction, in `build/slew_gap/report.txt` (runs/slew_margin.rst) |
 | `make clock-tree-report` | buffers, gates, sinks, wire and levels of each clock tree in the final DEF, in `build/clock_tree/report.txt` |
@@ -210,11 +208,10 @@ redone when the content of its inputs changes. The folders are:
 | tb/ | self-checking testbench, four-state check, SRAM simulation models |
 | model/ | bit-exact reference model, map encoder and the generator of tests/cases |
 | tests/ | generated test vectors, planted faults, mutant patches for the equivalence proofs and tests of the own checks |
-| eco/ | revision 02: patches of the RTL, model, bench, cases and register map generator, the planted fault, the committed revision 02 register map view and the ECO's layout script |
 | constraints/ | SDC by mode (func, shift) |
 | flow/ | layout stages in OpenROAD Tcl, the kit tightening script and the GDS merge |
 | scripts/ | the project's own checks, the register map generator, the layout picture, the worst-path summary, the slew gap measurement, the power breakdown, the clock tree report, the hand-off manifest and the comparison of two hand-off sets |
 | tools/ | everything that names the team's tools |
-| signoff/ | sign-off configurations of release 1.1 and of the ECO, and the locked limits |
+| signoff/ | the sign-off configuration and the locked limits |
 | runs/ | the run table and records |
 | doc/ | specification, interface, integration notes, review and the generated register map view |
