@@ -692,7 +692,7 @@ no cell, row, wire, pin or strap. Utilization is the area of standard cells,
 taps and macros over the core area of the L, without the notch. The box is
 wider than it is tall, because the north-west quarter's height is set by the
 map banks (see Sizes and margins, Area and outline). The outline is fixed at
-RTL freeze.
+RTL freeze, and release 2.0 sized it again (see Release 2.0).
 
 .. list-table::
    :header-rows: 1
@@ -1080,3 +1080,157 @@ least a NAND2, a NOR2, an AO21 and an OR2) and one beside the register block
 metal change can swap. ASAP7 has no metal-programmable filler, so a spare
 set of about 20 gates in each region, inputs tied, would be the plan for a
 later change of this kind.
+
+Release 2.0
+===========
+
+Release 2.0 is a derivative of release 1.2 for the next tape-out. Its
+function is revision 02, now in the RTL itself (see Revision 02 ECO), and
+its ports, clocks, constraints and timing budgets are those of release 1.2.
+The layout is new in two ways. The L is sized again for the specification's
+52% starting utilization, which release 1.2 missed at 50.2% because its
+outline was fixed at release 1.0 and the clock gates of release 1.1 then took
+about 8,000 cells out of it. And the block gets spare gates, so that a later
+change of the revision 02 kind can be made in metal alone.
+
+**Outline.** Utilization is the area of the standard cells, taps, spare gates
+and macros over the core area of the L, by scripts/utilization.py on the
+scan-swapped database, which is the placement start. Release 1.2 had 10,619.4
+um2 of cells and taps and 8,426.9 um2 of macros there, over 37,970.5 um2 of
+core. With about 100 um2 of spare gates, 52% needs a core of about 36,820
+um2, some 1,150 um2 less.
+
+The width cannot give that much. The north-west quarter holds four bank
+columns of 16.72 um, and the three strips beside them are 17.16 um wide. A
+strip needs rows of at least 14 um and a macro halo on either side (16.16
+um), or its rows get no taps. The half width could therefore lose at most 3
+um, which takes about 950 um2 off the core and leaves every strip at its
+limit, with the bank buses and the fill and register logic packed into it.
+The height is set by the two banks of a column (84.1 um) and a band of rows
+below them, and only the band is free. It was 90 rows because that made the
+L nearly square at release 1.0. At 78 rows the box loses 6.48 um of height,
+the core loses 1,164.5 um2, and the L stays close to square (245.4 by 210.6
+um). So the height shrinks and the width is kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Quantity
+     - Release 1.2
+     - Release 2.0
+   * - band of rows below the bank columns
+     - 90 rows (24.30 um)
+     - 78 rows (21.06 um)
+   * - die box (width x height)
+     - 245.376 x 217.080 um
+     - 245.376 x 210.600 um
+   * - die area of the box
+     - 53,266.2 um2
+     - 51,676.2 um2
+   * - notch (north-east quarter of the box)
+     - 122.688 x 108.540 um
+     - 122.688 x 105.300 um
+   * - core area of the L
+     - 37,970.5 um2
+     - 36,806.0 um2
+   * - cells, taps and spare gates at placement start
+     - 10,619.4 um2
+     - 10,709.9 um2
+   * - utilization over the L at placement start
+     - 50.2%
+     - 52.0%
+
+The 2.0 column comes from make floorplan and make scan-swap on the
+revision 02 netlist (61,417 synthesized cells) with the spare gates below.
+Once a layout of this outline closes, the box stays as it is.
+
+**Floorplan at the new size.** Every quarter loses 3.24 um of height and
+keeps its width. The banks stay flush with the north edge in the same four
+columns, so the strips and the channel between the columns keep their 17.16
+um, and the band below the banks, where frame control and the scale unit
+sit, keeps 21 um of rows. The tracker banks stay flush with the south edge
+between the second and third slice of each half, with 17.0 um of rows above
+them against 20.2 um before, still over the 14 um that a tapped row needs.
+The lane slices keep their 25.4 um width and lose 3% of their height. The
+grid keeps its pitches, so it has one M8 strap fewer (38 against 39), and the
+M9 straps and the block's supply pins are where they were.
+
+The pin groups keep their edges and their order. The groups on the west edge
+and on the vertical inner edge are spread over a span that is 3.24 um
+shorter, and the horizontal inner edge comes 3.24 um lower. The densest
+group, the 219 map and register pins on the upper half of the west edge, then
+has a pitch of 0.46 um for the 0.144 um (three M4 tracks) that each pin
+takes, and the 64 pixel inputs of lanes 0 to 3 on the vertical inner edge
+have 1.51 um. Pins on the south edge do not move.
+
+In release 1.2 the worst setup paths were pix_in_valid into the slice clock
+gates (a stem from the corner to all eight slices) and the low half of the
+gain product inside each lane. The shorter L shortens the first stem by a
+few um and leaves the second alone. Congestion was highest where the read
+buses of banks 4 to 7 turn the reentrant corner. The buses keep their length
+and the band under them loses 12 rows, so the north-west quarter is denser
+(73.8% after placement against 73.4% in release 1.2). The placement
+routability check is the gate for it: detailed routing starts only when
+global routing shows no overflow.
+
+**Spare gates.** Eleven clusters are placed, one beside each pair of lane
+slices and one beside each of frame control, the register block with its
+crossings, the map store, the fill, each tracker and the scale unit. Each
+cluster goes to the centroid of its unit's cells as global placement leaves
+them, and legalization spreads it over the free sites there. A cluster holds
+80 cells and 8 tie cells, 9.1 um2, so the eleven take 100.1 um2, 0.9% of the
+10,609.8 um2 of other cells and taps at placement start.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Cell (RVT)
+     - Count
+     - Use
+   * - NAND2x1, NOR2x1, INVx2
+     - 8 each
+     - gating a status event or a counter enable, inverting a select
+   * - AND2x2, OR2x2, AO21x1
+     - 6 each
+     - the event and enable terms of the revision 02 kind
+   * - OR4x1, AO221x1, AOI22x1
+     - 6, 6, 4
+     - address decode and read-data multiplexing
+   * - XOR2x1
+     - 4
+     - a polarity or parity fix
+   * - BUFx2, HB1xp67
+     - 6 each
+     - a slew buffer and a hold pad for the changed nets
+   * - DFFHQNx1
+     - 6
+     - a retimed or delayed control bit
+   * - TIELOx1
+     - 8
+     - one for each ten spare cells
+
+Every input of a spare, the flops' D and CLK too, is tied low through a tie
+cell of its cluster, and every output is open. Cells and tie nets are
+dont_touch, so no repair sizes, buffers or removes them, and they are made
+after synthesis, so the netlist that sign-off proves against the RTL is
+unchanged. The flops are not swapped for scan flops or stitched, since they
+have no function. A spare flop is on no clock net, so the tree builder never
+sees it; a dont_touch flop on a clock net would stop it. A metal-only ECO that
+uses a spare flop ties its CLK to a leaf net of the tree beside it, which
+adds one sink to that leaf. Until then the timer reports the 66 spare clock
+pins as unclocked, which is expected.
+
+A metal-only ECO keeps every cell, tap and filler where it is, and the M8 and
+M9 grid with them. It cuts a spare's inputs off the tie net and wires the
+spare's pins on M1 to M7 and their vias, since the cells' pins are on M1. The
+sign-off configuration of such an ECO would then hold the base layers frozen
+(the same cells in the same places, fill too), with the ports, pins, outline
+and the M8 and M9 layers.
+
+scripts/spare_list.py writes the list of spares for the hand-off set
+(instance, cell, cluster, location, tie state). It fails if a spare is not
+placed, an input is not on a spare tie net, an output drives anything, a tie
+net reaches another cell, a spare flop sits on a scan net, or a cluster's mix
+or spread is off the plan.

@@ -361,6 +361,43 @@ foreach layer $notch_layers {
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $min_row_width
 
+# Spare gates
+# Every input is tied low through a tie cell of its group, and outputs stay open. Cells and
+# tie nets are dont_touch, so no repair sizes, buffers or removes them. They are placed in
+# their clusters after global placement.
+set tie_master [$db findMaster $spare_tie]
+set spare_count 0
+set tie_nets {}
+foreach {cluster pattern} $spare_clusters {
+  set index 0
+  foreach {cell count} $spare_mix {
+    set master [$db findMaster ${cell}_ASAP7_75t_$spare_vt]
+    for {set i 0} {$i < $count} {incr i} {
+      if {$index % $spare_tie_fanout == 0} {
+        set tie [odb::dbInst_create $block $tie_master spare_${cluster}_tie_[expr {$index / $spare_tie_fanout}]]
+        set tie_net [odb::dbNet_create $block [$tie getName]_low]
+        [$tie findITerm L] connect $tie_net
+        $tie setDoNotTouch 1
+        lappend tie_nets $tie_net
+        incr spare_count
+      }
+      set inst [odb::dbInst_create $block $master spare_${cluster}_[string tolower $cell]_$i]
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+          $iterm connect $tie_net
+        }
+      }
+      $inst setDoNotTouch 1
+      incr index
+      incr spare_count
+    }
+  }
+}
+foreach net $tie_nets {
+  $net setDoNotTouch 1
+}
+puts "Spare gates: $spare_count cells with their tie cells in [expr {[llength $spare_clusters] / 2}] clusters"
+
 # Checkpoint
 file mkdir $layout_dir
 write_db $layout_dir/1_floorplan.odb

@@ -19,6 +19,47 @@ write_db $layout_dir/4_1_global.odb
 # Scan chains and scan enable tree
 source [file dirname [info script]]/scan_stitch.tcl
 
+# Spare gates
+# Each cluster goes to the centroid of its units' cells, and legalization spreads it over
+# the free sites around that point.
+set block [ord::get_db_block]
+set centroids [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match spare_* $name]} {
+    continue
+  }
+  foreach {cluster pattern} $spare_clusters {
+    if {[regexp $pattern $name]} {
+      lassign [inst_center $inst] x y
+      dict update centroids $cluster sums {
+        if {![info exists sums]} {
+          set sums {0 0 0}
+        }
+        lassign $sums sum_x sum_y count
+        set sums [list [expr {$sum_x + $x}] [expr {$sum_y + $y}] [incr count]]
+      }
+      break
+    }
+  }
+}
+foreach {cluster pattern} $spare_clusters {
+  if {![dict exists $centroids $cluster]} {
+    error "Spare cluster $cluster matches no cell"
+  }
+  lassign [dict get $centroids $cluster] sum_x sum_y count
+  set x [expr {$sum_x / $count}]
+  set y [expr {$sum_y / $count}]
+  foreach inst [$block getInsts] {
+    if {[string match spare_${cluster}_* [$inst getName]]} {
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+    }
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  puts [format "Spare cluster %s at (%.1f, %.1f) um" $cluster [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
 # Port buffers
 # Every port that switches gets a buffer of its own. The chains are stitched first, so
 # that scan_in and scan_out get theirs too.

@@ -51,7 +51,7 @@ foreach inst [$block getInsts] {
   [$inst findITerm SE] connect $scan_enable
   incr swapped
 }
-puts "Scan swap: $swapped flops swapped, $kept synchronizer flops kept"
+puts "Scan swap: $swapped flops swapped, $kept synchronizer and spare flops kept"
 
 # Clock gate test inputs
 # Synthesis ties the test input of each gate that it infers low. On the scan enable, the
