@@ -37,7 +37,7 @@ export SDC_FILE := $(FUNC_SDC)
 
 .PHONY: all release worst-paths kit synth equivalence equivalence-place floorplan pdn scan-swap place cts route eco finish gds \
 	check-floorplan xcheck signoff-early signoff bench ci clean FORCE \
-	check-derates check-utilization check-slvt check-clock-layers check-clock-slew scan-sim check-selftest own-checks
+	check-derates check-utilization check-slvt check-clock-layers check-spares check-clock-slew scan-sim check-selftest own-checks
 .DELETE_ON_ERROR:
 
 all: place
@@ -142,6 +142,7 @@ handoff: $(KIT_DIR)/done $(FINAL_DIR)/final.odb $(FINAL_DIR)/final.def $(FINAL_D
 	cp $(FINAL_DIR)/final.v $(HANDOFF_DIR)/$(TOP).v
 	cp $(FUNC_SDC) $(SHIFT_SDC) $(HANDOFF_DIR)/sdc/
 	cp -r $(HANDOFF_REGMAP) $(HANDOFF_DIR)/regmap
+	$(PYTHON) scripts/spare_list.py $(FINAL_DIR)/final.def --out $(HANDOFF_DIR)/spare_gates.csv
 	grep -v '^set_driving_cell' $(FUNC_SDC) > $(HANDOFF_DIR)/work/views.sdc
 	$(PYTHON) flow/handoff.py signoff --def $(FINAL_DIR)/final.def --signoff $(SIGNOFF_OUT) --top $(TOP) --out $(HANDOFF_DIR)
 	for corner in $(HANDOFF_CORNERS); do \
@@ -224,6 +225,11 @@ check-slvt: $(FINAL_DIR)/final.v
 check-clock-layers: $(FINAL_DIR)/final.def
 	$(PYTHON) scripts/clock_layers.py $(FINAL_DIR)/final.def
 
+# Spare gates placed in their clusters, inputs tied, outputs open, off the scan nets
+check-spares: $(FINAL_DIR)/final.def
+	mkdir -p $(BUILD)/spares
+	$(PYTHON) scripts/spare_list.py $(FINAL_DIR)/final.def --out $(BUILD)/spares/spare_gates.csv
+
 # Clock slew reads the parasitics that the whole sign-off run extracted.
 check-clock-slew: $(FINAL_DIR)/final.def
 	LAYOUT_DIR=$(FINAL_DIR) FINAL_DEF=$(FINAL_DIR)/final.def SPEF_FILE=$(SIGNOFF_OUT)/parasitics/$(SLEW_SPEF) \
@@ -260,9 +266,10 @@ check-selftest: $(LAYOUT_DIR)/4_place.def
 	$(PYTHON) tests/slew_gap_test.py
 	$(PYTHON) tests/compare_handoff_test.py
 	$(PYTHON) tests/handoff_manifest_test.py
+	$(PYTHON) tests/spare_list_test.py
 	$(PYTHON) tests/check_floorplan_test.py --placed $(LAYOUT_DIR)/4_place.def --start $(LAYOUT_DIR)/3_scan_swap.def
 
-own-checks: check-derates check-utilization check-slvt check-clock-layers check-clock-slew scan-sim xcheck
+own-checks: check-derates check-utilization check-slvt check-clock-layers check-spares check-clock-slew scan-sim xcheck
 
 # Register map view and the config case, both made from the register table of the interface document
 REGMAP_DIR := $(BUILD)/regmap

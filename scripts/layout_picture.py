@@ -23,6 +23,7 @@ UNIT_PREFIXES = [
     ("control", ("u_frame_ctrl.", "u_regs.", "u_status_cdc.", "u_config_cdc.", "u_rst_")),
 ]
 NOT_DRAWN = re.compile(r"^(FILLER_|TAP_TAPCELL_|PHY_EDGE_ROW_)")
+SPARE_NAME = re.compile(r"^spare_(\w+)_[a-z0-9]+_\d+$")
 
 # Ports by interface
 PIN_GROUPS = [
@@ -83,6 +84,7 @@ INK = hex_colour("#222222")
 MACRO_FILL = hex_colour("#d9d4c7")
 NEW_CELL = hex_colour("#000000")
 NEW_CELL_HALO = hex_colour("#ffffff")
+SPARE = hex_colour("#ff7f0e")
 
 
 def unit_of(name):
@@ -368,6 +370,7 @@ def main():
     segment_counts = {}
     macros = []
     new_cells = []
+    spares = {}
     not_drawn = 0
     for name, master, x, y, orientation in layout["components"]:
         if master.startswith("fakeram"):
@@ -378,6 +381,11 @@ def main():
             continue
         if start_names is not None and name not in start_names:
             new_cells.append(placed_box(master, x, y, orientation).center())
+        spare = SPARE_NAME.match(name)
+        if spare:
+            spares.setdefault(spare.group(1), db.Region()).insert(placed_box(master, x, y, orientation))
+            counts["spare"] = counts.get("spare", 0) + 1
+            continue
         unit = unit_of(name)
         regions.setdefault(unit, db.Region()).insert(placed_box(master, x, y, orientation))
         counts[unit] = counts.get(unit, 0) + 1
@@ -407,6 +415,15 @@ def main():
         mixed = sum(cover[..., None] * UNIT_COLOURS[unit] for unit, cover in covers.items())
         mixed = mixed / np.maximum(total, 1e-9)[..., None]
         canvas.blend(np.clip(total * 1.6, 0.0, 1.0), mixed)
+
+        # Spare gates
+        # A cluster covers a few pixels only, so its cells are drawn solid and boxed.
+        for cluster, region in spares.items():
+            cover = np.clip(smooth(canvas.coverage(region), 1) * 4.0, 0.0, 1.0)
+            canvas.blend(cover, SPARE)
+            box = db.Region(region.bbox().enlarged(px(3), px(3)))
+            canvas.paint(box.sized(px(1)) - box, NEW_CELL_HALO)
+            canvas.paint(box - box.sized(-px(1)), INK)
 
     for name, box in macros:
         canvas.paint(frame_region(box, px(1)), INK)
@@ -506,6 +523,8 @@ def main():
         canvas.paint(text_region("crossings, resets", lettering, x + 2 * (swatch + 1) + 4, y), INK)
         y -= line
         legend_row([UNIT_COLOURS["rest"]], "clock tree, buffers, glue")
+        if spares:
+            legend_row([SPARE], f"spare gates, {len(spares)} clusters")
         legend_row([MACRO_FILL], "SRAM macro")
     if start_names is not None:
         legend_row([NEW_CELL], f"{len(new_cells)} cells added by the ECO")

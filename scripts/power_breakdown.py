@@ -238,10 +238,11 @@ UNIT_PREFIXES = [
     (re.compile(r"u_scale\."), "Scale"),
     (re.compile(r"u_(frame_ctrl|regs|config_cdc|status_cdc|rst_\w+)\."), "Control and registers"),
     (re.compile(r"clkbuf_"), "Clock tree"),
+    (re.compile(r"spare_"), "Spare gates"),
 ]
 
 UNITS = ["Lane", "Dark decoder", "Gain decoder", "FIFOs", "Store and fill", "Trackers", "Scale",
-         "Control and registers", "Lane slice control", "Clock tree", "SRAMs", "Not traced"]
+         "Control and registers", "Lane slice control", "Clock tree", "Spare gates", "SRAMs", "Not traced"]
 
 
 def named_unit(name):
