@@ -880,7 +880,9 @@ quarter was not widened.
 
 **RTL freeze and outline.** The RTL is frozen at commit 5882e5d (the last
 change set MAP_FIFO_DEPTH to 8), and the outline is fixed with it. Later RTL
-changes need a reason from a report, a review or a failing test. The figures
+changes need a reason from a report, a review or a failing test. Release 2.0
+froze the RTL again at revision 02 and sized the outline again (see Revision
+02 ECO and Release 2.0). The figures
 below come from the first whole sign-off run on that RTL
 (runs/signoff_first_pass.rst) and from scripts/utilization.py on its scan-swap
 database, which is the placement start.
@@ -1095,22 +1097,25 @@ change of the revision 02 kind can be made in metal alone.
 
 **Outline.** Utilization is the area of the standard cells, taps, spare gates
 and macros over the core area of the L, by scripts/utilization.py on the
-scan-swapped database, which is the placement start. Release 1.2 had 10,619.4
-um2 of cells and taps and 8,426.9 um2 of macros there, over 37,970.5 um2 of
-core. With about 100 um2 of spare gates, 52% needs a core of about 36,820
-um2, some 1,150 um2 less.
+scan-swapped database, which is the placement start. The script also gives
+the figure without the spare gates, and both must lie within 51.8 to 52.4%,
+so that the target is met by the function's own cells and not by the spares.
+Release 1.2 had 10,619.4 um2 of cells and taps and 8,426.9 um2 of macros
+there, over 37,970.5 um2 of core.
 
-The width cannot give that much. The north-west quarter holds four bank
-columns of 16.72 um, and the three strips beside them are 17.16 um wide. A
-strip needs rows of at least 14 um and a macro halo on either side (16.16
-um), or its rows get no taps. The half width could therefore lose at most 3
-um, which takes about 950 um2 off the core and leaves every strip at its
-limit, with the bank buses and the fill and register logic packed into it.
-The height is set by the two banks of a column (84.1 um) and a band of rows
-below them, and only the band is free. It was 90 rows because that made the
-L nearly square at release 1.0. At 78 rows the box loses 6.48 um of height,
-the core loses 1,164.5 um2, and the L stays close to square (245.4 by 210.6
-um). So the height shrinks and the width is kept.
+The width cannot give enough. The north-west quarter holds four bank columns
+of 16.72 um, placed on the 0.432 um grid, and the three strips beside them are
+16.85, 17.10 and 17.54 um wide. A strip needs rows of at least 14 um and a
+macro halo on either side (16.16 um), or its rows get no taps. The half width
+can therefore lose at most 2.16 um (five grid steps), which takes about 685
+um2 off the core and leaves the middle strip at 16.24 um, with the bank
+buses and the slot logic packed into it. The height is set by the two banks
+of a column (84.1 um) and a band of rows below them, and only the band is
+free. It was 90 rows because that made the L nearly square at release 1.0.
+At 76 rows the box loses 7.56 um of height and the core 1,358.6 um2, and the
+L stays close to square (245.4 by 209.5 um). So the height shrinks and the
+width is kept. The band is rounded up to a whole pair of rows, so 77 rows
+would give the same box, and 78 rows gave 51.7% without the spare gates.
 
 .. list-table::
    :header-rows: 1
@@ -1121,66 +1126,73 @@ um). So the height shrinks and the width is kept.
      - Release 2.0
    * - band of rows below the bank columns
      - 90 rows (24.30 um)
-     - 78 rows (21.06 um)
+     - 76 rows (20.52 um)
    * - die box (width x height)
      - 245.376 x 217.080 um
-     - 245.376 x 210.600 um
+     - 245.376 x 209.520 um
    * - die area of the box
      - 53,266.2 um2
-     - 51,676.2 um2
+     - 51,411.2 um2
    * - notch (north-east quarter of the box)
      - 122.688 x 108.540 um
-     - 122.688 x 105.300 um
+     - 122.688 x 104.760 um
    * - core area of the L
      - 37,970.5 um2
-     - 36,806.0 um2
-   * - cells, taps and spare gates at placement start
+     - 36,611.9 um2
+   * - cells and taps at placement start, spare gates apart
      - 10,619.4 um2
-     - 10,709.9 um2
+     - 10,609.2 um2
+   * - spare gates
+     - none
+     - 105.9 um2
    * - utilization over the L at placement start
      - 50.2%
-     - 52.0%
+     - 52.28%, and 51.99% without the spare gates
 
 The 2.0 column comes from make floorplan and make scan-swap on the
-revision 02 netlist (61,417 synthesized cells) with the spare gates below.
-Once a layout of this outline closes, the box stays as it is.
+revision 02 netlist (61,417 synthesized cells). Once a layout of this outline
+closes, the box stays as it is. scripts/check_floorplan.py fails a placement
+start whose utilization, with or without the spare gates, is outside the
+window. The locked limits still cap the die at 53,266.3 um2, the box of
+release 1.0, which the new box meets with 1,855 um2 to spare.
 
-**Floorplan at the new size.** Every quarter loses 3.24 um of height and
+**Floorplan at the new size.** Every quarter loses 3.78 um of height and
 keeps its width. The banks stay flush with the north edge in the same four
-columns, so the strips and the channel between the columns keep their 17.16
-um, and the band below the banks, where frame control and the scale unit
-sit, keeps 21 um of rows. The tracker banks stay flush with the south edge
-between the second and third slice of each half, with 17.0 um of rows above
-them against 20.2 um before, still over the 14 um that a tapped row needs.
-The lane slices keep their 25.4 um width and lose 3% of their height. The
-grid keeps its pitches, so it has one M8 strap fewer (38 against 39), and the
-M9 straps and the block's supply pins are where they were.
+columns, so the strips keep their widths, and the band below the banks keeps
+20.5 um of rows. The tracker banks stay flush with the south edge between the
+second and third slice of each half, with 15.4 um of rows above their halo
+against 19.1 um before. The lane slices keep their 25.4 um width and lose 4%
+of their height. The grid keeps its pitches, so it has one M8 strap fewer (38
+against 39), and the M9 straps and the block's supply pins are where they
+were.
 
 The pin groups keep their edges and their order. The groups on the west edge
-and on the vertical inner edge are spread over a span that is 3.24 um
-shorter, and the horizontal inner edge comes 3.24 um lower. The densest
-group, the 219 map and register pins on the upper half of the west edge, then
-has a pitch of 0.46 um for the 0.144 um (three M4 tracks) that each pin
+and on the vertical inner edge are spread over a span that is 3.78 um
+shorter, and the horizontal inner edge comes 3.78 um lower. The densest
+group, the 219 map and register pins on the upper half of the west edge, has
+a pitch of about 0.46 um for the 0.144 um (three M4 tracks) that each pin
 takes, and the 64 pixel inputs of lanes 0 to 3 on the vertical inner edge
-have 1.51 um. Pins on the south edge do not move.
+have 1.50 um. Pins on the south edge do not move.
 
 In release 1.2 the worst setup paths were pix_in_valid into the slice clock
 gates (a stem from the corner to all eight slices) and the low half of the
 gain product inside each lane. The shorter L shortens the first stem by a
 few um and leaves the second alone. Congestion was highest where the read
 buses of banks 4 to 7 turn the reentrant corner. The buses keep their length
-and the band under them loses 12 rows, so the north-west quarter is denser
-(73.8% after placement against 73.4% in release 1.2). The placement
-routability check is the gate for it: detailed routing starts only when
+and the band under them loses 14 rows, so the north-west quarter is denser
+after placement (73.7% against 73.4% in release 1.2). The placement
+routability check is the gate for it, and detailed routing starts only when
 global routing shows no overflow.
 
-**Spare gates.** Eleven clusters are placed, one beside each pair of lane
-slices and one beside each of frame control, the register block with its
-crossings, the map store, the fill, each tracker and the scale unit. Each
-cluster goes to the centroid of its unit's cells as global placement leaves
-them, and legalization spreads it over the free sites there. A cluster holds
-80 cells and 8 tie cells, 9.1 um2, so the eleven take 100.1 um2, 0.9% of the
-10,609.8 um2 of other cells and taps at placement start.
+**Spare gates.** Eleven clusters are placed: one beside each pair of lanes
+(at the centroid of the two lanes' datapath cells, which stand over their
+pixel outputs) and one beside each of frame control, the register block, the
+map store, the fill, each tracker and the scale unit (at the centroid of the
+unit's standard cells). The clusters are made with the floorplan, unplaced.
+After global placement each is laid out in rows 8.64 um wide around its
+point, and legalization fits it between the cells already there. A cluster
+holds 82 cells and 8 tie cells, 9.6 um2, so the eleven take 105.9 um2, 1.0%
+of the 10,609.2 um2 of other cells and taps at placement start.
 
 .. list-table::
    :header-rows: 1
@@ -1204,33 +1216,43 @@ them, and legalization spreads it over the free sites there. A cluster holds
    * - BUFx2, HB1xp67
      - 6 each
      - a slew buffer and a hold pad for the changed nets
-   * - DFFHQNx1
+   * - SDFHx1
      - 6
-     - a retimed or delayed control bit
+     - a retimed or delayed control bit, which can join a scan chain
+   * - TIEHIx1
+     - 2
+     - a constant 1
    * - TIELOx1
      - 8
-     - one for each ten spare cells
+     - the tie of the cluster's inputs, one for each ten cells
 
-Every input of a spare, the flops' D and CLK too, is tied low through a tie
-cell of its cluster, and every output is open. Cells and tie nets are
-dont_touch, so no repair sizes, buffers or removes them, and they are made
-after synthesis, so the netlist that sign-off proves against the RTL is
-unchanged. The flops are not swapped for scan flops or stitched, since they
-have no function. A spare flop is on no clock net, so the tree builder never
-sees it; a dont_touch flop on a clock net would stop it. A metal-only ECO that
-uses a spare flop ties its CLK to a leaf net of the tree beside it, which
-adds one sink to that leaf. Until then the timer reports the 66 spare clock
-pins as unclocked, which is expected.
+Every input of a spare, including the flops' D, CLK, SE and SI, is tied low
+through a tie cell of its cluster, and every output is open, so the spares
+add no function. Cells and tie nets are dont_touch, so no repair sizes,
+buffers or removes them. Sign-off's equiv and rtl checks and the project's
+own proof of the placed netlist find the design equal to the RTL with them,
+since nothing reads their outputs. Scan stitching skips dont_touch flops, so
+the spare flops stay off the chains. They are scan flops all the same, so a
+flop that an ECO brings into use can be put on scan_en and into the chain
+that runs past it, and the block stays fully scanned. A spare flop is on no
+clock net, so the tree builder never sees it, and the timer reports its 66
+clock pins as unclocked, which is expected. A dont_touch flop on a clock net
+would stop the tree builder.
 
 A metal-only ECO keeps every cell, tap and filler where it is, and the M8 and
 M9 grid with them. It cuts a spare's inputs off the tie net and wires the
-spare's pins on M1 to M7 and their vias, since the cells' pins are on M1. The
-sign-off configuration of such an ECO would then hold the base layers frozen
-(the same cells in the same places, fill too), with the ports, pins, outline
-and the M8 and M9 layers.
+spare's pins on M1 to M7 and their vias, since the cells' pins are on M1, and
+it adds no cell, so only the BUFx2 and HB1 spares of the cluster can repair a
+slew or a hold miss on the changed nets. A spare flop's CLK goes to an
+ungated leaf net of its own clock, or to the leaf behind the same clock gate
+as the registers that it works with. That adds one sink to a leaf of the
+tree, so the ECO's sign-off configuration holds the base layers frozen (the
+same cells in the same places, fill too) with the ports, pins, outline and the
+M8 and M9 layers, lists the new sink against the clock tree, and the clock
+slew of that leaf is checked again.
 
 scripts/spare_list.py writes the list of spares for the hand-off set
 (instance, cell, cluster, location, tie state). It fails if a spare is not
-placed, an input is not on a spare tie net, an output drives anything, a tie
-net reaches another cell, a spare flop sits on a scan net, or a cluster's mix
-or spread is off the plan.
+placed, an input is not on a tie net of its cluster, an output drives
+anything, a tie net reaches another cell, a spare flop sits on a scan net, or
+a cluster's mix or spread is off the settings.

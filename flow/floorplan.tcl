@@ -367,31 +367,42 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
 # their clusters after global placement.
 set tie_master [$db findMaster $spare_tie]
 set spare_count 0
+set spares {}
 set tie_nets {}
 foreach {cluster pattern} $spare_clusters {
-  set index 0
+  set tied 0
   foreach {cell count} $spare_mix {
     set master [$db findMaster ${cell}_ASAP7_75t_$spare_vt]
     for {set i 0} {$i < $count} {incr i} {
-      if {$index % $spare_tie_fanout == 0} {
-        set tie [odb::dbInst_create $block $tie_master spare_${cluster}_tie_[expr {$index / $spare_tie_fanout}]]
+      set inst [odb::dbInst_create $block $master spare_${cluster}_[string tolower $cell]_$i]
+      lappend spares $inst
+      incr spare_count
+      set inputs {}
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend inputs $iterm
+        }
+      }
+      if {$inputs eq {}} {
+        continue
+      }
+      if {$tied % $spare_tie_fanout == 0} {
+        set tie [odb::dbInst_create $block $tie_master spare_${cluster}_tie_[expr {$tied / $spare_tie_fanout}]]
         set tie_net [odb::dbNet_create $block [$tie getName]_low]
         [$tie findITerm L] connect $tie_net
-        $tie setDoNotTouch 1
+        lappend spares $tie
         lappend tie_nets $tie_net
         incr spare_count
       }
-      set inst [odb::dbInst_create $block $master spare_${cluster}_[string tolower $cell]_$i]
-      foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal]} {
-          $iterm connect $tie_net
-        }
+      foreach iterm $inputs {
+        $iterm connect $tie_net
       }
-      $inst setDoNotTouch 1
-      incr index
-      incr spare_count
+      incr tied
     }
   }
+}
+foreach inst $spares {
+  $inst setDoNotTouch 1
 }
 foreach net $tie_nets {
   $net setDoNotTouch 1

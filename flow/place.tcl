@@ -20,13 +20,15 @@ write_db $layout_dir/4_1_global.odb
 source [file dirname [info script]]/scan_stitch.tcl
 
 # Spare gates
-# Each cluster goes to the centroid of its units' cells, and legalization spreads it over
-# the free sites around that point.
+# Each cluster is laid out in rows of spare_row_width around the centroid of its units'
+# standard cells, and legalization then fits it between the cells already there.
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set centroids [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[string match spare_* $name]} {
+  if {[string match spare_* $name] || [[$inst getMaster] isBlock]} {
     continue
   }
   foreach {cluster pattern} $spare_clusters {
@@ -48,16 +50,32 @@ foreach {cluster pattern} $spare_clusters {
     error "Spare cluster $cluster matches no cell"
   }
   lassign [dict get $centroids $cluster] sum_x sum_y count
-  set x [expr {$sum_x / $count}]
-  set y [expr {$sum_y / $count}]
+  set center_x [expr {$sum_x / $count}]
+  set center_y [expr {$sum_y / $count}]
+  set members {}
+  set area 0
   foreach inst [$block getInsts] {
     if {[string match spare_${cluster}_* [$inst getName]]} {
-      $inst setLocation $x $y
-      $inst setPlacementStatus PLACED
+      lappend members $inst
+      set area [expr {$area + [[$inst getMaster] getWidth] * [[$inst getMaster] getHeight]}]
     }
   }
-  set dbu [$block getDbUnitsPerMicron]
-  puts [format "Spare cluster %s at (%.1f, %.1f) um" $cluster [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  set width [expr {round($spare_row_width * $dbu)}]
+  set rows [expr {int(ceil(double($area) / $row_height / $width))}]
+  set x0 [expr {$center_x - $width / 2}]
+  set x $x0
+  set y [expr {$center_y - $rows * $row_height / 2}]
+  foreach inst $members {
+    if {$x + [[$inst getMaster] getWidth] > $x0 + $width} {
+      set x $x0
+      set y [expr {$y + $row_height}]
+    }
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set x [expr {$x + [[$inst getMaster] getWidth]}]
+  }
+  puts [format "Spare cluster %s at (%.1f, %.1f) um, %d cells" $cluster \
+    [expr {$center_x / double($dbu)}] [expr {$center_y / double($dbu)}] [llength $members]]
 }
 
 # Port buffers

@@ -101,9 +101,10 @@ proc remove_dead_net {net} {
 }
 
 # Scan flops by clock domain
+# Spare flops are dont_touch and stay off the chains until an ECO uses them.
 set domains [dict create]
 foreach inst [$block getInsts] {
-  if {[string match ${scan_twin_prefix}* [[$inst getMaster] getName]]} {
+  if {[string match ${scan_twin_prefix}* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
     set root [clock_root [$inst findITerm CLK]]
     if {$root eq ""} {
       error "Scan flop [$inst getName] has no clock port"

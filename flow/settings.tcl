@@ -32,7 +32,7 @@ set bank_master fakeram_256x64
 set bank_index_pattern {bank[^0-9/]*([0-9]+)}
 set tracker_master fakeram_256x128
 set tracker_index_pattern {tracker[^0-9/]*([0-9]+)}
-set bank_band_rows 78
+set bank_band_rows 76
 set bank_gap 0.096
 set macro_halo 1.08
 set min_row_width 14.0
@@ -74,16 +74,17 @@ set min_routing_layer M2
 set max_routing_layer M7
 
 # Spare gates
-# One cluster beside each pair of lane slices and each control unit, for metal-only ECOs.
-# A cluster goes to the centroid of the cells whose names match its pattern, as global
-# placement left them. The database keeps the backslashes of escaped brackets. The mix covers a control or status fix, 9.1 um2 a cluster.
+# One cluster beside each pair of lanes and each control unit, for metal-only ECOs. A
+# cluster goes to the centroid of the standard cells whose names match its pattern, as
+# global placement left them. The database keeps the backslashes of escaped brackets.
+# The mix covers a control or status fix, 9.6 um2 a cluster.
 set spare_clusters {
-  slices_0_1 {^slice\\?\[[01]\\?\][./]}
-  slices_2_3 {^slice\\?\[[23]\\?\][./]}
-  slices_4_5 {^slice\\?\[[45]\\?\][./]}
-  slices_6_7 {^slice\\?\[[67]\\?\][./]}
+  lanes_0_1 {^slice\\?\[[01]\\?\][./]u_slice[./]u_lane[./]}
+  lanes_2_3 {^slice\\?\[[23]\\?\][./]u_slice[./]u_lane[./]}
+  lanes_4_5 {^slice\\?\[[45]\\?\][./]u_slice[./]u_lane[./]}
+  lanes_6_7 {^slice\\?\[[67]\\?\][./]u_slice[./]u_lane[./]}
   frame_control {^u_frame_ctrl[./]}
-  registers {^u_(regs|config_cdc|status_cdc)[./]}
+  registers {^u_regs[./]}
   map_store {^u_store[./]}
   map_fill {^u_fill[./]}
   tracker_0 {^u_tracker0[./]}
@@ -92,16 +93,17 @@ set spare_clusters {
 }
 set spare_mix {
   NAND2x1 8 NOR2x1 8 INVx2 8 AND2x2 6 OR2x2 6 AO21x1 6 OR4x1 6 AO221x1 6 AOI22x1 4
-  XOR2x1 4 BUFx2 6 HB1xp67 6 DFFHQNx1 6
+  XOR2x1 4 BUFx2 6 HB1xp67 6 SDFHx1 6 TIEHIx1 2
 }
 set spare_vt R
 set spare_tie TIELOx1_ASAP7_75t_R
 set spare_tie_fanout 10
+set spare_row_width 8.64
 
 # Scan
 set scan_chain_count 16
 set scan_balance_limit 0.10
-set scan_keep_patterns {u_rst_* *sync_stage* spare_*}
+set scan_keep_patterns {u_rst_* *sync_stage*}
 set scan_flop_pattern DFFHQNx*
 set scan_twin_prefix SDFH
 set scan_band_height 10.8
