@@ -37,11 +37,19 @@ def bit(name):
     return int(match.group(1)) if match else 0
 
 
+# Starting utilization of the specification, 52%, within the window that release 2.0 was sized for
+UTILIZATION_WINDOW = (51.8, 52.4)
+
+
 def check_utilization(report, start, macros, settings):
     result = utilization(start, macros, settings["die_margin"])
     value = result["L"]["utilization_pct"]
-    faults = [] if 50.0 <= value <= 56.0 else [f"{value:.1f}% over the L, outside 50 to 56%"]
-    report.check("utilization at placement start", faults, f"({value:.1f}% over the L)")
+    bare = result["L"]["without_spares_pct"]
+    low, high = UTILIZATION_WINDOW
+    faults = [f"{figure:.2f}% over the L {what}, outside {low} to {high}%"
+              for figure, what in ((value, "with the spare gates"), (bare, "without them"))
+              if not low <= figure <= high]
+    report.check("utilization at placement start", faults, f"({value:.2f}% over the L, {bare:.2f}% without spares)")
 
 
 def check_notch(report, design, macros, sites):
@@ -315,9 +323,15 @@ def check_chains(report, design, macros, settings):
         seen.update(members)
         lengths.append(len(members))
         print(f"     chain {chain:2d}: {len(members):5d} flops on {sorted(str(d) for d in domains)[0]}")
-    missing = flops - seen
+    # Spare flops stay off the chains; scripts/spare_list.py holds their pins to their tie nets.
+    missing = {flop for flop in flops - seen if not flop.startswith("spare_")}
     if missing:
         faults.append(f"{len(missing)} scan flops on no chain, such as {sorted(missing)[0]}")
+    plain = sorted(name for name, entry in design["components"].items()
+                   if fnmatch.fnmatch(entry["master"], settings["scan_flop_pattern"])
+                   and not any(fnmatch.fnmatch(name, pattern) for pattern in keep))
+    if plain:
+        faults.append(f"{len(plain)} plain flops are neither scan flops nor synchronizers, such as {plain[0]}")
     if lengths:
         ideal = sum(lengths) / count
         longest = max(lengths)

@@ -273,10 +273,11 @@ def check_connections(design, macros, cells, ties, faults):
             elif cluster_of[inst] != cluster:
                 faults.append(f"tie net {net} reaches {inst} {pin} of cluster {cluster_of[inst]}")
 
-    # Scan nets touch a scan port, or an SI or SE pin of any cell.
+    # Scan nets touch a scan port, or an SI or SE pin of a cell that is no spare.
     scan_nets = set()
     for net, pins in design["nets"].items():
-        if any((inst == "PIN" and SCAN_PORT.match(pin)) or pin in SCAN_PINS for inst, pin in pins):
+        if any((inst == "PIN" and SCAN_PORT.match(pin)) or (pin in SCAN_PINS and inst not in cluster_of)
+               for inst, pin in pins):
             scan_nets.add(net)
 
     tie_of = {}
@@ -285,8 +286,6 @@ def check_connections(design, macros, cells, ties, faults):
             master = design["components"][name]["master"]
             pins = macros[master]["pins"]
             flop = "CLK" in pins
-            if flop and any(pin in pins or (name, pin) in net_of for pin in SCAN_PINS):
-                faults.append(f"spare flop {name} has scan pins ({master})")
             ties_here = []
             for pin, direction in sorted(pins.items()):
                 net = net_of.get((name, pin))
@@ -382,8 +381,9 @@ def main():
             x, y, orientation = entry["place"]
             pins = macros[entry["master"]]["pins"]
             inputs = [pin for pin, direction in sorted(pins.items()) if direction != "OUTPUT"]
+            tie = f"{level} via {' '.join(tie_of[name])}" if inputs else "no inputs"
             rows.append([name, entry["master"], cluster, f"{x / design['units']:.3f}", f"{y / design['units']:.3f}",
-                         orientation, " ".join(inputs), f"{level} via {' '.join(tie_of[name])}", "open"])
+                         orientation, " ".join(inputs), tie, "open"])
 
     if faults:
         for fault in faults[:40]:

@@ -189,16 +189,19 @@ def utilization(design, macros, margin):
     }
     result = {}
     unplaced = {"cells_um2": 0.0, "macros_um2": 0.0}
+    spare_area = 0.0
     for quarter, box in quarters.items():
         area = (box[2] - box[0]) * (box[3] - box[1])
         result[quarter] = {"core_um2": area, "cells_um2": 0.0, "macros_um2": 0.0}
-    for entry in design["components"].values():
+    for name, entry in design["components"].items():
         master = macros.get(entry["master"])
         if master is None:
             raise ValueError(f"no LEF for {entry['master']}")
         if entry["master"].startswith("FILLER"):
             continue
         kind = "macros_um2" if master["class"] == "BLOCK" else "cells_um2"
+        if name.startswith("spare_"):
+            spare_area += master["size"][0] * master["size"][1]
         if entry["status"] == "UNPLACED":
             unplaced[kind] += master["size"][0] * master["size"][1]
             continue
@@ -210,6 +213,8 @@ def utilization(design, macros, margin):
     result["L"] = total
     for entry in result.values():
         entry["utilization_pct"] = 100.0 * (entry["cells_um2"] + entry["macros_um2"]) / entry["core_um2"]
+    total["spare_um2"] = spare_area
+    total["without_spares_pct"] = 100.0 * (total["cells_um2"] - spare_area + total["macros_um2"]) / total["core_um2"]
     return result
 
 
@@ -230,6 +235,9 @@ def main():
     for name, entry in result.items():
         print(f"{name:12s} {entry['core_um2']:10.1f} {entry['cells_um2']:10.1f} "
               f"{entry['macros_um2']:11.1f} {entry['utilization_pct']:7.1f}")
+    total = result["L"]
+    print(f"L at {total['utilization_pct']:.2f}%: {total['spare_um2']:.1f} um2 of it are spare gates, "
+          f"and {total['without_spares_pct']:.2f}% is left without them")
     if args.json:
         with open(args.json, "w") as handle:
             json.dump(result, handle, indent=2)

@@ -44,6 +44,18 @@ def break_chain(text):
     return re.sub(r"\( (\S+) SI \)", "", text, count=1)
 
 
+def plain_flop(text):
+    return re.sub(r"(- \S+ )SDFHx1(_ASAP7_75t_\w+ )", r"\1DFFHQNx1\2", text, count=1)
+
+
+def thin_start(text):
+    """The scan-swapped layout without a tenth of its scan flops, which takes utilization below the window."""
+    lines = text.split("\n")
+    flops = [index for index, line in enumerate(lines) if re.match(r"\s*- \S+ SDFH\w+ ", line)]
+    dropped = set(flops[::10])
+    return "\n".join(line for index, line in enumerate(lines) if index not in dropped)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--placed", default="build/layout/4_place.def")
@@ -67,6 +79,7 @@ def main():
             ("scan flop moved into the notch", cell_into_notch, "FAIL nothing in the notch"),
             ("M6 notch blockage two pitches off the inner edges", lift_notch_blockage, "FAIL notch keep-out"),
             ("one SI pin cut from its chain", break_chain, "FAIL scan chains"),
+            ("a scan flop put back to a plain flop", plain_flop, "plain flops are neither"),
         ]:
             tampered = tamper(original)
             if tampered == original:
@@ -82,6 +95,19 @@ def main():
             else:
                 print(f"FAIL {name} is not caught")
                 failures += 1
+
+        # Utilization is read from the placement start
+        with open(args.start) as handle:
+            start = handle.read()
+        path = os.path.join(folder, "thin_start.def")
+        with open(path, "w") as handle:
+            handle.write(thin_start(start))
+        code, output = run_check(args.placed, path)
+        if code != 0 and "FAIL utilization at placement start" in output:
+            print("PASS a placement start a tenth of the scan flops short is caught")
+        else:
+            print("FAIL a placement start a tenth of the scan flops short is not caught")
+            failures += 1
     return 1 if failures else 0
 
 

@@ -23,7 +23,7 @@ set spare_clusters {
 }
 set spare_mix {
   NAND2x1 3 AO221x1 2
-  DFFHQNx1 2
+  SDFHx1 2 TIEHIx1 1
 }
 set spare_vt R
 set spare_tie TIELOx1_ASAP7_75t_R
@@ -36,8 +36,9 @@ PINS = {
     "AND2x2": ["A", "B", "Y"], "AO21x1": ["A1", "A2", "B", "Y"], "AOI22x1": ["A1", "A2", "B1", "B2", "Y"],
     "BUFx2": ["A", "Y"], "HB1xp67": ["A", "Y"], "INVx2": ["A", "Y"], "NOR2x1": ["A", "B", "Y"],
     "OR2x2": ["A", "B", "Y"], "OR4x1": ["A", "B", "C", "D", "Y"], "XOR2x1": ["A", "B", "Y"],
+    "SDFHx1": ["CLK", "D", "SE", "SI", "QN"], "TIEHIx1": ["H"],
 }
-OUTPUTS = ("Y", "QN")
+OUTPUTS = ("Y", "QN", "H")
 ROW = 270
 
 
@@ -72,8 +73,9 @@ def sound_layout(settings_text):
         row = 0
         tie_net = None
         for cell, count in mix:
+            inputs = [pin for pin in PINS[cell] if pin not in OUTPUTS]
             for i in range(count):
-                if index % fanout == 0:
+                if inputs and index % fanout == 0:
                     tie = f"spare_{cluster}_tie_{index // fanout}"
                     components[tie] = ["TIELOx1_ASAP7_75t_R", (x, y0 + row * ROW, "N" if row % 2 == 0 else "FS")]
                     tie_net = f"{tie}_low"
@@ -81,12 +83,13 @@ def sound_layout(settings_text):
                     x += 162
                 name = f"spare_{cluster}_{cell.lower()}_{i}"
                 components[name] = [f"{cell}_ASAP7_75t_R", (x, y0 + row * ROW, "N" if row % 2 == 0 else "FS")]
-                nets[tie_net] += [(name, pin) for pin in PINS[cell] if pin not in OUTPUTS]
+                if inputs:
+                    nets[tie_net] += [(name, pin) for pin in inputs]
+                    index += 1
                 x += 1100
                 if x > x0 + 4000:
                     x = x0
                     row += 1
-                index += 1
     return {"components": components, "nets": nets}
 
 
@@ -138,16 +141,17 @@ def tie_to_port(layout):
     layout["nets"]["pix_in_valid"].remove(("PIN", "pix_in_valid"))
 
 
-def scan_twin(layout):
-    layout["components"]["spare_east_dffhqnx1_0"][0] = "SDFHx1_ASAP7_75t_R"
+def enable_on_scan(layout):
+    layout["nets"]["spare_east_tie_1_low"].remove(("spare_east_sdfhx1_0", "SE"))
+    layout["nets"]["scan_en"].append(("spare_east_sdfhx1_0", "SE"))
 
 
 def flop_on_chain(layout):
     flop = "slice\\[0\\].u_slice.flop_0"
     layout["nets"]["scan_in\\[0\\]"].remove((flop, "SI"))
-    layout["nets"]["scan_in\\[0\\]"].append(("spare_east_dffhqnx1_1", "D"))
-    layout["nets"]["spare_east_tie_2_low"].remove(("spare_east_dffhqnx1_1", "D"))
-    layout["nets"]["spare_hop"] = [("spare_east_dffhqnx1_1", "QN"), (flop, "SI")]
+    layout["nets"]["scan_in\\[0\\]"].append(("spare_east_sdfhx1_1", "D"))
+    layout["nets"]["spare_east_tie_2_low"].remove(("spare_east_sdfhx1_1", "D"))
+    layout["nets"]["spare_hop"] = [("spare_east_sdfhx1_1", "QN"), (flop, "SI")]
 
 
 def empty_cluster(layout):
@@ -164,8 +168,8 @@ def short_mix(layout):
 
 
 def wide_cluster(layout):
-    master, (x, y, orientation) = layout["components"]["spare_west_dffhqnx1_1"]
-    layout["components"]["spare_west_dffhqnx1_1"] = [master, (x + 20000, y, orientation)]
+    master, (x, y, orientation) = layout["components"]["spare_west_sdfhx1_1"]
+    layout["components"]["spare_west_sdfhx1_1"] = [master, (x + 20000, y, orientation)]
 
 
 FAULTS = [
@@ -176,8 +180,8 @@ FAULTS = [
     ("a tie net on a unit cell", tie_to_unit,
      "tie net spare_east_2_tie_0_low reaches u_west.logic_0 A, which is no spare"),
     ("a tie net on a port", tie_to_port, "tie net spare_east_2_tie_2_low reaches port pix_in_valid"),
-    ("a spare flop with scan pins", scan_twin, "spare flop spare_east_dffhqnx1_0 has scan pins"),
-    ("a spare flop on the chain", flop_on_chain, "spare flop spare_east_dffhqnx1_1 D is on scan net scan_in[0]"),
+    ("a spare flop's enable on scan_en", enable_on_scan, "spare flop spare_east_sdfhx1_0 SE is on scan net scan_en"),
+    ("a spare flop on the chain", flop_on_chain, "spare flop spare_east_sdfhx1_1 D is on scan net scan_in[0]"),
     ("a cluster without cells", empty_cluster, "cluster east_2 has no spare cell"),
     ("a cluster short of a gate", short_mix, "cluster west differs from spare_mix: NAND2x1_ASAP7_75t_R 2 for 3"),
     ("a cluster spread too far", wide_cluster, "cluster west spreads"),
@@ -221,8 +225,10 @@ def main():
         if code == 0 and os.path.exists(out):
             with open(out) as handle:
                 rows = list(csv.DictReader(handle))
-        flop = [row for row in rows if row["instance"] == "spare_east_dffhqnx1_1"]
-        ok = (code == 0 and len(rows) == 21 and len(flop) == 1 and flop[0]["inputs"] == "CLK D"
+        flop = [row for row in rows if row["instance"] == "spare_east_sdfhx1_1"]
+        tiehi = [row for row in rows if row["instance"] == "spare_west_tiehix1_0"]
+        ok = (code == 0 and len(rows) == 24 and len(flop) == 1 and flop[0]["inputs"] == "CLK D SE SI"
+              and len(tiehi) == 1 and tiehi[0]["tie"] == "no inputs"
               and flop[0]["tie"] == "low via spare_east_tie_2" and flop[0]["output"] == "open"
               and flop[0]["x_um"] == "62.362" and flop[0]["orientation"] == "FS")
         verdict(ok, "sound layout passes", output, f"{len(rows)} gates listed, {flop[0]['instance']} "
