@@ -4,6 +4,7 @@
 import argparse
 import bisect
 import difflib
+import fnmatch
 import hashlib
 import re
 import sys
@@ -443,6 +444,46 @@ def compare_lef(before, after):
                                f"SIZE {after.get('SIZE')})"
 
 
+# Single-bit ports go by interface, and a port that matches none of these keeps a row of its own.
+PIN_GROUPS = (("*_clk", "clocks and resets"), ("*_rst_n", "clocks and resets"), ("scan_en", "test"),
+              ("test_mode", "test"), ("pix_in_*", "``pix_in_*`` flags"), ("pix_out_*", "``pix_out_*`` flags"),
+              ("map_*", "``map_*`` controls"), ("reg_*", "``reg_*`` controls"))
+
+
+def pin_group(pin):
+    bus = re.fullmatch(r"(.+)\[\d+\]", pin)
+    if bus:
+        return literal(bus.group(1))
+    return next((group for pattern, group in PIN_GROUPS if fnmatch.fnmatchcase(pin, pattern)), literal(pin))
+
+
+def centre(shapes):
+    return ((min(shape[1] for shape in shapes) + max(shape[3] for shape in shapes)) / 2,
+            (min(shape[2] for shape in shapes) + max(shape[4] for shape in shapes)) / 2)
+
+
+def span(values):
+    low, high = min(values), max(values)
+    return f"{low:g}" if low == high else f"{low:g} to {high:g}"
+
+
+def pin_moves(before, after):
+    groups, stayed = {}, 0
+    for pin in sorted(set(before["pins"]) & set(after["pins"])):
+        shapes = before["pins"][pin]["shapes"], after["pins"][pin]["shapes"]
+        if not all(shapes):
+            continue
+        # Round to a tenth of a database unit, so float noise is no move and -0 prints as 0.
+        move = [round(new - old, 4) + 0.0 for old, new in zip(centre(shapes[0]), centre(shapes[1]))]
+        if any(move):
+            groups.setdefault(pin_group(pin), []).append(move)
+        else:
+            stayed += 1
+    rows = [(group, str(len(moves)), span([x for x, _ in moves]), span([y for _, y in moves]))
+            for group, moves in groups.items()]
+    return rows + [("not moved", str(stayed), "", "")] if rows else []
+
+
 # Netlist
 
 STATEMENT = re.compile(r"\s*((?:[^;\\]++|\\\S*+\s)*+);")
@@ -551,7 +592,7 @@ def main():
     args = parser.parse_args()
     sets = [hand_off_set(args.old), hand_off_set(args.new)]
     readers = {".lef": read_lef, ".lib": read_liberty, ".v": read_netlist, ".spef": read_spef}
-    cache, compared, rows = {}, {}, []
+    cache, compared, rows, moves = {}, {}, [], []
     sections = {"Timing models": [], "Netlist": [], "SDC and register map": []}
 
     names = sorted(sets[0][1] | sets[1][1], key=lambda name: (VIEWS.index(name) if name in VIEWS else len(VIEWS), name))
@@ -582,7 +623,7 @@ def main():
                 same = gds_undated(paths[0]) == gds_undated(paths[1])
             changes = "" if same else f"{paths[0].stat().st_size} to {paths[1].stat().st_size} bytes"
         elif suffix == ".lef":
-            changes = compare_lef(*models)
+            changes, moves, sizes = compare_lef(*models), pin_moves(*models), [model.get("SIZE") for model in models]
         elif suffix == ".lib":
             changes, details = compare_liberty(*models)
             corner = name.rsplit("_", 1)[-1][:-4]
@@ -614,6 +655,19 @@ def main():
     for name, result, changes in rows:
         print(f"{name:{width}}  {result:8}  {changes}".rstrip())
     print(rule)
+
+    if moves:
+        print(f"\nPin moves\n{'-' * 9}\n")
+        print("A pin's move is the shift of the centre of the box around its shapes, new minus old."
+              + f" The die SIZE is {sizes[0]} in the old LEF and {sizes[1]} in the new one." * (sizes[0] != sizes[1])
+              + "\n")
+        header = ("Group", "Pins", "x move (um)", "y move (um)")
+        widths = [max(len(cells[column]) for cells in [header] + moves) for column in range(4)]
+        lines = ["  ".join(f"{cell:{width}}" for cell, width in zip(cells, widths)).rstrip()
+                 for cells in [header] + moves]
+        rule = "  ".join("=" * width for width in widths)
+        print("\n".join([rule, lines[0], rule] + lines[1:] + [rule]))
+
     for heading, items in sections.items():
         if items:
             print(f"\n{heading}\n{'-' * len(heading)}\n")

@@ -13,7 +13,7 @@ ROOT = Path(__file__).resolve().parent.parent
 SCRIPT = ROOT / "scripts" / "compare_handoff.py"
 TOP = "fpn_corrector"
 BASE = {"cap": "0.70", "delay": "60", "pin_x": 10.0, "gate": False, "net_cap": "0.003", "period": "1.0", "day": 1,
-        "early": "1'b1"}
+        "early": "1'b1", "flag_y": 2.0, "bus_y": (6.0, 7.0), "size": "20 BY 10"}
 
 LIBERTY = """/* small timing model */
 library (fpn_corrector_CORNER) {
@@ -92,15 +92,8 @@ END UNITS
 
 MACRO fpn_corrector
   CLASS BLOCK ;
-  SIZE 20 BY 10 ;
-  PIN core_clk
-    DIRECTION INPUT ;
-    USE SIGNAL ;
-    PORT
-      LAYER M4 ;
-        RECT  X0 5 X1 5.024 ;
-    END
-  END core_clk
+  SIZE SIZE ;
+PINS
   OBS
     LAYER M1 ;
      RECT  0 0 20 10 ;
@@ -108,6 +101,24 @@ MACRO fpn_corrector
 END fpn_corrector
 END LIBRARY
 """
+
+LEF_PIN = """  PIN {name}
+    DIRECTION {direction} ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  {x:g} {y:g} {right:g} {top:g} ;
+    END
+  END {name}
+"""
+
+
+def lef(values):
+    pins = [("core_clk", "INPUT", values["pin_x"], 5.0), ("pix_in_valid", "INPUT", 0.0, values["flag_y"])]
+    pins += [(f"pix_out_data[{bit}]", "OUTPUT", 19.8, y) for bit, y in enumerate(values["bus_y"])]
+    text = "".join(LEF_PIN.format(name=name, direction=direction, x=x, y=y, right=x + 0.2, top=y + 0.024)
+                   for name, direction, x, y in pins)
+    return LEF.replace("SIZE SIZE", f"SIZE {values['size']}").replace("PINS\n", text)
 
 
 def liberty(corner, values):
@@ -150,8 +161,7 @@ def build(folder, **changes):
     for corner in ("SS", "TT", "FF"):
         (folder / "lib" / f"{TOP}_{corner}.lib").write_text(liberty(corner, values))
         (folder / "spef" / f"{TOP}_{corner}.spef").write_text(spef(values["net_cap"], values["day"]))
-    x = values["pin_x"]
-    (folder / f"{TOP}.lef").write_text(LEF.replace("X0", f"{x:g}").replace("X1", f"{x + 0.2:g}"))
+    (folder / f"{TOP}.lef").write_text(lef(values))
     (folder / f"{TOP}.v").write_text(netlist(values["gate"]))
     (folder / f"{TOP}.gds").write_bytes(gds(values["day"]))
     (folder / "sdc" / "func.sdc").write_text(f"create_clock -name core_clk -period {values['period']} "
@@ -182,6 +192,14 @@ def row(text, name):
     return next((line for line in text.splitlines() if line.startswith(name + " ")), "")
 
 
+def moves(text):
+    lines = text.partition("\nPin moves\n")[2].splitlines()
+    rules = [index for index, line in enumerate(lines) if line.startswith("=")]
+    if len(rules) < 3:
+        return {}
+    return {line.split("  ")[0]: line.split("  ", 1)[1].split() for line in lines[rules[1] + 1:rules[2]]}
+
+
 def main():
     failures, labels = {}, []
     with tempfile.TemporaryDirectory() as temporary:
@@ -197,16 +215,32 @@ def main():
 
         # Sound sets
         text = expect("dates only", build(folder / "dates", day=2), True, "``*DATE``", "BGNLIB")
-        if "differs" in text:
-            failures["dates only"] = f"a view differs\n{text}"
+        if "differs" in text or "Pin moves" in text:
+            failures["dates only"] = f"a view differs or pins moved\n{text}"
         text = expect("pin capacitance", build(folder / "cap", cap="0.95"), True,
                       "capacitance up to 0.25 fF (``pix_in_data[0]`` capacitance 0.7 to 0.95)")
         if "differs" not in row(text, f"lib/{TOP}_TT.lib") or "differs" in row(text, f"lib/{TOP}_SS.lib"):
             failures["pin capacitance"] = f"not the TT model alone\n{text}"
         expect("delay", build(folder / "delay", delay="64.5"), True,
                "4.50 ps at ``pix_out_valid`` from ``core_clk`` rising_edge, cell_rise", "largest delay 4.50 ps")
-        expect("pin moved", build(folder / "pin", pin_x=12.0), True,
-               "1 pin of other shapes (``core_clk``; ``core_clk`` M4 (10 5 10.2 5.024) to M4 (12 5 12.2 5.024))")
+        text = expect("pin moved", build(folder / "pin", pin_x=12.0), True,
+                      "1 pin of other shapes (``core_clk``; ``core_clk`` M4 (10 5 10.2 5.024) to M4 (12 5 12.2 5.024))")
+        if moves(text) != {"clocks and resets": ["1", "2", "0"], "not moved": ["3"]}:
+            failures["pin moved"] = f"move table {moves(text)}\n{text}"
+        text = expect("notch moved", build(folder / "notch", flag_y=1.5, bus_y=(5.0, 6.5), size="20 BY 9"), True,
+                      "SIZE 20 BY 10 to 20 BY 9", "The die SIZE is 20 BY 10 in the old LEF and 20 BY 9 in the new one")
+        if moves(text) != {"``pix_in_*`` flags": ["1", "0", "-0.5"], "``pix_out_data``": ["2", "0", "-1", "to", "-0.5"],
+                           "not moved": ["1"]}:
+            failures["notch moved"] = f"move table {moves(text)}\n{text}"
+
+        # A pin widened about its centre has other shapes but did not move.
+        widened = build(folder / "widened")
+        view = widened / f"{TOP}.lef"
+        view.write_text(view.read_text().replace("RECT  10 5 10.2 5.024", "RECT  9.9 5 10.3 5.024"))
+        write_manifest(widened)
+        text = expect("pin widened", widened, True, "1 pin of other shapes (``core_clk``;")
+        if "Pin moves" in text:
+            failures["pin widened"] = f"a move table\n{text}"
         expect("clock gate", build(folder / "gate", gate=True), True, "ICG 0 to 1",
                "``u_gate (ICGx1_ASAP7_75t_R)``", "2 to 3 instances, 1 added")
         expect("net capacitance", build(folder / "net", net_cap="0.0045"), True,
