@@ -40,6 +40,10 @@ for master, name, body in instance.findall(text):
 aliases = {port: net for port, net in re.findall(r"^\s*assign\s+(\S+)\s*=\s*(\S+)\s*;", text, re.M)}
 scan_flops = {name for name, master in masters.items() if master.startswith("SDFH")}
 
+# Spare flops stay off the chains until an ECO uses them; scripts/spare_list.py holds their pins to ties.
+spare_flops = {name for name in scan_flops if name.startswith("spare_")}
+scan_flops -= spare_flops
+
 def next_stage(net, chain):
     """The SI or scan_out reached from a net through buffers and inverters, with the inversions on the way."""
     pending, found = [(net, 0)], []
@@ -89,7 +93,7 @@ for fault in faults:
 if faults:
     sys.exit(1)
 open(chains_file, "w").write("\n".join(lines) + "\n")
-print(f"{chain} chains hold all {len(scan_flops)} scan flops")
+print(f"{chain} chains hold all {len(scan_flops)} scan flops; {len(spare_flops)} spare flops stay off them")
 EOF
 
 # Cell models
