@@ -182,7 +182,7 @@ def scan_netlist(chains, flops, tie_one_enable=False):
 def handoff_folder(folder):
     """A hand-off folder with every expected view present, each a line long."""
     files = ["fpn_corrector.gds", "fpn_corrector.lef", "fpn_corrector.v", "sdc/func.sdc", "sdc/shift.sdc",
-             "reports/timing_aged.rpt", "reports/clock_layers.rpt", "MANIFEST.txt",
+             "reports/timing_aged.rpt", "reports/clock_layers.rpt", "spare_gates.csv", "MANIFEST.txt",
              "regmap/fpn_corrector_regs.csv", "regmap/fpn_corrector_regs.h"]
     files += [f"lib/fpn_corrector_{corner}.lib" for corner in ("SS", "TT", "FF")]
     files += [f"spef/fpn_corrector_{corner}.spef" for corner in ("SS", "TT", "FF")]

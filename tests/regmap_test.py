@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""The register map generator writes the committed views of both revisions and stops on broken copies of its tables."""
+"""The register map generator writes the committed views, and revision 01 from its rows, and stops on broken copies of its tables."""
 
 import os
 import re
@@ -11,7 +11,6 @@ ROOT = os.path.abspath(os.path.join(os.path.dirname(os.path.abspath(__file__)), 
 GENERATOR = os.path.join(ROOT, "scripts", "regmap.py")
 DOCUMENT = os.path.join(ROOT, "doc", "interface.rst")
 COMMITTED = os.path.join(ROOT, "doc", "regmap")
-ECO_VIEWS = os.path.join(ROOT, "eco", "regmap")
 VIEWS = ("fpn_corrector_regs.csv", "fpn_corrector_regs.h")
 
 
@@ -187,17 +186,20 @@ def main():
             verdict(code == 0 and same_views(out, COMMITTED), f"{reader}: the document gives the committed views",
                     output)
 
-            # Revision 02
-            out = os.path.join(folder, f"eco_{int(plain)}")
+            # Revision 02 by name, and the older revision 01
+            out = os.path.join(folder, f"rev02_{int(plain)}")
             code, output = generate(DOCUMENT, out, plain, ["--revision", "02"])
-            macro = re.compile(r"#define FPN_ID_RESET +0x46504E02u$", re.M)
+            verdict(code == 0 and same_views(out, COMMITTED), f"{reader}: --revision 02 gives the committed views",
+                    output)
+            out = os.path.join(folder, f"rev01_{int(plain)}")
+            code, output = generate(DOCUMENT, out, plain, ["--revision", "01"])
+            macro = re.compile(r"#define FPN_ID_RESET +0x46504E01u$", re.M)
             header = read(os.path.join(out, "fpn_corrector_regs.h"))
             table = read(os.path.join(out, "fpn_corrector_regs.csv"))
             ok = (code == 0 and macro.search(header) is not None
-                  and "\nID,0x000,ID,[31:0],RO,0x46504E02," in table)
-            verdict(ok, f"{reader}: --revision 02 gives ID 0x46504E02", output)
-            verdict(code == 0 and same_views(out, ECO_VIEWS), f"{reader}: --revision 02 gives the committed ECO views",
-                    output)
+                  and "\nID,0x000,ID,[31:0],RO,0x46504E01," in table
+                  and ",MAP_MISSING,[3],W1C,0x0,a mapped line got no map\n" in table)
+            verdict(ok, f"{reader}: --revision 01 gives ID 0x46504E01 and revision 01's MAP_MISSING", output)
 
             for label, breaks, message, *options in BROKEN:
                 copy = os.path.join(folder, "interface.rst")
