@@ -26,9 +26,14 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set centroids [dict create]
+set macros {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[string match spare_* $name] || [[$inst getMaster] isBlock]} {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+    continue
+  }
+  if {[string match spare_* $name]} {
     continue
   }
   foreach {cluster pattern} $spare_clusters {
@@ -63,8 +68,21 @@ foreach {cluster pattern} $spare_clusters {
   set width [expr {round($spare_row_width * $dbu)}]
   set rows [expr {int(ceil(double($area) / $row_height / $width))}]
   set x0 [expr {$center_x - $width / 2}]
-  set x $x0
   set y [expr {$center_y - $rows * $row_height / 2}]
+
+  # A centroid can fall on an SRAM, since a unit's cells may sit on both sides of it.
+  # The cluster then moves sideways to the nearer side of the SRAM's halo.
+  set halo [expr {round($macro_halo * $dbu)}]
+  foreach macro $macros {
+    set box [$macro getBBox]
+    if {$x0 + $width > [$box xMin] - $halo && $x0 < [$box xMax] + $halo
+        && $y + $rows * $row_height > [$box yMin] - $halo && $y < [$box yMax] + $halo} {
+      set west [expr {[$box xMin] - $halo - $width}]
+      set east [expr {[$box xMax] + $halo}]
+      set x0 [expr {abs($west - $x0) <= abs($east - $x0) ? $west : $east}]
+    }
+  }
+  set x $x0
   foreach inst $members {
     if {$x + [[$inst getMaster] getWidth] > $x0 + $width} {
       set x $x0
@@ -74,8 +92,8 @@ foreach {cluster pattern} $spare_clusters {
     $inst setPlacementStatus PLACED
     set x [expr {$x + [[$inst getMaster] getWidth]}]
   }
-  puts [format "Spare cluster %s at (%.1f, %.1f) um, %d cells" $cluster \
-    [expr {$center_x / double($dbu)}] [expr {$center_y / double($dbu)}] [llength $members]]
+  puts [format "Spare cluster %s at (%.1f, %.1f) um, %d cells in rows from x = %.1f um" $cluster \
+    [expr {$center_x / double($dbu)}] [expr {$center_y / double($dbu)}] [llength $members] [expr {$x0 / double($dbu)}]]
 }
 
 # Port buffers
