@@ -450,10 +450,14 @@ PIN_GROUPS = (("*_clk", "clocks and resets"), ("*_rst_n", "clocks and resets"), 
               ("map_*", "``map_*`` controls"), ("reg_*", "``reg_*`` controls"))
 
 
-def pin_group(pin):
+def port_name(pin):
     bus = re.fullmatch(r"(.+)\[\d+\]", pin)
-    if bus:
-        return literal(bus.group(1))
+    return bus.group(1) if bus else pin
+
+
+def pin_group(pin):
+    if port_name(pin) != pin:
+        return literal(port_name(pin))
     return next((group for pattern, group in PIN_GROUPS if fnmatch.fnmatchcase(pin, pattern)), literal(pin))
 
 
@@ -482,6 +486,82 @@ def pin_moves(before, after):
     rows = [(group, str(len(moves)), span([x for x, _ in moves]), span([y for _, y in moves]))
             for group, moves in groups.items()]
     return rows + [("not moved", str(stayed), "", "")] if rows else []
+
+
+# Port timing
+
+# Each column is a corner, the arcs and tables read there, and whether the largest or smallest entry is the budget.
+INPUT_BUDGETS = (("SS", "setup", ("setup_rising", "setup_falling"), ("rise_constraint", "fall_constraint"), max),
+                 ("FF", "hold", ("hold_rising", "hold_falling"), ("rise_constraint", "fall_constraint"), max))
+OUTPUT_BUDGETS = (("SS", "max", ("rising_edge",), ("cell_rise", "cell_fall"), max),
+                  ("FF", "min", ("rising_edge",), ("cell_rise", "cell_fall"), min))
+
+
+def budgets(model, types, tables, pick):
+    entries = {}
+    for (pin, _, timing_type, *_), arc in model["arcs"].items():
+        if timing_type in types:
+            entries.setdefault(port_name(pin), []).extend(
+                (value, pin) for table in tables if table in arc for row in arc[table][2] for value in row)
+    return {port: pick(values, key=lambda entry: entry[0]) for port, values in entries.items() if values}
+
+
+def budget_table(models, columns):
+    found = [[budgets(model, types, tables, pick) for model in models[corner]]
+             for corner, _, types, tables, pick in columns]
+    header, rows, changes = ["Group"], [], [[] for _ in columns]
+    for corner, label, *_ in columns:
+        header += [f"{corner} {label} old", f"{corner} {label} new", "Change", "Bit"]
+    for port in sorted(set().union(*(set(old) | set(new) for old, new in found))):
+        cells = [literal(port)]
+        for (old, new), changed in zip(found, changes):
+            # Take the change between the rounded values, so every row adds up as printed.
+            before, after = (round(side[port][0], 1) if port in side else None for side in (old, new))
+            cells += [f"{value:.1f}" if value is not None else "none" for value in (before, after)]
+            if before is None or after is None:
+                cells.append("")
+            else:
+                change = round(after - before, 1) + 0.0
+                cells.append(f"{change:+.1f}" if change else "0.0")
+                changed.append((change, port, before, after, new[port][1]))
+            cells.append(new[port][1][len(port):].strip("[]") if port in new else "")
+        rows.append(cells)
+    return header, rows, changes
+
+
+def worst_change(changes, pick, text, none):
+    change, port, before, after, pin = pick(changes, default=(0.0, "", 0.0, 0.0, ""))
+    if pick(change, 0.0) == 0.0:
+        return none
+    return (f"{text} is {abs(change):.1f} ps, on {literal(port)} ({before:.1f} to {after:.1f} ps"
+            + f", now set by {literal(pin)}" * (pin != port) + ").")
+
+
+def port_timing(models):
+    missing = [corner for corner in ("SS", "FF") if corner not in models]
+    if missing:
+        return [f"Not compared, because the {' and '.join(missing)} model{'s are' if len(missing) > 1 else ' is'} "
+                "not in both sets."]
+    lines = ["A group's budget is the worst entry of its model tables over every bit, rise and fall, in ps. "
+             "Inputs give the largest setup constraint at SS and the largest hold constraint at FF, and outputs "
+             "the largest clock-to-output delay at SS and the smallest at FF. The bit is the one that sets the "
+             "new value."]
+    for columns, text, none in ((INPUT_BUDGETS, "The largest increase of a hold constraint at FF",
+                                 "No hold constraint at FF increased."),
+                                (OUTPUT_BUDGETS, "The largest decrease of a minimum clock-to-output at FF",
+                                 "No minimum clock-to-output at FF decreased.")):
+        header, rows, changes = budget_table(models, columns)
+        pick = columns[1][4]
+        lines += ["", *table(header, rows), "", worst_change(changes[1], pick, text, none)] if rows \
+            else ["", f"No port has {columns[0][1]} or {columns[1][1]} arcs."]
+    return lines
+
+
+def table(header, rows):
+    widths = [max(len(cells[column]) for cells in [header] + rows) for column in range(len(header))]
+    lines = ["  ".join(f"{cell:{width}}" for cell, width in zip(cells, widths)).rstrip() for cells in [header] + rows]
+    rule = "  ".join("=" * width for width in widths)
+    return [rule, lines[0], rule] + lines[1:] + [rule]
 
 
 # Netlist
@@ -592,7 +672,8 @@ def main():
     args = parser.parse_args()
     sets = [hand_off_set(args.old), hand_off_set(args.new)]
     readers = {".lef": read_lef, ".lib": read_liberty, ".v": read_netlist, ".spef": read_spef}
-    cache, compared, rows, moves = {}, {}, [], []
+    cache, compared, rows, moves, timing = {}, {}, [], [], {}
+    libraries = {f"lib/{TOP}_{corner}.lib": corner for corner in CORNERS}
     sections = {"Timing models": [], "Netlist": [], "SDC and register map": []}
 
     names = sorted(sets[0][1] | sets[1][1], key=lambda name: (VIEWS.index(name) if name in VIEWS else len(VIEWS), name))
@@ -611,6 +692,8 @@ def main():
             if suffix in readers and (suffix, digest) not in cache:
                 cache[suffix, digest] = readers[suffix](path)
             models.append(cache.get((suffix, digest)))
+        if name in libraries:
+            timing[libraries[name]] = models
         same, changes = digests[0] == digests[1], ""
 
         if (suffix, *digests) in compared:
@@ -661,12 +744,10 @@ def main():
         print("A pin's move is the shift of the centre of the box around its shapes, new minus old."
               + f" The die SIZE is {sizes[0]} in the old LEF and {sizes[1]} in the new one." * (sizes[0] != sizes[1])
               + "\n")
-        header = ("Group", "Pins", "x move (um)", "y move (um)")
-        widths = [max(len(cells[column]) for cells in [header] + moves) for column in range(4)]
-        lines = ["  ".join(f"{cell:{width}}" for cell, width in zip(cells, widths)).rstrip()
-                 for cells in [header] + moves]
-        rule = "  ".join("=" * width for width in widths)
-        print("\n".join([rule, lines[0], rule] + lines[1:] + [rule]))
+        print("\n".join(table(("Group", "Pins", "x move (um)", "y move (um)"), moves)))
+
+    print(f"\nPort timing\n{'-' * 11}\n")
+    print("\n".join(port_timing(timing)))
 
     for heading, items in sections.items():
         if items:

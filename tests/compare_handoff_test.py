@@ -2,6 +2,7 @@
 """The hand-off comparison finds planted changes in small sets, and stops on a missing view or an unreadable file."""
 
 import hashlib
+import re
 import shutil
 import struct
 import subprocess
@@ -13,7 +14,7 @@ ROOT = Path(__file__).resolve().parent.parent
 SCRIPT = ROOT / "scripts" / "compare_handoff.py"
 TOP = "fpn_corrector"
 BASE = {"cap": "0.70", "delay": "60", "pin_x": 10.0, "gate": False, "net_cap": "0.003", "period": "1.0", "day": 1,
-        "early": "1'b1", "flag_y": 2.0, "bus_y": (6.0, 7.0), "size": "20 BY 10"}
+        "early": "1'b1", "hold": "3", "fast": "50", "flag_y": 2.0, "bus_y": (6.0, 7.0), "size": "20 BY 10"}
 
 LIBERTY = """/* small timing model */
 library (fpn_corrector_CORNER) {
@@ -57,6 +58,34 @@ library (fpn_corrector_CORNER) {
           values("10,12");
         }
       }
+      timing() {
+        related_pin : "core_clk";
+        timing_type : hold_rising;
+        rise_constraint(check_1) {
+          values("4,2");
+        }
+      }
+    }
+    pin("pix_in_data[1]") {
+      direction : input;
+      capacitance : 0.70;
+      timing() {
+        related_pin : "core_clk";
+        timing_type : setup_rising;
+        rise_constraint(check_1) {
+          values("11,9");
+        }
+      }
+      timing() {
+        related_pin : "core_clk";
+        timing_type : hold_rising;
+        rise_constraint(check_1) {
+          values("1,2");
+        }
+        fall_constraint(check_1) {
+          values("HOLD,2");
+        }
+      }
     }
     }
     pin("pix_out_valid") {
@@ -67,7 +96,7 @@ library (fpn_corrector_CORNER) {
         timing_type : rising_edge;
         sdf_cond : "EARLY";
         cell_rise(delay_2) {
- values("50,60",\\
+ values("FAST,60",\\
  "55,65");
         }
       }
@@ -124,8 +153,9 @@ def lef(values):
 def liberty(corner, values):
     cap = values["cap"] if corner == "TT" else BASE["cap"]
     delay = values["delay"] if corner == "SS" else BASE["delay"]
+    hold, fast = (values[word] if corner == "FF" else BASE[word] for word in ("hold", "fast"))
     text = LIBERTY.replace("CORNER", corner).replace("CAP", cap).replace("DELAY", delay)
-    return text.replace("EARLY", values["early"])
+    return text.replace("EARLY", values["early"]).replace("HOLD", hold).replace("FAST", fast)
 
 
 def netlist(gate):
@@ -192,12 +222,16 @@ def row(text, name):
     return next((line for line in text.splitlines() if line.startswith(name + " ")), "")
 
 
-def moves(text):
-    lines = text.partition("\nPin moves\n")[2].splitlines()
+def tables(text, heading):
+    section = re.split(r"\n\S.*\n-+\n", text.partition(f"\n{heading}\n")[2])[0]
+    lines = section.splitlines()
     rules = [index for index, line in enumerate(lines) if line.startswith("=")]
-    if len(rules) < 3:
-        return {}
-    return {line.split("  ")[0]: line.split("  ", 1)[1].split() for line in lines[rules[1] + 1:rules[2]]}
+    return [{line.split("  ")[0]: line.split("  ", 1)[1].split()
+             for line in lines[rules[first + 1] + 1:rules[first + 2]]} for first in range(0, len(rules) - 2, 3)]
+
+
+def moves(text):
+    return (tables(text, "Pin moves") or [{}])[0]
 
 
 def main():
@@ -217,6 +251,28 @@ def main():
         text = expect("dates only", build(folder / "dates", day=2), True, "``*DATE``", "BGNLIB")
         if "differs" in text or "Pin moves" in text:
             failures["dates only"] = f"a view differs or pins moved\n{text}"
+        text = expect("port budgets unchanged", folder / "dates", True, "No hold constraint at FF increased.",
+                      "No minimum clock-to-output at FF decreased.")
+        if tables(text, "Port timing") != [{"``pix_in_data``": ["12.0", "12.0", "0.0", "0", "4.0", "4.0", "0.0", "0"]},
+                                           {"``pix_out_valid``": ["75.0", "75.0", "0.0", "50.0", "50.0", "0.0"]}]:
+            failures["port budgets unchanged"] = f"port tables {tables(text, 'Port timing')}\n{text}"
+        text = expect("port budgets", build(folder / "budgets", hold="7.5", fast="42.5"), True,
+                      "The largest increase of a hold constraint at FF is 3.5 ps, on ``pix_in_data`` "
+                      "(4.0 to 7.5 ps, now set by ``pix_in_data[1]``).",
+                      "The largest decrease of a minimum clock-to-output at FF is 7.5 ps, on ``pix_out_valid`` "
+                      "(50.0 to 42.5 ps).")
+        if tables(text, "Port timing") != [{"``pix_in_data``": ["12.0", "12.0", "0.0", "0", "4.0", "7.5", "+3.5", "1"]},
+                                           {"``pix_out_valid``": ["75.0", "75.0", "0.0", "50.0", "42.5", "-7.5"]}]:
+            failures["port budgets"] = f"port tables {tables(text, 'Port timing')}\n{text}"
+
+        # The set check stops on a missing model first, so the section is tried on its own.
+        labels.append("port budgets without SS")
+        sys.path.insert(0, str(SCRIPT.parent))
+        import compare_handoff
+        model = compare_handoff.read_liberty(old / "lib" / f"{TOP}_FF.lib")
+        lines = compare_handoff.port_timing({"FF": [model, model]})
+        if lines != ["Not compared, because the SS model is not in both sets."]:
+            failures["port budgets without SS"] = "\n".join(lines)
         text = expect("pin capacitance", build(folder / "cap", cap="0.95"), True,
                       "capacitance up to 0.25 fF (``pix_in_data[0]`` capacitance 0.7 to 0.95)")
         if "differs" not in row(text, f"lib/{TOP}_TT.lib") or "differs" in row(text, f"lib/{TOP}_SS.lib"):
