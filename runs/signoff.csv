@@ -1,16 +1,16 @@
 name,figure,value
 fpn_corrector,bench_latency_cycles,9
 fpn_corrector,bench_pixels_per_cycle,8
-fpn_corrector,cell_area_um2,13160.5
+fpn_corrector,cell_area_um2,13134
 fpn_corrector,core_area_um2,49464.7
 fpn_corrector,die_area_um2,51411.2
 fpn_corrector,excepted_endpoints,3868
 fpn_corrector,exceptions,22
-fpn_corrector,hold_slack_ns,0.013167
+fpn_corrector,hold_slack_ns,0.013505
 fpn_corrector,max_delays_ns,1
 fpn_corrector,period_ns,1
-fpn_corrector,power_mw,88.9419
-fpn_corrector,setup_slack_ns,0.050502
+fpn_corrector,power_mw,88.6525
+fpn_corrector,setup_slack_ns,0.038681
 fpn_corrector,synth_cells,61407
 fpn_corrector,timed_endpoints,68856
-fpn_corrector,wire_length_um,418529
+fpn_corrector,wire_length_um,410590
