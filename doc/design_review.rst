@@ -11,7 +11,11 @@ gating of release 1.1 was reviewed the same way against the requirements and
 the plan, and CG-1 to CG-6 are its findings. The revision 02 change of
 release 1.2 (the missing-map rule and the ID, made as an ECO) was reviewed
 against the specification, the plan and the RTL patch, with scratch
-simulations of the patched RTL, and ECO-1 to ECO-6 are its findings. The
+simulations of the patched RTL, and ECO-1 to ECO-6 are its findings. For
+release 2.0, the plan's Release 2.0 section, the fold-in of revision 02, the
+layout scripts and the first layout of the new outline (78 rows) were read
+against the specification and the requirements, with the placed and routed
+DEFs parsed, and R2-1 to R2-13 are its findings. The
 cases that showed no fault were the frame switch of the active set
 (CORRECT_EN 0 to 1 and 1 to 0, an optical-black first row, a frame start
 while the scale still computes), a commit that the core takes in the first
@@ -311,3 +315,102 @@ grid and IR drop checks that DR-9 also names passed in the release 1.0 run
      - low
      - No RTL change. The core reset's row says so.
      - seen only in a scratch simulation of the patched RTL
+   * - R2-1
+     - The 52% window held only with the spare gates counted: 51.99% with
+       them and 51.72% without, at a band of 78 rows.
+     - medium
+     - The band is 76 rows: 52.28% with the spares and 51.99% without.
+       scripts/utilization.py gives both figures.
+     - own floorplan check (both figures within 51.8 to 52.4%), and its
+       self-test with a placement start short of scan flops
+   * - R2-2
+     - Nothing held the new outline or the window. The floorplan check took
+       50 to 56%, and the locked die-area goal is release 1.0's box.
+     - medium
+     - The floorplan check holds both utilization figures to 51.8 to
+       52.4%. The locked goal is a ceiling that the new box meets, and the
+       plan says so.
+     - own floorplan check in CI and its self-test
+   * - R2-3
+     - The integration notes still described the two layouts of release
+       1.2, eco/regmap, ``make eco-handoff`` and the old box.
+     - medium
+     - The notes describe one layout and its targets, the new outline and
+       the spare gates, with a release 2.0 derivative notice.
+     - the Views table's commands, run in the release 2.0 run
+   * - R2-4
+     - README, plan and interface text named the RTL freeze at 5882e5d, the
+       patch in eco/ and the ECO's configuration as current.
+     - low
+     - Rewritten for release 2.0. Synthesis counts 61,417 cells and
+       sign-off 61,407, without the ten SRAMs, and the documents name both.
+     - reading, with a search for eco/ and rev02 outside the run records
+   * - R2-5
+     - runs/signoff.csv held release 1.1's figures and the removed
+       configuration's rows, so the record check of release 2.0 would fail
+       on its die area.
+     - medium
+     - A whole run with --record on the 76-row layout, and the ECO
+       configuration's rows removed.
+     - sign-off record check in the release 2.0 run
+   * - R2-6
+     - Plain spare flops, once used, would be flops outside every scan
+       chain, and the chain check saw only scan flops.
+     - medium
+     - The spare flops are SDFHx1 with SE and SI tied, so an ECO can put
+       one on a chain. The floorplan check fails any plain flop that is no
+       synchronizer.
+     - own floorplan check and its self-test (a scan flop put back to a
+       plain flop), own spare list
+   * - R2-7
+     - The plan tied an ECO's spare flop to "a leaf beside it", which can be
+       a gated leaf of another unit.
+     - medium
+     - The plan asks for an ungated leaf of the flop's own clock, or the
+       leaf behind the gate of the registers it works with, and a new clock
+       slew check of that leaf.
+     - plan only, until an ECO uses a spare flop
+   * - R2-8
+     - The 66 spare clock pins are unclocked, and the checks that could
+       object had not run.
+     - medium
+     - None needed. Sign-off's clocks, constrained, electrical and sdc
+       checks pass with them, and the notes tell the chip to expect them.
+     - whole sign-off run of the 76-row layout
+   * - R2-9
+     - The plan said the spares leave the proved netlist unchanged, which is
+       not so, and CI's own proof of the placed netlist had not run with
+       them.
+     - low/medium
+     - The plan says the spares add no function, since nothing reads them.
+     - sign-off equiv and rtl, and make equivalence-place on the 76-row
+       layout
+   * - R2-10
+     - Clusters at the centroid of a whole slice pair sat where the decoders
+       pulled them (slices 6 and 7 inside slice 5's column), and SRAMs
+       weighed in the store's and trackers' centroids.
+     - medium
+     - Lane-pair clusters at their lanes' centroid, no macro in any
+       centroid, clusters laid out in rows before legalization, and moved
+       to the side of an SRAM that their point falls on.
+     - own spare list (every cluster within 15 um of its centre) and the
+       layout picture
+   * - R2-11
+     - Strip widths, the width that could be given up, the rows above the
+       trackers and what the band holds were misstated in the plan.
+     - low
+     - The plan gives the snapped strips (16.85, 17.10 and 17.54 um), at
+       most 2.16 um of half width, and the rows above the trackers' halo.
+     - reading
+   * - R2-12
+     - A tie cell feeds up to 40 inputs, and there was no constant 1 among
+       the spares.
+     - low
+     - Two TIEHI spares a cluster. The tie nets stay as they are.
+     - sign-off electrical check of the 76-row layout
+   * - R2-13
+     - The plan cited a spare checker that was not yet committed.
+     - low
+     - Committed with its self-test, and make check-spares is an own check
+       and part of the hand-off.
+     - tests/spare_list_test.py (16 cases) in CI

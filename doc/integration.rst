@@ -12,6 +12,141 @@ timing views carry the aged derates. What the ports do is specified in
 *fpn_corrector plan*. These notes give what the chip needs to place, power,
 time and test the block.
 
+Release 2.0 derivative notice
+=============================
+
+Release 2.0 is a derivative of release 1.2 for the next tape-out. Its
+function is revision 02, as in release 1.2: a mapped line without a map sets
+STATUS.MAP_MISSING and counts in MISSING_COUNT only when correction is on for
+that line, and ID reads 0x4650_4E02 (*fpn_corrector interface*, Revisions).
+Software written for release 1.2 needs no change. Revision 02 is now in the
+RTL itself, so the netlist is synthesized from it rather than patched.
+
+The layout is new. The L is 7.56 um shorter, for the specification's 52%
+starting utilization, and 11 clusters of spare gates are placed for later
+metal-only ECOs (see Spare gates). The ports, the pin groups, their edges and
+their order, the pin layers, the clocks, the constraints and the port
+budgets are those of release 1.2.
+
+``make compare-handoff`` compared the hand-off set of the release 2.0 run at
+233d3d7 with release 1.2's set from the release 1.2 run at fda3b93:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - View
+     - Against release 1.2
+   * - LEF
+     - SIZE 245.376 BY 217.08 becomes 245.376 BY 209.52, and the notch
+       starts at y = 104.760 instead of 108.540. Every pin keeps its layer,
+       edge and order, and 387 signal pins moved along their edge (table
+       below). The M9 supply pins are as long as the L is tall, so they are
+       shorter too.
+   * - timing models
+     - every pin and arc kept, with new values from the new layout (see
+       the port timing below). scan_en's pin capacitance rises from 2.78 to
+       4.75 fF at SS
+   * - netlist, SPEF, GDS
+     - a new synthesis and layout, with the 990 spare cells and tie cells
+       (92,287 instances against 91,365)
+   * - SDCs, register map
+     - the same
+   * - spare_gates.csv
+     - new, the list of spare gates
+
+The signal pins moved only in y. On the west edge and the vertical inner edge
+each group is spread over a span that is 3.78 um shorter, so a pin moves by
+its share of that and of the 7.56 um that the top edge came down:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 14 50
+
+   * - Ports
+     - Pins moved
+     - Move in y (um)
+   * - map_tdata, map_tvalid, map_tready, map_tlast, map_tuser
+     - 132
+     - -7.54 to -5.28
+   * - reg_addr, reg_wdata, reg_rdata, reg_req, reg_write, reg_ack
+     - 83
+     - -5.18 to -3.79
+   * - clocks and resets (core_clk, core_rst_n, fabric_clk, fabric_rst_n,
+       reg_clk, reg_rst_n)
+     - 6
+     - -7.54 to -3.79
+   * - pix_in_data (lanes 0 to 3 on the vertical edge, 4 to 7 on the
+       horizontal edge) and the pixel input flags
+     - 132
+     - -7.54 to -3.78
+   * - scan_in, scan_out, scan_en, test_mode
+     - 34
+     - -3.70 to -0.05
+   * - pix_out_data and the pixel output flags (south edge)
+     - 0
+     - none
+
+The timing models' worst budgets at the ports moved as below (worst over
+every bit, in ps; setup and clock-to-output maximum at SS, hold and
+clock-to-output minimum at FF). A hold constraint that rises, or a minimum
+clock-to-output that falls, asks more hold margin of the chip.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Port and budget
+     - Release 1.2
+     - Release 2.0
+   * - map_tvalid, hold at FF
+     - 26.4
+     - 41.9
+   * - map_tuser, hold at FF
+     - 37.1
+     - 50.1
+   * - pix_in_data, hold at FF
+     - 105.5
+     - 105.6
+   * - pix_in_valid, setup at SS
+     - 233.5
+     - 169.7
+   * - reg_addr, hold at FF
+     - 30.3
+     - 6.3
+   * - reg_wdata, hold at FF
+     - 57.6
+     - 46.0
+   * - pix_out_ob_row, minimum clock-to-output at FF
+     - 196.1
+     - 174.3
+   * - pix_out_frame_start, minimum clock-to-output at FF
+     - 198.8
+     - 188.1
+   * - pix_out_data, clock-to-output at SS, maximum / minimum at FF
+     - 705.1 / 166.2
+     - 699.6 / 169.1
+   * - reg_ack, clock-to-output at SS
+     - 742.0
+     - 823.6
+
+The other groups moved by less, or in the chip's favour, and ``make
+compare-handoff`` prints every group.
+
+What chip integration must redo for release 2.0:
+
+* Place the block from the new LEF. The box is 7.56 um shorter, and the notch
+  for the sensor receiver is 3.78 um lower and as much shorter.
+* Route to the pins that moved. Pins on the west edge and on both inner
+  edges moved down, those on the south edge did not move.
+* Join the M9 supply straps again. They stand at the same x and end lower
+  (see Power).
+* Time the block again with the new timing models, netlist and SPEF, above
+  all the hold at map_tvalid and map_tuser and from the pixel output flags,
+  and balance the chip's tree to the new clock arrivals (see Clocks and
+  resets).
+* Merge the new GDS and run the chip's DRC and LVS on it.
+
 Release 1.2 ECO notice
 ======================
 
@@ -30,7 +165,7 @@ every cell of release 1.1 keeps its place. The ECO added 14 cells beside
 frame control and the register block and routed 39 nets again. The
 views that change are the netlist, the GDS, the SPEF and the figures of the
 timing models at the register port, where reg_addr gains the inputs of the
-ID decode. The register map view is that of revision 02 (from eco/regmap).
+ID decode. The register map view is that of revision 02.
 
 ``make compare-handoff`` compared the hand-off set of the release 1.2 run at
 fda3b93 with release 1.1's set as the release 1.2 run at 3c79fb1 rebuilt it
@@ -71,8 +206,8 @@ layout:
 Outline and placement
 =====================
 
-The block is an L inside a box of 245.376 x 217.080 um. The north-east
-quarter of the box (122.688 x 108.540 um, from x = 122.688 and y = 108.540
+The block is an L inside a box of 245.376 x 209.520 um. The north-east
+quarter of the box (122.688 x 104.760 um, from x = 122.688 and y = 104.760
 to the box corner) is cut out for the sensor receiver's lane alignment. The
 notch holds no cell, wire, pin or strap of the block, on any layer. The LEF
 gives SIZE as the whole box, and its obstructions cover the L only, so the
@@ -143,8 +278,8 @@ Power
 
 The block has one supply pair, VDD and VSS at 0.7 V, with pins on M9. They
 are the block's own M9 straps, 1.6 um wide at a pitch of 21.6 um, which run
-vertically from y = 2.151 to 214.929 um over the west half and to 107.636
-um over the east half. In R0 the VDD straps are centred at x = 18.36 + 21.6k
+vertically from y = 2.151 to 208.160 um over the west half and to 103.760
+um over the east half (the LEF's pin shapes). In R0 the VDD straps are centred at x = 18.36 + 21.6k
 um and the VSS straps at x = 7.56 + 21.6k um (k = 0 to 10). In MY they are
 mirrored about the box's centre line. The chip's grid joins them from above
 through V9, or by M9 straps that continue them. The LEF leaves M9 and the
@@ -159,20 +294,20 @@ from its bumps to those pins comes on top of the block's share.
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Figure (release 1.1 run at 9fae2c9)
+   * - Figure (release 2.0 run at 233d3d7)
      - VDD
      - VSS
    * - drop inside the block
-     - 8.1 mV (1.15%)
-     - 6.9 mV (0.99%)
+     - 7.5 mV (1.07%)
+     - 7.0 mV (1.00%)
    * - left for the chip within 2%
-     - 5.9 mV
-     - 7.1 mV
+     - 6.5 mV
+     - 7.0 mV
 
-The same run gave 89.1 mW at TT on the workload, 60.9 mW of it in the SRAMs, against
-98.7 mW in release 1.0. The drop barely moved from release 1.0 (1.16%), because
-the SRAMs' fixed power sets most of it and release 1.1 does not change that.
-The worst drop of each rail sits at a map bank in the north-west quarter.
+The same run gave 88.65 mW at TT on the workload, 60.96 mW of it in the SRAMs,
+against 89.08 mW in release 1.2 and 98.7 mW in release 1.0. The SRAMs' fixed
+power sets most of the drop, and its worst on each rail sits at a map bank in
+the north-west quarter.
 
 Clocks and resets
 =================
@@ -230,7 +365,7 @@ map source must resend from the frame-marked block of the next frame after a
 fabric or core reset.
 
 The Liberty views give the clock insertion delay of each clock at its port.
-The release 1.1 run measured these mean arrivals at the block's registers,
+The release 2.0 run measured these mean arrivals at the block's registers,
 which the chip's tree must allow for when it balances the block against its
 own registers:
 
@@ -243,17 +378,17 @@ own registers:
      - TT
      - FF
    * - core_clk
-     - 230 ps
-     - 171 ps
-     - 139 ps
+     - 227 ps
+     - 169 ps
+     - 137 ps
    * - fabric_clk
-     - 124 ps
-     - 93 ps
-     - 76 ps
+     - 120 ps
+     - 90 ps
+     - 74 ps
    * - reg_clk
-     - 144 ps
-     - 109 ps
-     - 89 ps
+     - 137 ps
+     - 105 ps
+     - 86 ps
 
 Most registers now sit behind a clock gate, and the mean counts them at their
 own clock pins, after the gate.
@@ -295,11 +430,10 @@ outside share on its side.
      - 250 ps
      -
 
-The tightest input is still pix_in_valid, which opens the lane slices' clock
-gates. In release 1.1 it keeps 62 ps of setup slack at SS inside the block by
-our own timing on the release run's extraction, which is not a sign-off figure.
-Sign-off's worst paths at SS are all inside the block. A chip that takes more
-than 450 ps outside on pix_in_valid fails there first.
+Sign-off's worst paths at SS are all inside the block. Among the ports,
+pix_in_valid, which opens the lane slices' clock gates, has the largest setup
+constraint of the timing model at SS (169.7 ps in release 2.0), so a chip that
+takes more than 450 ps outside on it fails there first.
 
 The hold budget is a minimum delay of 0 outside every port. In shift mode the
 register port keeps its functional share of the 5 ns period, as set in the
@@ -342,15 +476,32 @@ synchronizer, so the tester controls every reset. The reset and data
 synchronizer flops are not on the chains. Every input port, scan_en and
 test_mode included, drives a single buffer inside the block.
 
+Spare gates
+===========
+
+From release 2.0 the block holds 11 clusters of spare gates for a later
+metal-only ECO, one beside each pair of lanes and one beside each of frame
+control, the register block, the map store, the fill, each tracker and the
+scale unit. Each cluster has 82 RVT cells (NAND2, NOR2, INV, AND2, OR2, AO21,
+OR4, AO221, AOI22, XOR2, BUF, HB1, six SDFHx1 scan flops and two TIEHI) and
+8 TIELO cells that tie every spare input low. Outputs are open. The
+hand-off set lists every spare in spare_gates.csv, and the plan gives the
+mix and the scheme (*fpn_corrector plan*, Release 2.0).
+
+The spares are dead logic to the chip. Their leakage is in the block's power
+figures, and the chip's timer reports the 66 spare flops' clock pins as
+unclocked, which is expected. A metal-only ECO of the block changes its
+wires and vias on M1 to M7 only. Cells, taps, fill and the M8 and M9 grid
+keep their places, so the LEF outline, pins and power stay the same, and
+the chip takes a new GDS, netlist, SPEF and timing models.
+
 Views
 =====
 
-``make eco-handoff`` builds the views of release 1.2 from the ECO's final
-layout into ``build/handoff``, and ``make release`` ends with it. It reads
-final.odb, final.def, final.v and final.gds of ``build/eco/layout`` and the
-ECO's sign-off run, and rebuilds them first when their inputs have changed.
-``make handoff`` alone builds the same set from release 1.1's layout in
-``build/layout``.
+``make handoff`` builds the views from the final layout into
+``build/handoff``, and ``make release`` ends with it. It reads final.odb,
+final.def, final.v and final.gds of ``build/layout`` and the whole sign-off
+run, and rebuilds the layout first when its inputs have changed.
 
 .. list-table::
    :header-rows: 1
@@ -380,6 +531,9 @@ ECO's sign-off run, and rebuilds them first when their inputs have changed.
      - the register map for software and the chip's register catalogue,
        one row per field, generated from the register table of
        *fpn_corrector interface*
+   * - spare_gates.csv
+     - every spare gate with its cell, cluster, placed origin and the tie of
+       its inputs (see Spare gates)
    * - MANIFEST.txt
      - every file of the set with its size and sha256, the commit that
        built it and the sign-off run that judged the layout
@@ -412,17 +566,13 @@ Each view is rebuilt from a clean checkout with the installed tools:
      - the kit copies, synthesis, every layout stage, final.gds and the
        register map
    * - ``make signoff THREADS=8``
-     - the whole sign-off run of release 1.1's layout and of the ECO's, and
-       the project's own checks on the ECO's layout
-   * - ``make eco THREADS=8``
-     - the patched sources, their synthesis, the ECO on release 1.1's
-       final layout and its GDS
-   * - ``make eco-handoff THREADS=8``
-     - the views, the reports and the manifest, from the ECO's layout and
-       its sign-off run's parasitics
+     - the whole sign-off run and the project's own checks
+   * - ``make handoff THREADS=8``
+     - the views, the reports, the spare list and the manifest, from the
+       final layout and its sign-off run's parasitics
    * - ``make regmap``
-     - the register map view of revision 01 alone (revision 02's comes
-       with ``make eco``)
+     - the register map view of revision 02, and the config case made
+       from it
    * - ``make compare-handoff OLD_HANDOFF=DIR``
      - a table of what changed between another hand-off set and this one
 
@@ -452,6 +602,7 @@ Known limits
   sign-off's.
 * The views have not been loaded into a chip-level run, so the chip's
   first flat timing is their first use. A block's hold inside a chip has
-  read a few ps worse in flat timing than alone. The block keeps 13.3 ps of
-  hold at FF for that, on scan hops from QN to SI, and the chip should time
-  the block flat with its netlist and SPEF before it freezes its own tree.
+  read a few ps worse in flat timing than alone. The block keeps 13.5 ps of
+  hold at FF for that (release 2.0, on a pixel input and on hops from the
+  trackers into the lanes), and the chip should time the block flat with
+  its netlist and SPEF before it freezes its own tree.

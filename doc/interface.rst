@@ -658,9 +658,9 @@ Revisions
 
 This document describes revision 02, which ID reports in its low byte.
 Revision 02 changes the rule for the missing-map event in frame control, on
-core_clk, and the ID value in the register block. It was first made as an ECO on
-the layout of revision 01 (release 1.2) and is the RTL's own from release 2.0
-on. Ports, timing budgets and every other rule are the same in both
+core_clk, and the ID value in the register block. It was first released in
+release 1.2, as an ECO on release 1.1's layout of revision 01, and is the RTL's
+own from release 2.0 on. Ports, timing budgets and every other rule are the same in both
 revisions.
 
 In revision 01 (releases 1.0 and 1.1), every mapped line that gets no map sets

@@ -1190,7 +1190,11 @@ pixel outputs) and one beside each of frame control, the register block, the
 map store, the fill, each tracker and the scale unit (at the centroid of the
 unit's standard cells). The clusters are made with the floorplan, unplaced.
 After global placement each is laid out in rows 8.64 um wide around its
-point, and legalization fits it between the cells already there. A cluster
+point, and legalization fits it between the cells already there. A point can
+fall on an SRAM, since a unit's cells may stand on both sides of one (lanes 6
+and 7 around tracker bank 1), and the rows then move sideways to the nearer
+side of the SRAM's halo. The register block's cells are placed beside frame
+control, so those two clusters stand side by side. A cluster
 holds 82 cells and 8 tie cells, 9.6 um2, so the eleven take 105.9 um2, 1.0%
 of the 10,609.2 um2 of other cells and taps at placement start.
 

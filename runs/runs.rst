@@ -235,3 +235,39 @@ the stage reached. The record of each run is the file named in the last column.
      - 0 R, 0 D
      - 13,093
      - release_1_2.rst
+   * - release 2.0 first layout, band of 78 rows, plain spare flops, clusters at whole-unit centroids (whole run stopped after gatesim when the layout was replaced)
+     - sign-off
+     - +32.4 func, +198.9 shift
+     - 0
+     - +13.1
+     - 0
+     - 0 R
+     - 13,292
+     - floorplan_2_0.rst
+   * - release 2.0 second layout, band of 76 rows, scan-type spare flops, lane-pair clusters, whole run with --record, SIGNOFF PASS, 88.94 mW
+     - sign-off
+     - +50.5 func, +153.1 shift
+     - 0
+     - +13.2
+     - 0
+     - 0 R, 0 D
+     - 13,160
+     - floorplan_2_0.rst
+   * - release 2.0 third layout, clusters moved clear of the SRAMs, whole run with --record at faa5366, SIGNOFF PASS, 88.65 mW
+     - sign-off
+     - +38.7 func, +205.0 shift
+     - 0
+     - +13.5
+     - 0
+     - 0 R, 0 D
+     - 13,134
+     - floorplan_2_0.rst
+   * - release 2.0 at 233d3d7, make release from a clean checkout, SIGNOFF PASS at the release bars, record 17 of 17, 88.65 mW, 36 min 51 s
+     - sign-off
+     - +38.7 func, +205.0 shift
+     - 0
+     - +13.5
+     - 0
+     - 0 R, 0 D
+     - 13,134
+     - release_2_0.rst

@@ -5,19 +5,18 @@ processor. It takes 8 pixels of 16 bits a cycle at 1.0 GHz and returns each one 
 clamp((raw - black - dark x scale) x gain), with per-pixel dark and gain values from compressed maps
 that the fabric streams in line by line, a black level tracked per column over the optical-black rows,
 and a dark scale that follows exposure and temperature once a frame. It is one flat block of about
-61,500 cells and ten SRAM macros in an L-shaped outline on ASAP7, built to long-life grade (a 6% aged
-late derate on top of 5% OCV). Release 1.2 is revision 02 of the block, a functional ECO on the
-layout of release 1.1. The sources on main now hold revision 02 in the RTL itself, for release 2.0
-(a new outline and spare gates); release 1.2 is rebuilt from its own commit, fda3b93.
+61,400 cells and ten SRAM macros in an L-shaped outline on ASAP7, built to long-life grade (a 6% aged
+late derate on top of 5% OCV). Release 2.0 is the derivative for the next tape-out: revision 02's
+function in the RTL, an L sized for the specification's 52% starting utilization, and 11 clusters of
+spare gates for metal-only ECOs.
 
-![Placed cells by unit, SRAMs, notch and pin groups](doc/fpn_corrector_layout.png)
+![Placed cells by unit, spare gate clusters, SRAMs, notch and pin groups](doc/fpn_corrector_layout.png)
 
 The picture shows the L with its notch, the ten SRAMs, the placed cells coloured by unit (lane slices 0
 to 7 with their decoders and FIFOs in a darker shade, map store and fill, tracker and scale, control and
-registers) and the pin groups on the outline. `make picture FINAL_DIR=build/eco/layout` draws it with
-`scripts/layout_picture.py` from the ECO's final DEF of the release 1.2 run; runs/fpn_corrector_routed.png
-shows the routed wires of release 1.1, of which the ECO changed 39 nets,
-and runs/fpn_corrector_eco_cells.png rings the 14 cells that the release 1.2 ECO added.
+registers), the spare gate clusters boxed in orange and the pin groups on the outline. `make picture`
+draws it with `scripts/layout_picture.py` from the final DEF of the release 2.0 run, and
+runs/fpn_corrector_routed.png shows its routed wires.
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the chip team's guide is
@@ -26,31 +25,89 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Targets and results
 
-All figures come from the release run of release 1.2 at commit fda3b93 (`make release THREADS=8` from a
-clean checkout), recorded in [runs/release_1_2.rst](runs/release_1_2.rst), and are those of the ECO's
-layout. The released RTL is frozen at 5882e5d, and revision 02 is the patch in eco/. Slacks and power
-that involve the SRAMs rest on their typical-only views and are estimates.
+All figures come from the release run of release 2.0 at commit 233d3d7 (`make release THREADS=8` from a
+clean checkout), recorded in [runs/release_2_0.rst](runs/release_2_0.rst). Slacks and power that
+involve the SRAMs rest on their typical-only views and are estimates.
 
 | target (specification) | limit | result |
 |---|---|---|
-| core_clk 1.0 GHz, setup at SS 0.63 V 100 C, 5% OCV plus 6% aged late derate, 30 ps uncertainty | slack >= 0 | +41.2 ps (func), +197.2 ps (shift at 200 MHz); +87.6 ps func without the ageing share (own timing, not signed off) |
+| core_clk 1.0 GHz, setup at SS 0.63 V 100 C, 5% OCV plus 6% aged late derate, 30 ps uncertainty | slack >= 0 (release bar +20 ps) | +38.7 ps (func), +205.0 ps (shift at 200 MHz); +88.9 ps func and +237.5 ps shift without the ageing share (own timing, not signed off) |
 | fabric_clk 800 MHz, reg_clk 100 MHz, asynchronous | slack >= 0, crossings bounded at 1.0 ns | included above; crossings check passes |
-| hold at SS and FF, 8 ps uncertainty | slack >= 0 | +29.2 ps at SS, +12.7 ps at FF |
-| port budgets: pixel in 450 ps, pixel out 500 ps, map stream 550 ps, register port 4 ns | in the SDC, met | sdc and slack pass; port skew 9.3 ps |
-| max transition at SS, data / clock | 80 / 50 ps | 66.7 ps / 45.9 ps (own check at every clock tree pin) |
-| clock wire above the leaf buffers on M6 and M7 | at least 90% | 98.1% (own check) |
-| SLVT share of cells | at most 32% | 8.6% (own check) |
+| hold at SS and FF, 8 ps uncertainty | slack >= 0 (release bar +12 ps at FF) | +31.4 ps at SS, +13.5 ps at FF |
+| port budgets: pixel in 450 ps, pixel out 500 ps, map stream 550 ps, register port 4 ns | in the SDC, met | sdc and slack pass; port skew 12.1 ps |
+| max transition at SS, data / clock | 80 / 50 ps | 63.4 ps / 45.4 ps (own check at every clock tree pin) |
+| clock wire above the leaf buffers on M6 and M7 | at least 90% | 96.8% (own check) |
+| SLVT share of cells | at most 32% | 7.6% (own check) |
 | pixel latency, input register to output register | fixed, at most 12 cycles | 9 cycles in every bench run |
 | throughput | 8 pixels a cycle | 8.0 (bench workload) |
-| starting utilization over the L | 52% | 50.2% (own check at placement start; the clock gates took about 8,000 enable multiplexers out of the frozen outline) |
-| outline fixed at RTL freeze (goal of the locked limits) | die area at most 53,266.3 um2 | 53,266.2 um2: 245.376 x 217.080 um box, notch 122.688 x 108.540 um |
-| static IR drop per rail, SRAMs at 3 and 5 mW | at most 2% | 1.15% (8.1 mV) |
-| power at TT on the workload (release 1.1 aim, not a limit of the specification) | at most 94.9 mW | 89.1 mW, 60.9 mW of it in the SRAMs (sign-off power check, estimate through the SRAMs) |
-| modes, full scan, clock gating | func and shift | both timed; 16 chains of up to 1,066 flops (own scan shift simulation passes); the RTL's gates on every lane slice, the trackers and the register block, and 861 gates from synthesis at the leaves |
-| cells | about 54,000 planned | 61,407 synthesized from the revision 02 RTL (planned size corrected in doc/plan.rst); 85,485 in the routed netlist with repair and clock buffers and gates, without taps and fill |
-| ECO on release 1.1's layout (goals set from the ECO's plan) | at most 20 cells added, none moved, at most 45 nets rerouted | 14 added, 0 moved, 0 removed or resized, 39 rerouted; ports, pins, pin order, outline, placement, clock tree, M8 and M9 unchanged (frozen check) |
+| starting utilization over the L | 52% (51.8 to 52.4%) | 52.28% with the spare gates, 51.99% without them (own check at placement start); 59.3% routed |
+| outline (goal of the locked limits) | die area at most 53,266.3 um2 | 51,411.2 um2: 245.376 x 209.520 um box, notch 122.688 x 104.760 um (release 1.2: 53,266.2 um2) |
+| static IR drop per rail, SRAMs at 3 and 5 mW | at most 2% | 1.07% (7.5 mV) on VDD, 1.00% on VSS |
+| power at TT on the workload (release 1.1 aim, not a limit of the specification) | at most 94.9 mW | 88.65 mW with the spare gates, 60.96 mW of it in the SRAMs (sign-off power check, estimate through the SRAMs) |
+| modes, full scan, clock gating | func and shift | both timed; 16 chains of up to 1,066 flops (own scan shift simulation passes); the RTL's gates and 861 from synthesis |
+| spare gates for metal-only ECOs | about 1% of the cell area, every unit served | 11 clusters of 82 cells and 8 tie cells (902 gates, 66 of them scan flops), 105.9 um2; inputs tied, outputs open, off the chains, each within 5.6 um of its centre (own check) |
+| cells | about 54,000 planned | 61,407 synthesized by sign-off's count (61,417 with the ten SRAMs), spares apart; 86,554 placed in the routed netlist with repair and clock buffers and gates and the 990 spare cells, without taps and fill |
 | signals M1 to M7, power M8 and M9 | | routing check passes with top layer M7 |
-| hand-off set | GDS, LEF, Liberty, netlist, SPEF, SDC, aged timing, clock layers, register map | all built from the ECO's layout and present, parasitics and timing reports from its sign-off run (runs/handoff_manifest.txt) |
+| hand-off set | GDS, LEF, Liberty, netlist, SPEF, SDC, aged timing, clock layers, register map, spare list | all built from the final layout and present, parasitics and timing reports from its sign-off run (runs/handoff_manifest.txt) |
+
+## Release 2.0
+
+Release 2.0 is commit 233d3d7. From a clean checkout with an empty build folder, `make release
+THREADS=8` built the layout, gave **SIGNOFF PASS** at the release bars with the locked revision 02
+bench (31 checks passed; frozen, antenna and levels not applicable; record 17 of 17 within 2% of
+runs/signoff.csv), passed every one of the project's own checks and built the hand-off set in
+36 minutes 51 seconds (runs/release_2_0.rst). A checkout of 233d3d7 and `make release THREADS=8` rebuild it.
+
+What changed against release 1.2:
+
+- Revision 02 is in the sources. The ECO's patches of the RTL, the model, the cases and the register
+  map generator were applied, the test cases made again (equal to the locked bench's), and the bench
+  runs missing_rule and missing_resets with the others. A planted fault that puts the old rule back
+  fails missing_rule. The RTL is frozen again there (doc/plan.rst, Revision 02 ECO).
+- The L is 7.56 um shorter: the band of rows below the bank columns went from 90 to 76 rows, since
+  the width is held by the strips beside the bank columns (doc/plan.rst, Release 2.0). The die box is
+  1,855 um2 smaller, and every pin group keeps its edge and order; pins on the west and inner edges
+  moved down by up to 7.5 um, those on the south edge did not move (doc/integration.rst, Release 2.0
+  derivative notice).
+- Eleven clusters of spare gates stand beside each pair of lanes, frame control, the register block,
+  the map store, the fill, each tracker and the scale unit. Their flops are scan flops with tied scan
+  pins, so a metal-only ECO keeps the block fully scanned. scripts/spare_list.py checks them and writes
+  the hand-off's spare list.
+- The own checks hold utilization with and without the spares to 51.8 to 52.4%, fail a plain flop
+  that is no synchronizer, and the hand-off comparison gives a table of pin moves and of the port
+  timing of the models.
+
+Figures that moved against release 1.2, and why:
+
+- Setup at SS is +38.7 ps against +41.2 ps. The worst path is still the low half of the gain product
+  in a lane (slice 5). Its slack follows placement: two layouts of the new outline that differed only in
+  where one spare cluster stood gave +50.5 and +38.7 ps on the same path (runs/floorplan_2_0.rst).
+- Setup in shift mode is +205.0 ps against +197.2 ps.
+- Hold at FF is +13.5 ps against +12.7 ps, on a pixel input and on hops from the trackers into the lanes.
+- Power at TT is 88.65 mW against 89.08 mW; the spare gates draw no measurable power (their leakage is
+  0.12 uW in all, by the sign-off power check).
+- IR drop is 1.07% against 1.15%, and the routed utilization 59.3% against 57.1%, both from the
+  smaller core.
+- The timing models keep every pin and arc; the largest rise of a hold constraint at FF is on
+  map_tvalid (26.4 to 43.2 ps), and the largest fall of a minimum clock-to-output at FF on
+  pix_out_ob_row (196.1 to 175.5 ps) (doc/integration.rst, Release 2.0 derivative notice).
+
+Open, with the reasons (no check fails on any of them):
+
+- Those of release 1.2 below, unchanged: the five surviving mutants, the SRAMs' typical-only views,
+  the 128 idle cycles before a mapped line, 61,400 cells against 54,000 planned, the short reg_clk scan
+  chain, the flat-timing hold margin, ECO-5 and ECO-6, a CORRECT_EN-gated queue flush or release that
+  no bench run would catch, and what sign-off samples or estimates. Starting utilization, open since
+  release 1.1, is now met.
+- The locked die-area goal is still release 1.0's box (at most 53,266.3 um2), which the new box meets
+  with 1,855 um2 to spare; the own floorplan check holds the utilization window instead.
+- No metal-only ECO has been made with the spares yet, so the scheme is checked only by the own
+  spare list, sign-off's structure, equiv, rtl, lvs and power checks with the spares in place, and
+  the plan's description of the layers such an ECO would change.
+- The frame control and register block clusters stand side by side, because the register block's
+  cells are placed beside frame control, away from the register port's pins on the west edge.
+- The spare flops' 66 clock pins are tied low, so the timer reports them as unclocked; sign-off's
+  clocks and constrained checks pass with them.
 
 ## Release 1.2
 
@@ -64,12 +121,12 @@ it and signed that off with its own configuration (signoff/fpn_corrector_rev02.t
 at the release bars for both, with the ECO's frozen check passing against release 1.1's final layout.
 It then passed every one of the project's own checks on the ECO's layout and built the hand-off set
 from it, in 60 minutes (runs/release_1_2.rst). A checkout of fda3b93 and `make release THREADS=8`
-rebuild it; later commits change only documents and run records.
+rebuild it; the commits after it up to ae022c9 changed only documents and run records.
 
-How it is made: the released RTL and layout scripts stay as they are. Every change of revision 02 (RTL,
-model, bench, cases and the register map generator) is a patch in eco/ that make applies to a copy in
-the build folder. The patched RTL is synthesized by the same script, and sign-off proves the ECO's
-netlist equal to that synthesis and to the patched RTL. eco/layout.tcl edits release 1.1's final
+How it was made, at fda3b93: the released RTL and layout scripts stayed as they were. Every change of
+revision 02 (RTL, model, bench, cases and the register map generator) was a patch in eco/ that make
+applied to a copy in the build folder. The patched RTL was synthesized by the same script, and sign-off
+proved the ECO's netlist equal to that synthesis and to the patched RTL. eco/layout.tcl edited release 1.1's final
 database by hand: 12 gates, one slew buffer and one hold cell, placed in free sites beside their pins
 with every base cell locked, and 39 nets routed again (runs/eco_rev02.rst). A metal-only version would
 have needed spare gates that release 1.1 does not have (doc/plan.rst, Revision 02 ECO).
@@ -80,7 +137,7 @@ and 8 pixels a cycle. The bench has two new runs, missing_rule and missing_reset
 that brings back the old rule fails missing_rule. The integration notes say what changed in the views
 (doc/integration.rst, Release 1.2 ECO notice).
 
-Open, with the reasons (no check fails on any of them):
+Open in release 1.2, with the reasons (no check failed on any of them):
 
 - Those of release 1.1 below, unchanged: the five surviving mutants (the draw of the patched RTL is the
   same, with no mutant in the new code), the SRAMs' typical-only views, starting utilization 50.2%,
@@ -91,20 +148,18 @@ Open, with the reasons (no check fails on any of them):
   one frame, and an event in the last cycles before a core reset can be lost from STATUS
   (doc/design_review.rst, ECO-5 and ECO-6). Both were seen only in scratch simulations.
 - A flush or release of the map queue gated by CORRECT_EN would not be caught by any bench run: a
-  decoder start clears the FIFOs and a line without a map pops nothing, so we believe neither is
+  decoder start clears the FIFOs and a line without a map pops nothing, so neither is expected to be
   visible at the ports.
 - The ECO's timing models keep every pin and arc of release 1.1's, but the worst hold constraint of
   reg_addr at FF is 30.3 ps against 28.6 ps (doc/integration.rst, Release 1.2 ECO notice). The ID
-  decode was padded to release 1.1's worst hold slack from reg_addr on our own timing, and the model
+  decode was padded to release 1.1's worst hold slack from reg_addr on the project's own timing, and the model
   still moved by 1.7 ps; the register port's worst, at reg_wdata, is unchanged at 57.6 ps.
 - The release runs at d8528dd and 3c79fb1 signed off the same layouts, but their hand-off sets were
   wrong: the first carried revision 01's register map, the second took its own extraction instead of
   sign-off's and its manifest named the wrong judged layout. Both are mended, with a check for each
   (runs/release_1_2.rst).
-- The ECO's bench cases are made by the patched model in the build folder and are not committed; a
-  change of the model changes them. Each stays under 1 MB: sign-off copies a built file over 1 MB into
-  its run only if the run reads it, once the project with its build folder is past 3 GB, so a larger
-  case would need a `needs` entry in the planted fault of signoff/fpn_corrector_rev02.toml.
+- The ECO's bench cases were made by the patched model in the build folder and were not committed in
+  release 1.2. From release 2.0 they are committed in tests/cases with the others.
 
 ## Release 1.1
 
@@ -130,7 +185,7 @@ What changed, in the order of what it gained (runs/power_recovery.rst):
 - Hold repair may use the kit's delay cells, repairs only the ends under its margin, and keeps 100 ps
   of setup slack before it pads a shared stem (runs/hold_repair.rst). Hold cells fell from 7,522 to
   6,550, and the pixel valid input into the slice clock gates, the worst path of release 1.0, left
-  the worst paths at SS (+62 ps by our own timing on the release run's extraction).
+  the worst paths at SS (+62 ps by the project's own timing on the release run's extraction).
 
 Against release 1.0, power at TT fell from 98.7 to 89.1 mW, which takes 9.6 mW (25%) off the
 37.7 mW outside the SRAMs, against the 10% (94.9 mW) that release 1.1 aimed at. The SRAMs draw the
@@ -147,7 +202,7 @@ Open, with the reasons (no check fails on any of them):
 
 - Five mutants survive the sign-off's draw: 26, 29 and 101 are believed equivalent but not proven (the
   equivalence checker ends without an answer on the whole block, and the SRAMs are free boxes to it), 90
-  shows only in a read timing that the specification leaves free, and 97 is proven equivalent by our
+  shows only in a read timing that the specification leaves free, and 97 is proven equivalent by the project's
   own proof but not by the sign-off's (runs/mutant_survivors.rst). They are weaknesses of the bench.
 - The SRAMs (fakeram_256x64, fakeram_256x128) have a typical timing view only. The SDC derates them by
   1.16 and 0.90, and every slack through them is an estimate, as is their power, which the
@@ -162,7 +217,7 @@ Open, with the reasons (no check fails on any of them):
   registers (doc/plan.rst, cell count).
 - The reg_clk scan chain holds 264 flops against about 1,066 on the others, because that clock domain
   has only 264 scan flops and chains stay inside one domain.
-- The hold margin of 12 ps at FF for flat timing at the chip rests on an ECO repair to 15 ps on our
+- The hold margin of 12 ps at FF for flat timing at the chip rests on an ECO repair to 15 ps on the project's
   own extraction, because sign-off reads scan hops up to 3 ps worse.
 - The sign-off DRC ran on 110 of 550 windows of the die, its rtl check rests 828 of 49,871 compare
   points on random cycles, the clock slew check reads the SS extraction for every corner, and the
@@ -183,14 +238,25 @@ The project needs the installed `signoff` command, which is the project's sign-o
 synthesis, place-and-route, simulation and equivalence tools named in [tools/README.rst](tools/README.rst),
 with OpenROAD, KLayout, Verilator and the ASAP7 platform of OpenROAD-flow-scripts.
 
+Quick start, from a clean checkout (`build/` may be a link to a larger disk; a whole run fills about
+5 GB):
+
+    make gds THREADS=8                          # synthesis and layout, about 6 minutes on 8 threads
+    make check-floorplan check-spares picture   # floorplan and scan targets, spare list, pictures
+    make signoff THREADS=8                      # the whole sign-off run and the own checks, about 35 minutes
+
+Only a last line of SIGNOFF PASS is a sign-off. `make release THREADS=8` does the same at the release
+bars and builds the hand-off set.
+
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants, the four-state check, the flow through placement, equivalence of the placed netlist, the early sign-off run, the floorplan and scan target checks and the self-tests of the own checks, the register map generator and the hand-off comparison |
+| `make ci` | the test command: bench, coverage and mutants, the four-state check, the flow through placement, equivalence of the placed netlist, the early sign-off run, the floorplan and scan target checks and the self-tests of the own checks, the spare list, the register map generator and the hand-off comparison |
 | `make gds` | the flow from synthesis to the merged GDS in `build/layout` |
-| `make signoff THREADS=8` | the whole sign-off run, then the project's own checks (utilization, SLVT share, clock layers, clock slew, derates, scan shift simulation, four-state check); runs/signoff.csv was recorded at 8 threads |
+| `make signoff THREADS=8` | the whole sign-off run, then the project's own checks (utilization, SLVT share, clock layers, spare gates, clock slew, derates, scan shift simulation, four-state check); runs/signoff.csv was recorded at 8 threads |
 | `make release THREADS=8` | the layout, the sign-off run at the release bars, the own checks and the hand-off set |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, both SDCs, the aged timing and clock-layer reports, the register map and a manifest of the final layout in `build/handoff`, described in [doc/integration.rst](doc/integration.rst) |
-| `make compare-handoff OLD_HANDOFF=folder` | a reStructuredText table of the views that changed between that hand-off set and `build/handoff` (or NEW_HANDOFF): files, LEF pins, Liberty pins and arcs, netlist instances and SPEF nets |
+| `make compare-handoff OLD_HANDOFF=folder` | a reStructuredText table of the views that changed between that hand-off set and `build/handoff` (or NEW_HANDOFF): files, LEF pins, Liberty pins and arcs, netlist instances and SPEF nets, with tables of the pins that moved and of the port timing of the models |
+| `make check-spares` | the spare gate list of the final DEF in `build/spares`, which fails on an unplaced spare, an input off its tie, a driven output, a spare on a scan net, or a cluster's mix or spread off the settings |
 | `make regmap` | the register map view of revision 02 (CSV and C header) from the register tables of doc/interface.rst, and the config case made from it |
 | `make worst-paths` | the worst setup and hold paths of the whole run, summarized |
 | `make slew-gap` | each layout stage's slew estimate against sign-off's SS extraction, in `build/slew_gap/report.txt` (runs/slew_margin.rst) |
