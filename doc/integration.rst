@@ -541,13 +541,13 @@ run, and rebuilds the layout first when its inputs have changed.
 The parasitics and the timing report come from the whole sign-off run when
 that run judged the same final.def (its report holds the file's hash).
 Otherwise the views sessions extract the final database with the platform's
-rules, and the timing report comes from our own report_checks, one session
+rules, and the timing report comes from the project's own report_checks, one session
 per mode and corner, with the mode's full SDC. The kit's extraction rules
 have a single corner, so the three SPEF files hold the same values.
 
 The timing report also gives the worst setup slack at SS without the
 ageing share of the late cell derate (cells at 1.05 instead of 1.11, the rest
-unchanged), from our own timing sessions on the same layout and parasitics.
+unchanged), from the project's own timing sessions on the same layout and parasitics.
 It shows what the long-life grade costs, and is not a signed-off figure.
 
 ``make handoff`` stops when the clock trunk wire on M6 and M7 is under its

@@ -148,6 +148,22 @@ product, now in slice 5); that path's slack follows placement by about 12 ps
 wires. The placed count includes the 990 spare cells. The figures of the
 release 1.2 column are those of release_1_2.rst.
 
+New-user trial and CI
+---------------------
+
+The README's quick start was followed as written in a fresh clone of dbbb109,
+with an empty HOME and the build folder linked to an empty folder: ``make gds
+THREADS=8`` (4 min 53 s), ``make check-floorplan check-spares picture`` (48 s,
+every floorplan and scan target and the spare list passing, both pictures
+drawn) and ``make signoff THREADS=8`` (SIGNOFF PASS fpn_corrector: 31 passed;
+not applicable: frozen, antenna, levels, and every own check passing), 37 min
+49 s in all, with the first 12 minutes beside the CI run below. Its final.def
+is this run's, 88df689a...86eaaa. Nothing in the quick start had to be
+changed. The build folder held 4.9 GB at the end.
+
+.ci/run passed in another fresh clone of dbbb109 with an empty HOME in 12 min
+34 s at 4 threads.
+
 Not checked here
 ----------------
 

@@ -246,7 +246,10 @@ Quick start, from a clean checkout (`build/` may be a link to a larger disk; a w
     make signoff THREADS=8                      # the whole sign-off run and the own checks, about 35 minutes
 
 Only a last line of SIGNOFF PASS is a sign-off. `make release THREADS=8` does the same at the release
-bars and builds the hand-off set.
+bars and builds the hand-off set. These three commands, run as written in a fresh clone of dbbb109 with
+an empty HOME, gave SIGNOFF PASS and passed every own check in 38 minutes (runs/release_2_0.rst).
+
+Where the tools are concerned, [tools/README.rst](tools/README.rst) names the one that runs each step.
 
 | command | what it does |
 |---|---|
