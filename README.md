@@ -249,8 +249,6 @@ Only a last line of SIGNOFF PASS is a sign-off. `make release THREADS=8` does th
 bars and builds the hand-off set. These three commands, run as written in a fresh clone of dbbb109 with
 an empty HOME, gave SIGNOFF PASS and passed every own check in 38 minutes (runs/release_2_0.rst).
 
-Where the tools are concerned, [tools/README.rst](tools/README.rst) names the one that runs each step.
-
 | command | what it does |
 |---|---|
 | `make ci` | the test command: bench, coverage and mutants, the four-state check, the flow through placement, equivalence of the placed netlist, the early sign-off run, the floorplan and scan target checks and the self-tests of the own checks, the spare list, the register map generator and the hand-off comparison |
