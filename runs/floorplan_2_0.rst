@@ -75,7 +75,7 @@ cell area, routed (um2)       13,093        13,292        13,160        13,134
 ============================  ============  ============  ============  ============
 
 In the second and third layouts the worst setup paths are the low half of
-the gain product in slice 5's lane, the same path at +50.5 and +38.7 ps:
+the gain product in slice 5's lane, at +50.5 and +38.7 ps:
 moving one cluster by 10 um was enough to shift it by 12 ps, so that path's
 slack follows placement by about that much. pix_in_valid into the slice
 clock gates is no longer among the five worst. The worst shift path in the

@@ -81,7 +81,7 @@ Figures that moved against release 1.2, and why:
 
 - Setup at SS is +38.7 ps against +41.2 ps. The worst path is still the low half of the gain product
   in a lane (slice 5). Its slack follows placement: two layouts of the new outline that differed only in
-  where one spare cluster stood gave +50.5 and +38.7 ps on the same path (runs/floorplan_2_0.rst).
+  where one spare cluster stood gave +50.5 and +38.7 ps on that lane's product (runs/floorplan_2_0.rst).
 - Setup in shift mode is +205.0 ps against +197.2 ps.
 - Hold at FF is +13.5 ps against +12.7 ps, on a pixel input and on hops from the trackers into the lanes.
 - Power at TT is 88.65 mW against 89.08 mW; the spare gates draw no measurable power (their leakage is
@@ -89,8 +89,8 @@ Figures that moved against release 1.2, and why:
 - IR drop is 1.07% against 1.15%, and the routed utilization 59.3% against 57.1%, both from the
   smaller core.
 - The timing models keep every pin and arc; the largest rise of a hold constraint at FF is on
-  map_tvalid (26.4 to 43.2 ps), and the largest fall of a minimum clock-to-output at FF on
-  pix_out_ob_row (196.1 to 175.5 ps) (doc/integration.rst, Release 2.0 derivative notice).
+  map_tvalid (26.4 to 41.9 ps), and the largest fall of a minimum clock-to-output at FF on
+  pix_out_ob_row (196.1 to 174.3 ps) (doc/integration.rst, Release 2.0 derivative notice).
 
 Open, with the reasons (no check fails on any of them):
 
