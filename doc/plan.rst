@@ -1153,8 +1153,9 @@ The 2.0 column comes from make floorplan and make scan-swap on the
 revision 02 netlist (61,417 synthesized cells). Once a layout of this outline
 closes, the box stays as it is. scripts/check_floorplan.py fails a placement
 start whose utilization, with or without the spare gates, is outside the
-window. The locked limits still cap the die at 53,266.3 um2, the box of
-release 1.0, which the new box meets with 1,855 um2 to spare.
+window. The locked limits cap the die at 51,411.2 um2, this box, fixed at
+the second RTL freeze (releases 1.0 to 1.2 were held to 53,266.3 um2); the
+release 2.0 layout meets that goal.
 
 **Floorplan at the new size.** Every quarter loses 3.78 um of height and
 keeps its width. The banks stay flush with the north edge in the same four

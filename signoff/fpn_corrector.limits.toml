@@ -85,8 +85,9 @@ min = 8.0
 figure = "bench_max_latency_cycles"
 max = 12
 
-# The outline fixed at RTL freeze: a 245.376 x 217.080 um bounding box around the L, whose
-# core gave 52.4% starting utilization (the specification's 52%)
+# The outline fixed at the second RTL freeze (revision 02): a 245.376 x 209.520 um bounding box
+# around the L, whose core gives 52.3% starting utilization with the spare gates and 52.0%
+# without them (the specification's 52%)
 [[goal]]
 figure = "die_area_um2"
-max = 53266.3
+max = 51411.2
