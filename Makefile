@@ -118,6 +118,70 @@ eco: $(LAYOUT_DIR)/7_eco.odb
 finish: $(LAYOUT_DIR)/final.odb
 gds: $(LAYOUT_DIR)/final.gds
 
+# Revision 03 ECO
+# The released RTL and layout scripts stay as they are, so make still rebuilds release 2.0's
+# layout byte for byte. The ECO's RTL, model, scenario and register view changes are patches in
+# eco/ that are applied to a copy in the build folder, and eco/layout.tcl rewires spare gates in
+# release 2.0's final layout with the metal layers above M4 held.
+ECO_DIR := $(BUILD)/eco
+ECO_SOURCE := $(ECO_DIR)/source
+ECO_SYNTH := $(ECO_DIR)/synth
+ECO_LAYOUT := $(ECO_DIR)/layout
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_COPIED := rtl tb model scripts/regmap.py doc/interface.rst tests/cases design.json
+ECO_RTL_FILES := $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
+ECO_CONFIG := signoff/$(TOP)_rev03.toml
+ECO_SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)-rev03
+ECO_LAYOUT_SCRIPTS := eco/layout.tcl eco/splice_routes.py eco/finish.tcl
+
+# The run of the locked bench whose place revision 03's run takes, since sign-off takes twelve at most
+ECO_LEFT_OUT := escapes
+
+# Patched copy, with every test case made again by the patched model
+$(eval $(call stamp,eco_source,eco/design.py $(ECO_PATCHES) $(shell find $(ECO_COPIED) -type f -not -path '*__pycache__*' | LC_ALL=C sort)))
+$(ECO_SOURCE)/done: $(STAMPS)/eco_source.sha256
+	rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
+	tar -cf - --exclude=__pycache__ $(ECO_COPIED) | tar -xf - -C $(ECO_SOURCE)
+	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SOURCE) < $$patch || exit 1; done
+	cd $(ECO_SOURCE) && $(PYTHON) -m model.generate --out tests/cases > /dev/null
+	$(PYTHON) eco/design.py $(ECO_SOURCE) --left-out $(ECO_LEFT_OUT) > $(ECO_DIR)/design.json
+	$(PYTHON) $(ECO_SOURCE)/scripts/regmap.py $(ECO_SOURCE)/doc/interface.rst --out $(ECO_DIR)/regmap
+	cp $< $@
+$(ECO_DIR)/design.json $(ECO_RTL_FILES): $(ECO_SOURCE)/done
+
+# Synthesis of the patched RTL, which the ECO's netlist must equal
+$(eval $(call stamp,eco_synth,tools/synth.tcl tools/tools.mk $(ECO_SOURCE)/done $(FUNC_SDC) $(KIT_DIR)/done))
+$(ECO_SYNTH)/$(TOP).v: $(STAMPS)/eco_synth.sha256
+	rm -rf $(ECO_SYNTH) && mkdir -p $(ECO_SYNTH)
+	$(call SYNTHESIS_OF,$(ECO_RTL_FILES),$(ECO_SYNTH)) > $(ECO_SYNTH)/synth.log 2>&1 || (tail -20 $(ECO_SYNTH)/synth.log; exit 1)
+
+# Rewiring of the final layout, then its GDS
+$(eval $(call stamp,eco_layout,$(ECO_LAYOUT_SCRIPTS) flow/settings.tcl $(LAYOUT_HOOKS) $(FUNC_SDC) $(LAYOUT_DIR)/final.def $(KIT_DIR)/done))
+$(ECO_LAYOUT)/final.odb: $(STAMPS)/eco_layout.sha256
+	rm -rf $(ECO_LAYOUT) && mkdir -p $(ECO_LAYOUT)
+	BASE_LAYOUT_DIR=$(LAYOUT_DIR) $(call LAYOUT_RUN_IN,eco/layout.tcl,$(ECO_LAYOUT)) > /dev/null \
+		|| (tail -30 $(ECO_LAYOUT)/layout.log; exit 1)
+	$(PYTHON) eco/splice_routes.py $(ECO_LAYOUT)/eco_netlist.def $(ECO_LAYOUT)/eco_routed.def \
+		--base $(LAYOUT_DIR)/final.def --nets $(ECO_LAYOUT)/reports/eco_nets.txt \
+		--out $(ECO_LAYOUT)/final.def --report $(ECO_LAYOUT)/reports/eco_layers.tsv
+	$(call LAYOUT_RUN_IN,eco/finish.tcl,$(ECO_LAYOUT)) > /dev/null || (tail -30 $(ECO_LAYOUT)/finish.log; exit 1)
+$(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/final.v: $(ECO_LAYOUT)/final.odb
+
+$(eval $(call stamp,eco_gds,flow/gds.py $(ECO_LAYOUT)/final.def))
+$(ECO_LAYOUT)/final.gds: $(STAMPS)/eco_gds.sha256
+	$(PYTHON) flow/gds.py $(ECO_LAYOUT)/final.def $@
+
+.PHONY: eco-source eco-synth eco-layout eco-gds eco-build bench-eco eco-own-checks eco-handoff eco-signoff
+eco-source: $(ECO_SOURCE)/done
+eco-synth: $(ECO_SYNTH)/$(TOP).v
+eco-layout: $(ECO_LAYOUT)/final.odb
+eco-gds: $(ECO_LAYOUT)/final.gds
+eco-build: eco-source eco-synth eco-gds
+
+# The ECO's bench: the locked testbench on the patched copy's cases
+bench-eco: eco-source
+	signoff run -j $(THREADS) -D build=$(BUILD) $(ECO_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench-rev03
+
 # Final views
 # Checks, pictures and hand-off read the final layout in FINAL_DIR.
 FINAL_DIR := $(LAYOUT_DIR)

@@ -1,0 +1,262 @@
+# Revision 03 ECO on release 2.0's final layout: spare gates rewired, metal only
+
+source [file dirname [info script]]/../flow/settings.tcl
+set_thread_count $threads
+read_physical_libraries
+set base_dir [setting_from_env BASE_LAYOUT_DIR build/layout]
+
+# The session starts from the DEF, since the held nets below are made special, and the
+# router crashed on that from the .odb.
+read_def $base_dir/final.def
+set db [ord::get_db]
+set block [ord::get_db_block]
+file mkdir $layout_dir/reports
+
+# Wiring faults of the base, which the ECO may not add to
+set base_wiring_faults [check_wiring -verbose]
+set report [open $layout_dir/reports/base_wiring.txt w]
+puts $report $base_wiring_faults
+close $report
+
+# Lookups
+proc instance {name} {
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL"} {
+    error "ECO: no instance $name in the base"
+  }
+  return $inst
+}
+
+proc expect_master {name pattern} {
+  set master [[[instance $name] getMaster] getName]
+  if {![string match $pattern $master]} {
+    error "ECO: $name is $master, expected $pattern"
+  }
+}
+
+proc pin_net {name pin} {
+  set iterm [[instance $name] findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "ECO: $name/$pin is not connected"
+  }
+  return [$iterm getNet]
+}
+
+proc net {name} {
+  set found [$::block findNet $name]
+  if {$found eq "NULL"} {
+    error "ECO: no net $name in the base"
+  }
+  return $found
+}
+
+proc expect_driver {net_name inst_name pin} {
+  set iterm [[instance $inst_name] findITerm $pin]
+  if {[$iterm getNet] ne [net $net_name]} {
+    error "ECO: $net_name is not driven by $inst_name/$pin"
+  }
+}
+
+# Netlist edits
+# Nets whose pins change are routed again. A spare input leaves its tie net, which is then
+# routed again without it, and a spare output drives a new net eco_NAME.
+set touched [dict create]
+set used [dict create]
+
+proc touch {net} {
+  dict set ::touched [$net getName] $net
+}
+
+proc use_spare {spare function inputs output} {
+  if {![string match spare_registers_* $spare] && ![string match spare_frame_control_* $spare]} {
+    error "ECO: $spare is not a spare of the register block or frame control"
+  }
+  set inst [instance $spare]
+  foreach {pin net} $inputs {
+    set iterm [$inst findITerm $pin]
+    set tie [$iterm getNet]
+    if {$tie eq "NULL" || ![string match spare_*_tie_*_low [$tie getName]]} {
+      error "ECO: $spare/$pin is not on a spare tie net"
+    }
+    touch $tie
+    $iterm disconnect
+    $iterm connect $net
+    touch $net
+  }
+  lassign $output pin name
+  set iterm [$inst findITerm $pin]
+  if {[$iterm getNet] ne "NULL"} {
+    error "ECO: $spare/$pin is already connected"
+  }
+  set net [odb::dbNet_create $::block eco_$name]
+  $iterm connect $net
+  touch $net
+  dict set ::used $spare $function
+  return $net
+}
+
+proc move_load {name pin net} {
+  set iterm [[instance $name] findITerm $pin]
+  touch [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $net
+  touch $net
+}
+
+# Base nets
+# Names from release 2.0's netlist, each checked against its driver. The synchronized
+# acknowledge is read inverted at the second stage's QN, and the reset of the register side
+# of the configuration crossing at the buffers that serve its synchronizers.
+set sync_stage2 {u_config_cdc.u_sync_acknowledge.sync_stage2$_DFF_P_}
+expect_master $sync_stage2 DFFHQNx1*
+set acknowledge_n [pin_net $sync_stage2 QN]
+set crossing_reset [pin_net {u_config_cdc.u_sync_acknowledge._04_} B]
+set crossing_reset_n [pin_net {u_config_cdc.u_sync_acknowledge._05_} A]
+expect_driver [$crossing_reset getName] load_slew94143 Y
+expect_driver [$crossing_reset_n getName] rebuffer105819 Y
+
+# Staging clock gate, and the hold term of staged_ctrl[2]: D = write & wdata & !rst | Q & keep.
+# _0213_ is keep, and _0214_ its inverse, the CTRL write.
+set staging_gate u_regs.u_clock_gate.u_icg
+expect_master $staging_gate ICG*
+set staging_enable [pin_net $staging_gate ENA]
+expect_driver [$staging_enable getName] u_regs.u_clock_gate._02_ Y
+set restart_flop {u_regs.staged_ctrl\[2\]$_DFFE_PP_}
+set restart_mux u_regs._0541_
+expect_master $restart_mux AO32*
+expect_driver [[pin_net $restart_flop D] getName] $restart_mux Y
+set keep [pin_net $restart_mux B2]
+set ctrl_write [pin_net u_regs._0538_ Y]
+expect_driver [$keep getName] u_regs._0537_ Y
+if {[[pin_net u_regs._0538_ A] getName] ne [$keep getName]} {
+  error "ECO: u_regs._0538_ does not invert the keep term of staged_ctrl\[2\]"
+}
+
+# Read data bits 0 and 1. u_regs._0012_ and u_regs._0017_ are both low only at address 0x000
+# (ID), where a completed read loads 0x4650_4E02, so bit 1's D input there is the read
+# strobe. Their OR, u_regs._0067_, and its buffered copies run on M5 and M6, which the ECO
+# holds.
+set rdata0_flop {u_regs.reg_rdata\[0\]$_SDFF_PP0_}
+set rdata1_flop {u_regs.reg_rdata\[1\]$_SDFF_PP0_}
+set rdata0 [pin_net $rdata0_flop D]
+set rdata1 [pin_net $rdata1_flop D]
+set address_high [net u_regs._0012_]
+set address_low [net u_regs._0017_]
+expect_driver u_regs._0012_ u_regs._0336_ Y
+expect_driver u_regs._0017_ u_regs._0341_ Y
+if {[[pin_net u_regs._0391_ B] getName] ne "u_regs._0017_"} {
+  error "ECO: u_regs._0391_ does not read u_regs._0017_"
+}
+
+# Clock of the new register: the leaf of the second synchronizer stage, so that the short path
+# between them sees little skew
+set leaf_clock [pin_net $sync_stage2 CLK]
+if {![string match clknet_leaf_*_reg_clk [$leaf_clock getName]]} {
+  error "ECO: $sync_stage2 is clocked by [$leaf_clock getName], not a reg_clk leaf"
+}
+
+# Copy acknowledge
+# acknowledge_seen follows the synchronized acknowledge, and clears with the crossing's reset.
+# copy_acknowledged is their difference, masked while that reset is asserted.
+set seen_next [use_spare spare_registers_nor2x1_0 "acknowledge_seen reset term" \
+  [list A $acknowledge_n B $crossing_reset] {Y acknowledge_seen_next}]
+set seen_n [use_spare spare_registers_sdfhx1_2 "acknowledge_seen register" \
+  [list D $seen_next CLK $leaf_clock] {QN acknowledge_seen_n}]
+set acknowledge_change [use_spare spare_registers_xor2x1_0 "acknowledge change" \
+  [list A $acknowledge_n B $seen_n] {Y acknowledge_change}]
+set copy_acknowledged [use_spare spare_registers_and2x2_0 copy_acknowledged \
+  [list A $acknowledge_change B $crossing_reset_n] {Y copy_acknowledged}]
+
+# TRACK_RESTART clear
+# The staging clock also runs in the cycle of the clear, and the keep term of staged_ctrl[2]
+# drops then, so the bit loads 0 unless a CTRL write completes in that cycle.
+set enable [use_spare spare_registers_or2x2_1 "staging clock enable" \
+  [list A $staging_enable B $copy_acknowledged] {Y staging_enable}]
+move_load $staging_gate ENA $enable
+set keep_new [use_spare spare_registers_nor2x1_4 "TRACK_RESTART keep term" \
+  [list A $ctrl_write B $copy_acknowledged] {Y restart_keep}]
+move_load $restart_mux B2 $keep_new
+
+# ID revision 03
+# Bit 0 of a read at 0x000 takes bit 1's read strobe, so ID reads 0x4650_4E03.
+set id_hit [use_spare spare_registers_nor2x1_2 "ID address decode" \
+  [list A $address_high B $address_low] {Y id_hit}]
+set rdata0_new [use_spare spare_registers_ao21x1_0 "ID bit 0" \
+  [list A1 $rdata1 A2 $id_hit B $rdata0] {Y rdata0}]
+move_load $rdata0_flop D $rdata0_new
+
+puts "ECO: [dict size $used] spare cells used, [dict size $touched] nets change pins"
+set report [open $layout_dir/reports/eco_spares.txt w]
+dict for {spare function} $used {
+  puts $report "$spare\t[[[instance $spare] getMaster] getName]\t$function"
+}
+close $report
+set report [open $layout_dir/reports/eco_nets.txt w]
+foreach name [lsort [dict keys $touched]] {
+  puts $report $name
+}
+close $report
+
+# Patched netlist
+# The changed nets lose their wires, and the DEF of the edited netlist keeps every other
+# wire as the base has it. The routes made below are spliced into it.
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+write_def $layout_dir/eco_netlist.def
+
+# Held nets
+# The router moves neighbours of the nets it routes, whatever their wire type, so every net
+# that the ECO leaves alone becomes special for this session, with its shapes as special
+# wires. Only the changed nets are then routed, on M2 to M4.
+proc hold_net {net} {
+  set wire [$net getWire]
+  set swire [odb::dbSWire_create $net ROUTED]
+  set itr [odb::dbWireShapeItr]
+  set shape [odb::new_dbShape]
+  $itr begin $wire
+  set count 0
+  while {[$itr next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via ne "NULL"} {
+        set box [$via getBBox]
+        odb::dbSBox_create $swire $via [expr {[$shape xMin] - [$box xMin]}] \
+          [expr {[$shape yMin] - [$box yMin]}] NONE
+      } else {
+        set via [$shape getVia]
+        set box [$via getBBox]
+        odb::dbSBox_create $swire $via [expr {[$shape xMin] - [$box xMin]}] \
+          [expr {[$shape yMin] - [$box yMin]}] NONE
+      }
+    } else {
+      odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] \
+        [$shape xMax] [$shape yMax] NONE
+    }
+    incr count
+  }
+  odb::dbWire_destroy $wire
+  $net setSpecial
+  return $count
+}
+
+set held 0
+set shapes 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $touched [$net getName]] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  incr shapes [hold_net $net]
+  incr held
+}
+puts "ECO: $held nets held with $shapes shapes"
+
+# Routing of the changed nets
+set_routing_layers -signal M2-M4 -clock M2-M4
+global_route -critical_nets_percentage 0 -verbose
+detailed_route -output_drc $layout_dir/reports/eco_route_drc.rpt \
+  -bottom_routing_layer M2 -top_routing_layer M4 -no_timing -verbose 1
+write_def $layout_dir/eco_routed.def
