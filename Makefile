@@ -182,6 +182,28 @@ eco-build: eco-source eco-synth eco-gds
 bench-eco: eco-source
 	signoff run -j $(THREADS) -D build=$(BUILD) $(ECO_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench-rev03
 
+# The own checks and the hand-off views of the ECO read its layout, its sign-off run, its RTL
+# and its list of used spares.
+ECO_VIEWS = BUILD=$(BUILD) THREADS=$(THREADS) FINAL_DIR=$(ECO_LAYOUT) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) \
+	HANDOFF_REGMAP=$(ECO_DIR)/regmap SPARES_USED=$(ECO_LAYOUT)/reports/eco_spares.txt \
+	XCHECK_FILES="$(ECO_RTL_FILES) $(SIM_MODELS) $(ECO_SOURCE)/tb/fpn_xcheck_tb.sv"
+
+eco-own-checks: eco-build
+	$(MAKE) -k own-checks $(ECO_VIEWS)
+
+# The set must carry revision 03's register map, the committed one.
+eco-handoff: eco-build
+	$(MAKE) handoff $(ECO_VIEWS)
+	diff -r eco/regmap $(HANDOFF_DIR)/regmap || { echo "eco-handoff: the register map is not revision 03's"; exit 1; }
+
+# Worst setup and hold paths through the used spares at SS and FF, on the ECO's sign-off extraction
+.PHONY: eco-paths
+eco-paths:
+	@test -f $(ECO_SIGNOFF_OUT)/parasitics/SS.spef || { echo "eco-paths: no sign-off run in $(ECO_SIGNOFF_OUT)"; exit 1; }
+	LAYOUT_DIR=$(ECO_LAYOUT) PARASITICS_DIR=$(ECO_SIGNOFF_OUT)/parasitics \
+		$(CHECK_TCL) -threads $(THREADS) eco/paths.tcl > $(ECO_DIR)/paths.rpt
+	grep -E "^(Startpoint|Endpoint|Corner|Path Type)|slack" $(ECO_DIR)/paths.rpt
+
 # Final views
 # Checks, pictures and hand-off read the final layout in FINAL_DIR.
 FINAL_DIR := $(LAYOUT_DIR)
@@ -206,7 +228,7 @@ handoff: $(KIT_DIR)/done $(FINAL_DIR)/final.odb $(FINAL_DIR)/final.def $(FINAL_D
 	cp $(FINAL_DIR)/final.v $(HANDOFF_DIR)/$(TOP).v
 	cp $(FUNC_SDC) $(SHIFT_SDC) $(HANDOFF_DIR)/sdc/
 	cp -r $(HANDOFF_REGMAP) $(HANDOFF_DIR)/regmap
-	$(PYTHON) scripts/spare_list.py $(FINAL_DIR)/final.def --out $(HANDOFF_DIR)/spare_gates.csv
+	$(PYTHON) scripts/spare_list.py $(FINAL_DIR)/final.def $(SPARE_LIST_ARGS) --out $(HANDOFF_DIR)/spare_gates.csv
 	grep -v '^set_driving_cell' $(FUNC_SDC) > $(HANDOFF_DIR)/work/views.sdc
 	$(PYTHON) flow/handoff.py signoff --def $(FINAL_DIR)/final.def --signoff $(SIGNOFF_OUT) --top $(TOP) --out $(HANDOFF_DIR)
 	for corner in $(HANDOFF_CORNERS); do \
@@ -290,9 +312,13 @@ check-clock-layers: $(FINAL_DIR)/final.def
 	$(PYTHON) scripts/clock_layers.py $(FINAL_DIR)/final.def
 
 # Spare gates placed in their clusters, inputs tied, outputs open, off the scan nets
+# An ECO's layout names the spares that it uses.
+SPARES_USED :=
+SPARE_LIST_ARGS = $(if $(SPARES_USED),--used $(SPARES_USED))
+
 check-spares: $(FINAL_DIR)/final.def
 	mkdir -p $(BUILD)/spares
-	$(PYTHON) scripts/spare_list.py $(FINAL_DIR)/final.def --out $(BUILD)/spares/spare_gates.csv
+	$(PYTHON) scripts/spare_list.py $(FINAL_DIR)/final.def $(SPARE_LIST_ARGS) --out $(BUILD)/spares/spare_gates.csv
 
 # Clock slew reads the parasitics that the whole sign-off run extracted.
 check-clock-slew: $(FINAL_DIR)/final.def
@@ -349,11 +375,14 @@ gds signoff release handoff: regmap
 signoff-early: $(LAYOUT_DIR)/4_place.def
 	signoff run -j $(THREADS) -D build=$(BUILD) $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/4_place.def --out $(BUILD)/signoff/early
 
-# The whole run, then the project's own checks, all of them even when one fails
-signoff: $(SYNTH_DIR)/$(TOP).v $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds
+# The whole run and the project's own checks of release 2.0, then the same for the revision 03
+# ECO, all of them even when one fails
+signoff: $(SYNTH_DIR)/$(TOP).v $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds eco-build
 	status=0; \
 	signoff run -j $(THREADS) -D build=$(BUILD) $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) -k own-checks BUILD=$(BUILD) THREADS=$(THREADS) || status=1; \
+	signoff run -j $(THREADS) -D build=$(BUILD) $(ECO_CONFIG) --out $(ECO_SIGNOFF_OUT) || status=1; \
+	$(MAKE) eco-own-checks BUILD=$(BUILD) THREADS=$(THREADS) || status=1; \
 	exit $$status
 
 # Worst paths of the whole run, for the hand-off record
@@ -375,16 +404,18 @@ power-breakdown:
 
 # The release: the whole run at the release bars, then the own checks and the hand-off views.
 # Only SIGNOFF PASS lets it go on.
-release: $(SYNTH_DIR)/$(TOP).v $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds
+release: $(SYNTH_DIR)/$(TOP).v $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds eco-build
 	signoff run -j $(THREADS) -D build=$(BUILD) $(SIGNOFF_CONFIG) --release --out $(SIGNOFF_OUT)
 	$(MAKE) -k own-checks BUILD=$(BUILD) THREADS=$(THREADS)
-	$(MAKE) handoff BUILD=$(BUILD) THREADS=$(THREADS)
+	signoff run -j $(THREADS) -D build=$(BUILD) $(ECO_CONFIG) --release --out $(ECO_SIGNOFF_OUT)
+	$(MAKE) eco-own-checks BUILD=$(BUILD) THREADS=$(THREADS)
+	$(MAKE) eco-handoff BUILD=$(BUILD) THREADS=$(THREADS)
 
 bench:
 	signoff run -j $(THREADS) -D build=$(BUILD) $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench
 
 # Continuous integration
-ci: bench xcheck place equivalence-place signoff-early check-floorplan check-selftest
+ci: bench bench-eco xcheck place equivalence-place signoff-early check-floorplan check-selftest
 
 clean:
-	rm -rf $(KIT_DIR) $(SYNTH_DIR) $(LAYOUT_DIR) $(EQUIV_DIR) $(STAMPS)
+	rm -rf $(KIT_DIR) $(SYNTH_DIR) $(LAYOUT_DIR) $(EQUIV_DIR) $(ECO_DIR) $(STAMPS)

@@ -1261,3 +1261,124 @@ scripts/spare_list.py writes the list of spares for the hand-off set
 placed, an input is not on a tie net of its cluster, an output drives
 anything, a tie net reaches another cell, a spare flop sits on a scan net, or
 a cluster's mix or spread is off the settings.
+
+Revision 03 ECO
+===============
+
+Release 2.1 changes CTRL.TRACK_RESTART and the ID (*fpn_corrector
+interface*, Configuration and commit, and Revisions). Software that commits a
+new set at every frame and leaves TRACK_RESTART at 1 restarted the tracker at
+every frame, because the bit stayed in the staged set. In revision 03 the bit
+acts once: it clears itself in the staged set in the first reg_clk cycle in
+which COMMIT reads 0 after the core's copy, and ID reads 0x4650_4E03. The
+change comes after the base layers of release 2.0 have gone to masks, so it
+is made in metal alone, from the spare gates of release 2.0.
+
+As in release 1.2, the sources stay at revision 02 and make still rebuilds
+release 2.0 byte for byte. The RTL, the model, the scenarios, the interface
+document and the register map generator are patches in eco/, which make
+applies to a copy of the sources in the build folder. The patched RTL is
+synthesized by the same script, and sign-off's equiv check proves the ECO's
+netlist equal to that synthesis. eco/layout.tcl rewires release 2.0's final
+layout, and signoff/fpn_corrector_rev03.toml judges it with the same locked
+limits and a [frozen] table against release 2.0's final DEF.
+
+**In RTL terms.** The register side of the configuration crossing gets one
+register, acknowledge_seen, which follows the synchronized acknowledge and
+clears with the crossing's reset. The acknowledge changes only when the core
+has copied a set, because a core or register reset clears the toggles on
+both sides and acknowledge_seen at once. copy_acknowledged is the difference
+of the two, masked while the crossing's reset is asserted, and it is high in
+exactly the cycle in which COMMIT first reads 0 after a copy. In the register
+block the staging clock gate also opens in that cycle, and staged_ctrl[2]
+loads 0 then unless a CTRL write completes in the same cycle. A write that
+waited on busy completes in that very cycle, so its value stands. A commit
+lost to a core reset produces no change of the acknowledge, and the bit stays
+as written.
+
+**On the spares.** Every cell comes from the register block's cluster, which
+stands 3 to 10 um from the cells that it joins. The table gives the mapping,
+as eco/layout.tcl makes it and checks it against release 2.0's netlist
+before it edits anything (driver names, cell types and polarities).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Spare
+     - Net driven
+     - Function
+   * - spare_registers_nor2x1_0
+     - acknowledge_seen_next
+     - NOR of the second synchronizer stage's QN and the crossing's reset,
+       the D input of acknowledge_seen
+   * - spare_registers_sdfhx1_2
+     - acknowledge_seen_n (QN)
+     - acknowledge_seen, clocked from clknet_leaf_12_reg_clk, the leaf of the
+       synchronizer stage that it follows; SE and SI stay tied low
+   * - spare_registers_xor2x1_0
+     - acknowledge_change
+     - synchronized acknowledge against acknowledge_seen
+   * - spare_registers_and2x2_0
+     - copy_acknowledged
+     - the change masked by the crossing's inverted reset
+   * - spare_registers_or2x2_1
+     - staging_enable
+     - the staging clock gate's enable (reg_req or rst) or copy_acknowledged,
+       now on the gate's ENA
+   * - spare_registers_nor2x1_4
+     - restart_keep
+     - NOR of the CTRL write term and copy_acknowledged, now the keep term
+       (B2) of staged_ctrl[2]'s AO32
+   * - spare_registers_nor2x1_2
+     - id_hit
+     - address 0x000, from the two halves of the register block's own
+       address decode (u_regs._0012_ and u_regs._0017_)
+   * - spare_registers_ao21x1_0
+     - rdata0
+     - reg_rdata bit 0 ORs in bit 1's read strobe at address 0x000, which
+       turns 0x4650_4E02 into 0x4650_4E03
+
+Eight spares are used and 894 stay free. Three base pins change their net:
+the clock gate's ENA, the AO32's B2 and reg_rdata[0]'s D. The first trial
+took address 0x000 from u_regs._0067_, the OR of the two decode halves, but
+that net and its buffered copy run on M5 and M6, and their new route would
+have changed those masks. The two halves run on M1 to M3.
+
+**Clocking a spare flop.** acknowledge_seen needs a register, so one spare
+flop's CLK joins a leaf net of reg_clk. We took the leaf of the second
+synchronizer stage, since the path between them is the shortest one of the
+change and the hold check there gains from a small skew. The tree's cells
+and places stay as they are, and the leaf gains one sink, which sign-off's
+clock_tree check reports as a change. The ECO's configuration lists that one
+flop under the [frozen] table's except with its reason. An ECO that needs a
+flop behind a clock gate would join the gate's leaf in the same way. The
+flop keeps SE and SI on their tie net, so it is not on a scan chain. That
+leaves one register of some 16,300 unscanned, and stuck-at faults in its small cone
+are tested only through its neighbours.
+
+**Metal only.** The frozen table keeps base_layers (the same cells in the same
+places, fill too), ports, pins, pin_order, outline and clock_tree, and holds
+the wires, vias and fill of M5 to M9 and of V4 to V8. The ECO changes M1 to
+M4 and V1 to V3 only. Goals: cells_added, cells_removed, cells_resized and
+cells_moved are 0, and nets_rerouted is at most 28, the 25 nets whose pins
+change (8 new nets, 6 spare tie nets that lose a pin, 10 base nets that gain
+or lose a pin and the clock leaf) and a margin of 3 for neighbours.
+
+The router moves the neighbours of the nets that it routes, whatever their
+wire type. eco/layout.tcl therefore reads release 2.0's final DEF, makes the
+netlist edits, writes the edited netlist's DEF with the changed nets
+unrouted, and then turns every other net into a special net whose shapes are
+special wires. In that session only the 25 changed nets are routed, on M2 to
+M4, and nothing else can move. eco/splice_routes.py takes their routes from
+that session and puts them into the edited netlist's DEF, and fails if a
+changed net is missing, has other pins there, or uses a layer above M4. So
+every other net keeps its wires exactly as release 2.0 has them.
+
+**Timing.** Every new path is on reg_clk (100 MHz), so setup has some 5 ns to
+spare. Hold matters more. On the ECO stage's own extraction at FF, the
+tightest new paths are reg_addr to reg_rdata[0] through the ID decode
+(21.6 ps), the synchronizer stage to acknowledge_seen (41.8 ps) and
+acknowledge_seen to staged_ctrl[2] behind the staging clock gate (57.1 ps),
+all above the 12 ps bar, so none of the spare HB1 cells is needed. The paths
+of the core clocks are untouched.

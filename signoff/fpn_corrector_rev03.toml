@@ -19,7 +19,8 @@ gds = "$build/eco/layout/final.gds"
 start = "$build/layout/final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8"]
-reason = "a metal-only ECO after the base layers of release 2.0 went to masks"
+except = ["spare_registers_sdfhx1_2"]
+reason = "a metal-only ECO after the base layers of release 2.0 went to masks; the spare flop that holds acknowledge_seen joins the reg_clk leaf of the acknowledge synchronizer, one sink more on a tree whose cells and places are unchanged"
 
 [[goal]]
 figure = "cells_added"
