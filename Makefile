@@ -156,7 +156,7 @@ $(ECO_SYNTH)/$(TOP).v: $(STAMPS)/eco_synth.sha256
 	$(call SYNTHESIS_OF,$(ECO_RTL_FILES),$(ECO_SYNTH)) > $(ECO_SYNTH)/synth.log 2>&1 || (tail -20 $(ECO_SYNTH)/synth.log; exit 1)
 
 # Rewiring of the final layout, then its GDS
-$(eval $(call stamp,eco_layout,$(ECO_LAYOUT_SCRIPTS) flow/settings.tcl $(LAYOUT_HOOKS) $(FUNC_SDC) $(LAYOUT_DIR)/final.def $(KIT_DIR)/done))
+$(eval $(call stamp,eco_layout,$(ECO_LAYOUT_SCRIPTS) flow/settings.tcl $(LAYOUT_HOOKS) $(ECO_HOOKS) $(FUNC_SDC) $(LAYOUT_DIR)/final.def $(KIT_DIR)/done))
 $(ECO_LAYOUT)/final.odb: $(STAMPS)/eco_layout.sha256
 	rm -rf $(ECO_LAYOUT) && mkdir -p $(ECO_LAYOUT)
 	BASE_LAYOUT_DIR=$(LAYOUT_DIR) $(call LAYOUT_RUN_IN,eco/layout.tcl,$(ECO_LAYOUT)) > /dev/null \

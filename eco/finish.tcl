@@ -1,6 +1,14 @@
 # Revision 03 ECO: final database, netlist and timing of the spliced layout
 
 source [file dirname [info script]]/../flow/settings.tcl
+if {[info exists ::env(ECO_HOOKS)] && $::env(ECO_HOOKS) ne ""} {
+  source $::env(ECO_HOOKS)
+}
+foreach command {wiring_fault_count route_marker_check} {
+  if {[info procs $command] eq ""} {
+    error "ECO: the layout tool gives no $command (ECO_HOOKS)"
+  }
+}
 set_thread_count $threads
 define_corners ss ff
 read_corner_libraries
@@ -10,14 +18,14 @@ set block [ord::get_db_block]
 # Placement and wiring
 check_placement
 # The base has two rings on core_clk leaves that the ECO leaves alone.
-set wiring_faults [check_wiring -verbose]
+set wiring_faults [wiring_fault_count]
 set report [open $layout_dir/reports/base_wiring.txt r]
 set base_wiring_faults [string trim [read $report]]
 close $report
 if {$wiring_faults > $base_wiring_faults} {
-  error "ECO: check_wiring found $wiring_faults faults, the base $base_wiring_faults"
+  error "ECO: the wiring check found $wiring_faults faults, the base $base_wiring_faults"
 }
-detailed_route -check_only -output_drc $layout_dir/reports/eco_drc.rpt -verbose 0
+route_marker_check $layout_dir/reports/eco_drc.rpt
 
 # Netlist, written without the fillers, which have no signal pins and no Liberty view
 set filler_masters {}

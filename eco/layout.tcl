@@ -1,6 +1,13 @@
 # Revision 03 ECO on release 2.0's final layout: spare gates rewired, metal only
 
 source [file dirname [info script]]/../flow/settings.tcl
+set eco_route_options {}
+if {[info exists ::env(ECO_HOOKS)] && $::env(ECO_HOOKS) ne ""} {
+  source $::env(ECO_HOOKS)
+}
+if {[info procs wiring_fault_count] eq ""} {
+  error "ECO: the layout tool gives no wiring check (ECO_HOOKS)"
+}
 set_thread_count $threads
 read_physical_libraries
 set base_dir [setting_from_env BASE_LAYOUT_DIR build/layout]
@@ -13,7 +20,7 @@ set block [ord::get_db_block]
 file mkdir $layout_dir/reports
 
 # Wiring faults of the base, which the ECO may not add to
-set base_wiring_faults [check_wiring -verbose]
+set base_wiring_faults [wiring_fault_count]
 set report [open $layout_dir/reports/base_wiring.txt w]
 puts $report $base_wiring_faults
 close $report
@@ -258,5 +265,5 @@ puts "ECO: $held nets held with $shapes shapes"
 set_routing_layers -signal M2-M4 -clock M2-M4
 global_route -critical_nets_percentage 0 -verbose
 detailed_route -output_drc $layout_dir/reports/eco_route_drc.rpt \
-  -bottom_routing_layer M2 -top_routing_layer M4 -no_timing -verbose 1
+  -bottom_routing_layer M2 -top_routing_layer M4 -verbose 1 {*}$eco_route_options
 write_def $layout_dir/eco_routed.def
