@@ -3,6 +3,7 @@
 
 import argparse
 import colorsys
+import math
 import os
 import re
 import struct
@@ -85,6 +86,21 @@ MACRO_FILL = hex_colour("#d9d4c7")
 NEW_CELL = hex_colour("#000000")
 NEW_CELL_HALO = hex_colour("#ffffff")
 SPARE = hex_colour("#ff7f0e")
+USED_SPARE = hex_colour("#ff00ff")
+
+
+def read_used(path):
+    """Instance names of an ECO's used spares, from its tab-separated list of instance, cell and function."""
+    names = []
+    with open(path) as listing:
+        for number, line in enumerate(listing, 1):
+            if not line.strip():
+                continue
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 3 or not fields[0].strip():
+                sys.exit(f"{path} line {number}: not instance, cell and function separated by tabs")
+            names.append(fields[0].strip())
+    return names
 
 
 def unit_of(name):
@@ -279,6 +295,11 @@ def frame_region(box, width):
     return outer - db.Region(box.enlarged(-width, -width))
 
 
+def disc(centre, radius):
+    return db.Region(db.Polygon.ellipse(db.Box(centre.x - radius, centre.y - radius,
+                                               centre.x + radius, centre.y + radius), 64))
+
+
 def label_box(canvas, text, height, x, y):
     label = text_region(text, height, x, y, anchor="centre")
     backing = label.bbox().enlarged(px(2), px(2))
@@ -322,6 +343,8 @@ def main():
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7"))
     parser.add_argument("--new-since", metavar="START_DEF",
                         help="ring every cell that the start layout lacks, as an ECO added it")
+    parser.add_argument("--used", metavar="FILE",
+                        help="ring every spare gate in this list of spares an ECO rewired (instance, cell, function)")
     args = parser.parse_args()
 
     # Platform views
@@ -338,6 +361,7 @@ def main():
     start_names = None
     if args.new_since:
         start_names = {name for name, *_ in read_def(args.new_since, False)["components"]}
+    used_names = read_used(args.used) if args.used else None
     microns = layout["units"]
     die_points = [db.Point(x, y) for x, y in layout["die"]]
     die = db.Polygon(die_points)
@@ -371,6 +395,7 @@ def main():
     macros = []
     new_cells = []
     spares = {}
+    used_boxes = {}
     not_drawn = 0
     for name, master, x, y, orientation in layout["components"]:
         if master.startswith("fakeram"):
@@ -382,6 +407,8 @@ def main():
         if start_names is not None and name not in start_names:
             new_cells.append(placed_box(master, x, y, orientation).center())
         spare = SPARE_NAME.match(name)
+        if spare and used_names is not None and name in used_names:
+            used_boxes[name] = placed_box(master, x, y, orientation)
         if spare:
             spares.setdefault(spare.group(1), db.Region()).insert(placed_box(master, x, y, orientation))
             counts["spare"] = counts.get("spare", 0) + 1
@@ -389,6 +416,11 @@ def main():
         unit = unit_of(name)
         regions.setdefault(unit, db.Region()).insert(placed_box(master, x, y, orientation))
         counts[unit] = counts.get(unit, 0) + 1
+
+    if used_names is not None:
+        missing = [name for name in used_names if name not in used_boxes]
+        if missing:
+            sys.exit(f"no spare gate {', '.join(missing)} in {args.def_file}")
 
     # Macros go under the wires, which cross them from M5 up.
     for name, box in macros:
@@ -433,6 +465,15 @@ def main():
         ring = db.Region(db.Box(centre.x - px(10), centre.y - px(10), centre.x + px(10), centre.y + px(10)))
         canvas.paint(ring - ring.sized(-px(4)), NEW_CELL_HALO)
         canvas.paint(ring.sized(-px(1)) - ring.sized(-px(3)), NEW_CELL)
+
+    # Used spares
+    # The ring clears each cell by 3 pixels. The used spares of one cluster sit a few pixels
+    # apart at the usual sizes, so each ring is drawn whole with its halo over those before it.
+    for box in used_boxes.values():
+        centre = box.center()
+        radius = max(px(6), round(math.hypot(box.width(), box.height()) / 2) + px(3))
+        canvas.paint(disc(centre, radius + px(1)) - disc(centre, radius - px(3)), NEW_CELL_HALO)
+        canvas.paint(disc(centre, radius) - disc(centre, radius - px(2)), USED_SPARE)
 
     # Outline
     canvas.paint(db.Region(die_picture.sized(px(0.8))) - db.Region(die_picture.sized(px(-0.8))), INK)
@@ -492,7 +533,8 @@ def main():
     inner_x = notch.left / Canvas.PIXEL + depth + 10
     title = 10 * text_scale
     lettering = 8 * text_scale
-    line = 13 * text_scale
+    # An ECO row takes a line that the notch lacks at 600 pixels, so the rows close up to make room.
+    line = (12 if start_names is not None or used_names is not None else 13) * text_scale
     swatch = 9 * text_scale
     x = inner_x
     y = top - 6
@@ -528,6 +570,8 @@ def main():
         legend_row([MACRO_FILL], "SRAM macro")
     if start_names is not None:
         legend_row([NEW_CELL], f"{len(new_cells)} cells added by the ECO")
+    if used_names is not None:
+        legend_row([USED_SPARE], f"spare gates used by the ECO, {len(used_boxes)}")
     y -= 4
     canvas.paint(text_region("Pins", title, x, y), INK)
     canvas.paint(text_region("notch, kept empty", lettering, notch.right / Canvas.PIXEL - 8, y, anchor="right"),
@@ -540,14 +584,16 @@ def main():
 
     canvas.write_png(args.png_file, {
         "Software": "scripts/layout_picture.py" + (" --wires" if args.wires else "")
-                    + (f" --new-since {os.path.basename(args.new_since)}" if args.new_since else ""),
+                    + (f" --new-since {os.path.basename(args.new_since)}" if args.new_since else "")
+                    + (f" --used {os.path.basename(args.used)}" if args.used else ""),
         "Source": f"{layout['design']} {os.path.basename(args.def_file)}",
     })
     drawn = ", ".join(f"{name} {count}" for name, count in sorted((segment_counts if args.wires else counts).items()))
     pins = ", ".join(f"{group} {count}" for group, count in pin_counts.items())
     kind = "wire segments" if args.wires else "cells"
+    used = f"; {len(used_boxes)} used spares ringed" if used_names is not None else ""
     print(f"{args.png_file}: {kind} {drawn}; {len(macros)} macros; not drawn {not_drawn} fill and tap; pins {pins}"
-          f" ({layout['power_pins']} power pins not marked)")
+          f" ({layout['power_pins']} power pins not marked){used}")
 
 
 if __name__ == "__main__":

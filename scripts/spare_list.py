@@ -198,6 +198,43 @@ def read_def(path):
     return design
 
 
+# Spares used by an ECO
+def read_used(path):
+    """Cell and function of each spare in an ECO's list, one `instance<tab>cell<tab>function` a line,
+    with the faults of the lines."""
+    used = {}
+    faults = []
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    for number, line in enumerate(lines, 1):
+        if not line.strip():
+            continue
+        fields = [field.strip() for field in line.split("\t")]
+        if len(fields) != 3 or not all(fields):
+            faults.append(f"line {number} of {os.path.basename(path)} is not instance, cell and function"
+                          " separated by tabs")
+            continue
+        name, cell, function = fields
+        if name in used:
+            faults.append(f"{name} is listed twice in {os.path.basename(path)}")
+            continue
+        used[name] = (cell, function)
+    if not used and not faults:
+        faults.append(f"{os.path.basename(path)} lists no spare gate")
+    return used, faults
+
+
+def check_used(design, cells, used, faults):
+    gates = {name for names in cells.values() for name in names}
+    for name, (cell, _) in used.items():
+        if name not in design["components"]:
+            faults.append(f"used spare {name} is not in the DEF")
+        elif name not in gates:
+            faults.append(f"used spare {name} is no spare gate")
+        elif design["components"][name]["master"] != cell:
+            faults.append(f"used spare {name} is a {design['components'][name]['master']}, not a {cell}")
+
+
 # Checks
 def spare_cells(design, clusters, mix, vt, tie_master, faults):
     """Spare gates and tie cells by cluster, with the faults of their names and masters."""
@@ -244,8 +281,10 @@ def check_mix(design, cells, mix, vt, faults):
             faults.append(f"cluster {cluster} differs from spare_mix: {', '.join(differences)}")
 
 
-def check_connections(design, macros, cells, ties, faults):
-    """Tie of each spare gate, from the nets, with the faults of the pins and tie nets."""
+def check_connections(design, macros, cells, ties, used, faults):
+    """Ties, tied inputs and output net of each spare gate, from the nets, with the faults of the
+    pins and tie nets. A free spare has every input tied and its output open. A used spare drives
+    a net and has an input off its tie, and a used flop keeps SE and SI tied."""
     net_of = {}
     for net, pins in design["nets"].items():
         for pin in pins:
@@ -280,28 +319,49 @@ def check_connections(design, macros, cells, ties, faults):
                for inst, pin in pins):
             scan_nets.add(net)
 
-    tie_of = {}
+    wiring = {}
     for cluster, names in cells.items():
         for name in names:
             master = design["components"][name]["master"]
             pins = macros[master]["pins"]
             flop = "CLK" in pins
+            in_use = name in used
             ties_here = []
+            tied = []
+            inputs = 0
+            output = None
             for pin, direction in sorted(pins.items()):
                 net = net_of.get((name, pin))
-                if flop and net in scan_nets:
+
+                # A used flop's clock and data can come from any net, a chain flop's output included.
+                if flop and net in scan_nets and (not in_use or pin in SCAN_PINS or direction == "OUTPUT"):
                     faults.append(f"spare flop {name} {pin} is on scan net {net}")
+
                 if direction == "OUTPUT":
-                    if net is not None:
+                    output = net
+                    if not in_use and net is not None:
                         faults.append(f"output {name} {pin} is on net {net}, not open")
-                elif net is None:
+                    elif in_use and net is None:
+                        faults.append(f"used spare {name} output {pin} is open")
+                    elif in_use and net in tie_net_of:
+                        faults.append(f"used spare {name} output {pin} drives tie net {net}")
+                    continue
+                inputs += 1
+                if net is None:
                     faults.append(f"input {name} {pin} is not connected")
                 elif net not in tie_net_of or tie_net_of[net][0] != cluster:
-                    faults.append(f"input {name} {pin} is on {net}, not on a tie net of its cluster")
-                elif tie_net_of[net][1] not in ties_here:
-                    ties_here.append(tie_net_of[net][1])
-            tie_of[name] = ties_here
-    return tie_of
+                    if not in_use:
+                        faults.append(f"input {name} {pin} is on {net}, not on a tie net of its cluster")
+                    elif flop and pin in SCAN_PINS:
+                        faults.append(f"used spare flop {name} {pin} is on {net}, not on a tie net of its cluster")
+                else:
+                    tied.append(pin)
+                    if tie_net_of[net][1] not in ties_here:
+                        ties_here.append(tie_net_of[net][1])
+            if in_use and inputs and len(tied) == inputs:
+                faults.append(f"used spare {name} has every input still on its tie net")
+            wiring[name] = {"ties": ties_here, "tied": tied, "output": output}
+    return wiring
 
 
 def area(design, macros, name):
@@ -327,6 +387,8 @@ def main():
                         help="largest distance of a cell from its cluster centre (um)")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                            "platforms", "asap7"))
+    parser.add_argument("--used", metavar="FILE",
+                        help="spares that an ECO rewired, a line of instance, cell and function each, tab separated")
     args = parser.parse_args()
 
     try:
@@ -344,6 +406,13 @@ def main():
         return 1
 
     faults = []
+    used = {}
+    if args.used:
+        try:
+            used, faults = read_used(args.used)
+        except (OSError, UnicodeDecodeError) as error:
+            print(f"FAIL spare list: cannot read the used list {args.used} ({error})")
+            return 1
     cells, ties = spare_cells(design, clusters, mix, vt, tie_master, faults)
     unknown = sorted({design["components"][name]["master"] for names in list(cells.values()) + list(ties.values())
                       for name in names} - set(macros))
@@ -351,7 +420,8 @@ def main():
         print(f"FAIL spare list: no LEF view of {', '.join(unknown)}")
         return 1
     check_mix(design, cells, mix, vt, faults)
-    tie_of = check_connections(design, macros, cells, ties, faults)
+    check_used(design, cells, used, faults)
+    wiring = check_connections(design, macros, cells, ties, used, faults)
 
     # Placement and spread
     level = TIE_LEVELS[tie_master[:5]][1]
@@ -370,8 +440,10 @@ def main():
         spread = max(math.hypot(x - middle_x, y - middle_y) for x, y in centres)
         cluster_area = sum(area(design, macros, name) for name in members)
         total_area += cluster_area
+        used_here = sum(name in used for name in cells[cluster])
         print(f"     {cluster:<14} {len(cells[cluster]):3d} gates {len(ties[cluster]):2d} ties {cluster_area:6.2f} um2"
-              f"  centre ({middle_x:6.1f}, {middle_y:6.1f}) um  farthest {spread:4.1f} um")
+              f"  centre ({middle_x:6.1f}, {middle_y:6.1f}) um  farthest {spread:4.1f} um"
+              + (f"  {used_here:2d} used" if args.used else ""))
         if spread > args.max_spread:
             faults.append(f"cluster {cluster} spreads {spread:.1f} um from its centre, over {args.max_spread:g} um")
         for name in cells[cluster]:
@@ -381,9 +453,21 @@ def main():
             x, y, orientation = entry["place"]
             pins = macros[entry["master"]]["pins"]
             inputs = [pin for pin, direction in sorted(pins.items()) if direction != "OUTPUT"]
-            tie = f"{level} via {' '.join(tie_of[name])}" if inputs else "no inputs"
+            ties_here = " ".join(wiring[name]["ties"])
+            if not inputs:
+                tie = "no inputs"
+            elif name not in used:
+                tie = f"{level} via {ties_here}"
+            elif wiring[name]["tied"]:
+                tie = f"{' '.join(wiring[name]['tied'])} {level} via {ties_here}"
+            else:
+                tie = "none"
+            if name in used:
+                state = [wiring[name]["output"], "used", used[name][1]]
+            else:
+                state = ["open", "free", ""]
             rows.append([name, entry["master"], cluster, f"{x / design['units']:.3f}", f"{y / design['units']:.3f}",
-                         orientation, " ".join(inputs), tie, "open"])
+                         orientation, " ".join(inputs), tie, *state])
 
     if faults:
         for fault in faults[:40]:
@@ -395,10 +479,12 @@ def main():
 
     with open(args.out, "w", newline="") as handle:
         writer = csv.writer(handle)
-        writer.writerow(["instance", "cell", "cluster", "x_um", "y_um", "orientation", "inputs", "tie", "output"])
+        writer.writerow(["instance", "cell", "cluster", "x_um", "y_um", "orientation", "inputs", "tie", "output",
+                         "status", "function"])
         writer.writerows(rows)
-    print(f"PASS spare list: {len(rows)} gates in {len(clusters)} clusters, {total_area:.1f} um2 with their ties,"
-          f" each within {args.max_spread:g} um of its centre, written to {args.out}")
+    note = f" ({len(used)} used by the ECO)" if args.used else ""
+    print(f"PASS spare list: {len(rows)} gates{note} in {len(clusters)} clusters, {total_area:.1f} um2 with their"
+          f" ties, each within {args.max_spread:g} um of its centre, written to {args.out}")
     return 0
 
 

@@ -188,6 +188,141 @@ FAULTS = [
 ]
 
 
+# Spares used by an ECO
+CLOCK_LEAF = "clknet_leaf_0_clk"
+UNIT_FLOP = "slice\\[0\\].u_slice.flop_0"
+USED = [
+    "spare_west_nand2x1_0\tNAND2x1_ASAP7_75t_R\tvalid gate",
+    "spare_west_sdfhx1_0\tSDFHx1_ASAP7_75t_R\tvalid seen register",
+    "spare_west_ao221x1_0\tAO221x1_ASAP7_75t_R\tvalid out term",
+]
+
+
+def rewire(layout, inst, pin, net):
+    """Moves a pin off its net and onto the given one, made if new; None leaves it open."""
+    for pins in layout["nets"].values():
+        if (inst, pin) in pins:
+            pins.remove((inst, pin))
+    if net is not None:
+        layout["nets"].setdefault(net, []).append((inst, pin))
+
+
+def eco_layout(sound):
+    """The sound layout with the three west spares of USED rewired: a gate on signal nets, a flop
+    on a clock leaf that keeps SE and SI tied, and a gate that keeps four inputs tied."""
+    layout = copy.deepcopy(sound)
+    layout["components"]["clkbuf_leaf_0_clk"] = ["BUFx2_ASAP7_75t_R", (30000, 2 * ROW, "N")]
+    layout["nets"][CLOCK_LEAF] = [("clkbuf_leaf_0_clk", "Y"), (UNIT_FLOP, "CLK")]
+    rewire(layout, "spare_west_nand2x1_0", "A", "logic_out")
+    rewire(layout, "spare_west_nand2x1_0", "B", "pix_in_valid")
+    rewire(layout, "spare_west_nand2x1_0", "Y", "eco_valid_gate")
+    rewire(layout, "spare_west_sdfhx1_0", "CLK", CLOCK_LEAF)
+    rewire(layout, "spare_west_sdfhx1_0", "D", "eco_valid_gate")
+    rewire(layout, "spare_west_sdfhx1_0", "QN", "eco_valid_seen_n")
+    rewire(layout, "spare_west_ao221x1_0", "C", "eco_valid_seen_n")
+    rewire(layout, "spare_west_ao221x1_0", "Y", "eco_valid_out")
+    rewire(layout, UNIT_FLOP, "D", "eco_valid_out")
+    return layout
+
+
+# ECO faults, each a change to a copy of the ECO layout or its used list
+def used_missing(layout, lines):
+    lines.append("spare_west_nand2x1_9\tNAND2x1_ASAP7_75t_R\tspare gate that was never placed")
+
+
+def used_unit_cell(layout, lines):
+    lines.append("u_west.logic_0\tNAND2x1_ASAP7_75t_L\tunit gate")
+
+
+def used_tie_cell(layout, lines):
+    lines.append("spare_west_tie_0\tTIELOx1_ASAP7_75t_R\ttie low")
+
+
+def used_other_cell(layout, lines):
+    lines[0] = lines[0].replace("NAND2x1", "NOR2x1")
+
+
+def used_spaces(layout, lines):
+    lines[1] = lines[1].replace("\t", " ")
+
+
+def used_twice(layout, lines):
+    lines.append(lines[0])
+
+
+def used_output_open(layout, lines):
+    rewire(layout, "spare_west_ao221x1_0", "Y", None)
+
+
+def used_all_tied(layout, lines):
+    rewire(layout, "spare_east_nand2x1_0", "Y", "eco_east_fix")
+    lines.append("spare_east_nand2x1_0\tNAND2x1_ASAP7_75t_R\teast fix")
+
+
+def used_drives_tie(layout, lines):
+    rewire(layout, "spare_east_nand2x1_0", "A", "logic_out")
+    rewire(layout, "spare_east_nand2x1_0", "Y", "spare_east_tie_0_low")
+    lines.append("spare_east_nand2x1_0\tNAND2x1_ASAP7_75t_R\teast fix")
+
+
+def used_enable_on_scan(layout, lines):
+    rewire(layout, "spare_west_sdfhx1_0", "SE", "scan_en")
+
+
+def used_scan_input_on_logic(layout, lines):
+    rewire(layout, "spare_west_sdfhx1_0", "SI", "logic_out")
+
+
+def used_output_on_chain(layout, lines):
+    rewire(layout, UNIT_FLOP, "SI", "eco_valid_seen_n")
+
+
+def free_input_off_tie(layout, lines):
+    rewire(layout, "spare_east_2_nand2x1_0", "B", "logic_out")
+
+
+def free_output_on_net(layout, lines):
+    rewire(layout, "spare_east_nand2x1_2", "Y", "spare_fix")
+
+
+def left_off_list(layout, lines):
+    del lines[2]
+
+
+def empty_list(layout, lines):
+    lines.clear()
+
+
+ECO_FAULTS = [
+    ("a used spare not in the DEF", used_missing, "used spare spare_west_nand2x1_9 is not in the DEF"),
+    ("a used unit cell", used_unit_cell, "used spare u_west.logic_0 is no spare gate"),
+    ("a used tie cell", used_tie_cell, "used spare spare_west_tie_0 is no spare gate"),
+    ("a used spare of another cell", used_other_cell,
+     "used spare spare_west_nand2x1_0 is a NAND2x1_ASAP7_75t_R, not a NOR2x1_ASAP7_75t_R"),
+    ("a used line split by spaces", used_spaces,
+     "line 2 of used.txt is not instance, cell and function separated by tabs"),
+    ("a used spare listed twice", used_twice, "spare_west_nand2x1_0 is listed twice in used.txt"),
+    ("a used spare with its output open", used_output_open, "used spare spare_west_ao221x1_0 output Y is open"),
+    ("a used spare with every input tied", used_all_tied,
+     "used spare spare_east_nand2x1_0 has every input still on its tie net"),
+    ("a used spare driving its tie net", used_drives_tie,
+     "used spare spare_east_nand2x1_0 output Y drives tie net spare_east_tie_0_low"),
+    ("a used flop's enable on scan_en", used_enable_on_scan,
+     "spare flop spare_west_sdfhx1_0 SE is on scan net scan_en"),
+    ("a used flop's scan input on a logic net", used_scan_input_on_logic,
+     "used spare flop spare_west_sdfhx1_0 SI is on logic_out, not on a tie net of its cluster"),
+    ("a used flop driving the chain", used_output_on_chain,
+     "spare flop spare_west_sdfhx1_0 QN is on scan net eco_valid_seen_n"),
+    ("a free spare's input off its tie", free_input_off_tie,
+     "input spare_east_2_nand2x1_0 B is on logic_out, not on a tie net"),
+    ("a free spare's output on a net", free_output_on_net,
+     "output spare_east_nand2x1_2 Y is on net spare_fix, not open"),
+    ("a used spare left off the list", left_off_list,
+     "output spare_west_ao221x1_0 Y is on net eco_valid_out, not open"),
+    ("an empty used list", empty_list, "used.txt lists no spare gate"),
+]
+
+
 def run(def_path, settings_path, out_path, *options):
     result = subprocess.run([sys.executable, SCRIPT, def_path, "--settings", settings_path, "--out", out_path,
                              *options], capture_output=True, text=True, cwd=ROOT)
@@ -230,7 +365,8 @@ def main():
         ok = (code == 0 and len(rows) == 24 and len(flop) == 1 and flop[0]["inputs"] == "CLK D SE SI"
               and len(tiehi) == 1 and tiehi[0]["tie"] == "no inputs"
               and flop[0]["tie"] == "low via spare_east_tie_2" and flop[0]["output"] == "open"
-              and flop[0]["x_um"] == "62.362" and flop[0]["orientation"] == "FS")
+              and flop[0]["x_um"] == "62.362" and flop[0]["orientation"] == "FS"
+              and flop[0].get("status") == "free" and flop[0].get("function") == "")
         verdict(ok, "sound layout passes", output, f"{len(rows)} gates listed, {flop[0]['instance']} "
                 f"{flop[0]['tie']}" if flop else "")
 
@@ -253,6 +389,63 @@ def main():
             lines = [line for line in output.splitlines() if message in line]
             ok = code != 0 and lines and lines[0].startswith("FAIL") and not os.path.exists(out)
             verdict(ok, f"fails {label}", output, lines[0] if lines else "")
+
+        # ECO layout with its used list
+        eco = eco_layout(sound)
+        eco_def = write(folder, "eco.def", render(eco))
+        used = write(folder, "used.txt", "".join(line + "\n" for line in USED))
+        if os.path.exists(out):
+            os.remove(out)
+        code, output = run(eco_def, settings, out, "--used", used)
+        rows = {}
+        if code == 0 and os.path.exists(out):
+            with open(out) as handle:
+                rows = {row["instance"]: row for row in csv.DictReader(handle)}
+        in_use = sorted(name for name, row in rows.items() if row.get("status") == "used")
+        flop = rows.get("spare_west_sdfhx1_0", {})
+        gate = rows.get("spare_west_ao221x1_0", {})
+        west = [line for line in output.splitlines() if line.split()[:1] == ["west"]]
+        ok = (code == 0 and len(rows) == 24 and in_use == sorted(line.split("\t")[0] for line in USED)
+              and flop.get("tie") == "SE SI low via spare_west_tie_1" and flop.get("output") == "eco_valid_seen_n"
+              and flop.get("function") == "valid seen register"
+              and gate.get("tie") == "A1 A2 B1 B2 low via spare_west_tie_1"
+              and rows.get("spare_west_nand2x1_0", {}).get("tie") == "none"
+              and rows.get("spare_west_nand2x1_1", {}).get("status") == "free"
+              and rows["spare_west_nand2x1_1"].get("function") == ""
+              and len(west) == 1 and west[0].endswith("3 used"))
+        verdict(ok, "ECO layout passes with --used", output, f"{len(in_use)} of {len(rows)} gates used, "
+                f"{flop.get('instance')} {flop.get('tie')}" if flop else "")
+
+        chained = copy.deepcopy(eco)
+        rewire(chained, "spare_west_sdfhx1_0", "D", "scan_out\\[0\\]")
+        code, output = run(write(folder, "chained.def", render(chained)), settings, out, "--used", used)
+        verdict(code == 0, "ECO layout passes with a used flop's data from a chain flop", output,
+                next((line[5:] for line in output.splitlines() if line.startswith("PASS")), ""))
+
+        if os.path.exists(out):
+            os.remove(out)
+        code, output = run(eco_def, settings, out)
+        message = "output spare_west_nand2x1_0 Y is on net eco_valid_gate, not open"
+        lines = [line for line in output.splitlines() if message in line]
+        verdict(code != 0 and lines and not os.path.exists(out), "fails the ECO layout without --used", output,
+                lines[0] if lines else "")
+
+        for label, fault, message in ECO_FAULTS:
+            layout = copy.deepcopy(eco)
+            entries = list(USED)
+            fault(layout, entries)
+            name = re.sub(r"\W+", "_", label)
+            faulty_used = write(folder, "used.txt", "".join(line + "\n" for line in entries))
+            if os.path.exists(out):
+                os.remove(out)
+            code, output = run(write(folder, name + ".def", render(layout)), settings, out, "--used", faulty_used)
+            lines = [line for line in output.splitlines() if message in line]
+            ok = code != 0 and lines and lines[0].startswith("FAIL") and not os.path.exists(out)
+            verdict(ok, f"fails {label}", output, lines[0] if lines else "")
+
+        code, output = run(eco_def, settings, out, "--used", os.path.join(folder, "absent.txt"))
+        verdict(code != 0 and "cannot read the used list" in output, "fails a used list that is not there", output,
+                output.strip().splitlines()[-1] if output.strip() else "")
 
         # Inputs that cannot be read
         broken = write(folder, "broken.tcl", SETTINGS.replace("\n}\nset spare_vt", "\nset spare_vt"))
