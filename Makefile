@@ -291,6 +291,14 @@ picture:
 	$(PYTHON) scripts/layout_picture.py --platform $(PLATFORM_DIR) --wires --size 800 \
 		$(FINAL_DIR)/final.def $(PICTURE_DIR)/$(TOP)_routed.png
 
+# The ECO's layout with the spares that it uses ringed
+.PHONY: eco-picture
+eco-picture:
+	@test -f $(ECO_LAYOUT)/final.def || { echo "eco-picture: no $(ECO_LAYOUT)/final.def"; exit 1; }
+	mkdir -p $(PICTURE_DIR)
+	$(PYTHON) scripts/layout_picture.py --platform $(PLATFORM_DIR) --used $(ECO_LAYOUT)/reports/eco_spares.txt \
+		$(ECO_LAYOUT)/final.def $(PICTURE_DIR)/$(TOP)_rev03_spares.png
+
 # Checks of the project's own
 check-floorplan: $(LAYOUT_DIR)/4_place.def
 	$(PYTHON) scripts/check_floorplan.py $(LAYOUT_DIR)/4_place.def --start $(LAYOUT_DIR)/3_scan_swap.def

@@ -38,9 +38,11 @@ max = 0
 figure = "cells_moved"
 max = 0
 
+# 25 nets change pins (8 new, 6 spare tie nets, 10 base nets and one clock leaf); the held nets
+# keep the router off their neighbours, and 3 more are left for any that it moves all the same.
 [[goal]]
 figure = "nets_rerouted"
-max = 40
+max = 28
 
 # Modes
 [[mode]]
