@@ -135,10 +135,10 @@ ECO_SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)-rev03
 ECO_LAYOUT_SCRIPTS := eco/layout.tcl eco/splice_routes.py eco/finish.tcl
 
 # The run of the locked bench whose place revision 03's run takes, since sign-off takes twelve at most
-ECO_LEFT_OUT := escapes
+ECO_LEFT_OUT := line_errors
 
 # Patched copy, with every test case made again by the patched model
-$(eval $(call stamp,eco_source,eco/design.py $(ECO_PATCHES) $(shell find $(ECO_COPIED) -type f -not -path '*__pycache__*' | LC_ALL=C sort)))
+$(eval $(call stamp,eco_source,eco/design.py $(ECO_PATCHES) Makefile $(shell find $(ECO_COPIED) -type f -not -path '*__pycache__*' | LC_ALL=C sort)))
 $(ECO_SOURCE)/done: $(STAMPS)/eco_source.sha256
 	rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
 	tar -cf - --exclude=__pycache__ $(ECO_COPIED) | tar -xf - -C $(ECO_SOURCE)
@@ -156,8 +156,10 @@ $(ECO_SYNTH)/$(TOP).v: $(STAMPS)/eco_synth.sha256
 	$(call SYNTHESIS_OF,$(ECO_RTL_FILES),$(ECO_SYNTH)) > $(ECO_SYNTH)/synth.log 2>&1 || (tail -20 $(ECO_SYNTH)/synth.log; exit 1)
 
 # Rewiring of the final layout, then its GDS
-$(eval $(call stamp,eco_layout,$(ECO_LAYOUT_SCRIPTS) flow/settings.tcl $(LAYOUT_HOOKS) $(ECO_HOOKS) $(FUNC_SDC) $(LAYOUT_DIR)/final.def $(KIT_DIR)/done))
+$(eval $(call stamp,eco_layout,$(ECO_LAYOUT_SCRIPTS) eco/base_layout.sha256 flow/settings.tcl $(LAYOUT_HOOKS) $(ECO_HOOKS) $(FUNC_SDC) $(LAYOUT_DIR)/final.def $(KIT_DIR)/done))
 $(ECO_LAYOUT)/final.odb: $(STAMPS)/eco_layout.sha256
+	echo "$$(cat eco/base_layout.sha256)  $(LAYOUT_DIR)/final.def" | sha256sum --check --quiet \
+		|| { echo "eco: $(LAYOUT_DIR)/final.def is not release 2.0's final layout"; exit 1; }
 	rm -rf $(ECO_LAYOUT) && mkdir -p $(ECO_LAYOUT)
 	BASE_LAYOUT_DIR=$(LAYOUT_DIR) $(call LAYOUT_RUN_IN,eco/layout.tcl,$(ECO_LAYOUT)) > /dev/null \
 		|| (tail -30 $(ECO_LAYOUT)/layout.log; exit 1)

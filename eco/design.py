@@ -2,9 +2,17 @@
 """Design description of the revision 03 ECO, with its sources in the patched copy."""
 
 import argparse
+import filecmp
 import json
 import os
 import sys
+
+
+def same_case(first, second):
+    names = sorted(os.listdir(first))
+    if names != sorted(os.listdir(second)):
+        return False
+    return all(filecmp.cmp(os.path.join(first, name), os.path.join(second, name), shallow=False) for name in names)
 
 
 def main(argv=None):
@@ -34,7 +42,16 @@ def main(argv=None):
     runs = [arg for arg in bench["plusargs"] if arg != "+test=" + args.left_out] + ["+test=track_restart_once"]
     if len(runs) != len(bench["plusargs"]):
         sys.exit(f"design: the bench has no run +test={args.left_out}")
-    bench["plusargs"] = [arg.replace("+test=", f"+test={cases}/", 1) for arg in runs]
+    left_out = os.path.join("tests/cases", args.left_out)
+    if not same_case(left_out, os.path.join(moved("tests/cases"), args.left_out)):
+        sys.exit(f"design: the patched model changes the cases of {args.left_out}, so it can't be left out")
+
+    # The testbench prints the throughput only for a run named workload, so that run reads the
+    # sources' own case, which must equal the patched copy's.
+    if not same_case("tests/cases/workload", os.path.join(moved("tests/cases"), "workload")):
+        sys.exit("design: the patched model changes the workload case, whose throughput the bench measures")
+    bench["plusargs"] = [arg if arg == "+test=workload" else arg.replace("+test=", f"+test={cases}/", 1)
+                         for arg in runs]
 
     json.dump(design, sys.stdout, indent=2)
     sys.stdout.write("\n")

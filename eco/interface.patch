@@ -1,5 +1,5 @@
---- a/doc/interface.rst	2026-12-26 19:42:17.055494125 +0000
-+++ b/doc/interface.rst	2026-12-26 19:46:17.795631243 +0000
+--- a/doc/interface.rst	2026-12-26 20:28:45.556889695 +0000
++++ b/doc/interface.rst	2026-12-26 20:28:52.878121656 +0000
 @@ -254,6 +254,7 @@
     * - RW
       - Read-write and staged. A write goes to the staged set and reads back
@@ -101,17 +101,19 @@
     * - a fill write and a decoder read in one map bank
       - never meet, because writes and reads have their own phases of the
         slot schedule
-@@ -582,7 +608,8 @@
+@@ -582,7 +608,10 @@
       - Clears the map store, block queue, decoders, FIFOs, lanes, tracker
         (unprimed, LFSRs at their seeds), frame state and counters, and
         returns the active set to its reset values. Any pending set and any
 -       commit in flight are lost, and COMMIT busy clears. The fill and both
 +       commit in flight are lost, and COMMIT busy clears. A lost commit
-+       leaves TRACK_RESTART as written. The fill and both
++       leaves TRACK_RESTART as written. A pending set whose copy was
++       acknowledged before the reset is lost too, and its TRACK_RESTART has
++       already cleared, so software writes the bit again. The fill and both
         register crossings are reset too, so map_tready is low. Registers and
         STATUS keep their values, and the counters read 0 from the first
         snapshot after the reset. Events of the last few core_clk cycles
-@@ -656,25 +683,33 @@
+@@ -656,25 +685,33 @@
  Revisions
  =========
  
@@ -156,7 +158,7 @@
  Register map table, which is always the newest revision. The register map
  views of an older revision take that revision's rows in place of the
  Register map table's reset value and description.
-@@ -697,6 +732,12 @@
+@@ -697,6 +734,12 @@
       - identifies the block
     * - 01
       - 1.0 and 1.1
@@ -169,7 +171,7 @@
       - STATUS
       - MAP_MISSING
       - 0
-@@ -715,6 +756,12 @@
+@@ -715,6 +758,12 @@
       - identifies the block and its revision
     * - 02
       - 1.2 and 2.0
@@ -182,7 +184,7 @@
       - STATUS
       - MAP_MISSING
       - 0
-@@ -724,4 +771,29 @@
+@@ -724,4 +773,29 @@
       - MISSING_COUNT
       - MISSING_COUNT
       - 0

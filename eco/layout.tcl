@@ -5,8 +5,17 @@ set eco_route_options {}
 if {[info exists ::env(ECO_HOOKS)] && $::env(ECO_HOOKS) ne ""} {
   source $::env(ECO_HOOKS)
 }
-if {[info procs wiring_fault_count] eq ""} {
-  error "ECO: the layout tool gives no wiring check (ECO_HOOKS)"
+foreach command {wiring_fault_count route_marker_check} {
+  if {[info procs $command] eq ""} {
+    error "ECO: the layout tool gives no $command (ECO_HOOKS)"
+  }
+}
+
+proc marker_count {report} {
+  set handle [open $report]
+  set count [regexp -all -line {^violation type:} [read $handle]]
+  close $handle
+  return $count
 }
 set_thread_count $threads
 read_physical_libraries
@@ -19,10 +28,16 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 file mkdir $layout_dir/reports
 
-# Wiring faults of the base, which the ECO may not add to
+# Wiring faults, router markers and antenna nets of the base, which the ECO may not add to. The
+# DEF's L outline makes the notch an obstruction, so the base already has 268 markers of pins
+# on the notch's edge against it.
 set base_wiring_faults [wiring_fault_count]
-set report [open $layout_dir/reports/base_wiring.txt w]
-puts $report $base_wiring_faults
+route_marker_check $layout_dir/reports/base_drc.rpt
+set base_antenna_nets [check_antennas -report_file $layout_dir/reports/base_antenna.rpt]
+set report [open $layout_dir/reports/base_checks.txt w]
+puts $report "wiring $base_wiring_faults"
+puts $report "markers [marker_count $layout_dir/reports/base_drc.rpt]"
+puts $report "antenna $base_antenna_nets"
 close $report
 
 # Lookups
@@ -111,16 +126,27 @@ proc move_load {name pin net} {
 }
 
 # Base nets
-# Names from release 2.0's netlist, each checked against its driver. The synchronized
-# acknowledge is read inverted at the second stage's QN, and the reset of the register side
-# of the configuration crossing at the buffers that serve its synchronizers.
+# Names from release 2.0's netlist, each checked against its driver. u_regs._0369_ gives COMMIT's
+# inverted busy, the XNOR of the synchronized acknowledge's QN and the request toggle's, and the
+# reset of the register side of the configuration crossing is read at the buffer that serves the
+# acknowledge synchronizer.
 set sync_stage2 {u_config_cdc.u_sync_acknowledge.sync_stage2$_DFF_P_}
 expect_master $sync_stage2 DFFHQNx1*
-set acknowledge_n [pin_net $sync_stage2 QN]
+set busy_n [net u_regs._0045_]
+expect_driver u_regs._0045_ u_regs._0369_ Y
+expect_master u_regs._0369_ XNOR2*
+if {[pin_net u_regs._0369_ A] ne [pin_net $sync_stage2 QN]} {
+  error "ECO: u_regs._0369_ does not read the synchronized acknowledge"
+}
+if {[[pin_net u_regs._0369_ B] getName] ne "net91204"} {
+  error "ECO: u_regs._0369_ does not read the request toggle's buffer net91204"
+}
+expect_driver net91204 load_slew91220 Y
+if {[[pin_net load_slew91220 A] getName] ne [[pin_net {u_config_cdc.request_toggle$_DFFE_PP_} QN] getName]} {
+  error "ECO: net91204 is not the request toggle's QN"
+}
 set crossing_reset [pin_net {u_config_cdc.u_sync_acknowledge._04_} B]
-set crossing_reset_n [pin_net {u_config_cdc.u_sync_acknowledge._05_} A]
 expect_driver [$crossing_reset getName] load_slew94143 Y
-expect_driver [$crossing_reset_n getName] rebuffer105819 Y
 
 # Staging clock gate, and the hold term of staged_ctrl[2]: D = write & wdata & !rst | Q & keep.
 # _0213_ is keep, and _0214_ its inverse, the CTRL write.
@@ -139,40 +165,45 @@ if {[[pin_net u_regs._0538_ A] getName] ne [$keep getName]} {
   error "ECO: u_regs._0538_ does not invert the keep term of staged_ctrl\[2\]"
 }
 
-# Read data bits 0 and 1. u_regs._0012_ and u_regs._0017_ are both low only at address 0x000
-# (ID), where a completed read loads 0x4650_4E02, so bit 1's D input there is the read
-# strobe. Their OR, u_regs._0067_, and its buffered copies run on M5 and M6, which the ECO
-# holds.
+# Read data bit 0. u_regs._0385_ (AND5) gives the inverted bit 0 of the read value, which is 0 at
+# address 0x000 (ID) in revision 02. At that address u_regs._0018_ (the upper address bits all
+# 0) is high and u_regs._0017_ is low. All stand beside the register block's cluster, while
+# the decode's other copies run far off, on M5 and M6 or from the west pins.
+set read_bit0 u_regs._0385_
+expect_master $read_bit0 AND5*
 set rdata0_flop {u_regs.reg_rdata\[0\]$_SDFF_PP0_}
-set rdata1_flop {u_regs.reg_rdata\[1\]$_SDFF_PP0_}
-set rdata0 [pin_net $rdata0_flop D]
-set rdata1 [pin_net $rdata1_flop D]
-set address_high [net u_regs._0012_]
+expect_driver [[pin_net $rdata0_flop D] getName] u_regs._0386_ Y
+if {[[pin_net u_regs._0386_ B] getName] ne [[pin_net $read_bit0 Y] getName]} {
+  error "ECO: u_regs._0386_ does not read $read_bit0"
+}
+set read_term [pin_net $read_bit0 E]
+set address_high_zero [net u_regs._0018_]
 set address_low [net u_regs._0017_]
-expect_driver u_regs._0012_ u_regs._0336_ Y
+expect_driver u_regs._0018_ u_regs._0342_ Y
+expect_master u_regs._0342_ INV*
 expect_driver u_regs._0017_ u_regs._0341_ Y
 if {[[pin_net u_regs._0391_ B] getName] ne "u_regs._0017_"} {
   error "ECO: u_regs._0391_ does not read u_regs._0017_"
 }
 
-# Clock of the new register: the leaf of the second synchronizer stage, so that the short path
-# between them sees little skew
+# Clock of the new register: the leaf of the acknowledge synchronizer's second stage, so that
+# the short path from it sees little skew
 set leaf_clock [pin_net $sync_stage2 CLK]
 if {![string match clknet_leaf_*_reg_clk [$leaf_clock getName]]} {
   error "ECO: $sync_stage2 is clocked by [$leaf_clock getName], not a reg_clk leaf"
 }
 
 # Copy acknowledge
-# acknowledge_seen follows the synchronized acknowledge, and clears with the crossing's reset.
-# copy_acknowledged is their difference, masked while that reset is asserted.
-set seen_next [use_spare spare_registers_nor2x1_0 "acknowledge_seen reset term" \
-  [list A $acknowledge_n B $crossing_reset] {Y acknowledge_seen_next}]
-set seen_n [use_spare spare_registers_sdfhx1_2 "acknowledge_seen register" \
-  [list D $seen_next CLK $leaf_clock] {QN acknowledge_seen_n}]
-set acknowledge_change [use_spare spare_registers_xor2x1_0 "acknowledge change" \
-  [list A $acknowledge_n B $seen_n] {Y acknowledge_change}]
+# busy_seen follows COMMIT's busy and clears with the crossing's reset. copy_acknowledged is
+# high when busy has just fallen, masked while that reset is asserted.
+set seen_next [use_spare spare_registers_nor2x1_0 "busy_seen reset term" \
+  [list A $busy_n B $crossing_reset] {Y busy_seen_next}]
+set seen_n [use_spare spare_registers_sdfhx1_2 "busy_seen register" \
+  [list D $seen_next CLK $leaf_clock] {QN busy_seen_n}]
+set seen_live [use_spare spare_registers_nor2x1_3 "busy_seen out of reset" \
+  [list A $seen_n B $crossing_reset] {Y busy_seen_live}]
 set copy_acknowledged [use_spare spare_registers_and2x2_0 copy_acknowledged \
-  [list A $acknowledge_change B $crossing_reset_n] {Y copy_acknowledged}]
+  [list A $seen_live B $busy_n] {Y copy_acknowledged}]
 
 # TRACK_RESTART clear
 # The staging clock also runs in the cycle of the clear, and the keep term of staged_ctrl[2]
@@ -185,12 +216,15 @@ set keep_new [use_spare spare_registers_nor2x1_4 "TRACK_RESTART keep term" \
 move_load $restart_mux B2 $keep_new
 
 # ID revision 03
-# Bit 0 of a read at 0x000 takes bit 1's read strobe, so ID reads 0x4650_4E03.
-set id_hit [use_spare spare_registers_nor2x1_2 "ID address decode" \
-  [list A $address_high B $address_low] {Y id_hit}]
-set rdata0_new [use_spare spare_registers_ao21x1_0 "ID bit 0" \
-  [list A1 $rdata1 A2 $id_hit B $rdata0] {Y rdata0}]
-move_load $rdata0_flop D $rdata0_new
+# One input of the AND5 drops at address 0x000, so bit 0 of a read there is 1 and ID reads
+# 0x4650_4E03.
+set address_low_zero [use_spare spare_registers_nor2x1_2 "ID address decode, low bits (B stays tied)" \
+  [list A $address_low] {Y id_low_zero}]
+set id_miss [use_spare spare_registers_aoi22x1_3 "ID address decode (B1 and B2 stay tied)" \
+  [list A1 $address_high_zero A2 $address_low_zero] {Y id_miss}]
+set read_term_new [use_spare spare_registers_and2x2_5 "ID bit 0" \
+  [list A $read_term B $id_miss] {Y id_read_term}]
+move_load $read_bit0 E $read_term_new
 
 puts "ECO: [dict size $used] spare cells used, [dict size $touched] nets change pins"
 set report [open $layout_dir/reports/eco_spares.txt w]

@@ -1,6 +1,6 @@
 diff -ru a/rtl/fpn_config_cdc.sv b/rtl/fpn_config_cdc.sv
 --- a/rtl/fpn_config_cdc.sv	2026-12-26 19:31:30.637985579 +0000
-+++ b/rtl/fpn_config_cdc.sv	2026-12-26 19:31:55.728342400 +0000
++++ b/rtl/fpn_config_cdc.sv	2026-12-26 20:40:00.208345430 +0000
 @@ -18,6 +18,7 @@
    input  logic [15:0] staged_tdouble,
    output logic        commit_busy,
@@ -14,21 +14,21 @@ diff -ru a/rtl/fpn_config_cdc.sv b/rtl/fpn_config_cdc.sv
  
    assign commit_busy = request_toggle != acknowledge_synced;
 +
-+  // The synchronized acknowledge changes only when the core has copied a set,
-+  // since a core or register reset clears the toggles on both sides together
-+  // and acknowledge_seen with them. A reset that is asserted in the cycle of
-+  // the change masks it, so a copy lost to a core reset clears nothing.
-+  logic acknowledge_seen;
++  // COMMIT stops reading busy only when the core's acknowledge of a copy
++  // arrives, since a core or register reset clears the toggles on both sides
++  // and busy_seen at once. A reset that is asserted in the cycle in which busy
++  // falls masks the change, so a copy lost to a core reset clears nothing.
++  logic busy_seen;
 +
 +  always_ff @(posedge reg_clk) begin
 +    if (reg_rst) begin
-+      acknowledge_seen <= 1'b0;
++      busy_seen <= 1'b0;
 +    end else begin
-+      acknowledge_seen <= acknowledge_synced;
++      busy_seen <= commit_busy;
 +    end
 +  end
 +
-+  assign copy_acknowledged = (acknowledge_synced != acknowledge_seen) & !reg_rst;
++  assign copy_acknowledged = busy_seen & !commit_busy & !reg_rst;
 +
    assign core_ready = core_alive_synced & !reg_rst;
  
