@@ -367,6 +367,7 @@ check-selftest: $(LAYOUT_DIR)/4_place.def
 	$(PYTHON) tests/compare_handoff_test.py
 	$(PYTHON) tests/handoff_manifest_test.py
 	$(PYTHON) tests/spare_list_test.py
+	$(PYTHON) tests/eco_splice_test.py
 	$(PYTHON) tests/check_floorplan_test.py --placed $(LAYOUT_DIR)/4_place.def --start $(LAYOUT_DIR)/3_scan_swap.def
 
 own-checks: check-derates check-utilization check-slvt check-clock-layers check-spares check-clock-slew scan-sim xcheck
