@@ -1,5 +1,5 @@
---- a/doc/interface.rst	2026-12-26 20:28:45.556889695 +0000
-+++ b/doc/interface.rst	2026-12-26 20:28:52.878121656 +0000
+--- a/doc/interface.rst	2026-12-26 20:50:57.777937621 +0000
++++ b/doc/interface.rst	2026-12-26 20:51:07.993012987 +0000
 @@ -254,6 +254,7 @@
     * - RW
       - Read-write and staged. A write goes to the staged set and reads back
@@ -74,7 +74,7 @@
  
  Status and counters
  ===================
-@@ -516,6 +531,13 @@
+@@ -516,6 +531,19 @@
     * - a staged-register or COMMIT write while COMMIT is busy
       - the write waits without an acknowledge and completes after busy
         clears, so the set in flight is never changed
@@ -84,24 +84,30 @@
 +     - the written value stands, TRACK_RESTART included, so a restart
 +       written while the previous commit crossed is kept for the next
 +       commit. A write of any other register in that cycle does not stop
-+       the bit from clearing
++       the bit from clearing, and a CTRL read that completes in that cycle
++       still returns the bit as written
++   * - a core reset asserted in the cycle in which COMMIT first reads 0
++       after a copy
++     - order is free: TRACK_RESTART may clear or stay as written. The
++       copied set is lost with the reset either way, so software commits
++       again as after any core reset
     * - a staged-register or COMMIT write while the core is in reset
       - the write waits until the register side has seen the core side out
         of reset, then completes, and a COMMIT proceeds normally
-@@ -530,7 +552,11 @@
+@@ -530,7 +558,11 @@
         start after the earlier set's scale is ready and before the core
         copies the later set (some 15 core_clk cycles after the later COMMIT
         write is acknowledged) takes the earlier set, and the later set
 -       becomes active at the next frame start
 +       becomes active at the next frame start. TRACK_RESTART of the earlier
-+       set has cleared before the later COMMIT write completes, so the
-+       later set carries the bit only if software wrote it again. If the
++       set clears no later than the cycle in which the later COMMIT write
++       completes, so the later set carries the bit only if software wrote it again. If the
 +       later set replaces an earlier one with TRACK_RESTART = 1, that
 +       restart never happens
     * - a fill write and a decoder read in one map bank
       - never meet, because writes and reads have their own phases of the
         slot schedule
-@@ -582,7 +608,10 @@
+@@ -582,7 +614,10 @@
       - Clears the map store, block queue, decoders, FIFOs, lanes, tracker
         (unprimed, LFSRs at their seeds), frame state and counters, and
         returns the active set to its reset values. Any pending set and any
@@ -113,7 +119,7 @@
         register crossings are reset too, so map_tready is low. Registers and
         STATUS keep their values, and the counters read 0 from the first
         snapshot after the reset. Events of the last few core_clk cycles
-@@ -656,25 +685,33 @@
+@@ -656,25 +691,33 @@
  Revisions
  =========
  
@@ -158,7 +164,7 @@
  Register map table, which is always the newest revision. The register map
  views of an older revision take that revision's rows in place of the
  Register map table's reset value and description.
-@@ -697,6 +734,12 @@
+@@ -697,6 +740,12 @@
       - identifies the block
     * - 01
       - 1.0 and 1.1
@@ -171,7 +177,7 @@
       - STATUS
       - MAP_MISSING
       - 0
-@@ -715,6 +758,12 @@
+@@ -715,6 +764,12 @@
       - identifies the block and its revision
     * - 02
       - 1.2 and 2.0
@@ -184,7 +190,7 @@
       - STATUS
       - MAP_MISSING
       - 0
-@@ -724,4 +773,29 @@
+@@ -724,4 +779,29 @@
       - MISSING_COUNT
       - MISSING_COUNT
       - 0
