@@ -15,7 +15,14 @@ simulations of the patched RTL, and ECO-1 to ECO-6 are its findings. For
 release 2.0, the plan's Release 2.0 section, the fold-in of revision 02, the
 layout scripts and the first layout of the new outline (78 rows) were read
 against the specification and the requirements, with the placed and routed
-DEFs parsed, and R2-1 to R2-13 are its findings. The
+DEFs parsed, and R2-1 to R2-13 are its findings. For the revision 03 ECO of
+release 2.1 (TRACK_RESTART acting once, made in metal with the spare gates),
+the change request, the plan's Revision 03 ECO section, the patched interface
+document, the RTL patch, the ECO's scripts and configuration and the ECO's
+first layout were read against the specification, with both netlists parsed,
+the ECO's gate cones evaluated against the RTL on random vectors and the
+patched RTL simulated in a scratch testbench, and R3-1 to R3-11 are its
+findings. The
 cases that showed no fault were the frame switch of the active set
 (CORRECT_EN 0 to 1 and 1 to 0, an optical-black first row, a frame start
 while the scale still computes), a commit that the core takes in the first
@@ -414,3 +421,87 @@ grid and IR drop checks that DR-9 also names passed in the release 1.0 run
      - Committed with its self-test, and make check-spares is an own check
        and part of the hand-off.
      - tests/spare_list_test.py (16 cases) in CI
+   * - R3-1
+     - The ECO stage timed its layout without wires: it extracted but never
+       read the parasitics back, so its hold, setup and slew reports, and
+       the plan's figures taken from them, showed no wire delay.
+     - high
+     - The stage writes and reads its own SPEF. The plan's timing comes
+       from sign-off's extraction of the ECO's layout (make eco-paths).
+     - ECO sign-off slack and electrical checks, make eco-paths
+   * - R3-2
+     - The first scheme tapped the ID decode at an OR5 beside the west pins
+       (131 um of new wire) and the synchronized acknowledge at its
+       second stage's weak QN: 202.8 and 90.7 ps of slew at SS against the
+       80 ps limit.
+     - high
+     - Second scheme: busy from the XNOR beside the cluster, the decode from
+       its two local halves, the ID bit one gate before the read-data mux.
+       Worst changed net 60.8 ps on the stage's extraction.
+     - ECO sign-off electrical check, the stage's slew table
+   * - R3-3
+     - A core reset asserted within the cycle in which COMMIT first reads 0
+       masks the clear, so the bit can stay set although COMMIT read 0, and
+       that asynchronous edge can meet staged_ctrl[2]'s D input.
+     - medium
+     - No RTL change: the mask keeps a reset-caused change from clearing
+       the bit at gate level. The interface gives the row as a free order,
+       since the copied set is lost with that reset.
+     - seen only in a scratch simulation of the patched RTL
+   * - R3-4
+     - The bench did not exercise a write of another register in the clear
+       cycle, the restart lost to a later set that replaces a pending one,
+       or a rewritten bit restarting again, and only one fault was planted.
+     - medium
+     - See the bench section of the Revision 03 record in runs/eco_rev03.rst.
+     - +test=track_restart_once and the planted faults of the ECO's
+       configuration
+   * - R3-5
+     - The new register is named as a spare in the ECO's netlist and as
+       busy_seen in the synthesis of the patched RTL, so pairing in the
+       equivalence check and the gate-level runs was unproved.
+     - medium
+     - No change needed: sign-off pairs them.
+     - ECO sign-off equiv and gatesim
+   * - R3-6
+     - The clock leaf of the new sink is routed again in full, so its other
+       14 sinks' arrivals move, and the plan said only that it gains a sink.
+     - medium
+     - The plan gives the leaf's new length. The ECO's frozen table lists
+       the one new sink.
+     - ECO sign-off clocks and frozen checks, own clock slew check on the
+       ECO's layout
+   * - R3-7
+     - The ECO stage had no DRC or antenna gate: the router's 268 markers
+       (pins on the notch's edge, release 2.0's own) hid any new one.
+     - medium
+     - The stage holds wiring faults, router markers and antenna nets to
+       the counts of the base (2, 268 and 0), read in the same session
+       before the edits.
+     - the ECO stage, seen to fail with the base's marker count lowered by
+       one, and sign-off's drc check
+   * - R3-8
+     - Nothing checked that the base was release 2.0's final layout, the
+       one that went to masks.
+     - low
+     - The stage checks the base DEF's SHA-256 against release 2.0's.
+     - the ECO stage, seen to fail on another DEF
+   * - R3-9
+     - The register that the ECO adds is off the scan chains.
+     - low
+     - No change. Listed as open.
+     - none
+   * - R3-10
+     - The interface text was unclear on a pending set lost after its
+       acknowledge, a CTRL read in the clear cycle and when the earlier
+       set's bit clears in the two-commit case.
+     - low
+     - The patched interface states all three.
+     - reading
+   * - R3-11
+     - The checks of eco/layout.tcl go by names, not by polarities, and CI
+       runs the ECO's bench without coverage and mutants.
+     - low
+     - Polarities rest on the equivalence check. Coverage and mutants run
+       in the ECO's whole sign-off run.
+     - ECO sign-off equiv, coverage and mutants

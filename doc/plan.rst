@@ -1284,22 +1284,27 @@ layout, and signoff/fpn_corrector_rev03.toml judges it with the same locked
 limits and a [frozen] table against release 2.0's final DEF.
 
 **In RTL terms.** The register side of the configuration crossing gets one
-register, acknowledge_seen, which follows the synchronized acknowledge and
-clears with the crossing's reset. The acknowledge changes only when the core
-has copied a set, because a core or register reset clears the toggles on
-both sides and acknowledge_seen at once. copy_acknowledged is the difference
-of the two, masked while the crossing's reset is asserted, and it is high in
-exactly the cycle in which COMMIT first reads 0 after a copy. In the register
-block the staging clock gate also opens in that cycle, and staged_ctrl[2]
-loads 0 then unless a CTRL write completes in the same cycle. A write that
-waited on busy completes in that very cycle, so its value stands. A commit
-lost to a core reset produces no change of the acknowledge, and the bit stays
-as written.
+register, busy_seen, which follows COMMIT's busy and clears with the
+crossing's reset. Busy falls only when the core's acknowledge of a copy
+arrives, because a core or register reset clears the toggles on both sides
+and busy_seen at once. copy_acknowledged is high when busy has just fallen,
+masked while the crossing's reset is asserted, so it is high in the cycle in
+which COMMIT first reads 0 after a copy. In the register block the staging
+clock gate also opens in that cycle, and staged_ctrl[2] loads 0 then unless
+a CTRL write completes in the same cycle. A write that waited on busy
+completes in that very cycle, so its value stands. A commit lost to a core
+reset produces no fall of busy, and the bit stays as written. A core reset
+asserted within the cycle of the fall itself masks the clear, which the
+interface leaves as a free order, since the copied set is lost with that
+reset.
 
-**On the spares.** Every cell comes from the register block's cluster, which
-stands 3 to 10 um from the cells that it joins. The table gives the mapping,
-as eco/layout.tcl makes it and checks it against release 2.0's netlist
-before it edits anything (driver names, cell types and polarities).
+**On the spares.** Every cell comes from the register block's cluster. The
+cluster stands just below the register block's read-data and staging logic
+(its cells 2 to 7 um from the gates that they join), and the table gives the
+mapping as eco/layout.tcl makes it. The script checks each tapped net against
+its driver's name, cell type and inputs in release 2.0's netlist before it
+edits anything. Polarities are proved by sign-off's equiv check against the
+synthesis of the patched RTL.
 
 .. list-table::
    :header-rows: 1
@@ -1309,19 +1314,20 @@ before it edits anything (driver names, cell types and polarities).
      - Net driven
      - Function
    * - spare_registers_nor2x1_0
-     - acknowledge_seen_next
-     - NOR of the second synchronizer stage's QN and the crossing's reset,
-       the D input of acknowledge_seen
+     - busy_seen_next
+     - NOR of COMMIT's inverted busy (u_regs._0045_, from the XNOR beside
+       the register block) and the crossing's reset, the D input of
+       busy_seen
    * - spare_registers_sdfhx1_2
-     - acknowledge_seen_n (QN)
-     - acknowledge_seen, clocked from clknet_leaf_12_reg_clk, the leaf of the
-       synchronizer stage that it follows; SE and SI stay tied low
-   * - spare_registers_xor2x1_0
-     - acknowledge_change
-     - synchronized acknowledge against acknowledge_seen
+     - busy_seen_n (QN)
+     - busy_seen, clocked from clknet_leaf_12_reg_clk, the leaf of the
+       acknowledge synchronizer's second stage; SE and SI stay tied low
+   * - spare_registers_nor2x1_3
+     - busy_seen_live
+     - busy_seen while the crossing's reset is released
    * - spare_registers_and2x2_0
      - copy_acknowledged
-     - the change masked by the crossing's inverted reset
+     - busy_seen_live and the inverted busy
    * - spare_registers_or2x2_1
      - staging_enable
      - the staging clock gate's enable (reg_req or rst) or copy_acknowledged,
@@ -1331,45 +1337,57 @@ before it edits anything (driver names, cell types and polarities).
      - NOR of the CTRL write term and copy_acknowledged, now the keep term
        (B2) of staged_ctrl[2]'s AO32
    * - spare_registers_nor2x1_2
-     - id_hit
-     - address 0x000, from the two halves of the register block's own
-       address decode (u_regs._0012_ and u_regs._0017_)
-   * - spare_registers_ao21x1_0
-     - rdata0
-     - reg_rdata bit 0 ORs in bit 1's read strobe at address 0x000, which
-       turns 0x4650_4E02 into 0x4650_4E03
+     - id_low_zero
+     - inverse of u_regs._0017_, the low address bits' part of the decode
+       (B stays tied, so the NOR2 is an inverter)
+   * - spare_registers_aoi22x1_3
+     - id_miss
+     - NAND of id_low_zero and u_regs._0018_ (the upper address bits all
+       0), low at address 0x000 only (B1 and B2 stay tied)
+   * - spare_registers_and2x2_5
+     - id_read_term
+     - input E of u_regs._0385_, the AND5 that gives the inverted bit 0 of
+       the read value, now ANDed with id_miss, so bit 0 reads 1 at 0x000
+       and ID reads 0x4650_4E03
 
-Eight spares are used and 894 stay free. Three base pins change their net:
-the clock gate's ENA, the AO32's B2 and reg_rdata[0]'s D. The first trial
-took address 0x000 from u_regs._0067_, the OR of the two decode halves, but
-that net and its buffered copy run on M5 and M6, and their new route would
-have changed those masks. The two halves run on M1 to M3.
+Nine spares are used and 893 stay free. Three base pins change their net:
+the clock gate's ENA, the AO32's B2 and the AND5's E. The first scheme took
+the synchronized acknowledge at the QN of its second stage (DFFHQNx1), the
+ID decode from u_regs._0012_ (an OR5 beside the west pins, 131 um of new
+wire) and the ID bit at reg_rdata[0]'s D input (20 um away). On the stage's
+own extraction at SS, that gave 202.8 ps of slew on the decode and 90.7 ps on
+the QN, against the 80 ps limit, and 71.5 ps on the read-data nets. The
+second scheme takes busy from the XNOR beside the cluster, the decode from
+its two local halves and the bit one gate before the read-data mux, and its
+worst changed net has 60.8 ps. The decode's OR of the two halves, u_regs._0067_, was
+not usable either: it and its buffered copy run on M5 and M6.
 
-**Clocking a spare flop.** acknowledge_seen needs a register, so one spare
-flop's CLK joins a leaf net of reg_clk. We took the leaf of the second
-synchronizer stage, since the path between them is the shortest one of the
-change and the hold check there gains from a small skew. The tree's cells
-and places stay as they are, and the leaf gains one sink, which sign-off's
-clock_tree check reports as a change. The ECO's configuration lists that one
-flop under the [frozen] table's except with its reason. An ECO that needs a
-flop behind a clock gate would join the gate's leaf in the same way. The
-flop keeps SE and SI on their tie net, so it is not on a scan chain. That
-leaves one register of some 16,300 unscanned, and stuck-at faults in its small cone
+**Clocking a spare flop.** busy_seen needs a register, so one spare
+flop's CLK joins a leaf net of reg_clk. We took the leaf of the acknowledge
+synchronizer's second stage, whose QN feeds busy through one XNOR. The tree's
+cells and places stay as they are. The leaf gains one sink, and its wire is
+routed again on M2 to M4 (11.7 um before, 16.3 um after), so the arrivals
+at its other 14 sinks move by a few ps. Sign-off's clock_tree check reports
+the new sink as a change, and the ECO's configuration lists that one flop
+under the [frozen] table's except with its reason. An ECO that needs a flop
+behind a clock gate would join the gate's leaf in the same way. The flop
+keeps SE and SI on their tie net, so it is not on a scan chain. That leaves
+one register of some 16,300 unscanned, and stuck-at faults in its small cone
 are tested only through its neighbours.
 
 **Metal only.** The frozen table keeps base_layers (the same cells in the same
 places, fill too), ports, pins, pin_order, outline and clock_tree, and holds
 the wires, vias and fill of M5 to M9 and of V4 to V8. The ECO changes M1 to
 M4 and V1 to V3 only. Goals: cells_added, cells_removed, cells_resized and
-cells_moved are 0, and nets_rerouted is at most 28, the 25 nets whose pins
-change (8 new nets, 6 spare tie nets that lose a pin, 10 base nets that gain
-or lose a pin and the clock leaf) and a margin of 3 for neighbours.
+cells_moved are 0, and nets_rerouted is at most 28, the 24 nets whose pins
+change (9 new nets, 6 spare tie nets that lose pins, 8 base nets that gain
+or lose a pin and the clock leaf) and a margin of 4 for neighbours.
 
 The router moves the neighbours of the nets that it routes, whatever their
 wire type. eco/layout.tcl therefore reads release 2.0's final DEF, makes the
 netlist edits, writes the edited netlist's DEF with the changed nets
 unrouted, and then turns every other net into a special net whose shapes are
-special wires. In that session only the 25 changed nets are routed, on M2 to
+special wires. In that session only the 24 changed nets are routed, on M2 to
 M4, and nothing else can move. eco/splice_routes.py takes their routes from
 that session and puts them into the edited netlist's DEF, and fails if a
 changed net is missing, has other pins there, or uses a layer above M4. So

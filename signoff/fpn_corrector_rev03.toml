@@ -20,7 +20,7 @@ start = "$build/layout/final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8"]
 except = ["spare_registers_sdfhx1_2"]
-reason = "a metal-only ECO after the base layers of release 2.0 went to masks; the spare flop that holds acknowledge_seen joins the reg_clk leaf of the acknowledge synchronizer, one sink more on a tree whose cells and places are unchanged"
+reason = "a metal-only ECO after the base layers of release 2.0 went to masks; the spare flop that holds busy_seen joins the reg_clk leaf of the acknowledge synchronizer, one sink more on a tree whose cells and places are unchanged"
 
 [[goal]]
 figure = "cells_added"
@@ -38,8 +38,8 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# 25 nets change pins (8 new, 6 spare tie nets, 10 base nets and one clock leaf); the held nets
-# keep the router off their neighbours, and 3 more are left for any that it moves all the same.
+# 24 nets change pins (9 new, 6 spare tie nets, 8 base nets and one clock leaf); the held nets
+# keep the router off their neighbours, and 4 more are left for any that it moves all the same.
 [[goal]]
 figure = "nets_rerouted"
 max = 28
