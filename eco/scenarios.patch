@@ -119,17 +119,18 @@
          self.frames += 1
          self.after_fabric_reset = False
 --- a/model/generate.py	2026-12-26 19:23:00.000000000 +0000
-+++ b/model/generate.py	2026-12-26 20:14:57.643344976 +0000
-@@ -8,7 +8,7 @@
++++ b/model/generate.py	2026-12-26 20:56:56.954973297 +0000
+@@ -8,7 +8,8 @@
  import numpy as np
  
  from model import fpn_model
 -from model.fpn_model import REG_COMMIT, ST_MAP_MISSING, ST_PRIMED, ConfigSet
-+from model.fpn_model import REG_COMMIT, REG_CTRL, REG_EXPOSURE, ST_MAP_MISSING, ST_PRIMED, ConfigSet
++from model.fpn_model import (REG_BLACK_BASE, REG_COMMIT, REG_CTRL, REG_EXPOSURE, ST_MAP_MISSING,
++                             ST_PRIMED, ConfigSet)
  from model.mapcodec import LANES, MAP_FIFO_DEPTH, MAX_GROUPS, VALUES_PER_LINE
  from model.scenario import LINE_GAP, Scenario
  
-@@ -639,12 +639,12 @@
+@@ -639,12 +640,12 @@
      return registers
  
  
@@ -145,7 +146,7 @@
          elif item.access == "W1C":
              result |= current & item.mask & ~value
          elif item.access == "RO":
-@@ -715,7 +715,7 @@
+@@ -715,7 +716,7 @@
          for index, register in enumerate(writable):
              value = 0xFFFFFFFF if round_number == 0 else (0x9E3779B9 * (index + 1)) & 0xFFFFFFFF
              write_register(scenario, register, value)
@@ -154,7 +155,7 @@
          for register in registers:
              read_word(scenario, register.address, current[register.address])
  
-@@ -1027,6 +1027,77 @@
+@@ -1027,6 +1028,108 @@
      return scenario
  
  
@@ -166,16 +167,24 @@
 +
 +def track_restart_once():
 +    scenario = Scenario("track_restart_once", 131, "TRACK_RESTART acts once: two commits after a restart, a CTRL "
-+                        "write held until the bit clears, a commit lost to a core reset, a register reset")
++                        "write held until the bit clears, a commit lost to a core reset, a register reset, an "
++                        "EXPOSURE write in the clear cycle, a restart replaced before its frame, the bit written again")
++
++    def next_frame(level):
++        scenario.command("dly", 100)
++        go = scenario.trigger()
++        scenario.pixel_wait(go)
++        frame(scenario, [{}], ob_level=level, noise=2, black=level)
 +
 +    def commit_then_frame(config, level, address_list=None):
 +        scenario.sync()
 +        scenario.commit(config, address_list=address_list)
 +        scenario.read_staged(REG_CTRL)
-+        scenario.command("dly", 100)
-+        go = scenario.trigger()
-+        scenario.pixel_wait(go)
-+        frame(scenario, [{}], ob_level=level, noise=2, black=level)
++        next_frame(level)
++
++    def expect_restarts(count):
++        if scenario.restarts != count:
++            raise ValueError(f"track_restart_once: {scenario.restarts} tracker restarts, expected {count}")
 +
 +    # No maps are streamed, so every line corrects with the tracked black alone. The OB level
 +    # moves at every frame, so a restart shows as the tracker taking the new level at once.
@@ -187,8 +196,7 @@
 +    for step, level in enumerate((80, 140)):
 +        changed = replace_config(scenario.staged, exposure=0x1400 + 0x200 * (step + 1))
 +        commit_then_frame(changed, level, address_list=[REG_EXPOSURE])
-+    if scenario.restarts != 1:
-+        raise ValueError(f"track_restart_once: {scenario.restarts} tracker restarts, expected one")
++    expect_restarts(1)
 +    scenario.check_status()
 +
 +    # A CTRL write held on busy completes in the cycle in which the bit clears, and its value stands
@@ -221,10 +229,34 @@
 +    # The tracker starts afresh after the core reset
 +    scenario.commit(BASE_CONFIG)
 +    scenario.read_staged(REG_CTRL)
-+    scenario.command("dly", 100)
-+    go = scenario.trigger()
-+    scenario.pixel_wait(go)
-+    frame(scenario, [{}], ob_level=90, noise=2, black=90)
++    next_frame(90)
++
++    # An EXPOSURE write held behind a commit with the bit completes in the clear cycle. The bit
++    # clears all the same, so that set restarts the tracker and the commit after it does not.
++    scenario.sync()
++    scenario.commit(replace_config(scenario.staged, track_restart=1), poll=False, address_list=[REG_CTRL])
++    scenario.write(REG_EXPOSURE, 0x1500, wait=2)
++    scenario.command("rd", f"{REG_COMMIT:03x}", 0, 1)
++    scenario.read_staged(REG_CTRL)
++    scenario.read_staged(REG_EXPOSURE)
++    next_frame(130)
++    commit_then_frame(replace_config(scenario.staged, exposure=0x1700), 75, address_list=[REG_EXPOSURE])
++    expect_restarts(2)
++
++    # Two commits while the pixel stream waits for its trigger, so no frame start falls between
++    # them. The later set, a new BLACK_BASE with the bit cleared, replaces one that carries it,
++    # and that restart never happens.
++    scenario.sync()
++    scenario.commit(replace_config(scenario.staged, track_restart=1), address_list=[REG_CTRL])
++    scenario.read_staged(REG_CTRL)
++    commit_then_frame(replace_config(scenario.staged, black_base=52), 160, address_list=[REG_BLACK_BASE])
++    expect_restarts(2)
++    if scenario.active.black_base != 52:
++        raise ValueError("track_restart_once: the later of two commits is not the active set")
++
++    # The bit written again restarts the tracker at the frame start of its set
++    commit_then_frame(replace_config(scenario.staged, track_restart=1), 70, address_list=[REG_CTRL])
++    expect_restarts(3)
 +    scenario.check_status()
 +    return scenario
 +
@@ -232,7 +264,7 @@
  TESTS = {
      "workload": workload,
      "escapes": lambda: escapes(DEPTH[0]),
-@@ -1040,6 +1111,7 @@
+@@ -1040,6 +1143,7 @@
      "line_errors": line_errors,
      "missing_rule": missing_rule,
      "missing_resets": missing_resets,

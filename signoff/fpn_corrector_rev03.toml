@@ -162,3 +162,8 @@ built = "$build/eco/regmap/*"
 [[fault]]
 patch = "eco/faults/sticky_restart.patch"
 fails = "bench:run/test=track_restart_once"
+
+# A clear that any completing write stops, not only a CTRL write, must fail it too.
+[[fault]]
+patch = "eco/faults/restart_clear_any_write.patch"
+fails = "bench:run/test=track_restart_once"
