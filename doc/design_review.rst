@@ -453,7 +453,11 @@ grid and IR drop checks that DR-9 also names passed in the release 1.0 run
        cycle, the restart lost to a later set that replaces a pending one,
        or a rewritten bit restarting again, and only one fault was planted.
      - medium
-     - See the bench section of the Revision 03 record in runs/eco_rev03.rst.
+     - track_restart_once also holds an EXPOSURE write to the clear cycle
+       (the bit clears), replaces a copied set by a later one before the
+       frame start (no restart) and writes the bit again (a second
+       restart), each seen in the pixels. A second planted fault lets any
+       completing write stop the clear.
      - +test=track_restart_once and the planted faults of the ECO's
        configuration
    * - R3-5

@@ -1393,6 +1393,26 @@ that session and puts them into the edited netlist's DEF, and fails if a
 changed net is missing, has other pins there, or uses a layer above M4. So
 every other net keeps its wires exactly as release 2.0 has them.
 
+**Bench.** Main's locked bench stays revision 02's. The ECO's configuration
+runs the same locked testbench on the cases that the patched model makes in
+the copy: each run names its case by the path from tests/cases to the copy,
+and the workload run, for which alone the testbench prints the throughput,
+reads the sources' own case, which eco/design.py checks is byte-identical to
+the copy's. Sign-off takes twelve runs at most, so the new run,
+track_restart_once, takes the place of line_errors, whose cases the patch
+leaves unchanged and which catches no mutant that the others miss (escapes,
+the first choice, alone catches two). The new run commits a set with
+TRACK_RESTART = 1 and then two sets without it (one restart, CTRL reads 0
+after busy clears), holds a CTRL write and an EXPOSURE write each to the
+clear cycle (the first keeps its value, the second lets the bit clear), cuts
+off a commit with a core reset while the previous set's scale still runs
+(the bit stays), resets the register side (the bit reads 0), replaces a
+copied set by a later one before its frame start (no restart) and writes
+the bit again (a second restart). The optical-black level changes at every
+frame, so each restart, or the lack of one, shows in the checked pixels. Two
+planted faults must fail the run: the sticky bit of revision 02, and a clear
+that any completing write stops.
+
 **Timing.** Every new path is on reg_clk (100 MHz), so setup has some 5 ns to
 spare. Hold matters more. On the ECO stage's own extraction at FF, the
 tightest new paths are reg_addr to reg_rdata[0] through the ID decode
