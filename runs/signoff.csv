@@ -14,3 +14,18 @@ fpn_corrector,setup_slack_ns,0.038681
 fpn_corrector,synth_cells,61407
 fpn_corrector,timed_endpoints,68856
 fpn_corrector,wire_length_um,410590
+fpn_corrector-rev03,bench_latency_cycles,9
+fpn_corrector-rev03,bench_pixels_per_cycle,8
+fpn_corrector-rev03,cell_area_um2,13134
+fpn_corrector-rev03,core_area_um2,49464.7
+fpn_corrector-rev03,die_area_um2,51411.2
+fpn_corrector-rev03,excepted_endpoints,3869
+fpn_corrector-rev03,exceptions,22
+fpn_corrector-rev03,hold_slack_ns,0.013505
+fpn_corrector-rev03,max_delays_ns,1
+fpn_corrector-rev03,period_ns,1
+fpn_corrector-rev03,power_mw,88.6527
+fpn_corrector-rev03,setup_slack_ns,0.038681
+fpn_corrector-rev03,synth_cells,61562
+fpn_corrector-rev03,timed_endpoints,68858
+fpn_corrector-rev03,wire_length_um,410675
