@@ -204,7 +204,7 @@ eco-paths:
 	@test -f $(ECO_SIGNOFF_OUT)/parasitics/SS.spef || { echo "eco-paths: no sign-off run in $(ECO_SIGNOFF_OUT)"; exit 1; }
 	LAYOUT_DIR=$(ECO_LAYOUT) PARASITICS_DIR=$(ECO_SIGNOFF_OUT)/parasitics \
 		$(CHECK_TCL) -threads $(THREADS) eco/paths.tcl > $(ECO_DIR)/paths.rpt
-	grep -E "^(Startpoint|Endpoint|Corner|Path Type)|slack" $(ECO_DIR)/paths.rpt
+	grep -E "^(Startpoint|Endpoint|Corner|Path Type)|slack|^ECO paths" $(ECO_DIR)/paths.rpt
 
 # Final views
 # Checks, pictures and hand-off read the final layout in FINAL_DIR.

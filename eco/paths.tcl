@@ -28,3 +28,20 @@ foreach corner {ss ff} {
       -fields {slew cap input_pins} -digits 1
   }
 }
+
+# Worst slew at SS on the nets that the ECO changed
+set handle [open $layout_dir/reports/eco_nets.txt]
+set changed [split [string trim [read $handle]] \n]
+close $handle
+set worst_slew 0
+set worst_pin ""
+foreach name $changed {
+  foreach pin [get_pins -quiet -of_objects [get_nets $name]] {
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst_slew} {
+      set worst_slew $slew
+      set worst_pin [get_full_name $pin]
+    }
+  }
+}
+puts "ECO paths: worst slew of a changed net [format %.1f $worst_slew] at $worst_pin ([llength $changed] nets)"
