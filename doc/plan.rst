@@ -1414,9 +1414,13 @@ planted faults must fail the run: the sticky bit of revision 02, and a clear
 that any completing write stops.
 
 **Timing.** Every new path is on reg_clk (100 MHz), so setup has some 5 ns to
-spare. Hold matters more. On the ECO stage's own extraction at FF, the
-tightest new paths are reg_addr to reg_rdata[0] through the ID decode
-(21.6 ps), the synchronizer stage to acknowledge_seen (41.8 ps) and
-acknowledge_seen to staged_ctrl[2] behind the staging clock gate (57.1 ps),
-all above the 12 ps bar, so none of the spare HB1 cells is needed. The paths
-of the core clocks are untouched.
+spare (5,024.8 ps at SS, reg_addr into staged_ctrl[2]). Hold matters more. On
+sign-off's extraction of the ECO's layout at FF, the tightest new paths are
+the synchronizer's second stage to busy_seen (55.7 ps), busy_seen to
+staged_ctrl[2] behind the staging clock gate (66.1 ps) and the read value
+into reg_rdata[0] through the new AND2 (90.8 ps), all above the 12 ps bar,
+so none of the spare HB1 cells is needed. The worst slew of a changed net is
+58.7 ps at SS (the decode's AOI22), under release 1.2's margin of 66.7 ps.
+The block's worst setup (+38.7 ps), hold (+13.5 ps at FF) and data slew
+(63.4 ps) stay on the same paths as in release 2.0, which the ECO does not
+touch (make eco-paths, after the ECO's sign-off run).
