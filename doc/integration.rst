@@ -12,6 +12,75 @@ timing views carry the aged derates. What the ports do is specified in
 *fpn_corrector plan*. These notes give what the chip needs to place, power,
 time and test the block.
 
+Release 2.1 ECO notice
+======================
+
+Release 2.1 is revision 03 of the block, a metal-only ECO on the layout of
+release 2.0, whose base layers went to masks unchanged. It changes two things
+that software sees (*fpn_corrector interface*, Configuration and commit, and
+Revisions):
+
+* CTRL.TRACK_RESTART acts once. It clears itself in the staged set in the
+  first reg_clk cycle in which COMMIT reads 0 after the core has copied the
+  set that carries it, so that set still restarts the tracker at the frame
+  start at which it becomes active and later commits do not. A CTRL write that
+  completes in that cycle keeps its value. A commit lost to a core reset
+  leaves the bit as written, and a register reset clears it.
+* ID reads 0x4650_4E03 (0x4650_4E02 in releases 1.2 and 2.0).
+
+Software that commits a new set at every frame and wants one restart now
+writes TRACK_RESTART = 1 once. Software that relied on the bit staying set
+must write it again with each set that is to restart the tracker.
+
+Every cell, tap and filler of release 2.0 keeps its master and place, and
+nine spare gates of the register block's cluster take the new logic, one of
+them a flop on a reg_clk leaf. The ECO changed the wires and vias of 24 nets
+on M1 to M4. The masks that change are M1, M2, M3 and M4 and the vias V1, V2
+and V3. Every base layer and M5 to M9 with V4 to V8 are those of release
+2.0, and sign-off's frozen check holds them unchanged, with the ports, pins,
+pin order, outline and the clock tree but for the one new sink.
+
+``make compare-handoff`` compared the hand-off set of the release 2.1 run
+with release 2.0's set from its release run at 233d3d7. Both sets take their
+parasitics from the sign-off run of their own layout:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - View
+     - Against release 2.0
+   * - LEF, SDCs, clock-layer report
+     - the same (521 pins, SIZE 245.376 BY 209.52)
+   * - netlist
+     - the same 92,287 instances, none added, removed or resized; 9 nets
+       added (the outputs of the used spares) and the used spares' pins
+       moved off their tie nets
+   * - SPEF
+     - the 9 new nets, and 367 other nets with a new total capacitance (the
+       rerouted nets and their neighbours), by at most 2.0 fF
+       (``u_regs._0045_``, 0.58 to 2.58 fF)
+   * - timing models
+     - every pin and arc kept, pin capacitance unchanged. No delay arc moves
+       by more than 2.4 ps. The setup constraint of reg_addr at SS rises by
+       up to 26.3 ps, its worst from 918.7 to 939.8 ps of its 4 ns budget,
+       because the ID decode now reaches the read-data mux. No hold
+       constraint at FF rises by more than 0.3 ps (reg_wdata, 46.0 to
+       46.3 ps), and no minimum clock-to-output falls
+   * - GDS, register map, spare list, timing report, manifest
+     - the new wires, revision 03's register map, the nine spares listed as
+       used with their function, and the new layout's hashes
+
+What chip integration must redo for release 2.1:
+
+* Take the new GDS into the chip's masks for M1 to M4 and V1 to V3, and run
+  the chip's DRC and LVS on it.
+* Time the block again with the new netlist, SPEF and timing models. The
+  register port is the only place where a model changes by more than a few
+  ps. The clock arrivals are release 2.0's, but for the one reg_clk leaf
+  that gained the new flop.
+* Change the software's use of TRACK_RESTART and the expected ID.
+
 Release 2.0 derivative notice
 =============================
 
@@ -488,9 +557,11 @@ OR4, AO221, AOI22, XOR2, BUF, HB1, six SDFHx1 scan flops and two TIEHI) and
 hand-off set lists every spare in spare_gates.csv, and the plan gives the
 mix and the scheme (*fpn_corrector plan*, Release 2.0).
 
-The spares are dead logic to the chip. Their leakage is in the block's power
-figures, and the chip's timer reports the 66 spare flops' clock pins as
-unclocked, which is expected. A metal-only ECO of the block changes its
+The free spares are dead logic to the chip. Their leakage is in the block's
+power figures, and the chip's timer reports the free spare flops' clock pins
+(65 from release 2.1, 66 before) as unclocked, which is expected. Release 2.1
+uses nine spares of the register block's cluster, which spare_gates.csv
+lists as used with the function that each took. A metal-only ECO of the block changes its
 wires and vias on M1 to M7 only. Cells, taps, fill and the M8 and M9 grid
 keep their places, so the LEF outline, pins and power stay the same, and
 the chip takes a new GDS, netlist, SPEF and timing models.
@@ -499,9 +570,12 @@ Views
 =====
 
 ``make handoff`` builds the views from the final layout into
-``build/handoff``, and ``make release`` ends with it. It reads final.odb,
-final.def, final.v and final.gds of ``build/layout`` and the whole sign-off
-run, and rebuilds the layout first when its inputs have changed.
+``build/handoff``. It reads final.odb, final.def, final.v and final.gds of
+``build/layout`` and the whole sign-off run, and rebuilds the layout first when
+its inputs have changed. ``make eco-handoff`` builds the same views from the
+revision 03 ECO's layout in ``build/eco/layout`` and its sign-off run, with
+revision 03's register map and the spare list that names the used spares, and
+``make release`` ends with it.
 
 .. list-table::
    :header-rows: 1
