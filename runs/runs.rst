@@ -271,3 +271,21 @@ the stage reached. The record of each run is the file named in the last column.
      - 0 R, 0 D
      - 13,134
      - release_2_0.rst
+   * - revision 03 ECO, second trial (acknowledge at the synchronizer's QN, decode from the OR5 by the west pins), sign-off's structure, equiv, placement, crossings, lvs, routing and clocks passed, frozen failed on the new clock sink; slew of 202.8 ps on the decode found on the stage's own SPEF afterwards
+     - ECO, partial sign-off
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0 R
+     - 13,134
+     - eco_rev03.rst
+   * - revision 03 ECO, kept scheme (busy_seen, ID bit on the read value's AND5), whole run with --record, SIGNOFF PASS, 24 nets rerouted, no cell added or moved, 88.65 mW
+     - ECO sign-off
+     - +38.7 func, +205.0 shift
+     - 0
+     - +13.5
+     - 0
+     - 0 R, 0 D
+     - 13,134
+     - eco_rev03.rst
