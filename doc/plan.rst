@@ -1367,7 +1367,9 @@ flop's CLK joins a leaf net of reg_clk. We took the leaf of the acknowledge
 synchronizer's second stage, whose QN feeds busy through one XNOR. The tree's
 cells and places stay as they are. The leaf gains one sink, and its wire is
 routed again on M2 to M4 (11.7 um before, 16.3 um after), so the arrivals
-at its other 14 sinks move by a few ps. Sign-off's clock_tree check reports
+at its other 14 sinks move. Over all reg_clk registers the mean arrival at SS
+went from 137.15 to 137.30 ps (sign-off's clock arrival figures of release
+2.0 and of the ECO). Sign-off's clock_tree check reports
 the new sink as a change, and the ECO's configuration lists that one flop
 under the [frozen] table's except with its reason. An ECO that needs a flop
 behind a clock gate would join the gate's leaf in the same way. The flop
