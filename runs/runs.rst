@@ -289,3 +289,12 @@ the stage reached. The record of each run is the file named in the last column.
      - 0 R, 0 D
      - 13,134
      - eco_rev03.rst
+   * - release 2.1 at ed8d13d, make release from a clean checkout: release 2.0 rebuilt byte for byte and the revision 03 ECO, each SIGNOFF PASS at the release bars (ECO: frozen 17 of 17, goals 8 of 8, faults 2 of 2, record 17 of 17), 88.65 mW, 69 min 43 s
+     - ECO sign-off
+     - +38.7 func, +205.0 shift
+     - 0
+     - +13.5
+     - 0
+     - 0 R, 0 D
+     - 13,134
+     - release_2_1.rst

@@ -8,7 +8,8 @@ and a dark scale that follows exposure and temperature once a frame. It is one f
 61,400 cells and ten SRAM macros in an L-shaped outline on ASAP7, built to long-life grade (a 6% aged
 late derate on top of 5% OCV). Release 2.0 is the derivative for the next tape-out: revision 02's
 function in the RTL, an L sized for the specification's 52% starting utilization, and 11 clusters of
-spare gates for metal-only ECOs.
+spare gates for metal-only ECOs. Release 2.1 is revision 03 (CTRL.TRACK_RESTART acts once), made in
+metal alone from nine of those spares after release 2.0's base layers went to masks.
 
 ![Placed cells by unit, spare gate clusters, SRAMs, notch and pin groups](doc/fpn_corrector_layout.png)
 
@@ -25,9 +26,11 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Targets and results
 
-All figures come from the release run of release 2.0 at commit 233d3d7 (`make release THREADS=8` from a
-clean checkout), recorded in [runs/release_2_0.rst](runs/release_2_0.rst). Slacks and power that
-involve the SRAMs rest on their typical-only views and are estimates.
+All figures come from the release run of release 2.1 at commit ed8d13d (`make release THREADS=8` from a
+clean checkout), recorded in [runs/release_2_1.rst](runs/release_2_1.rst), and are those of the revision
+03 ECO's layout; release 2.0's layout, signed off in the same run, gives the same figures but where the
+table says otherwise. Slacks and power that involve the SRAMs rest on their typical-only views and are
+estimates.
 
 | target (specification) | limit | result |
 |---|---|---|
@@ -45,10 +48,67 @@ involve the SRAMs rest on their typical-only views and are estimates.
 | static IR drop per rail, SRAMs at 3 and 5 mW | at most 2% | 1.07% (7.5 mV) on VDD, 1.00% on VSS |
 | power at TT on the workload (release 1.1 aim, not a limit of the specification) | at most 94.9 mW | 88.65 mW with the spare gates, 60.96 mW of it in the SRAMs (sign-off power check, estimate through the SRAMs) |
 | modes, full scan, clock gating | func and shift | both timed; 16 chains of up to 1,066 flops (own scan shift simulation passes); the RTL's gates and 861 from synthesis |
-| spare gates for metal-only ECOs | about 1% of the cell area, every unit served | 11 clusters of 82 cells and 8 tie cells (902 gates, 66 of them scan flops), 105.9 um2; inputs tied, outputs open, off the chains, each within 5.6 um of its centre (own check) |
+| spare gates for metal-only ECOs | about 1% of the cell area, every unit served | 11 clusters of 82 cells and 8 tie cells (902 gates, 66 of them scan flops), 105.9 um2, each within 5.6 um of its centre; 9 used by the revision 03 ECO, 893 free with inputs tied, outputs open and off the chains (own check) |
+| revision 03 as a metal-only ECO | no cell added, removed, resized or moved; base layers, M5 to M9 and the clock tree kept | sign-off's frozen check 17 of 17 (one new clock sink excepted), goals 8 of 8: 0 cells added, removed, resized or moved, 24 nets rerouted (at most 28); masks M1 to M4 and V1 to V3 change |
 | cells | about 54,000 planned | 61,407 synthesized by sign-off's count (61,417 with the ten SRAMs), spares apart; 86,554 placed in the routed netlist with repair and clock buffers and gates and the 990 spare cells, without taps and fill |
 | signals M1 to M7, power M8 and M9 | | routing check passes with top layer M7 |
-| hand-off set | GDS, LEF, Liberty, netlist, SPEF, SDC, aged timing, clock layers, register map, spare list | all built from the final layout and present, parasitics and timing reports from its sign-off run (runs/handoff_manifest.txt) |
+| hand-off set | GDS, LEF, Liberty, netlist, SPEF, SDC, aged timing, clock layers, register map, spare list | all built from the ECO's layout and present, parasitics and timing reports from its sign-off run, revision 03's register map, the used spares listed (runs/handoff_manifest.txt) |
+
+## Release 2.1
+
+Release 2.1 is commit ed8d13d, revision 03 of the block as a metal-only ECO on release 2.0's layout.
+From a clean checkout with an empty build folder, `make release THREADS=8` rebuilt release 2.0 byte
+for byte (final.def SHA-256 88df689a...86eaaa), gave it **SIGNOFF PASS** at the release bars, made the
+ECO and gave it **SIGNOFF PASS** at the release bars with its own configuration (frozen table kept,
+goals met, both planted faults caught), passed every own check of both layouts and built the
+hand-off set from the ECO's layout in 69 minutes 43 seconds (runs/release_2_1.rst). A checkout of ed8d13d and
+`make release THREADS=8` rebuild it; release 2.0 and the older releases are rebuilt from their own
+commits (233d3d7, fda3b93, and those in the sections below).
+
+What changed against release 2.0:
+
+- CTRL.TRACK_RESTART acts once: it clears itself in the staged set in the first reg_clk cycle in which
+  COMMIT reads 0 after the core's copy, a CTRL write that completes in that cycle keeps its value, a
+  commit lost to a core reset leaves the bit as written, and ID reads 0x4650_4E03
+  (doc/interface.rst as eco/interface.patch makes it; doc/integration.rst, Release 2.1 ECO notice).
+- The sources stay at revision 02, so make still builds release 2.0. The RTL, model, scenario,
+  interface and register map generator changes are patches in eco/ that make applies to a copy, and
+  eco/layout.tcl rewires nine spare gates of the register block's cluster in release 2.0's final DEF,
+  holds every other net as a special net and routes the 24 changed nets on M2 to M4
+  (doc/plan.rst, Revision 03 ECO; runs/eco_rev03.rst).
+- signoff/fpn_corrector_rev03.toml judges the ECO: the locked limits, a [frozen] table that keeps
+  base_layers, ports, pins, pin order, outline and the clock tree (but the one new sink) and holds
+  M5 to M9 with V4 to V8, goals of no cell added, removed, resized or moved and at most 28 nets
+  rerouted, and the locked bench on the patched copy's cases with the new run track_restart_once
+  in place of line_errors (sign-off takes twelve runs).
+- The masks that change are M1 to M4 and V1 to V3. The LEF, the SDCs and the clock-layer report are
+  release 2.0's. runs/fpn_corrector_rev03_spares.png rings the nine used spares in magenta; `make
+  eco-picture` drew it with `scripts/layout_picture.py` from the ECO's final.def of the release 2.1 run
+  (1912f95c...e7a6bc).
+
+Figures that moved against release 2.0, and why: none of the block's bars. Setup (+38.7 ps func,
++205.0 ps shift), hold (+13.5 ps FF), data slew (63.4 ps), clock tree slew (45.4 ps), power (88.65
+mW), IR drop (1.07%) and SLVT share (7.6%) are release 2.0's, on the same paths, because every new path
+is on reg_clk with nanoseconds of setup to spare. The new paths' worst hold at FF is +55.7 ps and the
+changed nets' worst slew 58.7 ps. In the timing models the setup constraint of reg_addr at SS rises by
+up to 26.3 ps (worst 939.8 ps of its 4 ns budget) through the ID decode; no hold constraint at FF rises
+by more than 0.3 ps.
+
+Open, with the reasons (no check fails on any of them):
+
+- The register that the ECO adds (busy_seen, on a spare flop) is off the scan chains, so one register
+  of some 16,300 is unscanned.
+- A core reset asserted within the cycle in which COMMIT first reads 0 may leave TRACK_RESTART set;
+  the interface gives it as a free order, since the copied set is lost with the reset. Seen in a
+  scratch simulation only; no bench run can place a reset that exactly.
+- The ECO's bench leaves out line_errors, since sign-off takes twelve runs; its cases are the same
+  in revision 02 and 03, and it runs in release 2.0's sign-off on the base netlist.
+- The ECO stage checks the nets that it taps by name, driver and cell type; their polarities rest on
+  sign-off's equiv check.
+- The clock leaf that gained the new sink was routed again in full, so its 14 other sinks' arrivals
+  moved; the mean reg_clk arrival at SS went from 137.15 to 137.30 ps, and the clock checks pass.
+- Those of release 2.0 below, but for the metal-only ECO, now made, and the 66 unclocked spare flop
+  clock pins, now 65.
 
 ## Release 2.0
 
@@ -241,11 +301,13 @@ Quick start, from a clean checkout (`build/` may be a link to a larger disk; a w
 
     make gds THREADS=8                          # synthesis and layout, about 6 minutes on 8 threads
     make check-floorplan check-spares picture   # floorplan and scan targets, spare list, pictures
-    make signoff THREADS=8                      # the whole sign-off run and the own checks, about 35 minutes
+    make signoff THREADS=8                      # both whole sign-off runs and own checks, about 70 minutes
 
-Only a last line of SIGNOFF PASS is a sign-off. `make release THREADS=8` does the same at the release
-bars and builds the hand-off set. These three commands, run as written in a fresh clone of dbbb109 with
-an empty HOME, gave SIGNOFF PASS and passed every own check in 38 minutes (runs/release_2_0.rst).
+Only a last line of SIGNOFF PASS is a sign-off, and `make signoff` prints one for release 2.0's layout
+and one for the revision 03 ECO. `make release THREADS=8` does the same at the release bars and builds
+the hand-off set. The same three commands, run as written in a fresh clone of dbbb109 with an empty
+HOME before the ECO joined `make signoff`, gave SIGNOFF PASS and passed every own check in 38 minutes
+(runs/release_2_0.rst).
 
 | command | what it does |
 |---|---|
@@ -260,7 +322,7 @@ an empty HOME, gave SIGNOFF PASS and passed every own check in 38 minutes (runs/
 | `make eco-picture` | the ECO's layout picture with the used spares ringed |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, both SDCs, the aged timing and clock-layer reports, the register map and a manifest of the final layout in `build/handoff`, described in [doc/integration.rst](doc/integration.rst) |
 | `make compare-handoff OLD_HANDOFF=folder` | a reStructuredText table of the views that changed between that hand-off set and `build/handoff` (or NEW_HANDOFF): files, LEF pins, Liberty pins and arcs, netlist instances and SPEF nets, with tables of the pins that moved and of the port timing of the models |
-| `make check-spares` | the spare gate list of the final DEF in `build/spares`, which fails on an unplaced spare, an input off its tie, a driven output, a spare on a scan net, or a cluster's mix or spread off the settings |
+| `make check-spares` | the spare gate list of the final DEF in `build/spares`, which fails on an unplaced spare, an input off its tie, a driven output, a spare on a scan net, or a cluster's mix or spread off the settings; with SPARES_USED (as `make eco-own-checks` sets it) a listed spare must be used and every other free |
 | `make regmap` | the register map view of revision 02 (CSV and C header) from the register tables of doc/interface.rst, and the config case made from it |
 | `make worst-paths` | the worst setup and hold paths of the whole run, summarized |
 | `make slew-gap` | each layout stage's slew estimate against sign-off's SS extraction, in `build/slew_gap/report.txt` (runs/slew_margin.rst) |
