@@ -50,7 +50,7 @@ estimates.
 | modes, full scan, clock gating | func and shift | both timed; 16 chains of up to 1,066 flops (own scan shift simulation passes); the RTL's gates and 861 from synthesis |
 | spare gates for metal-only ECOs | about 1% of the cell area, every unit served | 11 clusters of 82 cells and 8 tie cells (902 gates, 66 of them scan flops), 105.9 um2, each within 5.6 um of its centre; 9 used by the revision 03 ECO, 893 free with inputs tied, outputs open and off the chains (own check) |
 | revision 03 as a metal-only ECO | no cell added, removed, resized or moved; base layers, M5 to M9 and the clock tree kept | sign-off's frozen check 17 of 17 (one new clock sink excepted), goals 8 of 8: 0 cells added, removed, resized or moved, 24 nets rerouted (at most 28); masks M1 to M4 and V1 to V3 change |
-| cells | about 54,000 planned | 61,407 synthesized by sign-off's count (61,417 with the ten SRAMs), spares apart; 86,554 placed in the routed netlist with repair and clock buffers and gates and the 990 spare cells, without taps and fill |
+| cells | about 54,000 planned | 61,407 synthesized by sign-off's count (61,417 with the ten SRAMs), spares apart, for release 2.0 (61,562 for the patched RTL of revision 03, whose synthesis the ECO's netlist is proved equal to, while the layout keeps release 2.0's cells); 86,554 placed in the routed netlist with repair and clock buffers and gates and the 990 spare cells, without taps and fill |
 | signals M1 to M7, power M8 and M9 | | routing check passes with top layer M7 |
 | hand-off set | GDS, LEF, Liberty, netlist, SPEF, SDC, aged timing, clock layers, register map, spare list | all built from the ECO's layout and present, parasitics and timing reports from its sign-off run, revision 03's register map, the used spares listed (runs/handoff_manifest.txt) |
 
@@ -62,8 +62,9 @@ for byte (final.def SHA-256 88df689a...86eaaa), gave it **SIGNOFF PASS** at the 
 ECO and gave it **SIGNOFF PASS** at the release bars with its own configuration (frozen table kept,
 goals met, both planted faults caught), passed every own check of both layouts and built the
 hand-off set from the ECO's layout in 69 minutes 43 seconds (runs/release_2_1.rst). A checkout of ed8d13d and
-`make release THREADS=8` rebuild it; release 2.0 and the older releases are rebuilt from their own
-commits (233d3d7, fda3b93, and those in the sections below).
+`make release THREADS=8` rebuild it. `make gds` at this commit rebuilds release 2.0's layout byte for
+byte, as a checkout of 233d3d7 does, and the older releases are rebuilt from their own commits
+(release 1.2 from fda3b93, and the others as their sections below say).
 
 What changed against release 2.0:
 
