@@ -87,34 +87,34 @@ by make check-spares and in the hand-off's spare_gates.csv:
 
    * - Spare
      - Cell
-     - Function
+     - Function (origin in um)
    * - spare_registers_nor2x1_0
      - NOR2x1
-     - busy_seen reset term
+     - busy_seen reset term (75.114, 83.700)
    * - spare_registers_sdfhx1_2
      - SDFHx1
-     - busy_seen register, on clknet_leaf_12_reg_clk
+     - busy_seen register, on clknet_leaf_12_reg_clk (76.680, 85.320)
    * - spare_registers_nor2x1_3
      - NOR2x1
-     - busy_seen out of reset
+     - busy_seen out of reset (75.546, 83.700)
    * - spare_registers_and2x2_0
      - AND2x2
-     - copy_acknowledged
+     - copy_acknowledged (80.028, 83.700)
    * - spare_registers_or2x2_1
      - OR2x2
-     - staging clock enable
+     - staging clock enable (73.278, 83.700)
    * - spare_registers_nor2x1_4
      - NOR2x1
-     - TRACK_RESTART keep term
+     - TRACK_RESTART keep term (75.276, 82.890)
    * - spare_registers_nor2x1_2
      - NOR2x1
-     - ID address decode, low bits (B stays tied)
+     - ID address decode, low bits (B stays tied) (74.736, 83.160)
    * - spare_registers_aoi22x1_3
      - AOI22x1
-     - ID address decode (B1 and B2 stay tied)
+     - ID address decode (B1 and B2 stay tied) (75.384, 84.510)
    * - spare_registers_and2x2_5
      - AND2x2
-     - ID bit 0
+     - ID bit 0 (72.900, 83.970)
 
 893 spare gates stay free with every input tied and every output open, and
 the 88 tie cells keep their places. The used flop's SE and SI stay on their
@@ -195,3 +195,11 @@ Not checked or open
 - The new register is not scanned (R3-9).
 - The stage's check of the tapped nets goes by names, drivers and cell types.
   Their polarities rest on sign-off's equiv check.
+- tests/regmap_test.py is written for revision 02 as the newest revision and
+  was not run on the patched copy, where 10 of its 48 cases would fail on
+  that assumption alone. The ECO's rebuilt check compares revision 03's
+  register map views instead.
+- model/selftest.py has no case of its own for the model's staged set; the
+  new run checks it against the RTL.
+- The planted faults patch the copy at build/eco/source, so sign-off's
+  faults check needs the default build folder, as make and CI use it.

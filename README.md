@@ -108,6 +108,10 @@ Open, with the reasons (no check fails on any of them):
   sign-off's equiv check.
 - The clock leaf that gained the new sink was routed again in full, so its 14 other sinks' arrivals
   moved; the mean reg_clk arrival at SS went from 137.15 to 137.30 ps, and the clock checks pass.
+- tests/regmap_test.py is written for revision 02 and does not run on the patched copy; the ECO's
+  rebuilt check compares revision 03's register map views. model/selftest.py has no case for the
+  model's staged set. The ECO's planted faults patch build/eco/source, so its faults check needs the
+  default build folder.
 - Those of release 2.0 below, but for the metal-only ECO, now made, and the 66 unclocked spare flop
   clock pins, now 65.
 
