@@ -17,8 +17,8 @@ layout scripts and the first layout of the new outline (78 rows) were read
 against the specification and the requirements, with the placed and routed
 DEFs parsed, and R2-1 to R2-13 are its findings. For the revision 03 ECO of
 release 2.1 (TRACK_RESTART acting once, made in metal with the spare gates),
-the change request, the plan's Revision 03 ECO section, the patched interface
-document, the RTL patch, the ECO's scripts and configuration and the ECO's
+the plan's Revision 03 ECO section, the patched interface document, the RTL
+patch, the ECO's scripts and configuration and the ECO's
 first layout were read against the specification, with both netlists parsed,
 the ECO's gate cones evaluated against the RTL on random vectors and the
 patched RTL simulated in a scratch testbench, and R3-1 to R3-11 are its
