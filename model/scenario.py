@@ -13,8 +13,8 @@ import numpy as np
 from model.fpn_model import (REG_ACTIVE_SCALE, REG_COMMIT, REG_MISSING_COUNT,
                              REG_STATUS, REG_UNDERRUN_COUNT, REG_FRAME_COUNT,
                              ST_BLACK_SAT, ST_LINE_ERROR, ST_MAP_MISSING, ST_PRIMED,
-                             ST_SCALE_SAT, ST_UNDERRUN, ConfigSet, FrameControl, Tracker,
-                             correct_beats, map_arrays)
+                             ST_SCALE_SAT, ST_UNDERRUN, ConfigSet, FrameControl, StagedSet,
+                             Tracker, correct_beats, map_arrays)
 from model.mapcodec import LANES, VALUES_PER_LINE, Block, encode_block
 
 # Check modes of pixels.txt, read by the bench
@@ -67,7 +67,7 @@ class Scenario:
         self.frame_control = FrameControl()
         self.tracker = Tracker()
         self.active = ConfigSet()
-        self.staged = ConfigSet()
+        self.registers = StagedSet()
         self.pending = None
         self.either_set = None
         self.uncertain = None
@@ -75,6 +75,7 @@ class Scenario:
         self.underruns = 0
         self.frames = 0
         self.missing = 0
+        self.restarts = 0
         self.seq = 0
         self.next_pixel_event = 0
         self.next_trigger = 1
@@ -93,6 +94,16 @@ class Scenario:
         self.frame_index = -1
         self.line_in_frame = -1
         self.last_mark = None
+
+    @property
+    def staged(self):
+        return self.registers.config
+
+    @staged.setter
+    def staged(self, config):
+        # A test that drives its own writes and commit sets the staged set once it has polled COMMIT.
+        self.registers.config = config
+        self.registers.in_flight = None
 
     # Map content
 
@@ -216,25 +227,36 @@ class Scenario:
         registers = config.registers()
         for address in address_list or registers:
             self.write(address, registers[address])
-        self.staged = config
 
-    def write(self, address, value):
-        """A write; the first staged write after a reset may wait for the crossing."""
-        if self.writes_may_wait:
-            self.command("wrw", f"{address:03x}", f"{value:x}", 0)
+    def write(self, address, value, wait=None):
+        """A write; the first staged write after a reset may wait for the crossing.
+
+        wait: the write must be held on busy for at least this many cycles.
+        """
+        if wait is not None or self.writes_may_wait:
+            self.command("wrw", f"{address:03x}", f"{value:x}", wait or 0)
             self.writes_may_wait = False
         else:
             self.command("wr", f"{address:03x}", f"{value:x}")
+        self.registers.write(address, value)
 
-    def commit(self, config, poll=True):
-        """Write the staged set and commit it; it becomes active at the next frame start."""
-        self.write_config(config)
+    def commit(self, config, poll=True, address_list=None):
+        """Write the staged set, or only the registers listed, and commit it.
+
+        The set becomes active at the next frame start.
+        """
+        self.write_config(config, address_list)
         self.write(REG_COMMIT, 1)
+        self.pending = self.registers.in_flight
         if poll:
             self.command("poll", f"{REG_COMMIT:03x}", 1, 0, 40)
-        self.pending = config
-        if config.scale_saturated:
+            self.registers.acknowledge()
+        if self.pending.scale_saturated:
             self.sticky |= ST_SCALE_SAT
+
+    def read_staged(self, address):
+        value = self.registers.read(address)
+        self.command("rd", f"{address:03x}", f"{value:x}", "ffffffff")
 
     def start(self, config=None, reset=True, go=True):
         """Reset all domains, load a configuration and let the streams go."""
@@ -273,6 +295,7 @@ class Scenario:
 
     def model_core_reset(self):
         self.frame_control.core_reset()
+        self.registers.core_reset()
         self.writes_may_wait = True
         self.tracker = Tracker()
         self.active = ConfigSet()
@@ -289,7 +312,7 @@ class Scenario:
 
     def model_reg_reset(self):
         self.writes_may_wait = True
-        self.staged = ConfigSet()
+        self.registers.register_reset()
         self.sticky = 0
 
     # Pixel data
@@ -480,6 +503,7 @@ class Scenario:
             self.pending = None
             if self.active.track_restart:
                 self.tracker.restart()
+                self.restarts += 1
         self.frame_control.frame_start()
         self.frames += 1
         self.after_fabric_reset = False

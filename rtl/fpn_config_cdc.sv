@@ -18,6 +18,7 @@ module fpn_config_cdc (
   input  logic [15:0] staged_tdouble,
   output logic        commit_busy,
   output logic        core_ready,
+  output logic        copy_acknowledged,
 
   input  logic        core_clk,
   input  logic        core_rst,
@@ -68,6 +69,23 @@ module fpn_config_cdc (
   );
 
   assign commit_busy = request_toggle != acknowledge_synced;
+
+  // COMMIT stops reading busy only when the core's acknowledge of a copy
+  // arrives, since a core or register reset clears the toggles on both sides
+  // and busy_seen at once. A reset that is asserted in the cycle in which busy
+  // falls masks the change, so a copy lost to a core reset clears nothing.
+  logic busy_seen;
+
+  always_ff @(posedge reg_clk) begin
+    if (reg_rst) begin
+      busy_seen <= 1'b0;
+    end else begin
+      busy_seen <= commit_busy;
+    end
+  end
+
+  assign copy_acknowledged = busy_seen & !commit_busy & !reg_rst;
+
   assign core_ready = core_alive_synced & !reg_rst;
 
   // Core side

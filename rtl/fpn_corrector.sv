@@ -364,6 +364,7 @@ module fpn_corrector #(
   logic        commit;
   logic        commit_busy;
   logic        core_ready;
+  logic        copy_acknowledged;
   logic [5:0]  status_set;
   logic [31:0] status_underrun_count;
   logic [31:0] status_frame_count;
@@ -392,6 +393,7 @@ module fpn_corrector #(
     .commit                (commit),
     .commit_busy           (commit_busy),
     .core_ready            (core_ready),
+    .copy_acknowledged     (copy_acknowledged),
     .status_set            (status_set),
     .status_underrun_count (status_underrun_count),
     .status_frame_count    (status_frame_count),
@@ -414,6 +416,7 @@ module fpn_corrector #(
     .staged_tdouble        (staged_tdouble),
     .commit_busy           (commit_busy),
     .core_ready            (core_ready),
+    .copy_acknowledged     (copy_acknowledged),
     .core_clk              (core_clk),
     .core_rst              (cdc_core_rst),
     .scale_start           (scale_start),

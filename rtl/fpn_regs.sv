@@ -3,6 +3,9 @@
 // the staging registers and to COMMIT are held without an acknowledge while a
 // commit is still crossing or while the core side of the crossing is in reset,
 // so the staged set never changes under the crossing. Reads never wait.
+// TRACK_RESTART acts once (revision 03): it clears in the staged set in the
+// cycle in which the core's acknowledge of a copy arrives, unless a CTRL write
+// completes in that cycle, whose value stands.
 
 module fpn_regs (
   input  logic        clk,
@@ -27,6 +30,7 @@ module fpn_regs (
   output logic        commit,
   input  logic        commit_busy,
   input  logic        core_ready,
+  input  logic        copy_acknowledged,
 
   input  logic [5:0]  status_set,
   input  logic [31:0] status_underrun_count,
@@ -51,7 +55,7 @@ module fpn_regs (
   localparam logic [15:0] AddrFrameCount = 16'h0048;
   localparam logic [15:0] AddrActiveScale = 16'h004C;
   localparam logic [15:0] AddrMissingCount = 16'h0050;
-  localparam logic [31:0] IdValue = 32'h4650_4E02;
+  localparam logic [31:0] IdValue = 32'h4650_4E03;
 
   // Address decode
   logic ack_register;
@@ -121,12 +125,16 @@ module fpn_regs (
     end
   end
 
-  // Staging registers on a clock that runs only during requests
+  // Staging registers on a clock that runs only during requests, and in the
+  // cycle in which TRACK_RESTART clears
   logic staging_clk;
+  logic restart_clear;
+
+  assign restart_clear = copy_acknowledged & !(write_complete & (reg_addr == AddrCtrl));
 
   fpn_clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (reg_req | rst),
+    .enable      (reg_req | rst | copy_acknowledged),
     .test_enable (scan_en),
     .gated_clk   (staging_clk)
   );
@@ -141,18 +149,23 @@ module fpn_regs (
       staged_temp <= 16'd0;
       staged_tref <= 16'd0;
       staged_tdouble <= 16'd112;
-    end else if (write_complete) begin
-      case (reg_addr)
-        AddrCtrl: staged_ctrl <= reg_wdata[2:0];
-        AddrBlackBase: staged_black_base <= reg_wdata[15:0];
-        AddrBlackDefault: staged_black_default <= reg_wdata[15:0];
-        AddrTrackShift: staged_track_shift <= reg_wdata[3:0];
-        AddrExposure: staged_exposure <= reg_wdata[15:0];
-        AddrTemp: staged_temp <= reg_wdata[15:0];
-        AddrTref: staged_tref <= reg_wdata[15:0];
-        AddrTdouble: staged_tdouble <= reg_wdata[15:0];
-        default: ;
-      endcase
+    end else begin
+      if (write_complete) begin
+        case (reg_addr)
+          AddrCtrl: staged_ctrl <= reg_wdata[2:0];
+          AddrBlackBase: staged_black_base <= reg_wdata[15:0];
+          AddrBlackDefault: staged_black_default <= reg_wdata[15:0];
+          AddrTrackShift: staged_track_shift <= reg_wdata[3:0];
+          AddrExposure: staged_exposure <= reg_wdata[15:0];
+          AddrTemp: staged_temp <= reg_wdata[15:0];
+          AddrTref: staged_tref <= reg_wdata[15:0];
+          AddrTdouble: staged_tdouble <= reg_wdata[15:0];
+          default: ;
+        endcase
+      end
+      if (restart_clear) begin
+        staged_ctrl[2] <= 1'b0;
+      end
     end
   end
 
