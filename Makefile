@@ -118,94 +118,6 @@ eco: $(LAYOUT_DIR)/7_eco.odb
 finish: $(LAYOUT_DIR)/final.odb
 gds: $(LAYOUT_DIR)/final.gds
 
-# Revision 03 ECO
-# The released RTL and layout scripts stay as they are, so make still rebuilds release 2.0's
-# layout byte for byte. The ECO's RTL, model, scenario and register view changes are patches in
-# eco/ that are applied to a copy in the build folder, and eco/layout.tcl rewires spare gates in
-# release 2.0's final layout with the metal layers above M4 held.
-ECO_DIR := $(BUILD)/eco
-ECO_SOURCE := $(ECO_DIR)/source
-ECO_SYNTH := $(ECO_DIR)/synth
-ECO_LAYOUT := $(ECO_DIR)/layout
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_COPIED := rtl tb model scripts/regmap.py doc/interface.rst tests/cases design.json
-ECO_RTL_FILES := $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
-ECO_CONFIG := signoff/$(TOP)_rev03.toml
-ECO_SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)-rev03
-ECO_LAYOUT_SCRIPTS := eco/layout.tcl eco/splice_routes.py eco/finish.tcl
-
-# The run of the locked bench whose place revision 03's run takes, since sign-off takes twelve at most
-ECO_LEFT_OUT := line_errors
-
-# Patched copy, with every test case made again by the patched model
-$(eval $(call stamp,eco_source,eco/design.py $(ECO_PATCHES) Makefile $(shell find $(ECO_COPIED) -type f -not -path '*__pycache__*' | LC_ALL=C sort)))
-$(ECO_SOURCE)/done: $(STAMPS)/eco_source.sha256
-	rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
-	tar -cf - --exclude=__pycache__ $(ECO_COPIED) | tar -xf - -C $(ECO_SOURCE)
-	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SOURCE) < $$patch || exit 1; done
-	cd $(ECO_SOURCE) && $(PYTHON) -m model.generate --out tests/cases > /dev/null
-	$(PYTHON) eco/design.py $(ECO_SOURCE) --left-out $(ECO_LEFT_OUT) > $(ECO_DIR)/design.json
-	$(PYTHON) $(ECO_SOURCE)/scripts/regmap.py $(ECO_SOURCE)/doc/interface.rst --out $(ECO_DIR)/regmap
-	cp $< $@
-$(ECO_DIR)/design.json $(ECO_RTL_FILES): $(ECO_SOURCE)/done
-
-# Synthesis of the patched RTL, which the ECO's netlist must equal
-$(eval $(call stamp,eco_synth,tools/synth.tcl tools/tools.mk $(ECO_SOURCE)/done $(FUNC_SDC) $(KIT_DIR)/done))
-$(ECO_SYNTH)/$(TOP).v: $(STAMPS)/eco_synth.sha256
-	rm -rf $(ECO_SYNTH) && mkdir -p $(ECO_SYNTH)
-	$(call SYNTHESIS_OF,$(ECO_RTL_FILES),$(ECO_SYNTH)) > $(ECO_SYNTH)/synth.log 2>&1 || (tail -20 $(ECO_SYNTH)/synth.log; exit 1)
-
-# Rewiring of the final layout, then its GDS
-$(eval $(call stamp,eco_layout,$(ECO_LAYOUT_SCRIPTS) eco/base_layout.sha256 flow/settings.tcl $(LAYOUT_HOOKS) $(ECO_HOOKS) $(FUNC_SDC) $(LAYOUT_DIR)/final.def $(KIT_DIR)/done))
-$(ECO_LAYOUT)/final.odb: $(STAMPS)/eco_layout.sha256
-	echo "$$(cat eco/base_layout.sha256)  $(LAYOUT_DIR)/final.def" | sha256sum --check --quiet \
-		|| { echo "eco: $(LAYOUT_DIR)/final.def is not release 2.0's final layout"; exit 1; }
-	rm -rf $(ECO_LAYOUT) && mkdir -p $(ECO_LAYOUT)
-	BASE_LAYOUT_DIR=$(LAYOUT_DIR) $(call LAYOUT_RUN_IN,eco/layout.tcl,$(ECO_LAYOUT)) > /dev/null \
-		|| (tail -30 $(ECO_LAYOUT)/layout.log; exit 1)
-	$(PYTHON) eco/splice_routes.py $(ECO_LAYOUT)/eco_netlist.def $(ECO_LAYOUT)/eco_routed.def \
-		--base $(LAYOUT_DIR)/final.def --nets $(ECO_LAYOUT)/reports/eco_nets.txt \
-		--out $(ECO_LAYOUT)/final.def --report $(ECO_LAYOUT)/reports/eco_layers.tsv
-	$(call LAYOUT_RUN_IN,eco/finish.tcl,$(ECO_LAYOUT)) > /dev/null || (tail -30 $(ECO_LAYOUT)/finish.log; exit 1)
-$(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/final.v: $(ECO_LAYOUT)/final.odb
-
-$(eval $(call stamp,eco_gds,flow/gds.py $(ECO_LAYOUT)/final.def))
-$(ECO_LAYOUT)/final.gds: $(STAMPS)/eco_gds.sha256
-	$(PYTHON) flow/gds.py $(ECO_LAYOUT)/final.def $@
-
-.PHONY: eco-source eco-synth eco-layout eco-gds eco-build bench-eco eco-own-checks eco-handoff eco-signoff
-eco-source: $(ECO_SOURCE)/done
-eco-synth: $(ECO_SYNTH)/$(TOP).v
-eco-layout: $(ECO_LAYOUT)/final.odb
-eco-gds: $(ECO_LAYOUT)/final.gds
-eco-build: eco-source eco-synth eco-gds
-
-# The ECO's bench: the locked testbench on the patched copy's cases
-bench-eco: eco-source
-	signoff run -j $(THREADS) -D build=$(BUILD) $(ECO_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench-rev03
-
-# The own checks and the hand-off views of the ECO read its layout, its sign-off run, its RTL
-# and its list of used spares.
-ECO_VIEWS = BUILD=$(BUILD) THREADS=$(THREADS) FINAL_DIR=$(ECO_LAYOUT) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) \
-	HANDOFF_REGMAP=$(ECO_DIR)/regmap SPARES_USED=$(ECO_LAYOUT)/reports/eco_spares.txt \
-	XCHECK_FILES="$(ECO_RTL_FILES) $(SIM_MODELS) $(ECO_SOURCE)/tb/fpn_xcheck_tb.sv"
-
-eco-own-checks: eco-build
-	$(MAKE) -k own-checks $(ECO_VIEWS)
-
-# The set must carry revision 03's register map, the committed one.
-eco-handoff: eco-build
-	$(MAKE) handoff $(ECO_VIEWS)
-	diff -r eco/regmap $(HANDOFF_DIR)/regmap || { echo "eco-handoff: the register map is not revision 03's"; exit 1; }
-
-# Worst setup and hold paths through the used spares at SS and FF, on the ECO's sign-off extraction
-.PHONY: eco-paths
-eco-paths:
-	@test -f $(ECO_SIGNOFF_OUT)/parasitics/SS.spef || { echo "eco-paths: no sign-off run in $(ECO_SIGNOFF_OUT)"; exit 1; }
-	LAYOUT_DIR=$(ECO_LAYOUT) PARASITICS_DIR=$(ECO_SIGNOFF_OUT)/parasitics \
-		$(CHECK_TCL) -threads $(THREADS) eco/paths.tcl > $(ECO_DIR)/paths.rpt
-	grep -E "^(Startpoint|Endpoint|Corner|Path Type)|slack|^ECO paths" $(ECO_DIR)/paths.rpt
-
 # Final views
 # Checks, pictures and hand-off read the final layout in FINAL_DIR.
 FINAL_DIR := $(LAYOUT_DIR)
@@ -293,14 +205,6 @@ picture:
 	$(PYTHON) scripts/layout_picture.py --platform $(PLATFORM_DIR) --wires --size 800 \
 		$(FINAL_DIR)/final.def $(PICTURE_DIR)/$(TOP)_routed.png
 
-# The ECO's layout with the spares that it uses ringed
-.PHONY: eco-picture
-eco-picture:
-	@test -f $(ECO_LAYOUT)/final.def || { echo "eco-picture: no $(ECO_LAYOUT)/final.def"; exit 1; }
-	mkdir -p $(PICTURE_DIR)
-	$(PYTHON) scripts/layout_picture.py --platform $(PLATFORM_DIR) --used $(ECO_LAYOUT)/reports/eco_spares.txt \
-		$(ECO_LAYOUT)/final.def $(PICTURE_DIR)/$(TOP)_rev03_spares.png
-
 # Checks of the project's own
 check-floorplan: $(LAYOUT_DIR)/4_place.def
 	$(PYTHON) scripts/check_floorplan.py $(LAYOUT_DIR)/4_place.def --start $(LAYOUT_DIR)/3_scan_swap.def
@@ -367,7 +271,6 @@ check-selftest: $(LAYOUT_DIR)/4_place.def
 	$(PYTHON) tests/compare_handoff_test.py
 	$(PYTHON) tests/handoff_manifest_test.py
 	$(PYTHON) tests/spare_list_test.py
-	$(PYTHON) tests/eco_splice_test.py
 	$(PYTHON) tests/check_floorplan_test.py --placed $(LAYOUT_DIR)/4_place.def --start $(LAYOUT_DIR)/3_scan_swap.def
 
 own-checks: check-derates check-utilization check-slvt check-clock-layers check-spares check-clock-slew scan-sim xcheck
@@ -386,14 +289,11 @@ gds signoff release handoff: regmap
 signoff-early: $(LAYOUT_DIR)/4_place.def
 	signoff run -j $(THREADS) -D build=$(BUILD) $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/4_place.def --out $(BUILD)/signoff/early
 
-# The whole run and the project's own checks of release 2.0, then the same for the revision 03
-# ECO, all of them even when one fails
-signoff: $(SYNTH_DIR)/$(TOP).v $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds eco-build
+# The whole run and the project's own checks, all of them even when one fails
+signoff: $(SYNTH_DIR)/$(TOP).v $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds
 	status=0; \
 	signoff run -j $(THREADS) -D build=$(BUILD) $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) -k own-checks BUILD=$(BUILD) THREADS=$(THREADS) || status=1; \
-	signoff run -j $(THREADS) -D build=$(BUILD) $(ECO_CONFIG) --out $(ECO_SIGNOFF_OUT) || status=1; \
-	$(MAKE) eco-own-checks BUILD=$(BUILD) THREADS=$(THREADS) || status=1; \
 	exit $$status
 
 # Worst paths of the whole run, for the hand-off record
@@ -415,18 +315,16 @@ power-breakdown:
 
 # The release: the whole run at the release bars, then the own checks and the hand-off views.
 # Only SIGNOFF PASS lets it go on.
-release: $(SYNTH_DIR)/$(TOP).v $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds eco-build
+release: $(SYNTH_DIR)/$(TOP).v $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds
 	signoff run -j $(THREADS) -D build=$(BUILD) $(SIGNOFF_CONFIG) --release --out $(SIGNOFF_OUT)
 	$(MAKE) -k own-checks BUILD=$(BUILD) THREADS=$(THREADS)
-	signoff run -j $(THREADS) -D build=$(BUILD) $(ECO_CONFIG) --release --out $(ECO_SIGNOFF_OUT)
-	$(MAKE) eco-own-checks BUILD=$(BUILD) THREADS=$(THREADS)
-	$(MAKE) eco-handoff BUILD=$(BUILD) THREADS=$(THREADS)
+	$(MAKE) handoff BUILD=$(BUILD) THREADS=$(THREADS)
 
 bench:
 	signoff run -j $(THREADS) -D build=$(BUILD) $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench
 
 # Continuous integration
-ci: bench bench-eco xcheck place equivalence-place signoff-early check-floorplan check-selftest
+ci: bench xcheck place equivalence-place signoff-early check-floorplan check-selftest
 
 clean:
-	rm -rf $(KIT_DIR) $(SYNTH_DIR) $(LAYOUT_DIR) $(EQUIV_DIR) $(ECO_DIR) $(STAMPS)
+	rm -rf $(KIT_DIR) $(SYNTH_DIR) $(LAYOUT_DIR) $(EQUIV_DIR) $(STAMPS)

@@ -1,1 +1,0 @@
-88df689a5bd8487330a89f8dd315d86ef09338460c66c40c406b5a6c2086eaaa
