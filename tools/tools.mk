@@ -12,9 +12,6 @@ SYNTHESIS_RUN = $(call SYNTHESIS_OF,$(RTL_FILES),$(SYNTH_DIR))
 LAYOUT_TOOL := laypnr
 LAYOUT_HOOKS := tools/layout_hooks.tcl
 LAYOUT_RUN = LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(LAYOUT_TOOL) -exit -no_init -threads $(THREADS) -log $(LAYOUT_DIR)/$(basename $(notdir $(1))).log $(1)
-LAYOUT_RUN_IN = LAYOUT_DIR=$(2) LAYOUT_HOOKS=$(LAYOUT_HOOKS) ECO_HOOKS=$(ECO_HOOKS) $(LAYOUT_TOOL) -exit -no_init \
-	-threads $(THREADS) -log $(2)/$(basename $(notdir $(1))).log $(1)
-ECO_HOOKS := tools/eco_hooks.tcl
 
 # Equivalence: $(call EQUIV_REFERENCE,folder) and $(call EQUIV_JOB,folder) write the reference and the
 # job, and $(call EQUIV_RUN,folder) proves it. The checker refuses paths through links and inputs in its
