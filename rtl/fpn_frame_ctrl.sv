@@ -4,7 +4,7 @@
 // next line, whose decoders then fill their FIFOs in the idle cycles. At a
 // mapped line start the taken block is used only if its index or frame mark
 // fits the line, so a lost block costs its own line only. It also holds the
-// active set, delays the flags to stage 9 and collects the status events.
+// active set, delays the flags to stage 10 and collects the status events.
 
 module fpn_frame_ctrl (
   input  logic        clk,
@@ -69,7 +69,7 @@ module fpn_frame_ctrl (
 );
 
   localparam int unsigned LineBeats = 512;
-  localparam int unsigned OutputStage = 9;
+  localparam int unsigned OutputStage = 10;
 
   // Stage 0 input register
   logic s0_valid;
@@ -362,7 +362,7 @@ module fpn_frame_ctrl (
     end
   end
 
-  // Output flag delay line, stages 1 to 9
+  // Output flag delay line, stages 1 to 10
   logic [3:0] flag_stage [1:OutputStage];
 
   always_ff @(posedge clk) begin

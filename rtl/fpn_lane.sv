@@ -1,7 +1,8 @@
-// Correction arithmetic of one lane, from the stage-1 map values to the stage-9 output register.
+// Correction arithmetic of one lane, from the stage-1 map values to the stage-10 output register.
 // A beat that is not corrected runs through the same stages with dark 0, gain 1.0 and black 0, which
 // returns the raw pixel exactly, so there is no separate bypass path. The black offset from the tracker
-// is registered here in stage 5, and each multiply is split into two partial products added one stage later.
+// is registered here in stage 5. Dark x scale is split into two partial products added one stage later,
+// and difference x gain into four, added in pairs in stage 8 and in full in stage 9.
 module fpn_lane (
   input  logic        clk,
   input  logic        rst,
@@ -23,7 +24,7 @@ module fpn_lane (
   output logic [15:0] pix_out
 );
 
-  logic [9:2]  valid;
+  logic [10:2] valid;
   logic [5:2]  correct;
 
   logic [15:0] raw_s1;
@@ -52,10 +53,14 @@ module fpn_lane (
   logic signed [19:0] difference_s6;
 
   logic [12:0]        gain;
-  logic signed [26:0] product_low_s7;
-  logic signed [25:0] product_high_s7;
+  logic signed [24:0] part0_s7;
+  logic signed [23:0] part1_s7;
+  logic signed [23:0] part2_s7;
+  logic signed [23:0] part3_s7;
+  logic signed [26:0] product_low_s8;
+  logic signed [25:0] product_high_s8;
   logic signed [32:0] product_sum;
-  logic signed [18:0] rounded_s8;
+  logic signed [18:0] rounded_s9;
   logic [15:0]        clamped;
 
   // stage flags
@@ -64,7 +69,7 @@ module fpn_lane (
       valid <= '0;
       correct <= '0;
     end else begin
-      valid <= {valid[8:2], ctl_valid};
+      valid <= {valid[9:2], ctl_valid};
       correct <= {correct[4:2], ctl_correct};
     end
   end
@@ -138,33 +143,42 @@ module fpn_lane (
     difference_s6 <= difference;
   end
 
-  // difference times gain
+  // difference times gain, four partial products
   assign gain = {~gain_s6[11], gain_s6};
 
   always_ff @(posedge clk) begin
-    product_low_s7 <= difference_s6 * signed'({1'b0, gain[6:0]});
-    product_high_s7 <= difference_s6 * signed'({1'b0, gain[12:7]});
+    part0_s7 <= difference_s6 * signed'({1'b0, gain[3:0]});
+    part1_s7 <= difference_s6 * signed'({1'b0, gain[6:4]});
+    part2_s7 <= difference_s6 * signed'({1'b0, gain[9:7]});
+    part3_s7 <= difference_s6 * signed'({1'b0, gain[12:10]});
   end
 
-  assign product_sum = (33'(product_high_s7) <<< 7) + 33'(product_low_s7) + 33'sd8192;
+  // low and high halves
+  always_ff @(posedge clk) begin
+    product_low_s8 <= (27'(part1_s7) <<< 4) + 27'(part0_s7);
+    product_high_s8 <= (26'(part3_s7) <<< 3) + 26'(part2_s7);
+  end
+
+  // full product, rounded
+  assign product_sum = (33'(product_high_s8) <<< 7) + 33'(product_low_s8) + 33'sd8192;
 
   always_ff @(posedge clk) begin
-    rounded_s8 <= 19'(product_sum >>> 14);
+    rounded_s9 <= 19'(product_sum >>> 14);
   end
 
   // clamp and output register
   always_comb begin
-    if (rounded_s8[18]) begin
+    if (rounded_s9[18]) begin
       clamped = '0;
-    end else if (rounded_s8[17:16] != 2'b00) begin
+    end else if (rounded_s9[17:16] != 2'b00) begin
       clamped = '1;
     end else begin
-      clamped = rounded_s8[15:0];
+      clamped = rounded_s9[15:0];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst || !valid[8]) begin
+    if (rst || !valid[9]) begin
       pix_out <= '0;
     end else begin
       pix_out <= clamped;
