@@ -1,7 +1,8 @@
-// One lane slice: the input register of its pixel, the correction lane, and the dark and gain decoders
-// with their FIFOs, all on one gated clock.
-// The gate stays open while a beat is anywhere in the pipeline, while the decoders are started, flushed
-// or busy, and during reset. A decoder counts itself busy while any of its reads is still in flight.
+// One lane slice: the input register of its pixel on the free clock, then the correction lane and the
+// dark and gain decoders with their FIFOs on one gated clock.
+// The gate opens once a beat is in the input register and stays open while it is anywhere in the
+// pipeline, while the decoders are started, flushed or busy, and during reset. A decoder counts itself
+// busy while any of its reads is still in flight.
 module fpn_lane_slice #(
   parameter int MAP_FIFO_DEPTH = 8
 ) (
@@ -59,8 +60,9 @@ module fpn_lane_slice #(
   logic        gain_underrun;
 
   // clock gate
+  // The gate's clock pin sits early at the head of its branch, so the enable takes only registered
+  // terms. The input register is therefore on the free clock and loads every cycle.
   assign gate_enable = rst
-                     | pix_in_valid
                      | valid_s0
                      | ctl_valid
                      | lane_busy
@@ -77,15 +79,13 @@ module fpn_lane_slice #(
   );
 
   // stage 0 input register
-  always_ff @(posedge slice_clk) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       valid_s0 <= 1'b0;
     end else begin
       valid_s0 <= pix_in_valid;
     end
-    if (pix_in_valid) begin
-      raw_s0 <= pix_in_pixel;
-    end
+    raw_s0 <= pix_in_pixel;
   end
 
   // map decoders and FIFOs
