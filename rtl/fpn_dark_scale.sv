@@ -1,7 +1,7 @@
 // The dark scale unit computes exposure times 2^((temp - tref) / tdouble) in Q4.12, once per configuration.
 // We divide (temp - tref) * 256 by tdouble one quotient bit a cycle, interpolate 2^(f/256) in a 17-entry
 // table, multiply by the exposure one bit a cycle, then shift by the integer part one bit a cycle.
-// The inputs must stay stable from start to done, and a new start restarts the unit. It takes at most 72 cycles.
+// The inputs must stay stable from start to done, and a new start restarts the unit. It takes at most 73 cycles.
 module fpn_dark_scale (
   input  logic        clk,
   input  logic        rst,
@@ -20,6 +20,7 @@ module fpn_dark_scale (
     IDLE,
     DIVIDE,
     SIGN,
+    LOOKUP,
     INTERPOLATE,
     MULTIPLY,
     SHIFT
@@ -43,7 +44,10 @@ module fpn_dark_scale (
   logic [3:0]  segment;
   logic [12:0] table_low;
   logic [13:0] table_high;
+  logic [12:0] segment_base;
+  logic [12:0] segment_step;
   logic [12:0] fraction_power;
+  logic [15:0] addend;
   logic [28:0] product_next;
 
   // operands
@@ -58,14 +62,16 @@ module fpn_dark_scale (
   assign quotient = negative ? 25'(-(work[23:0] + 24'(remainder != 17'd0))) : {1'b0, work[23:0]};
   assign shift_full = 18'(signed'(quotient[24:8])) - 18'sd12;
 
-  // 2^(f/256) by linear interpolation
+  // 2^(f/256) by linear interpolation, table step registered in LOOKUP
   assign segment = work[7:4];
   assign table_low = power_table(segment);
   assign table_high = power_table_next(segment);
-  assign fraction_power = table_low + 13'(((table_high - 14'(table_low)) * work[3:0]) >> 4);
+  assign fraction_power = segment_base + segment_step;
 
   // exposure times power, most significant multiplier bit first
-  assign product_next = {work[27:0], 1'b0} + (remainder[12] ? 29'(exposure) : 29'd0);
+  // The addend for each step is selected one cycle ahead from the next multiplier bit, so the step
+  // itself is only the shift and the add.
+  assign product_next = {work[27:0], 1'b0} + 29'(addend);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -85,6 +91,9 @@ module fpn_dark_scale (
             end
           end
           SIGN: begin
+            state <= LOOKUP;
+          end
+          LOOKUP: begin
             state <= INTERPOLATE;
           end
           INTERPOLATE: begin
@@ -140,15 +149,21 @@ module fpn_dark_scale (
             exponent <= 6'(shift_full);
           end
         end
+        LOOKUP: begin
+          segment_base <= table_low;
+          segment_step <= 13'(((table_high - 14'(table_low)) * work[3:0]) >> 4);
+        end
         INTERPOLATE: begin
           count <= '0;
           remainder <= {4'd0, fraction_power};
+          addend <= fraction_power[12] ? exposure : 16'd0;
           work <= '0;
           overflow <= 1'b0;
         end
         MULTIPLY: begin
           count <= count + 5'd1;
           remainder <= {remainder[15:0], 1'b0};
+          addend <= remainder[11] ? exposure : 16'd0;
           work <= product_next;
         end
         SHIFT: begin
