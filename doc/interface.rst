@@ -182,8 +182,8 @@ least 16 idle cycles (pix_in_valid low) before every frame-start beat. A line
 of another length, or with a gap in pix_in_valid before its 512th beat, is
 still passed on at the same latency but sets LINE_ERROR.
 
-Every beat leaves exactly 9 cycles after it enters. A beat sampled at rising
-edge t appears on every pix_out_* port right after rising edge t + 9, and the
+Every beat leaves exactly 10 cycles after it enters. A beat sampled at rising
+edge t appears on every pix_out_* port right after rising edge t + 10, and the
 beats leave in the order they came, none added or dropped. pix_out_data is 0
 while pix_out_valid is 0, and the output flags are defined only while
 pix_out_valid is high. The pixel values follow the correction rules of

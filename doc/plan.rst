@@ -93,12 +93,14 @@ scale = 4096 (1.0) and G = 205 (gain 1.0500). Then black16 = 1064, ds =
 Pipeline and latency
 ====================
 
-A beat leaves exactly 9 core_clk cycles after it enters, on every row type
+A beat leaves exactly 10 core_clk cycles after it enters, on every row type
 and whether it is corrected or not. Stage s is the cycle in which the beat sits in the registers of
 stage s. Stage 0 holds the input registers (pixel data in each lane slice,
-valid and flags in frame control) and stage 9 the output registers, which sit
-next to the pins. The specification's limit is 12, so three stages are spare
-if the floorplan needs more transport.
+valid and flags in frame control) and stage 10 the output registers, which sit
+next to the pins. The specification's limit is 12, so two stages are spare
+if the floorplan needs more transport. Releases up to 2.1 had 9 stages. For the
+1.1 GHz grade the gain product is split into four partial products, which
+added one stage (Release 3.0).
 
 .. list-table::
    :header-rows: 1
@@ -128,15 +130,18 @@ if the floorplan needs more transport.
      - dark term and black registered, raw - black - dark term
      - second update step and clamp
    * - 6
-     - difference registered, times gain in two partial products
+     - difference registered, times gain in four partial products
      - updated word written back when the odd beat is here
    * - 7
-     - partial products registered, added and rounded
+     - partial products registered and added in pairs
      -
    * - 8
-     - clamp
+     - pair sums registered, added and rounded
      -
    * - 9
+     - clamp
+     -
+   * - 10
      - output register
      -
 
