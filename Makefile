@@ -304,6 +304,14 @@ worst-paths:
 	$(PYTHON) scripts/worst_paths.py $(TIMING_OUT)/func/FF/hold.rpt --count 5
 	$(PYTHON) scripts/worst_paths.py $(TIMING_OUT)/shift/FF/hold.rpt --count 1
 
+# Worst setup slack of each path class at a layout stage as it stands (STAGE=4_place or 5_cts),
+# with the stage's own wire estimate
+STAGE := 4_place
+.PHONY: path-classes
+path-classes:
+	@test -f $(LAYOUT_DIR)/$(STAGE).odb || { echo "path-classes: no $(LAYOUT_DIR)/$(STAGE).odb"; exit 1; }
+	STAGE=$(STAGE) $(CHECK_TCL) -threads $(THREADS) scripts/path_classes.tcl | sed -n '/^class/,$$p'
+
 # Power by cell class, unit and clock gate, from the power of the whole run
 POWER_DIR := $(BUILD)/power
 .PHONY: power-breakdown
