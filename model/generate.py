@@ -689,7 +689,8 @@ def clear_events(scenario, register):
 
 
 def config():
-    scenario = Scenario("config", 91, "register map, commits, scale values, pass-through and W1C")
+    scenario = Scenario("config", 91, "register map, commits, scale values, pass-through, W1C, "
+                        "and TRACK_RESTART acting once")
     registers = register_map()
     commands = [register for register in registers if register.mask_of("CMD")]
     events = [register for register in registers if register.mask_of("W1C")]
@@ -801,6 +802,8 @@ def config():
     one_frame()
     settle_and_read(racing)
     scenario.check_status()
+
+    restart_once(scenario)
     return scenario
 
 
@@ -1033,17 +1036,23 @@ def missing_resets():
 # temp - tref = -18 TDOUBLE, so the scale's shift step runs its longest (30 cycles)
 SLOW_SCALE_TEMP = -18 * 112
 
+# The restart frames have short mapped lines, and short OB rows where no restart is due, to keep
+# the config case under 1 MB. Only a full row primes the tracker, so after a wrong restart on a
+# short row the next line takes BLACK_DEFAULT and fails its check.
+RESTART_BEATS = 64
 
-def track_restart_once():
-    scenario = Scenario("track_restart_once", 131, "TRACK_RESTART acts once: two commits after a restart, a CTRL "
-                        "write held until the bit clears, a commit lost to a core reset, a register reset, an "
-                        "EXPOSURE write in the clear cycle, a restart replaced before its frame, the bit written again")
+
+def restart_once(scenario):
+    """TRACK_RESTART acts once (revision 03), at the end of the config run."""
 
     def next_frame(level):
         scenario.command("dly", 100)
         go = scenario.trigger()
         scenario.pixel_wait(go)
-        frame(scenario, [{}], ob_level=level, noise=2, black=level)
+        restarting = scenario.pending is not None and scenario.pending.track_restart
+        ob_beats = VALUES_PER_LINE if restarting or not scenario.tracker.primed else RESTART_BEATS
+        scenario.line(raw=scenario.ob_level(ob_beats, level, noise=2), ob=True, frame_start=True)
+        scenario.line(raw=scenario.scene(RESTART_BEATS, level))
 
     def commit_then_frame(config, level, address_list=None):
         scenario.sync()
@@ -1053,12 +1062,11 @@ def track_restart_once():
 
     def expect_restarts(count):
         if scenario.restarts != count:
-            raise ValueError(f"track_restart_once: {scenario.restarts} tracker restarts, expected {count}")
+            raise ValueError(f"config: {scenario.restarts} tracker restarts, expected {count}")
 
-    # No maps are streamed, so every line corrects with the tracked black alone. The OB level
-    # moves at every frame, so a restart shows as the tracker taking the new level at once.
-    scenario.start(BASE_CONFIG)
-    frame(scenario, [{}], ob_level=68, noise=2)
+    # The config run's blocks are used up by now, so these lines correct with the tracked black
+    # alone and each counts as missing its map. The OB level moves at every frame, so a restart
+    # shows as the tracker taking the new level at once.
 
     # One restart, then two commits of a new EXPOSURE alone, which must not restart
     commit_then_frame(replace_config(BASE_CONFIG, track_restart=1), 110)
@@ -1121,13 +1129,12 @@ def track_restart_once():
     commit_then_frame(replace_config(scenario.staged, black_base=52), 160, address_list=[REG_BLACK_BASE])
     expect_restarts(2)
     if scenario.active.black_base != 52:
-        raise ValueError("track_restart_once: the later of two commits is not the active set")
+        raise ValueError("config: the later of two commits is not the active set")
 
     # The bit written again restarts the tracker at the frame start of its set
     commit_then_frame(replace_config(scenario.staged, track_restart=1), 70, address_list=[REG_CTRL])
     expect_restarts(3)
     scenario.check_status()
-    return scenario
 
 
 TESTS = {
@@ -1143,7 +1150,6 @@ TESTS = {
     "line_errors": line_errors,
     "missing_rule": missing_rule,
     "missing_resets": missing_resets,
-    "track_restart_once": track_restart_once,
 }
 
 
