@@ -146,3 +146,13 @@ fails = "bench:run/test=config"
 [[fault]]
 patch = "tests/faults/missing_without_correction.patch"
 fails = "bench:run/test=missing_rule"
+
+# Revision 03's clear-once rule: revision 02's sticky TRACK_RESTART put back must fail the config run.
+[[fault]]
+patch = "tests/faults/sticky_restart.patch"
+fails = "bench:run/test=config"
+
+# A clear that any completing write stops, and not only a CTRL write, must fail it too.
+[[fault]]
+patch = "tests/faults/restart_clear_any_write.patch"
+fails = "bench:run/test=config"
