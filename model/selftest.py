@@ -5,8 +5,8 @@ import sys
 import numpy as np
 
 from model import mapcodec
-from model.fpn_model import (TBL, ConfigSet, Tracker, correct_beats, dark_scale,
-                             lfsr_next, lfsr_seed)
+from model.fpn_model import (REG_BLACK_BASE, REG_COMMIT, REG_CTRL, REG_EXPOSURE, TBL, ConfigSet,
+                             StagedSet, Tracker, correct_beats, dark_scale, lfsr_next, lfsr_seed)
 from model.mapcodec import (LANES, MAP_FIFO_DEPTH, MAX_GROUPS, VALUES_PER_LINE,
                             EncodeError, decode_block, encode_block)
 
@@ -145,6 +145,62 @@ def test_tracker(rng):
     check(short.written.sum() == 300 * LANES, "a short row writes its own columns")
 
 
+def staged_ctrl(registers):
+    """CTRL as read, or None while a commit is in flight."""
+    try:
+        return registers.read(REG_CTRL)
+    except ValueError:
+        return None
+
+
+def test_staged_set():
+    restart = ConfigSet(track_restart=1).ctrl
+
+    # A copy acknowledged clears the bit and leaves the rest of CTRL
+    registers = StagedSet()
+    registers.write(REG_CTRL, restart)
+    copied = registers.commit()
+    check(copied.track_restart == 1, "the copied set carries TRACK_RESTART")
+    check(staged_ctrl(registers) is None, "a CTRL read while the commit is in flight is refused")
+    registers.acknowledge()
+    check(staged_ctrl(registers) == restart & ~4, "the acknowledge clears TRACK_RESTART alone")
+    check(registers.commit().track_restart == 0, "the next commit carries no restart")
+
+    # A CTRL write held to the clear cycle keeps its value
+    registers = StagedSet()
+    registers.write(REG_CTRL, restart)
+    registers.write(REG_COMMIT, 1)
+    registers.write(REG_CTRL, restart)
+    check(staged_ctrl(registers) == restart, "a CTRL write in the clear cycle wins")
+
+    # Another staged write in that cycle does not stop the clear
+    registers = StagedSet()
+    registers.write(REG_CTRL, restart)
+    registers.write(REG_COMMIT, 1)
+    registers.write(REG_EXPOSURE, 0x1500)
+    check(staged_ctrl(registers) == restart & ~4, "an EXPOSURE write in the clear cycle lets the bit clear")
+    check(registers.read(REG_EXPOSURE) == 0x1500, "the EXPOSURE write lands")
+
+    # A commit lost to a core reset clears nothing, and a register reset does
+    registers = StagedSet()
+    registers.write(REG_CTRL, restart)
+    registers.commit()
+    registers.core_reset()
+    check(staged_ctrl(registers) == restart, "a commit lost to a core reset leaves the bit")
+    registers.write(REG_BLACK_BASE, 52)
+    check(staged_ctrl(registers) == restart, "a later write after the lost commit leaves the bit")
+    registers.register_reset()
+    check(staged_ctrl(registers) == ConfigSet().ctrl, "a register reset brings back CTRL's reset value")
+
+    # A later commit before the frame start carries the cleared bit
+    registers = StagedSet()
+    registers.write(REG_CTRL, restart)
+    registers.commit()
+    registers.write(REG_BLACK_BASE, 52)
+    later = registers.commit()
+    check(later.track_restart == 0 and later.black_base == 52, "a later set replaces the copied one without the bit")
+
+
 def test_arithmetic():
     raw = np.array([[1000] * LANES])
     zero = np.zeros((1, LANES), dtype=np.int64)
@@ -165,6 +221,7 @@ def main():
     test_blocks(rng)
     test_scale()
     test_tracker(rng)
+    test_staged_set()
     test_arithmetic()
     if failures:
         print(f"model selftest: {len(failures)} failures")
