@@ -8,8 +8,8 @@
 
 /* ID */
 #define FPN_ID_OFFSET                  0x000u
-#define FPN_ID_RESET                   0x46504E02u
-/* ID [31:0] RO, reset 0x46504E02: identifies the block and its revision */
+#define FPN_ID_RESET                   0x46504E03u
+/* ID [31:0] RO, reset 0x46504E03: identifies the block and its revision */
 #define FPN_ID_SHIFT                   0u
 #define FPN_ID_MASK                    0xFFFFFFFFu
 
@@ -22,7 +22,7 @@
 /* TRACK_EN [1] RW, reset 0x1: the black tracker updates on optical-black rows */
 #define FPN_CTRL_TRACK_EN_SHIFT        1u
 #define FPN_CTRL_TRACK_EN_MASK         0x00000002u
-/* TRACK_RESTART [2] RW, reset 0x0: restart the tracker at the frame start at which the set becomes active */
+/* TRACK_RESTART [2] RW, reset 0x0: restart the tracker at the frame start at which the set becomes active, cleared once the core has copied the set */
 #define FPN_CTRL_TRACK_RESTART_SHIFT   2u
 #define FPN_CTRL_TRACK_RESTART_MASK    0x00000004u
 
