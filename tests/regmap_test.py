@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""The register map generator writes the committed views, and revision 01 from its rows, and stops on broken copies of its tables."""
+"""The register map generator writes the committed views, and revisions 01 and 02 from their rows, and stops on broken copies of its tables."""
 
 import os
 import re
@@ -129,16 +129,16 @@ BROKEN = [
      "a second row for ID.ID in revision 01"),
     ("a revision without a row that another lists",
      lambda text: drop_revision(text, "02", "MISSING_COUNT", "MISSING_COUNT"),
-     "revision 02 has no row for MISSING_COUNT.MISSING_COUNT, which revision 01 lists"),
+     "revision 02 has no row for MISSING_COUNT.MISSING_COUNT, which revision 03 lists"),
     ("a newest revision whose reset differs from the Register map table",
-     lambda text: change_revision(text, "02", "ID", "ID", "0x4650_4E02", "0x4650_4E03"),
-     "gives ID.ID reset 0x46504E03 against 0x46504E02"),
+     lambda text: change_revision(text, "03", "ID", "ID", "0x4650_4E03", "0x4650_4E04"),
+     "gives ID.ID reset 0x46504E04 against 0x46504E03"),
     ("a newest revision whose description differs from the Register map table",
-     lambda text: change_revision(text, "02", "STATUS", "MAP_MISSING", "a mapped line with correction on got no map",
+     lambda text: change_revision(text, "03", "STATUS", "MAP_MISSING", "a mapped line with correction on got no map",
                                   "a mapped line got no map"),
      "gives STATUS.MAP_MISSING the description 'a mapped line got no map'"),
     ("a revision that the Revisions table does not list", lambda text: text,
-     "revision 03 is not in the Revisions table, which lists 01, 02", "--revision", "03"),
+     "revision 04 is not in the Revisions table, which lists 01, 02, 03", "--revision", "04"),
 ]
 
 
@@ -186,11 +186,21 @@ def main():
             verdict(code == 0 and same_views(out, COMMITTED), f"{reader}: the document gives the committed views",
                     output)
 
-            # Revision 02 by name, and the older revision 01
+            # Revision 03 by name, and the older revisions 02 and 01
+            out = os.path.join(folder, f"rev03_{int(plain)}")
+            code, output = generate(DOCUMENT, out, plain, ["--revision", "03"])
+            verdict(code == 0 and same_views(out, COMMITTED), f"{reader}: --revision 03 gives the committed views",
+                    output)
             out = os.path.join(folder, f"rev02_{int(plain)}")
             code, output = generate(DOCUMENT, out, plain, ["--revision", "02"])
-            verdict(code == 0 and same_views(out, COMMITTED), f"{reader}: --revision 02 gives the committed views",
-                    output)
+            macro = re.compile(r"#define FPN_ID_RESET +0x46504E02u$", re.M)
+            header = read(os.path.join(out, "fpn_corrector_regs.h"))
+            table = read(os.path.join(out, "fpn_corrector_regs.csv"))
+            ok = (code == 0 and macro.search(header) is not None
+                  and "\nID,0x000,ID,[31:0],RO,0x46504E02," in table
+                  and ",TRACK_RESTART,[2],RW,0x0,restart the tracker at the frame start at which the set becomes "
+                      "active\n" in table)
+            verdict(ok, f"{reader}: --revision 02 gives ID 0x46504E02 and revision 02's TRACK_RESTART", output)
             out = os.path.join(folder, f"rev01_{int(plain)}")
             code, output = generate(DOCUMENT, out, plain, ["--revision", "01"])
             macro = re.compile(r"#define FPN_ID_RESET +0x46504E01u$", re.M)
