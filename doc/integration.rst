@@ -572,10 +572,10 @@ Views
 ``make handoff`` builds the views from the final layout into
 ``build/handoff``. It reads final.odb, final.def, final.v and final.gds of
 ``build/layout`` and the whole sign-off run, and rebuilds the layout first when
-its inputs have changed. ``make eco-handoff`` builds the same views from the
-revision 03 ECO's layout in ``build/eco/layout`` and its sign-off run, with
-revision 03's register map and the spare list that names the used spares, and
-``make release`` ends with it.
+its inputs have changed, and ``make release`` ends with it. Release 2.1's
+set, built from the revision 03 ECO's layout with the spare list that names
+the used spares, is rebuilt at that release's commit (ed8d13d) by ``make
+release``.
 
 .. list-table::
    :header-rows: 1

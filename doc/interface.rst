@@ -449,14 +449,12 @@ The reset values of the staged registers are also the core's active set after
 a core reset, with scale 0x1000.
 
 The same map is delivered as a CSV file (fpn_corrector_regs.csv) and a C
-header (fpn_corrector_regs.h) for each of the two latest revisions, in
-doc/regmap for revision 02, the RTL of release 2.0, and in eco/regmap for
-revision 03, the RTL after the ECO patch. ``scripts/regmap.py`` writes both
-from the table above, and with ``--revision 02`` or ``--revision 01`` from the
-rows of the Revisions section for an older revision. ``make regmap`` rebuilds
-revision 02's views in build/regmap from the sources, and the ECO's build
-writes revision 03's in build/eco/regmap from its patched copy. Each sign-off
-compares the rebuilt files with the committed ones.
+header (fpn_corrector_regs.h) in doc/regmap, for revision 03, which the RTL
+holds. ``scripts/regmap.py`` writes both from the table above, and with
+``--revision 02`` or ``--revision 01`` from the rows of the Revisions section
+for an older revision. ``make regmap`` rebuilds the views in build/regmap from
+the sources, and each sign-off compares the rebuilt files with the committed
+ones.
 
 Configuration and commit
 ========================

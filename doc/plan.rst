@@ -1283,6 +1283,12 @@ netlist equal to that synthesis. eco/layout.tcl rewires release 2.0's final
 layout, and signoff/fpn_corrector_rev03.toml judges it with the same locked
 limits and a [frozen] table against release 2.0's final DEF.
 
+From release 3.0 on, revision 03 is in the RTL, and the RTL is frozen again
+there. The ECO's patches, layout scripts and configuration have left the
+sources, release 2.1 is rebuilt from its own commit, and the bench's config
+run carries the restart sequence that the ECO's own run held (see Bench
+below). The rest of this section records how release 2.1 was made.
+
 **In RTL terms.** The register side of the configuration crossing gets one
 register, busy_seen, which follows COMMIT's busy and clears with the
 crossing's reset. Busy falls only when the core's acknowledge of a copy

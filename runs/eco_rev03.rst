@@ -3,7 +3,7 @@ Revision 03 ECO on release 2.0's layout
 ========================================
 
 Revision 03 makes CTRL.TRACK_RESTART act once and sets ID to 0x4650_4E03
-(*fpn_corrector interface*, Configuration and commit). We made it in metal
+(*fpn_corrector interface*, Configuration and commit). It was made in metal
 alone on release 2.0's final layout, whose base layers had gone to masks, from
 the spare gates placed in release 2.0 (*fpn_corrector plan*, Revision 03
 ECO). eco/layout.tcl reads release 2.0's final DEF, checks the nets that it

@@ -135,7 +135,7 @@ bench runs                               12 (track_restart_once for       12
 
 Every bar of release 2.0 holds on the ECO's layout. The only block figure
 that moved is setup at TT, 1.9 ps better on core_clk, where the ECO touches no
-path; we did not trace which change of the extraction moved it. The
+path. Which change of the extraction moved it was not traced. The
 synthesized count is that of the patched RTL, which sign-off's equiv check
 compares the ECO's netlist with; the layout keeps release 2.0's cells. The new
 paths are in eco_rev03.rst.

@@ -306,29 +306,25 @@ Quick start, from a clean checkout (`build/` may be a link to a larger disk; a w
 
     make gds THREADS=8                          # synthesis and layout, about 6 minutes on 8 threads
     make check-floorplan check-spares picture   # floorplan and scan targets, spare list, pictures
-    make signoff THREADS=8                      # both whole sign-off runs and own checks, about 70 minutes
+    make signoff THREADS=8                      # the whole sign-off run and the own checks
 
-Only a last line of SIGNOFF PASS is a sign-off, and `make signoff` prints one for release 2.0's layout
-and one for the revision 03 ECO. `make release THREADS=8` does the same at the release bars and builds
-the hand-off set. The same three commands, run as written in a fresh clone of dbbb109 with an empty
-HOME before the ECO joined `make signoff`, gave SIGNOFF PASS and passed every own check in 38 minutes
-(runs/release_2_0.rst).
+Only a last line of SIGNOFF PASS is a sign-off. `make release THREADS=8` does the same at the release
+bars and builds the hand-off set. The same three commands, run as written in a fresh clone of dbbb109
+with an empty HOME before the ECO joined `make signoff`, gave SIGNOFF PASS and passed every own check
+in 38 minutes (runs/release_2_0.rst).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants, the revision 03 ECO's bench, the four-state check, the flow through placement, equivalence of the placed netlist, the early sign-off run, the floorplan and scan target checks and the self-tests of the own checks, the spare list, the register map generator and the hand-off comparison |
+| `make ci` | the test command: bench, coverage and mutants, the four-state check, the flow through placement, equivalence of the placed netlist, the early sign-off run, the floorplan and scan target checks and the self-tests of the own checks, the spare list, the register map generator and the hand-off comparison |
 | `make gds` | the flow from synthesis to the merged GDS in `build/layout` |
-| `make signoff THREADS=8` | the whole sign-off run of release 2.0's layout, then the project's own checks (utilization, SLVT share, clock layers, spare gates, clock slew, derates, scan shift simulation, four-state check), then the same for the revision 03 ECO; runs/signoff.csv was recorded at 8 threads |
-| `make release THREADS=8` | release 2.0's layout and the revision 03 ECO on it, the sign-off run of each at the release bars, the own checks of each and the hand-off set of the ECO |
-| `make eco-build` | the revision 03 ECO: the patched copy of the sources and its cases in `build/eco/source`, their synthesis, and the rewired layout with its GDS in `build/eco/layout` (doc/plan.rst, Revision 03 ECO) |
-| `make bench-eco` | the locked testbench on the patched copy's cases, with track_restart_once |
-| `make eco-own-checks`, `make eco-handoff` | the own checks and the hand-off set of the ECO's layout, with revision 03's register map and the used spares listed |
-| `make eco-paths` | the worst paths through the used spares and the worst slew of the changed nets, on the ECO's sign-off extraction |
-| `make eco-picture` | the ECO's layout picture with the used spares ringed |
+| `make signoff THREADS=8` | the whole sign-off run of the layout, then the project's own checks (utilization, SLVT share, clock layers, spare gates, clock slew, derates, scan shift simulation, four-state check); runs/signoff.csv was recorded at 8 threads |
+| `make release THREADS=8` | the layout, the sign-off run at the release bars, the own checks and the hand-off set |
+| `git checkout ed8d13d && make release THREADS=8` | release 2.1: release 2.0's layout rebuilt byte for byte and the revision 03 ECO made on it, both signed off at the release bars with their own configurations, the own checks of both and the hand-off set of the ECO (runs/release_2_1.rst) |
+| `git checkout 233d3d7 && make release THREADS=8` | release 2.0: its layout, the sign-off run at the release bars, the own checks and the hand-off set (runs/release_2_0.rst) |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, both SDCs, the aged timing and clock-layer reports, the register map and a manifest of the final layout in `build/handoff`, described in [doc/integration.rst](doc/integration.rst) |
 | `make compare-handoff OLD_HANDOFF=folder` | a reStructuredText table of the views that changed between that hand-off set and `build/handoff` (or NEW_HANDOFF): files, LEF pins, Liberty pins and arcs, netlist instances and SPEF nets, with tables of the pins that moved and of the port timing of the models |
-| `make check-spares` | the spare gate list of the final DEF in `build/spares`, which fails on an unplaced spare, an input off its tie, a driven output, a spare on a scan net, or a cluster's mix or spread off the settings; with SPARES_USED (as `make eco-own-checks` sets it) a listed spare must be used and every other free |
-| `make regmap` | the register map view of revision 02 (CSV and C header) from the register tables of doc/interface.rst, and the config case made from it |
+| `make check-spares` | the spare gate list of the final DEF in `build/spares`, which fails on an unplaced spare, an input off its tie, a driven output, a spare on a scan net, or a cluster's mix or spread off the settings; with SPARES_USED a listed spare must be used and every other free |
+| `make regmap` | the register map view of revision 03 (CSV and C header) from the register tables of doc/interface.rst, and the config case made from it |
 | `make worst-paths` | the worst setup and hold paths of the whole run, summarized |
 | `make slew-gap` | each layout stage's slew estimate against sign-off's SS extraction, in `build/slew_gap/report.txt` (runs/slew_margin.rst) |
 | `make clock-tree-report` | buffers, gates, sinks, wire and levels of each clock tree in the final DEF, in `build/clock_tree/report.txt` |
@@ -348,7 +344,6 @@ redone when the content of its inputs changes. The folders are:
 | constraints/ | SDC by mode (func, shift) |
 | flow/ | layout stages in OpenROAD Tcl, the kit tightening script and the GDS merge |
 | scripts/ | the project's own checks, the register map generator, the layout picture, the worst-path summary, the slew gap measurement, the power breakdown, the clock tree report, the hand-off manifest and the comparison of two hand-off sets |
-| eco/ | the revision 03 ECO: patches of the RTL, model, scenarios, interface document and register map generator, the layout scripts and route splice, planted faults, revision 03's register map view and release 2.0's layout hash |
 | tools/ | everything that names the team's tools |
 | signoff/ | the sign-off configuration and the locked limits |
 | runs/ | the run table and records |
