@@ -265,6 +265,7 @@ scan-sim: $(FINAL_DIR)/final.v
 # Each own check must fail on a tampered input.
 check-selftest: $(LAYOUT_DIR)/4_place.def
 	$(PYTHON) tests/own_checks_test.py
+	$(PYTHON) -m model.selftest
 	$(PYTHON) tests/regmap_test.py
 	$(PYTHON) tests/power_breakdown_test.py
 	$(PYTHON) tests/slew_gap_test.py
