@@ -1,0 +1,138 @@
+include = "signoff/fpn_corrector_1100.limits.toml"
+name = "fpn_corrector_1100"
+design = "design_1100.json"
+
+# The 1.1 GHz grade judges the same synthesis, layout and GDS as signoff/fpn_corrector.toml,
+# against the grade's limits and SDCs. make passes its own build folder.
+[vars]
+build = "build"
+stage = "final"
+
+[files]
+synth = "$build/synth/fpn_corrector.v"
+def = "$build/layout/$stage.def"
+gds = "$build/layout/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func_1100.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift_1100.sdc"]
+
+# SRAMs of the kit, with behavioural models that write only when enabled
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Port drivers and loads, and the scan ports, which the specification leaves to the project
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 0.25]
+output_ns = [0.0, 0.25]
+
+# Shift mode runs at 200 MHz in both grades, so its port budgets are those of the 1.0 GHz grade,
+# with the register port at its functional share of the period (40%, 2 ns of 5 ns)
+[[timing.port]]
+name = "pix_in_*"
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "pix_out_*"
+modes = ["shift"]
+output_ns = [0.0, 0.50]
+
+[[timing.port]]
+name = "map_*"
+modes = ["shift"]
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = "reg_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# Structure
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "every register field is at most 16 bits wide, so the upper half of the write data has no destination"
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "fabric_rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset ports, each released through a two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "fabric_rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "test mode passes the reset ports around their synchronizers, and the tester holds them still while it shifts"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fill.u_fifo.write_gray", "u_fill.u_fifo.read_gray"]
+reason = "Gray-coded pointers of the fabric-to-core map FIFO"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_cdc.request_toggle", "u_config_cdc.acknowledge_toggle", "u_status_cdc.request_toggle", "u_status_cdc.acknowledge_toggle"]
+reason = "toggle handshakes of the configuration and status crossings"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_cdc.core_alive", "u_fill.core_alive"]
+reason = "levels that tell the register and fabric sides that the core side is out of reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fill.u_fifo.storage*"]
+reason = "FIFO words, read only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.staged_*"]
+reason = "staged configuration, copied by the core only after the request toggle arrives"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_status_cdc.snapshot_*"]
+reason = "status snapshot, taken by the register side only after the request toggle arrives"
+
+# Views made from the register table of the interface document by make regmap
+[[rebuilt]]
+committed = "doc/regmap/*"
+built = "$build/regmap/*"
+
+[[rebuilt]]
+committed = "tests/cases/config/control.txt"
+built = "$build/cases/config/control.txt"
+
+# The planted faults test the bench and the own checks, which do not change with the grade, so they
+# are planted in the 1.0 GHz configuration alone.
+
+# runs/signoff.csv holds the 1.0 GHz configuration's figures. The grade has none recorded yet, so
+# nothing here is held to it.
