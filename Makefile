@@ -14,9 +14,30 @@ EQUIV_DIR := $(BUILD)/equivalence
 STAMPS := $(BUILD)/stamps
 
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# Speed grades
+# One layout signs off at 1.0 GHz (signoff/fpn_corrector.toml) and at 1.1 GHz
+# (signoff/fpn_corrector_1100.toml), each with its own SDC per mode. A grade is named by its core
+# clock in MHz, and GRADE picks the run that the own checks, worst paths and power breakdown read.
+GRADES := 1000 1100
+GRADE ?= 1000
+ifeq ($(filter $(GRADE),$(GRADES)),)
+$(error GRADE is one of $(GRADES), not $(GRADE))
+endif
+grade_suffix = $(if $(filter-out 1000,$(1)),_$(1))
+signoff_name = $(TOP)$(call grade_suffix,$(1))
+signoff_out = $(BUILD)/signoff/$(call signoff_name,$(1))
+signoff_run = signoff run -j $(THREADS) -D build=$(BUILD) signoff/$(call signoff_name,$(1)).toml
+
 FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
-SIGNOFF_CONFIG := signoff/$(TOP).toml
+MODE_SDCS := $(FUNC_SDC) $(SHIFT_SDC) constraints/func_1100.sdc constraints/shift_1100.sdc
+GRADE_FUNC_SDC := constraints/func$(call grade_suffix,$(GRADE)).sdc
+GRADE_SHIFT_SDC := constraints/shift$(call grade_suffix,$(GRADE)).sdc
+SIGNOFF_NAME := $(call signoff_name,$(GRADE))
+
+# Synthesis and every layout stage are built to one functional SDC.
+FLOW_SDC := $(FUNC_SDC)
 
 KIT_SOURCES := $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_nldm_2*.lib*) \
 	$(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
@@ -27,16 +48,16 @@ SIM_MODELS := tb/models/fakeram_256x64.sv tb/models/fakeram_256x128.sv \
 include tools/tools.mk
 include tools/checks.mk
 
-SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
+SIGNOFF_OUT := $(call signoff_out,$(GRADE))
 SLEW_SPEF := SS.spef
 
 # The layout scripts take their paths from the environment.
 export LAYOUT_DIR KIT_DIR
 export NETLIST := $(SYNTH_DIR)/$(TOP).v
-export SDC_FILE := $(FUNC_SDC)
+export SDC_FILE := $(FLOW_SDC)
 
 .PHONY: all release worst-paths kit synth equivalence equivalence-place floorplan pdn scan-swap place cts route eco finish gds \
-	check-floorplan xcheck signoff-early signoff bench ci clean FORCE \
+	check-floorplan xcheck signoff-early signoff-early-grade signoff signoff-grade bench bench-1100 ci clean FORCE \
 	check-derates check-utilization check-slvt check-clock-layers check-spares check-clock-slew scan-sim check-selftest own-checks
 .DELETE_ON_ERROR:
 
@@ -61,7 +82,7 @@ $(KIT_DIR)/done: $(STAMPS)/kit.sha256
 kit: $(KIT_DIR)/done
 
 # Synthesis
-$(eval $(call stamp,synth,tools/synth.tcl tools/tools.mk design.json $(RTL_FILES) $(FUNC_SDC) $(KIT_DIR)/done))
+$(eval $(call stamp,synth,tools/synth.tcl tools/tools.mk design.json $(RTL_FILES) $(FLOW_SDC) $(KIT_DIR)/done))
 $(SYNTH_DIR)/$(TOP).v: $(STAMPS)/synth.sha256
 	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)
 	$(SYNTHESIS_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
@@ -96,10 +117,10 @@ endef
 $(eval $(call layout_stage,floorplan,flow/floorplan.tcl $(NETLIST),1_floorplan.odb))
 $(eval $(call layout_stage,pdn,flow/pdn.tcl $(LAYOUT_DIR)/1_floorplan.odb,2_pdn.odb))
 $(eval $(call layout_stage,scan_swap,flow/scan_swap.tcl $(LAYOUT_DIR)/2_pdn.odb,3_scan_swap.odb))
-$(eval $(call layout_stage,place,flow/place.tcl flow/scan_stitch.tcl $(FUNC_SDC) $(LAYOUT_DIR)/3_scan_swap.odb,4_place.odb))
-$(eval $(call layout_stage,cts,flow/cts.tcl $(FUNC_SDC) $(LAYOUT_DIR)/4_place.odb,5_cts.odb))
-$(eval $(call layout_stage,route,flow/route.tcl $(FUNC_SDC) $(LAYOUT_DIR)/5_cts.odb,6_route.odb))
-$(eval $(call layout_stage,eco,flow/eco.tcl $(FUNC_SDC) $(LAYOUT_DIR)/6_route.odb,7_eco.odb))
+$(eval $(call layout_stage,place,flow/place.tcl flow/scan_stitch.tcl $(FLOW_SDC) $(LAYOUT_DIR)/3_scan_swap.odb,4_place.odb))
+$(eval $(call layout_stage,cts,flow/cts.tcl $(FLOW_SDC) $(LAYOUT_DIR)/4_place.odb,5_cts.odb))
+$(eval $(call layout_stage,route,flow/route.tcl $(FLOW_SDC) $(LAYOUT_DIR)/5_cts.odb,6_route.odb))
+$(eval $(call layout_stage,eco,flow/eco.tcl $(FLOW_SDC) $(LAYOUT_DIR)/6_route.odb,7_eco.odb))
 $(eval $(call layout_stage,finish,flow/finish.tcl $(LAYOUT_DIR)/7_eco.odb,final.odb))
 $(LAYOUT_DIR)/4_place.def $(LAYOUT_DIR)/4_place.v $(LAYOUT_DIR)/3_scan_swap.def: $(LAYOUT_DIR)/4_place.odb
 $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v: $(LAYOUT_DIR)/final.odb
@@ -213,7 +234,7 @@ xcheck:
 	$(XCHECK_RUN)
 
 check-derates:
-	$(PYTHON) scripts/sdc_derates.py $(FUNC_SDC) $(SHIFT_SDC)
+	$(PYTHON) scripts/sdc_derates.py $(MODE_SDCS)
 
 check-utilization: $(LAYOUT_DIR)/3_scan_swap.def $(FINAL_DIR)/final.def
 	$(PYTHON) scripts/utilization.py $(LAYOUT_DIR)/3_scan_swap.def
@@ -234,9 +255,10 @@ check-spares: $(FINAL_DIR)/final.def
 	mkdir -p $(BUILD)/spares
 	$(PYTHON) scripts/spare_list.py $(FINAL_DIR)/final.def $(SPARE_LIST_ARGS) --out $(BUILD)/spares/spare_gates.csv
 
-# Clock slew reads the parasitics that the whole sign-off run extracted.
+# Clock slew reads the parasitics that the grade's whole sign-off run extracted, and the grade's SDCs.
 check-clock-slew: $(FINAL_DIR)/final.def
 	LAYOUT_DIR=$(FINAL_DIR) FINAL_DEF=$(FINAL_DIR)/final.def SPEF_FILE=$(SIGNOFF_OUT)/parasitics/$(SLEW_SPEF) \
+		SDC_FILE=$(GRADE_FUNC_SDC) SHIFT_SDC_FILE=$(GRADE_SHIFT_SDC) \
 		$(CHECK_TCL) -threads $(THREADS) scripts/clock_slew.tcl
 
 # Slew estimate of each layout stage against sign-off's extraction at SS. It reads the
@@ -287,13 +309,26 @@ gds signoff release handoff: regmap
 
 # Sign-off
 signoff-early: $(LAYOUT_DIR)/4_place.def
-	signoff run -j $(THREADS) -D build=$(BUILD) $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/4_place.def --out $(BUILD)/signoff/early
+	status=0; \
+	for grade in $(GRADES); do \
+		$(MAKE) signoff-early-grade GRADE=$$grade BUILD=$(BUILD) THREADS=$(THREADS) || status=1; \
+	done; \
+	exit $$status
 
-# The whole run and the project's own checks, all of them even when one fails
+signoff-early-grade: $(LAYOUT_DIR)/4_place.def
+	$(call signoff_run,$(GRADE)) --early $(LAYOUT_DIR)/4_place.def --out $(BUILD)/signoff/early$(call grade_suffix,$(GRADE))
+
+# The whole run of one grade (SIGNOFF_FLAGS=--release for the release bars)
+signoff-grade: $(SYNTH_DIR)/$(TOP).v $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds
+	$(call signoff_run,$(GRADE)) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
+
+# Each grade's whole run and own checks in turn, all of them even when one fails
 signoff: $(SYNTH_DIR)/$(TOP).v $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds
 	status=0; \
-	signoff run -j $(THREADS) -D build=$(BUILD) $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) -k own-checks BUILD=$(BUILD) THREADS=$(THREADS) || status=1; \
+	for grade in $(GRADES); do \
+		$(MAKE) signoff-grade GRADE=$$grade BUILD=$(BUILD) THREADS=$(THREADS) || status=1; \
+		$(MAKE) -k own-checks GRADE=$$grade BUILD=$(BUILD) THREADS=$(THREADS) || status=1; \
+	done; \
 	exit $$status
 
 # Worst paths of the whole run, for the hand-off record
@@ -305,26 +340,39 @@ worst-paths:
 	$(PYTHON) scripts/worst_paths.py $(TIMING_OUT)/shift/FF/hold.rpt --count 1
 
 # Power by cell class, unit and clock gate, from the power of the whole run
-POWER_DIR := $(BUILD)/power
+POWER_DIR := $(BUILD)/power$(call grade_suffix,$(GRADE))
 .PHONY: power-breakdown
 power-breakdown:
 	@test -d $(SIGNOFF_OUT) || { echo "power-breakdown: no sign-off run in $(SIGNOFF_OUT)"; exit 1; }
 	mkdir -p $(POWER_DIR)
-	$(PYTHON) scripts/power_breakdown.py $(SIGNOFF_OUT) --limits signoff/$(TOP).limits.toml \
+	$(PYTHON) scripts/power_breakdown.py $(SIGNOFF_OUT) --limits signoff/$(SIGNOFF_NAME).limits.toml \
 		--out $(POWER_DIR)/breakdown.rst --gates $(POWER_DIR)/gates.tsv
 
-# The release: the whole run at the release bars, then the own checks and the hand-off views.
-# Only SIGNOFF PASS lets it go on.
+# The release: the whole run of each grade at the release bars, then the own checks of each and
+# the hand-off views. Both grades are run before it stops, and only SIGNOFF PASS of both lets it
+# go on.
 release: $(SYNTH_DIR)/$(TOP).v $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds
-	signoff run -j $(THREADS) -D build=$(BUILD) $(SIGNOFF_CONFIG) --release --out $(SIGNOFF_OUT)
-	$(MAKE) -k own-checks BUILD=$(BUILD) THREADS=$(THREADS)
+	status=0; \
+	for grade in $(GRADES); do \
+		$(MAKE) signoff-grade GRADE=$$grade SIGNOFF_FLAGS=--release BUILD=$(BUILD) THREADS=$(THREADS) || status=1; \
+	done; \
+	exit $$status
+	status=0; \
+	for grade in $(GRADES); do \
+		$(MAKE) -k own-checks GRADE=$$grade BUILD=$(BUILD) THREADS=$(THREADS) || status=1; \
+	done; \
+	exit $$status
 	$(MAKE) handoff BUILD=$(BUILD) THREADS=$(THREADS)
 
 bench:
-	signoff run -j $(THREADS) -D build=$(BUILD) $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench
+	$(call signoff_run,1000) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench
+
+# The 1.1 GHz grade's bench runs at its own core period. Coverage and mutants are judged above.
+bench-1100:
+	$(call signoff_run,1100) --only lock,design,bench --out $(BUILD)/signoff/bench_1100
 
 # Continuous integration
-ci: bench xcheck place equivalence-place signoff-early check-floorplan check-selftest
+ci: bench xcheck place equivalence-place signoff-early check-floorplan check-selftest bench-1100
 
 clean:
 	rm -rf $(KIT_DIR) $(SYNTH_DIR) $(LAYOUT_DIR) $(EQUIV_DIR) $(STAMPS)
