@@ -5,7 +5,7 @@ THREADS ?= 4
 # Synthesis
 SYNTHESIS := gatesyn
 SYNTHESIS_OF = $(SYNTHESIS) tools/synth.tcl threads $(THREADS) kit $(KIT_DIR) top $(TOP) \
-	files "$(1)" sdc $(FUNC_SDC) out $(2)
+	files "$(1)" sdc $(FLOW_SDC) out $(2)
 SYNTHESIS_RUN = $(call SYNTHESIS_OF,$(RTL_FILES),$(SYNTH_DIR))
 
 # Place and route: $(call LAYOUT_RUN,script)
