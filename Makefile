@@ -36,8 +36,9 @@ GRADE_FUNC_SDC := constraints/func$(call grade_suffix,$(GRADE)).sdc
 GRADE_SHIFT_SDC := constraints/shift$(call grade_suffix,$(GRADE)).sdc
 SIGNOFF_NAME := $(call signoff_name,$(GRADE))
 
-# Synthesis and every layout stage are built to one functional SDC.
-FLOW_SDC := $(FUNC_SDC)
+# Synthesis and every layout stage are built to the 1.1 GHz grade's functional SDC, whose core
+# clock and crossing bounds are the tighter ones. Every other bound is the same in both grades.
+FLOW_SDC := constraints/func_1100.sdc
 
 KIT_SOURCES := $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_nldm_2*.lib*) \
 	$(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
