@@ -146,10 +146,12 @@ FINAL_DIR := $(LAYOUT_DIR)
 XCHECK_FILES := $(RTL_FILES) $(SIM_MODELS) tb/fpn_xcheck_tb.sv
 
 # Hand-off views for chip integration
-# Parasitics and timing reports come from the whole sign-off run when it judged this same
-# final.def. Otherwise each views session extracts the layout, and the aged timing report
-# comes from our own report_checks in a session per mode and corner.
+# Parasitics and timing reports come from the 1.0 GHz grade's whole sign-off run when it judged
+# this same final.def. Otherwise each views session extracts the layout, and the aged timing report
+# comes from our own report_checks in a session per mode and corner. The set carries the SDCs of
+# both grades, and its timing views are those of the 1.0 GHz SDCs.
 HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_SIGNOFF := $(call signoff_out,1000)
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_RUN = LAYOUT_DIR=$(FINAL_DIR) HANDOFF_DIR=$(HANDOFF_DIR) $(CHECK_TCL) -threads $(THREADS) flow/handoff_views.tcl
 UNAGED_CELL_DERATE := 1.05
@@ -162,11 +164,11 @@ handoff: $(KIT_DIR)/done $(FINAL_DIR)/final.odb $(FINAL_DIR)/final.def $(FINAL_D
 		|| { cat $(HANDOFF_DIR)/reports/clock_layers.rpt; echo "handoff: the clock wire on M6 and M7 is under its target"; exit 1; }
 	cp $(FINAL_DIR)/final.gds $(HANDOFF_DIR)/$(TOP).gds
 	cp $(FINAL_DIR)/final.v $(HANDOFF_DIR)/$(TOP).v
-	cp $(FUNC_SDC) $(SHIFT_SDC) $(HANDOFF_DIR)/sdc/
+	cp $(MODE_SDCS) $(HANDOFF_DIR)/sdc/
 	cp -r $(HANDOFF_REGMAP) $(HANDOFF_DIR)/regmap
 	$(PYTHON) scripts/spare_list.py $(FINAL_DIR)/final.def $(SPARE_LIST_ARGS) --out $(HANDOFF_DIR)/spare_gates.csv
 	grep -v '^set_driving_cell' $(FUNC_SDC) > $(HANDOFF_DIR)/work/views.sdc
-	$(PYTHON) flow/handoff.py signoff --def $(FINAL_DIR)/final.def --signoff $(SIGNOFF_OUT) --top $(TOP) --out $(HANDOFF_DIR)
+	$(PYTHON) flow/handoff.py signoff --def $(FINAL_DIR)/final.def --signoff $(HANDOFF_SIGNOFF) --top $(TOP) --out $(HANDOFF_DIR)
 	for corner in $(HANDOFF_CORNERS); do \
 		log=$(HANDOFF_DIR)/work/views_$$corner.log; \
 		lef=$$([ $$corner = SS ] && echo $(HANDOFF_DIR)/work/abstract.lef); \
@@ -201,7 +203,7 @@ handoff: $(KIT_DIR)/done $(FINAL_DIR)/final.odb $(FINAL_DIR)/final.def $(FINAL_D
 	cat $(HANDOFF_DIR)/reports/timing_aged.rpt $(HANDOFF_DIR)/reports/clock_layers.rpt
 
 # Manifest and completeness
-	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF_DIR) --def $(FINAL_DIR)/final.def --signoff $(SIGNOFF_OUT) \
+	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF_DIR) --def $(FINAL_DIR)/final.def --signoff $(HANDOFF_SIGNOFF) \
 		--out $(HANDOFF_DIR)/MANIFEST.txt
 	$(PYTHON) flow/handoff.py check $(HANDOFF_DIR) --top $(TOP)
 

@@ -233,7 +233,7 @@ def summarize_unaged(derate_dir, late):
 def expected_views(top):
     """The files of a complete hand-off, and the patterns of which at least one must match."""
     files = [f"{top}.gds", f"{top}.lef", f"{top}.v", "sdc/func.sdc", "sdc/shift.sdc",
-             "reports/timing_aged.rpt", "reports/clock_layers.rpt", "spare_gates.csv", "MANIFEST.txt"]
+             "sdc/func_1100.sdc", "sdc/shift_1100.sdc", "reports/timing_aged.rpt", "reports/clock_layers.rpt", "spare_gates.csv", "MANIFEST.txt"]
     files += [f"lib/{top}_{corner}.lib" for corner in CORNERS]
     files += [f"spef/{top}_{corner}.spef" for corner in CORNERS]
     return files, ["regmap/*.csv", "regmap/*.h"]

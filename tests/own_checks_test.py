@@ -182,7 +182,7 @@ def scan_netlist(chains, flops, tie_one_enable=False):
 def handoff_folder(folder):
     """A hand-off folder with every expected view present, each a line long."""
     files = ["fpn_corrector.gds", "fpn_corrector.lef", "fpn_corrector.v", "sdc/func.sdc", "sdc/shift.sdc",
-             "reports/timing_aged.rpt", "reports/clock_layers.rpt", "spare_gates.csv", "MANIFEST.txt",
+             "sdc/func_1100.sdc", "sdc/shift_1100.sdc", "reports/timing_aged.rpt", "reports/clock_layers.rpt", "spare_gates.csv", "MANIFEST.txt",
              "regmap/fpn_corrector_regs.csv", "regmap/fpn_corrector_regs.h"]
     files += [f"lib/fpn_corrector_{corner}.lib" for corner in ("SS", "TT", "FF")]
     files += [f"spef/fpn_corrector_{corner}.spef" for corner in ("SS", "TT", "FF")]
@@ -287,8 +287,12 @@ def main():
         open(os.path.join(empty_views, "spef", "fpn_corrector_TT.spef"), "w").close()
         missing_views = handoff_folder(os.path.join(folder, "handoff_missing"))
         os.remove(os.path.join(missing_views, "regmap", "fpn_corrector_regs.h"))
+        missing_grade = handoff_folder(os.path.join(folder, "handoff_missing_grade"))
+        os.remove(os.path.join(missing_grade, "sdc", "shift_1100.sdc"))
         outcomes.append(("hand-off views, one empty", run(views + [good_views]), run(views + [empty_views])))
         outcomes.append(("hand-off views, one missing", run(views + [good_views]), run(views + [missing_views])))
+        outcomes.append(("hand-off views, a grade's SDC missing", run(views + [good_views]),
+                         run(views + [missing_grade])))
 
         check_tcl = tool_command("CHECK_TCL")
         slew = check_tcl + [os.path.join(SCRIPTS, "clock_slew.tcl")]
