@@ -134,5 +134,6 @@ built = "$build/cases/config/control.txt"
 # The planted faults test the bench and the own checks, which do not change with the grade, so they
 # are planted in the 1.0 GHz configuration alone.
 
-# runs/signoff.csv holds the 1.0 GHz configuration's figures. The grade has none recorded yet, so
-# nothing here is held to it.
+# runs/signoff.csv holds the figures of the 1.0 GHz configuration alone. The record check looks up
+# this configuration's name there and fails until a whole run of the grade's layout is recorded
+# with --record.
