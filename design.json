@@ -48,7 +48,7 @@
   "model": "model/fpn_model.py",
   "macros": ["fakeram_256x64", "fakeram_256x128"],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc"]},
+  "flow": {"config": "Makefile", "sdc": ["constraints/func_1100.sdc"]},
   "goal": {"figure": "bench_pixels_per_cycle", "claimed": 8.0},
   "lineage": {"kind": "own", "documents": []}
 }

@@ -1,5 +1,8 @@
 include = "signoff/fpn_corrector_1100.limits.toml"
 name = "fpn_corrector_1100"
+# The locked bench derives fabric_clk and reg_clk from the core period (1.25 and 10 times), so at
+# the grade's core clock it runs them at 1.136 and 9.09 ns. design_1100.json gives those as the
+# bench's periods and the grade's 1.25 and 10 ns as the targets that the SDCs must meet.
 design = "design_1100.json"
 
 # The 1.1 GHz grade judges the same synthesis, layout and GDS as signoff/fpn_corrector.toml,
