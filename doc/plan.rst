@@ -1437,3 +1437,148 @@ so none of the spare HB1 cells is needed. The worst slew of a changed net is
 The block's worst setup (+38.7 ps), hold (+13.5 ps at FF) and data slew
 (63.4 ps) stay on the same paths as in release 2.0, which the ECO does not
 touch (make eco-paths, after the ECO's sign-off run).
+
+Release 3.0
+===========
+
+Release 3.0 adds a faster speed grade for the camera processor's next
+product, whose sensors have a line slot shorter than 640 ns. The core then
+runs at 1.1 GHz (909 ps), so a 4,096-pixel line of 512 beats takes 465 ns.
+The tape-out ships one layout, built from revision 03's RTL, which signs off
+twice: at 1.0 GHz against the specification's limits
+(signoff/fpn_corrector.toml) and at 1.1 GHz against the grade's limits
+(signoff/fpn_corrector_1100.toml). Every other target of the specification
+holds for both grades.
+
+**Clocking.** Only core_clk changes. fabric_clk stays at 1.25 ns and reg_clk
+at 10 ns, and scan shift runs at 200 MHz. The port budgets keep the
+specification's picoseconds outside the block, because the sensor receiver
+and the ISP front end keep their own paths at the faster clock, so the time
+left inside shrinks by the whole 91 ps. The crossings are bounded at one core
+period, 909 ps. Uncertainty, derates, transition limits, the SLVT cap and the
+clock-layer share are the specification's. IR drop is judged with the SRAMs
+at 3.3 and 5.5 mW, the specification's power scaled with their access rate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Budget
+     - 1.0 GHz
+     - 1.1 GHz
+   * - register to register, core
+     - (1000 - 30) / 1.11 = 874 ps
+     - (909 - 30) / 1.11 = 792 ps
+   * - pixel input, inside the block
+     - 1000 - 450 - 30 = 520 ps
+     - 909 - 450 - 30 = 429 ps
+   * - pixel output, inside the block
+     - 1000 - 500 - 30 = 470 ps
+     - 909 - 500 - 30 = 379 ps
+   * - map stream input and register port
+     - 670 ps and about 6 ns
+     - the same
+   * - crossings and reset wires
+     - set_max_delay 1000 ps
+     - set_max_delay 909 ps
+
+Each grade has its own SDC per mode (constraints/func_1100.sdc and
+constraints/shift_1100.sdc differ from the 1.0 GHz files only in the core
+period and the 909 ps bounds). Synthesis and every layout stage are built to
+the grade's functional SDC, since it is the tighter one, and both sign-off
+configurations judge the same final database. make signoff and make release
+run both, with the own checks for each (GRADE=1100 points them at the
+grade's run). The locked testbench derives fabric_clk and reg_clk from the
+core period, so the grade's bench runs them at 1.136 and 9.09 ns, in the
+same ratios to the core clock as at 1.0 GHz. The grade's own 1.25 and 10 ns
+are judged by sign-off's timing checks.
+
+The no-underrun rule of *fpn_corrector interface*, Map stream interface, is
+stated in core cycles and does not change: a mapped line needs at least 128
+idle cycles before its first beat, which is a 640-cycle slot, 582 ns at
+1.1 GHz. A block of 56 groups takes 448 fabric beats, 560 ns, so a source
+that sends one line ahead still meets the rule at full rate at that slot.
+Pre-fill alone needs about 31 cycles. A product with a slot under 582 ns
+must use smaller blocks or accept underruns on its first beats.
+
+**RTL changes.** Three classes of path were the nearest to failing in
+releases 1.1 and 2.0, and each loses about 91 ps at the faster clock. Each
+change below keeps the function, passes the locked bench, and is recorded
+with the placed paths before and after it in runs/grade_1100_trial.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Path class
+     - Before
+     - Release 3.0
+   * - difference x gain (gain_s6 to product_low_s7)
+     - two partial products (20 x 7 and 20 x 6 bits) in stage 6, added and
+       rounded in stage 7
+     - four partial products of at most 4 multiplier bits in stage 6, added
+       in pairs in stage 7, added and rounded in stage 8, clamp in stage 9,
+       output register in stage 10
+   * - pix_in_valid into the slice clock gates
+     - the stage-0 input register behind the slice gate, whose enable took
+       pix_in_valid straight from the port
+     - the stage-0 register on the free clock, loading every cycle, and a
+       gate enable of registered terms only (valid_s0 first)
+   * - dark scale, remainder to work
+     - the multiply step selected the exposure with remainder[12] in front
+       of its 29-bit add, and INTERPOLATE read the table and its product
+       in one cycle
+     - the addend is selected one cycle ahead into its own register, and a
+       LOOKUP state registers the table value and its step
+
+The pixel latency is 10 cycles, fixed (the specification allows 12). The
+extra stage sits after the difference, so the tracker's stages, the black
+offset in stage 5 and the 16 idle cycles before a frame start keep their
+meaning, and frame control delays the output flags to stage 10. The slice
+gate now opens one edge later for a beat that finds the slice idle: the edge
+that loads the input register no longer needs it, and valid_s0 opens it for
+the edge that takes the beat into stage 1, as before. Every gated register
+is still clocked in each cycle in which it takes a live value. The scale takes at most 73 cycles, against the 100 that
+the interface allows before a frame start can take the new set.
+
+The decode loop (a leading-one detect over the 16-bit prefix, the length add
+and the 32-bit funnel shift) closes in one cycle at 909 ps without a change:
+its worst placed path was +10.0 ps in the first trial and +33.8 ps on the
+first full layout's routed estimate.
+
+**Outline.** The netlist at 909 ps has 3.3% more cell area than release
+2.0's at 1.0 GHz, and the release 2.0 box gave 53.50% starting utilization
+with the changes above. The L is sized again as for release 2.0: width kept,
+pin groups on the same edges in the same order, and the band of rows below
+the bank columns grown from 76 to 86 rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Quantity
+     - Release 2.0
+     - Release 3.0
+   * - band of rows below the bank columns
+     - 76 rows (20.52 um)
+     - 86 rows (23.22 um)
+   * - die box (width x height)
+     - 245.376 x 209.520 um
+     - 245.376 x 214.920 um
+   * - die area of the box
+     - 51,411.2 um2
+     - 52,736.2 um2
+   * - notch (north-east quarter of the box)
+     - 122.688 x 104.760 um
+     - 122.688 x 107.460 um
+   * - core area of the L
+     - 36,611.9 um2
+     - 37,582.3 um2
+   * - utilization at placement start, with and without spare gates
+     - 52.28% and 51.99%
+     - 52.12% and 51.84%
+
+The specification's limits still cap the die at 51,411.2 um2, release 2.0's
+box. The grade's netlist does not fit that box at 52%, so the 1.0 GHz
+configuration's die-area goal fails on the new box and is listed as pending
+with its figure. The grade's limits have no die-area goal.
