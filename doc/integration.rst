@@ -5,12 +5,56 @@ fpn_corrector integration notes
 fpn_corrector is a flat hard block on ASAP7 that corrects the fixed-pattern
 noise of one sensor port. The camera processor holds two copies, one per
 port, and each copy is placed and powered as a macro with its own views. The
-block runs three asynchronous clocks (core_clk at 1.0 GHz, fabric_clk at
-800 MHz and reg_clk at 100 MHz) and is built to long-life grade, so its
+block runs three asynchronous clocks (core_clk at 1.0 GHz, or 1.1 GHz in the
+faster grade of release 3.0, fabric_clk at 800 MHz and reg_clk at 100 MHz) and is built to long-life grade, so its
 timing views carry the aged derates. What the ports do is specified in
 *fpn_corrector interface*, and the floorplan and budgets are derived in
 *fpn_corrector plan*. These notes give what the chip needs to place, power,
 time and test the block.
+
+Release 3.0 notice (first full pass, not released)
+==================================================
+
+Main now builds release 3.0, which is not yet released or signed off. It
+adds a 1.1 GHz speed grade: the one layout is built to the grade's
+constraints and is judged at both core clocks. The function is revision 03,
+as in release 2.1, now in the RTL itself, and ID still reads 0x4650_4E03.
+What the chip sees change against release 2.1:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Item
+     - Release 3.0 against release 2.1
+   * - pixel latency
+     - 10 core_clk cycles from pix_in_* to pix_out_* (9 before). The
+       output flags move with the pixels, and every beat still leaves at
+       a fixed latency (*fpn_corrector interface*, Pixel interface).
+   * - outline
+     - the box is 245.376 x 214.920 um (209.520 before), the notch
+       122.688 x 107.460 um. Every pin group keeps its edge, layer and
+       order, and the groups on the west and inner edges move with the
+       taller L. The exact pin moves will come from the release's
+       hand-off comparison.
+   * - core_clk
+     - 909 ps in the 1.1 GHz grade, 1.0 ns in the 1.0 GHz grade; fabric_clk
+       and reg_clk are unchanged in both
+   * - port budgets
+     - the same picoseconds outside the block in both grades, so the time
+       inside falls by 91 ps at 1.1 GHz (see Port budgets)
+   * - line slot
+     - the no-underrun rule is unchanged in core cycles (at least 128
+       idle cycles before a mapped line), which is a 640-cycle slot,
+       582 ns at 1.1 GHz
+   * - hand-off views
+     - the set carries the SDCs of both grades, but its Liberty views,
+       SPEF and aged timing reports are still made from the 1.0 GHz run
+       only
+
+The die is 52,736.2 um2 against the 51,411.2 um2 of release 2.0's box,
+which the specification's limits still name as a ceiling. That goal fails in
+the 1.0 GHz sign-off and is listed as open (doc/plan.rst, Release 3.0).
 
 Release 2.1 ECO notice
 ======================
@@ -499,10 +543,15 @@ outside share on its side.
      - 250 ps
      -
 
+In the 1.1 GHz grade of release 3.0 the outside shares are the same, so the
+inside shares are 429 ps for pix_in_* and 379 ps for pix_out_*, and the map
+stream and register port keep theirs.
+
 Sign-off's worst paths at SS are all inside the block. Among the ports,
-pix_in_valid, which opens the lane slices' clock gates, has the largest setup
+pix_in_valid, which opened the lane slices' clock gates, had the largest setup
 constraint of the timing model at SS (169.7 ps in release 2.0), so a chip that
-takes more than 450 ps outside on it fails there first.
+took more than 450 ps outside on it failed there first. From release 3.0 it
+reaches only registers.
 
 The hold budget is a minimum delay of 0 outside every port. In shift mode the
 register port keeps its functional share of the 5 ns period, as set in the
