@@ -25,7 +25,7 @@ Ports
      - in
      - 1
      -
-     - 1.0 GHz
+     - 1.0 GHz, or 1.1 GHz in the faster grade of release 3.0
    * - fabric_clk
      - in
      - 1
@@ -697,6 +697,11 @@ the missing-map event in frame control, on core_clk, and the ID value in the
 register block. It was first released in release 1.2, as an ECO on release
 1.1's layout of revision 01, and is the RTL's own from release 2.0 on. Ports,
 timing budgets and every other rule are the same in all three revisions.
+
+The pixel latency is not part of the revision. It is 9 cycles in releases 1.0
+to 2.1 and 10 cycles from release 3.0 on, whose RTL holds revision 03 and
+reads the same ID as release 2.1. Software can't tell the two apart by ID, so
+the latency is set by the release that the chip integrates (Pixel interface).
 
 In revisions 01 and 02, TRACK_RESTART stays in the staged set after a commit,
 so every later commit restarts the tracker again until software clears the

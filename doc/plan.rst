@@ -1496,10 +1496,21 @@ are judged by sign-off's timing checks.
 The no-underrun rule of *fpn_corrector interface*, Map stream interface, is
 stated in core cycles and does not change: a mapped line needs at least 128
 idle cycles before its first beat, which is a 640-cycle slot, 582 ns at
-1.1 GHz. A block of 56 groups takes 448 fabric beats, 560 ns, so a source
-that sends one line ahead still meets the rule at full rate at that slot.
-Pre-fill alone needs about 31 cycles. A product with a slot under 582 ns
-must use smaller blocks or accept underruns on its first beats.
+1.1 GHz. The map stream does not speed up with the core. At 800 MHz it
+brings 1.45 words a core cycle at 1.1 GHz instead of 1.6, so a block of 56
+groups (896 words) takes 616 of the 640 cycles of the slot, and the source
+may idle about 17 fabric cycles in such a block (one beat in 26), not one
+beat in eight as at 1.0 GHz (see Sizes and margins). The ring still keeps
+up, since a maximum block takes 616 of the 737 cycles between a block's
+release and the pre-fill of the block two lines on.
+
+A slot under 640 cycles is outside the interface's promise. Its lines start
+after fewer idle cycles, and pre-fill needs about 31 of them (in one bench
+run at 1.0 GHz, 16 idle cycles underran and 24 did not). A substream that
+underruns at its first beat stays empty for the rest of the line (see
+Decoders and FIFOs), so a gap shorter than the pre-fill costs whole lines
+of that substream, not only their first beats. No bench run has such a
+slot.
 
 **RTL changes.** Three classes of path were the nearest to failing in
 releases 1.1 and 2.0, and each loses about 91 ps at the faster clock. Each
@@ -1546,8 +1557,9 @@ and the 32-bit funnel shift) closes in one cycle at 909 ps without a change:
 its worst placed path was +10.0 ps in the first trial and +33.8 ps on the
 first full layout's routed estimate.
 
-**Outline.** The netlist at 909 ps has 3.3% more cell area than release
-2.0's at 1.0 GHz, and the release 2.0 box gave 53.50% starting utilization
+**Outline.** The netlist at 909 ps has 4.2% more cell area than release
+2.0's at 1.0 GHz (11,056.9 um2 of cells and taps against 10,609.2, spare
+gates apart), and the release 2.0 box gave 53.50% starting utilization
 with the changes above. The L is sized again as for release 2.0: width kept,
 pin groups on the same edges in the same order, and the band of rows below
 the bank columns grown from 76 to 86 rows.
