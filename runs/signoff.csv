@@ -29,3 +29,17 @@ fpn_corrector-rev03,setup_slack_ns,0.038681
 fpn_corrector-rev03,synth_cells,61562
 fpn_corrector-rev03,timed_endpoints,68858
 fpn_corrector-rev03,wire_length_um,410675
+fpn_corrector_1100,bench_latency_cycles,10
+fpn_corrector_1100,bench_pixels_per_cycle,8
+fpn_corrector_1100,cell_area_um2,13733.9
+fpn_corrector_1100,core_area_um2,50766.4
+fpn_corrector_1100,die_area_um2,52736.2
+fpn_corrector_1100,excepted_endpoints,3881
+fpn_corrector_1100,exceptions,22
+fpn_corrector_1100,hold_slack_ns,0.012506
+fpn_corrector_1100,max_delays_ns,0.909
+fpn_corrector_1100,period_ns,0.909
+fpn_corrector_1100,setup_slack_ns,0.043101
+fpn_corrector_1100,synth_cells,64099
+fpn_corrector_1100,timed_endpoints,71956
+fpn_corrector_1100,wire_length_um,422127
