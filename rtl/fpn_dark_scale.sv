@@ -156,7 +156,9 @@ module fpn_dark_scale (
         INTERPOLATE: begin
           count <= '0;
           remainder <= {4'd0, fraction_power};
-          addend <= fraction_power[12] ? exposure : 16'd0;
+          // The power lies in 4096 to 8191 (1.0 to 2.0), so its top bit, the first step's
+          // multiplier bit, is always set.
+          addend <= exposure;
           work <= '0;
           overflow <= 1'b0;
         end
