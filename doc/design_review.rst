@@ -22,7 +22,16 @@ patch, the ECO's scripts and configuration and the ECO's
 first layout were read against the specification, with both netlists parsed,
 the ECO's gate cones evaluated against the RTL on random vectors and the
 patched RTL simulated in a scratch testbench, and R3-1 to R3-11 are its
-findings. The
+findings. For release 3.0 (the 1.1 GHz grade), the plan's Release 3.0
+section, the grade's configuration and SDCs, the RTL changes for speed and
+the sign-off reports of the first full pass were read against the
+specification and the grade's requirements, and R4-1 to R4-7 are its
+findings. The split gain product was proved equal to the two-part one for
+every difference and gain by a SAT proof in a scratch copy, and a random
+lane-level comparison, a four-state simulation of the RTL with unknown data
+and flags while pix_in_valid is low (latency 10 on every beat, no unknown
+output) and a random comparison of the old and new dark scale showed no
+fault. The
 cases that showed no fault were the frame switch of the active set
 (CORRECT_EN 0 to 1 and 1 to 0, an optical-black first row, a frame start
 while the scale still computes), a commit that the core takes in the first
@@ -509,3 +518,68 @@ grid and IR drop checks that DR-9 also names passed in the release 1.0 run
      - Polarities rest on the equivalence check. Coverage and mutants run
        in the ECO's whole sign-off run.
      - ECO sign-off equiv, coverage and mutants
+   * - R4-1
+     - The grade's power and IR drop cannot be judged. The locked testbench
+       derives fabric_clk and reg_clk from the core period, so its workload
+       at 0.909 ns runs them at 1.136 and 9.09 ns, and the power check takes
+       no clock faster than the SDC's (power fails, ir cannot run).
+     - high
+     - Listed in signoff/pending with estimates: the check's own instance
+       table at those clocks with the grade's SRAM power gives 100.08 mW,
+       and the 1.0 GHz drop scaled with power about 1.22%. A wrapper bench
+       that sets the grade's periods was tried, but the power check takes
+       only the main bench's runs. Only a testbench that takes those periods
+       would close it.
+     - 1.1 GHz sign-off power and ir (failing, pending)
+   * - R4-2
+     - The 1.0 GHz die-area goal fails: 52,736 um2 against release 2.0's
+       box of 51,411 um2.
+     - high
+     - No fix in the RTL: revision 03 synthesized at 909 ps already filled
+       that box to 52.42% before any speed change. The L is sized for the
+       specification's 52% starting utilization, and the goal is listed in
+       signoff/pending.
+     - 1.0 GHz sign-off goals (failing, pending), make check-floorplan
+   * - R4-3
+     - Revision 03 now has two latencies, 9 cycles in release 2.1 and 10 in
+       release 3.0, behind the same ID, while the interface said that every
+       rule but the listed ones is the same in all revisions.
+     - medium
+     - The interface's Revisions section and the integration notes give the
+       latency by release. The ID stays 0x4650_4E03, which the locked cases
+       check.
+     - bench latency figure (10 in every run)
+   * - R4-4
+     - The plan said a slot under 582 ns costs underruns on the first beats
+       and is met with smaller blocks. A substream that underruns at its
+       first beat stays empty for the whole line, and block size does not
+       change the idle cycles.
+     - medium
+     - The plan states that a gap under the pre-fill costs whole lines of a
+       substream, and that such a slot is outside the interface's promise.
+     - reading, and a scratch trace of the map FIFO
+   * - R4-5
+     - The source's allowance of one idle beat in eight fails at 1.1 GHz:
+       a 56-group block at seven beats in eight takes 640 ns, and a scratch
+       frame of such blocks missed its deadlines at 0.909 and 1.25 ns while
+       it passed at 1.0 GHz and at the bench's 1.136 ns fabric clock.
+     - medium
+     - The plan gives the allowance at 1.1 GHz, about 17 idle fabric cycles
+       in a maximum block. No bench run has the grade's clock ratio, since
+       the locked testbench derives the fabric clock from the core's.
+     - scratch simulation only (open)
+   * - R4-6
+     - The hand-off set has no timing views or aged reports at 1.1 GHz.
+     - medium
+     - Open for release 3.0: the set carries the grade's SDCs, and the
+       integration notes say that its views are the 1.0 GHz ones.
+     - none yet (open)
+   * - R4-7
+     - The plan gave 3.3% for the growth in cell area (4.2%), the trial
+       record cited a record not yet written, the interface gave core_clk
+       as 1.0 GHz only, and the 1.0 GHz record check compares with release
+       2.0's figures.
+     - low
+     - Corrected. The record check is listed in signoff/pending until the
+       layout closes.
+     - reading
