@@ -32,7 +32,7 @@ set bank_master fakeram_256x64
 set bank_index_pattern {bank[^0-9/]*([0-9]+)}
 set tracker_master fakeram_256x128
 set tracker_index_pattern {tracker[^0-9/]*([0-9]+)}
-set bank_band_rows 86
+set bank_band_rows 84
 set bank_gap 0.096
 set macro_halo 1.08
 set min_row_width 14.0
