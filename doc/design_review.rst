@@ -532,8 +532,9 @@ grid and IR drop checks that DR-9 also names passed in the release 1.0 run
        would close it.
      - 1.1 GHz sign-off power and ir (failing, pending)
    * - R4-2
-     - The 1.0 GHz die-area goal fails: 52,736 um2 against release 2.0's
-       box of 51,411 um2.
+     - The 1.0 GHz die-area goal fails: 52,736 um2 in the first full pass
+       (52,471 um2 for the frozen RTL) against release 2.0's box of 51,411
+       um2.
      - high
      - No fix in the RTL: revision 03 synthesized at 909 ps already filled
        that box to 52.42% before any speed change. The L is sized for the

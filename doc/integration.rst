@@ -32,8 +32,8 @@ What the chip sees change against release 2.1:
        output flags move with the pixels, and every beat still leaves at
        a fixed latency (*fpn_corrector interface*, Pixel interface).
    * - outline
-     - the box is 245.376 x 214.920 um (209.520 before), the notch
-       122.688 x 107.460 um. Every pin group keeps its edge, layer and
+     - the box is 245.376 x 213.840 um (209.520 before), the notch
+       122.688 x 106.920 um. Every pin group keeps its edge, layer and
        order, and the groups on the west and inner edges move with the
        taller L. The exact pin moves will come from the release's
        hand-off comparison.
@@ -52,7 +52,7 @@ What the chip sees change against release 2.1:
        SPEF and aged timing reports are still made from the 1.0 GHz run
        only
 
-The die is 52,736.2 um2 against the 51,411.2 um2 of release 2.0's box,
+The die is 52,471.2 um2 against the 51,411.2 um2 of release 2.0's box,
 which the specification's limits still name as a ceiling. That goal fails in
 the 1.0 GHz sign-off and is listed as open (doc/plan.rst, Release 3.0).
 

@@ -1539,8 +1539,10 @@ with the placed paths before and after it in runs/grade_1100_trial.rst.
      - the multiply step selected the exposure with remainder[12] in front
        of its 29-bit add, and INTERPOLATE read the table and its product
        in one cycle
-     - the addend is selected one cycle ahead into its own register, and a
-       LOOKUP state registers the table value and its step
+     - the addend is selected one cycle ahead into its own register (the
+       exposure itself for the first step, since the power's top bit is
+       always set), and a LOOKUP state registers the table value and its
+       step
 
 The pixel latency is 10 cycles, fixed (the specification allows 12). The
 extra stage sits after the difference, so the tracker's stages, the black
@@ -1557,12 +1559,15 @@ and the 32-bit funnel shift) closes in one cycle at 909 ps without a change:
 its worst placed path was +10.0 ps in the first trial and +33.8 ps on the
 first full layout's routed estimate.
 
-**Outline.** The netlist at 909 ps has 4.2% more cell area than release
-2.0's at 1.0 GHz (11,056.9 um2 of cells and taps against 10,609.2, spare
-gates apart), and the release 2.0 box gave 53.50% starting utilization
-with the changes above. The L is sized again as for release 2.0: width kept,
-pin groups on the same edges in the same order, and the band of rows below
-the bank columns grown from 76 to 86 rows.
+**Outline.** The netlist at 909 ps has 4.0% more cell area than release
+2.0's at 1.0 GHz (11,036.2 um2 of cells and taps against 10,609.2, spare
+gates apart). Revision 03 alone, synthesized at 909 ps, filled release 2.0's
+box to 52.42%, just over the window, and with the changes above the box gave
+53.50%. The L is sized again as for release 2.0: width kept, pin groups on
+the same edges in the same order, and the band of rows below the bank
+columns grown from 76 to 84 rows. The first full pass had 86 rows, and the
+frozen RTL, 214 cells smaller, left 51.79% there without the spares, under
+the window.
 
 .. list-table::
    :header-rows: 1
@@ -1573,24 +1578,30 @@ the bank columns grown from 76 to 86 rows.
      - Release 3.0
    * - band of rows below the bank columns
      - 76 rows (20.52 um)
-     - 86 rows (23.22 um)
+     - 84 rows (22.68 um)
    * - die box (width x height)
      - 245.376 x 209.520 um
-     - 245.376 x 214.920 um
+     - 245.376 x 213.840 um
    * - die area of the box
      - 51,411.2 um2
-     - 52,736.2 um2
+     - 52,471.2 um2
    * - notch (north-east quarter of the box)
      - 122.688 x 104.760 um
-     - 122.688 x 107.460 um
+     - 122.688 x 106.920 um
    * - core area of the L
      - 36,611.9 um2
-     - 37,582.3 um2
+     - 37,388.3 um2
    * - utilization at placement start, with and without spare gates
      - 52.28% and 51.99%
-     - 52.12% and 51.84%
+     - 52.34% and 52.06%
 
 The specification's limits still cap the die at 51,411.2 um2, release 2.0's
 box. The grade's netlist does not fit that box at 52%, so the 1.0 GHz
 configuration's die-area goal fails on the new box and is listed as pending
 with its figure. The grade's limits have no die-area goal.
+
+**RTL freeze.** The RTL is frozen at commit 14044f0 (rtl/ has not changed
+since), and the outline that it fixes is the 84-row L of commit 2fe8a15.
+The first full layout of that RTL was routed and judged by both sign-off
+configurations (runs/first_pass_3_0.rst). A later RTL change needs a reason
+from a report, a review or a failing test.
