@@ -143,14 +143,16 @@ Outline and first full pass
 
 Trial B's netlist did not fit release 2.0's box, so the L was sized again as
 release 2.0's was, with the width, the pin groups and the clusters kept and
-the band below the bank columns grown from 76 to 86 rows (doc/plan.rst,
-Release 3.0). At 52.12% the cells had room, and the gain product class, which
-was crowded in trial B's full box, came out at +50.5 ps after the tree. The
-worst classes of the full layout are now the decode loop (+33.8 ps routed),
-dark x scale from the configuration registers (+37.0 ps) and the tracker's
-target from cfg_track_shift (+47.0 ps), all above the bar of -45 ps with
-room, so no further RTL change was made before the first full pass
-(runs/first_pass_3_0.rst).
+the band below the bank columns grown from 76 to 86 rows (52.12% and 51.84%
+without the spares). At that size the cells had room, and the gain product
+class, which was crowded in trial B's full box, came out at +50.5 ps after
+the tree. The worst classes of the first full layout were the decode loop
+(+33.8 ps routed), dark x scale from the configuration registers (+37.0 ps)
+and the tracker's target from cfg_track_shift (+47.0 ps), all well above the
+bar of -45 ps, so no further change was made for speed. The first full pass
+then found a dead select in the dark scale change by its coverage, and the
+corrected RTL, 214 cells smaller, needed 84 rows (doc/plan.rst, Release 3.0;
+runs/first_pass_3_0.rst).
 
 Not checked
 -----------
