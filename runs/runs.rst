@@ -298,3 +298,39 @@ the stage reached. The record of each run is the file named in the last column.
      - 0 R, 0 D
      - 13,134
      - release_2_1.rst
+   * - 1.1 GHz trial A, revision 03 as released at 909 ps in release 2.0's box (52.42%), placement and tree
+     - clock tree
+     - +23.5 (tree, func SS at 909 ps)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - grade_1100_trial.rst
+   * - 1.1 GHz trial B, gain product in four parts, slice gate without pix_in_valid, dark scale's addend and LOOKUP (53.50% in release 2.0's box)
+     - clock tree
+     - +21.6 (tree, func SS at 909 ps)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - grade_1100_trial.rst
+   * - 1.1 GHz trial C, trial B with a 95% synthesis aim (not kept)
+     - clock tree
+     - +22.1 (tree, func SS at 909 ps)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - grade_1100_trial.rst
+   * - release 3.0 first full pass at d82de56 (86 rows), whole runs of both grades: 1.0 GHz SIGNOFF FAIL (goals die area, record), 1.1 GHz SIGNOFF FAIL (power, ir under the bench's derived clocks), 91.19 mW at 1.0 GHz
+     - sign-off
+     - +134.1 at 1.0 GHz, +43.1 at 1.1 GHz
+     - 0
+     - +12.5
+     - 0
+     - 0 R, 0 D
+     - 13,734
+     - first_pass_3_0.rst

@@ -61,59 +61,55 @@ From a clean checkout with an empty build folder, `make release THREADS=8` rebui
 for byte (final.def SHA-256 88df689a...86eaaa), gave it **SIGNOFF PASS** at the release bars, made the
 ECO and gave it **SIGNOFF PASS** at the release bars with its own configuration (frozen table kept,
 goals met, both planted faults caught), passed every own check of both layouts and built the
-hand-off set from the ECO's layout in 69 minutes 43 seconds (runs/release_2_1.rst). A checkout of ed8d13d and
-`make release THREADS=8` rebuild it. `make gds` at this commit rebuilds release 2.0's layout byte for
-byte, as a checkout of 233d3d7 does, and the older releases are rebuilt from their own commits
-(release 1.2 from fda3b93, and the others as their sections below say).
+hand-off set from the ECO's layout in 69 minutes 43 seconds (runs/release_2_1.rst).
+`git checkout ed8d13d && make release THREADS=8` rebuilds it.
 
 What changed against release 2.0:
 
 - CTRL.TRACK_RESTART acts once: it clears itself in the staged set in the first reg_clk cycle in which
   COMMIT reads 0 after the core's copy, a CTRL write that completes in that cycle keeps its value, a
   commit lost to a core reset leaves the bit as written, and ID reads 0x4650_4E03
-  (doc/interface.rst as eco/interface.patch makes it; doc/integration.rst, Release 2.1 ECO notice).
-- The sources stay at revision 02, so make still builds release 2.0. The RTL, model, scenario,
-  interface and register map generator changes are patches in eco/ that make applies to a copy, and
-  eco/layout.tcl rewires nine spare gates of the register block's cluster in release 2.0's final DEF,
-  holds every other net as a special net and routes the 24 changed nets on M2 to M4
-  (doc/plan.rst, Revision 03 ECO; runs/eco_rev03.rst).
-- signoff/fpn_corrector_rev03.toml judges the ECO: the locked limits, a [frozen] table that keeps
-  base_layers, ports, pins, pin order, outline and the clock tree (but the one new sink) and holds
+  (doc/interface.rst; doc/integration.rst, Release 2.1 ECO notice).
+- At ed8d13d the sources stayed at revision 02, so make still built release 2.0. The RTL, model,
+  scenario, interface and register map generator changes were patches in eco/ that make applied to a
+  copy, and eco/layout.tcl rewired nine spare gates of the register block's cluster in release 2.0's
+  final DEF, held every other net as a special net and routed the 24 changed nets on M2 to M4
+  (doc/plan.rst, Revision 03 ECO; runs/eco_rev03.rst). From release 3.0 revision 03 is in the RTL and
+  the ECO stage has left the sources.
+- Its own sign-off configuration judged the ECO: the locked limits, a [frozen] table that kept
+  base_layers, ports, pins, pin order, outline and the clock tree (but the one new sink) and held
   M5 to M9 with V4 to V8, goals of no cell added, removed, resized or moved and at most 28 nets
-  rerouted, and the locked bench on the patched copy's cases with the new run track_restart_once
-  in place of line_errors (sign-off takes twelve runs).
-- The masks that change are M1 to M4 and V1 to V3. The LEF, the SDCs and the clock-layer report are
-  release 2.0's. runs/fpn_corrector_rev03_spares.png rings the nine used spares in magenta; `make
-  eco-picture` drew it with `scripts/layout_picture.py` from the ECO's final.def of the release 2.1 run
-  (1912f95c...e7a6bc).
+  rerouted, and the locked bench on the patched copy's cases with the run track_restart_once in
+  place of line_errors (sign-off takes twelve runs).
+- The masks that changed are M1 to M4 and V1 to V3. The LEF, the SDCs and the clock-layer report are
+  release 2.0's. runs/fpn_corrector_rev03_spares.png rings the nine used spares in magenta, drawn by
+  `scripts/layout_picture.py` from the ECO's final.def of the release 2.1 run (1912f95c...e7a6bc).
 
-Figures that moved against release 2.0, and why: none of the block's bars. Setup (+38.7 ps func,
-+205.0 ps shift), hold (+13.5 ps FF), data slew (63.4 ps), clock tree slew (45.4 ps), power (88.65
-mW), IR drop (1.07%) and SLVT share (7.6%) are release 2.0's, on the same paths, because every new path
-is on reg_clk with nanoseconds of setup to spare. The new paths' worst hold at FF is +55.7 ps and the
-changed nets' worst slew 58.7 ps. In the timing models the setup constraint of reg_addr at SS rises by
-up to 26.3 ps (worst 939.8 ps of its 4 ns budget) through the ID decode; no hold constraint at FF rises
-by more than 0.3 ps.
+No bar of release 2.0 moved: setup (+38.7 ps func, +205.0 ps shift), hold (+13.5 ps FF), data slew
+(63.4 ps), clock tree slew (45.4 ps), power (88.65 mW), IR drop (1.07%) and SLVT share (7.6%) are
+release 2.0's, on the same paths, because every new path is on reg_clk with nanoseconds of setup to
+spare. The new paths' worst hold at FF is +55.7 ps and the changed nets' worst slew 58.7 ps. In the
+timing models the setup constraint of reg_addr at SS rises by up to 26.3 ps (worst 939.8 ps of its
+4 ns budget) through the ID decode; no hold constraint at FF rises by more than 0.3 ps.
 
-Open, with the reasons (no check fails on any of them):
+Open in release 2.1, with the reasons (no check failed on any of them):
 
-- The register that the ECO adds (busy_seen, on a spare flop) is off the scan chains, so one register
-  of some 16,300 is unscanned.
+- The register that the ECO added (busy_seen, on a spare flop) is off the scan chains, so one register
+  of some 16,300 is unscanned. (From release 3.0 it is an ordinary register on a chain.)
 - A core reset asserted within the cycle in which COMMIT first reads 0 may leave TRACK_RESTART set;
   the interface gives it as a free order, since the copied set is lost with the reset. Seen in a
   scratch simulation only; no bench run can place a reset that exactly.
-- The ECO's bench leaves out line_errors, since sign-off takes twelve runs; its cases are the same
-  in revision 02 and 03, and it runs in release 2.0's sign-off on the base netlist.
-- The ECO stage checks the nets that it taps by name, driver and cell type; their polarities rest on
+- The ECO's bench left out line_errors, since sign-off takes twelve runs; its cases are the same in
+  revision 02 and 03, and it ran in release 2.0's sign-off on the base netlist.
+- The ECO stage checked the nets that it taps by name, driver and cell type; their polarities rest on
   sign-off's equiv check.
 - The clock leaf that gained the new sink was routed again in full, so its 14 other sinks' arrivals
-  moved; the mean reg_clk arrival at SS went from 137.15 to 137.30 ps, and the clock checks pass.
-- tests/regmap_test.py is written for revision 02 and does not run on the patched copy; the ECO's
-  rebuilt check compares revision 03's register map views. model/selftest.py has no case for the
-  model's staged set. The ECO's planted faults patch build/eco/source, so its faults check needs the
-  default build folder.
-- Those of release 2.0 below, but for the metal-only ECO, now made, and the 66 unclocked spare flop
-  clock pins, now 65.
+  moved; the mean reg_clk arrival at SS went from 137.15 to 137.30 ps, and the clock checks passed.
+- tests/regmap_test.py was written for revision 02 and did not run on the patched copy, model/selftest.py
+  had no case for the staged set, and the ECO's planted faults needed the default build folder. All
+  three are closed on main.
+- Those of release 2.0 below, but for the metal-only ECO, then made, and the 66 unclocked spare flop
+  clock pins, then 65.
 
 ## Release 2.0
 
@@ -304,24 +300,25 @@ with OpenROAD, KLayout, Verilator and the ASAP7 platform of OpenROAD-flow-script
 Quick start, from a clean checkout (`build/` may be a link to a larger disk; a whole run fills about
 5 GB):
 
-    make gds THREADS=8                          # synthesis and layout, about 6 minutes on 8 threads
+    make gds THREADS=8                          # synthesis and layout, about 5 minutes on 8 threads
     make check-floorplan check-spares picture   # floorplan and scan targets, spare list, pictures
-    make signoff THREADS=8                      # the whole sign-off run and the own checks
+    make signoff THREADS=8                      # both grades' whole sign-off runs and own checks
 
 Only a last line of SIGNOFF PASS is a sign-off. `make release THREADS=8` does the same at the release
-bars and builds the hand-off set. The same three commands, run as written in a fresh clone of dbbb109
-with an empty HOME before the ECO joined `make signoff`, gave SIGNOFF PASS and passed every own check
-in 38 minutes (runs/release_2_0.rst).
+bars and builds the hand-off set. The layout is built to the 1.1 GHz grade's constraints, and each
+whole run takes about 35 to 40 minutes on 8 threads.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants, the four-state check, the flow through placement, equivalence of the placed netlist, the early sign-off run, the floorplan and scan target checks and the self-tests of the own checks, the spare list, the register map generator and the hand-off comparison |
+| `make ci` | the test command: bench, coverage and mutants, the four-state check, the flow through placement, equivalence of the placed netlist, the early sign-off runs of both grades, the floorplan and scan target checks, the self-tests of the own checks, the model, the spare list, the register map generator and the hand-off comparison, and the 1.1 GHz grade's bench |
 | `make gds` | the flow from synthesis to the merged GDS in `build/layout` |
-| `make signoff THREADS=8` | the whole sign-off run of the layout, then the project's own checks (utilization, SLVT share, clock layers, spare gates, clock slew, derates, scan shift simulation, four-state check); runs/signoff.csv was recorded at 8 threads |
-| `make release THREADS=8` | the layout, the sign-off run at the release bars, the own checks and the hand-off set |
+| `make signoff THREADS=8` | the whole sign-off run of each grade on the one layout (signoff/fpn_corrector.toml at 1.0 GHz, signoff/fpn_corrector_1100.toml at 1.1 GHz), each followed by the project's own checks (utilization, SLVT share, clock layers, spare gates, clock slew, derates, scan shift simulation, four-state check), all of them even when one fails; runs/signoff.csv was recorded at 8 threads |
+| `make own-checks GRADE=1100` | the own checks against one grade's run (1000 or 1100; worst-paths and power-breakdown take GRADE too) |
+| `make release THREADS=8` | the layout, both grades' sign-off runs at the release bars, the own checks and the hand-off set |
+| `make path-classes STAGE=5_cts` | the worst setup slack of each path class at a placed or clock-tree stage, with the stage's own wire estimate (runs/grade_1100_trial.rst) |
 | `git checkout ed8d13d && make release THREADS=8` | release 2.1: release 2.0's layout rebuilt byte for byte and the revision 03 ECO made on it, both signed off at the release bars with their own configurations, the own checks of both and the hand-off set of the ECO (runs/release_2_1.rst) |
 | `git checkout 233d3d7 && make release THREADS=8` | release 2.0: its layout, the sign-off run at the release bars, the own checks and the hand-off set (runs/release_2_0.rst) |
-| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, both SDCs, the aged timing and clock-layer reports, the register map and a manifest of the final layout in `build/handoff`, described in [doc/integration.rst](doc/integration.rst) |
+| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, the SDCs of both grades, the aged timing and clock-layer reports (timing views and reports from the 1.0 GHz run only), the register map and a manifest of the final layout in `build/handoff`, described in [doc/integration.rst](doc/integration.rst) |
 | `make compare-handoff OLD_HANDOFF=folder` | a reStructuredText table of the views that changed between that hand-off set and `build/handoff` (or NEW_HANDOFF): files, LEF pins, Liberty pins and arcs, netlist instances and SPEF nets, with tables of the pins that moved and of the port timing of the models |
 | `make check-spares` | the spare gate list of the final DEF in `build/spares`, which fails on an unplaced spare, an input off its tie, a driven output, a spare on a scan net, or a cluster's mix or spread off the settings; with SPARES_USED a listed spare must be used and every other free |
 | `make regmap` | the register map view of revision 03 (CSV and C header) from the register tables of doc/interface.rst, and the config case made from it |
@@ -341,7 +338,7 @@ redone when the content of its inputs changes. The folders are:
 | tb/ | self-checking testbench, four-state check, SRAM simulation models |
 | model/ | bit-exact reference model, map encoder and the generator of tests/cases |
 | tests/ | generated test vectors, planted faults, mutant patches for the equivalence proofs and tests of the own checks |
-| constraints/ | SDC by mode (func, shift) |
+| constraints/ | SDC by mode (func, shift) for each grade (the 1.1 GHz files end in _1100) |
 | flow/ | layout stages in OpenROAD Tcl, the kit tightening script and the GDS merge |
 | scripts/ | the project's own checks, the register map generator, the layout picture, the worst-path summary, the slew gap measurement, the power breakdown, the clock tree report, the hand-off manifest and the comparison of two hand-off sets |
 | tools/ | everything that names the team's tools |
