@@ -1556,8 +1556,9 @@ the interface allows before a frame start can take the new set.
 
 The decode loop (a leading-one detect over the 16-bit prefix, the length add
 and the 32-bit funnel shift) closes in one cycle at 909 ps without a change:
-its worst placed path was +10.0 ps in the first trial and +33.8 ps on the
-first full layout's routed estimate.
+its worst placed path was +10.0 ps in the first trial, and on the frozen
+RTL's layout it has +34.3 ps at SS, by the project's own timing on the 1.1 GHz
+sign-off run's extraction.
 
 **Outline.** The netlist at 909 ps has 4.0% more cell area than release
 2.0's at 1.0 GHz (11,036.2 um2 of cells and taps against 10,609.2, spare

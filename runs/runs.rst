@@ -334,3 +334,12 @@ the stage reached. The record of each run is the file named in the last column.
      - 0 R, 0 D
      - 13,734
      - first_pass_3_0.rst
+   * - release 3.0 first full pass of the frozen RTL at 2fe8a15 (84 rows), whole runs of both grades with --record: 1.0 GHz 29 passed, die-area goal open, record failed only on its stale pending row; 1.1 GHz SIGNOFF OPEN (power, ir pending), 90.56 mW at 1.0 GHz
+     - sign-off
+     - +124.0 at 1.0 GHz, +33.0 at 1.1 GHz
+     - 0
+     - +13.1
+     - 0
+     - 0 R, 0 D
+     - 13,524
+     - first_pass_3_0.rst

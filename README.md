@@ -1,58 +1,107 @@
 # fpn_corrector
 
 fpn_corrector is the fixed-pattern noise corrector of one sensor port of a high-speed camera
-processor. It takes 8 pixels of 16 bits a cycle at 1.0 GHz and returns each one as
+processor. It takes 8 pixels of 16 bits a cycle and returns each one as
 clamp((raw - black - dark x scale) x gain), with per-pixel dark and gain values from compressed maps
 that the fabric streams in line by line, a black level tracked per column over the optical-black rows,
 and a dark scale that follows exposure and temperature once a frame. It is one flat block of about
-61,400 cells and ten SRAM macros in an L-shaped outline on ASAP7, built to long-life grade (a 6% aged
-late derate on top of 5% OCV). Release 2.0 is the derivative for the next tape-out: revision 02's
-function in the RTL, an L sized for the specification's 52% starting utilization, and 11 clusters of
-spare gates for metal-only ECOs. Release 2.1 is revision 03 (CTRL.TRACK_RESTART acts once), made in
-metal alone from nine of those spares after release 2.0's base layers went to masks.
+64,100 cells and ten SRAM macros in an L-shaped outline on ASAP7, built to long-life grade (a 6% aged
+late derate on top of 5% OCV). Main is building release 3.0: revision 03's function in the RTL and one
+layout that is judged twice, at 1.0 GHz against the specification's limits and at 1.1 GHz against the
+limits of a faster speed grade. Release 2.1 (revision 03 as a metal-only ECO) and release 2.0 are the
+released layouts, rebuilt from their commits.
 
 ![Placed cells by unit, spare gate clusters, SRAMs, notch and pin groups](doc/fpn_corrector_layout.png)
 
 The picture shows the L with its notch, the ten SRAMs, the placed cells coloured by unit (lane slices 0
 to 7 with their decoders and FIFOs in a darker shade, map store and fill, tracker and scale, control and
 registers), the spare gate clusters boxed in orange and the pin groups on the outline. `make picture`
-draws it with `scripts/layout_picture.py` from the final DEF of the release 2.0 run, and
+drew it with `scripts/layout_picture.py` from main's final DEF of the frozen RTL's first full pass (final.def a7d30c49...aaddf218, commit 2fe8a15), and
 runs/fpn_corrector_routed.png shows its routed wires.
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the chip team's guide is
 [doc/integration.rst](doc/integration.rst), and the review of the plan is in
-[doc/design_review.rst](doc/design_review.rst).
+[doc/design_review.rst](doc/design_review.rst). The tools that the build uses, and which one runs
+each step, are in [tools/README.rst](tools/README.rst).
 
 ## Targets and results
 
-All figures come from the release run of release 2.1 at commit ed8d13d (`make release THREADS=8` from a
-clean checkout), recorded in [runs/release_2_1.rst](runs/release_2_1.rst), and are those of the revision
-03 ECO's layout; release 2.0's layout, signed off in the same run, gives the same figures but where the
-table says otherwise. Slacks and power that involve the SRAMs rest on their typical-only views and are
-estimates.
+Main's figures come from the first full pass of the frozen RTL: `make gds THREADS=8` at commit 2fe8a15
+(RTL frozen at 14044f0) and whole `signoff run`s of both configurations with `--record` in the main
+build folder, recorded in [runs/first_pass_3_0.rst](runs/first_pass_3_0.rst). **Neither grade is
+signed off**: the 1.0 GHz run fails its die-area goal, and the 1.1 GHz run cannot judge power and IR
+drop under the locked testbench's clocks (both listed in signoff/pending). Slacks and power that
+involve the SRAMs rest on their typical-only views and are estimates.
 
-| target (specification) | limit | result |
-|---|---|---|
-| core_clk 1.0 GHz, setup at SS 0.63 V 100 C, 5% OCV plus 6% aged late derate, 30 ps uncertainty | slack >= 0 (release bar +20 ps) | +38.7 ps (func), +205.0 ps (shift at 200 MHz); +88.9 ps func and +237.5 ps shift without the ageing share (own timing, not signed off) |
-| fabric_clk 800 MHz, reg_clk 100 MHz, asynchronous | slack >= 0, crossings bounded at 1.0 ns | included above; crossings check passes |
-| hold at SS and FF, 8 ps uncertainty | slack >= 0 (release bar +12 ps at FF) | +31.4 ps at SS, +13.5 ps at FF |
-| port budgets: pixel in 450 ps, pixel out 500 ps, map stream 550 ps, register port 4 ns | in the SDC, met | sdc and slack pass; port skew 12.1 ps |
-| max transition at SS, data / clock | 80 / 50 ps | 63.4 ps / 45.4 ps (own check at every clock tree pin) |
-| clock wire above the leaf buffers on M6 and M7 | at least 90% | 96.8% (own check) |
-| SLVT share of cells | at most 32% | 7.6% (own check) |
-| pixel latency, input register to output register | fixed, at most 12 cycles | 9 cycles in every bench run |
-| throughput | 8 pixels a cycle | 8.0 (bench workload) |
-| starting utilization over the L | 52% (51.8 to 52.4%) | 52.28% with the spare gates, 51.99% without them (own check at placement start); 59.3% routed |
-| outline (goal of the locked limits) | die area at most 51,411.2 um2, the box fixed at the second RTL freeze (release 1.0 to 1.2: 53,266.3 um2) | 51,411.2 um2: 245.376 x 209.520 um box, notch 122.688 x 104.760 um (release 1.2: 53,266.2 um2) |
-| static IR drop per rail, SRAMs at 3 and 5 mW | at most 2% | 1.07% (7.5 mV) on VDD, 1.00% on VSS |
-| power at TT on the workload (release 1.1 aim, not a limit of the specification) | at most 94.9 mW | 88.65 mW with the spare gates, 60.96 mW of it in the SRAMs (sign-off power check, estimate through the SRAMs) |
-| modes, full scan, clock gating | func and shift | both timed; 16 chains of up to 1,066 flops (own scan shift simulation passes); the RTL's gates and 861 from synthesis |
-| spare gates for metal-only ECOs | about 1% of the cell area, every unit served | 11 clusters of 82 cells and 8 tie cells (902 gates, 66 of them scan flops), 105.9 um2, each within 5.6 um of its centre; 9 used by the revision 03 ECO, 893 free with inputs tied, outputs open and off the chains (own check) |
-| revision 03 as a metal-only ECO | no cell added, removed, resized or moved; base layers, M5 to M9 and the clock tree kept | sign-off's frozen check 17 of 17 (one new clock sink excepted), goals 8 of 8: 0 cells added, removed, resized or moved, 24 nets rerouted (at most 28); masks M1 to M4 and V1 to V3 change |
-| cells | about 54,000 planned | 61,407 synthesized by sign-off's count (61,417 with the ten SRAMs), spares apart, for release 2.0 (61,562 for the patched RTL of revision 03, whose synthesis the ECO's netlist is proved equal to, while the layout keeps release 2.0's cells); 86,554 placed in the routed netlist with repair and clock buffers and gates and the 990 spare cells, without taps and fill |
-| signals M1 to M7, power M8 and M9 | | routing check passes with top layer M7 |
-| hand-off set | GDS, LEF, Liberty, netlist, SPEF, SDC, aged timing, clock layers, register map, spare list | all built from the ECO's layout and present, parasitics and timing reports from its sign-off run, revision 03's register map, the used spares listed (runs/handoff_manifest.txt) |
+| target (specification, and the 1.1 GHz grade) | limit | 1.0 GHz | 1.1 GHz |
+|---|---|---|---|
+| core_clk period, setup at SS 0.63 V 100 C, 5% OCV plus 6% aged late derate, 30 ps uncertainty | 1.0 ns and 0.909 ns; slack >= 0 (release bar +20 ps) | +124.0 ps func, +238.2 ps shift | +33.0 ps func, +147.2 ps shift |
+| fabric_clk 800 MHz, reg_clk 100 MHz, asynchronous | slack >= 0, crossings bounded at one core period | included above; crossings check passes | included above; crossings check passes |
+| hold at SS and FF, 8 ps uncertainty | slack >= 0 (release bar +12 ps at FF) | +29.0 ps SS, +13.1 ps FF | the same |
+| port budgets: pixel in 450 ps, pixel out 500 ps, map stream 550 ps, register port 4 ns outside | in the SDC, met | sdc and slack pass; port skew 12.5 ps | sdc and slack pass |
+| max transition at SS, data / clock | 80 / 50 ps (release bar 66.7 ps data) | 66.2 ps / 46.5 ps (own check at every clock tree pin) | the same |
+| clock wire above the leaf buffers on M6 and M7 | at least 90% | 97.0% (own check) | the same layout |
+| SLVT share of cells | at most 32% | 9.1% (own check) | the same layout |
+| pixel latency, input register to output register | fixed, at most 12 cycles | 10 cycles in every bench run | 10 cycles |
+| throughput | 8 pixels a cycle | 8.0 (bench workload) | 8.0 |
+| starting utilization over the L | 52% (51.8 to 52.4%) | 52.34% with the spare gates, 52.06% without them (own check at placement start); 59.2% routed | the same layout |
+| outline | die area at most 51,411.2 um2 (specification's limits, release 2.0's box); none in the grade's limits | **52,471.2 um2, fails** (245.376 x 213.840 um box, notch 122.688 x 106.920 um; pending) | no goal |
+| static IR drop per rail | at most 2%, SRAMs at 3 and 5 mW (3.3 and 5.5 mW at 1.1 GHz) | 1.09% on VDD, 1.13% on VSS | **not judged** (pending); about 1.24% by scaling, an estimate |
+| power at TT on the workload | release 2.0's bar 94.9 mW; reported at 1.1 GHz | 90.56 mW, 60.94 mW of it in the SRAMs | about 99.39 mW, an upper estimate (pending) |
+| modes, full scan, clock gating | func and shift | both timed; 16 chains of up to 1,122 flops (own scan shift simulation passes) | the same |
+| spare gates for metal-only ECOs | about 1% of the cell area | 11 clusters, 902 gates and 88 ties, 105.9 um2, all free (own check) | the same layout |
+| cells | about 54,000 planned | 63,885 synthesized by sign-off's count, 85,531 placed | the same netlist |
+| signals M1 to M7, power M8 and M9 | | routing check passes with top layer M7 | the same |
+| verification | | bench 12 runs, coverage 99.8% lines and 99.0% branches, mutants 28 of 30 and 17 of 20 in control, 5 planted faults caught | bench 12 runs at 0.909 ns |
+
+## Release 3.0 (main, in progress)
+
+Release 3.0 is the faster speed grade's tape-out: one layout, built from revision 03's RTL to the
+1.1 GHz constraints, that signs off at 1.0 GHz against the specification's limits and at 1.1 GHz
+against the grade's limits (doc/plan.rst, Release 3.0). This part takes the grade to its RTL freeze
+and a first full pass; closure and the release come next.
+
+Closed:
+
+- Revision 03 is in the sources. The ECO's RTL, model, scenario, interface and register map generator
+  patches were applied and the cases made again, equal to the locked ones (`signoff lock` passes).
+  The config run carries the restart sequence of the ECO's own run, every check kept, so the bench
+  keeps twelve runs and line_errors runs again. Both planted faults of revision 03 fail the config
+  run, busy_seen is an ordinary register on a scan chain, the model's self-test has a staged-set
+  case, and tests/regmap_test.py runs on revision 03's views. The ECO stage and its configuration
+  have left the sources.
+- The grade's configuration (signoff/fpn_corrector_1100.toml with the locked 1.1 GHz limits), its
+  SDCs per mode and its design description are in place. make signoff and make release run both
+  grades on the same final database, with the own checks of each.
+- Three RTL changes for speed, each named after the report that called for it (runs/grade_1100_trial.rst):
+  the gain product in four partial products with one more stage (latency 10, fixed), the slice clock
+  gates without pix_in_valid, and the dark scale's addend and table step registered (at most 73 cycles
+  a scale). The decode loop closes in one cycle at 909 ps (+34.3 ps on the grade's extraction).
+- The L is sized again for 52%: 84-row band, same width, pin groups on the same edges in the same order.
+- The RTL is frozen at 14044f0 with the outline of 2fe8a15, and the first full pass of that RTL is
+  routed and judged by both configurations (runs/first_pass_3_0.rst).
+- A review of the fold and the speed changes (doc/design_review.rst, R4-1 to R4-7).
+
+Open, with the reasons:
+
+- The 1.0 GHz die-area goal fails (52,471.2 against 51,411.2 um2): the grade's netlist does not fit
+  release 2.0's box at 52% (signoff/pending).
+- The grade's power and IR drop are not judged, because the locked testbench runs fabric_clk and
+  reg_clk faster than the grade's clocks at 0.909 ns; the estimates above stand in (signoff/pending,
+  R4-1). For the same reason no bench run has the grade's own clock ratio, so the source's idle
+  allowance at 1.1 GHz (about 17 fabric cycles per maximum block) was seen only in a scratch
+  simulation (R4-5).
+- The hand-off set carries both grades' SDCs, but its timing views and aged reports are those of the
+  1.0 GHz run (R4-6). It was not built for this pass.
+- Hold at FF (+13.1 ps against the 12 ps bar) and data slew (66.2 against 66.7 ps) have little margin.
+- CI took 20 min 42 s in its last run, with a whole sign-off running beside it, against the 20-minute
+  aim; the early runs of both grades take about 4 minutes each.
+- Those of release 2.0 below, unchanged: the five surviving mutants, the SRAMs' typical-only views,
+  the 128 idle cycles before a mapped line, 63,900 cells against 54,000 planned, the short reg_clk scan
+  chain, the flat-timing hold margin, ECO-5 and ECO-6, a CORRECT_EN-gated queue flush or release that
+  no bench run would catch, and what sign-off samples or estimates (DRC on windows, rtl with 783 of
+  52,220 points on random cycles).
 
 ## Release 2.1
 
