@@ -181,6 +181,12 @@ SLVT (9.1% against 32%), clock wire (97.0% against 90%), power (90.56 against
 setup (+33.0 against +20) and the same hold, slew, layer and SLVT figures.
 The grade's IR drop is not judged. The hold and slew margins are thin.
 
+`make gds THREADS=8` in a fresh clone of b84b5ed, with an empty build folder,
+rebuilt the frozen RTL's final.def byte for byte (a7d30c49...aaddf218) in
+5 min 54 s. Its GDS has the same 13,608,394 records, and only the dates in
+the library header and the 300 cell headers differ. ``.ci/run`` in another fresh clone of b84b5ed with
+an empty HOME passed in 19 min 49 s, with that build running beside it.
+
 Not checked
 -----------
 

@@ -80,7 +80,8 @@ Closed:
   a scale). The decode loop closes in one cycle at 909 ps (+34.3 ps on the grade's extraction).
 - The L is sized again for 52%: 84-row band, same width, pin groups on the same edges in the same order.
 - The RTL is frozen at 14044f0 with the outline of 2fe8a15, and the first full pass of that RTL is
-  routed and judged by both configurations (runs/first_pass_3_0.rst).
+  routed and judged by both configurations (runs/first_pass_3_0.rst). `make gds THREADS=8` in a fresh
+  clone of b84b5ed rebuilt its final.def byte for byte (a7d30c49...aaddf218).
 - A review of the fold and the speed changes (doc/design_review.rst, R4-1 to R4-7).
 
 Open, with the reasons:
@@ -95,8 +96,9 @@ Open, with the reasons:
 - The hand-off set carries both grades' SDCs, but its timing views and aged reports are those of the
   1.0 GHz run (R4-6). It was not built for this pass.
 - Hold at FF (+13.1 ps against the 12 ps bar) and data slew (66.2 against 66.7 ps) have little margin.
-- CI took 20 min 42 s in its last run, with a whole sign-off running beside it, against the 20-minute
-  aim; the early runs of both grades take about 4 minutes each.
+- CI is close to its 20-minute aim: `.ci/run` in a fresh clone of b84b5ed with an empty HOME passed in
+  19 min 49 s, with a layout build running beside it for 6 of them. The early runs of both grades
+  take about 4 minutes each and run one after the other.
 - Those of release 2.0 below, unchanged: the five surviving mutants, the SRAMs' typical-only views,
   the 128 idle cycles before a mapped line, 63,900 cells against 54,000 planned, the short reg_clk scan
   chain, the flat-timing hold margin, ECO-5 and ECO-6, a CORRECT_EN-gated queue flush or release that
