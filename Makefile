@@ -309,6 +309,7 @@ CASES_DIR := $(BUILD)/cases
 regmap:
 	$(PYTHON) scripts/regmap.py doc/interface.rst --out $(REGMAP_DIR)
 	$(PYTHON) -m model.generate config --out $(CASES_DIR)
+	$(PYTHON) -m model.generate --grade 1100 --out $(CASES_DIR)_1100
 gds signoff release handoff: regmap
 
 # Sign-off
@@ -379,7 +380,8 @@ release: $(SYNTH_DIR)/$(TOP).v $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds
 bench:
 	$(call signoff_run,1000) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench
 
-# The 1.1 GHz grade's bench runs at its own core period. Coverage and mutants are judged above.
+# The 1.1 GHz grade's bench runs its own cases at the grade's three clocks. Coverage and mutants
+# of the 1.0 GHz bench are judged above, and the grade's in its whole run.
 bench-1100:
 	$(call signoff_run,1100) --only lock,design,bench --out $(BUILD)/signoff/bench_1100
 

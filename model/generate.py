@@ -21,6 +21,18 @@ import regmap  # noqa: E402
 # MAP_FIFO_DEPTH of the RTL, which the escapes run is written for
 DEPTH = [MAP_FIFO_DEPTH]
 
+# Source timing of each speed grade, by core clock in MHz
+# The scripts count core cycles, while the map stream runs at 800 MHz in both grades. At 1.1 GHz a
+# maximum block leaves only about 17 idle fabric cycles in its 640-cycle slot, so the slow source
+# idles one beat in 26 there, over a frame long enough that one beat in eight would fall behind.
+# A fabric reset at beat 300 leaves the restarting source too little time at 1.1 GHz to finish
+# the block it was sending and resend the next frame's first block, so the cut comes at beat 100.
+GRADES = {
+    1000: {"idle_every": 8, "slow_lines": 4, "fabric_cut_beat": 300, "out": "tests/cases"},
+    1100: {"idle_every": 26, "slow_lines": 8, "fabric_cut_beat": 100, "out": "tests/cases_1100"},
+}
+GRADE = [GRADES[1000]]
+
 ID_TEXT = f"{fpn_model.ID_VALUE:08x}"
 
 BASE_CONFIG = ConfigSet(black_base=60, black_default=64, track_shift=4, exposure=0x1400,
@@ -275,26 +287,29 @@ def blocks():
             block.tag = "line1-k12"
         scenario.send_block(block, due=2 * lines + index)
 
-    # frame D: maximum-size blocks from a source that idles one beat in eight
-    for index in range(lines):
-        scenario.send_block(scenario.block_for(index, groups=MAX_GROUPS), due=3 * lines + index, idle_every=8)
+    # frame D: maximum-size blocks from a source that idles as often as the grade allows
+    slow_lines = GRADE[0]["slow_lines"]
+    for index in range(slow_lines):
+        scenario.send_block(scenario.block_for(index, groups=MAX_GROUPS), due=3 * lines + index,
+                            idle_every=GRADE[0]["idle_every"])
 
     # frame E: small blocks, so several are queued before the frame starts,
     # and the block of line 2 held back until its line has started
     late = scenario.trigger_later()
+    first = 3 * lines + slow_lines
     for index in range(lines):
         block = scenario.block_for(index, maps=quiet_maps(50 + index, 0.6, 0.6))
         if index == 2:
             scenario.map_wait(late)
-        scenario.send_block(block, due=4 * lines + index + (index == 2))
+        scenario.send_block(block, due=first + index + (index == 2))
 
     # A dropped block may reach the fill well before its line, so STATUS is
     # cleared only at the end, where every drop has certainly happened.
     scenario.start(BASE_CONFIG)
     frame(scenario, [{}] * lines, ob_rows=2)
     scenario.check_status(clear=False)
-    for number in range(3):
-        frame(scenario, [{}] * lines, ob_rows=1)
+    for count in (lines, lines, slow_lines):
+        frame(scenario, [{}] * count, ob_rows=1)
         scenario.check_status(clear=False)
     frame(scenario, [{}, {}, {"mark_beat": 10}, {}], ob_rows=1)
     scenario.command("wp", scenario.last_mark)
@@ -972,7 +987,8 @@ def missing_resets():
         send_frame_blocks(scenario, scenario.seq + 2 * lines, lines)
 
     def cut(core=0, fabric=0, register=0, words=()):
-        return {"cut": (300, core, fabric, register, list(words))}
+        beat = GRADE[0]["fabric_cut_beat"] if fabric else 300
+        return {"cut": (beat, core, fabric, register, list(words))}
 
     scenario.start(OFF_CONFIG)
     frame(scenario, [{}], ob_rows=0)
@@ -1156,15 +1172,20 @@ TESTS = {
 def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("tests", nargs="*", help="tests to write (default: all)")
-    parser.add_argument("--out", default="tests/cases")
+    parser.add_argument("--out", help="folder of the cases (default: the grade's)")
     parser.add_argument("--depth", type=int, default=MAP_FIFO_DEPTH,
                         help="MAP_FIFO_DEPTH of the design (default %(default)s)")
+    parser.add_argument("--grade", type=int, choices=sorted(GRADES), default=1000,
+                        help="speed grade by core clock in MHz (default %(default)s)")
     args = parser.parse_args(argv)
     DEPTH[0] = args.depth
+    GRADE[0] = GRADES[args.grade]
+    out = args.out or GRADE[0]["out"]
+    command = COMMAND if args.grade == 1000 else f"{COMMAND} --grade {args.grade}"
     names = args.tests or list(TESTS)
     for name in names:
         scenario = TESTS[name]()
-        folder = scenario.save(args.out, COMMAND)
+        folder = scenario.save(out, command)
         size = sum(p.stat().st_size for p in folder.iterdir())
         print(f"{name}: {scenario.stats['lines']} lines, {scenario.stats['beats']} beats, "
               f"{scenario.stats['blocks']} blocks, {size / 1e6:.2f} MB")

@@ -1,8 +1,7 @@
 include = "signoff/fpn_corrector_1100.limits.toml"
 name = "fpn_corrector_1100"
-# The locked bench derives fabric_clk and reg_clk from the core period (1.25 and 10 times), so at
-# the grade's core clock it runs them at 1.136 and 9.09 ns. design_1100.json gives those as the
-# bench's periods and the grade's 1.25 and 10 ns as the targets that the SDCs must meet.
+# The grade's bench runs fabric_clk and reg_clk at their own 1.25 and 10 ns beside the 0.909 ns
+# core clock, on the grade's cases in tests/cases_1100
 design = "design_1100.json"
 
 # The 1.1 GHz grade judges the same synthesis, layout and GDS as signoff/fpn_corrector.toml,
@@ -131,8 +130,8 @@ committed = "doc/regmap/*"
 built = "$build/regmap/*"
 
 [[rebuilt]]
-committed = "tests/cases/config/control.txt"
-built = "$build/cases/config/control.txt"
+committed = "tests/cases_1100/*/*.txt"
+built = "$build/cases_1100/*/*.txt"
 
 # The planted faults test the bench and the own checks, which do not change with the grade, so they
 # are planted in the 1.0 GHz configuration alone.

@@ -62,8 +62,8 @@ module fpn_tb;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 1.0;
-    fabric_period = 1.25 * core_period;
-    reg_period = 10.0 * core_period;
+    if (!$value$plusargs("fabric_period_ns=%f", fabric_period)) fabric_period = 1.25 * core_period;
+    if (!$value$plusargs("reg_period_ns=%f", reg_period)) reg_period = 10.0 * core_period;
     name = test_name();
   end
 

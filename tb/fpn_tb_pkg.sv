@@ -44,8 +44,10 @@ package fpn_tb_pkg;
 
   function automatic int open_script(input string file);
     string path;
+    string folder;
     int fd;
-    path = {"tests/cases/", test_name(), "/", file};
+    if (!$value$plusargs("cases=%s", folder)) folder = "tests/cases";
+    path = {folder, "/", test_name(), "/", file};
     fd = $fopen(path, "r");
     if (fd == 0) $display("ERROR cannot open %s", path);
     return fd;
