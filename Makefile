@@ -58,7 +58,7 @@ export NETLIST := $(SYNTH_DIR)/$(TOP).v
 export SDC_FILE := $(FLOW_SDC)
 
 .PHONY: all release worst-paths kit synth equivalence equivalence-place floorplan pdn scan-swap place cts route eco finish gds \
-	check-floorplan xcheck signoff-early signoff-early-grade signoff signoff-grade bench bench-1100 ci clean FORCE \
+	check-floorplan xcheck signoff-early signoff signoff-grade bench bench-1100 ci clean FORCE \
 	check-derates check-utilization check-slvt check-clock-layers check-spares check-clock-slew scan-sim check-selftest own-checks
 .DELETE_ON_ERROR:
 
@@ -313,15 +313,13 @@ regmap:
 gds signoff release handoff: regmap
 
 # Sign-off
-signoff-early: $(LAYOUT_DIR)/4_place.def
-	status=0; \
-	for grade in $(GRADES); do \
-		$(MAKE) signoff-early-grade GRADE=$$grade BUILD=$(BUILD) THREADS=$(THREADS) || status=1; \
-	done; \
-	exit $$status
+# The early runs of the grades are separate targets, so that make -j runs them side by side
+EARLY_RUNS := $(addprefix signoff-early-,$(GRADES))
+.PHONY: $(EARLY_RUNS)
+signoff-early: $(EARLY_RUNS)
 
-signoff-early-grade: $(LAYOUT_DIR)/4_place.def
-	$(call signoff_run,$(GRADE)) --early $(LAYOUT_DIR)/4_place.def --out $(BUILD)/signoff/early$(call grade_suffix,$(GRADE))
+$(EARLY_RUNS): signoff-early-%: $(LAYOUT_DIR)/4_place.def
+	$(call signoff_run,$*) --early $(LAYOUT_DIR)/4_place.def --out $(BUILD)/signoff/early$(call grade_suffix,$*)
 
 # The whole run of one grade (SIGNOFF_FLAGS=--release for the release bars)
 signoff-grade: $(SYNTH_DIR)/$(TOP).v $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds
