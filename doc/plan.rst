@@ -7,7 +7,7 @@ camera processor. Every pixel leaves as clamp((raw - black - dark x scale) x
 gain). Dark and gain come from compressed per-pixel maps that the fabric
 streams in line by line, black is a per-column level that we track over the
 optical-black rows, and the scale follows exposure and sensor temperature
-once per frame. The chip holds one copy per sensor port. We build one copy on
+once per frame. The chip holds one copy per sensor port. One copy is built on
 ASAP7 at 1.0 GHz, to long-life grade, as a flat block with ten SRAM macros.
 The specification plans about 54,000 cells, and synthesis counts about
 71,000 (see Cell count at synthesis). The ports, protocols and registers are
@@ -598,7 +598,7 @@ included, applies the reset on at least three clock edges before its
 two-stage release starts. This also holds in test mode, where the port drives
 the logic directly. core_rst_n and reg_rst_n reach reg_clk through the
 crossing resets, so each needs 30 ns. fabric_rst_n reaches fabric_clk and
-core_clk only, and needs 3.75 ns, which we round up to 5 ns (four fabric_clk
+core_clk only, and needs 3.75 ns, which is rounded up to 5 ns (four fabric_clk
 cycles, and one period of the shift clock).
 
 Crossings
@@ -857,10 +857,10 @@ and two halos of 1.08 um (16.2 um), or its rows get no taps.
 The outline is therefore set by the banks' height. The north-west quarter is
 two banks tall (84 um) plus a band of rows below them, and the width follows
 from the netlist's area at 52%, so it moves a little with every synthesis
-until RTL freeze. We placed the synthesized netlist (74,006 cells) with
-bands of 28, 60 and 90 rows and took 90, which makes the L nearly square and
-shortens the clock trunks and the bank buses that turn the corner. That run
-(runs/floorplan_outline_height.rst) gives:
+until RTL freeze. The synthesized netlist (74,006 cells) was placed with
+bands of 28, 60 and 90 rows, and the 90-row band was taken, which makes the L
+nearly square and shortens the clock trunks and the bank buses that turn the
+corner. That run (runs/floorplan_outline_height.rst) gives:
 
 .. list-table::
    :header-rows: 1
@@ -988,7 +988,7 @@ Every FIFO entry costs about 50 cells in each of the 16 FIFOs (3,168 cells
 for the step from 12 to 8), so the smallest accepted depth comes nearest
 54,000, and MAP_FIFO_DEPTH was set to 8. The sign-off limits allow up to
 108,000 cells. The specification asks that every cell serve the function and
-rules out logic added to reach a size, so we correct the planned size to the
+rules out logic added to reach a size, so the planned size is corrected to the
 measured one here instead of padding or cutting the design.
 
 Since release 1.1, synthesis gates the clocks of registers that share an
@@ -1064,9 +1064,9 @@ ECO builds it again from copies of the four registers beside frame control.
 The slew repair adds one buffer on the decode's wire from the address pins
 to the register block. The decode is the shortest path from reg_addr into the
 block, so it is padded with one hold cell to the worst hold slack at FF of
-release 1.1's paths from reg_addr (56.6 ps on our extraction, into the COMMIT
-register). Without it the decode's slack was 46.2 ps. With it, the FF
-timing model of the release 1.2 run gives reg_addr a worst hold constraint
+release 1.1's paths from reg_addr (56.6 ps on the project's own extraction,
+into the COMMIT register). Without it the decode's slack was 46.2 ps. With it,
+the FF timing model of the release 1.2 run gives reg_addr a worst hold constraint
 of 30.3 ps against release 1.1's 28.6 ps (both at reg_addr[4], both on
 sign-off's parasitics), 1.7 ps more, while the register port's worst, at
 reg_wdata, stays at 57.6 ps.
@@ -1374,8 +1374,8 @@ worst changed net has 60.8 ps. The decode's OR of the two halves, u_regs._0067_,
 not usable either: it and its buffered copy run on M5 and M6.
 
 **Clocking a spare flop.** busy_seen needs a register, so one spare
-flop's CLK joins a leaf net of reg_clk. We took the leaf of the acknowledge
-synchronizer's second stage, whose QN feeds busy through one XNOR. The tree's
+flop's CLK joins a leaf net of reg_clk. The chosen leaf is that of the
+acknowledge synchronizer's second stage, whose QN feeds busy through one XNOR. The tree's
 cells and places stay as they are. The leaf gains one sink, and its wire is
 routed again on M2 to M4 (11.7 um before, 16.3 um after), so the arrivals
 at its other 14 sinks move. Over all reg_clk registers the mean arrival at SS
