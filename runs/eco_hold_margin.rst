@@ -7,8 +7,8 @@ the chain, and the ECO stage padded hold only to 2 ps on its own extraction. A b
 has read 4 to 6 ps worse in a chip's flat timing than in the block alone, so that margin
 would be gone at the first top-level run.
 
-We raised the ECO stage's hold margin from 2 to 12 ps and ran the ECO, finish and GDS stages
-again on the routed database of the same layout scripts, on 4 threads (1 min 54 s), then
+The ECO stage's hold margin was raised from 2 to 12 ps, and the ECO, finish and GDS stages were
+run again on the routed database of the same layout scripts, on 4 threads (1 min 54 s), then
 ``signoff run --only slack,electrical,clocks,routing`` on the result (19 min on 4 threads).
 The ECO's own report after the change::
 

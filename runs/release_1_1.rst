@@ -124,11 +124,12 @@ lines / branches covered                 99.8% / 99.0%                    99.8% 
 mutants caught                           28 of 30, 17 of 20 in control    28 of 30, 17 of 20 in control
 =======================================  ===============================  ===============================
 
-The setup slack without the ageing share comes from our own timing on the run's SS extraction
-(the aged timing report of the hand-off set), not from sign-off. The worst func setup path at SS
-is now inside the lane's gain product (gain_s6 to product_low_s7), and the pixel valid input into
-the slice clock gates has +62.2 ps at SS by our own timing, the worst path at TT and FF. The worst
-hold paths at FF are register-to-register hops in the map store, 12.7 to 13.3 ps.
+The setup slack without the ageing share comes from the project's own timing on the run's SS
+extraction (the aged timing report of the hand-off set), not from sign-off. The worst func setup
+path at SS is now inside the lane's gain product (gain_s6 to product_low_s7), and the pixel valid
+input into the slice clock gates has +62.2 ps at SS by the project's own timing, the worst path at
+TT and FF. The worst hold paths at FF are register-to-register hops in the map store, 12.7 to
+13.3 ps.
 
 Power by class
 --------------
