@@ -26,12 +26,12 @@ Cause at the notch
 The obstruction is the polygon floorplan's own. The floorplan script removes it from the routing
 layers and puts its own blockage 0.096 um off the inner edges, but sign-off reads the layout from
 the DEF, and reading a DEF with a polygon DIEAREA lays the flush obstruction over the notch again on
-every layer. We confirmed this by listing the obstructions of sign-off's database: one per layer at
-(122.688, 108.540), flush with both edges, beside our own at (122.784, 108.636).
+every layer. This was confirmed by listing the obstructions of sign-off's database: one per layer at
+(122.688, 108.540), flush with both edges, beside the script's own at (122.784, 108.636).
 
 That obstruction is as wide as the notch, and the kit's M4 to M7 spacing tables ask 0.072 um next to
-metal wider than 0.025 um. The router only saw our blockage 0.096 um away, so it was free to run
-wires along the edge. In the first example the wire of pix_in_data[100] runs on the M4 track at
+metal wider than 0.025 um. The router only saw the script's blockage 0.096 um away, so it was free to
+run wires along the edge. In the first example the wire of pix_in_data[100] runs on the M4 track at
 y = 108.492 um under its M5 pin, 0.036 um below the edge. The pins themselves touch the flush
 obstruction, but sign-off does not count those, since both shapes are fixed.
 
@@ -39,7 +39,7 @@ Fix at the notch
 ----------------
 
 The router now sees the obstruction that sign-off reads back. After the pins are placed, it goes back
-flush on every routing layer except where it would touch a pin. Our router does count a pin that
+flush on every routing layer except where it would touch a pin. The flow's router does count a pin that
 touches an obstruction as a short and an end-of-line fault. A first run with the flush obstruction on
 all layers routed every wire clear of it but left 268 such faults on the 134 inner-edge pins, and
 ended with "this layout does not close". So on the pin layer of each edge (M4 on the vertical edge, M5
@@ -61,9 +61,9 @@ both ends.
 
 Eight cuts per layer raised the stack's resistance from 1.4 to 3.5 ohm (11.8, 8.2 and 8.2 ohm a cut on
 V5, V6 and V7), and the drop on VDD rose to 2.08%, over the 2% limit. The worst point stayed at bank 0
-in the north-west corner. M5 is the costly part of the path (about 3.9 ohm/um at 0.12 um), so we
-halved the M8 pitch to 10.8 um. This doubles the number of stacks and halves the longest M5 run to a
-stack. We first re-ran the grid and the drop analysis on the routed database with sign-off's own
+in the north-west corner. M5 is the costly part of the path (about 3.9 ohm/um at 0.12 um), so the M8
+pitch was halved to 10.8 um. This doubles the number of stacks and halves the longest M5 run to a
+stack. The grid and the drop analysis were first re-run on the routed database with sign-off's own
 powers. Eight rows at a 21.6 um pitch gave 2.08%, the same as sign-off, and eight rows at 10.8 um gave
 1.16%. The stacks now block 2.4 um of every 21.6 um of M6 at each M5 strap, against 3.1 um before.
 
@@ -91,8 +91,8 @@ only, so they are estimates. Global placement took a slightly different course i
 the flow also carried the slew repair then in progress in the placement, tree and routing stages.
 In the kept run the worst setup path moved to the pixel inputs of lane 6 (pix_in_data to raw_s0).
 That path already had +3.6 ps after the clock tree, before any routing, while the worst path of the
-flush run had +25.9 ps at that stage, so most of the difference comes from placement. We did not
-isolate it further.
+flush run had +25.9 ps at that stage, so most of the difference comes from placement. It was not
+isolated further.
 
 Not checked
 -----------

@@ -3,7 +3,7 @@ Revision 02 ECO on release 1.1's layout
 =======================================
 
 Revision 02 changes the missing-map rule in frame control and the ID value
-(*fpn_corrector interface*, Revisions). We made it as an ECO on release 1.1's
+(*fpn_corrector interface*, Revisions). It was made as an ECO on release 1.1's
 final database, which make still rebuilds byte for byte from the released
 RTL and scripts. eco/layout.tcl adds the cells, places them in free sites
 beside their pins with every base cell locked, routes only the nets whose
@@ -36,7 +36,7 @@ Trials
        wires. The repair at 19% on extracted wires also took base nets in
        the 17 to 19% band that the ECO had touched. Over the goal of 20.
        In this trial check_placement found two restored fillers
-       overlapping. We did not find the cause, and the script's
+       overlapping. The cause was not found, and the script's
        check_placement has passed in every later run.
    * - 3: as trial 2, at the margin for extracted wires (17%), which the
        ECO stage also uses on its own extraction
@@ -60,12 +60,12 @@ Trials
        from reg_addr at FF, which the script measures on the base
      - 14
      - One HB1 on the decode's stem. The commit register's path is the
-       port's worst again (55.4 ps at FF by our own timing). This is the
+       port's worst again (55.4 ps at FF by the project's own timing). This is the
        release. In the FF timing model of the release 1.2 run, on
        sign-off's parasitics as release 1.1's, the worst hold constraint of
        reg_addr is +30.3 ps against +28.6 ps (reg_addr[4] in both).
 
-Trial 1's path, from our own timing after the edit and route (SS, ps)::
+Trial 1's path, from the project's own timing after the edit and route (SS, ps)::
 
    rebuffer94857/Y (INVx2_ASAP7_75t_R)       748.2
    u_frame_ctrl._1669_/Y (AO221x1_ASAP7_75t_R) 828.9   D of active_correct_en
@@ -117,7 +117,7 @@ near the new cells were taken out, 1,674 went back with their names, and 7
 new ``FILLER_ECO_`` cells close the gaps.
 
 Worst paths through the new cells, on the sign-off run's extraction (``make
-eco-paths``, our own timing with the sign-off SDC and derates, ps):
+eco-paths``, the project's own timing with the sign-off SDC and derates, ps):
 
 .. list-table::
    :header-rows: 1

@@ -26,8 +26,8 @@ repair leaves such nets as they are, so the scan enable tree kept the BUFx4 buff
 that the stitching script gave it, and test_mode ran from its port across the die with no buffer at all.
 Sign-off still holds both nets to the 80 ps limit, in either mode.
 
-The timer also reads a constant net's slew lower than a switching one's. On the final layout our own
-timing gives _3561_/A3 31.0 ps with the functional case analysis and 65.5 ps without it, and sign-off
+The timer also reads a constant net's slew lower than a switching one's. On the final layout the project's
+own timing gives _3561_/A3 31.0 ps with the functional case analysis and 65.5 ps without it, and sign-off
 reads 66.9 ps there. That is why the flow's own slew reports never showed these pins. At first every
 electrical repair ran in a procedure that took the case analysis off scan_en and test_mode only while
 it repaired. The flow now reads the functional constraints with both controls left free in every stage,
@@ -49,12 +49,12 @@ Slew margins
 
 Without a margin the repair stops right at 80 ps on the wire estimates. It now keeps a share of the limit
 in hand: 20% after placement and after the tree, 15% on the global routes, and 10% in the ECO round on the
-extracted wires. Sign-off's own extraction reads the routed slews about 4.5% above ours, because it sets
-a resistance on every via and ours does not. On the second run, for example, slice[0].u_slice._364_/B2
-read 71.5 ps in our timing and 74.7 ps in sign-off's, where it was the worst pin at SS. After detailed
-routing and before the ECO round, only two switching pins read over 68 ps in our timing (69.3 ps). With
-the margins the placement repair added 16,185 buffers and 6.7% of area, where it had added 10,739 and
-4.5% with none.
+extracted wires. Sign-off's own extraction reads the routed slews about 4.5% above the project's, because
+it sets a resistance on every via and the project's does not. On the second run, for example,
+slice[0].u_slice._364_/B2 read 71.5 ps in the project's timing and 74.7 ps in sign-off's, where it was the
+worst pin at SS. After detailed routing and before the ECO round, only two switching pins read over 68 ps
+in the project's timing (69.3 ps). With the margins the placement repair added 16,185 buffers and 6.7% of
+area, where it had added 10,739 and 4.5% with none.
 
 Register port in shift
 ----------------------
@@ -88,13 +88,13 @@ ECO round
 The routed database now goes through an ECO stage before finishing. It reads the route stage's own
 extraction, repairs setup, hold at SS and FF, and slew, moves only new and resized cells, and routes
 their nets again. On the first run it used the 5 ps hold margin of the earlier stages and added 1,235 hold
-buffers, although hold already met by 4.6 ps at FF on those wires. Because our extraction and sign-off
-agree on hold to within 0.1 ps, the round now uses 2 ps. It then added 413 hold buffers, because the
-repair also pads ends that meet narrowly. Slew is repaired after hold in the round, since the hold
-buffers load the nets they join: in the second run they took _364_/B2 from under 68 ps to 71.5 ps. In
-the third run the round added 410 hold buffers and resized 100 cells, the slew repair found nothing over
-its margin, and the router ended the round with 0 violations. In the last run, with the test controls
-free, it added 665 hold buffers (0.2% of area) and again ended with 0 violations.
+buffers, although hold already met by 4.6 ps at FF on those wires. Because the project's extraction and
+sign-off agree on hold to within 0.1 ps, the round now uses 2 ps. It then added 413 hold buffers, because
+the repair also pads ends that meet narrowly. Slew is repaired after hold in the round, since the hold
+buffers load the nets they join: in the second run they took _364_/B2 from under 68 ps to 71.5 ps. In the
+third run the round added 410 hold buffers and resized 100 cells, the slew repair found nothing over its
+margin, and the router ended the round with 0 violations. In the last run, with the test controls free, it
+added 665 hold buffers (0.2% of area) and again ended with 0 violations.
 
 Results
 -------

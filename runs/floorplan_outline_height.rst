@@ -3,9 +3,9 @@ Floorplan: height of the outline
 
 The utilization fixes the area of the L, so only its proportions are free. The north-west quarter must be
 at least two banks tall (84 um), and its width must leave three strips of at least 16.2 um between and
-beside the bank columns. Within those bounds we placed the design from the project's synthesis (74,006
-cells, 17,043 registers) and the functional constraints three times, with 28, 60 and 90 rows of band
-below the banks. Every run started at 52.3 to 52.4% over the L and passed the floorplan check.
+beside the bank columns. Within those bounds the design from the project's synthesis (74,006 cells,
+17,043 registers) was placed three times under the functional constraints, with 28, 60 and 90 rows of
+band below the banks. Every run started at 52.3 to 52.4% over the L and passed the floorplan check.
 
 =================================  ===============  ===============  ===============
 band below the banks (rows)        28               60               90
@@ -23,16 +23,16 @@ south-east utilization
 =================================  ===============  ===============  ===============
 
 Slack and wire length hardly move. The taller outlines end with about 4,100 fewer cells (mostly single
-inverters from timing repair) and 400 um2 less area. We took 90 rows: the L is then nearly square, which
-shortens the clock trunks from the reentrant corner and the bank buses that turn it, and the strips still
-have 2 um in hand over the minimum.
+inverters from timing repair) and 400 um2 less area. The band of 90 rows was taken: the L is then nearly
+square, which shortens the clock trunks from the reentrant corner and the bank buses that turn it, and
+the strips still have 2 um in hand over the minimum.
 
 Tried and dropped
 -----------------
 
 Placement does not hold the lane slices to their columns. Lanes 6 and 7 sit west of tracker bank 1, and
-the south-east corner beyond it stays almost empty, although their pixel outputs are there. We tried an
-inclusive region for each slice south of the notch line. Global placement stopped at once::
+the south-east corner beyond it stays almost empty, although their pixel outputs are there. An inclusive
+region for each slice south of the notch line was tried. Global placement stopped at once::
 
     [ERROR GPL-0301] Utilization 151.798 % exceeds 100% in region top-level.
 

@@ -90,8 +90,8 @@ and SLVT variants are faster and leak 7 to 100 times more, so only RVT is freed.
 
 Each HB cell is in the LEF of L, R and SL as a CORE cell on the same site as the buffers, with its
 pins on M1, and in each of the three GDS files that the GDS merge reads, with the same layers as
-BUFx2. The kit netlist has a subcircuit for each. We ran the flow's KLayout deck (4 threads) on a
-test layout with HB1 to HB4 and BUFx2 of each Vt, each alone and all abutted in one row. Its only
+BUFx2. The kit netlist has a subcircuit for each. The flow's KLayout deck (4 threads) was run on
+a test layout with HB1 to HB4 and BUFx2 of each Vt, each alone and all abutted in one row. Its only
 markers were ACTIVE.LUP.1, which asks for a substrate tap within 30 um and covers HB cells and
 buffers alike, since the test layout has no tap cell. The deck found a planted 10 nm M1 wire in the
 same layout (M1.W.1). On a whole layout, sign-off DRC and LVS passed with 4,427 HB and BUFx2
@@ -165,17 +165,17 @@ still be placed freely and sized from HB1 to HB4 in one step. With 13 ps in the 
 margin behind the tree left the ECO round 2,037 cells to add on the routed layout, and 12 ps left
 it 369 (4,521 against 4,427 cells in all).
 
-Repaired ends now sit at the margin itself, so the difference between our extraction and
-sign-off's shows. With 13 ps in the ECO round our own report gave +13.0 ps at FF and sign-off gave
-+11.0 ps. Timed with sign-off's SPEF, the same layout read 0.3 ps worse at the median and up to
-2.9 ps worse on single ends. The two worst were scan hops between slices whose clocks come through
-different clock gates. The route behind the ECO round also takes a little off (the final flow's
-ECO round ended at +15.05 ps and its extraction read +14.31 ps). 15 ps in the ECO round gives
+Repaired ends now sit at the margin itself, so the difference between the project's extraction and
+sign-off's shows. With 13 ps in the ECO round the project's own report gave +13.0 ps at FF and
+sign-off gave +11.0 ps. Timed with sign-off's SPEF, the same layout read 0.3 ps worse at the median
+and up to 2.9 ps worse on single ends. The two worst were scan hops between slices whose clocks come
+through different clock gates. The route behind the ECO round also takes a little off (the final
+flow's ECO round ended at +15.05 ps and its extraction read +14.31 ps). 15 ps in the ECO round gives
 +12.5 ps in sign-off.
 
 With margins of 12 and 13 ps and the limited repair, the buffers alone took 5,346 cells and
-427 um2 to +11.7 ps at FF on our extraction, where the delay cells took 4,427 cells and 289 um2 to
-+13.0 ps. So the delay cells are worth about 900 cells and 140 um2 on their own.
+427 um2 to +11.7 ps at FF on the project's own extraction, where the delay cells took 4,427 cells
+and 289 um2 to +13.0 ps. So the delay cells are worth about 900 cells and 140 um2 on their own.
 
 Pixel valid into the slice clock gates
 --------------------------------------
@@ -217,8 +217,8 @@ another run.
 
 At 60 ps the ECO round still put an HB1 on the stem, because the path kept more than 60 ps after
 it. 100 ps keeps the stem clear for 23 more cells. The worst of the eight gate paths from the port
-is now slice 5 at +86.8 ps on our extraction (no hold cell on it). In sign-off the path is no
-longer among the five worst of core_clk, the fifth of which has +51.7 ps.
+is now slice 5 at +86.8 ps on the project's own extraction (no hold cell on it). In sign-off the
+path is no longer among the five worst of core_clk, the fifth of which has +51.7 ps.
 
 Scan hops
 ---------
@@ -238,7 +238,7 @@ Chain order cannot give each hop its delay:
 - What sets a hop's slack is the launching flop. SDFHx4 and LVT flops have a fast QN. SDFHx4 into
   SDFHx1 has a mean of 9 ps without skew, against 27 ps for SDFHx2 into SDFHx2.
 
-As a test we restitched every run of direct hops in a skip order (even positions forward, odd ones
+As a test, every run of direct hops was restitched in a skip order (even positions forward, odd ones
 back) on the tree-stage database before hold repair. The hops' pin-to-pin length grew from 48.1 to
 52.2 mm, and hops under 12 ps fell from 2,449 to 2,271. That saves about 180 cells for 4 mm of
 wire, so the order stays. One delay cell per hop is the cheaper fix. An HB1 covers the median
@@ -322,11 +322,11 @@ The worst setup path at SS is the same in all three, the low half of the gain pr
 (product_low_s7[24]), and moves by a few ps with the routes. The ECO round of the final flow
 changed 1,473 cells and routed 2,937 nets again, against 2,554 and 5,035 before.
 
-We estimated power at TT with our own extraction and one activity on every input (0.1, propagated)
-in functional mode, which gives far more switching than the workload. The hold cells took 5.08 mW
-in the release flow and 1.78 mW in the final flow, and the block 195 against 192 mW. Their leakage
-at TT fell from 0.65 to 0.14 uW. Sign-off's power on the workload was not run, so the 0.64 mW of
-release 1.0 has no measured successor yet. The ratio suggests about a third of it.
+Power was estimated at TT with the project's own extraction and one activity on every input (0.1,
+propagated) in functional mode, which gives far more switching than the workload. The hold cells
+took 5.08 mW in the release flow and 1.78 mW in the final flow, and the block 195 against 192 mW.
+Their leakage at TT fell from 0.65 to 0.14 uW. Sign-off's power on the workload was not run, so the
+0.64 mW of release 1.0 has no measured successor yet. The ratio suggests about a third of it.
 
 Commands
 --------
@@ -336,7 +336,7 @@ with ``LAYOUT_DIR`` set to a folder under /var/cache/wt_build/hold that held a c
 build's 4_place.odb, ``KIT_DIR`` on a copy of the release build's kit, and the flow's other
 variables as the Makefile exports them. Variants were copies of ``flow/`` that differ from the
 final flow only in the setting named in the tables. A whole chain of tree, route and ECO stages
-took 2 to 3 minutes. The figures come from a timing session of our own on each stage database
+took 2 to 3 minutes. The figures come from the project's own timing session on each stage database
 (``report_checks``, the ECO stage's SPEF, ``report_power`` at TT for the power estimate). The other
 commands::
 

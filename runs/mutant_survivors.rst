@@ -7,12 +7,12 @@ the 20 drawn in control logic. Its report read::
     all      90 % (at least 85), 27 of 30 caught (1 others proved equivalent)
     control  80 % (at least 70), 16 of 20 caught (0 others proved equivalent)
 
-We took each survivor, worked out from the RTL what it changes and when, and checked the reasoning in
+For each survivor, what it changes and when was worked out from the RTL, and the reasoning was checked in
 simulation on a copy of the RTL outside the repository with the mutation made by hand in the one instance
 that the draw names. Two survivors change the ports in a case the bench did not reach, and the bench now
 catches both. One is equivalent to the RTL, and the equivalence checker proves it. Four stay open: two
-that we believe equivalent but could not prove, one that we could neither catch nor prove, and one that
-changes the ports only in a timing that the specification leaves free.
+believed equivalent but not proven, one neither caught nor proven, and one that changes the ports only in
+a timing that the specification leaves free.
 
 .. list-table::
    :header-rows: 1
@@ -72,10 +72,10 @@ the gate open for nine cycles, long enough for every read in flight to come back
 is behind after misses (more than D escapes in its line) and the pixels pause a few beats before the
 line end: it then decodes the rest of its block in the pause, with reads of the padding words still
 open when it finishes. Whether two reads are open at that moment depends on where the last reads fall
-in the store's 4-cycle slots. We therefore built two endings (eleven escapes, or nine escapes and four
-16-bit codes) that each hit in two of the four phases, and start every line one cycle later than the
+in the store's 4-cycle slots. Two endings (eleven escapes, or nine escapes and four 16-bit codes) were
+therefore built that each hit in two of the four phases, and every line starts one cycle later than the
 one before. The escapes run ends with a frame of eight such lines in lane 4 and a plain line after them.
-Moving the whole frame by one, two or three cycles still caught the mutant in our scratch runs.
+Moving the whole frame by one, two or three cycles still caught the mutant in scratch runs.
 
 Proven equivalent
 -----------------
@@ -100,7 +100,7 @@ Open
 **26.** The remainder mask differs only for k of 12 to 15. The fill drops every block with a header k
 above 11 (the blocks run sends one and checks BLOCK_DROPPED), and a decoder reads only queued blocks,
 whose groups no fill write may touch until they are released. So k is at most 11 whenever a value is
-formed, and we found no way to the ports. We have no proof. On the decoder alone the header is a free
+formed, and no way to the ports was found. There is no proof. On the decoder alone the header is a free
 input and the checker finds the difference (val_data[10], exit 1). On the top the header comes out of
 the map banks, which the checker takes as boxes with free outputs, so no proof there can hold k below
 12 either.
@@ -120,22 +120,22 @@ commit, where the RTL takes it. The scale unit reads temp only in the cycle afte
 starts, and the mutant then holds staged_temp of the cycle before the accept. The staged set cannot
 change between the two, because a staged write completes only while COMMIT is not busy, and busy lasts
 from the request toggle until the acknowledge has come back. A register reset asserts the core side's
-crossing reset at once, before the staged registers reset at the next reg_clk edge. We therefore believe
-it equivalent, but the argument needs fpn_regs and fpn_config_cdc together, and the smallest instance
-that holds both is the top. There the checker ran out of a 2400 s budget (exit 2), on our synthesis of
-the mutated copy and on the project's synthesis alike, and of a 3600 s budget on ours, where it found
-no relation for 120 register bits. It adds that the proof may hold with registers that no reset sets
-chosen after the reset, a weaker claim that we did not run.
+crossing reset at once, before the staged registers reset at the next reg_clk edge. It is therefore
+believed equivalent, but the argument needs fpn_regs and fpn_config_cdc together, and the smallest
+instance that holds both is the top. There the checker ran out of a 2400 s budget (exit 2), on the proof
+script's synthesis of the mutated copy and on the project's synthesis alike, and of a 3600 s budget on the
+proof script's, where it found no relation for 120 register bits. It adds that the proof may hold with
+registers that no reset sets chosen after the reset, a weaker claim that was not run.
 
 **90.** status_primed follows the core's snapshot on every edge of reg_clk instead of only when a
 snapshot arrives, so PRIMED changes up to two reg_clk cycles early. After a register reset with the
-tracker primed, the mutant shows PRIMED at the edge at 3,298 ns and the RTL at 3,318 ns in our scratch
+tracker primed, the mutant shows PRIMED at the edge at 3,298 ns and the RTL at 3,318 ns in a scratch
 run. A read held across the reset is served at 3,298 ns and reads 0 in both. The bench leaves one idle
 cycle after an acknowledge, so its next read is served at 3,328 ns and reads 1 in both. Only a read
 started right in the cycle after the acknowledge, served at 3,318 ns, tells them apart. The
 specification says when the first snapshot after a reset may arrive only as "at most 16 reg_clk cycles",
-so a check there would hold the crossing to its present latency rather than to the specification. We
-left it out, and the mutant is not equivalent, so no proof applies either.
+so a check there would hold the crossing to its present latency rather than to the specification. It
+was left out, and the mutant is not equivalent, so no proof applies either.
 
 Mutant check afterwards
 -----------------------
@@ -171,7 +171,7 @@ numbers at the same places. Its report gave::
    * - caught of 20, control
      - 16
      - 17
-   * - survivors proven equivalent by us
+   * - survivors proven equivalent by the project's own proof
      - 0
      - 1 (97)
    * - line coverage
@@ -193,9 +193,9 @@ What was not done
 The bench and the mutant check ran on the RTL only. The gate-level runs of the new scenarios came later,
 in the release run's gatesim check, which passed every run on both netlists (release_1_0.rst). The pause frame catches mutant 20 through timing that
 depends on the store's slot phases. A change in the escapes run before the frame moves those phases, and
-we checked only shifts of one to three cycles.
+only shifts of one to three cycles were checked.
 
-We also saw that *fpn_corrector interface*, Map stream interface, promises lines without underruns
+It was also seen that *fpn_corrector interface*, Map stream interface, promises lines without underruns
 whenever a block arrives before the previous mapped line ends, while the decoders fill their FIFOs in the idle cycles between lines. In a
 scratch run with 16 idle cycles before each mapped line, and blocks of 39 groups that were all complete
 in time, every beat of the three lines after the first missed its map values. With 24 idle cycles and

@@ -6,7 +6,7 @@ Liberty power and the 34 mW that the specification's limits add for them). The b
 (runs/power_breakdown_1_0.rst) put 21.3 mW in the 16,275 flip-flops and 8.9 mW in the clock tree.
 10,492 flops hold an enable, yet the clock reached all of them every cycle that their slice gate was
 open, and the eight slice gates were open 92.8% of the workload. The flops' clock pins were most of
-the logic's power, so we gated them.
+the logic's power, so they were gated.
 
 Every power figure below is sign-off's power_mw from ``signoff run --only`` on a routed layout, each
 into its own output folder, and each breakdown is scripts/power_breakdown.py on that run. Setup and

@@ -136,7 +136,7 @@ SRAMs have a typical timing view only, so every slack through them is an estimat
 power is the figure that the configuration states. The clock slew check reads the SS parasitics
 for every corner, since the kit has one set of extraction rules, and the three SPEF views are the
 same file. The views were not loaded into a chip-level run. Five mutants still survive
-(mutant_survivors.rst), and one of them, 97, is proven equivalent by our own proof.
+(mutant_survivors.rst), and one of them, 97, is proven equivalent by the project's own proof.
 
 A new user's checkout
 ---------------------

@@ -174,7 +174,7 @@ The power, slack, slew, skew and IR figures of the two layouts agree to the
 tenth of a picosecond, a tenth of a milliwatt and a hundredth of a percent:
 the ECO's paths all have more slack than the block's worst (eco_rev02.rst).
 In sign-off's figures, setup at TT moves by 0.005 ps and setup in shift by
-0.04 ps, and our own un-aged setup at SS by 0.3 ps, on another path (the
+0.04 ps, and the project's own un-aged setup at SS by 0.3 ps, on another path (the
 pixel input's valid flag into a lane slice's clock gate). The release 1.1 column is that of the
 release 1.1 run at 9fae2c9, which this run's rebuild of the same layout
 repeats. Synthesis of the patched RTL gives 64 fewer cells than release

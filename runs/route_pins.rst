@@ -36,12 +36,13 @@ The pins were spread evenly along their edges, so their centres fell anywhere be
 allows wires on M4 and M5 only on their tracks, and the router cannot enter a pin that lies off them. Each
 pin is now centred on the nearest free track of its layer, with a free track on either side.
 
-The polygon floorplan lays an obstruction over the notch on every layer, flush with the inner edges. Our
-own routing blockage, two M4 pitches beyond the edges, was added on top of it and never took its place.
-Every pin on the inner edges touched that obstruction, a short and an end-of-line fault each, and the
-router counted them as fixed faults that no wire mends. It is now removed on the routing layers, so our
-blockage is the only one there. On the same tree, removing it cleared all 268 faults, and a gap of two or
-three pitches gave the same result. The routed layout still has no wire, pin or cell in the notch.
+The polygon floorplan lays an obstruction over the notch on every layer, flush with the inner edges. The
+flow's own routing blockage, two M4 pitches beyond the edges, was added on top of it and never took its
+place. Every pin on the inner edges touched that obstruction, a short and an end-of-line fault each, and
+the router counted them as fixed faults that no wire mends. It is now removed on the routing layers, so
+the flow's blockage is the only one there. On the same tree, removing it cleared all 268 faults, and a gap
+of two or three pitches gave the same result. The routed layout still has no wire, pin or cell in the
+notch.
 
 The two banks of a column were abutted. rd_out[0] lies 48 nm above the lower edge of a bank, and the bank
 below is an obstruction that needs 72 nm of spacing, so the router found no clean way into that pin. The
@@ -79,7 +80,7 @@ only before the fourth.
 Final run
 ---------
 
-Once the RTL had changed to MAP_FIFO_DEPTH = 8, we built it (70,776 cells and 16,275 registers from
+Once the RTL had changed to MAP_FIFO_DEPTH = 8, it was built (70,776 cells and 16,275 registers from
 synthesis) with the committed scripts, from synthesis to detailed routing. Global routing ended without
 overflow before and after the hold repair (1,574 hold buffers), and detailed routing with 0 violations.
 These figures come after detailed routing, on parasitics extracted with the kit's rules:

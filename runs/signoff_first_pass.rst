@@ -56,8 +56,8 @@ mutants caught                 90% of all, 80% in control
 Diagnosis and fixes
 -------------------
 
-The register block has no field above bit 15, so the upper half of ``reg_wdata`` is unread. We
-listed it under ``[[allow]]`` with that reason.
+The register block has no field above bit 15, so the upper half of ``reg_wdata`` is unread. It
+was listed under ``[[allow]]`` with that reason.
 
 The slew misses at SS are spread over the whole design (most between 85 and 100 ps), and the worst
 are on the scan enable tree. The flow repaired slew on estimated parasitics with no margin, and

@@ -5,9 +5,9 @@ The flow repairs slew three times, and each time keeps a share of the 80 ps data
 hand. It keeps 20% after placement and after the clock tree, both on the placement estimate, 15% on
 the global routes and 10% in the ECO round, which reads the route stage's own extraction. No
 measurement lay behind these shares. In release 1.0 the slew repairs added 16,283 buffers after
-placement, 21 after the tree, 13 on the global routes and none in the ECO round. We measured how far
-each stage's slew estimate falls short of sign-off's extraction at SS on the release 1.0 layout, so
-that each margin can follow from a measured gap.
+placement, 21 after the tree, 13 on the global routes and none in the ECO round. How far each
+stage's slew estimate falls short of sign-off's extraction at SS was measured on the release 1.0
+layout, so that each margin can follow from a measured gap.
 
 Method
 ------
@@ -56,20 +56,20 @@ sessions have it on a net of the same name, with the same pins on the same cells
 are taken over the pins that read above 50 ps in sign-off's extraction, since only those come near
 the limit. The gap of a pin is its extracted slew less its estimate.
 
-We compared in three ways. On the final layout only the parasitics differ, so these rows measure
-the estimate itself. On each stage's own database the rows show what that stage's repair actually
-read, on the nets that no later stage changed. The ECO round, however, repairs slew after its own
-hold repair, so its slew repair reads nets that it has just changed, which no saved database holds.
-The eco_view session replays the round's repairs up to that point, taking the hold margin from the
-ECO script itself. It ends with exactly the final netlist (every data pin of the final layout is
+The comparison was made in three ways. On the final layout only the parasitics differ, so these rows
+measure the estimate itself. On each stage's own database the rows show what that stage's repair
+actually read, on the nets that no later stage changed. The ECO round, however, repairs slew after
+its own hold repair, so its slew repair reads nets that it has just changed, which no saved database
+holds. The eco_view session replays the round's repairs up to that point, taking the hold margin from
+the ECO script itself. It ends with exactly the final netlist (every data pin of the final layout is
 matched), and the 2,209 hold buffers and 345 resized cells of the release run.
 
 Each session reads the same worst setup slack at SS as the stage printed in its own log (44.19,
 31.85, 22.75 and 27.64 ps for placement, clock tree, global route and the ECO input), so the
-sessions see what the stages saw. On sign-off's extraction our timing reads the worst data pin
-(slice[2].u_slice._366_/B2) at 71.01 ps, where sign-off's own report gives 71.17 ps. In a one-off
+sessions see what the stages saw. On sign-off's extraction the project's timing reads the worst data
+pin (slice[2].u_slice._366_/B2) at 71.01 ps, where sign-off's own report gives 71.17 ps. In a one-off
 comparison of the register clock pins, outside ``make slew-gap``, the two differed by -0.09 to
-+0.16 ps. We add 0.2 ps for this difference below.
++0.16 ps. Below, 0.2 ps is added for this difference.
 
 The run was ``make slew-gap`` at 7d47d5f, on a build folder holding copies of the release 1.0
 databases, the flow's two extractions, the kit copies and sign-off's SS.spef. It took 2 min 4 s
@@ -188,30 +188,31 @@ from BUFx3 to BUFx2, and the round read the pin at 65.0 ps against 71.0 ps in si
 The 12,898 data pins on nets that the round changed are not in the ECO input row, which is why the
 replay was added. How the round models a net whose driver it resizes was not examined.
 
-Sign-off against our own extraction
------------------------------------
+Sign-off against the project's own extraction
+---------------------------------------------
 
-The layout settings state that sign-off reads routed slews about 5% above our own extraction. On the
-same final wires this holds only in the tail. At the median, sign-off reads 1.5% below ours
-(-0.81 ps), and only about the top 5% of pins reads higher, by at most 4.46 ps (at
-load_slew110479/A) or 8.4%. Sign-off's nets carry 14% less capacitance than ours at the median, and
-between 34% and 5% less for 90% of the nets. Its extraction also sets a resistance on every via,
-which ours leaves at zero because the kit's technology LEF gives the cuts none. Which nets the via
-resistance moves most was not checked. The route stage's extraction against sign-off, on the nets
-that the ECO round left alone, gives the same picture (-0.80 ps median, 4.27 ps at most).
+The layout settings state that sign-off reads routed slews about 5% above the project's own
+extraction. On the same final wires this holds only in the tail. At the median, sign-off reads 1.5%
+below the project's (-0.81 ps), and only about the top 5% of pins reads higher, by at most 4.46 ps
+(at load_slew110479/A) or 8.4%. Sign-off's nets carry 14% less capacitance than the project's at the
+median, and between 34% and 5% less for 90% of the nets. Its extraction also sets a resistance on
+every via, which the project's leaves at zero because the kit's technology LEF gives the cuts none.
+Which nets the via resistance moves most was not checked. The route stage's extraction against
+sign-off, on the nets that the ECO round left alone, gives the same picture (-0.80 ps median, 4.27 ps
+at most).
 
 Margins that the gap supports
 -----------------------------
 
 A margin has to cover the largest gap measured for its estimate, the 0.2 ps by which sign-off's
-timing reads above ours, and a safety of 2 ps. The safety is about the step between the 99.9th
-percentile and the maximum in the estimates' tails here (1.3 ps for the placement estimate and
+timing reads above the project's, and a safety of 2 ps. The safety is about the step between the
+99.9th percentile and the maximum in the estimates' tails here (1.3 ps for the placement estimate and
 2.0 ps for the global routes), so a layout whose tail reaches one step further still passes. The
 binning above found no gap beyond 12.3 ps at estimates from 16 to 56 ps, which is inside that safety
-for both estimates. The sum, as a share of 80 ps, is rounded up to a whole percent. We take the
-largest gap, not a percentile, because nothing follows the ECO round and the earlier stages should
-leave it little to do. Covering all but the three largest gaps would allow 14% at placement and 13%
-on the global routes, and leave those pins to the next repair.
+for both estimates. The sum, as a share of 80 ps, is rounded up to a whole percent. The largest gap
+is taken, not a percentile, because nothing follows the ECO round and the earlier stages should leave
+it little to do. Covering all but the three largest gaps would allow 14% at placement and 13% on the
+global routes, and leave those pins to the next repair.
 
 .. list-table::
    :header-rows: 1
@@ -254,7 +255,7 @@ Failures on bad input
 ---------------------
 
 The measurement stops with an error, never a report, when it cannot read a figure. With the same
-commit we gave it three bad inputs. With no SS.spef where the sign-off folder should hold it::
+commit it was given three bad inputs. With no SS.spef where the sign-off folder should hold it::
 
     FAIL slew gap: missing input: /var/cache/wt_build/slew/signoff/none/parasitics/SS.spef
 
@@ -276,8 +277,8 @@ Not measured
 
 Everything here comes from one layout, and another netlist or floorplan can have a longer tail. No
 layout was run with the supported margins, so their buffer count, power and timing are not known,
-and no sign-off check was run for this record. Sign-off's slews were read by our own timing on
-sign-off's extraction, and the two timers were compared only at the worst pin and, once, at the
+and no sign-off check was run for this record. Sign-off's slews were read by the project's own timing
+on sign-off's extraction, and the two timers were compared only at the worst pin and, once, at the
 register clock pins. Only the functional constraints with the test controls free were used, at SS.
 The shift mode, case analysis on the test controls and the TT and FF corners were not measured, and
 neither were pins below 50 ps at sign-off or the clock pins. The replayed ECO round reads the larger

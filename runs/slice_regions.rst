@@ -1,7 +1,7 @@
 Lane slices held to columns
 ===========================
 
-We held each lane slice (its lane, both decoders, both FIFOs and its clock gate, 5,967 cells) to a
+Each lane slice (its lane, both decoders, both FIFOs and its clock gate, 5,967 cells) was held to a
 column above its own pixel outputs, to see whether compact slices shorten the wires and save repair
 buffers. The current placement splits several slices across the block. The decoders of slice 2 sit in
 the channel between the bank columns and those of slice 6 beside bank 6, and lane 7 stands west of
@@ -15,7 +15,7 @@ of 0, 4 or 8 um was kept free. The placement script computed the boxes from the 
 positions and made one region and one group for each slice ahead of global placement. In the first
 run, without channels, the columns also took the rows above the tracker banks.
 
-The two region types we tried behave alike with our placer. INCLUSIVE and SUGGESTED gave the same
+The two region types tried behave alike with the flow's placer. INCLUSIVE and SUGGESTED gave the same
 global placement to the last digit (HPWL 367,443.40 um), and both keep every cell outside the groups
 out of the columns. Repair adds part of its buffers to the group of the slice they serve (7,086 of
 13,726 slew buffers at placement and 863 of 2,515 hold buffers after the tree, with 4 um channels),
@@ -87,9 +87,9 @@ buffers of its own, which are the 10,573 cells in the table.
 Why the wires grow
 ------------------
 
-The columns make each slice compact, but the rest of the design pays for it. We split the HPWL of the
-global placements by the units that each net joins. These totals count instance centres, so they lie
-above the placer's own figures.
+The columns make each slice compact, but the rest of the design pays for it. The HPWL of the global
+placements was split by the units that each net joins. These totals count instance centres, so they
+lie above the placer's own figures.
 
 ==================================  ============  ============
 Nets                                current flow  8 um channels
@@ -117,10 +117,10 @@ failed the same way, and there global placement stopped at once.
 Hold buffers
 ------------
 
-Every region variant needed fewer hold buffers (25 to 46% fewer). We followed each hold buffer chain
-of the tree stage to the pins it feeds. In the current flow they feed 609 pins in the lanes, 751 in
+Every region variant needed fewer hold buffers (25 to 46% fewer). Each hold buffer chain of the tree
+stage was followed to the pins it feeds. In the current flow they feed 609 pins in the lanes, 751 in
 the decoders, 759 at the tracker banks and 295 at the map banks. With 4 um channels the same counts
-are 124, 506, 218 and 904. We did not find out why the lanes and the tracker banks need fewer. The
+are 124, 506, 218 and 904. The reason the lanes and the tracker banks need fewer was not found. The
 saving is paid for with slew buffers and wire, and with fixed columns all repair cells together fell
 by only 4 to 6%.
 
