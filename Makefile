@@ -146,17 +146,23 @@ FINAL_DIR := $(LAYOUT_DIR)
 XCHECK_FILES := $(RTL_FILES) $(SIM_MODELS) tb/fpn_xcheck_tb.sv
 
 # Hand-off views for chip integration
-# Parasitics and timing reports come from the 1.0 GHz grade's whole sign-off run when it judged
-# this same final.def. Otherwise each views session extracts the layout, and the aged timing report
-# comes from our own report_checks in a session per mode and corner. The set carries the SDCs of
-# both grades, and its timing views are those of the 1.0 GHz SDCs.
+# The GDS, LEF, netlist, SPEF, register map, spare list, clock-layer report and the SDCs of both
+# grades are grade-free and kept once. Each grade gets its own timing models
+# (lib/fpn_corrector_GRADE_CORNER.lib, each naming its grade and SDC inside), aged timing report
+# and port timing report (reports/GRADE/), all made from that grade's SDCs. Where that grade's
+# whole sign-off run judged this same final.def, its timing reports are the run's own and the
+# parasitics are the run's extraction. Otherwise each views session extracts the layout, and the
+# aged timing report comes from our own report_checks in a session per mode and corner. Port timing,
+# the unaged setup and the models always come from our own sessions, one per corner.
 HANDOFF_DIR := $(BUILD)/handoff
-HANDOFF_SIGNOFF := $(call signoff_out,1000)
 HANDOFF_CORNERS := SS TT FF
+HANDOFF_PORT_CORNERS := SS FF
 HANDOFF_RUN = LAYOUT_DIR=$(FINAL_DIR) HANDOFF_DIR=$(HANDOFF_DIR) $(CHECK_TCL) -threads $(THREADS) flow/handoff_views.tcl
 UNAGED_CELL_DERATE := 1.05
+grade_sdcs = constraints/func$(call grade_suffix,$(1)).sdc constraints/shift$(call grade_suffix,$(1)).sdc
+HANDOFF_GRADES = $(foreach grade,$(GRADES),--grade $(grade) $(call signoff_out,$(grade)))
 
-.PHONY: handoff
+.PHONY: handoff handoff-grade
 handoff: $(KIT_DIR)/done $(FINAL_DIR)/final.odb $(FINAL_DIR)/final.def $(FINAL_DIR)/final.v $(FINAL_DIR)/final.gds
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)/lib $(HANDOFF_DIR)/spef $(HANDOFF_DIR)/sdc $(HANDOFF_DIR)/reports $(HANDOFF_DIR)/work
@@ -167,45 +173,73 @@ handoff: $(KIT_DIR)/done $(FINAL_DIR)/final.odb $(FINAL_DIR)/final.def $(FINAL_D
 	cp $(MODE_SDCS) $(HANDOFF_DIR)/sdc/
 	cp -r $(HANDOFF_REGMAP) $(HANDOFF_DIR)/regmap
 	$(PYTHON) scripts/spare_list.py $(FINAL_DIR)/final.def $(SPARE_LIST_ARGS) --out $(HANDOFF_DIR)/spare_gates.csv
-	grep -v '^set_driving_cell' $(FUNC_SDC) > $(HANDOFF_DIR)/work/views.sdc
-	$(PYTHON) flow/handoff.py signoff --def $(FINAL_DIR)/final.def --signoff $(HANDOFF_SIGNOFF) --top $(TOP) --out $(HANDOFF_DIR)
-	for corner in $(HANDOFF_CORNERS); do \
-		log=$(HANDOFF_DIR)/work/views_$$corner.log; \
-		lef=$$([ $$corner = SS ] && echo $(HANDOFF_DIR)/work/abstract.lef); \
-		HANDOFF_CORNER=$$corner HANDOFF_LEF=$$lef SDC_FILE=$(HANDOFF_DIR)/work/views.sdc \
-			$(HANDOFF_RUN) > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	$(PYTHON) flow/handoff.py signoff --def $(FINAL_DIR)/final.def $(HANDOFF_GRADES) --top $(TOP) --out $(HANDOFF_DIR)
+	for grade in $(GRADES); do \
+		$(MAKE) --no-print-directory handoff-grade GRADE=$$grade BUILD=$(BUILD) FINAL_DIR=$(FINAL_DIR) \
+			HANDOFF_DIR=$(HANDOFF_DIR) THREADS=$(THREADS) || exit 1; \
 	done
 	$(PYTHON) flow/handoff.py lef $(HANDOFF_DIR)/work/abstract.lef --def $(FINAL_DIR)/final.def --out $(HANDOFF_DIR)/$(TOP).lef
-	[ -f $(HANDOFF_DIR)/work/source.txt ] || for sdc in $(FUNC_SDC) $(SHIFT_SDC); do \
-		mode=$$(basename $$sdc .sdc); \
+	cat $(HANDOFF_DIR)/reports/clock_layers.rpt
+
+# Manifest and completeness
+	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF_DIR) --def $(FINAL_DIR)/final.def \
+		$(foreach grade,$(GRADES),--grade $(grade) $(call signoff_out,$(grade)) $(call grade_sdcs,$(grade))) \
+		--out $(HANDOFF_DIR)/MANIFEST.txt
+	$(PYTHON) flow/handoff.py check $(HANDOFF_DIR) --top $(TOP) --grades $(GRADES)
+
+# The views of one grade (GRADE), into a set that handoff has started. The abstract does not
+# depend on the grade and is written once, in the first grade's SS session.
+GRADE_WORK = $(HANDOFF_DIR)/work/$(GRADE)
+GRADE_REPORTS = $(HANDOFF_DIR)/reports/$(GRADE)
+
+handoff-grade:
+	@test -d $(HANDOFF_DIR)/work || { echo "handoff-grade: no set started in $(HANDOFF_DIR), run make handoff"; exit 1; }
+	mkdir -p $(GRADE_WORK) $(GRADE_REPORTS)
+	grep -v '^set_driving_cell' $(GRADE_FUNC_SDC) > $(GRADE_WORK)/views.sdc
+	for corner in $(HANDOFF_CORNERS); do \
+		log=$(GRADE_WORK)/views_$$corner.log; \
+		lef=$$([ $$corner = SS ] && [ $(GRADE) = $(firstword $(GRADES)) ] && echo $(HANDOFF_DIR)/work/abstract.lef); \
+		HANDOFF_CORNER=$$corner HANDOFF_GRADE=$(GRADE) HANDOFF_LEF=$$lef SDC_FILE=$(GRADE_WORK)/views.sdc \
+			HANDOFF_SDC_NAME=$(GRADE_FUNC_SDC) $(HANDOFF_RUN) > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	done
+	[ -f $(GRADE_WORK)/source.txt ] || for sdc in $(GRADE_FUNC_SDC) $(GRADE_SHIFT_SDC); do \
+		mode=$$(basename $$sdc .sdc | sed 's/_$(GRADE)$$//'); \
 		for corner in $(HANDOFF_CORNERS); do \
-			log=$(HANDOFF_DIR)/work/timing_$${mode}_$$corner.log; \
-			HANDOFF_CORNER=$$corner HANDOFF_TIMING=$(HANDOFF_DIR)/work/timing/$$mode/$$corner SDC_FILE=$$sdc \
+			log=$(GRADE_WORK)/timing_$${mode}_$$corner.log; \
+			HANDOFF_CORNER=$$corner HANDOFF_TIMING=$(GRADE_WORK)/timing/$$mode/$$corner SDC_FILE=$$sdc \
 				$(HANDOFF_RUN) > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 		done; \
 	done
 
 # Setup at SS with and without the ageing share of the late cell derate
-	for sdc in $(FUNC_SDC) $(SHIFT_SDC); do \
-		mode=$$(basename $$sdc .sdc); \
-		unaged=$(HANDOFF_DIR)/work/unaged_$$mode.sdc; \
+	for sdc in $(GRADE_FUNC_SDC) $(GRADE_SHIFT_SDC); do \
+		mode=$$(basename $$sdc .sdc | sed 's/_$(GRADE)$$//'); \
+		unaged=$(GRADE_WORK)/unaged_$$mode.sdc; \
 		$(PYTHON) flow/handoff.py unaged-sdc $$sdc --late $(UNAGED_CELL_DERATE) --out $$unaged || exit 1; \
 		for run in aged:$$sdc unaged:$$unaged; do \
-			kind=$${run%%:*}; log=$(HANDOFF_DIR)/work/$${kind}_$${mode}_SS.log; \
-			HANDOFF_CORNER=SS HANDOFF_TIMING=$(HANDOFF_DIR)/work/derate/$$kind/$$mode/SS SDC_FILE=$${run#*:} \
+			kind=$${run%%:*}; log=$(GRADE_WORK)/$${kind}_$${mode}_SS.log; \
+			HANDOFF_CORNER=SS HANDOFF_TIMING=$(GRADE_WORK)/derate/$$kind/$$mode/SS SDC_FILE=$${run#*:} \
 				$(HANDOFF_RUN) > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 		done; \
 	done
-	$(PYTHON) flow/handoff.py timing $(HANDOFF_DIR)/work/timing --top $(TOP) --sdc $(FUNC_SDC) $(SHIFT_SDC) \
-		$$([ -f $(HANDOFF_DIR)/work/source.txt ] && echo --source $(HANDOFF_DIR)/work/source.txt) \
-		--derate $(HANDOFF_DIR)/work/derate --unaged-late $(UNAGED_CELL_DERATE) \
-		> $(HANDOFF_DIR)/reports/timing_aged.rpt
-	cat $(HANDOFF_DIR)/reports/timing_aged.rpt $(HANDOFF_DIR)/reports/clock_layers.rpt
+	$(PYTHON) flow/handoff.py timing $(GRADE_WORK)/timing --top $(TOP) --grade $(GRADE) --sdc $(GRADE_FUNC_SDC) $(GRADE_SHIFT_SDC) \
+		$$([ -f $(GRADE_WORK)/source.txt ] && echo --source $(GRADE_WORK)/source.txt) \
+		--derate $(GRADE_WORK)/derate --unaged-late $(UNAGED_CELL_DERATE) \
+		> $(GRADE_REPORTS)/timing_aged.rpt || { cat $(GRADE_REPORTS)/timing_aged.rpt; exit 1; }
 
-# Manifest and completeness
-	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF_DIR) --def $(FINAL_DIR)/final.def --signoff $(HANDOFF_SIGNOFF) \
-		--out $(HANDOFF_DIR)/MANIFEST.txt
-	$(PYTHON) flow/handoff.py check $(HANDOFF_DIR) --top $(TOP)
+# Port timing with the full SDC of each mode, driving cell included, as sign-off reads it
+	for sdc in $(GRADE_FUNC_SDC) $(GRADE_SHIFT_SDC); do \
+		mode=$$(basename $$sdc .sdc | sed 's/_$(GRADE)$$//'); \
+		for corner in $(HANDOFF_PORT_CORNERS); do \
+			log=$(GRADE_WORK)/ports_$${mode}_$$corner.log; \
+			HANDOFF_CORNER=$$corner HANDOFF_PORTS=$(GRADE_WORK)/ports/$$mode/$$corner SDC_FILE=$$sdc \
+				$(HANDOFF_RUN) > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+		done; \
+	done
+	$(PYTHON) flow/handoff.py ports $(GRADE_WORK)/ports --top $(TOP) --grade $(GRADE) --sdc $(GRADE_FUNC_SDC) $(GRADE_SHIFT_SDC) \
+		$$([ -f $(HANDOFF_DIR)/work/spef_source.txt ] && echo --spef-source $(HANDOFF_DIR)/work/spef_source.txt) \
+		> $(GRADE_REPORTS)/port_timing.rpt || { cat $(GRADE_REPORTS)/port_timing.rpt; exit 1; }
+	cat $(GRADE_REPORTS)/timing_aged.rpt $(GRADE_REPORTS)/port_timing.rpt
 
 # Views that changed between two hand-off sets, such as a release's set and the one just built
 NEW_HANDOFF ?= $(HANDOFF_DIR)

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Sign-off inputs, abstract outline, timing summary and completeness of the hand-off views."""
+"""Sign-off inputs, abstract outline, timing summaries and completeness of the hand-off views."""
 
 import argparse
 import hashlib
@@ -35,24 +35,55 @@ def signoff_matches(signoff_dir, def_file):
     return inputs.get(os.path.normpath(os.path.relpath(def_file))) == sha256(def_file)
 
 
-def take_signoff(args):
-    """Copy the sign-off run's parasitics and timing reports when that run judged this layout."""
-    out = pathlib.Path(args.out)
-    signoff = pathlib.Path(args.signoff)
-    if not signoff_matches(signoff, pathlib.Path(args.def_file)):
-        print(f"handoff: no sign-off run of this final.def in {signoff}, so the views extract it themselves")
-        return 0
+def spef_content(path):
+    """Digest of a SPEF file without its *DATE line, which each extraction stamps anew."""
+    digest = hashlib.sha256()
+    with open(path, "rb") as stream:
+        for line in stream:
+            if not line.startswith(b"*DATE"):
+                digest.update(line)
+    return digest.hexdigest()
 
-    for corner in CORNERS:
-        shutil.copyfile(signoff / "parasitics" / f"{corner}.spef", out / "spef" / f"{args.top}_{corner}.spef")
-    for mode in MODES:
+
+def take_signoff(args):
+    """Copy each grade's timing reports from its own sign-off run when that run judged this layout.
+
+    The parasitics do not depend on the grade, so the set keeps one copy, from the first run that
+    judged this layout, and every other such run must have extracted the same."""
+    out = pathlib.Path(args.out)
+    def_file = pathlib.Path(args.def_file)
+    spef_run = None
+    for grade, run in args.grade:
+        signoff = pathlib.Path(run)
+        if not signoff_matches(signoff, def_file):
+            print(f"handoff: grade {grade}: no sign-off run of this final.def in {signoff}, "
+                  "so its timing comes from own report_checks")
+            continue
+
+        for mode in MODES:
+            for corner in CORNERS:
+                target = out / "work" / grade / "timing" / mode / corner
+                target.mkdir(parents=True)
+                for check in ("setup", "hold"):
+                    shutil.copyfile(signoff / "timing" / mode / corner / f"{check}.rpt", target / f"{check}.rpt")
+        (out / "work" / grade / "source.txt").write_text(f"sign-off run {signoff}\n")
+        print(f"handoff: grade {grade}: timing reports from the sign-off run in {signoff}")
+
+        if spef_run is None:
+            spef_run = signoff
+            for corner in CORNERS:
+                shutil.copyfile(signoff / "parasitics" / f"{corner}.spef", out / "spef" / f"{args.top}_{corner}.spef")
+            (out / "work" / "spef_source.txt").write_text(f"sign-off run {signoff}\n")
+            print(f"handoff: parasitics from the sign-off run in {signoff}")
+            continue
         for corner in CORNERS:
-            target = out / "work" / "timing" / mode / corner
-            target.mkdir(parents=True)
-            for check in ("setup", "hold"):
-                shutil.copyfile(signoff / "timing" / mode / corner / f"{check}.rpt", target / f"{check}.rpt")
-    (out / "work" / "source.txt").write_text(f"sign-off run {signoff}\n")
-    print(f"handoff: parasitics and timing from the sign-off run in {signoff}")
+            if spef_content(signoff / "parasitics" / f"{corner}.spef") != spef_content(out / "spef" / f"{args.top}_{corner}.spef"):
+                print(f"FAIL handoff: {signoff}/parasitics/{corner}.spef differs from that of {spef_run}, "
+                      "so one SPEF cannot serve both grades")
+                return 1
+        print(f"handoff: parasitics of {signoff} are those of {spef_run} but for the date")
+    if spef_run is None:
+        print("handoff: no sign-off run of this final.def, so the views extract it themselves")
     return 0
 
 
@@ -144,7 +175,8 @@ def worst_path(report):
 def summarize_timing(args):
     timing = pathlib.Path(args.timing)
     source = pathlib.Path(args.source).read_text().strip() if args.source else "own report_checks"
-    print(f"Aged timing of {args.top}, setup and hold by mode and corner")
+    grade = f", grade {args.grade}" if args.grade else ""
+    print(f"Aged timing of {args.top}{grade}, setup and hold by mode and corner")
     print(f"Source: {source}")
     for sdc in args.sdc:
         print(f"Derates of {pathlib.Path(sdc).name}:")
@@ -228,20 +260,108 @@ def summarize_unaged(derate_dir, late):
     return missing
 
 
+# Port timing
+
+PORT_CHECKS = (("SS", "setup"), ("SS", "hold"), ("FF", "setup"), ("FF", "hold"))
+
+
+def port_slack(report):
+    """Worst slack and path of one port group's report, "none" when the group has no timed path."""
+    if not report.is_file():
+        return "missing", None
+    worst, _ = worst_path(report)
+    if worst is not None:
+        return f"{worst[0]:.4f}", worst
+    if report.read_text().strip() == "No paths found.":
+        return "none", None
+    return "unparsed", None
+
+
+def summarize_ports(args):
+    ports = pathlib.Path(args.ports)
+    print(f"Port timing of {args.top}, grade {args.grade}, by port group")
+    print(f"Constraints: {', '.join(pathlib.Path(sdc).name for sdc in args.sdc)}, with their driving cell and load")
+    print(f"Parasitics: {pathlib.Path(args.spef_source).read_text().strip() if args.spef_source else 'own extraction'}")
+    print("Source: own report_checks, one session per mode and corner, of the paths from each input")
+    print("group and to each output group. Clock ports are left out. A group without a timed path")
+    print("(under case analysis, or with hold cut on a reset) reads none. Slacks are in ns.")
+    print()
+    header = "  ".join(f"{corner} {check:5}" for corner, check in PORT_CHECKS)
+    print(f"{'mode':6} {'dir':3} {'group':20} {header}  worst setup path at SS")
+    problems = []
+    worst = {}
+    for mode in MODES:
+        listing = ports / mode / "SS" / "groups.txt"
+        if not listing.is_file():
+            problems.append(f"{mode}: no group list {listing}")
+            continue
+        groups = [line.split() for line in listing.read_text().splitlines() if line.strip()]
+        for corner, _ in PORT_CHECKS:
+            other = ports / mode / corner / "groups.txt"
+            if not other.is_file() or [line.split() for line in other.read_text().splitlines() if line.strip()] != groups:
+                problems.append(f"{mode}: the {corner} session has another group list")
+        for direction, group in groups:
+            cells, path = [], ""
+            for corner, check in PORT_CHECKS:
+                text, found = port_slack(ports / mode / corner / f"{direction}_{group}.{check}.rpt")
+                cells.append(text)
+                if text in ("missing", "unparsed"):
+                    problems.append(f"{mode} {direction} {group} {corner} {check}: report {text}")
+                if found:
+                    key = (mode, corner, check)
+                    if key not in worst or found[0] < worst[key][0]:
+                        worst[key] = found
+                    if (corner, check) == ("SS", "setup"):
+                        path = f"{found[1]} to {found[2]}"
+            row = "  ".join(f"{cell:>8}" for cell in cells)
+            print(f"{mode:6} {direction:3} {group:20} {row}  {path}")
+    print()
+    print("Worst over every port group:")
+    for mode in MODES:
+        for corner, check in (("SS", "setup"), ("FF", "hold")):
+            found = worst.get((mode, corner, check))
+            if found:
+                print(f"{mode:6} {corner} {check:5} {found[0]:9.4f}  {found[1]} to {found[2]}")
+            else:
+                print(f"{mode:6} {corner} {check:5} {'none':>9}")
+                problems.append(f"{mode}: no {check} path at {corner} from or to any port")
+    if problems:
+        print()
+        print(f"FAIL port timing: {len(problems)} problem(s)")
+        for problem in problems:
+            print(f"     {problem}")
+        return 1
+    return 0
+
+
 # Completeness
 
-def expected_views(top):
+def expected_views(top, grades):
     """The files of a complete hand-off, and the patterns of which at least one must match."""
     files = [f"{top}.gds", f"{top}.lef", f"{top}.v", "sdc/func.sdc", "sdc/shift.sdc",
-             "sdc/func_1100.sdc", "sdc/shift_1100.sdc", "reports/timing_aged.rpt", "reports/clock_layers.rpt", "spare_gates.csv", "MANIFEST.txt"]
-    files += [f"lib/{top}_{corner}.lib" for corner in CORNERS]
+             "sdc/func_1100.sdc", "sdc/shift_1100.sdc", "reports/clock_layers.rpt", "spare_gates.csv", "MANIFEST.txt"]
     files += [f"spef/{top}_{corner}.spef" for corner in CORNERS]
+    for grade in grades:
+        files += [f"lib/{top}_{grade}_{corner}.lib" for corner in CORNERS]
+        files += [f"reports/{grade}/timing_aged.rpt", f"reports/{grade}/port_timing.rpt"]
     return files, ["regmap/*.csv", "regmap/*.h"]
+
+
+def grade_label(path, top, grade, corner):
+    """The problem with a model's own record of its grade, or None."""
+    head = path.read_text(errors="replace")[:4096]
+    name = re.search(r"^library \((\S+)\)", head, re.M)
+    comment = re.search(r'^\s*comment : "([^"]*)";', head, re.M)
+    if not name or name.group(1) != f"{top}_{grade}_{corner}":
+        return f"library name {name.group(1) if name else 'none'}, not {top}_{grade}_{corner}"
+    if not comment or f"grade {grade}," not in comment.group(1):
+        return f"comment {comment.group(1) if comment else 'none'!r} does not name grade {grade}"
+    return None
 
 
 def check_views(args):
     handoff = pathlib.Path(args.handoff)
-    files, patterns = expected_views(args.top)
+    files, patterns = expected_views(args.top, args.grades)
     problems = []
     for name in files:
         path = handoff / name
@@ -252,6 +372,22 @@ def check_views(args):
     for pattern in patterns:
         if not list(handoff.glob(pattern)):
             problems.append(f"no {pattern}")
+
+    # Each timing model names its grade inside, as in its path.
+    for grade in args.grades:
+        for corner in CORNERS:
+            path = handoff / "lib" / f"{args.top}_{grade}_{corner}.lib"
+            problem = grade_label(path, args.top, grade, corner) if path.is_file() and path.stat().st_size else None
+            if problem:
+                problems.append(f"lib/{path.name}: {problem}")
+
+    # The manifest lists every grade with its sign-off run.
+    manifest = handoff / "MANIFEST.txt"
+    if manifest.is_file():
+        text = manifest.read_text()
+        for grade in args.grades:
+            if not re.search(rf"^grade {grade}: sign-off run: ", text, re.M):
+                problems.append(f"MANIFEST.txt has no sign-off run of grade {grade}")
 
     # Anything else that was copied in, work/ aside, must not be empty either.
     listed = set(files)
@@ -268,7 +404,8 @@ def check_views(args):
         for problem in problems:
             print(f"     {problem}")
         return 1
-    print(f"PASS hand-off views in {handoff}: {total} expected views and reports present and not empty")
+    print(f"PASS hand-off views in {handoff}: {total} expected views and reports present and not empty, "
+          f"the models of grades {' and '.join(args.grades)} named by grade")
     return 0
 
 
@@ -276,9 +413,10 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
 
-    signoff = commands.add_parser("signoff", help="take parasitics and timing from a matching sign-off run")
+    signoff = commands.add_parser("signoff", help="take parasitics and timing from each grade's matching sign-off run")
     signoff.add_argument("--def", dest="def_file", required=True)
-    signoff.add_argument("--signoff", required=True)
+    signoff.add_argument("--grade", nargs=2, action="append", required=True, metavar=("GRADE", "RUN"),
+                         help="a grade and the folder of its whole sign-off run")
     signoff.add_argument("--top", default="fpn_corrector")
     signoff.add_argument("--out", required=True)
     signoff.set_defaults(run=take_signoff)
@@ -295,9 +433,18 @@ def main():
     timing.add_argument("--source")
     timing.add_argument("--sdc", nargs="*", default=[])
     timing.add_argument("--top", default="fpn_corrector")
+    timing.add_argument("--grade")
     timing.add_argument("--derate", help="folder of the aged and unaged setup reports at SS")
     timing.add_argument("--unaged-late", default="1.05")
     timing.set_defaults(run=summarize_timing)
+
+    ports = commands.add_parser("ports", help="worst slack from and to each port group of one grade")
+    ports.add_argument("ports", help="folder of the port reports by mode and corner")
+    ports.add_argument("--grade", required=True)
+    ports.add_argument("--sdc", nargs="*", default=[])
+    ports.add_argument("--spef-source", help="note of where the parasitics came from")
+    ports.add_argument("--top", default="fpn_corrector")
+    ports.set_defaults(run=summarize_ports)
 
     unaged = commands.add_parser("unaged-sdc", help="copy of an SDC with another global late cell derate")
     unaged.add_argument("sdc")
@@ -308,6 +455,7 @@ def main():
     check = commands.add_parser("check", help="fail on a missing or empty view or report")
     check.add_argument("handoff")
     check.add_argument("--top", default="fpn_corrector")
+    check.add_argument("--grades", nargs="+", default=["1000", "1100"])
     check.set_defaults(run=check_views)
 
     args = parser.parse_args()

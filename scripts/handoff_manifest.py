@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Manifest of the hand-off views: size and sha256 of each file, with the commit and the sign-off run behind them."""
+"""Manifest of the hand-off views: size and sha256 of each file, with the commit and each grade's sign-off run, SDCs and views."""
 
 import argparse
 import hashlib
@@ -52,13 +52,27 @@ def signoff_lines(signoff_dir, def_file, def_digest):
             f"sign-off judged: {same} ({def_file} sha256 {def_digest})"]
 
 
+def grade_lines(grade, signoff_dir, sdcs, def_file, def_digest, names, top):
+    """The sign-off run, SDCs and views of one grade, each line led by the grade."""
+    lines = signoff_lines(signoff_dir, def_file, def_digest)
+    lines.append("SDCs: " + ", ".join(f"sdc/{pathlib.Path(sdc).name}" for sdc in sdcs))
+    views = [name for name in names if name.startswith((f"lib/{top}_{grade}_", f"reports/{grade}/"))]
+    lines.append("views: " + (", ".join(views) if views else "none"))
+    return [f"grade {grade}: {line}" for line in lines]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("handoff", nargs="?", default="build/handoff")
     parser.add_argument("--def", dest="def_file", default="build/layout/final.def")
-    parser.add_argument("--signoff", default="build/signoff/fpn_corrector")
+    parser.add_argument("--grade", nargs="+", action="append", required=True, metavar="GRADE RUN SDC",
+                        help="a grade, the folder of its whole sign-off run and its SDCs")
+    parser.add_argument("--top", default="fpn_corrector")
     parser.add_argument("--out", help="the manifest file; standard output without it")
     args = parser.parse_args()
+    for grade in args.grade:
+        if len(grade) < 3:
+            parser.error(f"--grade {' '.join(grade)}: give the grade, its sign-off run and at least one SDC")
 
     handoff = pathlib.Path(args.handoff)
     out = pathlib.Path(args.out) if args.out else None
@@ -76,9 +90,12 @@ def main():
     status = git("status", "--porcelain").splitlines()
     untracked = sum(line.startswith("??") for line in status)
     tree = "clean" if not status else f"not clean: {len(status) - untracked} changed, {untracked} untracked"
-    lines = ["# Hand-off views of fpn_corrector, written by scripts/handoff_manifest.py",
+    lines = [f"# Hand-off views of {args.top}, written by scripts/handoff_manifest.py",
              f"commit: {commit} ({tree})"]
-    lines += signoff_lines(pathlib.Path(args.signoff), args.def_file, sha256(args.def_file))
+    def_digest = sha256(args.def_file)
+    names = [name for name, _, _ in files]
+    for grade, run, *sdcs in args.grade:
+        lines += grade_lines(grade, pathlib.Path(run), sdcs, args.def_file, def_digest, names, args.top)
     lines.append("")
     width = max(len(str(size)) for _, size, _ in files)
     lines.append(f"{'sha256':64}  {'bytes':>{width}}  path")
