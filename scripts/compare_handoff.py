@@ -13,9 +13,14 @@ from pathlib import Path
 
 TOP = "fpn_corrector"
 CORNERS = ("SS", "TT", "FF")
-VIEWS = ([f"{TOP}.gds", f"{TOP}.lef", f"{TOP}.v"] + [f"lib/{TOP}_{corner}.lib" for corner in CORNERS]
-         + [f"spef/{TOP}_{corner}.spef" for corner in CORNERS])
+VIEWS = [f"{TOP}.gds", f"{TOP}.lef", f"{TOP}.v"] + [f"spef/{TOP}_{corner}.spef" for corner in CORNERS]
 SHOWN = 5
+
+# A set of one grade names its models lib/fpn_corrector_CORNER.lib, and one of several grades
+# lib/fpn_corrector_GRADE_CORNER.lib, with the grade's reports in reports/GRADE/. Sets before
+# release 3.0 hold the 1.0 GHz grade alone.
+BASE_GRADE = "1000"
+MODEL = re.compile(rf"lib/{TOP}_(?:(\d+)_)?(SS|TT|FF)\.lib")
 
 
 def stop(message):
@@ -70,8 +75,37 @@ def hand_off_set(folder):
     for name in VIEWS:
         if name not in found:
             stop(f"view {folder / name} is missing")
+    models = {}
+    for name in found:
+        match = MODEL.fullmatch(name)
+        if match:
+            models.setdefault(match.group(1), {})[match.group(2)] = name
+    if not models:
+        models[None] = {}
+    if None in models and len(models) > 1:
+        stop(f"{folder}: models both with and without a grade in their names")
+    for grade, corners in models.items():
+        for corner in CORNERS:
+            if corner not in corners:
+                stop(f"view {folder / model_name(grade, corner)} is missing")
     commit = re.search(r"^commit: (\w{7})", text, re.M)
-    return digests, found, commit.group(1) if commit else "unknown"
+    return digests, found, commit.group(1) if commit else "unknown", models
+
+
+def model_name(grade, corner):
+    return f"lib/{TOP}_{grade}_{corner}.lib" if grade else f"lib/{TOP}_{corner}.lib"
+
+
+def canonical(name, graded):
+    """The name of a view in a set of several grades, so that a one-grade set's views pair with them."""
+    if not graded:
+        return name
+    match = MODEL.fullmatch(name)
+    if match and not match.group(1):
+        return model_name(BASE_GRADE, match.group(2))
+    if name == "reports/timing_aged.rpt":
+        return f"reports/{BASE_GRADE}/timing_aged.rpt"
+    return name
 
 
 def sha256(path):
@@ -506,15 +540,24 @@ def budgets(model, types, tables, pick):
     return {port: pick(values, key=lambda entry: entry[0]) for port, values in entries.items() if values}
 
 
-def budget_table(models, columns):
+def budget_table(models, columns, beside=None):
+    """Old and new budgets of each port group, with the new set's other grades in columns beside them."""
+    beside = beside or {}
     found = [[budgets(model, types, tables, pick) for model in models[corner]]
              for corner, _, types, tables, pick in columns]
-    header, rows, changes = ["Group"], [], [[] for _ in columns]
+    others = {grade: [[budgets(model, types, tables, pick) for model in pair[corner]]
+                      for corner, _, types, tables, pick in columns] for grade, pair in beside.items()}
+    header, rows = ["Group"], []
+    changes = [[] for _ in columns]
+    other_changes = {grade: [[] for _ in columns] for grade in beside}
     for corner, label, *_ in columns:
         header += [f"{corner} {label} old", f"{corner} {label} new", "Change", "Bit"]
-    for port in sorted(set().union(*(set(old) | set(new) for old, new in found))):
+        header += [f"{corner} {label} {grade}" for grade in beside]
+    ports = set().union(*(set(old) | set(new) for old, new in found),
+                        *(set(side) for sides in others.values() for _, side in sides))
+    for port in sorted(ports):
         cells = [literal(port)]
-        for (old, new), changed in zip(found, changes):
+        for index, ((old, new), changed) in enumerate(zip(found, changes)):
             # Take the change between the rounded values, so every row adds up as printed.
             before, after = (round(side[port][0], 1) if port in side else None for side in (old, new))
             cells += [f"{value:.1f}" if value is not None else "none" for value in (before, after)]
@@ -525,8 +568,16 @@ def budget_table(models, columns):
                 cells.append(f"{change:+.1f}" if change else "0.0")
                 changed.append((change, port, before, after, new[port][1]))
             cells.append(new[port][1][len(port):].strip("[]") if port in new else "")
+            for grade in beside:
+                reference, side = others[grade][index]
+                start = round(reference[port][0], 1) if port in reference else None
+                value = round(side[port][0], 1) if port in side else None
+                cells.append(f"{value:.1f}" if value is not None else "none")
+                if start is not None and value is not None:
+                    other_changes[grade][index].append((round(value - start, 1) + 0.0, port, start, value,
+                                                        side[port][1]))
         rows.append(cells)
-    return header, rows, changes
+    return header, rows, changes, other_changes
 
 
 def worst_change(changes, pick, text, none):
@@ -537,7 +588,13 @@ def worst_change(changes, pick, text, none):
             + f", now set by {literal(pin)}" * (pin != port) + ").")
 
 
-def port_timing(models):
+def port_timing(models, beside=None, grade=None, references=None):
+    """Budget tables of the old and new model of each corner, with the new set's other grades beside them.
+
+    beside holds the old and new model of each corner of another grade, the old one of the grade
+    that references names (the base grade where the old set lacks that grade)."""
+    references = references or {}
+    beside = {other: corners for other, corners in (beside or {}).items() if "SS" in corners and "FF" in corners}
     missing = [corner for corner in ("SS", "FF") if corner not in models]
     if missing:
         return [f"Not compared, because the {' and '.join(missing)} model{'s are' if len(missing) > 1 else ' is'} "
@@ -546,15 +603,68 @@ def port_timing(models):
              "Inputs give the largest setup constraint at SS and the largest hold constraint at FF, and outputs "
              "the largest clock-to-output delay at SS and the smallest at FF. The bit is the one that sets the "
              "new value."]
+    if beside:
+        lines[0] += (f" The old and new columns are grade {grade} of each set, and the columns headed "
+                     f"{' and '.join(beside)} give the new set's model of that grade, made with its own SDCs.")
     for columns, text, none in ((INPUT_BUDGETS, "The largest increase of a hold constraint at FF",
                                  "No hold constraint at FF increased."),
                                 (OUTPUT_BUDGETS, "The largest decrease of a minimum clock-to-output at FF",
                                  "No minimum clock-to-output at FF decreased.")):
-        header, rows, changes = budget_table(models, columns)
+        header, rows, changes, other_changes = budget_table(models, columns, beside)
         pick = columns[1][4]
-        lines += ["", *table(header, rows), "", worst_change(changes[1], pick, text, none)] if rows \
-            else ["", f"No port has {columns[0][1]} or {columns[1][1]} arcs."]
+        if not rows:
+            lines += ["", f"No port has {columns[0][1]} or {columns[1][1]} arcs."]
+            continue
+        lines += ["", *table(header, rows), "", worst_change(changes[1], pick, text, none)]
+        for other in beside:
+            reference = references.get(other, grade)
+            lines.append(worst_change(other_changes[other][1], pick,
+                                      f"{text} at grade {other}, against the old set's grade {reference},",
+                                      f"{none[:-1]} at grade {other} against the old set's grade {reference}."))
     return lines
+
+
+# Port slack of each grade, from the sets' port timing reports
+
+PORT_ROW = re.compile(r"(func|shift)\s+(in|out)\s+(\S+)\s+((?:\s*(?:-?\d+\.\d+|none)){4})(?:\s.*)?")
+
+
+def read_port_report(path):
+    """Slack at SS setup and FF hold of each functional port group, from a set's port timing report."""
+    lines = path.read_text().splitlines()
+    start = next((index for index, line in enumerate(lines) if line.startswith("mode ")), None)
+    if start is None:
+        stop(f"{path}: no table of port groups, cannot parse")
+    slacks = {}
+    for line in lines[start + 1:]:
+        if not line.strip():
+            break
+        match = PORT_ROW.fullmatch(line.rstrip())
+        if not match:
+            stop(f"{path}: cannot parse {line[:60]!r}")
+        mode, direction, group, values = match.groups()
+        ss_setup, _, _, ff_hold = values.split()
+        if mode == "func":
+            slacks[group] = (ss_setup, ff_hold)
+    if not slacks:
+        stop(f"{path}: no functional port group, cannot parse")
+    return slacks
+
+
+def port_slack(folder, found, grades):
+    """Lines of the port slack section, from the new set's reports of each grade."""
+    reports = {grade: read_port_report(folder / f"reports/{grade}/port_timing.rpt") for grade in sorted(grades)
+               if f"reports/{grade}/port_timing.rpt" in found}
+    if not reports:
+        return []
+    lines = ["Worst functional slack in ns at the ports of the new set, from its port timing report of each "
+             "grade (paths from each input group and to each output group, the grade's own SDC). Sets before "
+             "release 3.0 have no such report, so there is nothing to compare it with.", ""]
+    header = ["Group"] + [f"SS setup {grade}" for grade in reports] + [f"FF hold {grade}" for grade in reports]
+    groups = sorted(set().union(*reports.values()))
+    rows = [[literal(group)] + [reports[grade].get(group, ("none", "none"))[column] for column in (0, 1)
+                                for grade in reports] for group in groups]
+    return lines + table(header, rows)
 
 
 def table(header, rows):
@@ -672,28 +782,54 @@ def main():
     args = parser.parse_args()
     sets = [hand_off_set(args.old), hand_off_set(args.new)]
     readers = {".lef": read_lef, ".lib": read_liberty, ".v": read_netlist, ".spef": read_spef}
-    cache, compared, rows, moves, timing = {}, {}, [], [], {}
-    libraries = {f"lib/{TOP}_{corner}.lib": corner for corner in CORNERS}
+    cache, compared, rows, moves, timing, beside = {}, {}, [], [], {}, {}
     sections = {"Timing models": [], "Netlist": [], "SDC and register map": []}
 
-    names = sorted(sets[0][1] | sets[1][1], key=lambda name: (VIEWS.index(name) if name in VIEWS else len(VIEWS), name))
-    for name in names:
-        if name not in sets[0][1] or name not in sets[1][1]:
-            rows.append((name, "only new" if name in sets[1][1] else "only old", ""))
+    # Pair the views of the two sets by name. A one-grade set's models and aged report stand for
+    # the base grade of a set of several, and a grade that the old set lacks is compared with
+    # the old set's base grade.
+    graded = any(None not in models for _, _, _, models in sets)
+    grades = [{grade or BASE_GRADE for grade in models} for _, _, _, models in sets]
+    pairs = {}
+    for which, (_, found, _, _) in enumerate(sets):
+        for name in found:
+            pairs.setdefault(canonical(name, graded), [None, None])[which] = name
+    base = canonical(model_name(BASE_GRADE, "SS"), graded)
+    for key, (old_name, new_name) in pairs.items():
+        match = MODEL.fullmatch(key)
+        if match and old_name is None and new_name and match.group(1) not in grades[0] and BASE_GRADE in grades[0]:
+            pairs[key][0] = pairs[base.replace("_SS.lib", f"_{match.group(2)}.lib")][0]
+
+    def order(key):
+        name = pairs[key][1] or pairs[key][0]
+        match = MODEL.fullmatch(key)
+        return (VIEWS.index(name) if name in VIEWS else len(VIEWS) + (0 if match else 1), key)
+
+    for key in sorted(pairs, key=order):
+        old_name, new_name = pairs[key]
+        name = new_name or old_name
+        if old_name is None or new_name is None:
+            rows.append((name, "only new" if new_name else "only old", ""))
             continue
-        paths, suffix = [args.old / name, args.new / name], Path(name).suffix
+        paths, suffix = [args.old / old_name, args.new / new_name], Path(name).suffix
         digests = [sha256(path) for path in paths]
-        notes = [f"{which} file does not match its MANIFEST.txt" for which, digest, (listing, _, _)
-                 in zip(("old", "new"), digests, sets) if listing.get(name, digest) != digest]
-        notes += [f"not in the {which} MANIFEST.txt" for which, (listing, _, _) in zip(("old", "new"), sets)
-                  if name not in listing]
+        notes = [f"{which} file does not match its MANIFEST.txt" for which, digest, listed_name, (listing, *_)
+                 in zip(("old", "new"), digests, (old_name, new_name), sets) if listing.get(listed_name, digest) != digest]
+        notes += [f"not in the {which} MANIFEST.txt" for which, listed_name, (listing, *_)
+                  in zip(("old", "new"), (old_name, new_name), sets) if listed_name not in listing]
+        notes += [f"against the old {old_name}"] * (old_name != new_name)
         models = []
         for path, digest in zip(paths, digests):
             if suffix in readers and (suffix, digest) not in cache:
                 cache[suffix, digest] = readers[suffix](path)
             models.append(cache.get((suffix, digest)))
-        if name in libraries:
-            timing[libraries[name]] = models
+        match = MODEL.fullmatch(key)
+        if match:
+            grade, corner = match.group(1) or BASE_GRADE, match.group(2)
+            if grade == BASE_GRADE:
+                timing[corner] = models
+            else:
+                beside.setdefault(grade, {})[corner] = models
         same, changes = digests[0] == digests[1], ""
 
         if (suffix, *digests) in compared:
@@ -709,8 +845,9 @@ def main():
             changes, moves, sizes = compare_lef(*models), pin_moves(*models), [model.get("SIZE") for model in models]
         elif suffix == ".lib":
             changes, details = compare_liberty(*models)
-            corner = name.rsplit("_", 1)[-1][:-4]
-            sections["Timing models"].append((corner if details else f"{corner}: no limit, arc or attribute changed",
+            label = f"grade {grade}, {corner}" if graded else corner
+            label += f" against the old grade {BASE_GRADE}" * (grade not in grades[0])
+            sections["Timing models"].append((label if details else f"{label}: no limit, arc or attribute changed",
                                               details))
         elif suffix == ".v":
             changes, details = compare_netlist(*models)
@@ -727,7 +864,13 @@ def main():
         compared.setdefault((suffix, *digests), (same, name))
         rows.append((name, "same" if same else "differs", "; ".join(filter(None, [changes] + notes))))
 
+    def named(index):
+        return f"grade{'s' * (len(grades[index]) > 1)} {' and '.join(sorted(grades[index]))}"
+
     title = f"Hand-off sets {args.old} (commit {sets[0][2]}) and {args.new} (commit {sets[1][2]})"
+    if graded:
+        title = (f"Hand-off sets {args.old} (commit {sets[0][2]}, {named(0)}) and "
+                 f"{args.new} (commit {sets[1][2]}, {named(1)})")
     print(f"{title}\n{'=' * len(title)}\n")
     print("The content comparison leaves out the date stamps of the writers, which are the ``*DATE`` line of a SPEF "
           "file and the dates of the BGNLIB and BGNSTR records of a GDS file. Liberty tables on other breakpoints "
@@ -747,7 +890,12 @@ def main():
         print("\n".join(table(("Group", "Pins", "x move (um)", "y move (um)"), moves)))
 
     print(f"\nPort timing\n{'-' * 11}\n")
-    print("\n".join(port_timing(timing)))
+    references = {grade: grade if grade in grades[0] else BASE_GRADE for grade in beside}
+    print("\n".join(port_timing(timing, beside, BASE_GRADE, references)))
+    slack = port_slack(args.new, sets[1][1], grades[1])
+    if slack:
+        print(f"\nPort slack by grade\n{'-' * 19}\n")
+        print("\n".join(slack))
 
     for heading, items in sections.items():
         if items:

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""The hand-off comparison finds planted changes in small sets, and stops on a missing view or an unreadable file."""
+"""The hand-off comparison finds planted changes in small sets of one grade or two, and stops on a missing view or
+an unreadable file."""
 
 import hashlib
 import re
@@ -184,13 +185,28 @@ def gds(day):
                      record(0x0700), record(0x0400)]) + bytes(6)
 
 
-def build(folder, **changes):
+def build(folder, grades=None, **changes):
+    """A set of one grade, or with grades (each a grade and its own changes) a set of several."""
     values = {**BASE, **changes}
     for part in ("lib", "spef", "sdc", "regmap", "reports", "work"):
         (folder / part).mkdir(parents=True)
     for corner in ("SS", "TT", "FF"):
-        (folder / "lib" / f"{TOP}_{corner}.lib").write_text(liberty(corner, values))
+        if grades is None:
+            (folder / "lib" / f"{TOP}_{corner}.lib").write_text(liberty(corner, values))
         (folder / "spef" / f"{TOP}_{corner}.spef").write_text(spef(values["net_cap"], values["day"]))
+    for grade, own in (grades or {}).items():
+        (folder / "reports" / grade).mkdir()
+        (folder / "reports" / grade / "timing_aged.rpt").write_text(f"func SS setup 12.0 at grade {grade}\n")
+        setup = own.get("port_setup", "0.2000")
+        (folder / "reports" / grade / "port_timing.rpt").write_text(
+            f"Port timing of {TOP}, grade {grade}, by port group\n\n"
+            "mode   dir group                SS setup  SS hold   FF setup  FF hold   worst setup path at SS\n"
+            f"func   in  pix_in_data          {setup}    0.0300    0.3000    0.0150  pix_in_data[0] to q\n"
+            "func   in  scan_en                  none      none      none      none\n"
+            "shift  in  pix_in_data            0.1000    0.0300    0.3000    0.0100  pix_in_data[0] to q\n\n")
+        for corner in ("SS", "TT", "FF"):
+            model = liberty(corner, {**values, **own}).replace(f"{TOP}_{corner}", f"{TOP}_{grade}_{corner}")
+            (folder / "lib" / f"{TOP}_{grade}_{corner}.lib").write_text(model)
     (folder / f"{TOP}.lef").write_text(lef(values))
     (folder / f"{TOP}.v").write_text(netlist(values["gate"]))
     (folder / f"{TOP}.gds").write_bytes(gds(values["day"]))
@@ -198,7 +214,8 @@ def build(folder, **changes):
                                              "[get_ports core_clk]\nset_input_delay 0.2 -clock core_clk "
                                              "[get_ports pix_in_data*]\n")
     (folder / "regmap" / f"{TOP}_regs.csv").write_text("name,offset\nCTRL,0x0\n")
-    (folder / "reports" / "timing_aged.rpt").write_text("func SS setup 12.0\n")
+    if grades is None:
+        (folder / "reports" / "timing_aged.rpt").write_text("func SS setup 12.0\n")
     (folder / "work" / "scratch.log").write_text("not part of the set\n")
     write_manifest(folder)
     return folder
@@ -306,8 +323,57 @@ def main():
         (edited / "regmap" / f"{TOP}_regs.csv").write_text("name,offset\nCTRL,0x4\n")
         expect("edited after its manifest", edited, True, "new file does not match its MANIFEST.txt", "+CTRL,0x4")
 
+        # Sets of two grades against one of one grade, as release 3.0's against release 2.1's
+        text = expect("two grades, models alike", build(folder / "graded", grades={"1000": {}, "1100": {}}), True,
+                      "Hand-off sets", "grade 1000) and", "grades 1000 and 1100)",
+                      "columns headed 1100 give the new set's model of that grade")
+        for name, old_name in ((f"lib/{TOP}_1000_SS.lib", f"lib/{TOP}_SS.lib"),
+                               (f"lib/{TOP}_1100_FF.lib", f"lib/{TOP}_FF.lib"),
+                               ("reports/1000/timing_aged.rpt", "reports/timing_aged.rpt")):
+            if f"against the old {old_name}" not in row(text, name):
+                failures["two grades, models alike"] = f"{name} not paired with {old_name}\n{text}"
+        if row(text, "reports/1100/timing_aged.rpt").split()[1:2] != ["only"]:
+            failures["two grades, models alike"] = f"the 1.1 GHz report is not new alone\n{text}"
+        if tables(text, "Port timing") != [
+                {"``pix_in_data``": ["12.0", "12.0", "0.0", "0", "12.0", "4.0", "4.0", "0.0", "0", "4.0"]},
+                {"``pix_out_valid``": ["75.0", "75.0", "0.0", "75.0", "50.0", "50.0", "0.0", "50.0"]}]:
+            failures["two grades, models alike"] = f"port tables {tables(text, 'Port timing')}\n{text}"
+        if tables(text, "Port slack by grade") != [{"``pix_in_data``": ["0.2000", "0.2000", "0.0150", "0.0150"],
+                                                    "``scan_en``": ["none", "none", "none", "none"]}]:
+            failures["two grades, models alike"] = f"port slack {tables(text, 'Port slack by grade')}\n{text}"
+        text = expect("two grades, hold of one", build(folder / "graded_hold", grades={"1000": {}, "1100": {"hold": "9",
+                                                                                    "port_setup": "0.1090"}}),
+                      True, "No hold constraint at FF increased.",
+                      "The largest increase of a hold constraint at FF at grade 1100, against the old set's grade "
+                      "1000, is 5.0 ps, on ``pix_in_data`` (4.0 to 9.0 ps, now set by ``pix_in_data[1]``).",
+                      "grade 1100, FF against the old grade 1000")
+        if tables(text, "Port slack by grade")[0].get("``pix_in_data``") != ["0.2000", "0.1090", "0.0150", "0.0150"]:
+            failures["two grades, hold of one"] = f"port slack {tables(text, 'Port slack by grade')}\n{text}"
+        if tables(text, "Port timing")[:1] != [
+                {"``pix_in_data``": ["12.0", "12.0", "0.0", "0", "12.0", "4.0", "4.0", "0.0", "0", "9.0"]}]:
+            failures["two grades, hold of one"] = f"port tables {tables(text, 'Port timing')}\n{text}"
+        labels.append("two grades on both sides")
+        status, text = run(folder / "graded", folder / "graded_hold")
+        if status != 0 or "grades 1000 and 1100) and" not in text or "against the old lib" in text \
+                or "at grade 1100, against the old set's grade 1100, is 5.0 ps" not in text \
+                or "differs" not in row(text, f"lib/{TOP}_1100_FF.lib") or "differs" in row(text, f"lib/{TOP}_1000_FF.lib"):
+            failures["two grades on both sides"] = f"exit {status}\n{text}"
+
         # Bad inputs
         expect("missing folder", folder / "nowhere", False, "no hand-off folder")
+        partial = build(folder / "partial", grades={"1000": {}, "1100": {}})
+        (partial / "lib" / f"{TOP}_1100_FF.lib").unlink()
+        write_manifest(partial)
+        expect("one grade's model missing", partial, False, f"view {partial}/lib/{TOP}_1100_FF.lib is missing")
+        garbled = build(folder / "garbled", grades={"1000": {}, "1100": {}})
+        report = garbled / "reports" / "1100" / "port_timing.rpt"
+        report.write_text(report.read_text().replace("0.0300    0.3000    0.0150", "0.0300    0.3000"))
+        write_manifest(garbled)
+        expect("unparsed port timing report", garbled, False, "port_timing.rpt: cannot parse")
+        mixed = build(folder / "mixed", grades={"1100": {}})
+        shutil.copy(old / "lib" / f"{TOP}_SS.lib", mixed / "lib" / f"{TOP}_SS.lib")
+        write_manifest(mixed)
+        expect("models with and without a grade", mixed, False, "models both with and without a grade")
         missing = build(folder / "missing")
         (missing / "lib" / f"{TOP}_TT.lib").unlink()
         expect("missing view", missing, False, f"lib/{TOP}_TT.lib is listed in its MANIFEST.txt but missing")
