@@ -639,15 +639,27 @@ release``.
        to the L (see Outline and placement)
    * - fpn_corrector.v
      - the routed netlist with scan chains, a copy of final.v
-   * - lib/fpn_corrector_{SS,TT,FF}.lib
-     - timing models, one per corner, each written in a session with that
-       corner's libraries alone
+   * - lib/fpn_corrector_1000_{SS,TT,FF}.lib
+     - timing models of the 1.0 GHz grade, one per corner, each written in
+       a session with that corner's libraries alone from func.sdc. The
+       library name and its comment name the grade and the SDC
+   * - lib/fpn_corrector_1100_{SS,TT,FF}.lib
+     - the same for the 1.1 GHz grade, from func_1100.sdc
    * - spef/fpn_corrector_{SS,TT,FF}.spef
-     - parasitics of the routed block
+     - parasitics of the routed block, the same for both grades
    * - sdc/func.sdc, sdc/shift.sdc
-     - the block's constraints of both modes, with the aged derates
-   * - reports/timing_aged.rpt
-     - worst setup and hold slack of each mode and corner with its path
+     - the block's constraints of both modes at 1.0 GHz, with the aged
+       derates
+   * - sdc/func_1100.sdc, sdc/shift_1100.sdc
+     - the same at 1.1 GHz
+   * - reports/1000/timing_aged.rpt, reports/1100/timing_aged.rpt
+     - worst setup and hold slack of each mode and corner with its path,
+       and the setup at SS without the ageing derate, each from its
+       grade's SDCs and sign-off run
+   * - reports/1000/port_timing.rpt, reports/1100/port_timing.rpt
+     - worst setup and hold slack at SS and FF of the paths from each
+       input group and to each output group, in each mode, with the
+       grade's SDCs
    * - reports/clock_layers.rpt
      - the share of clock trunk wire on M6 and M7 for each clock
    * - regmap/fpn_corrector_regs.csv, regmap/fpn_corrector_regs.h
@@ -659,7 +671,8 @@ release``.
        its inputs (see Spare gates)
    * - MANIFEST.txt
      - every file of the set with its size and sha256, the commit that
-       built it and the sign-off run that judged the layout
+       built it and, for each grade, the sign-off run that judged the
+       layout, its verdict, the SDCs and the views made with them
 
 The parasitics and the timing report come from the whole sign-off run when
 that run judged the same final.def (its report holds the file's hash).

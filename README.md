@@ -369,8 +369,8 @@ whole run takes about 35 to 40 minutes on 8 threads.
 | `make path-classes STAGE=5_cts` | the worst setup slack of each path class at a placed or clock-tree stage, with the stage's own wire estimate (runs/grade_1100_trial.rst) |
 | `git checkout ed8d13d && make release THREADS=8` | release 2.1: release 2.0's layout rebuilt byte for byte and the revision 03 ECO made on it, both signed off at the release bars with their own configurations, the own checks of both and the hand-off set of the ECO (runs/release_2_1.rst) |
 | `git checkout 233d3d7 && make release THREADS=8` | release 2.0: its layout, the sign-off run at the release bars, the own checks and the hand-off set (runs/release_2_0.rst) |
-| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, the SDCs of both grades, the aged timing and clock-layer reports (timing views and reports from the 1.0 GHz run only), the register map and a manifest of the final layout in `build/handoff`, described in [doc/integration.rst](doc/integration.rst) |
-| `make compare-handoff OLD_HANDOFF=folder` | a reStructuredText table of the views that changed between that hand-off set and `build/handoff` (or NEW_HANDOFF): files, LEF pins, Liberty pins and arcs, netlist instances and SPEF nets, with tables of the pins that moved and of the port timing of the models |
+| `make handoff` | GDS, LEF, netlist, SPEF, the SDCs of both grades, the clock-layer report, the register map and the spare list once, and for each grade its Liberty at SS, TT and FF, aged timing report and port timing report from its own SDCs and sign-off run, with a manifest of the final layout in `build/handoff`, described in [doc/integration.rst](doc/integration.rst) |
+| `make compare-handoff OLD_HANDOFF=folder` | a reStructuredText table of the views that changed between that hand-off set and `build/handoff` (or NEW_HANDOFF): files, LEF pins, Liberty pins and arcs, netlist instances and SPEF nets, with tables of the pins that moved, of the port timing of the models by grade and of the port slack of each grade |
 | `make check-spares` | the spare gate list of the final DEF in `build/spares`, which fails on an unplaced spare, an input off its tie, a driven output, a spare on a scan net, or a cluster's mix or spread off the settings; with SPARES_USED a listed spare must be used and every other free |
 | `make regmap` | the register map view of revision 03 (CSV and C header) from the register tables of doc/interface.rst, and the config case made from it |
 | `make worst-paths` | the worst setup and hold paths of the whole run, summarized |
