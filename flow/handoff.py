@@ -318,7 +318,7 @@ def summarize_ports(args):
     print()
     print("Worst over every port group:")
     for mode in MODES:
-        for corner, check in (("SS", "setup"), ("FF", "hold")):
+        for corner, check in PORT_CHECKS:
             found = worst.get((mode, corner, check))
             if found:
                 print(f"{mode:6} {corner} {check:5} {found[0]:9.4f}  {found[1]} to {found[2]}")
