@@ -180,15 +180,23 @@ def scan_netlist(chains, flops, tie_one_enable=False):
 
 
 def handoff_folder(folder):
-    """A hand-off folder with every expected view present, each a line long."""
+    """A hand-off folder of both grades with every expected view present, each a line or two long."""
     files = ["fpn_corrector.gds", "fpn_corrector.lef", "fpn_corrector.v", "sdc/func.sdc", "sdc/shift.sdc",
-             "sdc/func_1100.sdc", "sdc/shift_1100.sdc", "reports/timing_aged.rpt", "reports/clock_layers.rpt", "spare_gates.csv", "MANIFEST.txt",
+             "sdc/func_1100.sdc", "sdc/shift_1100.sdc", "reports/clock_layers.rpt", "spare_gates.csv",
              "regmap/fpn_corrector_regs.csv", "regmap/fpn_corrector_regs.h"]
-    files += [f"lib/fpn_corrector_{corner}.lib" for corner in ("SS", "TT", "FF")]
     files += [f"spef/fpn_corrector_{corner}.spef" for corner in ("SS", "TT", "FF")]
+    files += [f"reports/{grade}/{report}" for grade in ("1000", "1100") for report in ("timing_aged.rpt", "port_timing.rpt")]
     for name in files:
         os.makedirs(os.path.dirname(os.path.join(folder, name)), exist_ok=True)
         write(folder, name, f"{name}\n")
+    for grade in ("1000", "1100"):
+        for corner in ("SS", "TT", "FF"):
+            os.makedirs(os.path.join(folder, "lib"), exist_ok=True)
+            write(folder, f"lib/fpn_corrector_{grade}_{corner}.lib",
+                  f"library (fpn_corrector_{grade}_{corner}) {{\n  comment : \"fpn_corrector at {corner}, grade {grade}, "
+                  "from its func SDC\";\n}\n")
+    write(folder, "MANIFEST.txt", "".join(f"grade {grade}: sign-off run: build/signoff/run_{grade}\n"
+                                          for grade in ("1000", "1100")))
     return folder
 
 
@@ -293,6 +301,10 @@ def main():
         outcomes.append(("hand-off views, one missing", run(views + [good_views]), run(views + [missing_views])))
         outcomes.append(("hand-off views, a grade's SDC missing", run(views + [good_views]),
                          run(views + [missing_grade])))
+        missing_model = handoff_folder(os.path.join(folder, "handoff_missing_model"))
+        os.remove(os.path.join(missing_model, "lib", "fpn_corrector_1100_FF.lib"))
+        outcomes.append(("hand-off views, the 1.1 GHz FF model missing", run(views + [good_views]),
+                         run(views + [missing_model])))
 
         check_tcl = tool_command("CHECK_TCL")
         slew = check_tcl + [os.path.join(SCRIPTS, "clock_slew.tcl")]
