@@ -152,8 +152,8 @@ XCHECK_FILES := $(RTL_FILES) $(SIM_MODELS) tb/fpn_xcheck_tb.sv
 # and port timing report (reports/GRADE/), all made from that grade's SDCs. Where that grade's
 # whole sign-off run judged this same final.def, its timing reports are the run's own and the
 # parasitics are the run's extraction. Otherwise each views session extracts the layout, and the
-# aged timing report comes from our own report_checks in a session per mode and corner. Port timing,
-# the unaged setup and the models always come from our own sessions, one per corner.
+# aged timing report comes from the project's own report_checks in a session per mode and corner. Port timing,
+# the unaged setup and the models always come from the project's own sessions, one per corner.
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_PORT_CORNERS := SS FF

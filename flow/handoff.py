@@ -235,7 +235,7 @@ def unaged_sdc(args):
 
 
 def summarize_unaged(derate_dir, late):
-    """Setup at SS with and without the ageing derate, both from our own sessions."""
+    """Setup at SS with and without the ageing derate, both from the project's own sessions."""
     print("Setup at SS without the ageing derate (not a signed-off figure)")
     print("Source: own report_checks at SS on the same layout and SS parasitics as above, once with the")
     print(f"SDC as it is (aged) and once with its late cell derate at {late} (unaged). The net, SRAM and")
