@@ -1,0 +1,111 @@
+=======================================
+The 1.1 GHz grade's bench at its clocks
+=======================================
+
+Until release 3.0 the testbench derived fabric_clk and reg_clk from the core
+period (1.25 and 10 times), so the 1.1 GHz grade's runs had them at 1.136 and
+9.09 ns and the power check could not take that workload at the grade's own
+1.25 and 10 ns. The testbench now reads optional plusargs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Plusarg
+     - Effect
+   * - ``+fabric_period_ns=P``
+     - fabric_clk period in ns (default 1.25 times the core period)
+   * - ``+reg_period_ns=P``
+     - reg_clk period in ns (default 10 times the core period)
+   * - ``+cases=FOLDER``
+     - folder that holds the runs' scripts (default tests/cases)
+
+design_1100.json gives every run of the grade ``+cases=tests/cases_1100
++fabric_period_ns=1.25 +reg_period_ns=10``, and sign-off adds
+``+period_ns=0.909``. Nothing else in the two testbench files changed.
+
+1.0 GHz runs before and after
+=============================
+
+``signoff run --only lock,design,bench`` of signoff/fpn_corrector.toml ran
+on the testbench before the change (a5bd9b4) and after it, each in a build
+folder of its own at 4 threads. Both gave bench 17 of 17 and the figures
+bench_latency_cycles=10 and bench_pixels_per_cycle=8. The twelve run logs are
+the same line for line, verdicts, NOTE and FIGURE lines and the clock probe's
+periods included, apart from the simulator's wall-clock lines and the source
+path printed with ``$finish``.
+
+1.0 GHz cases at the grade's clocks
+===================================
+
+With the new periods and the 1.0 GHz cases, 11 of the 12 runs passed.
+missing_resets failed on two source deadlines and no pixel::
+
+    ERROR map 8996.4 ns: block 2 (line0) completed after its deadline, pixel event 20
+    ERROR map 21723.9 ns: block 6 (line0) completed after its deadline, pixel event 47
+    NOTE test missing_resets: 14848 beats sent, 0 pixel errors, 2 map errors, 0 control errors
+
+Both blocks are the next frame's first block after a fabric reset at beat 300
+of a mapped line. Its deadline is the end of the frame's last mapped line, 852
+core cycles after the reset: 852 ns at 1.0 GHz and 774.5 ns at 1.1 GHz. The
+testbench's source first finishes the block it was sending when the reset came
+(up to 41 groups, 328 beats, which the fill discards), then resends the
+frame-marked block (41 groups, 410 ns at 800 MHz). The design took the
+resent block at full rate: the source restarted at 8,586.4 ns and the block
+was complete at 8,996.4 ns, 328 beats of 1.25 ns. About 840 ns of source time
+fits the 852 ns at 1.0 GHz and not the 774.5 ns at 1.1 GHz, so the case breaks
+the interface's condition that the source sends its blocks in time, and the
+design does not fail it.
+
+blocks passed, although its frame D has maximum blocks from a source that
+idles one beat in eight, more than the grade allows. Its four lines are too
+few for that source to fall behind.
+
+The grade's cases
+=================
+
+``python3 -m model.generate --grade 1100`` writes the grade's twelve runs to
+tests/cases_1100. Ten are the same as the 1.0 GHz cases. Two differ:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Case
+     - Change
+   * - blocks
+     - frame D: eight lines of 56-group blocks, from a source that idles one
+       beat in 26 (about 17 idle fabric cycles in a 448-beat block)
+   * - missing_resets
+     - both fabric resets at beat 100 of their line, 1,052 core cycles
+       (956 ns) before the deadline
+
+The grade's bench, ``signoff run --only lock,design,bench,rebuilt`` of
+signoff/fpn_corrector_1100.toml at ed8b2e9, passed 17 of 17 at 0.909, 1.25
+and 10 ns, and its rebuilt check compared all 36 committed case files with
+those that make regmap writes (38 of 38 items with the register map views).
+
+The grade's frame D was also written with other idle rates, by patching the
+generator's setting in memory in scratch runs (not committed). Each ran the
+blocks run at the grade's clocks:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Source idles one beat in
+     - blocks run
+   * - 8
+     - BENCH FAIL: blocks 18 to 20 (lines 5 to 7) late, and lines corrected
+       with the wrong block from frame 3, line 8
+   * - 12, 16, 20
+     - BENCH PASS
+   * - 26 (committed)
+     - BENCH PASS
+
+The run shows that maximum blocks at the grade's allowance are used without
+underruns over a frame of eight lines, and that a source at the 1.0 GHz
+allowance falls behind within it. An eight-line frame does not separate one
+beat in 12 from one beat in 26, because the source starts it up to a block
+ahead. A frame long enough for that would need over 20 maximum blocks in a
+row, which the bench's 40-second budget was not spent on.
