@@ -1488,10 +1488,11 @@ period and the 909 ps bounds). Synthesis and every layout stage are built to
 the grade's functional SDC, since it is the tighter one, and both sign-off
 configurations judge the same final database. make signoff and make release
 run both, with the own checks for each (GRADE=1100 points them at the
-grade's run). The locked testbench derives fabric_clk and reg_clk from the
-core period, so the grade's bench runs them at 1.136 and 9.09 ns, in the
-same ratios to the core clock as at 1.0 GHz. The grade's own 1.25 and 10 ns
-are judged by sign-off's timing checks.
+grade's run). The grade's bench runs all three clocks at the grade's own
+periods (0.909, 1.25 and 10 ns), which the testbench takes from plusargs,
+and reads the grade's cases in tests/cases_1100. So the power check takes
+the grade's workload at the grade's clocks, and coverage, mutants and the
+gate-level runs use that bench too (runs/grade_bench_1100.rst).
 
 The no-underrun rule of *fpn_corrector interface*, Map stream interface, is
 stated in core cycles and does not change: a mapped line needs at least 128
@@ -1503,6 +1504,17 @@ may idle about 17 fabric cycles in such a block (one beat in 26), not one
 beat in eight as at 1.0 GHz (see Sizes and margins). The ring still keeps
 up, since a maximum block takes 616 of the 737 cycles between a block's
 release and the pre-fill of the block two lines on.
+
+The cases are written in core cycles, so two of them are written again for
+the grade (``python3 -m model.generate --grade 1100``). In blocks, a frame
+of eight maximum blocks comes from a source that idles one beat in 26, and
+every block meets its deadline. The same frame at one beat in eight falls
+behind from its sixth line. In missing_resets the fabric resets come at beat
+100 of their line instead of 300. From beat 300 the testbench's source,
+which finishes the block it was sending before it resends the next frame's
+first block, needs about 840 ns for both, and the deadline is 774.5 ns
+away at 1.1 GHz. The design takes the resent block at full rate, and no
+pixel is wrong in that run.
 
 A slot under 640 cycles is outside the interface's promise. Its lines start
 after fewer idle cycles, and pre-fill needs about 31 of them (in one bench
@@ -1596,10 +1608,8 @@ the window.
      - 52.28% and 51.99%
      - 52.34% and 52.06%
 
-The specification's limits still cap the die at 51,411.2 um2, release 2.0's
-box. The grade's netlist does not fit that box at 52%, so the 1.0 GHz
-configuration's die-area goal fails on the new box and is listed as pending
-with its figure. The grade's limits have no die-area goal.
+The specification's limits cap the die of both configurations at
+52,471.21 um2, the box of this outline.
 
 **RTL freeze.** The RTL is frozen at commit 14044f0 (rtl/ has not changed
 since), and the outline that it fixes is the 84-row L of commit 2fe8a15.
