@@ -39,6 +39,7 @@ fpn_corrector_1100,exceptions,22
 fpn_corrector_1100,hold_slack_ns,0.013086
 fpn_corrector_1100,max_delays_ns,0.909
 fpn_corrector_1100,period_ns,0.909
+fpn_corrector_1100,power_mw,99.2036
 fpn_corrector_1100,setup_slack_ns,0.032988
 fpn_corrector_1100,synth_cells,63885
 fpn_corrector_1100,timed_endpoints,71956
