@@ -95,3 +95,73 @@ scan_en is held at 0.
 The ECO stage pads hold to 12 ps on its own extraction (see eco_hold_margin.rst), which lands
 at 13.3 ps in sign-off. The worst shift-mode hold at FF is the same hop. More margin would
 take a larger ECO margin. The last step, from 6.3 to 13.3 ps, took about 1,500 buffers.
+
+Release 3.0
+-----------
+
+The sections above are release 1.0's. The paths below come from the whole sign-off runs of both
+configurations with ``--record`` on the frozen RTL's layout (final.def a7d30c49...aaddf218), as
+``make worst-paths GRADE=1000`` and ``GRADE=1100`` summarized them. Both runs read the same
+database and extraction, so the setup paths are the same in both and differ by the 91 ps of the
+core period. Hold does not depend on the period.
+
+Setup at SS, func mode, at 1.0 and 1.1 GHz::
+
+    1. slack +124.0 / +33.0 ps  group core_clk
+       from slice[4].u_slice.u_lane.part3_s7[0]$_DFF_P_
+       to   slice[4].u_slice.u_lane.product_high_s8[25]$_DFF_P_
+       depth 29 cells (2 buffers); largest stages (ps): SDFHx1_ASAP7_75t_L 78, AO331x1_ASAP7_75t_L 51, XOR2x2_ASAP7_75t_L 46
+    2. slack +124.1 / +33.1 ps  group core_clk
+       from slice[4].u_slice.u_lane.gain_s6[11]$_DFF_P_
+       to   slice[4].u_slice.u_lane.part3_s7[21]$_DFF_P_
+       depth 28 cells (3 buffers); largest stages (ps): SDFHx4_ASAP7_75t_L 69, OA332x1_ASAP7_75t_L 48, MAJx2_ASAP7_75t_L 42
+    3. slack +124.8 / +33.8 ps  group core_clk
+       from slice[3].u_slice.u_lane.gain_s6[11]$_DFF_P_
+       to   slice[3].u_slice.u_lane.part3_s7[21]$_DFF_P_
+       depth 27 cells (2 buffers); largest stages (ps): SDFHx2_ASAP7_75t_SL 68, MAJx2_ASAP7_75t_R 48, OA332x1_ASAP7_75t_L 46
+    4. slack +126.3 / +35.3 ps  group core_clk
+       from slice[7].u_slice.u_dark_decoder.words_held[2]$_SDFF_PP0_
+       to   slice[7].u_slice.u_dark_decoder.bit_position[5]$_SDFF_PP0_
+       depth 24 cells (2 buffers); largest stages (ps): SDFHx2_ASAP7_75t_SL 70, AO331x1_ASAP7_75t_L 55, AO332x1_ASAP7_75t_L 54
+    5. slack +126.9 / +35.9 ps  group core_clk
+       from slice[5].u_slice.u_lane.part3_s7[0]$_DFF_P_
+       to   slice[5].u_slice.u_lane.product_high_s8[25]$_DFF_P_
+       depth 27 cells (0 buffers); largest stages (ps): SDFHx2_ASAP7_75t_L 84, MAJx2_ASAP7_75t_L 39, MAJx2_ASAP7_75t_L 38
+
+Setup at SS, shift mode: +238.2 ps at 1.0 GHz and +147.2 ps at 1.1 GHz, from fabric_rst_n to
+u_fill.entry_done[3] (23 cells), bounded by one core period as in release 1.0.
+
+Hold at FF, func mode, both grades::
+
+    1. slack +13.1 ps  group fabric_clk
+       from map_tdata[42]
+       to   u_fill.u_fifo.storage[4][42]$_DFFE_PP_
+       depth 3 cells (2 buffers); largest stages (ps): HB2xp67_ASAP7_75t_R 21, BUFx3_ASAP7_75t_R 16, in 0
+    2. slack +13.2 ps  group fabric_clk
+       from map_tdata[29]
+       to   u_fill.u_fifo.storage[7][29]$_DFFE_PP_
+    3. slack +13.3 ps  group core_clk
+       from u_tracker0.g_lane[2].target_s4[15]$_DFF_P_
+       to   slice[2].u_slice.u_lane.dark_low_s4[15]$_DFF_P_
+
+The worst shift-mode hold at FF is path 1 again.
+
+**Gain product (paths 1, 2, 3 and 5).** The two stages of the split product now limit the
+design: the partial products in stage 6 to 7 (gain_s6 to part3_s7, a 20 x 4-bit array of
+majority and AO/OA cells) and the pair sum with the final add in stage 7 to 8 (part3_s7 to
+product_high_s8). Both stages are within 1 ps of each other, so the split is balanced, and
+slices 3 to 5 are the worst. The next step would be SLVT cells on these cones, since the SLVT
+share is 9.1% against a cap of 32%, then Booth recoding of the partial products. The latency
+is 10 of the 12 cycles the specification allows, so one more stage is available, at the cost
+of a register rank in every lane.
+
+**Decode loop (path 4).** The decoder's leading-one detect, length add and funnel shift close
+in one cycle with 35.3 ps at 1.1 GHz. The next step would be SLVT cells on the loop, then
+computing the next code's length from the held words one cycle ahead.
+
+**Map stream hold (hold paths 1 and 2).** Each map_tdata bit goes from the port through one
+hold buffer and one buffer to a fill FIFO entry. The path is the port's budget with no clock
+tree between, so it does not change with the core clock. The ECO stage pads hold to 15 ps on
+the project's own extraction, and sign-off reads 13.1 ps. A higher pad for the map stream's
+input paths alone would give them margin, since the hold buffer already there adds 21 ps at FF
+and at most 128 such paths exist.
