@@ -24,12 +24,15 @@ DEPTH = [MAP_FIFO_DEPTH]
 # Source timing of each speed grade, by core clock in MHz
 # The scripts count core cycles, while the map stream runs at 800 MHz in both grades. At 1.1 GHz a
 # maximum block leaves only about 17 idle fabric cycles in its 640-cycle slot, so the slow source
-# idles one beat in 26 there, over a frame long enough that one beat in eight would fall behind.
+# idles one beat in 26 there, over a frame long enough that one beat in 12 falls behind.
 # A fabric reset at beat 300 leaves the restarting source too little time at 1.1 GHz to finish
-# the block it was sending and resend the next frame's first block, so the cut comes at beat 100.
+# the block it was sending and resend the next frame's first block, so the cut comes at beat 100,
+# and the rest of that line is checked exactly.
 GRADES = {
-    1000: {"idle_every": 8, "slow_lines": 4, "fabric_cut_beat": 300, "out": "tests/cases"},
-    1100: {"idle_every": 26, "slow_lines": 8, "fabric_cut_beat": 100, "out": "tests/cases_1100"},
+    1000: {"idle_every": 8, "slow_lines": 4, "fabric_cut_beat": 300, "fabric_cut_exact": False,
+           "out": "tests/cases"},
+    1100: {"idle_every": 26, "slow_lines": 32, "fabric_cut_beat": 100, "fabric_cut_exact": True,
+           "out": "tests/cases_1100"},
 }
 GRADE = [GRADES[1000]]
 
@@ -1180,6 +1183,7 @@ def main(argv=None):
     args = parser.parse_args(argv)
     DEPTH[0] = args.depth
     GRADE[0] = GRADES[args.grade]
+    Scenario.fabric_cut_exact = GRADE[0]["fabric_cut_exact"]
     out = args.out or GRADE[0]["out"]
     command = COMMAND if args.grade == 1000 else f"{COMMAND} --grade {args.grade}"
     names = args.tests or list(TESTS)

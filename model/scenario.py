@@ -56,6 +56,10 @@ class MapItem:
 
 
 class Scenario:
+    # A fabric reset leaves the line in progress exact (interface, Resets). The 1.0 GHz cases check
+    # only its latency and flags, and keep that, because they are locked as written.
+    fabric_cut_exact = False
+
     def __init__(self, name, seed, title):
         self.name = name
         self.title = title
@@ -446,7 +450,7 @@ class Scenario:
                 if cut[1]:
                     modes[beat:] = MODE_RAW
                     expected = raw.copy()
-                elif cut[2]:
+                elif cut[2] and not self.fabric_cut_exact:
                     modes[beat:] = np.where(modes[beat:] == MODE_RAW, MODE_RAW, MODE_NONE)
                     self.unspecify_last_beat()
             delay = idle if beat == 0 else 1 + gaps.get(beat, 0)

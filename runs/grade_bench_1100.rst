@@ -65,7 +65,7 @@ The grade's cases
 =================
 
 ``python3 -m model.generate --grade 1100`` writes the grade's twelve runs to
-tests/cases_1100. Ten are the same as the 1.0 GHz cases. Two differ:
+tests/cases_1100. Nine are the same as the 1.0 GHz cases. Three differ:
 
 .. list-table::
    :header-rows: 1
@@ -74,16 +74,31 @@ tests/cases_1100. Ten are the same as the 1.0 GHz cases. Two differ:
    * - Case
      - Change
    * - blocks
-     - frame D: eight lines of 56-group blocks, from a source that idles one
+     - frame D: 32 lines of 56-group blocks, from a source that idles one
        beat in 26 (about 17 idle fabric cycles in a 448-beat block)
    * - missing_resets
      - both fabric resets at beat 100 of their line, 1,052 core cycles
-       (956 ns) before the deadline
+       (956 ns) before the deadline, and the rest of that line checked
+       exactly
+   * - fabric_reset, reset_min
+     - the rest of the line in which a fabric reset comes is checked
+       exactly, where the 1.0 GHz cases check only its latency and flags
+
+The first version of the grade's cases had eight lines in frame D and kept
+the 1.0 GHz checks after a fabric reset. A review found that eight maximum
+blocks do not pin the allowance, because the source starts the frame up to
+a block ahead, and that the interface promises the line in progress
+undisturbed by a fabric reset while no case checked its pixels. Both were
+changed in the generator.
 
 The grade's bench, ``signoff run --only lock,design,bench,rebuilt`` of
-signoff/fpn_corrector_1100.toml at ed8b2e9, passed 17 of 17 at 0.909, 1.25
-and 10 ns, and its rebuilt check compared all 36 committed case files with
-those that make regmap writes (38 of 38 items with the register map views).
+signoff/fpn_corrector_1100.toml, passed 17 of 17 at the grade's clocks, and
+its rebuilt check compared all 36 committed case files with those that
+make regmap writes. The testbench's 1 ps resolution rounds the core half
+period, so the runs apply 0.91 ns where the configuration gives 0.909 ns.
+The blocks, missing_resets, fabric_reset, reset_min and workload runs also
+pass at ``+period_ns=0.908`` in scratch runs, which brackets the grade's
+period.
 
 The grade's frame D was also written with other idle rates, by patching the
 generator's setting in memory in scratch runs (not committed). Each ran the
@@ -94,18 +109,19 @@ blocks run at the grade's clocks:
    :widths: 30 70
 
    * - Source idles one beat in
-     - blocks run
+     - blocks run with 32 lines in frame D
    * - 8
-     - BENCH FAIL: blocks 18 to 20 (lines 5 to 7) late, and lines corrected
-       with the wrong block from frame 3, line 8
-   * - 12, 16, 20
-     - BENCH PASS
+     - BENCH FAIL: 6 late blocks, 2,004 pixel errors
+   * - 12
+     - BENCH FAIL: 8 late blocks, 2,003 pixel errors
+   * - 16
+     - BENCH FAIL: 11 late blocks, 1,995 pixel errors
+   * - 20
+     - BENCH FAIL: 2 late blocks, no pixel error
    * - 26 (committed)
      - BENCH PASS
 
-The run shows that maximum blocks at the grade's allowance are used without
-underruns over a frame of eight lines, and that a source at the 1.0 GHz
-allowance falls behind within it. An eight-line frame does not separate one
-beat in 12 from one beat in 26, because the source starts it up to a block
-ahead. A frame long enough for that would need over 20 maximum blocks in a
-row, which the bench's 40-second budget was not spent on.
+So maximum blocks at the grade's allowance are used without underruns over
+32 lines, and a source that idles one beat in 20 already misses deadlines.
+With eight lines in frame D, one beat in 12, 16 and 20 had passed and one
+in eight had failed.
