@@ -342,7 +342,7 @@ CASES_DIR := $(BUILD)/cases
 .PHONY: regmap
 regmap:
 	$(PYTHON) scripts/regmap.py doc/interface.rst --out $(REGMAP_DIR)
-	$(PYTHON) -m model.generate config --out $(CASES_DIR)
+	$(PYTHON) -m model.generate --out $(CASES_DIR)
 	$(PYTHON) -m model.generate --grade 1100 --out $(CASES_DIR)_1100
 gds signoff release handoff: regmap
 
@@ -409,13 +409,13 @@ release: $(SYNTH_DIR)/$(TOP).v $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds
 	exit $$status
 	$(MAKE) handoff BUILD=$(BUILD) THREADS=$(THREADS)
 
-bench:
-	$(call signoff_run,1000) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench
+bench: regmap
+	$(call signoff_run,1000) --only lock,design,bench,coverage,mutants,rebuilt --out $(BUILD)/signoff/bench
 
 # The 1.1 GHz grade's bench runs its own cases at the grade's three clocks. Coverage and mutants
 # of the 1.0 GHz bench are judged above, and the grade's in its whole run.
-bench-1100:
-	$(call signoff_run,1100) --only lock,design,bench --out $(BUILD)/signoff/bench_1100
+bench-1100: regmap
+	$(call signoff_run,1100) --only lock,design,bench,rebuilt --out $(BUILD)/signoff/bench_1100
 
 # Continuous integration
 ci: bench xcheck place equivalence-place signoff-early check-floorplan check-selftest bench-1100

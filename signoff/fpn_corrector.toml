@@ -120,14 +120,15 @@ scheme = "qualified"
 from = ["u_status_cdc.snapshot_*"]
 reason = "status snapshot, taken by the register side only after the request toggle arrives"
 
-# Views made from the register table of the interface document by make regmap
+# Views made by make regmap: the register map from the interface document's register table, and
+# the test cases from the model
 [[rebuilt]]
 committed = "doc/regmap/*"
 built = "$build/regmap/*"
 
 [[rebuilt]]
-committed = "tests/cases/config/control.txt"
-built = "$build/cases/config/control.txt"
+committed = "tests/cases/*/*.txt"
+built = "$build/cases/*/*.txt"
 
 # Planted faults for the project's own checks
 [[fault]]

@@ -124,7 +124,8 @@ scheme = "qualified"
 from = ["u_status_cdc.snapshot_*"]
 reason = "status snapshot, taken by the register side only after the request toggle arrives"
 
-# Views made from the register table of the interface document by make regmap
+# Views made by make regmap: the register map from the interface document's register table, and
+# the test cases from the model
 [[rebuilt]]
 committed = "doc/regmap/*"
 built = "$build/regmap/*"
@@ -136,6 +137,5 @@ built = "$build/cases_1100/*/*.txt"
 # The planted faults test the bench and the own checks, which do not change with the grade, so they
 # are planted in the 1.0 GHz configuration alone.
 
-# runs/signoff.csv holds the figures of the 1.0 GHz configuration alone. The record check looks up
-# this configuration's name there and fails until a whole run of the grade's layout is recorded
-# with --record.
+# runs/signoff.csv holds the figures of both configurations, each under its own name, from whole
+# runs with --record on the same layout.
