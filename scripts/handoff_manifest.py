@@ -2,6 +2,7 @@
 """Manifest of the hand-off views: size and sha256 of each file, with the commit and each grade's sign-off run, SDCs and views."""
 
 import argparse
+import datetime
 import hashlib
 import json
 import os
@@ -47,8 +48,19 @@ def signoff_lines(signoff_dir, def_file, def_digest):
         same = "the same final.def"
     else:
         same = "another final.def, not this one"
+    # The run's own sources, against this checkout, tell whether the run was made on this commit
+    sources = sorted(name for name in inputs if not name.startswith("build" + os.sep))
+    changed = [name for name in sources if not os.path.isfile(name) or sha256(name) != inputs[name]]
+    made = datetime.datetime.fromtimestamp(report.stat().st_mtime, datetime.timezone.utc)
+    bars = "at the release bars" if data.get("release") else "not at the release bars"
+    if changed:
+        listed = ", ".join(changed[:5]) + (f" and {len(changed) - 5} more" if len(changed) > 5 else "")
+        origin = f"{len(changed)} of its {len(sources)} source files differ from this checkout ({listed})"
+    else:
+        origin = f"all {len(sources)} of its source files as in this checkout"
     return [f"sign-off run: {signoff_dir}",
             f"sign-off verdict: {data.get('verdict', 'none')} {data.get('name', '')} ({counts})",
+            f"sign-off made: {made:%Y-%m-%d %H:%M} UTC, {bars}, {origin}",
             f"sign-off judged: {same} ({def_file} sha256 {def_digest})"]
 
 
