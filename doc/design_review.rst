@@ -26,7 +26,14 @@ findings. For release 3.0 (the 1.1 GHz grade), the plan's Release 3.0
 section, the grade's configuration and SDCs, the RTL changes for speed and
 the sign-off reports of the first full pass were read against the
 specification and the grade's requirements, and R4-1 to R4-7 are its
-findings. The split gain product was proved equal to the two-part one for
+findings. A second review of release 3.0 read the specification, the plan's
+Release 3.0 section, the testbench change, the grade's cases and generator,
+the whole sign-off runs of both grades with --record on the frozen RTL's
+layout, and the hand-off scripts with a set built from the first pass. It
+rebuilt the testbench before and after its change, ran all twelve 1.0 GHz
+runs on both (the same logs but for wall-clock lines), ran the grade's
+runs at the grade's clocks, and tried longer frames and exact checks in
+scratch copies of the generator. R4-8 to R4-17 are its findings. The split gain product was proved equal to the two-part one for
 every difference and gain by a SAT proof in a scratch copy, and a random
 lane-level comparison, a four-state simulation of the RTL with unknown data
 and flags while pix_in_valid is low (latency 10 on every beat, no unknown
@@ -520,27 +527,25 @@ grid and IR drop checks that DR-9 also names passed in the release 1.0 run
      - ECO sign-off equiv, coverage and mutants
    * - R4-1
      - The grade's power and IR drop cannot be judged. The locked testbench
-       derives fabric_clk and reg_clk from the core period, so its workload
-       at 0.909 ns runs them at 1.136 and 9.09 ns, and the power check takes
-       no clock faster than the SDC's (power fails, ir cannot run).
+       derived fabric_clk and reg_clk from the core period, so its workload
+       at 0.909 ns ran them at 1.136 and 9.09 ns, and the power check takes
+       no clock faster than the SDC's (power failed, ir could not run).
      - high
-     - Listed in signoff/pending with estimates: the check's own instance
-       table at those clocks with the grade's SRAM power gives 100.08 mW,
-       and the 1.0 GHz drop scaled with power about 1.22%. A wrapper bench
-       that sets the grade's periods was tried, but the power check takes
-       only the main bench's runs. Only a testbench that takes those periods
-       would close it.
-     - 1.1 GHz sign-off power and ir (failing, pending)
+     - The testbench takes the fabric and register periods from plusargs,
+       and the grade's runs give them as 1.25 and 10 ns. The power check
+       now takes the grade's workload at the grade's clocks, and its
+       pending rows were removed.
+     - 1.1 GHz sign-off power and ir (99.20 mW, 1.24%), runs/grade_bench_1100.rst
    * - R4-2
-     - The 1.0 GHz die-area goal fails: 52,736 um2 in the first full pass
+     - The 1.0 GHz die-area goal failed: 52,736 um2 in the first full pass
        (52,471 um2 for the frozen RTL) against release 2.0's box of 51,411
        um2.
      - high
      - No fix in the RTL: revision 03 synthesized at 909 ps already filled
        that box to 52.42% before any speed change. The L is sized for the
-       specification's 52% starting utilization, and the goal is listed in
-       signoff/pending.
-     - 1.0 GHz sign-off goals (failing, pending), make check-floorplan
+       specification's 52% starting utilization, and the limits of both
+       configurations now name this outline's box (52,471.21 um2).
+     - sign-off goals of both configurations, make check-floorplan
    * - R4-3
      - Revision 03 now has two latencies, 9 cycles in release 2.1 and 10 in
        release 3.0, behind the same ID, while the interface said that every
@@ -565,22 +570,116 @@ grid and IR drop checks that DR-9 also names passed in the release 1.0 run
        frame of such blocks missed its deadlines at 0.909 and 1.25 ns while
        it passed at 1.0 GHz and at the bench's 1.136 ns fabric clock.
      - medium
-     - The plan gives the allowance at 1.1 GHz, about 17 idle fabric cycles
-       in a maximum block. No bench run has the grade's clock ratio, since
-       the locked testbench derives the fabric clock from the core's.
-     - scratch simulation only (open)
+     - The interface gives the allowance of each grade (Map stream
+       interface), and the grade's bench runs at its own clocks with a
+       frame of 32 maximum blocks from a source that idles one beat in 26
+       (R4-10).
+     - +test=blocks of the grade's bench
    * - R4-6
      - The hand-off set has no timing views or aged reports at 1.1 GHz.
      - medium
-     - Open for release 3.0: the set carries the grade's SDCs, and the
-       integration notes say that its views are the 1.0 GHz ones.
-     - none yet (open)
+     - The set holds timing models, aged timing and port timing for each
+       grade, made with that grade's SDCs and sign-off run, and each model
+       names its grade and SDC inside. The completeness check fails when a
+       grade's view is missing.
+     - make handoff in the release run, tests/handoff_manifest_test.py
    * - R4-7
      - The plan gave 3.3% for the growth in cell area (4.2%), the trial
        record cited a record not yet written, the interface gave core_clk
        as 1.0 GHz only, and the 1.0 GHz record check compares with release
        2.0's figures.
      - low
-     - Corrected. The record check is listed in signoff/pending until the
-       layout closes.
+     - Corrected. The record check was listed in signoff/pending until the
+       layout closed, and both configurations were then recorded.
+     - reading, sign-off record
+   * - R4-8
+     - The README, the design review, a comment of the grade's configuration,
+       the interface's Revisions rows and a line of the integration notes
+       still gave the first pass's status (die-area goal failing, power and
+       IR not judged, views of 1.0 GHz only, make regmap of revision 02).
+     - medium
+     - Rewritten for the release run.
      - reading
+   * - R4-9
+     - The interface gave no idle allowance for the map source in either
+       grade, so a source built to the 1.0 GHz margin (one beat in eight)
+       falls behind at 1.1 GHz with no rule that it breaks.
+     - medium
+     - The Map stream interface section gives both: one beat in eight at
+       1.0 GHz, about 17 fabric_clk cycles a 56-group block (one beat in
+       26) at 1.1 GHz.
+     - +test=blocks of the grade's bench
+   * - R4-10
+     - The grade's blocks run had eight maximum blocks, which a source that
+       idles one beat in 12 also passed, since the source starts a block
+       ahead. A 32-block frame adds about half a second of simulation.
+     - medium
+     - Frame D of the grade's blocks run has 32 maximum blocks. In scratch
+       runs of that frame at the grade's clocks, one idle beat in 8, 12, 16
+       and 20 fail (late blocks) and one in 26 passes.
+     - +test=blocks of the grade's bench, runs/grade_bench_1100.rst
+   * - R4-11
+     - No case checks the pixels of the line in progress after a fabric
+       reset, which the interface promises undisturbed, and moving the
+       grade's resets to beat 100 took 400 more exact checks out.
+     - medium
+     - The grade's cases check the rest of that line exactly (fabric_reset,
+       reset_min, missing_resets), and they pass. The 1.0 GHz cases are
+       locked as written and keep latency and flag checks there. A next
+       line whose block was already selected is still checked for latency
+       and flags only, in both grades.
+     - +test=fabric_reset, +test=reset_min, +test=missing_resets of the
+       grade's bench (1.0 GHz and the next line: open)
+   * - R4-12
+     - The power figure rests on the workload run as a whole: reset,
+       register set-up and idle cycles are in its window, 6 of its 24 lines
+       are optical-black rows, and mapped lines fill 55% of its core cycles
+       against about 80% in sustained operation.
+     - medium
+     - No change to the judged figure, which is the specification's power
+       on the workload. A scratch power run over the six mapped lines of
+       the second frame alone gives the sustained figure beside it
+       (runs/release_3_0.rst).
+     - 1.1 GHz sign-off power, scratch window run (estimate)
+   * - R4-13
+     - Each SRAM's power is its Liberty power plus the limits' 3 or 5 mW
+       (3.3 or 5.5 mW at 1.1 GHz), not that figure alone, so the SRAMs
+       carry about 27 to 30 mW more than the specification's figures in
+       power and in IR drop, and the integration notes said otherwise.
+     - medium
+     - The README and the integration notes say what the power figure
+       holds and give the total without the added SRAM power. IR drop is
+       judged under the larger load, so it is pessimistic.
+     - reading of the power check's instance table and IR current files
+   * - R4-14
+     - The grade's bench applies a core period of 0.91 ns, not 0.909 ns,
+       because the testbench's 1 ps resolution rounds the half period.
+     - low
+     - No change to the testbench. The grade's blocks, missing_resets,
+       fabric_reset, reset_min and workload runs also pass at 0.908 ns in
+       scratch runs, which brackets 0.909 ns. The records give 0.91 ns.
+     - scratch runs at 0.908 ns
+   * - R4-15
+     - The hand-off manifest said which commit built the set but not when,
+       or on which sources, each grade's sign-off run was made, so a set
+       built on older runs looked current.
+     - low
+     - The manifest gives each run's time, whether it ran at the release
+       bars, and how many of its source files differ from the checkout.
+     - make handoff in the release run
+   * - R4-16
+     - The two grades' timing models are the same model under two names.
+     - low
+     - The integration notes say so and point to the port timing report of
+       each grade for the difference.
+     - reading
+   * - R4-17
+     - The grade's cases rest on fewer guards than the 1.0 GHz ones: they
+       are not locked, no planted fault covers them, and CI did not check
+       that they regenerate.
+     - low
+     - make regmap writes every case of both grades, sign-off's rebuilt
+       check compares all of them in both configurations, and CI's two
+       bench runs include that check. No planted fault covers the grade's
+       cases (open).
+     - sign-off rebuilt, make ci

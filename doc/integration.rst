@@ -74,13 +74,15 @@ reads 0x4650_4E03. What the chip sees change against release 2.1:
 
 The grade's testbench ran the map source at that allowance. In its blocks
 run a frame of eight 56-group blocks came from a source that idled one beat
-in 26 at the grade's own clocks (0.909, 1.25 and 10 ns), and every block
-met its deadline. The same frame from a source that idled one beat in eight
-fell behind from its sixth line (runs/grade_bench_1100.rst).
+in 26 at the grade's own clocks (0.91, 1.25 and 10 ns), and every block
+met its deadline. The same frame from a source that idled one beat in 20 or
+more often fell behind (runs/grade_bench_1100.rst).
 
 Power and IR drop of the release run, at TT on the testbench's workload
-with each grade's own clocks, with the SRAMs at the power that the limits
-give them (3 and 5 mW at 1.0 GHz, 3.3 and 5.5 mW at 1.1 GHz):
+with each grade's own clocks. Each SRAM carries its Liberty power plus the
+limits' 3 or 5 mW (3.3 or 5.5 mW at 1.1 GHz), which is more than the
+specification's figures alone. The total without that added power is given
+beside it.
 
 .. list-table::
    :header-rows: 1
@@ -92,6 +94,9 @@ give them (3 and 5 mW at 1.0 GHz, 3.3 and 5.5 mW at 1.1 GHz):
    * - power at TT
      - 90.56 mW
      - 99.20 mW
+   * - power at TT without the added SRAM power
+     - 56.56 mW
+     - 61.80 mW
    * - static IR drop, VDD and VSS
      - 1.09% and 1.13%
      - 1.20% and 1.24%
@@ -385,8 +390,8 @@ layout:
 Outline and placement
 =====================
 
-The block is an L inside a box of 245.376 x 209.520 um. The north-east
-quarter of the box (122.688 x 104.760 um, from x = 122.688 and y = 104.760
+The block is an L inside a box of 245.376 x 213.840 um. The north-east
+quarter of the box (122.688 x 106.920 um, from x = 122.688 and y = 106.920
 to the box corner) is cut out for the sensor receiver's lane alignment. The
 notch holds no cell, wire, pin or strap of the block, on any layer. The LEF
 gives SIZE as the whole box, and its obstructions cover the L only, so the
@@ -457,7 +462,7 @@ Power
 
 The block has one supply pair, VDD and VSS at 0.7 V, with pins on M9. They
 are the block's own M9 straps, 1.6 um wide at a pitch of 21.6 um, which run
-vertically from y = 2.151 to 208.160 um over the west half and to 103.760
+vertically from y = 2.151 to 211.689 um over the west half and to 105.920
 um over the east half (the LEF's pin shapes). In R0 the VDD straps are centred at x = 18.36 + 21.6k
 um and the VSS straps at x = 7.56 + 21.6k um (k = 0 to 10). In MY they are
 mirrored about the box's centre line. The chip's grid joins them from above
@@ -465,8 +470,9 @@ through V9, or by M9 straps that continue them. The LEF leaves M9 and the
 pad layer open apart from the pins, and blocks M8 and below over the L.
 
 Static IR drop is limited to 2% of 0.7 V (14 mV) per rail. The block's
-sign-off measures it from the block's own M9 pins, with the SRAMs at 3 mW
-(256x64) and 5 mW (256x128). The drops of the levels add, so the chip's drop
+sign-off measures it from the block's own M9 pins, with each SRAM at its
+Liberty power plus 3 mW (256x64) or 5 mW (256x128), and plus 3.3 or 5.5 mW
+at 1.1 GHz, which is more than the specification's 3 and 5 mW alone. The drops of the levels add, so the chip's drop
 from its bumps to those pins comes on top of the block's share.
 
 .. list-table::
@@ -773,8 +779,8 @@ Each view is rebuilt from a clean checkout with the installed tools:
      - the views, the reports, the spare list and the manifest, from the
        final layout and its sign-off run's parasitics
    * - ``make regmap``
-     - the register map view of revision 02, and the config case made
-       from it
+     - the register map view of revision 03, and the test cases of both
+       grades, which sign-off compares with the committed ones
    * - ``make compare-handoff OLD_HANDOFF=DIR``
      - a table of what changed between another hand-off set and this one
 

@@ -212,7 +212,11 @@ previous mapped line ends, and the line keeps the 640-cycle slot, so that at
 least 128 idle cycles come before its first beat. For a frame's first block
 the previous mapped line is the last mapped line of the previous frame. A
 source that sends one line ahead meets this at full rate with blocks of up
-to 56 groups. Right after a core reset there is no previous line, and the
+to 56 groups. A 56-group block is 448 beats, and the slot leaves room for
+idle cycles in it: at 1.0 GHz (640 ns) the source may idle one beat in
+eight, and at 1.1 GHz (582 ns) only about 17 fabric_clk cycles a block, one
+beat in 26. A source that idles more falls behind its deadlines over a run
+of maximum blocks. Right after a core reset there is no previous line, and the
 first mapped line of the first frame can underrun unless an optical-black
 row comes before it.
 
@@ -691,8 +695,9 @@ Revisions
 
 This document describes revision 03, which ID reports in its low byte.
 Revision 03 changes CTRL.TRACK_RESTART and the ID value, both in the register
-block on reg_clk. It is made as a metal-only ECO with the spare gates on
-release 2.0's final layout of revision 02, for release 2.1. Revision 02 changed the rule for
+block on reg_clk. It was first made as a metal-only ECO with the spare gates on
+release 2.0's final layout of revision 02, for release 2.1, and is the RTL's
+own from release 3.0 on. Revision 02 changed the rule for
 the missing-map event in frame control, on core_clk, and the ID value in the
 register block. It was first released in release 1.2, as an ECO on release
 1.1's layout of revision 01, and is the RTL's own from release 2.0 on. Ports,
@@ -784,26 +789,26 @@ Register map table's reset value and description.
      - 0
      - mapped lines with correction on that got no map, since core reset
    * - 03
-     - 2.1
+     - 2.1 and 3.0
      - ID
      - ID
      - 0x4650_4E03
      - identifies the block and its revision
    * - 03
-     - 2.1
+     - 2.1 and 3.0
      - CTRL
      - TRACK_RESTART
      - 0
      - restart the tracker at the frame start at which the set becomes
        active, cleared once the core has copied the set
    * - 03
-     - 2.1
+     - 2.1 and 3.0
      - STATUS
      - MAP_MISSING
      - 0
      - a mapped line with correction on got no map
    * - 03
-     - 2.1
+     - 2.1 and 3.0
      - MISSING_COUNT
      - MISSING_COUNT
      - 0

@@ -1489,8 +1489,9 @@ the grade's functional SDC, since it is the tighter one, and both sign-off
 configurations judge the same final database. make signoff and make release
 run both, with the own checks for each (GRADE=1100 points them at the
 grade's run). The grade's bench runs all three clocks at the grade's own
-periods (0.909, 1.25 and 10 ns), which the testbench takes from plusargs,
-and reads the grade's cases in tests/cases_1100. So the power check takes
+periods, which the testbench takes from plusargs (1.25 and 10 ns, and
+0.91 ns for the core, since the testbench's 1 ps resolution rounds the half
+period), and reads the grade's cases in tests/cases_1100. So the power check takes
 the grade's workload at the grade's clocks, and coverage, mutants and the
 gate-level runs use that bench too (runs/grade_bench_1100.rst).
 
@@ -1507,14 +1508,16 @@ release and the pre-fill of the block two lines on.
 
 The cases are written in core cycles, so two of them are written again for
 the grade (``python3 -m model.generate --grade 1100``). In blocks, a frame
-of eight maximum blocks comes from a source that idles one beat in 26, and
-every block meets its deadline. The same frame at one beat in eight falls
-behind from its sixth line. In missing_resets the fabric resets come at beat
+of 32 maximum blocks comes from a source that idles one beat in 26, and
+every block meets its deadline. The same frame at one beat in 20 misses
+two deadlines. In missing_resets the fabric resets come at beat
 100 of their line instead of 300. From beat 300 the testbench's source,
 which finishes the block it was sending before it resends the next frame's
 first block, needs about 840 ns for both, and the deadline is 774.5 ns
 away at 1.1 GHz. The design takes the resent block at full rate, and no
-pixel is wrong in that run.
+pixel is wrong in that run. The grade's cases also check the rest of the
+line in which a fabric reset comes exactly, which the locked 1.0 GHz cases
+leave to latency and flag checks.
 
 A slot under 640 cycles is outside the interface's promise. Its lines start
 after fewer idle cycles, and pre-fill needs about 31 of them (in one bench
