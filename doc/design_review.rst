@@ -636,11 +636,13 @@ grid and IR drop checks that DR-9 also names passed in the release 1.0 run
        are optical-black rows, and mapped lines fill 55% of its core cycles
        against about 80% in sustained operation.
      - medium
-     - No change to the judged figure, which is the specification's power
-       on the workload. A scratch power run over the six mapped lines of
-       the second frame alone gives the sustained figure beside it
-       (runs/release_3_0.rst).
-     - 1.1 GHz sign-off power, scratch window run (estimate)
+     - No change to the judged figure, which is the power on the workload
+       run. Scratch power runs over the six mapped lines of the workload's
+       second frame alone give 96.75 mW at 1.0 GHz and 106.16 mW at
+       1.1 GHz, 7% above the judged 90.56 and 99.20 mW. The 1.0 GHz figure
+       is above release 2.0's bar of 94.9 mW, which is judged on the whole
+       workload (open).
+     - sign-off power of both grades, scratch window runs (estimates)
    * - R4-13
      - Each SRAM's power is its Liberty power plus the limits' 3 or 5 mW
        (3.3 or 5.5 mW at 1.1 GHz), not that figure alone, so the SRAMs

@@ -97,6 +97,10 @@ beside it.
    * - power at TT without the added SRAM power
      - 56.56 mW
      - 61.80 mW
+   * - power at TT over mapped lines only, an estimate from a scratch run
+       over the workload's second frame
+     - 96.75 mW
+     - 106.16 mW
    * - static IR drop, VDD and VSS
      - 1.09% and 1.13%
      - 1.20% and 1.24%

@@ -343,3 +343,30 @@ the stage reached. The record of each run is the file named in the last column.
      - 0 R, 0 D
      - 13,524
      - first_pass_3_0.rst
+   * - release 3.0 grade's bench at its own clocks (0.91, 1.25 and 10 ns) at ed8b2e9: the 1.0 GHz cases pass 11 of 12 (missing_resets' source late after a fabric reset, no pixel error); the grade's cases 17 of 17
+     - bench
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - grade_bench_1100.rst
+   * - release 3.0 whole runs of both grades with --record on the frozen RTL's layout (a7d30c49...), c0aa2c9: 1.0 GHz SIGNOFF PASS (30 passed, 5 of 5 faults), 90.56 mW; 1.1 GHz SIGNOFF PASS (29 passed), 99.20 mW, IR 1.24%
+     - sign-off
+     - +124.0 at 1.0 GHz, +33.0 at 1.1 GHz
+     - 0
+     - +13.1
+     - 0
+     - 0 R, 0 D
+     - 13,524
+     - worst_paths.rst
+   * - release 3.0 scratch power runs over the six mapped lines of the workload's second frame (not committed configurations): 1.1 GHz 106.16 mW, 1.0 GHz 96.75 mW (the judged workload figures are 99.20 and 90.56 mW)
+     - power
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release_3_0.rst
