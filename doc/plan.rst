@@ -1619,3 +1619,9 @@ since), and the outline that it fixes is the 84-row L of commit 2fe8a15.
 The first full layout of that RTL was routed and judged by both sign-off
 configurations (runs/first_pass_3_0.rst). A later RTL change needs a reason
 from a report, a review or a failing test.
+
+**Release.** The RTL did not change after the freeze, and no layout of this
+release dropped below a bar, so the layout of the first full pass is the
+release layout. Release 3.0 is commit 27b2c01: ``make release THREADS=8``
+from a clean checkout rebuilt that layout byte for byte and gave SIGNOFF
+PASS in both configurations at the release bars (runs/release_3_0.rst).

@@ -370,3 +370,12 @@ the stage reached. The record of each run is the file named in the last column.
      - n/a
      - n/a
      - release_3_0.rst
+   * - release 3.0, make release THREADS=8 from a clean checkout of 27b2c01 (84 min 36 s): final.def a7d30c49... rebuilt byte for byte, 1.0 GHz SIGNOFF PASS (31 passed, 5 of 5 faults, record 17 of 17), 1.1 GHz SIGNOFF PASS (30 passed, record 17 of 17), own checks of both grades, hand-off set of both grades; 90.56 and 99.20 mW, IR 1.13% and 1.24%
+     - release
+     - +124.0 at 1.0 GHz, +33.0 at 1.1 GHz
+     - 0
+     - +13.1
+     - 0
+     - 0 R, 0 D
+     - 13,524
+     - release_3_0.rst

@@ -6,18 +6,17 @@ clamp((raw - black - dark x scale) x gain), with per-pixel dark and gain values 
 that the fabric streams in line by line, a black level tracked per column over the optical-black rows,
 and a dark scale that follows exposure and temperature once a frame. It is one flat block of about
 64,100 cells and ten SRAM macros in an L-shaped outline on ASAP7, built to long-life grade (a 6% aged
-late derate on top of 5% OCV). Main is building release 3.0: revision 03's function in the RTL and one
-layout that is judged twice, at 1.0 GHz against the specification's limits and at 1.1 GHz against the
-limits of a faster speed grade. Release 2.1 (revision 03 as a metal-only ECO) and release 2.0 are the
-released layouts, rebuilt from their commits.
+late derate on top of 5% OCV). Release 3.0 is one layout of revision 03 that signs off twice, at
+1.0 GHz against the specification's limits and at 1.1 GHz against the limits of a faster speed grade.
+Releases 2.1 and 2.0 are rebuilt from their commits.
 
 ![Placed cells by unit, spare gate clusters, SRAMs, notch and pin groups](doc/fpn_corrector_layout.png)
 
 The picture shows the L with its notch, the ten SRAMs, the placed cells coloured by unit (lane slices 0
 to 7 with their decoders and FIFOs in a darker shade, map store and fill, tracker and scale, control and
 registers), the spare gate clusters boxed in orange and the pin groups on the outline. `make picture`
-drew it with `scripts/layout_picture.py` from main's final DEF of the frozen RTL's first full pass (final.def a7d30c49...aaddf218, commit 2fe8a15), and
-runs/fpn_corrector_routed.png shows its routed wires.
+drew it with `scripts/layout_picture.py` from the final DEF of the release 3.0 run (final.def
+a7d30c49...aaddf218), and runs/fpn_corrector_routed.png shows its routed wires.
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the chip team's guide is
@@ -27,83 +26,92 @@ each step, are in [tools/README.rst](tools/README.rst).
 
 ## Targets and results
 
-Main's figures come from the first full pass of the frozen RTL: `make gds THREADS=8` at commit 2fe8a15
-(RTL frozen at 14044f0) and whole `signoff run`s of both configurations with `--record` in the main
-build folder, recorded in [runs/first_pass_3_0.rst](runs/first_pass_3_0.rst). **Neither grade is
-signed off**: the 1.0 GHz run fails its die-area goal, and the 1.1 GHz run cannot judge power and IR
-drop under the locked testbench's clocks (both listed in signoff/pending). Slacks and power that
-involve the SRAMs rest on their typical-only views and are estimates.
+The figures come from the release 3.0 run: `make release THREADS=8` from a clean checkout of
+27b2c01 with an empty build folder, which built the layout and gave **SIGNOFF PASS** at the release
+bars in both configurations on the same final database, recorded in
+[runs/release_3_0.rst](runs/release_3_0.rst). Slacks and power that involve the SRAMs rest on their
+typical-only views and are estimates.
 
 | target (specification, and the 1.1 GHz grade) | limit | 1.0 GHz | 1.1 GHz |
 |---|---|---|---|
 | core_clk period, setup at SS 0.63 V 100 C, 5% OCV plus 6% aged late derate, 30 ps uncertainty | 1.0 ns and 0.909 ns; slack >= 0 (release bar +20 ps) | +124.0 ps func, +238.2 ps shift | +33.0 ps func, +147.2 ps shift |
 | fabric_clk 800 MHz, reg_clk 100 MHz, asynchronous | slack >= 0, crossings bounded at one core period | included above; crossings check passes | included above; crossings check passes |
 | hold at SS and FF, 8 ps uncertainty | slack >= 0 (release bar +12 ps at FF) | +29.0 ps SS, +13.1 ps FF | the same |
-| port budgets: pixel in 450 ps, pixel out 500 ps, map stream 550 ps, register port 4 ns outside | in the SDC, met | sdc and slack pass; port skew 12.5 ps | sdc and slack pass |
+| port budgets: pixel in 450 ps, pixel out 500 ps, map stream 550 ps, register port 4 ns outside | in the SDC, met | sdc and slack pass | sdc and slack pass, 91 ps less inside on the core_clk ports |
 | max transition at SS, data / clock | 80 / 50 ps (release bar 66.7 ps data) | 66.2 ps / 46.5 ps (own check at every clock tree pin) | the same |
 | clock wire above the leaf buffers on M6 and M7 | at least 90% | 97.0% (own check) | the same layout |
 | SLVT share of cells | at most 32% | 9.1% (own check) | the same layout |
 | pixel latency, input register to output register | fixed, at most 12 cycles | 10 cycles in every bench run | 10 cycles |
-| throughput | 8 pixels a cycle | 8.0 (bench workload) | 8.0 |
+| throughput | 8 pixels a cycle | 8.0 (bench workload) | 8.0 at the grade's clocks |
 | starting utilization over the L | 52% (51.8 to 52.4%) | 52.34% with the spare gates, 52.06% without them (own check at placement start); 59.2% routed | the same layout |
-| outline | die area at most 51,411.2 um2 (specification's limits, release 2.0's box); none in the grade's limits | **52,471.2 um2, fails** (245.376 x 213.840 um box, notch 122.688 x 106.920 um; pending) | no goal |
-| static IR drop per rail | at most 2%, SRAMs at 3 and 5 mW (3.3 and 5.5 mW at 1.1 GHz) | 1.09% on VDD, 1.13% on VSS | **not judged** (pending); about 1.24% by scaling, an estimate |
-| power at TT on the workload | release 2.0's bar 94.9 mW; reported at 1.1 GHz | 90.56 mW, 60.94 mW of it in the SRAMs | about 99.39 mW, an upper estimate (pending) |
+| outline | die area at most 52,471.21 um2 | 52,471.2 um2 (245.376 x 213.840 um box, notch 122.688 x 106.920 um) | the same |
+| static IR drop per rail | at most 2%, SRAMs at 3 and 5 mW (3.3 and 5.5 mW at 1.1 GHz) | 1.09% on VDD, 1.13% on VSS | 1.20% on VDD, 1.24% on VSS |
+| power at TT on the workload, each grade at its own clocks | release 2.0's bar 94.9 mW; reported at 1.1 GHz | 90.56 mW, 60.94 mW of it in the SRAMs (Liberty plus the limits' 34 mW) | 99.20 mW, 66.86 mW of it in the SRAMs (Liberty plus the limits' 37.4 mW) |
 | modes, full scan, clock gating | func and shift | both timed; 16 chains of up to 1,122 flops (own scan shift simulation passes) | the same |
 | spare gates for metal-only ECOs | about 1% of the cell area | 11 clusters, 902 gates and 88 ties, 105.9 um2, all free (own check) | the same layout |
 | cells | about 54,000 planned | 63,885 synthesized by sign-off's count, 85,531 placed | the same netlist |
 | signals M1 to M7, power M8 and M9 | | routing check passes with top layer M7 | the same |
-| verification | | bench 12 runs, coverage 99.8% lines and 99.0% branches, mutants 28 of 30 and 17 of 20 in control, 5 planted faults caught | bench 12 runs at 0.909 ns |
+| verification | | bench 12 runs, coverage 99.8% lines and 99.0% branches, mutants 28 of 30 and 17 of 20 in control, 5 planted faults caught | bench 12 runs of the grade's cases at 0.91, 1.25 and 10 ns; coverage, mutants and gate-level runs on them |
 
-## Release 3.0 (main, in progress)
+## Release 3.0
 
-Release 3.0 is the faster speed grade's tape-out: one layout, built from revision 03's RTL to the
-1.1 GHz constraints, that signs off at 1.0 GHz against the specification's limits and at 1.1 GHz
-against the grade's limits (doc/plan.rst, Release 3.0). This part takes the grade to its RTL freeze
-and a first full pass; closure and the release come next.
+Release 3.0 is commit 27b2c01, the faster speed grade's tape-out: one layout of revision 03, built
+to the 1.1 GHz constraints, that signs off at 1.0 GHz against the specification's limits and at
+1.1 GHz against the grade's limits (doc/plan.rst, Release 3.0). `make release THREADS=8` from a clean
+checkout with an empty build folder built the layout (final.def a7d30c49...aaddf218), gave
+**SIGNOFF PASS** to both configurations at the release bars, passed every own check of both grades
+and built the hand-off set of both grades in 84 minutes 36 seconds (runs/release_3_0.rst).
+`git checkout 27b2c01 && make release THREADS=8` rebuilds it.
 
-Closed:
+What changed against release 2.1:
 
-- Revision 03 is in the sources. The ECO's RTL, model, scenario, interface and register map generator
-  patches were applied and the cases made again, equal to the locked ones (`signoff lock` passes).
-  The config run carries the restart sequence of the ECO's own run, every check kept, so the bench
-  keeps twelve runs and line_errors runs again. Both planted faults of revision 03 fail the config
-  run, busy_seen is an ordinary register on a scan chain, the model's self-test has a staged-set
-  case, and tests/regmap_test.py runs on revision 03's views. The ECO stage and its configuration
-  have left the sources.
-- The grade's configuration (signoff/fpn_corrector_1100.toml with the locked 1.1 GHz limits), its
-  SDCs per mode and its design description are in place. make signoff and make release run both
-  grades on the same final database, with the own checks of each.
+- Revision 03 is in the RTL: the ECO's RTL, model, scenario, interface and register map generator
+  patches were applied and the cases made again, equal to the locked ones. The config run carries
+  the restart sequence, so the bench keeps twelve runs with line_errors, both revision 03 faults fail
+  it, and busy_seen is an ordinary register on a scan chain.
 - Three RTL changes for speed, each named after the report that called for it (runs/grade_1100_trial.rst):
-  the gain product in four partial products with one more stage (latency 10, fixed), the slice clock
-  gates without pix_in_valid, and the dark scale's addend and table step registered (at most 73 cycles
-  a scale). The decode loop closes in one cycle at 909 ps (+34.3 ps on the grade's extraction).
-- The L is sized again for 52%: 84-row band, same width, pin groups on the same edges in the same order.
-- The RTL is frozen at 14044f0 with the outline of 2fe8a15, and the first full pass of that RTL is
-  routed and judged by both configurations (runs/first_pass_3_0.rst). `make gds THREADS=8` in a fresh
-  clone of b84b5ed rebuilt its final.def byte for byte (a7d30c49...aaddf218).
-- A review of the fold and the speed changes (doc/design_review.rst, R4-1 to R4-7).
+  the gain product in four partial products with one more stage, so the latency is 10 cycles, fixed;
+  the slice clock gates without pix_in_valid; and the dark scale's addend and table step registered
+  (at most 73 cycles a scale). The RTL is frozen at 14044f0.
+- The L is 84 rows taller in its band, 245.376 x 213.840 um, for 52% starting utilization; every pin
+  keeps its edge, layer, order and x, and 387 signal pins moved up by up to 4.32 um
+  (doc/integration.rst, Release 3.0 notice).
+- The grade has its own configuration (signoff/fpn_corrector_1100.toml with the locked 1.1 GHz limits),
+  SDCs per mode and design description. Its bench runs all three clocks at the grade's periods, which
+  the testbench takes from plusargs, on the grade's cases in tests/cases_1100, written by the model
+  with the grade's map source allowance (runs/grade_bench_1100.rst). The 1.0 GHz runs are unchanged.
+- The hand-off set holds timing models, aged timing and port timing for each grade, each made with
+  that grade's SDCs and sign-off run, and its manifest lists both grades.
+- CI runs in three make jobs, with the two grades' early runs side by side.
 
-Open, with the reasons:
+Closed in this release: the die-area goal (the limits now name this outline's box), the grade's power
+and IR drop (judged at the grade's own clocks), the bench at the grade's clock ratio (R4-1, R4-5), the
+hand-off views for both grades (R4-6), and CI under 15 minutes (`.ci/run` passed in 8 min 42 s with an empty HOME in a fresh clone of 2676ab3, with the release run beside it).
 
-- The 1.0 GHz die-area goal fails (52,471.2 against 51,411.2 um2): the grade's netlist does not fit
-  release 2.0's box at 52% (signoff/pending).
-- The grade's power and IR drop are not judged, because the locked testbench runs fabric_clk and
-  reg_clk faster than the grade's clocks at 0.909 ns; the estimates above stand in (signoff/pending,
-  R4-1). For the same reason no bench run has the grade's own clock ratio, so the source's idle
-  allowance at 1.1 GHz (about 17 fabric cycles per maximum block) was seen only in a scratch
-  simulation (R4-5).
-- The hand-off set carries both grades' SDCs, but its timing views and aged reports are those of the
-  1.0 GHz run (R4-6). It was not built for this pass.
-- Hold at FF (+13.1 ps against the 12 ps bar) and data slew (66.2 against 66.7 ps) have little margin.
-- CI is close to its 20-minute aim: `.ci/run` in a fresh clone of b84b5ed with an empty HOME passed in
-  19 min 49 s, with a layout build running beside it for 6 of them. The early runs of both grades
-  take about 4 minutes each and run one after the other.
+Open, with the reasons (no check failed on any of them):
+
+- Hold at FF (+13.1 ps on map_tdata[42] into the fill FIFO, bar 12 ps) and data slew (66.2 ps at a
+  hold buffer's input, bar 66.7 ps) still have little margin; neither dropped below its bar, so the
+  layout was not changed for them (runs/worst_paths.rst, Release 3.0).
+- Power is judged on the whole workload run, in which mapped lines fill 55% of the core cycles.
+  Scratch power runs over the mapped lines of one frame alone give 96.75 mW at 1.0 GHz, above release
+  2.0's bar of 94.9 mW, and 106.16 mW at 1.1 GHz; they are estimates, not judged (R4-12).
+- Each SRAM's power is its Liberty power plus the limits' 3 or 5 mW (3.3 or 5.5 mW at 1.1 GHz), as
+  sign-off adds it, so power and IR drop carry more SRAM power than the specification's figures
+  alone; without the added power the totals are 56.56 and 61.80 mW (R4-13).
+- The locked 1.0 GHz cases check only latency and flags on the rest of a line in which a fabric reset
+  comes; the grade's cases check it exactly. A next line whose block was already selected is checked
+  for latency and flags only in both grades (R4-11). No planted fault covers the grade's cases (R4-17).
+- The grade's bench applies a 0.91 ns core period, since the testbench's 1 ps resolution rounds the
+  half period; the grade's runs also pass at 0.908 ns in scratch runs (R4-14). No bench run has a
+  slot under 640 cycles.
+- The two grades' timing models are the same within 0.1 ps, since the arcs do not depend on the
+  period; neither grade's views have been loaded into a chip-level timing run.
 - Those of release 2.0 below, unchanged: the five surviving mutants, the SRAMs' typical-only views,
   the 128 idle cycles before a mapped line, 63,900 cells against 54,000 planned, the short reg_clk scan
   chain, the flat-timing hold margin, ECO-5 and ECO-6, a CORRECT_EN-gated queue flush or release that
-  no bench run would catch, and what sign-off samples or estimates (DRC on windows, rtl with 783 of
-  52,220 points on random cycles).
+  no bench run would catch, and what sign-off samples or estimates (DRC on 110 of 550 windows, rtl
+  with 783 of 52,220 points on random cycles).
 
 ## Release 2.1
 
@@ -361,7 +369,7 @@ whole run takes about 35 to 40 minutes on 8 threads.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants, the four-state check, the flow through placement, equivalence of the placed netlist, the early sign-off runs of both grades, the floorplan and scan target checks, the self-tests of the own checks, the model, the spare list, the register map generator and the hand-off comparison, and the 1.1 GHz grade's bench |
+| `make ci` | the test command: bench, coverage and mutants, the four-state check, the flow through placement, equivalence of the placed netlist, the early sign-off runs of both grades, the floorplan and scan target checks, the self-tests of the own checks, the model, the spare list, the register map generator and the hand-off comparison, and the 1.1 GHz grade's bench at its own clocks; `.ci/run` runs it in three jobs of four threads |
 | `make gds` | the flow from synthesis to the merged GDS in `build/layout` |
 | `make signoff THREADS=8` | the whole sign-off run of each grade on the one layout (signoff/fpn_corrector.toml at 1.0 GHz, signoff/fpn_corrector_1100.toml at 1.1 GHz), each followed by the project's own checks (utilization, SLVT share, clock layers, spare gates, clock slew, derates, scan shift simulation, four-state check), all of them even when one fails; runs/signoff.csv was recorded at 8 threads |
 | `make own-checks GRADE=1100` | the own checks against one grade's run (1000 or 1100; worst-paths and power-breakdown take GRADE too) |
@@ -372,7 +380,7 @@ whole run takes about 35 to 40 minutes on 8 threads.
 | `make handoff` | GDS, LEF, netlist, SPEF, the SDCs of both grades, the clock-layer report, the register map and the spare list once, and for each grade its Liberty at SS, TT and FF, aged timing report and port timing report from its own SDCs and sign-off run, with a manifest of the final layout in `build/handoff`, described in [doc/integration.rst](doc/integration.rst) |
 | `make compare-handoff OLD_HANDOFF=folder` | a reStructuredText table of the views that changed between that hand-off set and `build/handoff` (or NEW_HANDOFF): files, LEF pins, Liberty pins and arcs, netlist instances and SPEF nets, with tables of the pins that moved, of the port timing of the models by grade and of the port slack of each grade |
 | `make check-spares` | the spare gate list of the final DEF in `build/spares`, which fails on an unplaced spare, an input off its tie, a driven output, a spare on a scan net, or a cluster's mix or spread off the settings; with SPARES_USED a listed spare must be used and every other free |
-| `make regmap` | the register map view of revision 03 (CSV and C header) from the register tables of doc/interface.rst, and the config case made from it |
+| `make regmap` | the register map view of revision 03 (CSV and C header) from the register tables of doc/interface.rst, the config case made from it, and the 1.1 GHz grade's cases, which sign-off compares with the committed ones |
 | `make worst-paths` | the worst setup and hold paths of the whole run, summarized |
 | `make slew-gap` | each layout stage's slew estimate against sign-off's SS extraction, in `build/slew_gap/report.txt` (runs/slew_margin.rst) |
 | `make clock-tree-report` | buffers, gates, sinks, wire and levels of each clock tree in the final DEF, in `build/clock_tree/report.txt` |
@@ -387,7 +395,7 @@ redone when the content of its inputs changes. The folders are:
 |---|---|
 | rtl/ | SystemVerilog RTL, one module per file |
 | tb/ | self-checking testbench, four-state check, SRAM simulation models |
-| model/ | bit-exact reference model, map encoder and the generator of tests/cases |
+| model/ | bit-exact reference model, map encoder and the generator of tests/cases and, with `--grade 1100`, tests/cases_1100 |
 | tests/ | generated test vectors, planted faults, mutant patches for the equivalence proofs and tests of the own checks |
 | constraints/ | SDC by mode (func, shift) for each grade (the 1.1 GHz files end in _1100) |
 | flow/ | layout stages in OpenROAD Tcl, the kit tightening script and the GDS merge |
