@@ -29,6 +29,10 @@ the grade's cases before 6450653 (eight maximum blocks in blocks' frame D,
 no exact check after a fabric reset). The bench of this run read the final
 cases, and every recorded figure matched.
 
+``make picture FINAL_DIR=`` pointed at this run's layout folder drew
+doc/fpn_corrector_layout.png and runs/fpn_corrector_routed.png byte for byte
+as committed, so the pictures in the README are those of the release layout.
+
 Verdicts
 --------
 
