@@ -73,8 +73,9 @@ What changed against release 2.1:
   the gain product in four partial products with one more stage, so the latency is 10 cycles, fixed;
   the slice clock gates without pix_in_valid; and the dark scale's addend and table step registered
   (at most 73 cycles a scale). The RTL is frozen at 14044f0.
-- The L is 84 rows taller in its band, 245.376 x 213.840 um, for 52% starting utilization; every pin
-  keeps its edge, layer, order and x, and 387 signal pins moved up by up to 4.32 um
+- The L's band of rows below the bank columns grows from 76 to 84 rows (box 245.376 x 213.840 um) for
+  52% starting utilization; every pin keeps its edge, layer, order and x, and 387 signal pins moved
+  up by up to 4.32 um
   (doc/integration.rst, Release 3.0 notice).
 - The grade has its own configuration (signoff/fpn_corrector_1100.toml with the locked 1.1 GHz limits),
   SDCs per mode and design description. Its bench runs all three clocks at the grade's periods, which
@@ -86,7 +87,8 @@ What changed against release 2.1:
 
 Closed in this release: the die-area goal (the limits now name this outline's box), the grade's power
 and IR drop (judged at the grade's own clocks), the bench at the grade's clock ratio (R4-1, R4-5), the
-hand-off views for both grades (R4-6), and CI under 15 minutes (`.ci/run` passed in 8 min 42 s with an empty HOME in a fresh clone of 2676ab3, with the release run beside it).
+hand-off views for both grades (R4-6), and CI under 15 minutes (`.ci/run` passed in 8 min 42 s with
+an empty HOME in a fresh clone of 2676ab3, with the release run beside it).
 
 Open, with the reasons (no check failed on any of them):
 
