@@ -237,6 +237,26 @@ at ed8d13d):
   +195.8 ps at 1.0 GHz and +104.8 ps at 1.1 GHz (pix_in_valid), hold at FF
   +13.1 ps in both (map_tdata).
 
+README quick start
+------------------
+
+The README's quick start ran as written in a fresh clone of 27b2c01 with an
+empty HOME and an empty build folder. ``make gds THREADS=8`` took 5 min 40 s
+and rebuilt final.def a7d30c49...aaddf218. ``make check-floorplan
+check-spares picture`` passed in 56 s. ``make signoff THREADS=8`` took
+74 min 4 s. Its 1.1 GHz whole run gave SIGNOFF PASS (30 passed) and the own
+checks of both grades passed, but its 1.0 GHz whole run gave SIGNOFF FAIL
+with the faults check in error, 0 of 5::
+
+    error regmap_field_read_only: the project could not be copied: [Errno 28] No space left on device
+
+The machine's disk had filled up with other build folders of earlier runs
+while sign-off copied the project for each planted fault. Those folders were
+removed, and ``make signoff-grade GRADE=1000 THREADS=8`` in the same clone
+then gave SIGNOFF PASS fpn_corrector: 31 passed, faults 5 of 5, in 34 min
+55 s. A whole run needs room for five copies of the project besides its
+build folder.
+
 Not run or not judged
 ---------------------
 

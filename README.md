@@ -61,7 +61,9 @@ to the 1.1 GHz constraints, that signs off at 1.0 GHz against the specification'
 checkout with an empty build folder built the layout (final.def a7d30c49...aaddf218), gave
 **SIGNOFF PASS** to both configurations at the release bars, passed every own check of both grades
 and built the hand-off set of both grades in 84 minutes 36 seconds (runs/release_3_0.rst).
-`git checkout 27b2c01 && make release THREADS=8` rebuilds it.
+`git checkout 27b2c01 && make release THREADS=8` rebuilds it. The quick start below, run as written in
+a fresh clone with an empty HOME, rebuilt the same final.def; its 1.0 GHz run first failed to copy the
+project for the planted faults on a full disk and passed when run again with room (runs/release_3_0.rst).
 
 What changed against release 2.1:
 
@@ -358,8 +360,8 @@ The project needs the installed `signoff` command, which is the project's sign-o
 synthesis, place-and-route, simulation and equivalence tools named in [tools/README.rst](tools/README.rst),
 with OpenROAD, KLayout, Verilator and the ASAP7 platform of OpenROAD-flow-scripts.
 
-Quick start, from a clean checkout (`build/` may be a link to a larger disk; a whole run fills about
-5 GB):
+Quick start, from a clean checkout (`build/` may be a link to a larger disk; a build fills about 5 GB,
+and each whole run copies the project once for each planted fault, so leave room for five copies):
 
     make gds THREADS=8                          # synthesis and layout, about 5 minutes on 8 threads
     make check-floorplan check-spares picture   # floorplan and scan targets, spare list, pictures
