@@ -379,3 +379,12 @@ the stage reached. The record of each run is the file named in the last column.
      - 0 R, 0 D
      - 13,524
      - release_3_0.rst
+   * - release 3.0 README quick start in a fresh clone of 27b2c01 with an empty HOME: make gds (same final.def), floorplan, spare and picture checks, make signoff (1.1 GHz SIGNOFF PASS; 1.0 GHz faults in error on a full disk, then SIGNOFF PASS with room)
+     - sign-off
+     - +124.0 at 1.0 GHz, +33.0 at 1.1 GHz
+     - 0
+     - +13.1
+     - 0
+     - 0 R, 0 D
+     - 13,524
+     - release_3_0.rst
