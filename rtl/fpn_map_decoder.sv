@@ -1,6 +1,6 @@
 // Signed-Rice decoder for one lane's dark or gain substream.
 // A start reads the header word and then the block's code words from the lane's store bank into a queue of
-// four 64-bit words. A 16-bit window at a bit position in the first two words is decoded every cycle, and only
+// four 64-bit words, loaded straight from the bank's read data register. A 16-bit window at a bit position in the first two words is decoded every cycle, and only
 // the position, the leading-zero count and the length add sit in that loop. The remainder, zigzag and escape
 // value are formed in the next stage, and an escape takes two steps.
 module fpn_map_decoder #(
@@ -22,27 +22,14 @@ module fpn_map_decoder #(
   output logic        busy
 );
 
-  // Four queue words keep up with a run of 16-bit codes while a read takes up to 9 cycles from rd_req
-  // to rd_valid. At 10 cycles such a run stalls about once every 12 codes.
+  // Four queue words keep up with a run of 16-bit codes while a word reaches the queue up to 11 cycles
+  // after its request is issued. The store's worst slot wait gives 8.
   localparam int QUEUE_WORDS = 4;
   localparam logic [9:0] BLOCK_VALUES = 10'd512;
 
   logic clear;
 
   assign clear = dec_start | dec_flush;
-
-  // Read data register
-  logic        fetch_valid;
-  logic [63:0] fetch_data;
-
-  always_ff @(posedge clk) begin
-    fetch_data <= rd_data;
-    if (rst) begin
-      fetch_valid <= 1'b0;
-    end else begin
-      fetch_valid <= rd_valid;
-    end
-  end
 
   // Requests in flight
   // A flush leaves earlier requests with the store. Their words still come back in order, so we count
@@ -51,20 +38,20 @@ module fpn_map_decoder #(
   logic [2:0] requests_open;
   logic [2:0] requests_stale;
   logic [2:0] requests_fresh;
-  logic       fetch_fresh;
+  logic       read_fresh;
 
   assign requests_fresh = requests_open - requests_stale;
-  assign fetch_fresh = fetch_valid && requests_stale == 3'd0;
+  assign read_fresh = rd_valid && requests_stale == 3'd0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       requests_open <= 3'd0;
       requests_stale <= 3'd0;
     end else begin
-      requests_open <= requests_open + {2'd0, issue} - {2'd0, fetch_valid};
+      requests_open <= requests_open + {2'd0, issue} - {2'd0, rd_valid};
       if (clear) begin
-        requests_stale <= requests_open - {2'd0, fetch_valid};
-      end else if (fetch_valid && requests_stale != 3'd0) begin
+        requests_stale <= requests_open - {2'd0, rd_valid};
+      end else if (rd_valid && requests_stale != 3'd0) begin
         requests_stale <= requests_stale - 3'd1;
       end
     end
@@ -99,7 +86,7 @@ module fpn_map_decoder #(
       if (issue) begin
         words_to_read <= words_to_read - 6'd1;
       end
-      if (fetch_fresh) begin
+      if (read_fresh) begin
         header_wait <= 1'b0;
       end
     end
@@ -111,8 +98,8 @@ module fpn_map_decoder #(
     end else if (issue) begin
       read_group <= read_group + 7'd1;
     end
-    if (fetch_fresh && header_wait) begin
-      rice_k <= fetch_data[63:60];
+    if (read_fresh && header_wait) begin
+      rice_k <= rd_data[63:60];
     end
   end
 
@@ -127,13 +114,13 @@ module fpn_map_decoder #(
 
   assign word_done = bit_position[6];
   assign word_drop = word_done && words_held != 3'd0;
-  assign word_load = fetch_fresh && !header_wait;
+  assign word_load = read_fresh && !header_wait;
   assign load_slot = words_held - {2'd0, word_drop};
 
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < QUEUE_WORDS; slot++) begin
       if (word_load && load_slot == 3'(slot)) begin
-        queue_word[slot] <= fetch_data;
+        queue_word[slot] <= rd_data;
       end else if (word_done && slot < QUEUE_WORDS - 1) begin
         queue_word[slot] <= queue_word[slot + 1];
       end
@@ -186,9 +173,7 @@ module fpn_map_decoder #(
   logic [2:0]  nibble_nonzero;
   logic [1:0]  nibble_zeros [4];
 
-  // A word still in the read data register stands in for queue word 1, which saves the fetch latency
-  // a cycle and a fifth queue word.
-  assign window_next = words_held == 3'd1 ? fetch_data[63:33] : queue_word[1][63:33];
+  assign window_next = queue_word[1][63:33];
   assign window_source = {queue_word[0], window_next};
   assign window = 16'((window_source << bit_position) >> 79);
   assign window_zero = window == 16'd0;
@@ -231,7 +216,7 @@ module fpn_map_decoder #(
 
   assign stream_drained = words_to_read == 6'd0 && requests_fresh == 3'd0 && !header_wait;
   assign window_ready = stream_drained || words_held >= 3'd2
-                        || (words_held == 3'd1 && (bit_position <= 7'd48 || word_load));
+                        || (words_held == 3'd1 && bit_position <= 7'd48);
   assign output_room = !val_valid || val_ready;
   assign stage_room = !code_valid || output_room;
   assign step = values_left != 10'd0 && !header_wait && window_ready && stage_room;
