@@ -1,6 +1,6 @@
 // Signed-Rice decoder for one lane's dark or gain substream.
 // A start reads the header word and then the block's code words from the lane's store bank into a queue of
-// four 64-bit words, loaded straight from the bank's read data register. A 16-bit window at a bit position in the first two words is decoded every cycle, and only
+// three 64-bit words, loaded straight from the bank's read data register. A 16-bit window at a bit position in the first two words is decoded every cycle, and only
 // the position, the leading-zero count and the length add sit in that loop. The remainder, zigzag and escape
 // value are formed in the next stage, and an escape takes two steps.
 module fpn_map_decoder #(
@@ -22,9 +22,10 @@ module fpn_map_decoder #(
   output logic        busy
 );
 
-  // Four queue words keep up with a run of 16-bit codes while a word reaches the queue up to 11 cycles
-  // after its request is issued. The store's worst slot wait gives 8.
-  localparam int QUEUE_WORDS = 4;
+  // Three queue words keep up with a run of 16-bit codes while a word reaches the queue at most 8 cycles
+  // after its request is issued, which is the store's worst slot wait. That holds only because a request
+  // is issued one cycle ahead of the word drop that makes room for it.
+  localparam int QUEUE_WORDS = 3;
   localparam logic [9:0] BLOCK_VALUES = 10'd512;
 
   logic clear;
@@ -137,10 +138,13 @@ module fpn_map_decoder #(
 
   // Read requests
   // A word is requested only when it will find a free queue slot, counting every fresh word in flight.
+  // A drop that the position update makes certain for the next cycle frees its slot already, since no
+  // word can arrive sooner than four cycles after its request.
   logic [1:0] request_gap;
   logic [3:0] words_claimed;
+  logic       drop_next;
 
-  assign words_claimed = {1'b0, words_held} + {1'b0, requests_fresh} - {3'd0, word_drop};
+  assign words_claimed = {1'b0, words_held} + {1'b0, requests_fresh} - {3'd0, word_drop} - {3'd0, drop_next};
   assign issue = values_left != 10'd0 && words_to_read != 6'd0 && request_gap == 2'd0
                  && words_claimed < 4'(QUEUE_WORDS) && !clear;
 
@@ -246,6 +250,8 @@ module fpn_map_decoder #(
       sum_next = sum_code;
     end
   end
+
+  assign drop_next = sum_next[6] & ~bit_position[6];
 
   always_ff @(posedge clk) begin
     if (rst || clear) begin
