@@ -1,8 +1,9 @@
 // Signed-Rice decoder for one lane's dark or gain substream.
 // A start reads the header word and then the block's code words from the lane's store bank into a queue of
-// three 64-bit words, loaded straight from the bank's read data register. A 16-bit window at a bit position in the first two words is decoded every cycle, and only
-// the position, the leading-zero count and the length add sit in that loop. The remainder, zigzag and escape
-// value are formed in the next stage, and an escape takes two steps.
+// three 64-bit words, loaded straight from the bank's read data register. A 16-bit window at a bit position in
+// the first two words is decoded every cycle, and only the position, the leading-zero count and the length add
+// sit in that loop. The remainder, zigzag and escape value are formed in the next stage, which writes the FIFO,
+// and an escape takes two steps.
 module fpn_map_decoder #(
   parameter int MAP = 0
 ) (
@@ -93,9 +94,10 @@ module fpn_map_decoder #(
     end
   end
 
+  // read_group holds the group of the last request, so it is also the row sent with rd_req
   always_ff @(posedge clk) begin
     if (dec_start) begin
-      read_group <= dec_g0;
+      read_group <= dec_g0 - 7'd1;
     end else if (issue) begin
       read_group <= read_group + 7'd1;
     end
@@ -162,11 +164,7 @@ module fpn_map_decoder #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue) begin
-      rd_row <= {read_group, 1'(MAP)};
-    end
-  end
+  assign rd_row = {read_group, 1'(MAP)};
 
   // Window and leading zeros
   logic [30:0] window_next;
@@ -214,15 +212,13 @@ module fpn_map_decoder #(
   logic       escape_next;
   logic       stream_drained;
   logic       window_ready;
-  logic       output_room;
   logic       stage_room;
   logic       code_valid;
 
   assign stream_drained = words_to_read == 6'd0 && requests_fresh == 3'd0 && !header_wait;
   assign window_ready = stream_drained || words_held >= 3'd2
                         || (words_held == 3'd1 && bit_position <= 7'd48);
-  assign output_room = !val_valid || val_ready;
-  assign stage_room = !code_valid || output_room;
+  assign stage_room = !code_valid || val_ready;
   assign step = values_left != 10'd0 && !header_wait && window_ready && stage_room;
   assign step_value = step && (escape_next || !window_zero);
 
@@ -296,17 +292,9 @@ module fpn_map_decoder #(
   assign zigzag = ({8'd0, code_zeros} << rice_k) | (code_tail & remainder_mask);
   assign value = code_escape ? code_bits[15:4] : {zigzag[0], zigzag[11:1] ^ {11{zigzag[0]}}};
 
-  always_ff @(posedge clk) begin
-    if (rst || clear) begin
-      val_valid <= 1'b0;
-    end else if (output_room) begin
-      val_valid <= code_valid;
-    end
-    if (output_room) begin
-      val_data <= value;
-    end
-  end
+  assign val_valid = code_valid;
+  assign val_data = value;
 
-  assign busy = values_left != 10'd0 || requests_open != 3'd0 || code_valid || val_valid;
+  assign busy = values_left != 10'd0 || requests_open != 3'd0 || code_valid;
 
 endmodule
