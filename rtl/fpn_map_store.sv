@@ -2,7 +2,7 @@
 // A free-running slot counter gives each bank a 4-cycle schedule, with pair
 // p of banks p cycles behind pair 0: phase 0 reads for the lane's dark
 // decoder, phase 2 for its gain decoder, and phases 1 and 3 take fill writes.
-// Read requests wait in a 2-entry queue per decoder for their slot, and the
+// A read request waits in one register per decoder for its slot, and the
 // read word is registered beside its bank.
 
 module fpn_map_store (
@@ -78,41 +78,37 @@ module fpn_map_store (
     assign gain_slot = phase[2];
     assign write_slot = phase[1] || phase[3];
 
-    // Request queues, decoder 0 dark and 1 gain. The queue registers take
-    // the request straight from the port, so they are the input registers.
-    // A decoder asks at most once every 4 cycles, so two entries never overflow.
+    // Request registers, decoder 0 dark and 1 gain. They take the request
+    // straight from the port, so they are the input registers. A decoder asks
+    // at most once every 4 cycles and its slot comes every 4, so a request is
+    // read at the latest in the cycle in which the next one arrives.
     logic [1:0]      read;
     logic [1:0][7:0] read_row;
 
     for (genvar map = 0; map < 2; map++) begin : decoder
-      logic            request;
-      logic [7:0]      request_row;
-      logic [1:0][7:0] entry_row;
-      logic [1:0]      write_index;
-      logic [1:0]      read_index;
+      logic       request;
+      logic [7:0] request_row;
+      logic       pending;
+      logic [7:0] entry_row;
 
       assign request = map == 0 ? dark_rd_req[lane] : gain_rd_req[lane];
       assign request_row = map == 0 ? dark_rd_row[lane] : gain_rd_row[lane];
-      assign read[map] = (map == 0 ? dark_slot : gain_slot) && write_index != read_index;
-      assign read_row[map] = entry_row[read_index[0]];
+      assign read[map] = (map == 0 ? dark_slot : gain_slot) && pending;
+      assign read_row[map] = entry_row;
 
       always_ff @(posedge clk) begin
         if (rst) begin
-          write_index <= 2'd0;
-          read_index <= 2'd0;
-        end else begin
-          if (request) begin
-            write_index <= write_index + 2'd1;
-          end
-          if (read[map]) begin
-            read_index <= read_index + 2'd1;
-          end
+          pending <= 1'b0;
+        end else if (request) begin
+          pending <= 1'b1;
+        end else if (read[map]) begin
+          pending <= 1'b0;
         end
       end
 
       always_ff @(posedge clk) begin
         if (request) begin
-          entry_row[write_index[0]] <= request_row;
+          entry_row <= request_row;
         end
       end
     end
