@@ -58,7 +58,7 @@ export NETLIST := $(SYNTH_DIR)/$(TOP).v
 export SDC_FILE := $(FLOW_SDC)
 
 .PHONY: all release worst-paths kit synth equivalence equivalence-place floorplan pdn scan-swap place cts route eco finish gds \
-	check-floorplan xcheck signoff-early signoff signoff-grade bench bench-1100 ci clean FORCE \
+	check-floorplan xcheck signoff-early signoff signoff-grade bench bench-1100 ci clean FORCE unit-area \
 	check-derates check-utilization check-slvt check-clock-layers check-spares check-clock-slew scan-sim check-selftest own-checks
 .DELETE_ON_ERROR:
 
@@ -90,6 +90,21 @@ $(SYNTH_DIR)/$(TOP).v: $(STAMPS)/synth.sha256
 	grep -E "FLOW-040|PROOF-001" $(SYNTH_DIR)/synth.log
 	head -12 $(SYNTH_DIR)/cells_by_unit.txt
 synth: $(SYNTH_DIR)/$(TOP).v
+
+# Unit area
+# One unit of the RTL at a commit, synthesized alone, to measure what a change saves. The
+# unit's files come from that commit, so two commits compare without a checkout.
+UNIT ?= fpn_lane_slice
+UNIT_REV ?= HEAD
+UNIT_DIR = $(BUILD)/unit_area/$(UNIT)_$(UNIT_REV)
+unit-area: $(KIT_DIR)/done
+	rm -rf $(UNIT_DIR) && mkdir -p $(UNIT_DIR)/source
+	git archive $(UNIT_REV) rtl design.json | tar -x -C $(UNIT_DIR)/source
+	$(call UNIT_SYNTHESIS_OF,$(UNIT),$$(cd $(UNIT_DIR)/source && $(PYTHON) -c 'import json, os; \
+		print(" ".join(os.path.abspath(f) for f in json.load(open("design.json"))["files"]))'),$(UNIT_DIR)) \
+		> $(UNIT_DIR)/synth.log 2>&1 || (tail -20 $(UNIT_DIR)/synth.log; exit 1)
+	grep -E "^(cells|registers|area) " $(UNIT_DIR)/results.txt
+	awk '/^=== /{unit=$$2} / cells$$/{print unit, $$1, $$2}' $(UNIT_DIR)/cells_by_module.txt
 
 # Equivalence of a netlist with the RTL, scan outputs left out of both
 define equivalence
