@@ -8,6 +8,10 @@ SYNTHESIS_OF = $(SYNTHESIS) tools/synth.tcl threads $(THREADS) kit $(KIT_DIR) to
 	files "$(1)" sdc $(FLOW_SDC) out $(2)
 SYNTHESIS_RUN = $(call SYNTHESIS_OF,$(RTL_FILES),$(SYNTH_DIR))
 
+# One unit alone: $(call UNIT_SYNTHESIS_OF,module,files,folder)
+UNIT_SYNTHESIS_OF = $(SYNTHESIS) tools/synth.tcl threads $(THREADS) kit $(KIT_DIR) top $(1) \
+	files "$(2)" sdc constraints/unit_1100.sdc out $(3)
+
 # Place and route: $(call LAYOUT_RUN,script)
 LAYOUT_TOOL := laypnr
 LAYOUT_HOOKS := tools/layout_hooks.tcl
