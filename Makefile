@@ -327,6 +327,7 @@ check-selftest: $(LAYOUT_DIR)/4_place.def
 	$(PYTHON) -m model.selftest
 	$(PYTHON) tests/regmap_test.py
 	$(PYTHON) tests/power_breakdown_test.py
+	$(PYTHON) tests/area_report_test.py
 	$(PYTHON) tests/slew_gap_test.py
 	$(PYTHON) tests/compare_handoff_test.py
 	$(PYTHON) tests/handoff_manifest_test.py
@@ -383,6 +384,19 @@ STAGE := 4_place
 path-classes:
 	@test -f $(LAYOUT_DIR)/$(STAGE).odb || { echo "path-classes: no $(LAYOUT_DIR)/$(STAGE).odb"; exit 1; }
 	STAGE=$(STAGE) $(CHECK_TCL) -threads $(THREADS) scripts/path_classes.tcl | sed -n '/^class/,$$p'
+
+# Area by unit, inside a decoder and of the cells that the layout adds. The layout part is left
+# out when there is no final.def, and sign-off's worst slew and hold are quoted when the grade's
+# whole run exists.
+AREA_REPORT := $(BUILD)/area/area_report.rst
+AREA_LEFS = $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+.PHONY: area-report
+area-report:
+	@test -f $(SYNTH_DIR)/$(TOP).v || { echo "area-report: no $(SYNTH_DIR)/$(TOP).v"; exit 1; }
+	mkdir -p $(dir $(AREA_REPORT))
+	$(PYTHON) scripts/area_report.py $(SYNTH_DIR) $(KIT_DIR) \
+		$(if $(wildcard $(LAYOUT_DIR)/final.def),--layout $(LAYOUT_DIR) --lef $(AREA_LEFS) --sdc $(FLOW_SDC)) \
+		$(if $(wildcard $(SIGNOFF_OUT)/timing),--signoff $(SIGNOFF_OUT)) --out $(AREA_REPORT)
 
 # Power by cell class, unit and clock gate, from the power of the whole run
 POWER_DIR := $(BUILD)/power$(call grade_suffix,$(GRADE))

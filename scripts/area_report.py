@@ -553,9 +553,8 @@ def read_logs(folder):
         for found in re.finditer(pattern, text, re.M):
             count += int(found.group(1)) if found.groups() else 1
         rows.append((stage, command, name, count))
-    for stage in ("place", "cts", "route", "eco"):
-        if not any(row[0] == stage and row[3] for row in rows):
-            fail(f"{folder}/{stage}.log: no insertion line found")
+    if not any(row[3] for row in rows):
+        fail(f"{folder}: no insertion line in any stage log")
     return rows
 
 
@@ -1178,14 +1177,15 @@ def closing(units, counts, one_area, layout_text):
         largest = sorted((entry for module, entry in MODULE_ROWS if entry[0] == unit), key=lambda entry: -entry[2])
         module = next(module for module, entry in MODULE_ROWS if entry is largest[0])
         lines += wrap(
-            f"{unit} take {number(count)} cells against {number(estimate)} ({100 * (count - estimate) / estimate:+.0f}%), "
+            f"The {unit.lower()} unit takes {number(count)} cells against {number(estimate)} ({100 * (count - estimate) / estimate:+.0f}%), "
             f"{number(registers)} of them flip-flops. The largest module is {module} with "
             f"{number(largest[0][2])} cells and {number(largest[0][4])} flip-flops.")
     under = [(unit, estimate, units[unit][0]) for unit, estimate in UNIT_ESTIMATES if units[unit][0] < estimate]
     if under:
-        lines += wrap("Below their estimates are " + " and ".join(
-            f"the {unit.lower()} ({number(count)} against {number(estimate)})" for unit, estimate, count in under)
-            + ", so the total is over by less than the decoders alone.")
+        named = [f"the {unit.lower().replace('fifos', 'FIFOs')} ({number(count)} against {number(estimate)})"
+                 for unit, estimate, count in under]
+        lines += wrap("Below their estimates are " + (", ".join(named[:-1]) + " and " if len(named) > 1 else "") + named[-1]
+                      + ", so the total is over by less than the decoders alone.")
     slew = FINDINGS.get("Slew and design repair buffers")
     hold = FINDINGS.get("Hold buffers")
     if slew:
