@@ -25,14 +25,16 @@ set site asap7sc7p5t
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
 
 # Floorplan
-# The die width was sized at RTL freeze for a utilization of 52% and is held since.
+# The die width was sized for a utilization of 52% at release 2.0's freeze and is held since.
+# The height follows the band of rows below the bank columns, which sets the utilization at
+# each freeze (60 rows for release 4.0's smaller netlist).
 set frozen_die_width 245.376
 set die_margin 2.16
 set bank_master fakeram_256x64
 set bank_index_pattern {bank[^0-9/]*([0-9]+)}
 set tracker_master fakeram_256x128
 set tracker_index_pattern {tracker[^0-9/]*([0-9]+)}
-set bank_band_rows 84
+set bank_band_rows 60
 set bank_gap 0.096
 set macro_halo 1.08
 set min_row_width 14.0
