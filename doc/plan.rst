@@ -277,13 +277,14 @@ that misses its phase waits in a small skid buffer. Reads and fill writes
 never meet in one bank, and the two decoders of a lane never meet either.
 
 A decoder sends a read request (a one-cycle pulse with its row, at most one
-every 4 cycles). The store queues up to two requests per decoder, performs
-each in the decoder's next slot and returns the words in order with a valid
-pulse. The request register is the queue entry itself, and the word is
-registered beside its bank. At the decoder's ports the word therefore
-arrives 3 to 6 cycles after the request, depending on how long the request
-waits for its slot. The decoder registers the word once more before it
-enters the buffer.
+every 4 cycles). The store keeps one request and a pending bit per decoder,
+performs the read in the decoder's next slot and returns the word with a
+valid pulse. The request register is the store's input register, and the
+word is registered beside its bank. A request waits at most 3 cycles for its
+slot and the next one comes at least 4 cycles after it, so one register is
+enough. At the decoder's ports the word arrives 3 to 6 cycles after the
+request, depending on how long the request waits for its slot, and it goes
+straight into the decoder's word queue.
 
 A block enters the block queue only when its last beat is written and it has
 passed the check, so decoders never see an unfinished or dropped block. The
@@ -303,12 +304,15 @@ and group count. The decoder flushes, reads the header word, then words 1 to
 n - 1, decodes 512 values and idles. A flush stops it, empties its FIFO and
 drops read data in flight.
 
-The decoder keeps four 64-bit words ahead of a 32-bit window, and issues a
-read whenever a whole word fits, counting words in flight. The decode loop
-closes in one cycle: a leading-one detect over the 16-bit prefix, the length
-add q + 1 + k and a 32-bit funnel shift. Sign conversion and escape
-extraction sit in the following stage. The decoder delivers one value a
-cycle, and an escape costs at most one extra cycle.
+The decoder keeps a queue of three 64-bit words, and the 16-bit window is
+taken from the first two. It issues a read whenever a whole word fits,
+counting words in flight, and it counts a word drop that the position update
+makes certain for the next cycle as already done, so the read goes out one
+cycle before the drop. The decode loop closes in one cycle: a leading-one
+detect over the 16-bit prefix, the length add q + 1 + k and a 32-bit funnel
+shift. Sign conversion and escape extraction sit in the following stage,
+which writes the FIFO. The decoder delivers one value a cycle, and an escape
+costs at most one extra cycle.
 
 The FIFO has D entries of 12 bits and an output register that is filled
 first, so D + 1 values are held when a line starts. The lane pops once per
@@ -827,14 +831,23 @@ the source keeps up with one block a line.
 
 **Fetch latency and decoder buffer.** A decoder consumes at most 16 bits a
 cycle, one word every 4 cycles, and its bank offers it one read every 4
-cycles. A read is issued only when a whole word of room is free, counting
-words in flight, so three words (192 bits) are held or in flight when it is
-issued, and at 16 bits a cycle they last 12 cycles. One of those is spent in
-the decoder's request register and two more in its read data register and
-the buffer load, which leaves 9 cycles from rd_req to the returned word. The
-store answers in 3 to 6 cycles, slot wait included, so 3 cycles are spare
-for transport registers on the bank buses and a run of 16-bit codes never
-stalls the decoder.
+cycles. Take a read issued in cycle i. rd_req is registered in i + 1, the
+store's request register holds it from i + 2, the slot comes 0 to 3 cycles
+later, and the word is read, registered beside the bank and loaded into the
+queue, so it can be decoded from cycle i + 5 to i + 8 at the latest.
+
+The queue holds words X, X + 1 and X + 2 (held or in flight) while X is
+decoded. The step that leaves X lands at most 15 bits into X + 1, and the
+read of X + 3 is issued in that cycle, one cycle before X is dropped. X + 3
+is needed once the window reaches past bit 48 of X + 2, which is at least
+64 - 15 + 49 = 98 bits later, 7 steps at 16 bits a step. The read is issued
+in the cycle before the drop, so X + 3 is needed 8 cycles after its issue
+at the earliest and is in the queue by then. A run of 16-bit codes at any
+bit offset therefore never stalls the decoder, and the only steps lost are
+the second steps of escapes. The margin is exactly zero at the worst slot
+wait, so a transport register on the bank buses would need the fourth word
+back. Without the early read the worst case is one cycle short, which the
+decoder unit test shows.
 
 **FIFO depth and escapes.** The decoder delivers one value a cycle and each
 escape costs one extra cycle, so each escape in a line takes one value of
@@ -1625,3 +1638,113 @@ release dropped below a bar, so the layout of the first full pass is the
 release layout. Release 3.0 is commit 27b2c01: ``make release THREADS=8``
 from a clean checkout rebuilt that layout byte for byte and gave SIGNOFF
 PASS in both configurations at the release bars (runs/release_3_0.rst).
+
+Release 4.0
+===========
+
+Release 4.0 is a cost-down derivative of release 3.0. The camera processor
+carries two correctors, so every square micron of the block counts twice.
+The function, ports, registers, latency (10 cycles), throughput (8 pixels a
+cycle) and ID (0x4650_4E03) stay as they are, and the layout still signs
+off at 1.0 GHz and at the 1.1 GHz grade. Release 3.0 (commit 27b2c01) stays
+the released design until release 4.0 is signed off.
+
+**Where the area goes.** runs/area_3_0.rst splits release 3.0's frozen RTL
+by unit, by function inside a decoder and by the layout's added cells. Its
+9,626.3 um2 of standard cells (63,885 cells, the SRAMs apart) hold 3,625.1
+um2 of decoders, 37.7%, against 9,500 cells planned for all sixteen. In each
+decoder the four-word queue and the read data register take 59% of the
+area. They are 320 flip-flops, each with its load multiplexer.
+
+Area recovery
+-------------
+
+Each candidate below was measured by synthesizing the changed unit alone
+(``make unit-area UNIT=... UNIT_REV=...``, constraints/unit_1100.sdc at
+909 ps), against the same unit at release 3.0's RTL. A lane slice holds the
+lane, both decoders and both FIFOs, and the design has eight of them, so a
+slice's saving counts eight times. The changes were tried in the order of
+the table, each on top of the one before, and each kept one passed the
+locked bench at both grades before the next.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 22 22 22
+
+   * - Candidate
+     - Saving (um2)
+     - Setup at 909 ps
+     - Power
+     - Interface
+   * - 1. The decoder's read data register. Both decoders of a slice
+       registered the bank's word again, although the store registers it
+       beside the bank. The queue now loads from the bank's register.
+     - 403.5 (slice 893.9 to 843.5)
+     - The bank bus now ends at the queue's load multiplexer, with a whole
+       cycle for the wire. The window no longer takes a word from the read
+       register, so the decode loop stays inside the slice.
+     - 1,024 fewer flip-flops on the slice clocks
+     - none; the word reaches the queue one cycle sooner
+   * - 2. The decoder's buffer depth, four words to three, with the read
+       issued one cycle before a certain word drop
+     - 413.6 (slice 843.5 to 791.8)
+     - A new path from the length add into the request logic. Placed, the
+       decoder's worst path is +61.0 ps, into requests_open.
+     - 1,024 fewer flip-flops
+     - none while the stall bound holds (Sizes and margins, fetch latency)
+   * - 3. The decoder's output register. The value stage writes the FIFO,
+       and the request row is the last-requested group register itself.
+     - 160.3 (slice 791.8 to 771.8)
+     - The remainder and zigzag now end at the FIFO's slots. Placed worst
+       +45.8 ps (map FIFO class).
+     - 160 fewer flip-flops
+     - none; the pre-fill is one cycle shorter
+   * - 4. The store's request queue, two entries to one register and a
+       pending bit per decoder
+     - 83.9 (store 5,915.7 to 5,831.7 with its SRAMs)
+     - none; the register stays the input register
+     - 256 fewer flip-flops, their multiplexers and pointers
+     - none
+   * - 5. The width of the funnel shift
+     - not tried; at most 417.5, the whole shift in 16 decoders
+     - The shift is the first part of the decode loop. A narrower source
+       means a queue of half words and a second alignment step inside the
+       loop, whose placed slack at 1.1 GHz was +34.3 ps in release 3.0.
+     - -
+     - -
+   * - 6. What a lane's dark and gain decoders could share
+     - not tried; at most 435.4, all request and control logic in 16
+     - The two start, flush and read the same groups, but each at the pace
+       of its own codes. Shared counters would make one wait for the other.
+     - -
+     - A shared decoder would stall on the other map's escapes, so D
+       escapes per substream could no longer be promised.
+   * - 7. The FIFOs' storage and pointers
+     - not tried; 1,038.1 in 16 FIFOs
+     - -
+     - -
+     - D = 8 is the smallest depth allowed, and the D + 1 values at a line
+       start are the least that absorb D escapes. The miss counter counts up
+       to 512 misses and keeps the line aligned.
+   * - 8. Layout: slew margins
+     - not changed; 1,293.1 of repair buffers in release 3.0
+     - -
+     - -
+     - The margins (16 to 19% of 80 ps) aim at the release bar of 66.7 ps,
+       and sign-off read 66.2 ps, so there is no room to relax them.
+   * - 9. Layout: hold target
+     - not changed; 400.6 of hold cells in release 3.0
+     - -
+     - -
+     - 12 ps at SS and FF (15 ps in the ECO rounds) serves the bar of +12
+       ps at FF, and sign-off read +13.1 ps. 73% of the hold cells drive
+       scan inputs alone, so a scan order within each clock leaf is the
+       next candidate.
+
+Candidates 1 to 4 were kept. Together they take the synthesized
+standard-cell area from 9,626.3 to 8,594.1 um2, 10.7% less, with the same
+synthesis settings and scripts/area_report.py (runs/area_4_0.rst). Slew
+repair buffers on long nets are few. The largest group in release 3.0 sits
+on lane nets of fan-out 2 and a median span of 3 um, and the bank read
+buses (409 buffers over spans of about 110 um) cannot be shortened while
+the banks stay in the north-west quarter.
