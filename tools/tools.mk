@@ -27,5 +27,8 @@ EQUIV_RUN = (cd $$(realpath $(1)) && $(EQUIV_TOOL) --config job.yaml)
 SIMULATOR := poppy
 XCHECK_RUN = $(SIMULATOR) sim $(XCHECK_FILES) --top fpn_xcheck_tb --seed 1
 
+# Map decoder unit test: the sources and +stimulus=FOLDER follow
+DECODER_UNIT_SIM := $(SIMULATOR) sim --threads 1 --top decoder_unit_tb
+
 # Versions for the run records
 TOOL_VERSIONS = $(SYNTHESIS) --version; $(LAYOUT_TOOL) --version; $(EQUIV_TOOL) --version; $(SIMULATOR) --version
