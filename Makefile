@@ -417,6 +417,23 @@ bench: regmap
 bench-1100: regmap
 	$(call signoff_run,1100) --only lock,design,bench,rebuilt --out $(BUILD)/signoff/bench_1100
 
+# Unit test of the map decoders on the map store, over a fixed list of seeds. decoder-unit-broken
+# passes only when every broken copy of the RTL makes the test fail. DECODER_UNIT_SIM=verilator runs
+# the same testbench in Verilator.
+DECODER_UNIT_DIR := $(BUILD)/decoder_unit
+DECODER_UNIT_SEEDS := 1 2 3 4 5 6
+DECODER_UNIT_FILES := rtl/fpn_map_decoder.sv rtl/fpn_map_fifo.sv rtl/fpn_map_store.sv rtl/fpn_sram_256x64.sv \
+	tb/models/fakeram_256x64.sv tests/decoder_unit/decoder_unit_tb.sv
+DECODER_UNIT_RUN = $(PYTHON) tests/decoder_unit/run.py --out $(DECODER_UNIT_DIR) --seeds $(DECODER_UNIT_SEEDS) \
+	--simulator "$(DECODER_UNIT_SIM)" $(DECODER_UNIT_FILES)
+
+.PHONY: decoder-unit decoder-unit-broken
+decoder-unit:
+	$(DECODER_UNIT_RUN)
+
+decoder-unit-broken:
+	$(DECODER_UNIT_RUN) --broken
+
 # Continuous integration
 ci: bench xcheck place equivalence-place signoff-early check-floorplan check-selftest bench-1100
 
