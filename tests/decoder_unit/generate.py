@@ -154,20 +154,19 @@ def make_block(rng, kind, crossing_index):
     ks = [0] * SUBSTREAMS
     streams = []
     escapes = [0] * SUBSTREAMS
+    k_top = rng.randrange(1, 6)
     for d in range(SUBSTREAMS):
         if kind == "crossing":
             k = rng.randrange(0, 4)
             offsets = [(RUNS_PER_STREAM * crossing_index + run + d) % 16 for run in range(RUNS_PER_STREAM)]
             stream = crossing_stream(rng, k, offsets)
         elif kind == "escapes":
-            k = rng.randrange(0, 6)
+            k = rng.randrange(0, k_top + 1)
             count = [MAP_FIFO_DEPTH, MAP_FIFO_DEPTH + 1][d % 2] if d % 4 < 2 else rng.randrange(0, 10)
-            escapes[d] = count
-            stream = random_stream(rng, k, count)
+            stream = random_stream(rng, k, count, mean_zeros=rng.uniform(0.0, 0.8))
         elif kind == "random":
             k = rng.randrange(0, MAX_K + 1)
             count = rng.randrange(0, MAP_FIFO_DEPTH + 1) if k <= 9 and rng.random() < 0.5 else 0
-            escapes[d] = count
             if k <= 5:
                 stream = random_stream(rng, k, count)
             else:
