@@ -435,7 +435,7 @@ decoder-unit-broken:
 	$(DECODER_UNIT_RUN) --broken
 
 # Continuous integration
-ci: bench xcheck place equivalence-place signoff-early check-floorplan check-selftest bench-1100
+ci: bench xcheck decoder-unit place equivalence-place signoff-early check-floorplan check-selftest bench-1100
 
 clean:
 	rm -rf $(KIT_DIR) $(SYNTH_DIR) $(LAYOUT_DIR) $(EQUIV_DIR) $(STAMPS)

@@ -373,8 +373,9 @@ whole run takes about 35 to 40 minutes on 8 threads.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants, the four-state check, the flow through placement, equivalence of the placed netlist, the early sign-off runs of both grades, the floorplan and scan target checks, the self-tests of the own checks, the model, the spare list, the register map generator and the hand-off comparison, and the 1.1 GHz grade's bench at its own clocks; `.ci/run` runs it in three jobs of four threads |
+| `make ci` | the test command: bench, coverage and mutants, the four-state check, the map decoder unit test, the flow through placement, equivalence of the placed netlist, the early sign-off runs of both grades, the floorplan and scan target checks, the self-tests of the own checks, the model, the spare list, the register map generator and the hand-off comparison, and the 1.1 GHz grade's bench at its own clocks; `.ci/run` runs it in three jobs of four threads |
 | `make gds` | the flow from synthesis to the merged GDS in `build/layout` |
+| `make decoder-unit` | the map decoders of all lanes on the map store, with random blocks of six fixed seeds against the model, in about 20 s; `make decoder-unit-broken` checks that three broken copies of the RTL fail it ([tests/decoder_unit/README.rst](tests/decoder_unit/README.rst)) |
 | `make signoff THREADS=8` | the whole sign-off run of each grade on the one layout (signoff/fpn_corrector.toml at 1.0 GHz, signoff/fpn_corrector_1100.toml at 1.1 GHz), each followed by the project's own checks (utilization, SLVT share, clock layers, spare gates, clock slew, derates, scan shift simulation, four-state check), all of them even when one fails; runs/signoff.csv was recorded at 8 threads |
 | `make own-checks GRADE=1100` | the own checks against one grade's run (1000 or 1100; worst-paths and power-breakdown take GRADE too) |
 | `make release THREADS=8` | the layout, both grades' sign-off runs at the release bars, the own checks and the hand-off set |
