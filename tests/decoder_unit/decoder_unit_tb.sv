@@ -31,6 +31,7 @@ module decoder_unit_tb;
   int          line_abandon [MAX_LINES];
   int          line_prefill [MAX_LINES];
   int          line_pops [MAX_LINES];
+  int          line_slot [MAX_LINES];
   logic [63:0] words [MAX_WORDS];
   logic [11:0] values [MAX_BLOCKS * STREAMS * VALUES];
 
@@ -84,6 +85,7 @@ module decoder_unit_tb;
       line_abandon[line] = read_number(handle, "lines.txt");
       line_prefill[line] = read_number(handle, "lines.txt");
       line_pops[line] = read_number(handle, "lines.txt");
+      line_slot[line] = read_number(handle, "lines.txt");
     end
     $fclose(handle);
 
@@ -458,7 +460,7 @@ module decoder_unit_tb;
         end
       end
 
-      while (load_block <= line) begin
+      while (load_block <= line || (line_slot[line] >= 0 && int'(slot) != line_slot[line])) begin
         @(negedge clk);
       end
       mid_block = line_abandon[line] == 2;

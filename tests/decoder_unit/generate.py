@@ -19,10 +19,18 @@ PREFILLED = MAP_FIFO_DEPTH + 2
 
 # Line kinds of one seed, in a shuffled order
 LINE_KINDS = ["crossing"] * 4 + ["escapes"] * 4 + ["random"] * 5 + ["dense"] * 2 + \
-    ["padded"] * 2 + ["small"] * 3
+    ["padded"] * 2 + ["small"] * 3 + ["drop384"] * 4
 RUN_CODES = 20
 RUNS_PER_STREAM = 4
 FREE_RUNNING_START = 16
+
+# drop384 lines: the code of value 384 leaves its word and lands 12 to 15 bits into the next one,
+# inside a run of 16-bit codes, after 0 to 3 escapes that move the drop by as many cycles
+DROP_VALUE = 384
+DROP_RUN_BEFORE = 12
+DROP_RUN_AFTER = 16
+DROP_FILL_CODES = 8
+DROP_ESCAPE_AT = (100, 150, 200)
 
 
 def value_of_length(rng, k, length):
@@ -120,6 +128,32 @@ def crossing_stream(rng, k, offsets):
     return fit_budget(rng, values, k, PAYLOAD_BITS, keep=set(range(runs_end)))
 
 
+def drop_stream(rng, k, landing, escapes):
+    """Short codes, then 16-bit codes from DROP_RUN_BEFORE values ahead of DROP_VALUE, placed so that
+    the code of DROP_VALUE ends landing bits into a word."""
+    run_start = DROP_VALUE - DROP_RUN_BEFORE
+    fill_start = run_start - DROP_FILL_CODES
+    values = [short_value(rng, k, 0.3) for _ in range(fill_start)]
+    for index in DROP_ESCAPE_AT[:escapes]:
+        values[index] = escape_value(rng, k)
+
+    # Filler codes of k + 1 to 16 bits bring the run's start to the bit offset it needs.
+    target = (landing - 16 * (DROP_RUN_BEFORE + 1) - stream_bits(values, k)) % WORD_BITS
+    if target < DROP_FILL_CODES * (k + 1):
+        target += WORD_BITS
+    lengths = [k + 1] * DROP_FILL_CODES
+    for index in range(DROP_FILL_CODES):
+        extra = min(16 - lengths[index], target - sum(lengths))
+        lengths[index] += extra
+    assert sum(lengths) == target
+    values += [value_of_length(rng, k, length) for length in lengths]
+
+    values += [value_of_length(rng, k, 16) for _ in range(DROP_RUN_BEFORE + 1 + DROP_RUN_AFTER)]
+    values += [short_value(rng, k, 0.3) for _ in range(VALUES_PER_LINE - len(values))]
+    assert stream_bits(values[:DROP_VALUE + 1], k) % WORD_BITS == landing
+    return values
+
+
 def first_miss(values, k):
     """Pop at which a substream starts to underrun, or 512 if it never does.
 
@@ -150,7 +184,7 @@ def block_words(streams, ks, groups):
     return words
 
 
-def make_block(rng, kind, crossing_index):
+def make_block(rng, kind, kind_index):
     ks = [0] * SUBSTREAMS
     streams = []
     escapes = [0] * SUBSTREAMS
@@ -158,8 +192,12 @@ def make_block(rng, kind, crossing_index):
     for d in range(SUBSTREAMS):
         if kind == "crossing":
             k = rng.randrange(0, 4)
-            offsets = [(RUNS_PER_STREAM * crossing_index + run + d) % 16 for run in range(RUNS_PER_STREAM)]
+            offsets = [(RUNS_PER_STREAM * kind_index + run + d) % 16 for run in range(RUNS_PER_STREAM)]
             stream = crossing_stream(rng, k, offsets)
+        elif kind == "drop384":
+            # Over the four lines every decoder meets each landing offset once and each slot phase once.
+            k = rng.randrange(0, 4)
+            stream = drop_stream(rng, k, 15 - (kind_index + d) % 4, (kind_index + d // 4) % 4)
         elif kind == "escapes":
             k = rng.randrange(0, k_top + 1)
             count = [MAP_FIFO_DEPTH, MAP_FIFO_DEPTH + 1][d % 2] if d % 4 < 2 else rng.randrange(0, 10)
@@ -254,11 +292,10 @@ def generate(seed, out):
     rng.shuffle(kinds)
 
     blocks = []
-    crossing_index = 0
+    kind_count = {}
     for kind in kinds:
-        blocks.append(make_block(rng, kind, crossing_index))
-        if kind == "crossing":
-            crossing_index += 1
+        blocks.append(make_block(rng, kind, kind_count.get(kind, 0)))
+        kind_count[kind] = kind_count.get(kind, 0) + 1
 
     # Ring placement, each block after the one before it
     start = rng.randrange(RING_GROUPS)
@@ -281,6 +318,10 @@ def generate(seed, out):
         if not any(line["abandon"] == kind for line in lines):
             lines[rng.randrange(1, len(lines))]["abandon"] = kind
 
+    # drop384 lines start in slot 0, so that their escapes alone set the slot phase of the drop.
+    for line, block in zip(lines, blocks):
+        line["slot"] = 0 if block["kind"] == "drop384" else -1
+
     out.mkdir(parents=True, exist_ok=True)
     with open(out / "blocks.txt", "w") as handle:
         handle.write(f"{len(blocks)}\n")
@@ -290,7 +331,7 @@ def generate(seed, out):
     with open(out / "lines.txt", "w") as handle:
         handle.write(f"{len(lines)}\n")
         for line in lines:
-            handle.write(f"{line['gap']} {line['abandon']} {line['prefill']} {line['pops']}\n")
+            handle.write(f"{line['gap']} {line['abandon']} {line['prefill']} {line['pops']} {line['slot']}\n")
     with open(out / "kinds.txt", "w") as handle:
         handle.writelines(f"{block['kind']}\n" for block in blocks)
     with open(out / "words.hex", "w") as handle:

@@ -44,6 +44,11 @@ BROKEN = [
      "replacement": ("        end else if (read[map]) begin\n          pending <= 1'b0;\n"
                      "        end else if (request) begin\n          pending <= 1'b1;\n        end"),
      "symptom": "a failed run"},
+    {"name": "values left bit 7",
+     "file": "rtl/fpn_map_decoder.sv",
+     "text": "assign issue = values_left != 10'd0 &&",
+     "replacement": "assign issue = {values_left[9:8], 1'b0, values_left[6:0]} != 10'd0 &&",
+     "symptom": "starved steps on drop384 lines"},
 ]
 
 
@@ -189,8 +194,9 @@ def broken_runs(args, files):
             if not line.startswith("  "):
                 print(line)
         failed = [problems for _, problems, _ in results if problems]
-        if copy["symptom"] == "starved steps on crossing lines":
-            shown = [figures and figures["starved_by_kind"].get("crossing", 0) > 0 for _, _, figures in results]
+        if copy["symptom"].startswith("starved steps on "):
+            kind = copy["symptom"].split()[3]
+            shown = [figures and figures["starved_by_kind"].get(kind, 0) > 0 for _, _, figures in results]
         elif copy["symptom"] == "value mismatches":
             shown = [figures and figures["mismatches"] > 0 for _, _, figures in results]
         else:
