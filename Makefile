@@ -452,6 +452,7 @@ bench-1100: regmap
 DECODER_UNIT_DIR := $(BUILD)/decoder_unit
 DECODER_UNIT_SEEDS := 1 2 3 4 5 6
 DECODER_UNIT_FILES := rtl/fpn_map_decoder.sv rtl/fpn_map_fifo.sv rtl/fpn_map_store.sv rtl/fpn_sram_256x64.sv \
+	rtl/fpn_clock_gate.sv $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
 	tb/models/fakeram_256x64.sv tests/decoder_unit/decoder_unit_tb.sv
 DECODER_UNIT_RUN = $(PYTHON) tests/decoder_unit/run.py --out $(DECODER_UNIT_DIR) --seeds $(DECODER_UNIT_SEEDS) \
 	--simulator "$(DECODER_UNIT_SIM)" $(DECODER_UNIT_FILES)

@@ -12,6 +12,8 @@ module decoder_unit_tb;
   localparam int FIFO_DEPTH = 8;
   localparam int SHOWN_ERRORS = 10;
   localparam int CYCLE_LIMIT = 1000000;
+  localparam int RETURN_CYCLES = 8;
+  localparam int TWO_OPEN_LIMIT = 400;
 
   logic clk = 1'b0;
   logic rst = 1'b1;
@@ -135,6 +137,7 @@ module decoder_unit_tb;
   logic [5:0]  dec_groups;
   logic        dec_flush;
   logic        pop;
+  logic        lane_busy;
   logic        fifo_flush;
 
   logic [STREAMS-1:0] value_write;
@@ -143,10 +146,24 @@ module decoder_unit_tb;
   logic [11:0]        fifo_value [STREAMS];
   logic [STREAMS-1:0] starved;
   logic [STREAMS-1:0] in_flight;
+  logic [2:0]         reads_open [STREAMS];
+  logic [2:0]         open_after [STREAMS];
 
   assign fifo_flush = dec_start | dec_flush;
 
+  // Each lane's decoders and FIFOs run on the lane's gated clock, with the slice's enable terms. The
+  // lane pipeline's own busy is driven here, high only while the FIFOs are popped.
   for (genvar lane = 0; lane < LANES; lane++) begin : lane_slice
+    logic       lane_clk;
+    logic [1:0] decoder_busy;
+
+    fpn_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (rst | lane_busy | dec_start | dec_flush | decoder_busy[0] | decoder_busy[1]),
+      .test_enable (1'b0),
+      .gated_clk   (lane_clk)
+    );
+
     for (genvar map = 0; map < 2; map++) begin : map_path
       localparam int Stream = 8 * map + lane;
 
@@ -171,7 +188,7 @@ module decoder_unit_tb;
       fpn_map_decoder #(
         .MAP (map)
       ) u_decoder (
-        .clk        (clk),
+        .clk        (lane_clk),
         .rst        (rst),
         .dec_start  (dec_start),
         .dec_g0     (dec_g0),
@@ -190,7 +207,7 @@ module decoder_unit_tb;
       fpn_map_fifo #(
         .DEPTH (FIFO_DEPTH)
       ) u_fifo (
-        .clk      (clk),
+        .clk      (lane_clk),
         .rst      (rst),
         .flush    (fifo_flush),
         .wr_valid (val_valid),
@@ -207,6 +224,9 @@ module decoder_unit_tb;
       assign starved[Stream] = u_decoder.values_left != 10'd0 && !u_decoder.header_wait
                                && u_decoder.stage_room && !u_decoder.window_ready;
       assign in_flight[Stream] = u_decoder.requests_open != 3'd0;
+      assign reads_open[Stream] = u_decoder.requests_open;
+      assign open_after[Stream] = u_decoder.requests_open - {2'd0, rd_valid};
+      assign decoder_busy[map] = busy;
     end
   end
 
@@ -370,6 +390,7 @@ module decoder_unit_tb;
   int underruns_seen;
   int underruns_expected;
   int starved_lines;
+  int two_open_flushes;
 
   task automatic start_block(input int block);
     dec_start = 1'b1;
@@ -384,17 +405,43 @@ module decoder_unit_tb;
   task automatic pop_values(input int count);
     if (count > 0) begin
       pop = 1'b1;
+      lane_busy = 1'b1;
       repeat (count) @(negedge clk);
       pop = 1'b0;
+      lane_busy = 1'b0;
     end
   endtask
 
-  task automatic flush_now();
+  // Every read in flight at a flush must still come back, with only the decoders' busy holding the
+  // lane clock open.
+  task automatic flush_now(input int line);
     dec_flush = 1'b1;
     @(negedge clk);
     dec_flush = 1'b0;
     mid_block = 1'b0;
+    repeat (RETURN_CYCLES) @(negedge clk);
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      if (reads_open[stream] != 3'd0) begin
+        count_errors++;
+        $display("decoder unit: line %0d substream %0d still has %0d reads open %0d cycles after a flush",
+                 line, stream, reads_open[stream], RETURN_CYCLES);
+      end
+    end
   endtask
+
+  // A lane whose decoders are left with two reads open in one and none or two in the other
+  function automatic int two_open_lanes();
+    int found;
+    found = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if ((open_after[lane] == 3'd0 || open_after[lane] == 3'd2)
+          && (open_after[lane + LANES] == 3'd0 || open_after[lane + LANES] == 3'd2)
+          && (open_after[lane] == 3'd2 || open_after[lane + LANES] == 3'd2)) begin
+        found++;
+      end
+    end
+    return found;
+  endfunction
 
   task automatic check_line(input int line);
     for (int stream = 0; stream < STREAMS; stream++) begin
@@ -434,6 +481,7 @@ module decoder_unit_tb;
     dec_g0 = 7'd0;
     dec_groups = 6'd0;
     pop = 1'b0;
+    lane_busy = 1'b0;
     check_block = 0;
     check_counts = 1'b0;
     mid_block = 1'b0;
@@ -442,6 +490,7 @@ module decoder_unit_tb;
     underruns_seen = 0;
     underruns_expected = 0;
     starved_lines = 0;
+    two_open_flushes = 0;
     repeat (4) @(negedge clk);
     rst = 1'b0;
 
@@ -449,14 +498,37 @@ module decoder_unit_tb;
       repeat (line_gap[line]) @(negedge clk);
 
       // Abandoned start of the previous line's block, still in the ring
-      if (line_abandon[line] != 0) begin
+      if (line_abandon[line] == 3) begin
+        check_counts = 1'b0;
+        start_block(line - 1);
+        repeat (line_prefill[line]) @(negedge clk);
+        mid_block = 1'b1;
+
+        // Both decoders of a lane issue in step until the pops start, so pop until the counts part.
+        pop = 1'b1;
+        lane_busy = 1'b1;
+        for (int pops = 0; pops < TWO_OPEN_LIMIT && two_open_lanes() == 0; pops++) begin
+          @(negedge clk);
+        end
+        pop = 1'b0;
+        lane_busy = 1'b0;
+        if (two_open_lanes() == 0) begin
+          count_errors++;
+          $display("decoder unit: line %0d found no cycle with two reads open in %0d pops",
+                   line, TWO_OPEN_LIMIT);
+        end else begin
+          two_open_flushes++;
+          $display("decoder unit: line %0d flushed with two reads open in %0d lanes", line, two_open_lanes());
+        end
+        flush_now(line);
+      end else if (line_abandon[line] != 0) begin
         check_counts = 1'b0;
         start_block(line - 1);
         repeat (line_prefill[line]) @(negedge clk);
         pop_values(line_pops[line]);
         mid_block = 1'b1;
         if (line_abandon[line] == 1) begin
-          flush_now();
+          flush_now(line);
         end
       end
 
@@ -471,16 +543,16 @@ module decoder_unit_tb;
       pop_values(VALUES);
 
       // Line-end flush, in the cycle after the last pop
-      flush_now();
+      flush_now(line);
       check_line(line);
     end
 
-    $display("decoder unit %s: lines %0d, values %0d, mismatches %0d, underruns %0d of %0d expected, count errors %0d, starved steps %0d in %0d substream lines, mid-block flushes %0d (%0d with reads in flight), restarts %0d (%0d with reads in flight), cycles %0d: %s",
+    $display("decoder unit %s: lines %0d, values %0d, mismatches %0d, underruns %0d of %0d expected, count errors %0d, starved steps %0d in %0d substream lines, mid-block flushes %0d (%0d with reads in flight), restarts %0d (%0d with reads in flight), flushes with two reads open %0d, cycles %0d: %s",
              stimulus, line_count, values_checked, mismatches, underruns_seen, underruns_expected,
              count_errors + prefix_misses, starved_total, starved_lines, flush_events, flush_in_flight,
-             restart_events, restart_in_flight, cycles,
+             restart_events, restart_in_flight, two_open_flushes, cycles,
              mismatches == 0 && count_errors == 0 && prefix_misses == 0 && starved_total == 0
-             && flush_in_flight > 0 && restart_in_flight > 0 ? "PASS" : "FAIL");
+             && flush_in_flight > 0 && restart_in_flight > 0 && two_open_flushes > 0 ? "PASS" : "FAIL");
     $finish;
   end
 

@@ -314,9 +314,15 @@ def generate(seed, out):
         abandon = 0 if index == 0 else rng.choice([0, 0, 1, 2])
         lines.append({"gap": rng.randrange(0, 8), "abandon": abandon,
                       "prefill": rng.randrange(8, 129), "pops": rng.randrange(0, 400)})
+
+    # One abandoned start of a crossing block is popped until a lane has two reads open in one decoder
+    # and none or two in the other, then flushed with the lane's own busy low, so that only the
+    # decoders' busy keeps its clock running until the words come back.
+    two_open = rng.choice([index for index in range(1, len(lines)) if blocks[index - 1]["kind"] == "crossing"])
+    lines[two_open]["abandon"] = 3
     for kind in (1, 2):
         if not any(line["abandon"] == kind for line in lines):
-            lines[rng.randrange(1, len(lines))]["abandon"] = kind
+            lines[rng.choice([index for index in range(1, len(lines)) if index != two_open])]["abandon"] = kind
 
     # drop384 lines start in slot 0, so that their escapes alone set the slot phase of the drop.
     for line, block in zip(lines, blocks):

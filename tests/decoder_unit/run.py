@@ -22,8 +22,9 @@ SUMMARY = re.compile(
     r"count errors (?P<count_errors>\d+), starved steps (?P<starved>\d+) in (?P<starved_lines>\d+) "
     r"substream lines, mid-block flushes (?P<flushes>\d+) \((?P<flushes_in_flight>\d+) with reads in "
     r"flight\), restarts (?P<restarts>\d+) \((?P<restarts_in_flight>\d+) with reads in flight\), "
-    r"cycles (?P<cycles>\d+): (?P<result>PASS|FAIL)$")
+    r"flushes with two reads open (?P<two_open_flushes>\d+), cycles (?P<cycles>\d+): (?P<result>PASS|FAIL)$")
 STARVED_LINE = re.compile(r"^decoder unit: line (\d+) substream (\d+) lost (\d+) steps")
+OPEN_LINE = re.compile(r"^decoder unit: line (\d+) substream (\d+) still has (\d+) reads open")
 
 # Broken copies: file, text, replacement, and the symptom that must show
 BROKEN = [
@@ -49,6 +50,12 @@ BROKEN = [
      "text": "assign issue = values_left != 10'd0 &&",
      "replacement": "assign issue = {values_left[9:8], 1'b0, values_left[6:0]} != 10'd0 &&",
      "symptom": "starved steps on drop384 lines"},
+    {"name": "busy open bit 1",
+     "file": "rtl/fpn_map_decoder.sv",
+     "text": "assign busy = values_left != 10'd0 || requests_open != 3'd0 || code_valid;",
+     "replacement": ("assign busy = values_left != 10'd0 || {requests_open[2], 1'b0, requests_open[0]} != 3'd0"
+                     " || code_valid;"),
+     "symptom": "reads left open after a flush"},
 ]
 
 
@@ -111,7 +118,10 @@ def judge(log, code, lines_expected, kinds_file):
         problems.append(f"underruns {figures['underruns']} of {figures['expected']}")
     if figures["flushes_in_flight"] == 0 or figures["restarts_in_flight"] == 0:
         problems.append("no mid-block flush or restart with reads in flight")
+    if figures["two_open_flushes"] == 0:
+        problems.append("no flush with two reads open")
     figures["starved_by_kind"] = starved_by_kind(text, kinds_file)
+    figures["left_open"] = sum(1 for line in text if OPEN_LINE.match(line))
     return problems, figures
 
 
@@ -151,6 +161,7 @@ def run_seeds(simulator, files, seeds, folder, label, stimuli):
                     f"{figures['underruns']} of {figures['expected']}, {figures['starved']} starved steps, "
                     f"flushes {figures['flushes_in_flight']} of {figures['flushes']} and restarts "
                     f"{figures['restarts_in_flight']} of {figures['restarts']} with reads in flight, "
+                    f"{figures['two_open_flushes']} at two reads open, "
                     f"{figures['cycles']} cycles, {seconds:.1f} s")
         else:
             line = f"{label} seed {seed}: FAIL"
@@ -197,6 +208,8 @@ def broken_runs(args, files):
         if copy["symptom"].startswith("starved steps on "):
             kind = copy["symptom"].split()[3]
             shown = [figures and figures["starved_by_kind"].get(kind, 0) > 0 for _, _, figures in results]
+        elif copy["symptom"] == "reads left open after a flush":
+            shown = [figures and figures["left_open"] > 0 for _, _, figures in results]
         elif copy["symptom"] == "value mismatches":
             shown = [figures and figures["mismatches"] > 0 for _, _, figures in results]
         else:
