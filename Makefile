@@ -447,8 +447,8 @@ bench-1100: regmap
 	$(call signoff_run,1100) --only lock,design,bench,rebuilt --out $(BUILD)/signoff/bench_1100
 
 # Unit test of the map decoders on the map store, over a fixed list of seeds. decoder-unit-broken
-# passes only when every broken copy of the RTL makes the test fail. DECODER_UNIT_SIM=verilator runs
-# the same testbench in Verilator.
+# passes only when every broken copy of the RTL makes the test fail. DECODER_UNIT_SIM can name
+# Verilator instead, with the options that tests/decoder_unit/README.rst gives for the cell models.
 DECODER_UNIT_DIR := $(BUILD)/decoder_unit
 DECODER_UNIT_SEEDS := 1 2 3 4 5 6
 DECODER_UNIT_FILES := rtl/fpn_map_decoder.sv rtl/fpn_map_fifo.sv rtl/fpn_map_store.sv rtl/fpn_sram_256x64.sv \
