@@ -60,7 +60,7 @@ set_output_delay {*}$reg_outside -max 2000 [get_ports {reg_ack reg_rdata*}]
 set_output_delay {*}$reg_outside -min 0 [get_ports {reg_ack reg_rdata*}]
 
 # Scan chains, by the clock each one shifts on
-set core_chains {0 1 2 3 4 5 6 7 8 9 10 11 12 13}
+set core_chains {0 1 2 3 4 5 6 7 8 9 10 11 12}
 set core_scan_in [get_ports [lmap bit $core_chains {format {scan_in[%d]} $bit}]]
 set core_scan_out [get_ports [lmap bit $core_chains {format {scan_out[%d]} $bit}]]
 set_input_delay {*}$core_outside -max 250 $core_scan_in
@@ -68,10 +68,10 @@ set_input_delay {*}$core_outside -min 0 $core_scan_in
 set_output_delay {*}$core_outside -max 250 $core_scan_out
 set_output_delay {*}$core_outside -min 0 $core_scan_out
 
-set_input_delay {*}$fabric_outside -max 250 [get_ports {scan_in[14]}]
-set_input_delay {*}$fabric_outside -min 0 [get_ports {scan_in[14]}]
-set_output_delay {*}$fabric_outside -max 250 [get_ports {scan_out[14]}]
-set_output_delay {*}$fabric_outside -min 0 [get_ports {scan_out[14]}]
+set_input_delay {*}$fabric_outside -max 250 [get_ports {scan_in[13] scan_in[14]}]
+set_input_delay {*}$fabric_outside -min 0 [get_ports {scan_in[13] scan_in[14]}]
+set_output_delay {*}$fabric_outside -max 250 [get_ports {scan_out[13] scan_out[14]}]
+set_output_delay {*}$fabric_outside -min 0 [get_ports {scan_out[13] scan_out[14]}]
 
 set_input_delay {*}$reg_outside -max 250 [get_ports {scan_in[15]}]
 set_input_delay {*}$reg_outside -min 0 [get_ports {scan_in[15]}]

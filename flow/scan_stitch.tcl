@@ -114,23 +114,18 @@ foreach inst [$block getInsts] {
 }
 
 # Chains per domain
-# Each domain gets one chain, and every further chain goes to the domain whose chains
-# are longest at that point, which keeps the longest chain as short as it can be.
-set chains [dict create]
-dict for {root insts} $domains {
-  dict set chains $root 1
+# The constraints give each scan port its chain's clock, so the count of chains in each
+# domain is fixed in the settings and checked against the flops found here.
+set chains [dict create {*}$scan_chains_by_clock]
+if {[lsort [dict keys $chains]] ne [lsort [dict keys $domains]]} {
+  error "Scan chains are set for [dict keys $chains], and scan flops are clocked by [dict keys $domains]"
 }
-for {set given [dict size $domains]} {$given < $scan_chain_count} {incr given} {
-  set longest ""
-  set longest_length 0
-  dict for {root insts} $domains {
-    set length [expr {double([llength $insts]) / [dict get $chains $root]}]
-    if {$length > $longest_length} {
-      set longest $root
-      set longest_length $length
-    }
-  }
-  dict incr chains $longest
+set given 0
+dict for {root count} $chains {
+  incr given $count
+}
+if {$given != $scan_chain_count} {
+  error "Scan chains by clock add up to $given, not $scan_chain_count"
 }
 
 # Chain order

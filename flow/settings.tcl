@@ -104,6 +104,9 @@ set spare_row_width 8.64
 
 # Scan
 set scan_chain_count 16
+# Chains by shift clock, as the mode constraints time the scan ports: the core domain's
+# 13,129 flops in 13 chains of about 1,010 and the fabric domain's 1,048 in two of 524.
+set scan_chains_by_clock {core_clk 13 fabric_clk 2 reg_clk 1}
 set scan_balance_limit 0.10
 set scan_keep_patterns {u_rst_* *sync_stage*}
 set scan_flop_pattern DFFHQNx*
