@@ -321,7 +321,7 @@ def check_chains(report, design, macros, settings):
         if set(members) & seen:
             faults.append(f"chain {chain} shares flops with another chain")
         seen.update(members)
-        lengths.append(len(members))
+        lengths.append((sorted(str(d) for d in domains)[0], len(members)))
         print(f"     chain {chain:2d}: {len(members):5d} flops on {sorted(str(d) for d in domains)[0]}")
     # Spare flops stay off the chains; scripts/spare_list.py holds their pins to their tie nets.
     missing = {flop for flop in flops - seen if not flop.startswith("spare_")}
@@ -332,14 +332,33 @@ def check_chains(report, design, macros, settings):
                    and not any(fnmatch.fnmatch(name, pattern) for pattern in keep))
     if plain:
         faults.append(f"{len(plain)} plain flops are neither scan flops nor synchronizers, such as {plain[0]}")
-    if lengths:
-        ideal = sum(lengths) / count
-        longest = max(lengths)
-        if longest > (1 + settings["scan_balance_limit"]) * ideal:
-            faults.append(f"longest chain {longest} is over {100 * settings['scan_balance_limit']:.0f}% "
-                          f"above the even share {ideal:.0f}")
-    figure = f"({len(lengths)} chains, {min(lengths, default=0)} to {max(lengths, default=0)} flops)"
+    faults += balance_faults(lengths, settings["scan_balance_limit"])
+    sizes = [length for _, length in lengths]
+    figure = f"({len(sizes)} chains, {min(sizes, default=0)} to {max(sizes, default=0)} flops)"
     report.check("scan chains", faults, figure)
+
+
+def balance_faults(lengths, limit):
+    """Chains (domain, flops) against the even share of the domains that fill a chain of their own."""
+    # A domain with fewer flops than the even share cannot fill a chain, so it and its chains leave
+    # the share, until every domain left fills one.
+    chains = list(lengths)
+    while chains:
+        share = sum(length for _, length in chains) / len(chains)
+        totals = {}
+        for domain, length in chains:
+            totals[domain] = totals.get(domain, 0) + length
+        small = {domain for domain, total in totals.items() if total < share}
+        if not small or len(small) == len(totals):
+            break
+        chains = [(domain, length) for domain, length in chains if domain not in small]
+    if not chains:
+        return []
+    longest = max(length for _, length in chains)
+    if longest > (1 + limit) * share:
+        return [f"longest chain {longest} is over {100 * limit:.0f}% above the even share {share:.0f} "
+                f"of the domains that fill a chain"]
+    return []
 
 
 def check_layers(report, design, settings):

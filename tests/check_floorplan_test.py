@@ -108,6 +108,21 @@ def main():
         else:
             print("FAIL a placement start a tenth of the scan flops short is not caught")
             failures += 1
+
+    # Chain balance, with a domain too small to fill a chain left out of the even share
+    sys.path.insert(0, os.path.dirname(CHECK))
+    from check_floorplan import balance_faults
+    for name, lengths, balanced in [
+        ("13 core, 2 fabric and 1 reg chain", [("core", 1010)] * 13 + [("fabric", 524)] * 2 + [("reg", 265)], True),
+        ("14 core chains and one fabric chain of 1,048", [("core", 938)] * 14 + [("fabric", 1048)] + [("reg", 265)],
+         False),
+        ("one core chain a fifth over the rest", [("core", 1200)] + [("core", 1000)] * 14 + [("reg", 265)], False),
+    ]:
+        if (not balance_faults(lengths, 0.10)) == balanced:
+            print(f"PASS {name} is {'passed' if balanced else 'caught'}")
+        else:
+            print(f"FAIL {name} is {'caught' if balanced else 'passed'}")
+            failures += 1
     return 1 if failures else 0
 
 
