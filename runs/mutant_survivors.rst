@@ -203,3 +203,44 @@ more the same lines were exact. The specification asked for 16 idle cycles befor
 gave no least idle time between mapped lines. It now states that the no-underrun condition holds for a
 line that keeps the 640-cycle slot, with at least 128 idle cycles before it, and what was seen with
 shorter gaps.
+
+Release 4.0
+-----------
+
+The area recovery changed the decoder and the store, so the check draws other mutants in them, and
+the numbers of the draw moved. The run on commit fc79cf9 (runs/area_recovery_4_0.rst) and the whole
+1.0 GHz runs of the first pass left six alive::
+
+    all      90 % (at least 85), 27 of 30 caught (1 others proved equivalent)
+    control  85 % (at least 70), 17 of 20 caught (1 others proved equivalent)
+        note: survivor 20 (all): rtl/fpn_map_decoder.sv:298: ...requests_open[1] stuck at 0 in 'requests_open != 3'd0', in the logic of ...busy
+        note: survivor 26 (all): rtl/fpn_map_decoder.sv:291: bit 11 of '12'hFFF << rice_k' stuck at 1
+        note: survivor 29 (all): rtl/fpn_map_decoder.sv:150: ...values_left[7] stuck at 0 in 'values_left != 10'd0', in the logic of ...issue
+        note: survivor 90 (control): rtl/fpn_status_cdc.sv:99: 'request_synced != acknowledge_toggle' stuck at 1
+        note: survivor 99 (control): rtl/fpn_map_decoder.sv:86: bit 6 of 'values_left - 10'd1' inverted
+        note: survivor 103 (control): rtl/fpn_config_cdc.sv:138: u_config_cdc.accept inverted
+
+26, 90, 99 (97 above) and 103 (101 above) are the mutations of release 3.0 at their new lines, with
+the same answers. 99 is the one proven equivalent. Two change their answer:
+
+**20 (new survivor).** The change and its effect are as above. The escapes run's pause frame caught
+it in release 3.0 through the timing of its last reads against the store's slots. The queue now loads
+a cycle sooner and holds one word fewer, so at the end of those lines the open reads are no longer
+exactly two, and the locked bench does not reach the case. It is not equivalent. The decoder unit test
+(tests/decoder_unit) now clocks each lane's decoders through the slice's clock gate and flushes a
+decoder with exactly two reads open while the lane is idle. It requires every read to come back
+within 8 cycles after a flush, and the copy with this mutation fails there in all six seeds.
+
+**29 (open, no longer believed harmless).** No read is issued while values_left is exactly 128. The
+argument above rested on three spare cycles in the read latency, and release 4.0 has none (*fpn_corrector
+plan*, Sizes and margins). A read due in that one cycle goes out at the word drop instead, and with
+16-bit codes from there and the worst slot wait the decoder loses one step, which costs one FIFO entry
+for the rest of the line. A line with 8 escapes in that substream would then miss values from its
+eighth escape to the line end. The locked bench has no such line. The decoder unit test has four directed lines in which the 385th value
+leaves its word 12 to 15 bits into the next one among 16-bit codes, at every slot phase, and the copy
+with this mutation loses one step in each of the 16 decoders in every seed.
+
+Both mutations are broken copies in ``make decoder-unit-broken``, which passes only when each of them
+fails the unit test. The sign-off check counts them as survivors all the same, since it runs the
+main bench alone, and that bench is locked. The patches in ``tests/mutants`` were made again for the
+changed decoder.
