@@ -226,6 +226,14 @@ arrived in time. In one testbench run 16 idle cycles were too few and 24 were
 enough, and every mapped line of the testbench follows at least 128 idle
 cycles.
 
+A substream with more than MAP_FIFO_DEPTH escapes in a line can underrun,
+and then misses every value from its first miss to the end of the line.
+The first ten values of a line are decoded during the pre-fill, so an
+escape among them costs nothing. Up to release 3.0 the decoders held
+eleven, so a line with 9 escapes, one of them the 11th value, is exact in
+release 3.0 and underruns in release 4.0. Within the encoder's bound every
+release gives the same pixels and counts.
+
 Register interface
 ==================
 

@@ -323,9 +323,14 @@ FIFO and its output register are empty at a pop, the lane uses the default
 counts as popped, so the next value to arrive is dropped and the line stays
 aligned.
 
-With this rule a substream with D escapes in a line never underruns. With D +
-1 escapes it underruns from the first miss to the end of that line, in that
-substream only, and each miss is counted. The decoder delivers no more than
+With this rule a substream with D escapes in a line never underruns. With
+more it can underrun, and from its first miss to the end of that line, in
+that substream only, with each miss counted. Values decoded before the
+first pop cost no lead, so an escape among the first ten values of a line
+(the FIFO's nine and the decoder's code register) is free. Release 3.0 held
+an eleventh in the decoder's output register, so a line with D + 1 escapes,
+one of them the 11th value, was exact there and underruns from release 4.0
+on. The decoder delivers no more than
 one value a cycle and so can never catch up. This is the specified behaviour,
 and the map encoder keeps every substream within D escapes a line. At every
 line end, and at every flush, decoders and FIFOs are emptied, so no error
@@ -1683,7 +1688,7 @@ locked bench at both grades before the next.
      - The bank bus now ends at the queue's load multiplexer, with a whole
        cycle for the wire. The window no longer takes a word from the read
        register, so the decode loop stays inside the slice.
-     - 1,024 fewer flip-flops on the slice clocks
+     - 1,040 fewer flip-flops on the slice clocks
      - none; the word reaches the queue one cycle sooner
    * - 2. The decoder's buffer depth, four words to three, with the read
        issued one cycle before a certain word drop
@@ -1697,13 +1702,16 @@ locked bench at both grades before the next.
      - 160.3 (slice 791.8 to 771.8)
      - The remainder and zigzag now end at the FIFO's slots. Placed worst
        +45.8 ps (map FIFO class).
-     - 160 fewer flip-flops
-     - none; the pre-fill is one cycle shorter
+     - 336 fewer flip-flops
+     - Within the encoder's bound none. One value fewer is decoded
+       during the pre-fill (ten, with the code register, against eleven),
+       so a substream over the bound of 8 escapes whose first escape is
+       the 11th value of its line now underruns (Decoders and FIFOs).
    * - 4. The store's request queue, two entries to one register and a
        pending bit per decoder
      - 83.9 (store 5,915.7 to 5,831.7 with its SRAMs)
      - none; the register stays the input register
-     - 256 fewer flip-flops, their multiplexers and pointers
+     - 176 fewer flip-flops, their multiplexers and pointers
      - none
    * - 5. The width of the funnel shift
      - not tried; at most 417.5, the whole shift in 16 decoders
@@ -1743,7 +1751,11 @@ locked bench at both grades before the next.
 
 Candidates 1 to 4 were kept. Together they take the synthesized
 standard-cell area from 9,626.3 to 8,594.1 um2, 10.7% less, with the same
-synthesis settings and scripts/area_report.py (runs/area_4_0.rst). Slew
+synthesis settings and scripts/area_report.py (runs/area_4_0.rst). The unit
+figures add up to 1,061.3 um2, a little more than the whole design saves,
+because the whole is optimized across unit borders. Candidate 3 is kept
+although it changes which lines underrun when a map breaks the encoder's
+bound, since the interface promises exact lines only within it. Slew
 repair buffers on long nets are few. The largest group in release 3.0 sits
 on lane nets of fan-out 2 and a median span of 3 um, and the bank read
 buses (409 buffers over spans of about 110 um) cannot be shortened while
