@@ -12,6 +12,30 @@ timing views carry the aged derates. What the ports do is specified in
 *fpn_corrector plan*. These notes give what the chip needs to place, power,
 time and test the block.
 
+Release 4.0 in development
+==========================
+
+Release 4.0 is an area-recovery derivative of release 3.0, with the same
+function, ports, registers, latency, throughput and ID, and it is not yet
+signed off. Release 3.0 stays the released design. What the chip will see
+change, as far as the first full pass shows it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Item
+     - Release 4.0 against release 3.0
+   * - outline
+     - the same width and notch corner, 13.0 um lower: box 245.376 x
+       200.880 um (49,291.1 um2), notch 122.688 x 100.440 um
+   * - scan chains
+     - chain 13 shifts on fabric_clk (Scan and test)
+   * - maps beyond the encoder's bound
+     - a line with 9 escapes in a substream, one of them its 11th value,
+       underruns in release 4.0 and not in release 3.0 (*fpn_corrector
+       interface*, Map stream interface); within the bound nothing changes
+
 Release 3.0 notice
 ==================
 
@@ -650,13 +674,19 @@ domain.
      - Length
    * - scan_in[0..13] to scan_out[0..13]
      - core_clk
-     - 1,065 or 1,066 flops
+     - 1,121 or 1,122 flops
    * - scan_in[14] to scan_out[14]
      - fabric_clk
      - 1,048 flops
    * - scan_in[15] to scan_out[15]
      - reg_clk
-     - 264 flops
+     - 265 flops
+
+These are the chains of release 3.0. In release 4.0 the core domain has
+13,129 flops and fills 13 chains (scan_in[0..12], 1,009 or 1,010 flops),
+the fabric domain's 1,048 flops take two (scan_in[13] and scan_in[14], 524
+each) and the reg_clk chain is unchanged. scan_in[13] and scan_out[13] then
+shift on fabric_clk, and the mode constraints time them there.
 
 Every clock gate of the block, those of the RTL and the 861 that synthesis
 adds, has scan_en on its test enable, so every gate stays open while scan_en
