@@ -1760,3 +1760,53 @@ repair buffers on long nets are few. The largest group in release 3.0 sits
 on lane nets of fan-out 2 and a median span of 3 um, and the bank read
 buses (409 buffers over spans of about 110 um) cannot be shortened while
 the banks stay in the north-west quarter.
+
+**Outline.** The frozen RTL synthesizes to 57,225 cells and 16,849.7 um2
+(8,594.1 um2 of standard cells), and it filled release 3.0's 84-row L to
+only 48.3% at the floorplan. The L is sized again as before: width, pin
+groups, their edges and order, the notch as the north-east quarter and the
+spare clusters stay, and the band of rows below the bank columns shrinks
+from 84 to 60 rows. The spare gates are 105.9 um2, about 1% of the cell
+area, as before.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Quantity
+     - Release 3.0
+     - Release 4.0
+   * - band of rows below the bank columns
+     - 84 rows (22.68 um)
+     - 60 rows (16.20 um)
+   * - die box (width x height)
+     - 245.376 x 213.840 um
+     - 245.376 x 200.880 um
+   * - die area of the box
+     - 52,471.2 um2
+     - 49,291.1 um2
+   * - notch (north-east quarter of the box)
+     - 122.688 x 106.920 um
+     - 122.688 x 100.440 um
+   * - core area of the L
+     - 37,388.3 um2
+     - 35,059.2 um2
+   * - utilization at placement start, with and without spare gates
+     - 52.34% and 52.06%
+     - 52.32% and 52.01%
+
+The smaller core domain left 13,129 core_clk flops against 1,048 on
+fabric_clk, so the stitching gave the fabric domain a second chain, chain
+13. The settings now fix the chains of each clock (13, 2 and 1), and the
+mode constraints time scan_in[13] and scan_out[13] on fabric_clk.
+
+The specification's limits still cap the die at release 3.0's box
+(52,471.21 um2) until the new box is locked, so the smaller outline passes
+them.
+
+**RTL freeze.** The RTL is frozen at commit fc79cf9 (the store's request
+register, the last of the four area changes), and the outline that it fixes
+is the 60-row L of commit f622803, with the scan chains by clock of commit
+d776911. The first full layout of that RTL was routed and judged by both
+sign-off configurations (runs/first_pass_4_0.rst). A later RTL change needs
+a reason from a report, a review or a failing test.
