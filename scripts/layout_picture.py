@@ -533,8 +533,11 @@ def main():
     inner_x = notch.left / Canvas.PIXEL + depth + 10
     title = 10 * text_scale
     lettering = 8 * text_scale
-    # An ECO row takes a line that the notch lacks at 600 pixels, so the rows close up to make room.
-    line = (12 if start_names is not None or used_names is not None else 13) * text_scale
+    # The rows close up where the notch is short, as with an ECO row or a lower L, down to 11 pixels.
+    rows = (len(WIRE_LAYERS) + 2 if args.wires else 9 + bool(spares)) + len(PIN_GROUPS) + 2 \
+        + (start_names is not None) + (used_names is not None)
+    room = (notch.top - notch.bottom) / Canvas.PIXEL - depth - 12
+    line = max(11 * text_scale, min(13 * text_scale, room / rows))
     swatch = 9 * text_scale
     x = inner_x
     y = top - 6
