@@ -1097,7 +1097,7 @@ def layout_section(args, instances, library, synthesized_count, standard_area):
         scan = sum(row[4] for row in class_groups.values())
         spans = [span for row in class_groups.values() for span in row[3]]
         lines += [cell_class, "~" * len(cell_class), ""]
-        ranked = sorted(class_groups.items(), key=lambda item: -item[1][0])
+        ranked = sorted(class_groups.items(), key=lambda item: (-item[1][0], item[0]))
         group_rows = []
         for (source, targets_text), (count, area, tree_count, tree_spans, _, fanouts) in ranked[:GROUPS_SHOWN]:
             group_rows.append([source, targets_text, number(count), f"{100 * count / total:.1f}", area_text(area),
