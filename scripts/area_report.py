@@ -58,6 +58,7 @@ MODULE_PATTERNS = [(re.compile(pattern + r"$"), module, unit) for pattern, modul
 
 # Decoder functions
 DECODER = "slice[0].u_slice.u_dark_decoder"
+DECODER_REGISTERS = [0, 0, 0]
 DECODER_PATTERN = re.compile(r"slice\[(\d+)\]\.u_slice\.u_(dark|gain)_decoder$")
 FUNCTIONS = ["Word buffer", "Read data register", "Funnel shift", "Leading-one detect", "Length add",
              "Request and control", "Value stage"]
@@ -97,6 +98,7 @@ RULES = [
 # Cells that the layout adds, by name
 LAYOUT_CLASSES = [
     ("Slew and design repair buffers", r"load_slew\d+$"),
+    ("Setup repair buffers", r"rebuffer\d+$"),
     ("Hold buffers", r"hold\d+$"),
     ("Clock tree buffers", r"clkbuf_.*"),
     ("Port buffers", r"(input|output)\d+$"),
@@ -106,8 +108,20 @@ LAYOUT_CLASSES = [
     ("Filler cells", r"FILLER_.*"),
 ]
 LAYOUT_PATTERNS = [(name, re.compile(pattern)) for name, pattern in LAYOUT_CLASSES]
-BUFFER_CLASSES = ["Slew and design repair buffers", "Hold buffers", "Clock tree buffers", "Port buffers",
-                  "Scan enable buffers"]
+BUFFER_CLASSES = ["Slew and design repair buffers", "Setup repair buffers", "Hold buffers", "Clock tree buffers",
+                  "Port buffers", "Scan enable buffers"]
+
+# Classes that the logs are checked against together
+# repair_timing -setup does not print the prefix of its buffers, and a build may name them
+# load_slew as repair_design does, so the two classes are compared as one.
+LOG_GROUPS = [
+    ("Slew and design repair buffers", "Setup repair buffers"),
+    ("Hold buffers",),
+    ("Clock tree buffers",),
+    ("Port buffers",),
+    ("Scan enable buffers",),
+    ("Tie cells",),
+]
 GROUPS_SHOWN = 8
 
 
@@ -527,35 +541,75 @@ def read_def(path, with_nets=True):
 
 
 # Layout logs
+STAGES = ["place", "cts", "route", "eco"]
+ALL = tuple(STAGES)
+INSERT, REMOVE = "inserted", "removed"
+TIE_LINE = r"RSZ-9912\] Tie cells held too many pins or too much wire: added (\d+), moved \d+, removed (\d+) buffers behind them\.$"
+
+# Counted lines: stages, command, class (None where the line does not say), kind, pattern, group
 LOG_FORMS = [
-    ("place", "buffer_ports", "Port buffers", r"Inserted (\d+) \S+ (?:input|output) buffers"),
-    ("place", "scan stitching", "Scan enable buffers", r"Scan enable tree: (\d+) buffers"),
-    ("place", "repair_design", "Slew and design repair buffers", r"Inserted (\d+) buffers in \d+ nets"),
-    ("place", "repair_timing -setup", "Slew and design repair buffers", r"RSZ-0040\] Inserted (\d+) buffers"),
-    ("cts", "clock_tree_synthesis", "Clock tree buffers", r"Created (\d+) clock buffers"),
-    ("cts", "insert_buffer (SRAM clocks)", "Clock tree buffers", r"^SRAM clock \S+ fed from"),
-    ("cts", "repair_design", "Slew and design repair buffers", r"Inserted (\d+) buffers in \d+ nets"),
-    ("cts", "repair_timing -setup", "Slew and design repair buffers", r"RSZ-0040\] Inserted (\d+) buffers"),
-    ("cts", "repair_timing -hold", "Hold buffers", r"Inserted (\d+) hold buffers"),
-    ("route", "repair_design", "Slew and design repair buffers", r"Inserted (\d+) buffers in \d+ nets"),
-    ("route", "repair_timing -hold", "Hold buffers", r"Inserted (\d+) hold buffers"),
-    ("eco", "repair_design", "Slew and design repair buffers", r"Inserted (\d+) buffers in \d+ nets"),
-    ("eco", "repair_timing -setup", "Slew and design repair buffers", r"RSZ-0040\] Inserted (\d+) buffers"),
-    ("eco", "repair_timing -hold", "Hold buffers", r"Inserted (\d+) hold buffers"),
+    (("place",), "buffer_ports", "Port buffers", INSERT, r"RSZ-002[78]\] Inserted (\d+) \S+ (?:input|output) buffers\.$", 1),
+    (("place",), "scan stitching", "Scan enable buffers", INSERT, r"^Scan enable tree: (\d+) buffers in \d+ levels$", 1),
+    (("cts",), "clock_tree_synthesis", "Clock tree buffers", INSERT, r"CTS-0018\]\s+Created (\d+) clock buffers\.$", 1),
+    (("cts",), "insert_buffer (SRAM clocks)", "Clock tree buffers", INSERT, r"^SRAM clock \S+ fed from \S+, [0-9.]+ um away$", 0),
+    (ALL, "repair_design", "Slew and design repair buffers", INSERT, r"RSZ-0038\] Inserted (\d+) buffers in \d+ nets\.$", 1),
+    (ALL, "tie cell repair", "Tie cells", INSERT, TIE_LINE, 1),
+    (ALL, "tie cell repair", None, REMOVE, r"RSZ-9910\] Removed (\d+) tie cells whose loads a neighbour serves\.$", 1),
+    (ALL, "tie cell repair", None, REMOVE, TIE_LINE, 2),
+    (ALL, "repair_timing -setup", "Setup repair buffers", INSERT, r"RSZ-0040\] Inserted (\d+) buffers\.$", 1),
+    (ALL, "repair_timing -setup", None, REMOVE, r"RSZ-0059\] Removed (\d+) buffers\.$", 1),
+    (ALL, "repair_timing -hold", "Hold buffers", INSERT, r"RSZ-0032\] Inserted (\d+) hold buffers\.$", 1),
 ]
+LOG_PATTERNS = [(stages, command, name, kind, re.compile(pattern), group)
+                for stages, command, name, kind, pattern, group in LOG_FORMS]
+
+# Lines that speak of adding or removing but change no cell count
+LOG_QUIET = [re.compile(pattern) for pattern in (
+    r"CTS-0015\]\s+Created \d+ clock nets\.$",
+    r"CTS-\d+\]\s+Dummy loads inserted 0$",
+    r"ODB-\d+\] LEF file: \S+, created \d+ (?:library cells|layers, \d+ vias)$",
+    r"GRT-\d+\] This (?:repair|incremental session) removed the detailed wires of \d+ net",
+    r"^ECO \w+: \d+ cells added or resized$",
+    r"^\s*(?:Iter|Iteration)?\s*\|.*\|",
+)]
+LOG_WORDS = re.compile(r"\b(?:insert|inserted|remove|removed|removes|created|added|deleted|cloned|split)\b", re.I)
+SETUP_TABLE_FIELDS = 11
 
 
 def read_logs(folder):
-    rows = []
-    for stage, command, name, pattern in LOG_FORMS:
-        text = read_text(Path(folder) / f"{stage}.log")
-        count = 0
-        for found in re.finditer(pattern, text, re.M):
-            count += int(found.group(1)) if found.groups() else 1
-        rows.append((stage, command, name, count))
-    if not any(row[3] for row in rows):
+    counts = collections.OrderedDict()
+    setup_lines = {}
+    for stage in STAGES:
+        path = Path(folder) / f"{stage}.log"
+        forms = [form for form in LOG_PATTERNS if stage in form[0]]
+        for _, command, name, kind, _, _ in forms:
+            counts.setdefault((stage, command, name, kind), 0)
+        capture = None
+        for number_, line in enumerate(read_text(path).splitlines(), start=1):
+            matched = False
+            for _, command, name, kind, pattern, group in forms:
+                found = pattern.search(line)
+                if found:
+                    counts[(stage, command, name, kind)] += int(found.group(group)) if group else 1
+                    matched = True
+            if LOG_WORDS.search(line) and not matched and not any(quiet.search(line) for quiet in LOG_QUIET):
+                fail(f"{path} line {number_}: a line that adds or removes cells in no known form: {line.strip()[:100]}")
+
+            # The setup repair's own lines, for the closing notes
+            if "RSZ-0094]" in line:
+                capture = setup_lines.setdefault(stage, [])
+            if capture is None:
+                continue
+            fields = [field.strip() for field in line.split("|")]
+            if re.search(r"RSZ-(0094|0099|0059|0040|0051)\]", line) or (
+                    len(fields) == SETUP_TABLE_FIELDS and fields[0] in ("Iter", "", "0", "final")):
+                capture.append(line.rstrip())
+            if "RSZ-0051]" in line or "LPN-0001] repair_timing" in line:
+                capture = None
+    rows = [(stage, command, name, kind, count) for (stage, command, name, kind), count in counts.items()]
+    if not any(count for *_, kind, count in rows if kind == INSERT):
         fail(f"{folder}: no insertion line in any stage log")
-    return rows
+    return rows, setup_lines
 
 
 # Flow settings
@@ -876,6 +930,7 @@ def report(args, command):
                                if DECODER_PATTERN.match(fold_prefix)})
     if DECODER not in decoder_prefixes:
         fail(f"no decoder {DECODER} in the netlist")
+    DECODER_REGISTERS[:] = decoder_registers(instances, library)
     decoder_results = {}
     for prefix in decoder_prefixes:
         decoder_results[prefix] = decoder_functions(prefix + ".", instances, library, loads)
@@ -884,7 +939,7 @@ def report(args, command):
     layout_inputs = []
     layout_text = []
     if args.layout:
-        layout_text, layout_inputs = layout_section(args, instances, library, total_cells, standard_area)
+        layout_text, layout_inputs = layout_section(args, instances, ports, library, total_cells, standard_area)
     if layout_inputs:
         lines.append(f".. Layout inputs: {', '.join(layout_inputs)}")
     lines += ["", "Area analysis", "=============", ""]
@@ -980,11 +1035,69 @@ def report(args, command):
 
 
 LAYOUT_SUMMARY = [""]
+
+# Release 3.0's added cells by class, from its area record
+PREVIOUS_RELEASE = "3.0"
+PREVIOUS_ADDED = {
+    "Slew and design repair buffers": 12078,
+    "Setup repair buffers": 0,
+    "Hold buffers": 6372,
+    "Clock tree buffers": 927,
+    "Port buffers": 499,
+    "Scan enable buffers": 780,
+    "Tie cells": 16,
+    "Spare cells": 990,
+}
+PREVIOUS_SETUP_INSERTED = {"place": 2, "cts": 6}
 MODULE_ROWS = []
 FINDINGS = {}
 
 
-def layout_section(args, instances, library, synthesized_count, standard_area):
+def scan_out_cells(instances, ports, library):
+    used = collections.Counter()
+    for instance in instances.values():
+        for pin, nets in instance.pins.items():
+            if not library.is_output(instance.cell, pin):
+                used.update(nets)
+    cells = set()
+    for name, instance in instances.items():
+        driven = [net for pin, nets in instance.pins.items() if library.is_output(instance.cell, pin) for net in nets]
+        if driven and all(re.sub(r"\[\d+\]$", "", net) == "scan_out" and not used[net] for net in driven):
+            cells.add(name)
+    return cells
+
+
+def reconcile(log_rows, rows, removed_synthesized):
+    inserted = collections.Counter()
+    first_stage = {}
+    removal_stages = set()
+    for stage, _, name, kind, count in log_rows:
+        if not count:
+            continue
+        if kind == INSERT:
+            inserted[name] += count
+            first_stage.setdefault(name, STAGES.index(stage))
+        elif name is None:
+            removal_stages.add(STAGES.index(stage))
+    removed = sum(count for _, _, name, kind, count in log_rows if kind == REMOVE)
+    results = []
+    for group in LOG_GROUPS:
+        added = sum(inserted[name] for name in group)
+        held = sum(rows.get(name, [0])[0] for name in group)
+        label = " and ".join(name.lower() for name in group).replace(" buffers and ", " and ")
+        starts = [first_stage[name] for name in group if name in first_stage]
+        later = bool(starts) and any(stage >= min(starts) for stage in removal_stages)
+        if held > added or (held < added and not later):
+            fail(f"the stage logs add {added} {label}, final.def holds {held}")
+        results.append((group, added, held))
+    gone = sum(added - held for _, added, held in results) + removed_synthesized
+    if gone != removed:
+        fail(f"the stage logs remove {removed} cells, but final.def lacks {gone} of the cells that the logs "
+             f"inserted or synthesis made")
+    return results, removed
+
+
+def layout_section(args, instances, ports, library, synthesized_count, standard_area):
     folder = Path(args.layout)
     sizes = read_lef_sizes(args.lef)
     final_def = folder / "final.def"
@@ -992,7 +1105,7 @@ def layout_section(args, instances, library, synthesized_count, standard_area):
     layout = read_def(final_def)
     final_instances, final_ports = read_netlist(final_v)
     input_ports = {name for name, direction in final_ports.items() if direction == "input"}
-    logs = read_logs(folder)
+    logs, setup_lines = read_logs(folder)
     settings = read_settings(args.flow, args.sdc)
     signoff = read_signoff(args.signoff) if args.signoff else None
     inputs = [str(final_def), str(final_v), f"{folder}/{{place,cts,route,eco}}.log", f"{args.flow}/settings.tcl",
@@ -1013,13 +1126,10 @@ def layout_section(args, instances, library, synthesized_count, standard_area):
     synthesized_row = rows.get("Synthesized cells", [0, 0.0])
 
     # Logs against the DEF
-    by_class = collections.Counter()
-    for _, _, name, count in logs:
-        by_class[name] += count
-    for name in ("Slew and design repair buffers", "Hold buffers", "Clock tree buffers", "Port buffers",
-                 "Scan enable buffers"):
-        if by_class[name] != rows.get(name, [0])[0]:
-            fail(f"the stage logs add {by_class[name]} {name.lower()}, final.def holds {rows.get(name, [0])[0]}")
+    FINDINGS["logs"] = logs
+    FINDINGS["setup lines"] = setup_lines
+    stitched = missing & scan_out_cells(instances, ports, library)
+    reconciled, removed = reconcile(logs, rows, len(missing - stitched))
 
     trees, scan_buffers = buffer_trees(layout, classes, library, sizes, input_ports)
     groups = group_trees(trees, layout, classes, library, scan_buffers)
@@ -1039,14 +1149,25 @@ def layout_section(args, instances, library, synthesized_count, standard_area):
     lines += wrap(
         f"final.def holds {number(len(layout.components))} components. The {number(synthesized_row[0])} that keep a "
         f"synthesized name are the netlist's own {number(synthesized_count)} cells"
-        f"{'' if not missing else f' less {len(missing)} that the layout removed'}, now "
+        f"{'' if not missing else f' less {number(len(missing))} that the layout removed'}, now "
         f"{area_text(synthesized_row[1] - macro_area)} um2 without the SRAMs against {area_text(standard_area)} um2 "
         f"after synthesis, because the scan swap replaced the flip-flops by their larger scan twins and the "
         f"repairs upsized cells. final.v names the same cells as final.def without the filler cells. The "
         f"other cells are named by the step that made them:")
+    def stages_of(command, name):
+        stages = [stage for stage, row_command, row_name, kind, count in logs
+                  if row_command == command and row_name == name and kind == INSERT and count]
+        return " and ".join(", ".join(stages).rsplit(", ", 1)) if stages else "no stage"
+
+    setup_count = sum(count for _, command, _, kind, count in logs if command == "repair_timing -setup" and kind == INSERT)
+    slew_text = f"repair_design at {stages_of('repair_design', 'Slew and design repair buffers')} (load_slew)"
+    if setup_count and "Setup repair buffers" not in rows:
+        slew_text += (f", with the {number(setup_count)} buffers of repair_timing -setup at "
+                      f"{stages_of('repair_timing -setup', 'Setup repair buffers')} under the same prefix")
     stage_text = {
-        "Slew and design repair buffers": "repair_design at place, cts, route and eco (load_slew), with the 8 "
-                                          "buffers of repair_timing -setup at place and cts under the same prefix",
+        "Slew and design repair buffers": slew_text,
+        "Setup repair buffers": f"repair_timing -setup at {stages_of('repair_timing -setup', 'Setup repair buffers')} "
+                                f"(rebuffer)",
         "Hold buffers": "repair_timing -hold at cts, route and eco (hold)",
         "Clock tree buffers": "clock_tree_synthesis and the SRAM clock insert_buffer at cts (clkbuf)",
         "Port buffers": "buffer_ports at place (input, output)",
@@ -1057,8 +1178,8 @@ def layout_section(args, instances, library, synthesized_count, standard_area):
         "Filler cells": "filler_placement at finish (FILLER)",
         "Synthesized cells": "synthesis, the ten SRAMs included",
     }
-    order = ["Synthesized cells"] + [name for name, _ in LAYOUT_CLASSES[:5]] + ["Tie cells"] + [
-        name for name, _ in LAYOUT_CLASSES[5:]]
+    order = ["Synthesized cells"] + BUFFER_CLASSES + ["Tie cells"] + [
+        name for name, _ in LAYOUT_CLASSES if name not in BUFFER_CLASSES]
     class_rows = []
     for name in order:
         if name not in rows:
@@ -1073,10 +1194,39 @@ def layout_section(args, instances, library, synthesized_count, standard_area):
                   f"({', '.join(sorted(lef_needed))}).")
 
     lines += ["Buffers by stage", "^^^^^^^^^^^^^^^^", ""]
-    lines += wrap("The stage logs give each command's insertions. Their sums equal the counts of final.def "
-                  "above for every buffer class.")
-    log_rows = [[stage, command, name, number(count)] for stage, command, name, count in logs if count]
-    lines += table(["Stage", "Command", "Class", "Buffers"], log_rows, ["l", "l", "l", "r"])
+    stitched_text = (
+        f"The {number(len(stitched))} synthesized cells that drove scan_out alone are counted from the synthesized "
+        f"netlist, because the scan stitching removes them without a count in its log." if stitched else "")
+    if not removed:
+        lines += wrap("The stage logs give each command's insertions and print no removal. Their sums equal the "
+                      "counts of final.def above for every buffer class and for the tie cells. " + stitched_text)
+    else:
+        lines += wrap(
+            "The stage logs give each command's insertions and removals. The removal lines do not say which "
+            "class a removed cell belonged to, so final.def is checked against the logs in two ways. A class "
+            "must hold no more cells than the logs inserted, and exactly as many when no removal follows its "
+            "first insertion. Over all classes together, the inserted cells that final.def lacks and the "
+            "synthesized cells that it lacks must add up to the removals that the logs print. " + stitched_text)
+    # Setup repair buffers under the load_slew prefix are shown in that class.
+    shown = {"Setup repair buffers": "Slew and design repair buffers"} if "Setup repair buffers" not in rows else {}
+    log_rows = [[stage, command, shown.get(name, name or "not printed"), number(count) if kind == INSERT else "",
+                 number(count) if kind == REMOVE else ""] for stage, command, name, kind, count in logs if count]
+    lines += table(["Stage", "Command", "Class", "Inserted", "Removed"], log_rows, ["l", "l", "l", "r", "r"])
+    if removed:
+        check_rows = [[", ".join(group), number(added), number(held), number(added - held)]
+                      for group, added, held in reconciled]
+        check_rows.append([f"Synthesized cells, less the {len(stitched)} that drove scan_out", "-", number(synthesized_row[0]),
+                           number(len(missing) - len(stitched))])
+        check_rows.append(["Total", "", "", number(sum(a - h for _, a, h in reconciled) + len(missing) - len(stitched))])
+        check_rows.append(["Removed by the logs", "", "", number(removed)])
+        lines += table(["Classes", "Inserted (logs)", "Held (final.def)", "Lacking"], check_rows,
+                       ["l", "r", "r", "r"])
+        lines += wrap(
+            "Only the last two rows are checked for equality. The logs do not split the removals by class, so a "
+            "class's lacking cells are final.def's count against the logs' insertions and not a split that the "
+            "logs show, and the setup repair buffers are compared together with the slew and design repair "
+            "buffers because repair_timing -setup does not print the prefix of its buffers. Tap, end, spare and "
+            "filler cells are counted from final.def alone.")
 
     # Targets
     limit = settings["max_transition"]
@@ -1115,6 +1265,7 @@ def layout_section(args, instances, library, synthesized_count, standard_area):
                       f"{number(scan)} buffers ({100 * scan / total:.1f}%) drive scan inputs (SI) alone.")
         lines += wrap(reason(cell_class, settings, targets, signoff, ranked))
         FINDINGS[cell_class] = (total, rows[cell_class][1], ranked, scan)
+    FINDINGS["rows"] = rows
     return lines, inputs
 
 
@@ -1128,9 +1279,15 @@ def reason(cell_class, settings, targets, signoff, ranked):
                 f"({targets['slew_margin_global']:.1f} ps), {settings['slew_margin_routed']:.0f}% and "
                 f"{settings['slew_margin_extracted']:.0f}% in the ECO rounds ({targets['slew_margin_routed']:.1f} "
                 f"and {targets['slew_margin_extracted']:.1f} ps), and {settings['cap_margin']:.0f}% of each "
-                f"capacitance limit. Nearly all of these buffers come from the first repair at placement, so the "
-                f"{targets['slew_margin_placed']:.1f} ps target on estimated wires sets their number. It serves the "
-                f"release bar of 66.7 ps data slew at SS, tighter than the specification's {limit:.0f} ps.")
+                f"capacitance limit.")
+        placed = sum(count for stage, command, name, kind, count in FINDINGS.get("logs", [])
+                     if stage == "place" and command == "repair_design" and kind == INSERT)
+        repaired = sum(count for _, command, name, kind, count in FINDINGS.get("logs", [])
+                       if command == "repair_design" and kind == INSERT)
+        if repaired and placed >= 0.9 * repaired:
+            text += (f" Nearly all of these buffers come from the first repair at placement, so the "
+                     f"{targets['slew_margin_placed']:.1f} ps target on estimated wires sets their number.")
+        text += f" It serves the release bar of 66.7 ps data slew at SS, tighter than the specification's {limit:.0f} ps."
         if signoff:
             pin, slew, bar = signoff["slew"]
             text += (f" Sign-off's worst data slew is {slew:.1f} ps at {pin} against {bar:.0f} ps "
@@ -1152,6 +1309,9 @@ def reason(cell_class, settings, targets, signoff, ranked):
                 f"in flow/cts.tcl) against the 50 ps clock bar, with BUFx4 to BUFx16f, and each SRAM gets a "
                 f"BUFx12f of its own (clkbuf_sram). The leaf buffers follow the register count, since a leaf "
                 f"drives at most 64 pins.")
+    if cell_class == "Setup repair buffers":
+        return ("These buffers are named by repair_timing -setup (flow/cts.tcl, timing repair behind the tree). "
+                "The closing notes quote the log lines of the repair that made them.")
     if cell_class == "Port buffers":
         return ("buffer_ports puts one buffer on every switching port, so the count follows the port list, "
                 "not a margin.")
@@ -1160,16 +1320,45 @@ def reason(cell_class, settings, targets, signoff, ranked):
             "the same data bar in both modes.")
 
 
+def spelled(count):
+    names = ["no", "one", "two", "three", "four", "five", "six", "seven", "eight", "nine"]
+    return names[count] if count < len(names) else number(count)
+
+
+def decoder_registers(instances, library):
+    prefix = DECODER + "."
+    queue = set()
+    read_bits = 0
+    for name, instance in instances.items():
+        if not name.startswith(prefix) or instance.cell not in library.sequential:
+            continue
+        found = re.match(r"queue_word\[(\d+)\]\[(\d+)\]", name[len(prefix):])
+        if found:
+            queue.add((int(found.group(1)), int(found.group(2))))
+        elif register_name(name, prefix) == "fetch_data":
+            read_bits += 1
+    words = len({word for word, _ in queue})
+    return words, (len(queue) // words if words else 0), read_bits
+
+
 def closing(units, counts, one_area, layout_text):
     lines = ["What to act on", "--------------", ""]
     queue_area = counts["Word buffer"][1] + counts["Read data register"][1]
-    lines += wrap(
-        f"The decoders are the largest gap against the estimates, {number(units['Decoders'][0])} cells against "
-        f"{number(9500)}. In one decoder the word buffer and the read data register take "
-        f"{100 * queue_area / one_area:.0f}% of the area, because four 64-bit queue words and a 64-bit read "
-        f"register are 320 flip-flops, each with its load multiplexer. Two queue words fewer would save about "
-        f"{area_text(counts['Word buffer'][1] / 2 * 16)} um2 over the 16 decoders, but only if the store's read "
-        f"latency can be cut, since the queue is sized for up to 9 cycles from rd_req to rd_valid.")
+    words, word_bits, read_bits = DECODER_REGISTERS
+    if words:
+        held = f"{spelled(words)} {word_bits}-bit queue word{'s' if words > 1 else ''}"
+        if read_bits:
+            held += f" and a {read_bits}-bit read register"
+        flops = words * word_bits + read_bits
+        named = "the word buffer and the read data register take" if read_bits else "the word buffer takes"
+        lines += wrap(
+            f"The decoders are the largest gap against the estimates, {number(units['Decoders'][0])} cells against "
+            f"{number(9500)}. In one decoder {named} {100 * queue_area / one_area:.0f}% of the area, because "
+            f"{held} {'are' if flops > 1 else 'is'} {number(flops)} flip-flop{'s' if flops > 1 else ''}, each with its load "
+            f"multiplexer. Each "
+            f"queue word takes about {area_text(counts['Word buffer'][1] / words * 16)} um2 over the 16 decoders. "
+            f"How many words the store's read latency needs is not in the netlist, so whether one can go is "
+            f"left to the design's description.")
     for unit, estimate in UNIT_ESTIMATES:
         count, area, registers = units[unit]
         if unit == "Decoders" or count <= estimate:
@@ -1188,21 +1377,71 @@ def closing(units, counts, one_area, layout_text):
                       + ", so the total is over by less than the decoders alone.")
     slew = FINDINGS.get("Slew and design repair buffers")
     hold = FINDINGS.get("Hold buffers")
+    rows = FINDINGS.get("rows", {})
+    added = {name: row for name, row in rows.items()
+             if name not in ("Synthesized cells", "Filler cells", "Tap and end cells")}
     if slew:
         (source, targets_text), row = slew[2][0]
-        lines += wrap(
-            f"In the layout, slew repair adds {number(slew[0])} buffers ({area_text(slew[1])} um2), the largest "
-            f"added class. Its largest group ({source} to {targets_text}, {number(row[0])} buffers) sits on "
-            f"nets with a median fan-out of {statistics.median(row[5]):.0f} and a median span of "
-            f"{statistics.median(row[3]):.0f} um, so neither wire length nor fan-out explains them. Their cause is "
-            f"not settled here, and a look at the slews that repair_design saw on those nets at placement comes "
-            f"before any change of the placement margin.")
+        largest = max(added, key=lambda name: added[name][1]) == "Slew and design repair buffers"
+        fanout, span = statistics.median(row[5]), statistics.median(row[3])
+        text = (f"In the layout, slew repair adds {number(slew[0])} buffers ({area_text(slew[1])} um2)"
+                f"{', the largest added class' if largest else ''}. Its largest group ({source} to {targets_text}, "
+                f"{number(row[0])} buffers) sits on nets with a median fan-out of {fanout:.0f} and a median span "
+                f"of {span:.0f} um")
+        if fanout <= 4 and span <= 20:
+            text += (", so neither wire length nor fan-out explains them. Their cause is not settled here, and a "
+                     "look at the slews that repair_design saw on those nets at placement comes before any "
+                     "change of the placement margin.")
+        else:
+            text += "."
+        lines += wrap(text)
     if hold:
-        lines += wrap(
-            f"Hold repair adds {number(hold[0])} delay cells ({area_text(hold[1])} um2), "
-            f"{100 * hold[3] / hold[0]:.0f}% of them driving scan inputs (SI) alone. The scan hops, not the "
-            f"functional paths, set the hold area, so a scan order that keeps each hop between registers of one "
-            f"clock leaf is the first thing to try.")
+        text = (f"Hold repair adds {number(hold[0])} delay cells ({area_text(hold[1])} um2), "
+                f"{100 * hold[3] / hold[0]:.0f}% of them driving scan inputs (SI) alone.")
+        if hold[3] > hold[0] / 2:
+            text += (" The scan hops, not the functional paths, set the hold area, so a scan order that keeps "
+                     "each hop between registers of one clock leaf is the first thing to try.")
+        lines += wrap(text)
+    if rows:
+        lines += against_previous(rows)
+    return lines
+
+
+def against_previous(rows):
+    changes = {name: rows.get(name, [0])[0] - count for name, count in PREVIOUS_ADDED.items()}
+    name = max(changes, key=lambda key: abs(changes[key]))
+    if not changes[name]:
+        return []
+    logs = FINDINGS["logs"]
+    made = [(count, stage, command) for stage, command, row_name, kind, count in logs
+            if row_name == name and kind == INSERT and count]
+    if not made:
+        return []
+    count, stage, command = max(made)
+    held = rows.get(name, [0])[0]
+    lines = wrap(
+        f"Against release {PREVIOUS_RELEASE}'s layout, the largest change in the added cells is in the "
+        f"{name.lower()}, {number(held)} in final.def against {number(PREVIOUS_ADDED[name])} "
+        f"({changes[name]:+,}). Most of them come from {command} at {stage}, which inserted {number(count)}"
+        + (f", where release {PREVIOUS_RELEASE}'s repair at {stage} inserted "
+           f"{number(PREVIOUS_SETUP_INSERTED[stage])} under the load_slew prefix." if command == "repair_timing -setup" and stage in PREVIOUS_SETUP_INSERTED else "."))
+    quoted = FINDINGS["setup lines"].get(stage, []) if command == "repair_timing -setup" else []
+    if not quoted:
+        return lines
+    endpoints = re.search(r"RSZ-0094\] Found (\d+) endpoints", "\n".join(quoted))
+    first = next((line for line in quoted if line.split("|")[0].strip() == "0"), None)
+    resized = re.search(r"RSZ-0051\] Resized (\d+) instances", "\n".join(quoted))
+    removed = re.search(r"RSZ-0059\] Removed (\d+) buffers", "\n".join(quoted))
+    if not (endpoints and first and resized):
+        fail(f"{stage}.log: the setup repair's endpoint line, first row or resize line is missing")
+    worst = float(first.split("|")[7])
+    lines += wrap(
+        f"Its {stage} log below shows that the repair began with {spelled(int(endpoints.group(1)))} endpoints "
+        f"failing setup, the worst at {worst:.1f} ps, and then resized {number(int(resized.group(1)))} cells"
+        f"{f', removed {number(int(removed.group(1)))} buffers' if removed else ''} and inserted {number(count)} "
+        f"buffers. The log does not show why a repair of so few endpoints grew to this size, so no cause is "
+        f"given here. The rows in between, and the hold repair that runs inside this one, are left out.")
+    lines += ["::", ""] + ["  " + line for line in quoted] + [""]
     return lines
 
 

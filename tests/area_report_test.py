@@ -290,6 +290,42 @@ class AreaReportTest(unittest.TestCase):
         self.write("layout/cts.log", "[INFO RSZ-0032] Inserted 2 hold buffers.\n")
         self.assert_fails("the stage logs add 2 hold buffers, final.def holds 1")
 
+    def use_setup_repair(self, removed):
+        self.write("layout/final.def", DEF.replace("hold2 HB1xp67", "rebuffer2 HB1xp67").replace(
+            "( hold2 ", "( rebuffer2 "))
+        self.write("layout/final.v", FINAL_NETLIST.replace("hold2 (", "rebuffer2 ("))
+        self.write("layout/place.log", "[INFO RSZ-0038] Inserted 2 buffers in 2 nets.\n")
+        self.write("layout/cts.log", f"[INFO RSZ-0059] Removed {removed} buffers.\n[INFO RSZ-0040] Inserted 1 buffers.\n")
+
+    def test_setup_repair_with_removal(self):
+        self.use_setup_repair(1)
+        result = self.run_report()
+        self.assertEqual(result.returncode, 0, result.stderr)
+        text, rows = self.rows()
+        self.assertEqual(rows["Setup repair buffers"][2], "1")
+        self.assertEqual(rows["Removed by the logs"][1], "1")
+        self.assertIn("repair_timing -setup at cts (rebuffer)", text)
+
+    def test_removal_disagrees(self):
+        self.use_setup_repair(2)
+        self.assert_fails("the stage logs remove 2 cells, but final.def lacks 1")
+
+    def test_shortfall_without_removal(self):
+        self.write("layout/place.log", "[INFO RSZ-0038] Inserted 2 buffers in 2 nets.\n")
+        self.assert_fails("the stage logs add 2 slew and design repair and setup repair buffers, final.def holds 1")
+
+    def test_unknown_log_line(self):
+        self.write("layout/route.log", "[INFO RSZ-0077] Cloned 3 gates.\n")
+        self.assert_fails("route.log line 1: a line that adds or removes cells in no known form")
+
+    def test_closing_states_only_what_the_netlist_shows(self):
+        result = self.run_report(layout=False)
+        self.assertEqual(result.returncode, 0, result.stderr)
+        words = " ".join(self.rows()[0].split())
+        self.assertIn("because one 1-bit queue word is 1 flip-flop", words)
+        self.assertNotIn("read register", words)
+        self.assertNotIn("9 cycles", words)
+
     def test_missing_log(self):
         os.remove(self.path("layout/eco.log"))
         self.assert_fails("missing file")
