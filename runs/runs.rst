@@ -388,3 +388,30 @@ the stage reached. The record of each run is the file named in the last column.
      - 0 R, 0 D
      - 13,524
      - release_3_0.rst
+   * - release 4.0 area recovery trials on scratch copies of the RTL (six copies synthesized, four benched at both grades) and coverage and mutants on fc79cf9: 99.78% / 98.96%, 27 of 30 and 17 of 20; standard-cell area 9,626.3 to 8,594.1 um2
+     - synthesis, bench
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 8,594 synthesized
+     - area_recovery_4_0.rst
+   * - release 4.0 first layout of the frozen RTL (60 rows, f622803), 1.0 GHz whole run with --record: SIGNOFF FAIL, 29 passed, crossings failed on scan chain 13, which the constraints timed on core_clk
+     - sign-off
+     - +123.2
+     - 0
+     - +13.7
+     - 0
+     - 0 R, 0 D
+     - 12,117
+     - first_pass_4_0.rst
+   * - release 4.0 first full pass at 6208f2f (scan chains fixed by clock), whole runs of both grades with --record: 1.0 GHz SIGNOFF PASS (30 passed, 5 of 5 faults), 88.17 mW; 1.1 GHz SIGNOFF PASS (29 passed), 96.60 mW; own checks of both grades passed; data slew 68.9 ps over the release bar of 66.7
+     - sign-off
+     - +130.8 at 1.0 GHz, +39.8 at 1.1 GHz
+     - 0
+     - +13.2
+     - 0
+     - 0 R, 0 D
+     - 12,145
+     - first_pass_4_0.rst
