@@ -8,7 +8,9 @@ and a dark scale that follows exposure and temperature once a frame. It is one f
 64,100 cells and ten SRAM macros in an L-shaped outline on ASAP7, built to long-life grade (a 6% aged
 late derate on top of 5% OCV). Release 3.0 is one layout of revision 03 that signs off twice, at
 1.0 GHz against the specification's limits and at 1.1 GHz against the limits of a faster speed grade.
-Releases 2.1 and 2.0 are rebuilt from their commits.
+Release 3.0 is the released design, rebuilt from commit 27b2c01. The main branch holds release 4.0,
+an area-recovery derivative of it that is not yet signed off (Release 4.0 below). Releases 2.1 and
+2.0 are rebuilt from their commits.
 
 ![Placed cells by unit, spare gate clusters, SRAMs, notch and pin groups](doc/fpn_corrector_layout.png)
 
@@ -52,6 +54,73 @@ typical-only views and are estimates.
 | cells | about 54,000 planned | 63,885 synthesized by sign-off's count, 85,531 placed | the same netlist |
 | signals M1 to M7, power M8 and M9 | | routing check passes with top layer M7 | the same |
 | verification | | bench 12 runs, coverage 99.8% lines and 99.0% branches, mutants 28 of 30 and 17 of 20 in control, 5 planted faults caught | bench 12 runs of the grade's cases at 0.91, 1.25 and 10 ns; coverage, mutants and gate-level runs on them |
+
+## Release 4.0 (in development)
+
+Release 4.0 is an area-recovery derivative of release 3.0 for a camera processor that carries two of
+these correctors: the same function, ports, registers, latency (10), throughput (8 pixels a cycle) and
+ID (0x4650_4E03), in less area, signed off at 1.0 GHz and at the 1.1 GHz grade on one layout. Part one
+has reached the RTL freeze, the new outline and a first full pass; closure at the release bars, the
+hand-off set and the release come next. Release 3.0 stays the released design.
+
+![Release 4.0 first pass, placed cells by unit](runs/fpn_corrector_4_0_first_pass.png)
+
+- Where the area went in release 3.0 is in runs/area_3_0.rst, written by scripts/area_report.py
+  (`make area-report`). The decoders held 37.7% of the standard-cell area, most of it in their
+  four-word queues and read data registers.
+- Four RTL changes, each measured by synthesizing its unit alone (`make unit-area`) and each passing
+  the locked bench at both grades (doc/plan.rst, Release 4.0, Area recovery): the decoders' queue loads
+  from the bank's read register, the queue holds three words with each read issued one cycle before a
+  certain word drop, the value stage writes the FIFO, and the store keeps one request register per
+  decoder. Synthesized standard-cell area fell from 9,626.3 to 8,594.1 um2 (10.7%) and the cell count
+  from 63,885 to 57,215 (runs/area_4_0.rst). The trials are in runs/area_recovery_4_0.rst.
+- The decoder unit test (`make decoder-unit`, tests/decoder_unit) drives all sixteen decoders on the
+  real map store with random and directed streams against the model, checks that no step is lost for
+  want of a word, and fails on five broken copies of the RTL, two of them the mutants that the locked
+  bench leaves alive.
+- The RTL is frozen at fc79cf9. The L keeps its width, notch and pin groups, and its band of rows
+  shrinks from 84 to 60 rows: box 245.376 x 200.880 um (49,291.1 um2, 6.1% smaller), 52.32% at
+  placement start with the spare gates and 52.01% without them.
+- Scan chain 13 now shifts on fabric_clk, since the smaller core domain fills 13 chains and the
+  fabric domain two (doc/integration.rst, Release 4.0 in development).
+
+The first full pass (runs/first_pass_4_0.rst) built the layout at 6208f2f (final.def
+1a9d1b31...4ded6bee5c) and gave **SIGNOFF PASS** in both configurations with --record, and every own
+check of both grades passed. Figures from those runs; the documents are at the commit that carries
+this section:
+
+| | 1.0 GHz | 1.1 GHz | release 3.0 |
+|---|---|---|---|
+| setup at SS, func / shift | +130.8 / +271.9 ps | +39.8 / +180.9 ps | +124.0 / +33.0 ps func |
+| hold at FF | +13.2 ps | the same | +13.1 ps |
+| data slew / clock tree pins at SS | 68.9 / 47.8 ps | the same | 66.2 / 46.5 ps |
+| power at TT on the workload | 88.17 mW | 96.60 mW | 90.56 / 99.20 mW |
+| IR drop, VDD / VSS | 1.09% / 1.04% | 1.19% / 1.14% | 1.09% / 1.13% at 1.0 GHz |
+| SLVT, clock wire on M6 and M7 | 15.1%, 95.3% | the same | 9.1%, 97.0% |
+| cells synthesized, placed | 57,215, 82,147 | the same | 63,885, 85,531 |
+| placed standard-cell area | 12,144.8 um2 | the same | 13,524.1 um2 |
+| die box | 49,291.1 um2 | the same | 52,471.2 um2 |
+| coverage, mutants | 99.78% / 98.96%, 27 of 30 and 17 of 20 | | 99.78% / 99.00%, 28 of 30 and 17 of 20 |
+
+Open, with the reasons:
+
+- The data slew (68.9 ps at SS) is over the release bar of 66.7 ps, though under the specification's
+  80 ps, so release 4.0 does not yet meet the release bars. The setup repair after the clock tree
+  inserted 8,367 buffers where release 3.0's inserted 6, and its cause was not traced.
+- Branch coverage is 98.96% against release 3.0's 99.00%. The same four branches are uncovered, and
+  the changed units have fewer branches, so they weigh more. The bench is locked.
+- Two mutants survive the locked bench. Mutant 20 is new (the bench's pause frame no longer reaches
+  it), and mutant 29 can now cost a decoder step. The decoder unit test catches both
+  (runs/mutant_survivors.rst, Release 4.0). The mutant check passes its thresholds, so no pending row
+  stands for them.
+- One value fewer is decoded before a line starts, so a map that breaks the encoder's bound of 8
+  escapes underruns in some lines that release 3.0 corrected exactly (R5-1); within the bound both
+  releases give the same pixels.
+- The read latency has no spare cycle left at the worst slot wait, so a transport register on the
+  bank buses would need the fourth queue word back (R5-5).
+- The limits still hold the die to release 3.0's box until the new box is locked. The hand-off set
+  was not built for release 4.0, and no `make release` has run on it. `make release` on this branch
+  would judge release 4.0 at the release bars and fail on the data slew.
 
 ## Release 3.0
 
@@ -375,7 +444,10 @@ whole run takes about 35 to 40 minutes on 8 threads.
 |---|---|
 | `make ci` | the test command: bench, coverage and mutants, the four-state check, the map decoder unit test, the flow through placement, equivalence of the placed netlist, the early sign-off runs of both grades, the floorplan and scan target checks, the self-tests of the own checks, the model, the spare list, the register map generator and the hand-off comparison, and the 1.1 GHz grade's bench at its own clocks; `.ci/run` runs it in three jobs of four threads |
 | `make gds` | the flow from synthesis to the merged GDS in `build/layout` |
-| `make decoder-unit` | the map decoders of all lanes on the map store, with random blocks of six fixed seeds against the model, in about 20 s; `make decoder-unit-broken` checks that three broken copies of the RTL fail it ([tests/decoder_unit/README.rst](tests/decoder_unit/README.rst)) |
+| `make decoder-unit` | the map decoders of all lanes on the map store and their clock gates, with random blocks of six fixed seeds and directed lines against the model, in about 30 s; `make decoder-unit-broken` checks that five broken copies of the RTL fail it ([tests/decoder_unit/README.rst](tests/decoder_unit/README.rst)) |
+| `make unit-area UNIT=fpn_lane_slice UNIT_REV=commit` | one unit of the RTL at a commit synthesized alone at 909 ps, for the area of a change (doc/plan.rst, Release 4.0) |
+| `make area-report AREA_REPORT=file` | cells and area by unit against the specification's estimates, by function inside a decoder, and the layout's added cells by class and by the nets they sit on (runs/area_3_0.rst, runs/area_4_0.rst) |
+| `git checkout 27b2c01 && make release THREADS=8` | release 3.0, the released design: its layout, both grades' sign-off runs at the release bars, the own checks and the hand-off set of both grades (runs/release_3_0.rst) |
 | `make signoff THREADS=8` | the whole sign-off run of each grade on the one layout (signoff/fpn_corrector.toml at 1.0 GHz, signoff/fpn_corrector_1100.toml at 1.1 GHz), each followed by the project's own checks (utilization, SLVT share, clock layers, spare gates, clock slew, derates, scan shift simulation, four-state check), all of them even when one fails; runs/signoff.csv was recorded at 8 threads |
 | `make own-checks GRADE=1100` | the own checks against one grade's run (1000 or 1100; worst-paths and power-breakdown take GRADE too) |
 | `make release THREADS=8` | the layout, both grades' sign-off runs at the release bars, the own checks and the hand-off set |
