@@ -1761,6 +1761,59 @@ on lane nets of fan-out 2 and a median span of 3 um, and the bank read
 buses (409 buffers over spans of about 110 um) cannot be shortened while
 the banks stay in the north-west quarter.
 
+**Cell count.** The planned size is corrected to what the frozen RTL
+synthesizes to, by the same script and settings as release 3.0's figures
+(runs/area_3_0.rst and runs/area_4_0.rst, standard cells only).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Unit
+     - Planned cells
+     - Release 3.0
+     - Release 4.0
+     - Release 4.0 area (um2)
+   * - correction lanes
+     - 28,000
+     - 17,848
+     - 17,768
+     - 2,548.1
+   * - map decoders
+     - 9,500
+     - 24,272
+     - 16,008
+     - 2,445.7
+   * - map FIFOs
+     - 9,000
+     - 6,792
+     - 8,952
+     - 1,261.1
+   * - black tracker and dark scale
+     - 3,000
+     - 6,279
+     - 6,236
+     - 916.5
+   * - map store and fill
+     - 2,500
+     - 4,626
+     - 4,196
+     - 908.9
+   * - control
+     - 2,000
+     - 4,068
+     - 4,055
+     - 513.8
+   * - standard cells
+     - 54,000
+     - 63,885
+     - 57,215
+     - 8,594.1
+
+The FIFOs grew because synthesis now puts the value stage's logic, which
+writes them, on their side of the border. The block is planned at 57,215
+standard cells and ten SRAMs from release 4.0 on.
+
 **Outline.** The frozen RTL synthesizes to 57,225 cells and 16,849.7 um2
 (8,594.1 um2 of standard cells), and it filled release 3.0's 84-row L to
 only 48.3% at the floorplan. The L is sized again as before: width, pin
