@@ -1810,8 +1810,10 @@ synthesizes to, by the same script and settings as release 3.0's figures
      - 57,215
      - 8,594.1
 
-The FIFOs grew because synthesis now puts the value stage's logic, which
-writes them, on their side of the border. The block is planned at 57,215
+The FIFOs grew at the change in which the value stage began to write them
+(0b0b077, 64.0 to 77.9 um2 a FIFO in make unit-area), while the decoders
+shrank by more, so synthesis now counts part of that logic on the FIFOs'
+side of the border. The block is planned at 57,215
 standard cells and ten SRAMs from release 4.0 on.
 
 **Outline.** The frozen RTL synthesizes to 57,225 cells and 16,849.7 um2
