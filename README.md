@@ -102,6 +102,9 @@ this section:
 | die box | 49,291.1 um2 | the same | 52,471.2 um2 |
 | coverage, mutants | 99.78% / 98.96%, 27 of 30 and 17 of 20 | | 99.78% / 99.00%, 28 of 30 and 17 of 20 |
 
+`.ci/run` passed with an empty HOME in a fresh clone of 730412d in 7 min 23 s, with the map decoder
+unit test in it.
+
 Open, with the reasons:
 
 - The data slew (68.9 ps at SS) is over the release bar of 66.7 ps, though under the specification's
