@@ -88,9 +88,9 @@ min = 8.0
 figure = "bench_max_latency_cycles"
 max = 12
 
-# The outline fixed at the third RTL freeze (release 3.0, one layout for both speed grades): a
-# 245.376 x 213.840 um bounding box around the L (52,471.204 um2), whose core gives 52.34%
-# starting utilization with the spare gates and 52.06% without them (the specification's 52%)
+# The outline fixed at the fourth RTL freeze (release 4.0, one layout for both speed grades): a
+# 245.376 x 200.880 um bounding box around the L (49,291.131 um2), whose core gives 52.32%
+# starting utilization with the spare gates and 52.01% without them (the specification's 52%)
 [[goal]]
 figure = "die_area_um2"
-max = 52471.21
+max = 49291.14
