@@ -721,6 +721,12 @@ wires and vias on M1 to M7 only. Cells, taps, fill and the M8 and M9 grid
 keep their places, so the LEF outline, pins and power stay the same, and
 the chip takes a new GDS, netlist, SPEF and timing models.
 
+``make check-spares`` writes the spare list from the final DEF into
+``build/spares``. It fails on an unplaced spare, an input off its tie, a
+driven output, a spare on a scan net, or a cluster whose mix or spread is
+off the settings. With SPARES_USED, each listed spare must be used and
+every other one must be free.
+
 Views
 =====
 
@@ -816,7 +822,11 @@ Each view is rebuilt from a clean checkout with the installed tools:
      - the register map view of revision 03, and the test cases of both
        grades, which sign-off compares with the committed ones
    * - ``make compare-handoff OLD_HANDOFF=DIR``
-     - a table of what changed between another hand-off set and this one
+     - a reStructuredText table of what changed between another hand-off
+       set and ``build/handoff`` (or NEW_HANDOFF): files, LEF pins,
+       Liberty pins and arcs, netlist instances and SPEF nets, with tables
+       of the pins that moved, of the models' port timing by grade and of
+       each grade's port slack
 
 The timing models are written from the functional SDC without its
 set_driving_cell line. With it, every arc of a model would include the
