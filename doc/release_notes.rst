@@ -276,10 +276,10 @@ release 1.1 did not have (*fpn_corrector plan*, Revision 02 ECO).
 
 ``git checkout fda3b93 && make release THREADS=8`` rebuilds it. The commits
 after it up to ae022c9 changed only documents and run records. The release
-run took 60 min 13 s. It rebuilt release 1.1's layout byte for byte and
-signed it off, made the ECO and signed that off with its own configuration,
-then ran the own checks on the ECO's layout and built the hand-off set from
-it. Figures of the ECO's run (run record *Release 1.2 at fda3b93*):
+run took 60 min 13 s. It rebuilt release 1.1's layout byte for byte
+(final.def 38741021...0e6daf) and signed it off, made the ECO (final.def
+ba3f17b8...b30b04) and signed that off with its own configuration, then ran
+the own checks on the ECO's layout and built the hand-off set from it. Figures of the ECO's run (run record *Release 1.2 at fda3b93*):
 
 ================================  ===============================================
 Figure                            Release 1.2 (ECO)
