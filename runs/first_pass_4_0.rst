@@ -130,6 +130,17 @@ and FF), slacks in ps. Both grades judge the same final.def.
 The planted faults were caught 5 of 5, gate-level simulation passed 24 of 24
 runs and the bench measured latency 10 and 8 pixels a cycle in both grades.
 
+Pictures
+--------
+
+``make picture`` drew both pictures from the second layout's final.def
+(1a9d1b31...4ded6bee5c), the placed cells by unit and the routed wires by
+layer.
+
+.. image:: fpn_corrector_4_0_first_pass.png
+
+.. image:: fpn_corrector_4_0_first_pass_routed.png
+
 Worst paths by class
 --------------------
 
