@@ -169,6 +169,12 @@ nanoseconds of setup to spare. The new paths' worst hold at FF is +55.7 ps
 and the changed nets' worst slew 58.7 ps. Nine spares are used and 893 are
 free.
 
+.. figure:: ../runs/fpn_corrector_rev03_spares.png
+
+   The nine spares that the ECO uses, ringed in magenta, drawn by the
+   project's layout picture script from the ECO's final.def of the release
+   2.1 run (1912f95c...e7a6bc).
+
 Open at release (no check failed on any of them):
 
 * busy_seen sits on a spare flop off the scan chains, so one register of
