@@ -134,8 +134,20 @@ built = "$build/regmap/*"
 committed = "tests/cases_1100/*/*.txt"
 built = "$build/cases_1100/*/*.txt"
 
-# The planted faults test the bench and the own checks, which do not change with the grade, so they
-# are planted in the 1.0 GHz configuration alone.
+# Planted faults of the grade's own cases. The faults of the bench's other runs and of the own
+# checks, which do not change with the grade, are planted in the 1.0 GHz configuration.
+
+# Doubled pointer synchronizers lengthen the fill FIFO's round trip, so the map stream falls below
+# the grade's rate. Frame D of the grade's blocks run must see late blocks, and the 1.0 GHz cases pass.
+[[fault]]
+patch = "tests/faults/fill_pointer_sync_doubled.patch"
+fails = "bench:run/test=blocks,cases=cases_1100,fabric_period_ns=1.25,reg_period_ns=10"
+
+# Decoders flushed by a fabric reset lose the maps of the line in progress. The grade's
+# fabric_reset run checks the rest of that line exactly and must fail.
+[[fault]]
+patch = "tests/faults/flush_on_fabric_reset.patch"
+fails = "bench:run/test=fabric_reset,cases=cases_1100,fabric_period_ns=1.25,reg_period_ns=10"
 
 # runs/signoff.csv holds the figures of both configurations, each under its own name, from whole
 # runs with --record on the same layout.
