@@ -125,3 +125,93 @@ So maximum blocks at the grade's allowance are used without underruns over
 32 lines, and a source that idles one beat in 20 already misses deadlines.
 With eight lines in frame D, one beat in 12, 16 and 20 had passed and one
 in eight had failed.
+
+Planted faults of the grade
+===========================
+
+Until now every planted fault sat in the 1.0 GHz configuration, so nothing
+showed that the grade's own cases catch an error that the 1.0 GHz cases
+miss. We tried RTL faults near the map path in scratch copies of the
+sources, each built once and run on the twelve cases of both grades with
+the plusargs and periods that the two configurations give. The scratch
+builds used the bench check's simulator options and a behavioural model of
+the kit's clock gate. The baseline passed all 24 runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Candidate
+     - 1.0 GHz cases
+     - 1.1 GHz cases
+   * - fill FIFO of 4 entries
+     - missing_resets fails (2 late blocks)
+     - blocks (5 late blocks) and missing_resets (2 late blocks) fail
+   * - beat register refilled only when empty
+     - all 12 fail
+     - all 12 fail
+   * - store reset by the fill reset
+     - fabric_reset, reset_min and missing_resets fail
+     - the same three fail
+   * - fill reset rewinds the write start with no queued block, restarts
+       the ring at group 0, or clears the take and release pointers
+     - all pass
+     - all pass
+   * - block queue limited to three entries
+     - all pass
+     - all pass
+   * - pointer synchronizers with 2 or 3 extra flops in all (on the read
+       and write pointer 1 and 1, 2 and 1, 1 and 2, 3 and 0, 0 and 3)
+     - all pass
+     - all pass
+   * - pointer synchronizers doubled, 2 extra flops on each pointer
+       (chosen)
+     - all pass
+     - blocks fails (8 late blocks)
+   * - pointer synchronizers with 3 or 4 extra flops on each pointer
+     - 3 and 6 runs fail
+     - 5 and 6 runs fail
+   * - decoders flushed by a fabric reset (chosen)
+     - fabric_reset and reset_min fail on one pixel each, missing_resets
+       on one pixel and 7 register reads
+     - fabric_reset (214 pixels), reset_min (414) and missing_resets (414
+       pixels and 7 reads) fail
+
+The doubled synchronizers are the fault that only the grade's cases catch.
+Each pointer of the fill FIFO passes a second fpn_sync, which a designer
+might add for MTBF at the faster clock. The longer round trip leaves the 8
+entries too few for the map stream at the grade's allowance of one idle beat
+in 26, while the 1.0 GHz allowance of one in eight still fits. Frame D of
+the grade's blocks run falls behind from its tenth line::
+
+    ERROR map 18311.4 ns: block 23 (line10) completed after its deadline, pixel event 29
+    NOTE test blocks: 17886 beats sent, 2003 pixel errors, 8 map errors, 0 control errors
+
+The 1.0 GHz blocks run passes with the fault, and its stream takes 12,279
+offered cycles instead of 12,247. The FIFO's margin is narrow on both sides
+of this fault. Three extra flops pass everywhere, and three on each pointer
+also break escapes, config and missing_resets at 1.0 GHz.
+
+The flushed decoders break the interface's promise that a fabric reset
+leaves the line in progress alone. The grade's fabric_reset run checks the
+rest of that line exactly and finds 214 wrong pixels. The 1.0 GHz cases
+check only latency and flags there, and see the fault in the one exactly
+checked beat that the flush reaches before the cut point (beat 298 in
+fabric_reset) and in missing_resets' reads of STATUS and UNDERRUN_COUNT.
+It is planted in the grade's configuration alone, because there it tests
+the grade's exact check and not the status reads.
+
+Both faults are in tests/faults and signoff/fpn_corrector_1100.toml, each
+naming the grade's run that must fail. The faults run
+(``signoff run signoff/fpn_corrector_1100.toml --only faults`` at 42dce71,
+4 threads) gave::
+
+    PASS  faults       2 of 2 items passed, 91 s
+    fill_pointer_sync_doubled: caught by bench:run/test=blocks,cases=cases_1100,...: BENCH FAIL,
+      after: ERROR map 18311.4 ns: block 23 (line10) completed after its deadline, pixel event 29
+    flush_on_fabric_reset: caught by bench:run/test=fabric_reset,cases=cases_1100,...: BENCH FAIL,
+      after: ERROR pixel 4804.2 ns, cycle 5279: frame 1 line 2 beat 298 mode 2: ...
+
+Its clean copy passed the bench 17 of 17. The grade's missing_resets run
+has no fault of its own. The flush fault fails it too, but no candidate was
+found that fails it while the 1.0 GHz cases pass.
