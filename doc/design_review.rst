@@ -692,9 +692,13 @@ grid and IR drop checks that DR-9 also names passed in the release 1.0 run
      - low
      - make regmap writes every case of both grades, sign-off's rebuilt
        check compares all of them in both configurations, and CI's two
-       bench runs include that check. No planted fault covers the grade's
-       cases (open).
-     - sign-off rebuilt, make ci
+       bench runs include that check. Two planted faults of the grade's
+       configuration cover its cases. Doubled pointer synchronizers in the
+       fill FIFO fail the grade's blocks run while every 1.0 GHz run
+       passes, and decoders flushed by a fabric reset fail its
+       fabric_reset run on the exactly checked rest of the line. The
+       grade's missing_resets change has no fault of its own.
+     - sign-off rebuilt, make ci, sign-off faults of the grade
    * - R5-1
      - The decoder's output register is gone, so ten values of a line are
        decoded during the pre-fill instead of eleven. A substream with 9

@@ -177,7 +177,8 @@ Open, with the reasons (no check failed on any of them):
   alone; without the added power the totals are 56.56 and 61.80 mW (R4-13).
 - The locked 1.0 GHz cases check only latency and flags on the rest of a line in which a fabric reset
   comes; the grade's cases check it exactly. A next line whose block was already selected is checked
-  for latency and flags only in both grades (R4-11). No planted fault covers the grade's cases (R4-17).
+  for latency and flags only in both grades (R4-11). Two planted faults cover the grade's blocks and
+  fabric_reset cases, and none is special to its missing_resets case (R4-17).
 - The grade's bench applies a 0.91 ns core period, since the testbench's 1 ps resolution rounds the
   half period; the grade's runs also pass at 0.908 ns in scratch runs (R4-14). No bench run has a
   slot under 640 cycles.
