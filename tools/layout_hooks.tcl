@@ -4,3 +4,8 @@
 # keeps it to the ends under the margin, which took the ECO round from 2,697 hold cells
 # (worst FF hold 14.0 ps) to 373 (12.0 ps) on the same routed layout.
 set hold_repair_options {-hold_missed_only}
+
+# Setup repair sizes every cell together, for slack and area, once any end fails, so three
+# ends at -20 ps behind the tree took 51,165 resized cells and 8,367 buffers. -few_cells keeps
+# it to the cells of the failing paths.
+set setup_repair_options {-few_cells}
