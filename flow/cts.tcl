@@ -160,7 +160,7 @@ estimate_parasitics -placement
 repair_design -slew_margin $slew_margin_placed -cap_margin $cap_margin
 
 # Hold is repaired at both corners at once, on the scan chains too.
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -skip_pin_swap {*}$setup_repair_options
 repair_hold $hold_margin
 detailed_placement
 check_placement

@@ -96,7 +96,7 @@ set eco_hold_margin 15
 # upsizes some of those weak hold cells and speeds their paths up (an SRAM data input fell to
 # -0.3 ps at FF), so hold is repaired once more behind it.
 eco_round first {
-  repair_timing -setup -skip_pin_swap
+  repair_timing -setup -skip_pin_swap {*}$setup_repair_options
   repair_hold $eco_hold_margin
   repair_design -slew_margin $slew_margin_routed -cap_margin $cap_margin
   repair_hold $eco_hold_margin

@@ -108,6 +108,18 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
+
+# Slew after sizing
+# Setup repair sizes cells up to the library's slew limit, not to the margin under it, so
+# it leaves nets between the two. Left to the tree stage, those nets got slow buffers on
+# paths that met here: two of them cost a lane's dark product 52 ps. They are repaired here,
+# and setup on the few paths that they slow is repaired once more.
+estimate_parasitics -placement
+repair_design -slew_margin $slew_margin_placed -cap_margin $cap_margin
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup {*}$setup_repair_options
+detailed_placement
 check_placement
 
 # Supplies of the new cells

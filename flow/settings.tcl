@@ -141,6 +141,7 @@ set hold_setup_margin 100
 # The make include may name a Tcl file (LAYOUT_HOOKS) with options of the layout tool beyond
 # OpenROAD's, so the scripts still run unchanged without it.
 set hold_repair_options {}
+set setup_repair_options {}
 if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
   source $::env(LAYOUT_HOOKS)
 }
@@ -167,9 +168,11 @@ proc repair_hold {margin} {
 set slew_margin_placed 18
 set slew_margin_global 16
 set slew_margin_routed 19
-# The ECO's last slew repair reads its own extraction, whose gap to sign-off's was at most
-# 4.5 ps. 17% keeps sign-off's worst data slew near 71 ps, as in release 1.0.
-set slew_margin_extracted 17
+# The ECO's last slew repair reads its own extraction, and sets the data slew that sign-off
+# reads. It aims at the release bar of 66.7 ps less the largest gap to sign-off's extraction
+# and 2 ps. The gap was 5.7 ps on release 4.0's first pass, on a 42 um M7 run from a pixel
+# input's buffer to slice 1 (4.5 ps on release 1.0), so 27% (58.4 ps) is kept in hand.
+set slew_margin_extracted 27
 set cap_margin 10
 
 # Constraints
