@@ -134,11 +134,12 @@ $(eval $(call layout_stage,floorplan,flow/floorplan.tcl $(NETLIST),1_floorplan.o
 $(eval $(call layout_stage,pdn,flow/pdn.tcl $(LAYOUT_DIR)/1_floorplan.odb,2_pdn.odb))
 $(eval $(call layout_stage,scan_swap,flow/scan_swap.tcl $(LAYOUT_DIR)/2_pdn.odb,3_scan_swap.odb))
 $(eval $(call layout_stage,place,flow/place.tcl flow/scan_stitch.tcl $(FLOW_SDC) $(LAYOUT_DIR)/3_scan_swap.odb,4_place.odb))
-$(eval $(call layout_stage,cts,flow/cts.tcl $(FLOW_SDC) $(LAYOUT_DIR)/4_place.odb,5_cts.odb))
+$(eval $(call layout_stage,cts,flow/cts.tcl flow/scan_order.tcl $(FLOW_SDC) $(LAYOUT_DIR)/4_place.odb,5_cts.odb))
 $(eval $(call layout_stage,route,flow/route.tcl $(FLOW_SDC) $(LAYOUT_DIR)/5_cts.odb,6_route.odb))
 $(eval $(call layout_stage,eco,flow/eco.tcl $(FLOW_SDC) $(LAYOUT_DIR)/6_route.odb,7_eco.odb))
 $(eval $(call layout_stage,finish,flow/finish.tcl $(LAYOUT_DIR)/7_eco.odb,final.odb))
 $(LAYOUT_DIR)/4_place.def $(LAYOUT_DIR)/4_place.v $(LAYOUT_DIR)/3_scan_swap.def: $(LAYOUT_DIR)/4_place.odb
+$(LAYOUT_DIR)/5_cts.def: $(LAYOUT_DIR)/5_cts.odb
 $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v: $(LAYOUT_DIR)/final.odb
 
 $(eval $(call stamp,gds,flow/gds.py $(LAYOUT_DIR)/final.def))

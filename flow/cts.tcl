@@ -151,6 +151,11 @@ foreach clock_port {core_clk fabric_clk reg_clk} {
 }
 puts "Clock trunk rule on $trunk_count nets"
 
+# Scan order by clock leaf
+if {$scan_order_by_leaf} {
+  source [file dirname [info script]]/scan_order.tcl
+}
+
 # Timing repair behind the tree
 # Port budgets follow the tree, so the constraints are read again now that it stands.
 set ::clock_tree_built 1

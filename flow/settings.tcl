@@ -115,6 +115,12 @@ set scan_band_height 10.8
 set scan_buffer BUFx4_ASAP7_75t_L
 set scan_fanout 24
 
+# Scan order by clock leaf
+# The tree stage orders each domain's chains leaf by leaf, so that most scan hops join two flops
+# on one leaf net. A hop between leaves sees the skew of two branches with almost no logic in
+# between, and such hops took most of the hold cells.
+set scan_order_by_leaf 1
+
 # Placement
 set place_density 0.62
 set place_seed 1

@@ -559,6 +559,7 @@ LOG_FORMS = [
     (ALL, "repair_timing -setup", "Setup repair buffers", INSERT, r"RSZ-0040\] Inserted (\d+) buffers\.$", 1),
     (ALL, "repair_timing -setup", None, REMOVE, r"RSZ-0059\] Removed (\d+) buffers\.$", 1),
     (ALL, "repair_timing -hold", "Hold buffers", INSERT, r"RSZ-0032\] Inserted (\d+) hold buffers\.$", 1),
+    (("cts",), "scan order", None, REMOVE, r"^Scan order: removed (\d+) buffers that drove the old order alone$", 1),
 ]
 LOG_PATTERNS = [(stages, command, name, kind, re.compile(pattern), group)
                 for stages, command, name, kind, pattern, group in LOG_FORMS]
