@@ -280,8 +280,11 @@ picture:
 		$(FINAL_DIR)/final.def $(PICTURE_DIR)/$(TOP)_routed.png
 
 # Checks of the project's own
-check-floorplan: $(LAYOUT_DIR)/4_place.def
-	$(PYTHON) scripts/check_floorplan.py $(LAYOUT_DIR)/4_place.def --start $(LAYOUT_DIR)/3_scan_swap.def
+# The clock tree stage orders the scan chains anew by clock leaf (scan_order_by_leaf), so the
+# chains are checked in 5_cts.def and the rest of the floorplan in 4_place.def.
+check-floorplan: $(LAYOUT_DIR)/4_place.def $(LAYOUT_DIR)/5_cts.def
+	$(PYTHON) scripts/check_floorplan.py $(LAYOUT_DIR)/4_place.def --start $(LAYOUT_DIR)/3_scan_swap.def \
+		--chains $(LAYOUT_DIR)/5_cts.def
 
 xcheck:
 	$(XCHECK_RUN)
@@ -338,7 +341,7 @@ scan-sim: $(FINAL_DIR)/final.v
 	SCAN_SHIFT_SIM="$(SCAN_SHIFT_SIM)" scripts/scan_shift_sim.sh $(FINAL_DIR)/final.v $(BUILD)/scan_shift
 
 # Each own check must fail on a tampered input.
-check-selftest: $(LAYOUT_DIR)/4_place.def
+check-selftest: $(LAYOUT_DIR)/4_place.def $(LAYOUT_DIR)/5_cts.def
 	$(PYTHON) tests/own_checks_test.py
 	$(PYTHON) -m model.selftest
 	$(PYTHON) tests/regmap_test.py
@@ -348,7 +351,9 @@ check-selftest: $(LAYOUT_DIR)/4_place.def
 	$(PYTHON) tests/compare_handoff_test.py
 	$(PYTHON) tests/handoff_manifest_test.py
 	$(PYTHON) tests/spare_list_test.py
-	$(PYTHON) tests/check_floorplan_test.py --placed $(LAYOUT_DIR)/4_place.def --start $(LAYOUT_DIR)/3_scan_swap.def
+	$(PYTHON) tests/check_floorplan_test.py --placed $(LAYOUT_DIR)/4_place.def --start $(LAYOUT_DIR)/3_scan_swap.def \
+		--chains $(LAYOUT_DIR)/5_cts.def
+	LAYOUT_DIR=$(LAYOUT_DIR) $(CHECK_TCL) -threads $(THREADS) tests/scan_order_test.tcl
 
 own-checks: check-derates check-utilization check-slvt check-clock-layers check-spares check-clock-slew scan-sim xcheck
 

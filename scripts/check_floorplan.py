@@ -376,6 +376,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("placed_def", help="DEF after placement and scan stitching")
     parser.add_argument("--start", required=True, help="DEF at placement start, after the scan swap")
+    parser.add_argument("--chains", help="DEF whose scan chains are checked, where a later stage orders them anew")
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7"))
     args = parser.parse_args()
@@ -394,7 +395,7 @@ def main():
     check_notch_keepout(report, placed, blockages, spacing, settings)
     check_macros(report, placed, macros, grid, settings)
     check_pins(report, placed, settings)
-    check_chains(report, placed, macros, settings)
+    check_chains(report, read_def(args.chains) if args.chains else placed, macros, settings)
     check_layers(report, placed, settings)
     print("floorplan check " + ("FAILED" if report.failures else "passed"))
     return 1 if report.failures else 0

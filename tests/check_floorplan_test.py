@@ -11,8 +11,9 @@ import tempfile
 CHECK = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "scripts", "check_floorplan.py")
 
 
-def run_check(placed, start):
-    result = subprocess.run([sys.executable, CHECK, placed, "--start", start], capture_output=True, text=True)
+def run_check(placed, start, chains=None):
+    command = [sys.executable, CHECK, placed, "--start", start] + (["--chains", chains] if chains else [])
+    result = subprocess.run(command, capture_output=True, text=True)
     return result.returncode, result.stdout
 
 
@@ -60,9 +61,10 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--placed", default="build/layout/4_place.def")
     parser.add_argument("--start", default="build/layout/3_scan_swap.def")
+    parser.add_argument("--chains", help="DEF whose scan chains are checked, where a later stage orders them anew")
     args = parser.parse_args()
 
-    code, output = run_check(args.placed, args.start)
+    code, output = run_check(args.placed, args.start, args.chains)
     if code != 0:
         print(output)
         print("FAIL the untouched layout does not pass")
@@ -71,25 +73,33 @@ def main():
 
     with open(args.placed) as handle:
         original = handle.read()
+    chains_original = original
+    if args.chains:
+        with open(args.chains) as handle:
+            chains_original = handle.read()
     failures = 0
     with tempfile.TemporaryDirectory() as folder:
-        for name, tamper, expected in [
-            ("bank turned to R180", turn_macro, "FAIL macro orientation"),
-            ("map_tvalid moved to the south edge", move_pin_south, "FAIL pin sides"),
-            ("scan flop moved into the notch", cell_into_notch, "FAIL nothing in the notch"),
-            ("M6 notch blockage two pitches off the inner edges", lift_notch_blockage, "FAIL notch keep-out"),
-            ("one SI pin cut from its chain", break_chain, "FAIL scan chains"),
-            ("a scan flop put back to a plain flop", plain_flop, "plain flops are neither"),
+        for name, tamper, expected, on_chains in [
+            ("bank turned to R180", turn_macro, "FAIL macro orientation", False),
+            ("map_tvalid moved to the south edge", move_pin_south, "FAIL pin sides", False),
+            ("scan flop moved into the notch", cell_into_notch, "FAIL nothing in the notch", False),
+            ("M6 notch blockage two pitches off the inner edges", lift_notch_blockage, "FAIL notch keep-out", False),
+            ("one SI pin cut from its chain", break_chain, "FAIL scan chains", True),
+            ("a scan flop put back to a plain flop", plain_flop, "plain flops are neither", True),
         ]:
-            tampered = tamper(original)
-            if tampered == original:
+            source = chains_original if on_chains else original
+            tampered = tamper(source)
+            if tampered == source:
                 print(f"FAIL {name}: the copy could not be tampered with")
                 failures += 1
                 continue
             path = os.path.join(folder, "tampered.def")
             with open(path, "w") as handle:
                 handle.write(tampered)
-            code, output = run_check(path, args.start)
+            if on_chains and args.chains:
+                code, output = run_check(args.placed, args.start, path)
+            else:
+                code, output = run_check(path, args.start, args.chains)
             if code != 0 and expected in output:
                 print(f"PASS {name} is caught")
             else:
@@ -102,7 +112,7 @@ def main():
         path = os.path.join(folder, "thin_start.def")
         with open(path, "w") as handle:
             handle.write(thin_start(start))
-        code, output = run_check(args.placed, path)
+        code, output = run_check(args.placed, path, args.chains)
         if code != 0 and "FAIL utilization at placement start" in output:
             print("PASS a placement start a tenth of the scan flops short is caught")
         else:
