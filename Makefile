@@ -280,7 +280,7 @@ picture:
 		$(FINAL_DIR)/final.def $(PICTURE_DIR)/$(TOP)_routed.png
 
 # Checks of the project's own
-# The clock tree stage orders the scan chains anew by clock leaf (scan_order_by_leaf), so the
+# The clock tree stage can order the scan chains anew by clock leaf (scan_order_by_leaf), so the
 # chains are checked in 5_cts.def and the rest of the floorplan in 4_place.def.
 check-floorplan: $(LAYOUT_DIR)/4_place.def $(LAYOUT_DIR)/5_cts.def
 	$(PYTHON) scripts/check_floorplan.py $(LAYOUT_DIR)/4_place.def --start $(LAYOUT_DIR)/3_scan_swap.def \

@@ -116,10 +116,11 @@ set scan_buffer BUFx4_ASAP7_75t_L
 set scan_fanout 24
 
 # Scan order by clock leaf
-# The tree stage orders each domain's chains leaf by leaf, so that most scan hops join two flops
-# on one leaf net. A hop between leaves sees the skew of two branches with almost no logic in
-# between, and such hops took most of the hold cells.
-set scan_order_by_leaf 1
+# Chains ordered leaf by leaf behind the tree took the hold cells from 5,096 to 2,021, but the
+# setup repair after the tree then ran another course and the ECO round kept +11 ps of setup at
+# SS against +37 ps (run record Scan order by clock leaf). The order stays off until that repair
+# keeps its slack on the new chains.
+set scan_order_by_leaf 0
 
 # Placement
 set place_density 0.62
