@@ -415,3 +415,12 @@ the stage reached. The record of each run is the file named in the last column.
      - 0 R, 0 D
      - 12,145
      - first_pass_4_0.rst
+   * - release 4.0 scan chains ordered by clock leaf behind the tree (edc03cd), on the first full pass's 4_place.odb, tree stage to finish: hold cells 5,096 to 2,021 (322.1 to 139.1 um2), 91.8% of hops within a leaf; setup at SS after the ECO round +37.0 to +11.3 ps as the setup repair behind the tree only sized, so the order was switched off
+     - finish
+     - +11.3 at the flow's 1.1 GHz SDC
+     - 0
+     - +15.05
+     - 0
+     - 0 R
+     - 11,716
+     - scan_order_4_0.rst
