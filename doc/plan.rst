@@ -1855,9 +1855,9 @@ fabric_clk, so the stitching gave the fabric domain a second chain, chain
 13. The settings now fix the chains of each clock (13, 2 and 1), and the
 mode constraints time scan_in[13] and scan_out[13] on fabric_clk.
 
-The specification's limits still cap the die at release 3.0's box
-(52,471.21 um2) until the new box is locked, so the smaller outline passes
-them.
+The specification's limits of both grades now cap the die at this box
+(49,291.14 um2), and the first full pass was judged while they still held
+release 3.0's box (52,471.21 um2).
 
 **RTL freeze.** The RTL is frozen at commit fc79cf9 (the store's request
 register, the last of the four area changes), and the outline that it fixes
