@@ -109,6 +109,105 @@ eco_round first {
 # sign-off's needs, and hold after it.
 eco_round second {
   repair_design -slew_margin $slew_margin_extracted -cap_margin $cap_margin
+  repair_timing -setup -skip_pin_swap {*}$setup_repair_options
+  repair_hold $eco_hold_margin
+}
+
+# Long runs on M6 and M7
+# Sign-off's extraction gives a long run on M6 and M7 about 7% more capacitance than ours (6.58
+# against 6.15 fF on 43 um of M7 from a pixel input's port buffer, 64.5 ps of slew there against
+# 60.7 ps here). The slew margin can't cover that without slowing short nets too: 27% took 34 ps
+# of setup. So a buffer that drives such a run is sized up where its slew, with the gap added,
+# comes within 2 ps of the release bar. Port buffers are among them, and no repair sizes those.
+set upper_layers {M6 M7}
+set upper_run_length 20.0
+set upper_gap 0.07
+set upper_slew_target 64.7
+set buffer_ladder {BUFx2 BUFx4f BUFx6f BUFx8 BUFx12f}
+
+proc upper_run {net} {
+  global upper_layers
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0.0
+  }
+  set length 0.0
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set layer ""
+  set last {}
+  while {[set op [$decoder next]] != 12} {
+    switch $op {
+      0 - 1 - 2 {
+        set layer [[$decoder getLayer] getName]
+        set last {}
+      }
+      6 - 7 {
+        set layer [[$decoder getLayer] getName]
+      }
+      4 - 5 {
+        set point [$decoder getPoint]
+        if {$last ne "" && $layer in $upper_layers} {
+          set length [expr {$length + abs([lindex $point 0] - [lindex $last 0]) + abs([lindex $point 1] - [lindex $last 1])}]
+        }
+        set last $point
+      }
+    }
+  }
+  return [expr {$length / $dbu}]
+}
+
+proc size_long_run_drivers {} {
+  global upper_run_length upper_gap upper_slew_target buffer_ladder
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set dbu [$block getDbUnitsPerMicron]
+  set sized 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set box [$net getTermBBox]
+    if {[$box dx] + [$box dy] < $upper_run_length * $dbu} {
+      continue
+    }
+    set run [upper_run $net]
+    if {$run < $upper_run_length} {
+      continue
+    }
+    set driver ""
+    set slew 0.0
+    foreach iterm [$net getITerms] {
+      set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      set pin [get_pins $pin_name]
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+      set slew [expr {max($slew, [get_property $pin slew_max])}]
+    }
+    if {$driver eq "" || $slew * (1 + $upper_gap) <= $upper_slew_target} {
+      continue
+    }
+    set master [[$driver getMaster] getName]
+    if {![regexp {^(BUFx[0-9]+f?)(_ASAP7_75t_[A-Z]+)$} $master -> size suffix]} {
+      puts [format "Long run %s: %.1f um on M6 and M7, %.1f ps, driver %s left as it is" [$net getName] $run $slew $master]
+      continue
+    }
+    set step [lsearch -exact $buffer_ladder $size]
+    if {$step < 0 || $step == [llength $buffer_ladder] - 1} {
+      continue
+    }
+    set bigger [lindex $buffer_ladder [expr {$step + 1}]]$suffix
+    $driver swapMaster [$db findMaster $bigger]
+    incr sized
+    puts [format "Long run %s: %.1f um on M6 and M7, %.1f ps, %s to %s" [$net getName] $run $slew $master $bigger]
+  }
+  puts "Long runs: $sized drivers sized up"
+}
+
+eco_round long_runs {
+  size_long_run_drivers
   repair_hold $eco_hold_margin
 }
 

@@ -116,11 +116,10 @@ set scan_buffer BUFx4_ASAP7_75t_L
 set scan_fanout 24
 
 # Scan order by clock leaf
-# Chains ordered leaf by leaf behind the tree took the hold cells from 5,096 to 2,021, but the
-# setup repair after the tree then ran another course and the ECO round kept +11 ps of setup at
-# SS against +37 ps (run record Scan order by clock leaf). The order stays off until that repair
-# keeps its slack on the new chains.
-set scan_order_by_leaf 0
+# Chains are ordered leaf by leaf behind the tree, so that most hops join two flops of one leaf
+# and need no hold cells. With the setup repair kept to failing paths, hold cells fell from
+# 5,737 to 2,320 and setup at SS kept its slack (run record Scan order by clock leaf).
+set scan_order_by_leaf 1
 
 # Placement
 set place_density 0.62
@@ -175,11 +174,11 @@ proc repair_hold {margin} {
 set slew_margin_placed 18
 set slew_margin_global 16
 set slew_margin_routed 19
-# The ECO's last slew repair reads its own extraction, and sets the data slew that sign-off
-# reads. It aims at the release bar of 66.7 ps less the largest gap to sign-off's extraction
-# and 2 ps. The gap was 5.7 ps on release 4.0's first pass, on a 42 um M7 run from a pixel
-# input's buffer to slice 1 (4.5 ps on release 1.0), so 27% (58.4 ps) is kept in hand.
-set slew_margin_extracted 27
+# The ECO's last slew repair reads its own extraction, whose gap to sign-off's was at most
+# 4.5 ps on short nets, so 17% (66.4 ps) is kept in hand. Long runs on M6 and M7 read a wider
+# gap, and a wider margin for every net slowed setup (27% cost 34 ps at SS), so the ECO sizes
+# their drivers in a step of its own.
+set slew_margin_extracted 17
 set cap_margin 10
 
 # Constraints
