@@ -1865,3 +1865,19 @@ is the 60-row L of commit f622803, with the scan chains by clock of commit
 d776911. The first full layout of that RTL was routed and judged by both
 sign-off configurations (runs/first_pass_4_0.rst). A later RTL change needs
 a reason from a report, a review or a failing test.
+
+**Layout closure.** The RTL did not change after the freeze. The first
+pass met every bar but the data slew (68.9 ps against 66.7 ps), and its
+setup repair behind the tree had resized 51,165 cells for three failing ends.
+Three flow changes closed the layout on the same outline (run records Setup
+repair behind the tree and the data slew, release 4.0, and Scan order by
+clock leaf):
+
+* Placement repairs slew again after its setup repair, and the setup
+  repairs after placement change only the cells of failing paths. The
+  tree stage now resizes a few dozen cells and inserts no buffer.
+* The scan chains are ordered by clock leaf behind the tree, with the same
+  ports, clocks and lengths. Hold cells fall from 5,726 to 2,319.
+* The ECO round sizes up the buffers that drive long runs on M6 and M7,
+  where sign-off's extraction reads about 7% more wire capacitance than the
+  flow's. The ECO's slew margin stays at 17%, since wider margins cost setup.

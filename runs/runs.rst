@@ -424,3 +424,39 @@ the stage reached. The record of each run is the file named in the last column.
      - 0 R
      - 11,716
      - scan_order_4_0.rst
+   * - release 4.0 setup repair kept to failing paths and slew repaired again after placement's setup repair (ccd66ce, ECO margin 17%), scratch layout from the first pass's placement, judged by sign-off's slack and electrical checks at 1.1 GHz: the repair behind the tree resized 27 cells and inserted no buffer (8,367 before); data slew 64.2 ps
+     - sign-off, slack and electrical only
+     - +37.3 at 1.1 GHz
+     - 0
+     - +13.6
+     - 0
+     - not run
+     - 12,157
+     - setup_repair_4_0.rst
+   * - the same with the ECO's last slew margin at 27% (58.4 ps): 99 slew buffers in its second round, several on critical paths
+     - sign-off, slack and electrical only
+     - +3.0 at 1.1 GHz
+     - 0
+     - +13.6
+     - 0
+     - not run
+     - n/a
+     - setup_repair_4_0.rst
+   * - scan chains ordered by clock leaf with the fixed setup repair, ECO margins 27% (no setup repair after it), 17% and 21% (setup repair after it), and 17% with wires cut at 35 um at placement: data slew 62.3, 65.5, 65.5 and 64.3 ps
+     - sign-off, slack and electrical only
+     - -25.8, +37.7, +34.3 and +7.9 at 1.1 GHz
+     - 0
+     - +12.9 to +13.0
+     - 0
+     - not run
+     - 11,896 (17%)
+     - setup_repair_4_0.rst, scan_order_4_0.rst
+   * - scan order with the ECO's step for long M6 and M7 runs (4c65b7a, final.def c6ebfe81...): one port buffer sized from BUFx2 to BUFx4f; data slew 64.1 ps; hold cells 2,319 (158.3 um2) against 5,726 in stitched order
+     - sign-off, slack and electrical only
+     - +37.7 at 1.1 GHz
+     - 0
+     - +12.9
+     - 0
+     - not run
+     - 11,896
+     - setup_repair_4_0.rst, scan_order_4_0.rst

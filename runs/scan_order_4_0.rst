@@ -213,11 +213,68 @@ of the trial's tree stage and on its final.v (16 chains, chain 0 and chain 15 in
 and check-floorplan passed on the trial. Because check-floorplan now reads 5_cts.def, CI builds the
 tree stage as well. That CI run was not made.
 
+Trial verdict
+-------------
+
+The trial above was not kept then. Hold cells fell by three fifths and their area by 57%, hop wire
+by nearly half and routed wire by 4.8%, but setup at SS after the ECO round fell from +37.0 to
++11.3 ps and 275 data pins ended over 60 ps against 39, so the step was switched off
+(scan_order_by_leaf 0). The comparison was to be made again once the setup repair behind the tree
+kept its course on the new chains, since the saving does not depend on that course.
+
+With the setup repair kept to failing paths
+-------------------------------------------
+
+The setup repair behind the tree and in the ECO round now changes only the cells of failing paths,
+and placement repairs slew once more after its setup repair (run record Setup repair behind the
+tree and the data slew, release 4.0). Both orders were built again from the same placement with
+that flow, and each layout was judged by ``signoff run --only slack,electrical`` at 1.1 GHz:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Stitched order
+     - Ordered by leaf
+   * - hops within a leaf, of 14,426
+     - 5,223 (36.2%)
+     - 13,235 (91.7%)
+   * - scan hop length
+     - 50,750 um
+     - 26,306 um
+   * - tree stage: setup repair
+     - 4 ends, 27 cells resized, no buffer
+     - 6 ends, 36 cells resized, no buffer
+   * - hold repair cells in final.def, area
+     - 5,726, 363.5 um2
+     - 2,319, 158.3 um2
+   * - hold cells driving SI alone, area
+     - 4,464, 267.9 um2
+     - 1,021, 60.4 um2
+   * - placed cells without filler and taps, area with the SRAMs
+     - 77,386, 20,404.6 um2
+     - 73,468, 20,151.5 um2
+   * - sign-off setup at SS, 1.1 GHz
+     - +37.3 ps
+     - +37.7 ps
+   * - sign-off hold at FF
+     - +13.6 ps
+     - +12.9 ps
+   * - sign-off data slew at SS
+     - 64.2 ps
+     - 65.5 ps (64.1 ps with the ECO's long-run step)
+
+The stitched column is a scratch layout of the fixed flow. The leaf column is the same flow with
+the order on, and its long-run step gives final.def c6ebfe81..., the layout that both grades' whole
+runs judge.
+
 Verdict
 -------
 
-Not kept. Hold cells fall by three fifths and their area by 57%, hop wire by nearly half and
-routed wire by 4.8%, but setup at SS after the ECO round falls from +37.0 to +11.3 ps and 275 data pins end over
-60 ps against 39, so the step is switched off (scan_order_by_leaf 0). The step, its checks and
-scripts/scan_hops.py stay in. The comparison should be made again once the setup repair behind the
-tree keeps its course on the new chains, since the saving does not depend on that course.
+Kept (scan_order_by_leaf 1). Hold cells and their area fall by three fifths, setup keeps its slack,
+and hold at FF stays above the release bar of 12 ps with 0.9 ps to spare, 0.7 ps less than the
+stitched order. Chain ports, clocks and lengths are unchanged, so only the order of flops inside
+each chain changes for the chip's test patterns. The equivalence and shift-mode timing of the new
+chains are judged by sign-off's whole runs, and the own scan shift simulation traces every chain in
+final.v.
