@@ -12,13 +12,16 @@ timing views carry the aged derates. What the ports do is specified in
 *fpn_corrector plan*. These notes give what the chip needs to place, power,
 time and test the block.
 
-Release 4.0 in development
-==========================
+Release 4.0 notice
+==================
 
-Release 4.0 is an area-recovery derivative of release 3.0, with the same
-function, ports, registers, latency, throughput and ID, and it is not yet
-signed off. Release 3.0 stays the released design. What the chip will see
-change, as far as the first full pass shows it:
+Release 4.0 is an area-recovery derivative of release 3.0. It is one layout
+that runs at 1.0 GHz and at the 1.1 GHz grade, with the function, ports,
+registers, latency (10 core_clk cycles), throughput and ID (0x4650_4E03) of
+release 3.0. The L is 12.96 um shorter, so the chip must place, route, power
+and test the block again. The figures below are measured on release 4.0's
+layout, built at 4c65b7a (final.def c6ebfe81...), against release 3.0's
+(final.def a7d30c49...).
 
 .. list-table::
    :header-rows: 1
@@ -27,14 +30,209 @@ change, as far as the first full pass shows it:
    * - Item
      - Release 4.0 against release 3.0
    * - outline
-     - the same width and notch corner, 13.0 um lower: box 245.376 x
-       200.880 um (49,291.1 um2), notch 122.688 x 100.440 um
+     - box 245.376 x 200.880 um (49,291.1 um2), against 245.376 x 213.840
+       um (52,471.2 um2). The north edge is 12.96 um lower and the notch's
+       south edge 6.48 um lower, so the notch is 122.688 x 100.440 um
+       (122.688 x 106.920 um before). The width, the south edge and the
+       notch's west edge at x = 122.688 um stay.
+   * - core area and utilization
+     - 35,059.2 um2 of rows in the L (37,388.3 um2), filled to 58.43% by
+       the routed layout's cells and SRAMs (59.16%)
+   * - signal pins
+     - 387 of the 519 pins moved down, by 0.096 to 12.960 um, and none
+       moved in x. Every pin keeps its edge, layer, order and shape. The
+       132 pins on the south edge did not move.
+   * - supply pins
+     - the same 11 VDD and 11 VSS straps on M9 at the same x, each ending
+       lower with the edge above it (see below)
    * - scan chains
-     - chain 13 shifts on fabric_clk (Scan and test)
+     - 13 core_clk chains of 1,009 or 1,010 flops, 2 fabric_clk chains of
+       524 and 1 reg_clk chain of 265, against 14, 1 and 1 in release 3.0.
+       Chain 13 shifts on fabric_clk. The chains are ordered by clock leaf,
+       so test patterns must be generated again from release 4.0's netlist
+       (see below).
    * - maps beyond the encoder's bound
-     - a line with 9 escapes in a substream, one of them its 11th value,
-       underruns in release 4.0 and not in release 3.0 (*fpn_corrector
-       interface*, Map stream interface); within the bound nothing changes
+     - a substream with 9 escapes in a line, one of them the line's 11th
+       value, underruns in release 4.0 and not in release 3.0. Within the
+       bound nothing changes (see below).
+
+The DEF gives the L as this polygon, in nm from the block's origin:
+
+::
+
+    DIEAREA ( 0 0 ) ( 0 200880 ) ( 122688 200880 ) ( 122688 100440 ) ( 245376 100440 ) ( 245376 0 ) ;
+
+The reentrant corner is the vertex at (122.688, 100.440) um, which was at
+(122.688, 106.920) um in release 3.0. The north-west corner came down from
+y = 213.840 to 200.880 um.
+
+Each signal pin moved only in y, and by how much depends on its edge. On the
+west edge and on the notch's vertical edge the groups are spread over a
+shorter span, so a pin moves more the higher it sits. The notch's horizontal
+edge came down 6.48 um with every pin on it. Pin centres in release 4.0 and
+their move against release 3.0, from the PINS sections of both final.def
+files:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 18 20 20
+
+   * - Ports
+     - Pins
+     - Edge, layer
+     - Release 4.0 (um)
+     - Move in y (um)
+   * - fabric_clk, fabric_rst_n
+     - 2
+     - west, M4
+     - y 195.900 to 196.332
+     - -12.960 to -12.912
+   * - map_tvalid, map_tready, map_tlast, map_tuser
+     - 4
+     - west, M4
+     - y 194.124 to 195.468
+     - -12.864 to -12.816
+   * - map_tdata[0..127]
+     - 128
+     - west, M4
+     - y 137.964 to 193.692
+     - -12.768 to -9.024
+   * - reg_clk, reg_rst_n
+     - 2
+     - west, M4
+     - y 137.100 to 137.532
+     - -8.976 to -8.928
+   * - reg_req, reg_write, reg_ack
+     - 3
+     - west, M4
+     - y 135.756 to 136.668
+     - -8.928 to -8.880
+   * - reg_addr[0..15]
+     - 16
+     - west, M4
+     - y 128.748 to 135.324
+     - -8.832 to -8.400
+   * - reg_wdata[0..31]
+     - 32
+     - west, M4
+     - y 114.684 to 128.316
+     - -8.352 to -7.440
+   * - reg_rdata[0..31]
+     - 32
+     - west, M4
+     - y 100.668 to 114.252
+     - -7.440 to -6.480
+   * - scan_out[0..15]
+     - 16
+     - west, M4
+     - y 54.252 to 94.764
+     - -6.384 to -3.552
+   * - scan_in[0..15]
+     - 16
+     - west, M4
+     - y 11.052 to 51.564
+     - -3.360 to -0.480
+   * - test_mode, scan_en
+     - 2
+     - west, M4
+     - y 8.364 and 5.676
+     - -0.288 and -0.096
+   * - pix_in_data[0..63] (lanes 0 to 3)
+     - 64
+     - notch vertical, M4
+     - y 105.468 to 195.852
+     - -12.912 to -6.528
+   * - core_clk, core_rst_n
+     - 2
+     - notch vertical, M4
+     - y 103.692 and 101.532
+     - -6.480
+   * - pix_in_valid, pix_in_frame_start, pix_in_line_start, pix_in_ob_row
+     - 4
+     - notch horizontal, M5
+     - x 123.228 to 126.492
+     - -6.480
+   * - pix_in_data[64..127] (lanes 4 to 7)
+     - 64
+     - notch horizontal, M5
+     - x 127.644 to 242.412
+     - -6.480
+   * - pix_out_data[0..127]
+     - 128
+     - south, M5
+     - x 7.116 to 238.236
+     - none
+   * - pix_out_valid, pix_out_frame_start, pix_out_line_start,
+       pix_out_ob_row
+     - 4
+     - south, M5
+     - x 116.220 to 129.180
+     - none
+
+Pins on the west edge are centred at x = 0.042 um, those on the notch's
+vertical edge at x = 122.592 um, those on the notch's horizontal edge at
+y = 100.344 um (106.824 um before) and those on the south edge at y = 0.042
+um.
+
+The supply pins are still the block's own M9 straps (see Power). Each keeps
+its x and its width of 1.6 um and starts at y = 2.151 um. The straps over the
+west half now end at y = 198.729 um (211.689 um before) and those over the
+east half at 99.440 um (105.920 um before). The chip joins them as before,
+from above through V9 or by M9 straps that continue them. The DEF places both
+pins 3.24 um lower, at y = 50.795 um, with VDD at x = 234.360 um and VSS at
+223.560 um as before. Inside the block the M8 grid has 18 straps on each net
+instead of 19, and the supply layers and widths are those of release 3.0.
+
+Chain 13 (scan_in[13] to scan_out[13]) shifts on fabric_clk, where it
+shifted on core_clk in release 3.0, and both modes' constraints time its
+ports on fabric_clk. The core domain has 13,129 flops in 13 chains and the
+fabric domain 1,048 in two. The chains are first stitched by location after
+placement, and then ordered by clock leaf behind the clock tree. There
+each domain's flops are taken leaf net by leaf net and cut again into that
+domain's chains, on the same ports and at lengths at most one apart. The
+tree stage's log of this layout gives the counts below, and the chains
+traced from scan_out to scan_in through final.def hold exactly those flops
+on the clocks given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Chains
+     - Shift clock
+     - Release 4.0
+     - Release 3.0
+   * - scan_in[0..12] to scan_out[0..12]
+     - core_clk
+     - 1,009 (chain 0) or 1,010 flops
+     - 1,121 or 1,122 flops
+   * - scan_in[13] to scan_out[13]
+     - fabric_clk
+     - 524 flops
+     - 1,122 flops on core_clk
+   * - scan_in[14] to scan_out[14]
+     - fabric_clk
+     - 524 flops
+     - 1,048 flops
+   * - scan_in[15] to scan_out[15]
+     - reg_clk
+     - 265 flops
+     - 265 flops
+
+The leaf order changes which flops sit on which chain of a domain and
+their order on it, so patterns of release 3.0 do not apply, nor do any made
+from an earlier netlist of release 4.0. The tester's patterns must be
+generated again from release 4.0's netlist. Every stage inverts, so chains 0
+and 15 invert as a whole (odd lengths) and the others do not. In release
+3.0 chains 0, 4, 9 and 15 inverted.
+
+The decoders now hold ten values of a line at its start instead of eleven.
+Within the encoder's bound (8 escapes in any substream of a line) both
+releases give the same pixels and counts, so a source that keeps the bound
+sees no change. A substream that breaks it with 9 escapes, one of them the
+line's 11th value, is exact in release 3.0 and underruns in release 4.0,
+which then misses every value from its first miss to the end of the line
+(*fpn_corrector interface*, Map stream interface).
 
 Release 3.0 notice
 ==================
