@@ -6,7 +6,7 @@ fpn_corrector is a flat hard block on ASAP7 that corrects the fixed-pattern
 noise of one sensor port. The camera processor holds two copies, one per
 port, and each copy is placed and powered as a macro with its own views. The
 block runs three asynchronous clocks (core_clk at 1.0 GHz, or 1.1 GHz in the
-faster grade of release 3.0, fabric_clk at 800 MHz and reg_clk at 100 MHz) and is built to long-life grade, so its
+faster grade from release 3.0 on, fabric_clk at 800 MHz and reg_clk at 100 MHz) and is built to long-life grade, so its
 timing views carry the aged derates. What the ports do is specified in
 *fpn_corrector interface*, and the floorplan and budgets are derived in
 *fpn_corrector plan*. These notes give what the chip needs to place, power,
@@ -616,14 +616,17 @@ layout:
 Outline and placement
 =====================
 
-The block is an L inside a box of 245.376 x 213.840 um. The north-east
-quarter of the box (122.688 x 106.920 um, from x = 122.688 and y = 106.920
+The block is an L inside a box of 245.376 x 200.880 um. The north-east
+quarter of the box (122.688 x 100.440 um, from x = 122.688 and y = 100.440
 to the box corner) is cut out for the sensor receiver's lane alignment. The
 notch holds no cell, wire, pin or strap of the block, on any layer. The LEF
 gives SIZE as the whole box, and its obstructions cover the L only, so the
 chip can place and route in the notch. A placer that reserves the whole SIZE
 box leaves the notch empty. The receiver then needs a fixed placement or a
 region of its own there.
+
+In release 4.0's layout (final.def c6ebfe81...) the rows of the L cover
+35,059.2 um2, and the routed cells and SRAMs fill 58.43% of them.
 
 Both copies must keep pixel output on the south edge, toward the ISP front
 end, so each copy is placed in R0 or MY. Signal pins sit on the block's M4
@@ -688,8 +691,9 @@ Power
 
 The block has one supply pair, VDD and VSS at 0.7 V, with pins on M9. They
 are the block's own M9 straps, 1.6 um wide at a pitch of 21.6 um, which run
-vertically from y = 2.151 to 211.689 um over the west half and to 105.920
-um over the east half (the LEF's pin shapes). In R0 the VDD straps are centred at x = 18.36 + 21.6k
+vertically from y = 2.151 to 198.729 um over the west half and to 99.440
+um over the east half (the LEF's pin shapes, here from release 4.0's
+final.def c6ebfe81...). In R0 the VDD straps are centred at x = 18.36 + 21.6k
 um and the VSS straps at x = 7.56 + 21.6k um (k = 0 to 10). In MY they are
 mirrored about the box's centre line. The chip's grid joins them from above
 through V9, or by M9 straps that continue them. The LEF leaves M9 and the
@@ -859,35 +863,52 @@ Scan and test
 =============
 
 The block has 16 scan chains of scan flops whose only output is QN, so every
-stage inverts and a chain of odd length inverts as a whole. The chains are
-stitched by location after placement, and each stays inside one clock
-domain.
+stage inverts and a chain of odd length inverts as a whole. Each chain stays
+inside one clock domain, and each domain has a fixed number of chains. The
+chains are stitched by location after placement. Behind the clock tree each
+domain's flops are then taken leaf net by leaf net and cut again into the
+same chains, so that most hops join two flops of one clock leaf, which
+keeps hold cells off most hops. In release 4.0 13,235 of the 14,426 hops stay within a leaf, and
+1,021 of the 2,324 hold cells of final.def (c6ebfe81...) drive scan inputs
+alone, against 4,678 of 6,354 in release 3.0's final.def (a7d30c49...).
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 25 45
+   :widths: 34 18 30 18
 
    * - Chains
      - Shift clock
      - Length
-   * - scan_in[0..13] to scan_out[0..13]
+     - Inverts
+   * - scan_in[0] to scan_out[0]
      - core_clk
-     - 1,121 or 1,122 flops
+     - 1,009 flops
+     - yes
+   * - scan_in[1..12] to scan_out[1..12]
+     - core_clk
+     - 1,010 flops
+     - no
+   * - scan_in[13] to scan_out[13]
+     - fabric_clk
+     - 524 flops
+     - no
    * - scan_in[14] to scan_out[14]
      - fabric_clk
-     - 1,048 flops
+     - 524 flops
+     - no
    * - scan_in[15] to scan_out[15]
      - reg_clk
      - 265 flops
+     - yes
 
-These are the chains of release 3.0. In release 4.0 the core domain has
-13,129 flops and fills 13 chains (scan_in[0..12], 1,009 or 1,010 flops),
-the fabric domain's 1,048 flops take two (scan_in[13] and scan_in[14], 524
-each) and the reg_clk chain is unchanged. scan_in[13] and scan_out[13] then
-shift on fabric_clk, and the mode constraints time them there.
+These are the chains of release 4.0 as the tree stage's log gives them and
+as they trace through final.def (c6ebfe81...), 14,442 flops in all. The
+mode constraints time each chain's ports on its own shift clock. Release
+3.0 had 14 core_clk chains of 1,121 or 1,122 flops and one fabric_clk chain
+of 1,048, and its chain 13 shifted on core_clk (see Release 4.0 notice).
 
-Every clock gate of the block, those of the RTL and the 861 that synthesis
-adds, has scan_en on its test enable, so every gate stays open while scan_en
+Every clock gate of the block, those of the RTL and the 706 that synthesis
+adds in release 4.0 (850 in release 3.0), has scan_en on its test enable, so every gate stays open while scan_en
 is 1 and the chains shift through them. In capture (scan_en at 0) each gate
 follows its functional enable, so a tester's capture cycle clocks only the
 registers whose enables the pattern sets.
