@@ -55,6 +55,12 @@ layout, built at 4c65b7a (final.def c6ebfe81...), against release 3.0's
      - a substream with 9 escapes in a line, one of them the line's 11th
        value, underruns in release 4.0 and not in release 3.0. Within the
        bound nothing changes (see below).
+   * - power at TT on the workload
+     - 88.17 mW at 1.0 GHz and 96.60 mW at 1.1 GHz in the first full pass
+       of release 4.0, on that pass's layout of the same RTL (final.def
+       1a9d1b31...), against release 3.0's 90.56 and 99.20 mW (*Release
+       4.0 first full pass*, Figures). No sign-off figure of this layout is
+       recorded yet.
 
 The DEF gives the L as this polygon, in nm from the block's origin:
 
