@@ -304,7 +304,7 @@ The grade's testbench ran the map source at that allowance. In its blocks
 run a frame of eight 56-group blocks came from a source that idled one beat
 in 26 at the grade's own clocks (0.91, 1.25 and 10 ns), and every block
 met its deadline. The same frame from a source that idled one beat in 20 or
-more often fell behind (runs/grade_bench_1100.rst).
+more often fell behind (*The 1.1 GHz grade's bench at its clocks*).
 
 Power and IR drop of the release run, at TT on the testbench's workload
 with each grade's own clocks. Each SRAM carries its Liberty power plus the
