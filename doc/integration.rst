@@ -939,9 +939,12 @@ mix and the scheme (*fpn_corrector plan*, Release 2.0).
 
 The free spares are dead logic to the chip. Their leakage is in the block's
 power figures, and the chip's timer reports the free spare flops' clock pins
-(65 from release 2.1, 66 before) as unclocked, which is expected. Release 2.1
-uses nine spares of the register block's cluster, which spare_gates.csv
-lists as used with the function that each took. A metal-only ECO of the block changes its
+as unclocked, which is expected. Release 2.1 uses nine spares of the
+register block's cluster, which spare_gates.csv lists as used with the
+function that each took, and leaves 65 spare flops free. From release 3.0
+revision 03 is in the RTL, so every spare is free again. Release 4.0's
+final.def (c6ebfe81...) holds the same 990 spares. None of their outputs
+drives a load, and the clock pins of all 66 spare flops are tied low. A metal-only ECO of the block changes its
 wires and vias on M1 to M7 only. Cells, taps, fill and the M8 and M9 grid
 keep their places, so the LEF outline, pins and power stay the same, and
 the chip takes a new GDS, netlist, SPEF and timing models.
