@@ -232,13 +232,29 @@ generated again from release 4.0's netlist. Every stage inverts, so chains 0
 and 15 invert as a whole (odd lengths) and the others do not. In release
 3.0 chains 0, 4, 9 and 15 inverted.
 
-The decoders now hold ten values of a line at its start instead of eleven.
+The decoders now decode ten values of a line during the pre-fill instead
+of eleven.
 Within the encoder's bound (8 escapes in any substream of a line) both
 releases give the same pixels and counts, so a source that keeps the bound
 sees no change. A substream that breaks it with 9 escapes, one of them the
 line's 11th value, is exact in release 3.0 and underruns in release 4.0,
 which then misses every value from its first miss to the end of the line
 (*fpn_corrector interface*, Map stream interface).
+
+What chip integration must redo for release 4.0:
+
+* Place the block from the new LEF. The box is 12.96 um shorter, and the
+  notch for the sensor receiver starts 6.48 um lower and is as much
+  shorter.
+* Route to the pins that moved. Every pin on the west edge and on both
+  inner edges moved down, and those on the south edge did not move.
+* Join the M9 supply straps again. They stand at the same x and end lower.
+* Time the block again with the timing models, netlist and SPEF of release
+  4.0 for the grade the chip runs, and balance the chip's tree to the
+  block's new clock arrivals. The port budgets are those of release 3.0.
+* Generate the test patterns again from release 4.0's netlist, with chain 13
+  on fabric_clk.
+* Merge the new GDS and run the chip's DRC and LVS on it.
 
 Release 3.0 notice
 ==================
