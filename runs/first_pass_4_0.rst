@@ -62,7 +62,7 @@ had also failed on that layout (longest chain 1,010 against 10% over an
 even share of 903), because its share counted the reg_clk chain of 265
 flops, which the plan exempts as too small to fill a chain. The check now
 leaves such a domain out. Chain 13 shifts on fabric_clk, which changes the
-test interface (doc/integration.rst, Release 4.0 in development).
+test interface (*fpn_corrector integration notes*, Release 4.0 notice).
 
 Figures
 -------
