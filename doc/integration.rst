@@ -36,8 +36,8 @@ layout, built at 4c65b7a (final.def c6ebfe81...), against release 3.0's
        (122.688 x 106.920 um before). The width, the south edge and the
        notch's west edge at x = 122.688 um stay.
    * - core area and utilization
-     - 35,059.2 um2 of rows in the L (37,388.3 um2), filled to 58.43% by
-       the routed layout's cells and SRAMs (59.16%)
+     - the L's core area is 35,059.2 um2 (37,388.3 um2), and the routed
+       layout's cells and SRAMs fill 58.43% of it (59.16%)
    * - signal pins
      - 387 of the 519 pins moved down, by 0.096 to 12.960 um, and none
        moved in x. Every pin keeps its edge, layer, order and shape. The
@@ -647,8 +647,9 @@ chip can place and route in the notch. A placer that reserves the whole SIZE
 box leaves the notch empty. The receiver then needs a fixed placement or a
 region of its own there.
 
-In release 4.0's layout (final.def c6ebfe81...) the rows of the L cover
-35,059.2 um2, and the routed cells and SRAMs fill 58.43% of them.
+In release 4.0's layout (final.def c6ebfe81...) the core area of the L,
+inside the 2.16 um margin, is 35,059.2 um2, and the routed cells and SRAMs
+fill 58.43% of it.
 
 Both copies must keep pixel output on the south edge, toward the ISP front
 end, so each copy is placed in R0 or MY. Signal pins sit on the block's M4
