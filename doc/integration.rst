@@ -56,11 +56,11 @@ layout, built at 4c65b7a (final.def c6ebfe81...), against release 3.0's
        value, underruns in release 4.0 and not in release 3.0. Within the
        bound nothing changes (see below).
    * - power at TT on the workload
-     - 88.17 mW at 1.0 GHz and 96.60 mW at 1.1 GHz in the first full pass
-       of release 4.0, on that pass's layout of the same RTL (final.def
-       1a9d1b31...), against release 3.0's 90.56 and 99.20 mW (*Release
-       4.0 first full pass*, Figures). No sign-off figure of this layout is
-       recorded yet.
+     - 88.13 mW at 1.0 GHz and 96.55 mW at 1.1 GHz, 60.92 and 66.84 mW of
+       it in the SRAMs, against release 3.0's 90.56 and 99.20 mW. The
+       figures come from the whole sign-off runs of both grades on this
+       layout (final.def c6ebfe81...), with the SRAMs' added power as in
+       release 3.0.
 
 The DEF gives the L as this polygon, in nm from the block's origin:
 
@@ -1099,7 +1099,8 @@ Known limits
   sign-off's.
 * The views have not been loaded into a chip-level run, so the chip's
   first flat timing is their first use. A block's hold inside a chip has
-  read a few ps worse in flat timing than alone. The block keeps 13.5 ps of
-  hold at FF for that (release 2.0, on a pixel input and on hops from the
-  trackers into the lanes), and the chip should time the block flat with
-  its netlist and SPEF before it freezes its own tree.
+  read a few ps worse in flat timing than alone. The block keeps 12.9 ps of
+  hold at FF for that in release 4.0 (the whole sign-off runs of both
+  grades on final.def c6ebfe81..., 13.5 ps in release 2.0). The chip should
+  time the block flat with its netlist and SPEF before it freezes its own
+  tree.
