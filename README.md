@@ -6,15 +6,16 @@ clamp((raw - black - dark x scale) x gain), with per-pixel dark and gain values 
 that the fabric streams in line by line, a black level tracked per column over the optical-black rows,
 and a dark scale that follows exposure and temperature once a frame. It is one flat block on ASAP7 in
 an L-shaped outline with ten SRAM macros, built to long-life grade (a 6% aged late derate on top of
-5% OCV), and one layout signs off at two speed grades, 1.0 and 1.1 GHz. The main branch holds release
-4.0, an area-recovery derivative of 57,215 synthesized standard cells and 82,147 placed cells plus
-the ten SRAMs (release 4.0 first pass, layout at 6208f2f). The released design is release 3.0,
-rebuilt from commit 27b2c01.
+5% OCV), and one layout signs off at two speed grades, 1.0 and 1.1 GHz. Release 4.0, on the main
+branch, is an area-recovery derivative of release 3.0 with 57,215 synthesized standard cells, 73,458
+placed cells and the ten SRAMs in a 245.376 x 200.880 um box. Release 3.0 is rebuilt from commit
+27b2c01.
 
 ![Placed cells by unit, spare gate clusters, SRAMs, notch and pin groups](doc/fpn_corrector_layout.png)
 
-The picture is release 3.0's layout (final.def a7d30c49...aaddf218), drawn by `make picture`, with
-the placed cells coloured by unit and the spare gate clusters in orange.
+The picture is release 4.0's layout (final.def c6ebfe81...), drawn by `make picture`, with the placed
+cells coloured by unit and the spare gate clusters in orange. runs/fpn_corrector_4_0_routed.png shows
+its routed wires.
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and the chip team's guide is
@@ -24,60 +25,61 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Targets and results
 
-The figures come from the first full pass of release 4.0 ([runs/first_pass_4_0.rst](runs/first_pass_4_0.rst)):
-the layout built at 6208f2f (final.def 1a9d1b31...4ded6bee5c), judged by whole sign-off runs with
-`--record` that gave **SIGNOFF PASS** at 1.0 GHz (30 passed) and at 1.1 GHz (29 passed). This is not
-yet a release run. Slacks and power through the SRAMs rest on their typical-only views and are
-estimates.
+The figures come from the whole sign-off runs with `--record` of both grades on the release 4.0
+layout built at 4c65b7a (final.def c6ebfe81...), which gave **SIGNOFF PASS** at 1.0 GHz (30 passed,
+faults 5 of 5) and at 1.1 GHz (30 passed, faults 2 of 2), with every own check of both grades passing
+(runs/signoff.csv, [runs/setup_repair_4_0.rst](runs/setup_repair_4_0.rst)). Slacks and power through
+the SRAMs rest on their typical-only views and are estimates.
 
 | target (source) | 1.0 GHz | 1.1 GHz |
 |---|---|---|
-| setup at SS, func: slack >= 0 (specification), +20 ps (release bar) | +130.8 ps | +39.8 ps |
-| setup at SS, shift: the same | +271.9 ps | +180.9 ps |
-| hold at FF: slack >= 0 (specification), +12 ps (release bar) | +13.2 ps | +13.2 ps |
-| data slew at SS: 80 ps (specification), 66.7 ps (release bar) | 68.9 ps, over the bar | 68.9 ps, over the bar |
-| clock tree pin slew at SS: 50 ps (specification) | 47.8 ps | 47.8 ps |
-| SLVT share of cells: at most 32% (specification) | 15.1% | 15.1% |
-| clock wire above the leaf buffers on M6 and M7: at least 90% (specification) | 95.3% | 95.3% |
-| power at TT on the workload: 94.9 mW at 1.0 GHz (release bar), reported at 1.1 GHz | 88.17 mW | 96.60 mW |
+| setup at SS, func: slack >= 0 (specification), +20 ps (release bar) | +128.7 ps | +37.7 ps |
+| setup at SS, shift: the same | +288.8 ps | +197.8 ps |
+| hold at FF: slack >= 0 (specification), +12 ps (release bar); at SS | +12.9 ps; +29.8 ps | +12.9 ps; +29.8 ps |
+| data slew at SS: 80 ps (specification), 66.7 ps (release bar) | 64.1 ps | 64.1 ps |
+| clock tree pin slew at every corner: 50 ps (specification) | 44.6 ps at SS | 44.6 ps at SS |
+| SLVT share of cells: at most 32% (specification) | 14.2% | 14.2% |
+| clock wire above the leaf buffers on M6 and M7: at least 90% (specification) | 96.9% | 96.9% |
+| power at TT on the workload: at most 90.56 mW at 1.0 GHz (release bar, release 3.0's) | 88.13 mW | 96.55 mW (release 3.0: 99.20) |
 | static IR drop, VDD / VSS: at most 2% (specification) | 1.09% / 1.04% | 1.19% / 1.14% |
 | throughput and latency: 8 pixels a cycle, fixed, at most 12 cycles (specification) | 8, 10 cycles | 8, 10 cycles |
 | die area: at most 49,291.14 um2 (specification's limits) | 49,291.1 um2 (245.376 x 200.880 um) | the same layout |
-| coverage: 90% of lines and branches (sign-off) | 99.78% / 98.96% | not recorded |
-| mutants: 85% of 30 and 70% of 20 in control (sign-off) | 27 of 30, 17 of 20 | not recorded |
-
-The 1.1 GHz bench passed 17 of 17 on the grade's cases. Release 3.0 drew 90.56 and 99.20 mW.
+| coverage: 90% of lines and branches (sign-off) | 99.78% / 98.96% | 99.78% / 98.96% |
+| mutants: 85% of 30 and 70% of 20 in control (sign-off) | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 |
+| DRC and LVS (sign-off) | 0 violations beyond the stock markers, LVS clean | the same layout |
 
 ## Closed and open
 
 Closed in release 4.0:
 
 - The RTL is frozen at fc79cf9 with four area changes. Synthesized standard-cell area fell from
-  9,626.3 to 8,594.1 um2 (10.7%) and the cell count from 63,885 to 57,215
+  9,626.3 to 8,594.1 um2 (10.7%), and the placed standard-cell area from 13,524.1 to 11,895.8 um2
   ([runs/area_4_0.rst](runs/area_4_0.rst)).
-- The L keeps its width, notch and pin groups, and its band of rows shrinks from 84 to 60 rows, 6.1%
-  smaller at 52.32% starting utilization. The limits of both grades now name this box.
-- Scan chains are fixed by clock, and chain 13 shifts on fabric_clk.
-- Both grades sign off on the first full pass, and every own check passes.
-- `.ci/run` passed with an empty HOME in a fresh clone of 730412d in 7 min 23 s.
+- The L keeps its width, notch corner and pin groups, and its band of rows shrinks from 84 to 60
+  rows, 6.1% smaller at 52.32% starting utilization. The limits of both grades name this box.
+- The setup repair behind the clock tree changes only the cells of failing paths (36 resized and no
+  buffer, against 51,165 and 8,367 on the first pass), and the data slew meets the release bar
+  ([runs/setup_repair_4_0.rst](runs/setup_repair_4_0.rst)).
+- The scan chains keep their clocks (13 on core_clk, 2 on fabric_clk with chain 13, 1 on reg_clk)
+  and are ordered by clock leaf, so hold cells fell from 5,726 to 2,319
+  ([runs/scan_order_4_0.rst](runs/scan_order_4_0.rst)).
+- The 1.1 GHz configuration has two planted faults of its own, caught on its blocks and
+  fabric_reset cases.
 
 Open:
 
-- The data slew (68.9 ps) is over the release bar of 66.7 ps, so release 4.0 does not yet meet the
-  release bars. The setup repair after the clock tree inserted 8,367 buffers where release 3.0's
-  inserted 6, and its cause was not traced.
 - Branch coverage is 98.96% against release 3.0's 99.00%. The same four branches are uncovered, and
   the changed units have fewer branches. The bench is locked.
 - Mutants 20 and 29 survive the locked bench, within the mutant check's thresholds. The decoder unit
   test catches both ([runs/mutant_survivors.rst](runs/mutant_survivors.rst)).
 - One value fewer is decoded before a line starts, so a map that breaks the encoder's bound of 8
-  escapes underruns in some lines that release 3.0 corrected (review finding R5-1). Within the bound both releases
+  escapes underruns in some lines that release 3.0 corrected (R5-1). Within the bound both releases
   give the same pixels.
 - The read latency has no spare cycle left at the worst slot wait, so a transport register on the
   bank buses would need the fourth queue word back (R5-5).
-- The first pass was judged while the limits still held release 3.0's box, and no whole run has
-  judged the new die-area limit. The hand-off set was not built, and no `make release` has run
-  on this branch. It would fail on the data slew.
+- Hold at FF keeps 0.9 ps over the release bar of 12 ps. Sign-off's extraction reads long M6 and M7
+  runs about 7% higher in capacitance than the flow's, and only the ECO's long-run step covers that.
+- No planted fault is special to the 1.1 GHz grade's missing_resets case.
 
 ## Building and checking
 
@@ -93,12 +95,11 @@ and each whole run copies the project once for each planted fault, so leave room
     make check-floorplan check-spares picture   # floorplan and scan targets, spare list, pictures
     make signoff THREADS=8                      # both grades' whole sign-off runs and own checks
 
-Only a last line of SIGNOFF PASS is a sign-off. Each whole run takes about 35 to 40 minutes on 8
-threads. `make ci` is the test command, and `.ci/run` installs what it needs and calls it.
+Only a last line of SIGNOFF PASS is a sign-off. `make signoff` took 66 minutes on 8 threads. `make ci` is the test command, and `.ci/run` installs what it needs and calls it.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, coverage, mutants, decoder unit test, flow through placement, early sign-off of both grades, self-tests |
+| `make ci` | the test command: bench, coverage, mutants, decoder unit test, flow through the clock tree, early sign-off of both grades, self-tests |
 | `make gds` | synthesis, layout and the merged GDS in `build/layout` |
 | `make signoff THREADS=8` | the whole sign-off run of each grade, each followed by all own checks |
 | `make own-checks GRADE=1100` | the own checks on one grade's run (1000 or 1100) |
@@ -128,15 +129,12 @@ Each release is rebuilt from its commit with an empty build folder:
     git checkout ed8d13d && make release THREADS=8   # release 2.1
     git checkout 233d3d7 && make release THREADS=8   # release 2.0
 
-The `signoff` command judges a checkout against the limits files in that checkout
-(`signoff/*.limits.toml` of that commit), so release 3.0 rebuilt from 27b2c01 is judged against its
-own limits (die area at most 52,471.21 um2), not the 60-row L's 49,291.14 um2 that the current limits
-name. Every whole run also has a lock check, which compares the project's copies of the locked files
-with the current locked set (`signoff help project`). That set now holds the 60-row L's limits, so at
-27b2c01 both limits files differ from it (older commits differ in more files), the lock check fails
-and the run ends in SIGNOFF FAIL, even where every other check passes. Such a rebuild shows whether
-the layout comes back byte for byte (the release notes give the final.def hashes), while the
-release's own verdict stands in its run record.
+The `signoff` command judges a checkout against the limits in that checkout, so release 3.0 rebuilt
+from 27b2c01 is judged against its own die-area limit (52,471.21 um2). Its lock check compares the
+checkout with the current locked set, which now holds the 60-row L's limits, so by the command's help
+(`signoff help project`) a rebuild of an older release ends in SIGNOFF FAIL on the lock check alone.
+Such a rebuild was not run. It shows whether the layout comes back byte for byte (the release notes
+give the final.def hashes), and the release's own verdict stands in its run record.
 
 ## Folders
 
