@@ -43,7 +43,16 @@ offset and slot phase, lines with 8 and 9 escapes, reads in flight at a
 block end, a flush and a restart, a core reset in mid-block with reads
 open, the pre-fill in 128 idle cycles and the 1.1 GHz source allowance,
 partly in scratch runs of the unit test and of the top-level testbench on
-both releases' RTL. R5-1 to R5-6 are its findings. The split gain product was proved equal to the two-part one for
+both releases' RTL. R5-1 to R5-6 are its findings. For release 4.0's
+layout closure, a fresh review read the plan's Release 4.0 section, the
+interface, the integration notes, the README, the release notes, the run
+records of the setup repair, the scan order, the first pass and the grade's
+bench, the changed flow scripts and the grade's configuration. It timed the
+final layout's sign-off extraction in scratch copies (slews over 55 ps, long
+M6 and M7 runs against the flow's extraction, the traced lane paths),
+parsed both releases' DEFs for outline, pins and straps, and read the
+hand-off comparison and both grades' fault logs. R5-7 to R5-14 are its
+findings. The split gain product was proved equal to the two-part one for
 every difference and gain by a SAT proof in a scratch copy, and a random
 lane-level comparison, a four-state simulation of the RTL with unknown data
 and flags while pix_in_valid is low (latency 10 on every beat, no unknown
@@ -696,8 +705,10 @@ grid and IR drop checks that DR-9 also names passed in the release 1.0 run
        configuration cover its cases. Doubled pointer synchronizers in the
        fill FIFO fail the grade's blocks run while every 1.0 GHz run
        passes, and decoders flushed by a fabric reset fail its
-       fabric_reset run on the exactly checked rest of the line. The
-       grade's missing_resets change has no fault of its own.
+       fabric_reset run, first at beat 298, which the 1.0 GHz case checks
+       too. No fault shows the grade's exact check of the rest of the line
+       at work (R5-13), and the grade's missing_resets change has no fault
+       of its own.
      - sign-off rebuilt, make ci, sign-off faults of the grade
    * - R5-1
      - The decoder's output register is gone, so ten values of a line are
@@ -756,3 +767,80 @@ grid and IR drop checks that DR-9 also names passed in the release 1.0 run
        even share, as the plan states. Chain 13 now shifts on fabric_clk,
        which the integration notes give.
      - second 1.0 GHz whole run (crossings 10 of 10), make check-floorplan
+   * - R5-7
+     - Placement's second slew repair put BUFx2 buffers on the traced lane
+       path (slice 7's dark product) behind the same two carry outputs, so
+       the path started at -32.1 ps behind the tree (first pass -20.4 ps)
+       and was closed by sizing, with every cell of it now SLVT. The tree
+       stage's slew repair still inserted 206 buffers, 117 of them on scan
+       hops that the scan order made longer.
+     - medium
+     - The record now says so. Kept, because the repair behind the tree
+       changes 36 cells and sign-off gives the path +54.6 ps at 1.1 GHz.
+       Slew buffers are still placed without regard to slack (open).
+     - tree-stage log, whole runs of both grades (slack)
+   * - R5-8
+     - The log excerpt of the final repair behind the tree ended before its
+       final row and left out the 52 hold buffers that the same call
+       inserted, while the README said "no buffer".
+     - low
+     - The excerpt holds the whole call, and the record, plan and README
+       say "no setup buffer".
+     - tools/logs/setup_repair_4_0.txt
+   * - R5-9
+     - The setup repair record had no before-and-after table, and no
+       document gave the cause of the SLVT share of 14.2%, above release
+       3.0's 9.1%.
+     - medium
+     - The record has the table, and it and the README give the cause:
+       13.8% is set at placement (11.3% in release 3.0), and the repair
+       behind the tree no longer takes cells back for area.
+     - whole runs with --record, place.log, own SLVT check
+   * - R5-10
+     - Sign-off reads 11.3% more capacitance than the flow on the worst long
+       M6 and M7 run of the final layout (u_store.bank[6].u_sram._007_,
+       41 um, 56.1 against 62.3 ps), more than the 7% that the ECO's
+       long-run step assumes, and the step sizes only buffers, not the
+       AO21x2 that drives this net.
+     - medium
+     - Open. The net is 4.4 ps under the release bar. The step's gap and
+       its choice of drivers need a slew-gap report over every long run.
+     - make slew-gap on the final layout (not yet run)
+   * - R5-11
+     - No record of the hand-off comparison was committed, the committed
+       manifest was release 2.1's, the set was built from a checkout with
+       uncommitted files, and reg_clk's doubled pin capacitance, the lost
+       same-signal attributes and the per-clock trunk shares were not
+       explained.
+     - medium
+     - runs/handoff_4_0.rst explains every difference, and the comparison
+       and manifest of the release run's set are committed.
+     - make handoff and make compare-handoff in the release run
+   * - R5-12
+     - The README credited the final placed area to the first pass's area
+       record, named only two of the six surviving mutants, and cited
+       records that do not hold the own-check figures, and the run table
+       had no row for the whole runs.
+     - low
+     - Corrected. The README names all survivors and cites the release
+       record, which holds the own-check lines, and the run table has rows
+       for the record runs and the release run.
+     - runs/release_4_0.rst
+   * - R5-13
+     - The grade's flush fault is first caught at beat 298, which the 1.0
+       GHz case checks too, so no fault shows the grade's exact check of
+       the rest of a line after a fabric reset at work.
+     - low
+     - The configuration's comment and the grade's record say so. A fault
+       that changes only pixels after the cut point is still wanted (open).
+     - faults check of the 1.1 GHz run
+   * - R5-14
+     - fabric_clk has 84.3% and reg_clk 88.0% of their trunk wire on M6 and
+       M7, under 90%, where release 3.0 had each clock above it. The own
+       check judges the pooled share (96.9%).
+     - low
+     - Open. The own check reads the target over all trunk wire, and the
+       plan (Floorplan) puts core_clk's trunks on M6 and M7 and gives
+       fabric_clk and reg_clk local trees. The hand-off record gives each
+       clock's share.
+     - own clock-layer check

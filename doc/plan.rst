@@ -1875,7 +1875,7 @@ clock leaf):
 
 * Placement repairs slew again after its setup repair, and the setup
   repairs after placement change only the cells of failing paths. The
-  tree stage now resizes a few dozen cells and inserts no buffer.
+  tree stage now resizes a few dozen cells and inserts no setup buffer.
 * The scan chains are ordered by clock leaf behind the tree, with the same
   ports, clocks and lengths. Hold cells fall from 5,726 to 2,319.
 * The ECO round sizes up the buffers that drive long runs on M6 and M7,

@@ -198,8 +198,12 @@ rest of that line exactly and finds 214 wrong pixels. The 1.0 GHz cases
 check only latency and flags there, and see the fault in the one exactly
 checked beat that the flush reaches before the cut point (beat 298 in
 fabric_reset) and in missing_resets' reads of STATUS and UNDERRUN_COUNT.
-It is planted in the grade's configuration alone, because there it tests
-the grade's exact check and not the status reads.
+It is planted in the grade's configuration alone. Its first error in the
+grade's run is at that same beat 298, which the 1.0 GHz cases check too, so
+the catch that sign-off records does not show that the grade's exact check
+of the rest of the line catches anything. The 213 later wrong pixels are
+there only in the grade's run. A fault that changes only pixels after the
+cut point is still wanted.
 
 Both faults are in tests/faults and signoff/fpn_corrector_1100.toml, each
 naming the grade's run that must fail. The faults run

@@ -424,7 +424,7 @@ the stage reached. The record of each run is the file named in the last column.
      - 0 R
      - 11,716
      - scan_order_4_0.rst
-   * - release 4.0 setup repair kept to failing paths and slew repaired again after placement's setup repair (ccd66ce, ECO margin 17%), scratch layout from the first pass's placement, judged by sign-off's slack and electrical checks at 1.1 GHz: the repair behind the tree resized 27 cells and inserted no buffer (8,367 before); data slew 64.2 ps
+   * - release 4.0 setup repair kept to failing paths and slew repaired again after placement's setup repair (ccd66ce, ECO margin 17%), scratch layout from the first pass's placement, judged by sign-off's slack and electrical checks at 1.1 GHz: the repair behind the tree resized 27 cells and inserted no setup buffer (8,367 before); data slew 64.2 ps
      - sign-off, slack and electrical only
      - +37.3 at 1.1 GHz
      - 0

@@ -244,8 +244,8 @@ that flow, and each layout was judged by ``signoff run --only slack,electrical``
      - 50,750 um
      - 26,306 um
    * - tree stage: setup repair
-     - 4 ends, 27 cells resized, no buffer
-     - 6 ends, 36 cells resized, no buffer
+     - 4 ends, 27 cells resized, no setup buffer
+     - 6 ends, 36 cells resized, no setup buffer
    * - hold repair cells in final.def, area
      - 5,726, 363.5 um2
      - 2,319, 158.3 um2

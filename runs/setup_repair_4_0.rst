@@ -95,20 +95,29 @@ the flow repairs at the 1.1 GHz grade's 909 ps with the same derates as sign-off
 The number of cells came from the repair's order. Once any end fails before detailed routing, its
 first step sizes every cell together for slack and area, as its log says. That step downsized 7,956 cells and swapped
 34,508 to another Vt, broke 209 ends that had met, and the buffering steps then mended those with
-8,367 buffers and removed 2,980. SLVT rose from 9.1% to 15.1%.
+8,367 buffers and removed 2,980. The share of SLVT cells was 15.1% at the end, against 13.8% at
+placement.
 
 The fixes:
 
-* Placement repairs slew once more after its setup repair, and setup once more after that, so the
-  tree stage finds no nets left between the limit and the margin (flow/place.tcl).
+* Placement repairs slew once more after its setup repair, and setup once more after that
+  (flow/place.tcl), so the slew buffers land where placement's repair can still see them.
 * The setup repair behind the tree, and in the ECO round, keeps to the cells of the failing paths.
   That is the router's own option (tools/layout_hooks.tcl, setup_repair_options).
 
-On the same placement, the tree stage then found 4 ends, worst -27.2 ps on the same path, and
-mended them by resizing 27 cells with no buffer. On the final layout (scan order included) it found
-6 ends, worst -32.1 ps on the same path, and resized 36 cells with no buffer. The tree's own 50 ps stay, since the tree builder bounds skew and not
-the derated spread, and a placement margin for all paths would size many more cells than the few
-that the tree makes fail.
+Placement's second slew repair found 13 nets and buffered each with a BUFx2 (RVT), and two of them
+again sit on the traced path, behind the same two carry outputs. Placement then timed the path at
++27.6 ps, its worst end, and its setup repair had nothing to mend. So the slow buffers are still
+there, but the path no longer falls on the first all-cell sizing. On the same placement the tree
+stage found 4 ends, worst -27.2 ps on the same path, and mended them by resizing 27 cells with no
+setup buffer. On the final layout (scan order included) it found 6 ends, worst -32.1 ps on the same
+path, and resized 36 cells with no setup buffer. The same call inserted 52 hold buffers at SRAM
+inputs on its way, as it inserted 62 on the first pass (tools/logs/setup_repair_4_0.txt). Every cell
+of the traced path is SLVT in the final layout, and sign-off gives it +54.6 ps at 1.1 GHz. The tree's
+own 50 ps stay, since the tree builder bounds skew and not the derated spread, and a placement margin
+for all paths would size many more cells than the few that the tree makes fail. The tree stage's
+slew repair still buffered 153 nets (57 on the first pass), 117 of its 206 buffers on scan hops that
+the scan order made longer where a chain passes from one leaf to the next.
 
 Data slew
 ---------
@@ -237,3 +246,65 @@ the next buffer size, and its nets are routed again. On the final layout it size
 
 The ECO's slew margin stays at 17%, and a setup repair of the failing paths now follows its last
 slew repair.
+
+Before and after
+----------------
+
+The first pass against the final layout, which has the scan order by clock leaf as well, so most of
+the fall in hold cells is the scan order's (run record Scan order by clock leaf). Cell classes come
+from ``make area-report`` on each final.def, the rest from the whole runs with ``--record`` of both
+grades (runs/signoff.csv).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - first pass (6208f2f, final.def 1a9d1b31...)
+     - release 4.0 (4c65b7a, final.def c6ebfe81...)
+   * - setup repair behind the tree: resized, inserted, removed
+     - 51,165, 8,367, 2,980
+     - 36, 0, 0
+   * - slew and design repair buffers in final.def
+     - 9,466 (889.3 um2)
+     - 10,985 (1,169.4 um2)
+   * - setup repair buffers in final.def
+     - 7,664 (430.9 um2)
+     - none
+   * - hold cells in final.def
+     - 5,096 (322.1 um2)
+     - 2,319 (158.3 um2)
+   * - placed cells without filler and taps
+     - 82,157
+     - 73,468
+   * - placed standard-cell area
+     - 12,144.8 um2
+     - 11,895.8 um2
+   * - SLVT share of the cells
+     - 15.1%
+     - 14.2%
+   * - data slew at SS
+     - 68.9 ps
+     - 64.1 ps
+   * - setup at SS, func, 1.0 and 1.1 GHz
+     - +130.8 and +39.8 ps
+     - +128.7 and +37.7 ps
+   * - hold at FF
+     - +13.2 ps
+     - +12.9 ps
+   * - power at TT on the workload, 1.0 and 1.1 GHz
+     - 88.17 and 96.60 mW
+     - 88.13 and 96.55 mW
+
+The SLVT share stays above release 3.0's 9.1%. Placement's setup repair swaps lane cells to SLVT to
+close 909 ps (13.8% at placement, against 11.3% in release 3.0), and the repair behind the tree no
+longer sizes every cell for area, which in release 3.0 took the share from 11.3% down to 9.1%. It
+is well under the specification's 32%, and leakage is 1.48 mW of the 88.13 mW.
+
+Not checked
+-----------
+
+The trials were judged by sign-off's slack and electrical checks at 1.1 GHz alone, not by whole
+runs. The flow's extraction was not made to agree with sign-off's on long upper-layer runs, and the
+7% was measured on one net; the long-run step assumes it for every run of 20 um or more on M6 and
+M7. No trial tried a stronger cell for every port buffer.

@@ -143,8 +143,8 @@ built = "$build/cases_1100/*/*.txt"
 patch = "tests/faults/fill_pointer_sync_doubled.patch"
 fails = "bench:run/test=blocks,cases=cases_1100,fabric_period_ns=1.25,reg_period_ns=10"
 
-# Decoders flushed by a fabric reset lose the maps of the line in progress. The grade's
-# fabric_reset run checks the rest of that line exactly and must fail.
+# Decoders flushed by a fabric reset lose the maps of the line in progress, and the grade's
+# fabric_reset run must fail. Its first wrong pixel is at beat 298, which the 1.0 GHz case checks too.
 [[fault]]
 patch = "tests/faults/flush_on_fabric_reset.patch"
 fails = "bench:run/test=fabric_reset,cases=cases_1100,fabric_period_ns=1.25,reg_period_ns=10"
