@@ -803,9 +803,14 @@ grid and IR drop checks that DR-9 also names passed in the release 1.0 run
        long-run step assumes, and the step sizes only buffers, not the
        AO21x2 that drives this net.
      - medium
-     - Open. The net is 4.4 ps under the release bar. The step's gap and
-       its choice of drivers need a slew-gap report over every long run.
-     - make slew-gap on the final layout (not yet run)
+     - Open. The net is 4.4 ps under the release bar. make slew-gap on the
+       final layout, run after the review, gives a largest gap of 6.18 ps
+       between the flow's extraction and sign-off's over all data pins
+       above 50 ps (p99.9 3.40 ps), on this net's load. Sign-off's
+       extraction gives the median net 14% less capacitance than the
+       flow's, but long upper-layer runs more. The step's gap and its
+       choice of drivers stay as they are until a run exceeds the bar.
+     - make slew-gap on the final layout
    * - R5-11
      - No record of the hand-off comparison was committed, the committed
        manifest was release 2.1's, the set was built from a checkout with

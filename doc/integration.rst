@@ -19,9 +19,11 @@ Release 4.0 is an area-recovery derivative of release 3.0. It is one layout
 that runs at 1.0 GHz and at the 1.1 GHz grade, with the function, ports,
 registers, latency (10 core_clk cycles), throughput and ID (0x4650_4E03) of
 release 3.0. The L is 12.96 um shorter, so the chip must place, route, power
-and test the block again. The figures below are measured on release 4.0's
-layout, built at 4c65b7a (final.def c6ebfe81...), against release 3.0's
-(final.def a7d30c49...).
+and test the block again. Release 4.0 is commit f626391, whose release run
+rebuilt final.def c6ebfe81... and signed it off in both grades at the
+release bars, and the hand-off set of that run is the one to integrate
+(run record *Release 4.0 at f626391*). The figures below are measured on
+that layout against release 3.0's (final.def a7d30c49...).
 
 .. list-table::
    :header-rows: 1

@@ -1881,3 +1881,11 @@ clock leaf):
 * The ECO round sizes up the buffers that drive long runs on M6 and M7,
   where sign-off's extraction reads about 7% more wire capacitance than the
   flow's. The ECO's slew margin stays at 17%, since wider margins cost setup.
+
+**Release.** The RTL did not change after the freeze, and the layout of
+the flow at 4c65b7a met every release bar in both grades, so it is the
+release layout. Release 4.0 is commit f626391: ``make release THREADS=8``
+from a fresh clone rebuilt that layout byte for byte (final.def
+c6ebfe81...) and gave SIGNOFF PASS in both configurations at the release
+bars (runs/release_4_0.rst). The open items are the design review's R5-1,
+R5-5, R5-7, R5-10, R5-13 and R5-14.

@@ -12,6 +12,61 @@ section. Setup is core_clk at SS, hold is the worst at FF, and power is at
 TT on the workload. Slacks and power that involve the SRAMs rest on their
 typical-only views and are estimates.
 
+Release 4.0
+===========
+
+Release 4.0 is an area-recovery derivative of release 3.0, with the same
+function, ports, registers, ID, latency (10 cycles) and throughput, on one
+layout that signs off at 1.0 and 1.1 GHz (*fpn_corrector plan*, Release
+4.0). It changed the following against release 3.0:
+
+* Four RTL changes in the map decoders and the map store (a three-word
+  queue with an early read, no read data register, the value stage writing
+  the FIFO, one request register per decoder in the store). Synthesized
+  standard-cell area fell from 9,626.3 to 8,594.1 um2 (10.7%) and the cell
+  count from 63,885 to 57,215 (run record *Area recovery, release 4.0*).
+  The RTL is frozen at fc79cf9. A line that breaks the encoder's bound of 8
+  escapes can underrun where release 3.0 corrected it (R5-1).
+* The band of rows below the bank columns shrinks from 84 to 60 rows, so
+  the box is 245.376 x 200.880 um (49,291.1 um2) with the notch at 122.688
+  x 100.440 um. 387 signal pins moved down by up to 12.96 um, and none
+  moved in x (*fpn_corrector integration notes*, Release 4.0 notice).
+* The scan chains are fixed by clock, 13 on core_clk, 2 on fabric_clk and
+  1 on reg_clk, so chain 13 now shifts on fabric_clk, and they are ordered
+  by clock leaf behind the tree, which took the hold cells from 5,726 to
+  2,319 (run record *Scan order by clock leaf*).
+* The setup repair behind the tree changes only the cells of failing
+  paths, and the ECO round sizes the buffers of long M6 and M7 runs, which
+  took the data slew from 68.9 to 64.1 ps (run record *Setup repair behind
+  the tree and the data slew, release 4.0*).
+* The 1.1 GHz configuration has two planted faults of its own.
+
+``git checkout f626391 && make release THREADS=8`` rebuilds it (run record
+*Release 4.0 at f626391*). Figures of both grades on final.def
+c6ebfe81...:
+
+================================  =============================  =============================
+Figure                            1.0 GHz                        1.1 GHz
+================================  =============================  =============================
+verdict at the release bars       SIGNOFF PASS, 31 passed        SIGNOFF PASS, 31 passed
+setup at SS, func / shift         +128.7 / +288.8 ps             +37.7 / +197.8 ps
+hold at FF / at SS                +12.9 / +29.8 ps               +12.9 / +29.8 ps
+data slew / clock tree pins, SS   64.1 / 44.6 ps                 64.1 / 44.6 ps
+power at TT on the workload       88.13 mW (60.92 mW in SRAMs)   96.55 mW (66.84 mW in SRAMs)
+IR drop, VDD / VSS                1.09% / 1.04%                  1.19% / 1.14%
+SLVT share, clock wire M6 and M7  14.2%, 96.9%                   the same layout
+die area                          49,291.1 um2                   the same layout
+cells, synthesized / placed       57,215 / 73,458                the same netlist
+================================  =============================  =============================
+
+Coverage is 99.78% of lines and 98.96% of branches (release 3.0: 99.00%,
+the same four branches uncovered out of fewer), and 27 of 30 and 17 of 20
+mutants are caught at both grades. Open at release: the survivors 20 and
+29 that only the decoder unit test catches, no spare read latency in the
+decoder (R5-5), the long-run slew gap on gate drivers (R5-10), fabric_clk
+and reg_clk trunks under 90% on M6 and M7 on their own (R5-14), and no
+fault that tests the grade's exact check after a fabric reset (R5-13).
+
 Release 3.0
 ===========
 

@@ -1,10 +1,11 @@
 Hand-off set of release 4.0 against release 3.0
 ================================================
 
-``make handoff`` built release 4.0's set from final.def c6ebfe81... and the whole runs of both
-grades on it, and ``make compare-handoff OLD_HANDOFF=<release 3.0's set>`` compared it with the set
-of release 3.0's release run (27b2c01). The comparison itself is in Hand-off comparison, release 4.0
-against release 3.0 (runs/handoff_compare_4_0.rst, written by scripts/compare_handoff.py). Both sets
+The release run (runs/release_4_0.rst) built release 4.0's set with ``make handoff`` from final.def
+c6ebfe81... and its runs of both grades at the release bars, and ``make compare-handoff`` compared it
+with the set of release 3.0's release run (27b2c01). The comparison itself is
+runs/handoff_compare_4_0.rst, written by scripts/compare_handoff.py, and the set's manifest is
+runs/handoff_manifest.txt. Both sets
 hold the same 25 views, and the completeness check passed on the new one. Every difference has one
 of the causes below.
 

@@ -460,3 +460,21 @@ the stage reached. The record of each run is the file named in the last column.
      - not run
      - 11,896
      - setup_repair_4_0.rst, scan_order_4_0.rst
+   * - release 4.0 whole runs of both grades with --record on final.def c6ebfe81... (layout at 4c65b7a, main build folder): 1.0 GHz SIGNOFF PASS (30 passed, faults 5 of 5), 88.13 mW; 1.1 GHz SIGNOFF PASS (30 passed, faults 2 of 2), 96.55 mW; own checks of both grades passed; data slew 64.1 ps; make signoff 66 min
+     - sign-off
+     - +128.7 at 1.0 GHz, +37.7 at 1.1 GHz
+     - 0
+     - +12.9
+     - 0
+     - 0 R, 0 D
+     - 11,896
+     - release_4_0.rst, setup_repair_4_0.rst
+   * - release 4.0: make release THREADS=8 from a fresh clone of f626391 with an empty build folder and HOME, final.def c6ebfe81... byte for byte: both grades SIGNOFF PASS at the release bars (31 passed each, record 17 of 17), own checks of both grades and the hand-off set (25 views), 67 min 21 s
+     - release
+     - +128.7 at 1.0 GHz, +37.7 at 1.1 GHz
+     - 0
+     - +12.9
+     - 0
+     - 0 R, 0 D
+     - 11,896
+     - release_4_0.rst, handoff_4_0.rst

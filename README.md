@@ -6,10 +6,9 @@ clamp((raw - black - dark x scale) x gain), with per-pixel dark and gain values 
 that the fabric streams in line by line, a black level tracked per column over the optical-black rows,
 and a dark scale that follows exposure and temperature once a frame. It is one flat block on ASAP7 in
 an L-shaped outline with ten SRAM macros, built to long-life grade (a 6% aged late derate on top of
-5% OCV), and one layout signs off at two speed grades, 1.0 and 1.1 GHz. Release 4.0, on the main
-branch, is an area-recovery derivative of release 3.0 with 57,215 synthesized standard cells, 73,458
-placed cells and the ten SRAMs in a 245.376 x 200.880 um box. Release 3.0 is rebuilt from commit
-27b2c01.
+5% OCV), and one layout signs off at two speed grades, 1.0 and 1.1 GHz. Release 4.0 (commit
+f626391), the released design, is an area-recovery derivative of release 3.0 with 57,215 synthesized
+standard cells, 73,458 placed cells and the ten SRAMs in a 245.376 x 200.880 um box.
 
 ![Placed cells by unit, spare gate clusters, SRAMs, notch and pin groups](doc/fpn_corrector_layout.png)
 
@@ -25,11 +24,11 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Targets and results
 
-The figures come from the whole sign-off runs with `--record` of both grades on the release 4.0
-layout built at 4c65b7a (final.def c6ebfe81...), which gave **SIGNOFF PASS** at 1.0 GHz (30 passed,
-faults 5 of 5) and at 1.1 GHz (30 passed, faults 2 of 2), with every own check of both grades passing
-(runs/signoff.csv, [runs/setup_repair_4_0.rst](runs/setup_repair_4_0.rst)). Slacks and power through
-the SRAMs rest on their typical-only views and are estimates.
+The figures come from the release run ([runs/release_4_0.rst](runs/release_4_0.rst)): `make release
+THREADS=8` from a fresh clone of f626391 rebuilt final.def c6ebfe81... and gave **SIGNOFF PASS** at the
+release bars at 1.0 GHz and at 1.1 GHz (31 passed each, faults 5 of 5 and 2 of 2), with every own
+check of both grades passing. Slacks and power through the SRAMs rest on their typical-only views and
+are estimates.
 
 | target (source) | 1.0 GHz | 1.1 GHz |
 |---|---|---|
@@ -52,34 +51,32 @@ the SRAMs rest on their typical-only views and are estimates.
 
 Closed in release 4.0:
 
-- The RTL is frozen at fc79cf9 with four area changes. Synthesized standard-cell area fell from
-  9,626.3 to 8,594.1 um2 (10.7%), and the placed standard-cell area from 13,524.1 to 11,895.8 um2
-  ([runs/area_4_0.rst](runs/area_4_0.rst)).
-- The L keeps its width, notch corner and pin groups, and its band of rows shrinks from 84 to 60
-  rows, 6.1% smaller at 52.32% starting utilization. The limits of both grades name this box.
-- The setup repair behind the clock tree changes only the cells of failing paths (36 resized and no
-  buffer, against 51,165 and 8,367 on the first pass), and the data slew meets the release bar
+- The RTL is frozen at fc79cf9 with four area changes. Synthesized standard-cell area fell by 10.7%
+  to 8,594.1 um2 ([runs/area_4_0.rst](runs/area_4_0.rst)), and placed standard-cell area from
+  13,524.1 to 11,895.8 um2 (release run).
+- The L keeps its width, notch corner and pin groups on 60 rows instead of 84 below the banks, 6.1%
+  smaller. The limits of both grades name this box.
+- The setup repair behind the tree changes only cells of failing paths (36 resized, no setup buffer,
+  against 51,165 and 8,367), and the data slew meets the release bar
   ([runs/setup_repair_4_0.rst](runs/setup_repair_4_0.rst)).
-- The scan chains keep their clocks (13 on core_clk, 2 on fabric_clk with chain 13, 1 on reg_clk)
-  and are ordered by clock leaf, so hold cells fell from 5,726 to 2,319
+- The scan chains keep their clocks (13 core_clk, 2 fabric_clk with chain 13, 1 reg_clk) and are
+  ordered by clock leaf, so hold cells fell from 5,726 to 2,319
   ([runs/scan_order_4_0.rst](runs/scan_order_4_0.rst)).
-- The 1.1 GHz configuration has two planted faults of its own, caught on its blocks and
-  fabric_reset cases.
+- The hand-off set of both grades and its comparison with release 3.0's
+  ([runs/handoff_4_0.rst](runs/handoff_4_0.rst)), and two planted faults of the 1.1 GHz grade.
 
-Open:
+Open (review rows in [doc/design_review.rst](doc/design_review.rst)):
 
-- Branch coverage is 98.96% against release 3.0's 99.00%. The same four branches are uncovered, and
-  the changed units have fewer branches. The bench is locked.
-- Mutants 20 and 29 survive the locked bench, within the mutant check's thresholds. The decoder unit
-  test catches both ([runs/mutant_survivors.rst](runs/mutant_survivors.rst)).
-- One value fewer is decoded before a line starts, so a map that breaks the encoder's bound of 8
-  escapes underruns in some lines that release 3.0 corrected (R5-1). Within the bound both releases
-  give the same pixels.
-- The read latency has no spare cycle left at the worst slot wait, so a transport register on the
-  bank buses would need the fourth queue word back (R5-5).
-- Hold at FF keeps 0.9 ps over the release bar of 12 ps. Sign-off's extraction reads long M6 and M7
-  runs about 7% higher in capacitance than the flow's, and only the ECO's long-run step covers that.
-- No planted fault is special to the 1.1 GHz grade's missing_resets case.
+- Branch coverage is 98.96% against 99.00%, the same four branches uncovered out of fewer.
+- Mutants 20, 26 and 29 of 30 and 90, 99 and 103 of 20 in control survive the locked bench within
+  the thresholds (99 proven equivalent). The decoder unit test catches 20 and 29
+  ([runs/mutant_survivors.rst](runs/mutant_survivors.rst)).
+- Maps beyond the encoder's bound of 8 escapes can underrun where release 3.0 corrected (R5-1), and
+  the decoder has no spare read latency (R5-5).
+- Hold at FF keeps 0.9 ps over its bar. Sign-off reads long M6 and M7 runs up to 11% higher than the
+  flow, and the ECO's long-run step sizes only buffers (R5-10).
+- fabric_clk and reg_clk trunks are under 90% on M6 and M7 alone (R5-14), and no planted fault tests
+  the grade's exact check after a fabric reset or its missing_resets case (R5-13).
 
 ## Building and checking
 
@@ -125,12 +122,14 @@ Only a last line of SIGNOFF PASS is a sign-off. `make signoff` took 66 minutes o
 
 Each release is rebuilt from its commit with an empty build folder:
 
-    git checkout 27b2c01 && make release THREADS=8   # release 3.0, the released design
+    git checkout f626391 && make release THREADS=8   # release 4.0, the released design
+    git checkout 27b2c01 && make release THREADS=8   # release 3.0
     git checkout ed8d13d && make release THREADS=8   # release 2.1
     git checkout 233d3d7 && make release THREADS=8   # release 2.0
 
-The `signoff` command judges a checkout against the limits in that checkout, so release 3.0 rebuilt
-from 27b2c01 is judged against its own die-area limit (52,471.21 um2). Its lock check compares the
+Release 4.0's rebuild is judged against the current limits, which it passes. The `signoff` command
+judges a checkout against the limits in that checkout, so release 3.0 rebuilt from 27b2c01 is judged
+against its own die-area limit (52,471.21 um2). Its lock check compares the
 checkout with the current locked set, which now holds the 60-row L's limits, so by the command's help
 (`signoff help project`) a rebuild of an older release ends in SIGNOFF FAIL on the lock check alone.
 Such a rebuild was not run. It shows whether the layout comes back byte for byte (the release notes
