@@ -9,3 +9,11 @@ set hold_repair_options {-hold_missed_only}
 # ends at -20 ps behind the tree took 51,165 resized cells and 8,367 buffers. -few_cells keeps
 # it to the cells of the failing paths.
 set setup_repair_options {-few_cells}
+
+# set_net_routing -layers holds nets to a layer range in laypnr's global and detailed routes
+# and its repairs, where OpenROAD's set_routing_layers -clock bounds only the global route.
+proc keep_net_layers {layers nets} {
+  if {[llength $nets] > 0} {
+    set_net_routing -layers $layers $nets
+  }
+}
