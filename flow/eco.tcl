@@ -11,6 +11,7 @@ set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M6-M7
+keep_net_layers M6-M7 [clock_trunk_net_names]
 set block [ord::get_db_block]
 file mkdir $layout_dir/reports
 

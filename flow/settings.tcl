@@ -148,6 +148,24 @@ set hold_setup_margin 100
 # OpenROAD's, so the scripts still run unchanged without it.
 set hold_repair_options {}
 set setup_repair_options {}
+
+# Layer range of single nets, for every router after the call. OpenROAD's set_routing_layers
+# -clock bounds only the global routes of clock nets, and the detailed router may leave their
+# guides for a lower layer where that saves vias. Without a hook this asks nothing, and the
+# clock layer check judges the result.
+proc keep_net_layers {layers nets} {}
+
+# Names of the nets that carry the tree stage's clock_trunk rule
+proc clock_trunk_net_names {} {
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
 if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
   source $::env(LAYOUT_HOOKS)
 }
