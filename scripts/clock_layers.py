@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Share of the clock wire above the leaf buffers that runs on M6 and M7, from a routed DEF."""
+"""Share of each clock's wire above its leaf buffers that runs on M6 and M7, from a routed DEF."""
 
 import argparse
 import collections
@@ -148,6 +148,7 @@ def main():
         return 1
 
     total = collections.Counter()
+    under = []
     for clock in args.clocks:
         if clock not in port_nets:
             print(f"FAIL clock trunk layers: no port {clock}")
@@ -160,16 +161,22 @@ def main():
         wire = sum(lengths.values())
         upper = sum(lengths[layer] for layer in TRUNK_LAYERS)
         layers = ", ".join(f"{layer} {lengths[layer] / units:.0f}" for layer in sorted(lengths))
-        share = 100.0 * upper / wire if wire else 0.0
-        print(f"     {clock}: {len(trunks)} trunk nets, {wire / units:.0f} um, {share:.1f}% on M6 and M7 ({layers})")
+        if wire == 0:
+            print(f"FAIL clock trunk layers: {clock} has no routed wire above its leaf buffers")
+            return 1
+        share = 100.0 * upper / wire
+        verdict = "PASS" if share >= args.limit else "FAIL"
+        if verdict == "FAIL":
+            under.append(clock)
+        print(f"{verdict} {clock}: {len(trunks)} trunk nets, {wire / units:.0f} um, {share:.1f}% on M6 and M7 ({layers})")
 
+    # Each clock alone, and the pool
     wire = sum(total.values())
-    if wire == 0:
-        print("FAIL clock trunk layers: no routed wire above the leaf buffers")
-        return 1
     share = 100.0 * sum(total[layer] for layer in TRUNK_LAYERS) / wire
-    verdict = "PASS" if share >= args.limit else "FAIL"
-    print(f"{verdict} clock trunk layers {share:.1f}% of {wire / units:.0f} um on M6 and M7, at least {args.limit:g}%")
+    verdict = "PASS" if share >= args.limit and not under else "FAIL"
+    clocks = f", under it: {' '.join(under)}" if under else ""
+    print(f"{verdict} clock trunk layers {share:.1f}% of {wire / units:.0f} um on M6 and M7, "
+          f"at least {args.limit:g}% for each clock and for all{clocks}")
     return 0 if verdict == "PASS" else 1
 
 

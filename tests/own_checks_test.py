@@ -50,6 +50,14 @@ def tiny_def(trunk_layer):
         f"NETS {len(nets)} ;", *nets, "END NETS", "END DESIGN", ""])
 
 
+def one_clock_under_def():
+    """The tiny layout with core_clk's trunk 52 um long and reg_clk's on M3, so that the pooled
+    share passes and reg_clk alone is under the target."""
+    text = tiny_def("M6")
+    text = text.replace("+ ROUTED M6 ( 24 2260 ) ( 2100 * ) ;", "+ ROUTED M6 ( 24 2260 ) ( 2100 * ) NEW M6 ( 2100 2260 ) ( * 52260 ) ;")
+    return text.replace("+ ROUTED M6 ( 24 6580 ) ( 2100 * ) ;", "+ ROUTED M3 ( 24 6580 ) ( 2100 * ) ;")
+
+
 def tiny_gated_def(gate_output_layer):
     """The tiny layout with core_clk through a clock gate that drives a buffer, and a leaf
     buffer that feeds only a gate that clocks a register; only the first gate's output
@@ -254,6 +262,9 @@ def main():
         bad_def = write(folder, "bad.def", tiny_def("M3"))
         layers = [sys.executable, os.path.join(SCRIPTS, "clock_layers.py")]
         outcomes.append(("clock trunk layers", run(layers + [good_def]), run(layers + [bad_def])))
+
+        one_under = write(folder, "one_under.def", one_clock_under_def())
+        outcomes.append(("clock trunk layers, reg_clk alone under", run(layers + [good_def]), run(layers + [one_under])))
 
         good_gated = write(folder, "good_gated.def", tiny_gated_def("M7"))
         bad_gated = write(folder, "bad_gated.def", tiny_gated_def("M4"))
