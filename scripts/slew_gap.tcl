@@ -167,3 +167,50 @@ puts $out "end\t$rows"
 close $out
 file rename -force $out_file.partial $out_file
 puts "slew gap: $rows pins from $db_file with $parasitics"
+
+# Long runs on M6 and M7
+# The layers, the length and the wire walk are taken from the ECO script, so that this list
+# and the ECO's long-run step cannot part. The ECO step first passes over nets whose pins lie
+# within the length, so each net's pin box is written too.
+if {[info exists ::env(SLEW_GAP_RUNS)]} {
+  set runs_file $::env(SLEW_GAP_RUNS)
+  set eco_file [file dirname [info script]]/../flow/eco.tcl
+  set stream [open $eco_file]
+  set eco_text [read $stream]
+  close $stream
+  foreach name {upper_layers upper_run_length} {
+    if {![regexp "\nset $name \[^\n\]+" $eco_text line]} {
+      error "no $name in $eco_file"
+    }
+    eval [string trim $line]
+  }
+  set start [string first "\nproc upper_run \{net\} \{\n" $eco_text]
+  set end [string first "\n\}\n" $eco_text $start]
+  if {$start < 0 || $end < 0} {
+    error "no proc upper_run in $eco_file"
+  }
+  eval [string range $eco_text $start [expr {$end + 2}]]
+
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set out [open $runs_file.partial w]
+  puts $out [join [list layers $upper_layers length $upper_run_length] "\t"]
+  puts $out [join {net upper pins} "\t"]
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set run [upper_run $net]
+    if {$run < $upper_run_length} {
+      continue
+    }
+    set box [$net getTermBBox]
+    puts $out [format "%s\t%.3f\t%.3f" [$net getName] $run [expr {double([$box dx] + [$box dy]) / $dbu}]]
+    incr count
+  }
+  puts $out "end\t$count"
+  close $out
+  file rename -force $runs_file.partial $runs_file
+  puts "slew gap: $count long runs on $upper_layers from $db_file"
+}
