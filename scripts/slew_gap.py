@@ -16,6 +16,8 @@ THRESHOLD_PS = 50.0
 FEW = 3
 SCRIPT = Path(__file__).resolve().with_suffix(".tcl")
 PERCENTILES = (("median", 0.5), ("p95", 0.95), ("p99", 0.99), ("p99.9", 0.999))
+LONG_RUN_SESSION, LONG_RUN_FLOW = "signoff", "final_flow"
+WORST_RUNS = 10
 
 
 class GapError(Exception):
@@ -79,6 +81,11 @@ def run_session(tool, name, database, stage, parasitics, dumps):
         out.unlink()
     env = dict(os.environ, SLEW_GAP_DB=str(database), SLEW_GAP_STAGE=stage,
                SLEW_GAP_PARASITICS=str(parasitics), SLEW_GAP_OUT=str(out))
+    if name == LONG_RUN_SESSION:
+        runs = dumps / "long_runs.tsv"
+        if runs.exists():
+            runs.unlink()
+        env["SLEW_GAP_RUNS"] = str(runs)
     with open(log, "w") as stream:
         status = subprocess.run(tool + [str(SCRIPT)], env=env, stdout=stream, stderr=subprocess.STDOUT).returncode
     if status != 0:
@@ -212,6 +219,102 @@ def capacitance_lines(flow_spef, signoff_spef):
             f"total capacitance of a net in sign-off's extraction against the flow's: {spread}", ""]
 
 
+def read_long_runs(path):
+    """Layers, length bound and the long runs of the final layout: net, wire on the layers and pin box (um)."""
+    if not path.exists():
+        raise GapError(f"no long-run list {path}")
+    runs, count = {}, None
+    with open(path) as stream:
+        first = stream.readline().rstrip("\n").split("\t")
+        if len(first) != 4 or first[0] != "layers" or first[2] != "length":
+            raise GapError(f"{path}: unexpected first line {first}")
+        try:
+            bound = float(first[3])
+        except ValueError:
+            raise GapError(f"{path}: no length bound ({first[3]!r})") from None
+        layers = first[1].split()
+        header = stream.readline().rstrip("\n").split("\t")
+        if header != ["net", "upper", "pins"]:
+            raise GapError(f"{path}: unexpected header {header}")
+        for number, line in enumerate(stream, start=3):
+            fields = line.rstrip("\n").split("\t")
+            if fields[0] == "end" and len(fields) == 2 and fields[1].isdigit() and count is None:
+                count = int(fields[1])
+                continue
+            if len(fields) != 3 or count is not None:
+                raise GapError(f"{path}:{number}: cannot read the line")
+            try:
+                upper, pins = float(fields[1]), float(fields[2])
+            except ValueError:
+                raise GapError(f"{path}:{number}: no length for {fields[0]}") from None
+
+            # The database escapes the brackets in a name, and the timer's dumps do not.
+            net = fields[0].replace("\\", "")
+            if upper < bound or net in runs:
+                raise GapError(f"{path}:{number}: {net} listed twice or under {bound:g} um")
+            runs[net] = (upper, pins)
+    if count is None:
+        raise GapError(f"{path}: no end line, so the session did not finish")
+    if count != len(runs):
+        raise GapError(f"{path}: {len(runs)} long runs read of {count}")
+    if not runs:
+        raise GapError(f"{path}: no long run")
+    return layers, bound, runs
+
+
+def net_slew(dump, net, name):
+    """Driver cell and worst load slew of a net, where a port that drives counts as the driver."""
+    drivers, loads = [], []
+    for pin in dump.nets[net]:
+        cell, _, _, direction, _, slew = dump.pins[pin]
+        if direction not in ("input", "output"):
+            raise GapError(f"{name}: {direction} pin {pin} on long run {net}")
+        if (direction == "output") != (cell == "port"):
+            drivers.append(cell)
+        else:
+            loads.append(slew)
+    if len(drivers) != 1 or not loads:
+        raise GapError(f"{name}: long run {net} has {len(drivers)} drivers and {len(loads)} loads")
+    return drivers[0], max(loads)
+
+
+def long_run_lines(path, reference, flow):
+    layers, bound, runs = read_long_runs(path)
+    rows = []
+    for net, (upper, pins) in runs.items():
+        for dump, name in ((reference, LONG_RUN_SESSION), (flow, LONG_RUN_FLOW)):
+            if net not in dump.nets or net in dump.excluded_nets:
+                raise GapError(f"{name}: long run {net} is not an annotated net of the session")
+        if flow.signatures[net] != reference.signatures[net]:
+            raise GapError(f"long run {net} has other pins or cells in {LONG_RUN_FLOW} than in {LONG_RUN_SESSION}")
+        driver, extracted = net_slew(reference, net, LONG_RUN_SESSION)
+        _, estimated = net_slew(flow, net, LONG_RUN_FLOW)
+        if estimated <= 0:
+            raise GapError(f"{LONG_RUN_FLOW}: zero slew on long run {net}")
+        rows.append((extracted, net, driver, upper, pins, estimated))
+    rows.sort(key=lambda row: (-row[0], row[1]))
+    largest = max(rows, key=lambda row: row[0] - row[5])
+    near = sum(1 for row in rows if row[4] < bound)
+    wire = " and ".join(layers)
+    width = max(len(row[1]) for row in rows[:WORST_RUNS])
+    lines = [
+        f"Long runs (at least {bound:g} um of wire on {wire} in final.odb), "
+        f"by sign-off's slew: flow = {LONG_RUN_FLOW} (7_eco.spef), sign-off = {LONG_RUN_SESSION} (SS.spef), "
+        "slew = worst load pin",
+        f"{'net':{width}s} {'driver':24s} {'wire um':>8s} {'flow ps':>8s} {'sign-off':>8s} {'gap ps':>7s} {'gap %':>7s}",
+    ]
+    for extracted, net, driver, upper, _, estimated in rows[:WORST_RUNS]:
+        lines.append(f"{net:{width}s} {driver:24s} {upper:8.1f} {estimated:8.2f} {extracted:8.2f} "
+                     f"{extracted - estimated:7.2f} {100 * (extracted / estimated - 1):6.1f}%")
+    lines += [
+        f"Long runs: {len(rows)} nets, largest gap {largest[0] - largest[5]:.2f} ps "
+        f"({100 * (largest[0] / largest[5] - 1):.1f}%) on {largest[1]}, "
+        f"{near} with their pins within {bound:g} um, which the ECO's long-run step passes over",
+        "",
+    ]
+    return lines
+
+
 def margin(gap_ps):
     """Slew margin in percent of the limit that covers this gap, rounded up to 0.1%."""
     return max(0.0, math.ceil(1000 * gap_ps / LIMIT_PS) / 10)
@@ -277,6 +380,7 @@ def report(plan, dumps, out, flow_spef, signoff_spef):
     lines += ["Gaps in ps; rel = extracted / estimated - 1; other = data pins on nets that the stage does not "
               "share with the final layout, worst = their worst extracted slew (ps)", ""]
     lines += capacitance_lines(flow_spef, signoff_spef)
+    lines += long_run_lines(dumps / "long_runs.tsv", reference, loaded(LONG_RUN_FLOW))
     lines += ["Largest gaps"] + details
     out.write_text("\n".join(lines) + "\n")
     return lines

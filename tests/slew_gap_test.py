@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""The slew gap report reads a small sound set of session dumps, and fails on a missing file or an unread slew."""
+"""The slew gap report reads a small sound set of session dumps, and fails on a missing file, an unread slew or
+a long run that the sessions do not hold."""
 
 import subprocess
 import sys
@@ -31,6 +32,14 @@ def spef(capacitance):
                       f"*D_NET *1 {capacitance}", "*END", f"*D_NET *2 {capacitance}", "*END", ""])
 
 
+def long_runs(*rows):
+    lines = ["layers\tM6 M7\tlength\t20.0", "net\tupper\tpins"] + ["\t".join(row) for row in rows]
+    return "\n".join(lines + [f"end\t{len(rows)}", ""])
+
+
+SOUND_RUNS = (("n_out", "41.000", "41.500"), ("n_in", "25.000", "12.000"))
+
+
 def build(folder):
     layout = folder / "layout"
     parasitics = folder / "parasitics"
@@ -44,6 +53,7 @@ def build(folder):
     for session in SESSIONS:
         (dumps / f"{session}.tsv").write_text(dump("62.0" if session == "signoff" else "57.5"))
         (dumps / f"{session}.log").write_text("worst slack max 12.50\n")
+    (dumps / "long_runs.tsv").write_text(long_runs(*SOUND_RUNS))
     return layout, parasitics, folder / "out"
 
 
@@ -61,6 +71,23 @@ def main():
         status, text = run(layout, parasitics, out)
         if status != 0 or "4.50" not in text or "median -10.0%" not in text:
             failures.append(f"sound dumps: exit {status}\n{text}")
+
+        row = "n_out BUFx2_ASAP7_75t_R 41.0 57.50 62.00 4.50 7.8%"
+        summary = "Long runs: 2 nets, largest gap 4.50 ps (7.8%) on n_out, 1 with their pins within 20 um"
+        if status != 0 or row not in " ".join(text.split()) or summary not in text:
+            failures.append(f"long runs: exit {status}\n{text}")
+
+        runs_dump = out / "dumps" / "long_runs.tsv"
+        runs_dump.write_text(long_runs(*SOUND_RUNS, ("n_gone", "30.000", "30.000")))
+        status, text = run(layout, parasitics, out)
+        if status == 0 or "long run n_gone is not an annotated net" not in text:
+            failures.append(f"unmatched long run: exit {status}\n{text}")
+
+        runs_dump.write_text(long_runs(("n_out", "41.0 um", "41.500")))
+        status, text = run(layout, parasitics, out)
+        if status == 0 or "no length for n_out" not in text:
+            failures.append(f"unread long run: exit {status}\n{text}")
+        runs_dump.write_text(long_runs(*SOUND_RUNS))
 
         flow_dump = out / "dumps" / "final_flow.tsv"
         flow_dump.write_text(dump("nan?"))
@@ -81,7 +108,7 @@ def main():
 
     for failure in failures:
         print(f"FAIL {failure}")
-    print(f"{4 - len(failures)} passed, {len(failures)} failed")
+    print(f"{7 - len(failures)} passed, {len(failures)} failed")
     return 1 if failures else 0
 
 

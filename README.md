@@ -110,7 +110,7 @@ Only a last line of SIGNOFF PASS is a sign-off. `make signoff` took 66 minutes o
 | `make check-spares` | the spare gate list and its checks |
 | `make regmap` | the register map view and the test cases of both grades |
 | `make worst-paths` | the worst setup and hold paths of the whole run |
-| `make slew-gap` | each stage's slew estimate against sign-off's extraction |
+| `make slew-gap` | each stage's slew estimate against sign-off's extraction, and the worst long M6 and M7 runs |
 | `make clock-tree-report` | buffers, gates, sinks, wire and levels of each clock tree |
 | `make power-breakdown` | power by cell class, unit and clock gate |
 | `make picture` | the layout pictures from the final DEF |
