@@ -351,6 +351,7 @@ check-selftest: $(LAYOUT_DIR)/4_place.def $(LAYOUT_DIR)/5_cts.def
 	$(PYTHON) tests/compare_handoff_test.py
 	$(PYTHON) tests/handoff_manifest_test.py
 	$(PYTHON) tests/spare_list_test.py
+	$(PYTHON) tests/worst_paths_test.py
 	$(PYTHON) tests/check_floorplan_test.py --placed $(LAYOUT_DIR)/4_place.def --start $(LAYOUT_DIR)/3_scan_swap.def \
 		--chains $(LAYOUT_DIR)/5_cts.def
 	LAYOUT_DIR=$(LAYOUT_DIR) $(CHECK_TCL) -threads $(THREADS) tests/scan_order_test.tcl
