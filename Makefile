@@ -391,13 +391,10 @@ signoff: $(SYNTH_DIR)/$(TOP).v $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds
 	done; \
 	exit $$status
 
-# Worst paths of the whole run, for the hand-off record
-TIMING_OUT := $(SIGNOFF_OUT)/timing
+# Worst paths of the grade's whole run, for the hand-off record: setup at SS and hold at FF and
+# SS, func and shift mode. BUILD= reads the run of another build folder.
 worst-paths:
-	$(PYTHON) scripts/worst_paths.py $(TIMING_OUT)/func/SS/setup.rpt --count 5
-	$(PYTHON) scripts/worst_paths.py $(TIMING_OUT)/shift/SS/setup.rpt --count 1
-	$(PYTHON) scripts/worst_paths.py $(TIMING_OUT)/func/FF/hold.rpt --count 5
-	$(PYTHON) scripts/worst_paths.py $(TIMING_OUT)/shift/FF/hold.rpt --count 1
+	$(PYTHON) scripts/worst_paths.py --run $(SIGNOFF_OUT)
 
 # Worst setup slack of each path class at a layout stage as it stands (STAGE=4_place or 5_cts),
 # with the stage's own wire estimate

@@ -109,7 +109,7 @@ Only a last line of SIGNOFF PASS is a sign-off. `make signoff` took 66 minutes o
 | `make path-classes STAGE=5_cts` | worst setup slack of each path class at a stage |
 | `make check-spares` | the spare gate list and its checks |
 | `make regmap` | the register map view and the test cases of both grades |
-| `make worst-paths` | the worst setup and hold paths of the whole run |
+| `make worst-paths GRADE=1100` | the worst setup paths at SS and hold paths at FF and SS of one grade's whole run |
 | `make slew-gap` | each stage's slew estimate against sign-off's extraction |
 | `make clock-tree-report` | buffers, gates, sinks, wire and levels of each clock tree |
 | `make power-breakdown` | power by cell class, unit and clock gate |
