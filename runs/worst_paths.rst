@@ -165,3 +165,167 @@ tree between, so it does not change with the core clock. The ECO stage pads hold
 the project's own extraction, and sign-off reads 13.1 ps. A higher pad for the map stream's
 input paths alone would give them margin, since the hold buffer already there adds 21 ps at FF
 and at most 128 such paths exist.
+
+Release 4.0
+-----------
+
+The paths below come from the release run of both grades at f626391, at the release bars, on
+final.def c6ebfe81...52984ae (run record Release 4.0 at f626391). ``make worst-paths GRADE=1000``
+and ``GRADE=1100``, with ``BUILD=`` set to that run's build folder, summarized them. The whole
+runs with ``--record`` on the same final.def give the same paths, because their 24 path reports
+(setup and hold, both modes, three corners, both grades) are byte for byte those of the release
+run. As in release 3.0, the setup paths are the same at both grades and differ by the 91 ps of
+the core period, and hold is the same at both.
+
+Two things changed in the script for this release. An input port's own line no longer counts as
+a cell, so a path from a port is one cell shorter than the same path in the sections above (the
+1.0 and 3.0 paths from pix_in_valid, fabric_rst_n and map_tdata). A path through an SRAM carries
+an estimate line. The SRAMs have a typical view alone, which sign-off times at every corner with
+the SDC's wider SRAM derates, so every figure through them is an estimate.
+
+Setup at SS, func mode, at 1.0 and 1.1 GHz::
+
+    1. slack +128.7 / +37.7 ps  group core_clk
+       from slice[7].u_slice.u_gain_decoder.code_zeros[0]$_DFFE_PP_
+       to   slice[7].u_slice.u_gain_fifo.slot[0][0]$_DFFE_PP_
+       depth 16 cells (2 buffers); largest stages (ps): SDFHx4_ASAP7_75t_R 84, AO332x1_ASAP7_75t_R 74, AO332x1_ASAP7_75t_R 69
+    2. slack +129.5 / +38.5 ps  group core_clk
+       from slice[1].u_slice.u_dark_decoder.code_zeros[0]$_DFFE_PP_
+       to   slice[1].u_slice.u_dark_fifo.slot[2][0]$_DFFE_PP_
+       depth 16 cells (2 buffers); largest stages (ps): SDFHx4_ASAP7_75t_R 83, AO332x1_ASAP7_75t_R 74, AO332x1_ASAP7_75t_R 72
+    3. slack +130.4 / +39.4 ps  group core_clk
+       from slice[7].u_slice.u_gain_decoder.code_zeros[0]$_DFFE_PP_
+       to   slice[7].u_slice.u_gain_fifo.slot[2][0]$_DFFE_PP_
+       depth 16 cells (2 buffers); largest stages (ps): SDFHx4_ASAP7_75t_R 84, AO332x1_ASAP7_75t_R 74, AO332x1_ASAP7_75t_R 69
+    4. slack +130.8 / +39.8 ps  group core_clk
+       from slice[4].u_slice.u_lane.gain_s6[2]$_DFF_P_
+       to   slice[4].u_slice.u_lane.part0_s7[21]$_DFF_P_
+       depth 26 cells (3 buffers); largest stages (ps): SDFHx2_ASAP7_75t_SL 67, AO332x1_ASAP7_75t_L 49, BUFx2_ASAP7_75t_R 42
+    5. slack +132.6 / +41.6 ps  group core_clk
+       from slice[1].u_slice.u_dark_decoder.code_zeros[0]$_DFFE_PP_
+       to   slice[1].u_slice.u_dark_fifo.slot[1][0]$_DFFE_PP_
+       depth 16 cells (2 buffers); largest stages (ps): SDFHx4_ASAP7_75t_R 83, AO332x1_ASAP7_75t_R 74, AO332x1_ASAP7_75t_R 72
+
+Setup at SS, shift mode, at 1.0 and 1.1 GHz::
+
+    1. slack +288.8 / +197.8 ps  group path delay
+       from reg_rst_n
+       to   u_status_cdc.snapshot_frame_count[10]$_DFFE_PP_
+       depth 19 cells (12 buffers); largest stages (ps): OR2x6_ASAP7_75t_R 54, AO21x2_ASAP7_75t_R 51, BUFx10_ASAP7_75t_R 49
+
+Hold at FF, func mode, both grades::
+
+    1. slack +12.9 ps  group core_clk
+       from u_store.bank_rdata[440]$_DFFE_PP_
+       to   slice[6].u_slice.u_dark_decoder.queue_word[2][56]$_DFFE_PP_
+       depth 2 cells (0 buffers); largest stages (ps): SDFHx1_ASAP7_75t_R 39, INVx2_ASAP7_75t_R 9
+    2. slack +13.6 ps  group core_clk
+       from u_store.bank[3].decoder[1].entry_row[3]$_DFFE_PP_
+       to   u_store.bank[3].u_sram.u_ram
+       depth 4 cells (1 buffers); largest stages (ps): SDFHx4_ASAP7_75t_R 33, HB2xp67_ASAP7_75t_R 25, OA222x2_ASAP7_75t_R 17
+       estimate: through u_store.bank[3].u_sram.u_ram, whose view is typical only
+    3. slack +13.7 ps  group core_clk
+       from u_tracker0.word_s4[100]$_DFF_P_
+       to   slice[2].u_slice.u_lane.black_s5[2]$_DFF_P_
+       depth 3 cells (1 buffers); largest stages (ps): SDFHx2_ASAP7_75t_R 41, HB1xp67_ASAP7_75t_R 14, OAI21x1_ASAP7_75t_SL 6
+    4. slack +13.7 ps  group core_clk
+       from u_store.bank[1].decoder[0].entry_row[4]$_DFFE_PP_
+       to   u_store.bank[1].u_sram.u_ram
+       depth 5 cells (2 buffers); largest stages (ps): SDFHx2_ASAP7_75t_R 40, BUFx2_ASAP7_75t_R 22, OA222x2_ASAP7_75t_L 17
+       estimate: through u_store.bank[1].u_sram.u_ram, whose view is typical only
+    5. slack +13.7 ps  group core_clk
+       from u_store.bank[3].decoder[1].entry_row[4]$_DFFE_PP_
+       to   u_store.bank[3].u_sram.u_ram
+       depth 4 cells (1 buffers); largest stages (ps): SDFHx4_ASAP7_75t_R 33, HB2xp67_ASAP7_75t_R 25, OA222x2_ASAP7_75t_R 18
+       estimate: through u_store.bank[3].u_sram.u_ram, whose view is typical only
+
+The worst shift-mode hold at FF is path 1 again, at +12.9 ps.
+
+Hold at SS, func mode, both grades::
+
+    1. slack +29.8 ps  group core_clk
+       from u_frame_ctrl.cfg_scale[12]$_SDFFE_PP1P_
+       to   slice[4].u_slice.raw_s0[9]$_DFF_P_
+       depth 1 cells (0 buffers); largest stages (ps): SDFHx4_ASAP7_75t_SL 44
+    2. slack +30.8 ps  group core_clk
+       from u_tracker0.parity_s4$_DFF_P_
+       to   u_tracker0.g_lane[1].previous_s5[0]$_SDFF_PP0_
+       depth 1 cells (0 buffers); largest stages (ps): SDFHx1_ASAP7_75t_SL 49
+    3. slack +31.5 ps  group core_clk
+       from slice[1].u_slice.u_gain_decoder.bit_position[6]$_SDFF_PP0_
+       to   slice[1].u_slice.u_gain_decoder.header_wait$_SDFFE_PP0P_
+       depth 1 cells (0 buffers); largest stages (ps): SDFHx4_ASAP7_75t_SL 46
+    4. slack +32.3 ps  group core_clk
+       from slice[7].u_slice.u_lane.dark_term_s5[2]$_DFF_P_
+       to   slice[7].u_slice.u_lane.gain_s4[11]$_DFF_P_
+       depth 1 cells (0 buffers); largest stages (ps): SDFHx1_ASAP7_75t_SL 50
+    5. slack +32.8 ps  group core_clk
+       from slice[3].u_slice.u_lane.dark_s3[1]$_DFF_P_
+       to   slice[3].u_slice.u_lane.dark_s2[3]$_SDFF_PP0_
+       depth 1 cells (0 buffers); largest stages (ps): SDFHx4_ASAP7_75t_SL 41
+
+The worst shift-mode hold at SS is path 1 again, at +29.8 ps.
+
+**Decoder value stage (setup paths 1, 2, 3 and 5).** The worst setup paths have moved from the gain
+product to the map decoders. Each runs from the code register's leading-zero count (code_zeros)
+through the stage that forms the value and writes it into the map FIFO. On path 1 that is the tail
+shift 15 - code_zeros - rice_k (two full adders and an XNOR, 167 ps after QN), the shift of the code
+bits by that amount (an inverter and five AND-OR levels, 327 ps), the zigzag fold and a select (97
+ps), and a slew buffer that fans the bit out to the FIFO's slots with the slot's select (99 ps).
+Logic depth limits it. Nine of its 16 cells are RVT, the launch flop included, which alone takes 84
+ps from clock to QN. The clock adds to it. The code register sits behind the decoder's own clock
+gate and the slot behind the FIFO's, and after their common point at the slice's gate the launch
+clock reaches its flop 32 ps later than the capture clock reaches its own, derates and pessimism
+removal included. The next margin would come from LVT or SLVT cells on these cones (the SLVT share
+is 14.2%, against the specification's limit of 32%), for example through a setup margin in the ECO
+round's setup repair. In the RTL, rice_k is fixed for a block, so 15 - rice_k could be registered
+with the header, which leaves one subtraction in the stage.
+
+**Gain product (setup path 4).** Release 3.0's limit is now fourth. The first stage of the split
+product (gain_s6 to part0_s7) is a carry-save array of majority cells and full adders, 26 cells of
+which 17 are SLVT already. Its third largest stage is a slew buffer (load_slew96949, BUFx2 RVT, 42
+ps) on a full adder's carry, which slew repair put behind FAx1, the kit's only full adder. Beyond
+that buffer, margin would take Booth recoding of the partial products or a third product stage,
+since the latency is 10 of the 12 cycles that the specification allows.
+
+**Reset ports in shift mode.** With test_mode at 1 the reset ports drive their domains past the
+synchronizers, and the shift SDC bounds every path from a reset port to a register by one core
+period (1,000 and 909 ps). The worst is now reg_rst_n, through the AND with core_rst_n that forms
+the status crossing's reset, the test bypass of its synchronizer and a buffer tree, into the
+synchronous clear of the crossing's snapshot registers. Buffers make 12 of its 19 cells, so the
+fan-out of the reset sets it. It has 198 ps in hand at 1.1 GHz and needs nothing.
+
+**Paths between gated branches (hold paths 1 and 3).** The decoder's queue loads straight from the
+store bank's read data register, through one inverter. The register sits behind a store clock gate
+on the ungated trunk and the queue word behind the slice's gate and the decoder's own, so at FF the
+capture clock arrives 29 ps after the launch clock. The two clock paths share only the root buffer,
+whose 4.2 ps of pessimism is removed. Clock to QN, the inverter and the wire (49 ps) cover that
+skew, the 8 ps of hold uncertainty and the hold time with 12.9 ps to spare, without any hold cell.
+Path 3 is the same case from the tracker, behind its two gates, into slice 2, with 39 ps of skew and
+one HB1 from hold repair. What limits both is the hold margin of the ECO round. It repairs hold to
+15 ps on its own extraction, and its own end report at FF on this layout gives +15.04 ps as the
+worst core_clk end, without path 1 among its five worst. So sign-off reads path 1 at least 2.1 ps
+lower than the ECO round did. A higher ECO hold margin would give these paths margin, at a cost in
+hold cells that was not measured for this layout. A smaller gap between the two extractions would
+give it without more hold cells.
+
+**SRAM address inputs (hold paths 2, 4 and 5, estimates).** Each bank's row register drives its
+SRAM's addr_in through an address select (OA222), an inverter and one cell of the hold repair (an
+HB2, and on path 4 a BUFx2 behind a slew buffer). The SRAM's clock pin has its own buffer off the
+ungated trunk. It is clocked 34 to 41 ps after the row register, of which 12 to 17 ps is pessimism
+removed, and the SRAM's view asks for 50 ps of hold time. The hold time and the SRAM's clock pin
+come from the typical view, so these figures are estimates. A view of the SRAM at FF would settle
+them. Until then, more margin would come from the same ECO hold margin as above.
+
+**Scan hops at SS (hold at SS).** All five are scan hops, a flop's QN wired straight to the SI pin
+of the next flop on its chain, with no cell between. The scan order by clock leaf makes such hops
+the common case (run record Scan order by clock leaf). Four of the five join two flops of one leaf,
+where pessimism removal leaves under 1 ps of skew, and path 4 crosses to the next leaf of slice 7
+with 9 ps. The slack is then the launch flop's clock to QN at SS (41 to 50 ps) less the hold time
+and the 8 ps of uncertainty, and all five launch flops are SLVT. Hold repair works at SS as well, to
+12 ps behind the tree and 15 ps in the ECO round, so these hops are well clear of it and need
+nothing. Hold at SS stays 17 ps above hold at FF, where clock to QN is shorter.
+
+None of the next steps named above was tried on this layout, so their gains are not measured. The
+clock and cell figures in these paragraphs are read from the same path reports, and the ECO round's
+figure from its own end report at FF in the release run's layout folder.
