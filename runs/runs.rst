@@ -477,4 +477,4 @@ the stage reached. The record of each run is the file named in the last column.
      - 0
      - 0 R, 0 D
      - 11,896
-     - release_4_0.rst, handoff_4_0.rst
+     - release_4_0.rst, handoff_4_0.rst, worst_paths.rst
