@@ -396,6 +396,12 @@ signoff: $(SYNTH_DIR)/$(TOP).v $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds
 worst-paths:
 	$(PYTHON) scripts/worst_paths.py --run $(SIGNOFF_OUT)
 
+# Both grades' runs side by side, as the record gives them: the paths that both grades share
+# print once with each grade's slack
+.PHONY: worst-paths-grades
+worst-paths-grades:
+	$(PYTHON) scripts/worst_paths.py $(foreach grade,$(GRADES),--run $(call signoff_out,$(grade)))
+
 # Worst setup slack of each path class at a layout stage as it stands (STAGE=4_place or 5_cts),
 # with the stage's own wire estimate
 STAGE := 4_place

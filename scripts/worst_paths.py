@@ -141,15 +141,22 @@ def worst_paths(report, count, group=None):
     return paths[:count]
 
 
-def print_paths(paths):
+def print_paths(paths, slacks=None):
     for rank, path in enumerate(paths, 1):
+        slack = " / ".join(f"{value * 1000:+.1f}" for value in (slacks[rank - 1] if slacks else [path["slack"]]))
         stages = ", ".join(f"{cell} {delay * 1000:.0f}" for _, cell, delay in path["largest"])
-        print(f"{rank}. slack {path['slack'] * 1000:+.1f} ps  group {path['group']}")
+        print(f"{rank}. slack {slack} ps  group {path['group']}")
         print(f"   from {path['start']}")
         print(f"   to   {path['end']}")
         print(f"   depth {path['depth']} cells ({path['buffers']} buffers); largest stages (ps): {stages}")
         if path["macros"]:
             print(f"   estimate: through {', '.join(path['macros'])}, whose view is typical only")
+
+
+def same_paths(runs):
+    """Whether every run has the same paths in the same order, slack aside."""
+    keys = [[{key: value for key, value in path.items() if key != "slack"} for path in paths] for paths in runs]
+    return all(key == keys[0] for key in keys[1:])
 
 
 def run_summary(folder):
@@ -179,7 +186,9 @@ def main():
     parser.add_argument("report", nargs="?", help="setup.rpt or hold.rpt of one mode and corner")
     parser.add_argument("--count", type=int, default=5)
     parser.add_argument("--group", help="only this path group")
-    parser.add_argument("--run", help="a whole run's folder: every class, with the run's name and layout")
+    parser.add_argument("--run", action="append",
+                        help="a whole run's folder: every class, with the run's name and layout; "
+                             "a second --run (the other grade) shares the paths that both give")
     args = parser.parse_args()
     if (args.report is None) == (args.run is None):
         parser.error("give either one report or --run")
@@ -189,16 +198,30 @@ def main():
             print_paths(worst_paths(args.report, args.count, args.group))
             return
         # Read every class before printing, so that a broken report prints nothing.
-        summary = run_summary(args.run)
-        sections = [(title, worst_paths(os.path.join(args.run, "timing", mode, corner, report), count))
+        summaries = [run_summary(folder) for folder in args.run]
+        sections = [(title, [worst_paths(os.path.join(folder, "timing", mode, corner, report), count)
+                             for folder in args.run])
                     for title, mode, corner, report, count in CLASSES]
     except ReportError as error:
         sys.exit(f"worst_paths: {error}")
-    print(summary)
-    for title, paths in sections:
-        print()
-        print(title)
-        print_paths(paths)
+    for summary in summaries:
+        print(summary)
+    names = [os.path.basename(os.path.normpath(folder)) for folder in args.run]
+    if len(set(names)) < len(names):
+        names = args.run
+    for title, runs in sections:
+        if same_paths(runs):
+            # The same paths in every run print once, with each run's slack where the slacks differ.
+            slacks = [list(values) for values in zip(*[[path["slack"] for path in paths] for paths in runs])]
+            differ = any(len(set(values)) > 1 for values in slacks)
+            print()
+            print(f"{title}, {' / '.join(names)}" if differ else title)
+            print_paths(runs[0], slacks if differ else None)
+            continue
+        for name, paths in zip(names, runs):
+            print()
+            print(f"{title}, {name}")
+            print_paths(paths)
 
 
 if __name__ == "__main__":

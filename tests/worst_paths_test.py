@@ -206,6 +206,30 @@ class WorstPathsTest(unittest.TestCase):
                                       "Hold at FF, shift mode", "Hold at SS, func mode", "Hold at SS, shift mode"])
         self.assertEqual(sum(1 for line in lines if ". slack " in line), 18)
 
+    def test_two_grades(self):
+        other = os.path.join(self.folder, "grade_1100")
+        shutil.copytree(self.folder, other, ignore=shutil.ignore_patterns("grade_1100"))
+        shifted = SETUP.replace("0.1287   slack", "0.0377   slack")
+        with open(os.path.join(other, "timing/func/SS/setup.rpt"), "w") as output:
+            output.write(shifted)
+        with open(os.path.join(other, "report.json"), "w") as output:
+            output.write(json.dumps(dict(RUN, name="fpn_corrector_1100")))
+        result = self.summary("--run", self.folder, "--run", other)
+        self.assertEqual(result.returncode, 0, result.stderr)
+        lines = result.stdout.splitlines()
+        self.assertEqual(lines[1], "Run fpn_corrector_1100, release bars, verdict PASS, final.def c6ebfe81")
+        setup = lines.index(f"Setup at SS, func mode, {os.path.basename(self.folder)} / grade_1100")
+        self.assertEqual(lines[setup + 1], "1. slack +128.7 / +37.7 ps  group core_clk")
+        self.assertEqual(lines[setup + 5], "2. slack +129.5 / +129.5 ps  group core_clk")
+        self.assertIn("Hold at FF, func mode", lines)
+
+        # Paths that differ between the runs print for each run.
+        with open(os.path.join(other, "timing/func/FF/hold.rpt"), "w") as output:
+            output.write(HOLD.replace("code_zeros[1]", "code_zeros[9]"))
+        result = self.summary("--run", self.folder, "--run", other)
+        self.assertEqual(result.returncode, 0, result.stderr)
+        self.assertIn("Hold at FF, func mode, grade_1100", result.stdout.splitlines())
+
     def test_missing_report(self):
         os.remove(os.path.join(self.folder, "timing/shift/SS/hold.rpt"))
         self.assert_fails("missing report")

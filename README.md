@@ -110,6 +110,7 @@ Only a last line of SIGNOFF PASS is a sign-off. `make signoff` took 66 minutes o
 | `make check-spares` | the spare gate list and its checks |
 | `make regmap` | the register map view and the test cases of both grades |
 | `make worst-paths GRADE=1100` | the worst setup paths at SS and hold paths at FF and SS of one grade's whole run |
+| `make worst-paths-grades` | the same for both grades' runs side by side, each grade's slack beside the shared paths |
 | `make slew-gap` | each stage's slew estimate against sign-off's extraction |
 | `make clock-tree-report` | buffers, gates, sinks, wire and levels of each clock tree |
 | `make power-breakdown` | power by cell class, unit and clock gate |
