@@ -170,8 +170,9 @@ Release 4.0
 -----------
 
 The paths below come from the release run of both grades at f626391, at the release bars, on
-final.def c6ebfe81...52984ae (run record Release 4.0 at f626391). ``make worst-paths GRADE=1000``
-and ``GRADE=1100``, with ``BUILD=`` set to that run's build folder, summarized them. The whole
+final.def c6ebfe81...52984ae (run record Release 4.0 at f626391). ``make worst-paths-grades``,
+with ``BUILD=`` set to that run's build folder, summarized them, with both grades' slack where they
+differ, and ``make worst-paths GRADE=1000`` and ``GRADE=1100`` give the same paths. The whole
 runs with ``--record`` on the same final.def give the same paths, because their 24 path reports
 (setup and hold, both modes, three corners, both grades) are byte for byte those of the release
 run. As in release 3.0, the setup paths are the same at both grades and differ by the 91 ps of
