@@ -351,6 +351,7 @@ check-selftest: $(LAYOUT_DIR)/4_place.def $(LAYOUT_DIR)/5_cts.def
 	$(PYTHON) tests/compare_handoff_test.py
 	$(PYTHON) tests/handoff_manifest_test.py
 	$(PYTHON) tests/spare_list_test.py
+	$(PYTHON) tests/worst_paths_test.py
 	$(PYTHON) tests/check_floorplan_test.py --placed $(LAYOUT_DIR)/4_place.def --start $(LAYOUT_DIR)/3_scan_swap.def \
 		--chains $(LAYOUT_DIR)/5_cts.def
 	LAYOUT_DIR=$(LAYOUT_DIR) $(CHECK_TCL) -threads $(THREADS) tests/scan_order_test.tcl
@@ -390,13 +391,16 @@ signoff: $(SYNTH_DIR)/$(TOP).v $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds
 	done; \
 	exit $$status
 
-# Worst paths of the whole run, for the hand-off record
-TIMING_OUT := $(SIGNOFF_OUT)/timing
+# Worst paths of the grade's whole run, for the hand-off record: setup at SS and hold at FF and
+# SS, func and shift mode. BUILD= reads the run of another build folder.
 worst-paths:
-	$(PYTHON) scripts/worst_paths.py $(TIMING_OUT)/func/SS/setup.rpt --count 5
-	$(PYTHON) scripts/worst_paths.py $(TIMING_OUT)/shift/SS/setup.rpt --count 1
-	$(PYTHON) scripts/worst_paths.py $(TIMING_OUT)/func/FF/hold.rpt --count 5
-	$(PYTHON) scripts/worst_paths.py $(TIMING_OUT)/shift/FF/hold.rpt --count 1
+	$(PYTHON) scripts/worst_paths.py --run $(SIGNOFF_OUT)
+
+# Both grades' runs side by side, as the record gives them: the paths that both grades share
+# print once with each grade's slack
+.PHONY: worst-paths-grades
+worst-paths-grades:
+	$(PYTHON) scripts/worst_paths.py $(foreach grade,$(GRADES),--run $(call signoff_out,$(grade)))
 
 # Worst setup slack of each path class at a layout stage as it stands (STAGE=4_place or 5_cts),
 # with the stage's own wire estimate
