@@ -118,13 +118,17 @@ eco_round second {
 # Sign-off's extraction gives a long run on M6 and M7 about 7% more capacitance than ours (6.58
 # against 6.15 fF on 43 um of M7 from a pixel input's port buffer, 64.5 ps of slew there against
 # 60.7 ps here). The slew margin can't cover that without slowing short nets too: 27% took 34 ps
-# of setup. So a buffer that drives such a run is sized up where its slew, with the gap added,
-# comes within 2 ps of the release bar. Port buffers are among them, and no repair sizes those.
+# of setup. So the driver of such a run is made stronger where its slew, with the gap added,
+# comes within 2 ps of the release bar. A buffer or an inverter takes the next size, a logic
+# gate the next drive of its own function, and a gate or flop that has none gets a buffer beside
+# it. An SRAM output keeps its fixed drive, and is listed.
 set upper_layers {M6 M7}
 set upper_run_length 20.0
 set upper_gap 0.07
 set upper_slew_target 64.7
 set buffer_ladder {BUFx2 BUFx4f BUFx6f BUFx8 BUFx12f}
+set inverter_ladder {INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
+set upper_run_buffer BUFx4f_ASAP7_75t_R
 
 proc upper_run {net} {
   global upper_layers
@@ -159,12 +163,53 @@ proc upper_run {net} {
   return [expr {$length / $dbu}]
 }
 
-proc size_long_run_drivers {} {
-  global upper_run_length upper_gap upper_slew_target buffer_ladder
+# Next drive of a master's own function in its Vt, or "" where there is none
+proc stronger_master {master} {
+  global buffer_ladder inverter_ladder dont_use
+  if {![regexp {^([A-Z0-9]+?)(x[0-9p]+f?)(_ASAP7_75t_[A-Z]+)$} $master -> function drive suffix]} {
+    return ""
+  }
+  foreach ladder [list $buffer_ladder $inverter_ladder] {
+    set step [lsearch -exact $ladder $function$drive]
+    if {$step >= 0} {
+      return [expr {$step + 1 < [llength $ladder] ? "[lindex $ladder [expr {$step + 1}]]$suffix" : ""}]
+    }
+  }
+  set strength [string map {p . f ""} [string range $drive 1 end]]
+  set best ""
+  set best_strength 0
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      set name [$candidate getName]
+      if {![regexp "^${function}x(\[0-9p\]+f?)${suffix}\$" $name -> other]} {
+        continue
+      }
+      set barred 0
+      foreach pattern $dont_use {
+        if {[string match $pattern $name]} {
+          set barred 1
+        }
+      }
+      if {$barred} {
+        continue
+      }
+      set other_strength [string map {p . f ""} $other]
+      if {$other_strength > $strength && ($best eq "" || $other_strength < $best_strength)} {
+        set best $name
+        set best_strength $other_strength
+      }
+    }
+  }
+  return $best
+}
+
+proc strengthen_long_run_drivers {} {
+  global upper_run_length upper_gap upper_slew_target upper_run_buffer
   set block [ord::get_db_block]
   set db [ord::get_db]
   set dbu [$block getDbUnitsPerMicron]
   set sized 0
+  set buffered 0
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
       continue
@@ -180,8 +225,7 @@ proc size_long_run_drivers {} {
     set driver ""
     set slew 0.0
     foreach iterm [$net getITerms] {
-      set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-      set pin [get_pins $pin_name]
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
       if {[$iterm isOutputSignal]} {
         set driver [$iterm getInst]
       }
@@ -191,24 +235,32 @@ proc size_long_run_drivers {} {
       continue
     }
     set master [[$driver getMaster] getName]
-    if {![regexp {^(BUFx[0-9]+f?)(_ASAP7_75t_[A-Z]+)$} $master -> size suffix]} {
-      puts [format "Long run %s: %.1f um on M6 and M7, %.1f ps, driver %s left as it is" [$net getName] $run $slew $master]
+    set line [format "Long run %s: %.1f um on M6 and M7, %.1f ps," [$net getName] $run $slew]
+    if {[[$driver getMaster] isBlock]} {
+      puts "$line driver $master is an SRAM, left as it is"
       continue
     }
-    set step [lsearch -exact $buffer_ladder $size]
-    if {$step < 0 || $step == [llength $buffer_ladder] - 1} {
-      continue
+    set bigger [stronger_master $master]
+    if {$bigger ne ""} {
+      $driver swapMaster [$db findMaster $bigger]
+      incr sized
+      puts "$line $master to $bigger"
+    } elseif {![regexp {^(BUF|HB|INV|CKINV)} $master]} {
+      set center_x [expr {([[$driver getBBox] xMin] + [[$driver getBBox] xMax]) / 2.0 / $dbu}]
+      set center_y [expr {([[$driver getBBox] yMin] + [[$driver getBBox] yMax]) / 2.0 / $dbu}]
+      insert_buffer -buffer_cell $upper_run_buffer -net [$net getName] -buffer_name long_run \
+        -location [list $center_x $center_y]
+      incr buffered
+      puts "$line $master has no stronger drive, buffered beside it"
+    } else {
+      puts "$line $master is the largest of its kind, left as it is"
     }
-    set bigger [lindex $buffer_ladder [expr {$step + 1}]]$suffix
-    $driver swapMaster [$db findMaster $bigger]
-    incr sized
-    puts [format "Long run %s: %.1f um on M6 and M7, %.1f ps, %s to %s" [$net getName] $run $slew $master $bigger]
   }
-  puts "Long runs: $sized drivers sized up"
+  puts "Long runs: $sized drivers sized up, $buffered buffered"
 }
 
 eco_round long_runs {
-  size_long_run_drivers
+  strengthen_long_run_drivers
   repair_hold $eco_hold_margin
 }
 

@@ -105,6 +105,43 @@ buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin_placed -cap_margin $cap_margin
 detailed_placement
+
+# Drivers of long nets
+# A logic gate with a far load is placed among its inputs, and the slew repair buffers its net
+# as far from it as the slew limit allows. Bank 6's ce_in gate (an AO21x2) was left driving 41 um
+# of M6 and M7 that way, which sign-off's extraction read at 62.2 ps, 11% over ours. A net that
+# is still long after the slew repair gets a buffer beside its driver, which the repairs below
+# size for the run.
+set long_net_length 30.0
+set long_net_loads 4
+set long_net_buffer BUFx4f_ASAP7_75t_R
+set long_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set iterms [$net getITerms]
+  set box [$net getTermBBox]
+  if {[llength $iterms] > $long_net_loads + 1 || [$box dx] + [$box dy] < $long_net_length * $dbu} {
+    continue
+  }
+  foreach iterm $iterms {
+    if {[$iterm isOutputSignal]} {
+      set master [[$iterm getInst] getMaster]
+      if {![$master isBlock] && ![regexp {^(BUF|HB|INV|CKINV|DFF|SDF|DHL|DLL|ICG)} [$master getName]]} {
+        lappend long_nets [list [$net getName] [inst_center [$iterm getInst]]]
+      }
+    }
+  }
+}
+foreach entry $long_nets {
+  lassign $entry name center
+  lassign $center x y
+  insert_buffer -buffer_cell $long_net_buffer -net $name -buffer_name long_drive \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+puts "Long nets buffered at their driver: [llength $long_nets]"
+
 estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
