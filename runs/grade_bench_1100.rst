@@ -203,7 +203,7 @@ grade's run is at that same beat 298, which the 1.0 GHz cases check too, so
 the catch that sign-off records does not show that the grade's exact check
 of the rest of the line catches anything. The 213 later wrong pixels are
 there only in the grade's run. A fault that changes only pixels after the
-cut point is still wanted.
+cut point was still wanted at release 4.0 (see the next section).
 
 Both faults are in tests/faults and signoff/fpn_corrector_1100.toml, each
 naming the grade's run that must fail. The faults run
@@ -217,5 +217,189 @@ naming the grade's run that must fail. The faults run
       after: ERROR pixel 4804.2 ns, cycle 5279: frame 1 line 2 beat 298 mode 2: ...
 
 Its clean copy passed the bench 17 of 17. The grade's missing_resets run
-has no fault of its own. The flush fault fails it too, but no candidate was
-found that fails it while the 1.0 GHz cases pass.
+had no fault of its own at release 4.0. The flush fault fails it too, but
+no candidate was found that fails it while the 1.0 GHz cases pass.
+
+Planted faults after the cut point (release 4.1)
+================================================
+
+The flush fault shows that the grade's cases catch a fabric reset that
+reaches the decoders, but its first wrong pixel is at a beat that the
+1.0 GHz case checks too. We looked for faults that only the grade's exact
+check of the rest of the line can see, one for fabric_reset and one for
+missing_resets.
+
+A fabric reset asserts fill_core_rst, which resets the core side of the
+fill and nothing else: the FIFO's read side, the beat register, the block
+state, and the queue's write and publish pointers, which go back to the
+take pointer while the ring's write start goes back to the first forgotten
+block. The take and release pointers and the done flags of taken blocks
+reset only with the core, and so do the store, the decoders, their FIFOs,
+the lanes and frame control. So the line in progress keeps its map
+because its block stays reserved in the ring and nothing on its read path
+sees the fill's reset. The resent frame-marked block comes only after the
+source has finished the block it was sending, and its group k reaches the
+ring about 10k ns after its first beat, later than the decoders read word
+k of the line in progress in any of these cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 24 24
+
+   * - Case
+     - Fabric reset
+     - 1.0 GHz case checks exactly
+     - 1.1 GHz case checks exactly
+   * - fabric_reset
+     - 40 ns at beat 300 of frame 1 line 2
+     - beats 0 to 298
+     - the whole line
+   * - reset_min
+     - 5 ns at beat 100 of frame 2 line 1
+     - beats 0 to 98
+     - the whole line
+   * - missing_resets
+     - two of 20 ns, at beat 300 (1.0 GHz) or 100 (1.1 GHz), the first
+       with correction off and the second in frame 10 line 1 with it on
+     - beats 0 to 298
+     - the whole line
+
+Beyond the cut point the 1.0 GHz cases check only latency and flags, but
+the 1.0 GHz missing_resets case reads STATUS and UNDERRUN_COUNT after each
+of its fabric resets. The decoders run with correction off too, so a fault
+that makes any decoder miss a pop after a fabric reset fails that case.
+A fault passes every 1.0 GHz run only if it changes map values without a
+miss, and only from beat 299 of fabric_reset's line on.
+
+Each candidate below brings fill_core_rst to the named register or port
+(through a new port of the lane slice and decoder, or of the store, where
+it does not reach them). We built each once in a scratch copy of the
+sources with the bench check's simulator options and the behavioural
+clock gate model that sign-off uses, and ran the twelve cases of both
+grades with the plusargs and periods of the two configurations. The
+baseline at 3948cfc passed all 24 runs. A beat is the first wrong pixel of
+the run's fabric reset line, and the count is its wrong pixels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Fill reset reaches
+     - 1.0 GHz cases
+     - 1.1 GHz cases
+   * - the lanes' pop (no pop while in reset)
+     - fabric_reset (beat 297), reset_min (beat 97) and missing_resets
+       (beat 297) fail
+     - fabric_reset (beat 297, 215), reset_min (beat 97, 415) and
+       missing_resets (beat 97, 415) fail
+   * - the decoders' start
+     - fabric_reset (beat 298), reset_min (beat 98) and missing_resets
+       (one pixel, 7 reads) fail, as the flush does
+     - fabric_reset (beat 298, 214), reset_min (beat 98, 414) and
+       missing_resets (414, 7 reads) fail
+   * - the store's request registers
+     - fabric_reset, reset_min and missing_resets fail in the next frame,
+       missing_resets also on 9 reads
+     - fabric_reset (beat 329), reset_min (beat 126) and missing_resets
+       (9 reads) fail
+   * - the store's slot counter, which only the fill reads
+     - reset_min fails (2,005 pixels of later frames)
+     - reset_min and missing_resets fail in later frames
+   * - the store's read data registers
+     - missing_resets fails on 7 reads (UNDERRUN after the first fabric
+       reset)
+     - fabric_reset (beat 324, 188), reset_min (beat 126, 386) and
+       missing_resets (386, 7 reads) fail
+   * - the store's read row registers
+     - missing_resets fails on 7 reads
+     - fabric_reset (beat 331, 181), reset_min (beat 126, 386) and
+       missing_resets (386, 7 reads) fail
+   * - the decoders' stale read count (reads in flight dropped)
+     - missing_resets fails on 7 reads
+     - fabric_reset (beat 321, 191), reset_min (beat 126, 386) and
+       missing_resets (389, 7 reads) fail
+   * - the decoders' word queue (emptied)
+     - missing_resets fails on 7 reads
+     - fabric_reset (beat 305, 207), reset_min (beat 106, 406) and
+       missing_resets (406, 7 reads) fail
+   * - the decoders' count of words to read (cleared)
+     - all pass
+     - fabric_reset (beat 333, 179), reset_min (beat 136, 376) and
+       missing_resets (beat 136, 376) fail
+   * - the decoders' Rice parameter (cleared, kept)
+     - all pass
+     - fabric_reset (beat 304, 208), reset_min (beat 105, 407) and
+       missing_resets (beat 105, 407) fail
+   * - the decoders' bit position (cleared, kept)
+     - all pass
+     - fabric_reset (beat 305, 207), reset_min (beat 106, 406) and
+       missing_resets (beat 106, 406) fail
+   * - the ring's write start, moved onto the oldest taken block
+     - all pass
+     - all pass
+   * - the same, with ring space counted over queued blocks only
+     - all pass
+     - all pass
+
+With the write start on the taken block, the resent block waits for its
+release, since the ring space check still counts the taken block. With
+that check also blind to it, the resent block overwrites the line in
+progress from its first group, and this passes everywhere because the
+writes come too late, as worked out above.
+
+Three candidates change the line in progress without a miss. We kept two
+of them, each a register of the decoder that a designer could give the
+fill's reset in the belief that decoding restarts with the map stream.
+With a cleared Rice parameter the rest of the line decodes with k = 0, and
+with a cleared bit position the decoders decode again from the start of
+the queue word they were in. Both stay inside the line, since every line
+end empties the decoders. Each is a patch in tests/faults and a [[fault]]
+entry of signoff/fpn_corrector_1100.toml. The Rice parameter fault names
+the grade's fabric_reset run, whose first wrong pixel is beat 304, five
+beats after the cut point. The bit position fault names the grade's
+missing_resets run, whose first wrong pixel is beat 106 of frame 10 line 1.
+The 1.0 GHz case checks that beat exactly too, but before its own reset at
+beat 300 of the line.
+
+``signoff run --only lock,design,bench`` of each configuration, on a
+scratch copy of the project at 3948cfc with the fault applied (4 threads,
+17 to 19 s each), gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Fault
+     - signoff/fpn_corrector.toml
+     - signoff/fpn_corrector_1100.toml
+   * - Rice parameter
+     - bench 17 of 17, SIGNOFF PARTIAL
+     - bench 14 of 17 (fabric_reset, reset_min, missing_resets), SIGNOFF
+       FAIL
+   * - bit position
+     - bench 17 of 17, SIGNOFF PARTIAL
+     - bench 14 of 17 (the same three runs), SIGNOFF FAIL
+
+The faults run (``signoff run signoff/fpn_corrector_1100.toml --only
+faults`` at 713a76a, 4 threads, 1 min 43 s) gave::
+
+    PASS  faults       4 of 4 items passed, 102 s
+    flush_on_fabric_reset: caught by bench:run/test=fabric_reset,cases=cases_1100,...: BENCH FAIL,
+      after: ERROR pixel 4804.2 ns, cycle 5279: frame 1 line 2 beat 298 mode 2: ...
+    fill_pointer_sync_doubled: caught by bench:run/test=blocks,cases=cases_1100,...: BENCH FAIL,
+      after: ERROR map 18311.4 ns: block 23 (line10) completed after its deadline, pixel event 29
+    rice_parameter_fill_reset: caught by bench:run/test=fabric_reset,cases=cases_1100,...: BENCH FAIL,
+      after: ERROR pixel 4809.7 ns, cycle 5285: frame 1 line 2 beat 304 mode 2: ...
+    bit_position_fill_reset: caught by bench:run/test=missing_resets,cases=cases_1100,...: BENCH FAIL,
+      after: ERROR pixel 20773.8 ns, cycle 22828: frame 10 line 1 beat 106 mode 2: lane 2 expected 5305 got 5302;
+
+Its clean copy passed the bench 17 of 17, and each new fault failed 3 of
+its 17 items.
+
+Every fault we found that passes at 1.0 GHz fails all three of the grade's
+exact checks after a fabric reset, so none is caught by missing_resets
+alone. Beyond its exact check, missing_resets changes only the time of its
+resets, which leaves the source 956 ns before its deadline where the
+1.0 GHz case leaves 852 ns. A fault that delays the resent block therefore
+fails the 1.0 GHz case first, and an overwrite of the taken block never
+reaches the decoders, as the last two candidates show.

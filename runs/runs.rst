@@ -478,3 +478,21 @@ the stage reached. The record of each run is the file named in the last column.
      - 0 R, 0 D
      - 11,896
      - release_4_0.rst, handoff_4_0.rst
+   * - release 4.1 planted fault trials after a fabric reset on scratch copies of the RTL at 3948cfc (13 candidates, the twelve cases of both grades each), then the bench of both configurations on copies with each kept fault: 1.0 GHz bench 17 of 17 with either, 1.1 GHz 14 of 17 (fabric_reset, reset_min and missing_resets fail)
+     - bench
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - grade_bench_1100.rst
+   * - release 4.1 faults run of the 1.1 GHz configuration at 713a76a (1 min 43 s): 4 of 4, the Rice parameter fault caught by fabric_reset at beat 304 and the bit position fault by missing_resets at beat 106, clean copy's bench 17 of 17
+     - faults
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - grade_bench_1100.rst
