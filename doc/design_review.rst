@@ -701,14 +701,14 @@ grid and IR drop checks that DR-9 also names passed in the release 1.0 run
      - low
      - make regmap writes every case of both grades, sign-off's rebuilt
        check compares all of them in both configurations, and CI's two
-       bench runs include that check. Two planted faults of the grade's
+       bench runs include that check. Planted faults of the grade's
        configuration cover its cases. Doubled pointer synchronizers in the
        fill FIFO fail the grade's blocks run while every 1.0 GHz run
        passes, and decoders flushed by a fabric reset fail its
        fabric_reset run, first at beat 298, which the 1.0 GHz case checks
-       too. No fault shows the grade's exact check of the rest of the line
-       at work (R5-13), and the grade's missing_resets change has no fault
-       of its own.
+       too. Two more, in the decoders, show the grade's exact check of the
+       rest of the line at work in its fabric_reset and missing_resets
+       runs (R5-13).
      - sign-off rebuilt, make ci, sign-off faults of the grade
    * - R5-1
      - The decoder's output register is gone, so ten values of a line are
@@ -836,9 +836,16 @@ grid and IR drop checks that DR-9 also names passed in the release 1.0 run
        GHz case checks too, so no fault shows the grade's exact check of
        the rest of a line after a fabric reset at work.
      - low
-     - The configuration's comment and the grade's record say so. A fault
-       that changes only pixels after the cut point is still wanted (open).
-     - faults check of the 1.1 GHz run
+     - Two planted faults of the grade's configuration corrupt only the
+       rest of the line after a fabric reset and pass every 1.0 GHz run.
+       A Rice parameter that the fill's reset clears is caught by the
+       grade's fabric_reset run at beat 304, after the cut point, and a bit
+       position that it clears by the grade's missing_resets run at beat
+       106. Both fail the grade's reset_min run too, and no fault was found
+       that missing_resets alone catches.
+     - faults check of the 1.1 GHz run (4 of 4 at 713a76a), *The 1.1 GHz
+       grade's bench at its clocks*, Planted faults after the cut point
+       (release 4.1)
    * - R5-14
      - fabric_clk has 84.3% and reg_clk 88.0% of their trunk wire on M6 and
        M7, under 90%, where release 3.0 had each clock above it. The own
