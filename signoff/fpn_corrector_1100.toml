@@ -150,13 +150,15 @@ patch = "tests/faults/flush_on_fabric_reset.patch"
 fails = "bench:run/test=fabric_reset,cases=cases_1100,fabric_period_ns=1.25,reg_period_ns=10"
 
 # A Rice parameter that the fill's reset clears leaves the rest of the line in progress decoded with
-# k = 0, from beat 304. The grade's fabric_reset run must catch it after the cut point, and the 1.0 GHz cases pass.
+# k = 0, from beat 304. The grade's fabric_reset run must catch it after the cut point, and the
+# 1.0 GHz cases pass.
 [[fault]]
 patch = "tests/faults/rice_parameter_fill_reset.patch"
 fails = "bench:run/test=fabric_reset,cases=cases_1100,fabric_period_ns=1.25,reg_period_ns=10"
 
-# A bit position that the fill's reset clears makes the decoders lose their place in the line in progress.
-# The grade's missing_resets run must catch it after its fabric reset at beat 100, and the 1.0 GHz cases pass.
+# A bit position that the fill's reset clears makes the decoders lose their place in the line in
+# progress. The grade's missing_resets run must catch it after its fabric reset at beat 100, and the
+# 1.0 GHz cases pass.
 [[fault]]
 patch = "tests/faults/bit_position_fill_reset.patch"
 fails = "bench:run/test=missing_resets,cases=cases_1100,fabric_period_ns=1.25,reg_period_ns=10"
