@@ -843,7 +843,7 @@ grid and IR drop checks that DR-9 also names passed in the release 1.0 run
        position that it clears by the grade's missing_resets run at beat
        106. Both fail the grade's reset_min run too, and no fault was found
        that missing_resets alone catches.
-     - faults check of the 1.1 GHz run (4 of 4 at 713a76a), *The 1.1 GHz
+     - faults check of the 1.1 GHz run (4 of 4 at 4e5980a), *The 1.1 GHz
        grade's bench at its clocks*, Planted faults after the cut point
        (release 4.1)
    * - R5-14

@@ -394,7 +394,8 @@ faults`` at 713a76a, 4 threads, 1 min 43 s) gave::
       after: ERROR pixel 20773.8 ns, cycle 22828: frame 10 line 1 beat 106 mode 2: lane 2 expected 5305 got 5302;
 
 Its clean copy passed the bench 17 of 17, and each new fault failed 3 of
-its 17 items.
+its 17 items. After the new entries' comments were wrapped, the same run at
+4e5980a (1 min 44 s) gave the same lines, faults 4 of 4 in 103 s.
 
 Every fault we found that passes at 1.0 GHz fails all three of the grade's
 exact checks after a fabric reset, so none is caught by missing_resets

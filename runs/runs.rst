@@ -487,7 +487,7 @@ the stage reached. The record of each run is the file named in the last column.
      - n/a
      - n/a
      - grade_bench_1100.rst
-   * - release 4.1 faults run of the 1.1 GHz configuration at 713a76a (1 min 43 s): 4 of 4, the Rice parameter fault caught by fabric_reset at beat 304 and the bit position fault by missing_resets at beat 106, clean copy's bench 17 of 17
+   * - release 4.1 faults runs of the 1.1 GHz configuration at 713a76a and, with the comments wrapped, 4e5980a (1 min 43 s and 1 min 44 s): 4 of 4 each, the Rice parameter fault caught by fabric_reset at beat 304 and the bit position fault by missing_resets at beat 106, clean copy's bench 17 of 17
      - faults
      - n/a
      - n/a
