@@ -496,3 +496,30 @@ the stage reached. The record of each run is the file named in the last column.
      - n/a
      - n/a
      - grade_bench_1100.rst
+   * - release 4.1 trial: clock trunk nets held to M6 and M7 in detailed routing and the ECO round, on release 4.0's placement and tree (5_cts.def the same, final.def 0fb2e900...): fabric_clk 98.1%, reg_clk 99.2%, core_clk 99.4% on M6 and M7
+     - layout (flow timing)
+     - +26.5 (ECO round)
+     - 0
+     - +15.0 (ECO round)
+     - 0
+     - 0 R
+     - 20,484 with the SRAMs (flow)
+     - clock_layers_4_1.rst
+   * - release 4.1 trial: driver buffers on long gate-driven nets before placement's first slew repair (140 nets), with the clock layer hold; hold cells 2,450; data slew 64.9 ps
+     - sign-off, slack and electrical only
+     - +39.0 at 1.1 GHz
+     - 0
+     - +13.5
+     - 0
+     - 0 R
+     - 20,494 with the SRAMs (flow)
+     - long_runs_4_1.rst
+   * - release 4.1 candidate (layout at 7c3d609, final.def 13442775...): driver buffers on long gate-driven nets after placement's first slew repair (39 nets), with the clock layer hold; hold cells 2,249; data slew 64.4 ps; make slew-gap largest gap 5.29 ps
+     - sign-off, slack and electrical only
+     - +37.0 at 1.1 GHz
+     - 0
+     - +13.5
+     - 0
+     - 0 R
+     - 20,483 with the SRAMs (flow)
+     - long_runs_4_1.rst, clock_layers_4_1.rst
