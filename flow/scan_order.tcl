@@ -168,17 +168,31 @@ proc nearest_walk {entries position} {
   return [list $walk $position]
 }
 
-# Cost of the hop between two places of a chain, where index -1 is the scan_in side and the
-# chain's length the scan_out side. Each unit beyond the limit counts five times.
+# Cost of a hop, from a place {x y leaf} or a port's {x y} to another. Each unit beyond the
+# limit counts five times. A hop across leaves whose capture leaf is clocked later than its
+# launch leaf adds skew_cost for each ps, because such a hop is the one that needs hold cells.
+proc pair_cost {from to limit} {
+  global leaf_arrival skew_cost
+  lassign $from ax ay from_leaf
+  lassign $to bx by to_leaf
+  set length [expr {abs($ax - $bx) + abs($ay - $by)}]
+  set cost [expr {$length > $limit ? 5 * $length - 4 * $limit : $length}]
+  if {$skew_cost > 0 && $from_leaf ne "" && $to_leaf ne "" && $from_leaf ne $to_leaf} {
+    set late [expr {[dict get $leaf_arrival $to_leaf] - [dict get $leaf_arrival $from_leaf]}]
+    if {$late > 0} {
+      set cost [expr {$cost + $late * $skew_cost}]
+    }
+  }
+  return $cost
+}
+
+# The same between two places of a chain, where index -1 is the scan_in side and the chain's
+# length the scan_out side
 proc hop_cost {walk from to start end limit} {
   set count [llength $walk]
-  lassign [expr {$from < 0 ? $start : $from >= $count ? $end : [lrange [lindex $walk $from] 1 2]}] ax ay
-  lassign [expr {$to < 0 ? $start : $to >= $count ? $end : [lrange [lindex $walk $to] 1 2]}] bx by
-  set length [expr {abs($ax - $bx) + abs($ay - $by)}]
-  if {$length > $limit} {
-    return [expr {5 * $length - 4 * $limit}]
-  }
-  return $length
+  set a [expr {$from < 0 ? $start : $from >= $count ? $end : [lrange [lindex $walk $from] 1 3]}]
+  set b [expr {$to < 0 ? $start : $to >= $count ? $end : [lrange [lindex $walk $to] 1 3]}]
+  return [pair_cost $a $b $limit]
 }
 
 proc leaf_runs {walk} {
@@ -253,6 +267,15 @@ proc polish_chain {walk start end limit} {
         set j [lindex $runs $b 1]
         set old [expr {[hop_cost $walk [expr {$i - 1}] $i $start $end $limit] + [hop_cost $walk $j [expr {$j + 1}] $start $end $limit]}]
         set new [expr {[hop_cost $walk [expr {$i - 1}] $j $start $end $limit] + [hop_cost $walk $i [expr {$j + 1}] $start $end $limit]}]
+
+        # Hops between the runs turn round too
+        for {set r $a} {$r < $b} {incr r} {
+          set k [lindex $runs $r 1]
+          set first [lrange [lindex $walk $k] 1 3]
+          set second [lrange [lindex $walk [expr {$k + 1}]] 1 3]
+          set old [expr {$old + [pair_cost $first $second $limit]}]
+          set new [expr {$new + [pair_cost $second $first $limit]}]
+        }
         if {$new < $old} {
           set walk [reverse_range $walk $i $j]
           set runs [leaf_runs $walk]
@@ -267,6 +290,60 @@ proc polish_chain {walk start end limit} {
     }
   }
   return $walk
+}
+
+# The clock net that feeds a leaf's buffer or gate
+proc parent_net {net} {
+  set driver [net_driver $net]
+  if {$driver eq "NULL" || [is_port $driver]} {
+    return $net
+  }
+  foreach name {CLK A} {
+    set iterm [[$driver getInst] findITerm $name]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return $net
+}
+
+# Leaves of one leg of a loop, {key row leaf x y count} each, along x in the given direction
+# (1 or -1). Leaves of one parent net go together, at their mean x, so that most hops across
+# leaves join two leaves of one parent.
+proc leg_order {items direction} {
+  set groups [dict create]
+  foreach item $items {
+    dict lappend groups [parent_net [lindex $item 2]] $item
+  }
+  set keyed {}
+  dict for {parent members} $groups {
+    set sum 0
+    set count 0
+    foreach item $members {
+      incr sum [expr {[lindex $item 3] * [lindex $item 5]}]
+      incr count [lindex $item 5]
+    }
+    foreach item $members {
+      lappend keyed [list [expr {$direction * ($sum / $count)}] [expr {$direction * [lindex $item 3]}] $item]
+    }
+  }
+  return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
+}
+
+# Hops across leaves whose capture leaf is clocked more than 2 ps after the launch leaf
+proc later_hops {flops arrivals} {
+  if {[dict size $arrivals] == 0} {
+    return 0
+  }
+  set later 0
+  foreach launch [lrange $flops 0 end-1] capture [lrange $flops 1 end] {
+    set from [[$launch findITerm CLK] getNet]
+    set to [[$capture findITerm CLK] getNet]
+    if {$from ne $to && [dict get $arrivals $to] - [dict get $arrivals $from] > 2} {
+      incr later
+    }
+  }
+  return $later
 }
 
 # Port hops and hops over a length (um) of a chain, from its scan_in side to its scan_out side
@@ -360,6 +437,35 @@ set band [expr {round($scan_band_height * $dbu)}]
 # hops pass that length (um), which is about where a weak QN pin needs a slew buffer.
 set scan_chain_loops 1
 set scan_hop_limit 10.0
+
+# Clock arrival of each leaf
+# The polish also weighs the clock skew of each hop across leaves, at scan_skew_weight um for
+# each ps that the capture leaf is clocked after the launch leaf, by the early arrival of the
+# leaf's first flop. Without clocks (the scan order test reads no libraries) it is left out.
+set scan_skew_weight 3.0
+set leaf_arrival [dict create]
+set skew_cost 0
+if {$scan_hop_limit > 0 && $scan_skew_weight > 0} {
+  if {[llength [all_clocks]] == 0} {
+    puts "Scan order: no clocks are defined, so the order leaves clock skew out"
+  } else {
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    foreach entry $chains {
+      foreach flop [lindex $entry 0] {
+        set leaf [[$flop findITerm CLK] getNet]
+        if {![dict exists $leaf_arrival $leaf]} {
+          set arrival [get_property [sta::find_pin "[$flop getName]/CLK"] arrival_min_rise]
+          if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+            error "Flop [$flop getName] has no clock arrival ($arrival)"
+          }
+          dict set leaf_arrival $leaf $arrival
+        }
+      }
+    }
+    set skew_cost [expr {$scan_skew_weight * $dbu}]
+  }
+}
 set ends [dict create]
 dict for {root indexes} $domains {
   foreach chain $indexes {
@@ -414,8 +520,7 @@ dict for {root indexes} $domains {
         incr count [lindex $item 5]
         incr sum_x [expr {[lindex $item 3] * [lindex $item 5]}]
       }
-      set outward [expr {[lindex $position 0] <= $sum_x / max($count, 1) ? "-increasing" : "-decreasing"}]
-      set back [expr {$outward eq "-increasing" ? "-decreasing" : "-increasing"}]
+      set outward [expr {[lindex $position 0] <= $sum_x / max($count, 1) ? 1 : -1}]
       set lower {}
       set upper {}
       set done 0
@@ -427,7 +532,7 @@ dict for {root indexes} $domains {
         }
         incr done [lindex $item 5]
       }
-      foreach item [concat [lsort -integer $outward -index 3 $lower] [lsort -integer $back -index 3 $upper]] {
+      foreach item [concat [leg_order $lower $outward] [leg_order $upper [expr {-$outward}]]] {
         set entries [lmap flop [dict get $leaves [lindex $item 2]] {list $flop {*}[inst_centre $flop] [lindex $item 2]}]
         lassign [nearest_walk $entries $position] walk position
         lappend ordered {*}$walk
@@ -518,6 +623,8 @@ puts "Scan order: $dropped_nets nets left without loads taken out"
 # Each chain is walked again and must hold exactly the planned flops in order, with chain
 # lengths of a domain at most one apart.
 set hops 0
+set later_before 0
+set later_after 0
 set over_before 0
 set over_after 0
 set port_before 0.0
@@ -549,6 +656,8 @@ dict for {root indexes} $domains {
     lassign [long_hops $flops $start $end 10.0 $dbu] over port
     incr over_after $over
     set port_after [expr {$port_after + $port}]
+    incr later_before [later_hops [lindex $chains $chain 0] $leaf_arrival]
+    incr later_after [later_hops $flops $leaf_arrival]
     puts [format "Scan chain %2d: %-10s %5d flops, %5d hops within a leaf, %7.1f um" $chain $root \
       [llength $flops] $same $length]
   }
@@ -560,3 +669,6 @@ puts [format "Scan order: %d of %d hops within a leaf (%d before), hop length %.
   $same_after $hops $same_before $length_after $length_before]
 puts [format "Scan order: %d hops over 10 um (%d before), port hops %.1f um (%.1f um before)" \
   $over_after $over_before $port_after $port_before]
+if {$skew_cost > 0} {
+  puts "Scan order: $later_after hops across leaves clocked over 2 ps later at capture ($later_before before)"
+}
