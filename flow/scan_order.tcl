@@ -435,8 +435,11 @@ set band [expr {round($scan_band_height * $dbu)}]
 # whole domain and a chain can start 250 um from its scan_in port, where the tree stage then
 # buffers the port's wire. With scan_hop_limit above 0, each chain is then polished so that few
 # hops pass that length (um), which is about where a weak QN pin needs a slew buffer.
-set scan_chain_loops 1
-set scan_hop_limit 10.0
+# Both stay off. With them on, the tree stage inserted 125 slew buffers instead of 206, but the
+# final layout held 26 more hold cells and lost 2.2 ps of setup at SS, as the run record Scan
+# hops held short (release 4.1 trial) shows. Set them to 1 and 10.0 to take the loops and polish.
+set scan_chain_loops 0
+set scan_hop_limit 0
 
 # Clock arrival of each leaf
 # The polish also weighs the clock skew of each hop across leaves, at scan_skew_weight um for
