@@ -478,3 +478,30 @@ the stage reached. The record of each run is the file named in the last column.
      - 0 R, 0 D
      - 11,896
      - release_4_0.rst, handoff_4_0.rst
+   * - scan hops held short, first run (59ace6a): chains loop from their ports, walk polished with a cost on hops over 10 um; tree-stage slew buffers 126 (206), 65 on SI alone (117); hold cells 2,412 (164.3 um2) against 2,319; data slew 64.4 ps; layout 92 s, sign-off 334 s
+     - sign-off, slack and electrical only
+     - +38.5 at 1.1 GHz
+     - 0
+     - +13.0
+     - not reported
+     - 0 R
+     - 11,895
+     - scan_hops_4_1.rst
+   * - scan hops held short, second run (643d8f2): as the first, with a cost of 3 um for each ps that a hop's capture leaf is clocked late and leaves of one parent net together; tree-stage slew buffers 125, 63 on SI alone; hold cells 2,345 (160.2 um2); data slew 64.2 ps; shift setup +197.9 ps; layout 59 s, sign-off 301 s; not kept
+     - sign-off, slack and electrical only
+     - +35.5 at 1.1 GHz
+     - 0
+     - +13.3
+     - not reported
+     - 0 R
+     - 11,891
+     - scan_hops_4_1.rst
+   * - scan hops held short switched off (scan_chain_loops 0, scan_hop_limit 0): make cts route eco finish rebuilt release 4.0's 5_cts.def b80239a5... and final.def c6ebfe81... byte for byte, 64 s
+     - finish
+     - +26.75 (ECO round)
+     - 0
+     - +15.04 (ECO round)
+     - not reported
+     - 0 R
+     - 11,896
+     - scan_hops_4_1.rst
