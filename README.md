@@ -85,14 +85,18 @@ synthesis, place-and-route, simulation and equivalence tools named in
 [tools/README.rst](tools/README.rst), and OpenROAD, KLayout, Verilator and the ASAP7 platform of
 OpenROAD-flow-scripts.
 
-Quick start, from a clean checkout (`build/` may be a link to a larger disk; a build fills about 5 GB,
-and each whole run copies the project once for each planted fault, so leave room for five copies):
+Quick start, from a clean checkout (`build/` may be a link to a larger disk; a build fills about
+1.6 GB, and 8.1 GB after `make signoff`, whose copies of the project for the planted faults take
+2 GB of that):
 
-    make gds THREADS=8                          # synthesis and layout, about 5 minutes on 8 threads
+    make gds THREADS=8                          # synthesis and layout, under 4 minutes on 8 threads
     make check-floorplan check-spares picture   # floorplan and scan targets, spare list, pictures
     make signoff THREADS=8                      # both grades' whole sign-off runs and own checks
 
-Only a last line of SIGNOFF PASS is a sign-off. `make signoff` took 66 minutes on 8 threads. `make ci` is the test command, and `.ci/run` installs what it needs and calls it.
+Each grade's run prints its verdict line ahead of its own checks, and only SIGNOFF PASS there is a
+sign-off. `make signoff` took 48 minutes on 8 threads when the quick start was last run as written
+([runs/quick_start_4_1.rst](runs/quick_start_4_1.rst)). `make ci` is the test command, and
+`.ci/run` installs what it needs and calls it.
 
 | command | what it does |
 |---|---|
