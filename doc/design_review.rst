@@ -777,8 +777,13 @@ grid and IR drop checks that DR-9 also names passed in the release 1.0 run
      - medium
      - The record now says so. Kept, because the repair behind the tree
        changes 36 cells and sign-off gives the path +54.6 ps at 1.1 GHz.
-       Slew buffers are still placed without regard to slack (open).
-     - tree-stage log, whole runs of both grades (slack)
+       Slew buffers are still placed without regard to slack (open). In
+       release 4.1 a trial held the hops short (chains looped from their
+       ports, a cost on long hops and on late capture leaves): the tree
+       stage's slew buffers fell from 206 to 125, but hold cells rose by 26
+       and setup at 1.1 GHz fell by 2.2 ps, so it was not kept (open).
+     - tree-stage log, whole runs of both grades (slack), *Scan hops held
+       short (release 4.1 trial)*
    * - R5-8
      - The log excerpt of the final repair behind the tree ended before its
        final row and left out the 52 hold buffers that the same call
@@ -803,14 +808,19 @@ grid and IR drop checks that DR-9 also names passed in the release 1.0 run
        long-run step assumes, and the step sizes only buffers, not the
        AO21x2 that drives this net.
      - medium
-     - Open. The net is 4.4 ps under the release bar. make slew-gap on the
-       final layout, run after the review, gives a largest gap of 6.18 ps
-       between the flow's extraction and sign-off's over all data pins
-       above 50 ps (p99.9 3.40 ps), on this net's load. Sign-off's
-       extraction gives the median net 14% less capacitance than the
-       flow's, but long upper-layer runs more. The step's gap and its
-       choice of drivers stay as they are until a run exceeds the bar.
-     - make slew-gap on the final layout
+     - Fixed in release 4.1 at its cause. The gate sat among its inputs
+       by bank 7, 62 um from bank 6's ce_in pin, and placement's slew repair
+       buffered the net as far from it as the limit allowed. Placement now
+       puts a buffer beside the driving gate of every net of up to four
+       loads and 30 um, after its slew repair (39 nets), and the ECO's
+       long-run step strengthens any driver (next drive of its function,
+       else a buffer beside it; SRAM outputs are listed). On the candidate
+       the worst long run reads 57.6 ps at sign-off and the largest slew-gap
+       figure is 5.29 ps (6.18 before). The step's 7% gap is unchanged, and
+       four long runs with close pins are not looked at (open, 41 ps at
+       most).
+     - make slew-gap on the final layout, *Long upper-layer runs, release
+       4.1*
    * - R5-11
      - No record of the hand-off comparison was committed, the committed
        manifest was release 2.1's, the set was built from a checkout with
@@ -851,8 +861,13 @@ grid and IR drop checks that DR-9 also names passed in the release 1.0 run
        M7, under 90%, where release 3.0 had each clock above it. The own
        check judges the pooled share (96.9%).
      - low
-     - Open. The own check reads the target over all trunk wire, and the
-       plan (Floorplan) puts core_clk's trunks on M6 and M7 and gives
-       fabric_clk and reg_clk local trees. The hand-off record gives each
-       clock's share.
-     - own clock-layer check
+     - Fixed in release 4.1. The off-layer wire was runs between close
+       pins that the detailed router took to M4 and M5 beside M7 guides,
+       nets of one or two gcells on M2 and M3, and pin access. The route
+       stage and the ECO round now hold every trunk net to M6 and M7 in the
+       detailed route too, and the own check fails when any clock alone is
+       under 90% (its self-test has a layout with reg_clk alone under).
+       fabric_clk has 98.3%, reg_clk 99.3% and core_clk 99.3% on the
+       candidate.
+     - own clock-layer check and its self-test, *Clock trunks on M6 and M7,
+       release 4.1*
