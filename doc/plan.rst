@@ -769,9 +769,10 @@ the corner buses keep most of those tracks.
 
 The core_clk root sits at the reentrant corner, close to the centroid of the
 L. Its trunks run north, west and east on M6 and M7 under a non-default rule,
-and at least 90% of the clock wire above the leaf buffers stays on those
+and at least 90% of each clock's wire above its leaf buffers stays on those
 layers. Leaves use M2 to M5. fabric_clk and reg_clk serve small regions at
-the west edge and get local trees.
+the west edge and get local trees, whose trunks are held to M6 and M7 as
+well.
 
 Timing and power budget
 =======================
@@ -1889,3 +1890,31 @@ from a fresh clone rebuilt that layout byte for byte (final.def
 c6ebfe81...) and gave SIGNOFF PASS in both configurations at the release
 bars (runs/release_4_0.rst). The open items are the design review's R5-1,
 R5-5, R5-7, R5-10, R5-13 and R5-14.
+
+Release 4.1
+===========
+
+Release 4.1 is a layout revision of release 4.0 from the same RTL (frozen
+at fc79cf9), with the same outline, pin groups, scan chains by clock,
+bench, cases and limits. It answers three points of release 4.0's layout
+that chip integration would question.
+
+* fabric_clk and reg_clk had 84.3% and 88.0% of their trunk wire on M6 and
+  M7 alone, under the 90% that the specification asks of the clock wire,
+  because the detailed router took runs between close pins down to M4 and
+  M5. The route stage and the ECO round now hold every trunk net to M6 and
+  M7 in both routers, and the own check judges each clock alone (run record
+  Clock trunks on M6 and M7, release 4.1).
+* A logic gate drove 41 um of M7 to bank 6's chip enable, because the placer
+  put it among its inputs and the slew repair buffered the net far from it.
+  Placement now buffers such nets beside their driver, and the ECO's
+  long-run step strengthens any kind of driver (run record Long upper-layer
+  runs, release 4.1).
+* The worst paths of the released layouts are on record
+  (runs/worst_paths.rst, Release 4.0 and Release 4.1).
+
+A trial that held the scan hops short saved 81 of the tree stage's slew
+buffers but cost hold cells and setup, so the scan order stays release
+4.0's (run record Scan hops held short (release 4.1 trial)). Two planted
+faults of the 1.1 GHz grade now change only the pixels after a fabric
+reset's cut point (run record The 1.1 GHz grade's bench at its clocks).
