@@ -12,6 +12,50 @@ timing views carry the aged derates. What the ports do is specified in
 *fpn_corrector plan*. These notes give what the chip needs to place, power,
 time and test the block.
 
+Release 4.1 notice
+==================
+
+Release 4.1 is a layout revision of release 4.0 from the same RTL, so the
+function, ports, registers, latency (10 core_clk cycles), throughput and ID
+(0x4650_4E03) are release 4.0's. Release 4.1 is commit 6d17564, whose
+release run built final.def 13442775... and signed it off in both grades
+at the release bars (run record *Release 4.1 at 6d17564*). The LEF is the
+same as release 4.0's (size, pins and obstructions), so the chip's
+floorplan, pin routing and supply connections stay. The chip must take the
+new views and redo what depends on them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - View
+     - What the chip redoes
+   * - GDS
+     - merge the new GDS and run the chip's DRC and LVS again
+   * - netlist, SPEF
+     - take the new netlist and SPEF files for flat timing, power and
+       equivalence; 39 driver buffers were added and the trees, hold cells
+       and slew buffers changed
+   * - Liberty, both grades, every corner
+     - time the chip again with the new models; pins and arcs are the same,
+       and the port budgets moved by up to 35.7 ps (run record *Hand-off
+       set of release 4.1 against release 4.0*)
+   * - scan chains
+     - the same ports, clocks and lengths, but 4,311 of the 14,426 hops
+       changed with the new tree, so the test patterns must be generated
+       again from release 4.1's netlist
+   * - spare list
+     - the same 902 gates at new places, for any later metal-only ECO
+   * - SDCs, register map
+     - unchanged
+
+Each clock now has at least 98.3% of its trunk wire on M6 and M7 (core_clk
+99.3%, fabric_clk 98.3%, reg_clk 99.3%), where release 4.0 had 84.3% for
+fabric_clk and 88.0% for reg_clk. Power at TT on the workload is 88.23 mW
+at 1.0 GHz and 96.66 mW at 1.1 GHz (release 4.0: 88.13 and 96.55 mW), and
+the static IR drop is at most 1.19% per rail. Release 4.0 (f626391) stays
+buildable and its notice below still describes its own set.
+
 Release 4.0 notice
 ==================
 

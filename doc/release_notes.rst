@@ -12,6 +12,59 @@ section. Setup is core_clk at SS, hold is the worst at FF, and power is at
 TT on the workload. Slacks and power that involve the SRAMs rest on their
 typical-only views and are estimates.
 
+Release 4.1
+===========
+
+Release 4.1 is a layout revision of release 4.0 from the same RTL (frozen
+at fc79cf9), with the same outline, pins, scan chains by clock, bench,
+cases and limits, on one layout that signs off at 1.0 and 1.1 GHz
+(*fpn_corrector plan*, Release 4.1). It changed the following against
+release 4.0:
+
+* Every clock trunk net is held to M6 and M7 in the detailed route and the
+  ECO round, not only in the global route, so fabric_clk and reg_clk each
+  have over 98% of their trunk wire there (84.3% and 88.0% before). The
+  own clock-layer check judges each clock alone (run record *Clock trunks
+  on M6 and M7, release 4.1*).
+* A long net of up to four loads from a logic gate gets a buffer beside
+  its driver after placement's slew repair (39 nets), and the ECO's
+  long-run step strengthens any kind of driver. Bank 6's chip enable gate
+  no longer drives 41 um of M7, and the worst long run reads 57.6 ps at
+  sign-off (62.2 ps before) (run record *Long upper-layer runs, release
+  4.1*).
+* The 1.1 GHz configuration plants two more faults, which change only the
+  pixels after a fabric reset's cut point (run record *The 1.1 GHz grade's
+  bench at its clocks*).
+* The worst paths of releases 4.0 and 4.1 are on record
+  (runs/worst_paths.rst), and make slew-gap lists the worst long runs.
+
+A trial that held the scan hops short was not kept (run record *Scan
+hops held short (release 4.1 trial)*). ``git checkout 6d17564 && make
+release THREADS=8`` rebuilds release 4.1 (run record *Release 4.1 at
+6d17564*). Figures of both grades on final.def 13442775...:
+
+================================  =============================  =============================
+Figure                            1.0 GHz                        1.1 GHz
+================================  =============================  =============================
+verdict at the release bars       SIGNOFF PASS, 31 passed        SIGNOFF PASS, 31 passed
+setup at SS, func / shift         +128.0 / +284.9 ps             +37.0 / +193.9 ps
+hold at FF / at SS                +13.5 / +30.6 ps               +13.5 / +30.6 ps
+data slew / clock tree pins, SS   64.4 / 43.4 ps                 64.4 / 43.4 ps
+power at TT on the workload       88.23 mW (60.92 mW in SRAMs)   96.66 mW (66.84 mW in SRAMs)
+IR drop, VDD / VSS                1.09% / 1.04%                  1.19% / 1.14%
+SLVT share, clock wire M6 and M7  13.4%, 98.3% or more a clock   the same layout
+die area                          49,291.1 um2                   the same layout
+cells, synthesized / placed       57,215 / 73,462                the same netlist
+================================  =============================  =============================
+
+Coverage (99.78% of lines, 98.96% of branches) and mutants (27 of 30 and
+17 of 20) are release 4.0's at both grades. Open at release: the mutant
+survivors 20 and 29 that only the decoder unit test catches, no spare read
+latency in the decoder (R5-5), slew buffers on long scan hops (R5-7), the
+long-run step's fixed 7% gap and the four long runs with close pins that
+it does not look at (R5-10), and no fault that the grade's missing_resets
+run alone catches (R5-13).
+
 Release 4.0
 ===========
 

@@ -551,3 +551,21 @@ the stage reached. The record of each run is the file named in the last column.
      - 0 R
      - 11,896
      - scan_hops_4_1.rst
+   * - README quick start as written, from a fresh clone of 3948cfc with an empty HOME: make gds (3 min 45 s, final.def c6ebfe81... byte for byte), make check-floorplan check-spares picture (36 s, all PASS), make signoff (48 min 12 s, both grades SIGNOFF PASS with 31 passed, own checks passed); the README's build size, times and verdict line corrected
+     - sign-off
+     - +128.7 at 1.0 GHz, +37.7 at 1.1 GHz
+     - 0
+     - +12.9
+     - 0
+     - 0 R, 0 D
+     - 11,896
+     - quick_start_4_1.rst
+   * - release 4.1: make release THREADS=8 from a fresh clone of 6d17564 with an empty build folder and HOME, final.def 13442775... byte for byte the candidate: both grades SIGNOFF PASS at the release bars (31 passed each, faults 5 of 5 and 4 of 4, record 17 of 17 against release 4.0's figures), own checks of both grades and the hand-off set (25 views, LEF unchanged), 56 min 24 s
+     - release
+     - +128.0 at 1.0 GHz, +37.0 at 1.1 GHz
+     - 0
+     - +13.5
+     - 0
+     - 0 R, 0 D
+     - 11,894
+     - release_4_1.rst, handoff_4_1.rst, worst_paths.rst

@@ -330,3 +330,130 @@ nothing. Hold at SS stays 17 ps above hold at FF, where clock to QN is shorter.
 None of the next steps named above was tried on this layout, so their gains are not measured. The
 clock and cell figures in these paragraphs are read from the same path reports, and the ECO round's
 figure from its own end report at FF in the release run's layout folder.
+
+Release 4.1
+-----------
+
+The paths below come from the release run of both grades at 6d17564, at the release bars, on
+final.def 13442775...f31d750 (run record Release 4.1 at 6d17564), summarized by ``make
+worst-paths-grades`` with ``BUILD=`` set to that run's build folder. The layout changed from release
+4.0 in its clock trunk routing and in 39 driver buffers on long nets (runs/clock_layers_4_1.rst and
+runs/long_runs_4_1.rst), so placement and the tree moved, and the classes are release 4.0's in a
+new order. Setup differs between the grades by the 91 ps of the core period, and hold is the same at
+both.
+
+Setup at SS, func mode, at 1.0 and 1.1 GHz::
+
+    1. slack +128.0 / +37.0 ps  group core_clk
+       from slice[2].u_slice.u_lane.gain_s6[7]$_DFF_P_
+       to   slice[2].u_slice.u_lane.part2_s7[20]$_DFF_P_
+       depth 26 cells (3 buffers); largest stages (ps): SDFHx4_ASAP7_75t_L 68, OA331x1_ASAP7_75t_L 44, AO332x1_ASAP7_75t_SL 44
+    2. slack +130.7 / +39.7 ps  group core_clk
+       from slice[5].u_slice.u_lane.dark_s3[0]$_DFF_P_
+       to   slice[5].u_slice.u_lane.dark_high_s4[19]$_DFF_P_
+       depth 27 cells (5 buffers); largest stages (ps): SDFHx1_ASAP7_75t_L 76, AO222x2_ASAP7_75t_R 76, BUFx2_ASAP7_75t_R 44
+    3. slack +132.4 / +41.4 ps  group core_clk
+       from slice[0].u_slice.u_gain_decoder.code_zeros[0]$_DFFE_PP_
+       to   slice[0].u_slice.u_gain_fifo.slot[4][3]$_DFFE_PP_
+       depth 16 cells (2 buffers); largest stages (ps): SDFHx4_ASAP7_75t_R 83, AO332x1_ASAP7_75t_R 73, AO32x1_ASAP7_75t_R 63
+    4. slack +133.3 / +42.3 ps  group core_clk
+       from slice[4].u_slice.u_lane.gain_s6[2]$_DFF_P_
+       to   slice[4].u_slice.u_lane.part0_s7[21]$_DFF_P_
+       depth 26 cells (3 buffers); largest stages (ps): SDFHx2_ASAP7_75t_SL 66, AO332x1_ASAP7_75t_L 50, BUFx2_ASAP7_75t_R 42
+    5. slack +134.2 / +43.2 ps  group core_clk
+       from slice[2].u_slice.u_lane.gain_s6[7]$_DFF_P_
+       to   slice[2].u_slice.u_lane.part2_s7[21]$_DFF_P_
+       depth 25 cells (3 buffers); largest stages (ps): SDFHx4_ASAP7_75t_L 68, FAx1_ASAP7_75t_L 47, OA331x1_ASAP7_75t_L 44
+
+Setup at SS, shift mode, at 1.0 and 1.1 GHz::
+
+    1. slack +284.9 / +193.9 ps  group path delay
+       from fabric_rst_n
+       to   u_fill.entry_done[0]$_SDFF_PP0_
+       depth 22 cells (4 buffers); largest stages (ps): AND4x2_ASAP7_75t_L 54, AO32x2_ASAP7_75t_SL 49, OR4x1_ASAP7_75t_SL 44
+
+Hold at FF, func mode, both grades::
+
+    1. slack +13.5 ps  group core_clk
+       from u_store.bank[5].decoder[1].entry_row[3]$_DFFE_PP_
+       to   u_store.bank[5].u_sram.u_ram
+       depth 4 cells (1 buffers); largest stages (ps): SDFHx1_ASAP7_75t_R 37, OA222x2_ASAP7_75t_R 22, BUFx3_ASAP7_75t_L 15
+       estimate: through u_store.bank[5].u_sram.u_ram, whose view is typical only
+    2. slack +13.7 ps  group fabric_clk
+       from map_tdata[8]
+       to   u_fill.u_fifo.storage[7][8]$_DFFE_PP_
+       depth 2 cells (2 buffers); largest stages (ps): HB2xp67_ASAP7_75t_R 23, BUFx4f_ASAP7_75t_R 16
+    3. slack +13.8 ps  group core_clk
+       from u_store.bank_rdata[323]$_DFFE_PP_
+       to   slice[5].u_slice.u_gain_decoder.queue_word[2][3]$_DFFE_PP_
+       depth 2 cells (0 buffers); largest stages (ps): SDFHx2_ASAP7_75t_R 41, INVx2_ASAP7_75t_R 8
+    4. slack +13.9 ps  group core_clk
+       from slice[2].u_slice.u_gain_fifo.slot[7][10]$_DFFE_PP_
+       to   u_tracker0.write_index[1]$_DFF_P_
+       depth 2 cells (1 buffers); largest stages (ps): SDFHx1_ASAP7_75t_R 39, HB1xp67_ASAP7_75t_R 17
+    5. slack +13.9 ps  group fabric_clk
+       from map_tdata[77]
+       to   u_fill.u_fifo.storage[7][77]$_DFFE_PP_
+       depth 2 cells (2 buffers); largest stages (ps): HB2xp67_ASAP7_75t_R 21, BUFx3_ASAP7_75t_R 16
+
+The worst shift-mode hold at FF is path 1 again, at +13.5 ps.
+
+Hold at SS, func mode, both grades::
+
+    1. slack +30.6 ps  group core_clk
+       from slice[0].u_slice.u_lane.difference_s6[3]$_DFF_P_
+       to   slice[0].u_slice.u_lane.dark_term_s5[8]$_DFF_P_
+       depth 1 cells (0 buffers); largest stages (ps): SDFHx1_ASAP7_75t_SL 47
+    2. slack +31.8 ps  group core_clk
+       from u_frame_ctrl.cfg_track_shift[0]$_SDFFE_PP0P_
+       to   u_frame_ctrl.flag_stage[10][0]$_SDFF_PP0_
+       depth 1 cells (0 buffers); largest stages (ps): SDFHx4_ASAP7_75t_SL 40
+    3. slack +32.3 ps  group core_clk
+       from slice[2].u_slice.u_lane.dark_s3[2]$_DFF_P_
+       to   slice[2].u_slice.u_lane.dark_s2[0]$_SDFF_PP0_
+       depth 1 cells (0 buffers); largest stages (ps): SDFHx4_ASAP7_75t_SL 41
+    4. slack +32.9 ps  group core_clk
+       from slice[1].u_slice.u_lane.part0_s7[5]$_DFF_P_
+       to   slice[1].u_slice.u_lane.gain_s5[6]$_DFF_P_
+       depth 1 cells (0 buffers); largest stages (ps): SDFHx1_ASAP7_75t_SL 48
+    5. slack +33.5 ps  group core_clk
+       from slice[0].u_slice.u_lane.part1_s7[0]$_DFF_P_
+       to   slice[0].u_slice.u_lane.gain_s4[11]$_DFF_P_
+       depth 1 cells (0 buffers); largest stages (ps): SDFHx1_ASAP7_75t_SL 44
+
+The worst shift-mode hold at SS is path 1 again, at +30.6 ps.
+
+**Gain product (setup paths 1, 4 and 5).** Release 3.0's limit is the worst again, now on slice 2's
+third product part (gain_s6[7] to part2_s7[20]), 0.7 ps under release 4.0's worst. The path is 26
+cells of the carry-save array, full adders and majority cells, 17 of them SLVT. Two BUFx2 slew
+buffers stand behind FAx1 carry outputs and cost 71 ps together (load_slew89046 28 ps,
+load_slew96934 43 ps), because FAx1 is the kit's only full adder and its carry output is weak. The
+launch and capture flops hang off different level-3 buffers behind slice 2's clock gate. The capture
+clock arrives 51.5 ps before the launch clock with the derates, and pessimism removal gives 33.9 ps
+of that back. Margin would come from keeping those carry chains short at placement, so that no
+slew buffer is needed behind FAx1, or from Booth recoding or a third product stage, since the
+latency is 10 of the 12 cycles that the specification allows.
+
+**Decoder value stage (setup path 3).** Release 4.0's worst class is third, at +41.4 ps, with the
+same logic and the same remedies as in the Release 4.0 section above.
+
+**Reset ports in shift mode.** The worst is now fabric_rst_n into the fill's entry_done register,
+through its test bypass and the fill's reset logic (22 cells, 4 buffers). It has 194 ps in hand at
+1.1 GHz and needs nothing.
+
+**Hold at FF (paths 1 to 5).** The five ends lie within 0.4 ps of each other, at the ECO round's hold
+margin of 15 ps less the gap between its extraction and sign-off's. Path 1 is a bank's row register
+into its SRAM's address pin, which rests on the SRAM's typical view (estimate). Paths 2 and 5 are map
+stream inputs into the fill FIFO. Their input delay counts from the FIFO's clock arrival, and an HB2
+of hold repair sits behind each port. Path 3 is release 4.0's path 1, the store's read data register
+into a decoder's queue, and path 4 a scan hop from slice 2's gain FIFO to the tracker behind
+one HB1. The ECO round's own
+end report at FF gives +15.03 ps as the worst core_clk end and +15.08 ps for fabric_clk, so sign-off
+reads the worst ends about 1.5 ps lower. A higher ECO hold margin, or a smaller gap between the two
+extractions, would give all five margin, at a cost in hold cells that was not measured.
+
+**Scan hops at SS (hold at SS).** All five are scan hops within one leaf, a flop's QN wired to the
+next flop's SI with no cell between, as in release 4.0. They need nothing.
+
+None of the next steps named above was tried on this layout. The figures come from the same path
+reports and from the ECO round's end report in the release run's layout folder.

@@ -6,14 +6,14 @@ clamp((raw - black - dark x scale) x gain), with per-pixel dark and gain values 
 that the fabric streams in line by line, a black level tracked per column over the optical-black rows,
 and a dark scale that follows exposure and temperature once a frame. It is one flat block on ASAP7 in
 an L-shaped outline with ten SRAM macros, built to long-life grade (a 6% aged late derate on top of
-5% OCV), and one layout signs off at two speed grades, 1.0 and 1.1 GHz. Release 4.0 (commit
-f626391), the released design, is an area-recovery derivative of release 3.0 with 57,215 synthesized
-standard cells, 73,458 placed cells and the ten SRAMs in a 245.376 x 200.880 um box.
+5% OCV), and one layout signs off at two speed grades, 1.0 and 1.1 GHz. Release 4.1 (commit
+6d17564), the released design, is a layout revision of release 4.0 from the same RTL, with 57,215
+synthesized standard cells, 73,462 placed cells and the ten SRAMs in a 245.376 x 200.880 um box.
 
 ![Placed cells by unit, spare gate clusters, SRAMs, notch and pin groups](doc/fpn_corrector_layout.png)
 
-The picture is release 4.0's layout (final.def c6ebfe81...), drawn by `make picture`, with the placed
-cells coloured by unit and the spare gate clusters in orange. runs/fpn_corrector_4_0_routed.png shows
+The picture is release 4.1's layout (final.def 13442775...), drawn by `make picture`, with the placed
+cells coloured by unit and the spare gate clusters in orange. runs/fpn_corrector_4_1_routed.png shows
 its routed wires.
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
@@ -24,22 +24,22 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Targets and results
 
-The figures come from the release run ([runs/release_4_0.rst](runs/release_4_0.rst)): `make release
-THREADS=8` from a fresh clone of f626391 rebuilt final.def c6ebfe81... and gave **SIGNOFF PASS** at the
-release bars at 1.0 GHz and at 1.1 GHz (31 passed each, faults 5 of 5 and 2 of 2), with every own
+The figures come from the release run ([runs/release_4_1.rst](runs/release_4_1.rst)): `make release
+THREADS=8` from a fresh clone of 6d17564 built final.def 13442775... and gave **SIGNOFF PASS** at the
+release bars at 1.0 GHz and at 1.1 GHz (31 passed each, faults 5 of 5 and 4 of 4), with every own
 check of both grades passing. Slacks and power through the SRAMs rest on their typical-only views and
 are estimates.
 
 | target (source) | 1.0 GHz | 1.1 GHz |
 |---|---|---|
-| setup at SS, func: slack >= 0 (specification), +20 ps (release bar) | +128.7 ps | +37.7 ps |
-| setup at SS, shift: the same | +288.8 ps | +197.8 ps |
-| hold at FF: slack >= 0 (specification), +12 ps (release bar); at SS | +12.9 ps; +29.8 ps | +12.9 ps; +29.8 ps |
-| data slew at SS: 80 ps (specification), 66.7 ps (release bar) | 64.1 ps | 64.1 ps |
-| clock tree pin slew at every corner: 50 ps (specification) | 44.6 ps at SS | 44.6 ps at SS |
-| SLVT share of cells: at most 32% (specification) | 14.2% | 14.2% |
-| clock wire above the leaf buffers on M6 and M7: at least 90% (specification) | 96.9% | 96.9% |
-| power at TT on the workload: at most 90.56 mW at 1.0 GHz (release bar, release 3.0's) | 88.13 mW | 96.55 mW (release 3.0: 99.20) |
+| setup at SS, func: slack >= 0 (specification), +20 ps (release bar) | +128.0 ps | +37.0 ps |
+| setup at SS, shift: the same | +284.9 ps | +193.9 ps |
+| hold at FF: slack >= 0 (specification), +12 ps (release bar); at SS | +13.5 ps; +30.6 ps | +13.5 ps; +30.6 ps |
+| data slew at SS: 80 ps (specification), 66.7 ps (release bar) | 64.4 ps | 64.4 ps |
+| clock tree pin slew at every corner: 50 ps (specification) | 43.4 ps at SS | 43.4 ps at SS |
+| SLVT share of cells: at most 32% (specification) | 13.4% | 13.4% |
+| each clock's wire above its leaf buffers on M6 and M7: at least 90% (specification) | core_clk 99.3%, fabric_clk 98.3%, reg_clk 99.3% | the same layout |
+| power at TT on the workload: at most 90.56 mW at 1.0 GHz (release bar) | 88.23 mW | 96.66 mW |
 | static IR drop, VDD / VSS: at most 2% (specification) | 1.09% / 1.04% | 1.19% / 1.14% |
 | throughput and latency: 8 pixels a cycle, fixed, at most 12 cycles (specification) | 8, 10 cycles | 8, 10 cycles |
 | die area: at most 49,291.14 um2 (specification's limits) | 49,291.1 um2 (245.376 x 200.880 um) | the same layout |
@@ -49,34 +49,31 @@ are estimates.
 
 ## Closed and open
 
-Closed in release 4.0:
+Closed in release 4.1:
 
-- The RTL is frozen at fc79cf9 with four area changes. Synthesized standard-cell area fell by 10.7%
-  to 8,594.1 um2 ([runs/area_4_0.rst](runs/area_4_0.rst)), and placed standard-cell area from
-  13,524.1 to 11,895.8 um2 (release run).
-- The L keeps its width, notch corner and pin groups on 60 rows instead of 84 below the banks, 6.1%
-  smaller. The limits of both grades name this box.
-- The setup repair behind the tree changes only cells of failing paths (36 resized, no setup buffer,
-  against 51,165 and 8,367), and the data slew meets the release bar
-  ([runs/setup_repair_4_0.rst](runs/setup_repair_4_0.rst)).
-- The scan chains keep their clocks (13 core_clk, 2 fabric_clk with chain 13, 1 reg_clk) and are
-  ordered by clock leaf, so hold cells fell from 5,726 to 2,319
-  ([runs/scan_order_4_0.rst](runs/scan_order_4_0.rst)).
-- The hand-off set of both grades and its comparison with release 3.0's
-  ([runs/handoff_4_0.rst](runs/handoff_4_0.rst)), and two planted faults of the 1.1 GHz grade.
+- Every clock trunk is held to M6 and M7 through detailed routing, and the own check judges each
+  clock alone ([runs/clock_layers_4_1.rst](runs/clock_layers_4_1.rst), R5-14).
+- Long nets from logic gates get a buffer beside their driver, and the ECO's long-run step
+  strengthens any driver. The worst long run reads 57.6 ps at sign-off against 62.2 ps
+  ([runs/long_runs_4_1.rst](runs/long_runs_4_1.rst), R5-10).
+- Two planted faults of the 1.1 GHz grade change only the pixels after a fabric reset's cut point
+  (R5-13), the worst paths of releases 4.0 and 4.1 are on record
+  ([runs/worst_paths.rst](runs/worst_paths.rst)), and the quick start below was run as written
+  ([runs/quick_start_4_1.rst](runs/quick_start_4_1.rst)).
+- The hand-off set of both grades and its comparison with release 4.0's, with the same LEF
+  ([runs/handoff_4_1.rst](runs/handoff_4_1.rst)).
 
 Open (review rows in [doc/design_review.rst](doc/design_review.rst)):
 
-- Branch coverage is 98.96% against 99.00%, the same four branches uncovered out of fewer.
-- Mutants 20, 26 and 29 of 30 and 90, 99 and 103 of 20 in control survive the locked bench within
-  the thresholds (99 proven equivalent). The decoder unit test catches 20 and 29
-  ([runs/mutant_survivors.rst](runs/mutant_survivors.rst)).
+- Branch coverage is 98.96% against release 3.0's 99.00%. Mutants 20, 26 and 29 of 30 and 90, 99
+  and 103 of 20 in control survive the locked bench within the thresholds (99 proven equivalent),
+  and the decoder unit test catches 20 and 29 ([runs/mutant_survivors.rst](runs/mutant_survivors.rst)).
 - Maps beyond the encoder's bound of 8 escapes can underrun where release 3.0 corrected (R5-1), and
   the decoder has no spare read latency (R5-5).
-- Hold at FF keeps 0.9 ps over its bar. Sign-off reads long M6 and M7 runs up to 11% higher than the
-  flow, and the ECO's long-run step sizes only buffers (R5-10).
-- fabric_clk and reg_clk trunks are under 90% on M6 and M7 alone (R5-14), and no planted fault tests
-  the grade's exact check after a fabric reset or its missing_resets case (R5-13).
+- Hold at FF keeps 1.5 ps over its bar. The tree stage still puts slew buffers on long scan hops,
+  and a trial that held them short was not kept (R5-7). The long-run step keeps its 7% gap and
+  passes over four long runs with close pins (R5-10). No fault is caught by the grade's
+  missing_resets run alone (R5-13).
 
 ## Building and checking
 
@@ -127,18 +124,16 @@ sign-off. `make signoff` took 48 minutes on 8 threads when the quick start was l
 
 Each release is rebuilt from its commit with an empty build folder:
 
-    git checkout f626391 && make release THREADS=8   # release 4.0, the released design
+    git checkout 6d17564 && make release THREADS=8   # release 4.1, the released design
+    git checkout f626391 && make release THREADS=8   # release 4.0
     git checkout 27b2c01 && make release THREADS=8   # release 3.0
-    git checkout ed8d13d && make release THREADS=8   # release 2.1
-    git checkout 233d3d7 && make release THREADS=8   # release 2.0
 
-Release 4.0's rebuild is judged against the current limits, which it passes. The `signoff` command
-judges a checkout against the limits in that checkout, so release 3.0 rebuilt from 27b2c01 is judged
-against its own die-area limit (52,471.21 um2). Its lock check compares the
-checkout with the current locked set, which now holds the 60-row L's limits, so by the command's help
-(`signoff help project`) a rebuild of an older release ends in SIGNOFF FAIL on the lock check alone.
-Such a rebuild was not run. It shows whether the layout comes back byte for byte (the release notes
-give the final.def hashes), and the release's own verdict stands in its run record.
+The `signoff` command judges a checkout against the limits in that checkout, and its lock check
+compares them with the current locked set. Release 4.0 keeps the current limits, and release 4.1's
+release run compared its layout with release 4.0's recorded figures (all within 2%). Releases up to
+3.0 name an older die-area limit, so by the command's help (`signoff help project`) their rebuild
+ends in SIGNOFF FAIL on the lock check alone. Such rebuilds were not run, and each release's own
+verdict stands in its run record.
 
 ## Folders
 
