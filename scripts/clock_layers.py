@@ -49,7 +49,9 @@ def wire_lengths(routing):
             elif word == "(":
                 close = words.index(")", index)
                 here = point(words[index + 1:close], previous)
-                if previous is not None and layer is not None:
+                if previous is not None and layer is None:
+                    raise ValueError("wire after a via within one statement, which this check does not read")
+                if previous is not None:
                     lengths[layer] += abs(here[0] - previous[0]) + abs(here[1] - previous[1])
                 previous = here
                 index = close + 1
@@ -58,7 +60,7 @@ def wire_lengths(routing):
             elif word in ("TAPERRULE", "STYLE", "MASK", "SHAPE"):
                 index += 2
             else:
-                # A via: wire after it in the same statement is not followed.
+                # A via; wire after it in the same statement would need the via's layers.
                 layer = None
                 index += 1
     return lengths

@@ -9,7 +9,7 @@ set slew_limit [setting_from_env CLOCK_SLEW_LIMIT 50]
 set clock_ports {core_clk fabric_clk reg_clk}
 
 # Libraries
-# The limit binds at SS. TT and FF are reported for the record.
+# The limit holds at every corner, and binds at SS.
 define_corners ss tt ff
 read_corner_libraries {ss SS tt TT ff FF}
 
@@ -99,8 +99,8 @@ foreach {mode sdc} $mode_files {
       }
       if {$slew < 0} {
         lappend failures "$mode $corner [get_full_name $pin] has no slew"
-      } elseif {$corner eq "ss" && $slew > $slew_limit} {
-        lappend failures [format "%s %s %.1f ps" $mode [get_full_name $pin] $slew]
+      } elseif {$slew > $slew_limit} {
+        lappend failures [format "%s %s %s %.1f ps" $mode $corner [get_full_name $pin] $slew]
       }
     }
     puts [format "     %-5s %s: %d pins, worst %.1f ps at %s" $mode $corner [llength $tree_pins] $worst $worst_pin]
@@ -108,10 +108,10 @@ foreach {mode sdc} $mode_files {
 }
 
 if {[llength $failures]} {
-  puts "FAIL clock slew: [llength $failures] pin(s) over $slew_limit ps at SS or without a slew"
+  puts "FAIL clock slew: [llength $failures] pin(s) over $slew_limit ps or without a slew"
   foreach failure [lrange $failures 0 19] {
     puts "     $failure"
   }
   exit 1
 }
-puts "PASS clock slew: every clock tree pin at most $slew_limit ps at SS in every mode"
+puts "PASS clock slew: every clock tree pin at most $slew_limit ps at SS, TT and FF in every mode"

@@ -218,6 +218,14 @@ def expect_lines(command, expected):
     return code, output
 
 
+def failing_on(command, marker):
+    """Run a check that must fail on the marked item, and report a failure that does not name it as a pass."""
+    code, output = run(command)
+    if code != 0 and marker not in output:
+        return 0, output + f"\nthe failure does not name {marker}"
+    return code, output
+
+
 def then(first, second):
     """Run the second command only when the first, which prepares its input, succeeded."""
     code, output = run(first)
@@ -264,7 +272,13 @@ def main():
         outcomes.append(("clock trunk layers", run(layers + [good_def]), run(layers + [bad_def])))
 
         one_under = write(folder, "one_under.def", one_clock_under_def())
-        outcomes.append(("clock trunk layers, reg_clk alone under", run(layers + [good_def]), run(layers + [one_under])))
+        outcomes.append(("clock trunk layers, reg_clk alone under", run(layers + [good_def]),
+                         failing_on(layers + [one_under], "FAIL reg_clk")))
+
+        via_wire = write(folder, "via_wire.def", tiny_def("M6").replace(
+            "+ ROUTED M6 ( 24 2260 ) ( 2100 * ) ;", "+ ROUTED M6 ( 24 2260 ) ( 2100 * ) VIA67 ( * 3000 ) ;"))
+        outcomes.append(("clock trunk layers, wire after a via in one statement", run(layers + [good_def]),
+                         run(layers + [via_wire])))
 
         good_gated = write(folder, "good_gated.def", tiny_gated_def("M7"))
         bad_gated = write(folder, "bad_gated.def", tiny_gated_def("M4"))
