@@ -13,7 +13,9 @@ set setup_repair_options {-few_cells}
 # set_net_routing -layers holds nets to a layer range in laypnr's global and detailed routes
 # and its repairs, where OpenROAD's set_routing_layers -clock bounds only the global route.
 proc keep_net_layers {layers nets} {
-  if {[llength $nets] > 0} {
-    set_net_routing -layers $layers $nets
+  if {[llength $nets] == 0} {
+    return 0
   }
+  set_net_routing -layers $layers $nets
+  return 1
 }
