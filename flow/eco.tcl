@@ -126,7 +126,7 @@ set upper_layers {M6 M7}
 set upper_run_length 20.0
 set upper_gap 0.07
 set upper_slew_target 64.7
-set buffer_ladder {BUFx2 BUFx4f BUFx6f BUFx8 BUFx12f}
+set buffer_ladder {BUFx2 BUFx4f BUFx6f BUFx8 BUFx12f BUFx16f BUFx24}
 set inverter_ladder {INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
 set upper_run_buffer BUFx4f_ASAP7_75t_R
 
@@ -164,15 +164,30 @@ proc upper_run {net} {
 }
 
 # Next drive of a master's own function in its Vt, or "" where there is none
+proc barred {master} {
+  global dont_use
+  foreach pattern $dont_use {
+    if {[string match $pattern $master]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc stronger_master {master} {
-  global buffer_ladder inverter_ladder dont_use
+  global buffer_ladder inverter_ladder
   if {![regexp {^([A-Z0-9]+?)(x[0-9p]+f?)(_ASAP7_75t_[A-Z]+)$} $master -> function drive suffix]} {
     return ""
   }
   foreach ladder [list $buffer_ladder $inverter_ladder] {
     set step [lsearch -exact $ladder $function$drive]
     if {$step >= 0} {
-      return [expr {$step + 1 < [llength $ladder] ? "[lindex $ladder [expr {$step + 1}]]$suffix" : ""}]
+      foreach next [lrange $ladder [expr {$step + 1}] end] {
+        if {![barred $next$suffix] && [[ord::get_db] findMaster $next$suffix] ne "NULL"} {
+          return $next$suffix
+        }
+      }
+      return ""
     }
   }
   set strength [string map {p . f ""} [string range $drive 1 end]]
@@ -184,13 +199,7 @@ proc stronger_master {master} {
       if {![regexp "^${function}x(\[0-9p\]+f?)${suffix}\$" $name -> other]} {
         continue
       }
-      set barred 0
-      foreach pattern $dont_use {
-        if {[string match $pattern $name]} {
-          set barred 1
-        }
-      }
-      if {$barred} {
+      if {[barred $name]} {
         continue
       }
       set other_strength [string map {p . f ""} $other]
@@ -210,6 +219,7 @@ proc strengthen_long_run_drivers {} {
   set dbu [$block getDbUnitsPerMicron]
   set sized 0
   set buffered 0
+  set left 0
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
       continue
@@ -231,21 +241,34 @@ proc strengthen_long_run_drivers {} {
       }
       set slew [expr {max($slew, [get_property $pin slew_max])}]
     }
-    if {$driver eq "" || $slew * (1 + $upper_gap) <= $upper_slew_target} {
+    if {$slew * (1 + $upper_gap) <= $upper_slew_target} {
+      continue
+    }
+    set line [format "Long run %s: %.1f um on M6 and M7, %.1f ps," [$net getName] $run $slew]
+    if {$driver eq ""} {
+      puts "$line driven by a port, left as it is"
+      incr left
       continue
     }
     set master [[$driver getMaster] getName]
-    set line [format "Long run %s: %.1f um on M6 and M7, %.1f ps," [$net getName] $run $slew]
     if {[[$driver getMaster] isBlock]} {
       puts "$line driver $master is an SRAM, left as it is"
+      incr left
+      continue
+    }
+    if {[string match HB* $master]} {
+      puts "$line driver $master is a hold cell, left as it is"
+      incr left
       continue
     }
     set bigger [stronger_master $master]
     if {$bigger ne ""} {
-      $driver swapMaster [$db findMaster $bigger]
+      if {![$driver swapMaster [$db findMaster $bigger]]} {
+        error "Long run [$net getName]: $master could not be swapped for $bigger"
+      }
       incr sized
       puts "$line $master to $bigger"
-    } elseif {![regexp {^(BUF|HB|INV|CKINV)} $master]} {
+    } elseif {![regexp {^(BUF|INV|CKINV)} $master]} {
       set center_x [expr {([[$driver getBBox] xMin] + [[$driver getBBox] xMax]) / 2.0 / $dbu}]
       set center_y [expr {([[$driver getBBox] yMin] + [[$driver getBBox] yMax]) / 2.0 / $dbu}]
       insert_buffer -buffer_cell $upper_run_buffer -net [$net getName] -buffer_name long_run \
@@ -254,9 +277,10 @@ proc strengthen_long_run_drivers {} {
       puts "$line $master has no stronger drive, buffered beside it"
     } else {
       puts "$line $master is the largest of its kind, left as it is"
+      incr left
     }
   }
-  puts "Long runs: $sized drivers sized up, $buffered buffered"
+  puts "Long runs: $sized drivers sized up, $buffered buffered, $left left as they are"
 }
 
 eco_round long_runs {

@@ -25,8 +25,11 @@ set_global_routing_layer_adjustment M6-$max_routing_layer 0
 # 18 um of reg_clk's onto M4 and M5 beside M7 guides, and routed trunk nets of one or two
 # gcells on M2 and M3, so those clocks alone had 84.3% and 88.0% of their wire on M6 and M7.
 set trunk_nets [clock_trunk_net_names]
-keep_net_layers M6-M7 $trunk_nets
-puts "Trunk nets held to M6 and M7: [llength $trunk_nets]"
+if {[keep_net_layers M6-M7 $trunk_nets]} {
+  puts "Trunk nets held to M6 and M7: [llength $trunk_nets]"
+} else {
+  puts "Trunk nets left to the global route's clock layers: [llength $trunk_nets]"
+}
 
 # Global route
 # The congestion report is written only where an edge is over its capacity, so detailed

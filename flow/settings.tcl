@@ -151,9 +151,11 @@ set setup_repair_options {}
 
 # Layer range of single nets, for every router after the call. OpenROAD's set_routing_layers
 # -clock bounds only the global routes of clock nets, and the detailed router may leave their
-# guides for a lower layer where that saves vias. Without a hook this asks nothing, and the
-# clock layer check judges the result.
-proc keep_net_layers {layers nets} {}
+# guides for a lower layer where that saves vias. Without a hook this asks nothing and returns
+# 0, and the clock layer check judges the result.
+proc keep_net_layers {layers nets} {
+  return 0
+}
 
 # Names of the nets that carry the tree stage's clock_trunk rule
 proc clock_trunk_net_names {} {
