@@ -52,7 +52,12 @@ final layout's sign-off extraction in scratch copies (slews over 55 ps, long
 M6 and M7 runs against the flow's extraction, the traced lane paths),
 parsed both releases' DEFs for outline, pins and straps, and read the
 hand-off comparison and both grades' fault logs. R5-7 to R5-14 are its
-findings. The split gain product was proved equal to the two-part one for
+findings. For release 4.1, a fresh review read the layout changes, the
+per-clock check and its self-test, the worst-path record and every figure
+of the README, the release notes, the integration notice and the release
+record against the release run. It ran the clock-layer check on both
+release layouts and on cases of its own, and the ECO's long-run step with
+a lowered target in a scratch session. R5-15 to R5-26 are its findings. The split gain product was proved equal to the two-part one for
 every difference and gain by a SAT proof in a scratch copy, and a random
 lane-level comparison, a four-state simulation of the RTL with unknown data
 and flags while pix_in_valid is low (latency 10 on every beat, no unknown
@@ -808,17 +813,17 @@ grid and IR drop checks that DR-9 also names passed in the release 1.0 run
        long-run step assumes, and the step sizes only buffers, not the
        AO21x2 that drives this net.
      - medium
-     - Fixed in release 4.1 at its cause. The gate sat among its inputs
-       by bank 7, 62 um from bank 6's ce_in pin, and placement's slew repair
-       buffered the net as far from it as the limit allowed. Placement now
-       puts a buffer beside the driving gate of every net of up to four
-       loads and 30 um, after its slew repair (39 nets), and the ECO's
-       long-run step strengthens any driver (next drive of its function,
-       else a buffer beside it; SRAM outputs are listed). On the candidate
-       the worst long run reads 57.6 ps at sign-off and the largest slew-gap
-       figure is 5.29 ps (6.18 before). The step's 7% gap is unchanged, and
-       four long runs with close pins are not looked at (open, 41 ps at
-       most).
+     - Fixed in release 4.1 for this net and the nets like it. The gate sat
+       among its inputs by bank 7, 62 um from bank 6's ce_in pin, and
+       placement's slew repair buffered the net as far from it as the limit
+       allowed. Placement now puts a buffer beside the driving gate of every
+       net of up to four loads and 30 um, after its slew repair (39 nets),
+       and the ECO's long-run step strengthens any driver (next drive of its
+       function, else a buffer beside it; SRAM outputs are listed). On the
+       release layout the worst long run reads 57.6 ps at sign-off and the
+       largest slew-gap figure is 5.29 ps (6.18 before). Gate-driven runs
+       outside that rule, the step's fixed 7% gap and four long runs with
+       close pins stay open (R5-17).
      - make slew-gap on the final layout, *Long upper-layer runs, release
        4.1*
    * - R5-11
@@ -867,7 +872,117 @@ grid and IR drop checks that DR-9 also names passed in the release 1.0 run
        stage and the ECO round now hold every trunk net to M6 and M7 in the
        detailed route too, and the own check fails when any clock alone is
        under 90% (its self-test has a layout with reg_clk alone under).
-       fabric_clk has 98.3%, reg_clk 99.3% and core_clk 99.3% on the
-       candidate.
+       fabric_clk has 98.3%, reg_clk 99.3% and core_clk 99.3% in the
+       release run.
      - own clock-layer check and its self-test, *Clock trunks on M6 and M7,
        release 4.1*
+   * - R5-15
+     - The Release 4.1 section of the worst-path record gave no paragraph for
+       setup path 2, slice 5's dark product with five slew buffers (+130.7 /
+       +39.7 ps), and said the classes were release 4.0's in a new order,
+       where release 4.0's five held no dark product.
+     - medium
+     - Corrected. The section now has the dark product's paragraph (156 ps
+       of slew buffers, 41.3 ps of the 52.3 ps clock lead given back by
+       pessimism removal) and names the class as release 3.0's and 4.0's.
+     - *Worst paths of the release layout*, Release 4.1, against the release
+       run's setup reports of both grades
+   * - R5-16
+     - Two hold statements of that section were wrong: at SS, path 4
+       crosses from slice 1's leaf 34 to leaf 35, and at FF, path 3 is
+       release 4.0's path 1's class on another bit, not the same path.
+     - low
+     - Corrected in the section.
+     - the release run's hold reports at FF and SS
+   * - R5-17
+     - R5-10 was called fixed at its cause, but about a dozen runs of 20 um
+       or more on M6 and M7 are still driven by logic gates, on nets with
+       more than four loads or pins within 30 um. The largest gap of the
+       final layout (12.7%) is on one of them, slice 0's clock gate OR5x1,
+       at 47.1 ps.
+     - medium
+     - R5-10 now says which nets the fix covers. The rest stay open, since
+       none is near the release bar and make slew-gap lists the worst long
+       runs of each layout. Widening the placement rule would change the
+       layout and was not tried for this release.
+     - make slew-gap on the final layout, *Long upper-layer runs, release
+       4.1*
+   * - R5-18
+     - The ECO's driver step acted in no run (0 sized, 0 buffered) and has
+       no test. With its target lowered to 52 ps in a scratch session it
+       sized 24 drivers and buffered one flop without error, but reached no
+       logic gate.
+     - low
+     - Kept. The step's log line says what it did in each build, and tests
+       of the build scripts are outside the project's scope. The scratch
+       session is the only run of its gate branch.
+     - ECO log of each layout
+   * - R5-19
+     - The step's ladders skipped the barred cells' check, stopped at
+       BUFx12f although BUFx16f and BUFx24 are allowed, left hold cells
+       without a word and read a cell's strength from its name.
+     - low
+     - Fixed in 2682c39, which left final.def 13442775... as it was. The
+       ladders reach BUFx24, skip barred or missing cells, and hold cells
+       are named. The strength is still read from the name, which in this
+       kit gives the drive.
+     - ECO stage rebuilt with the same final.def, release run
+   * - R5-20
+     - Branches of the step could pass silently: a run driven by a port was
+       skipped without a message, a failed swap went unseen, and the runs
+       left as they were did not show in the summary.
+     - low
+     - Fixed in 2682c39. Ports are named, a failed swap stops the ECO round,
+       and the summary counts the runs left. A run that stays over the
+       step's target does not fail the stage, because the target is a
+       margin and the bar is judged by sign-off's electrical check.
+     - ECO log, sign-off electrical check
+   * - R5-21
+     - The trunk hold rests wholly on the layout tool's hook, which OpenROAD
+       lacks, and the route stage printed that the nets were held even
+       without the hook.
+     - low
+     - The route stage now says whether the nets were held or left to the
+       global route's clock layers (2682c39). Without the hook the own
+       clock-layer check still judges each clock. OpenROAD has no per-net
+       layer command, so that case stays open.
+     - route stage log, own clock-layer check
+   * - R5-22
+     - The clock slew check printed TT and FF but judged only SS, where
+       the specification asks for the limit at every corner and mode.
+     - low
+     - Fixed in 7cb516d. The check fails on any pin over 50 ps at SS, TT or
+       FF in either mode. The release layout reads 43.4, 36.1 and 34.7 ps.
+     - own clock slew check and its self-test
+   * - R5-23
+     - The per-clock self-test asserted only a failure, so a failure of the
+       pool would also have passed it, and the clock-layer check left out
+       wire that follows a via within one DEF statement.
+     - low
+     - Fixed in 7cb516d. The self-test needs the failure to name reg_clk,
+       and the check fails on such wire (a new self-test case). Neither
+       release DEF has it.
+     - own checks' self-test
+   * - R5-24
+     - The integration notice left out the changed port timing, aged timing
+       and clock-layer reports, and named an easing of 35.7 ps as the budget
+       change, not the constraints that rose.
+     - low
+     - Corrected. The notice lists the reports and the largest rises
+       (reg_addr +24.4 ps, pix_in_ob_row +22.8 ps, map_tdata +10.0 ps in
+       setup, pix_in_frame_start +10.2 ps in hold, reg_ack +17.2 ps).
+     - *Hand-off set of release 4.1 against release 4.0*
+   * - R5-25
+     - The README's build sizes came from the quick start at 3948cfc, when
+       the 1.1 GHz grade planted two faults, and it listed the quick start
+       as closed although it was not run on release 4.1's commit.
+     - low
+     - Corrected. The README gives release 4.1's sizes from its release run
+       and says where the quick start ran.
+     - *Quick start as written, release 4.1*
+   * - R5-26
+     - The DRC check's stock markers rose from 43,217 to 43,420, and the
+       release record did not say so.
+     - low
+     - The release record now says so. No marker lies beyond them.
+     - sign-off DRC check of the release run

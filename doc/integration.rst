@@ -38,8 +38,17 @@ new views and redo what depends on them:
        and slew buffers changed
    * - Liberty, both grades, every corner
      - time the chip again with the new models; pins and arcs are the same,
-       and the port budgets moved by up to 35.7 ps (run record *Hand-off
-       set of release 4.1 against release 4.0*)
+       and the port budgets moved (run record *Hand-off set of release 4.1
+       against release 4.0*). Input setup constraints at SS rose by up to
+       24.4 ps (reg_addr, 726.8 ps), 22.8 ps (pix_in_ob_row, 18.7 ps) and
+       10.0 ps (map_tdata, 154.0 ps), input hold constraints at FF by up to
+       10.2 ps (pix_in_frame_start, 104.1 ps), and the largest clock-to-output
+       delay at SS by up to 17.2 ps (reg_ack, 801.3 ps). The smallest
+       clock-to-output delay at FF fell by 0.7 ps at most.
+   * - port timing, aged timing and clock-layer reports
+     - new figures of the new layout; every port keeps positive slack at
+       both grades, and each clock has its own line in the clock-layer
+       report
    * - scan chains
      - the same ports, clocks and lengths, but 4,311 of the 14,426 hops
        changed with the new tree, so the test patterns must be generated

@@ -114,6 +114,11 @@ u_tracker1.u_sram._002_ by the driver buffer that now stands beside its OR2x6.
 Open points
 -----------
 
+The placement rule covers nets of up to four loads with 30 um between their pins. About a dozen
+runs of 20 um or more on M6 and M7 are still driven by logic gates, on nets with more loads or
+closer pins. The largest gap of the final layout, 12.7%, is on one of them
+(slice[0].u_slice.u_clock_gate._08_, an OR5x1), at a slew under 50 ps.
+
 Four long runs have their pins within 20 um of each other, and the ECO's long-run step, which
 first skips nets whose pins lie that close, passes over them. On the candidate they read 27 to
 41 ps at sign-off. The step's 7% gap is unchanged, so a run with a gap like release 4.0's 11%

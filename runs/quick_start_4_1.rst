@@ -50,6 +50,9 @@ that the sign-off runs call.
 Not checked
 -----------
 
-The quick start was not repeated on release 4.1's commit. Release 4.1's release run
+The quick start was not repeated on release 4.1's commit. Release 4.1's 1.1 GHz configuration
+plants four faults instead of two, so its sign-off run keeps 1.3 GB of fault copies, and its
+release run's build folder held 1.6 GB besides the two sign-off runs of 3.6 GB each, as the README
+now gives. Release 4.1's release run
 (runs/release_4_1.rst) builds the same targets from a fresh clone with an empty HOME, through
 ``make release`` and not through the three commands.

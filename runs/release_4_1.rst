@@ -66,7 +66,9 @@ coverage, lines / branches                      99.78% / 98.96%                 
 mutants, all / control                          27 of 30, 17 of 20              27 of 30, 17 of 20
 ==============================================  ==============================  ==============================
 
-Every bar is met. The SLVT share fell from release 4.0's 14.2%, so it needs no cause. Coverage and
+Every bar is met. The SLVT share fell from release 4.0's 14.2%, so it needs no cause. The DRC
+check's stock markers, which a stock block of the kit also shows, rose from 43,217 to 43,420 with
+the new cells and wires, and no marker lies beyond them. Coverage and
 mutants are release 4.0's figures, with the same uncovered lines and branches and the same
 survivors. The data slew's worst pin is slice 1's lane FAx1 carry input (_3581_/CI), as in release
 4.0, and no long M6 or M7 run is among the worst (run record Long upper-layer runs, release 4.1).

@@ -338,8 +338,9 @@ The paths below come from the release run of both grades at 6d17564, at the rele
 final.def 13442775...f31d750 (run record Release 4.1 at 6d17564), summarized by ``make
 worst-paths-grades`` with ``BUILD=`` set to that run's build folder. The layout changed from release
 4.0 in its clock trunk routing and in 39 driver buffers on long nets (runs/clock_layers_4_1.rst and
-runs/long_runs_4_1.rst), so placement and the tree moved, and the classes are release 4.0's in a
-new order. Setup differs between the grades by the 91 ps of the core period, and hold is the same at
+runs/long_runs_4_1.rst), so placement and the tree moved. The classes are those of releases 3.0
+and 4.0 in a new order, and the dark product, which release 4.0's own worst five did not hold, is
+among them again. Setup differs between the grades by the 91 ps of the core period, and hold is the same at
 both.
 
 Setup at SS, func mode, at 1.0 and 1.1 GHz::
@@ -434,6 +435,15 @@ of that back. Margin would come from keeping those carry chains short at placeme
 slew buffer is needed behind FAx1, or from Booth recoding or a third product stage, since the
 latency is 10 of the 12 cycles that the specification allows.
 
+**Dark product (setup path 2).** Slice 5's dark product (dark_s3[0] to dark_high_s4[19]) is the
+class of release 4.0's traced path (run record Setup repair behind the tree and the data slew,
+release 4.0), back among the five worst. It is 27 cells, and five BUFx2 slew buffers on it take
+156 ps together: one behind the launch flop's QN (an SDFHx1, 44 ps), one behind an inverter that
+fans out to five loads (33 ps), and three behind FAx1 carry outputs (26 to 27 ps each). Pessimism
+removal gives 41.3 ps back of the 52.3 ps by which the capture clock leads the launch clock. Margin
+would come from a stronger launch flop and from the same short carry chains as for the gain
+product.
+
 **Decoder value stage (setup path 3).** Release 4.0's worst class is third, at +41.4 ps, with the
 same logic and the same remedies as in the Release 4.0 section above.
 
@@ -446,14 +456,15 @@ margin of 15 ps less the gap between its extraction and sign-off's. Path 1 is a 
 into its SRAM's address pin, which rests on the SRAM's typical view (estimate). Paths 2 and 5 are map
 stream inputs into the fill FIFO. Their input delay counts from the FIFO's clock arrival, and an HB2
 of hold repair sits behind each port. Path 3 is release 4.0's path 1, the store's read data register
-into a decoder's queue, and path 4 a scan hop from slice 2's gain FIFO to the tracker behind
-one HB1. The ECO round's own
+into a decoder's queue, the class of release 4.0's path 1 on another bit, and path 4 a scan hop
+from slice 2's gain FIFO to the tracker behind one HB1. The ECO round's own
 end report at FF gives +15.03 ps as the worst core_clk end and +15.08 ps for fabric_clk, so sign-off
 reads the worst ends about 1.5 ps lower. A higher ECO hold margin, or a smaller gap between the two
 extractions, would give all five margin, at a cost in hold cells that was not measured.
 
-**Scan hops at SS (hold at SS).** All five are scan hops within one leaf, a flop's QN wired to the
-next flop's SI with no cell between, as in release 4.0. They need nothing.
+**Scan hops at SS (hold at SS).** All five are scan hops, a flop's QN wired to the next flop's SI
+with no cell between, as in release 4.0. Four join two flops of one leaf, and path 4 crosses from
+slice 1's leaf 34 to its leaf 35. They need nothing.
 
 None of the next steps named above was tried on this layout. The figures come from the same path
 reports and from the ECO round's end report in the release run's layout folder.

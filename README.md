@@ -58,8 +58,8 @@ Closed in release 4.1:
   ([runs/long_runs_4_1.rst](runs/long_runs_4_1.rst), R5-10).
 - Two planted faults of the 1.1 GHz grade change only the pixels after a fabric reset's cut point
   (R5-13), the worst paths of releases 4.0 and 4.1 are on record
-  ([runs/worst_paths.rst](runs/worst_paths.rst)), and the quick start below was run as written
-  ([runs/quick_start_4_1.rst](runs/quick_start_4_1.rst)).
+  ([runs/worst_paths.rst](runs/worst_paths.rst)), and the quick start below was run as written at
+  release 4.0's record commit, not on release 4.1's ([runs/quick_start_4_1.rst](runs/quick_start_4_1.rst)).
 - The hand-off set of both grades and its comparison with release 4.0's, with the same LEF
   ([runs/handoff_4_1.rst](runs/handoff_4_1.rst)).
 
@@ -83,16 +83,16 @@ synthesis, place-and-route, simulation and equivalence tools named in
 OpenROAD-flow-scripts.
 
 Quick start, from a clean checkout (`build/` may be a link to a larger disk; a build fills about
-1.6 GB, and 8.1 GB after `make signoff`, whose copies of the project for the planted faults take
-2 GB of that):
+1.6 GB, and about 8.8 GB after `make signoff`, of which the copies of the project for the planted
+faults take 2.6 GB in release 4.1's release run):
 
     make gds THREADS=8                          # synthesis and layout, under 4 minutes on 8 threads
     make check-floorplan check-spares picture   # floorplan and scan targets, spare list, pictures
     make signoff THREADS=8                      # both grades' whole sign-off runs and own checks
 
 Each grade's run prints its verdict line ahead of its own checks, and only SIGNOFF PASS there is a
-sign-off. `make signoff` took 48 minutes on 8 threads when the quick start was last run as written
-([runs/quick_start_4_1.rst](runs/quick_start_4_1.rst)). `make ci` is the test command, and
+sign-off. `make signoff` took 48 minutes on 8 threads when the quick start was last run as written,
+at release 4.0's record commit ([runs/quick_start_4_1.rst](runs/quick_start_4_1.rst)). `make ci` is the test command, and
 `.ci/run` installs what it needs and calls it.
 
 | command | what it does |
@@ -128,12 +128,9 @@ Each release is rebuilt from its commit with an empty build folder:
     git checkout f626391 && make release THREADS=8   # release 4.0
     git checkout 27b2c01 && make release THREADS=8   # release 3.0
 
-The `signoff` command judges a checkout against the limits in that checkout, and its lock check
-compares them with the current locked set. Release 4.0 keeps the current limits, and release 4.1's
-release run compared its layout with release 4.0's recorded figures (all within 2%). Releases up to
-3.0 name an older die-area limit, so by the command's help (`signoff help project`) their rebuild
-ends in SIGNOFF FAIL on the lock check alone. Such rebuilds were not run, and each release's own
-verdict stands in its run record.
+Releases up to 3.0 name an older die-area limit, so by the command's help (`signoff help
+project`) their rebuild ends in SIGNOFF FAIL on the lock check alone against the current locked set.
+Such rebuilds were not run, and each release's own verdict stands in its run record.
 
 ## Folders
 
