@@ -569,3 +569,12 @@ the stage reached. The record of each run is the file named in the last column.
      - 0 R, 0 D
      - 11,894
      - release_4_1.rst, handoff_4_1.rst, worst_paths.rst
+   * - release 4.1 whole runs of both grades with --record on final.def 13442775... (main build folder, built at 7c3d609): 1.0 GHz and 1.1 GHz SIGNOFF PASS (30 passed each, the record check not applicable under --record), figures the same as the release run at 6d17564, own checks of both grades passed; runs/signoff.csv now holds release 4.1's figures
+     - sign-off
+     - +128.0 at 1.0 GHz, +37.0 at 1.1 GHz
+     - 0
+     - +13.5
+     - 0
+     - 0 R, 0 D
+     - 11,894
+     - release_4_1.rst
