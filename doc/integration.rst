@@ -17,9 +17,9 @@ Release 4.1 notice
 
 Release 4.1 is a layout revision of release 4.0 from the same RTL, so the
 function, ports, registers, latency (10 core_clk cycles), throughput and ID
-(0x4650_4E03) are release 4.0's. Release 4.1 is commit 6d17564, whose
+(0x4650_4E03) are release 4.0's. Release 4.1 is commit 81d4554, whose
 release run built final.def 13442775... and signed it off in both grades
-at the release bars (run record *Release 4.1 at 6d17564*). The LEF is the
+at the release bars (run record *Release 4.1 at 81d4554*). The LEF is the
 same as release 4.0's (size, pins and obstructions), so the chip's
 floorplan, pin routing and supply connections stay. The chip must take the
 new views and redo what depends on them:

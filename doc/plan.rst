@@ -1918,3 +1918,13 @@ buffers but cost hold cells and setup, so the scan order stays release
 4.0's (run record Scan hops held short (release 4.1 trial)). Two planted
 faults of the 1.1 GHz grade now change only the pixels after a fabric
 reset's cut point (run record The 1.1 GHz grade's bench at its clocks).
+
+**Release.** Release 4.1 is commit 81d4554. Its release run from a clean
+checkout built final.def 13442775..., the same file as the candidate layout
+built at 7c3d609 and as a first release run at 6d17564, and signed it off
+in both configurations at the release bars (run record Release 4.1 at
+81d4554). The commits between 6d17564 and 81d4554 changed the own checks,
+the layout hook's status, the route stage's messages, the ECO's long-run
+step and the recorded sign-off figures, and none of them changed
+final.def. The open items are the design review's R5-1, R5-5, R5-7,
+R5-10, R5-13, R5-17, R5-18 and R5-21.

@@ -39,9 +39,9 @@ release 4.0:
   (runs/worst_paths.rst), and make slew-gap lists the worst long runs.
 
 A trial that held the scan hops short was not kept (run record *Scan
-hops held short (release 4.1 trial)*). ``git checkout 6d17564 && make
+hops held short (release 4.1 trial)*). ``git checkout 81d4554 && make
 release THREADS=8`` rebuilds release 4.1 (run record *Release 4.1 at
-6d17564*). Figures of both grades on final.def 13442775...:
+81d4554*). Figures of both grades on final.def 13442775...:
 
 ================================  =============================  =============================
 Figure                            1.0 GHz                        1.1 GHz

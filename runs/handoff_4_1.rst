@@ -1,11 +1,15 @@
 Hand-off set of release 4.1 against release 4.0
 ================================================
 
-The release run (runs/release_4_1.rst) built release 4.1's set with ``make handoff`` from final.def
-13442775... and its runs of both grades at the release bars, and ``make compare-handoff`` compared it
-with the set of release 4.0's release run (f626391). The comparison itself is
-runs/handoff_compare_4_1.rst, written by scripts/compare_handoff.py, and the set's manifest is
-runs/handoff_manifest.txt. Both sets hold the same 25 views, and the completeness check passed on the
+The first release run at 6d17564 (runs/release_4_1.rst) built release 4.1's set with ``make
+handoff`` from final.def 13442775... and its runs of both grades at the release bars, and ``make
+compare-handoff`` compared it with the set of release 4.0's release run (f626391). The comparison
+itself is runs/handoff_compare_4_1.rst, written by scripts/compare_handoff.py. The release run at
+81d4554 built the set again from the same final.def; its manifest is runs/handoff_manifest.txt, and
+against the first set's manifest every view has the same checksum but the GDS and SPEF files, which
+have the same sizes. Two builds of those files from this final.def at 81d4554 differ only in the
+writers' date stamps, which the comparison leaves out, so the comparison was not made again (run
+record Release 4.1 at 81d4554, Hand-off). Both sets hold the same 25 views, and the completeness check passed on the
 new one. The LEF, the four SDCs and the register map are the same. Every other difference has one of
 the causes below.
 

@@ -1,33 +1,38 @@
-Release 4.1 at 6d17564
+Release 4.1 at 81d4554
 ======================
 
 Release 4.1 is a layout revision of release 4.0 from the same RTL (*fpn_corrector plan*, Release
-4.1). ``make release THREADS=8`` built it from a fresh clone of commit 6d17564 with an empty build
-folder and an empty HOME. The target builds the layout to the 1.1 GHz constraints, signs it off in
-both configurations at the release bars, runs the project's own checks of each grade and builds the
-hand-off set. It took 56 min 24 s on 8 threads, with a CI run beside it for its first six minutes.
-Times are read from the files' dates:
+4.1). ``make release THREADS=8`` built it from a fresh clone of commit 81d4554 with an empty build
+folder and an empty HOME, beside the lock's folder as the project's sign-off expects it. The target
+builds the layout to the 1.1 GHz constraints, signs it off in both configurations at the release
+bars, runs the project's own checks of each grade and builds the hand-off set. It took 1 h 27 min
+39 s on 8 threads with no other run beside it (19:52 to 21:20 UTC). Times are read from the files'
+dates:
 
 =============================================  ============
 Step                                           Time
 =============================================  ============
-kit copies and synthesis                       40 s
-layout stages                                  1 min 38 s
-GDS merge and register map                     1 min 2 s
-sign-off at 1.0 GHz, release bars              23 min 33 s
-sign-off at 1.1 GHz, release bars              23 min 29 s
-own checks of both grades and hand-off set     6 min 2 s
+kit copies and synthesis                       1 min 5 s
+layout stages                                  2 min 37 s
+GDS merge and register map                     2 min 26 s
+sign-off at 1.0 GHz, release bars              33 min 55 s
+sign-off at 1.1 GHz, release bars              36 min 58 s
+own checks of both grades and hand-off set     10 min 23 s
 =============================================  ============
+
+The same steps took 56 min 24 s in the first release run at 6d17564 (below). Each step took longer
+here; the runs did not look into the machine's load or speed, so the cause is not known.
 
 The final.def of this run, 1344277578a87da00e234c63bdee055f8550cd1abfbe2cb7d0d04fec7f31d750, is
 byte for byte the one of the candidate layout built at 7c3d609 in the main build folder (at 4
-threads) and of the last trial in the run record Long upper-layer runs, release 4.1. ``make picture
-FINAL_DIR=`` pointed at this run's layout folder drew doc/fpn_corrector_layout.png and
-runs/fpn_corrector_4_1_routed.png.
+threads), of the last trial in the run record Long upper-layer runs, release 4.1, and of the first
+release run at 6d17564. The layout pictures (doc/fpn_corrector_layout.png and
+runs/fpn_corrector_4_1_routed.png) were drawn from that same file in the first release run.
 
-The record check compared this layout with runs/signoff.csv as committed at 6d17564, which held
-release 4.0's figures, and every figure was within its 2% (record 17 of 17 in both runs). Whole
-runs with ``--record`` on the same final.def then wrote release 4.1's own figures into the file.
+The record check compared this layout with runs/signoff.csv as committed at 81d4554, which holds
+the figures that whole runs with ``--record`` wrote for this same final.def, and every figure was
+within its 2% (record 17 of 17 in both runs). The lock check compared the configurations' limits,
+bench and cases with the locked set and passed in both runs (3 of 3).
 
 Verdicts
 --------
@@ -35,7 +40,9 @@ Verdicts
 ``SIGNOFF PASS fpn_corrector: 31 passed; not applicable: frozen, antenna, levels`` and
 ``SIGNOFF PASS fpn_corrector_1100: 31 passed; not applicable: frozen, antenna, levels``. Both runs
 have the same checks and item counts as release 4.0's (run record Release 4.0 at f626391), except
-that the 1.1 GHz run's faults check now holds 4 items.
+that the 1.1 GHz run's faults check now holds 4 items. Both reports give the figures that runs/signoff.csv
+holds for this final.def, which were also the first release run's: setup 0.128 and 0.037 ns, hold
+0.013519 ns, power 88.229 and 96.657 mW, 11,894 um2 of cells and 3.6313e+05 um of wire.
 
 Goals of both runs: 8 pixels a cycle (at least 8), latency at most 10 cycles (at most 12), die area
 49,291 um2 (at most 49,291). The planted faults of the 1.0 GHz run were all caught as in release
@@ -94,7 +101,7 @@ grade (the 1.1 GHz grade's are the same but for the run they read)::
          func  ss: 17530 pins, worst 43.4 ps at clkbuf_sram96949/A
          func  tt: 17530 pins, worst 36.1 ps at clkbuf_leaf_9_core_clk/A
          func  ff: 17530 pins, worst 34.7 ps at clkbuf_leaf_9_core_clk/A
-    PASS clock slew: every clock tree pin at most 50 ps at SS in every mode
+    PASS clock slew: every clock tree pin at most 50 ps at SS, TT and FF in every mode
     SCAN SHIFT PASS 16 chains, longest 1010 flops, 64 pattern bits each
     XCHECK PASS: 950 core cycles with every control output known
 
@@ -105,12 +112,46 @@ Hand-off
 --------
 
 The hand-off set has 25 views, and its completeness check passed. runs/handoff_manifest.txt is this
-set's manifest (clean checkout at 6d17564, each grade's run at the release bars on the same
-final.def). runs/handoff_compare_4_1.rst compares it with release 4.0's release-run set, and
-runs/handoff_4_1.rst gives the cause of every difference. The LEF is unchanged.
+set's manifest (clean checkout at 81d4554, each grade's run at the release bars on the same
+final.def). Against the manifest of the first release run's set at 6d17564, every view has the same
+checksum except the GDS and the three SPEF files, which have the same sizes. Two GDS files merged
+from this final.def at 81d4554 (this run and the stopped run below) are equal once the dates of
+their BGNLIB and BGNSTR records are cleared, and their sign-off SPEF files differ only in the
+``*DATE`` line. runs/handoff_compare_4_1.rst, which leaves out those date stamps, was made from the
+first release run's set against release 4.0's release-run set, and runs/handoff_4_1.rst gives the
+cause of every difference. The LEF is unchanged.
+
+Worst paths
+-----------
+
+``make worst-paths-grades`` on this run's build folder printed every path line of the Release 4.1
+section of runs/worst_paths.rst, which was written from the first release run.
+
+Runs before this one
+--------------------
+
+First release run at 6d17564. ``make release THREADS=8`` from a fresh clone of 6d17564 with an
+empty build folder and HOME built the same final.def and gave ``SIGNOFF PASS`` in both
+configurations at the release bars (31 passed each, faults 5 of 5 and 4 of 4), with every own check
+of both grades passing and the hand-off set of 25 views, in 56 min 24 s (synthesis 40 s, layout 1
+min 38 s, GDS and register map 1 min 2 s, sign-off 23 min 33 s and 23 min 29 s, own checks and
+hand-off 6 min 2 s), with a CI run beside it for its first six minutes. Its record check compared
+the layout with release 4.0's figures in runs/signoff.csv, all within 2%. Whole runs of both grades
+with ``--record`` on the same final.def then wrote release 4.1's own figures into the file (81d4554).
+A review of that release gave R5-15 to R5-26 (*fpn_corrector design review*). The commits after it
+changed the own clock slew check (every corner judged, where it had judged SS alone), the
+clock-layer check and its self-test, the layout hook's status, the route stage's messages and the
+ECO's long-run step. The layout rebuilt with them gave final.def 13442775... again, and the release
+was made again at 81d4554 so that the released commit holds them.
+
+Stopped run at 81d4554. A first ``make release`` at 81d4554 ran in a clone with no lock folder
+beside it, so its 1.0 GHz run gave ``SIGNOFF PASS fpn_corrector: 30 passed; not applicable: lock,
+frozen, antenna, levels``, with the lock check not applicable because there was nothing to compare.
+Its final.def was 13442775... and its other figures were this run's. It was stopped during its
+1.1 GHz run, and the release was run again as above with the lock folder in place.
 
 Not done
 --------
 
-No whole run used a thread count other than 8. The quick start's three commands were not repeated
-on this commit (runs/quick_start_4_1.rst ran them at 3948cfc).
+No whole run used a thread count other than 8. Release 4.0's hand-off set was not built again for
+this run, so the comparison with it rests on the checksums above.

@@ -560,7 +560,7 @@ the stage reached. The record of each run is the file named in the last column.
      - 0 R, 0 D
      - 11,896
      - quick_start_4_1.rst
-   * - release 4.1: make release THREADS=8 from a fresh clone of 6d17564 with an empty build folder and HOME, final.def 13442775... byte for byte the candidate: both grades SIGNOFF PASS at the release bars (31 passed each, faults 5 of 5 and 4 of 4, record 17 of 17 against release 4.0's figures), own checks of both grades and the hand-off set (25 views, LEF unchanged), 56 min 24 s
+   * - release 4.1, first release run: make release THREADS=8 from a fresh clone of 6d17564 with an empty build folder and HOME, final.def 13442775... byte for byte the candidate: both grades SIGNOFF PASS at the release bars (31 passed each, faults 5 of 5 and 4 of 4, record 17 of 17 against release 4.0's figures), own checks of both grades and the hand-off set (25 views, LEF unchanged), 56 min 24 s
      - release
      - +128.0 at 1.0 GHz, +37.0 at 1.1 GHz
      - 0
@@ -578,3 +578,21 @@ the stage reached. The record of each run is the file named in the last column.
      - 0 R, 0 D
      - 11,894
      - release_4_1.rst
+   * - release 4.1 at 81d4554, stopped: make release THREADS=8 from a fresh clone with no lock folder beside it, final.def 13442775...: 1.0 GHz SIGNOFF PASS with 30 passed and the lock check not applicable (nothing to compare); stopped in its 1.1 GHz run and run again with the lock folder in place
+     - sign-off
+     - +128.0 at 1.0 GHz
+     - 0
+     - +13.5
+     - 0
+     - 0 R, 0 D
+     - 11,894
+     - release_4_1.rst
+   * - release 4.1 at 81d4554: make release THREADS=8 from a fresh clone with an empty build folder and HOME, final.def 13442775... byte for byte the first release run's: both grades SIGNOFF PASS at the release bars (31 passed each, lock 3 of 3, faults 5 of 5 and 4 of 4, record 17 of 17 against release 4.1's recorded figures), own checks of both grades (clock slew at SS, TT and FF) and the hand-off set (25 views, every checksum the first release run's but the dated GDS and SPEF), 1 h 27 min 39 s
+     - release
+     - +128.0 at 1.0 GHz, +37.0 at 1.1 GHz
+     - 0
+     - +13.5
+     - 0
+     - 0 R, 0 D
+     - 11,894
+     - release_4_1.rst, handoff_4_1.rst, handoff_manifest.txt

@@ -334,9 +334,10 @@ figure from its own end report at FF in the release run's layout folder.
 Release 4.1
 -----------
 
-The paths below come from the release run of both grades at 6d17564, at the release bars, on
-final.def 13442775...f31d750 (run record Release 4.1 at 6d17564), summarized by ``make
-worst-paths-grades`` with ``BUILD=`` set to that run's build folder. The layout changed from release
+The paths below come from the first release run of both grades at 6d17564, at the release bars, on
+final.def 13442775...f31d750 (run record Release 4.1 at 81d4554, Runs before this one), summarized
+by ``make worst-paths-grades`` with ``BUILD=`` set to that run's build folder. The release run at
+81d4554, on the same final.def, printed every path line below again. The layout changed from release
 4.0 in its clock trunk routing and in 39 driver buffers on long nets (runs/clock_layers_4_1.rst and
 runs/long_runs_4_1.rst), so placement and the tree moved. The classes are those of releases 3.0
 and 4.0 in a new order, and the dark product, which release 4.0's own worst five did not hold, is

@@ -7,7 +7,7 @@ that the fabric streams in line by line, a black level tracked per column over t
 and a dark scale that follows exposure and temperature once a frame. It is one flat block on ASAP7 in
 an L-shaped outline with ten SRAM macros, built to long-life grade (a 6% aged late derate on top of
 5% OCV), and one layout signs off at two speed grades, 1.0 and 1.1 GHz. Release 4.1 (commit
-6d17564), the released design, is a layout revision of release 4.0 from the same RTL, with 57,215
+81d4554), the released design, is a layout revision of release 4.0 from the same RTL, with 57,215
 synthesized standard cells, 73,462 placed cells and the ten SRAMs in a 245.376 x 200.880 um box.
 
 ![Placed cells by unit, spare gate clusters, SRAMs, notch and pin groups](doc/fpn_corrector_layout.png)
@@ -25,7 +25,7 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 ## Targets and results
 
 The figures come from the release run ([runs/release_4_1.rst](runs/release_4_1.rst)): `make release
-THREADS=8` from a fresh clone of 6d17564 built final.def 13442775... and gave **SIGNOFF PASS** at the
+THREADS=8` from a fresh clone of 81d4554 built final.def 13442775... and gave **SIGNOFF PASS** at the
 release bars at 1.0 GHz and at 1.1 GHz (31 passed each, faults 5 of 5 and 4 of 4), with every own
 check of both grades passing. Slacks and power through the SRAMs rest on their typical-only views and
 are estimates.
@@ -72,7 +72,8 @@ Open (review rows in [doc/design_review.rst](doc/design_review.rst)):
   the decoder has no spare read latency (R5-5).
 - Hold at FF keeps 1.5 ps over its bar. The tree stage still puts slew buffers on long scan hops,
   and a trial that held them short was not kept (R5-7). The long-run step keeps its 7% gap and
-  passes over four long runs with close pins (R5-10). No fault is caught by the grade's
+  passes over four long runs with close pins (R5-10), and about a dozen long runs from logic gates
+  lie outside the placement rule (R5-17). No fault is caught by the grade's
   missing_resets run alone (R5-13).
 
 ## Building and checking
@@ -124,7 +125,7 @@ at release 4.0's record commit ([runs/quick_start_4_1.rst](runs/quick_start_4_1.
 
 Each release is rebuilt from its commit with an empty build folder:
 
-    git checkout 6d17564 && make release THREADS=8   # release 4.1, the released design
+    git checkout 81d4554 && make release THREADS=8   # release 4.1, the released design
     git checkout f626391 && make release THREADS=8   # release 4.0
     git checkout 27b2c01 && make release THREADS=8   # release 3.0
 
