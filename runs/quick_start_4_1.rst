@@ -1,8 +1,8 @@
 Quick start as written, release 4.1
 ===================================
 
-The README's quick start was run as a new user would, before release 4.1 changed anything in it.
-A fresh clone of 3948cfc (release 4.0's record commit, whose README gives release 4.0's figures)
+The README's quick start was run as a new user would, first before release 4.1 changed anything in
+it, then at release 4.1's commit (below). A fresh clone of 3948cfc (release 4.0's record commit, whose README gives release 4.0's figures)
 was made in a folder of its own, with build/ a plain folder in the clone and HOME an empty
 folder. The shell kept only the machine's PATH and its kit variables (FLOW_HOME, PDK_ROOT and
 PYTHON_EXE). The three commands were typed as the README gives them, one after the other.
@@ -47,12 +47,37 @@ README was corrected:
 Nothing read the empty HOME. One file was written there, .local/state/yosys/history, by a tool
 that the sign-off runs call.
 
-Not checked
------------
+At release 4.1's commit
+-----------------------
 
-The quick start was not repeated on release 4.1's commit. Release 4.1's 1.1 GHz configuration
-plants four faults instead of two, so its sign-off run keeps 1.3 GB of fault copies, and its
-release run's build folder held 1.6 GB besides the two sign-off runs of 3.6 GB each, as the README
-now gives. Release 4.1's release run
-(runs/release_4_1.rst) builds the same targets from a fresh clone with an empty HOME, through
-``make release`` and not through the three commands.
+The quick start was run again in the same way from a fresh clone of 81d4554, release 4.1's
+commit, whose README holds the corrections above, with build/ a plain folder in the clone and HOME
+an empty folder. The lock's folder stood beside the clone, as the project's sign-off expects it.
+No other run was beside it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 16 44
+
+   * - Command
+     - Time
+     - Result
+   * - ``make gds THREADS=8``
+     - 7 min 2 s
+     - exit 0; final.def 13442775..., release 4.1's layout byte for byte
+   * - ``make check-floorplan check-spares picture``
+     - 1 min 6 s
+     - exit 0; every floorplan and scan target PASS, spare list PASS (902 gates in 11
+       clusters), both pictures drawn
+   * - ``make signoff THREADS=8``
+     - 80 min 28 s
+     - exit 0; ``SIGNOFF PASS fpn_corrector: 31 passed`` and ``SIGNOFF PASS
+       fpn_corrector_1100: 31 passed``, each followed by every own check of its grade passing
+
+The build folder held 8.8 GB at the end, of which each grade's sign-off run took 3.6 GB and its
+fault copies 1.3 GB, as the README gives. Again only .local/state/yosys/history was written in
+HOME. The commands and the README's statements around them matched the run, except the times:
+``make gds`` took 7 minutes, where the README said under 4, and ``make signoff`` 80 minutes, where
+it said 48. The release run of the same commit on the same machine that day took longer than the
+first release run in every step as well (runs/release_4_1.rst), and the cause was not looked into.
+The README now gives both runs' times.

@@ -596,3 +596,12 @@ the stage reached. The record of each run is the file named in the last column.
      - 0 R, 0 D
      - 11,894
      - release_4_1.rst, handoff_4_1.rst, handoff_manifest.txt
+   * - README quick start as written, from a fresh clone of 81d4554 (release 4.1) with an empty HOME: make gds (7 min 2 s, final.def 13442775... byte for byte), make check-floorplan check-spares picture (1 min 6 s, all PASS), make signoff (80 min 28 s, both grades SIGNOFF PASS with 31 passed, own checks passed); the README's times corrected
+     - sign-off
+     - +128.0 at 1.0 GHz, +37.0 at 1.1 GHz
+     - 0
+     - +13.5
+     - 0
+     - 0 R, 0 D
+     - 11,894
+     - quick_start_4_1.rst

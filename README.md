@@ -59,7 +59,7 @@ Closed in release 4.1:
 - Two planted faults of the 1.1 GHz grade change only the pixels after a fabric reset's cut point
   (R5-13), the worst paths of releases 4.0 and 4.1 are on record
   ([runs/worst_paths.rst](runs/worst_paths.rst)), and the quick start below was run as written at
-  release 4.0's record commit, not on release 4.1's ([runs/quick_start_4_1.rst](runs/quick_start_4_1.rst)).
+  release 4.0's record commit and at 81d4554 ([runs/quick_start_4_1.rst](runs/quick_start_4_1.rst)).
 - The hand-off set of both grades and its comparison with release 4.0's, with the same LEF
   ([runs/handoff_4_1.rst](runs/handoff_4_1.rst)).
 
@@ -87,13 +87,13 @@ Quick start, from a clean checkout (`build/` may be a link to a larger disk; a b
 1.6 GB, and about 8.8 GB after `make signoff`, of which the copies of the project for the planted
 faults take 2.6 GB in release 4.1's release run):
 
-    make gds THREADS=8                          # synthesis and layout, under 4 minutes on 8 threads
+    make gds THREADS=8                          # synthesis and layout, 4 to 7 minutes on 8 threads
     make check-floorplan check-spares picture   # floorplan and scan targets, spare list, pictures
     make signoff THREADS=8                      # both grades' whole sign-off runs and own checks
 
 Each grade's run prints its verdict line ahead of its own checks, and only SIGNOFF PASS there is a
-sign-off. `make signoff` took 48 minutes on 8 threads when the quick start was last run as written,
-at release 4.0's record commit ([runs/quick_start_4_1.rst](runs/quick_start_4_1.rst)). `make ci` is the test command, and
+sign-off. `make signoff` took 48 minutes on 8 threads when the quick start was run as written at
+release 4.0's record commit, and 80 minutes at 81d4554 ([runs/quick_start_4_1.rst](runs/quick_start_4_1.rst)). `make ci` is the test command, and
 `.ci/run` installs what it needs and calls it.
 
 | command | what it does |
