@@ -586,10 +586,20 @@ Where requests meet
    * - a read of STATUS or a counter in the cycle a snapshot lands
      - order is free: the read returns either snapshot, never a mix
    * - a block whose last beat is transferred after its line's first beat
-     - The block is not used for that line. The line gets no map
-       (MAP_MISSING and MISSING_COUNT with correction on), and an unmarked block is dropped as
-       stale in the next window. A marked block is held, the rest of its
-       frame gets no map, and it serves line 0 of the next frame.
+     - The block is not used for that line or any other. The line gets no
+       map (MAP_MISSING and MISSING_COUNT with correction on), and the block
+       is dropped as stale in the next window, marked or not. The other
+       lines of its frame and the frames after it are not affected
+   * - a frame with one block too many, followed by a frame whose
+       frame-start beat opens a mapped line
+     - The extra block is selected after the frame's last mapped line and
+       released at the frame start. The next frame's marked block can then
+       be selected only after its line 0 has begun, so that line 0 gets no
+       map and the block is dropped. The other lines and frames are exact
+   * - a frame whose marked block the fill drops (BLOCK_DROPPED) while the
+       next frame's marked block is queued
+     - Line 0 of that frame gets no map, and the next frame's block waits
+       for the next frame start
    * - a block whose last beat is transferred between the end of the
        previous mapped line and its own line's first beat
      - Order is free. Either the block is used, and values that are not
@@ -636,7 +646,8 @@ the block and is released through a two-stage synchronizer.
      - 5 ns
      - Empties the fill FIFO and forgets the queued blocks and the block
        being received. Blocks that frame control has taken stay until it
-       releases them. The fill then discards beats until the first beat of a
+       releases them, one taken at the edge at which the reset asserts
+       included. The fill then discards beats until the first beat of a
        block with map_tuser. The pixel path keeps running.
    * - reg_rst_n
      - 30 ns
@@ -647,20 +658,30 @@ the block and is released through a two-stage synchronizer.
 After a core reset, pixels pass unchanged until the first frame start. From
 then on every mapped line is corrected exactly once its block is in place as
 the map stream section requires, so the first frame whose marked block
-arrives in time is exact.
+arrives in time is exact. A block is used only for its own line of its own
+frame (*fpn_corrector plan*, Block selection and frame alignment), so a late,
+missing or extra block costs only its own line. The one exception is line 0
+of a frame that follows a frame with one block too many and whose frame-start
+beat opens a mapped line. That line 0 gets no map (Where requests meet).
+Frame control takes the first frame's marked block as soon as it is queued,
+before the first frame start.
 
 After any reset of the fill (a fabric or core reset) the source must resend
-from the first block of the next frame, the one with map_tuser. Blocks sent
-before it are discarded.
+from the first block of the next frame, the one with map_tuser. The next
+frame is the first one whose frame start comes after the reset, and frames
+without mapped lines get no block. Blocks sent before it are discarded.
 
 A fabric reset in mid-frame does not disturb the line in progress or a next
 line whose block is already selected, because their blocks were taken
-before the reset and keep their place in the ring. The first block the fill
-keeps after the reset is the next frame-marked one, which waits for the next
-frame start and serves its line 0, so the frame after that reset's frame is
-exact if the source sends its blocks in time. The pixel values of the other
-mapped lines up to that frame start are not specified, while valid, flags
-and latency still are.
+before the reset and keep their place in the ring. This holds for a marked
+block too. If it was selected for line 0 of the frame in progress, it serves
+that line 0, and otherwise it serves line 0 of the first frame that starts
+after the reset. The first block the fill keeps after the reset is the next
+frame-marked one, which waits for the next frame start and serves its line
+0, so the frame after that reset's frame is exact if the source sends its
+blocks in time. A resent copy of a block that frame control holds is
+dropped as stale. The pixel values of the other mapped lines up to that
+frame start are not specified, while valid, flags and latency still are.
 
 A register reset in mid-commit leaves the active set either unchanged or
 equal to the committed set (order is free), never a mix of the two.
@@ -685,13 +706,17 @@ Transfers around a reset
        the third edge may be taken or lost, and beats from the fourth edge
        on are taken.
    * - map stream
-     - map_tready is low while fabric_rst_n or core_rst_n is low, and stays
-       low until both sides of the fill are out of reset. A beat transferred
-       when map_tready is high is taken, including the first one after a
-       reset. A block interrupted by a reset is dropped in whole, and a beat
-       transferred at the edge at which a reset asserts may be lost.
+     - map_tready is low from the first rising edge of fabric_clk after
+       fabric_rst_n or core_rst_n falls, and stays low until both sides of
+       the fill are out of reset. It changes only right after a rising edge
+       of fabric_clk. A beat transferred when map_tready is high is taken,
+       including the first one after a reset. A block interrupted by a reset
+       is dropped in whole, and a beat transferred at the first rising edge
+       after a reset port falls may be lost.
    * - register port
-     - reg_ack is low while the register block is in reset. A request held
+     - reg_ack is low from the first rising edge of reg_clk after reg_rst_n
+       falls, until the register block is out of reset, and it changes only
+       right after a rising edge of reg_clk. A request held
        across a register reset is served after it as a new request. reg_req
        is sampled normally from the fourth rising edge of reg_clk after
        reg_rst_n rises, so such a request is acknowledged by the fifth.

@@ -236,9 +236,13 @@ core side discards beats until the first beat of a block with map_tuser, so
 the store always restarts on the first block of a frame.
 
 Every block ended by map_tlast, kept or dropped, gets an index, the number of
-blocks since the last frame-marked block, which has index 0. The index ties
-each block to its mapped line in the frame, so a lost block costs only its
-own line.
+blocks since the last frame-marked block, which has index 0. The fill also
+gives every block a frame number. It counts the frame marks since its last
+reset, those of dropped blocks included, and a block takes the count at its
+first beat, so a frame-marked block carries its frame's number and the
+unmarked blocks behind it carry the same. The index ties each block to its
+mapped line and the number ties it to its frame, so a lost or late block
+costs only its own line.
 
 Map store
 =========
@@ -288,7 +292,8 @@ straight into the decoder's word queue.
 
 A block enters the block queue only when its last beat is written and it has
 passed the check, so decoders never see an unfinished or dropped block. The
-queue holds four entries of {start group, group count, index, mark}. Frame
+queue holds four entries of {start group, group count, index, mark, frame
+number}. Frame
 control takes the head block for use, drops it, or releases the oldest taken
 block. A group may be written only if it belongs to no queued or taken block.
 map_tready falls when the next group would overwrite such a block or when the
@@ -345,50 +350,84 @@ frame start). A line ends after 512 beats or at the next line start, which
 comes first. Correction starts at the first frame start after a core reset,
 and until then pixels pass unchanged.
 
+Frame control keeps N, the frame number of the next frame-marked block that
+a line 0 will use. A reset of the fill sets N to 1, and N grows by one at
+line 0 of every frame that started after that reset, whether or not the line
+gets its map. A frame that started before the fill's last reset, or one
+without mapped lines, leaves N alone, because the source sends no block for
+it after the reset. We call a frame whose line 0 has moved N on the current
+counted frame, and its blocks carry N - 1. Frame numbers are 4 bits wide and
+compared modulo 16, so a block up to 7 frames ahead waits and one up to 8
+frames behind is stale.
+
 Frame control selects the block for the next mapped line in a window that
-opens at a frame start or when a mapped line ends, and closes when the next
-mapped line starts. While a block is selected no other block is taken. In the
-window it looks at the queue head for the expected line L' (L + 1, or 0 after
-a frame start).
+opens when a mapped line ends or at a frame start, and closes when the next
+mapped line starts. After a core reset the window is open from the reset, so
+the first frame's marked block is selected as soon as it is queued. While a
+block is selected no other block is taken. In the window frame control looks
+at the queue head, for the expected line L' (L + 1, or 0 after a frame start).
 
 .. list-table::
    :header-rows: 1
-   :widths: 45 55
+   :widths: 50 50
 
    * - Queue head
      - Action
-   * - unmarked, index < L'
+   * - marked, number below N
      - stale, dropped, and the next head is examined
-   * - marked, or unmarked with index = L'
+   * - marked, number N
      - selected (taken), and the decoders of every lane start on it
-   * - unmarked, index > L'
+   * - unmarked, of the current counted frame, index below L'
+     - stale, dropped
+   * - unmarked, of the current counted frame, index L'
+     - selected
+   * - unmarked, of the current counted frame, index above L'
      - left in the queue for its own line
+   * - unmarked, of an earlier frame
+     - stale, dropped
+   * - number above N, or unmarked with number N
+     - left in the queue, because its frame has not begun
    * - none
      - the window stays open until the next mapped line starts
 
-When mapped line L starts, the selected block S is used if S is marked and L
-= 0, or if S is unmarked and its index is L. Otherwise the line gets no map.
-Every pixel of it uses v_d = 0 and G = 0, and no underrun is counted. If
-the line is corrected, MAP_MISSING is set and MISSING_COUNT counts the line
-(revision 02, see Revision 02 ECO below). The decoders are flushed
-and an unmarked S is released. A marked S is kept, the decoders restart on it
-in the next window, and it waits for the next frame start, where it serves
-line 0.
+When mapped line L starts, a selected marked block is used if L = 0 and the
+frame started after the fill's last reset, and a selected unmarked block is
+used if its index is L. Otherwise the line gets no map. Every pixel of it
+uses v_d = 0 and G = 0, and no underrun is counted. If the line is
+corrected, MAP_MISSING is set and MISSING_COUNT counts the line (revision
+02, see Revision 02 ECO below). The decoders are flushed and the block is
+released, unless it is marked and waits for a later line 0 (the line was
+not a line 0, or its frame started before the fill's last reset). A kept
+block restarts the decoders in the next window. A used block is released
+when its line ends.
 
-At a frame start a marked block that is already selected is kept, and the
-blocks queued behind it belong to the new frame and stay. An unmarked
-selected block is released and the decoders are flushed. Unless a marked
-block was kept, the unmarked blocks at the queue head are then dropped until
-a marked block heads the queue or the queue is empty, even while line 0
-runs, and a marked head is selected. A used block is released when its line
-ends.
+At a frame start an unmarked selected block belongs to the frame that ended,
+so it is released and the decoders are flushed. A marked selected block
+stays and serves the new frame's line 0.
+
+A reset of the fill leaves a selected block where it is. A marked block that
+was selected for line 0 of the frame in progress (a frame that started after
+the fill's previous reset and whose line 0 has not begun) still serves that
+line 0, without moving N. A marked block selected for a later frame serves
+line 0 of the first frame that starts after the reset. The source resends
+the first block of the next frame, which carries number 1, so a copy of a
+held block is stale once the held one has served its line.
 
 For example, take a frame whose block 2 fails the header check. Lines 0 and 1
 are exact. In the window before line 2 the head is block 3, whose index is
 above 2, so line 2 gets no map. Block 3 is selected in the next window and
-lines 3 onward are exact again. A frame with one block too many leaves an
-unmarked block at the head, which is dropped at the next frame start. A frame
-with one block too few leaves its last line without a map.
+lines 3 onward are exact again. A frame with one block too few leaves its
+last line without a map. A frame with one block too many leaves an unmarked
+block that is selected in the frame's last window and released at the next
+frame start. If that frame start opens a mapped line, its line 0 gets no
+map, because the marked block can only be selected after the line has
+begun, and it is then stale. Later lines and frames are exact.
+
+A marked block whose last beat arrives after its frame's line 0 has started
+is stale in the next window and dropped, so only that line goes without a
+map, and the next frame's marked block is selected as usual. The same holds
+when the fill drops a frame's marked block: the mark is still counted, and
+the blocks of the next frame are not taken for this one.
 
 A line of other than 512 beats, or with a gap in valid between its line start
 and beat 511, sets LINE_ERROR. The beat index saturates at 511, so beats
@@ -558,7 +597,9 @@ The three clocks are asynchronous to each other, and all three run at 200 MHz
 in scan shift. Each has its own active-low reset port. Every reset goes
 through fpn_reset_sync, which asserts asynchronously and releases through
 two stages. The logic uses the synchronized resets synchronously, so every
-functional register can be a scan flop. A crossing is reset from both of its
+functional register can be a scan flop. map_tready and reg_ack come from flops of
+their own clock alone, so a reset changes them only at a rising edge of that
+clock, as the source and the register master expect. A crossing is reset from both of its
 sides, through a synchronized copy of the AND of the two ports.
 
 .. list-table::
@@ -591,8 +632,11 @@ A fabric reset alone empties the fill FIFO and forgets the queued blocks and
 the block being received. The blocks that frame control has taken stay
 reserved in the ring until it releases them, so the line in progress and a
 next line whose block is already selected keep their maps, and no new block
-overwrites words that a decoder is still reading. The fill then restarts on
-the next frame-marked block. A core reset alone
+overwrites words that a decoder is still reading. This includes a block
+that frame control takes at the edge at which the reset asserts: the fill
+counts every take and drop that frame control issued, in reset or not, and
+restarts its ring after the youngest block that is still taken. The fill
+then restarts on the next frame-marked block. A core reset alone
 clears the store, decoders, FIFOs, lanes, tracker and counters, returns the
 active set to its reset values, and also resets the fill and both register
 crossings. The block waits for the next frame start before it corrects again.
