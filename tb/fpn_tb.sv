@@ -46,6 +46,8 @@ module fpn_tb;
   int pixel_errors;
   int map_errors;
   int control_errors;
+  int ready_errors;
+  int ack_errors;
   int underrun_tally;
   int latency;
   longint beats_sent;
@@ -187,13 +189,30 @@ module fpn_tb;
     .file_line      (control_line)
   );
 
+  // Handshake outputs move only at their own clock's rising edge
+
+  fpn_tb_edge_monitor #(.PORT("map_tready"), .CLOCK("fabric_clk")) u_ready_edges (
+    .clk    (fabric_clk),
+    .signal (map_tready),
+    .errors (ready_errors)
+  );
+
+  fpn_tb_edge_monitor #(.PORT("reg_ack"), .CLOCK("reg_clk")) u_ack_edges (
+    .clk    (reg_clk),
+    .signal (reg_ack),
+    .errors (ack_errors)
+  );
+
   // Verdict
 
   task automatic finish_run(input bit timed_out);
     int total;
-    total = pixel_errors + map_errors + control_errors + (timed_out ? 1 : 0);
+    total = pixel_errors + map_errors + control_errors + ready_errors + ack_errors + (timed_out ? 1 : 0);
     $display("NOTE test %s: %0d beats sent, %0d pixel errors, %0d map errors, %0d control errors",
              name, beats_sent, pixel_errors, map_errors, control_errors);
+    if (ready_errors + ack_errors != 0)
+      $display("NOTE map_tready changed %0d and reg_ack %0d times away from a rising edge of their clock",
+               ready_errors, ack_errors);
     if (underrun_tally != 0) $display("NOTE underruns seen %0d", underrun_tally);
     if (latency >= 0) $display("FIGURE latency_cycles %0d", latency);
     if (name == "workload" && beats_checked > 0)
@@ -237,10 +256,65 @@ module fpn_tb;
 
   // Stop early once a run has clearly failed
   always @(negedge reg_clk) begin
-    if (pixel_errors + map_errors + control_errors > 2000 && !$test$plusargs("verbose")) begin
+    if (pixel_errors + map_errors + control_errors + ready_errors + ack_errors > 2000
+        && !$test$plusargs("verbose")) begin
       $display("ERROR more than 2000 errors, stopping");
       finish_run(1'b0);
     end
+  end
+
+endmodule
+
+// An output that may change only in the time step of a rising edge of its
+// clock. Each change is judged at the next falling edge, so the change and
+// the edge may run in either order within their time step.
+module fpn_tb_edge_monitor #(
+  parameter string PORT = "",
+  parameter string CLOCK = ""
+) (
+  input  logic clk,
+  input  logic signal,
+  output int   errors
+);
+
+  // Separate queues, because Verilator rounds a realtime in an assignment
+  // pattern to whole ns
+  realtime rise_time = -1.0;
+  realtime change_times[$];
+  realtime change_offsets[$];
+  logic change_values[$];
+  bit started = 1'b0;
+  int messages = 0;
+
+  initial errors = 0;
+
+  always @(posedge clk) begin
+    rise_time = $realtime;
+    started = 1'b1;
+  end
+
+  always @(signal) begin
+    if (started) begin
+      change_times.push_back($realtime);
+      change_offsets.push_back($realtime - rise_time);
+      change_values.push_back(signal);
+    end
+  end
+
+  always @(negedge clk) begin
+    foreach (change_times[i]) begin
+      if (change_times[i] != rise_time) begin
+        errors++;
+        if (messages < 20) begin
+          $display("ERROR %s changed to %b at %0.3f ns, %0.3f ns after a rising edge of %s",
+                   PORT, change_values[i], change_times[i], change_offsets[i], CLOCK);
+          messages++;
+        end
+      end
+    end
+    change_times.delete();
+    change_offsets.delete();
+    change_values.delete();
   end
 
 endmodule
