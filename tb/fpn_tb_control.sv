@@ -30,6 +30,8 @@ module fpn_tb_control
   bit accessing = 1'b0;
   logic [31:0] kept [logic [15:0]];
   int reg_edges_since_release = 0;
+  int reg_edges_in_reset = 0;
+  realtime reg_reset_fall = 0.0;
   bit reg_reset_seen = 1'b0;
   int messages;
 
@@ -74,14 +76,26 @@ module fpn_tb_control
     else reg_edges_since_release <= reg_edges_since_release + 1;
   end
 
+  // Rising edges of reg_clk since reg_rst_n fell. An edge in the time step of
+  // the fall is not counted, whichever runs first.
+  always @(negedge reg_rst_n) reg_reset_fall = $realtime;
+
+  always @(posedge reg_clk) begin
+    if (reg_rst_n === 1'b0 && $realtime > reg_reset_fall) reg_edges_in_reset++;
+    else if (reg_rst_n === 1'b1) reg_edges_in_reset = 0;
+  end
+
   // Register accesses: request at a falling edge, held until reg_ack. A
   // request that does not wait is registered at the next rising edge and
   // acknowledged in the cycle after it, so waited counts 1. Requests leave one
-  // idle cycle between them, or none when back_to_back is set.
+  // idle cycle between them, or none when back_to_back is set. A request that
+  // saw reg_rst_n low before its acknowledge was held across a register
+  // reset, and only then edges_after_release counts from the release.
 
   task automatic access(input bit write, input logic [15:0] address, input logic [31:0] value,
                         output logic [31:0] result, output int waited, output int edges_after_release,
                         input bit back_to_back = 1'b0);
+    bit held;
     if (!back_to_back) @(negedge reg_clk);
     accessing = 1'b1;
     reg_req = 1'b1;
@@ -89,17 +103,19 @@ module fpn_tb_control
     reg_addr = address;
     reg_wdata = write ? value : '0;
     waited = 0;
+    held = 1'b0;
     forever begin
       @(negedge reg_clk);
       waited++;
       if (reg_ack === 1'b1) break;
+      if (reg_rst_n !== 1'b1) held = 1'b1;
       if (waited > 5000) begin
         report($sformatf("no acknowledge for %s of %h", write ? "write" : "read", address));
         break;
       end
     end
     result = reg_rdata;
-    edges_after_release = reg_edges_since_release;
+    edges_after_release = held ? reg_edges_since_release : 0;
     if (write && reg_ack === 1'b1 && reg_rdata !== '0)
       report($sformatf("reg_rdata %h with the acknowledge of a write", reg_rdata));
     reg_req = 1'b0;
@@ -116,10 +132,18 @@ module fpn_tb_control
 
   always @(negedge reg_clk) begin
     if (reg_reset_seen && reg_ack === 1'b1 && !accessing) report("reg_ack without a request");
-    if (reg_reset_seen && reg_rst_n === 1'b0 && reg_ack === 1'b1) report("reg_ack during register reset");
+    if (reg_reset_seen && reg_edges_in_reset > 0 && reg_ack === 1'b1)
+      report("reg_ack high after a rising edge of reg_clk in register reset");
   end
 
   // Script commands
+
+  function automatic real real_value(input string text);
+    real value;
+    value = 0.0;
+    void'($sscanf(text, "%f", value));
+    return value;
+  endfunction
 
   task automatic command_read(input int kind);
     logic [31:0] result;
@@ -252,12 +276,25 @@ module fpn_tb_control
         case (words[0])
           "rst": resets(dec_value(words[1]), dec_value(words[2]), dec_value(words[3]));
           "rstbg": begin
-            automatic real delay = dec_value(words[1]);
+            automatic real delay = real_value(words[1]);
             automatic real core_ns = dec_value(words[2]);
             automatic real fabric_ns = dec_value(words[3]);
             automatic real reg_ns = dec_value(words[4]);
             fork
               begin
+                #(delay);
+                resets(core_ns, fabric_ns, reg_ns);
+              end
+            join_none
+          end
+          "rstack": begin
+            automatic real delay = real_value(words[1]);
+            automatic real core_ns = dec_value(words[2]);
+            automatic real fabric_ns = dec_value(words[3]);
+            automatic real reg_ns = dec_value(words[4]);
+            fork
+              begin
+                @(posedge reg_ack);
                 #(delay);
                 resets(core_ns, fabric_ns, reg_ns);
               end
