@@ -496,10 +496,16 @@ def reg_reset():
 
     # Register resets between frames, one each side of a commit, so that one of
     # them meets a raised request toggle; neither may change the active set.
+    # The first falls 2 ns after the reg_clk edge that raises reg_ack for a
+    # read, while the acknowledge is still high.
     third = replace_config(BASE_CONFIG, exposure=0x0B00, temp=30, black_base=61)
     for config in (third, None):
         scenario.sync()
-        scenario.command("rst", 0, 0, 30)
+        if config is not None:
+            scenario.command("rstack", 2, 0, 0, 30)
+            scenario.command("rdr", "000", ID_TEXT, "ffffffff")
+        else:
+            scenario.command("rst", 0, 0, 30)
         scenario.model_reg_reset()
         scenario.command("dly", 300)
         frame(scenario, [{}] * lines)
@@ -585,8 +591,9 @@ def reset_min():
 
     # fill crossing: a fabric or core reset at each step of one beat's transfer
     scenario.command("trig", gate)
-    for step in range(10):
-        core = step >= 8
+    cuts = [("fabric", cycles) for cycles in range(8)] + [("core", 1), ("core", 5), ("core", None)]
+    for step, (port, cycles) in enumerate(cuts):
+        core = port == "core"
         start_block = scenario.trigger_later()
         scenario.map_wait(start_block)
         cut_event = scenario.new_map_event()
@@ -597,8 +604,14 @@ def reset_min():
         kept_item = scenario.send_block(kept, due=None, events={len(kept.beats()) - 1: done_event})
         scenario.command("trig", start_block)
         scenario.command("wm", cut_event)
-        scenario.command("dly", [0, 1, 2, 3, 4, 5, 6, 7, 1, 5][step])
-        scenario.command("rst", 30 if core else 0, 0 if core else 5, 0)
+        if cycles is None:
+            # The source samples map_tready 0.69 ns after an edge and flags it
+            # high in a reset, so this cut falls 0.75 ns after the edge that
+            # takes beat 60, between that sample and the next edge.
+            scenario.command("rstbg", 0.75, 30, 0, 0)
+        else:
+            scenario.command("dly", cycles)
+            scenario.command("rst", 30 if core else 0, 0 if core else 5, 0)
         if core:
             scenario.model_core_reset()
         else:
