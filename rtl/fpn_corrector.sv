@@ -109,6 +109,8 @@ module fpn_corrector #(
   logic [5:0]        blk_groups;
   logic [11:0]       blk_index;
   logic              blk_mark;
+  logic [3:0]        blk_frame;
+  logic              fill_restart;
   logic              blk_take;
   logic              blk_drop;
   logic              blk_release;
@@ -142,6 +144,8 @@ module fpn_corrector #(
     .blk_groups        (blk_groups),
     .blk_index         (blk_index),
     .blk_mark          (blk_mark),
+    .blk_frame         (blk_frame),
+    .fill_restart      (fill_restart),
     .blk_take          (blk_take),
     .blk_drop          (blk_drop),
     .blk_release       (blk_release),
@@ -222,6 +226,8 @@ module fpn_corrector #(
     .blk_groups            (blk_groups),
     .blk_index             (blk_index),
     .blk_mark              (blk_mark),
+    .blk_frame             (blk_frame),
+    .fill_restart          (fill_restart),
     .blk_take              (blk_take),
     .blk_drop              (blk_drop),
     .blk_release           (blk_release),

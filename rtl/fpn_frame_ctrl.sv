@@ -1,10 +1,10 @@
 // Frame control sequences lines and frames from the stage-0 flags and sends
 // the per-beat control to the lanes and trackers in stage 1. Between two mapped
 // lines it walks the block queue, drops stale blocks and takes the block of the
-// next line, whose decoders then fill their FIFOs in the idle cycles. At a
-// mapped line start the taken block is used only if its index or frame mark
-// fits the line, so a lost block costs its own line only. It also holds the
-// active set, delays the flags to stage 10 and collects the status events.
+// next line, whose decoders then fill their FIFOs in the idle cycles. A block
+// is used only on its own line of its own frame, by its index and frame number,
+// so a lost or late block costs its own line only. It also holds the active
+// set, delays the flags to stage 10 and collects the status events.
 
 module fpn_frame_ctrl (
   input  logic        clk,
@@ -25,6 +25,8 @@ module fpn_frame_ctrl (
   input  logic [5:0]  blk_groups,
   input  logic [11:0] blk_index,
   input  logic        blk_mark,
+  input  logic [3:0]  blk_frame,
+  input  logic        fill_restart,
   output logic        blk_take,
   output logic        blk_drop,
   output logic        blk_release,
@@ -108,9 +110,16 @@ module fpn_frame_ctrl (
   logic [11:0] sel_index;
   logic [6:0]  sel_start;
   logic [5:0]  sel_groups;
+  logic        sel_current;
   logic        queue_wait;
   logic        finish_pending;
-  logic        frame_purge;
+
+  // Frame numbers since the fill's last reset. next_frame is the number of
+  // the next marked block that a line 0 will use. A frame is fresh when it
+  // started after that reset, and open once its line 0 has moved next_frame.
+  logic [3:0]  next_frame;
+  logic        frame_fresh;
+  logic        frame_open;
 
   // Active set
   logic        active_correct_en;
@@ -154,9 +163,14 @@ module fpn_frame_ctrl (
   assign finish_release = finish_now & line_uses_map;
   assign held_after_finish = sel_held & !finish_release;
 
-  // Block decision at a line start
+  // Block decision at a line start. A marked block serves line 0 of a fresh
+  // frame, or of the frame it was selected for before a fill reset. A block
+  // that fitted the line and was not ready is stale after it and released.
   logic [11:0] line_number;
   logic        mapped_begin;
+  logic        fresh_now;
+  logic        marked_fits;
+  logic        counted_begin;
   logic        unmarked_at_frame;
   logic        held_at_begin;
   logic        block_fits;
@@ -167,12 +181,15 @@ module fpn_frame_ctrl (
 
   assign line_number = frame_begin ? 12'd0 : expected_line;
   assign mapped_begin = line_begin & !s0_ob_row & running_now;
+  assign fresh_now = frame_begin | frame_fresh;
+  assign marked_fits = (line_number == 12'd0) & (fresh_now | sel_current);
+  assign counted_begin = mapped_begin & (line_number == 12'd0) & fresh_now;
   assign unmarked_at_frame = frame_begin & held_after_finish & !sel_mark;
   assign held_at_begin = held_after_finish & !unmarked_at_frame;
-  assign block_fits = sel_mark ? (line_number == 12'd0) : (sel_index == line_number);
+  assign block_fits = sel_mark ? marked_fits : (sel_index == line_number);
   assign use_block = mapped_begin & held_at_begin & sel_ready & block_fits;
   assign map_missing = mapped_begin & !use_block;
-  assign begin_release = unmarked_at_frame | (map_missing & held_at_begin & !sel_mark);
+  assign begin_release = unmarked_at_frame | (map_missing & held_at_begin & (!sel_mark | marked_fits));
   assign begin_flush = unmarked_at_frame | map_missing;
 
   // A missing map is an event only while the line is corrected, so a camera
@@ -183,24 +200,29 @@ module fpn_frame_ctrl (
 
   // Queue walk between mapped lines. The fill moves its head one cycle after a
   // take or drop, so the walk pauses for a cycle after each to avoid acting on
-  // the old head.
-  logic window;
-  logic restart_held;
-  logic purge_step;
-  logic purge_done;
-  logic take_head;
-  logic drop_head;
+  // the old head. Frame numbers compare modulo 16: a head up to 7 frames ahead
+  // waits, one up to 8 frames behind is stale.
+  logic       window;
+  logic       restart_held;
+  logic [3:0] frame_delta;
+  logic       head_behind;
+  logic       head_due;
+  logic       head_current;
+  logic       head_stale;
+  logic       head_fits;
+  logic       take_head;
+  logic       drop_head;
 
   assign window = !map_active & !line_begin & !finish_pending & !queue_wait;
   assign restart_held = window & sel_held & !sel_ready;
-  assign take_head = window & !sel_held & blk_valid & (blk_mark | (frame_seen & !frame_purge & (blk_index == expected_line)));
-  assign drop_head = purge_step | (window & !sel_held & blk_valid & !blk_mark & (blk_index < expected_line));
-
-  // Frame start purge. Unmarked blocks queued at a frame start belong to the
-  // previous frame and are dropped, even while the first line of the frame
-  // runs, until the head is marked or the queue is empty.
-  assign purge_step = frame_purge & !line_begin & !queue_wait & !sel_held & blk_valid & !blk_mark;
-  assign purge_done = frame_purge & !line_begin & !queue_wait & (!blk_valid | blk_mark);
+  assign frame_delta = blk_frame - next_frame;
+  assign head_behind = frame_delta[3];
+  assign head_due = frame_delta == 4'd0;
+  assign head_current = frame_open & (frame_delta == 4'hF);
+  assign head_fits = blk_mark ? head_due : (head_current & (blk_index == expected_line));
+  assign head_stale = (blk_mark | !head_current) ? head_behind : (blk_index < expected_line);
+  assign take_head = window & !sel_held & blk_valid & head_fits;
+  assign drop_head = window & !sel_held & blk_valid & head_stale;
 
   // Line sequencing
   always_ff @(posedge clk) begin
@@ -221,6 +243,41 @@ module fpn_frame_ctrl (
       if (s0_valid & in_line & (beats_seen <= 10'(LineBeats))) begin
         beats_seen <= beats_seen + 10'd1;
       end
+    end
+  end
+
+  // Frame numbering. A fill reset restarts the count, and a marked block
+  // held for line 0 of the frame in progress keeps serving that line.
+  logic release_now;
+  logic marked_kept;
+  logic fresh_next;
+  logic open_next;
+  logic current_next;
+
+  assign release_now = finish_release | begin_release;
+  assign marked_kept = (sel_held & sel_mark & !release_now) | (take_head & blk_mark);
+  assign fresh_next = frame_fresh | frame_begin;
+  assign open_next = counted_begin | (frame_open & !frame_begin);
+  assign current_next = sel_current & !frame_begin & !release_now;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      next_frame <= 4'd1;
+      frame_fresh <= 1'b0;
+      frame_open <= 1'b0;
+      sel_current <= 1'b0;
+    end else if (fill_restart) begin
+      next_frame <= 4'd1;
+      frame_fresh <= 1'b0;
+      frame_open <= 1'b0;
+      sel_current <= marked_kept & (current_next | (fresh_next & !open_next));
+    end else begin
+      if (counted_begin) begin
+        next_frame <= next_frame + 4'd1;
+      end
+      frame_fresh <= fresh_next;
+      frame_open <= open_next;
+      sel_current <= current_next;
     end
   end
 
@@ -261,15 +318,9 @@ module fpn_frame_ctrl (
       sel_groups <= 6'd0;
       queue_wait <= 1'b0;
       finish_pending <= 1'b0;
-      frame_purge <= 1'b0;
     end else begin
       queue_wait <= take_head | drop_head;
       finish_pending <= finish_now;
-      if (frame_begin) begin
-        frame_purge <= !held_at_begin;
-      end else if (purge_done) begin
-        frame_purge <= 1'b0;
-      end
 
       if (take_head) begin
         sel_held <= 1'b1;
@@ -280,7 +331,7 @@ module fpn_frame_ctrl (
         sel_groups <= blk_groups;
       end else if (restart_held) begin
         sel_ready <= 1'b1;
-      end else if (finish_release | begin_release) begin
+      end else if (release_now) begin
         sel_held <= 1'b0;
         sel_ready <= 1'b0;
       end else if (map_missing) begin
@@ -303,7 +354,7 @@ module fpn_frame_ctrl (
     end else begin
       blk_take <= take_head;
       blk_drop <= drop_head;
-      blk_release <= finish_release | begin_release;
+      blk_release <= release_now;
       dec_start <= take_head | restart_held;
       dec_flush <= finish_pending | begin_flush;
       if (take_head) begin

@@ -3,7 +3,8 @@
 // beat waits in the beat register until its bank pair is in a write phase
 // and its group is free, then goes to the store. A block that passes its
 // header and length checks is queued for frame control, a failing block is
-// dropped by simply not advancing the ring's write start.
+// dropped by simply not advancing the ring's write start. Every block carries
+// the count of frame marks since the fill's reset, its frame number.
 
 module fpn_map_fill (
   input  logic         fabric_clk,
@@ -29,6 +30,8 @@ module fpn_map_fill (
   output logic [5:0]   blk_groups,
   output logic [11:0]  blk_index,
   output logic         blk_mark,
+  output logic [3:0]   blk_frame,
+  output logic         fill_restart,
   input  logic         blk_take,
   input  logic         blk_drop,
   input  logic         blk_release,
@@ -65,8 +68,11 @@ module fpn_map_fill (
   logic         fifo_read_ready;
   logic [129:0] fifo_read_data;
 
+  // map_tready comes from fabric_clk flops alone, so a reset that asserts
+  // between edges lowers it at the next edge, as AXI4-Stream expects. The
+  // beat transferred at that edge is lost, since the write side is in reset.
   assign fifo_write_valid = map_tvalid && core_alive_synced && !fill_fabric_rst;
-  assign map_tready = fifo_write_ready && core_alive_synced && !fill_fabric_rst;
+  assign map_tready = fifo_write_ready && core_alive_synced;
 
   fpn_async_fifo #(.WIDTH(130), .ADDR_WIDTH(3)) u_fifo (
     .write_clk   (fabric_clk),
@@ -114,6 +120,8 @@ module fpn_map_fill (
   logic        block_cut;
   logic        block_mark;
   logic [11:0] block_index;
+  logic [3:0]  block_frame;
+  logic [3:0]  mark_count;
   logic [6:0]  block_start;
 
   // Header and length checks
@@ -161,6 +169,7 @@ module fpn_map_fill (
   logic [5:0]  entry_groups [8];
   logic [11:0] entry_index [8];
   logic        entry_mark [8];
+  logic [3:0]  entry_frame [8];
   logic [7:0]  entry_done;
   logic [3:0]  write_pointer;
   logic [3:0]  publish_pointer;
@@ -229,6 +238,8 @@ module fpn_map_fill (
       block_cut <= 1'b0;
       block_mark <= 1'b0;
       block_index <= 12'd0;
+      block_frame <= 4'd0;
+      mark_count <= 4'd0;
     end else if (accept) begin
       if (beat_last) begin
         beat_count <= 9'd0;
@@ -246,6 +257,10 @@ module fpn_map_fill (
         header_groups <= groups_low;
         block_mark <= beat_user;
         block_index <= beat_user ? 12'd0 : block_index + 12'd1;
+        block_frame <= beat_user ? mark_count + 4'd1 : mark_count;
+        if (beat_user) begin
+          mark_count <= mark_count + 4'd1;
+        end
       end
     end
   end
@@ -258,23 +273,30 @@ module fpn_map_fill (
     end
   end
 
-  // Frame control side of the queue
+  // Frame control side of the queue. Takes and drops count in reset too:
+  // frame control issues them from flops, and a block it took must keep its
+  // place in the ring whenever the reset came.
   logic       take_now;
   logic       drop_now;
+  logic       head_moves;
+  logic [6:0] head_end;
   logic [3:0] taken_before;
   logic [3:0] taken_after;
   logic [7:0] release_hit;
   logic [7:0] done_next;
   logic       release_pop;
 
-  assign blk_valid = !fill_core_rst && publish_pointer != take_pointer;
+  assign blk_valid = publish_pointer != take_pointer;
   assign blk_start = entry_start[take_pointer[2:0]];
   assign blk_groups = entry_groups[take_pointer[2:0]];
   assign blk_index = entry_index[take_pointer[2:0]];
   assign blk_mark = entry_mark[take_pointer[2:0]];
+  assign blk_frame = entry_frame[take_pointer[2:0]];
 
-  assign take_now = blk_valid && blk_take;
-  assign drop_now = blk_valid && blk_drop && !blk_take;
+  assign take_now = blk_take;
+  assign drop_now = blk_drop && !blk_take;
+  assign head_moves = take_now || drop_now;
+  assign head_end = blk_start + {1'b0, blk_groups};
   assign taken_before = take_pointer - release_pointer;
   assign taken_after = taken_before + {3'b0, take_now};
 
@@ -325,16 +347,19 @@ module fpn_map_fill (
 
   // Fill side of the queue. A reset of the fill forgets the queued blocks
   // and the block being received, but keeps the blocks that frame control
-  // has taken until it releases them.
+  // has taken until it releases them. The ring restarts after the youngest
+  // taken block, one taken or dropped in this cycle included.
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       write_pointer <= 4'd0;
       publish_pointer <= 4'd0;
       block_start <= 7'd0;
     end else if (fill_core_rst) begin
-      write_pointer <= take_pointer;
-      publish_pointer <= take_pointer;
-      if (write_pointer != take_pointer) begin
+      write_pointer <= take_pointer + {3'd0, head_moves};
+      publish_pointer <= take_pointer + {3'd0, head_moves};
+      if (head_moves) begin
+        block_start <= head_end;
+      end else if (write_pointer != take_pointer) begin
         block_start <= entry_start[take_pointer[2:0]];
       end
     end else begin
@@ -354,7 +379,13 @@ module fpn_map_fill (
       entry_groups[write_pointer[2:0]] <= group + 6'd1;
       entry_index[write_pointer[2:0]] <= block_index;
       entry_mark[write_pointer[2:0]] <= block_mark;
+      entry_frame[write_pointer[2:0]] <= block_frame;
     end
+  end
+
+  // Fill reset seen by frame control, from a flop so that it changes only at edges
+  always_ff @(posedge core_clk) begin
+    fill_restart <= fill_core_rst;
   end
 
 endmodule

@@ -109,9 +109,9 @@ module fpn_regs (
     end
   end
 
-  // The reset is asserted without a clock, so the acknowledge is masked to
-  // keep it low from the first moment of a register reset.
-  assign reg_ack = ack_register & !rst;
+  // The acknowledge comes straight from its flop, so a register reset clears
+  // it at a reg_clk edge and never between edges, where the master samples.
+  assign reg_ack = ack_register;
 
   // Sticky status
   assign status_clear = (write_complete & (reg_addr == AddrStatus)) ? reg_wdata[5:0] : 6'd0;
