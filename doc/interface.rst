@@ -209,7 +209,9 @@ built.
 A block is used without underruns when it has no more than MAP_FIFO_DEPTH
 escapes in any substream, its last beat is transferred before the
 previous mapped line ends, and the line keeps the 640-cycle slot, so that at
-least 128 idle cycles come before its first beat. For a frame's first block
+least 128 idle cycles come before its first beat. Optical-black rows after
+the previous mapped line count as idle cycles here, since the decoders
+pre-fill from the moment the block is selected. For a frame's first block
 the previous mapped line is the last mapped line of the previous frame. A
 source that sends one line ahead meets this at full rate with blocks of up
 to 56 groups. A 56-group block is 448 beats, and the slot leaves room for
@@ -227,7 +229,9 @@ enough, and every mapped line of the testbench follows at least 128 idle
 cycles.
 
 A substream with more than MAP_FIFO_DEPTH escapes in a line can underrun,
-and then misses every value from its first miss to the end of the line.
+and then misses every value from its first miss to the end of the line
+while the beats come back to back. Idle cycles inside the line let the
+decoder catch up, and the pops after them take their values again.
 The first ten values of a line are decoded during the pre-fill, so an
 escape among them costs nothing. Up to release 3.0 the decoders held
 eleven, so a line with 9 escapes, one of them the 11th value, is exact in
@@ -245,7 +249,8 @@ the second cycle of its request: reg_req is registered at the first rising
 edge of reg_clk at which it is high, and reg_ack is high for the following
 cycle.
 
-Addresses are byte addresses of 32-bit registers. Unmapped addresses read 0
+Addresses are byte addresses of 32-bit registers. An address that is not a
+multiple of 4 is unmapped. Unmapped addresses read 0
 and ignore writes, and are acknowledged. Bits outside the fields of the
 register map read 0 and ignore writes. Reads never wait. Writes to the staged
 registers and to COMMIT wait without an acknowledge while COMMIT is busy, or
@@ -653,7 +658,8 @@ the block and is released through a two-stage synchronizer.
      - 30 ns
      - Returns every register to its reset value, clears STATUS and COMMIT
        busy, and resets both register crossings. The core keeps its active
-       set, its counters and its tracker state.
+       set, its counters and its tracker state. A pending set that is not
+       yet active is lost.
 
 After a core reset, pixels pass unchanged until the first frame start. From
 then on every mapped line is corrected exactly once its block is in place as
@@ -687,8 +693,8 @@ A register reset in mid-commit leaves the active set either unchanged or
 equal to the committed set (order is free), never a mix of the two.
 Software must write the staged registers and commit again after any register
 or core reset. Events that happened in the last few cycles before a register
-reset can be lost from STATUS, and the counters read 0 until the first
-snapshot after the reset arrives.
+reset can be lost from STATUS, and the counters read 0, ACTIVE_SCALE
+0x1000 and PRIMED 0 until the first snapshot after the reset arrives.
 
 Transfers around a reset
 ========================
@@ -700,8 +706,9 @@ Transfers around a reset
    * - Port
      - Rule
    * - pixel in
-     - During a core reset beats are not taken and pix_out_valid is low, so
-       beats already in the pipeline are lost. After core_rst_n rises, beats
+     - During a core reset beats are not taken. pix_out_valid is low from
+       the first rising edge of core_clk after core_rst_n falls, so beats
+       already in the pipeline are lost. After core_rst_n rises, beats
        sampled at the first two rising edges of core_clk are lost, a beat at
        the third edge may be taken or lost, and beats from the fourth edge
        on are taken.
@@ -711,7 +718,7 @@ Transfers around a reset
        the fill are out of reset. It changes only right after a rising edge
        of fabric_clk. A beat transferred when map_tready is high is taken,
        including the first one after a reset. A block interrupted by a reset
-       is dropped in whole, and a beat transferred at the first rising edge
+       is dropped in whole without BLOCK_DROPPED, and a beat transferred at the first rising edge
        after a reset port falls may be lost.
    * - register port
      - reg_ack is low from the first rising edge of reg_clk after reg_rst_n

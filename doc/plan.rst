@@ -335,8 +335,9 @@ first pop cost no lead, so an escape among the first ten values of a line
 (the FIFO's nine and the decoder's code register) is free. Release 3.0 held
 an eleventh in the decoder's output register, so a line with D + 1 escapes,
 one of them the 11th value, was exact there and underruns from release 4.0
-on. The decoder delivers no more than
-one value a cycle and so can never catch up. This is the specified behaviour,
+on. The decoder delivers no more than one value a cycle and so can never
+catch up while the beats come back to back. Idle cycles inside the line let
+the decoder catch up, and the pops after them take their values again. This is the specified behaviour,
 and the map encoder keeps every substream within D escapes a line. At every
 line end, and at every flush, decoders and FIFOs are emptied, so no error
 outlives its line.
@@ -472,7 +473,8 @@ step equal to the error over 2^s, so the column converges on average. Each
 lane i has a 16-bit Fibonacci LFSR with next = {x[14:0], x[15] ^ x[14] ^
 x[12] ^ x[3]} and seed 16'hACE1 ^ (i x 16'h1021). It is loaded with its seed
 at a core reset and at a tracker restart, and steps once per beat that
-updates the tracker in primed mode. That beat's dither uses the value before
+updates the tracker in primed mode, including the last beat of an
+odd-length row, whose word is not written. That beat's dither uses the value before
 the step.
 
 .. list-table::
