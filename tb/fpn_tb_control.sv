@@ -58,6 +58,7 @@ module fpn_tb_control
   endtask
 
   task automatic pulse_reg(input real length);
+    reg_reset_fall = $realtime;
     reg_rst_n = 1'b0;
     #(length);
     reg_rst_n = 1'b1;
@@ -76,10 +77,8 @@ module fpn_tb_control
     else reg_edges_since_release <= reg_edges_since_release + 1;
   end
 
-  // Rising edges of reg_clk since reg_rst_n fell. An edge in the time step of
-  // the fall is not counted, whichever runs first.
-  always @(negedge reg_rst_n) reg_reset_fall = $realtime;
-
+  // Rising edges of reg_clk since reg_rst_n fell. The fall time is set with
+  // the port, so an edge in the time step of the fall is never counted.
   always @(posedge reg_clk) begin
     if (reg_rst_n === 1'b0 && $realtime > reg_reset_fall) reg_edges_in_reset++;
     else if (reg_rst_n === 1'b1) reg_edges_in_reset = 0;
