@@ -665,28 +665,35 @@ After a core reset, pixels pass unchanged until the first frame start. From
 then on every mapped line is corrected exactly once its block is in place as
 the map stream section requires, so the first frame whose marked block
 arrives in time is exact. A block is used only for its own line of its own
-frame (*fpn_corrector plan*, Block selection and frame alignment), so a late,
-missing or extra block costs only its own line. The one exception is line 0
-of a frame that follows a frame with one block too many and whose frame-start
-beat opens a mapped line. That line 0 gets no map (Where requests meet).
+frame (*fpn_corrector plan*, Block selection and frame alignment), so a late
+block, one that the fill drops or an extra one at a frame's end costs only
+its own line. The one exception is line 0 of a frame that follows a frame
+with one block too many and whose frame-start beat opens a mapped line. That
+line 0 gets no map (Where requests meet). A block that the source leaves out
+shifts the rest of its frame by one line, and a missing or extra frame mark
+shifts the frames until the next fill reset.
 Frame control takes the first frame's marked block as soon as it is queued,
 before the first frame start.
 
 After any reset of the fill (a fabric or core reset) the source must resend
 from the first block of the next frame, the one with map_tuser. The next
-frame is the first one whose frame start comes after the reset, and frames
-without mapped lines get no block. Blocks sent before it are discarded.
+frame is the first one with mapped lines whose frame-start beat comes at the
+fourth rising edge of core_clk after both reset ports are high again, or
+later. A reset that ends closer to a frame-start beat leaves the choice open,
+and a block resent for the wrong frame puts every frame on a neighbouring
+frame's maps until the next fill reset. Frames without mapped lines get no
+block. Blocks sent before it are discarded.
 
 A fabric reset in mid-frame does not disturb the line in progress or a next
 line whose block is already selected, because their blocks were taken
 before the reset and keep their place in the ring. This holds for a marked
 block too. If it was selected for line 0 of the frame in progress, it serves
-that line 0, and otherwise it serves line 0 of the first frame that starts
-after the reset. The first block the fill keeps after the reset is the next
-frame-marked one, which waits for the next frame start and serves its line
-0, so the frame after that reset's frame is exact if the source sends its
-blocks in time. A resent copy of a block that frame control holds is
-dropped as stale. The pixel values of the other mapped lines up to that
+that line 0, and otherwise it serves line 0 of the first frame with a mapped
+line that starts after the reset. The first block the fill keeps after the
+reset is the next frame-marked one, which waits for the next frame start and
+serves its line 0, so the frame after that reset's frame is exact if the
+source sends its blocks in time. If frame control already holds a marked
+block for that line 0, the resent block is a copy of it and is dropped. The pixel values of the other mapped lines up to that
 frame start are not specified, while valid, flags and latency still are.
 
 A register reset in mid-commit leaves the active set either unchanged or
@@ -716,14 +723,17 @@ Transfers around a reset
      - map_tready is low from the first rising edge of fabric_clk after
        fabric_rst_n or core_rst_n falls, and stays low until both sides of
        the fill are out of reset. It changes only right after a rising edge
-       of fabric_clk. A beat transferred when map_tready is high is taken,
+       of fabric_clk. A port that falls just before an edge can take
+       effect at the next edge instead. A beat transferred when map_tready
+       is high is taken,
        including the first one after a reset. A block interrupted by a reset
        is dropped in whole without BLOCK_DROPPED, and a beat transferred at the first rising edge
        after a reset port falls may be lost.
    * - register port
      - reg_ack is low from the first rising edge of reg_clk after reg_rst_n
        falls, until the register block is out of reset, and it changes only
-       right after a rising edge of reg_clk. A request held
+       right after a rising edge of reg_clk. A port that falls just before an
+       edge can take effect at the next edge instead. A request held
        across a register reset is served after it as a new request. reg_req
        is sampled normally from the fourth rising edge of reg_clk after
        reg_rst_n rises, so such a request is acknowledged by the fifth.

@@ -241,8 +241,8 @@ gives every block a frame number. It counts the frame marks since its last
 reset, those of dropped blocks included, and a block takes the count at its
 first beat, so a frame-marked block carries its frame's number and the
 unmarked blocks behind it carry the same. The index ties each block to its
-mapped line and the number ties it to its frame, so a lost or late block
-costs only its own line.
+mapped line and the number ties it to its frame, so a late block, or one
+that the fill drops, costs only its own line.
 
 Map store
 =========
@@ -357,9 +357,16 @@ line 0 of every frame that started after that reset, whether or not the line
 gets its map. A frame that started before the fill's last reset, or one
 without mapped lines, leaves N alone, because the source sends no block for
 it after the reset. We call a frame whose line 0 has moved N on the current
-counted frame, and its blocks carry N - 1. Frame numbers are 4 bits wide and
-compared modulo 16, so a block up to 7 frames ahead waits and one up to 8
-frames behind is stale.
+counted frame until the next frame start, and its blocks carry N - 1. Frame
+numbers are 8 bits wide and compared modulo 256, so a block up to 127 frames
+ahead waits and one up to 128 frames behind is stale.
+
+The numbers rest on the source marking the first block of every frame with
+mapped lines once, and ending every block with map_tlast. A missing or extra
+mark, or a lost map_tlast, shifts the numbers until the next fill reset, and
+the lines then get no map or the maps of a neighbouring frame. A fabric reset
+realigns them. A block that the source leaves out of a frame shifts the
+indices of the rest of that frame in the same way.
 
 Frame control selects the block for the next mapped line in a window that
 opens when a mapped line ends or at a frame start, and closes when the next
@@ -367,6 +374,8 @@ mapped line starts. After a core reset the window is open from the reset, so
 the first frame's marked block is selected as soon as it is queued. While a
 block is selected no other block is taken. In the window frame control looks
 at the queue head, for the expected line L' (L + 1, or 0 after a frame start).
+Heads are examined only in a window and, apart from a resent copy (below),
+only while no block is selected.
 
 .. list-table::
    :header-rows: 1
@@ -391,9 +400,10 @@ at the queue head, for the expected line L' (L + 1, or 0 after a frame start).
    * - none
      - the window stays open until the next mapped line starts
 
-When mapped line L starts, a selected marked block is used if L = 0 and the
-frame started after the fill's last reset, and a selected unmarked block is
-used if its index is L. Otherwise the line gets no map. Every pixel of it
+When mapped line L starts, a selected marked block is used if L = 0 and
+either the frame started after the fill's last reset or the block was
+selected for this line before a fill reset (below). A selected unmarked block
+is used if its index is L. Otherwise the line gets no map. Every pixel of it
 uses v_d = 0 and G = 0, and no underrun is counted. If the line is
 corrected, MAP_MISSING is set and MISSING_COUNT counts the line (revision
 02, see Revision 02 ECO below). The decoders are flushed and the block is
@@ -407,12 +417,22 @@ so it is released and the decoders are flushed. A marked selected block
 stays and serves the new frame's line 0.
 
 A reset of the fill leaves a selected block where it is. A marked block that
-was selected for line 0 of the frame in progress (a frame that started after
-the fill's previous reset and whose line 0 has not begun) still serves that
-line 0, without moving N. A marked block selected for a later frame serves
-line 0 of the first frame that starts after the reset. The source resends
-the first block of the next frame, which carries number 1, so a copy of a
-held block is stale once the held one has served its line.
+was selected for line 0 of the frame in progress still serves that line 0,
+across any number of fill resets, without moving N. A marked block selected
+for a later frame is carried, and serves line 0 of the first frame with a
+mapped line that starts after the reset. The source resends that frame's
+block, which carries number 1 = N. While a carried block waits, that copy is
+dropped as soon as it heads the queue in a window, so that the two never
+hold the ring together.
+
+A frame-start beat at the fourth rising edge of core_clk after the later of
+fabric_rst_n and core_rst_n rises, or later, starts a frame after the reset,
+and one during the reset or at the first two edges starts a frame before it
+(or is lost, for a core reset). The third edge can go either way, because the
+release passes a synchronizer. If a reset ends that close to a frame-start
+beat, the source can't know which frame's block to resend first, and a block
+resent for the wrong frame puts every frame on a neighbouring frame's maps
+until the next fill reset.
 
 For example, take a frame whose block 2 fails the header check. Lines 0 and 1
 are exact. In the window before line 2 the head is block 3, whose index is

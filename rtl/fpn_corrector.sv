@@ -109,7 +109,7 @@ module fpn_corrector #(
   logic [5:0]        blk_groups;
   logic [11:0]       blk_index;
   logic              blk_mark;
-  logic [3:0]        blk_frame;
+  logic [7:0]        blk_frame;
   logic              fill_restart;
   logic              blk_take;
   logic              blk_drop;

@@ -25,7 +25,7 @@ module fpn_frame_ctrl (
   input  logic [5:0]  blk_groups,
   input  logic [11:0] blk_index,
   input  logic        blk_mark,
-  input  logic [3:0]  blk_frame,
+  input  logic [7:0]  blk_frame,
   input  logic        fill_restart,
   output logic        blk_take,
   output logic        blk_drop,
@@ -111,13 +111,14 @@ module fpn_frame_ctrl (
   logic [6:0]  sel_start;
   logic [5:0]  sel_groups;
   logic        sel_current;
+  logic        sel_carried;
   logic        queue_wait;
   logic        finish_pending;
 
   // Frame numbers since the fill's last reset. next_frame is the number of
   // the next marked block that a line 0 will use. A frame is fresh when it
   // started after that reset, and open once its line 0 has moved next_frame.
-  logic [3:0]  next_frame;
+  logic [7:0]  next_frame;
   logic        frame_fresh;
   logic        frame_open;
 
@@ -200,11 +201,14 @@ module fpn_frame_ctrl (
 
   // Queue walk between mapped lines. The fill moves its head one cycle after a
   // take or drop, so the walk pauses for a cycle after each to avoid acting on
-  // the old head. Frame numbers compare modulo 16: a head up to 7 frames ahead
-  // waits, one up to 8 frames behind is stale.
+  // the old head. Frame numbers compare modulo 256: a head up to 127 frames
+  // ahead waits, one up to 128 frames behind is stale. While a marked block
+  // carried over a fill reset waits, the source's copy of it is dropped at
+  // once, so that the two do not fill the ring together.
   logic       window;
   logic       restart_held;
-  logic [3:0] frame_delta;
+  logic [7:0] frame_delta;
+  logic       copy_stale;
   logic       head_behind;
   logic       head_due;
   logic       head_current;
@@ -216,13 +220,14 @@ module fpn_frame_ctrl (
   assign window = !map_active & !line_begin & !finish_pending & !queue_wait;
   assign restart_held = window & sel_held & !sel_ready;
   assign frame_delta = blk_frame - next_frame;
-  assign head_behind = frame_delta[3];
-  assign head_due = frame_delta == 4'd0;
-  assign head_current = frame_open & (frame_delta == 4'hF);
+  assign head_behind = frame_delta[7];
+  assign head_due = frame_delta == 8'd0;
+  assign head_current = frame_open & (frame_delta == 8'hFF);
   assign head_fits = blk_mark ? head_due : (head_current & (blk_index == expected_line));
   assign head_stale = (blk_mark | !head_current) ? head_behind : (blk_index < expected_line);
   assign take_head = window & !sel_held & blk_valid & head_fits;
-  assign drop_head = window & !sel_held & blk_valid & head_stale;
+  assign copy_stale = sel_held & sel_carried & blk_mark & head_due;
+  assign drop_head = window & blk_valid & ((!sel_held & head_stale) | copy_stale);
 
   // Line sequencing
   always_ff @(posedge clk) begin
@@ -246,38 +251,46 @@ module fpn_frame_ctrl (
     end
   end
 
-  // Frame numbering. A fill reset restarts the count, and a marked block
-  // held for line 0 of the frame in progress keeps serving that line.
+  // Frame numbering. A fill reset restarts the count. A marked block held
+  // for line 0 of the frame in progress keeps serving that line, and one held
+  // for a later frame is carried, since the source resends that frame's block.
   logic release_now;
   logic marked_kept;
   logic fresh_next;
   logic open_next;
   logic current_next;
+  logic carried_next;
+  logic restart_current;
 
   assign release_now = finish_release | begin_release;
   assign marked_kept = (sel_held & sel_mark & !release_now) | (take_head & blk_mark);
   assign fresh_next = frame_fresh | frame_begin;
   assign open_next = counted_begin | (frame_open & !frame_begin);
   assign current_next = sel_current & !frame_begin & !release_now;
+  assign carried_next = (sel_carried | (sel_current & frame_begin)) & !release_now & !take_head;
+  assign restart_current = marked_kept & (current_next | (fresh_next & !open_next));
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      next_frame <= 4'd1;
+      next_frame <= 8'd1;
       frame_fresh <= 1'b0;
       frame_open <= 1'b0;
       sel_current <= 1'b0;
+      sel_carried <= 1'b0;
     end else if (fill_restart) begin
-      next_frame <= 4'd1;
+      next_frame <= 8'd1;
       frame_fresh <= 1'b0;
       frame_open <= 1'b0;
-      sel_current <= marked_kept & (current_next | (fresh_next & !open_next));
+      sel_current <= restart_current;
+      sel_carried <= marked_kept & !restart_current;
     end else begin
       if (counted_begin) begin
-        next_frame <= next_frame + 4'd1;
+        next_frame <= next_frame + 8'd1;
       end
       frame_fresh <= fresh_next;
       frame_open <= open_next;
       sel_current <= current_next;
+      sel_carried <= carried_next;
     end
   end
 

@@ -30,7 +30,7 @@ module fpn_map_fill (
   output logic [5:0]   blk_groups,
   output logic [11:0]  blk_index,
   output logic         blk_mark,
-  output logic [3:0]   blk_frame,
+  output logic [7:0]   blk_frame,
   output logic         fill_restart,
   input  logic         blk_take,
   input  logic         blk_drop,
@@ -120,8 +120,8 @@ module fpn_map_fill (
   logic        block_cut;
   logic        block_mark;
   logic [11:0] block_index;
-  logic [3:0]  block_frame;
-  logic [3:0]  mark_count;
+  logic [7:0]  block_frame;
+  logic [7:0]  mark_count;
   logic [6:0]  block_start;
 
   // Header and length checks
@@ -169,7 +169,7 @@ module fpn_map_fill (
   logic [5:0]  entry_groups [8];
   logic [11:0] entry_index [8];
   logic        entry_mark [8];
-  logic [3:0]  entry_frame [8];
+  logic [7:0]  entry_frame [8];
   logic [7:0]  entry_done;
   logic [3:0]  write_pointer;
   logic [3:0]  publish_pointer;
@@ -238,8 +238,8 @@ module fpn_map_fill (
       block_cut <= 1'b0;
       block_mark <= 1'b0;
       block_index <= 12'd0;
-      block_frame <= 4'd0;
-      mark_count <= 4'd0;
+      block_frame <= 8'd0;
+      mark_count <= 8'd0;
     end else if (accept) begin
       if (beat_last) begin
         beat_count <= 9'd0;
@@ -257,9 +257,9 @@ module fpn_map_fill (
         header_groups <= groups_low;
         block_mark <= beat_user;
         block_index <= beat_user ? 12'd0 : block_index + 12'd1;
-        block_frame <= beat_user ? mark_count + 4'd1 : mark_count;
+        block_frame <= beat_user ? mark_count + 8'd1 : mark_count;
         if (beat_user) begin
-          mark_count <= mark_count + 4'd1;
+          mark_count <= mark_count + 8'd1;
         end
       end
     end
