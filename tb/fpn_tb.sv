@@ -305,7 +305,7 @@ module fpn_tb_edge_monitor #(
     foreach (change_times[i]) begin
       if (change_times[i] != rise_time) begin
         errors++;
-        if (messages < 20) begin
+        if (messages < 40) begin
           $display("ERROR %s changed to %b at %0.3f ns, %0.3f ns after a rising edge of %s",
                    PORT, change_values[i], change_times[i], change_offsets[i], CLOCK);
           messages++;
