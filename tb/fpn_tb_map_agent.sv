@@ -189,7 +189,13 @@ module fpn_tb_map_agent
           @(negedge clk);
           drive_idle();
           event_number = dec_value(words[1]);
-          wait (control_fired[event_number] === 1'b1);
+          // a reset while waiting can send the source back to a frame that has not started
+          wait (restart_pending || control_fired[event_number] === 1'b1);
+          if (control_fired[event_number] !== 1'b1) begin
+            position--;
+            void'(restart());
+            continue;
+          end
           restart_pending = 1'b0;
           segment_start = position;
         end
@@ -202,21 +208,47 @@ module fpn_tb_map_agent
     done = 1'b1;
   end
 
-  // map_tready stays low while either side of the fill is in reset
+  // map_tready falls at the first rising edge after a reset port falls, stays
+  // low until both sides of the fill are out of reset, and changes only at a
+  // rising edge. It is sampled a twentieth of a period after each edge and
+  // just before the rising one.
+  logic ready_after_rise;
+  logic ready_after_fall;
+  bit reset_edge_seen = 1'b0;
+  realtime fall_time = 0.0;
+
   always @(posedge fabric_rst_n or posedge core_rst_n) begin
     if (reset_seen) release_time = $realtime;
   end
 
-  always @(negedge fabric_rst_n or negedge core_rst_n) reset_seen = 1'b1;
+  always @(negedge fabric_rst_n or negedge core_rst_n) begin
+    reset_seen = 1'b1;
+    reset_edge_seen = 1'b0;
+    fall_time = $realtime;
+  end
+
+  always @(posedge clk) begin
+    // A port that falls within a tenth of a period before the edge may be seen
+    // only at the next one, as the simulator can settle the reset after the edge.
+    if ((!fabric_rst_n || !core_rst_n) && fall_time < $realtime - period / 10.0) reset_edge_seen = 1'b1;
+    #(period / 20.0);
+    ready_after_rise = tready;
+  end
 
   always @(negedge clk) begin
     #(period / 20.0);
-    if ((!fabric_rst_n || !core_rst_n) && tready === 1'b1)
+    ready_after_fall = tready;
+    if (reset_seen && ready_after_rise !== tready)
+      report("map_tready changed between rising edges");
+    if ((!fabric_rst_n || !core_rst_n) && reset_edge_seen && tready === 1'b1)
       report("map_tready high during a fabric or core reset");
     else if (fabric_rst_n && core_rst_n && $realtime - release_time < period && tready === 1'b1)
       report("map_tready high in the first cycle after a reset");
     if (tready !== 1'b0 && tready !== 1'b1 && fabric_rst_n === 1'b1 && core_rst_n === 1'b1)
       report("map_tready is unknown");
+    #(period * 0.4);
+    if (reset_seen && ready_after_fall !== tready)
+      report("map_tready changed between rising edges");
   end
 
 endmodule

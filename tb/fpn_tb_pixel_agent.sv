@@ -279,11 +279,11 @@ module fpn_tb_pixel_agent
       end
       MODE_EITHER_SET: begin
         if (exact && !other) begin
-          if (choice == 2) report($sformatf("%s: line changed from the new to the old configuration", where));
+          if (choice == 2) report($sformatf("%s: line changed from the alternative to the expected outcome", where));
           choice = 1;
         end else if (other && !exact) begin
-          if (choice == 1) report($sformatf("%s: line changed from the old to the new configuration", where));
-          if (choice == 0) $display("NOTE %s already uses the new configuration", where);
+          if (choice == 1) report($sformatf("%s: line changed from the expected to the alternative outcome", where));
+          if (choice == 0) $display("NOTE %s takes the alternative outcome", where);
           choice = 2;
         end else if (!exact && !other) begin
           report($sformatf("%s matches neither outcome:%s", where, lanes_text(entry.expected, out_data)));
