@@ -276,6 +276,16 @@ def map_arrays(block_values, beats):
 
 # Fill and block selection
 
+# Frame numbers are 4 bits wide, compared modulo 16
+NUMBER_MODULO = 16
+
+
+def number_step(number, base):
+    """Frames from base to number: 0 equal, 1 to 7 ahead, -8 to -1 behind."""
+    step = (number - base) % NUMBER_MODULO
+    return step - NUMBER_MODULO if step >= NUMBER_MODULO // 2 else step
+
+
 @dataclass
 class QueuedBlock:
     block: object
@@ -283,6 +293,7 @@ class QueuedBlock:
     mark: bool
     dark: list
     gain: list
+    number: int = 0
 
 
 class FrameControl:
@@ -292,16 +303,27 @@ class FrameControl:
         self.core_reset()
 
     def core_reset(self):
-        self.fill_reset()
         self.selected = None
         self.frame_seen = False
         self.next_line = 0
         self.in_line = False
+        self.line0_begun = False
+        self.frame_counted = False
+        self.frame_open = False
+        self.fill_reset()
 
     def fill_reset(self):
         self.index = 0
+        self.marks = 0
         self.aligned = False
         self.queue = []
+        # A marked block held across the reset serves line 0 of the frame in progress only if that
+        # frame started after the previous reset and its line 0 has not begun.
+        self.held_for_current = (self.selected is not None and self.selected.mark and self.frame_seen
+                                 and self.frame_counted and not self.line0_begun and not self.in_line)
+        self.next_number = 1
+        self.frame_counted = False
+        self.frame_open = False
 
     def arrive(self, block, events):
         """A block ended by tlast reaches the core side of the fill.
@@ -312,6 +334,7 @@ class FrameControl:
         if block.mark:
             self.aligned = True
             self.index = 0
+            self.marks = (self.marks + 1) % NUMBER_MODULO
         if not self.aligned:
             return "ignored"
         index = self.index
@@ -320,33 +343,48 @@ class FrameControl:
             events.add(ST_BLOCK_DROPPED)
             return "dropped"
         dark, gain, _, _ = decode_block(block.words)
-        self.queue.append(QueuedBlock(block, index, block.mark, dark, gain))
+        self.queue.append(QueuedBlock(block, index, block.mark, dark, gain, self.marks))
         if not self.in_line:
             self.select()
         return "queued"
 
+    def head_action(self, head):
+        """What the window does with the queue head: "take", "drop" or "wait"."""
+        if head.mark:
+            step = number_step(head.number, self.next_number)
+            return "take" if step == 0 else "drop" if step < 0 else "wait"
+        # Unmarked blocks follow the index rule only in the frame whose line 0 moved the number.
+        # Between a frame start and its line 0 the previous frame's blocks are stale.
+        step = number_step(head.number, self.next_number - 1)
+        if step < 0 or (step == 0 and not self.frame_open):
+            return "drop"
+        if step > 0:
+            return "wait"
+        if head.index < self.next_line:
+            return "drop"
+        return "take" if head.index == self.next_line else "wait"
+
     def select(self):
         while self.selected is None and self.queue:
-            head = self.queue[0]
-            if not self.frame_seen and not head.mark:
+            action = self.head_action(self.queue[0])
+            if action == "wait":
                 return
-            if head.mark or head.index == self.next_line:
-                self.selected = self.queue.pop(0)
-                return
-            if head.index < self.next_line:
-                self.queue.pop(0)
-                continue
-            return
+            head = self.queue.pop(0)
+            if action == "take":
+                self.selected = head
 
-    def frame_start(self):
+    def frame_start(self, window=True):
+        """A frame-start beat. window is false when that beat opens a mapped line."""
         if self.selected is not None and not self.selected.mark:
             self.selected = None
-        if self.selected is None:
-            while self.queue and not self.queue[0].mark:
-                self.queue.pop(0)
         self.frame_seen = True
+        self.frame_counted = True
+        self.frame_open = False
+        self.held_for_current = False
+        self.line0_begun = False
         self.next_line = 0
-        self.select()
+        if window:
+            self.select()
 
     def mapped_line_start(self, events, correct_en):
         """Return the block used by the mapped line that starts now, or None.
@@ -359,9 +397,21 @@ class FrameControl:
         line = self.next_line
         self.in_line = True
         chosen = self.selected
-        if chosen is not None and ((chosen.mark and line == 0) or
-                                   (not chosen.mark and chosen.index == line)):
-            return chosen
+        used = None
+        if chosen is not None:
+            if chosen.mark:
+                if line == 0 and (self.frame_counted or self.held_for_current):
+                    used = chosen
+            elif chosen.index == line:
+                used = chosen
+        if line == 0:
+            self.line0_begun = True
+            self.held_for_current = False
+            if self.frame_counted:
+                self.next_number = (self.next_number + 1) % NUMBER_MODULO
+                self.frame_open = True
+        if used is not None:
+            return used
         if correct_en:
             events.add(ST_MAP_MISSING)
         if chosen is not None and not chosen.mark:

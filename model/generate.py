@@ -949,8 +949,8 @@ def missing_rule():
     scenario.check_status()
 
     # Correction off while the marked block arrives after line 0 has started. The
-    # block is held, and the next frame, with correction on, takes it for line 0
-    # and the block behind it for line 1.
+    # block is stale, and so is the block of line 1 behind it once the next frame,
+    # with correction on, has begun. Both of that frame's lines count as missing.
     scenario.sync()
     scenario.commit(OFF_CONFIG)
     scenario.idle(800)
@@ -1042,8 +1042,11 @@ def missing_resets():
     scenario.command("trig", maps_on)
     scenario.check_status()
 
-    # Correction on with maps: the line after the fabric reset gets none and counts
-    frame(scenario, [cut(fabric=20, words=[("dly", 21), identity, missing_bit(0)]), {}])
+    # Correction on with maps: the line after the fabric reset gets none and counts. The maps
+    # restarted two frames after the core reset, so the fill numbers their first frame 1 while
+    # frame control expects 3. That marked block is stale, and line 0 before the reset has no
+    # map either.
+    frame(scenario, [cut(fabric=20, words=[("dly", 21), identity, missing_bit(1)]), {}])
     scenario.check_status()
     frame(scenario, [{}] * lines)
     scenario.check_status()

@@ -90,6 +90,7 @@ class Scenario:
         self.writes_may_wait = False
         self.line_start_position = None
         self.after_fabric_reset = False
+        self.exact_after_reset = 0
         self.static_maps = {}
         self.stats = {"beats": 0, "lines": 0, "blocks": 0}
         self.mapped_lines = []
@@ -168,6 +169,14 @@ class Scenario:
                     item.deadline = event
         if last >= 0:
             self.delivered = last + 1
+
+    def arrive_now(self, item):
+        """A block sent outside the line schedule reaches the model here, and must be complete by now."""
+        for later in self.map_items[self.map_items.index(item) + 1:]:
+            if later.kind == "block" and later.delivered and not later.cut:
+                raise ValueError(f"{self.name}: block {later.number} reached the model before block {item.number}")
+        item.deadline = self.pixel_event()
+        return self.arrive(item)
 
     def arrive(self, item):
         """One block reaches the model now (a cut block never does)."""
@@ -313,6 +322,8 @@ class Scenario:
     def model_fabric_reset(self):
         self.frame_control.fill_reset()
         self.after_fabric_reset = True
+        # A marked block held for line 0 of the frame in progress still serves that line.
+        self.exact_after_reset = int(self.frame_control.held_for_current)
 
     def model_reg_reset(self):
         self.writes_may_wait = True
@@ -337,7 +348,7 @@ class Scenario:
     # Lines
 
     def line(self, raw=None, ob=False, frame_start=False, gaps=None, cut=None, underrun=None,
-             idle=None, mark_beat=None, unchecked=False):
+             idle=None, mark_beat=None, unchecked=False, either_map=False):
         """Append one line.
 
         gaps: {beat: extra idle cycles before that beat}.
@@ -348,6 +359,8 @@ class Scenario:
         or up to beat recover after a gap in which the decoder catches up.
         mark_beat: a pixel event as this beat is sent, kept in last_mark.
         unchecked: only latency and flags are checked.
+        either_map: the line may also run without its map (a block that ends between
+        the previous mapped line and this one).
         """
         if raw is None:
             raw = self.scene(VALUES_PER_LINE)
@@ -389,7 +402,7 @@ class Scenario:
         alternative = None
         modes = np.full(beats, MODE_EXACT)
         if frame_start:
-            self.frame_start_model()
+            self.frame_start_model(window=ob)
         if ob:
             expected = raw.copy()
             modes[:] = MODE_RAW
@@ -414,8 +427,17 @@ class Scenario:
             self.mapped_lines.append({"frame": self.frame_index, "line": self.line_in_frame, "raw": raw, "used": used,
                                "config": self.active, "black": self.tracker.black16(self.active).copy(),
                                "selected": self.frame_control.selected, "queue": list(self.frame_control.queue)})
-            if self.after_fabric_reset:
+            if self.after_fabric_reset and self.exact_after_reset:
+                self.exact_after_reset -= 1
+            elif self.after_fabric_reset:
                 modes[:] = MODE_NONE
+            if modes[0] == MODE_NONE:
+                pass
+            elif either_map:
+                if used is None:
+                    raise ValueError(f"{self.name}: a line that may go without its map needs one in the model")
+                alternative = self.correct(raw, None, self.active)
+                modes[:] = MODE_EITHER_SET
             elif self.either_set is not None:
                 alternative = self.correct(raw, used, self.either_set)
                 modes[:] = MODE_EITHER_SET
@@ -495,7 +517,7 @@ class Scenario:
         self.seq += 1
         self.deliver(self.seq, self.pixel_event())
 
-    def frame_start_model(self):
+    def frame_start_model(self, window=True):
         if self.either_set is not None:
             self.active = self.either_set
             self.either_set = None
@@ -508,9 +530,10 @@ class Scenario:
             if self.active.track_restart:
                 self.tracker.restart()
                 self.restarts += 1
-        self.frame_control.frame_start()
+        self.frame_control.frame_start(window)
         self.frames += 1
         self.after_fabric_reset = False
+        self.exact_after_reset = 0
 
     def correct(self, raw, used, config, zero=None):
         if not config.correct_en:

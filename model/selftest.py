@@ -5,8 +5,9 @@ import sys
 import numpy as np
 
 from model import mapcodec
-from model.fpn_model import (REG_BLACK_BASE, REG_COMMIT, REG_CTRL, REG_EXPOSURE, TBL, ConfigSet,
-                             StagedSet, Tracker, correct_beats, dark_scale, lfsr_next, lfsr_seed)
+from model.fpn_model import (REG_BLACK_BASE, REG_COMMIT, REG_CTRL, REG_EXPOSURE, ST_BLOCK_DROPPED,
+                             ST_MAP_MISSING, TBL, ConfigSet, FrameControl, StagedSet, Tracker,
+                             correct_beats, dark_scale, lfsr_next, lfsr_seed, number_step)
 from model.mapcodec import (LANES, MAP_FIFO_DEPTH, MAX_GROUPS, VALUES_PER_LINE,
                             EncodeError, decode_block, encode_block)
 
@@ -215,6 +216,133 @@ def test_arithmetic():
     check(int(out[0, 0]) == 65535, "clamp at full scale")
 
 
+# Block selection
+
+class Stream:
+    """Frame control driven line by line, with blocks named by their tag."""
+
+    def __init__(self):
+        self.control = FrameControl()
+        self.events = set()
+        self.lines = []
+
+    def block(self, tag, mark, bad=False):
+        values = [[len(tag) % 3] * VALUES_PER_LINE for _ in range(LANES)]
+        block = encode_block(values, values, mark=mark, tag=tag)
+        if bad:
+            block.words[5] ^= 1 << 54
+        self.control.arrive(block, self.events)
+
+    def frame(self, mapped=1, ob=True):
+        self.control.frame_start(window=ob)
+        for _ in range(mapped):
+            self.line()
+
+    def line(self):
+        used = self.control.mapped_line_start(self.events, True)
+        self.lines.append(used.block.tag if used else None)
+        self.control.mapped_line_end(used)
+
+
+def test_frame_control():
+    check([number_step(n, 3) for n in (3, 10, 11, 2, 0)] == [0, 7, -8, -1, -3], "frame numbers modulo 16")
+
+    # The first frame's block is taken before its frame start
+    stream = Stream()
+    stream.block("a0", True)
+    check(stream.control.selected is not None, "first marked block taken before the first frame start")
+    stream.block("a1", False)
+    stream.frame(2)
+    check(stream.lines == ["a0", "a1"], f"first frame exact: {stream.lines}")
+
+    # A late marked block costs its own line, and the next frame takes its own
+    stream.frame(1)
+    stream.block("c0", True)
+    stream.block("d0", True)
+    stream.frame(1)
+    check(stream.lines[2:] == [None, "d0"], f"late marked block is stale: {stream.lines}")
+    check(not stream.control.queue and stream.control.selected is None, "late block dropped")
+
+    # One block too many: a frame start on an OB row drops nothing that is needed
+    stream = Stream()
+    for tag, mark in (("a0", True), ("a1", False), ("a2", False), ("b0", True), ("b1", False)):
+        stream.block(tag, mark)
+    stream.frame(2)
+    stream.frame(2)
+    check(stream.lines == ["a0", "a1", "b0", "b1"], f"extra block before an OB row: {stream.lines}")
+
+    # and a frame start that opens a mapped line loses that line 0 only
+    stream = Stream()
+    for tag, mark in (("a0", True), ("a1", False), ("a2", False), ("b0", True), ("b1", False),
+                      ("c0", True), ("c1", False)):
+        stream.block(tag, mark)
+    stream.frame(2)
+    stream.frame(2, ob=False)
+    stream.frame(2, ob=False)
+    check(stream.lines == ["a0", "a1", None, "b1", "c0", "c1"], f"extra block before a mapped line: {stream.lines}")
+
+    # Two blocks too many leave an unmarked head at the frame start, which is stale there
+    stream = Stream()
+    for tag, mark in (("a0", True), ("a1", False), ("a2", False), ("a3", False), ("b0", True)):
+        stream.block(tag, mark)
+    stream.frame(2)
+    stream.frame(1)
+    check(stream.lines == ["a0", "a1", "b0"], f"two extra blocks: {stream.lines}")
+
+    # A dropped marked block is still counted, so the next frame's block waits
+    stream = Stream()
+    for tag, mark, bad in (("a0", True, False), ("b0", True, True), ("c0", True, False)):
+        stream.block(tag, mark, bad)
+    check(ST_BLOCK_DROPPED in stream.events, "bad header sets BLOCK_DROPPED")
+    for _ in range(3):
+        stream.frame(1, ob=False)
+    check(stream.lines == ["a0", None, "c0"], f"dropped marked block: {stream.lines}")
+    check(ST_MAP_MISSING in stream.events, "missing line sets MAP_MISSING")
+
+    # A frame without mapped lines does not move the number
+    stream = Stream()
+    stream.block("a0", True)
+    stream.frame(1)
+    stream.frame(0)
+    stream.block("b0", True)
+    stream.frame(1)
+    check(stream.lines == ["a0", "b0"], f"frame without mapped lines: {stream.lines}")
+
+    # A marked block held at a fill reset serves line 0 of the frame in progress
+    stream = Stream()
+    stream.block("a0", True)
+    stream.frame(1)
+    stream.block("b0", True)
+    stream.control.frame_start()
+    stream.control.fill_reset()
+    stream.block("c0", True)
+    stream.line()
+    stream.line()
+    stream.frame(1)
+    check(stream.lines == ["a0", "b0", None, "c0"], f"block held for the frame in progress: {stream.lines}")
+
+    # or line 0 of the next frame when it was taken for that one, and its resent copy is stale
+    stream = Stream()
+    stream.block("a0", True)
+    stream.frame(1)
+    stream.block("b0", True)
+    stream.control.fill_reset()
+    stream.block("b0-copy", True)
+    stream.block("b1", False)
+    stream.frame(2)
+    check(stream.lines == ["a0", "b0", "b1"], f"block held for the next frame: {stream.lines}")
+    check(not stream.control.queue, "resent copy of a held block dropped")
+
+    # Blocks sent before frames that moved the number are stale after a core reset
+    stream = Stream()
+    stream.control.core_reset()
+    stream.frame(1)
+    stream.frame(1)
+    stream.block("late0", True)
+    stream.frame(1)
+    check(stream.lines == [None, None, None], f"blocks behind the frame count: {stream.lines}")
+
+
 def main():
     rng = np.random.default_rng(7)
     test_codes()
@@ -223,6 +351,7 @@ def main():
     test_tracker(rng)
     test_staged_set()
     test_arithmetic()
+    test_frame_control()
     if failures:
         print(f"model selftest: {len(failures)} failures")
         return 1
