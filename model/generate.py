@@ -318,11 +318,134 @@ def blocks():
     scenario.command("wp", scenario.last_mark)
     scenario.command("trig", late)
     scenario.check_status()
+
+    late_marked_block(scenario)
+    extra_block_then_mapped_start(scenario)
+    dropped_marked_block(scenario)
     return scenario
 
 
 def copy_block(block):
     return replace(block, words=list(block.words))
+
+
+def bad_header(block, tag):
+    """A copy whose first dark header counts one group too few, so the fill drops it."""
+    block = copy_block(block)
+    block.words[5] = (block.words[5] & ~(0x3F << 54)) | ((block.groups - 1) << 54)
+    block.tag = tag
+    return block
+
+
+# Late, extra and dropped frame-marked blocks. Each costs its own line, and
+# the frames after it take their own blocks.
+
+LATE_GROUPS = 26
+
+
+def restart_core(scenario, config):
+    """A core reset between frames and a new set, with both streams held until the set is in."""
+    scenario.sync()
+    scenario.command("rst", 50, 0, 0)
+    scenario.model_core_reset()
+    scenario.command("dly", 60)
+    scenario.commit(config)
+    gate = scenario.trigger()
+    scenario.map_wait(gate)
+    scenario.pixel_wait(gate)
+    scenario.need_deadline = True
+    scenario.next_idle = 700
+
+
+def late_marked_block(scenario, frames=10, late=3):
+    """One mapped line a frame, each with its own 26-group marked block.
+
+    The block of frame 3 starts 160 beats into its line and ends about 425
+    beats in, so that line goes without a map and the block is stale. The
+    block of frame 4 follows it and ends some 180 cycles after frame 3's line,
+    before frame 4 starts. That is after the previous mapped line, so frame
+    4's line may use its block or run without a map, and the missing count
+    may grow by one or two.
+    """
+    restart_core(scenario, replace_config(BASE_CONFIG, track_en=0))
+    hold = scenario.trigger_later()
+    first = scenario.seq
+    items = []
+    for number in range(frames):
+        block = scenario.block_for(0, maps=quiet_maps(200 + number, 0.6, 0.6), groups=LATE_GROUPS)
+        block.tag = f"frame{number}"
+        if number == late:
+            scenario.map_wait(hold)
+        due = None if number in (late, late + 1) else first + number
+        items.append(scenario.send_block(block, due=due))
+
+    for number in range(frames):
+        if number == late:
+            scenario.sync()
+            scenario.command("rdk", "050")
+        scenario.line(raw=scenario.ob_level(VALUES_PER_LINE, 68), ob=True, frame_start=True,
+                      idle=200 if number else None)
+        if number == late + 1:
+            scenario.arrive_now(items[number])
+        scenario.line(raw=scenario.scene(VALUES_PER_LINE, 68), mark_beat=160 if number == late else None,
+                      either_map=number == late + 1)
+        if number == late:
+            scenario.command("wp", scenario.last_mark)
+            scenario.command("trig", hold)
+            scenario.arrive_now(items[number])
+        if number == late + 1:
+            scenario.sync()
+            scenario.command("dly", 250)
+            scenario.command("rdg", "050", 1, 2)
+    scenario.sync()
+    scenario.command("dly", 250)
+    scenario.command("rdd", "050", 0)
+    scenario.check_status(counters=False)
+
+
+def extra_block_then_mapped_start(scenario):
+    """A frame with one block too many, then frames whose frame-start beat opens a mapped line.
+
+    The extra block is taken after the frame's last line and released at the
+    next frame start, too late for that frame's marked block, so only the
+    next frame's line 0 goes without a map. The first frame has an OB row,
+    which gives its block the time to arrive.
+    """
+    lines = 2
+    first = scenario.seq
+    for number in range(3):
+        for index in range(lines):
+            block = scenario.block_for(index, maps=quiet_maps(240 + 4 * number + index, 0.6, 0.6))
+            scenario.send_block(block, due=first + lines * number + index)
+        if number == 0:
+            extra = scenario.block_for(lines, mark=False, maps=quiet_maps(239, 0.6, 0.6))
+            extra.tag = "extra"
+            scenario.send_block(extra, due=first + lines)
+    scenario.need_deadline = True
+    for number in range(3):
+        frame(scenario, [{}] * lines, ob_rows=int(number == 0))
+    scenario.check_status()
+
+
+def dropped_marked_block(scenario):
+    """A frame whose marked block fails the header check while the next frame's block is queued.
+
+    The blocks wait for the status check before, since the fill drops the bad
+    one as soon as it arrives.
+    """
+    gate = scenario.trigger_later()
+    scenario.map_wait(gate)
+    first = scenario.seq
+    for number in range(3):
+        block = scenario.block_for(0, maps=quiet_maps(260 + number, 0.6, 0.6))
+        if number == 1:
+            block = bad_header(block, "frame1-bad-header")
+        scenario.send_block(block, due=first + number)
+    scenario.command("trig", gate)
+    scenario.need_deadline = True
+    for number in range(3):
+        frame(scenario, [{}], ob_rows=int(number == 0))
+    scenario.check_status()
 
 
 def tracker():
@@ -437,7 +560,26 @@ def core_reset():
     scenario.idle(900)
     frame(scenario, [{}] * 2)
     scenario.check_status(mask=0x7F & ~0x06)
+
+    late_first_block(scenario)
     return scenario
+
+
+def late_first_block(scenario):
+    """After a core reset the first frame's marked block ends after that frame's line 0 has begun."""
+    restart_core(scenario, BASE_CONFIG)
+    hold = scenario.trigger_later()
+    scenario.map_wait(hold)
+    first = scenario.seq
+    # The late block reaches the model with the next frame's block, after its own line.
+    for number in range(3):
+        scenario.send_block(scenario.block_for(0, maps=quiet_maps(230 + number, 0.6, 0.6)), due=first + max(number, 1))
+    frame(scenario, [{"mark_beat": 10}], ob_rows=1)
+    scenario.command("wp", scenario.last_mark)
+    scenario.command("trig", hold)
+    for _ in range(2):
+        frame(scenario, [{}], ob_rows=1)
+    scenario.check_status()
 
 
 def fabric_reset():
