@@ -609,7 +609,60 @@ def fabric_reset():
     scenario.command("rdd", "048", 2)
     scenario.command("rd", "040", f"{0x40:x}", "7f")
     scenario.idle(400)
+
+    take_at_fabric_reset(scenario, FABRIC_TAKE_DELAYS)
     return scenario
+
+
+# ns from the last beat of a marked block to a fabric reset. The block's last
+# beat lands on a different phase of core_clk in each step, and one step or
+# more puts the reset between the core_clk edge at which frame control takes
+# the block and the next edge, at which the fill counts the take.
+FABRIC_TAKE_DELAYS = [6, 7, 6, 7, 6, 7]
+
+
+def take_at_fabric_reset(scenario, delays):
+    """Fabric resets right after frame control takes a frame's marked block.
+
+    Frame A has one mapped line of a 56-group block and one extra block of 56
+    groups, which frame control takes after the line and releases at the next
+    frame start. The marked block of frame B waits for ring space until A's
+    line ends, and ends in B's OB row, where it is taken at once. The reset
+    falls as the source starts B's next block, and line 0 of B must still be
+    exact with the taken block.
+    """
+    items = []
+    for step in range(len(delays)):
+        first = scenario.seq + 3 * step
+        seeds = 300 + 4 * step
+        scenario.send_block(scenario.block_for(0, maps=quiet_maps(seeds, 0.6, 0.6), groups=MAX_GROUPS), due=first)
+        extra = scenario.block_for(1, mark=False, maps=quiet_maps(seeds + 1, 0.6, 0.6), groups=MAX_GROUPS)
+        extra.tag = f"extra{step}"
+        scenario.send_block(extra, due=first + 1)
+        taken = scenario.block_for(0, maps=quiet_maps(seeds + 2, 0.6, 0.6), groups=MAX_GROUPS)
+        taken.tag = f"taken{step}"
+        event = scenario.new_map_event()
+        items.append((scenario.send_block(taken, due=None, events={len(taken.beats()) - 1: event}), event))
+        scenario.send_block(scenario.block_for(1, maps=quiet_maps(seeds + 3, 0.6, 0.6), groups=MAX_GROUPS),
+                            due=first + 2)
+    last = scenario.seq + 3 * len(delays)
+    scenario.send_block(scenario.block_for(0, maps=quiet_maps(299, 0.6, 0.6), groups=MAX_GROUPS), due=last)
+
+    scenario.need_deadline = True
+    for step, delay in enumerate(delays):
+        frame(scenario, [{}], ob_rows=1)
+        scenario.line(raw=scenario.ob_level(VALUES_PER_LINE, 68), ob=True, frame_start=True, idle=200 + step)
+        item, event = items[step]
+        scenario.arrive_now(item)
+        scenario.command("wm", event)
+        scenario.command("rstbg", delay, 0, 5, 0)
+        scenario.model_fabric_reset()
+        scenario.skip_to_next_frame()
+        for _ in range(2):
+            scenario.line(raw=scenario.scene(VALUES_PER_LINE, 68))
+
+    frame(scenario, [{}], ob_rows=1)
+    scenario.check_status()
 
 
 def reg_reset():
