@@ -318,11 +318,134 @@ def blocks():
     scenario.command("wp", scenario.last_mark)
     scenario.command("trig", late)
     scenario.check_status()
+
+    late_marked_block(scenario)
+    extra_block_then_mapped_start(scenario)
+    dropped_marked_block(scenario)
     return scenario
 
 
 def copy_block(block):
     return replace(block, words=list(block.words))
+
+
+def bad_header(block, tag):
+    """A copy whose first dark header counts one group too few, so the fill drops it."""
+    block = copy_block(block)
+    block.words[5] = (block.words[5] & ~(0x3F << 54)) | ((block.groups - 1) << 54)
+    block.tag = tag
+    return block
+
+
+# Late, extra and dropped frame-marked blocks. Each costs its own line, and
+# the frames after it take their own blocks.
+
+LATE_GROUPS = 26
+
+
+def restart_core(scenario, config):
+    """A core reset between frames and a new set, with both streams held until the set is in."""
+    scenario.sync()
+    scenario.command("rst", 50, 0, 0)
+    scenario.model_core_reset()
+    scenario.command("dly", 60)
+    scenario.commit(config)
+    gate = scenario.trigger()
+    scenario.map_wait(gate)
+    scenario.pixel_wait(gate)
+    scenario.need_deadline = True
+    scenario.next_idle = 700
+
+
+def late_marked_block(scenario, frames=10, late=3):
+    """One mapped line a frame, each with its own 26-group marked block.
+
+    The block of frame 3 starts 160 beats into its line and ends about 425
+    beats in, so that line goes without a map and the block is stale. The
+    block of frame 4 follows it and ends some 180 cycles after frame 3's line,
+    before frame 4 starts. That is after the previous mapped line, so frame
+    4's line may use its block or run without a map, and the missing count
+    may grow by one or two.
+    """
+    restart_core(scenario, replace_config(BASE_CONFIG, track_en=0))
+    hold = scenario.trigger_later()
+    first = scenario.seq
+    items = []
+    for number in range(frames):
+        block = scenario.block_for(0, maps=quiet_maps(200 + number, 0.6, 0.6), groups=LATE_GROUPS)
+        block.tag = f"frame{number}"
+        if number == late:
+            scenario.map_wait(hold)
+        due = None if number in (late, late + 1) else first + number
+        items.append(scenario.send_block(block, due=due))
+
+    for number in range(frames):
+        if number == late:
+            scenario.sync()
+            scenario.command("rdk", "050")
+        scenario.line(raw=scenario.ob_level(VALUES_PER_LINE, 68), ob=True, frame_start=True,
+                      idle=200 if number else None)
+        if number == late + 1:
+            scenario.arrive_now(items[number])
+        scenario.line(raw=scenario.scene(VALUES_PER_LINE, 68), mark_beat=160 if number == late else None,
+                      either_map=number == late + 1)
+        if number == late:
+            scenario.command("wp", scenario.last_mark)
+            scenario.command("trig", hold)
+            scenario.arrive_now(items[number])
+        if number == late + 1:
+            scenario.sync()
+            scenario.command("dly", 250)
+            scenario.command("rdg", "050", 1, 2)
+    scenario.sync()
+    scenario.command("dly", 250)
+    scenario.command("rdd", "050", 0)
+    scenario.check_status(counters=False)
+
+
+def extra_block_then_mapped_start(scenario):
+    """A frame with one block too many, then frames whose frame-start beat opens a mapped line.
+
+    The extra block is taken after the frame's last line and released at the
+    next frame start, too late for that frame's marked block, so only the
+    next frame's line 0 goes without a map. The first frame has an OB row,
+    which gives its block the time to arrive.
+    """
+    lines = 2
+    first = scenario.seq
+    for number in range(3):
+        for index in range(lines):
+            block = scenario.block_for(index, maps=quiet_maps(240 + 4 * number + index, 0.6, 0.6))
+            scenario.send_block(block, due=first + lines * number + index)
+        if number == 0:
+            extra = scenario.block_for(lines, mark=False, maps=quiet_maps(239, 0.6, 0.6))
+            extra.tag = "extra"
+            scenario.send_block(extra, due=first + lines)
+    scenario.need_deadline = True
+    for number in range(3):
+        frame(scenario, [{}] * lines, ob_rows=int(number == 0))
+    scenario.check_status()
+
+
+def dropped_marked_block(scenario):
+    """A frame whose marked block fails the header check while the next frame's block is queued.
+
+    The blocks wait for the status check before, since the fill drops the bad
+    one as soon as it arrives.
+    """
+    gate = scenario.trigger_later()
+    scenario.map_wait(gate)
+    first = scenario.seq
+    for number in range(3):
+        block = scenario.block_for(0, maps=quiet_maps(260 + number, 0.6, 0.6))
+        if number == 1:
+            block = bad_header(block, "frame1-bad-header")
+        scenario.send_block(block, due=first + number)
+    scenario.command("trig", gate)
+    scenario.need_deadline = True
+    for number in range(3):
+        frame(scenario, [{}], ob_rows=int(number == 0))
+    scenario.check_status()
 
 
 def tracker():
@@ -437,7 +560,26 @@ def core_reset():
     scenario.idle(900)
     frame(scenario, [{}] * 2)
     scenario.check_status(mask=0x7F & ~0x06)
+
+    late_first_block(scenario)
     return scenario
+
+
+def late_first_block(scenario):
+    """After a core reset the first frame's marked block ends after that frame's line 0 has begun."""
+    restart_core(scenario, BASE_CONFIG)
+    hold = scenario.trigger_later()
+    scenario.map_wait(hold)
+    first = scenario.seq
+    # The late block reaches the model with the next frame's block, after its own line.
+    for number in range(3):
+        scenario.send_block(scenario.block_for(0, maps=quiet_maps(230 + number, 0.6, 0.6)), due=first + max(number, 1))
+    frame(scenario, [{"mark_beat": 10}], ob_rows=1)
+    scenario.command("wp", scenario.last_mark)
+    scenario.command("trig", hold)
+    for _ in range(2):
+        frame(scenario, [{}], ob_rows=1)
+    scenario.check_status()
 
 
 def fabric_reset():
@@ -467,7 +609,60 @@ def fabric_reset():
     scenario.command("rdd", "048", 2)
     scenario.command("rd", "040", f"{0x40:x}", "7f")
     scenario.idle(400)
+
+    take_at_fabric_reset(scenario, FABRIC_TAKE_DELAYS)
     return scenario
+
+
+# ns from the last beat of a marked block to a fabric reset. The block's last
+# beat lands on a different phase of core_clk in each step, and one step or
+# more puts the reset between the core_clk edge at which frame control takes
+# the block and the next edge, at which the fill counts the take.
+FABRIC_TAKE_DELAYS = [6, 7, 6, 7, 6, 7]
+
+
+def take_at_fabric_reset(scenario, delays):
+    """Fabric resets right after frame control takes a frame's marked block.
+
+    Frame A has one mapped line of a 56-group block and one extra block of 56
+    groups, which frame control takes after the line and releases at the next
+    frame start. The marked block of frame B waits for ring space until A's
+    line ends, and ends in B's OB row, where it is taken at once. The reset
+    falls as the source starts B's next block, and line 0 of B must still be
+    exact with the taken block.
+    """
+    items = []
+    for step in range(len(delays)):
+        first = scenario.seq + 3 * step
+        seeds = 300 + 4 * step
+        scenario.send_block(scenario.block_for(0, maps=quiet_maps(seeds, 0.6, 0.6), groups=MAX_GROUPS), due=first)
+        extra = scenario.block_for(1, mark=False, maps=quiet_maps(seeds + 1, 0.6, 0.6), groups=MAX_GROUPS)
+        extra.tag = f"extra{step}"
+        scenario.send_block(extra, due=first + 1)
+        taken = scenario.block_for(0, maps=quiet_maps(seeds + 2, 0.6, 0.6), groups=MAX_GROUPS)
+        taken.tag = f"taken{step}"
+        event = scenario.new_map_event()
+        items.append((scenario.send_block(taken, due=None, events={len(taken.beats()) - 1: event}), event))
+        scenario.send_block(scenario.block_for(1, maps=quiet_maps(seeds + 3, 0.6, 0.6), groups=MAX_GROUPS),
+                            due=first + 2)
+    last = scenario.seq + 3 * len(delays)
+    scenario.send_block(scenario.block_for(0, maps=quiet_maps(299, 0.6, 0.6), groups=MAX_GROUPS), due=last)
+
+    scenario.need_deadline = True
+    for step, delay in enumerate(delays):
+        frame(scenario, [{}], ob_rows=1)
+        scenario.line(raw=scenario.ob_level(VALUES_PER_LINE, 68), ob=True, frame_start=True, idle=200 + step)
+        item, event = items[step]
+        scenario.arrive_now(item)
+        scenario.command("wm", event)
+        scenario.command("rstbg", delay, 0, 5, 0)
+        scenario.model_fabric_reset()
+        scenario.skip_to_next_frame()
+        for _ in range(2):
+            scenario.line(raw=scenario.scene(VALUES_PER_LINE, 68))
+
+    frame(scenario, [{}], ob_rows=1)
+    scenario.check_status()
 
 
 def reg_reset():
@@ -962,8 +1157,8 @@ def missing_rule():
     scenario.check_status()
 
     # Correction off while the marked block arrives after line 0 has started. The
-    # block is held, and the next frame, with correction on, takes it for line 0
-    # and the block behind it for line 1.
+    # block is stale, and so is the block of line 1 behind it once the next frame,
+    # with correction on, has begun. Both of that frame's lines count as missing.
     scenario.sync()
     scenario.commit(OFF_CONFIG)
     scenario.idle(800)
@@ -1055,8 +1250,11 @@ def missing_resets():
     scenario.command("trig", maps_on)
     scenario.check_status()
 
-    # Correction on with maps: the line after the fabric reset gets none and counts
-    frame(scenario, [cut(fabric=20, words=[("dly", 21), identity, missing_bit(0)]), {}])
+    # Correction on with maps: the line after the fabric reset gets none and counts. The maps
+    # restarted two frames after the core reset, so the fill numbers their first frame 1 while
+    # frame control expects 3. That marked block is stale, and line 0 before the reset has no
+    # map either.
+    frame(scenario, [cut(fabric=20, words=[("dly", 21), identity, missing_bit(1)]), {}])
     scenario.check_status()
     frame(scenario, [{}] * lines)
     scenario.check_status()
