@@ -595,9 +595,9 @@ Where requests meet
        map (MAP_MISSING and MISSING_COUNT with correction on), and the block
        is dropped as stale in the next window, marked or not. The other
        lines of its frame and the frames after it are not affected
-   * - a frame with one block too many, followed by a frame whose
+   * - a frame with blocks too many, followed by a frame whose
        frame-start beat opens a mapped line
-     - The extra block is selected after the frame's last mapped line and
+     - The first extra block is selected after the frame's last mapped line and
        released at the frame start. The next frame's marked block can then
        be selected only after its line 0 has begun, so that line 0 gets no
        map and the block is dropped. The other lines and frames are exact
@@ -668,10 +668,12 @@ arrives in time is exact. A block is used only for its own line of its own
 frame (*fpn_corrector plan*, Block selection and frame alignment), so a late
 block, one that the fill drops or an extra one at a frame's end costs only
 its own line. The one exception is line 0 of a frame that follows a frame
-with one block too many and whose frame-start beat opens a mapped line. That
+with blocks too many and whose frame-start beat opens a mapped line. That
 line 0 gets no map (Where requests meet). A block that the source leaves out
-shifts the rest of its frame by one line, and a missing or extra frame mark
-shifts the frames until the next fill reset.
+shifts the rest of its frame by one line. A missing or extra frame mark,
+including a frame with mapped lines for which the source sends no block,
+shifts the frames until the next fill reset, and their lines get no map or
+the maps of a neighbouring frame.
 Frame control takes the first frame's marked block as soon as it is queued,
 before the first frame start.
 

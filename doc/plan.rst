@@ -438,11 +438,12 @@ For example, take a frame whose block 2 fails the header check. Lines 0 and 1
 are exact. In the window before line 2 the head is block 3, whose index is
 above 2, so line 2 gets no map. Block 3 is selected in the next window and
 lines 3 onward are exact again. A frame with one block too few leaves its
-last line without a map. A frame with one block too many leaves an unmarked
-block that is selected in the frame's last window and released at the next
-frame start. If that frame start opens a mapped line, its line 0 gets no
-map, because the marked block can only be selected after the line has
-begun, and it is then stale. Later lines and frames are exact.
+last line without a map. A frame with blocks too many leaves the first of
+them selected in the frame's last window, and it is released at the next
+frame start. The others are stale from that frame start on. If the frame
+start opens a mapped line, its line 0 gets no map, because the marked block
+can only be selected after the line has begun, and it is then stale. Later
+lines and frames are exact.
 
 A marked block whose last beat arrives after its frame's line 0 has started
 is stale in the next window and dropped, so only that line goes without a
