@@ -57,7 +57,14 @@ per-clock check and its self-test, the worst-path record and every figure
 of the README, the release notes, the integration notice and the release
 record against the release run. It ran the clock-layer check on both
 release layouts and on cases of its own, and the ECO's long-run step with
-a lowered target in a scratch session. R5-15 to R5-26 are its findings. The split gain product was proved equal to the two-part one for
+a lowered target in a scratch session. R5-15 to R5-26 are its findings.
+After release 4.1, three faults at the map port and the resets (R6-1 to R6-3)
+led to frame numbers on the map blocks. A review of that change read the
+requirements and the changed sections of the plan and the interface, and
+worked late, missing, extra, dropped and cut blocks, frames without mapped
+lines, sources that fall behind, resets at every point of a frame and the
+number wrap through them by hand, without tools. R6-4 to R6-12 are its
+findings. The split gain product was proved equal to the two-part one for
 every difference and gain by a SAT proof in a scratch copy, and a random
 lane-level comparison, a four-state simulation of the RTL with unknown data
 and flags while pix_in_valid is low (latency 10 on every beat, no unknown
@@ -986,3 +993,117 @@ grid and IR drop checks that DR-9 also names passed in the release 1.0 run
      - low
      - The release record now says so. No marker lies beyond them.
      - sign-off DRC check of the release run
+   * - R6-1
+     - A frame-marked block whose last beat came after its frame's line 0
+       had started was held and used for the next frame's line 0, and so
+       was every later frame's block for the frame after it. One late
+       block, one block too many before a frame that opens with a mapped
+       line, or a dropped marked block with the next one queued, moved
+       every later frame onto another frame's maps, with no status bit.
+     - high
+     - Every block carries the count of frame marks since the fill's last
+       reset, and frame control keeps the number of the next marked block
+       that a line 0 uses. Older marked blocks are dropped as stale, later
+       ones wait (*fpn_corrector plan*, Block selection and frame
+       alignment).
+     - blocks (a late block in ten frames, a frame with a block too many
+       before frames that open with a mapped line, a dropped marked block
+       with the next queued), core_reset (the first block late after a
+       core reset)
+   * - R6-2
+     - A fabric reset that fell between the edge at which frame control
+       took a block and the next edge was not counted by the fill, whose
+       block valid was masked with the asynchronously asserted reset. The
+       ring restarted on the taken block, and the next block overwrote it
+       while line 0 used it (6 of 42 trials).
+     - high
+     - The fill counts every take and drop that frame control issued, in
+       reset or not, and restarts the ring after the youngest taken block.
+       Frame control sees the fill reset only through a flop.
+     - fabric_reset (six resets at different clock phases right after a
+       take)
+   * - R6-3
+     - map_tready and reg_ack were gated with reset synchronizer outputs,
+       which assert between edges, so both could fall inside the setup
+       window of the source's or the master's flops.
+     - medium
+     - Both come from flops of their own clock and fall at the first
+       rising edge after the reset port falls.
+     - a testbench monitor of both outputs in every run; reset_min (a core
+       reset 0.75 ns after a fabric_clk edge while a block streams),
+       reg_reset (a register reset 2 ns after the edge that raised reg_ack)
+   * - R6-4
+     - With 4-bit numbers, a source 9 frames behind read as 7 frames ahead,
+       waited, and later corrected every frame with the maps of the frame
+       16 earlier.
+     - high
+     - Numbers are 8 bits wide. A source more than 128 frames behind would
+       still wrap.
+     - no bench run (the wrap needs over 128 frames)
+   * - R6-5
+     - A marked block carried over a fabric reset for a later frame and the
+       source's resent copy of it held 112 of the 128 ring groups with
+       56-group blocks, so the next lines of that frame lost their maps.
+     - high
+     - While a carried block waits, a marked head with its number is a
+       copy and is dropped at once.
+     - see the run record *Frame-numbered map blocks*
+   * - R6-6
+     - The line-start rule used a marked block only in a frame that started
+       after the fill's last reset, which contradicted the reset rule for a
+       block selected for the frame in progress, and two resets in one
+       optical-black row sent that block to the next frame.
+     - high
+     - The line-start rule names both cases, and the block keeps serving
+       its line 0 across any number of fill resets.
+     - fabric_reset (one reset), see the run record for two
+   * - R6-7
+     - A reset released within a few cycles of a frame-start beat leaves it
+       open whether that frame counts as after the reset, so the source
+       can't know which frame's block to resend, and a wrong guess shifts
+       every frame by one until the next fill reset.
+     - medium
+     - No change to the logic, since the port rules allow a reset at any
+       time. The interface and the integration notes give the window (four
+       core_clk cycles) and what a release inside it costs.
+     - none; a documented limit
+   * - R6-8
+     - A missing or extra frame mark, or a lost map_tlast, shifts the
+       numbers until the next fill reset. With a stray mark on a block in
+       mid-frame every later frame takes the maps of the frame before it,
+       with no status bit, where the old rule recovered at the next mark.
+     - medium
+     - Open. The numbers can't tell a miscounted stream from blocks that
+       are sent ahead. The documents state the rule for the source, and a
+       fabric reset realigns.
+     - none; open
+   * - R6-9
+     - The interface promised that a missing block costs only its own line,
+       but a block left out of a frame shifts the indices of the rest of
+       that frame.
+     - low
+     - The promise names late, dropped and extra blocks, and the shift is
+       stated.
+     - documents
+   * - R6-10
+     - The table read as if the previous frame's extra unmarked blocks kept
+       the index rule between a frame start and its line 0, which would
+       hold back an on-time marked block behind two extra blocks.
+     - medium
+     - The current counted frame ends at the next frame start, so such
+       blocks are stale, as the logic already did.
+     - see the run record *Frame-numbered map blocks*
+   * - R6-11
+     - The interface said map_tready and reg_ack are low from the first
+       edge after a reset port falls, but a port that falls within a setup
+       time of that edge takes effect at the next.
+     - low
+     - Stated in Transfers around a reset.
+     - documents
+   * - R6-12
+     - The documents did not say whether stale heads are dropped while a
+       block is selected or outside the windows.
+     - low
+     - Heads are examined only in a window and, but for a resent copy,
+       only while no block is selected.
+     - documents

@@ -855,7 +855,12 @@ should hold all three low until every clock runs, then release them. Software
 must then write the staged registers and write COMMIT, as it must after any
 later register or core reset (see *fpn_corrector interface*, Resets). The
 map source must resend from the frame-marked block of the next frame after a
-fabric or core reset.
+fabric or core reset. The block counts the frame marks against the frame
+starts, so the chip must release a fabric or core reset at least four core_clk
+cycles before a frame-start beat, or after it, and the source must send a
+marked block for every frame with mapped lines from then on. map_tready and
+reg_ack fall at the first rising edge of their own clock after a reset port
+falls, never between edges.
 
 The Liberty views give the clock insertion delay of each clock at its port.
 The release 2.0 run measured these mean arrivals at the block's registers,
