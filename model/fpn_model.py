@@ -276,12 +276,12 @@ def map_arrays(block_values, beats):
 
 # Fill and block selection
 
-# Frame numbers are 4 bits wide, compared modulo 16
-NUMBER_MODULO = 16
+# Frame numbers are 8 bits wide, compared modulo 256
+NUMBER_MODULO = 256
 
 
 def number_step(number, base):
-    """Frames from base to number: 0 equal, 1 to 7 ahead, -8 to -1 behind."""
+    """Frames from base to number: 0 equal, 1 to 127 ahead, -128 to -1 behind."""
     step = (number - base) % NUMBER_MODULO
     return step - NUMBER_MODULO if step >= NUMBER_MODULO // 2 else step
 
@@ -304,6 +304,8 @@ class FrameControl:
 
     def core_reset(self):
         self.selected = None
+        self.held_for_current = False
+        self.carried = False
         self.frame_seen = False
         self.next_line = 0
         self.in_line = False
@@ -317,10 +319,14 @@ class FrameControl:
         self.marks = 0
         self.aligned = False
         self.queue = []
-        # A marked block held across the reset serves line 0 of the frame in progress only if that
-        # frame started after the previous reset and its line 0 has not begun.
-        self.held_for_current = (self.selected is not None and self.selected.mark and self.frame_seen
-                                 and self.frame_counted and not self.line0_begun and not self.in_line)
+        # A marked block held across the reset serves line 0 of the frame in progress if it was
+        # already held for it at an earlier reset, or if that frame started after the previous reset
+        # and its line 0 has not begun. Any other held marked block is carried to the next frame.
+        marked = self.selected is not None and self.selected.mark
+        for_current = self.held_for_current or (self.frame_seen and self.frame_counted
+                                                and not self.line0_begun and not self.in_line)
+        self.held_for_current = marked and for_current
+        self.carried = marked and not for_current
         self.next_number = 1
         self.frame_counted = False
         self.frame_open = False
@@ -364,19 +370,37 @@ class FrameControl:
             return "drop"
         return "take" if head.index == self.next_line else "wait"
 
+    def is_copy(self, head):
+        """The source's resent copy of a carried block: marked and numbered N."""
+        return (self.selected is not None and self.carried and head.mark
+                and number_step(head.number, self.next_number) == 0)
+
     def select(self):
-        while self.selected is None and self.queue:
+        while self.queue and (self.selected is None or self.is_copy(self.queue[0])):
+            if self.selected is not None:
+                self.queue.pop(0)
+                continue
             action = self.head_action(self.queue[0])
             if action == "wait":
                 return
             head = self.queue.pop(0)
             if action == "take":
                 self.selected = head
+                self.held_for_current = False
+                self.carried = False
+
+    def release(self):
+        self.selected = None
+        self.held_for_current = False
+        self.carried = False
 
     def frame_start(self, window=True):
         """A frame-start beat. window is false when that beat opens a mapped line."""
         if self.selected is not None and not self.selected.mark:
-            self.selected = None
+            self.release()
+        # A block held for the line 0 of a frame that ended without one waits as a carried block.
+        if self.held_for_current:
+            self.carried = True
         self.frame_seen = True
         self.frame_counted = True
         self.frame_open = False
@@ -415,14 +439,14 @@ class FrameControl:
         if correct_en:
             events.add(ST_MAP_MISSING)
         if chosen is not None and not chosen.mark:
-            self.selected = None
+            self.release()
         return None
 
     def mapped_line_end(self, used):
         if not self.frame_seen:
             return
         if used is not None:
-            self.selected = None
+            self.release()
         self.in_line = False
         self.next_line += 1
         self.select()

@@ -245,7 +245,8 @@ class Stream:
 
 
 def test_frame_control():
-    check([number_step(n, 3) for n in (3, 10, 11, 2, 0)] == [0, 7, -8, -1, -3], "frame numbers modulo 16")
+    check([number_step(n, 3) for n in (3, 130, 131, 2, 0)] == [0, 127, -128, -1, -3], "frame numbers modulo 256")
+    check(number_step(0, 255) == 1 and number_step(248, 0) == -8, "frame numbers wrap at 256")
 
     # The first frame's block is taken before its frame start
     stream = Stream()
@@ -327,11 +328,83 @@ def test_frame_control():
     stream.frame(1)
     stream.block("b0", True)
     stream.control.fill_reset()
+    check(stream.control.carried, "block taken for the next frame is carried over the reset")
     stream.block("b0-copy", True)
+    check(not stream.control.queue, "resent copy of a carried block dropped at once")
     stream.block("b1", False)
     stream.frame(2)
     check(stream.lines == ["a0", "b0", "b1"], f"block held for the next frame: {stream.lines}")
     check(not stream.control.queue, "resent copy of a held block dropped")
+
+    # A carried block stays carried over a second reset, and each copy is dropped
+    stream = Stream()
+    stream.block("a0", True)
+    stream.frame(1)
+    stream.block("b0", True)
+    for _ in range(2):
+        stream.control.fill_reset()
+        stream.block("b0-copy", True)
+        check(not stream.control.queue, "copy after a second reset dropped at once")
+    stream.block("b1", False)
+    stream.frame(2)
+    check(stream.lines == ["a0", "b0", "b1"], f"carried over two resets: {stream.lines}")
+
+    # A copy that arrives during a mapped line waits for the window
+    stream = Stream()
+    stream.block("a0", True)
+    stream.frame(0)
+    stream.line()
+    stream.block("b0", True)
+    stream.control.mapped_line_start(stream.events, True)
+    stream.control.fill_reset()
+    check(stream.control.carried, "marked block kept at a reset in line 1 is carried")
+    stream.block("b0-copy", True)
+    check(len(stream.control.queue) == 1, "copy stays queued during a mapped line")
+    stream.control.mapped_line_end(None)
+    check(not stream.control.queue, "copy dropped in the next window")
+
+    # A block held for line 0 of the frame in progress serves it across two resets,
+    # and the resent block is the next frame's, which is not dropped
+    stream = Stream()
+    stream.block("a0", True)
+    stream.frame(1)
+    stream.block("b0", True)
+    stream.control.frame_start()
+    for _ in range(2):
+        stream.control.fill_reset()
+        check(stream.control.held_for_current and not stream.control.carried,
+              "block held for the frame in progress after a reset")
+        stream.block("c0", True)
+        check(len(stream.control.queue) == 1, "next frame's block waits behind a block held for line 0")
+    stream.line()
+    check(stream.control.next_number == 1, "held line 0 leaves N alone")
+    stream.frame(1)
+    check(stream.lines == ["a0", "b0", "c0"], f"held for line 0 over two resets: {stream.lines}")
+
+    # A block held for a frame that ends without mapped lines is carried to the next frame
+    stream = Stream()
+    stream.block("a0", True)
+    stream.frame(1)
+    stream.block("b0", True)
+    stream.control.frame_start()
+    stream.control.fill_reset()
+    stream.frame(0)
+    check(stream.control.carried, "held block carried at a frame start without a line 0")
+    stream.block("b0-copy", True)
+    check(not stream.control.queue, "copy of a block carried from the frame in progress dropped")
+    stream.frame(1)
+    check(stream.lines == ["a0", "b0"], f"held block serves the next frame: {stream.lines}")
+
+    # The counted frame ends at the next frame start, so its late block is stale in the next frame
+    stream = Stream()
+    stream.block("a0", True)
+    stream.frame(1)
+    stream.control.frame_start()
+    stream.block("a1", False)
+    check(not stream.control.queue, "previous frame's block stale after the frame start")
+    stream.block("b0", True)
+    stream.line()
+    check(stream.lines == ["a0", "b0"], f"late unmarked block after a frame start: {stream.lines}")
 
     # Blocks sent before frames that moved the number are stale after a core reset
     stream = Stream()
