@@ -36,6 +36,7 @@ module fpn_tb_map_agent
   int target;
   int segment_start = 0;
   bit restart_pending = 1'b0;
+  int last_block_line = 0;
   int messages;
 
   task automatic report(input string what);
@@ -143,6 +144,7 @@ module fpn_tb_map_agent
     release_time = -1000.0;
     restart_pending = 1'b0;
     segment_start = 0;
+    last_block_line = 0;
     tvalid = 1'b0;
     tdata = '0;
     tlast = 1'b0;
@@ -170,6 +172,9 @@ module fpn_tb_map_agent
           block_number = dec_value(words[1]);
           deadline = dec_value(words[2]);
           block_tag = words.size() > 4 ? words[4] : "";
+          // A block resent after its deadline has passed is judged by the pixels of its line alone.
+          if (file_line <= last_block_line && deadline >= 0 && pixel_fired[deadline] === 1'b1) deadline = -1;
+          if (file_line > last_block_line) last_block_line = file_line;
         end
         "e": map_fired[dec_value(words[1])] = 1'b1;
         "r": random_traffic(dec_value(words[1]));
