@@ -322,6 +322,7 @@ def blocks():
     late_marked_block(scenario)
     extra_block_then_mapped_start(scenario)
     dropped_marked_block(scenario)
+    two_extra_blocks_then_ob_row(scenario)
     return scenario
 
 
@@ -424,6 +425,30 @@ def extra_block_then_mapped_start(scenario):
     scenario.need_deadline = True
     for number in range(3):
         frame(scenario, [{}] * lines, ob_rows=int(number == 0))
+    scenario.check_status()
+
+
+def two_extra_blocks_then_ob_row(scenario):
+    """A frame with two blocks too many, then a frame that starts with an OB row.
+
+    The first extra block is taken after the frame's last line and released at
+    the frame start, and the second is stale in the OB row's window, so the
+    next frame's marked block is taken there and the whole frame is exact.
+    """
+    lines = 2
+    first = scenario.seq
+    for index in range(lines):
+        scenario.send_block(scenario.block_for(index, maps=quiet_maps(280 + index, 0.6, 0.6)), due=first + index)
+    for number in range(2):
+        extra = scenario.block_for(lines + number, mark=False, maps=quiet_maps(282 + number, 0.6, 0.6))
+        extra.tag = f"extra{lines + number}"
+        scenario.send_block(extra, due=first + lines)
+    for index in range(lines):
+        scenario.send_block(scenario.block_for(index, maps=quiet_maps(284 + index, 0.6, 0.6)),
+                            due=first + lines + index)
+    scenario.need_deadline = True
+    frame(scenario, [{}] * lines, ob_rows=0)
+    frame(scenario, [{}] * lines, ob_rows=1)
     scenario.check_status()
 
 
