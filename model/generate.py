@@ -11,7 +11,7 @@ from model import fpn_model
 from model.fpn_model import (REG_BLACK_BASE, REG_COMMIT, REG_CTRL, REG_EXPOSURE, ST_MAP_MISSING,
                              ST_PRIMED, ConfigSet)
 from model.mapcodec import LANES, MAP_FIFO_DEPTH, MAX_GROUPS, VALUES_PER_LINE
-from model.scenario import LINE_GAP, Scenario
+from model.scenario import LINE_GAP, MapItem, Scenario
 
 COMMAND = "python3 -m model.generate"
 
@@ -636,6 +636,8 @@ def fabric_reset():
     scenario.idle(400)
 
     take_at_fabric_reset(scenario, FABRIC_TAKE_DELAYS)
+    held_over_two_fabric_resets(scenario)
+    carried_over_fabric_reset(scenario)
     return scenario
 
 
@@ -687,6 +689,67 @@ def take_at_fabric_reset(scenario, delays):
             scenario.line(raw=scenario.scene(VALUES_PER_LINE, 68))
 
     frame(scenario, [{}], ob_rows=1)
+    scenario.check_status()
+
+
+def carried_over_fabric_reset(scenario, lines=4):
+    """A fabric reset after frame control has taken the next frame's marked block.
+
+    The 56-group marked block of frame B is taken after A's last line, and the
+    reset falls before B starts, so the block is carried. The source, held at a
+    gate until then, resends the marked block and goes on with B's 56-group
+    blocks at full rate. The copy must be dropped at once, because the block
+    and its copy together fill the ring, and B's line 1 block could otherwise
+    not be written until B's line 0 ends.
+    """
+    gate = scenario.trigger_later()
+    first = scenario.seq
+    for index in range(2):
+        scenario.send_block(scenario.block_for(index, maps=quiet_maps(340 + index, 0.6, 0.6)), due=first + index)
+    carried = scenario.block_for(0, maps=quiet_maps(342, 0.6, 0.6), groups=MAX_GROUPS)
+    carried.tag = "carried"
+    scenario.send_block(carried, due=first + 2)
+    scenario.map_wait(gate)
+    for index in range(1, lines):
+        scenario.send_block(scenario.block_for(index, maps=quiet_maps(342 + index, 0.6, 0.6), groups=MAX_GROUPS),
+                            due=first + 2 + index)
+
+    scenario.need_deadline = True
+    frame(scenario, [{}] * 2, ob_rows=1)
+    scenario.sync()
+    scenario.command("dly", 30)
+    scenario.command("rst", 0, 5, 0)
+    scenario.model_fabric_reset()
+    if not scenario.frame_control.carried:
+        raise ValueError(f"{scenario.name}: frame B's marked block is not carried over the reset")
+    scenario.arrive(MapItem("block", block=carried))
+    if scenario.frame_control.queue:
+        raise ValueError(f"{scenario.name}: the resent copy of the carried block is queued")
+    scenario.command("trig", gate)
+    frame(scenario, [{}] * lines, ob_rows=1, first_idle=300)
+    scenario.check_status()
+
+
+def held_over_two_fabric_resets(scenario):
+    """Two fabric resets in the OB rows of a frame whose marked block is already taken.
+
+    The block serves that frame's line 0 across both resets, and the source
+    resends the next frame's marked block after each one, which that frame uses.
+    """
+    first = scenario.seq
+    scenario.send_block(scenario.block_for(0, maps=quiet_maps(350, 0.6, 0.6)), due=first)
+    for index in range(2):
+        scenario.send_block(scenario.block_for(index, maps=quiet_maps(351 + index, 0.6, 0.6)), due=first + 1 + index)
+
+    # The marked block is due by the end of the previous frame's last line, where the pixels are now.
+    scenario.deliver(first, scenario.pixel_event())
+    for row in range(3):
+        cut = (200, 0, 5, 0, None) if row < 2 else None
+        scenario.line(raw=scenario.ob_level(VALUES_PER_LINE, 68), ob=True, frame_start=row == 0, cut=cut)
+    if not scenario.frame_control.held_for_current:
+        raise ValueError(f"{scenario.name}: the marked block is not held for line 0 after two resets")
+    scenario.line(raw=scenario.scene(VALUES_PER_LINE, 68))
+    frame(scenario, [{}] * 2, ob_rows=1)
     scenario.check_status()
 
 
