@@ -1045,9 +1045,11 @@ grid and IR drop checks that DR-9 also names passed in the release 1.0 run
        source's resent copy of it held 112 of the 128 ring groups with
        56-group blocks, so the next lines of that frame lost their maps.
      - high
-     - While a carried block waits, a marked head with its number is a
-       copy and is dropped at once.
-     - see the run record *Frame-numbered map blocks*
+     - While a carried block waits, the fill skips the source's resent copy
+       of it without writing it, so the blocks behind it follow the carried
+       block in the ring. Dropping the copy from the queue, tried first,
+       left its groups taken until the carried block was released.
+     - fabric_reset (a carried 56-group block and its copy at full rate)
    * - R6-6
      - The line-start rule used a marked block only in a frame that started
        after the fill's last reset, which contradicted the reset rule for a
@@ -1056,7 +1058,7 @@ grid and IR drop checks that DR-9 also names passed in the release 1.0 run
      - high
      - The line-start rule names both cases, and the block keeps serving
        its line 0 across any number of fill resets.
-     - fabric_reset (one reset), see the run record for two
+     - fabric_reset (one reset, and two in one optical-black row)
    * - R6-7
      - A reset released within a few cycles of a frame-start beat leaves it
        open whether that frame counts as after the reset, so the source
@@ -1092,7 +1094,8 @@ grid and IR drop checks that DR-9 also names passed in the release 1.0 run
      - medium
      - The current counted frame ends at the next frame start, so such
        blocks are stale, as the logic already did.
-     - see the run record *Frame-numbered map blocks*
+     - blocks (two extra blocks before a frame that opens with an
+       optical-black row)
    * - R6-11
      - The interface said map_tready and reg_ack are low from the first
        edge after a reset port falls, but a port that falls within a setup
@@ -1104,6 +1107,6 @@ grid and IR drop checks that DR-9 also names passed in the release 1.0 run
      - The documents did not say whether stale heads are dropped while a
        block is selected or outside the windows.
      - low
-     - Heads are examined only in a window and, but for a resent copy,
-       only while no block is selected.
+     - Heads are examined only in a window and only while no block is
+       selected.
      - documents

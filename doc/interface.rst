@@ -695,7 +695,8 @@ line that starts after the reset. The first block the fill keeps after the
 reset is the next frame-marked one, which waits for the next frame start and
 serves its line 0, so the frame after that reset's frame is exact if the
 source sends its blocks in time. If frame control already holds a marked
-block for that line 0, the resent block is a copy of it and is dropped. The pixel values of the other mapped lines up to that
+block for that line 0, the resent block is a copy of it, and the fill skips
+it without BLOCK_DROPPED. The pixel values of the other mapped lines up to that
 frame start are not specified, while valid, flags and latency still are.
 
 A register reset in mid-commit leaves the active set either unchanged or

@@ -374,8 +374,7 @@ mapped line starts. After a core reset the window is open from the reset, so
 the first frame's marked block is selected as soon as it is queued. While a
 block is selected no other block is taken. In the window frame control looks
 at the queue head, for the expected line L' (L + 1, or 0 after a frame start).
-Heads are examined only in a window and, apart from a resent copy (below),
-only while no block is selected.
+Heads are examined only in a window and only while no block is selected.
 
 .. list-table::
    :header-rows: 1
@@ -421,9 +420,11 @@ was selected for line 0 of the frame in progress still serves that line 0,
 across any number of fill resets, without moving N. A marked block selected
 for a later frame is carried, and serves line 0 of the first frame with a
 mapped line that starts after the reset. The source resends that frame's
-block, which carries number 1 = N. While a carried block waits, that copy is
-dropped as soon as it heads the queue in a window, so that the two never
-hold the ring together.
+block, which carries number 1 = N. While a carried block waits, the fill
+skips that copy without writing it and without BLOCK_DROPPED, so that the
+two never hold the ring together, and the blocks behind it follow the
+carried block in the ring. A block in use by the line in progress is not
+carried. It serves its line and is released at the line end.
 
 A frame-start beat at the fourth rising edge of core_clk after the later of
 fabric_rst_n and core_rst_n rises, or later, starts a frame after the reset,

@@ -111,6 +111,7 @@ module fpn_corrector #(
   logic              blk_mark;
   logic [7:0]        blk_frame;
   logic              fill_restart;
+  logic              carry_waiting;
   logic              blk_take;
   logic              blk_drop;
   logic              blk_release;
@@ -149,6 +150,7 @@ module fpn_corrector #(
     .blk_take          (blk_take),
     .blk_drop          (blk_drop),
     .blk_release       (blk_release),
+    .carry_waiting     (carry_waiting),
     .evt_block_dropped (evt_block_dropped)
   );
 
@@ -231,6 +233,7 @@ module fpn_corrector #(
     .blk_take              (blk_take),
     .blk_drop              (blk_drop),
     .blk_release           (blk_release),
+    .carry_waiting         (carry_waiting),
     .dec_start             (dec_start),
     .dec_g0                (dec_g0),
     .dec_groups            (dec_groups),

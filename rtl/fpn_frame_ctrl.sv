@@ -30,6 +30,7 @@ module fpn_frame_ctrl (
   output logic        blk_take,
   output logic        blk_drop,
   output logic        blk_release,
+  output logic        carry_waiting,
 
   output logic        dec_start,
   output logic [6:0]  dec_g0,
@@ -202,13 +203,10 @@ module fpn_frame_ctrl (
   // Queue walk between mapped lines. The fill moves its head one cycle after a
   // take or drop, so the walk pauses for a cycle after each to avoid acting on
   // the old head. Frame numbers compare modulo 256: a head up to 127 frames
-  // ahead waits, one up to 128 frames behind is stale. While a marked block
-  // carried over a fill reset waits, the source's copy of it is dropped at
-  // once, so that the two do not fill the ring together.
+  // ahead waits, one up to 128 frames behind is stale.
   logic       window;
   logic       restart_held;
   logic [7:0] frame_delta;
-  logic       copy_stale;
   logic       head_behind;
   logic       head_due;
   logic       head_current;
@@ -226,8 +224,7 @@ module fpn_frame_ctrl (
   assign head_fits = blk_mark ? head_due : (head_current & (blk_index == expected_line));
   assign head_stale = (blk_mark | !head_current) ? head_behind : (blk_index < expected_line);
   assign take_head = window & !sel_held & blk_valid & head_fits;
-  assign copy_stale = sel_held & sel_carried & blk_mark & head_due;
-  assign drop_head = window & blk_valid & ((!sel_held & head_stale) | copy_stale);
+  assign drop_head = window & !sel_held & blk_valid & head_stale;
 
   // Line sequencing
   always_ff @(posedge clk) begin
@@ -251,9 +248,10 @@ module fpn_frame_ctrl (
     end
   end
 
-  // Frame numbering. A fill reset restarts the count. A marked block held
-  // for line 0 of the frame in progress keeps serving that line, and one held
-  // for a later frame is carried, since the source resends that frame's block.
+  // Frame numbering. A fill reset restarts the count. A marked block that
+  // waits for line 0 of the frame in progress keeps serving that line, and one
+  // that waits for a later frame is carried, since the source resends that
+  // frame's block. A block in use is released at its line end as usual.
   logic release_now;
   logic marked_kept;
   logic fresh_next;
@@ -263,12 +261,13 @@ module fpn_frame_ctrl (
   logic restart_current;
 
   assign release_now = finish_release | begin_release;
-  assign marked_kept = (sel_held & sel_mark & !release_now) | (take_head & blk_mark);
+  assign marked_kept = (sel_held & sel_mark & !line_uses_map & !release_now) | (take_head & blk_mark);
   assign fresh_next = frame_fresh | frame_begin;
   assign open_next = counted_begin | (frame_open & !frame_begin);
   assign current_next = sel_current & !frame_begin & !release_now;
   assign carried_next = (sel_carried | (sel_current & frame_begin)) & !release_now & !take_head;
   assign restart_current = marked_kept & (current_next | (fresh_next & !open_next));
+  assign carry_waiting = sel_held & sel_carried;
 
   always_ff @(posedge clk) begin
     if (rst) begin

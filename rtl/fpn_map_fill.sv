@@ -4,7 +4,9 @@
 // and its group is free, then goes to the store. A block that passes its
 // header and length checks is queued for frame control, a failing block is
 // dropped by simply not advancing the ring's write start. Every block carries
-// the count of frame marks since the fill's reset, its frame number.
+// the count of frame marks since the fill's reset, its frame number. While
+// frame control holds a marked block over a reset for a later frame, the
+// source's resent copy of it is skipped without taking ring space.
 
 module fpn_map_fill (
   input  logic         fabric_clk,
@@ -35,6 +37,7 @@ module fpn_map_fill (
   input  logic         blk_take,
   input  logic         blk_drop,
   input  logic         blk_release,
+  input  logic         carry_waiting,
   output logic         evt_block_dropped
 );
 
@@ -117,6 +120,7 @@ module fpn_map_fill (
   logic [8:0]  beat_count;
   logic [5:0]  header_groups;
   logic        block_bad;
+  logic        block_skip;
   logic        block_cut;
   logic        block_mark;
   logic [11:0] block_index;
@@ -135,6 +139,7 @@ module fpn_map_fill (
   logic       header_fault;
   logic       discard;
   logic       cut_now;
+  logic       skip_now;
   logic       write_beat;
   logic       length_ok;
   logic       keep;
@@ -160,7 +165,8 @@ module fpn_map_fill (
 
   assign discard = hunting && !beat_user;
   assign cut_now = beat_count == MaxBeats && !block_cut;
-  assign write_beat = !discard && !block_bad && !header_fault && !cut_now;
+  assign skip_now = first_beat && beat_user && mark_count == 8'd0 && carry_waiting;
+  assign write_beat = !discard && !block_bad && !block_skip && !skip_now && !header_fault && !cut_now;
   assign length_ok = beat_count[2:0] == 3'd7 && group + 6'd1 == reference_groups;
   assign keep = write_beat && beat_last && length_ok;
 
@@ -217,7 +223,8 @@ module fpn_map_fill (
   // offered one cycle before that, when slot and p have the same parity.
   assign phase_ok = slot_parity == beat_count[0];
 
-  assign hold_beat = !discard && !block_bad && (!space_ok || !phase_ok || (beat_last && !queue_ok));
+  assign hold_beat = !discard && !block_bad && !block_skip && !skip_now
+                  && (!space_ok || !phase_ok || (beat_last && !queue_ok));
   assign beat_advance = beat_valid && !hold_beat;
 
   // Store write request
@@ -235,6 +242,7 @@ module fpn_map_fill (
       beat_count <= 9'd0;
       header_groups <= 6'd0;
       block_bad <= 1'b0;
+      block_skip <= 1'b0;
       block_cut <= 1'b0;
       block_mark <= 1'b0;
       block_index <= 12'd0;
@@ -244,12 +252,14 @@ module fpn_map_fill (
       if (beat_last) begin
         beat_count <= 9'd0;
         block_bad <= 1'b0;
+        block_skip <= 1'b0;
         block_cut <= 1'b0;
       end else begin
         if (beat_count != MaxBeats) begin
           beat_count <= beat_count + 9'd1;
         end
         block_bad <= block_bad || header_fault || cut_now;
+        block_skip <= block_skip || skip_now;
         block_cut <= block_cut || cut_now;
       end
       if (first_beat) begin
@@ -269,7 +279,7 @@ module fpn_map_fill (
     if (fill_core_rst) begin
       evt_block_dropped <= 1'b0;
     end else begin
-      evt_block_dropped <= accept && (cut_now || (beat_last && !keep && !block_cut));
+      evt_block_dropped <= accept && !block_skip && !skip_now && (cut_now || (beat_last && !keep && !block_cut));
     end
   end
 
