@@ -1285,6 +1285,14 @@ def missing_resets():
         send_frame_blocks(scenario, scenario.seq + lines, lines)
         send_frame_blocks(scenario, scenario.seq + 2 * lines, lines)
 
+    def send_after_core_reset(trigger, counts):
+        """Blocks for the frames after the one that a core reset cuts, given as (lines, blocks) pairs."""
+        scenario.map_wait(trigger)
+        first = scenario.seq + lines
+        for mapped, blocks in counts:
+            send_frame_blocks(scenario, first, blocks)
+            first += mapped
+
     def cut(core=0, fabric=0, register=0, words=()):
         beat = GRADE[0]["fabric_cut_beat"] if fabric else 300
         return {"cut": (beat, core, fabric, register, list(words))}
@@ -1293,8 +1301,12 @@ def missing_resets():
     frame(scenario, [{}], ob_rows=0)
     scenario.check_status()
 
-    # Correction off, no map. The core reset brings back the reset set, so the off set is committed again.
-    frame(scenario, [cut(core=30, words=[("dly", 31), identity, missing_bit(0)] + commit_words(OFF_CONFIG)), {}])
+    # Correction off, no map. The core reset brings back the reset set, so the off set is committed
+    # again. The source starts once the reads are done, with the block of the next frame.
+    restart_off = scenario.trigger_later()
+    send_after_core_reset(restart_off, [(1, 1), (lines, lines)])
+    words = [("dly", 31), identity, missing_bit(0), ("trig", restart_off)] + commit_words(OFF_CONFIG)
+    frame(scenario, [cut(core=30, words=words), {}])
     scenario.writes_may_wait = False
     scenario.pending = OFF_CONFIG
     scenario.staged = OFF_CONFIG
@@ -1324,10 +1336,16 @@ def missing_resets():
 
     # The core reset keeps STATUS, clears the counters and brings back the reset set, which
     # corrects. A staged write right after it waits for the configuration crossing.
+    # The source then sends the marked block of each of the next two frames and leaves out the
+    # block of their line 1, which counts as missing before and after the register reset. The frame
+    # numbers stay aligned, so the line in progress at the fabric reset keeps its map.
+    restart_on = scenario.trigger_later()
+    send_after_core_reset(restart_on, [(lines, 1), (lines, 1)])
     staged_write = ("wrw", "004", f"{BASE_CONFIG.ctrl:x}", 0)
-    frame(scenario, [cut(core=30, words=[("dly", 31), staged_write, identity, missing_bit(1)]), {}])
+    words = [("dly", 31), staged_write, identity, missing_bit(1), ("trig", restart_on)]
+    frame(scenario, [cut(core=30, words=words), {}])
     scenario.check_status(clear=False)
-    frame(scenario, [{}])
+    frame(scenario, [{}] * lines)
     scenario.check_status()
 
     # The register reset clears STATUS, the next line without a map sets it again, and the count goes on
@@ -1338,11 +1356,8 @@ def missing_resets():
     scenario.command("trig", maps_on)
     scenario.check_status()
 
-    # Correction on with maps: the line after the fabric reset gets none and counts. The maps
-    # restarted two frames after the core reset, so the fill numbers their first frame 1 while
-    # frame control expects 3. That marked block is stale, and line 0 before the reset has no
-    # map either.
-    frame(scenario, [cut(fabric=20, words=[("dly", 21), identity, missing_bit(1)]), {}])
+    # Correction on with maps: the line after the fabric reset gets none and counts
+    frame(scenario, [cut(fabric=20, words=[("dly", 21), identity, missing_bit(0)]), {}])
     scenario.check_status()
     frame(scenario, [{}] * lines)
     scenario.check_status()
