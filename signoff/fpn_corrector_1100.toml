@@ -138,7 +138,8 @@ built = "$build/cases_1100/*/*.txt"
 # checks, which do not change with the grade, are planted in the 1.0 GHz configuration.
 
 # Doubled pointer synchronizers lengthen the fill FIFO's round trip, so the map stream falls below
-# the grade's rate. Frame D of the grade's blocks run must see late blocks, and the 1.0 GHz cases pass.
+# the grade's rate. Frame D of the grade's blocks run must see late blocks. The fabric_reset run of
+# both grades fails as well.
 [[fault]]
 patch = "tests/faults/fill_pointer_sync_doubled.patch"
 fails = "bench:run/test=blocks,cases=cases_1100,fabric_period_ns=1.25,reg_period_ns=10"
@@ -157,8 +158,8 @@ patch = "tests/faults/rice_parameter_fill_reset.patch"
 fails = "bench:run/test=fabric_reset,cases=cases_1100,fabric_period_ns=1.25,reg_period_ns=10"
 
 # A bit position that the fill's reset clears makes the decoders lose their place in the line in
-# progress. The grade's missing_resets run must catch it after its fabric reset at beat 100, and the
-# 1.0 GHz cases pass.
+# progress. The grade's missing_resets run must catch it after its fabric reset at beat 100. The
+# fabric_reset run of both grades fails as well.
 [[fault]]
 patch = "tests/faults/bit_position_fill_reset.patch"
 fails = "bench:run/test=missing_resets,cases=cases_1100,fabric_period_ns=1.25,reg_period_ns=10"
