@@ -92,12 +92,18 @@ proc eco_round {name repairs} {
 # than ours: 13 ps here gave 11.0 ps in sign-off, 15 ps gave 12.6 ps.
 set eco_hold_margin 15
 
+# Setup is repaired to 25 ps on the extracted wires. The 1.1 GHz grade's release bar is 20 ps
+# at SS, and sign-off's extraction reads the ECO round's slack within about 5 ps. With no
+# margin the repair stopped at the first path to reach zero, and three layouts of one RTL ended
+# between +0.1 and +21 ps.
+set eco_setup_margin 25
+
 # First round
 # Slew is repaired after hold, because the hold cells load the nets they join. Slew repair
 # upsizes some of those weak hold cells and speeds their paths up (an SRAM data input fell to
 # -0.3 ps at FF), so hold is repaired once more behind it.
 eco_round first {
-  repair_timing -setup -skip_pin_swap {*}$setup_repair_options
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap {*}$setup_repair_options
   repair_hold $eco_hold_margin
   repair_design -slew_margin $slew_margin_routed -cap_margin $cap_margin
   repair_hold $eco_hold_margin
@@ -110,7 +116,7 @@ eco_round first {
 # sign-off's needs, and hold after it.
 eco_round second {
   repair_design -slew_margin $slew_margin_extracted -cap_margin $cap_margin
-  repair_timing -setup -skip_pin_swap {*}$setup_repair_options
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap {*}$setup_repair_options
   repair_hold $eco_hold_margin
 }
 
