@@ -12,6 +12,22 @@ timing views carry the aged derates. What the ports do is specified in
 *fpn_corrector plan*. These notes give what the chip needs to place, power,
 time and test the block.
 
+Corrections after release 4.1
+=============================
+
+The design after release 4.1 corrects three faults at the map port and the
+resets (*fpn_corrector release notes*, Corrections after release 4.1). It is
+a new layout of changed RTL in the same outline, with the same pins, SDCs
+and register map, signed off in both grades but not released, and no
+hand-off set of it has been built. A chip that takes it must take every
+view again, as for a new layout, and generate its scan patterns again. At
+the ports, the map source must send a marked block for every frame with
+mapped lines after a fabric or core reset, the chip must not release those
+resets in the four core_clk cycles before a frame-start beat, and
+map_tready and reg_ack fall at their own clock's edges (Clocks and resets
+below). Release 4.1 keeps the faults, and its notice below still describes
+its own set.
+
 Release 4.1 notice
 ==================
 

@@ -756,6 +756,13 @@ register block. It was first released in release 1.2, as an ECO on release
 1.1's layout of revision 01, and is the RTL's own from release 2.0 on. Ports,
 timing budgets and every other rule are the same in all three revisions.
 
+Block selection by frame number, the kept take at a fill reset and map_tready
+and reg_ack from flops are corrections of the RTL after release 4.1, within
+revision 03, and ID does not tell them apart. Releases up to 4.1 hold a late
+frame-marked block for the next frame, can lose a block taken at a fabric
+reset, and lower map_tready and reg_ack between edges at a reset
+(*fpn_corrector release notes*).
+
 The pixel latency is not part of the revision. It is 9 cycles in releases 1.0
 to 2.1 and 10 cycles from release 3.0 on, whose RTL holds revision 03 and
 reads the same ID as release 2.1. Software can't tell the two apart by ID, so

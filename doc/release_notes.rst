@@ -12,6 +12,48 @@ section. Setup is core_clk at SS, hold is the worst at FF, and power is at
 TT on the workload. Slacks and power that involve the SRAMs rest on their
 typical-only views and are estimates.
 
+Corrections after release 4.1
+=============================
+
+The design after release 4.1 corrects three faults of every earlier release
+at the map port and the resets, in the RTL and on a new layout of it. It
+has not been through a release run. The figures below come from the whole
+sign-off runs of both grades with --record at 3c5742f (final.def e35f6353...) (run record
+*Frame-numbered map blocks*).
+
+* Blocks carry frame numbers, so a late, extra or dropped frame-marked block
+  costs only its own line. Releases up to 4.1 held a late marked block for
+  the next frame, and every later frame was then corrected with the maps of
+  the frame before it, with only the first line reported missing.
+* A block that frame control takes at the edge at which a fill reset
+  asserts keeps its place in the ring. Releases up to 4.1 could write the
+  next block over it, and line 0 then used the words of two blocks.
+* map_tready and reg_ack come from flops of their own clock and fall at the
+  first rising edge after a reset port falls. Releases up to 4.1 lowered
+  them at once, between edges.
+* The map source must send a marked block for every frame with mapped lines
+  after a fill reset, and the chip must not release a fabric or core reset
+  in the four core_clk cycles before a frame-start beat (*fpn_corrector
+  interface*, Resets).
+* The ECO round repairs setup to 25 ps at the 1.1 GHz flow clock.
+
+================================  =============================  =============================
+Figure                            1.0 GHz                        1.1 GHz
+================================  =============================  =============================
+result                            SIGNOFF PASS, 30 passed        SIGNOFF PASS, 30 passed
+setup at SS, func / shift         +120.6 / +309.3 ps             +29.6 / +218.3 ps
+hold at FF / SS                   +13.5 / +23.4 ps               +13.5 / +23.4 ps
+data slew at SS                   67.3 ps                        67.3 ps
+clock tree pin slew at SS         47.1 ps                        47.1 ps
+power at TT on the workload       88.45 mW                       96.89 mW
+IR drop VDD / VSS                 1.09% / 1.04%                  1.19% / 1.14%
+cells synthesized / placed        57,773 / 74,266                57,773 / 74,266
+================================  =============================  =============================
+
+The data slew misses the release bar of 66.7 ps by 0.6 ps on one hold
+cell's input (the specification's limit is 80 ps). That is open before any
+release, and no release run was made.
+
 Release 4.1
 ===========
 

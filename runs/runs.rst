@@ -605,3 +605,39 @@ the stage reached. The record of each run is the file named in the last column.
      - 0 R, 0 D
      - 11,894
      - quick_start_4_1.rst
+   * - frame-numbered RTL at 4355f69, layout with no setup margin in the ECO round; sign-off slack, corners and clocks checks at 1.1 GHz
+     - sign-off (timing checks)
+     - +2.2 in the ECO round, +5.5 at sign-off, both at 1.1 GHz
+     - 0
+     - +13.2
+     - 0
+     - 0 R
+     - n/a
+     - map_frames.rst
+   * - frame-numbered RTL at e5ba642, layout with no setup margin in the ECO round
+     - ECO round
+     - +21.3 at 1.1 GHz
+     - 0
+     - +15.0
+     - 0
+     - 0 R
+     - n/a
+     - map_frames.rst
+   * - frame-numbered RTL at 2d80729, layout with no setup margin in the ECO round
+     - ECO round
+     - +0.1 at 1.1 GHz
+     - 0
+     - +15.0
+     - 0
+     - 0 R
+     - n/a
+     - map_frames.rst
+   * - frame-numbered RTL at 2d80729 with the ECO round's 25 ps setup margin (3d85f83), final.def e35f6353...: whole runs of both grades with --record, both SIGNOFF PASS with 30 passed, and every own check passing
+     - sign-off
+     - +120.6 at 1.0 GHz, +29.6 at 1.1 GHz
+     - 0
+     - +13.5
+     - 0
+     - 0 R, 0 D
+     - 12,006
+     - map_frames.rst

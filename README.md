@@ -6,15 +6,17 @@ clamp((raw - black - dark x scale) x gain), with per-pixel dark and gain values 
 that the fabric streams in line by line, a black level tracked per column over the optical-black rows,
 and a dark scale that follows exposure and temperature once a frame. It is one flat block on ASAP7 in
 an L-shaped outline with ten SRAM macros, built to long-life grade (a 6% aged late derate on top of
-5% OCV), and one layout signs off at two speed grades, 1.0 and 1.1 GHz. Release 4.1 (commit
-81d4554), the released design, is a layout revision of release 4.0 from the same RTL, with 57,215
-synthesized standard cells, 73,462 placed cells and the ten SRAMs in a 245.376 x 200.880 um box.
+5% OCV), and one layout signs off at two speed grades, 1.0 and 1.1 GHz. This commit holds release
+4.1's design with three faults at the map port and the resets corrected in the RTL, on a new layout
+with 57,773 synthesized standard cells, 74,266 placed cells and the ten SRAMs in the same 245.376 x
+200.880 um box. It signs off in both grades but has not been through a release run. Release 4.1
+(commit 81d4554) is the last release, and it keeps those faults.
 
 ![Placed cells by unit, spare gate clusters, SRAMs, notch and pin groups](doc/fpn_corrector_layout.png)
 
-The picture is release 4.1's layout (final.def 13442775...), drawn by `make picture`, with the placed
-cells coloured by unit and the spare gate clusters in orange. runs/fpn_corrector_4_1_routed.png shows
-its routed wires.
+The picture is this commit's layout (final.def e35f6353...), drawn by `make picture`, with the placed
+cells coloured by unit and the spare gate clusters in orange. runs/fpn_corrector_map_frames_routed.png
+shows its routed wires.
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and the chip team's guide is
@@ -24,56 +26,58 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Targets and results
 
-The figures come from the release run ([runs/release_4_1.rst](runs/release_4_1.rst)): `make release
-THREADS=8` from a fresh clone of 81d4554 built final.def 13442775... and gave **SIGNOFF PASS** at the
-release bars at 1.0 GHz and at 1.1 GHz (31 passed each, faults 5 of 5 and 4 of 4), with every own
-check of both grades passing. Slacks and power through the SRAMs rest on their typical-only views and
-are estimates.
+The figures come from the whole runs of both grades with --record at 3c5742f
+([runs/map_frames.rst](runs/map_frames.rst)), which gave **SIGNOFF PASS** at 1.0 GHz and at 1.1 GHz
+(30 passed each, faults 5 of 5 and 4 of 4) on final.def e35f6353..., with every own check of both
+grades passing. They were not run at the release bars. Slacks and power through the SRAMs rest on
+their typical-only views and are estimates.
 
 | target (source) | 1.0 GHz | 1.1 GHz |
 |---|---|---|
-| setup at SS, func: slack >= 0 (specification), +20 ps (release bar) | +128.0 ps | +37.0 ps |
-| setup at SS, shift: the same | +284.9 ps | +193.9 ps |
-| hold at FF: slack >= 0 (specification), +12 ps (release bar); at SS | +13.5 ps; +30.6 ps | +13.5 ps; +30.6 ps |
-| data slew at SS: 80 ps (specification), 66.7 ps (release bar) | 64.4 ps | 64.4 ps |
-| clock tree pin slew at every corner: 50 ps (specification) | 43.4 ps at SS | 43.4 ps at SS |
-| SLVT share of cells: at most 32% (specification) | 13.4% | 13.4% |
-| each clock's wire above its leaf buffers on M6 and M7: at least 90% (specification) | core_clk 99.3%, fabric_clk 98.3%, reg_clk 99.3% | the same layout |
-| power at TT on the workload: at most 90.56 mW at 1.0 GHz (release bar) | 88.23 mW | 96.66 mW |
+| setup at SS, func: slack >= 0 (specification), +20 ps (release bar) | +120.6 ps | +29.6 ps |
+| setup at SS, shift: the same | +309.3 ps | +218.3 ps |
+| hold at FF: slack >= 0 (specification), +12 ps (release bar); at SS | +13.5 ps; +23.4 ps | +13.5 ps; +23.4 ps |
+| data slew at SS: 80 ps (specification), 66.7 ps (release bar) | 67.3 ps, over the release bar | 67.3 ps |
+| clock tree pin slew at every corner: 50 ps (specification) | 47.1 ps at SS | 47.1 ps at SS |
+| SLVT share of cells: at most 32% (specification) | 13.1% | 13.1% |
+| each clock's wire above its leaf buffers on M6 and M7: at least 90% (specification) | core_clk 99.3%, fabric_clk 99.0%, reg_clk 99.0% | the same layout |
+| power at TT on the workload: at most 90.56 mW at 1.0 GHz (release bar) | 88.45 mW | 96.89 mW |
 | static IR drop, VDD / VSS: at most 2% (specification) | 1.09% / 1.04% | 1.19% / 1.14% |
 | throughput and latency: 8 pixels a cycle, fixed, at most 12 cycles (specification) | 8, 10 cycles | 8, 10 cycles |
 | die area: at most 49,291.14 um2 (specification's limits) | 49,291.1 um2 (245.376 x 200.880 um) | the same layout |
-| coverage: 90% of lines and branches (sign-off) | 99.78% / 98.96% | 99.78% / 98.96% |
+| coverage: 90% of lines and branches (sign-off) | 99.79% / 98.99% | 99.79% / 98.99% |
 | mutants: 85% of 30 and 70% of 20 in control (sign-off) | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 |
 | DRC and LVS (sign-off) | 0 violations beyond the stock markers, LVS clean | the same layout |
 
 ## Closed and open
 
-Closed in release 4.1:
+Closed since release 4.1 ([runs/map_frames.rst](runs/map_frames.rst), review rows R6-1 to R6-12 in
+[doc/design_review.rst](doc/design_review.rst)):
 
-- Every clock trunk is held to M6 and M7 through detailed routing, and the own check judges each
-  clock alone ([runs/clock_layers_4_1.rst](runs/clock_layers_4_1.rst), R5-14).
-- Long nets from logic gates get a buffer beside their driver, and the ECO's long-run step
-  strengthens any driver. The worst long run reads 57.6 ps at sign-off against 62.2 ps
-  ([runs/long_runs_4_1.rst](runs/long_runs_4_1.rst), R5-10).
-- Two planted faults of the 1.1 GHz grade change only the pixels after a fabric reset's cut point
-  (R5-13), the worst paths of releases 4.0 and 4.1 are on record
-  ([runs/worst_paths.rst](runs/worst_paths.rst)), and the quick start below was run as written at
-  release 4.0's record commit and at 81d4554 ([runs/quick_start_4_1.rst](runs/quick_start_4_1.rst)).
-- The hand-off set of both grades and its comparison with release 4.0's, with the same LEF
-  ([runs/handoff_4_1.rst](runs/handoff_4_1.rst)).
+- Every map block carries the number of its frame, so a late, extra or dropped frame-marked block
+  costs only its own line. Release 4.1 moved every later frame onto the maps of the frame before it.
+- A block that frame control takes at the edge at which a fabric reset asserts keeps its place in the
+  ring, and the source's resent copy of a block held over a reset is skipped.
+- map_tready and reg_ack come from flops of their own clock and change only at its rising edges.
+- Each fault has bench cases in the existing runs of both grades that fail on release 4.1's RTL, and a
+  monitor judges every change of map_tready and reg_ack.
 
 Open (review rows in [doc/design_review.rst](doc/design_review.rst)):
 
-- Branch coverage is 98.96% against release 3.0's 99.00%. Mutants 20, 26 and 29 of 30 and 90, 99
-  and 103 of 20 in control survive the locked bench within the thresholds (99 proven equivalent),
-  and the decoder unit test catches 20 and 29 ([runs/mutant_survivors.rst](runs/mutant_survivors.rst)).
+- The data slew at SS is 67.3 ps on one hold cell's input, over the 66.7 ps release bar (the
+  specification's limit is 80 ps). The ECO's long-run step looks only at runs on M6 and M7.
+- A reset released within four core_clk cycles of a frame-start beat, or a missing or extra frame
+  mark, shifts the frames until the next fabric reset, with no status bit (R6-7, R6-8). Frame
+  numbers wrap for a source more than 128 frames behind (R6-4).
+- Branch coverage is 98.99% against release 3.0's 99.00%. Mutants 21, 27 and 31 of 30 and 90, 99
+  and 104 of 20 in control survive within the thresholds; they are the survivors of release 4.1
+  under new numbers ([runs/mutant_survivors.rst](runs/mutant_survivors.rst)).
 - Maps beyond the encoder's bound of 8 escapes can underrun where release 3.0 corrected (R5-1), and
   the decoder has no spare read latency (R5-5).
-- Hold at FF keeps 1.5 ps over its bar. The tree stage still puts slew buffers on long scan hops,
-  and a trial that held them short was not kept (R5-7). The long-run step keeps its 7% gap and
-  passes over four long runs with close pins (R5-10), and about a dozen long runs from logic gates
-  lie outside the placement rule (R5-17). No fault is caught by the grade's
+- Hold at FF keeps 1.5 ps over its bar. The tree stage still puts slew buffers on long scan hops
+  (R5-7). The long-run step keeps its 7% gap and passes over four long runs with close pins (R5-10),
+  and about a dozen long runs from logic gates lie outside the placement rule (R5-17). These were
+  judged on release 4.1's layout and not again on this one. No fault is caught by the grade's
   missing_resets run alone (R5-13).
 
 ## Building and checking
@@ -125,13 +129,16 @@ release 4.0's record commit, and 80 minutes at 81d4554 ([runs/quick_start_4_1.rs
 
 Each release is rebuilt from its commit with an empty build folder:
 
-    git checkout 81d4554 && make release THREADS=8   # release 4.1, the released design
+    git checkout 81d4554 && make release THREADS=8   # release 4.1, the last release
     git checkout f626391 && make release THREADS=8   # release 4.0
     git checkout 27b2c01 && make release THREADS=8   # release 3.0
 
 Releases up to 3.0 name an older die-area limit, so by the command's help (`signoff help
 project`) their rebuild ends in SIGNOFF FAIL on the lock check alone against the current locked set.
-Such rebuilds were not run, and each release's own verdict stands in its run record.
+Such rebuilds were not run, and each release's own verdict stands in its run record. This layout is
+a new run of the flow and needs no ECO. The metal-only ECOs of revision 02 (release 1.2) and
+revision 03 (release 2.1) left the tree at a013c2e, and their scripts and patches run at their release
+commits, fda3b93 and ed8d13d.
 
 ## Folders
 
