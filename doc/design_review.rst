@@ -1110,14 +1110,3 @@ grid and IR drop checks that DR-9 also names passed in the release 1.0 run
      - Heads are examined only in a window and only while no block is
        selected.
      - documents
-   * - R6-13
-     - The frame numbers add about 56 um2 of cells (82 flops in the fill,
-       11 in frame control) inside the outline fixed at release 4.0's RTL
-       freeze, and the placement start reads 52.52% with the spare gates,
-       over the 52.4% top of the window around the specification's 52%
-       (52.22% without them).
-     - low
-     - Open, in signoff/pending. The outline is locked, and the spare gates
-       are kept for metal-only changes. The floorplan check fails the miss
-       without its row or with another figure.
-     - floorplan check in CI and its self-test

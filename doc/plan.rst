@@ -1245,10 +1245,7 @@ The 2.0 column comes from make floorplan and make scan-swap on the
 revision 02 netlist (61,417 synthesized cells). Once a layout of this outline
 closes, the box stays as it is. scripts/check_floorplan.py fails a placement
 start whose utilization, with or without the spare gates, is outside the
-window, unless signoff/pending holds that miss with its figure. The
-frame-numbered map blocks after release 4.1 took the start to 52.52% with
-the spare gates and 52.22% without them, and the first figure stands there
-as an open item. The locked limits cap the die at 51,411.2 um2, this box, fixed at
+window. The locked limits cap the die at 51,411.2 um2, this box, fixed at
 the second RTL freeze (releases 1.0 to 1.2 were held to 53,266.3 um2); the
 release 2.0 layout meets that goal.
 

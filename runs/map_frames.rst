@@ -220,23 +220,6 @@ and M7 and passed over this net. The clock tree pin slew rose by 3.7 ps at SS an
 50 ps limit. The surviving mutants are the decoder and crossing mutants of release 4.1 under new
 numbers (21, 27 and 31 of all, 90, 99 and 104 of control).
 
-Utilization
------------
-
-The frame numbers add 82 flops to the fill and 11 to frame control, about 56 um2 of cells at
-synthesis (``make unit-area`` at 81d4554 and 2d80729: 816.9 to 860.9 um2 for the fill, 161.0 to
-173.4 um2 for frame control). The placement start now reads 52.52% over the L with the spare
-gates and 52.22% without them, and the first figure is over the floorplan check's 52.4%. CI at
-39aff76 failed on it:
-
-::
-
-    FAIL utilization at placement start: 1 fault(s) (52.52% over the L, 52.22% without spares)
-
-The outline is the locked one, and the spare gates are kept, so the miss stands in signoff/pending
-with its figure. The floorplan check now reads that list, passes the miss as open only under a row
-that gives its figure, and fails a row under which nothing fails. Its self-test shows both.
-
 Not checked
 -----------
 

@@ -14,45 +14,17 @@ SUPPLY_NETS = {"VDD", "VSS"}
 
 
 class Report:
-    def __init__(self, pending):
+    def __init__(self):
         self.failures = 0
-        self.open = 0
-        self.pending = pending
 
     def check(self, name, faults, figure=""):
-        key = "floorplan." + re.sub(r"\W+", "_", name).strip("_")
-        reason = self.pending.get(key)
-
-        # A miss stays open only under a row that gives each fault's figure
-        if faults and reason and all(fault.split()[0] in reason for fault in faults):
-            self.open += 1
-            print(f"OPEN {name}: {len(faults)} fault(s) {figure}, pending as {key}: {reason}")
-            return
-        if not faults and reason is not None:
-            self.failures += 1
-            print(f"FAIL {name}: the pending row {key} stands, but nothing fails {figure}")
-            return
         if faults:
             self.failures += 1
             print(f"FAIL {name}: {len(faults)} fault(s) {figure}")
             for fault in faults[:10]:
                 print(f"     {fault}")
-            if reason is not None:
-                print(f"     the pending row {key} does not give these figures")
         else:
             print(f"PASS {name} {figure}")
-
-
-def read_pending(path):
-    rows = {}
-    if not os.path.exists(path):
-        return rows
-    with open(path) as handle:
-        for line in handle:
-            words = line.split(None, 1)
-            if words and not words[0].startswith("#"):
-                rows[words[0]] = words[1].strip() if len(words) > 1 else ""
-    return rows
 
 
 def inside(box, notch):
@@ -407,7 +379,6 @@ def main():
     parser.add_argument("--chains", help="DEF whose scan chains are checked, where a later stage orders them anew")
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7"))
-    parser.add_argument("--pending", default="signoff/pending", help="open items, a key and its figures a row")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -418,7 +389,7 @@ def main():
     blockages = read_blockages(args.placed_def)
     spacing = wide_spacing(kit_lefs(args.platform)[0])
 
-    report = Report(read_pending(args.pending))
+    report = Report()
     check_utilization(report, start, macros, settings)
     check_notch(report, placed, macros, sites)
     check_notch_keepout(report, placed, blockages, spacing, settings)
@@ -426,12 +397,7 @@ def main():
     check_pins(report, placed, settings)
     check_chains(report, read_def(args.chains) if args.chains else placed, macros, settings)
     check_layers(report, placed, settings)
-    if report.failures:
-        print("floorplan check FAILED")
-    elif report.open:
-        print(f"floorplan check passed with {report.open} open item(s) in {args.pending}")
-    else:
-        print("floorplan check passed")
+    print("floorplan check " + ("FAILED" if report.failures else "passed"))
     return 1 if report.failures else 0
 
 

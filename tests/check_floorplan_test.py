@@ -11,9 +11,8 @@ import tempfile
 CHECK = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "scripts", "check_floorplan.py")
 
 
-def run_check(placed, start, chains=None, pending=None):
+def run_check(placed, start, chains=None):
     command = [sys.executable, CHECK, placed, "--start", start] + (["--chains", chains] if chains else [])
-    command += ["--pending", pending] if pending else []
     result = subprocess.run(command, capture_output=True, text=True)
     return result.returncode, result.stdout
 
@@ -66,7 +65,6 @@ def main():
     args = parser.parse_args()
 
     code, output = run_check(args.placed, args.start, args.chains)
-    untouched = output
     if code != 0:
         print(output)
         print("FAIL the untouched layout does not pass")
@@ -119,28 +117,6 @@ def main():
             print("PASS a placement start a tenth of the scan flops short is caught")
         else:
             print("FAIL a placement start a tenth of the scan flops short is not caught")
-            failures += 1
-
-        # Open items: an empty list must let an open utilization miss fail, and a row under a
-        # check that passes must fail
-        path = os.path.join(folder, "no_rows")
-        with open(path, "w") as handle:
-            handle.write("")
-        code, output = run_check(args.placed, args.start, args.chains, path)
-        opened = [line.split(":")[0][5:] for line in untouched.splitlines() if line.startswith("OPEN ")]
-        if all(f"FAIL {name}:" in output for name in opened) and (code != 0 or not opened):
-            print(f"PASS each of {len(opened)} open item(s) fails without its pending row")
-        else:
-            print("FAIL an open item with its pending row taken away still passes")
-            failures += 1
-        path = os.path.join(folder, "stale_row")
-        with open(path, "w") as handle:
-            handle.write("floorplan.macro_orientation_grid_and_overlap 0 faults, a row that must go\n")
-        code, output = run_check(args.placed, args.start, args.chains, path)
-        if code != 0 and "the pending row floorplan.macro_orientation_grid_and_overlap stands" in output:
-            print("PASS a pending row under a passing check is caught")
-        else:
-            print("FAIL a pending row under a passing check is not caught")
             failures += 1
 
     # Chain balance, with a domain too small to fill a chain left out of the even share

@@ -66,10 +66,6 @@ Open (review rows in [doc/design_review.rst](doc/design_review.rst)):
 
 - The data slew at SS is 67.3 ps on one hold cell's input, over the 66.7 ps release bar (the
   specification's limit is 80 ps). The ECO's long-run step looks only at runs on M6 and M7.
-- Utilization at placement start is 52.52% with the spare gates, over the 51.8 to 52.4% window
-  around the specification's 52% (52.22% without them), because the frame numbers added about
-  56 um2 of cells to the fixed outline. It stands in signoff/pending, which the floorplan check reads
-  (R6-13).
 - A reset released within four core_clk cycles of a frame-start beat, or a missing or extra frame
   mark, shifts the frames until the next fabric reset, with no status bit (R6-7, R6-8). Frame
   numbers wrap for a source more than 128 frames behind (R6-4).
