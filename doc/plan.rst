@@ -1288,8 +1288,14 @@ fall on an SRAM, since a unit's cells may stand on both sides of one (lanes 6
 and 7 around tracker bank 1), and the rows then move sideways to the nearer
 side of the SRAM's halo. The register block's cells are placed beside frame
 control, so those two clusters stand side by side. A cluster
-holds 82 cells and 8 tie cells, 9.6 um2, so the eleven take 105.9 um2, 1.0%
-of the 10,609.2 um2 of other cells and taps at placement start.
+holds 45 cells and 5 tie cells, 4.8 um2, so the eleven take 53.1 um2. Up to
+release 4.1 a cluster held 82 cells and 8 tie cells (9.6 um2, 105.9 um2 in
+all). The frame-numbered map blocks after release 4.1 added about 56 um2 of
+cells inside the locked outline and took the placement start to 52.52% with
+the spare gates, over the 52.4% top of the window, so the mix was halved.
+The start now reads 52.37% with them and 52.22% without. A cluster still
+holds the register block's revision 03 fix, which took four NOR2, two AND2,
+one OR2, one AOI22 and one flop.
 
 .. list-table::
    :header-rows: 1
@@ -1299,28 +1305,28 @@ of the 10,609.2 um2 of other cells and taps at placement start.
      - Count
      - Use
    * - NAND2x1, NOR2x1, INVx2
-     - 8 each
+     - 6, 6, 4
      - gating a status event or a counter enable, inverting a select
    * - AND2x2, OR2x2, AO21x1
-     - 6 each
+     - 3 each
      - the event and enable terms of the revision 02 kind
    * - OR4x1, AO221x1, AOI22x1
-     - 6, 6, 4
+     - 3, 2, 2
      - address decode and read-data multiplexing
    * - XOR2x1
-     - 4
+     - 2
      - a polarity or parity fix
    * - BUFx2, HB1xp67
-     - 6 each
+     - 4 each
      - a slew buffer and a hold pad for the changed nets
    * - SDFHx1
-     - 6
+     - 2
      - a retimed or delayed control bit, which can join a scan chain
    * - TIEHIx1
-     - 2
+     - 1
      - a constant 1
    * - TIELOx1
-     - 8
+     - 5
      - the tie of the cluster's inputs, one for each ten cells
 
 Every input of a spare, including the flops' D, CLK, SE and SI, is tied low

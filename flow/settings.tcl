@@ -79,7 +79,9 @@ set max_routing_layer M7
 # One cluster beside each pair of lanes and each control unit, for metal-only ECOs. A
 # cluster goes to the centroid of the standard cells whose names match its pattern, as
 # global placement left them. The database keeps the backslashes of escaped brackets.
-# The mix covers a control or status fix, 9.6 um2 a cluster.
+# The mix covers a control or status fix, 4.8 um2 a cluster. It was halved from 9.6 um2 when
+# the frame numbers of the map blocks took the placement start over the 52.4% top of the
+# utilization window inside the locked outline.
 set spare_clusters {
   lanes_0_1 {^slice\\?\[[01]\\?\][./]u_slice[./]u_lane[./]}
   lanes_2_3 {^slice\\?\[[23]\\?\][./]u_slice[./]u_lane[./]}
@@ -94,8 +96,8 @@ set spare_clusters {
   dark_scale {^u_scale[./]}
 }
 set spare_mix {
-  NAND2x1 8 NOR2x1 8 INVx2 8 AND2x2 6 OR2x2 6 AO21x1 6 OR4x1 6 AO221x1 6 AOI22x1 4
-  XOR2x1 4 BUFx2 6 HB1xp67 6 SDFHx1 6 TIEHIx1 2
+  NAND2x1 6 NOR2x1 6 INVx2 4 AND2x2 3 OR2x2 3 AO21x1 3 OR4x1 3 AO221x1 2 AOI22x1 2
+  XOR2x1 2 BUFx2 4 HB1xp67 4 SDFHx1 2 TIEHIx1 1
 }
 set spare_vt R
 set spare_tie TIELOx1_ASAP7_75t_R
