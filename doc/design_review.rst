@@ -1110,3 +1110,13 @@ grid and IR drop checks that DR-9 also names passed in the release 1.0 run
      - Heads are examined only in a window and only while no block is
        selected.
      - documents
+   * - R6-13
+     - The frame numbers add about 56 um2 of cells (82 flops in the fill,
+       11 in frame control) inside the outline fixed at release 4.0's RTL
+       freeze, and the placement start read 52.52% with the spare gates,
+       over the 52.4% top of the window around the specification's 52%.
+     - low
+     - The spare mix is halved to 45 cells and 5 ties a cluster, which
+       still holds the revision 03 fix. The start reads 52.37% with the
+       spares and 52.22% without.
+     - floorplan check in CI

@@ -25,7 +25,8 @@ the ports, the map source must send a marked block for every frame with
 mapped lines after a fabric or core reset, the chip must not release those
 resets in the four core_clk cycles before a frame-start beat, and
 map_tready and reg_ack fall at their own clock's edges (Clocks and resets
-below). Release 4.1 keeps the faults, and its notice below still describes
+below). The spare list has 495 gates in the same 11 clusters, half of
+release 4.1's. Release 4.1 keeps the faults, and its notice below still describes
 its own set.
 
 Release 4.1 notice

@@ -18,7 +18,7 @@ Corrections after release 4.1
 The design after release 4.1 corrects three faults of every earlier release
 at the map port and the resets, in the RTL and on a new layout of it. It
 has not been through a release run. The figures below come from the whole
-sign-off runs of both grades with --record at 3c5742f (final.def e35f6353...) (run record
+sign-off runs of both grades with --record at 5d7a75f (final.def da2540df...) (run record
 *Frame-numbered map blocks*).
 
 * Blocks carry frame numbers, so a late, extra or dropped frame-marked block
@@ -35,24 +35,24 @@ sign-off runs of both grades with --record at 3c5742f (final.def e35f6353...) (r
   after a fill reset, and the chip must not release a fabric or core reset
   in the four core_clk cycles before a frame-start beat (*fpn_corrector
   interface*, Resets).
-* The ECO round repairs setup to 25 ps at the 1.1 GHz flow clock.
+* The ECO round repairs setup to 25 ps at the 1.1 GHz flow clock, and the
+  spare mix is halved (495 gates in 11 clusters) to keep the placement start
+  at 52.37% inside the locked outline.
 
 ================================  =============================  =============================
 Figure                            1.0 GHz                        1.1 GHz
 ================================  =============================  =============================
 result                            SIGNOFF PASS, 30 passed        SIGNOFF PASS, 30 passed
-setup at SS, func / shift         +120.6 / +309.3 ps             +29.6 / +218.3 ps
-hold at FF / SS                   +13.5 / +23.4 ps               +13.5 / +23.4 ps
-data slew at SS                   67.3 ps                        67.3 ps
-clock tree pin slew at SS         47.1 ps                        47.1 ps
-power at TT on the workload       88.45 mW                       96.89 mW
+setup at SS, func / shift         +120.5 / +282.9 ps             +29.5 / +191.9 ps
+hold at FF / SS                   +12.4 / +24.0 ps               +12.4 / +24.0 ps
+data slew at SS                   64.5 ps                        64.5 ps
+clock tree pin slew at SS         44.1 ps                        44.1 ps
+power at TT on the workload       87.93 mW                       96.33 mW
 IR drop VDD / VSS                 1.09% / 1.04%                  1.19% / 1.14%
-cells synthesized / placed        57,773 / 74,266                57,773 / 74,266
+cells synthesized / placed        57,773 / 75,180                57,773 / 75,180
 ================================  =============================  =============================
 
-The data slew misses the release bar of 66.7 ps by 0.6 ps on one hold
-cell's input (the specification's limit is 80 ps). That is open before any
-release, and no release run was made.
+No release run was made, and no hand-off set of this layout was built.
 
 Release 4.1
 ===========

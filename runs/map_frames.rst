@@ -4,7 +4,8 @@ Frame-numbered map blocks
 Release 4.1 had three faults at the map port and the resets. This record gives their causes, the
 RTL change that mends them, the bench cases that show each one, the review of the new rules and
 the layout and sign-off of the changed RTL. The RTL is at 2d80729 and the layout scripts at
-3d85f83, and the figures come from the whole runs of both grades with --record at 3c5742f (final.def e35f6353...).
+3d85f83 with the spare mix of 5d7a75f, and the figures come from the whole runs of both grades with
+--record at 5d7a75f (final.def da2540df...).
 
 Faults
 ------
@@ -143,17 +144,30 @@ slack within about 5 ps.
      - not run
    * - 2d80729, 25 ps margin (kept)
      - +25.0 ps
-     - +29.6 ps (whole run)
+     - +29.6 ps (whole run, 3c5742f)
      - +13.5 ps
+   * - the same with the spare mix halved (kept)
+     - +25.0 ps
+     - +29.5 ps (whole run)
+     - +12.4 ps
 
 Sign-off
 --------
 
-Both grades gave SIGNOFF PASS with 30 passed in whole runs with --record on final.def
-e35f635330010203..., which wrote the 15 figures of each grade to runs/signoff.csv (the record check
-was not applicable in those runs, since they set the figures). The 1.0 GHz run took 33 min 24 s and
-the 1.1 GHz run 32 min 17 s, and every own check of both grades passed after them. Release 4.1's
-column is its release run at 81d4554.
+The first whole runs of both grades with --record, at 3c5742f on final.def e35f6353..., gave
+SIGNOFF PASS with 30 passed each. CI at 39aff76 then failed the floorplan check:
+
+::
+
+    FAIL utilization at placement start: 1 fault(s) (52.52% over the L, 52.22% without spares)
+
+The frame numbers add 82 flops to the fill and 11 to frame control, about 56 um2 of cells at
+synthesis (``make unit-area`` at 81d4554 and 2d80729: 816.9 to 860.9 um2 for the fill, 161.0 to
+173.4 um2 for frame control), inside the locked outline. The spare mix was halved, from 82 to 45
+cells and 8 to 5 ties a cluster (105.9 to 53.1 um2 in all), which still holds the revision 03 fix,
+and the placement start reads 52.37% with the spare gates and 52.22% without them. The layout was
+built again and both grades were run whole with --record once more, and these are the figures of
+that layout. Release 4.1's column is its release run at 81d4554.
 
 ::
 
@@ -161,7 +175,7 @@ column is its release run at 81d4554.
     SIGNOFF PASS fpn_corrector_1100: 30 passed; not applicable: frozen, antenna, levels, record
     PASS  faults       5 of 5 items passed   (1.0 GHz)
     PASS  faults       4 of 4 items passed   (1.1 GHz)
-    slew/func/SS 0 pins over; worst hold101883/A 0.0673 ns (at most 0.08)
+    floorplan check passed
 
 .. list-table::
    :header-rows: 1
@@ -172,37 +186,40 @@ column is its release run at 81d4554.
      - This layout
    * - setup at SS, func, 1.0 / 1.1 GHz
      - +128.0 / +37.0 ps
-     - +120.6 / +29.6 ps
+     - +120.5 / +29.5 ps
    * - setup at SS, shift, 1.0 / 1.1 GHz
      - +284.9 / +193.9 ps
-     - +309.3 / +218.3 ps
+     - +282.9 / +191.9 ps
    * - hold at FF / SS
      - +13.5 / +30.6 ps
-     - +13.5 / +23.4 ps
+     - +12.4 / +24.0 ps
    * - data slew at SS
      - 64.4 ps
-     - 67.3 ps
+     - 64.5 ps
    * - clock tree pin slew at SS / TT / FF
      - 43.4 / 36.1 / 34.7 ps
-     - 47.1 / 42.8 / 41.8 ps
+     - 44.1 / 36.0 / 35.2 ps
    * - SLVT share
      - 13.4%
-     - 13.1%
+     - 12.7%
    * - clock trunk wire on M6 and M7 (core_clk, fabric_clk, reg_clk)
      - 99.3%, 98.3%, 99.3%
-     - 99.3%, 99.0%, 99.0%
+     - 99.4%, 98.7%, 98.5%
    * - power at TT on the workload, 1.0 / 1.1 GHz
      - 88.23 / 96.66 mW
-     - 88.45 / 96.89 mW
+     - 87.93 / 96.33 mW
    * - IR drop VDD / VSS, 1.1 GHz
      - 1.19% / 1.14%
      - 1.19% / 1.14%
+   * - utilization at placement start, with / without the spare gates
+     - 52.32% / 52.01%
+     - 52.37% / 52.22%
+   * - spare gates
+     - 902 in 11 clusters
+     - 495 in 11 clusters
    * - cells synthesized / placed
      - 57,215 / 73,462
-     - 57,773 / 74,266
-   * - standard cell area
-     - 11,893.7 um2
-     - 12,005.9 um2
+     - 57,773 / 75,180
    * - coverage of lines / branches
      - 99.78% / 98.96%
      - 99.79% / 98.99%
@@ -211,14 +228,12 @@ column is its release run at 81d4554.
      - 27 of 30, 17 of 20
    * - DRC markers beyond the stock ones; stock markers
      - 0; 43,420
-     - 0; 42,734
+     - 0; 43,325
 
-The data slew misses the release bar of 66.7 ps (the specification's limit is 80 ps). The worst
-pin is the input of a hold cell, hold101883, which stands 38 um south of the BUFx2 slew buffer
-that drives it (load_slew82149, 7.8 fF of wire). The ECO's long-run step looks only at runs on M6
-and M7 and passed over this net. The clock tree pin slew rose by 3.7 ps at SS and stays under its
-50 ps limit. The surviving mutants are the decoder and crossing mutants of release 4.1 under new
-numbers (21, 27 and 31 of all, 90, 99 and 104 of control).
+Hold at FF keeps 0.4 ps over the 12 ps release bar. The surviving mutants are the decoder and
+crossing mutants of release 4.1 under new numbers (21, 27 and 31 of all, 90, 99 and 104 of
+control). The layout before the spare change read 67.3 ps of data slew on one hold cell's input,
+over the 66.7 ps release bar; this one reads 64.5 ps.
 
 Not checked
 -----------
@@ -228,4 +243,6 @@ reaches it. A reset released within four core_clk cycles of a frame-start beat, 
 frame mark and a lost map_tlast shift the frames until the next fill reset, as the documents
 state, and no bench case shows it (design review R6-7 and R6-8). The model does not hold the ring,
 so the cases cannot predict a block that comes late for want of ring space. No release run was
-made, and no hand-off set was built from this layout.
+made, no hand-off set was built from this layout, and the README's quick start was not run
+again from a fresh clone. ``make area-report`` stops on the long-net driver buffers of release
+4.1 (``long_drive93584 belongs to no known class``), which its classes do not know.

@@ -632,7 +632,7 @@ the stage reached. The record of each run is the file named in the last column.
      - 0 R
      - n/a
      - map_frames.rst
-   * - frame-numbered RTL at 2d80729 with the ECO round's 25 ps setup margin (3d85f83), final.def e35f6353...: whole runs of both grades with --record, both SIGNOFF PASS with 30 passed, and every own check passing
+   * - frame-numbered RTL at 2d80729 with the ECO round's 25 ps setup margin (3d85f83), final.def e35f6353...: whole runs of both grades with --record, both SIGNOFF PASS with 30 passed, and every own check passing; CI's floorplan check then failed at 52.52% utilization
      - sign-off
      - +120.6 at 1.0 GHz, +29.6 at 1.1 GHz
      - 0
@@ -640,4 +640,13 @@ the stage reached. The record of each run is the file named in the last column.
      - 0
      - 0 R, 0 D
      - 12,006
+     - map_frames.rst
+   * - the same with the spare mix halved (5d7a75f), final.def da2540df...: whole runs of both grades with --record, both SIGNOFF PASS with 30 passed, floorplan check and every own check passing
+     - sign-off
+     - +120.5 at 1.0 GHz, +29.5 at 1.1 GHz
+     - 0
+     - +12.4
+     - 0
+     - 0 R, 0 D
+     - 12,007
      - map_frames.rst

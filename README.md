@@ -8,13 +8,13 @@ and a dark scale that follows exposure and temperature once a frame. It is one f
 an L-shaped outline with ten SRAM macros, built to long-life grade (a 6% aged late derate on top of
 5% OCV), and one layout signs off at two speed grades, 1.0 and 1.1 GHz. This commit holds release
 4.1's design with three faults at the map port and the resets corrected in the RTL, on a new layout
-with 57,773 synthesized standard cells, 74,266 placed cells and the ten SRAMs in the same 245.376 x
+with 57,773 synthesized standard cells, 75,180 placed cells and the ten SRAMs in the same 245.376 x
 200.880 um box. It signs off in both grades but has not been through a release run. Release 4.1
 (commit 81d4554) is the last release, and it keeps those faults.
 
 ![Placed cells by unit, spare gate clusters, SRAMs, notch and pin groups](doc/fpn_corrector_layout.png)
 
-The picture is this commit's layout (final.def e35f6353...), drawn by `make picture`, with the placed
+The picture is this commit's layout (final.def da2540df...), drawn by `make picture`, with the placed
 cells coloured by unit and the spare gate clusters in orange. runs/fpn_corrector_map_frames_routed.png
 shows its routed wires.
 
@@ -26,22 +26,22 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Targets and results
 
-The figures come from the whole runs of both grades with --record at 3c5742f
+The figures come from the whole runs of both grades with --record at 5d7a75f
 ([runs/map_frames.rst](runs/map_frames.rst)), which gave **SIGNOFF PASS** at 1.0 GHz and at 1.1 GHz
-(30 passed each, faults 5 of 5 and 4 of 4) on final.def e35f6353..., with every own check of both
+(30 passed each, faults 5 of 5 and 4 of 4) on final.def da2540df..., with every own check of both
 grades passing. They were not run at the release bars. Slacks and power through the SRAMs rest on
 their typical-only views and are estimates.
 
 | target (source) | 1.0 GHz | 1.1 GHz |
 |---|---|---|
-| setup at SS, func: slack >= 0 (specification), +20 ps (release bar) | +120.6 ps | +29.6 ps |
-| setup at SS, shift: the same | +309.3 ps | +218.3 ps |
-| hold at FF: slack >= 0 (specification), +12 ps (release bar); at SS | +13.5 ps; +23.4 ps | +13.5 ps; +23.4 ps |
-| data slew at SS: 80 ps (specification), 66.7 ps (release bar) | 67.3 ps, over the release bar | 67.3 ps |
-| clock tree pin slew at every corner: 50 ps (specification) | 47.1 ps at SS | 47.1 ps at SS |
-| SLVT share of cells: at most 32% (specification) | 13.1% | 13.1% |
-| each clock's wire above its leaf buffers on M6 and M7: at least 90% (specification) | core_clk 99.3%, fabric_clk 99.0%, reg_clk 99.0% | the same layout |
-| power at TT on the workload: at most 90.56 mW at 1.0 GHz (release bar) | 88.45 mW | 96.89 mW |
+| setup at SS, func: slack >= 0 (specification), +20 ps (release bar) | +120.5 ps | +29.5 ps |
+| setup at SS, shift: the same | +282.9 ps | +191.9 ps |
+| hold at FF: slack >= 0 (specification), +12 ps (release bar); at SS | +12.4 ps; +24.0 ps | +12.4 ps; +24.0 ps |
+| data slew at SS: 80 ps (specification), 66.7 ps (release bar) | 64.5 ps | 64.5 ps |
+| clock tree pin slew at every corner: 50 ps (specification) | 44.1 ps at SS | 44.1 ps at SS |
+| SLVT share of cells: at most 32% (specification) | 12.7% | 12.7% |
+| each clock's wire above its leaf buffers on M6 and M7: at least 90% (specification) | core_clk 99.4%, fabric_clk 98.7%, reg_clk 98.5% | the same layout |
+| power at TT on the workload: at most 90.56 mW at 1.0 GHz (release bar) | 87.93 mW | 96.33 mW |
 | static IR drop, VDD / VSS: at most 2% (specification) | 1.09% / 1.04% | 1.19% / 1.14% |
 | throughput and latency: 8 pixels a cycle, fixed, at most 12 cycles (specification) | 8, 10 cycles | 8, 10 cycles |
 | die area: at most 49,291.14 um2 (specification's limits) | 49,291.1 um2 (245.376 x 200.880 um) | the same layout |
@@ -64,8 +64,9 @@ Closed since release 4.1 ([runs/map_frames.rst](runs/map_frames.rst), review row
 
 Open (review rows in [doc/design_review.rst](doc/design_review.rst)):
 
-- The data slew at SS is 67.3 ps on one hold cell's input, over the 66.7 ps release bar (the
-  specification's limit is 80 ps). The ECO's long-run step looks only at runs on M6 and M7.
+- The frame numbers added about 56 um2 of cells to the locked outline, so the spare mix was halved
+  (495 gates in 11 clusters, 53.1 um2) to keep the placement start in its window (52.37% with the
+  spares, 52.22% without). A later metal-only change has half the spare gates of release 4.1 (R6-13).
 - A reset released within four core_clk cycles of a frame-start beat, or a missing or extra frame
   mark, shifts the frames until the next fabric reset, with no status bit (R6-7, R6-8). Frame
   numbers wrap for a source more than 128 frames behind (R6-4).
@@ -74,7 +75,7 @@ Open (review rows in [doc/design_review.rst](doc/design_review.rst)):
   under new numbers ([runs/mutant_survivors.rst](runs/mutant_survivors.rst)).
 - Maps beyond the encoder's bound of 8 escapes can underrun where release 3.0 corrected (R5-1), and
   the decoder has no spare read latency (R5-5).
-- Hold at FF keeps 1.5 ps over its bar. The tree stage still puts slew buffers on long scan hops
+- Hold at FF keeps 0.4 ps over its bar. The tree stage still puts slew buffers on long scan hops
   (R5-7). The long-run step keeps its 7% gap and passes over four long runs with close pins (R5-10),
   and about a dozen long runs from logic gates lie outside the placement rule (R5-17). These were
   judged on release 4.1's layout and not again on this one. No fault is caught by the grade's
