@@ -544,6 +544,45 @@ def tracker():
     scenario.line(raw=ob(VALUES_PER_LINE, shift=100), ob=True)
     scenario.line(raw=scenario.scene(VALUES_PER_LINE, black))
     scenario.check_status()
+
+    return scenario
+
+
+def tracker_pairs():
+    """OB rows whose update ends on an even beat, on a primed tracker.
+
+    *fpn_corrector plan*, Black tracker: a word is written only if both its
+    beats arrived in consecutive cycles. After a full row primes the tracker,
+    a 301-beat row ends on beat 300 and a full row with a gap before beat 101
+    stops updating after beat 100. Words 150 and 50 keep the first row's
+    values, and the mapped line after the rows reads all 16 of their columns
+    (eight in each bank).
+    """
+    scenario = Scenario("tracker_pairs", 43, "OB rows that end their update on an even beat, on a primed tracker")
+    config = ConfigSet(black_base=4000, black_default=100, track_shift=2, exposure=0x1000,
+                       temp=0, tref=0, tdouble=112)
+    group = np.arange(LANES * VALUES_PER_LINE).reshape(VALUES_PER_LINE, LANES) % 4
+
+    def ob(beats, level):
+        raw = np.choose(group[:beats], [4200, 4000, 8200, 4060]) + level
+        raw = raw + scenario.rng.integers(-2, 3, (beats, LANES))
+        return np.clip(raw, 0, 65535).astype(np.int64)
+
+    for index in range(2):
+        scenario.send_block(scenario.block_for(0), due=index)
+    scenario.start(config)
+    black = 8300
+
+    # frame 1: a full row primes the tracker
+    scenario.line(raw=ob(VALUES_PER_LINE, 0), ob=True, frame_start=True)
+    scenario.line(raw=scenario.scene(VALUES_PER_LINE, black))
+    scenario.check_status()
+
+    # frame 2: 60 DN brighter, so every written word moves by about 15 DN at s = 2
+    scenario.line(raw=ob(301, 60), ob=True, frame_start=True)
+    scenario.line(raw=ob(VALUES_PER_LINE, 60), ob=True, gaps={101: 5})
+    scenario.line(raw=scenario.scene(VALUES_PER_LINE, black))
+    scenario.check_status()
     return scenario
 
 
@@ -605,6 +644,44 @@ def late_first_block(scenario):
     for _ in range(2):
         frame(scenario, [{}], ob_rows=1)
     scenario.check_status()
+
+
+def held_beat_reset():
+    """A core reset while the fill holds the first beat of a frame's marked block for ring space.
+
+    Frame B's three blocks of 56, 40 and 32 groups fill the 128-group ring
+    once frame A's line has released its block, so the first beat of frame
+    C's marked block waits in the fill until frame B's line 0 ends. Frame B
+    waits at a trigger, and the core reset falls 20 core cycles after the
+    source has sent that beat. *fpn_corrector plan*, Clocks and resets: the
+    reset forgets the block being received and the fill restarts on the next
+    frame-marked block. The source finishes the block, which the fill
+    discards, and sends frame B's blocks again, and frames B and C must be
+    exact with no block dropped.
+    """
+    scenario = Scenario("held_beat_reset", 53, "a core reset while the fill holds a marked block's first beat for ring space")
+    scenario.send_block(scenario.block_for(0), due=0)
+    for index, groups in enumerate([56, 40, 32]):
+        scenario.send_block(scenario.block_for(index, maps=quiet_maps(370 + index, 0.6, 0.6), groups=groups),
+                            due=1 + index)
+    held_event = scenario.new_map_event()
+    held = scenario.block_for(0, maps=quiet_maps(373, 0.6, 0.6))
+    held.tag = "held"
+    scenario.send_block(held, due=4, events={0: held_event})
+    scenario.send_block(scenario.block_for(1, maps=quiet_maps(374, 0.6, 0.6)), due=5)
+    scenario.start(BASE_CONFIG)
+
+    frame(scenario, [{}], ob_rows=1)
+    gate = scenario.trigger_later()
+    scenario.pixel_wait(gate)
+    scenario.command("wm", held_event)
+    scenario.command("dly", 20)
+    scenario.reset_between_frames(200, [("dly", 400), ("trig", gate)])
+    scenario.next_idle = 700
+    frame(scenario, [{}] * 3, ob_rows=1)
+    frame(scenario, [{}] * 2, ob_rows=1)
+    scenario.check_status()
+    return scenario
 
 
 def fabric_reset():
@@ -1475,7 +1552,9 @@ TESTS = {
     "escapes": lambda: escapes(DEPTH[0]),
     "blocks": blocks,
     "tracker": tracker,
+    "tracker_pairs": tracker_pairs,
     "core_reset": core_reset,
+    "held_beat_reset": held_beat_reset,
     "fabric_reset": fabric_reset,
     "reg_reset": reg_reset,
     "reset_min": reset_min,

@@ -120,6 +120,18 @@ scheme = "qualified"
 from = ["u_status_cdc.snapshot_*"]
 reason = "status snapshot, taken by the register side only after the request toggle arrives"
 
+# Two more runs of the same testbench, beside the twelve runs that design.json allows. They count
+# for coverage and mutants but not at a release, where only design.json's runs count.
+# tracker_pairs: OB rows that end their update on an even beat, on a primed tracker (fpn_corrector
+# plan, Black tracker). held_beat_reset: a core reset while the fill holds the first beat of a
+# frame's marked block for ring space (fpn_corrector plan, Clocks and resets).
+[[extra_bench]]
+top = "fpn_tb"
+files = ["tb/fpn_tb_pkg.sv", "tb/fpn_tb_pixel_agent.sv", "tb/fpn_tb_map_agent.sv", "tb/fpn_tb_control.sv",
+         "tb/fpn_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=tracker_pairs", "+test=held_beat_reset"]
+
 # Views made by make regmap: the register map from the interface document's register table, and
 # the test cases from the model
 [[rebuilt]]
