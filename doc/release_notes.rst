@@ -38,6 +38,13 @@ sign-off runs of both grades with --record at 5d7a75f (final.def da2540df...) (r
 * The ECO round repairs setup to 25 ps at the 1.1 GHz flow clock, and the
   spare mix is halved (495 gates in 11 clusters) to keep the placement start
   at 52.37% inside the locked outline.
+* Two runs, tracker_pairs and held_beat_reset, are an extra bench of both
+  grades. Each fails on a one-line fault that passed every earlier run: the
+  tracker writing a word whose odd beat never came, and the fill keeping a
+  waiting beat over a fill reset. They count for coverage and mutants but not
+  at a release run, and their bench run at 37f4375 left coverage and mutant
+  figures unchanged (run record *Mutant survivors of the bench*, Two one-line
+  faults after release 4.1).
 
 ================================  =============================  =============================
 Figure                            1.0 GHz                        1.1 GHz

@@ -244,3 +244,104 @@ Both mutations are broken copies in ``make decoder-unit-broken``, which passes o
 fails the unit test. The sign-off check counts them as survivors all the same, since it runs the
 main bench alone, and that bench is locked. The patches in ``tests/mutants`` were made again for the
 changed decoder.
+
+Two one-line faults after release 4.1
+-------------------------------------
+
+Two one-line faults passed every run of both grades on the RTL after release 4.1 (2d1e927). Neither is
+in sign-off's draw. Each shows at the ports of fpn_corrector, and a new run now fails on each. The
+patches in ``tests/mutants`` (fill_beat_valid_kept.patch and tracker_write_load_or.patch) make them.
+
+**The fill's beat register kept over a fill reset** (fpn_map_fill.sv, ``beat_valid <= 1'b0`` removed
+from the reset branch). A beat that waits in the beat register when a core or fabric reset reaches
+the fill is kept through the reset. After the reset the fill hunts for the next frame-marked beat,
+so a kept beat without the frame mark is thrown away, as the RTL does. A kept first beat of a marked
+block instead starts a block after the reset. *fpn_corrector plan*, Clocks and resets, says that the
+reset forgets the block being received and that the fill restarts on the next frame-marked block.
+The case needs a marked block's first beat in the beat register as the reset comes. Such a beat
+waits there for more than a cycle only while the ring has no free group. The twelve runs pass on the
+copy with the fault, so none of them reached that case.
+
+The held_beat_reset run makes that wait. Frame B's blocks of 56, 40 and 32 groups fill the 128-group
+ring once frame A's line has released its block. Frame C's marked block then waits at its first beat
+until frame B's line 0 ends. Frame B waits at a trigger, and the core reset falls 20 core_clk cycles
+after the source has sent that beat. The source finishes the block, which the fill must discard, and
+sends frame B's blocks again. Frames B and C must be exact, with no block dropped. With the fault, every
+beat of frame B's three mapped lines is wrong, and the testbench stops at 2,004 errors (2,002 at 1.1
+GHz). At 1.0 GHz the same copy still fails with 300 cycles in place of 20, so the beat had been held all
+that time and was not caught in passing.
+
+**The tracker writing a word on its even half alone** (fpn_black_tracker.sv, ``write_load = pair_s5 |
+low_loaded`` in place of ``&``). *fpn_corrector plan*, Black tracker: a word is written only if both
+its beats arrived in consecutive cycles. With the fault, an even beat that ends a row's update starts
+a write in the next clocked cycle. The write puts that beat's update in the even half, and in the odd
+half a value formed from what stage 5 then holds. In the earlier runs one OB row stops its update
+after an even beat on a full-length row: the gap before beat 101 in frame 3 of the tracker run. It
+comes on an unprimed tracker, just before a full row that writes every word again. The short and long
+OB rows of the tracker and line_errors runs (200, 300 and 520 beats) end their updates on odd beats.
+The only other such rows are short rows of unchecked random beats in reset_min, sent for a start from
+an unknown state.
+
+The tracker_pairs run primes the tracker with a full row. In the next frame it sends a 301-beat row and
+then a full row with a gap before beat 101, both 60 DN brighter, at s = 2. Words 150 and 50 must keep
+the first row's values, and the mapped line after the rows is checked there. With the fault, four beats
+of that line fail, in both banks:
+
+* beats 100 and 300 (even halves) in five and six of their eight pixels, by 10 to 15 DN at the output;
+* beats 101 and 301 (odd halves) in eight and seven pixels, by 2 to 2,026 DN.
+
+**Where the runs are.** design.json's bench already has the twelve runs that sign-off allows, and its
+1.0 GHz cases are locked. The two runs are therefore an extra bench of the same testbench in both
+sign-off configurations. Their cases are in tests/cases and tests/cases_1100, made by the generator,
+and they are the same in both grades. An extra bench counts for the coverage and mutant checks, whose
+runs must all pass on the RTL. It does not count at a release run, where design.json's runs alone
+count. So a release run judges neither fault, and no planted fault of the sign-off configurations
+names them.
+
+**How each catch was seen.** Each patch was applied to a copy of the RTL outside the repository. The
+testbench was built with Verilator, with the options of sign-off's bench check, and run on both new
+runs and on the twelve runs of each grade. It was run for the RTL and for each copy, at 1.0 GHz and at
+1.1 GHz with the grade's clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Run
+     - RTL
+     - beat register kept
+     - tracker write on even half
+   * - tracker_pairs, both grades
+     - pass
+     - pass
+     - fail, 4 beats
+   * - held_beat_reset, both grades
+     - pass
+     - fail, 2,004 / 2,002 errors
+     - pass
+   * - the twelve runs of each grade
+     - pass
+     - pass
+     - pass
+
+The sign-off function checks were then run on the files of commit 37f4375::
+
+    make bench THREADS=8
+    signoff run -j 8 -D build=build signoff/fpn_corrector_1100.toml --only lock,design,bench,coverage,mutants,rebuilt --out build/signoff/bench_1100_full
+
+Both passed. Their figures are the same as before the two runs:
+
+* lines 99.79% and branches 98.99% in each grade;
+* 27 of 30 and 17 of 20 mutants caught in each grade;
+* survivors 21, 27 and 31 of all and 90, 99 and 104 of control at 1.0 GHz, as in the whole run at
+  5d7a75f;
+* survivors 20, 21 and 27 of all and 90, 99 and 104 of control at 1.1 GHz.
+
+The design, bench, coverage and mutant checks of the 1.1 GHz grade on a clone of 2d1e927 gave the same 1.1 GHz figures and survivors. The 1.1 GHz
+draw does not hold 31. Mutant 20 (frame_fresh's reset value inverted) is proven equivalent by sign-off
+in the 1.0 GHz run, and its proof gave no answer in time in both 1.1 GHz runs. Sign-off notes that, by
+design.json's runs alone, these figures round to the same 99.8%, 99.0%, 90% and 85%.
+
+What was not run: gate-level runs of the two new runs, a fabric reset in place of the core reset in
+held_beat_reset, and the whole sign-off runs. The RTL, constraints and flow did not change, so the
+layout and its figures stand as recorded at 5d7a75f.

@@ -61,6 +61,12 @@ Closed since release 4.1 ([runs/map_frames.rst](runs/map_frames.rst), review row
 - map_tready and reg_ack come from flops of their own clock and change only at its rising edges.
 - Each fault has bench cases in the existing runs of both grades that fail on release 4.1's RTL, and a
   monitor judges every change of map_tready and reg_ack.
+- Two one-line faults that passed every run now fail new runs of both grades: the fill keeping a
+  waiting beat over a fill reset (held_beat_reset) and the tracker writing a word whose odd beat never
+  came (tracker_pairs). The runs are an extra bench of the sign-off configurations, since design.json
+  holds the twelve runs that sign-off allows and the 1.0 GHz cases are locked. The function checks
+  of both grades at 37f4375 left the coverage and mutant figures above unchanged ([Mutant survivors of the
+  bench](runs/mutant_survivors.rst), Two one-line faults after release 4.1).
 
 Open (review rows in [doc/design_review.rst](doc/design_review.rst)):
 
@@ -71,8 +77,11 @@ Open (review rows in [doc/design_review.rst](doc/design_review.rst)):
   mark, shifts the frames until the next fabric reset, with no status bit (R6-7, R6-8). Frame
   numbers wrap for a source more than 128 frames behind (R6-4).
 - Branch coverage is 98.99% against release 3.0's 99.00%. Mutants 21, 27 and 31 of 30 and 90, 99
-  and 104 of 20 in control survive within the thresholds; they are the survivors of release 4.1
-  under new numbers ([runs/mutant_survivors.rst](runs/mutant_survivors.rst)).
+  and 104 of 20 in control survive within the thresholds at 1.0 GHz, with 20 in place of 31 at 1.1 GHz;
+  they are the survivors of release 4.1 under new numbers ([runs/mutant_survivors.rst](runs/mutant_survivors.rst)).
+- The extra bench counts for coverage and mutants but not at a release run, so a release run judges
+  neither of the two faults above. No planted fault keeps them caught, and the new runs have not run
+  on the netlists.
 - Maps beyond the encoder's bound of 8 escapes can underrun where release 3.0 corrected (R5-1), and
   the decoder has no spare read latency (R5-5).
 - Hold at FF keeps 0.4 ps over its bar. The tree stage still puts slew buffers on long scan hops
