@@ -544,7 +544,6 @@ def tracker():
     scenario.line(raw=ob(VALUES_PER_LINE, shift=100), ob=True)
     scenario.line(raw=scenario.scene(VALUES_PER_LINE, black))
     scenario.check_status()
-
     return scenario
 
 
