@@ -290,10 +290,11 @@ of that line fail, in both banks:
 * beats 100 and 300 (even halves) in five and six of their eight pixels, by 10 to 15 DN at the output;
 * beats 101 and 301 (odd halves) in eight and seven pixels, by 2 to 2,026 DN.
 
-**Where the runs are.** design.json's bench already has the twelve runs that sign-off allows, and its
-1.0 GHz cases are locked. The two runs are therefore an extra bench of the same testbench in both
-sign-off configurations. Their cases are in tests/cases and tests/cases_1100, made by the generator,
-and they are the same in both grades. An extra bench counts for the coverage and mutant checks, whose
+**Where the runs are.** design.json's bench already has the twelve runs that sign-off allows, and the
+cases of both grades' runs are locked, with the READMEs of their folders. The two runs are therefore
+an extra bench of the same testbench in both sign-off configurations. Their cases are new folders in
+tests/cases and tests/cases_1100, made by the generator with the others, and they are the same in both
+grades. The locked READMEs do not describe them; this record and the generator's scenarios do. An extra bench counts for the coverage and mutant checks, whose
 runs must all pass on the RTL. It does not count at a release run, where design.json's runs alone
 count. So a release run judges neither fault, and no planted fault of the sign-off configurations
 names them.

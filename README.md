@@ -64,7 +64,7 @@ Closed since release 4.1 ([runs/map_frames.rst](runs/map_frames.rst), review row
 - Two one-line faults that passed every run now fail new runs of both grades: the fill keeping a
   waiting beat over a fill reset (held_beat_reset) and the tracker writing a word whose odd beat never
   came (tracker_pairs). The runs are an extra bench of the sign-off configurations, since design.json
-  holds the twelve runs that sign-off allows and the 1.0 GHz cases are locked. The function checks
+  holds the twelve runs that sign-off allows and the cases of its runs are locked. The function checks
   of both grades at 37f4375 left the coverage and mutant figures above unchanged ([Mutant survivors of the
   bench](runs/mutant_survivors.rst), Two one-line faults after release 4.1).
 
